@@ -1,0 +1,148 @@
+.. ==========================================================================
+.. integration.rst  Chip integration notes for the VMOU
+.. ==========================================================================
+
+======================
+VMOU Integration Notes
+======================
+
+1. Block
+========
+
+The VMOU is a hard block of about 183 um by 108 um (estimate) with eight SRAM macros, placed in each vector
+core beside the LSU. It connects to vector issue on the west edge, the L2 slice on the north edge and the LSU
+on the south edge, with the register port, clocks, resets and scan on the east edge. Two databases are
+delivered, with the same pins, macros, power grid and clock tree. The base runs at 870 MHz for the first
+stepping, and the ECO database at 909 MHz for the second stepping. The ports and their behaviour are given in
+VMOU Interface.
+
+2. Clocks
+=========
+
+The clocks required at the block are given in the following table.
+
+========  ===================================  ========================
+Clock     Frequency                            Relation
+========  ===================================  ========================
+core_clk  870 MHz (1.149 ns), first stepping   base database
+core_clk  909 MHz (1.100 ns), second stepping  ECO database
+cfg_clk   200 MHz (5.0 ns)                     asynchronous to core_clk
+both      100 MHz (10 ns) in scan shift        scan_en = 1
+========  ===================================  ========================
+
+The block's constraints take a setup uncertainty of 34.5 ps for core_clk at both frequencies, 150 ps for
+cfg_clk and 300 ps in shift, and a hold uncertainty of 8 ps. The chip's clock must not need more at the block.
+No phase relation between core_clk and cfg_clk is required, because the register port crossing is synchronized
+inside the block.
+
+Port budgets are counted from the mean clock arrival at the block's registers. The share of each path that
+belongs to the neighbouring block is given in VMOU Block Specification, section 7.3, and the insertion delay
+of the block's trees is given by its Liberty view.
+
+3. Resets
+=========
+
+core_rst_n and cfg_rst_n are active low and may be asserted and released asynchronously. The release is
+synchronized inside the block. The reset sequence is as follows.
+
+- Each reset is held low for at least 4 cycles of its own clock, with that clock running.
+- The order between the two domains is free, and either domain may be reset alone.
+- The LSU must be reset together with core_clk's domain, because the block loses every outstanding group and
+  both sides must start again with 4 credits per lane.
+- Vector issue loses every op that has not committed, so it must be reset together with core_clk's domain as
+  well.
+
+The outputs in reset and the cycles at which the block takes inputs again are given in VMOU Interface,
+section 8.
+
+4. Vector issue
+===============
+
+Vector issue offers ops on vi_valid and vi_op and transfers one in each cycle in which vi_ready is high.
+vi_ready comes from a flop. The op format is given in VMOU Interface, section 3. The commit interface returns
+the op's optag on cm_tag, at most one commit per cycle with no ready.
+
+5. LSU
+======
+
+The LSU takes groups on two equal lanes and must keep to the rules below.
+
+- Credits. The LSU must have room for 4 groups per lane. It returns one credit for each group that it has
+  taken, at most one per cycle and lane, on ls_issN_credit, and never more than it has taken. A returned
+  credit can be used at the earliest two cycles later, so a lane stays busy in every cycle only if each
+  credit returns within two cycles of its group.
+- Completion. The LSU completes each issue of a group, first issue and reissue alike, exactly once, with the
+  group's tag, in any order and on either lane. A completion must not wait for ls_hold to fall or for a
+  commit, because both wait for completions.
+- Store visibility. Issuing a store or release only stages its groups in the LSU. The LSU makes their data
+  visible only after the op's commit appears on ``cm_*``, with the op's entry on cm_entry. The ``cm_*``
+  ports must therefore be routed to the LSU as well as to vector issue.
+- Domain hold. ls_hold[d] is high while domain d is held at a fence or acquire. No group of a younger op of
+  d is issued while it is high. The LSU may use it to give the outstanding groups of d precedence, but it
+  must complete them regardless.
+- Replay. ls_rpl_valid with ls_rpl_entry announces that the entry's groups will be issued again with
+  ls_issN_replay = 1. Every earlier issue of these groups has completed by then. The result of a reissued
+  group replaces the result of its earlier issue.
+
+6. L2 slice
+===========
+
+The L2 slice may send an invalidation on each lane in every cycle, with no ready. The acknowledge on sn_ack
+appears exactly 4 cycles after the invalidation, together with sn_hit. The specification's limit of 5 cycles
+leaves one cycle of margin for the slice. An invalidation sent while core_clk's domain is in reset, or still
+in the snoop pipeline when the reset is asserted, is dropped and gets no acknowledge. The slice must not wait
+for such an acknowledge. This is safe, because a block in reset holds no entries.
+
+7. Register port
+================
+
+The register port is a four-phase handshake on cfg_clk with an 8-bit word index and 32-bit data. The requester
+holds rg_req, rg_write, rg_addr and rg_wdata stable until rg_ack rises and starts a new request only after
+rg_ack has fallen. The handshake has no fixed latency. The register map is given in VMOU Interface, section 7.
+
+8. Scan
+=======
+
+The block has nine scan chains, stitched by location after placement. Their ports are given in the following
+table.
+
+===================  ============  =============  ========
+Chain                Input         Output         Clock
+===================  ============  =============  ========
+Core chains 0 to 7   scan_in[7:0]  scan_out[7:0]  core_clk
+Register port chain  scan_in[8]    scan_out[8]    cfg_clk
+===================  ============  =============  ========
+
+Scan shift runs at 100 MHz on both clocks with scan_en = 1. scan_en is also the test enable of every clock
+gate, so every scan flop is clocked in shift. The flops of the two reset synchronizers are not on any chain.
+The chain lengths come from the flow and are to be delivered with the netlist.
+
+9. Power and IR drop
+====================
+
+The block's grid is fed from bump sites on a 50 um pitch for each rail, with the two rails offset by 25 um.
+The static drop inside the block is at most 3% per rail, measured from those sites, with 1.2 mW assumed for
+each of the eight SRAM macros, 9.6 mW in all. The power of the standard cells comes from the activity of the
+sustained workload run and is to be measured. The drops of the levels add, so the chip must hold the drop of
+its own grid down to the block's bump sites within what the chip's budget leaves after the block's 3%.
+
+10. Hand-off views
+==================
+
+The views for chip integration are built from a clean checkout of the repository. Their status is given in the
+following table. Timing in the Liberty views that involves the macros rests on their typical-only view and is
+an estimate.
+
+==============================  ===============  ===============
+View                            870 MHz base     909 MHz ECO
+==============================  ===============  ===============
+GDS                             to be delivered  to be delivered
+LEF abstract                    to be delivered  to be delivered
+Liberty, slow and fast corners  to be delivered  to be delivered
+Netlist                         to be delivered  to be delivered
+SPEF, slow and fast corners     to be delivered  to be delivered
+SDC                             to be delivered  to be delivered
+ECO script                                       to be delivered
+==============================  ===============  ===============
+
+The register map is given in VMOU Interface, section 7, and the pin order in VMOU Interface, section 10.

@@ -1,0 +1,647 @@
+.. ==========================================================================
+.. spec.rst  Block specification of the VMOU
+.. ==========================================================================
+
+========================
+VMOU Block Specification
+========================
+
+1. Design
+=========
+
+The vector memory-ordering unit (VMOU) is placed in each vector core, beside the load/store unit (LSU). It
+takes decoded vector loads, stores, fences, acquires and releases from vector issue, gives each op one of 64
+in-flight entries, orders the ops within eight ordering domains and commits them in order within each domain.
+In every cycle two coherence invalidations from the L2 slice are compared against the line range of every
+entry. A load or acquire that is hit before it commits is marked, and its element groups are issued again from
+their address records.
+
+An element group is the unit of work that the LSU executes and completes. An op carries 1 to 8 groups, and a
+fence carries none. Physical addresses are 40 bits wide and lines are 64 bytes long, so a line address has 34
+bits.
+
+The block is flat, with the top module vmou, and is built in ASAP7 with eight SRAM macros. The first stepping
+runs core_clk at 870 MHz. The second stepping runs it at 909 MHz, which is reached by a timing ECO on the
+frozen 870 MHz database.
+
+The main figures of the block are given in the following table.
+
+===================  ===================================================
+Figure               Value
+===================  ===================================================
+In-flight entries    64 (ENTRIES, legal from 48 to 64)
+Ordering domains     8
+Groups per op        1 to 8, none for a fence
+LSU lanes            2, with 4 issue credits each
+Intake rate          1 op per cycle
+Completion rate      2 groups per cycle
+Invalidation rate    2 lookups per cycle
+Snoop acknowledge    4 cycles after arrival (at most 5)
+Domain hold release  3 cycles after the draining completion (at most 4)
+core_clk             870 MHz (first stepping), 909 MHz (second stepping)
+cfg_clk              200 MHz, asynchronous to core_clk
+Size                 about 51,600 cells and 8 SRAM macros (estimate)
+Outline              about 183 um by 108 um (estimate)
+===================  ===================================================
+
+2. Function
+===========
+
+2.1 Intake
+----------
+
+Vector issue offers one op per cycle on a valid/ready handshake. Each op is 160 bits wide. Intake registers
+the op, decodes it, selects the lowest-numbered free entry and computes the low and high line bounds of the
+op. The entry, its bounds and its metadata are written in the second intake stage.
+
+2.2 Range CAM
+-------------
+
+The range CAM holds the low and high line bound of each entry, 34 bits each, in flops. In every cycle it
+compares both invalidation lines against every entry. A bypass compares them against the op in the second
+intake stage as well, because that op is not yet in the CAM.
+
+2.3 Ordering trackers
+---------------------
+
+Each of the eight domains has a tracker that counts the outstanding groups of the domain and holds its barrier
+state. A fence or acquire holds the younger ops of its domain until the older groups have completed. A release
+waits until the older groups of its domain have completed.
+
+2.4 Completion and commit
+-------------------------
+
+The LSU returns up to two group completions per cycle, which set the done bits of their groups. An op commits
+when its groups are done and every older op of its domain has committed. Commits leave in intake order within
+each domain, at most one per cycle, and each commit frees its entry.
+
+2.5 Replay
+----------
+
+An invalidation that hits a valid, uncommitted load or acquire marks its entry. The marked entry waits until
+each of its groups has been issued once and every issued group has completed, and then issues all its groups
+again from the address records.
+
+2.6 Register port
+-----------------
+
+A four-phase request/acknowledge port on cfg_clk, with an 8-bit word address and 32-bit data, reads and writes
+a register bank in core_clk. The bank holds identification, configuration, a control bit that stops intake,
+status and event counters.
+
+3. Units and pipeline
+=====================
+
+The block contains the units in the following table. Each unit is a module in a file of its own. ENTRIES sets
+the entry count and the depth of every per-entry structure.
+
++--------------------+----------------------------------+------------------------------------------------------+
+| Unit               | Module                           | Function                                             |
++====================+==================================+======================================================+
+| Intake             | vmou_intake                      | Input register, op decode, free-entry select, line   |
+|                    |                                  | bounds, allocation writes                            |
++--------------------+----------------------------------+------------------------------------------------------+
+| Range CAM          | vmou_range_cam, vmou_cam_entry   | Bounds of each entry in flops, two search ports,     |
+|                    |                                  | compare with the op being allocated                  |
++--------------------+----------------------------------+------------------------------------------------------+
+| Snoop pipeline     | vmou_snoop                       | North input and acknowledge registers, broadcast     |
+|                    |                                  | registers, hit reduction, marks                      |
++--------------------+----------------------------------+------------------------------------------------------+
+| Entry table        | vmou_entry_table                 | Valid, kind, domain, issued and done bits per group, |
+|                    |                                  | replay marks, per-domain age links                   |
++--------------------+----------------------------------+------------------------------------------------------+
+| Ordering trackers  | vmou_domain (8 instances)        | Outstanding-group counter, barrier state, hold       |
+|                    |                                  | output                                               |
++--------------------+----------------------------------+------------------------------------------------------+
+| Fence hold queue   | vmou_fence_queue                 | Parked ops in per-domain order, held in two 64x64    |
+|                    |                                  | macros                                               |
++--------------------+----------------------------------+------------------------------------------------------+
+| Address generation | vmou_agen, vmou_issue            | Group addresses, record writes, two-lane LSU issue   |
+| and issue          |                                  | with reissue first                                   |
++--------------------+----------------------------------+------------------------------------------------------+
+| Completion and     | vmou_commit                      | Done bits from two completions, in-order commit per  |
+| commit             |                                  | domain, entry free                                   |
++--------------------+----------------------------------+------------------------------------------------------+
+| Replay             | vmou_replay                      | Queue of marked entries, record reads, reissue,      |
+|                    |                                  | replay notice                                        |
++--------------------+----------------------------------+------------------------------------------------------+
+| Register port      | vmou_reg_port, vmou_regs         | cfg_clk port, request and acknowledge crossing,      |
+|                    |                                  | register bank in core_clk                            |
++--------------------+----------------------------------+------------------------------------------------------+
+| Wrappers           | vmou_ram_128x64, vmou_ram_64x64, | SRAM macros, integrated clock gates, synchronizers   |
+|                    | vmou_clock_gate, vmou_sync,      |                                                      |
+|                    | vmou_reset_sync                  |                                                      |
++--------------------+----------------------------------+------------------------------------------------------+
+
+Stages are counted from cycle t, the cycle in which a transfer is seen at the pins. Every input is registered
+before it is decoded, and every output is driven by a flop. The stages of the four main paths are given in the
+following table.
+
++----------------+------------------------+------------------------+------------------------+----------------+
+| Path           | t+1                    | t+2                    | t+3                    | t+4            |
++================+========================+========================+========================+================+
+| Intake (I)     | Decode, free-entry     | Allocation writes at   | Entry valid in the CAM |                |
+|                | select, bounds into a  | the end of the cycle   |                        |                |
+|                | register (I1)          | (I2)                   |                        |                |
++----------------+------------------------+------------------------+------------------------+----------------+
+| Snoop (S)      | Input register loads   | Compare against the    | Hit reduction, marks   | sn_ack and     |
+|                | the four column        | CAM and against the op | written, acknowledge   | sn_hit at the  |
+|                | broadcast registers    | in I2 (S2)             | register (S3)          | pins           |
+|                | (S1)                   |                        |                        |                |
++----------------+------------------------+------------------------+------------------------+----------------+
+| Completion (C) | Done bits, domain      | Counter update, zero   | ls_hold at the pins    |                |
+|                | decoded from the tag   | detect, hold register  |                        |                |
+|                | (C1)                   | (C2)                   |                        |                |
++----------------+------------------------+------------------------+------------------------+----------------+
+| Commit (K),    | K2                     | K3                     | Check marks and S3     | cm_valid at    |
+| selected in t  |                        |                        | hits, commit final     | the pins       |
+|                |                        |                        | (K4)                   |                |
++----------------+------------------------+------------------------+------------------------+----------------+
+
+3.1 Snoop acknowledge
+---------------------
+
+An invalidation that arrives in cycle t is acknowledged on sn_ack in cycle t+4, with sn_hit in the same cycle.
+The specification's limit is 5 cycles, and the L2 slice relies on it.
+
+The ordering point of an invalidation is its arrival cycle t. It is compared against every entry whose intake
+handshake was in cycle t or earlier and whose commit was not selected before cycle t. In S2 the CAM holds
+every op whose handshake was in cycle t-1 or earlier, and one comparator pair per lane compares the op in I2,
+which arrived in cycle t. For the entry that this op is written to, the S2 result is the bypass compare
+alone. The CAM compare of that entry is discarded, because the CAM still holds the bounds of the previous op
+of the entry, and it can cause neither a mark nor sn_hit. If the bounds ever need a second intake cycle, the
+bypass covers each stage that holds bounds not yet in the CAM.
+
+3.2 Domain hold release
+-----------------------
+
+A completion seen in cycle t sets its done bit in C1. The counter and its zero detect are updated in C2, and
+ls_hold falls at the pins in cycle t+3 when that completion drains the domain. The specification's limit is 4
+cycles.
+
+3.3 Commit window
+-----------------
+
+A commit is selected in cycle x and becomes final in K4, in cycle x+3. By then the marks of every invalidation
+that arrived by cycle x-1 are written, and the S3 hits of one that arrived in cycle x are read. An entry that
+is marked or hit at that point is not committed, and neither is any younger selection of its domain. They are
+selected again later. An invalidation that arrives after cycle x does not affect the commit. cm_valid appears
+at the pins in cycle x+4, and the entry is free from cycle x+5.
+
+4. Ordering and replay rules
+============================
+
+4.1 Domain counter
+------------------
+
+Each domain counts its outstanding groups in a 10-bit counter. The counter adds the groups of an op when the
+op is released to address generation, adds them again when the entry is reissued, and subtracts up to two
+completions per cycle. A group is outstanding until the completion of its last issue. A reissue uses the same
+add input as a release, so a release to address generation waits one cycle when a reissue is taken in the same
+cycle.
+
+A domain is drained when its count is zero, no load or acquire of the domain that has been released to address
+generation is marked, and none has a hit in S3. The mark condition keeps a barrier from ending while an older
+access still has to be reissued. Parked ops are younger than the barrier that holds them, so their marks are
+left out of the condition. A marked parked op would otherwise keep that barrier in hold while the barrier
+keeps the op parked, and the domain would deadlock.
+
+The counter is a recurrence of a 10-bit count with one add of 0 to 8 and two subtracts of 0 or 1. It is built
+as one carry-save step and one 10-bit add, with the zero detect in parallel with the add, all from registered
+inputs.
+
+4.2 Barriers and parking
+------------------------
+
+- An acquire of domain d always raises ls_hold[d] when it is released to address generation, because its
+  own groups are counted. A fence raises ls_hold[d] only if the count of d is non-zero at its release.
+  Otherwise it takes effect at once, with no hold.
+- ls_hold[d] falls on the C2 zero detect, 3 cycles after the completion that drains the domain. For an
+  acquire this is the last completion among its own groups and the older groups of d. While ls_hold[d] is
+  high, no younger op of domain d is released to address generation.
+- A release does not drive ls_hold. It waits in a per-domain register until the count of its domain is zero
+  and then goes first to address generation. Only a reissue in the same cycle goes before it.
+- An op of domain d is parked in the fence hold queue while d has a fence or acquire in hold, a release
+  waiting, or any op already parked. Parked ops are not counted. They leave in order, at most one per cycle,
+  and each parked barrier takes effect before any younger op of its domain passes it. The ops of one domain
+  therefore reach address generation in age order.
+
+4.3 Replay
+----------
+
+- An invalidation hit marks a valid, uncommitted load or acquire whatever its issue state, so an op whose
+  intake handshake was in the arrival cycle of the invalidation is marked too. Stores, releases and fences
+  are never marked. Hits and marks are gated by the entry's valid bit, so a free entry is never marked.
+- A marked entry replays once each of its groups has been issued at least once and every issued group has
+  completed. It then clears its mark and done bits, gives the replay notice, and issues all its groups again
+  from the address records. It commits only after the reissued groups have completed.
+- A mark that arrives during a replay causes one more replay after the reissued groups complete.
+
+4.4 Commit and store visibility
+-------------------------------
+
+- Commit order is the intake order within each domain. Across domains the order is free. At most one op
+  commits per cycle.
+- A load, store, acquire or release commits once all its groups have completed, after any replay, and every
+  older op of its domain has committed. A fence commits once every older op of its domain has committed.
+- Issuing the groups of a store only stages them in the LSU. The LSU makes a store or release visible only
+  after its commit appears on the commit interface, which is routed to the LSU as well as to vector issue.
+- Commit waits for every replay of an older entry, so a replay cannot move an older read after a younger
+  store becomes visible. Younger loads may issue as soon as the hold falls, because the range CAM replays
+  them if they are hit before they commit.
+
+5. Memories
+===========
+
+Eight SRAM macros of the ASAP7 platform are used, each behind a wrapper. They are synchronous register files
+with one read and one write port, a one-cycle read and all pins on one long edge in M4. Both clocks of each
+macro are core_clk. Their Liberty view is characterized at the typical corner only, so every figure that rests
+on it is an estimate, and sign-off applies a 10% derate to it. The macros are listed in the following table.
+
+======================  ==================  ============  ============  ==================  =============================
+Instance                Macro               Words x bits  Size (um)     Written by          Read by
+======================  ==================  ============  ============  ==================  =============================
+Address records 0 to 3  fakeregfile_128x64  128 x 64      8.36 x 33.60  address generation  replay, two groups per cycle
+Fence hold queue 0, 1   fakeregfile_64x64   64 x 64       8.36 x 28.00  intake              release to address generation
+Metadata A, B           fakeregfile_64x64   64 x 64       8.36 x 28.00  intake              A by commit, B by replay
+======================  ==================  ============  ============  ==================  =============================
+
+Group g of entry e is held in address-record bank g[1:0] at address {e, g[2]}. The two groups that one op
+writes or reads in a cycle therefore lie in different banks, and address generation and replay each move two
+groups per cycle. A parked op takes one 128-bit word at the address of its entry, with bits 63:0 in queue
+macro 0 and bits 127:64 in queue macro 1. Both metadata macros hold the same 64-bit word per entry, so that
+commit and replay can read in the same cycle. The word formats are given in VMOU Interface, section 5.
+
+A read and a write of the same address in one cycle return the old data, and the RTL does not rely on a bypass
+through the macro. The macro list fixes these sizes, so ENTRIES is legal from 48 to 64 only.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+The block has two clocks. cfg_clk clocks the ``rg_*`` port registers and the acknowledge synchronizer.
+core_clk clocks everything else, including the request synchronizer and the register bank. The periods and
+uncertainties are given in the following table.
+
+========  =====  ===================================  =================  ================
+Clock     Mode   Period                               Setup uncertainty  Hold uncertainty
+========  =====  ===================================  =================  ================
+core_clk  func   1.149 ns (870 MHz), first stepping   34.5 ps (3%)       8 ps
+core_clk  func   1.100 ns (909 MHz), second stepping  34.5 ps (3.1%)     8 ps
+cfg_clk   func   5.0 ns (200 MHz), asynchronous       150 ps (3%)        8 ps
+both      shift  10 ns (100 MHz)                      300 ps (3%)        8 ps
+========  =====  ===================================  =================  ================
+
+One limit of the specification covers both core_clk targets, so the second stepping keeps 34.5 ps of setup
+uncertainty, which is 3.1% of its period.
+
+The register port is the only crossing. A request crosses into core_clk as a level through a two-flop
+synchronizer, with address, write flag and write data held stable and qualified by it. The acknowledge returns
+to cfg_clk the same way, with the read data held stable.
+
+6.2 Resets
+----------
+
+core_rst_n and cfg_rst_n are active low. Each is asserted asynchronously and released through a two-flop reset
+synchronizer in its own domain. All other flops reset synchronously behind the synchronizer, because no ASAP7
+scan flop has an asynchronous reset, so each clock must run at least 4 cycles with its reset low. Every valid,
+ready and acknowledge output, and also sn_hit and ls_hold, is forced low after its flop by the asserted reset
+of its domain. No transfer therefore completes at or after the assertion, and no core output shows anything
+while core_clk's domain is in reset. No port accepts a transfer while the logic behind it is in reset.
+
+A reset of core_clk's domain alone stops the core. vi_ready is low, no group is issued, no op commits, ls_hold
+is 0, sn_ack, sn_hit and ls_rpl_valid are low, and invalidations and completions are dropped. When the reset
+ends, every entry is free, every count is zero, each lane holds 4 credits, and CTRL and the counters are at
+their reset values. The LSU must be reset together with this domain, because it loses its outstanding groups.
+The core side's request synchronizer, acknowledge and read-data registers are reset by cfg_rst_n, synchronized
+into core_clk, and not by core_rst_n. A register handshake in progress therefore completes. A write whose bank
+update came before the reset is lost with the reset of the bank, and a request made during the reset is served
+after it ends.
+
+A reset of cfg_clk's domain alone stops the register port. rg_ack is low and rg_req is ignored. The core
+side's port registers are reset through the synchronized cfg_rst_n, so a handshake in progress is abandoned on
+the cfg side, while a write that the bank had already taken stays. The core function is not disturbed.
+
+6.3 Modes
+---------
+
+The modes are func and shift. In shift both clocks run at 10 ns and scan_en is 1. The ``sn_*`` ports keep
+their 65% budget in shift, and the scan ports have 50% of the shift period. The other ports are not timed in
+shift.
+
+6.4 Scan and clock gating
+-------------------------
+
+Every flop except those of the reset synchronizers is a scan flop. Eight core_clk chains (scan_in[7:0] to
+scan_out[7:0]) and one cfg_clk chain (scan_in[8] to scan_out[8]) are stitched by location after global
+placement, so no chain mixes clocks and none ends on the first stage of a synchronizer. In the RTL scan_out is
+tied low and scan_in is not read.
+
+Clocks are gated only through vmou_clock_gate, which holds the kit's integrated clock gate (ICGx1_ASAP7_75t_L)
+with scan_en on its test enable, so every gated flop is clocked in shift. Every CAM entry has a gate of its
+own, and so does each pipeline group that has a valid bit.
+
+7. Timing budget
+================
+
+7.1 Register to register
+------------------------
+
+Flops and clock buffers are LVT. At SS an LVT scan flop (SDFHx1) takes about 73 ps from clock to output and
+needs 24 ps of setup, 97 ps together, where an RVT one takes 135 ps. The path budget at both frequencies is
+derived in the following table.
+
+==================================================  ==========  ==========
+Item (ps)                                           870 MHz     909 MHz
+==================================================  ==========  ==========
+Period                                              1149        1100
+Setup uncertainty                                   -34.5       -34.5
+Scan flop, clock to output and setup                -97         -97
+5% derate                                           about -51   about -48
+Left for logic and wire, flop to flop               about 965   about 920
+Clock-gate enable setup and early clock             about -110  about -110
+Left for logic and wire, flop to clock-gate enable  about 855   about 810
+==================================================  ==========  ==========
+
+An integrated clock gate needs about 60 ps of enable setup and sees its clock 30 to 50 ps before the flops it
+drives, which is where the 110 ps come from. The RTL is pipelined so that no flop endpoint needs more than 800
+ps and no clock-gate enable more than 700 ps of placed logic at SS. That leaves the ECO about 120 ps at 909
+MHz on flop endpoints and about 110 ps on clock-gate enables, without RTL changes.
+
+7.2 Macros
+----------
+
+The macros read in 218 ps, or 240 ps with the 10% derate, and their read data is registered beside the macro.
+With 24 ps of setup and 34.5 ps of uncertainty this leaves about 800 ps at 909 MHz for the wire to that
+register. Each macro input needs 50 ps of hold, or 55 ps derated, so hold buffers are planned in the pin
+channels for the 632 live macro inputs (the write masks are tied high). These figures rest on the typical-only
+view and are estimates.
+
+7.3 Ports
+---------
+
+Port budgets are input and output delays as a share of the period of the port's clock, counted from the mean
+clock arrival at the registers. The share outside the block belongs to the neighbouring block, and the rest is
+left for the wire and buffers between pin and register. Inputs are driven by BUFx2_ASAP7_75t_R and outputs
+carry 5 fF. The budgets are given in ps in the following table.
+
+==================  =============  ========================  ========================  ======================
+Ports               Outside share  870 MHz outside / inside  909 MHz outside / inside  Shift outside / inside
+==================  =============  ========================  ========================  ======================
+``sn_*``            65%            747 / 402                 715 / 385                 6500 / 3500
+``vi_*``            40%            460 / 689                 440 / 660                 not timed
+``cm_*``            50%            575 / 575                 550 / 550                 not timed
+``ls_*``            45%            517 / 632                 495 / 605                 not timed
+``rg_*`` (cfg_clk)  50%            2500 / 2500               2500 / 2500               not timed
+``scan_*``          50%            not timed                 not timed                 5000 / 5000
+==================  =============  ========================  ========================  ======================
+
+The north ports are the tightest. At 870 MHz an input keeps about 344 ps from pin to flop once uncertainty and
+setup are taken from the 402 ps, and an output keeps about 295 ps from flop to pin once uncertainty and clock
+to output are taken. At 909 MHz these are about 327 ps and 278 ps. The snoop input and acknowledge registers
+are therefore placed at the north edge, with nothing but wire and buffers between pin and flop.
+
+8. Size estimate
+================
+
+The planned cells by unit, before scan and repair buffers, are given in the following table.
+
+==============================================================  =====  ===========
+Unit                                                            Flops  Logic cells
+==============================================================  =====  ===========
+Range CAM (64 bound pairs, 256 comparators of 34 bits, bypass)  4,500  24,000
+Entry table and snoop pipeline                                  2,300  7,500
+Intake, address generation, issue                               900    5,000
+Trackers, fence queue control, commit, replay                   600    4,000
+Register port and bank                                          600    1,200
+Hold buffers on macro inputs                                           1,000
+Total                                                           8,900  42,700
+==============================================================  =====  ===========
+
+The total is about 51,600 cells, against the specification's ceiling of 100,000. With the platform's don't-use
+list (no xp or x1p sizes) they take about 7,200 um2, or about 0.14 um2 per cell. Cells are counted at the
+first synthesis, and ENTRIES is then set within 48 to 64 to come nearest 50,000. If the count stays far off at
+64, the planned size in this section is corrected rather than padded.
+
+9. Floorplan and clocking
+=========================
+
+9.1 Outline
+-----------
+
+The core is sized at 47% utilization, because the snoop broadcast limits wiring, with a width to height ratio
+of 1.7. The derivation is given in the following table. It is an estimate until the outline is set again from
+the first synthesized area with scan flops.
+
+===============================================  =====================
+Item                                             Area (um2)
+===============================================  =====================
+Standard cells (section 8, estimate)             7,200
+4 address-record macros, 8.36 um x 33.60 um      1,124
+4 queue and metadata macros, 8.36 um x 28.00 um  936
+Total                                            9,260
+Core at 47% utilization                          19,700
+Outline at 1.7 to 1                              about 183 um x 108 um
+===============================================  =====================
+
+Signals are routed on M1 to M7. M8 and M9 carry power only.
+
+9.2 Placement
+-------------
+
+The block is placed along its data flow, in the regions below.
+
+- The north strip holds the snoop input, broadcast and acknowledge registers, along the ``sn_*`` pins.
+- The middle band holds the range CAM, as four columns of 16 entries, with the bound registers of each entry
+  beside its four comparators. The broadcast runs north to south down each column. Soft blockages keep the
+  band at a lower density than the rest.
+- South of the CAM lie the entry table and the ordering trackers, with the completion registers between them
+  and the south pins.
+- East of centre on the south edge, the four address-record macros stand as two back-to-back pairs, flush
+  with the edge, with their pins facing the issue and replay logic between and beside them.
+- In the south-west corner, the fence hold queue and metadata macros stand as two columns of two, flush with
+  the west and south edges, with pins facing east and a channel of standard cells on each pin side.
+- Above those macros, the intake and commit logic lies along the ``vi_*`` and ``cm_*`` pins of the west
+  edge.
+- The east side holds the register port, register bank and synchronizers, beside the clock, reset and scan
+  pins.
+
+Macros keep orientation R0 or MY, because their M4 pins must stay horizontal. Each macro has a halo and a
+routing channel on its pin side, where the hold buffers are placed.
+
+9.3 Pins
+--------
+
+The signal pins per edge are counted in the following table. The pin order is given in VMOU Interface,
+section 10.
+
+=====  ==============================  ====  ================  ===============
+Edge   Ports                           Pins  Edge length (um)  Mean pitch (um)
+=====  ==============================  ====  ================  ===============
+North  ``sn_*``                        74    183               2.47
+West   ``vi_*``, ``cm_*``              195   108               0.55
+South  ``ls_*``                        199   183               0.92
+East   ``rg_*``, clocks, resets, scan  98    108               1.10
+Total                                  566
+=====  ==============================  ====  ================  ===============
+
+The west pins lie above the macro columns of the south-west corner, which are 56 um tall before their halo.
+That leaves about 50 um for 195 pins, about 0.26 um per pin, which is more than five M4 tracks.
+
+9.4 Power grid
+--------------
+
+The grid has M1 and M2 rails, M5 and M6 straps, straps over every macro that reach its M4 pins, and an M8 and
+M9 mesh. The mesh is fed at bump sites on a 50 um pitch for each rail, with the two rails offset by 25 um, and
+these sites are given to sign-off as source points. The static drop is at most 3% per rail, with 1.2 mW
+assumed for each macro.
+
+9.5 Clock trees
+---------------
+
+core_clk and cfg_clk enter at the east edge, and each has a tree of its own, built from LVT buffers after
+placement. The clock gates of section 6.4 are the only gating. Port budgets are counted from the mean clock
+arrival at the registers, so the insertion delay is not charged to the ports. The clock trees are frozen with
+the rest of the base at netlist freeze, and their skew and insertion delay are measured by the project's own
+script (section 11).
+
+10. Sign-off and ECO
+====================
+
+The base is signed off at 870 MHz and the ECO database at 909 MHz, under the same limits, in the modes func
+and shift. Setup is checked at SS (0.63 V, 100 C) with 5% OCV, and hold at both the slow and the fast corner.
+SLVT cells are at most 35% of the cells before and after the ECO, and the base is closed with at most 25% SLVT
+so that the ECO has room to swap.
+
+At netlist freeze the RTL, macros, pins, power grid and clock tree of the base are frozen. Each ECO round on
+the routed base may resize, swap Vt, buffer, or move cells by at most 10 um, on at most 5% of the instances,
+and records WNS, TNS and the instances touched. The ECO netlist is proved equivalent to the frozen RTL.
+
+11. Verification
+================
+
+The ordering and replay rules are model-checked in Murphi before their RTL. One model covers the messages
+(allocation, issue, completion, invalidation, commit, replay and barriers) with two entries, two domains and
+two groups. The other covers the snoop, intake and commit pipelines cycle by cycle, with the S2 bypass and the
+commit block. Each counterexample becomes a test. The testbench is self-checking against a reference model
+written from this specification and from the VMOU Interface.
+
+The results are recorded in the following table as the runs complete. A figure that rests on the typical-only
+SRAM view is marked as an estimate.
+
++------------------------------------+----------------------------+----------------------------+------------------+
+| Item                               | Run                        | Target                     | Result           |
++====================================+============================+============================+==================+
+| Message model (ownership, data,    | make model                 | no error                   | to be measured   |
+| order, deadlock)                   |                            |                            |                  |
++------------------------------------+----------------------------+----------------------------+------------------+
+| Pipeline model                     | make model                 | no error                   | to be measured   |
++------------------------------------+----------------------------+----------------------------+------------------+
+| Directed tests                     | +test=barriers,            | pass                       | to be measured   |
+|                                    | +test=replay,              |                            |                  |
+|                                    | +test=credits,             |                            |                  |
+|                                    | +test=core_reset,          |                            |                  |
+|                                    | +test=cfg_reset            |                            |                  |
++------------------------------------+----------------------------+----------------------------+------------------+
+| Ops accepted per 1,000 cycles      | +test=workload             | at least 1000              | to be measured   |
++------------------------------------+----------------------------+----------------------------+------------------+
+| Completions per 1,000 cycles       | +test=workload             | at least 2000              | to be measured   |
++------------------------------------+----------------------------+----------------------------+------------------+
+| Invalidations per 1,000 cycles     | +test=workload             | at least 2000              | to be measured   |
++------------------------------------+----------------------------+----------------------------+------------------+
+| Largest snoop_ack_cycles           | every bench run            | at most 5 (design 4)       | to be measured   |
++------------------------------------+----------------------------+----------------------------+------------------+
+| Largest hold_release_cycles        | every bench run            | at most 4 (design 3)       | to be measured   |
++------------------------------------+----------------------------+----------------------------+------------------+
+| Cells and cell area                | first synthesis            | about 51,600 cells, 7,200  | to be measured   |
+|                                    |                            | um2                        |                  |
++------------------------------------+----------------------------+----------------------------+------------------+
+| Utilization at the floorplan       | project script             | 47%                        | to be measured   |
++------------------------------------+----------------------------+----------------------------+------------------+
+| Setup and hold, 870 MHz base       | sign-off                   | met                        | to be measured   |
++------------------------------------+----------------------------+----------------------------+------------------+
+| Setup and hold, 909 MHz ECO        | sign-off                   | met                        | to be measured   |
++------------------------------------+----------------------------+----------------------------+------------------+
+| SLVT share, base and ECO           | project script             | at most 25% for the base,  | to be measured   |
+|                                    |                            | 35% for both               |                  |
++------------------------------------+----------------------------+----------------------------+------------------+
+| Static IR drop per rail            | sign-off                   | at most 3% (estimate,      | to be measured   |
+|                                    |                            | macro power assumed)       |                  |
++------------------------------------+----------------------------+----------------------------+------------------+
+| Clock skew and insertion delay     | project script             | reported                   | to be measured   |
++------------------------------------+----------------------------+----------------------------+------------------+
+| Scan shift through every chain     | scan shift simulation      | pass                       | to be measured   |
++------------------------------------+----------------------------+----------------------------+------------------+
+| No unknown control output after    | four-state simulation      | pass                       | to be measured   |
+| reset                              |                            |                            |                  |
++------------------------------------+----------------------------+----------------------------+------------------+
+| ECO instances touched and move     | project script             | at most 5% per round, 10   | to be measured   |
+| distance                           |                            | um                         |                  |
++------------------------------------+----------------------------+----------------------------+------------------+
+
+12. Decisions
+=============
+
+The points in the following table are decided by this specification in addition to the block architecture.
+Each is listed with the section that holds it.
+
++------+----------------------------------------------------------------------------+--------------------------+
+| No.  | Decision                                                                   | Section                  |
++======+============================================================================+==========================+
+| 1    | ENTRIES is legal from 48 to 64, because the macro list stops at 64         | 5                        |
+|      | entries. Entry numbers are 6 bits wide for any ENTRIES.                    |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 2    | Op kinds 5 to 7 are reserved and handled exactly as a fence. cm_kind       | VMOU Interface, 3, 6.5   |
+|      | reports the kind field of every op as received, reserved kinds included.   |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 3    | Line bounds are inclusive and computed on 41 bits. An op that wraps past   | VMOU Interface, 3        |
+|      | the top of the address space has the whole line space as its range.        |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 4    | The op, tag, record, queue and metadata formats are fixed, and group g of  | VMOU Interface, 3 to 5   |
+|      | entry e is held in bank g[1:0] at address {e, g[2]}.                       |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 5    | An op takes the lowest-numbered free entry. An entry is free from the      | VMOU Interface, 6.1      |
+|      | cycle after its cm_valid, and vi_ready rises no later than 2 cycles after  |                          |
+|      | that cm_valid.                                                             |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 6    | sn_hit reports that the invalidation hit at least one valid, uncommitted   | VMOU Interface, 6.2      |
+|      | load or acquire, including one that arrived with it.                       |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 7    | For the entry being allocated in I2, the S2 result is the bypass compare   | 3.1                      |
+|      | alone, and the CAM compare of that entry is discarded.                     |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 8    | Each lane starts with 4 credits, and a credit returned at 4 is dropped.    | VMOU Interface, 6.3      |
+|      | Two groups of one op issue together where possible.                        |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 9    | At most one op commits per cycle. An invalidation that arrives by the      | 3.3                      |
+|      | selection cycle of a commit cancels it, and a later one does not.          |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 10   | A reissue goes to address generation before a release in the same cycle,   | 4.1                      |
+|      | and the release waits one cycle.                                           |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 11   | The drain of a domain considers marks on loads and acquires that have been | 4.1                      |
+|      | released to address generation only.                                       |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 12   | An acquire always raises ls_hold at its release to address generation. A   | 4.2                      |
+|      | fence raises it only if its domain count is non-zero at its release.       |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 13   | A marked entry replays only after each of its groups has been issued once  | 4.3                      |
+|      | and every issued group has completed.                                      |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 14   | The register map and its four-phase handshake are fixed, and a write to a  | VMOU Interface, 7        |
+|      | counter wins over an increment in the same cycle.                          |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 15   | A reset of core_clk's domain alone lets a register handshake in progress   | 6.2                      |
+|      | complete. A reset of cfg_clk's domain alone abandons it.                   |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 16   | sn_hit and ls_hold are forced low after their flops by core_rst_n, as the  | 6.2                      |
+|      | valid, ready and acknowledge outputs are.                                  |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 17   | A macro read and write of one address in the same cycle return the old     | 5                        |
+|      | data.                                                                      |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 18   | SRAMs and clock gates are used only through their wrappers, and every CAM  | 5, 6.4                   |
+|      | entry has a clock gate of its own.                                         |                          |
++------+----------------------------------------------------------------------------+--------------------------+
