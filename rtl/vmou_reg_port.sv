@@ -1,0 +1,173 @@
+// ============================================================================
+// vmou_reg_port.sv
+// Register port, clock crossings and register bank
+// ============================================================================
+
+module vmou_reg_port #(
+  parameter int ENTRIES = 64
+) (
+  input  logic        cfg_clk,
+  input  logic        cfg_rst_n,
+  input  logic        core_clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        rg_req,
+  input  logic        rg_write,
+  input  logic [7:0]  rg_addr,
+  input  logic [31:0] rg_wdata,
+  output logic        rg_ack,
+  output logic [31:0] rg_rdata,
+  input  logic        ev_alloc,
+  input  logic        ev_commit,
+  input  logic [1:0]  ev_snoop_hit,
+  input  logic        ev_replay,
+  input  logic [6:0]  stat_in_use,
+  input  logic [7:0]  stat_hold,
+  input  logic [7:0]  stat_parked,
+  input  logic        stat_replay_pending,
+  input  logic [79:0] stat_domain_count,
+  output logic        ctrl_intake_stop
+);
+
+  logic        cfg_rst_n_sync;
+  logic        cfg_rst;
+  logic        req_cfg;
+  logic        write_cfg;
+  logic [7:0]  addr_cfg;
+  logic [31:0] wdata_cfg;
+  logic        ack_cfg;
+  logic [31:0] rdata_cfg;
+
+  logic        port_rst_n;
+  logic        port_rst;
+  logic        req_core;
+  logic        ack_core;
+  logic        access;
+  logic        rdata_clk;
+  logic [31:0] rdata_core;
+  logic [31:0] bank_rdata;
+
+  // ==========================================================================
+  // cfg_clk side
+  // ==========================================================================
+
+  vmou_reset_sync u_cfg_reset (
+    .clk       (cfg_clk),
+    .rst_n_in  (cfg_rst_n),
+    .rst_n_out (cfg_rst_n_sync)
+  );
+
+  assign cfg_rst = ~cfg_rst_n_sync;
+
+  // port registers
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst) begin
+      req_cfg <= 1'b0;
+    end else begin
+      req_cfg <= rg_req;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    write_cfg <= rg_write;
+    addr_cfg  <= rg_addr;
+    wdata_cfg <= rg_wdata;
+  end
+
+  // acknowledge crossing
+  vmou_sync u_ack_sync (
+    .clk (cfg_clk),
+    .rst (cfg_rst),
+    .d   (ack_core),
+    .q   (ack_cfg)
+  );
+
+  // read data
+  // rdata_core is sampled without a synchronizer. It changes only at an
+  // access, before ack_core rises, and then holds until the next request,
+  // so it has settled for a full cycle when ack_cfg rises.
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst) begin
+      rdata_cfg <= 32'd0;
+    end else begin
+      rdata_cfg <= rdata_core;
+    end
+  end
+
+  assign rg_ack   = ack_cfg & cfg_rst_n;
+  assign rg_rdata = rdata_cfg;
+
+  // ==========================================================================
+  // core_clk side
+  // ==========================================================================
+
+  // The port registers follow cfg_rst_n, not the core reset, so that a
+  // handshake in progress survives a core reset.
+  vmou_reset_sync u_port_reset (
+    .clk       (core_clk),
+    .rst_n_in  (cfg_rst_n),
+    .rst_n_out (port_rst_n)
+  );
+
+  assign port_rst = ~port_rst_n;
+
+  // request crossing
+  vmou_sync u_req_sync (
+    .clk (core_clk),
+    .rst (port_rst),
+    .d   (req_cfg),
+    .q   (req_core)
+  );
+
+  // one access per request, held off while the bank is in reset
+  assign access = req_core & ~ack_core & ~rst;
+
+  always_ff @(posedge core_clk) begin
+    if (port_rst) begin
+      ack_core <= 1'b0;
+    end else if (access) begin
+      ack_core <= 1'b1;
+    end else if (!req_core) begin
+      ack_core <= 1'b0;
+    end
+  end
+
+  // read data
+  vmou_clock_gate u_rdata_gate (
+    .clk         (core_clk),
+    .enable      (access | port_rst),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    if (port_rst) begin
+      rdata_core <= 32'd0;
+    end else begin
+      rdata_core <= bank_rdata;
+    end
+  end
+
+  // register bank
+  vmou_regs #(
+    .ENTRIES (ENTRIES)
+  ) u_regs (
+    .core_clk            (core_clk),
+    .rst                 (rst),
+    .write               (access & write_cfg),
+    .addr                (addr_cfg),
+    .wdata               (wdata_cfg),
+    .rdata               (bank_rdata),
+    .ev_alloc            (ev_alloc),
+    .ev_commit           (ev_commit),
+    .ev_snoop_hit        (ev_snoop_hit),
+    .ev_replay           (ev_replay),
+    .stat_in_use         (stat_in_use),
+    .stat_hold           (stat_hold),
+    .stat_parked         (stat_parked),
+    .stat_replay_pending (stat_replay_pending),
+    .stat_domain_count   (stat_domain_count),
+    .ctrl_intake_stop    (ctrl_intake_stop)
+  );
+
+endmodule
