@@ -1,0 +1,83 @@
+# =============================================================================
+# tools.mk
+# Tool commands behind the flow's make targets
+# =============================================================================
+
+# The top Makefile names steps only; the commands that run them stand here.
+#   gatesyn  synthesis, reference netlist for equivalence
+#   laypnr   floorplan, power grid, placement (OpenROAD commands and odb)
+#   eqcheck  equivalence of a netlist against the RTL
+
+GATESYN ?= gatesyn
+LAYPNR  ?= laypnr
+EQCHECK ?= eqcheck
+
+# -----------------------------------------------------------------------------
+# Synthesis: $(call run_synthesis,OUT_DIR)
+# -----------------------------------------------------------------------------
+
+# Registers stay LVT (DONT_USE bars RVT and SLVT flops); logic takes LVT and RVT,
+# and SLVT is left to layout repair and the ECO.
+SYNTH_DONT_USE   := $(DONT_USE) *_ASAP7_75t_SL
+SYNTH_KEEP_UNITS := 50
+
+define run_synthesis
+mkdir -p $(1)
+SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(RTL)" SYNTH_LIBS="$(KIT_LIBS_SS)" \
+SYNTH_MACRO_LIBS="$(KIT_MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+SYNTH_SDC=$(SDC_FUNC) SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) \
+SYNTH_KEEP_UNITS=$(SYNTH_KEEP_UNITS) CORE_PERIOD_PS=$(SYNTH_PERIOD_PS) \
+$(GATESYN) --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1
+endef
+
+# -----------------------------------------------------------------------------
+# Layout: $(call run_layout,STAGE,SCRIPT,LOG)
+# -----------------------------------------------------------------------------
+
+# The run record turns the end checks of tools/layout_run.tcl into the exit
+# code, and --no-guess stops a run at a constraint that matches nothing. The
+# flow's own checks run inside the scripts.
+define run_layout
+FLOW_STAGE=$(1) FLOW_SCRIPT=$(2) $(LAYPNR) -no_splash -threads $(THREADS) \
+    --run-record $(basename $(3)).json --no-guess -exit tools/layout_run.tcl > $(3) 2>&1
+endef
+
+# -----------------------------------------------------------------------------
+# Equivalence: $(call run_equivalence,WORK_DIR,NETLIST,STAGES)
+# -----------------------------------------------------------------------------
+
+# eqcheck refuses paths through links and inputs in its working folder, so the
+# inputs are copied one folder below a real working folder. The scan outputs
+# are taken off both designs and scan_en is held at 0.
+EQUIV_BUDGET_S := 3600
+
+define run_equivalence
+rm -rf $(1) && mkdir -p $(1)/in
+cp $(2) $(1)/in/netlist_full.v
+cp -r $(3) $(1)/in/stages
+$(GATESYN) ref --top $(DESIGN) $(foreach l,$(KIT_LIBS_SS) $(KIT_MACRO_LIBS),--lib $(l)) \
+    --remove-port scan_out --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL) > $(1)/ref.log 2>&1
+python3 tools/strip_port.py scan_out < $(1)/in/netlist_full.v > $(1)/in/netlist.v
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+  "  - ['in/netlist.v', 'in/ref.v.boxes']" \
+  "verilog_design1_top: '$(DESIGN)'" \
+  "verilog_design2_top: '$(DESIGN)'" \
+  "liberty_files: [$(subst $(space),$(comma) ,$(foreach l,$(KIT_LIBS_SS) $(KIT_MACRO_LIBS),'$(l)'))]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: ['core_clk', 'cfg_clk']" \
+  "control_rule: off" \
+  "constants: {scan_en: 0}" \
+  "hints: ['in/stages']" \
+  "threads: $(THREADS)" \
+  "budget_wall_s: $(EQUIV_BUDGET_S)" \
+  "report_json: 'report.json'" \
+  > $(1)/job.yaml
+cd $(1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1
+endef
+
+space := $(subst ,, )
+comma := ,
