@@ -1,0 +1,134 @@
+# =============================================================================
+# settings.tcl
+# Layout settings of the VMOU block, by stage
+# =============================================================================
+
+# Lengths in um. scripts/check_floorplan.py reads the same values, so each
+# stays a plain 'set name value' line.
+
+# -----------------------------------------------------------------------------
+# Floorplan: outline
+# -----------------------------------------------------------------------------
+
+# From the first synthesis of the full RTL (run record 02, first floorplan):
+# 5,836 um2 of cells, plus 8,996 flops at 0.0729 um2 each for the scan swap,
+# gives 6,491 um2; with 2,060 um2 of macros that is 8,551 um2. At 47% the
+# core needs 18,194 um2, which at 1.7 to 1 is 175.9 um by 103.5 um. Rounded to
+# whole sites (0.054 um) and rows (0.27 um): 3,257 sites by 383 rows.
+set target_utilization 47.0
+set aspect_ratio       1.7
+set core_sites         3257
+set core_rows          383
+set site_width         0.054
+set row_height         0.27
+
+# Die margin round the core, a whole number of sites, rows and M1 tracks
+set core_margin        1.08
+
+# -----------------------------------------------------------------------------
+# Floorplan: routing layers
+# -----------------------------------------------------------------------------
+
+set signal_bottom_layer M2
+set signal_top_layer    M7
+set supply_top_layer    M9
+
+# -----------------------------------------------------------------------------
+# Floorplan: macros
+# -----------------------------------------------------------------------------
+
+# Orientations that keep the M4 pins horizontal; R0 has its pins on the west.
+set macro_orientations  {R0 MY}
+
+# Keep-out round every macro, where the rows are cut: wider across the pin
+# side for the pin routes (and alike on the back, which in this floorplan
+# faces the core edge, the other bank of a pair or the corner channel)
+set macro_halo_x        2.16
+set macro_halo_y        1.08
+
+# Channel of cells beside each pin side, held to a lower density for the pin
+# routes and the hold buffers of the macro inputs
+set macro_channel       8.64
+set macro_channel_density 40
+
+# Queue and metadata macros: two columns of two in the south-west corner, pins
+# east. The gap between the columns is the first column's pin channel.
+set corner_column_gap   12.96
+
+# Address-record macros: two back-to-back pairs on the south edge, each pair's
+# west macro at this share of the core width from the west edge
+set record_pair_share   {0.52 0.76}
+
+# -----------------------------------------------------------------------------
+# Floorplan: CAM band
+# -----------------------------------------------------------------------------
+
+# The band between these shares of the core height holds the range CAM, and
+# is held to a lower density than the rest for the snoop broadcast wires.
+set cam_band_share      {0.40 0.88}
+set cam_band_x_share    {0.18 0.90}
+set cam_band_density    55
+
+# -----------------------------------------------------------------------------
+# Floorplan: pins
+# -----------------------------------------------------------------------------
+
+set pins_north          {sn_}
+set pins_west           {vi_ cm_}
+set pins_south          {ls_}
+set pins_east           {rg_ core_clk cfg_clk core_rst_n cfg_rst_n scan_}
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical   {M5 M7}
+
+# West pins stay above the corner macro columns and their halo
+set west_pin_floor      62.0
+
+# -----------------------------------------------------------------------------
+# Floorplan: taps
+# -----------------------------------------------------------------------------
+
+set tap_cell            TAPCELL_ASAP7_75t_L
+set tap_distance        25
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+set rail_width          0.018
+set m5_width            0.12
+set m5_pitch            8.64
+set m6_width            0.288
+set m6_pitch            8.64
+set macro_m5_width      0.12
+set macro_m5_pitch      2.16
+set m7_width            0.544
+set m7_pitch            20.0
+set mesh_width          1.6
+set mesh_pitch          10.0
+
+# Bump sites: each rail on a 50 um grid, VSS offset from VDD by 25 um in x and
+# y. The M8 and M9 straps of VDD run at 12.5 + 10k um and those of VSS 5 um
+# beyond, so every site of a rail lies on a crossing of its own straps. Each
+# site is given to sign-off as three points along its M9 strap under a 16 um pad.
+set bump_pitch          50.0
+set bump_offset_vdd     12.5
+set bump_offset_vss     37.5
+set bump_pad            16.0
+
+# Cut pitches above M6, which the default via arrays break
+set cut_pitch_m6_m7     0.078
+set cut_pitch_m8_m9     0.114
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+set place_density       0.62
+set place_seed          1
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+set core_chains         8
+set cfg_chain           8
