@@ -9,12 +9,11 @@ VMOU Integration Notes
 1. Block
 ========
 
-The VMOU is a hard block of about 183 um by 108 um (estimate) with eight SRAM macros, placed in each vector
-core beside the LSU. It connects to vector issue on the west edge, the L2 slice on the north edge and the LSU
-on the south edge, with the register port, clocks, resets and scan on the east edge. Two databases are
-delivered, with the same pins, macros, power grid and clock tree. The base runs at 870 MHz for the first
-stepping, and the ECO database at 909 MHz for the second stepping. The ports and their behaviour are given in
-VMOU Interface.
+The VMOU is a hard block of 178.04 um by 105.57 um with eight SRAM macros, placed in each vector core beside
+the LSU. It connects to vector issue on the west edge, the L2 slice on the north edge and the LSU on the south
+edge, with the register port, clocks, resets and scan on the east edge. Two databases are delivered, with the
+same pins, macros, power grid and clock tree. The base runs at 870 MHz for the first stepping, and the ECO
+database at 909 MHz for the second stepping. The ports and their behaviour are given in VMOU Interface.
 
 2. Clocks
 =========

@@ -142,9 +142,9 @@ Bits  Field
 2:0   group index g
 ====  =============
 
-A record describes one group and is carried by ls_issN_record. It is written to the address records at the
-first issue of the group and read again for a reissue, so a reissued group carries the record of its first
-issue. Its fields are given in the following table.
+A record describes one group and is carried by ls_issN_record. It is written to the address records when the
+group is generated for its first issue, with the data that is issued, and read again for a reissue, so a
+reissued group carries the record of its first issue. Its fields are given in the following table.
 
 =====  ===============================
 Bits   Field
@@ -153,7 +153,7 @@ Bits   Field
 47:40  Element mask of the group
 49:48  esize
 55:50  vreg
-58:56  kind, as in the op
+58:56  kind, as received in the op
 61:59  Group index g
 62     First group of the op (g = 0)
 63     Last group of the op (g = last)
@@ -172,13 +172,15 @@ following table.
 | Address records, banks 0 to 3  | Group g of entry e in bank     | The record of section 4                        |
 | (128 x 64 each)                | g[1:0] at address {e, g[2]}    |                                                |
 +--------------------------------+--------------------------------+------------------------------------------------+
-| Fence hold queue, macros 0 and | Entry number                   | 128 bits, with bits 63:0 in macro 0 and bits   |
-| 1 (64 x 64 each)               |                                | 127:64 in macro 1. From bit 127 down: mask     |
-|                                |                                | (64), stride (16), base (40), vreg (6), esize  |
-|                                |                                | (2)                                            |
+| Fence hold queue, macros 0 and | Entry number                   | The payload of every op, written at            |
+| 1 (64 x 64 each)               |                                | allocation. 128 bits, with bits 63:0 in macro  |
+|                                |                                | 0 and bits 127:64 in macro 1. From bit 127     |
+|                                |                                | down: mask (64), stride (16), base (40), vreg  |
+|                                |                                | (6), esize (2)                                 |
 +--------------------------------+--------------------------------+------------------------------------------------+
-| Metadata A and B (64 x 64      | Entry number                   | At least optag (23), kind (3), domain (3) and  |
-| each, same data)               |                                | last (3). The bit layout is set by the RTL     |
+| Metadata A and B (64 x 64      | Entry number                   | [22:0] optag, [25:23] kind as received,        |
+| each, same data)               |                                | [28:26] domain, [31:29] last (0 for a fence or |
+|                                |                                | a reserved kind), other bits 0                 |
 +--------------------------------+--------------------------------+------------------------------------------------+
 
 6. Handshakes and latencies
@@ -194,8 +196,8 @@ following table.
 - An op whose handshake is in cycle t takes the lowest-numbered entry that is free in cycle t. An entry
   whose cm_valid is in cycle c is free from cycle c+1. The entry number appears in the group tags of the op,
   on ls_rpl_entry and on cm_entry.
-- When every entry is in use, vi_ready is low. It rises again no later than 2 cycles after the cm_valid that
-  frees an entry.
+- When every entry is in use, vi_ready is low. It rises again exactly 2 cycles after the cm_valid that frees
+  an entry, unless CTRL.intake_stop is 1.
 
 6.2 Snoop
 ---------
@@ -219,9 +221,11 @@ following table.
 - Each lane holds a credit count, which is 4 after reset. An issued group takes one credit from its lane.
   Each cycle with ls_issN_credit high returns one credit to lane N. The count never exceeds 4, so a return
   at 4 is dropped. A lane issues only while it holds a credit.
-- A returned credit can be used at the earliest for a group that appears two cycles after the return.
-- Two groups of one op are issued together on lanes 0 and 1 where possible. Otherwise the lane of a group is
-  not defined.
+- A credit returned in cycle t can carry a group that appears at the pins in cycle t+2.
+- Lane 0 is preferred. A lone group is issued on lane 0 if lane 0 holds a credit, and on lane 1 otherwise.
+  Two groups of one op are issued together, the lower group index on lane 0, when both lanes hold a credit.
+- Groups of different ops are never issued in the same cycle, so an op with an odd number of groups issues
+  its last group alone.
 
 6.4 Completion
 --------------
@@ -243,15 +247,19 @@ following table.
 - Commit order is the intake order within each domain. Across domains the order is free.
 - A load, store, acquire or release commits once all its groups have completed, after any replay, and every
   older op of its domain has committed. A fence, or an op of a reserved kind, commits once every older op of
-  its domain has committed.
+  its domain has committed and it has been released to address generation. A fence parked behind a barrier
+  therefore never commits before that barrier lets it go.
+- cm_valid appears at the earliest 7 cycles after the last completion of the op.
 - The LSU makes the data of a store or release visible only after its commit appears on ``cm_*``.
 
 6.6 Replay
 ----------
 
 - A marked entry replays once each of its groups has been issued at least once and every issued group has
-  completed. ls_rpl_valid then pulses for one cycle with ls_rpl_entry, and the groups of the entry follow,
-  each issued once more with ls_issN_replay = 1.
+  completed. ls_rpl_valid then pulses for one cycle with ls_rpl_entry, and the groups of the entry follow
+  at least 2 cycles later, each issued once more with ls_issN_replay = 1.
+- One entry replays at a time. Entries ready together replay one after the other, in an order that is not
+  defined.
 - The entry commits only after its reissued groups have completed.
 - A mark that arrives after ls_rpl_valid causes one more replay, after the reissued groups have completed.
 - Stores, releases and fences are never marked and never replay.
@@ -260,8 +268,10 @@ following table.
 ---------------
 
 - An acquire of domain d always raises ls_hold[d] when it is released to address generation, because its
-  own groups are counted. A fence raises ls_hold[d] only if the count of d is non-zero at its release.
-  Otherwise it takes effect at once, with no hold.
+  own groups are counted. A fence raises ls_hold[d] only if d is not drained, as defined below, in the
+  cycle after its release. A fence with nothing outstanding never raises ls_hold[d] and takes effect at
+  once.
+- ls_hold[d] rises 2 cycles after the barrier that raises it is released to address generation.
 - ls_hold[d] falls 3 cycles after the completion that drains domain d. Domain d is drained when its count is
   zero, no load or acquire of d released to address generation is marked, and none has a hit in the third
   snoop stage. With a replay pending, the draining completion is the last completion of the reissued groups.
@@ -282,8 +292,11 @@ Figure                     From                             To                  
 snoop_ack_cycles           sn_invN_valid in cycle t         sn_ack[N] high              4           5
 hold_release_cycles        draining completion at the pins  ls_hold[d] low at the pins  3           4
 Entry free                 cm_valid                         entry can be allocated      1
-Intake after a full block  cm_valid that frees an entry     vi_ready high               at most 2
-Credit reuse               ls_issN_credit                   group using that credit     at least 2
+Intake after a full block  cm_valid that frees an entry     vi_ready high               2
+Credit reuse               ls_issN_credit                   group using that credit     2 earliest
+Hold rise                  barrier released                 ls_hold[d] high             2
+Replay reissue             ls_rpl_valid                     first reissued group        2 earliest
+Commit                     last completion of the op        cm_valid                    7 earliest
 =========================  ===============================  ==========================  ==========  =====
 
 The rates in the following table are the specification's goals for the sustained workload, which drives one
@@ -317,9 +330,11 @@ registers are listed in the following table, with reset values for ENTRIES = 64.
 | 0x02         | CTRL             | RW     | 0           | [0] intake_stop holds vi_ready low while 1. Ops already  |
 |              |                  |        |             | accepted complete normally. Other bits read 0            |
 +--------------+------------------+--------+-------------+----------------------------------------------------------+
-| 0x03         | STATUS           | RO     | 0           | [6:0] entries in use, [15:8] ls_hold per domain, [23:16] |
-|              |                  |        |             | domains with a parked op, [24] replay pending, other     |
-|              |                  |        |             | bits 0                                                   |
+| 0x03         | STATUS           | RO     | 0           | [6:0] entries in use, counting an op from its first      |
+|              |                  |        |             | intake stage (the cycle after its handshake) to its      |
+|              |                  |        |             | cm_valid. [15:8] ls_hold per domain. [23:16] domains     |
+|              |                  |        |             | with a parked op. [24] an entry is marked or a replay is |
+|              |                  |        |             | in progress. Other bits 0                                |
 +--------------+------------------+--------+-------------+----------------------------------------------------------+
 | 0x04         | ALLOC_COUNT      | RW     | 0           | Ops accepted at intake                                   |
 +--------------+------------------+--------+-------------+----------------------------------------------------------+
@@ -448,18 +463,22 @@ states that the order is free.
 | and completions of its domain in one     | subtracts the completions.                                         |
 | cycle                                    |                                                                    |
 +------------------------------------------+--------------------------------------------------------------------+
-| Reissue and release of an op to address  | The reissue goes first. The release to address generation waits    |
-| generation in one cycle                  | one cycle.                                                         |
+| Replay start and release of an op of the | The replay goes first, and the op waits at least one cycle. Ops of |
+| same domain to address generation in one | other domains are not held.                                        |
+| cycle                                    |                                                                    |
 +------------------------------------------+--------------------------------------------------------------------+
 | Waiting release whose domain count       | The release goes first to address generation, and the parked op    |
 | reaches zero, and a parked op of another | waits.                                                             |
 | domain leaving                           |                                                                    |
 +------------------------------------------+--------------------------------------------------------------------+
+| Waiting releases of several domains      | The lowest-numbered domain goes first.                             |
+| ready in one cycle                       |                                                                    |
++------------------------------------------+--------------------------------------------------------------------+
 | Waiting release and parked ops of its    | The parked ops stay parked until the release has gone to address   |
 | own domain                               | generation.                                                        |
 +------------------------------------------+--------------------------------------------------------------------+
-| Parked op leaving and a new op of        | Order is free.                                                     |
-| another domain, both ready for address   |                                                                    |
+| Parked op leaving and a new op of        | Both go to address generation in the same cycle, the parked op     |
+| another domain, both ready for address   | ahead of the new op.                                               |
 | generation                               |                                                                    |
 +------------------------------------------+--------------------------------------------------------------------+
 | Parked ops of different domains ready to | One leaves per cycle. Order is free.                               |
@@ -468,23 +487,38 @@ states that the order is free.
 | Ops of different domains ready to commit | One commits per cycle. Order is free.                              |
 | in one cycle                             |                                                                    |
 +------------------------------------------+--------------------------------------------------------------------+
-| Credits exhausted on a lane              | That lane stops issuing and its groups wait in order. The other    |
-|                                          | lane may go on.                                                    |
+| Fence parked behind a barrier, with      | The fence commits only after the barrier has let it go to address  |
+| every older op of its domain committed   | generation.                                                        |
++------------------------------------------+--------------------------------------------------------------------+
+| Fence released with nothing outstanding  | ls_hold of its domain does not rise.                               |
+| in its domain                            |                                                                    |
++------------------------------------------+--------------------------------------------------------------------+
+| Two marked entries ready to replay in    | One replays at a time. Order is free.                              |
+| one cycle                                |                                                                    |
++------------------------------------------+--------------------------------------------------------------------+
+| Credits exhausted on a lane              | Groups go on the other lane, one per cycle, while it holds         |
+|                                          | credits.                                                           |
++------------------------------------------+--------------------------------------------------------------------+
+| Two groups of one op ready, and only one | The lower group index goes alone on the lane with the credit, and  |
+| lane holds a credit                      | the other follows in a later cycle.                                |
++------------------------------------------+--------------------------------------------------------------------+
+| Credit returned to lane N while both     | The group appears on lane N 2 cycles after the return.             |
+| lanes are at 0 and a group waits         |                                                                    |
 +------------------------------------------+--------------------------------------------------------------------+
 | Credit return and issue on one lane in   | Both are counted, so the count is unchanged.                       |
 | one cycle                                |                                                                    |
 +------------------------------------------+--------------------------------------------------------------------+
 | Credit return with the count at 4        | The return is dropped.                                             |
 +------------------------------------------+--------------------------------------------------------------------+
-| Lane that carries a group, and lane that | Free, because the lanes are equal.                                 |
+| Lane that carries a group, and lane that | Free, because the lanes are equal for completions.                 |
 | completes it                             |                                                                    |
 +------------------------------------------+--------------------------------------------------------------------+
 | Record write by address generation and   | Both proceed on the separate ports of the macro. They never        |
 | record read by replay in one bank and    | address the same word, because an entry replays only after all its |
 | cycle                                    | records are written.                                               |
 +------------------------------------------+--------------------------------------------------------------------+
-| All entries in use                       | vi_ready is low. It rises no later than 2 cycles after the         |
-|                                          | cm_valid that frees an entry.                                      |
+| All entries in use                       | vi_ready is low. It rises exactly 2 cycles after the cm_valid that |
+|                                          | frees an entry.                                                    |
 +------------------------------------------+--------------------------------------------------------------------+
 | Write of CTRL.intake_stop = 1 while      | Ops accepted before vi_ready falls are processed normally.         |
 | vector issue offers ops                  | vi_ready is low at the latest when rg_ack for the write rises.     |

@@ -26,9 +26,9 @@ frozen 870 MHz database.
 
 The main figures of the block are given in the following table.
 
-===================  ===================================================
+===================  ======================================================================
 Figure               Value
-===================  ===================================================
+===================  ======================================================================
 In-flight entries    64 (ENTRIES, legal from 48 to 64)
 Ordering domains     8
 Groups per op        1 to 8, none for a fence
@@ -40,9 +40,9 @@ Snoop acknowledge    4 cycles after arrival (at most 5)
 Domain hold release  3 cycles after the draining completion (at most 4)
 core_clk             870 MHz (first stepping), 909 MHz (second stepping)
 cfg_clk              200 MHz, asynchronous to core_clk
-Size                 about 51,600 cells and 8 SRAM macros (estimate)
-Outline              about 183 um by 108 um (estimate)
-===================  ===================================================
+Size                 about 37,000 cells at synthesis, 40,000 placed (section 8)
+Outline              die of 178.04 um x 105.57 um, core of 175.88 um x 103.41 um (section 9.1)
+===================  ======================================================================
 
 2. Function
 ===========
@@ -52,7 +52,15 @@ Outline              about 183 um by 108 um (estimate)
 
 Vector issue offers one op per cycle on a valid/ready handshake. Each op is 160 bits wide. Intake registers
 the op, decodes it, selects the lowest-numbered free entry and computes the low and high line bounds of the
-op. The entry, its bounds and its metadata are written in the second intake stage.
+op (I1). In the second intake stage (I2) every op writes its payload to the fence hold queue macros and its
+metadata to both metadata macros. Loads, stores, acquires and releases also write their bounds into the range
+CAM. A fence, or an op of a reserved kind, leaves the old bounds of its entry in the CAM, which is harmless
+because only loads and acquires can be marked.
+
+vi_ready is driven by a flop and looks one cycle ahead. A count of entries in use rises when an op is in I1
+and falls in the cycle of a cm_valid. vi_ready is set only while this count, plus the op in I1 and a possible
+transfer in the current cycle, stays below ENTRIES. When every entry is in use, vi_ready therefore rises
+exactly 2 cycles after the cm_valid that frees one. STATUS reports the count.
 
 2.2 Range CAM
 -------------
@@ -113,11 +121,11 @@ the entry count and the depth of every per-entry structure.
 | Ordering trackers  | vmou_domain (8 instances)        | Outstanding-group counter, barrier state, hold       |
 |                    |                                  | output                                               |
 +--------------------+----------------------------------+------------------------------------------------------+
-| Fence hold queue   | vmou_fence_queue                 | Parked ops in per-domain order, held in two 64x64    |
-|                    |                                  | macros                                               |
+| Fence hold queue   | vmou_fence_queue                 | Payload of every op in two 64x64 macros, parked ops  |
+|                    |                                  | in per-domain order, two release ports               |
 +--------------------+----------------------------------+------------------------------------------------------+
-| Address generation | vmou_agen, vmou_issue            | Group addresses, record writes, two-lane LSU issue   |
-| and issue          |                                  | with reissue first                                   |
+| Address generation | vmou_agen, vmou_issue            | Release queue, group addresses, record writes,       |
+| and issue          |                                  | two-lane LSU issue with reissue first                |
 +--------------------+----------------------------------+------------------------------------------------------+
 | Completion and     | vmou_commit                      | Done bits from two completions, in-order commit per  |
 | commit             |                                  | domain, entry free                                   |
@@ -172,12 +180,15 @@ alone. The CAM compare of that entry is discarded, because the CAM still holds t
 of the entry, and it can cause neither a mark nor sn_hit. If the bounds ever need a second intake cycle, the
 bypass covers each stage that holds bounds not yet in the CAM.
 
+sn_hit of a lane is the OR of that lane's S3 hits over the markable entries. An S3 hit already includes the
+valid of its lane.
+
 3.2 Domain hold release
 -----------------------
 
 A completion seen in cycle t sets its done bit in C1. The counter and its zero detect are updated in C2, and
 ls_hold falls at the pins in cycle t+3 when that completion drains the domain. The specification's limit is 4
-cycles.
+cycles. ls_hold rises at the pins 2 cycles after its barrier is released to address generation (section 4.2).
 
 3.3 Commit window
 -----------------
@@ -188,6 +199,23 @@ is marked or hit at that point is not committed, and neither is any younger sele
 selected again later. An invalidation that arrives after cycle x does not affect the commit. cm_valid appears
 at the pins in cycle x+4, and the entry is free from cycle x+5.
 
+Each domain offers its oldest unselected entry with that entry's readiness taken one cycle earlier. This is
+safe, because an entry stops being ready only by a mark, which K4 checks again. The entry behind each head is
+looked up in parallel, so one domain can commit in every cycle. Domains with a ready head take turns
+(round-robin). A completion seen in cycle t is counted in the readiness of cycle t+2, so cm_valid appears at
+the earliest 7 cycles after the last completion of the op.
+
+3.4 Release and issue
+---------------------
+
+An op in I2 is released to address generation in the same cycle unless it is parked (section 4.2). A load,
+store, acquire or release that is released writes its entry number into the release queue, which is 64 deep
+and so never fills. The queue holds entry numbers only, because address generation reads the payload of every
+op from the fence hold queue macros. Address generation takes one op at a time, produces two groups per cycle
+into two issue slots with the older group in slot 0, and writes their address records. A load, store or
+acquire whose handshake is in cycle t and that meets no queue, hold or replay issues its first group at the
+pins in cycle t+7.
+
 4. Ordering and replay rules
 ============================
 
@@ -196,15 +224,16 @@ at the pins in cycle x+4, and the entry is free from cycle x+5.
 
 Each domain counts its outstanding groups in a 10-bit counter. The counter adds the groups of an op when the
 op is released to address generation, adds them again when the entry is reissued, and subtracts up to two
-completions per cycle. A group is outstanding until the completion of its last issue. A reissue uses the same
-add input as a release, so a release to address generation waits one cycle when a reissue is taken in the same
-cycle.
+completions per cycle. A group is outstanding until the completion of its last issue. A replay start adds the
+groups of its entry through the add input of its own domain and takes that input for one cycle, so it stalls
+that domain alone. An op of the domain in I2 is then parked, and a waiting release or leaving parked op of the
+domain waits one cycle.
 
 A domain is drained when its count is zero, no load or acquire of the domain that has been released to address
-generation is marked, and none has a hit in S3. The mark condition keeps a barrier from ending while an older
-access still has to be reissued. Parked ops are younger than the barrier that holds them, so their marks are
-left out of the condition. A marked parked op would otherwise keep that barrier in hold while the barrier
-keeps the op parked, and the domain would deadlock.
+generation is marked, and none of them has a hit in S3. The mark condition keeps a barrier from ending while
+an older access still has to be reissued. Parked ops are younger than the barrier that holds them, so their
+marks are left out of the condition. A marked parked op would otherwise keep that barrier in hold while the
+barrier keeps the op parked, and the domain would deadlock.
 
 The counter is a recurrence of a 10-bit count with one add of 0 to 8 and two subtracts of 0 or 1. It is built
 as one carry-save step and one 10-bit add, with the zero detect in parallel with the add, all from registered
@@ -213,18 +242,27 @@ inputs.
 4.2 Barriers and parking
 ------------------------
 
-- An acquire of domain d always raises ls_hold[d] when it is released to address generation, because its
-  own groups are counted. A fence raises ls_hold[d] only if the count of d is non-zero at its release.
-  Otherwise it takes effect at once, with no hold.
+- Ops are released to address generation on two ports per cycle. Port 0 serves a waiting release first and
+  otherwise the parked op that is leaving. Port 1 serves the op in I2. Port 0 is written into the release
+  queue ahead of port 1.
+- A fence or acquire of domain d holds d from the cycle after its release to address generation. The hold
+  test counts the barrier's own groups, so an acquire always raises ls_hold[d], and keeps it up until it and
+  every older op of d have completed. A fence raises ls_hold[d] only if d is still not drained in the cycle
+  after its release, so a fence with nothing outstanding never raises it. ls_hold[d] rises at the pins 2
+  cycles after the release.
 - ls_hold[d] falls on the C2 zero detect, 3 cycles after the completion that drains the domain. For an
-  acquire this is the last completion among its own groups and the older groups of d. While ls_hold[d] is
-  high, no younger op of domain d is released to address generation.
-- A release does not drive ls_hold. It waits in a per-domain register until the count of its domain is zero
-  and then goes first to address generation. Only a reissue in the same cycle goes before it.
+  acquire this is the last completion among its own groups and the older groups of d. While d is held, no
+  younger op of d is released to address generation.
+- A release does not drive ls_hold. It always passes through the waiting register of its domain, for at
+  least one cycle. It leaves when its domain is drained and no add to the count of the domain is in flight.
+  When releases of several domains are ready, the lowest-numbered domain goes first.
 - An op of domain d is parked in the fence hold queue while d has a fence or acquire in hold, a release
-  waiting, or any op already parked. Parked ops are not counted. They leave in order, at most one per cycle,
-  and each parked barrier takes effect before any younger op of its domain passes it. The ops of one domain
-  therefore reach address generation in age order.
+  waiting, or any op already parked. It is also parked while a parked op of d is leaving, and in the cycle of
+  a replay start of d. Parked ops are not counted.
+- Parked ops leave in order, one per cycle over all domains. A domain can send one at most every other
+  cycle, while different domains can leave on consecutive cycles, and they take turns (round-robin). Each
+  parked barrier takes effect before any younger op of its domain passes it. The ops of one domain therefore
+  reach address generation in age order.
 
 4.3 Replay
 ----------
@@ -232,10 +270,15 @@ inputs.
 - An invalidation hit marks a valid, uncommitted load or acquire whatever its issue state, so an op whose
   intake handshake was in the arrival cycle of the invalidation is marked too. Stores, releases and fences
   are never marked. Hits and marks are gated by the entry's valid bit, so a free entry is never marked.
-- A marked entry replays once each of its groups has been issued at least once and every issued group has
-  completed. It then clears its mark and done bits, gives the replay notice, and issues all its groups again
-  from the address records. It commits only after the reissued groups have completed.
+- A marked entry is ready to replay once all its groups are done. An op marked before its first issue
+  therefore finishes that issue normally and then replays. The entry clears its mark and done bits, gives
+  the replay notice, and issues all its groups again from the address records. It commits only after the
+  reissued groups have completed.
+- One replay runs at a time. Ready entries are selected round-robin, starting from the entry after the last
+  one replayed. ls_rpl_valid appears 4 cycles after the selection, and the reissued groups reach the pins at
+  least 2 cycles after ls_rpl_valid.
 - A mark that arrives during a replay causes one more replay after the reissued groups complete.
+- STATUS reports a replay pending while any entry is marked or a replay is in progress.
 
 4.4 Commit and store visibility
 -------------------------------
@@ -243,12 +286,24 @@ inputs.
 - Commit order is the intake order within each domain. Across domains the order is free. At most one op
   commits per cycle.
 - A load, store, acquire or release commits once all its groups have completed, after any replay, and every
-  older op of its domain has committed. A fence commits once every older op of its domain has committed.
+  older op of its domain has committed. A fence, or an op of a reserved kind, commits once every older op of
+  its domain has committed and it has been released to address generation, so a parked fence never commits.
 - Issuing the groups of a store only stages them in the LSU. The LSU makes a store or release visible only
   after its commit appears on the commit interface, which is routed to the LSU as well as to vector issue.
 - Commit waits for every replay of an older entry, so a replay cannot move an older read after a younger
   store becomes visible. Younger loads may issue as soon as the hold falls, because the range CAM replays
   them if they are hit before they commit.
+
+4.5 Issue
+---------
+
+- Each lane holds a credit count, 4 after reset. A credit returned at the pins is registered and can be used
+  in the next cycle, so a group that uses it can reach the pins 2 cycles after the return. The count becomes
+  count + return - issue, capped at 4.
+- The older issue slot goes first, and lane 0 is preferred. A lone group takes lane 0 if lane 0 holds a
+  credit and lane 1 otherwise. Two groups leave together only when both lanes hold a credit.
+- Reissued groups take the issue slots ahead of the groups of a new op. Groups of different ops are never
+  issued in the same cycle, so an op with an odd number of groups leaves lane 1 empty on its last group.
 
 5. Memories
 ===========
@@ -262,15 +317,17 @@ on it is an estimate, and sign-off applies a 10% derate to it. The macros are li
 Instance                Macro               Words x bits  Size (um)     Written by          Read by
 ======================  ==================  ============  ============  ==================  =============================
 Address records 0 to 3  fakeregfile_128x64  128 x 64      8.36 x 33.60  address generation  replay, two groups per cycle
-Fence hold queue 0, 1   fakeregfile_64x64   64 x 64       8.36 x 28.00  intake              release to address generation
+Fence hold queue 0, 1   fakeregfile_64x64   64 x 64       8.36 x 28.00  intake              address generation
 Metadata A, B           fakeregfile_64x64   64 x 64       8.36 x 28.00  intake              A by commit, B by replay
 ======================  ==================  ============  ============  ==================  =============================
 
 Group g of entry e is held in address-record bank g[1:0] at address {e, g[2]}. The two groups that one op
 writes or reads in a cycle therefore lie in different banks, and address generation and replay each move two
-groups per cycle. A parked op takes one 128-bit word at the address of its entry, with bits 63:0 in queue
-macro 0 and bits 127:64 in queue macro 1. Both metadata macros hold the same 64-bit word per entry, so that
-commit and replay can read in the same cycle. The word formats are given in VMOU Interface, section 5.
+groups per cycle. A record is written when its group is loaded into an issue slot, with the data that is
+issued. Every op writes its payload in I2 as one 128-bit word at the address of its entry, with bits 63:0 in
+queue macro 0 and bits 127:64 in queue macro 1, and address generation always reads the payload from there.
+Both metadata macros hold the same 64-bit word per entry, so that commit and replay can read in the same
+cycle. The word formats are given in VMOU Interface, section 5.
 
 A read and a write of the same address in one cycle return the old data, and the RTL does not rely on a bypass
 through the macro. The macro list fixes these sizes, so ENTRIES is legal from 48 to 64 only.
@@ -298,8 +355,11 @@ One limit of the specification covers both core_clk targets, so the second stepp
 uncertainty, which is 3.1% of its period.
 
 The register port is the only crossing. A request crosses into core_clk as a level through a two-flop
-synchronizer, with address, write flag and write data held stable and qualified by it. The acknowledge returns
-to cfg_clk the same way, with the read data held stable.
+synchronizer, with address, write flag and write data held stable and qualified by it. The bank takes one
+access when the synchronized request is high, the acknowledge is low and core_clk's domain is out of reset.
+The acknowledge returns to cfg_clk the same way. The read data is registered again in cfg_clk without a
+synchronizer, because it changes only at an access, before the acknowledge rises, and then holds until the
+next request.
 
 6.2 Resets
 ----------
@@ -308,8 +368,9 @@ core_rst_n and cfg_rst_n are active low. Each is asserted asynchronously and rel
 synchronizer in its own domain. All other flops reset synchronously behind the synchronizer, because no ASAP7
 scan flop has an asynchronous reset, so each clock must run at least 4 cycles with its reset low. Every valid,
 ready and acknowledge output, and also sn_hit and ls_hold, is forced low after its flop by the asserted reset
-of its domain. No transfer therefore completes at or after the assertion, and no core output shows anything
-while core_clk's domain is in reset. No port accepts a transfer while the logic behind it is in reset.
+of its domain. rg_ack is the output of the acknowledge synchronizer ANDed with cfg_rst_n at the pin. No
+transfer therefore completes at or after the assertion, and no core output shows anything while core_clk's
+domain is in reset. No port accepts a transfer while the logic behind it is in reset.
 
 A reset of core_clk's domain alone stops the core. vi_ready is low, no group is issued, no op commits, ls_hold
 is 0, sn_ack, sn_hit and ls_rpl_valid are low, and invalidations and completions are dropped. When the reset
@@ -370,6 +431,11 @@ drives, which is where the 110 ps come from. The RTL is pipelined so that no flo
 ps and no clock-gate enable more than 700 ps of placed logic at SS. That leaves the ECO about 120 ps at 909
 MHz on flop endpoints and about 110 ps on clock-gate enables, without RTL changes.
 
+The first placement (the runs record, run 03) meets 870 MHz with ideal clocks. Its worst clock-gate enable
+has about 659 ps of logic and wire, within the target. Its worst flop endpoints, a range compare of the CAM
+and the head select of commit, have about 951 ps, so the 800 ps target for flops is not met yet and those
+paths use part of the margin that was kept for the ECO.
+
 7.2 Macros
 ----------
 
@@ -403,27 +469,40 @@ setup are taken from the 402 ps, and an output keeps about 295 ps from flop to p
 to output are taken. At 909 MHz these are about 327 ps and 278 ps. The snoop input and acknowledge registers
 are therefore placed at the north edge, with nothing but wire and buffers between pin and flop.
 
-8. Size estimate
-================
+8. Size
+=======
 
-The planned cells by unit, before scan and repair buffers, are given in the following table.
+The first synthesis (the runs record, run 01) gave 37,046 standard cells at ENTRIES = 64, of them 9,002 flops
+and 274 clock gates, in 5,836 um2 with the macros left out. After the scan swap, repair and detailed
+placement (the runs record, run 03) the block holds 40,284 cells, taps aside, in 6,730 um2. The size of the
+block is therefore about 37,000 cells at synthesis and about 40,000 placed, with the eight SRAM macros. The
+synthesized cells by unit are compared with the first plan in the following table.
 
-==============================================================  =====  ===========
-Unit                                                            Flops  Logic cells
-==============================================================  =====  ===========
-Range CAM (64 bound pairs, 256 comparators of 34 bits, bypass)  4,500  24,000
-Entry table and snoop pipeline                                  2,300  7,500
-Intake, address generation, issue                               900    5,000
-Trackers, fence queue control, commit, replay                   600    4,000
-Register port and bank                                          600    1,200
-Hold buffers on macro inputs                                           1,000
-Total                                                           8,900  42,700
-==============================================================  =====  ===========
+=============================================  =============  =============  ============  ============
+Unit                                           Planned flops  Planned logic  Run 01 cells  Run 01 flops
+=============================================  =============  =============  ============  ============
+Range CAM                                      4,500          24,000         15,583        4,480
+Entry table and snoop pipeline                 2,300          7,500          5,947         2,211
+Intake, address generation, issue              900            5,000          4,672         1,425
+Trackers, fence queue control, commit, replay  600            4,000          7,793         640
+Register port and bank                         600            1,200          1,098         244
+Reset synchronizer of core_clk                                               2             2
+Logic between units                                                          1,951
+Hold buffers on macro inputs                                  1,000
+Total                                          8,900          42,700         37,046        9,002
+=============================================  =============  =============  ============  ============
 
-The total is about 51,600 cells, against the specification's ceiling of 100,000. With the platform's don't-use
-list (no xp or x1p sizes) they take about 7,200 um2, or about 0.14 um2 per cell. Cells are counted at the
-first synthesis, and ENTRIES is then set within 48 to 64 to come nearest 50,000. If the count stays far off at
-64, the planned size in this section is corrected rather than padded.
+The flops came within 1% of the plan, but the logic came out far smaller. The range CAM's 256 comparators of
+34 bits take 11,039 cells of logic, about 43 each, against the 94 each that were planned. The trackers, fence
+queue, commit and replay take more than planned, 7,152 cells of logic against 4,000, but this is small beside
+the CAM. ENTRIES is already at its largest legal value of 64, so the planned size of about 51,600 cells is
+corrected to the figures above rather than padded. The planned hold buffers are added with the clock tree
+and are not in the synthesized netlist. Placed, the cells take about 0.17 um2 each, against 0.14 um2 in the
+first plan.
+
+The specification's cell ceiling of 100,000 is about twice the planned size of about 50,000 cells and
+nearly three times the size above, so it bounds nothing at this size. The size of the block is judged by the
+counts above instead.
 
 9. Floorplan and clocking
 =========================
@@ -432,19 +511,26 @@ first synthesis, and ENTRIES is then set within 48 to 64 to come nearest 50,000.
 -----------
 
 The core is sized at 47% utilization, because the snoop broadcast limits wiring, with a width to height ratio
-of 1.7. The derivation is given in the following table. It is an estimate until the outline is set again from
-the first synthesized area with scan flops.
+of 1.7. The outline is set from the first synthesis with its flops counted as scan flops (the runs record,
+run 02), as derived in the following table.
 
-===============================================  =====================
-Item                                             Area (um2)
-===============================================  =====================
-Standard cells (section 8, estimate)             7,200
-4 address-record macros, 8.36 um x 33.60 um      1,124
-4 queue and metadata macros, 8.36 um x 28.00 um  936
-Total                                            9,260
-Core at 47% utilization                          19,700
-Outline at 1.7 to 1                              about 183 um x 108 um
-===============================================  =====================
+===================================================  =========================
+Item                                                 Value
+===================================================  =========================
+Standard cells after synthesis                       5,836 um2
+Scan swap, 8,996 flops at 0.0729 um2 each            656 um2
+Standard cells with scan flops                       6,491 um2
+4 address-record macros, 8.36 um x 33.60 um          1,124 um2
+4 queue and metadata macros, 8.36 um x 28.00 um      936 um2
+Cells and macros                                     8,551 um2
+Core at 47% utilization                              18,194 um2
+Core at 1.7 to 1                                     175.9 um x 103.5 um
+Core in whole sites (0.054 um) and rows (0.27 um)    175.88 um x 103.41 um
+Die, with a margin of 1.08 um                        178.04 um x 105.57 um
+===================================================  =========================
+
+The floorplan check measures 47.02% utilization at a ratio of 1.701. After detailed placement the cells and
+macros fill 48.3% of the core (the runs record, run 03).
 
 Signals are routed on M1 to M7. M8 and M9 carry power only.
 
@@ -480,15 +566,15 @@ section 10.
 =====  ==============================  ====  ================  ===============
 Edge   Ports                           Pins  Edge length (um)  Mean pitch (um)
 =====  ==============================  ====  ================  ===============
-North  ``sn_*``                        74    183               2.47
-West   ``vi_*``, ``cm_*``              195   108               0.55
-South  ``ls_*``                        199   183               0.92
-East   ``rg_*``, clocks, resets, scan  98    108               1.10
+North  ``sn_*``                        74    178.04            2.41
+West   ``vi_*``, ``cm_*``              195   105.57            0.54
+South  ``ls_*``                        199   178.04            0.89
+East   ``rg_*``, clocks, resets, scan  98    105.57            1.08
 Total                                  566
 =====  ==============================  ====  ================  ===============
 
-The west pins lie above the macro columns of the south-west corner, which are 56 um tall before their halo.
-That leaves about 50 um for 195 pins, about 0.26 um per pin, which is more than five M4 tracks.
+The west pins lie above the macro columns of the south-west corner and their pin channels, from 62 um up.
+That leaves about 43 um for 195 pins, about 0.22 um per pin, which is more than four M4 tracks of 0.048 um.
 
 9.4 Power grid
 --------------
@@ -528,8 +614,8 @@ two groups. The other covers the snoop, intake and commit pipelines cycle by cyc
 commit block. Each counterexample becomes a test. The testbench is self-checking against a reference model
 written from this specification and from the VMOU Interface.
 
-The results are recorded in the following table as the runs complete. A figure that rests on the typical-only
-SRAM view is marked as an estimate.
+The results are recorded in the following table as the runs complete, with run numbers from the runs record.
+A figure that rests on the typical-only SRAM view is marked as an estimate.
 
 +------------------------------------+----------------------------+----------------------------+------------------+
 | Item                               | Run                        | Target                     | Result           |
@@ -555,10 +641,13 @@ SRAM view is marked as an estimate.
 +------------------------------------+----------------------------+----------------------------+------------------+
 | Largest hold_release_cycles        | every bench run            | at most 4 (design 3)       | to be measured   |
 +------------------------------------+----------------------------+----------------------------+------------------+
-| Cells and cell area                | first synthesis            | about 51,600 cells, 7,200  | to be measured   |
-|                                    |                            | um2                        |                  |
+| Cells and cell area                | first synthesis, detailed  | about 37,000 cells at      | 37,046 cells,    |
+|                                    | placement                  | synthesis, 40,000 placed   | 5,836 um2 (run   |
+|                                    |                            |                            | 01). 40,284      |
+|                                    |                            |                            | cells, 6,730 um2 |
+|                                    |                            |                            | (run 03)         |
 +------------------------------------+----------------------------+----------------------------+------------------+
-| Utilization at the floorplan       | project script             | 47%                        | to be measured   |
+| Utilization at the floorplan       | project script             | 47%                        | 47.02% (run 02)  |
 +------------------------------------+----------------------------+----------------------------+------------------+
 | Setup and hold, 870 MHz base       | sign-off                   | met                        | to be measured   |
 +------------------------------------+----------------------------+----------------------------+------------------+
@@ -593,8 +682,9 @@ Each is listed with the section that holds it.
 | 1    | ENTRIES is legal from 48 to 64, because the macro list stops at 64         | 5                        |
 |      | entries. Entry numbers are 6 bits wide for any ENTRIES.                    |                          |
 +------+----------------------------------------------------------------------------+--------------------------+
-| 2    | Op kinds 5 to 7 are reserved and handled exactly as a fence. cm_kind       | VMOU Interface, 3, 6.5   |
-|      | reports the kind field of every op as received, reserved kinds included.   |                          |
+| 2    | Op kinds 5 to 7 are reserved and handled exactly as a fence. cm_kind and   | VMOU Interface, 3, 4,    |
+|      | the record kind field carry the kind of every op as received, reserved     | 6.5                      |
+|      | kinds included.                                                            |                          |
 +------+----------------------------------------------------------------------------+--------------------------+
 | 3    | Line bounds are inclusive and computed on 41 bits. An op that wraps past   | VMOU Interface, 3        |
 |      | the top of the address space has the whole line space as its range.        |                          |
@@ -602,33 +692,40 @@ Each is listed with the section that holds it.
 | 4    | The op, tag, record, queue and metadata formats are fixed, and group g of  | VMOU Interface, 3 to 5   |
 |      | entry e is held in bank g[1:0] at address {e, g[2]}.                       |                          |
 +------+----------------------------------------------------------------------------+--------------------------+
-| 5    | An op takes the lowest-numbered free entry. An entry is free from the      | VMOU Interface, 6.1      |
-|      | cycle after its cm_valid, and vi_ready rises no later than 2 cycles after  |                          |
-|      | that cm_valid.                                                             |                          |
+| 5    | An op takes the lowest-numbered free entry. An entry is free from the      | 2.1, VMOU Interface, 6.1 |
+|      | cycle after its cm_valid. vi_ready follows a count of entries in use,      |                          |
+|      | raised at I1 and lowered in the cm_valid cycle, so it rises exactly 2      |                          |
+|      | cycles after the cm_valid that frees an entry of a full block. STATUS      |                          |
+|      | reports the count.                                                         |                          |
 +------+----------------------------------------------------------------------------+--------------------------+
-| 6    | sn_hit reports that the invalidation hit at least one valid, uncommitted   | VMOU Interface, 6.2      |
-|      | load or acquire, including one that arrived with it.                       |                          |
+| 6    | sn_hit reports that the invalidation hit at least one valid, uncommitted   | 3.1, VMOU Interface, 6.2 |
+|      | load or acquire, including one that arrived with it, and is the OR of the  |                          |
+|      | S3 hits over the markable entries.                                         |                          |
 +------+----------------------------------------------------------------------------+--------------------------+
 | 7    | For the entry being allocated in I2, the S2 result is the bypass compare   | 3.1                      |
 |      | alone, and the CAM compare of that entry is discarded.                     |                          |
 +------+----------------------------------------------------------------------------+--------------------------+
-| 8    | Each lane starts with 4 credits, and a credit returned at 4 is dropped.    | VMOU Interface, 6.3      |
-|      | Two groups of one op issue together where possible.                        |                          |
+| 8    | Each lane starts with 4 credits, a credit returned in one cycle can be     | 4.5, VMOU Interface, 6.3 |
+|      | used in the next, and a return at 4 is dropped. The older slot goes first  |                          |
+|      | and lane 0 is preferred. Groups of different ops never share a cycle.      |                          |
 +------+----------------------------------------------------------------------------+--------------------------+
 | 9    | At most one op commits per cycle. An invalidation that arrives by the      | 3.3                      |
 |      | selection cycle of a commit cancels it, and a later one does not.          |                          |
 +------+----------------------------------------------------------------------------+--------------------------+
-| 10   | A reissue goes to address generation before a release in the same cycle,   | 4.1                      |
-|      | and the release waits one cycle.                                           |                          |
+| 10   | A replay start takes the add input of its own domain for one cycle. The op | 4.1                      |
+|      | of that domain in I2 is parked, and a waiting or leaving op of that domain |                          |
+|      | waits one cycle. Other domains are not stalled.                            |                          |
 +------+----------------------------------------------------------------------------+--------------------------+
-| 11   | The drain of a domain considers marks on loads and acquires that have been | 4.1                      |
-|      | released to address generation only.                                       |                          |
+| 11   | The drain of a domain considers marks and S3 hits on loads and acquires    | 4.1                      |
+|      | that have been released to address generation only.                        |                          |
 +------+----------------------------------------------------------------------------+--------------------------+
-| 12   | An acquire always raises ls_hold at its release to address generation. A   | 4.2                      |
-|      | fence raises it only if its domain count is non-zero at its release.       |                          |
+| 12   | The hold test counts the barrier's own groups. An acquire always raises    | 3.2, 4.2                 |
+|      | ls_hold, and a fence with nothing outstanding never does. ls_hold rises 2  |                          |
+|      | cycles after the barrier is released to address generation.                |                          |
 +------+----------------------------------------------------------------------------+--------------------------+
-| 13   | A marked entry replays only after each of its groups has been issued once  | 4.3                      |
-|      | and every issued group has completed.                                      |                          |
+| 13   | A marked entry replays once all its groups are done. Replays run one at a  | 4.3                      |
+|      | time, selected round-robin, and ls_rpl_valid comes 4 cycles after the      |                          |
+|      | selection.                                                                 |                          |
 +------+----------------------------------------------------------------------------+--------------------------+
 | 14   | The register map and its four-phase handshake are fixed, and a write to a  | VMOU Interface, 7        |
 |      | counter wins over an increment in the same cycle.                          |                          |
@@ -637,11 +734,45 @@ Each is listed with the section that holds it.
 |      | complete. A reset of cfg_clk's domain alone abandons it.                   |                          |
 +------+----------------------------------------------------------------------------+--------------------------+
 | 16   | sn_hit and ls_hold are forced low after their flops by core_rst_n, as the  | 6.2                      |
-|      | valid, ready and acknowledge outputs are.                                  |                          |
+|      | valid, ready and acknowledge outputs are. rg_ack is forced low by          |                          |
+|      | cfg_rst_n at the pin.                                                      |                          |
 +------+----------------------------------------------------------------------------+--------------------------+
 | 17   | A macro read and write of one address in the same cycle return the old     | 5                        |
 |      | data.                                                                      |                          |
 +------+----------------------------------------------------------------------------+--------------------------+
 | 18   | SRAMs and clock gates are used only through their wrappers, and every CAM  | 5, 6.4                   |
 |      | entry has a clock gate of its own.                                         |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 19   | Every op writes its payload into the fence hold queue macros, and address  | 3.4, 5                   |
+|      | generation always reads it from there. The release queue holds entry       |                          |
+|      | numbers only.                                                              |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 20   | Two ops can be released to address generation per cycle. Port 0 serves a   | 4.2                      |
+|      | waiting release first, otherwise a parked op leaving, and port 1 serves    |                          |
+|      | the op in I2.                                                              |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 21   | An op is also parked while a parked op of its domain is leaving, or while  | 4.2                      |
+|      | a replay of its domain starts. A domain sends a parked op at most every    |                          |
+|      | other cycle.                                                               |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 22   | A release always passes through the waiting register of its domain. It     | 4.2                      |
+|      | leaves when the domain is drained and no add is in flight, the             |                          |
+|      | lowest-numbered domain first.                                              |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 23   | A fence commits only once it has been released to address generation.      | 3.3, 4.4                 |
+|      | Commit takes the readiness of each domain's head one cycle old, and K4     |                          |
+|      | checks marks again, so one domain can commit in every cycle.               |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 24   | An address record is written when its group is generated, with the data    | 5                        |
+|      | that is issued.                                                            |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 25   | Only loads, stores, acquires and releases write their bounds into the CAM. | 2.1                      |
+|      | A fence keeps the old bounds of its entry.                                 |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 26   | The register bank takes a request when the synchronized request is high,   | 6.1                      |
+|      | the acknowledge is low and core_clk's domain is out of reset. rg_rdata is  |                          |
+|      | registered again in cfg_clk.                                               |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 27   | The planned size is corrected to the first synthesis and placement, and    | 8                        |
+|      | the design is not padded toward the size first planned.                    |                          |
 +------+----------------------------------------------------------------------------+--------------------------+

@@ -121,6 +121,7 @@ module vmou_intake
   logic [19:0] end_low;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [21:0] base_high_plus1;
+  logic [33:0] op_low;
   logic [33:0] op_high;
 
   // Span and extent stay below 2^19, so the low 19 base bits carry at most
@@ -132,11 +133,14 @@ module vmou_intake
   assign end_low         = {1'b0, op_base[18:0]} + {1'b0, span} + {13'd0, extent};
   assign base_high_plus1 = {1'b0, op_base[39:19]} + 22'd1;
 
-  // An op that runs past the top of the address space covers every line above its base.
+  // An op that runs past the top of the address space wraps to its bottom, so
+  // its range becomes every line: extra replays, never a missed invalidation.
   always_comb begin
+    op_low = op_base[39:6];
     if (!end_low[19]) begin
       op_high = {op_base[39:19], end_low[18:6]};
     end else if (base_high_plus1[21]) begin
+      op_low  = 34'd0;
       op_high = {34{1'b1}};
     end else begin
       op_high = {base_high_plus1[20:0], end_low[18:6]};
@@ -248,7 +252,7 @@ module vmou_intake
     i2_barrier  <= is_fence | is_acquire;
     i2_release  <= is_release;
     i2_markable <= is_load | is_acquire;
-    i2_low      <= op_base[39:6];
+    i2_low      <= op_low;
     i2_high     <= op_high;
     i2_payload  <= {op_mask, op_stride, op_base, op_vreg, op_esize};
     i2_meta     <= {32'd0, op_last, op_domain, op_kind, op_optag};
