@@ -1,0 +1,2176 @@
+// =============================================================================
+// vmou_tb.sv
+// Self-checking top-level testbench of the VMOU
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module vmou_tb;
+  import vmou_tb_pkg::*;
+
+  // ===========================================================================
+  // Run options
+  // ===========================================================================
+  real   core_period = 1.149;
+  real   cfg_period  = 5.0;
+  string test        = "workload";
+  int    seed        = 1;
+  int    max_cycles  = 60000;
+
+  // ===========================================================================
+  // Clocks, resets and the drive and sample points of each cycle
+  // ===========================================================================
+  logic core_clk    = 1'b0;
+  logic cfg_clk     = 1'b0;
+  logic core_rst_n  = 1'b0;
+  logic cfg_rst_n   = 1'b0;
+  logic core_drive  = 1'b0;
+  logic core_sample = 1'b0;
+  logic cfg_drive   = 1'b0;
+  logic cfg_sample  = 1'b0;
+
+  // ===========================================================================
+  // Design ports
+  // ===========================================================================
+  logic         scan_en = 1'b0;
+  logic [8:0]   scan_in = 9'h000;
+  logic [8:0]   scan_out;
+  logic         vi_valid = 1'b0;
+  logic [159:0] vi_op = '0;
+  logic         vi_ready;
+  logic         cm_valid;
+  logic [5:0]   cm_entry;
+  logic [22:0]  cm_tag;
+  logic [2:0]   cm_kind;
+  logic         sn_inv0_valid = 1'b0;
+  logic [33:0]  sn_inv0_line  = '0;
+  logic         sn_inv1_valid = 1'b0;
+  logic [33:0]  sn_inv1_line  = '0;
+  logic [1:0]   sn_ack;
+  logic [1:0]   sn_hit;
+  logic         ls_iss0_valid;
+  logic [63:0]  ls_iss0_record;
+  logic [11:0]  ls_iss0_tag;
+  logic         ls_iss0_replay;
+  logic         ls_iss0_credit;
+  logic         ls_iss1_valid;
+  logic [63:0]  ls_iss1_record;
+  logic [11:0]  ls_iss1_tag;
+  logic         ls_iss1_replay;
+  logic         ls_iss1_credit;
+  logic         ls_cpl0_valid;
+  logic [11:0]  ls_cpl0_tag;
+  logic         ls_cpl1_valid;
+  logic [11:0]  ls_cpl1_tag;
+  logic         ls_rpl_valid;
+  logic [5:0]   ls_rpl_entry;
+  logic [7:0]   ls_hold;
+  logic         rg_req;
+  logic         rg_write;
+  logic [7:0]   rg_addr;
+  logic [31:0]  rg_wdata;
+  logic         rg_ack;
+  logic [31:0]  rg_rdata;
+
+  vmou dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .cfg_clk        (cfg_clk),
+    .cfg_rst_n      (cfg_rst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .vi_valid       (vi_valid),
+    .vi_op          (vi_op),
+    .vi_ready       (vi_ready),
+    .cm_valid       (cm_valid),
+    .cm_entry       (cm_entry),
+    .cm_tag         (cm_tag),
+    .cm_kind        (cm_kind),
+    .sn_inv0_valid  (sn_inv0_valid),
+    .sn_inv0_line   (sn_inv0_line),
+    .sn_inv1_valid  (sn_inv1_valid),
+    .sn_inv1_line   (sn_inv1_line),
+    .sn_ack         (sn_ack),
+    .sn_hit         (sn_hit),
+    .ls_iss0_valid  (ls_iss0_valid),
+    .ls_iss0_record (ls_iss0_record),
+    .ls_iss0_tag    (ls_iss0_tag),
+    .ls_iss0_replay (ls_iss0_replay),
+    .ls_iss0_credit (ls_iss0_credit),
+    .ls_iss1_valid  (ls_iss1_valid),
+    .ls_iss1_record (ls_iss1_record),
+    .ls_iss1_tag    (ls_iss1_tag),
+    .ls_iss1_replay (ls_iss1_replay),
+    .ls_iss1_credit (ls_iss1_credit),
+    .ls_cpl0_valid  (ls_cpl0_valid),
+    .ls_cpl0_tag    (ls_cpl0_tag),
+    .ls_cpl1_valid  (ls_cpl1_valid),
+    .ls_cpl1_tag    (ls_cpl1_tag),
+    .ls_rpl_valid   (ls_rpl_valid),
+    .ls_rpl_entry   (ls_rpl_entry),
+    .ls_hold        (ls_hold),
+    .rg_req         (rg_req),
+    .rg_write       (rg_write),
+    .rg_addr        (rg_addr),
+    .rg_wdata       (rg_wdata),
+    .rg_ack         (rg_ack),
+    .rg_rdata       (rg_rdata)
+  );
+
+  // ===========================================================================
+  // Models around the design
+  // ===========================================================================
+  vmou_lsu_model u_lsu (
+    .core_rst_n     (core_rst_n),
+    .core_drive     (core_drive),
+    .core_sample    (core_sample),
+    .ls_iss0_valid  (ls_iss0_valid),
+    .ls_iss0_tag    (ls_iss0_tag),
+    .ls_iss1_valid  (ls_iss1_valid),
+    .ls_iss1_tag    (ls_iss1_tag),
+    .ls_iss0_credit (ls_iss0_credit),
+    .ls_iss1_credit (ls_iss1_credit),
+    .ls_cpl0_valid  (ls_cpl0_valid),
+    .ls_cpl0_tag    (ls_cpl0_tag),
+    .ls_cpl1_valid  (ls_cpl1_valid),
+    .ls_cpl1_tag    (ls_cpl1_tag)
+  );
+
+  vmou_reg_driver u_reg (
+    .cfg_rst_n  (cfg_rst_n),
+    .cfg_drive  (cfg_drive),
+    .cfg_sample (cfg_sample),
+    .rg_req     (rg_req),
+    .rg_write   (rg_write),
+    .rg_addr    (rg_addr),
+    .rg_wdata   (rg_wdata),
+    .rg_ack     (rg_ack),
+    .rg_rdata   (rg_rdata)
+  );
+
+  vmou_ref u_ref (
+    .core_sample    (core_sample),
+    .cfg_sample     (cfg_sample),
+    .core_rst_n     (core_rst_n),
+    .cfg_rst_n      (cfg_rst_n),
+    .vi_valid       (vi_valid),
+    .vi_op          (vi_op),
+    .vi_ready       (vi_ready),
+    .cm_valid       (cm_valid),
+    .cm_entry       (cm_entry),
+    .cm_tag         (cm_tag),
+    .cm_kind        (cm_kind),
+    .sn_inv0_valid  (sn_inv0_valid),
+    .sn_inv0_line   (sn_inv0_line),
+    .sn_inv1_valid  (sn_inv1_valid),
+    .sn_inv1_line   (sn_inv1_line),
+    .sn_ack         (sn_ack),
+    .sn_hit         (sn_hit),
+    .ls_iss0_valid  (ls_iss0_valid),
+    .ls_iss0_record (ls_iss0_record),
+    .ls_iss0_tag    (ls_iss0_tag),
+    .ls_iss0_replay (ls_iss0_replay),
+    .ls_iss0_credit (ls_iss0_credit),
+    .ls_iss1_valid  (ls_iss1_valid),
+    .ls_iss1_record (ls_iss1_record),
+    .ls_iss1_tag    (ls_iss1_tag),
+    .ls_iss1_replay (ls_iss1_replay),
+    .ls_iss1_credit (ls_iss1_credit),
+    .ls_cpl0_valid  (ls_cpl0_valid),
+    .ls_cpl0_tag    (ls_cpl0_tag),
+    .ls_cpl1_valid  (ls_cpl1_valid),
+    .ls_cpl1_tag    (ls_cpl1_tag),
+    .ls_rpl_valid   (ls_rpl_valid),
+    .ls_rpl_entry   (ls_rpl_entry),
+    .ls_hold        (ls_hold),
+    .rg_req         (rg_req),
+    .rg_write       (rg_write),
+    .rg_addr        (rg_addr),
+    .rg_wdata       (rg_wdata),
+    .rg_ack         (rg_ack),
+    .rg_rdata       (rg_rdata)
+  );
+
+  // ===========================================================================
+  // Intake driver
+  // ===========================================================================
+  op_t vi_queue [$];
+  int  vi_gap       = 0;
+  int  vi_accepted  = 0;
+  int  accept_cycle [int];
+
+  always @(posedge core_drive) begin
+    if (vi_queue.size() > 0 && (vi_gap == 0 || int'($urandom_range(99)) >= vi_gap)) begin
+      vi_valid = 1'b1;
+      vi_op    = vi_queue[0];
+    end else begin
+      vi_valid = 1'b0;
+      vi_op    = {$urandom, $urandom, $urandom, $urandom, $urandom};
+    end
+  end
+
+  always @(posedge core_sample) begin
+    if (vi_valid === 1'b1 && vi_ready === 1'b1 && vi_queue.size() > 0) begin
+      accept_cycle[int'(vi_queue[0].optag)] = core_cycle;
+      void'(vi_queue.pop_front());
+      vi_accepted++;
+    end
+  end
+
+  // ===========================================================================
+  // Snoop driver: planned invalidations and a background source
+  // ===========================================================================
+  typedef struct {
+    int          cycle;
+    int          lane;
+    logic [33:0] line;
+  } snoop_plan_t;
+
+  snoop_plan_t snoop_plan [$];
+  int  snoop_rate     = 0;
+  int  snoop_aim      = 0;
+  int  snoop_aim_kind = -1;
+  op_t recent [$];
+
+  function automatic logic [33:0] miss_line();
+    return {2'b11, 32'($urandom)};
+  endfunction
+
+  function automatic logic [33:0] pick_line();
+    if (snoop_aim > 0 && recent.size() > 0 && int'($urandom_range(99)) < snoop_aim) begin
+      for (int tries = 0; tries < 4; tries++) begin
+        op_t op;
+        op = recent[$urandom_range(recent.size() - 1)];
+        if (snoop_aim_kind < 0 || op.kind == 3'(snoop_aim_kind)) begin
+          logic [33:0] low, high;
+          low  = line_low(op);
+          high = line_high(op);
+          if (high - low > 34'd3)
+            high = low + 34'd3;
+          return low + 34'($urandom_range(int'(high - low)));
+        end
+      end
+    end
+    return miss_line();
+  endfunction
+
+  always @(posedge core_drive) begin
+    logic [1:0]  valid;
+    logic [33:0] line [2];
+    valid   = 2'b00;
+    line[0] = 34'({$urandom, $urandom});
+    line[1] = 34'({$urandom, $urandom});
+    for (int i = 0; i < snoop_plan.size(); i++) begin
+      if (snoop_plan[i].cycle == core_cycle) begin
+        valid[snoop_plan[i].lane] = 1'b1;
+        line[snoop_plan[i].lane]  = snoop_plan[i].line;
+      end else if (snoop_plan[i].cycle < core_cycle) begin
+        bench_error($sformatf("testbench: invalidation planned for cycle %0d was not driven", snoop_plan[i].cycle));
+      end
+    end
+    while (snoop_plan.size() > 0 && snoop_plan[0].cycle <= core_cycle)
+      void'(snoop_plan.pop_front());
+    for (int lane = 0; lane < 2; lane++) begin
+      if (!valid[lane] && snoop_rate > 0 && int'($urandom_range(99)) < snoop_rate) begin
+        valid[lane] = 1'b1;
+        line[lane]  = pick_line();
+      end
+    end
+    sn_inv0_valid = valid[0];
+    sn_inv0_line  = line[0];
+    sn_inv1_valid = valid[1];
+    sn_inv1_line  = line[1];
+  end
+
+  // planned invalidations stay sorted by cycle
+  function automatic void snoop_at(int cycle, int lane, logic [33:0] line);
+    snoop_plan_t plan;
+    int position;
+    plan.cycle = cycle;
+    plan.lane  = lane;
+    plan.line  = line;
+    position = snoop_plan.size();
+    while (position > 0 && snoop_plan[position - 1].cycle > cycle)
+      position--;
+    snoop_plan.insert(position, plan);
+  endfunction
+
+  // ===========================================================================
+  // Op source for sustained and random traffic
+  // ===========================================================================
+  localparam int GEN_OFF      = 0;
+  localparam int GEN_WORKLOAD = 1;
+  localparam int GEN_RANDOM   = 2;
+  localparam int GEN_TRAFFIC  = 3;
+
+  int gen_mode = GEN_OFF;
+
+  always @(posedge core_sample) begin
+    if (gen_mode != GEN_OFF && vi_queue.size() < 3)
+      send(generate_op());
+  end
+
+  // ===========================================================================
+  // Ops for the tests
+  // ===========================================================================
+  int next_optag  = 1;
+  int next_region = 1;
+
+  // each directed op gets a 1 MiB region of its own, so ranges never overlap
+  function automatic logic [39:0] fresh_base();
+    logic [39:0] base;
+    base = 40'(next_region) << 20;
+    next_region++;
+    return base | 40'($urandom_range(16'hffff));
+  endfunction
+
+  function automatic op_t make_op(logic [2:0] kind, int domain, int groups, logic [39:0] base,
+                                  logic [15:0] stride, logic [1:0] esize);
+    op_t op;
+    op.optag  = 23'(next_optag);
+    next_optag++;
+    op.kind   = kind;
+    op.domain = 3'(domain);
+    op.last   = kind_has_groups(kind) ? 3'(groups - 1) : 3'($urandom);
+    op.esize  = esize;
+    op.vreg   = 6'($urandom);
+    op.base   = base;
+    op.stride = stride;
+    op.mask   = {$urandom, $urandom};
+    return op;
+  endfunction
+
+  function automatic op_t new_op(logic [2:0] kind, int domain, int groups = 1);
+    return make_op(kind, domain, groups, fresh_base(), 16'(8 * $urandom_range(1, 512)), 2'($urandom));
+  endfunction
+
+  function automatic void send(op_t op);
+    vi_queue.push_back(op);
+    recent.push_back(op);
+    if (recent.size() > 32)
+      void'(recent.pop_front());
+  endfunction
+
+  // random traffic shares sixteen regions, so that ranges and lines collide
+  function automatic logic [39:0] pool_base();
+    return (40'($urandom_range(15)) << 14) + 40'h00_0100_0000 + 40'($urandom_range(16'h3fff));
+  endfunction
+
+  function automatic op_t generate_op();
+    int pick;
+    logic [2:0] kind;
+    int domain, groups;
+    logic [15:0] stride;
+    case (gen_mode)
+      GEN_WORKLOAD: begin
+        kind = $urandom_range(1) == 0 ? KIND_LOAD : KIND_STORE;
+        return make_op(kind, $urandom_range(7), 2, {4'h0, 36'({$urandom, $urandom})} & ~40'h7,
+                       16'd64, 2'($urandom));
+      end
+      GEN_TRAFFIC: begin
+        pick = $urandom_range(99);
+        kind = pick < 45 ? KIND_LOAD : pick < 85 ? KIND_STORE : pick < 92 ? KIND_ACQUIRE : KIND_FENCE;
+        return make_op(kind, $urandom_range(7), $urandom_range(1, 4), pool_base(),
+                       16'(64 * $urandom_range(0, 8)), 2'($urandom));
+      end
+      default: begin
+        pick = $urandom_range(99);
+        kind = pick < 36 ? KIND_LOAD : pick < 66 ? KIND_STORE : pick < 74 ? KIND_FENCE
+             : pick < 84 ? KIND_ACQUIRE : pick < 96 ? KIND_RELEASE : 3'($urandom_range(5, 7));
+        domain = $urandom_range(99) < 40 ? $urandom_range(1) : $urandom_range(7);
+        groups = $urandom_range(99) < 60 ? $urandom_range(1, 2) : $urandom_range(1, 8);
+        pick   = $urandom_range(5);
+        stride = pick == 0 ? 16'd0 : pick == 1 ? 16'd8 : pick == 2 ? 16'd64 : pick == 3 ? 16'd256
+               : pick == 4 ? 16'd4096 : 16'($urandom);
+        return make_op(kind, domain, groups, pool_base(), stride, 2'($urandom));
+      end
+    endcase
+  endfunction
+
+  // ===========================================================================
+  // Timing and waiting
+  // ===========================================================================
+  task automatic next_cycle();
+    @(posedge core_clk);
+    #(core_period * 0.1);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) next_cycle();
+  endtask
+
+  function automatic void expect_true(bit condition, string text);
+    if (!condition)
+      bench_error(text);
+  endfunction
+
+  function automatic int ref_id(op_t op);
+    return u_ref.find_op(op.optag);
+  endfunction
+
+  function automatic bit all_issued(op_t op);
+    int id;
+    id = ref_id(op);
+    if (id < 0)
+      return 1'b0;
+    if (u_ref.o_commit[id] >= 0)
+      return 1'b1;
+    return u_ref.o_first_issue[id] != NEVER && u_ref.o_issued[id] == u_ref.all_groups(id);
+  endfunction
+
+  function automatic bit issued_any(op_t op);
+    int id;
+    id = ref_id(op);
+    return id >= 0 && u_ref.o_first_issue[id] != NEVER;
+  endfunction
+
+  function automatic bit committed(op_t op);
+    int id;
+    id = ref_id(op);
+    return id >= 0 && u_ref.o_commit[id] >= 0;
+  endfunction
+
+  task automatic wait_issued(op_t op, int timeout = 2000);
+    int waited = 0;
+    while (!all_issued(op)) begin
+      next_cycle();
+      waited++;
+      if (waited > timeout) begin
+        bench_error($sformatf("%s optag 0x%06h not issued after %0d cycles", kind_name(op.kind), op.optag, timeout));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_committed(op_t op, int timeout = 3000);
+    int waited = 0;
+    while (!committed(op)) begin
+      next_cycle();
+      waited++;
+      if (waited > timeout) begin
+        bench_error($sformatf("%s optag 0x%06h not committed after %0d cycles", kind_name(op.kind), op.optag, timeout));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_idle(int timeout = 6000);
+    int waited = 0;
+    while (vi_queue.size() > 0 || snoop_plan.size() > 0 || u_ref.live_count() > 0 || u_lsu.outstanding() > 0
+           || u_ref.snoops_pending() > 0) begin
+      next_cycle();
+      waited++;
+      if (waited > timeout) begin
+        bench_error($sformatf("no progress: %0d ops waiting, %0d in flight, %0d groups at the LSU after %0d cycles",
+                              vi_queue.size(), u_ref.live_count(), u_lsu.outstanding(), timeout));
+        return;
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  task automatic quiet_lsu();
+    u_lsu.latency_min  = 1;
+    u_lsu.latency_max  = 1;
+    u_lsu.complete_pct = 100;
+    u_lsu.credit_delay = 1;
+    u_lsu.credit_hold  = 2'b00;
+    u_lsu.credit_force = 2'b00;
+    u_lsu.hold_domain  = 8'h00;
+    u_lsu.hold_entry   = '0;
+    u_lsu.hold_tag     = '0;
+  endtask
+
+  task automatic reg_expect(logic [7:0] addr, logic [31:0] expected, string what);
+    logic [31:0] data;
+    u_reg.read(addr, data);
+    if (data !== expected)
+      bench_error($sformatf("%s: register 0x%02h read 0x%08h, expected 0x%08h", what, addr, data, expected));
+  endtask
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+  // core_rst_n falls at the given fraction of a cycle, between two edges
+  task automatic core_reset(real phase, int cycles);
+    next_cycle();
+    #((phase - 0.1) * core_period);
+    core_rst_n = 1'b0;
+    wait_cycles(cycles);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic cfg_reset_assert(real phase);
+    @(posedge cfg_clk);
+    #(phase * cfg_period);
+    cfg_rst_n = 1'b0;
+  endtask
+
+  task automatic cfg_reset_release();
+    @(posedge cfg_clk);
+    #(cfg_period * 0.1);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // ===========================================================================
+  // Start and end of every run
+  // ===========================================================================
+  task automatic start_run();
+    core_rst_n = 1'b0;
+    cfg_rst_n  = 1'b0;
+    repeat (6) @(posedge core_clk);
+    u_ref.checking = 1'b1;
+    repeat (12) @(posedge cfg_clk);
+    next_cycle();
+    core_rst_n = 1'b1;
+    cfg_reset_release();
+    wait_cycles(8);
+  endtask
+
+  // a stream of fences, one a cycle, reuses entries as soon as they are freed
+  task automatic fence_stream();
+    for (int i = 0; i < 48; i++)
+      send(new_op(KIND_FENCE, i % DOMAINS));
+    wait_idle();
+  endtask
+
+  // one hold episode and some invalidations, so that every run measures both latencies
+  task automatic probe();
+    op_t load, fence, younger;
+    quiet_lsu();
+    u_lsu.hold_domain[0] = 1'b1;
+    snoop_rate = 100;
+    snoop_aim  = 0;
+    load    = new_op(KIND_LOAD, 0, 2);
+    fence   = new_op(KIND_FENCE, 0);
+    younger = new_op(KIND_LOAD, 0, 1);
+    send(load);
+    send(fence);
+    send(younger);
+    wait_issued(load);
+    wait_cycles(8);
+    expect_true(ls_hold[0] === 1'b1, "probe: ls_hold[0] low while a fence waits behind an outstanding load");
+    expect_true(!issued_any(younger), "probe: load behind the fence issued before the older load completed");
+    u_lsu.hold_domain[0] = 1'b0;
+    wait_cycles(20);
+    snoop_rate = 0;
+    wait_idle();
+  endtask
+
+  task automatic final_reads();
+    logic [31:0] data;
+    u_reg.read(REG_ALLOC_COUNT, data);
+    u_reg.read(REG_COMMIT_COUNT, data);
+    u_reg.read(REG_SNOOP_COUNT, data);
+    u_reg.read(REG_REPLAY_COUNT, data);
+    u_reg.read(REG_STATUS, data);
+    u_reg.read(REG_CTRL, data);
+    for (int d = 0; d < DOMAINS; d++)
+      u_reg.read(REG_DOMAIN_COUNT + 8'(d), data);
+  endtask
+
+  task automatic finish_run();
+    gen_mode   = GEN_OFF;
+    snoop_rate = 0;
+    vi_gap     = 0;
+    quiet_lsu();
+    wait_idle(8000);
+    final_reads();
+    expect_true(u_ref.hold_falls > 0, "no fall of ls_hold was measured in this run");
+    expect_true(u_ref.ev_ack > 0, "no invalidation was acknowledged in this run");
+    $display("run %s: %0d ops, %0d commits, %0d groups issued (%0d replayed), %0d completions, %0d invalidations (%0d hit), %0d replays, %0d register reads checked",
+             test, u_ref.ev_alloc, u_ref.ev_commit, u_ref.ev_issue, u_ref.ev_replay_issue, u_ref.ev_completion,
+             u_ref.ev_ack, u_ref.hits_seen, u_ref.ev_replay, u_ref.reads_checked);
+    $display("FIGURE snoop_ack_cycles %0d", u_ref.max_ack_latency);
+    $display("FIGURE hold_release_cycles %0d", u_ref.max_hold_latency);
+    $display("FIGURE cycles %0d", core_cycle);
+    if (error_count > 0)
+      $display("BENCH FAIL");
+    else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ===========================================================================
+  // Sustained workload: one op, two completions and two invalidations a cycle
+  // ===========================================================================
+  task automatic test_workload();
+    int     window_start, window_end, cycles;
+    real    start_ns, end_ns;
+    longint alloc0, completions0, acks0;
+
+    quiet_lsu();
+    u_lsu.latency_min = 2;
+    u_lsu.latency_max = 2;
+    gen_mode   = GEN_WORKLOAD;
+    snoop_rate = 100;
+
+    // warm-up: some invalidations hit loads, which then replay
+    snoop_aim      = 3;
+    snoop_aim_kind = -1;
+    wait_cycles(250);
+
+    // from here on only stores are hit, so nothing replays in the window
+    snoop_aim      = 12;
+    snoop_aim_kind = KIND_STORE;
+    wait_cycles(250);
+
+    window_start = core_cycle;
+    start_ns     = $realtime - 0.1 * core_period;
+    alloc0       = u_ref.ev_alloc;
+    completions0 = u_ref.ev_completion;
+    acks0        = u_ref.ev_ack;
+    wait_cycles(2000);
+    window_end = core_cycle;
+    end_ns     = $realtime - 0.1 * core_period;
+    cycles     = window_end - window_start;
+
+    gen_mode   = GEN_OFF;
+    snoop_rate = 0;
+
+    $display("FIGURE window_start_ns %0d", longint'(start_ns));
+    $display("FIGURE window_end_ns %0d", longint'(end_ns));
+    $display("FIGURE alloc_per_kcycle %0d", (u_ref.ev_alloc - alloc0) * 1000 / cycles);
+    $display("FIGURE completions_per_kcycle %0d", (u_ref.ev_completion - completions0) * 1000 / cycles);
+    $display("FIGURE snoops_per_kcycle %0d", (u_ref.ev_ack - acks0) * 1000 / cycles);
+  endtask
+
+  // ===========================================================================
+  // Barriers: every kind in every domain, then DR-1 and DR-2
+  // ===========================================================================
+  task automatic barrier_sequence(int d, int latency);
+    op_t load1, acquire, store1, release_op, load2, fence, store2, reserved, load3;
+    quiet_lsu();
+    u_lsu.latency_max = latency;
+    u_lsu.hold_domain[d] = 1'b1;
+    load1    = new_op(KIND_LOAD, d, 2);
+    acquire  = new_op(KIND_ACQUIRE, d, 1);
+    store1   = new_op(KIND_STORE, d, 3);
+    release_op = new_op(KIND_RELEASE, d, 2);
+    load2    = new_op(KIND_LOAD, d, 1);
+    fence    = new_op(KIND_FENCE, d);
+    store2   = new_op(KIND_STORE, d, 2);
+    reserved = new_op(3'(5 + d % 3), d);
+    load3    = new_op(KIND_LOAD, d, 4);
+    send(load1);
+    send(acquire);
+    send(store1);
+    send(release_op);
+    send(load2);
+    send(fence);
+    send(store2);
+    send(reserved);
+    send(load3);
+    wait_issued(acquire);
+    wait_cycles(8);
+    expect_true(ls_hold[d] === 1'b1, $sformatf("domain %0d: ls_hold low while an acquire waits on an outstanding load", d));
+    expect_true(!issued_any(store1), $sformatf("domain %0d: store behind an acquire issued before the older load completed", d));
+    u_lsu.hold_domain[d] = 1'b0;
+    wait_idle();
+  endtask
+
+  // DR-1: fence F1 holds domain 3 with load A and fence F2 parked behind it;
+  // store E arrives in the draining cycle or one of the next three
+  task automatic dr1_parked_barrier(int offset);
+    op_t load0, fence1, load_a, fence2, store_e;
+    int drain;
+    logic [31:0] status;
+    quiet_lsu();
+    u_lsu.hold_domain[3] = 1'b1;
+    load0   = new_op(KIND_LOAD, 3, 2);
+    fence1  = new_op(KIND_FENCE, 3);
+    load_a  = new_op(KIND_LOAD, 3, 1);
+    fence2  = new_op(KIND_FENCE, 3);
+    store_e = new_op(KIND_STORE, 3, 2);
+    send(load0);
+    send(fence1);
+    send(load_a);
+    send(fence2);
+    wait_issued(load0);
+    wait_cycles(8);
+    expect_true(ls_hold[3] === 1'b1, "DR-1: ls_hold[3] low while fence F1 waits");
+    expect_true(!issued_any(load_a), "DR-1: load A issued before fence F1 drained");
+    if (offset == 0) begin
+      u_reg.read(REG_STATUS, status);
+      expect_true(status === {7'd0, 1'b0, 8'h08, 8'h08, 1'b0, 7'd4},
+                  $sformatf("DR-1: STATUS 0x%08h, expected 4 entries, hold and parked op in domain 3", status));
+    end
+
+    // both groups of load0 complete in the draining cycle
+    next_cycle();
+    drain = core_cycle;
+    u_lsu.hold_domain[3] = 1'b0;
+    if (offset == 0)
+      send(store_e);
+    for (int i = 1; i <= 3; i++) begin
+      next_cycle();
+      if (i == 1)
+        u_lsu.hold_domain[3] = 1'b1;
+      if (offset == i)
+        send(store_e);
+    end
+    wait_cycles(2);
+    expect_true(u_ref.dom_last_comp[3] == drain, "DR-1: the draining completions did not land in the planned cycle");
+    expect_true(accept_cycle.exists(int'(store_e.optag)) && accept_cycle[int'(store_e.optag)] == drain + offset,
+                $sformatf("DR-1: store E not taken in cycle %0d after the drain", offset));
+
+    wait_issued(load_a);
+    wait_cycles(8);
+    expect_true(ls_hold[3] === 1'b1, "DR-1: ls_hold[3] low while fence F2 waits on load A");
+    expect_true(!issued_any(store_e), "DR-1: store E issued ahead of load A and fence F2");
+    u_lsu.hold_domain[3] = 1'b0;
+    wait_idle();
+  endtask
+
+  // DR-2: domain 2 drains while an 8-group op passes address generation and
+  // a replay is in flight; domain 5 has a release waiting at the same time
+  task automatic dr2_drain_with_traffic(int offset);
+    op_t load, fence, younger, marked, load5, release5, wide;
+    int drain;
+    quiet_lsu();
+    u_lsu.hold_domain = 8'b0110_0100;
+    load     = new_op(KIND_LOAD, 2, 1);
+    fence    = new_op(KIND_FENCE, 2);
+    younger  = new_op(KIND_LOAD, 2, 1);
+    marked   = new_op(KIND_LOAD, 6, 2);
+    load5    = new_op(KIND_LOAD, 5, 1);
+    release5 = new_op(KIND_RELEASE, 5, 2);
+    wide     = new_op(KIND_LOAD, 4, 8);
+    send(load);
+    send(fence);
+    send(younger);
+    send(marked);
+    send(load5);
+    send(release5);
+    wait_issued(load);
+    wait_issued(marked);
+    wait_issued(load5);
+    snoop_at(core_cycle, 0, line_low(marked));
+    wait_cycles(8);
+    expect_true(ls_hold[2] === 1'b1, "DR-2: ls_hold[2] low while the fence waits");
+    expect_true(ls_hold[5] === 1'b0, "DR-2: a waiting release drove ls_hold[5]");
+
+    drain = core_cycle + 4;
+    while (core_cycle < drain) begin
+      if (core_cycle == drain - 3 + offset % 4)
+        u_lsu.hold_domain[6] = 1'b0;
+      if (core_cycle == drain - 3 + offset % 3)
+        send(wide);
+      next_cycle();
+    end
+    u_lsu.hold_domain[2] = 1'b0;
+    u_lsu.hold_domain[5] = 1'b0;
+    u_lsu.hold_domain[6] = 1'b0;
+    if (vi_queue.size() == 0 && !accept_cycle.exists(int'(wide.optag)))
+      send(wide);
+    wait_idle();
+    expect_true(u_ref.o_replays[ref_id(marked)] == 1, "DR-2: the marked load did not replay exactly once");
+  endtask
+
+  task automatic test_barriers();
+    for (int d = 0; d < DOMAINS; d++)
+      barrier_sequence(d, 4);
+    for (int d = 0; d < DOMAINS; d++)
+      barrier_sequence(d, 12);
+    for (int offset = 0; offset < 4; offset++)
+      dr1_parked_barrier(offset);
+    for (int offset = 0; offset < 5; offset++)
+      dr2_drain_with_traffic(offset);
+  endtask
+
+  // ===========================================================================
+  // DR-3: invalidations of an acquire, or of a load older than a fence, at
+  // each cycle offset from the completion that drains the domain
+  // ===========================================================================
+  task automatic dr3_case(bit target_acquire, int offset);
+    op_t load, acquire, fence, younger, target;
+    int drain, id;
+    quiet_lsu();
+    u_lsu.hold_domain[1] = 1'b1;
+    load    = new_op(KIND_LOAD, 1, 1);
+    acquire = new_op(KIND_ACQUIRE, 1, 1);
+    fence   = new_op(KIND_FENCE, 1);
+    younger = new_op(KIND_LOAD, 1, 2);
+    target  = target_acquire ? acquire : load;
+    send(load);
+    send(acquire);
+    send(fence);
+    send(younger);
+    wait_issued(load);
+    wait_issued(acquire);
+    wait_cycles(4);
+    expect_true(ls_hold[1] === 1'b1, "DR-3: ls_hold[1] low while the acquire waits on the load");
+
+    next_cycle();
+    drain = core_cycle + 6;
+    snoop_at(drain + offset, offset & 1, line_low(target));
+    while (core_cycle < drain)
+      next_cycle();
+    u_lsu.hold_domain[1] = 1'b0;
+    wait_cycles(2);
+    expect_true(u_ref.dom_last_comp[1] == drain, "DR-3: the draining completions did not land in the planned cycle");
+    wait_idle();
+    id = ref_id(target);
+    expect_true(u_ref.o_replays[id] == (u_ref.o_hits[id] > 0 ? 1 : 0),
+                $sformatf("DR-3: %s hit %0d times replayed %0d times", kind_name(target.kind), u_ref.o_hits[id],
+                          u_ref.o_replays[id]));
+    if (offset <= 0)
+      expect_true(u_ref.o_hits[id] > 0, $sformatf("DR-3: invalidation at drain%0d did not hit the %s", offset,
+                                                  kind_name(target.kind)));
+  endtask
+
+  task automatic test_barrier_snoops();
+    for (int target = 0; target < 2; target++)
+      for (int offset = -4; offset <= 4; offset++)
+        dr3_case(target == 1, offset);
+  endtask
+
+  // ===========================================================================
+  // Replays
+  // ===========================================================================
+  task automatic wait_ready_cycle();
+    int waited = 0;
+    next_cycle();
+    while (vi_ready !== 1'b1) begin
+      next_cycle();
+      waited++;
+      if (waited > 200) begin
+        bench_error("vi_ready stayed low in a quiet design");
+        return;
+      end
+    end
+  endtask
+
+  // DR-7: allocation and a matching invalidation in one cycle (offset 0), one
+  // cycle before (no hit) and one after, on the low or high bound of the op or
+  // on a line just outside it (no hit)
+  localparam int BOUND_LOW   = 0;
+  localparam int BOUND_HIGH  = 1;
+  localparam int BOUND_BELOW = 2;
+  localparam int BOUND_ABOVE = 3;
+
+  task automatic dr7_case(int lane, logic [2:0] kind, int offset, int bound = BOUND_LOW);
+    op_t op;
+    int handshake, id, expected;
+    logic [33:0] line;
+    quiet_lsu();
+    op = new_op(kind, $urandom_range(7), 2);
+    case (bound)
+      BOUND_HIGH:  line = line_high(op);
+      BOUND_BELOW: line = line_low(op) - 34'd1;
+      BOUND_ABOVE: line = line_high(op) + 34'd1;
+      default:    line = line_low(op);
+    endcase
+    wait_ready_cycle();
+    if (offset < 0) begin
+      snoop_at(core_cycle, lane, line);
+      next_cycle();
+    end
+    handshake = core_cycle;
+    send(op);
+    if (offset == 0)
+      snoop_at(core_cycle, lane, line);
+    if (offset > 0) begin
+      next_cycle();
+      snoop_at(core_cycle, lane, line);
+    end
+    wait_committed(op);
+    wait_idle();
+    id = ref_id(op);
+    expected = offset >= 0 && (bound == BOUND_LOW || bound == BOUND_HIGH) ? 1 : 0;
+    expect_true(accept_cycle[int'(op.optag)] == handshake,
+                $sformatf("DR-7: %s not taken in the planned cycle %0d", kind_name(kind), handshake));
+    expect_true(u_ref.o_replays[id] == expected,
+                $sformatf("DR-7: %s with an invalidation at offset %0d on lane %0d replayed %0d times, expected %0d",
+                          kind_name(kind), offset, lane, u_ref.o_replays[id], expected));
+  endtask
+
+  // a second invalidation after ls_rpl_valid causes a second replay
+  task automatic mark_during_replay(int gap);
+    op_t load;
+    int id, waited;
+    quiet_lsu();
+    u_lsu.hold_domain[2] = 1'b1;
+    load = new_op(KIND_LOAD, 2, 2);
+    send(load);
+    wait_issued(load);
+    wait_cycles(2);
+    snoop_at(core_cycle, 0, line_low(load));
+    wait_cycles(6);
+    u_lsu.hold_domain[2] = 1'b0;
+    next_cycle();
+    u_lsu.hold_domain[2] = 1'b1;
+    id = ref_id(load);
+    waited = 0;
+    while (!(u_ref.o_pass[id] == 1 && u_ref.o_issued[id] == 8'h03) && waited < 300) begin
+      next_cycle();
+      waited++;
+    end
+    expect_true(waited < 300, "replay: the marked load was not reissued");
+    wait_cycles(gap);
+    snoop_at(core_cycle, 1, line_high(load));
+    wait_cycles(6);
+    u_lsu.hold_domain[2] = 1'b0;
+    wait_committed(load);
+    expect_true(u_ref.o_replays[id] == 2, $sformatf("replay: a mark during the replay gave %0d replays, expected 2",
+                                                     u_ref.o_replays[id]));
+    wait_idle();
+  endtask
+
+  // both lanes hit the same entry in one cycle: one replay
+  task automatic double_hit(bit same_line);
+    op_t load;
+    quiet_lsu();
+    u_lsu.hold_domain[4] = 1'b1;
+    load = make_op(KIND_LOAD, 4, 4, fresh_base() & ~40'h3f, 16'd64, 2'd3);
+    send(load);
+    wait_issued(load);
+    snoop_at(core_cycle + 1, 0, line_low(load));
+    snoop_at(core_cycle + 1, 1, same_line ? line_low(load) : line_high(load));
+    wait_cycles(8);
+    u_lsu.hold_domain[4] = 1'b0;
+    wait_committed(load);
+    expect_true(u_ref.o_hits[ref_id(load)] == 2 && u_ref.o_replays[ref_id(load)] == 1,
+                "replay: two hits in one cycle must give one replay");
+    wait_idle();
+  endtask
+
+  // completion and mark around the same cycle
+  task automatic completion_and_mark(int offset);
+    op_t load;
+    int drain;
+    quiet_lsu();
+    u_lsu.hold_domain[6] = 1'b1;
+    load = new_op(KIND_LOAD, 6, 1);
+    send(load);
+    wait_issued(load);
+    drain = core_cycle + 8;
+    snoop_at(drain + offset, offset & 1, line_low(load));
+    while (core_cycle < drain)
+      next_cycle();
+    u_lsu.hold_domain[6] = 1'b0;
+    wait_committed(load);
+    expect_true(u_ref.o_replays[ref_id(load)] == 1,
+                $sformatf("replay: mark at completion offset %0d gave %0d replays", offset, u_ref.o_replays[ref_id(load)]));
+    wait_idle();
+  endtask
+
+  // invalidation against commit: the first sweep finds the commit latency
+  task automatic commit_race();
+    op_t load;
+    int drain, latency, hits, misses;
+    quiet_lsu();
+    load = new_op(KIND_LOAD, 5, 1);
+    send(load);
+    wait_committed(load);
+    latency = u_ref.o_commit[ref_id(load)] - u_ref.o_last_comp[ref_id(load)];
+    wait_idle();
+    hits = 0;
+    misses = 0;
+    for (int offset = -3; offset <= 3; offset++) begin
+      u_lsu.hold_domain[5] = 1'b1;
+      load = new_op(KIND_LOAD, 5, 1);
+      send(load);
+      wait_issued(load);
+      drain = core_cycle + 6;
+      snoop_at(drain + latency - 4 + offset, offset & 1, line_low(load));
+      while (core_cycle < drain)
+        next_cycle();
+      u_lsu.hold_domain[5] = 1'b0;
+      wait_committed(load);
+      wait_idle();
+      if (u_ref.o_hits[ref_id(load)] > 0) hits++;
+      else                                misses++;
+    end
+    expect_true(hits > 0 && misses > 0,
+                $sformatf("commit race: the sweep gave %0d hits and %0d misses, it must straddle the final commit", hits, misses));
+  endtask
+
+  // a load marked before any of its groups could issue replays only after
+  // both groups have been issued and completed; a single credit lets group 0
+  // go out and complete while group 1 still waits
+  task automatic replay_after_issue();
+    op_t wide, load;
+    int id;
+    quiet_lsu();
+    u_lsu.credit_hold = 2'b11;
+    wide = new_op(KIND_LOAD, 1, 8);
+    load = new_op(KIND_LOAD, 2, 2);
+    send(wide);
+    wait_issued(wide);
+    send(load);
+    wait_cycles(8);
+    expect_true(!issued_any(load), "replay after issue: a group issued with no credit");
+    snoop_at(core_cycle, 0, line_low(load));
+    wait_cycles(8);
+    u_lsu.credit_force = 2'b01;
+    next_cycle();
+    u_lsu.credit_force = 2'b00;
+    wait_cycles(20);
+    id = ref_id(load);
+    expect_true(u_ref.o_issued[id] == 8'h01 && u_ref.o_done[id] == 8'h01 && u_ref.o_replays[id] == 0,
+                "replay after issue: one credit must let exactly group 0 out, with no replay yet");
+    u_lsu.credit_hold = 2'b00;
+    wait_idle();
+    expect_true(u_ref.o_replays[id] == 1, "replay after issue: the marked load must replay once");
+  endtask
+
+  // a marked load parked behind a fence does not keep the fence's hold up
+  task automatic drain_ignores_parked();
+    op_t load, fence, parked;
+    int drain;
+    quiet_lsu();
+    u_lsu.hold_domain[3] = 1'b1;
+    load   = new_op(KIND_LOAD, 3, 1);
+    fence  = new_op(KIND_FENCE, 3);
+    parked = new_op(KIND_LOAD, 3, 2);
+    send(load);
+    send(fence);
+    send(parked);
+    wait_issued(load);
+    wait_cycles(6);
+    snoop_at(core_cycle, 1, line_low(parked));
+    wait_cycles(8);
+    expect_true(!issued_any(parked), "parked mark: the load behind the fence issued early");
+    next_cycle();
+    drain = core_cycle;
+    u_lsu.hold_domain[3] = 1'b0;
+    wait_cycles(4);
+    expect_true(ls_hold[3] === 1'b0 && u_ref.dom_last_comp[3] == drain,
+                "parked mark: ls_hold[3] must fall 3 cycles after the load drains the domain");
+    wait_idle();
+    expect_true(u_ref.o_replays[ref_id(parked)] == 1, "parked mark: the marked load must replay once");
+  endtask
+
+  // two loads of one domain complete together; the older one is hit around
+  // its commit, and the younger one must not commit ahead of it
+  task automatic commit_race_pair();
+    op_t older, younger;
+    int drain, latency, cancelled;
+    quiet_lsu();
+    older = new_op(KIND_LOAD, 6, 1);
+    send(older);
+    wait_committed(older);
+    latency = u_ref.o_commit[ref_id(older)] - u_ref.o_last_comp[ref_id(older)];
+    wait_idle();
+    cancelled = 0;
+    for (int offset = -2; offset <= 2; offset++) begin
+      u_lsu.hold_domain[6] = 1'b1;
+      older   = new_op(KIND_LOAD, 6, 1);
+      younger = new_op(KIND_LOAD, 6, 1);
+      send(older);
+      send(younger);
+      wait_issued(older);
+      wait_issued(younger);
+      drain = core_cycle + 6;
+      snoop_at(drain + latency - 4 + offset, offset & 1, line_low(older));
+      while (core_cycle < drain)
+        next_cycle();
+      u_lsu.hold_domain[6] = 1'b0;
+      wait_committed(younger);
+      wait_idle();
+      if (u_ref.o_replays[ref_id(older)] > 0)
+        cancelled++;
+    end
+    expect_true(cancelled > 0 && cancelled < 5,
+                $sformatf("commit race: %0d of 5 offsets cancelled the older commit, the sweep must straddle it", cancelled));
+  endtask
+
+  // stores, releases, fences and reserved kinds are never marked
+  task automatic never_marked();
+    op_t ops [5];
+    quiet_lsu();
+    u_lsu.hold_domain[4] = 1'b1;
+    ops[0] = new_op(KIND_LOAD, 4, 2);
+    ops[1] = new_op(KIND_STORE, 4, 2);
+    ops[2] = new_op(KIND_RELEASE, 4, 2);
+    ops[3] = new_op(KIND_FENCE, 4);
+    ops[4] = new_op(3'd6, 4);
+    foreach (ops[i])
+      send(ops[i]);
+    wait_issued(ops[0]);
+    wait_cycles(6);
+    for (int i = 1; i < 5; i++) begin
+      snoop_at(core_cycle + i, 0, line_low(ops[i]));
+      snoop_at(core_cycle + i, 1, line_high(ops[i]));
+    end
+    wait_cycles(12);
+    u_lsu.hold_domain[4] = 1'b0;
+    wait_idle();
+    for (int i = 1; i < 5; i++)
+      expect_true(u_ref.o_replays[ref_id(ops[i])] == 0, $sformatf("%s replayed", kind_name(ops[i].kind)));
+  endtask
+
+  // range bounds: both ends hit, one line beyond either end misses
+  task automatic range_edges();
+    op_t inner, top, zero_stride;
+    logic [33:0] low, high;
+    quiet_lsu();
+    u_lsu.hold_domain[7] = 1'b1;
+    inner       = make_op(KIND_LOAD, 7, 4, fresh_base() | 40'h28, 16'd320, 2'd3);
+    top         = make_op(KIND_ACQUIRE, 7, 8, 40'hff_ffff_0008, 16'hffff, 2'd2);
+    zero_stride = make_op(KIND_LOAD, 7, 3, fresh_base() | 40'h3c, 16'd0, 2'd0);
+    send(inner);
+    send(zero_stride);
+    send(top);
+    wait_issued(inner);
+    wait_issued(top);
+    wait_issued(zero_stride);
+    low  = line_low(inner);
+    high = line_high(inner);
+    snoop_at(core_cycle + 1, 0, low - 34'd1);
+    snoop_at(core_cycle + 1, 1, high + 34'd1);
+    snoop_at(core_cycle + 2, 0, low);
+    snoop_at(core_cycle + 2, 1, high);
+    snoop_at(core_cycle + 3, 0, top.base[39:6] - 34'd1);
+    snoop_at(core_cycle + 3, 1, 34'h0_0000_0000);
+    snoop_at(core_cycle + 4, 0, 34'h3_ffff_ffff);
+    snoop_at(core_cycle + 4, 1, line_high(zero_stride) + 34'd1);
+    snoop_at(core_cycle + 5, 0, line_high(zero_stride));
+    wait_cycles(12);
+    u_lsu.hold_domain[7] = 1'b0;
+    wait_idle();
+    expect_true(u_ref.o_replays[ref_id(inner)] == 1, "range: the load hit at both bounds must replay once");
+    expect_true(u_ref.o_replays[ref_id(top)] == 1, "range: the acquire that wraps past the top of memory must replay once");
+    expect_true(u_ref.o_replays[ref_id(zero_stride)] == 1, "range: the zero-stride load must replay once");
+  endtask
+
+  // intake into the entry that a commit freed, with invalidations of the old
+  // and of the new op's lines in the handshake cycle or the next
+  task automatic reuse_race(int offset);
+    op_t first, second;
+    int waited = 0;
+    quiet_lsu();
+    first  = new_op(KIND_LOAD, 3, 1);
+    second = new_op(KIND_LOAD, 3, 1);
+    send(first);
+    while (!committed(first) && waited < 500) begin
+      next_cycle();
+      waited++;
+    end
+    send(second);
+    snoop_at(core_cycle + offset, 0, line_low(first));
+    snoop_at(core_cycle + offset, 1, line_low(second));
+    wait_committed(second);
+    wait_idle();
+    expect_true(u_ref.o_entry[ref_id(second)] == u_ref.o_entry[ref_id(first)],
+                "entry reuse: the op after a commit did not take the freed entry");
+    expect_true(u_ref.o_hits[ref_id(first)] == 0 && u_ref.o_replays[ref_id(second)] == 1,
+                "entry reuse: only the new op's bounds may be compared");
+  endtask
+
+  task automatic test_replays();
+    for (int lane = 0; lane < 2; lane++)
+      for (int offset = -1; offset <= 1; offset++) begin
+        dr7_case(lane, KIND_LOAD, offset);
+        dr7_case(lane, KIND_ACQUIRE, offset);
+      end
+    for (int bound = BOUND_HIGH; bound <= BOUND_ABOVE; bound++)
+      for (int offset = 0; offset <= 1; offset++)
+        dr7_case(bound % 2, offset == 0 ? KIND_LOAD : KIND_ACQUIRE, offset, bound);
+    mark_during_replay(2);
+    mark_during_replay(0);
+    double_hit(1'b1);
+    double_hit(1'b0);
+    for (int offset = -5; offset <= 1; offset++)
+      completion_and_mark(offset);
+    commit_race();
+    commit_race_pair();
+    replay_after_issue();
+    drain_ignores_parked();
+    reuse_race(0);
+    reuse_race(1);
+    never_marked();
+    range_edges();
+  endtask
+
+  // ===========================================================================
+  // Credits, full entry table and intake stop
+  // ===========================================================================
+  // DR-4: credits withheld on one lane or both, then returned
+  task automatic credits_withheld(logic [1:0] lanes);
+    longint issued0 [2];
+    quiet_lsu();
+    u_lsu.latency_max = 3;
+    issued0[0] = u_ref.ev_issue_lane[0];
+    issued0[1] = u_ref.ev_issue_lane[1];
+    u_lsu.credit_hold = lanes;
+    for (int i = 0; i < 10; i++)
+      send(new_op(i % 3 == 2 ? KIND_STORE : KIND_LOAD, i % DOMAINS, $urandom_range(3, 8)));
+    wait_cycles(120);
+    for (int lane = 0; lane < 2; lane++)
+      if (lanes[lane])
+        expect_true(u_ref.ev_issue_lane[lane] - issued0[lane] == CREDITS,
+                    $sformatf("credits: lane %0d issued %0d groups on its %0d credits", lane,
+                              u_ref.ev_issue_lane[lane] - issued0[lane], CREDITS));
+    if (lanes != 2'b11)
+      expect_true(u_ref.ev_issue_lane[lanes[0] ? 1 : 0] - issued0[lanes[0] ? 1 : 0] > CREDITS,
+                  "credits: the lane with credits stopped with the other");
+    u_lsu.credit_hold = 2'b00;
+    wait_idle();
+  endtask
+
+  // every lane holds exactly 4 credits: with returns withheld, 8-group ops
+  // get exactly 4 groups out on each lane
+  task automatic credit_count_probe(string what);
+    longint issued0 [2];
+    quiet_lsu();
+    u_lsu.credit_hold = 2'b11;
+    issued0[0] = u_ref.ev_issue_lane[0];
+    issued0[1] = u_ref.ev_issue_lane[1];
+    for (int i = 0; i < 4; i++)
+      send(new_op(KIND_LOAD, i, 8));
+    wait_cycles(60);
+    for (int lane = 0; lane < 2; lane++)
+      expect_true(u_ref.ev_issue_lane[lane] - issued0[lane] == CREDITS,
+                  $sformatf("credits %s: lane %0d issued %0d groups on its %0d credits", what, lane,
+                            u_ref.ev_issue_lane[lane] - issued0[lane], CREDITS));
+    u_lsu.credit_hold = 2'b00;
+    wait_idle();
+  endtask
+
+  // a credit returned to a full lane is dropped
+  task automatic credits_dropped();
+    quiet_lsu();
+    wait_cycles(4);
+    u_lsu.credit_force = 2'b11;
+    wait_cycles(6);
+    u_lsu.credit_force = 2'b00;
+    wait_cycles(2);
+    credit_count_probe("after dropped returns");
+  endtask
+
+  task automatic all_entries_in_use();
+    int first_commit, next_accept, waited;
+    logic [31:0] status;
+    op_t extra;
+    int groups_held [DOMAINS] = '{default: 0};
+    quiet_lsu();
+    u_lsu.hold_domain = 8'hff;
+    for (int i = 0; i < ENTRIES; i++) begin
+      send(new_op(i % 2 == 0 ? KIND_LOAD : KIND_STORE, i % DOMAINS, 1 + i % 3));
+      groups_held[i % DOMAINS] += 1 + i % 3;
+    end
+    extra = new_op(KIND_LOAD, 0, 1);
+    send(extra);
+    waited = 0;
+    while (u_ref.live_count() < ENTRIES && waited < 500) begin
+      next_cycle();
+      waited++;
+    end
+    wait_cycles(20);
+    expect_true(u_ref.live_count() == ENTRIES, $sformatf("full: %0d entries in use, expected %0d", u_ref.live_count(), ENTRIES));
+    expect_true(vi_ready === 1'b0 && vi_queue.size() == 1, "full: vi_ready high with every entry in use");
+    u_reg.read(REG_STATUS, status);
+    expect_true(status[6:0] == 7'(ENTRIES), $sformatf("full: STATUS shows %0d entries in use", status[6:0]));
+    for (int d = 0; d < DOMAINS; d++)
+      reg_expect(REG_DOMAIN_COUNT + 8'(d), 32'(groups_held[d]), "full: outstanding groups");
+
+    u_lsu.hold_domain = 8'h00;
+    first_commit = -1;
+    waited = 0;
+    while (first_commit < 0 && waited < 500) begin
+      next_cycle();
+      if (u_ref.ev_commit > 0 && u_ref.commit_prev)
+        first_commit = core_cycle - 1;
+      waited++;
+    end
+    wait_committed(extra);
+    next_accept = accept_cycle[int'(extra.optag)];
+    expect_true(next_accept <= first_commit + 2,
+                $sformatf("full: first commit in cycle %0d, next op taken in cycle %0d; at most 2 cycles later",
+                          first_commit, next_accept));
+    wait_idle();
+  endtask
+
+  task automatic intake_stop();
+    int accepted0;
+    quiet_lsu();
+    u_lsu.latency_max = 6;
+    for (int i = 0; i < 12; i++)
+      send(new_op(i % 2 == 0 ? KIND_LOAD : KIND_STORE, i % DOMAINS, 2));
+    wait_cycles(3);
+    u_reg.write(REG_CTRL, 32'h1);
+    accepted0 = vi_accepted;
+    for (int i = 0; i < 4; i++)
+      send(new_op(KIND_LOAD, i, 1));
+    wait_cycles(80);
+    expect_true(vi_accepted == accepted0, "intake stop: an op was taken while CTRL.intake_stop was 1");
+    expect_true(u_ref.live_count() == 0, "intake stop: ops in flight did not complete");
+    u_reg.write(REG_CTRL, 32'h0);
+    wait_idle();
+  endtask
+
+  task automatic test_credits_full();
+    credits_withheld(2'b01);
+    credits_withheld(2'b10);
+    credits_withheld(2'b11);
+    credits_dropped();
+    all_entries_in_use();
+    intake_stop();
+  endtask
+
+  // ===========================================================================
+  // Register map
+  // ===========================================================================
+  task automatic register_reset_values();
+    logic [7:0] unmapped [12] = '{8'h10, 8'h11, 8'h17, 8'h1f, 8'h20, 8'h3f, 8'h40, 8'h7f, 8'h80, 8'haa, 8'hf0, 8'hff};
+    reg_expect(REG_ID, ID_VALUE, "reset value");
+    reg_expect(REG_CONFIG, CONFIG_VALUE, "reset value");
+    for (int a = 2; a < 16; a++)
+      reg_expect(8'(a), 32'h0, "reset value");
+    foreach (unmapped[i])
+      reg_expect(unmapped[i], 32'h0, "unmapped");
+  endtask
+
+  task automatic register_writes();
+    logic [7:0] ignored [8] = '{REG_ID, REG_CONFIG, REG_STATUS, 8'h08, 8'h0b, 8'h0f, 8'h10, 8'hff};
+    foreach (ignored[i])
+      u_reg.write(ignored[i], 32'hffff_ffff);
+    reg_expect(REG_ID, ID_VALUE, "after writes to read-only registers");
+    reg_expect(REG_CONFIG, CONFIG_VALUE, "after writes to read-only registers");
+    reg_expect(REG_STATUS, 32'h0, "after writes to read-only registers");
+    reg_expect(8'h0b, 32'h0, "after writes to read-only registers");
+    reg_expect(8'h10, 32'h0, "after a write to an unmapped register");
+    reg_expect(8'hff, 32'h0, "after a write to an unmapped register");
+
+    u_reg.write(REG_CTRL, 32'h1);
+    reg_expect(REG_CTRL, 32'h1, "CTRL");
+    u_reg.write(REG_CTRL, 32'hffff_fffe);
+    reg_expect(REG_CTRL, 32'h0, "CTRL");
+    u_reg.write(REG_CTRL, 32'hffff_ffff);
+    reg_expect(REG_CTRL, 32'h1, "CTRL");
+    u_reg.write(REG_CTRL, 32'h0);
+    reg_expect(REG_CTRL, 32'h0, "CTRL");
+
+    for (int r = 0; r < 4; r++) begin
+      u_reg.write(REG_ALLOC_COUNT + 8'(r), 32'h1234_5678 ^ (32'h1111_0000 << r));
+      reg_expect(REG_ALLOC_COUNT + 8'(r), 32'h1234_5678 ^ (32'h1111_0000 << r), "counter write");
+    end
+    for (int r = 0; r < 4; r++) begin
+      u_reg.write(REG_ALLOC_COUNT + 8'(r), 32'ha5a5_5a5a >> r);
+      reg_expect(REG_ALLOC_COUNT + 8'(r), 32'ha5a5_5a5a >> r, "counter write");
+    end
+  endtask
+
+  // counters wrap at 32 bits
+  task automatic register_wrap();
+    u_reg.write(REG_ALLOC_COUNT, 32'hffff_fffe);
+    u_reg.write(REG_COMMIT_COUNT, 32'hffff_ffff);
+    for (int i = 0; i < 4; i++)
+      send(new_op(KIND_FENCE, i));
+    wait_idle();
+    reg_expect(REG_ALLOC_COUNT, 32'h2, "wrap");
+    reg_expect(REG_COMMIT_COUNT, 32'h3, "wrap");
+  endtask
+
+  // exact STATUS and DOMAIN_COUNT in a standing state of domain 5
+  task automatic register_status();
+    op_t load, fence, younger;
+    quiet_lsu();
+    u_lsu.hold_domain[5] = 1'b1;
+    load    = new_op(KIND_LOAD, 5, 3);
+    fence   = new_op(KIND_FENCE, 5);
+    younger = new_op(KIND_LOAD, 5, 1);
+    send(load);
+    send(fence);
+    send(younger);
+    wait_issued(load);
+    wait_cycles(10);
+    reg_expect(REG_STATUS, {7'd0, 1'b0, 8'h20, 8'h20, 1'b0, 7'd3}, "standing fence");
+    for (int d = 0; d < DOMAINS; d++)
+      reg_expect(REG_DOMAIN_COUNT + 8'(d), d == 5 ? 32'd3 : 32'd0, "standing fence");
+    next_cycle();
+    snoop_at(core_cycle, 0, line_low(load));
+    wait_cycles(8);
+    reg_expect(REG_STATUS, {7'd0, 1'b1, 8'h20, 8'h20, 1'b0, 7'd3}, "marked load waiting to replay");
+    u_lsu.hold_domain[5] = 1'b0;
+    wait_idle();
+    reg_expect(REG_STATUS, 32'h0, "after the drain");
+    reg_expect(REG_DOMAIN_COUNT + 8'd5, 32'h0, "after the drain");
+  endtask
+
+  // random reads and counter writes while traffic runs
+  bit reg_traffic_on   = 1'b0;
+  bit reg_traffic_done = 1'b1;
+
+  task automatic register_traffic();
+    logic [31:0] data;
+    reg_traffic_done = 1'b0;
+    while (reg_traffic_on) begin
+      int pick;
+      pick = $urandom_range(99);
+      if (pick < 75)
+        u_reg.read(8'($urandom_range(15)), data);
+      else if (pick < 85)
+        u_reg.write(REG_ALLOC_COUNT + 8'($urandom_range(3)), $urandom);
+      else if (pick < 90)
+        u_reg.read(8'($urandom_range(16, 255)), data);
+      else if (pick < 93) begin
+        u_reg.write(REG_CTRL, 32'h1);
+        repeat ($urandom_range(2, 10)) @(posedge cfg_clk);
+        u_reg.write(REG_CTRL, 32'h0);
+      end else
+        repeat ($urandom_range(1, 20)) @(posedge cfg_clk);
+    end
+    reg_traffic_done = 1'b1;
+  endtask
+
+  task automatic stop_register_traffic();
+    reg_traffic_on = 1'b0;
+    while (!reg_traffic_done)
+      next_cycle();
+  endtask
+
+  task automatic test_registers();
+    register_writes();
+    register_wrap();
+    register_status();
+    quiet_lsu();
+    u_lsu.latency_max = 6;
+    gen_mode   = GEN_RANDOM;
+    snoop_rate = 30;
+    snoop_aim  = 30;
+    reg_traffic_on = 1'b1;
+    fork
+      register_traffic();
+    join_none
+    wait_cycles(1500);
+    gen_mode   = GEN_OFF;
+    snoop_rate = 0;
+    stop_register_traffic();
+    u_reg.write(REG_CTRL, 32'h0);
+    wait_idle();
+  endtask
+
+  // ===========================================================================
+  // DR-6: core reset at each cycle offset of a register read and write
+  // ===========================================================================
+  logic [31:0] access_data;
+  bit          access_ok;
+  bit          access_done;
+
+  task automatic background_access(bit write, logic [7:0] addr, logic [31:0] wdata, bit persist);
+    access_done = 1'b0;
+    fork
+      begin
+        u_reg.access(write, addr, wdata, access_data, access_ok, persist);
+        access_done = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic wait_access();
+    int waited = 0;
+    while (!access_done) begin
+      next_cycle();
+      waited++;
+      if (waited > 2000) begin
+        bench_error("register access never finished");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_request();
+    int waited = 0;
+    while (rg_req !== 1'b1) begin
+      next_cycle();
+      waited++;
+      if (waited > 200) begin
+        bench_error("register request never rose");
+        return;
+      end
+    end
+  endtask
+
+  // offset < 0: the request is made while the core domain is in reset and
+  // must be served after it; offset >= 0: reset falls that many cycles after
+  // the request, and either outcome is allowed
+  task automatic dr6_case(bit write, int offset);
+    logic [31:0] earlier, written, after;
+    earlier = 32'ha5a5_0000 | 32'(offset & 16'hffff);
+    written = 32'h5a5a_0000 | 32'(offset & 16'hffff);
+    u_reg.write(REG_ALLOC_COUNT, earlier);
+    if (offset < 0) begin
+      next_cycle();
+      #(core_period * 0.4);
+      core_rst_n = 1'b0;
+      wait_cycles(-offset);
+      background_access(write, REG_ALLOC_COUNT, written, 1'b0);
+      wait_request();
+      wait_cycles(6);
+      core_rst_n = 1'b1;
+    end else begin
+      background_access(write, REG_ALLOC_COUNT, written, 1'b0);
+      wait_request();
+      wait_cycles(offset);
+      #(core_period * 0.4);
+      core_rst_n = 1'b0;
+      wait_cycles(6);
+      core_rst_n = 1'b1;
+    end
+    wait_access();
+    expect_true(access_ok, "DR-6: the register handshake did not complete");
+    if (!write) begin
+      if (offset < 0)
+        expect_true(access_data === 32'h0,
+                    $sformatf("DR-6: read made during core reset returned 0x%08h, expected the reset value", access_data));
+      else
+        expect_true(access_data === earlier || access_data === 32'h0,
+                    $sformatf("DR-6: read with core reset %0d cycles in returned 0x%08h", offset, access_data));
+    end else begin
+      u_reg.read(REG_ALLOC_COUNT, after);
+      if (offset < 0)
+        expect_true(after === written,
+                    $sformatf("DR-6: write made during core reset left 0x%08h, expected 0x%08h", after, written));
+      else
+        expect_true(after === written || after === 32'h0,
+                    $sformatf("DR-6: write with core reset %0d cycles in left 0x%08h", offset, after));
+    end
+    wait_cycles(4);
+  endtask
+
+  task automatic test_core_reset_registers();
+    for (int offset = -3; offset <= 24; offset++) begin
+      dr6_case(1'b0, offset);
+      dr6_case(1'b1, offset);
+    end
+  endtask
+
+  // ===========================================================================
+  // DR-8: each reset asserted between edges in mid-traffic, and an access in
+  // the first cycle after each reset ends
+  // ===========================================================================
+  task automatic traffic_on();
+    quiet_lsu();
+    u_lsu.latency_max = 6;
+    gen_mode   = GEN_TRAFFIC;
+    snoop_rate = 70;
+    snoop_aim  = 30;
+    snoop_aim_kind = -1;
+  endtask
+
+  task automatic core_reset_in_traffic(real phase, bit stopped);
+    int accepted0;
+    traffic_on();
+    wait_cycles(150);
+    if (stopped) begin
+      u_reg.write(REG_CTRL, 32'h1);
+      wait_cycles(20);
+      vi_queue.delete();
+      send(generate_op());
+    end
+    while (vi_valid !== 1'b1 || (vi_ready !== 1'b1 && !stopped))
+      next_cycle();
+    core_reset(phase, 8);
+    accepted0 = vi_accepted;
+    wait_cycles(12);
+    expect_true(vi_accepted > accepted0, "DR-8: no op taken in the first cycles after core reset");
+    wait_cycles(100);
+    gen_mode   = GEN_OFF;
+    snoop_rate = 0;
+    wait_idle();
+    reg_expect(REG_ALLOC_COUNT, 32'(u_ref.ev_alloc - u_ref.alloc_at_reset), "DR-8: ops counted since core reset");
+    reg_expect(REG_CTRL, 32'h0, "DR-8: CTRL after core reset");
+    credit_count_probe("after core reset");
+  endtask
+
+  task automatic cfg_reset_in_traffic(int delay, bit during_ack);
+    logic [31:0] data;
+    traffic_on();
+    wait_cycles(60);
+    background_access(1'b1, REG_REPLAY_COUNT, 32'h0000_0777 + 32'(delay), 1'b0);
+    while (rg_req !== 1'b1)
+      next_cycle();
+    if (during_ack)
+      while (rg_ack !== 1'b1)
+        next_cycle();
+    repeat (delay) @(posedge cfg_clk);
+    cfg_reset_assert(0.45);
+    repeat (6) @(posedge cfg_clk);
+    cfg_reset_release();
+    wait_access();
+    u_reg.read(REG_REPLAY_COUNT, data);
+    wait_cycles(40);
+    gen_mode   = GEN_OFF;
+    snoop_rate = 0;
+    wait_idle();
+  endtask
+
+  // a request raised while cfg_clk's domain is in reset is served after it
+  task automatic request_during_cfg_reset();
+    cfg_reset_assert(0.6);
+    repeat (2) @(posedge cfg_clk);
+    background_access(1'b0, REG_ID, 32'h0, 1'b1);
+    repeat (6) @(posedge cfg_clk);
+    cfg_reset_release();
+    wait_access();
+    expect_true(access_ok && access_data === ID_VALUE,
+                $sformatf("DR-8: request made during cfg reset returned 0x%08h", access_data));
+  endtask
+
+  task automatic both_resets_in_traffic();
+    traffic_on();
+    wait_cycles(120);
+    background_access(1'b0, REG_ALLOC_COUNT, 32'h0, 1'b0);
+    wait_request();
+    next_cycle();
+    #(core_period * 0.5);
+    core_rst_n = 1'b0;
+    cfg_rst_n  = 1'b0;
+    repeat (8) @(posedge cfg_clk);
+    next_cycle();
+    core_rst_n = 1'b1;
+    cfg_reset_release();
+    wait_access();
+    wait_cycles(60);
+    gen_mode   = GEN_OFF;
+    snoop_rate = 0;
+    wait_idle();
+    reg_expect(REG_ALLOC_COUNT, 32'(u_ref.ev_alloc - u_ref.alloc_at_reset), "DR-8: ops counted since both resets");
+  endtask
+
+  task automatic test_reset_traffic();
+    core_reset_in_traffic(0.35, 1'b0);
+    core_reset_in_traffic(0.55, 1'b1);
+    core_reset_in_traffic(0.75, 1'b0);
+    cfg_reset_in_traffic(0, 1'b0);
+    cfg_reset_in_traffic(1, 1'b0);
+    cfg_reset_in_traffic(0, 1'b1);
+    request_during_cfg_reset();
+    both_resets_in_traffic();
+    probe();
+  endtask
+
+  // ===========================================================================
+  // Random mixed traffic
+  // ===========================================================================
+  task automatic test_random(int length);
+    int stop_cycle;
+    quiet_lsu();
+    u_lsu.latency_max  = 10;
+    u_lsu.complete_pct = 80;
+    gen_mode   = GEN_RANDOM;
+    snoop_rate = 40;
+    snoop_aim  = 35;
+    reg_traffic_on = 1'b1;
+    fork
+      register_traffic();
+    join_none
+    stop_cycle = core_cycle + length;
+    while (core_cycle < stop_cycle) begin
+      int pick;
+      wait_cycles($urandom_range(20, 120));
+      pick = $urandom_range(99);
+      if (pick < 30)
+        u_lsu.hold_domain[$urandom_range(7)] = 1'b1;
+      else if (pick < 55)
+        u_lsu.hold_domain = 8'h00;
+      else if (pick < 65)
+        u_lsu.credit_hold = 2'($urandom);
+      else if (pick < 75)
+        u_lsu.credit_hold = 2'b00;
+      else if (pick < 85)
+        u_lsu.credit_delay = $urandom_range(1, 4);
+      else if (pick < 92)
+        vi_gap = $urandom_range(0, 40);
+      else
+        u_lsu.latency_max = $urandom_range(1, 14);
+    end
+    gen_mode = GEN_OFF;
+    stop_register_traffic();
+    u_reg.write(REG_CTRL, 32'h0);
+  endtask
+
+  // ===========================================================================
+  // Cases from the ordering models
+  // ===========================================================================
+  // Cycle n of a case is counted from the cycle of its first handshake. Ops
+  // name their lines as the cases do: group g lies on line + g. The cases
+  // count a commit 6 cycles after the last completion; the design takes the
+  // readiness one cycle old, so cm_valid comes 7 cycles after it, and the
+  // cycles of commits and of the invalidations that race them move by one.
+  localparam int COMMIT_LATENCY = 7;
+
+  int case_base = 0;
+
+  task automatic case_start();
+    wait_idle();
+    quiet_lsu();
+    u_lsu.latency_min = 6;
+    u_lsu.latency_max = 6;
+    wait_ready_cycle();
+    case_base = core_cycle;
+  endtask
+
+  task automatic at(int n);
+    if (core_cycle > case_base + n)
+      bench_error($sformatf("model case: cycle %0d had passed before its step", n));
+    while (core_cycle < case_base + n)
+      next_cycle();
+  endtask
+
+  function automatic op_t case_op(logic [2:0] kind, int domain, int line, int groups, int optag);
+    op_t op;
+    op = make_op(kind, domain, groups, 40'(line) << 6, 16'd64, 2'd3);
+    op.optag = 23'(optag) | (23'(next_optag) << 12);
+    next_optag++;
+    return op;
+  endfunction
+
+  // an op sent at cycle n must be taken in cycle n
+  task automatic case_send(int n, op_t op);
+    at(n);
+    send(op);
+  endtask
+
+  function automatic void case_taken(op_t op, int n);
+    expect_true(accept_cycle.exists(int'(op.optag)) && accept_cycle[int'(op.optag)] == case_base + n,
+                $sformatf("model case: %s 0x%06h not taken in cycle %0d", kind_name(op.kind), op.optag, n));
+  endfunction
+
+  // groups of the op wait at the LSU until released one by one
+  task automatic case_hold(op_t op);
+    int id;
+    while (ref_id(op) < 0)
+      next_cycle();
+    id = ref_id(op);
+    for (int g = 0; g <= int'(op.last); g++)
+      u_lsu.hold_tag[group_tag(op.domain, u_ref.o_entry[id], g)] = 1'b1;
+  endtask
+
+  function automatic void case_complete(op_t op, int group);
+    u_lsu.hold_tag[group_tag(op.domain, u_ref.o_entry[ref_id(op)], group)] = 1'b0;
+  endfunction
+
+  function automatic int case_cycle(op_t op);
+    return accept_cycle[int'(op.optag)] - case_base;
+  endfunction
+
+  function automatic int first_issue(op_t op);
+    return u_ref.o_first_issue[ref_id(op)];
+  endfunction
+
+  task automatic read_counters(output logic [31:0] hits, output logic [31:0] replays);
+    u_reg.read(REG_SNOOP_COUNT, hits);
+    u_reg.read(REG_REPLAY_COUNT, replays);
+  endtask
+
+  task automatic expect_counters(logic [31:0] hits0, logic [31:0] replays0, int hits, int replays, string what);
+    logic [31:0] hits1, replays1;
+    read_counters(hits1, replays1);
+    expect_true(hits1 - hits0 == 32'(hits) && replays1 - replays0 == 32'(replays),
+                $sformatf("%s: SNOOP_HIT_COUNT rose by %0d and REPLAY_COUNT by %0d, expected %0d and %0d", what,
+                          hits1 - hits0, replays1 - replays0, hits, replays));
+  endtask
+
+  // model_alloc_inv_same_cycle: runs a to f
+  task automatic alloc_inv_case(string run, logic [2:0] kind, int groups, int lane, int offset, int line_step,
+                                int hits);
+    op_t op;
+    logic [31:0] hits0, replays0;
+    int replays;
+    read_counters(hits0, replays0);
+    case_start();
+    op = case_op(kind, kind == KIND_ACQUIRE ? 1 : 0, 'h100, groups, 1);
+    if (offset < 0)
+      snoop_at(case_base + 9, lane, 34'h100 + 34'(line_step));
+    case_send(10, op);
+    if (offset >= 0)
+      snoop_at(case_base + 10 + offset, lane, 34'h100 + 34'(line_step));
+    wait_committed(op);
+    wait_idle();
+    case_taken(op, 10);
+    replays = hits > 0 && offset >= 0 && kind_markable(kind) ? 1 : 0;
+    expect_true(u_ref.o_replays[ref_id(op)] == replays,
+                $sformatf("model_alloc_inv_same_cycle %s: %0d replays, expected %0d", run, u_ref.o_replays[ref_id(op)], replays));
+    expect_counters(hits0, replays0, hits, replays, {"model_alloc_inv_same_cycle ", run});
+  endtask
+
+  task automatic model_alloc_inv_same_cycle();
+    alloc_inv_case("a", KIND_LOAD, 1, 0, 0, 0, 1);
+    alloc_inv_case("b", KIND_LOAD, 1, 1, 0, 0, 1);
+    alloc_inv_case("c lane 0", KIND_ACQUIRE, 2, 0, 0, 1, 1);
+    alloc_inv_case("c lane 1", KIND_ACQUIRE, 2, 1, 0, 1, 1);
+    alloc_inv_case("d", KIND_LOAD, 1, 0, -1, 0, 0);
+    alloc_inv_case("e", KIND_LOAD, 1, 0, 1, 0, 1);
+    alloc_inv_case("f", KIND_STORE, 1, 0, 0, 0, 0);
+  endtask
+
+  // model_barrier_drain_arrival: run a for J = 0 to 3
+  task automatic model_barrier_drain_arrival(int j);
+    op_t load90, fence91, load92, fence93, loada0, loada1, store94, load95;
+    logic [31:0] status;
+    case_start();
+    load90  = case_op(KIND_LOAD, 4, 'hf00, 1, 'h90);
+    fence91 = case_op(KIND_FENCE, 4, 0, 1, 'h91);
+    load92  = case_op(KIND_LOAD, 4, 'hf10, 1, 'h92);
+    fence93 = case_op(KIND_FENCE, 4, 0, 1, 'h93);
+    loada0  = case_op(KIND_LOAD, 5, 'h1000, 2, 'ha0);
+    loada1  = case_op(KIND_LOAD, 5, 'h1010, 2, 'ha1);
+    store94 = case_op(KIND_STORE, 4, 'hf20, 1, 'h94);
+    load95  = case_op(KIND_LOAD, 4, 'hf30, 1, 'h95);
+    case_send(0, load90);
+    case_send(1, fence91);
+    case_send(2, load92);
+    case_send(3, fence93);
+    case_send(4, loada0);
+    case_send(5, loada1);
+    case_hold(load90);
+    case_hold(loada0);
+    case_hold(loada1);
+    at(26);
+    case_complete(loada0, 0);
+    case_complete(loada0, 1);
+    case_complete(loada1, 0);
+    case_complete(loada1, 1);
+    snoop_at(core_cycle, 0, 34'h1000);
+    snoop_at(core_cycle, 1, 34'h1011);
+    at(30);
+    case_complete(load90, 0);
+    if (j == 0)
+      send(store94);
+    for (int n = 31; n <= 34; n++) begin
+      at(n);
+      if (n == 30 + j)
+        send(store94);
+      if (n == 31 + j)
+        send(load95);
+    end
+    wait_idle();
+    case_taken(load90, 0);
+    case_taken(loada1, 5);
+    case_taken(store94, 30 + j);
+    case_taken(load95, 31 + j);
+    expect_true(first_issue(load90) < first_issue(load92) && first_issue(load92) < first_issue(store94)
+                && first_issue(store94) <= first_issue(load95),
+                $sformatf("model_barrier_drain_arrival J=%0d: domain 4 did not issue in age order", j));
+    expect_true(u_ref.o_replays[ref_id(loada0)] == 1 && u_ref.o_replays[ref_id(loada1)] == 1,
+                "model_barrier_drain_arrival: each load of domain 5 must replay once");
+    u_reg.read(REG_STATUS, status);
+    expect_true(status[23:16] == 8'h00, "model_barrier_drain_arrival: a parked op left in STATUS");
+  endtask
+
+  // model_barrier_hold: run a, and run b for J = 0 to 4
+  task automatic model_barrier_hold_a();
+    op_t acquire, load;
+    int first;
+    case_start();
+    acquire = case_op(KIND_ACQUIRE, 1, 'h800, 1, 'h60);
+    load    = case_op(KIND_LOAD, 1, 'h900, 1, 'h61);
+    case_send(0, acquire);
+    case_send(1, load);
+    case_hold(acquire);
+    wait_issued(acquire);
+    first = core_cycle - case_base;
+    for (int n = first; n <= 32; n++) begin
+      at(n);
+      if (n == 30)
+        case_complete(acquire, 0);
+      expect_true(ls_hold[1] === 1'b1, $sformatf("model_barrier_hold a: ls_hold[1] low in cycle %0d", n));
+    end
+    at(33);
+    expect_true(ls_hold[1] === 1'b0, "model_barrier_hold a: ls_hold[1] still high in cycle 33");
+    wait_idle();
+    expect_true(first_issue(load) > case_base + 33, "model_barrier_hold a: the load issued before the hold fell");
+    case_taken(load, 1);
+  endtask
+
+  task automatic model_barrier_hold_b(int j);
+    op_t load70, fence71, load72;
+    case_start();
+    load70  = case_op(KIND_LOAD, 2, 'ha00, 1, 'h70);
+    fence71 = case_op(KIND_FENCE, 2, 0, 1, 'h71);
+    load72  = case_op(KIND_LOAD, 2, 'hb00, 1, 'h72);
+    case_send(0, load70);
+    case_hold(load70);
+    at(20);
+    case_complete(load70, 0);
+    snoop_at(core_cycle, 0, 34'ha00);
+    case_send(21 + j, fence71);
+    case_send(22 + j, load72);
+    wait_idle();
+    case_taken(fence71, 21 + j);
+    case_taken(load72, 22 + j);
+    expect_true(u_ref.o_replays[ref_id(load70)] == 1 && u_ref.o_replays[ref_id(load72)] == 0,
+                $sformatf("model_barrier_hold b J=%0d: the marked load must replay once and the younger one never", j));
+  endtask
+
+  // model_commit_drop_younger: second completion in cycle 21 to 24
+  task automatic model_commit_drop_younger(int second);
+    op_t older, younger;
+    int committed_at [2];
+    case_start();
+    older   = case_op(KIND_LOAD, 0, 'h500, 1, 'h40);
+    younger = case_op(KIND_LOAD, 0, 'h600, 1, 'h41);
+    case_send(0, older);
+    case_send(1, younger);
+    case_hold(older);
+    case_hold(younger);
+    at(20);
+    case_complete(older, 0);
+    snoop_at(core_cycle, 0, 34'h500);
+    at(second);
+    case_complete(younger, 0);
+    wait_idle();
+    case_taken(younger, 1);
+    committed_at[0] = u_ref.o_commit[ref_id(older)] - case_base;
+    committed_at[1] = u_ref.o_commit[ref_id(younger)] - case_base;
+    expect_true(committed_at[0] > 20 + COMMIT_LATENCY && committed_at[1] > committed_at[0],
+                $sformatf("model_commit_drop_younger %0d: commits in cycles %0d and %0d; the older one must be cancelled and commit first",
+                          second, committed_at[0], committed_at[1]));
+    expect_true(u_ref.o_replays[ref_id(older)] == 1 && u_ref.o_replays[ref_id(younger)] == 0,
+                "model_commit_drop_younger: the older load replays once and the younger one never");
+  endtask
+
+  // model_commit_inv_offset: run k for K = -2 to 4
+  task automatic model_commit_inv_offset(int offset);
+    op_t load;
+    logic [31:0] hits0, replays0;
+    int id, cancelled;
+    read_counters(hits0, replays0);
+    case_start();
+    load = case_op(KIND_LOAD, 0, 'h400, 1, 'h30);
+    case_send(0, load);
+    case_hold(load);
+    if (offset < 0)
+      snoop_at(case_base + 20 + offset, 0, 34'h400);
+    at(20);
+    case_complete(load, 0);
+    if (offset >= 0)
+      snoop_at(case_base + 20 + offset, 0, 34'h400);
+    wait_idle();
+    id = ref_id(load);
+    cancelled = offset <= COMMIT_LATENCY - 4 ? 1 : 0;
+    if (cancelled == 1)
+      expect_true(u_ref.o_commit[id] - case_base > 20 + COMMIT_LATENCY && u_ref.o_replays[id] == 1,
+                  $sformatf("model_commit_inv_offset K=%0d: commit in cycle %0d with %0d replays", offset,
+                            u_ref.o_commit[id] - case_base, u_ref.o_replays[id]));
+    else
+      expect_true(u_ref.o_commit[id] - case_base == 20 + COMMIT_LATENCY && u_ref.o_entry[id] == 0
+                  && u_ref.o_replays[id] == 0,
+                  $sformatf("model_commit_inv_offset K=%0d: cm_valid in cycle %0d for entry %0d with %0d replays, expected cycle %0d, entry 0, none",
+                            offset, u_ref.o_commit[id] - case_base, u_ref.o_entry[id], u_ref.o_replays[id],
+                            20 + COMMIT_LATENCY));
+    expect_counters(hits0, replays0, cancelled, cancelled, $sformatf("model_commit_inv_offset K=%0d", offset));
+  endtask
+
+  // model_entry_reuse: run a, and run b with the new op from Y-1 to Y+3
+  task automatic model_entry_reuse_a();
+    op_t first, second, third;
+    case_start();
+    first  = case_op(KIND_LOAD, 0, 'h200, 1, 'h10);
+    second = case_op(KIND_LOAD, 0, 'h201, 1, 'h11);
+    third  = case_op(KIND_STORE, 1, 'h202, 1, 'h12);
+    case_send(0, first);
+    case_send(1, second);
+    case_send(2, third);
+    wait_idle();
+    case_taken(second, 1);
+    case_taken(third, 2);
+    expect_true(u_ref.o_entry[ref_id(first)] == 0 && u_ref.o_entry[ref_id(second)] == 1 && u_ref.o_entry[ref_id(third)] == 2,
+                "model_entry_reuse a: entries 0, 1 and 2 expected");
+  endtask
+
+  task automatic model_entry_reuse_b(int offset);
+    op_t old_op, new_op_b;
+    int commit_cycle;
+    case_start();
+    old_op   = case_op(KIND_LOAD, 0, 'h300, 1, 'h20);
+    new_op_b = case_op(KIND_LOAD, 0, 'h301, 1, 'h21);
+    case_send(0, old_op);
+    case_hold(old_op);
+    at(20);
+    case_complete(old_op, 0);
+    commit_cycle = 20 + COMMIT_LATENCY;
+    at(commit_cycle + offset);
+    send(new_op_b);
+    snoop_at(core_cycle, 0, 34'h300);
+    wait_idle();
+    case_taken(new_op_b, commit_cycle + offset);
+    expect_true(u_ref.o_commit[ref_id(old_op)] - case_base == commit_cycle,
+                $sformatf("model_entry_reuse b: cm_valid of the first load in cycle %0d, expected %0d",
+                          u_ref.o_commit[ref_id(old_op)] - case_base, commit_cycle));
+    expect_true(u_ref.o_replays[ref_id(new_op_b)] == 0 && u_ref.o_entry[ref_id(new_op_b)] == (offset >= 1 ? 0 : 1),
+                $sformatf("model_entry_reuse b offset %0d: the new load took entry %0d with %0d replays", offset,
+                          u_ref.o_entry[ref_id(new_op_b)], u_ref.o_replays[ref_id(new_op_b)]));
+  endtask
+
+  // model_release_parked_mark: run a
+  task automatic model_release_parked_mark();
+    op_t load80, release81, load82;
+    logic [31:0] hits0, replays0, status;
+    read_counters(hits0, replays0);
+    case_start();
+    load80    = case_op(KIND_LOAD, 3, 'hc00, 1, 'h80);
+    release81 = case_op(KIND_RELEASE, 3, 'hd00, 1, 'h81);
+    load82    = case_op(KIND_LOAD, 3, 'he00, 1, 'h82);
+    case_send(0, load80);
+    case_send(1, release81);
+    case_send(2, load82);
+    case_hold(load80);
+    snoop_at(case_base + 5, 0, 34'he00);
+    at(30);
+    case_complete(load80, 0);
+    wait_idle();
+    case_taken(load82, 2);
+    expect_true(first_issue(release81) > case_base + 30 && first_issue(release81) < first_issue(load82),
+                "model_release_parked_mark: the release must issue after cycle 30 and before the parked load");
+    expect_true(u_ref.o_replays[ref_id(load82)] == 1, "model_release_parked_mark: the parked load must replay once");
+    expect_counters(hits0, replays0, 1, 1, "model_release_parked_mark");
+    u_reg.read(REG_STATUS, status);
+    expect_true(status[23:8] == 16'h0000 && ls_hold === 8'h00, "model_release_parked_mark: parked or hold bits left");
+  endtask
+
+  // model_replay_mark_again: run a
+  task automatic model_replay_mark_again();
+    op_t load;
+    logic [31:0] hits0, replays0;
+    int id, waited;
+    read_counters(hits0, replays0);
+    case_start();
+    load = case_op(KIND_LOAD, 0, 'h700, 2, 'h50);
+    case_send(0, load);
+    case_hold(load);
+    at(20);
+    case_complete(load, 0);
+    snoop_at(core_cycle, 0, 34'h700);
+    u_lsu.latency_min = 8;
+    u_lsu.latency_max = 8;
+    at(22);
+    case_complete(load, 1);
+    id = ref_id(load);
+    waited = 0;
+    while (u_ref.o_replays[id] == 0 && waited < 200) begin
+      next_cycle();
+      waited++;
+    end
+    next_cycle();
+    snoop_at(core_cycle, 0, 34'h701);
+    wait_idle();
+    expect_true(u_ref.o_replays[id] == 2, $sformatf("model_replay_mark_again: %0d replays, expected 2", u_ref.o_replays[id]));
+    expect_counters(hits0, replays0, 2, 2, "model_replay_mark_again");
+  endtask
+
+  task automatic test_model_cases();
+    model_alloc_inv_same_cycle();
+    for (int j = 0; j < 4; j++)
+      model_barrier_drain_arrival(j);
+    model_barrier_hold_a();
+    for (int j = 0; j < 5; j++)
+      model_barrier_hold_b(j);
+    for (int second = 21; second <= 24; second++)
+      model_commit_drop_younger(second);
+    for (int offset = -2; offset <= 5; offset++)
+      model_commit_inv_offset(offset);
+    model_entry_reuse_a();
+    for (int offset = -1; offset <= 3; offset++)
+      model_entry_reuse_b(offset);
+    model_release_parked_mark();
+    model_replay_mark_again();
+  endtask
+
+  // ===========================================================================
+  // Main
+  // ===========================================================================
+  task automatic run_core_clock();
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  endtask
+
+  // cfg_clk starts later and keeps a slightly uneven duty cycle
+  task automatic run_cfg_clock();
+    #1.37;
+    forever begin
+      #(cfg_period * 0.48);
+      cfg_clk = 1'b1;
+      #(cfg_period * 0.52);
+      cfg_clk = 1'b0;
+    end
+  endtask
+
+  // watchdogs: the length of a run, and commits while ops are in flight
+  task automatic run_core_points();
+    longint commits_seen = 0;
+    int     last_progress = 0;
+    forever begin
+      @(posedge core_clk);
+      core_cycle++;
+      if (u_ref.ev_commit != commits_seen || u_ref.live_count() == 0) begin
+        commits_seen  = u_ref.ev_commit;
+        last_progress = core_cycle;
+      end
+      if (core_cycle > max_cycles || core_cycle - last_progress > 4000) begin
+        bench_error($sformatf("watchdog: %s after %0d cycles", core_cycle > max_cycles ? "the run did not end"
+                              : "no commit for 4000 cycles with ops in flight", core_cycle));
+        $display("BENCH FAIL");
+        $finish;
+      end
+      #(core_period * 0.25);
+      core_drive = 1'b1;
+      #(core_period * 0.05);
+      core_drive = 1'b0;
+      #(core_period * 0.55);
+      core_sample = 1'b1;
+      #(core_period * 0.05);
+      core_sample = 1'b0;
+    end
+  endtask
+
+  task automatic run_cfg_points();
+    forever begin
+      @(posedge cfg_clk);
+      #(cfg_period * 0.2);
+      cfg_drive = 1'b1;
+      #(cfg_period * 0.05);
+      cfg_drive = 1'b0;
+      #(cfg_period * 0.65);
+      cfg_sample = 1'b1;
+      #(cfg_period * 0.05);
+      cfg_sample = 1'b0;
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.149;
+    if (!$value$plusargs("test=%s", test))             test = "workload";
+    if (!$value$plusargs("seed=%d", seed))             seed = 1;
+    if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 1;
+    void'($urandom(seed));
+    $display("run %s, seed %0d, core_clk %0.3f ns, cfg_clk %0.3f ns", test, seed, core_period, cfg_period);
+
+    fork
+      run_core_clock();
+      run_cfg_clock();
+      run_core_points();
+      run_cfg_points();
+    join_none
+
+    start_run();
+    if (test == "registers")
+      register_reset_values();
+    fence_stream();
+    probe();
+
+    case (test)
+      "workload":              test_workload();
+      "barriers":              test_barriers();
+      "barrier_snoops":        test_barrier_snoops();
+      "replays":               test_replays();
+      "credits_full":          test_credits_full();
+      "registers":             test_registers();
+      "core_reset_registers":  test_core_reset_registers();
+      "reset_traffic":         test_reset_traffic();
+      "random":                test_random(16000);
+      "model_cases":           test_model_cases();
+      default:                 bench_error($sformatf("unknown test %s", test));
+    endcase
+
+    finish_run();
+  end
+
+endmodule
