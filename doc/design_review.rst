@@ -8,92 +8,92 @@ VMOU Design Review
 
 Before design work began, the requirements and the architecture plan were reviewed independently by working
 concrete cases through them step by step, and each finding below was shown with a failing case. The
-specification contains every fix. The last column gives the test or run that covers each finding, and its
-status is planned until that run exists.
+specification contains every fix. The last two columns give the test or run that covers each finding and its
+result on the current commit, or planned where that run does not exist yet.
 
 The findings are listed in the following table.
 
-+-------+----------+--------------------------------------+----------------------------------+--------------------------+-------------+
-| No.   | Severity | Failing case                         | Fix                              | Covered by               | Status      |
-+=======+==========+======================================+==================================+==========================+=============+
-| DR-1  | high     | Domain 3 is held by a fence with a   | An op is parked while its domain | +test=barriers, Murphi   | planned     |
-|       |          | load and a second fence parked       | has a barrier in hold, a release | models (make model)      |             |
-|       |          | behind it. The parked ops leave one  | waiting or any op already        |                          |             |
-|       |          | per cycle after the hold falls,      | parked, so the ops of a domain   |                          |             |
-|       |          | while a store of domain 3 that       | reach address generation in age  |                          |             |
-|       |          | arrives in the drain cycle is not    | order.                           |                          |             |
-|       |          | parked and reaches address           |                                  |                          |             |
-|       |          | generation ahead of them.            |                                  |                          |             |
-+-------+----------+--------------------------------------+----------------------------------+--------------------------+-------------+
-| DR-2  | high     | A release waited for a zero count,   | A release does not drive         | +test=barriers,          | planned     |
-|       |          | was then counted and issued, and     | ls_hold. It waits in a per-      | +test=workload           |             |
-|       |          | only then ended its hold. Behind an  | domain register and goes first   | (hold_release_cycles)    |             |
-|       |          | 8-group op the hold fell 7 cycles    | to address generation. Fence and |                          |             |
-|       |          | after the draining completion,       | acquire holds fall on the C2     |                          |             |
-|       |          | against a limit of 4.                | zero detect, 3 cycles after the  |                          |             |
-|       |          |                                      | draining completion.             |                          |             |
-+-------+----------+--------------------------------------+----------------------------------+--------------------------+-------------+
-| DR-3  | high     | An acquire was marked before its     | A group is outstanding until its | +test=barriers,          | planned     |
-|       |          | completion, the count still reached  | last issue completes. The drain  | +test=replay, Murphi     |             |
-|       |          | zero, the hold ended and a younger   | also needs no marked load or     | models (make model)      |             |
-|       |          | op issued before the acquire was     | acquire released to address      |                          |             |
-|       |          | reissued. A fence behind a marked    | generation, and no S3 hit on     |                          |             |
-|       |          | load failed the same way, and a      | one. A store becomes visible     |                          |             |
-|       |          | younger store could become visible   | only after its commit, and       |                          |             |
-|       |          | before an older load was replayed.   | commit waits for every replay of |                          |             |
-|       |          |                                      | an older entry.                  |                          |             |
-+-------+----------+--------------------------------------+----------------------------------+--------------------------+-------------+
-| DR-4  | medium   | With every input registered, a ready | LSU issue is credit based, with  | +test=credits,           | planned     |
-|       |          | signal from the LSU was seen one     | 4 credits per lane after reset   | +test=workload           |             |
-|       |          | cycle late. A lane could then        | and one returned per cycle and   | (throughput figures)     |             |
-|       |          | present a new group only every       | lane.                            |                          |             |
-|       |          | second cycle, and completions fell   |                                  |                          |             |
-|       |          | to about 1,000 per 1,000 cycles      |                                  |                          |             |
-|       |          | against a goal of 2,000.             |                                  |                          |             |
-+-------+----------+--------------------------------------+----------------------------------+--------------------------+-------------+
-| DR-5  | medium   | The budget took 80 ps for a scan     | Flops and clock buffers are LVT. | Runs record, run 03      | done for    |
-|       |          | flop. At SS an RVT SDFHx1 takes 135  | Placed logic at SS is held to    | (placement), clock-gate  | placement   |
-|       |          | ps and an LVT one 97 ps, and paths   | 800 ps into flops and 700 ps     | enable paths listed      |             |
-|       |          | into clock gates lose about 110 ps   | into clock-gate enables.         |                          |             |
-|       |          | more, which left the 909 MHz ECO 8   |                                  |                          |             |
-|       |          | to 28 ps on clock-gate paths.        |                                  |                          |             |
-+-------+----------+--------------------------------------+----------------------------------+--------------------------+-------------+
-| DR-6  | medium   | A register read raised the core-side | The core side's request          | +test=core_reset         | planned     |
-|       |          | acknowledge, and a core reset then   | synchronizer, acknowledge and    |                          |             |
-|       |          | cleared acknowledge and read data    | read-data registers are reset by |                          |             |
-|       |          | one cycle later. The requester       | cfg_rst_n. A handshake in        |                          |             |
-|       |          | either took the pulse and returned 0 | progress completes, and a        |                          |             |
-|       |          | or waited, at random.                | request made during a core reset |                          |             |
-|       |          |                                      | is served after it.              |                          |             |
-+-------+----------+--------------------------------------+----------------------------------+--------------------------+-------------+
-| DR-7  | low      | A load allocated in the same cycle   | A hit marks a valid, uncommitted | +test=replay, Murphi     | planned     |
-|       |          | as a matching invalidation was hit   | load or acquire whatever its     | models (make model)      |             |
-|       |          | through the bypass, but the mark     | issue state, and the entry       |                          |             |
-|       |          | needed an issued group, so the load  | replays once.                    |                          |             |
-|       |          | was not marked.                      |                                  |                          |             |
-+-------+----------+--------------------------------------+----------------------------------+--------------------------+-------------+
-| DR-8  | low      | core_rst_n fell just after an edge   | Every valid, ready and           | +test=core_reset,        | planned     |
-|       |          | with vi_valid and vi_ready high. The | acknowledge output, and sn_hit   | +test=cfg_reset          |             |
-|       |          | synchronous reset cleared vi_ready   | and ls_hold, is forced low after |                          |             |
-|       |          | only at the next edge, where vector  | its flop by the asserted reset   |                          |             |
-|       |          | issue took the op as accepted and    | of its domain, and each clock    |                          |             |
-|       |          | the block lost it.                   | runs at least 4 cycles in reset. |                          |             |
-+-------+----------+--------------------------------------+----------------------------------+--------------------------+-------------+
-| DR-9  | low      | The request synchronizer was placed  | The request synchronizer is in   | Sign-off crossings       | planned     |
-|       |          | in cfg_clk. Built that way, the      | core_clk and on a core_clk       | check, scan shift        |             |
-|       |          | cfg_clk chain would hold core_clk    | chain. Only the rg port          | simulation of every      |             |
-|       |          | flops, or the request would reach    | registers and the acknowledge    | chain                    |             |
-|       |          | the bank unsynchronized.             | synchronizer are in cfg_clk.     |                          |             |
-+-------+----------+--------------------------------------+----------------------------------+--------------------------+-------------+
-| DR-10 | low      | The area took 0.076 um2 per logic    | The estimate is raised to about  | Runs record, run 01      | done        |
-|       |          | cell, below any cell that the        | 7,200 um2 and 51,600 cells, hold | (first synthesis) and    |             |
-|       |          | don't-use list leaves, and no hold   | buffers included, and the        | run 02 (floorplan)       |             |
-|       |          | buffers on the 632 live macro        | outline is sized from the first  |                          |             |
-|       |          | inputs. Realistic cells give 7,000   | synthesis. The first synthesis   |                          |             |
-|       |          | to 7,400 um2 and a larger outline.   | then gave 37,046 cells in 5,836  |                          |             |
-|       |          |                                      | um2, and the specification takes |                          |             |
-|       |          |                                      | its size from it.                |                          |             |
-+-------+----------+--------------------------------------+----------------------------------+--------------------------+-------------+
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| No.   | Severity | Failing case                         | Fix                              | Covered by                   | Status      |
++=======+==========+======================================+==================================+==============================+=============+
+| DR-1  | high     | Domain 3 is held by a fence with a   | An op is parked while its domain | +test=barriers,              | passed      |
+|       |          | load and a second fence parked       | has a barrier in hold, a release | +test=model_cases, ordering  |             |
+|       |          | behind it. The parked ops leave one  | waiting or any op already        | models (make model)          |             |
+|       |          | per cycle after the hold falls,      | parked, so the ops of a domain   |                              |             |
+|       |          | while a store of domain 3 that       | reach address generation in age  |                              |             |
+|       |          | arrives in the drain cycle is not    | order.                           |                              |             |
+|       |          | parked and reaches address           |                                  |                              |             |
+|       |          | generation ahead of them.            |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-2  | high     | A release waited for a zero count,   | A release does not drive         | +test=barriers,              | passed      |
+|       |          | was then counted and issued, and     | ls_hold. It waits in a           | +test=workload               |             |
+|       |          | only then ended its hold. Behind an  | per-domain register and goes     | (hold_release_cycles 3)      |             |
+|       |          | 8-group op the hold fell 7 cycles    | first to address generation.     |                              |             |
+|       |          | after the draining completion,       | Fence and acquire holds fall on  |                              |             |
+|       |          | against a limit of 4.                | the C2 zero detect, 3 cycles     |                              |             |
+|       |          |                                      | after the draining completion.   |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-3  | high     | An acquire was marked before its     | A group is outstanding until its | +test=barrier_snoops,        | passed      |
+|       |          | completion, the count still reached  | last issue completes. The drain  | +test=model_cases, ordering  |             |
+|       |          | zero, the hold ended and a younger   | also needs no marked load or     | models (make model)          |             |
+|       |          | op issued before the acquire was     | acquire released to address      |                              |             |
+|       |          | reissued. A fence behind a marked    | generation, and no S3 hit on     |                              |             |
+|       |          | load failed the same way, and a      | one. A store becomes visible     |                              |             |
+|       |          | younger store could become visible   | only after its commit, and       |                              |             |
+|       |          | before an older load was replayed.   | commit waits for every replay of |                              |             |
+|       |          |                                      | an older entry.                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-4  | medium   | With every input registered, a ready | LSU issue is credit based, with  | +test=credits_full,          | passed      |
+|       |          | signal from the LSU was seen one     | 4 credits per lane after reset   | +test=workload (2000         |             |
+|       |          | cycle late. A lane could then        | and one returned per cycle and   | completions per 1000 cycles) |             |
+|       |          | present a new group only every       | lane.                            |                              |             |
+|       |          | second cycle, and completions fell   |                                  |                              |             |
+|       |          | to about 1,000 per 1,000 cycles      |                                  |                              |             |
+|       |          | against a goal of 2,000.             |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-5  | medium   | The budget took 80 ps for a scan     | Flops and clock buffers are LVT. | Runs record, run 03          | done for    |
+|       |          | flop. At SS an RVT SDFHx1 takes 135  | Placed logic at SS is held to    | (placement), clock-gate      | placement   |
+|       |          | ps and an LVT one 97 ps, and paths   | 800 ps into flops and 700 ps     | enable paths listed          |             |
+|       |          | into clock gates lose about 110 ps   | into clock-gate enables.         |                              |             |
+|       |          | more, which left the 909 MHz ECO 8   |                                  |                              |             |
+|       |          | to 28 ps on clock-gate paths.        |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-6  | medium   | A register read raised the core-side | The core side's request          | +test=core_reset_registers   | passed      |
+|       |          | acknowledge, and a core reset then   | synchronizer, acknowledge and    |                              |             |
+|       |          | cleared acknowledge and read data    | read-data registers are reset by |                              |             |
+|       |          | one cycle later. The requester       | cfg_rst_n. A handshake in        |                              |             |
+|       |          | either took the pulse and returned 0 | progress completes, and a        |                              |             |
+|       |          | or waited, at random.                | request made during a core reset |                              |             |
+|       |          |                                      | is served after it.              |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-7  | low      | A load allocated in the same cycle   | A hit marks a valid, uncommitted | +test=replays,               | passed      |
+|       |          | as a matching invalidation was hit   | load or acquire whatever its     | +test=model_cases, ordering  |             |
+|       |          | through the bypass, but the mark     | issue state, and the entry       | models (make model)          |             |
+|       |          | needed an issued group, so the load  | replays once.                    |                              |             |
+|       |          | was not marked.                      |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-8  | low      | core_rst_n fell just after an edge   | Every valid, ready and           | +test=reset_traffic,         | passed      |
+|       |          | with vi_valid and vi_ready high. The | acknowledge output, and sn_hit   | +test=core_reset_registers   |             |
+|       |          | synchronous reset cleared vi_ready   | and ls_hold, is forced low after |                              |             |
+|       |          | only at the next edge, where vector  | its flop by the asserted reset   |                              |             |
+|       |          | issue took the op as accepted and    | of its domain, and each clock    |                              |             |
+|       |          | the block lost it.                   | runs at least 4 cycles in reset. |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-9  | low      | The request synchronizer was placed  | The request synchronizer is in   | Scan shift simulation of     | scan shift  |
+|       |          | in cfg_clk. Built that way, the      | core_clk and on a core_clk       | every chain (runs record,    | passed,     |
+|       |          | cfg_clk chain would hold core_clk    | chain. Only the rg port          | run 07), sign-off crossings  | crossings   |
+|       |          | flops, or the request would reach    | registers and the acknowledge    | check                        | planned     |
+|       |          | the bank unsynchronized.             | synchronizer are in cfg_clk.     |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-10 | low      | The area took 0.076 um2 per logic    | The estimate is raised to about  | Runs record, run 01 (first   | done        |
+|       |          | cell, below any cell that the        | 7,200 um2 and 51,600 cells, hold | synthesis) and run 02        |             |
+|       |          | don't-use list leaves, and no hold   | buffers included, and the        | (floorplan)                  |             |
+|       |          | buffers on the 632 live macro        | outline is sized from the first  |                              |             |
+|       |          | inputs. Realistic cells give 7,000   | synthesis. The first synthesis   |                              |             |
+|       |          | to 7,400 um2 and a larger outline.   | then gave 37,046 cells in 5,836  |                              |             |
+|       |          |                                      | um2, and the specification takes |                              |             |
+|       |          |                                      | its size from it.                |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
 
 DR-5 is covered for placement only, with ideal clocks. The runs record, run 03, gives about 659 ps of logic
 and wire at the worst clock-gate enable, within the 700 ps target, and about 951 ps at the worst flop

@@ -1,0 +1,111 @@
+# ============================================================================
+# model.mk
+# Murphi model checks of ordering and replay
+# ============================================================================
+#
+# Included by the top Makefile, or run alone from the project root:
+#   make -f model/model.mk model MODEL_BUILD=/var/cache/vmou/model
+
+MODEL_SAVED_GOAL := $(.DEFAULT_GOAL)
+
+MODEL_DIR     ?= model
+MODEL_BUILD   ?= build/model
+MODEL_THREADS ?= 4
+RUMUR         ?= rumur
+MODEL_CC      ?= gcc
+MODEL_CFLAGS  ?= -O2 -mcx16
+
+# Models and cut-down configurations: name, source, constant overrides
+MODEL_RUNS := messages pipeline messages3
+
+messages_SOURCE  := vmou_messages.m
+messages_SET     :=
+pipeline_SOURCE  := vmou_pipeline.m
+pipeline_SET     :=
+messages3_SOURCE := vmou_messages.m
+messages3_SET    := ENTRY_COUNT=3 DOMAIN_COUNT=1 GROUP_COUNT=1
+
+# Two snoop lanes take longer than the time allowed for make model, so this
+# configuration runs only on request (make model-lanes)
+lanes_SOURCE     := vmou_pipeline.m
+lanes_SET        := LANE_COUNT=2 DOMAIN_COUNT=1
+
+# Rules as the plan first stated them: name, configuration, switch, and the
+# message the checker must stop with (a dot stands for any one character)
+MODEL_PLAN := \
+  acquire:messages:ACQUIRE_HOLDS_ITSELF:order..op.released.while.an.older.barrier.holds \
+  marked:messages3:HOLD_SEES_MARKS:order..op.released.while.an.older.barrier.holds \
+  replay:messages:REPLAY_AFTER_ISSUE:LSU..group.of.an.op.that.is.still.parked \
+  drain:messages:DRAIN_IGNORES_PARKED:deadlock \
+  fence:messages:FENCE_LEAVES_QUEUE:ownership..entry.freed.while.parked \
+  select:pipeline:FREE_SELECT_SKIPS_I2:ownership..entry.allocated.to.a.second.op \
+  bounds:pipeline:S2_HIT_NEEDS_VALID:snoop..S3.hits.differ \
+  drop:pipeline:DROP_STOPS_SELECT:order..commit.ahead.of.an.older.op \
+  inflight:pipeline:REPLAY_WAITS_COMMIT:ownership..commit.while.groups.are.outstanding
+
+.PHONY: model model-check model-plan model-lanes
+
+model: model-check model-plan
+
+# ----------------------------------------------------------------------------
+# Corrected rules, every configuration must pass
+# ----------------------------------------------------------------------------
+
+model-check: $(foreach r,$(MODEL_RUNS),$(MODEL_BUILD)/$(r).pass)
+
+model-lanes: $(MODEL_BUILD)/lanes.pass
+
+$(MODEL_BUILD)/%.m: $(MODEL_DIR)/vmou_messages.m $(MODEL_DIR)/vmou_pipeline.m
+	@mkdir -p $(MODEL_BUILD)
+	sed -e '' $(foreach s,$($*_SET),-e 's/^\(  $(word 1,$(subst =, ,$(s))) *: \)[0-9]*;/\1$(word 2,$(subst =, ,$(s)));/') \
+	  $(MODEL_DIR)/$($*_SOURCE) > $@.tmp
+	mv $@.tmp $@
+
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) not found, install the Debian package rumur"; exit 1; }
+	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuttering $< --output $@.tmp
+	mv $@.tmp $@
+
+$(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+$(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.bin
+	@start=$$(date +%s); \
+	if $< > $(MODEL_BUILD)/$*.log 2>&1; then rc=0; else rc=$$?; fi; \
+	end=$$(date +%s); \
+	if [ $$rc -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$*.log; then \
+	  echo "$*: FAILED (exit $$rc), see $(MODEL_BUILD)/$*.log"; exit 1; \
+	fi; \
+	echo "$*: passed, $$(grep -oE '[0-9]+ states, [0-9]+ rules fired' $(MODEL_BUILD)/$*.log), $$((end - start)) s"; \
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Rules as first stated, every one must be rejected
+# ----------------------------------------------------------------------------
+
+model-plan: $(foreach p,$(MODEL_PLAN),$(MODEL_BUILD)/plan_$(word 1,$(subst :, ,$(p))).rejected)
+
+define plan_rule
+$(MODEL_BUILD)/plan_$(1).m: $(MODEL_BUILD)/$(2).m
+	sed 's/^\(  $(3) *: \)true;/\1false;/' $$< > $$@.tmp
+	grep -q '^  $(3) *: false;' $$@.tmp
+	mv $$@.tmp $$@
+
+$(MODEL_BUILD)/plan_$(1).rejected: $(MODEL_BUILD)/plan_$(1).bin
+	@if $$< > $(MODEL_BUILD)/plan_$(1).log 2>&1; then \
+	  echo "plan_$(1): $(3) as first stated was not rejected"; exit 1; \
+	fi
+	@grep -q '$(4)' $(MODEL_BUILD)/plan_$(1).log || \
+	  { echo "plan_$(1): stopped on another error, see $(MODEL_BUILD)/plan_$(1).log"; exit 1; }
+	@echo "plan_$(1): $(3) = false rejected as expected"
+	@touch $$@
+endef
+
+$(foreach p,$(MODEL_PLAN),$(eval $(call plan_rule,$(word 1,$(subst :, ,$(p))),$(word 2,$(subst :, ,$(p))),$(word 3,$(subst :, ,$(p))),$(word 4,$(subst :, ,$(p))))))
+
+# Keep the generated models, C and checkers between runs
+MODEL_NAMES := $(MODEL_RUNS) lanes $(foreach p,$(MODEL_PLAN),plan_$(word 1,$(subst :, ,$(p))))
+.SECONDARY: $(foreach n,$(MODEL_NAMES),$(MODEL_BUILD)/$(n).m $(MODEL_BUILD)/$(n).c $(MODEL_BUILD)/$(n).bin)
+
+# The including Makefile keeps its own default goal
+.DEFAULT_GOAL := $(MODEL_SAVED_GOAL)
