@@ -269,8 +269,9 @@ following table.
 
 - An acquire of domain d always raises ls_hold[d] when it is released to address generation, because its
   own groups are counted. A fence raises ls_hold[d] only if d is not drained, as defined below, in the
-  cycle after its release. A fence with nothing outstanding never raises ls_hold[d] and takes effect at
-  once.
+  cycle after its release. A fence released while an older load or acquire of d is marked therefore holds
+  even when the count is zero. A fence released into a drained domain never raises ls_hold[d] and takes
+  effect at once.
 - ls_hold[d] rises 2 cycles after the barrier that raises it is released to address generation.
 - ls_hold[d] falls 3 cycles after the completion that drains domain d. Domain d is drained when its count is
   zero, no load or acquire of d released to address generation is marked, and none has a hit in the third
@@ -490,8 +491,12 @@ states that the order is free.
 | Fence parked behind a barrier, with      | The fence commits only after the barrier has let it go to address  |
 | every older op of its domain committed   | generation.                                                        |
 +------------------------------------------+--------------------------------------------------------------------+
-| Fence released with nothing outstanding  | ls_hold of its domain does not rise.                               |
-| in its domain                            |                                                                    |
+| Fence released while its domain is       | ls_hold of its domain does not rise.                               |
+| drained                                  |                                                                    |
++------------------------------------------+--------------------------------------------------------------------+
+| Fence released while an older load of    | ls_hold of its domain rises and stays high at least until the load |
+| its domain is marked, with the count at  | has replayed and its reissued groups have completed.               |
+| zero                                     |                                                                    |
 +------------------------------------------+--------------------------------------------------------------------+
 | Two marked entries ready to replay in    | One replays at a time. Order is free.                              |
 | one cycle                                |                                                                    |

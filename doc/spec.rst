@@ -52,10 +52,11 @@ Outline              die of 178.04 um x 105.57 um, core of 175.88 um x 103.41 um
 
 Vector issue offers one op per cycle on a valid/ready handshake. Each op is 160 bits wide. Intake registers
 the op, decodes it, selects the lowest-numbered free entry and computes the low and high line bounds of the
-op (I1). In the second intake stage (I2) every op writes its payload to the fence hold queue macros and its
-metadata to both metadata macros. Loads, stores, acquires and releases also write their bounds into the range
-CAM. A fence, or an op of a reserved kind, leaves the old bounds of its entry in the CAM, which is harmless
-because only loads and acquires can be marked.
+op (I1). The selected entry counts as in use from the next cycle, so the select of the following op skips the
+entry that I2 is still writing. In the second intake stage (I2) every op writes its payload to the fence hold
+queue macros and its metadata to both metadata macros. Loads, stores, acquires and releases also write their
+bounds into the range CAM. A fence, or an op of a reserved kind, leaves the old bounds of its entry in the
+CAM, which is harmless because only loads and acquires can be marked.
 
 vi_ready is driven by a flop and looks one cycle ahead. A count of entries in use rises when an op is in I1
 and falls in the cycle of a cm_valid. vi_ready is set only while this count, plus the op in I1 and a possible
@@ -73,8 +74,9 @@ intake stage as well, because that op is not yet in the CAM.
 ---------------------
 
 Each of the eight domains has a tracker that counts the outstanding groups of the domain and holds its barrier
-state. A fence or acquire holds the younger ops of its domain until the older groups have completed. A release
-waits until the older groups of its domain have completed.
+state. A fence holds the younger ops of its domain until the older groups have completed and no older load or
+acquire waits to replay. An acquire holds them until its own groups have completed as well. A release waits
+until the older groups of its domain have completed.
 
 2.4 Completion and commit
 -------------------------
@@ -195,15 +197,18 @@ cycles. ls_hold rises at the pins 2 cycles after its barrier is released to addr
 
 A commit is selected in cycle x and becomes final in K4, in cycle x+3. By then the marks of every invalidation
 that arrived by cycle x-1 are written, and the S3 hits of one that arrived in cycle x are read. An entry that
-is marked or hit at that point is not committed, and neither is any younger selection of its domain. They are
-selected again later. An invalidation that arrives after cycle x does not affect the commit. cm_valid appears
-at the pins in cycle x+4, and the entry is free from cycle x+5.
+is marked or hit at that point is not committed. The cancel drops every younger selection of its domain in K2
+and K3, and no entry of that domain is selected in the cancel cycle, whose readiness was taken before the
+cancel. The cancelled entry becomes the head of its domain again, and these entries are selected again later.
+An invalidation that arrives after cycle x does not affect the commit. cm_valid appears at the pins in cycle
+x+4, and the entry is free from cycle x+5.
 
 Each domain offers its oldest unselected entry with that entry's readiness taken one cycle earlier. This is
 safe, because an entry stops being ready only by a mark, which K4 checks again. The entry behind each head is
 looked up in parallel, so one domain can commit in every cycle. Domains with a ready head take turns
-(round-robin). A completion seen in cycle t is counted in the readiness of cycle t+2, so cm_valid appears at
-the earliest 7 cycles after the last completion of the op.
+(round-robin). A completion seen in cycle t is counted in the readiness of cycle t+2, and that readiness is
+registered, so the commit is selected in cycle t+3 and cm_valid appears at the earliest 7 cycles after the
+last completion of the op.
 
 3.4 Release and issue
 ---------------------
@@ -248,8 +253,9 @@ inputs.
 - A fence or acquire of domain d holds d from the cycle after its release to address generation. The hold
   test counts the barrier's own groups, so an acquire always raises ls_hold[d], and keeps it up until it and
   every older op of d have completed. A fence raises ls_hold[d] only if d is still not drained in the cycle
-  after its release, so a fence with nothing outstanding never raises it. ls_hold[d] rises at the pins 2
-  cycles after the release.
+  after its release. The hold rises on the same drain test on which it falls (section 4.1), so a fence
+  released while an older load of d is marked holds even with the count at zero, and a fence released into a
+  drained domain never raises ls_hold[d]. ls_hold[d] rises at the pins 2 cycles after the release.
 - ls_hold[d] falls on the C2 zero detect, 3 cycles after the completion that drains the domain. For an
   acquire this is the last completion among its own groups and the older groups of d. While d is held, no
   younger op of d is released to address generation.
@@ -270,14 +276,20 @@ inputs.
 - An invalidation hit marks a valid, uncommitted load or acquire whatever its issue state, so an op whose
   intake handshake was in the arrival cycle of the invalidation is marked too. Stores, releases and fences
   are never marked. Hits and marks are gated by the entry's valid bit, so a free entry is never marked.
-- A marked entry is ready to replay once all its groups are done. An op marked before its first issue
-  therefore finishes that issue normally and then replays. The entry clears its mark and done bits, gives
-  the replay notice, and issues all its groups again from the address records. It commits only after the
-  reissued groups have completed.
+- A marked entry is ready to replay once it has been released to address generation, each of its groups has
+  been issued once, and every issued group has completed. An op marked before its first issue, parked or
+  not, therefore finishes that issue normally and then replays, because its address records do not exist
+  before it. The entry clears its mark and done bits, gives the replay notice, and issues all its groups
+  again from the address records. It commits only after the reissued groups have completed.
+- No replay starts while a commit of the entry is in K2 or K3. A replay starts 3 cycles after its selection,
+  which comes no earlier than the first cycle with the mark set, and a commit, whose readiness is one cycle
+  old, is selected no later than that cycle. A start in the K4 cycle of that commit clears the mark only at
+  the end of the cycle, so K4 sees the mark and cancels the commit first.
 - One replay runs at a time. Ready entries are selected round-robin, starting from the entry after the last
   one replayed. ls_rpl_valid appears 4 cycles after the selection, and the reissued groups reach the pins at
   least 2 cycles after ls_rpl_valid.
-- A mark that arrives during a replay causes one more replay after the reissued groups complete.
+- A mark that arrives during a replay causes one more replay after the reissued groups complete. A mark
+  that S3 writes in the cycle of the replay start is kept and counts as such a mark.
 - STATUS reports a replay pending while any entry is marked or a replay is in progress.
 
 4.4 Commit and store visibility
@@ -591,7 +603,7 @@ core_clk and cfg_clk enter at the east edge, and each has a tree of its own, bui
 placement. The clock gates of section 6.4 are the only gating. Port budgets are counted from the mean clock
 arrival at the registers, so the insertion delay is not charged to the ports. The clock trees are frozen with
 the rest of the base at netlist freeze, and their skew and insertion delay are measured by the project's own
-script (section 11).
+script (section 11.2).
 
 10. Sign-off and ECO
 ====================
@@ -608,11 +620,120 @@ and records WNS, TNS and the instances touched. The ECO netlist is proved equiva
 11. Verification
 ================
 
-The ordering and replay rules are model-checked in Murphi before their RTL. One model covers the messages
-(allocation, issue, completion, invalidation, commit, replay and barriers) with two entries, two domains and
-two groups. The other covers the snoop, intake and commit pipelines cycle by cycle, with the S2 bypass and the
-commit block. Each counterexample becomes a test. The testbench is self-checking against a reference model
-written from this specification and from the VMOU Interface.
+The ordering and replay rules are model-checked in Murphi before their RTL, and each counterexample is kept as
+a test case (section 11.1). The testbench is self-checking against a reference model written from this
+specification and from the VMOU Interface.
+
+11.1 Ordering models
+--------------------
+
+Two Murphi models of the ordering and replay protocol are checked with rumur. The message model follows ops,
+groups, invalidations and commits as messages between vector issue, the VMOU, the LSU and the L2 slice,
+without timing. The pipeline model steps the snoop, intake and commit pipelines one core_clk cycle at a time,
+with the entry table, the S2 bypass and K2 to K4. The properties that the models check are given in the
+following table.
+
+=========  =====================================================================================================
+Check      Property
+=========  =====================================================================================================
+Ownership  A group is at the LSU exactly when the VMOU holds it outstanding, and an entry is never given to a
+           second op, nor reused or freed while it is in use.
+Data       No load or acquire commits with data that an invalidation arriving by its commit selection made
+           stale.
+Order      Commits follow intake order within a domain, no op passes an older barrier of its domain, and a
+           store or release becomes visible only at its commit.
+Deadlock   No state with work left is stuck, and every state can reach a state with every entry free.
+=========  =====================================================================================================
+
+The pipeline model also checks that sn_hit is exact, that sn_ack comes 4 cycles after its invalidation, and
+that a free entry never holds a mark. The runs are given in the following table, and each ended with no
+error. Their figures come from ``make model`` with 4 checker threads, except the lanes run, which takes too
+long for ``make model`` and comes from ``make model-lanes``. Each time includes the liveness pass, and the
+machine was shared with other jobs, so the times are approximate. The whole of ``make model``, with the nine
+rejected rules below, took 3 min 40 s.
+
+=========  ========  ===================================  ===================================  =========  ========
+Run        Model     Size                                 Checks                               States     Time (s)
+=========  ========  ===================================  ===================================  =========  ========
+messages   message   2 entries, 2 domains, 2 groups,      ownership, data, order, deadlock       567,750        30
+                     2 lines
+messages3  message   3 entries, 1 domain, 1 group,        the same, with a barrier between     1,997,344       108
+                     2 lines                              two ops
+pipeline   pipeline  2 entries, 2 domains, 1 group,       the same, with sn_hit, sn_ack and      212,141        40
+                     2 lines, 1 snoop lane                marks of free entries
+lanes      pipeline  2 entries, 1 domain, 1 group,        the same as pipeline                 5,506,329     1,941
+                     2 lines, 2 snoop lanes
+=========  ========  ===================================  ===================================  =========  ========
+
+The message model has no timing. An invalidation marks and is acknowledged in one step, and a commit is one
+step. It has no credits, lanes or address records, and it releases parked ops in age order without the fence
+hold queue. Reserved kinds are modelled only as fences, and a barrier between two loads is checked only in
+messages3, with one domain and one group. The pipeline model carries loads of one group on one line. Stores,
+releases and fences take the same intake and commit path with the mark gated off by kind, and an acquire
+behaves as a load. Commit always takes the lowest-numbered selectable entry. Issue, address generation, the
+fence hold queue, the replay unit, the domain counters and the timing of ls_hold are outside it, so
+completions and replay starts are free inputs. Neither model covers resets, the register port,
+CTRL.intake_stop or more than 3 entries.
+
+The pipeline model counts the commit path one cycle shorter than the RTL. In the model an op whose last
+completion is in cycle c is selected for commit in c+2 at the earliest and shows cm_valid in c+6, while the
+RTL registers the readiness of each domain's head for one cycle, which gives c+7 (section 3.3). The cases give
+the model's cycles, and the testbench maps them to the RTL's timing. The model also frees an entry at K4,
+while this specification frees it from the cycle after cm_valid. The checks of the model hold either way,
+because a later free only delays the reuse of an entry, and this specification fixes the later point. That
+argument has not been run in the models. The model keeps a replay start out of the K4 cycle of a commit of its
+entry, which the RTL allows (section 4.3), so that case is covered by case model_commit_inv_offset at K = -1
+and not by the model.
+
+The rules in the following table were first planned as shown and were rejected by the models. Each model keeps
+the planned rule behind a switch, and ``make model`` passes only if the checker stops with the expected error
+when the switch restores it. Each corrected rule is stated in the section given, and its counterexample is a
+case of the bench run ``+test=model_cases``. The case format is given in VMOU ordering and replay models,
+section 5.
+
++------------------------------+--------------------------------------+----------+-----------------------------+
+| Rule as first planned        | Corrected rule                       | Section  | Case                        |
++==============================+======================================+==========+=============================+
+| ls_hold rises only while     | An acquire always raises ls_hold,    | 4.2      | model_barrier_hold, run a   |
+| older groups are             | because its own groups are counted.  |          |                             |
+| outstanding.                 |                                      |          |                             |
++------------------------------+--------------------------------------+----------+-----------------------------+
+| A fence holds only while     | The hold rises on the same drain     | 4.1, 4.2 | model_barrier_hold, run b   |
+| groups are outstanding.      | test on which it falls, so a fence   |          |                             |
+|                              | released while an older load is      |          |                             |
+|                              | marked holds.                        |          |                             |
++------------------------------+--------------------------------------+----------+-----------------------------+
+| A marked entry replays once  | A replay starts only after each      | 4.3      | model_alloc_inv_same_cycle  |
+| every issued group has       | group has been issued once and has   |          |                             |
+| completed, possibly none.    | completed.                           |          |                             |
++------------------------------+--------------------------------------+----------+-----------------------------+
+| A domain is drained only     | Only marks of ops released to        | 4.1      | model_release_parked_mark   |
+| while no load or acquire of  | address generation count in the      |          |                             |
+| it is marked.                | drain.                               |          |                             |
++------------------------------+--------------------------------------+----------+-----------------------------+
+| A fence commits once every   | A fence also waits for its release   | 4.4      | model_barrier_drain_arrival |
+| older op has committed.      | to address generation, so a parked   |          |                             |
+|                              | fence never commits.                 |          |                             |
++------------------------------+--------------------------------------+----------+-----------------------------+
+| I1 selects any entry whose   | The free select skips the entry that | 2.1      | model_entry_reuse, run a    |
+| valid bit is clear.          | I2 is writing.                       |          |                             |
++------------------------------+--------------------------------------+----------+-----------------------------+
+| S2 takes the CAM hits of     | The CAM compare of the entry         | 3.1      | model_entry_reuse, run b    |
+| every entry, and S3 gates    | allocated in I2 is discarded, and    |          |                             |
+| them with the valid bit.     | the bypass alone counts.             |          |                             |
++------------------------------+--------------------------------------+----------+-----------------------------+
+| A cancel in K4 drops the     | The cancel also blocks the selection | 3.3      | model_commit_drop_younger   |
+| younger selections of its    | of its domain in the same cycle.     |          |                             |
+| domain in K2 and K3.         |                                      |          |                             |
++------------------------------+--------------------------------------+----------+-----------------------------+
+| K4 checks the marks and S3   | No replay starts while a commit of   | 4.3      | model_commit_inv_offset     |
+| hits of the entry, and a     | the entry is in K2 or K3, and K4     |          |                             |
+| replay may start at any      | sees the mark before a start clears  |          |                             |
+| time.                        | it.                                  |          |                             |
++------------------------------+--------------------------------------+----------+-----------------------------+
+
+11.2 Results
+------------
 
 The results are recorded in the following table as the runs complete, with run numbers from the runs record.
 A figure that rests on the typical-only SRAM view is marked as an estimate.
@@ -620,16 +741,24 @@ A figure that rests on the typical-only SRAM view is marked as an estimate.
 +------------------------------------+----------------------------+----------------------------+------------------+
 | Item                               | Run                        | Target                     | Result           |
 +====================================+============================+============================+==================+
-| Message model (ownership, data,    | make model                 | no error                   | to be measured   |
-| order, deadlock)                   |                            |                            |                  |
+| Message model (ownership, data,    | make model                 | no error                   | no error, both   |
+| order, deadlock)                   |                            |                            | sizes (11.1)     |
 +------------------------------------+----------------------------+----------------------------+------------------+
-| Pipeline model                     | make model                 | no error                   | to be measured   |
+| Pipeline model                     | make model, make           | no error                   | no error, one    |
+|                                    | model-lanes                |                            | and two lanes    |
+|                                    |                            |                            | (11.1)           |
++------------------------------------+----------------------------+----------------------------+------------------+
+| Rules as first planned             | make model                 | rejected with the expected | all nine         |
+|                                    |                            | error                      | rejected (11.1)  |
 +------------------------------------+----------------------------+----------------------------+------------------+
 | Directed tests                     | +test=barriers,            | pass                       | to be measured   |
-|                                    | +test=replay,              |                            |                  |
-|                                    | +test=credits,             |                            |                  |
-|                                    | +test=core_reset,          |                            |                  |
-|                                    | +test=cfg_reset            |                            |                  |
+|                                    | +test=barrier_snoops,      |                            |                  |
+|                                    | +test=replays,             |                            |                  |
+|                                    | +test=credits_full,        |                            |                  |
+|                                    | +test=registers,           |                            |                  |
+|                                    | +test=reset_traffic,       |                            |                  |
+|                                    | +test=model_cases,         |                            |                  |
+|                                    | +test=core_reset_registers |                            |                  |
 +------------------------------------+----------------------------+----------------------------+------------------+
 | Ops accepted per 1,000 cycles      | +test=workload             | at least 1000              | to be measured   |
 +------------------------------------+----------------------------+----------------------------+------------------+
@@ -710,7 +839,9 @@ Each is listed with the section that holds it.
 |      | and lane 0 is preferred. Groups of different ops never share a cycle.      |                          |
 +------+----------------------------------------------------------------------------+--------------------------+
 | 9    | At most one op commits per cycle. An invalidation that arrives by the      | 3.3                      |
-|      | selection cycle of a commit cancels it, and a later one does not.          |                          |
+|      | selection cycle of a commit cancels it, and a later one does not. A cancel |                          |
+|      | in K4 drops the younger selections of its domain and blocks the selection  |                          |
+|      | of that domain in the same cycle.                                          |                          |
 +------+----------------------------------------------------------------------------+--------------------------+
 | 10   | A replay start takes the add input of its own domain for one cycle. The op | 4.1                      |
 |      | of that domain in I2 is parked, and a waiting or leaving op of that domain |                          |
@@ -719,11 +850,14 @@ Each is listed with the section that holds it.
 | 11   | The drain of a domain considers marks and S3 hits on loads and acquires    | 4.1                      |
 |      | that have been released to address generation only.                        |                          |
 +------+----------------------------------------------------------------------------+--------------------------+
-| 12   | The hold test counts the barrier's own groups. An acquire always raises    | 3.2, 4.2                 |
-|      | ls_hold, and a fence with nothing outstanding never does. ls_hold rises 2  |                          |
-|      | cycles after the barrier is released to address generation.                |                          |
+| 12   | The hold test counts the barrier's own groups and is the drain test on     | 3.2, 4.2                 |
+|      | which the hold falls. An acquire always raises ls_hold, a fence released   |                          |
+|      | while an older load is marked raises it, and a fence released into a       |                          |
+|      | drained domain never does. ls_hold rises 2 cycles after the barrier is     |                          |
+|      | released to address generation.                                            |                          |
 +------+----------------------------------------------------------------------------+--------------------------+
-| 13   | A marked entry replays once all its groups are done. Replays run one at a  | 4.3                      |
+| 13   | A marked entry replays once each of its groups has been issued and has     | 4.3                      |
+|      | completed, and never while its commit is in K2 or K3. Replays run one at a |                          |
 |      | time, selected round-robin, and ls_rpl_valid comes 4 cycles after the      |                          |
 |      | selection.                                                                 |                          |
 +------+----------------------------------------------------------------------------+--------------------------+
