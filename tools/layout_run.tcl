@@ -11,7 +11,18 @@ set stage_checks {
     floorplan    {power_grid}
     global_place {clocked timed}
     place        {placement power_grid clocked timed}
+    clock        {placement power_grid clocked timed setup hold limits}
+    route        {placement power_grid routed route_violations clocked timed setup hold limits}
+    finish       {placement power_grid routed route_violations clocked timed setup hold limits}
 }
-check_run [dict get $stage_checks $::env(FLOW_STAGE)]
+
+# From the clock tree on, the fast corner's Liberty repeats the slow one's
+# cells for a scene of its own (STA-9719), and the RVT exclusive-or cells with
+# arcs that flow/corners.tcl keeps out of the design (STA-1122). The end checks
+# then time the first scene, the slow one, alone (STA-1556), so the stage
+# scripts hold both scenes' setup and hold to zero themselves. The router
+# also notes that it keeps no metal density rule of the technology LEF
+# (DRT-9890); the kit's DRC deck has none either.
+check_run -allow {STA-9719 STA-1122 STA-1556 DRT-9890} [dict get $stage_checks $::env(FLOW_STAGE)]
 
 source $::env(FLOW_SCRIPT)
