@@ -1,6 +1,6 @@
 # =============================================================================
 # Makefile
-# Build of the VMOU block: synthesis, floorplan, placement
+# Build of the VMOU block: synthesis to GDS
 # =============================================================================
 
 DESIGN          := vmou
@@ -24,7 +24,7 @@ include flow/kit.mk
 include tools/tools.mk
 -include model/model.mk
 
-.PHONY: all synth floorplan global_place place equivalence check_floorplan flow-ci early clean-flow FORCE
+.PHONY: all synth floorplan global_place place clock route finish measure equivalence check_floorplan flow-ci early clean-flow FORCE
 
 all: place
 
@@ -71,16 +71,31 @@ export FLOW_THREADS  = $(THREADS)
 export CORE_PERIOD_PS
 export SDC_FUNC
 
+# Fast corner Liberty (FF) beside the slow one, for hold from the clock tree on
+export KIT_LIBS_FF   = $(subst _SS_,_FF_,$(KIT_LIBS_SS))
+
+# Extraction rules of the platform, for timing on routed wires
+export KIT_RCX       = $(KIT_DIR)/rcx_patterns.rules
+
 FLOORPLAN_DIR   := $(OUT)/floorplan
 PLACE_DIR       := $(OUT)/place
+CLOCK_DIR       := $(OUT)/clock
+ROUTE_DIR       := $(OUT)/route
+FINAL_DIR       := $(OUT)/final
 
 $(eval $(call content_stamp,floorplan,$(NETLIST) $(SDC_FILES) $(FLOW_COMMON) flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl,$(CORE_PERIOD_PS),$(NETLIST)))
 $(eval $(call content_stamp,global_place,$(FLOORPLAN_DIR)/floorplan.odb $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/reports.tcl,$(CORE_PERIOD_PS),$(FLOORPLAN_DIR)/floorplan.odb))
 $(eval $(call content_stamp,place,$(PLACE_DIR)/global.odb $(FLOW_COMMON) flow/place.tcl flow/reports.tcl,$(CORE_PERIOD_PS),$(PLACE_DIR)/global.odb))
+$(eval $(call content_stamp,clock,$(PLACE_DIR)/placed.odb $(FLOW_COMMON) flow/corners.tcl flow/clock.tcl flow/reports.tcl,$(CORE_PERIOD_PS),$(PLACE_DIR)/placed.odb))
+$(eval $(call content_stamp,route,$(CLOCK_DIR)/clock.odb $(FLOW_COMMON) flow/corners.tcl flow/route.tcl flow/reports.tcl,$(CORE_PERIOD_PS),$(CLOCK_DIR)/clock.odb))
+$(eval $(call content_stamp,finish,$(ROUTE_DIR)/routed.odb $(FLOW_COMMON) flow/corners.tcl flow/finish.tcl flow/reports.tcl,$(CORE_PERIOD_PS),$(ROUTE_DIR)/routed.odb))
 
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 global_place: $(PLACE_DIR)/global.odb
 place: $(PLACE_DIR)/placed.odb
+clock: $(CLOCK_DIR)/clock.odb
+route: $(ROUTE_DIR)/routed.odb
+finish: $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/layout.png
 
 $(FLOORPLAN_DIR)/floorplan.odb: $(STAMPS)/floorplan.sum
 	mkdir -p $(@D)
@@ -93,6 +108,36 @@ $(PLACE_DIR)/global.odb: $(STAMPS)/global_place.sum
 $(PLACE_DIR)/placed.odb: $(STAMPS)/place.sum
 	mkdir -p $(@D)
 	$(call run_layout,place,flow/place.tcl,$(@D)/place.log)
+
+$(CLOCK_DIR)/clock.odb: $(STAMPS)/clock.sum
+	mkdir -p $(@D)
+	$(call run_layout,clock,flow/clock.tcl,$(@D)/clock.log)
+
+$(ROUTE_DIR)/routed.odb: $(STAMPS)/route.sum
+	mkdir -p $(@D)
+	$(call run_layout,route,flow/route.tcl,$(@D)/route.log)
+
+$(FINAL_DIR)/$(DESIGN).odb: $(STAMPS)/finish.sum
+	mkdir -p $(@D)
+	$(call run_layout,finish,flow/finish.tcl,$(@D)/finish.log)
+
+# -----------------------------------------------------------------------------
+# GDS and picture
+# -----------------------------------------------------------------------------
+
+# The kit's register files have no layout; they stay empty cells in the GDS.
+KIT_LAYOUT_TECH := $(KIT_DIR)/KLayout/asap7.lyt
+KIT_CELL_GDS    := $(foreach vt,$(KIT_VTS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ALL_LEFS        := $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
+
+$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).odb flow/stream_gds.py
+	python3 flow/stream_gds.py --def $(FINAL_DIR)/$(DESIGN).def --tech $(KIT_LAYOUT_TECH) \
+	    --lef $(ALL_LEFS) --gds $(KIT_CELL_GDS) --allow-empty 'fakeregfile_.*' --top $(DESIGN) \
+	    -o $@ > $(FINAL_DIR)/stream_gds.log 2>&1
+
+$(FINAL_DIR)/layout.png: $(FINAL_DIR)/$(DESIGN).odb flow/layout_picture.py
+	python3 flow/layout_picture.py --def $(FINAL_DIR)/$(DESIGN).def --tech $(KIT_LAYOUT_TECH) \
+	    --lef $(ALL_LEFS) -o $@ > $(FINAL_DIR)/layout_picture.log 2>&1
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -114,6 +159,19 @@ check_floorplan: $(PLACE_DIR)/placed.odb
 	    $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) --floorplan $(FLOORPLAN_DIR)/floorplan.def \
 	    --placed $(PLACE_DIR)/placed.def
 
+# Clock latency and skew of the routed block at each corner, and the SLVT
+# share, which the base must keep to 25% (35% is the specification's limit,
+# the rest is left to the ECO)
+SLVT_LIMIT_PCT ?= 25
+
+measure: $(FINAL_DIR)/clocks_slow.txt $(FINAL_DIR)/clocks_fast.txt
+	python3 scripts/slvt_share.py --limit $(SLVT_LIMIT_PCT) $(FINAL_DIR)/$(DESIGN).def
+
+$(FINAL_DIR)/clocks_%.txt: $(FINAL_DIR)/$(DESIGN).odb scripts/clock_report.tcl
+	REPORT_CORNER=$* REPORT_LIBS="$(KIT_LIBS_$(if $(filter slow,$*),SS,FF)) $(KIT_MACRO_LIBS)" \
+	REPORT_DEF=$(FINAL_DIR)/$(DESIGN).def REPORT_SPEF=$(FINAL_DIR)/$(DESIGN).spef REPORT_OUT=$@ \
+	    openroad -no_splash -exit scripts/clock_report.tcl > $(FINAL_DIR)/clocks_$*.log 2>&1
+
 # Through global placement and on to legal places, which the keep-out check
 # needs, then equivalence and the floorplan check
 flow-ci: place equivalence check_floorplan
@@ -123,3 +181,55 @@ early: $(PLACE_DIR)/placed.odb
 
 clean-flow:
 	rm -rf $(OUT)
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+# Sign-off of the sources, the bench and its mutants; the four-state reset
+# check; the flow through placement with equivalence, the floorplan check and
+# the scan shift; the early sign-off of the placed design
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(OUT)/signoff_function
+	$(MAKE) reset_check
+	$(MAKE) flow-ci
+	$(MAKE) scan_check
+	signoff run signoff/$(DESIGN).toml --early $(PLACE_DIR)/placed.def
+
+.PHONY: ci
+
+# -----------------------------------------------------------------------------
+# Reset and scan simulations
+# -----------------------------------------------------------------------------
+
+.PHONY: reset_check scan_check
+
+SIM_MODELS          := $(abspath $(sort $(wildcard models/*.sv)))
+
+# Four-state run of the RTL through both resets. RESET_CHECK_RTL_DIR may name a
+# copy of rtl/ to run the same check on.
+RESET_CHECK_RTL_DIR ?= rtl
+RESET_CHECK_DIR     := $(abspath $(OUT))/reset_check
+RESET_CHECK_RTL     := $(abspath $(RESET_CHECK_RTL_DIR)/vmou_pkg.sv \
+                         $(filter-out %/vmou_pkg.sv,$(sort $(wildcard $(RESET_CHECK_RTL_DIR)/*.sv))))
+
+reset_check:
+	rm -rf $(RESET_CHECK_DIR) && mkdir -p $(RESET_CHECK_DIR)
+	$(call run_reset_check,$(RESET_CHECK_DIR),$(RESET_CHECK_RTL) $(SIM_MODELS) $(abspath sim/reset_check_tb.sv))
+
+# Shift through every chain of the placed netlist, or of the netlist that
+# SCAN_NETLIST names (the routed one, once it exists). The kit models its RVT
+# cells only, so each flavour gets a renamed copy in the build folder.
+SCAN_NETLIST        ?= $(PLACE_DIR)/placed.v
+SCAN_CHAIN_REPORT   ?= $(PLACE_DIR)/scan_chains.txt
+SCAN_CHAINS         := 9
+SCAN_CHECK_DIR      := $(abspath $(OUT))/scan_check
+KIT_CELL_MODELS     := $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+
+scan_check: $(PLACE_DIR)/placed.odb
+	rm -rf $(SCAN_CHECK_DIR) && mkdir -p $(SCAN_CHECK_DIR)
+	python3 scripts/cell_models.py --netlist $(SCAN_NETLIST) -o $(SCAN_CHECK_DIR)/cells.v $(KIT_CELL_MODELS)
+	python3 scripts/scan_lengths.py --chains $(SCAN_CHAIN_REPORT) --netlist $(SCAN_NETLIST) \
+	    --count $(SCAN_CHAINS) -o $(SCAN_CHECK_DIR)/lengths.f
+	$(call run_scan_check,$(SCAN_CHECK_DIR),$(SCAN_CHECK_DIR)/cells.v $(filter %/fakeregfile_64x64.sv \
+	    %/fakeregfile_128x64.sv,$(SIM_MODELS)) $(abspath $(SCAN_NETLIST) sim/scan_check_tb.sv),$(SCAN_CHECK_DIR)/lengths.f)

@@ -64,7 +64,8 @@ proc on_m4_grid {value} {
 # queue banks in the east one, nearer the release to address generation.
 set column_x [list $core_left [expr {$core_left + $corner_width + $corner_column_gap}]]
 set column_y [list [on_m4_grid $core_bottom]]
-lappend column_y [on_m4_grid [expr {[lindex $column_y 0] + $corner_height}]]
+# The macros' M4 obstructions are wide metal, which needs 0.072 um of spacing
+lappend column_y [on_m4_grid [expr {[lindex $column_y 0] + $corner_height + 0.072}]]
 set metadata_macros [lsearch -all -inline -not $corner_macros *fence*]
 set queue_macros    [lsearch -all -inline $corner_macros *fence*]
 set column_order    [concat $metadata_macros $queue_macros]

@@ -55,6 +55,24 @@ proc report_stage {directory stage} {
     puts $summary [format "setup TNS         %.1f ps" $total]
     puts $summary [format "hold worst slack  %.1f ps" $hold]
 
+    # From the clock tree on, both corners are loaded as scenes
+    if {[info exists ::timing_scenes]} {
+        puts $summary ""
+        puts $summary [format "%-6s %12s %12s %12s %12s" scene "setup WS" "setup TNS" "hold WS" "hold TNS"]
+        foreach scene $::timing_scenes {
+            puts $summary [format "%-6s %12.1f %12.1f %12.1f %12.1f" $scene \
+                [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+                [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+        }
+        set clocks [open $prefix.clocks.txt w]
+        foreach scene $::timing_scenes {
+            with_output_to_variable latency { report_clock_latency -scenes $scene -digits 1 }
+            with_output_to_variable skew { report_clock_skew -scenes $scene -digits 1 }
+            puts $clocks "==== $scene\n$latency\n$skew"
+        }
+        close $clocks
+    }
+
     # Clock-gate enables have their own budget (700 ps of placed logic), so
     # their worst paths are listed apart from those into flops.
     set enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == ENA"]
@@ -80,6 +98,21 @@ proc report_stage {directory stage} {
     puts $checks $problems
     close $checks
     return [string trim $problems]
+}
+
+# Setup and hold of every scene, since the run's own checks judge the first
+# scene alone; empty when both are met everywhere
+proc slack_misses {} {
+    set misses {}
+    foreach scene $::timing_scenes {
+        foreach {side name} {max setup min hold} {
+            set slack [worst_slack -$side -scene $scene]
+            if {$slack < 0} {
+                lappend misses [format "%s misses %s by %.1f ps" $scene $name [expr {-$slack}]]
+            }
+        }
+    }
+    join $misses ", "
 }
 
 # Every supply pin of every instance must be on its net once cells are added

@@ -132,3 +132,60 @@ set place_seed          1
 
 set core_chains         8
 set cfg_chain           8
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Times in ps. Clock buffers are LVT, as the flops are; the register files
+# are sinks of the register tree.
+set clock_buffer        BUFx12f_ASAP7_75t_L
+set clock_max_skew      40
+
+# Buffer of every switching port; the smallest buffer of the libraries would be
+# SLVT, which the ECO needs for its own swaps
+set port_buffer         BUFx2_ASAP7_75t_L
+
+# Trunk rule, as multiples of each layer's own width and spacing. The kit's
+# width tables allow no double width (M4 goes from 0.024 um to 0.12 um), and
+# the router writes such wires back at the least width, so trunks keep that
+# width and get double spacing alone.
+set trunk_ndr_width     1
+set trunk_ndr_spacing   2
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+
+# Setup is repaired at the slow corner and hold at the fast one, each with a
+# margin in ps for the routing and extraction still to come.
+set setup_margin        20
+set hold_margin         10
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# Clock nets from M4 up, so that their wires stay clear of the pin layers
+set clock_bottom_layer  M4
+
+# Share of each layer's tracks kept back from global routing. M2 carries most
+# pin access and keeps the largest share; 0.15 above it left one or two gcell
+# edges over their adjusted capacity in the commit logic (run record 09).
+set route_layer_adjustments {M2 0.2 M3-M7 0.1}
+
+# M5 keep-out along the pin edge of each register file, from and to these
+# distances inside the edge. A via from M5 onto a pin has an M4 enclosure of
+# 0.023 um on each side, which must stay 0.072 um (wide-metal spacing) from
+# the M4 obstruction 0.1 um inside the edge, so no via may land between 0.005
+# and 0.1 um inside. With the M5 half width and spacing (0.036 um to a track
+# centre), a strip from 0.041 to 0.064 um bars exactly those tracks.
+set macro_pin_keepout   {0.041 0.064}
+
+# -----------------------------------------------------------------------------
+# Finish
+# -----------------------------------------------------------------------------
+
+# Plain fillers, no decap, so that nothing new lands beside the routed wires.
+# Each gap takes fillers of its neighbours' threshold flavour (implant).
+set filler_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -8,9 +8,12 @@ Runs
 The block was built with the flow of this repository on the RTL of commit 282e8d4 (``ENTRIES`` = 64), at the
 slow corner (SS) and 870 MHz (1149 ps), on 8 threads. Each run that decided something has a record beside
 this file, titled by its number. Timing is at SS with the 5% derates and 34.5 ps of setup uncertainty, on
-wires estimated from the placement and with ideal clocks, since no clock tree has been built yet. Hold is
-therefore only indicative. Area is of the standard cells (taps aside) unless noted; utilization counts cells
-and macros over the core. The runs are listed in the following table.
+wires estimated from the placement and with ideal clocks up to run 05, so hold there is only indicative.
+From run 08 on, the RTL is that of commit f84e8af, clocks are propagated through the built trees, setup is
+given at SS and hold at the fast corner (FF), and the floorplan has the stacked register files 0.08 um apart
+(run 09). Run 09's detailed route is timed on extracted wires, and run 10's figures are sign-off's. Area is
+of the standard cells (taps and fillers aside) unless noted; utilization counts cells, taps and macros over
+the core. The runs are listed in the following table.
 
 ===  ===========================  =================  =========  =========  ========  =======  ==========================
 Run  Stage reached                WNS (ps)           TNS (ps)   Hold (ps)  Overflow  DRC      Area (um2)
@@ -21,10 +24,16 @@ Run  Stage reached                WNS (ps)           TNS (ps)   Hold (ps)  Overf
 03   detailed placement           0.0 (worst +76.3)  0.0        -9.8       legal     not run  6,730
 04   constraints, early sign-off  -                  -          -          -         not run  -
 05   floorplan check, bad input   -                  -          -          -         not run  -
+08   clock tree and repair        0.0 (worst +20.7)  0.0        +10.0 FF   -         not run  7,209
+09   global route                 0.0 (worst +14.5)  0.0        +1.5 FF    0         -        7,209
+09   repair on global routes      0.0 (worst +32.5)  0.0        +9.8 FF    0         -        7,274
+09   detailed route, extracted    0.0 (worst +58.4)  0.0        +9.3 FF    0         0        7,274
+10   finish, sign-off (4 groups)  0.0 (worst +53.1)  0.0        +8.5 FF    0         0        7,274 (51.7%)
+11   measurement, bad inputs      -                  -          -          -         -        -
 ===  ===========================  =================  =========  =========  ========  =======  ==========================
 
 2. Not run yet
 ==============
 
-Clock tree synthesis, routing, extraction, DRC and the ECO are later stages, so no run has a DRC count or
-timing with a built tree.
+The routed design has been held to sign-off's slack, electrical, clock and routing checks only. DRC, LVS,
+IR drop, power and the other groups have not been run on it, and the ECO to 909 MHz has not started.

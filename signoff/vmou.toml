@@ -45,3 +45,61 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+# Activity of the sustained workload over its steady window. The sources are
+# the bump sites that flow/power_grid.tcl places on M9: 50 um apart for each
+# rail, the rails 25 um apart, each bump as three points along its strap.
+[power]
+workload = "test=workload"
+from_ns  = "window_start_ns"
+to_ns    = "window_end_ns"
+sources.VDD = [
+    ["M9",  12.500,   6.500],
+    ["M9",  12.500,  12.500],
+    ["M9",  12.500,  18.500],
+    ["M9",  12.500,  56.500],
+    ["M9",  12.500,  62.500],
+    ["M9",  12.500,  68.500],
+    ["M9",  62.500,   6.500],
+    ["M9",  62.500,  12.500],
+    ["M9",  62.500,  18.500],
+    ["M9",  62.500,  56.500],
+    ["M9",  62.500,  62.500],
+    ["M9",  62.500,  68.500],
+    ["M9", 112.500,   6.500],
+    ["M9", 112.500,  12.500],
+    ["M9", 112.500,  18.500],
+    ["M9", 112.500,  56.500],
+    ["M9", 112.500,  62.500],
+    ["M9", 112.500,  68.500],
+    ["M9", 162.500,   6.500],
+    ["M9", 162.500,  12.500],
+    ["M9", 162.500,  18.500],
+    ["M9", 162.500,  56.500],
+    ["M9", 162.500,  62.500],
+    ["M9", 162.500,  68.500],
+]
+sources.VSS = [
+    ["M9",  37.500,  31.500],
+    ["M9",  37.500,  37.500],
+    ["M9",  37.500,  43.500],
+    ["M9",  37.500,  81.500],
+    ["M9",  37.500,  87.500],
+    ["M9",  37.500,  93.500],
+    ["M9",  87.500,  31.500],
+    ["M9",  87.500,  37.500],
+    ["M9",  87.500,  43.500],
+    ["M9",  87.500,  81.500],
+    ["M9",  87.500,  87.500],
+    ["M9",  87.500,  93.500],
+    ["M9", 137.500,  31.500],
+    ["M9", 137.500,  37.500],
+    ["M9", 137.500,  43.500],
+    ["M9", 137.500,  81.500],
+    ["M9", 137.500,  87.500],
+    ["M9", 137.500,  93.500],
+]
