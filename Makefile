@@ -233,3 +233,17 @@ scan_check: $(PLACE_DIR)/placed.odb
 	    --count $(SCAN_CHAINS) -o $(SCAN_CHECK_DIR)/lengths.f
 	$(call run_scan_check,$(SCAN_CHECK_DIR),$(SCAN_CHECK_DIR)/cells.v $(filter %/fakeregfile_64x64.sv \
 	    %/fakeregfile_128x64.sv,$(SIM_MODELS)) $(abspath $(SCAN_NETLIST) sim/scan_check_tb.sv),$(SCAN_CHECK_DIR)/lengths.f)
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# Every result from the committed files to GDS, the project's own checks on the
+# routed design, then the whole sign-off run
+signoff: finish measure
+	$(MAKE) reset_check
+	$(MAKE) equivalence check_floorplan
+	$(MAKE) scan_check SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v
+	signoff run signoff/$(DESIGN).toml
+
+.PHONY: signoff

@@ -258,8 +258,8 @@ following table.
 - A marked entry replays once each of its groups has been issued at least once and every issued group has
   completed. ls_rpl_valid then pulses for one cycle with ls_rpl_entry, and the groups of the entry follow
   at least 2 cycles later, each issued once more with ls_issN_replay = 1.
-- One entry replays at a time. Entries ready together replay one after the other, in an order that is not
-  defined.
+- One entry replays at a time. Entries ready together are taken round-robin, starting from the entry after
+  the last one replayed.
 - The entry commits only after its reissued groups have completed.
 - A mark that arrives after ls_rpl_valid causes one more replay, after the reissued groups have completed.
 - Stores, releases and fences are never marked and never replay.
@@ -399,7 +399,8 @@ The inputs in reset are handled as follows.
   is served after the reset ends. A write whose bank update came before the reset is lost with the reset of
   the bank.
 - While cfg_clk's domain is in reset, rg_req is ignored. A handshake in progress is abandoned on the cfg
-  side. A write that the bank had already taken stays.
+  side. A write that the bank had already taken stays, and a write whose request had not yet passed the
+  core side's synchronizer when cfg_rst_n fell is lost.
 
 The logic behind a port leaves reset two or three edges of its clock after the reset input rises, depending on
 when the synchronizer takes the rise. Inputs sampled at the first two rising edges after the rise are dropped,
@@ -498,8 +499,8 @@ states that the order is free.
 | its domain is marked, with the count at  | has replayed and its reissued groups have completed.               |
 | zero                                     |                                                                    |
 +------------------------------------------+--------------------------------------------------------------------+
-| Two marked entries ready to replay in    | One replays at a time. Order is free.                              |
-| one cycle                                |                                                                    |
+| Two marked entries ready to replay in    | One replays at a time, round-robin from the entry after the last   |
+| one cycle                                | one replayed.                                                      |
 +------------------------------------------+--------------------------------------------------------------------+
 | Credits exhausted on a lane              | Groups go on the other lane, one per cycle, while it holds         |
 |                                          | credits.                                                           |

@@ -3,6 +3,8 @@
 # ASAP7 views used by synthesis and layout
 # =============================================================================
 
+# The flow scripts' install, where the platform views lie
+FLOW_HOME      ?= /opt/orfs/flow
 KIT_DIR        ?= $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR    := $(KIT_DIR)/lib/NLDM
 KIT_LEF_DIR    := $(KIT_DIR)/lef

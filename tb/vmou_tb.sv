@@ -1160,6 +1160,95 @@ module vmou_tb;
                 "entry reuse: only the new op's bounds may be compared");
   endtask
 
+  // replay notices in order
+  int replay_log [$];
+
+  always @(posedge core_sample)
+    if (core_rst_n === 1'b1 && ls_rpl_valid === 1'b1)
+      replay_log.push_back(int'(ls_rpl_entry));
+
+  // one invalidation, then exactly the expected replays in that order
+  task automatic replay_round(logic [33:0] line, int expected [$], string what);
+    string seen = "", wanted = "";
+    bit same;
+    int waited = 0;
+    replay_log.delete();
+    snoop_at(core_cycle + 1, 0, line);
+    while (replay_log.size() < expected.size() && waited < 400) begin
+      next_cycle();
+      waited++;
+    end
+
+    // the reissued groups complete, so that no replay is pending at the next round
+    waited = 0;
+    while (u_lsu.outstanding() > 1 && waited < 400) begin
+      next_cycle();
+      waited++;
+    end
+    expect_true(waited < 400, $sformatf("replay order %s: reissued groups still outstanding", what));
+    wait_cycles(20);
+
+    same = replay_log.size() == expected.size();
+    foreach (replay_log[i]) begin
+      seen = {seen, $sformatf(" %0d", replay_log[i])};
+      if (same && replay_log[i] != expected[i])
+        same = 1'b0;
+    end
+    foreach (expected[i])
+      wanted = {wanted, $sformatf(" %0d", expected[i])};
+    expect_true(same, $sformatf("replay order %s: entries%s replayed, expected%s", what, seen, wanted));
+  endtask
+
+  // Replays ready together go round-robin from the entry after the last one
+  // replayed. Loads in entries 5, 50, 51 and 52 share one line, entry 52 alone
+  // also covers the line 4 above it, and entry 10 has a line of its own. Every
+  // other entry up to 52 holds a store, and a held load in entry 0 keeps the
+  // domain from committing, so every marked load waits done and uncommitted.
+  task automatic replay_order();
+    op_t blocker, last_op;
+    op_t loads [int];
+    logic [33:0] line;
+    int waited = 0;
+    quiet_lsu();
+    line = 34'(fresh_base() >> 6);
+    blocker = new_op(KIND_LOAD, 1, 1);
+    send(blocker);
+    for (int entry = 1; entry <= 52; entry++) begin
+      case (entry)
+        5, 50, 51: last_op = make_op(KIND_LOAD, 1, 1, {line, 6'd0}, 16'd0, 2'd3);
+        52:        last_op = make_op(KIND_LOAD, 1, 2, {line, 6'd0}, 16'd256, 2'd3);
+        10:        last_op = new_op(KIND_LOAD, 1, 1);
+        default:   last_op = new_op(KIND_STORE, 1, 1);
+      endcase
+      if (last_op.kind == KIND_LOAD)
+        loads[entry] = last_op;
+      send(last_op);
+    end
+    case_hold(blocker);
+    wait_issued(last_op);
+    while (u_lsu.outstanding() > 1 && waited < 400) begin
+      next_cycle();
+      waited++;
+    end
+    expect_true(waited < 400, "replay order: groups behind the held load did not complete");
+    foreach (loads[entry])
+      expect_true(u_ref.o_entry[ref_id(loads[entry])] == entry,
+                  $sformatf("replay order: load planned for entry %0d took entry %0d", entry,
+                            u_ref.o_entry[ref_id(loads[entry])]));
+
+    replay_round(line_low(loads[10]), '{10}, "after entry 10");
+    replay_round(line, '{50, 51, 52, 5}, "of entries 5, 50, 51 and 52 after entry 10");
+    replay_round(line + 34'd4, '{52}, "of entry 52 alone");
+    replay_round(line, '{5, 50, 51, 52}, "of entries 5, 50, 51 and 52 after entry 52");
+
+    u_lsu.hold_tag = '0;
+    wait_idle();
+    expect_true(u_ref.o_replays[ref_id(loads[5])] == 2 && u_ref.o_replays[ref_id(loads[10])] == 1
+                && u_ref.o_replays[ref_id(loads[50])] == 2 && u_ref.o_replays[ref_id(loads[51])] == 2
+                && u_ref.o_replays[ref_id(loads[52])] == 3,
+                "replay order: entries 5, 10, 50, 51 and 52 must replay 2, 1, 2, 2 and 3 times");
+  endtask
+
   task automatic test_replays();
     for (int lane = 0; lane < 2; lane++)
       for (int offset = -1; offset <= 1; offset++) begin
@@ -1183,6 +1272,7 @@ module vmou_tb;
     reuse_race(1);
     never_marked();
     range_edges();
+    replay_order();
   endtask
 
   // ===========================================================================
@@ -1632,6 +1722,60 @@ module vmou_tb;
     reg_expect(REG_ALLOC_COUNT, 32'(u_ref.ev_alloc - u_ref.alloc_at_reset), "DR-8: ops counted since both resets");
   endtask
 
+  // The write is registered at a cfg_clk edge, and cfg_rst_n falls before the
+  // second core_clk edge after it, so the request never leaves the core side's
+  // synchronizer and the bank must not take it. The next request is made in
+  // the first cycle after the reset.
+  task automatic cfg_reset_before_crossing(real fraction);
+    logic [31:0] earlier, written, data;
+    earlier = 32'h3c3c_0000 | 32'(int'(fraction * 100.0));
+    written = ~earlier;
+    u_reg.write(REG_ALLOC_COUNT, earlier);
+    background_access(1'b1, REG_ALLOC_COUNT, written, 1'b0);
+    do
+      @(posedge cfg_clk);
+    while (rg_req !== 1'b1);
+    #(fraction * core_period);
+    cfg_rst_n = 1'b0;
+    repeat (6) @(posedge cfg_clk);
+    wait_access();
+    expect_true(!access_ok, "cfg reset: a write cut off by cfg_rst_n was acknowledged");
+    cfg_reset_release();
+    u_reg.read(REG_ALLOC_COUNT, data);
+    expect_true(data === earlier,
+                $sformatf("cfg reset %0.2f core_clk cycles after the write was registered: ALLOC_COUNT 0x%08h, expected 0x%08h",
+                          fraction, data, earlier));
+  endtask
+
+  // cfg_rst_n falls while rg_ack is high: a write has taken effect and stays,
+  // and the request after the reset is served with no stale acknowledge
+  task automatic cfg_reset_after_ack(bit write, real fraction);
+    logic [31:0] earlier, written, data;
+    int waited = 0;
+    earlier = 32'hc3c3_0000 | 32'(int'(fraction * 100.0));
+    written = ~earlier;
+    u_reg.write(REG_ALLOC_COUNT, earlier);
+    background_access(write, REG_ALLOC_COUNT, written, 1'b0);
+    while (rg_ack !== 1'b1 && waited < 400) begin
+      next_cycle();
+      waited++;
+    end
+    expect_true(waited < 400, "cfg reset after rg_ack: rg_ack never rose");
+    #(fraction * core_period);
+    cfg_rst_n = 1'b0;
+    repeat (5) @(posedge cfg_clk);
+    wait_access();
+    if (!write)
+      expect_true(!access_ok || access_data === earlier,
+                  $sformatf("cfg reset after rg_ack: read returned 0x%08h, expected 0x%08h", access_data, earlier));
+    cfg_reset_release();
+    u_reg.read(REG_ALLOC_COUNT, data);
+    expect_true(data === (write ? written : earlier),
+                $sformatf("cfg reset after rg_ack of a %s: ALLOC_COUNT 0x%08h, expected 0x%08h",
+                          write ? "write" : "read", data, write ? written : earlier));
+    reg_expect(REG_ID, ID_VALUE, "second request after a cfg reset");
+  endtask
+
   task automatic test_reset_traffic();
     core_reset_in_traffic(0.35, 1'b0);
     core_reset_in_traffic(0.55, 1'b1);
@@ -1641,6 +1785,11 @@ module vmou_tb;
     cfg_reset_in_traffic(0, 1'b1);
     request_during_cfg_reset();
     both_resets_in_traffic();
+    cfg_reset_before_crossing(0.15);
+    cfg_reset_before_crossing(0.5);
+    cfg_reset_before_crossing(0.85);
+    cfg_reset_after_ack(1'b1, 0.3);
+    cfg_reset_after_ack(1'b0, 0.7);
     probe();
   endtask
 
