@@ -36,6 +36,7 @@ module vmou_reg_port #(
   logic [7:0]  addr_cfg;
   logic [31:0] wdata_cfg;
   logic        ack_cfg;
+  logic        ack_port;
   logic [31:0] rdata_cfg;
 
   logic        port_rst_n;
@@ -83,18 +84,26 @@ module vmou_reg_port #(
   );
 
   // read data
-  // rdata_core is sampled without a synchronizer. It changes only at an
-  // access, before ack_core rises, and then holds until the next request,
-  // so it has settled for a full cycle when ack_cfg rises.
+  // rdata_core holds from before ack_core rises until the next request, so it
+  // is taken once, in the cycle the synchronized acknowledge is first seen,
+  // and rg_ack follows a cycle later with the data already in place.
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst) begin
+      ack_port <= 1'b0;
+    end else begin
+      ack_port <= ack_cfg;
+    end
+  end
+
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
       rdata_cfg <= 32'd0;
-    end else begin
+    end else if (ack_cfg & ~ack_port) begin
       rdata_cfg <= rdata_core;
     end
   end
 
-  assign rg_ack   = ack_cfg & cfg_rst_n;
+  assign rg_ack   = ack_port & cfg_rst_n;
   assign rg_rdata = rdata_cfg;
 
   // ==========================================================================

@@ -103,3 +103,34 @@ sources.VSS = [
     ["M9", 137.500,  87.500],
     ["M9", 137.500,  93.500],
 ]
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.req_cfg", "u_reg_port.ack_core"]
+reason = "register port request and acknowledge levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["cfg_rst_n"]
+modes  = ["func"]
+reason = "asserted asynchronously, released through reset synchronizers in cfg_clk and core_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "asserted asynchronously, released through a reset synchronizer in core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.addr_cfg", "u_reg_port.write_cfg", "u_reg_port.wdata_cfg"]
+reason = "held stable by the requester from the request until the acknowledge; used only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.rdata_core"]
+reason = "held stable while the acknowledge is high; sampled only once the synchronized acknowledge is seen"
