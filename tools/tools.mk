@@ -103,3 +103,14 @@ printf '%s\n' $(2) > $(1)/files.f
 $(POPPY) sim -f $(1)/files.f -f $(3) -nospecify --top scan_check_tb > $(1)/sim.log 2>&1; status=$$?; \
     grep -E '^(scan check|ERROR)' $(1)/sim.log; test $$status -eq 0 && grep -q '^scan check: PASS' $(1)/sim.log
 endef
+
+# -----------------------------------------------------------------------------
+# ECO on a routed database: $(call run_eco,SCRIPT,LOG)
+# -----------------------------------------------------------------------------
+
+# The ECO ends with the finish stage's checks of tools/layout_run.tcl: legal
+# places, supplies, a clean route, and setup and hold met.
+define run_eco
+FLOW_STAGE=finish FLOW_SCRIPT=$(1) $(LAYPNR) -no_splash -threads $(THREADS) \
+    --run-record $(basename $(2)).json --no-guess -exit tools/layout_run.tcl > $(2) 2>&1
+endef
