@@ -190,7 +190,7 @@ clean-flow:
 # check; the flow through placement with equivalence, the floorplan check and
 # the scan shift; the early sign-off of the placed design
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(OUT)/signoff_function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(OUT)/signoff_function
 	$(MAKE) reset_check
 	$(MAKE) flow-ci
 	$(MAKE) scan_check
@@ -247,3 +247,35 @@ signoff: finish measure
 	signoff run signoff/$(DESIGN).toml
 
 .PHONY: signoff
+
+# -----------------------------------------------------------------------------
+# Timing ECO to 909 MHz
+# -----------------------------------------------------------------------------
+
+# The ECO reads the base's final database and SPEF and writes its own views
+# to $(BUILD)/vmou_eco, so the base's stages and views stay as they are.
+ECO_PERIOD_PS   := 1100
+ECO_OUT         := $(BUILD)/$(DESIGN)_eco
+ECO_DIR         := $(ECO_OUT)/final
+ECO_INPUTS      := $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).spef eco/eco.tcl $(SDC_FILES) \
+                   $(FLOW_COMMON) flow/corners.tcl flow/reports.tcl
+
+$(eval $(call content_stamp,eco,$(ECO_INPUTS),$(ECO_PERIOD_PS),$(FINAL_DIR)/$(DESIGN).odb))
+
+.PHONY: eco
+
+eco: $(ECO_DIR)/$(DESIGN).gds $(ECO_DIR)/layout.png
+	python3 scripts/slvt_share.py --limit 35 $(ECO_DIR)/$(DESIGN).def
+
+$(ECO_DIR)/$(DESIGN).odb: $(STAMPS)/eco.sum
+	mkdir -p $(@D)
+	CORE_PERIOD_PS=$(ECO_PERIOD_PS) ECO_OUT=$(abspath $(ECO_OUT)) $(call run_eco,eco/eco.tcl,$(@D)/eco.log)
+
+$(ECO_DIR)/$(DESIGN).gds: $(ECO_DIR)/$(DESIGN).odb flow/stream_gds.py
+	python3 flow/stream_gds.py --def $(ECO_DIR)/$(DESIGN).def --tech $(KIT_LAYOUT_TECH) \
+	    --lef $(ALL_LEFS) --gds $(KIT_CELL_GDS) --allow-empty 'fakeregfile_.*' --top $(DESIGN) \
+	    -o $@ > $(ECO_DIR)/stream_gds.log 2>&1
+
+$(ECO_DIR)/layout.png: $(ECO_DIR)/$(DESIGN).odb flow/layout_picture.py
+	python3 flow/layout_picture.py --def $(ECO_DIR)/$(DESIGN).def --tech $(KIT_LAYOUT_TECH) \
+	    --lef $(ALL_LEFS) -o $@ > $(ECO_DIR)/layout_picture.log 2>&1

@@ -30,10 +30,14 @@ Run  Stage reached                WNS (ps)           TNS (ps)   Hold (ps)  Overf
 09   detailed route, extracted    0.0 (worst +58.4)  0.0        +9.3 FF    0         0        7,274
 10   finish, sign-off (4 groups)  0.0 (worst +53.1)  0.0        +8.5 FF    0         0        7,274 (51.7%)
 11   measurement, bad inputs      -                  -          -          -         -        -
+12   ECO at 1100 ps, sign-off     0.0 (worst +27.9)  0.0        +8.5 FF    -         0        7,274 (commit 0195a46)
+12   ECO at 1100 ps, no change    0.0 (worst +36.5)  0.0        +8.3 FF    -         0        7,261 (commit a53fcbf)
 ===  ===========================  =================  =========  =========  ========  =======  ==========================
 
 2. Not run yet
 ==============
 
 The routed design has been held to sign-off's slack, electrical, clock and routing checks only. DRC, LVS,
-IR drop, power and the other groups have not been run on it, and the ECO to 909 MHz has not started.
+IR drop, power and the other groups have not been run on it. The ECO database at 909 MHz (run 12) has
+been held to the same four groups and to the frozen check, which cannot run on the base of commit a53fcbf,
+where the ECO changes nothing.

@@ -65,7 +65,7 @@ runs), together with the ASAP7 platform of the installed flow scripts, KLayout a
 | `make ci` | the test command |
 
 The test command is `make ci` (run by `.ci/run`). It runs `signoff run signoff/vmou.toml --only
-lock,design,bench,mutants`, the four-state reset check, the flow through placement with equivalence, the
+lock,design,bench,coverage,mutants`, the four-state reset check, the flow through placement with equivalence, the
 floorplan check and the scan shift, and `signoff run --early` on the placed design.
 
 Build results go to `build/`, which may be a link to a scratch folder.
