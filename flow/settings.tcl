@@ -94,26 +94,34 @@ set tap_distance        25
 # Power grid
 # -----------------------------------------------------------------------------
 
+# Each pitch is that of one rail; the other rail's strap lies half a pitch on.
 set rail_width          0.018
 set m5_width            0.12
 set m5_pitch            8.64
 set m6_width            0.288
 set m6_pitch            8.64
-set macro_m5_width      0.12
-set macro_m5_pitch      2.16
 set m7_width            0.544
-set m7_pitch            20.0
-set mesh_width          1.6
-set mesh_pitch          10.0
+set m7_pitch            10.0
 
-# Bump sites: each rail on a 50 um grid, VSS offset from VDD by 25 um in x and
-# y. The M8 and M9 straps of VDD run at 12.5 + 10k um and those of VSS 5 um
-# beyond, so every site of a rail lies on a crossing of its own straps. Each
-# site is given to sign-off as three points along its M9 strap under a 16 um pad.
+# M8 and M9 carry power alone, so the mesh takes the widest strap that the
+# kit allows (2 um) at the least spacing that such a strap needs (1 um).
+set mesh_width          2.0
+set mesh_pitch          6.0
+
+# Straps over every register file, on M5 to its M4 bars and on M6 and M7 up
+# to the mesh. Each macro draws about 6 mW at the workload, 1.2 mW of it
+# assumed, so the eight draw three quarters of the block's power.
+set macro_m5_width      0.12
+set macro_strap_pitch   2.16
+
+# Bump sites: each rail on a 50 um grid, both rails on the same rows, the
+# columns alternating between the rails every 25 um. The rows are centred on
+# the core, which leaves both edges within 28 um of a row. The first column,
+# VDD, has its 16 um pad flush with the west edge of the core, over the four
+# corner macros, which draw more than a third of the power.
 set bump_pitch          50.0
-set bump_offset_vdd     12.5
-set bump_offset_vss     37.5
 set bump_pad            16.0
+set bump_first_rail     VDD
 
 # Cut pitches above M6, which the default via arrays break
 set cut_pitch_m6_m7     0.078

@@ -32,6 +32,7 @@ Run  Stage reached                WNS (ps)           TNS (ps)   Hold (ps)  Overf
 11   measurement, bad inputs      -                  -          -          -         -        -
 12   ECO at 1100 ps, sign-off     0.0 (worst +27.9)  0.0        +8.5 FF    -         0        7,274 (commit 0195a46)
 12   ECO at 1100 ps, no change    0.0 (worst +36.5)  0.0        +8.3 FF    -         0        7,261 (commit a53fcbf)
+13   power grid, IR sign-off      0.0 (worst +57.0)  0.0        +9.0 FF    0         0        7,272 (51.8%)
 ===  ===========================  =================  =========  =========  ========  =======  ==========================
 
 2. Not run yet
@@ -40,4 +41,5 @@ Run  Stage reached                WNS (ps)           TNS (ps)   Hold (ps)  Overf
 The routed design has been held to sign-off's slack, electrical, clock and routing checks only. DRC, LVS,
 IR drop, power and the other groups have not been run on it. The ECO database at 909 MHz (run 12) has
 been held to the same four groups and to the frozen check, which cannot run on the base of commit a53fcbf,
-where the ECO changes nothing.
+where the ECO changes nothing. The base with the grid of run 13 has been held to the power, IR drop, grid,
+macro, routing, DRC and LVS groups only, and the ECO has not been run on it.

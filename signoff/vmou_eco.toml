@@ -3,7 +3,7 @@
 # Sign-off configuration of the 909 MHz ECO database
 # =============================================================================
 
-include = "signoff/vmou.limits.toml"
+include = ["signoff/vmou.limits.toml", "signoff/vmou_common.toml"]
 design  = "design.json"
 
 # Build folder of both databases (make's BUILD)
@@ -43,114 +43,3 @@ vars = { CORE_PERIOD_PS = "1100" }
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
-
-# -----------------------------------------------------------------------------
-# Macros
-# -----------------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.sv"]
-
-[[macro]]
-name  = "fakeregfile_64x64"
-model = ["models/fakeregfile_64x64.sv"]
-
-# -----------------------------------------------------------------------------
-# Scan
-# -----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
-
-# -----------------------------------------------------------------------------
-# Power
-# -----------------------------------------------------------------------------
-
-# Activity of the sustained workload over its steady window. The sources are
-# the bump sites that flow/power_grid.tcl places on M9: 50 um apart for each
-# rail, the rails 25 um apart, each bump as three points along its strap.
-[power]
-workload = "test=workload"
-from_ns  = "window_start_ns"
-to_ns    = "window_end_ns"
-sources.VDD = [
-    ["M9",  12.500,   6.500],
-    ["M9",  12.500,  12.500],
-    ["M9",  12.500,  18.500],
-    ["M9",  12.500,  56.500],
-    ["M9",  12.500,  62.500],
-    ["M9",  12.500,  68.500],
-    ["M9",  62.500,   6.500],
-    ["M9",  62.500,  12.500],
-    ["M9",  62.500,  18.500],
-    ["M9",  62.500,  56.500],
-    ["M9",  62.500,  62.500],
-    ["M9",  62.500,  68.500],
-    ["M9", 112.500,   6.500],
-    ["M9", 112.500,  12.500],
-    ["M9", 112.500,  18.500],
-    ["M9", 112.500,  56.500],
-    ["M9", 112.500,  62.500],
-    ["M9", 112.500,  68.500],
-    ["M9", 162.500,   6.500],
-    ["M9", 162.500,  12.500],
-    ["M9", 162.500,  18.500],
-    ["M9", 162.500,  56.500],
-    ["M9", 162.500,  62.500],
-    ["M9", 162.500,  68.500],
-]
-sources.VSS = [
-    ["M9",  37.500,  31.500],
-    ["M9",  37.500,  37.500],
-    ["M9",  37.500,  43.500],
-    ["M9",  37.500,  81.500],
-    ["M9",  37.500,  87.500],
-    ["M9",  37.500,  93.500],
-    ["M9",  87.500,  31.500],
-    ["M9",  87.500,  37.500],
-    ["M9",  87.500,  43.500],
-    ["M9",  87.500,  81.500],
-    ["M9",  87.500,  87.500],
-    ["M9",  87.500,  93.500],
-    ["M9", 137.500,  31.500],
-    ["M9", 137.500,  37.500],
-    ["M9", 137.500,  43.500],
-    ["M9", 137.500,  81.500],
-    ["M9", 137.500,  87.500],
-    ["M9", 137.500,  93.500],
-]
-
-# -----------------------------------------------------------------------------
-# Crossings
-# -----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_reg_port.req_cfg", "u_reg_port.ack_core"]
-reason = "register port request and acknowledge levels, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["cfg_rst_n"]
-modes  = ["func"]
-reason = "asserted asynchronously, released through reset synchronizers in cfg_clk and core_clk"
-
-[[crossing]]
-scheme = "reset"
-from   = ["core_rst_n"]
-modes  = ["func"]
-reason = "asserted asynchronously, released through a reset synchronizer in core_clk"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_reg_port.addr_cfg", "u_reg_port.write_cfg", "u_reg_port.wdata_cfg"]
-reason = "held stable by the requester from the request until the acknowledge; used only once the synchronized request is seen"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_reg_port.rdata_core"]
-reason = "held stable while the acknowledge is high; sampled only once the synchronized acknowledge is seen"
