@@ -119,7 +119,8 @@ The chain lengths come from the flow and are to be delivered with the netlist.
 9. Power and IR drop
 ====================
 
-The block's grid is fed from bump sites on a 50 um pitch for each rail, with the two rails offset by 25 um.
+The block's grid is fed from bump sites on a 50 um pitch for each rail, with the two rails offset by 25 um in x
+on two shared rows at y = 27.8 um and 77.8 um, the first VDD column at x = 9.08 um (block coordinates).
 The static drop inside the block is at most 3% per rail, measured from those sites, with 1.2 mW assumed for
 each of the eight SRAM macros, 9.6 mW in all. The power of the standard cells comes from the activity of the
 sustained workload run and is to be measured. The drops of the levels add, so the chip must hold the drop of

@@ -591,10 +591,15 @@ That leaves about 43 um for 195 pins, about 0.22 um per pin, which is more than 
 9.4 Power grid
 --------------
 
-The grid has M1 and M2 rails, M5 and M6 straps, straps over every macro that reach its M4 pins, and an M8 and
-M9 mesh. The mesh is fed at bump sites on a 50 um pitch for each rail, with the two rails offset by 25 um, and
-these sites are given to sign-off as source points. The static drop is at most 3% per rail, with 1.2 mW
-assumed for each macro.
+The grid has M1 and M2 rails, M5 and M6 straps at 8.64 um per rail, M7 straps at 10 um per rail, and an M8
+and M9 mesh of 2.0 um straps at 6 um per rail. Over every macro, M5, M6 and M7 straps at 2.16 um reach its M4
+supply pins and carry its current straight up to M8, because each register file draws about 6 mW on the
+workload and that current would otherwise spread on the thin core M6. The mesh is fed at bump sites on a
+50 um pitch for each rail, with the two rails offset by 25 um. Both rails share two rows centred on the core
+(y = 27.8 um and 77.8 um), and the columns alternate between the rails every 25 um from x = 9.08 um, so that
+a VDD pad lies over the south-west macros. These sites are given to sign-off as source points. The static
+drop is at most 3% per rail, with 1.2 mW assumed for each macro; the runs record, run 13, gives 1.43% on VDD
+and 1.70% on VSS (estimates, since the register files' power view is typical only).
 
 9.5 Clock trees
 ---------------
