@@ -50,6 +50,9 @@ module vmou_lsu_model
   int          credit_due1 [$];
   int          completed_total = 0;
 
+  random_stream accept_rng = new(STREAM_LSU_ACCEPT);
+  random_stream drive_rng  = new(STREAM_LSU_DRIVE);
+
   initial begin
     ls_iss0_credit = 1'b0;
     ls_iss1_credit = 1'b0;
@@ -62,7 +65,7 @@ module vmou_lsu_model
   function automatic int pick_latency();
     if (latency_max <= latency_min)
       return latency_min;
-    return latency_min + int'($urandom_range(latency_max - latency_min));
+    return latency_min + int'(accept_rng.range(latency_max - latency_min));
   endfunction
 
   function automatic bit slot_held(int slot);
@@ -128,8 +131,8 @@ module vmou_lsu_model
 
     ls_cpl0_valid = 1'b0;
     ls_cpl1_valid = 1'b0;
-    ls_cpl0_tag   = 12'($urandom);
-    ls_cpl1_tag   = 12'($urandom);
+    ls_cpl0_tag   = 12'(drive_rng.word());
+    ls_cpl1_tag   = 12'(drive_rng.word());
     credit        = 2'b00;
 
     if (core_rst_n === 1'b1) begin
@@ -137,7 +140,7 @@ module vmou_lsu_model
       found = 0;
       for (int slot = 0; slot < slot_count && found < 2; slot++) begin
         if (slot_due[slot] <= core_cycle && !slot_held(slot)
-            && (complete_pct >= 100 || int'($urandom_range(99)) < complete_pct)) begin
+            && (complete_pct >= 100 || int'(drive_rng.range(99)) < complete_pct)) begin
           chosen[found] = slot;
           found++;
         end
@@ -145,7 +148,7 @@ module vmou_lsu_model
       if (found > 0) begin
         logic swap;
         logic [11:0] first_tag, second_tag;
-        swap = $urandom_range(1) == 1;
+        swap = drive_rng.range(1) == 1;
         first_tag = slot_tag[chosen[0]];
         second_tag = found > 1 ? slot_tag[chosen[1]] : 12'h000;
         if (found == 1) begin

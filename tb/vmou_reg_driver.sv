@@ -25,6 +25,8 @@ module vmou_reg_driver
   bit busy = 1'b0;
   int accesses = 0;
 
+  random_stream idle_rng = new(STREAM_PORT_IDLE);
+
   initial begin
     rg_req   = 1'b0;
     rg_write = 1'b0;
@@ -35,9 +37,9 @@ module vmou_reg_driver
   // the idle port carries junk, so that the design must qualify it with rg_req
   always @(posedge cfg_drive) begin
     if (!busy) begin
-      rg_write = 1'($urandom);
-      rg_addr  = 8'($urandom);
-      rg_wdata = $urandom;
+      rg_write = 1'(idle_rng.word());
+      rg_addr  = 8'(idle_rng.word());
+      rg_wdata = idle_rng.word();
     end
   end
 

@@ -17,6 +17,13 @@ module vmou_tb;
   int    seed        = 1;
   int    max_cycles  = 60000;
 
+  // own stream of each process that draws
+  random_stream test_rng     = new(STREAM_TEST);
+  random_stream intake_rng   = new(STREAM_INTAKE);
+  random_stream snoop_rng    = new(STREAM_SNOOP);
+  random_stream ops_rng      = new(STREAM_OPS);
+  random_stream register_rng = new(STREAM_REGISTERS);
+
   // ===========================================================================
   // Clocks, resets and the drive and sample points of each cycle
   // ===========================================================================
@@ -201,12 +208,12 @@ module vmou_tb;
   int  accept_cycle [int];
 
   always @(posedge core_drive) begin
-    if (vi_queue.size() > 0 && (vi_gap == 0 || int'($urandom_range(99)) >= vi_gap)) begin
+    if (vi_queue.size() > 0 && (vi_gap == 0 || int'(intake_rng.range(99)) >= vi_gap)) begin
       vi_valid = 1'b1;
       vi_op    = vi_queue[0];
     end else begin
       vi_valid = 1'b0;
-      vi_op    = {$urandom, $urandom, $urandom, $urandom, $urandom};
+      vi_op    = {intake_rng.word(), intake_rng.word(), intake_rng.word(), intake_rng.word(), intake_rng.word()};
     end
   end
 
@@ -234,21 +241,21 @@ module vmou_tb;
   op_t recent [$];
 
   function automatic logic [33:0] miss_line();
-    return {2'b11, 32'($urandom)};
+    return {2'b11, 32'(snoop_rng.word())};
   endfunction
 
   function automatic logic [33:0] pick_line();
-    if (snoop_aim > 0 && recent.size() > 0 && int'($urandom_range(99)) < snoop_aim) begin
+    if (snoop_aim > 0 && recent.size() > 0 && int'(snoop_rng.range(99)) < snoop_aim) begin
       for (int tries = 0; tries < 4; tries++) begin
         op_t op;
-        op = recent[$urandom_range(recent.size() - 1)];
+        op = recent[snoop_rng.range(recent.size() - 1)];
         if (snoop_aim_kind < 0 || op.kind == 3'(snoop_aim_kind)) begin
           logic [33:0] low, high;
           low  = line_low(op);
           high = line_high(op);
           if (high - low > 34'd3)
             high = low + 34'd3;
-          return low + 34'($urandom_range(int'(high - low)));
+          return low + 34'(snoop_rng.range(int'(high - low)));
         end
       end
     end
@@ -259,8 +266,8 @@ module vmou_tb;
     logic [1:0]  valid;
     logic [33:0] line [2];
     valid   = 2'b00;
-    line[0] = 34'({$urandom, $urandom});
-    line[1] = 34'({$urandom, $urandom});
+    line[0] = 34'({snoop_rng.word(), snoop_rng.word()});
+    line[1] = 34'({snoop_rng.word(), snoop_rng.word()});
     for (int i = 0; i < snoop_plan.size(); i++) begin
       if (snoop_plan[i].cycle == core_cycle) begin
         valid[snoop_plan[i].lane] = 1'b1;
@@ -272,7 +279,7 @@ module vmou_tb;
     while (snoop_plan.size() > 0 && snoop_plan[0].cycle <= core_cycle)
       void'(snoop_plan.pop_front());
     for (int lane = 0; lane < 2; lane++) begin
-      if (!valid[lane] && snoop_rate > 0 && int'($urandom_range(99)) < snoop_rate) begin
+      if (!valid[lane] && snoop_rate > 0 && int'(snoop_rng.range(99)) < snoop_rate) begin
         valid[lane] = 1'b1;
         line[lane]  = pick_line();
       end
@@ -306,9 +313,11 @@ module vmou_tb;
 
   int gen_mode = GEN_OFF;
 
-  always @(posedge core_sample) begin
+  // The queue is topped up as the sample pulse falls, after the handshake of
+  // the cycle has been taken off it, so the order of the two is fixed.
+  always @(negedge core_sample) begin
     if (gen_mode != GEN_OFF && vi_queue.size() < 3)
-      send(generate_op());
+      send(generate_op(ops_rng));
   end
 
   // ===========================================================================
@@ -322,27 +331,27 @@ module vmou_tb;
     logic [39:0] base;
     base = 40'(next_region) << 20;
     next_region++;
-    return base | 40'($urandom_range(16'hffff));
+    return base | 40'(test_rng.range(16'hffff));
   endfunction
 
   function automatic op_t make_op(logic [2:0] kind, int domain, int groups, logic [39:0] base,
-                                  logic [15:0] stride, logic [1:0] esize);
+                                  logic [15:0] stride, logic [1:0] esize, random_stream rng);
     op_t op;
     op.optag  = 23'(next_optag);
     next_optag++;
     op.kind   = kind;
     op.domain = 3'(domain);
-    op.last   = kind_has_groups(kind) ? 3'(groups - 1) : 3'($urandom);
+    op.last   = kind_has_groups(kind) ? 3'(groups - 1) : 3'(rng.word());
     op.esize  = esize;
-    op.vreg   = 6'($urandom);
+    op.vreg   = 6'(rng.word());
     op.base   = base;
     op.stride = stride;
-    op.mask   = {$urandom, $urandom};
+    op.mask   = {rng.word(), rng.word()};
     return op;
   endfunction
 
   function automatic op_t new_op(logic [2:0] kind, int domain, int groups = 1);
-    return make_op(kind, domain, groups, fresh_base(), 16'(8 * $urandom_range(1, 512)), 2'($urandom));
+    return make_op(kind, domain, groups, fresh_base(), 16'(8 * test_rng.range(1, 512)), 2'(test_rng.word()), test_rng);
   endfunction
 
   function automatic void send(op_t op);
@@ -353,37 +362,37 @@ module vmou_tb;
   endfunction
 
   // random traffic shares sixteen regions, so that ranges and lines collide
-  function automatic logic [39:0] pool_base();
-    return (40'($urandom_range(15)) << 14) + 40'h00_0100_0000 + 40'($urandom_range(16'h3fff));
+  function automatic logic [39:0] pool_base(random_stream rng);
+    return (40'(rng.range(15)) << 14) + 40'h00_0100_0000 + 40'(rng.range(16'h3fff));
   endfunction
 
-  function automatic op_t generate_op();
+  function automatic op_t generate_op(random_stream rng);
     int pick;
     logic [2:0] kind;
     int domain, groups;
     logic [15:0] stride;
     case (gen_mode)
       GEN_WORKLOAD: begin
-        kind = $urandom_range(1) == 0 ? KIND_LOAD : KIND_STORE;
-        return make_op(kind, $urandom_range(7), 2, {4'h0, 36'({$urandom, $urandom})} & ~40'h7,
-                       16'd64, 2'($urandom));
+        kind = rng.range(1) == 0 ? KIND_LOAD : KIND_STORE;
+        return make_op(kind, rng.range(7), 2, {4'h0, 36'({rng.word(), rng.word()})} & ~40'h7,
+                       16'd64, 2'(rng.word()), rng);
       end
       GEN_TRAFFIC: begin
-        pick = $urandom_range(99);
+        pick = rng.range(99);
         kind = pick < 45 ? KIND_LOAD : pick < 85 ? KIND_STORE : pick < 92 ? KIND_ACQUIRE : KIND_FENCE;
-        return make_op(kind, $urandom_range(7), $urandom_range(1, 4), pool_base(),
-                       16'(64 * $urandom_range(0, 8)), 2'($urandom));
+        return make_op(kind, rng.range(7), rng.range(1, 4), pool_base(rng),
+                       16'(64 * rng.range(0, 8)), 2'(rng.word()), rng);
       end
       default: begin
-        pick = $urandom_range(99);
+        pick = rng.range(99);
         kind = pick < 36 ? KIND_LOAD : pick < 66 ? KIND_STORE : pick < 74 ? KIND_FENCE
-             : pick < 84 ? KIND_ACQUIRE : pick < 96 ? KIND_RELEASE : 3'($urandom_range(5, 7));
-        domain = $urandom_range(99) < 40 ? $urandom_range(1) : $urandom_range(7);
-        groups = $urandom_range(99) < 60 ? $urandom_range(1, 2) : $urandom_range(1, 8);
-        pick   = $urandom_range(5);
+             : pick < 84 ? KIND_ACQUIRE : pick < 96 ? KIND_RELEASE : 3'(rng.range(5, 7));
+        domain = rng.range(99) < 40 ? rng.range(1) : rng.range(7);
+        groups = rng.range(99) < 60 ? rng.range(1, 2) : rng.range(1, 8);
+        pick   = rng.range(5);
         stride = pick == 0 ? 16'd0 : pick == 1 ? 16'd8 : pick == 2 ? 16'd64 : pick == 3 ? 16'd256
-               : pick == 4 ? 16'd4096 : 16'($urandom);
-        return make_op(kind, domain, groups, pool_base(), stride, 2'($urandom));
+               : pick == 4 ? 16'd4096 : 16'(rng.word());
+        return make_op(kind, domain, groups, pool_base(rng), stride, 2'(rng.word()), rng);
       end
     endcase
   endfunction
@@ -855,7 +864,7 @@ module vmou_tb;
     int handshake, id, expected;
     logic [33:0] line;
     quiet_lsu();
-    op = new_op(kind, $urandom_range(7), 2);
+    op = new_op(kind, test_rng.range(7), 2);
     case (bound)
       BOUND_HIGH:  line = line_high(op);
       BOUND_BELOW: line = line_low(op) - 34'd1;
@@ -923,7 +932,7 @@ module vmou_tb;
     op_t load;
     quiet_lsu();
     u_lsu.hold_domain[4] = 1'b1;
-    load = make_op(KIND_LOAD, 4, 4, fresh_base() & ~40'h3f, 16'd64, 2'd3);
+    load = make_op(KIND_LOAD, 4, 4, fresh_base() & ~40'h3f, 16'd64, 2'd3, test_rng);
     send(load);
     wait_issued(load);
     snoop_at(core_cycle + 1, 0, line_low(load));
@@ -1108,9 +1117,9 @@ module vmou_tb;
     logic [33:0] low, high;
     quiet_lsu();
     u_lsu.hold_domain[7] = 1'b1;
-    inner       = make_op(KIND_LOAD, 7, 4, fresh_base() | 40'h28, 16'd320, 2'd3);
-    top         = make_op(KIND_ACQUIRE, 7, 8, 40'hff_ffff_0008, 16'hffff, 2'd2);
-    zero_stride = make_op(KIND_LOAD, 7, 3, fresh_base() | 40'h3c, 16'd0, 2'd0);
+    inner       = make_op(KIND_LOAD, 7, 4, fresh_base() | 40'h28, 16'd320, 2'd3, test_rng);
+    top         = make_op(KIND_ACQUIRE, 7, 8, 40'hff_ffff_0008, 16'hffff, 2'd2, test_rng);
+    zero_stride = make_op(KIND_LOAD, 7, 3, fresh_base() | 40'h3c, 16'd0, 2'd0, test_rng);
     send(inner);
     send(zero_stride);
     send(top);
@@ -1215,8 +1224,8 @@ module vmou_tb;
     send(blocker);
     for (int entry = 1; entry <= 52; entry++) begin
       case (entry)
-        5, 50, 51: last_op = make_op(KIND_LOAD, 1, 1, {line, 6'd0}, 16'd0, 2'd3);
-        52:        last_op = make_op(KIND_LOAD, 1, 2, {line, 6'd0}, 16'd256, 2'd3);
+        5, 50, 51: last_op = make_op(KIND_LOAD, 1, 1, {line, 6'd0}, 16'd0, 2'd3, test_rng);
+        52:        last_op = make_op(KIND_LOAD, 1, 2, {line, 6'd0}, 16'd256, 2'd3, test_rng);
         10:        last_op = new_op(KIND_LOAD, 1, 1);
         default:   last_op = new_op(KIND_STORE, 1, 1);
       endcase
@@ -1287,7 +1296,7 @@ module vmou_tb;
     issued0[1] = u_ref.ev_issue_lane[1];
     u_lsu.credit_hold = lanes;
     for (int i = 0; i < 10; i++)
-      send(new_op(i % 3 == 2 ? KIND_STORE : KIND_LOAD, i % DOMAINS, $urandom_range(3, 8)));
+      send(new_op(i % 3 == 2 ? KIND_STORE : KIND_LOAD, i % DOMAINS, test_rng.range(3, 8)));
     wait_cycles(120);
     for (int lane = 0; lane < 2; lane++)
       if (lanes[lane])
@@ -1490,19 +1499,19 @@ module vmou_tb;
     reg_traffic_done = 1'b0;
     while (reg_traffic_on) begin
       int pick;
-      pick = $urandom_range(99);
+      pick = register_rng.range(99);
       if (pick < 75)
-        u_reg.read(8'($urandom_range(15)), data);
+        u_reg.read(8'(register_rng.range(15)), data);
       else if (pick < 85)
-        u_reg.write(REG_ALLOC_COUNT + 8'($urandom_range(3)), $urandom);
+        u_reg.write(REG_ALLOC_COUNT + 8'(register_rng.range(3)), register_rng.word());
       else if (pick < 90)
-        u_reg.read(8'($urandom_range(16, 255)), data);
+        u_reg.read(8'(register_rng.range(16, 255)), data);
       else if (pick < 93) begin
         u_reg.write(REG_CTRL, 32'h1);
-        repeat ($urandom_range(2, 10)) @(posedge cfg_clk);
+        repeat (register_rng.range(2, 10)) @(posedge cfg_clk);
         u_reg.write(REG_CTRL, 32'h0);
       end else
-        repeat ($urandom_range(1, 20)) @(posedge cfg_clk);
+        repeat (register_rng.range(1, 20)) @(posedge cfg_clk);
     end
     reg_traffic_done = 1'b1;
   endtask
@@ -1650,7 +1659,7 @@ module vmou_tb;
       u_reg.write(REG_CTRL, 32'h1);
       wait_cycles(20);
       vi_queue.delete();
-      send(generate_op());
+      send(generate_op(test_rng));
     end
     while (vi_valid !== 1'b1 || (vi_ready !== 1'b1 && !stopped))
       next_cycle();
@@ -1811,22 +1820,22 @@ module vmou_tb;
     stop_cycle = core_cycle + length;
     while (core_cycle < stop_cycle) begin
       int pick;
-      wait_cycles($urandom_range(20, 120));
-      pick = $urandom_range(99);
+      wait_cycles(test_rng.range(20, 120));
+      pick = test_rng.range(99);
       if (pick < 30)
-        u_lsu.hold_domain[$urandom_range(7)] = 1'b1;
+        u_lsu.hold_domain[test_rng.range(7)] = 1'b1;
       else if (pick < 55)
         u_lsu.hold_domain = 8'h00;
       else if (pick < 65)
-        u_lsu.credit_hold = 2'($urandom);
+        u_lsu.credit_hold = 2'(test_rng.word());
       else if (pick < 75)
         u_lsu.credit_hold = 2'b00;
       else if (pick < 85)
-        u_lsu.credit_delay = $urandom_range(1, 4);
+        u_lsu.credit_delay = test_rng.range(1, 4);
       else if (pick < 92)
-        vi_gap = $urandom_range(0, 40);
+        vi_gap = test_rng.range(0, 40);
       else
-        u_lsu.latency_max = $urandom_range(1, 14);
+        u_lsu.latency_max = test_rng.range(1, 14);
     end
     gen_mode = GEN_OFF;
     stop_register_traffic();
@@ -1863,7 +1872,7 @@ module vmou_tb;
 
   function automatic op_t case_op(logic [2:0] kind, int domain, int line, int groups, int optag);
     op_t op;
-    op = make_op(kind, domain, groups, 40'(line) << 6, 16'd64, 2'd3);
+    op = make_op(kind, domain, groups, 40'(line) << 6, 16'd64, 2'd3, test_rng);
     op.optag = 23'(optag) | (23'(next_optag) << 12);
     next_optag++;
     return op;
@@ -2289,7 +2298,6 @@ module vmou_tb;
     if (!$value$plusargs("test=%s", test))             test = "workload";
     if (!$value$plusargs("seed=%d", seed))             seed = 1;
     if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 1;
-    void'($urandom(seed));
     $display("run %s, seed %0d, core_clk %0.3f ns, cfg_clk %0.3f ns", test, seed, core_period, cfg_period);
 
     fork

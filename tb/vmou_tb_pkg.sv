@@ -124,6 +124,58 @@ package vmou_tb_pkg;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Random streams
+  // ---------------------------------------------------------------------------
+  // Each process that draws numbers owns a stream seeded from +seed. The
+  // processes that wake on one edge run in an order of the simulator's
+  // choosing, which differs between the RTL and a netlist, so a shared
+  // generator would give the two different stimulus for the same seed.
+  localparam int STREAM_TEST       = 1;
+  localparam int STREAM_INTAKE     = 2;
+  localparam int STREAM_SNOOP      = 3;
+  localparam int STREAM_OPS        = 4;
+  localparam int STREAM_REGISTERS  = 5;
+  localparam int STREAM_LSU_ACCEPT = 6;
+  localparam int STREAM_LSU_DRIVE  = 7;
+  localparam int STREAM_PORT_IDLE  = 8;
+
+  class random_stream;
+    local longint unsigned state;
+
+    function new(int stream);
+      int seed;
+      if (!$value$plusargs("seed=%d", seed))
+        seed = 1;
+      state = {32'(seed), 32'(stream)};
+    endfunction
+
+    // splitmix64
+    function int unsigned word();
+      longint unsigned mixed;
+      state += 64'h9E37_79B9_7F4A_7C15;
+      mixed = state;
+      mixed = (mixed ^ (mixed >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+      mixed = (mixed ^ (mixed >> 27)) * 64'h94D0_49BB_1331_11EB;
+      mixed = mixed ^ (mixed >> 31);
+      return 32'(mixed >> 32);
+    endfunction
+
+    // bounds in either order, both included, as $urandom_range
+    function int unsigned range(int unsigned high, int unsigned low = 0);
+      int unsigned span;
+      if (high < low) begin
+        span = high;
+        high = low;
+        low  = span;
+      end
+      span = high - low + 1;
+      if (span == 0)
+        return word();
+      return low + word() % span;
+    endfunction
+  endclass
+
+  // ---------------------------------------------------------------------------
   // Error reporting
   // ---------------------------------------------------------------------------
   int error_count = 0;
