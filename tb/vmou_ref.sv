@@ -1013,6 +1013,7 @@ module vmou_ref
   int          write_cand_reg  = -1;
   bit          write_open      = 1'b0;
   bit          write_core_reset_seen = 1'b0;
+  bit          read_core_reset_seen  = 1'b0;
 
   initial begin
     for (int r = 0; r < 5; r++) begin
@@ -1077,6 +1078,7 @@ module vmou_ref
     end
     if (write_open)
       write_core_reset_seen = 1'b1;
+    read_core_reset_seen = 1'b1;
   endfunction
 
   // the reset candidate's window closes once the domain runs again
@@ -1320,7 +1322,7 @@ module vmou_ref
           finish_write(core_cycle);
         end else begin
           rdata_held = rg_rdata;
-          check_read(act_addr, rg_rdata, act_start, core_cycle);
+          check_read(act_addr, rg_rdata, act_start, read_core_reset_seen ? core_cycle : read_served_by(act_start));
           reads_checked++;
         end
       end
@@ -1337,6 +1339,7 @@ module vmou_ref
       act_wdata = rg_wdata;
       act_start = core_cycle;
       write_core_reset_seen = 1'b0;
+      read_core_reset_seen  = core_in_reset;
       if (act_write)
         start_write(core_cycle);
     end
@@ -1350,6 +1353,16 @@ module vmou_ref
 
     req_prev = req;
     ack_prev = ack;
+  endfunction
+
+  // The bank serves a read within READ_SERVE cycles of the request being
+  // seen at the pins, and rg_rdata keeps that value until rg_ack rises
+  // about two cfg_clk cycles later. A read across a core reset waits for the
+  // reset, so it keeps the whole handshake as its window.
+  localparam int READ_SERVE = 6;
+
+  function automatic int read_served_by(int start);
+    return core_cycle < start + READ_SERVE ? core_cycle : start + READ_SERVE;
   endfunction
 
   function automatic void start_write(int k);

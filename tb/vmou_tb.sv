@@ -777,6 +777,74 @@ module vmou_tb;
     expect_true(u_ref.o_replays[ref_id(marked)] == 1, "DR-2: the marked load did not replay exactly once");
   endtask
 
+  // Parked stores of three domains leave once their fences drain. Their
+  // first issues show the order in which they left. The drains land on two
+  // cycles, so from the third leave on the stores must go round the domains
+  // in turn.
+  task automatic parked_turns(int domains [3]);
+    op_t load [3], fence [3], store [3][4];
+    int order_domain [$], order_cycle [$], left [3], last, next;
+    string text;
+    quiet_lsu();
+    for (int i = 0; i < 3; i++)
+      u_lsu.hold_domain[domains[i]] = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      load[i]  = new_op(KIND_LOAD, domains[i], 1);
+      fence[i] = new_op(KIND_FENCE, domains[i]);
+      send(load[i]);
+      send(fence[i]);
+    end
+    for (int j = 0; j < 4; j++)
+      for (int i = 0; i < 3; i++) begin
+        store[i][j] = new_op(KIND_STORE, domains[i], 1);
+        send(store[i][j]);
+      end
+    for (int i = 0; i < 3; i++)
+      wait_issued(load[i]);
+    while (vi_queue.size() > 0)
+      next_cycle();
+    wait_cycles(8);
+    for (int i = 0; i < 3; i++) begin
+      expect_true(ls_hold[domains[i]] === 1'b1, $sformatf("parked turns: ls_hold[%0d] low while its fence waits",
+                                                          domains[i]));
+      expect_true(!issued_any(store[i][0]), $sformatf("parked turns: a store of domain %0d passed its fence",
+                                                      domains[i]));
+    end
+    for (int i = 0; i < 3; i++)
+      u_lsu.hold_domain[domains[i]] = 1'b0;
+    wait_idle();
+
+    // order of first issues
+    for (int i = 0; i < 3; i++) begin
+      left[i] = 4;
+      for (int j = 0; j < 4; j++) begin
+        int cycle = u_ref.o_first_issue[ref_id(store[i][j])];
+        int at = 0;
+        while (at < order_cycle.size() && order_cycle[at] < cycle)
+          at++;
+        order_cycle.insert(at, cycle);
+        order_domain.insert(at, i);
+      end
+    end
+    text = "";
+    foreach (order_domain[n])
+      text = {text, $sformatf(" %0d", domains[order_domain[n]])};
+    last = -1;
+    foreach (order_domain[n]) begin
+      if (n >= 2) begin
+        next = -1;
+        for (int step = 1; step <= 3 && next < 0; step++)
+          if (left[(last + step) % 3] > 0)
+            next = (last + step) % 3;
+        expect_true(order_domain[n] == next,
+                    $sformatf("parked turns: domain %0d left out of turn after domain %0d (order of domains:%s)",
+                              domains[order_domain[n]], domains[last], text));
+      end
+      left[order_domain[n]]--;
+      last = order_domain[n];
+    end
+  endtask
+
   task automatic test_barriers();
     for (int d = 0; d < DOMAINS; d++)
       barrier_sequence(d, 4);
@@ -786,6 +854,8 @@ module vmou_tb;
       dr1_parked_barrier(offset);
     for (int offset = 0; offset < 5; offset++)
       dr2_drain_with_traffic(offset);
+    parked_turns('{2, 4, 6});
+    parked_turns('{0, 3, 7});
   endtask
 
   // ===========================================================================
