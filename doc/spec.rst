@@ -291,6 +291,11 @@ inputs.
 - A mark that arrives during a replay causes one more replay after the reissued groups complete. A mark
   that S3 writes in the cycle of the replay start is kept and counts as such a mark.
 - STATUS reports a replay pending while any entry is marked or a replay is in progress.
+- The block gives no forward-progress guarantee to a load that invalidations keep hitting. An entry marked
+  again during each of its replays replays for as long as that lasts, and younger ops of its domain wait
+  behind it. The L2 slice's invalidations of a line follow other cores' stores, so a stream that hits the
+  same load every few cycles for thousands of cycles is not expected; the testbench notes give a random seed
+  that shows the effect.
 
 4.4 Commit and store visibility
 -------------------------------
@@ -743,66 +748,71 @@ section 5.
 The results are recorded in the following table as the runs complete, with run numbers from the runs record.
 A figure that rests on the typical-only SRAM view is marked as an estimate.
 
-+------------------------------------+----------------------------+----------------------------+------------------+
-| Item                               | Run                        | Target                     | Result           |
-+====================================+============================+============================+==================+
-| Message model (ownership, data,    | make model                 | no error                   | no error, both   |
-| order, deadlock)                   |                            |                            | sizes (11.1)     |
-+------------------------------------+----------------------------+----------------------------+------------------+
-| Pipeline model                     | make model, make           | no error                   | no error, one    |
-|                                    | model-lanes                |                            | and two lanes    |
-|                                    |                            |                            | (11.1)           |
-+------------------------------------+----------------------------+----------------------------+------------------+
-| Rules as first planned             | make model                 | rejected with the expected | all nine         |
-|                                    |                            | error                      | rejected (11.1)  |
-+------------------------------------+----------------------------+----------------------------+------------------+
-| Directed tests                     | +test=barriers,            | pass                       | to be measured   |
-|                                    | +test=barrier_snoops,      |                            |                  |
-|                                    | +test=replays,             |                            |                  |
-|                                    | +test=credits_full,        |                            |                  |
-|                                    | +test=registers,           |                            |                  |
-|                                    | +test=reset_traffic,       |                            |                  |
-|                                    | +test=model_cases,         |                            |                  |
-|                                    | +test=core_reset_registers |                            |                  |
-+------------------------------------+----------------------------+----------------------------+------------------+
-| Ops accepted per 1,000 cycles      | +test=workload             | at least 1000              | to be measured   |
-+------------------------------------+----------------------------+----------------------------+------------------+
-| Completions per 1,000 cycles       | +test=workload             | at least 2000              | to be measured   |
-+------------------------------------+----------------------------+----------------------------+------------------+
-| Invalidations per 1,000 cycles     | +test=workload             | at least 2000              | to be measured   |
-+------------------------------------+----------------------------+----------------------------+------------------+
-| Largest snoop_ack_cycles           | every bench run            | at most 5 (design 4)       | to be measured   |
-+------------------------------------+----------------------------+----------------------------+------------------+
-| Largest hold_release_cycles        | every bench run            | at most 4 (design 3)       | to be measured   |
-+------------------------------------+----------------------------+----------------------------+------------------+
-| Cells and cell area                | first synthesis, detailed  | about 37,000 cells at      | 37,046 cells,    |
-|                                    | placement                  | synthesis, 40,000 placed   | 5,836 um2 (run   |
-|                                    |                            |                            | 01). 40,284      |
-|                                    |                            |                            | cells, 6,730 um2 |
-|                                    |                            |                            | (run 03)         |
-+------------------------------------+----------------------------+----------------------------+------------------+
-| Utilization at the floorplan       | project script             | 47%                        | 47.02% (run 02)  |
-+------------------------------------+----------------------------+----------------------------+------------------+
-| Setup and hold, 870 MHz base       | sign-off                   | met                        | to be measured   |
-+------------------------------------+----------------------------+----------------------------+------------------+
-| Setup and hold, 909 MHz ECO        | sign-off                   | met                        | to be measured   |
-+------------------------------------+----------------------------+----------------------------+------------------+
-| SLVT share, base and ECO           | project script             | at most 25% for the base,  | to be measured   |
-|                                    |                            | 35% for both               |                  |
-+------------------------------------+----------------------------+----------------------------+------------------+
-| Static IR drop per rail            | sign-off                   | at most 3% (estimate,      | to be measured   |
-|                                    |                            | macro power assumed)       |                  |
-+------------------------------------+----------------------------+----------------------------+------------------+
-| Clock skew and insertion delay     | project script             | reported                   | to be measured   |
-+------------------------------------+----------------------------+----------------------------+------------------+
-| Scan shift through every chain     | scan shift simulation      | pass                       | to be measured   |
-+------------------------------------+----------------------------+----------------------------+------------------+
-| No unknown control output after    | four-state simulation      | pass                       | to be measured   |
-| reset                              |                            |                            |                  |
-+------------------------------------+----------------------------+----------------------------+------------------+
-| ECO instances touched and move     | project script             | at most 5% per round, 10   | to be measured   |
-| distance                           |                            | um                         |                  |
-+------------------------------------+----------------------------+----------------------------+------------------+
++------------------------------------+----------------------------+----------------------------+------------------------------+
+| Item                               | Run                        | Target                     | Result                       |
++====================================+============================+============================+==============================+
+| Message model (ownership, data,    | make model                 | no error                   | no error, both sizes (11.1)  |
+| order, deadlock)                   |                            |                            |                              |
++------------------------------------+----------------------------+----------------------------+------------------------------+
+| Pipeline model                     | make model, make           | no error                   | no error, one and two lanes  |
+|                                    | model-lanes                |                            | (11.1)                       |
++------------------------------------+----------------------------+----------------------------+------------------------------+
+| Rules as first planned             | make model                 | rejected with the expected | all nine rejected (11.1)     |
+|                                    |                            | error                      |                              |
++------------------------------------+----------------------------+----------------------------+------------------------------+
+| Directed tests                     | +test=barriers,            | pass                       | pass (run 16)                |
+|                                    | +test=barrier_snoops,      |                            |                              |
+|                                    | +test=replays,             |                            |                              |
+|                                    | +test=credits_full,        |                            |                              |
+|                                    | +test=registers,           |                            |                              |
+|                                    | +test=reset_traffic,       |                            |                              |
+|                                    | +test=model_cases,         |                            |                              |
+|                                    | +test=core_reset_registers |                            |                              |
++------------------------------------+----------------------------+----------------------------+------------------------------+
+| Ops accepted per 1,000 cycles      | +test=workload             | at least 1000              | 1000 (run 16)                |
++------------------------------------+----------------------------+----------------------------+------------------------------+
+| Completions per 1,000 cycles       | +test=workload             | at least 2000              | 2000 (run 16)                |
++------------------------------------+----------------------------+----------------------------+------------------------------+
+| Invalidations per 1,000 cycles     | +test=workload             | at least 2000              | 2000 (run 16)                |
++------------------------------------+----------------------------+----------------------------+------------------------------+
+| Largest snoop_ack_cycles           | every bench run            | at most 5 (design 4)       | 4 (run 16)                   |
++------------------------------------+----------------------------+----------------------------+------------------------------+
+| Largest hold_release_cycles        | every bench run            | at most 4 (design 3)       | 3 (run 16)                   |
++------------------------------------+----------------------------+----------------------------+------------------------------+
+| Cells and cell area                | first synthesis, detailed  | about 37,000 cells at      | 37,046 cells, 5,836 um2 (run |
+|                                    | placement                  | synthesis, 40,000 placed   | 01). 40,284 cells, 6,730 um2 |
+|                                    |                            |                            | (run 03). 45,186 cells,      |
+|                                    |                            |                            | 7,272 um2 routed (run 16)    |
++------------------------------------+----------------------------+----------------------------+------------------------------+
+| Utilization at the floorplan       | project script             | 47%                        | 47.02% (run 02)              |
++------------------------------------+----------------------------+----------------------------+------------------------------+
+| Setup and hold, 870 MHz base       | sign-off                   | met                        | setup +52.2 ps at SS, hold   |
+|                                    |                            |                            | +8.2 ps at FF (run 16)       |
++------------------------------------+----------------------------+----------------------------+------------------------------+
+| Setup and hold, 909 MHz ECO        | sign-off                   | met                        | setup +36.5 ps at SS, hold   |
+|                                    |                            |                            | +8.2 ps at FF, no ECO round  |
+|                                    |                            |                            | needed (run 17)              |
++------------------------------------+----------------------------+----------------------------+------------------------------+
+| SLVT share, base and ECO           | project script             | at most 25% for the base,  | 3.4%, the same after the ECO |
+|                                    |                            | 35% for both               | (runs 16, 17)                |
++------------------------------------+----------------------------+----------------------------+------------------------------+
+| Static IR drop per rail            | sign-off                   | at most 3% (estimate,      | VDD 1.43%, VSS 1.70%,        |
+|                                    |                            | macro power assumed)       | estimate (runs 13, 16)       |
++------------------------------------+----------------------------+----------------------------+------------------------------+
+| Clock skew and insertion delay     | project script             | reported                   | core_clk 31.9 ps skew, 230.9 |
+|                                    |                            |                            | ps mean insertion at SS;     |
+|                                    |                            |                            | 21.6 ps and 138.0 ps at FF   |
+|                                    |                            |                            | (run 16)                     |
++------------------------------------+----------------------------+----------------------------+------------------------------+
+| Scan shift through every chain     | scan shift simulation      | pass                       | pass, 9 chains, placed and   |
+|                                    |                            |                            | routed netlists (run 07)     |
++------------------------------------+----------------------------+----------------------------+------------------------------+
+| No unknown control output after    | four-state simulation      | pass                       | pass (run 06)                |
+| reset                              |                            |                            |                              |
++------------------------------------+----------------------------+----------------------------+------------------------------+
+| ECO instances touched and move     | project script             | at most 5% per round, 10   | 0 cells, no round needed     |
+| distance                           |                            | um                         | (run 17)                     |
++------------------------------------+----------------------------+----------------------------+------------------------------+
 
 12. Decisions
 =============

@@ -24,6 +24,8 @@ Run  Stage reached                WNS (ps)           TNS (ps)   Hold (ps)  Overf
 03   detailed placement           0.0 (worst +76.3)  0.0        -9.8       legal     not run  6,730
 04   constraints, early sign-off  -                  -          -          -         not run  -
 05   floorplan check, bad input   -                  -          -          -         not run  -
+06   reset check, bad inputs      -                  -          -          -         -        -
+07   scan shift check, bad input  -                  -          -          -         -        -
 08   clock tree and repair        0.0 (worst +20.7)  0.0        +10.0 FF   -         not run  7,209
 09   global route                 0.0 (worst +14.5)  0.0        +1.5 FF    0         -        7,209
 09   repair on global routes      0.0 (worst +32.5)  0.0        +9.8 FF    0         -        7,274
@@ -33,13 +35,14 @@ Run  Stage reached                WNS (ps)           TNS (ps)   Hold (ps)  Overf
 12   ECO at 1100 ps, sign-off     0.0 (worst +27.9)  0.0        +8.5 FF    -         0        7,274 (commit 0195a46)
 12   ECO at 1100 ps, no change    0.0 (worst +36.5)  0.0        +8.3 FF    -         0        7,261 (commit a53fcbf)
 13   power grid, IR sign-off      0.0 (worst +57.0)  0.0        +9.0 FF    0         0        7,272 (51.8%)
+14   whole sign-off, 4 checks     0.0 (worst +53.1)  0.0        +8.5 FF    0         0        7,274 (commit db10b95)
+15   gate-level stimulus          -                  -          -          -         -        -
+16   whole sign-off, PASS         0.0 (worst +52.2)  0.0        +8.2 FF    0         0        7,272 (commit 3be9453)
 ===  ===========================  =================  =========  =========  ========  =======  ==========================
 
-2. Not run yet
-==============
+2. State
+========
 
-The routed design has been held to sign-off's slack, electrical, clock and routing checks only. DRC, LVS,
-IR drop, power and the other groups have not been run on it. The ECO database at 909 MHz (run 12) has
-been held to the same four groups and to the frozen check, which cannot run on the base of commit a53fcbf,
-where the ECO changes nothing. The base with the grid of run 13 has been held to the power, IR drop, grid,
-macro, routing, DRC and LVS groups only, and the ECO has not been run on it.
+Run 16 is the whole sign-off of the 870 MHz base at commit 3be9453, which passed every check. The RTL was
+frozen at commit a53fcbf, the last RTL change, which run 14's crossing check called for. The 909 MHz ECO
+database is recorded in run 17.

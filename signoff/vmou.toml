@@ -23,3 +23,11 @@ vars = { CORE_PERIOD_PS = "1149" }
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+# The sustained workload at 870 MHz gives the activity for power
+[power]
+workload = "test=workload"

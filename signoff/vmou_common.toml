@@ -29,12 +29,12 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 # Power
 # -----------------------------------------------------------------------------
 
-# Activity of the sustained workload over its steady window. The sources are
+# Activity of the sustained workload over its steady window (the run is named
+# in each configuration, at its own period). The sources are
 # the bump sites that flow/power_grid.tcl writes: 50 um apart for each rail,
 # both rails on the same rows and 25 um apart in x, each bump as three points
 # along every M9 strap of its rail under its 16 um pad.
 [power]
-workload = "test=workload"
 from_ns  = "window_start_ns"
 to_ns    = "window_end_ns"
 sources.VDD = [

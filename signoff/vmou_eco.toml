@@ -43,3 +43,11 @@ vars = { CORE_PERIOD_PS = "1100" }
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+# The sustained workload at 909 MHz gives the activity for power
+[power]
+workload = "test=workload +period_ns=1.1"

@@ -1,0 +1,22 @@
+name,figure,value
+vmou,bench_alloc_per_kcycle,1000
+vmou,bench_completions_per_kcycle,2000
+vmou,bench_cycles,3312
+vmou,bench_hold_release_cycles,3
+vmou,bench_snoop_ack_cycles,4
+vmou,bench_snoops_per_kcycle,2000
+vmou,bench_window_end_ns,3072
+vmou,bench_window_start_ns,772
+vmou,cell_area_um2,7272.21
+vmou,core_area_um2,18187.5
+vmou,die_area_um2,18795.5
+vmou,excepted_endpoints,1371
+vmou,exceptions,11
+vmou,hold_slack_ns,0.008243
+vmou,max_delays_ns,16.149
+vmou,period_ns,1.149
+vmou,power_mw,63.0901
+vmou,setup_slack_ns,0.052217
+vmou,synth_cells,37247
+vmou,timed_endpoints,38256
+vmou,wire_length_um,349404

@@ -13,37 +13,46 @@ registers are in `doc/interface.rst`, and integration notes are in `doc/integrat
 
 ## Targets and results
 
-The figures below come from the commits and runs named in the last column (runs are recorded in
-`runs/`). Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates, and hold at the fast
-corner. Figures that rest on the SRAMs' typical-only timing view are estimates.
+The figures below come from the runs named in the last column, which are recorded in `runs/`. Run 16 is
+the whole sign-off of the 870 MHz base on commit 3be9453, and run 17 that of the 909 MHz ECO database. Timing
+is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates, and hold at the fast corner. Figures that rest
+on the SRAMs' typical-only views (paths through the macros, power and IR drop) are estimates.
 
-| Target | Specification | Result | Source |
+| Target | Specification | Result | Run |
 |---|---|---|---|
-| Setup at 870 MHz (1.149 ns), routed | slack >= 0 | +53.1 ps (sign-off slack group) | run 10, commit db10b95 |
-| Hold, both corners, routed | slack >= 0 | +8.5 ps at FF, +21.4 ps at SS | run 10, commit db10b95 |
-| Setup at 909 MHz (1.100 ns) after ECO | slack >= 0 | not started | open |
-| Starting utilization | 47% | 47.02% | run 02 |
-| Final utilization | | 51.7% | run 10 |
-| SLVT share of cells | at most 35% (25% at the base) | 3.3% | run 10 |
-| Clock skew, core_clk | | 27.8 ps (sign-off), 29.2 ps at SS (own script) | run 10 |
-| Static IR drop per rail | at most 3% | not run | open |
-| Size | about 37,000 cells (corrected, see the specification) | 37,046 synthesized, 45,204 routed | runs 01, 10 |
-| Allocations per 1000 cycles | at least 1000 | 1000 | bench, commit c79a9d4 |
-| Completions per 1000 cycles | at least 2000 | 2000 | bench, commit c79a9d4 |
-| Snoop lookups per 1000 cycles | at least 2000 | 2000 | bench, commit c79a9d4 |
-| Snoop acknowledge latency | at most 5 cycles | 4 cycles | bench, commit c79a9d4 |
-| Domain hold release latency | at most 4 cycles | 3 cycles | bench, commit c79a9d4 |
+| Setup at 870 MHz (1.149 ns) | slack >= 0 | +52.2 ps | 16 |
+| Hold, both corners | slack >= 0 | +8.2 ps at FF, +21.2 ps at SS | 16 |
+| Setup at 909 MHz (1.100 ns) after ECO | slack >= 0 | +36.5 ps, no ECO round needed | 17 |
+| Starting utilization | 47% | 47.02% | 02 |
+| SLVT share of cells | at most 35% (25% at the base) | 3.4% | 16 |
+| Static IR drop per rail | at most 3% | VDD 1.43%, VSS 1.70% | 13, 16 |
+| Snoop acknowledge latency | at most 5 cycles | 4 cycles | 16 |
+| Domain hold release latency | at most 4 cycles | 3 cycles | 16 |
+| Allocations per 1000 cycles | at least 1000 | 1000 | 16 |
+| Completions per 1000 cycles | at least 2000 | 2000 | 16 |
+| Snoop lookups per 1000 cycles | at least 2000 | 2000 | 16 |
+| Size | about 37,000 cells (corrected from about 50,000) | 37,247 synthesized, 45,186 routed | 16 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 20 of 20 | 16 |
+| Clock skew, core_clk | | 22.2 ps (sign-off), 31.9 ps at SS (own script) | 16 |
 
 ## Status
 
-Closed: the specification, the ordering models (`make model`), the full-size RTL, the self-checking
-testbench with eleven runs that pass in sign-off's bench check, the mutant check, constraints for both
-modes, and a flow from RTL to a routed database and GDS in about two minutes of tool time. On the routed
-layout, sign-off's slack, electrical, clocks and routing groups pass.
+Closed: the 870 MHz base gives SIGNOFF PASS on every check (run 16). The RTL is frozen at commit a53fcbf;
+later commits change the testbench, the power grid and documents only. The specification, the ordering
+models (`make model`), the testbench with eleven runs, constraints for the func and shift modes, and a flow
+from RTL to GDS that takes about four minutes on 8 threads are in place, with the project's own checks of the
+floorplan, the four-state reset, the scan shift through all nine chains, clock skew and insertion delay, and
+the SLVT share.
 
-Open: the whole sign-off run (DRC, LVS, IR drop, power, crossings, equivalence of the routed netlist and the
-rest) has not passed yet, so the block is not signed off. Items that fail stand in `signoff/pending`. The
-909 MHz ECO has not started. The RTL is not frozen yet.
+Open, as `signoff/pending` lists:
+
+- The 909 MHz database passes every timing, layout and function check, but the sign-off of the ECO stops at
+  its frozen check, because the base already meets 1100 ps, no ECO round was needed, and the ECO database
+  equals the base. So the 909 MHz database is not signed off by the command.
+- The locked cell ceiling (100,000) is about twice the requirements' planned size.
+- The block gives no forward-progress guarantee to a load that a stream of invalidations keeps hitting, and
+  the testbench's register-read window is too narrow for one case; both were found on random seeds that are
+  not in the bench's run list (see `tb/README.rst`).
 
 ## Building
 
@@ -55,17 +64,21 @@ runs), together with the ASAP7 platform of the installed flow scripts, KLayout a
 |---|---|
 | `make synth` | synthesized netlist |
 | `make place` | floorplan, power grid, scan, placement |
-| `make finish` | clock trees, routing, fill, final DEF and GDS, layout picture |
+| `make finish` | clock trees, routing, fill, final DEF, netlist, SPEF and GDS, layout picture |
+| `make eco` | the 909 MHz ECO database and GDS from the routed base |
 | `make equivalence` | placed netlist proved equal to the RTL |
 | `make check_floorplan` | placed design held to the floorplan and scan targets |
 | `make reset_check` | four-state reset simulation of the RTL |
 | `make scan_check` | scan shift simulation through all nine chains |
 | `make measure` | clock skew, insertion delay and SLVT share of the routed design |
+| `make signoff` | everything above to GDS, then the whole sign-off run of the base |
 | `make model` | Murphi models of the ordering protocol (outside CI, needs the rumur package) |
 | `make ci` | the test command |
 
 The test command is `make ci` (run by `.ci/run`). It runs `signoff run signoff/vmou.toml --only
-lock,design,bench,coverage,mutants`, the four-state reset check, the flow through placement with equivalence, the
-floorplan check and the scan shift, and `signoff run --early` on the placed design.
+lock,design,bench,coverage,mutants`, the four-state reset check, the flow through placement with
+equivalence, the floorplan check and the scan shift, and `signoff run --early` on the placed design.
+The ECO database is signed off with `signoff run signoff/vmou_eco.toml` after `make eco`.
 
-Build results go to `build/`, which may be a link to a scratch folder.
+Build results go to `build/`, which may be a link to a scratch folder. Constraints for both clock targets are
+`constraints/func.sdc` (core_clk period from `CORE_PERIOD_PS`, 1149 or 1100) and `constraints/shift.sdc`.
