@@ -114,3 +114,19 @@ define run_eco
 FLOW_STAGE=finish FLOW_SCRIPT=$(1) $(LAYPNR) -no_splash -threads $(THREADS) \
     --run-record $(basename $(2)).json --no-guess -exit tools/layout_run.tcl > $(2) 2>&1
 endef
+
+# -----------------------------------------------------------------------------
+# Block views: $(call run_views,CORNER,FINAL_DIR,VIEWS_DIR,PERIOD_PS,LIBS)
+# -----------------------------------------------------------------------------
+
+# The timing model leaves out the exceptions that end at a clock or a port
+# (LPN-0006): the bounds and hold false paths between the two clocks, and the
+# one-period bounds on the quiet scan outputs. Those paths are then timed as
+# plain clocked paths, which the tool takes as too tight rather than too loose,
+# so the message may pass.
+define run_views
+mkdir -p $(3)
+VIEWS_CORNER=$(1) VIEWS_FINAL=$(2) VIEWS_OUT=$(3) CORE_PERIOD_PS=$(4) VIEWS_LIBS="$(5)" \
+VIEWS_SDC=constraints/views.sdc $(LAYPNR) -no_splash -threads $(THREADS) --no-guess \
+    --allow LPN-0006 -exit flow/views.tcl > $(3)/views_$(1).log 2>&1
+endef
