@@ -279,3 +279,37 @@ $(ECO_DIR)/$(DESIGN).gds: $(ECO_DIR)/$(DESIGN).odb flow/stream_gds.py
 $(ECO_DIR)/layout.png: $(ECO_DIR)/$(DESIGN).odb flow/layout_picture.py
 	python3 flow/layout_picture.py --def $(ECO_DIR)/$(DESIGN).def --tech $(KIT_LAYOUT_TECH) \
 	    --lef $(ALL_LEFS) -o $@ > $(ECO_DIR)/layout_picture.log 2>&1
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# GDS, abstract, netlist, parasitics and constraints of the base and the ECO
+# database, and a Liberty model of each at each corner
+VIEWS_DIR       := $(OUT)/views
+ECO_VIEWS_DIR   := $(ECO_OUT)/views
+VIEWS_INPUTS    := flow/views.tcl constraints/views.sdc $(SDC_FILES) flow/kit.mk tools/tools.mk
+VIEWS_FILES     := $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib \
+                   $(DESIGN).v $(DESIGN).spef $(DESIGN).sdc
+
+.PHONY: views
+
+views: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) $(addprefix $(ECO_VIEWS_DIR)/,$(VIEWS_FILES))
+
+# $(call views_rules,VIEWS_DIR,FINAL_DIR,PERIOD_PS)
+define views_rules
+$(1)/$(DESIGN).gds: $(2)/$(DESIGN).gds
+	mkdir -p $$(@D) && cp $$< $$@
+
+$(1)/$(DESIGN).v $(1)/$(DESIGN).spef: $(1)/%: $(2)/$(DESIGN).odb
+	mkdir -p $$(@D) && cp $(2)/$$* $$@
+
+$(1)/$(DESIGN)_slow.lib $(1)/$(DESIGN).lef $(1)/$(DESIGN).sdc &: $(2)/$(DESIGN).odb $(VIEWS_INPUTS)
+	$$(call run_views,slow,$(2),$(1),$(3),$(KIT_LIBS_SS))
+
+$(1)/$(DESIGN)_fast.lib: $(2)/$(DESIGN).odb $(VIEWS_INPUTS)
+	$$(call run_views,fast,$(2),$(1),$(3),$(KIT_LIBS_FF))
+endef
+
+$(eval $(call views_rules,$(VIEWS_DIR),$(FINAL_DIR),$(CORE_PERIOD_PS)))
+$(eval $(call views_rules,$(ECO_VIEWS_DIR),$(ECO_DIR),$(ECO_PERIOD_PS)))
