@@ -789,7 +789,7 @@ A figure that rests on the typical-only SRAM view is marked as an estimate.
 | Setup and hold, 870 MHz base       | sign-off                   | met                        | setup +52.2 ps at SS, hold   |
 |                                    |                            |                            | +8.2 ps at FF (run 16)       |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Setup and hold, 909 MHz ECO        | sign-off                   | met                        | setup +36.5 ps at SS, hold   |
+| Setup and hold, 909 MHz ECO        | sign-off                   | met                        | setup +35.1 ps at SS, hold   |
 |                                    |                            |                            | +8.2 ps at FF, no ECO round  |
 |                                    |                            |                            | needed (run 17)              |
 +------------------------------------+----------------------------+----------------------------+------------------------------+

@@ -38,6 +38,7 @@ Run  Stage reached                WNS (ps)           TNS (ps)   Hold (ps)  Overf
 14   whole sign-off, 4 checks     0.0 (worst +53.1)  0.0        +8.5 FF    0         0        7,274 (commit db10b95)
 15   gate-level stimulus          -                  -          -          -         -        -
 16   whole sign-off, PASS         0.0 (worst +52.2)  0.0        +8.2 FF    0         0        7,272 (commit 3be9453)
+17   ECO sign-off at 1100 ps      0.0 (worst +35.1)  0.0        +8.2 FF    0         0        7,272 (no round needed)
 ===  ===========================  =================  =========  =========  ========  =======  ==========================
 
 2. State

@@ -22,7 +22,7 @@ on the SRAMs' typical-only views (paths through the macros, power and IR drop) a
 |---|---|---|---|
 | Setup at 870 MHz (1.149 ns) | slack >= 0 | +52.2 ps | 16 |
 | Hold, both corners | slack >= 0 | +8.2 ps at FF, +21.2 ps at SS | 16 |
-| Setup at 909 MHz (1.100 ns) after ECO | slack >= 0 | +36.5 ps, no ECO round needed | 17 |
+| Setup at 909 MHz (1.100 ns) after ECO | slack >= 0 | +35.1 ps, no ECO round needed | 17 |
 | Starting utilization | 47% | 47.02% | 02 |
 | SLVT share of cells | at most 35% (25% at the base) | 3.4% | 16 |
 | Static IR drop per rail | at most 3% | VDD 1.43%, VSS 1.70% | 13, 16 |
@@ -46,9 +46,9 @@ the SLVT share.
 
 Open, as `signoff/pending` lists:
 
-- The 909 MHz database passes every timing, layout and function check, but the sign-off of the ECO stops at
-  its frozen check, because the base already meets 1100 ps, no ECO round was needed, and the ECO database
-  equals the base. So the 909 MHz database is not signed off by the command.
+- The sign-off of the 909 MHz database ends SIGNOFF OPEN (run 17): every check passes except the frozen
+  check, which cannot judge it, because the base already meets 1100 ps, no ECO round was needed, and the ECO
+  database equals the base. So the 909 MHz database is not signed off by the command.
 - The locked cell ceiling (100,000) is about twice the requirements' planned size.
 - The block gives no forward-progress guarantee to a load that a stream of invalidations keeps hitting, and
   the testbench's register-read window is too narrow for one case; both were found on random seeds that are
@@ -66,6 +66,7 @@ runs), together with the ASAP7 platform of the installed flow scripts, KLayout a
 | `make place` | floorplan, power grid, scan, placement |
 | `make finish` | clock trees, routing, fill, final DEF, netlist, SPEF and GDS, layout picture |
 | `make eco` | the 909 MHz ECO database and GDS from the routed base |
+| `make views` | hand-off views of both databases: GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC |
 | `make equivalence` | placed netlist proved equal to the RTL |
 | `make check_floorplan` | placed design held to the floorplan and scan targets |
 | `make reset_check` | four-state reset simulation of the RTL |
