@@ -82,7 +82,7 @@ The findings are listed in the following table.
 | DR-9  | low      | The request synchronizer was placed  | The request synchronizer is in   | Scan shift simulation of     | scan shift  |
 |       |          | in cfg_clk. Built that way, the      | core_clk and on a core_clk       | every chain (runs record,    | passed,     |
 |       |          | cfg_clk chain would hold core_clk    | chain. Only the rg port          | run 07), sign-off crossings  | crossings   |
-|       |          | flops, or the request would reach    | registers and the acknowledge    | check                        | planned     |
+|       |          | flops, or the request would reach    | registers and the acknowledge    | check (run 16)               | passed      |
 |       |          | the bank unsynchronized.             | synchronizer are in cfg_clk.     |                              |             |
 +-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
 | DR-10 | low      | The area took 0.076 um2 per logic    | The estimate is raised to about  | Runs record, run 01 (first   | done        |
