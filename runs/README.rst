@@ -44,6 +44,8 @@ Run  Stage reached                WNS (ps)           TNS (ps)   Hold (ps)  Overf
 2. State
 ========
 
-Run 16 is the whole sign-off of the 870 MHz base at commit 3be9453, which passed every check. The RTL was
+Run 16 is the whole sign-off of the 870 MHz base at commit 3be9453, which passed every check. The whole run
+was repeated on commit d356d53, after the bench's last cases, the power workload setting and the view target
+had landed, and again gave SIGNOFF PASS, with every recorded figure within 2% of run 16's (record check). The RTL was
 frozen at commit a53fcbf, the last RTL change, which run 14's crossing check called for. The 909 MHz ECO
 database is recorded in run 17.

@@ -37,7 +37,7 @@ on the SRAMs' typical-only views (paths through the macros, power and IR drop) a
 
 ## Status
 
-Closed: the 870 MHz base gives SIGNOFF PASS on every check (run 16). The RTL is frozen at commit a53fcbf;
+Closed: the 870 MHz base gives SIGNOFF PASS on every check (run 16, repeated on commit d356d53). The RTL is frozen at commit a53fcbf;
 later commits change the testbench, the power grid and documents only. The specification, the ordering
 models (`make model`), the testbench with eleven runs, constraints for the func and shift modes, and a flow
 from RTL to GDS that takes about four minutes on 8 threads are in place, with the project's own checks of the
