@@ -47,7 +47,8 @@
       "+test=reset_traffic",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=ordering_cases"
     ]
   },
   "spec": "doc/spec.rst",

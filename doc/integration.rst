@@ -66,16 +66,24 @@ the op's optag on cm_tag, at most one commit per cycle with no ready.
 
 The LSU takes groups on two equal lanes and must keep to the rules below.
 
-- Credits. The LSU must have room for 4 groups per lane. It returns one credit for each group that it has
-  taken, at most one per cycle and lane, on ls_issN_credit, and never more than it has taken. A returned
-  credit can be used at the earliest two cycles later, so a lane stays busy in every cycle only if each
-  credit returns within two cycles of its group.
+- Credits. The LSU must have room for 4 groups per lane in its issue queue. It returns one credit for each
+  group that it has taken, at most one per cycle and lane, on ls_issN_credit, and never more than it has
+  taken. A credit must return when its group leaves the issue queue and must never wait for a commit or for
+  staging space, because a reissue that an older commit waits for needs a lane credit. A returned credit can
+  be used at the earliest two cycles later, so a lane stays busy in every cycle only if each credit returns
+  within two cycles of its group.
+- Staging. The LSU must have room to stage 64 groups of stores and releases. It returns one staging credit
+  for each such group once the group is visible, at most two per cycle on ls_stage_credit, and never more
+  than it has taken.
 - Completion. The LSU completes each issue of a group, first issue and reissue alike, exactly once, with the
   group's tag, in any order and on either lane. A completion must not wait for ls_hold to fall or for a
   commit, because both wait for completions.
 - Store visibility. Issuing a store or release only stages its groups in the LSU. The LSU makes their data
   visible only after the op's commit appears on ``cm_*``, with the op's entry on cm_entry. The ``cm_*``
-  ports must therefore be routed to the LSU as well as to vector issue.
+  ports must therefore be routed to the LSU as well as to vector issue. Once every group of a committed
+  store or release is visible to other cores, the LSU reports it once on ls_visible_valid with its domain,
+  at most one report per cycle. The VMOU holds every later fence and release of that domain until the
+  report, so a late report only delays them.
 - Domain hold. ls_hold[d] is high while domain d is held at a fence or acquire. No group of a younger op of
   d is issued while it is high. The LSU may use it to give the outstanding groups of d precedence, but it
   must complete them regardless.

@@ -31,53 +31,56 @@ outside the block, as a share of the period of the port's clock, counted from th
 registers. Inputs are driven by BUFx2_ASAP7_75t_R and outputs carry 5 fF. The budgets in ps are given in VMOU
 Block Specification, section 7.3.
 
-=====  ==============  ===  =====  ========  ============  ===============================================================
-Edge   Port            Dir  Width  Clock     Budget        Meaning
-=====  ==============  ===  =====  ========  ============  ===============================================================
-North  sn_inv0_valid   in   1      core_clk  65%           Invalidation on lane 0
-North  sn_inv1_valid   in   1      core_clk  65%           Invalidation on lane 1
-North  sn_inv0_line    in   34     core_clk  65%           Line address on lane 0 (physical address bits 39:6)
-North  sn_inv1_line    in   34     core_clk  65%           Line address on lane 1
-North  sn_ack          out  2      core_clk  65%           Acknowledge per lane, 4 cycles after the invalidation
-North  sn_hit          out  2      core_clk  65%           With sn_ack, the invalidation hit a markable entry
-West   vi_valid        in   1      core_clk  40%           Op offered by vector issue
-West   vi_op           in   160    core_clk  40%           Op (section 3)
-West   vi_ready        out  1      core_clk  40%           Intake can take an op in this cycle
-West   cm_valid        out  1      core_clk  50%           One op commits
-West   cm_entry        out  6      core_clk  50%           Entry of the committed op
-West   cm_tag          out  23     core_clk  50%           optag of the committed op, unchanged
-West   cm_kind         out  3      core_clk  50%           Kind field of the committed op
-South  ls_iss0_valid   out  1      core_clk  45%           Group issued on lane 0
-South  ls_iss1_valid   out  1      core_clk  45%           Group issued on lane 1
-South  ls_iss0_record  out  64     core_clk  45%           Record of the group on lane 0 (section 4)
-South  ls_iss1_record  out  64     core_clk  45%           Record of the group on lane 1
-South  ls_iss0_tag     out  12     core_clk  45%           Tag of the group on lane 0 (section 4)
-South  ls_iss1_tag     out  12     core_clk  45%           Tag of the group on lane 1
-South  ls_iss0_replay  out  1      core_clk  45%           The group on lane 0 is reissued by a replay
-South  ls_iss1_replay  out  1      core_clk  45%           The group on lane 1 is reissued by a replay
-South  ls_iss0_credit  in   1      core_clk  45%           One credit returned to lane 0
-South  ls_iss1_credit  in   1      core_clk  45%           One credit returned to lane 1
-South  ls_cpl0_valid   in   1      core_clk  45%           Completion on lane 0
-South  ls_cpl1_valid   in   1      core_clk  45%           Completion on lane 1
-South  ls_cpl0_tag     in   12     core_clk  45%           Tag of the group completed on lane 0
-South  ls_cpl1_tag     in   12     core_clk  45%           Tag of the group completed on lane 1
-South  ls_rpl_valid    out  1      core_clk  45%           A marked entry starts its replay
-South  ls_rpl_entry    out  6      core_clk  45%           Entry that replays
-South  ls_hold         out  8      core_clk  45%           Domain d is held at a barrier, bit d
-East   rg_req          in   1      cfg_clk   50%           Register request, a level
-East   rg_write        in   1      cfg_clk   50%           1 for a write, 0 for a read
-East   rg_addr         in   8      cfg_clk   50%           Register word index
-East   rg_wdata        in   32     cfg_clk   50%           Write data
-East   rg_ack          out  1      cfg_clk   50%           Register acknowledge, a level
-East   rg_rdata        out  32     cfg_clk   50%           Read data, valid while rg_ack is high after a read
-East   core_clk        in   1                              Core clock, 870 MHz or 909 MHz
-East   cfg_clk         in   1                              Register port clock, 200 MHz, asynchronous
-East   core_rst_n      in   1                              Reset of core_clk's domain, active low, asserted asynchronously
-East   cfg_rst_n       in   1                              Reset of cfg_clk's domain, active low, asserted asynchronously
-East   scan_en         in   1      both      50% in shift  Scan shift enable, also the test enable of every clock gate
-East   scan_in         in   9      both      50% in shift  Chain inputs, [7:0] on core_clk and [8] on cfg_clk
-East   scan_out        out  9      both      50% in shift  Chain outputs, [7:0] on core_clk and [8] on cfg_clk
-=====  ==============  ===  =====  ========  ============  ===============================================================
+=====  =================  ===  =====  ========  ============  ===============================================================
+Edge   Port               Dir  Width  Clock     Budget        Meaning
+=====  =================  ===  =====  ========  ============  ===============================================================
+North  sn_inv0_valid      in   1      core_clk  65%           Invalidation on lane 0
+North  sn_inv1_valid      in   1      core_clk  65%           Invalidation on lane 1
+North  sn_inv0_line       in   34     core_clk  65%           Line address on lane 0 (physical address bits 39:6)
+North  sn_inv1_line       in   34     core_clk  65%           Line address on lane 1
+North  sn_ack             out  2      core_clk  65%           Acknowledge per lane, 4 cycles after the invalidation
+North  sn_hit             out  2      core_clk  65%           With sn_ack, the invalidation hit a markable entry
+West   vi_valid           in   1      core_clk  40%           Op offered by vector issue
+West   vi_op              in   160    core_clk  40%           Op (section 3)
+West   vi_ready           out  1      core_clk  40%           Intake can take an op in this cycle
+West   cm_valid           out  1      core_clk  50%           One op commits
+West   cm_entry           out  6      core_clk  50%           Entry of the committed op
+West   cm_tag             out  23     core_clk  50%           optag of the committed op, unchanged
+West   cm_kind            out  3      core_clk  50%           Kind field of the committed op
+South  ls_iss0_valid      out  1      core_clk  45%           Group issued on lane 0
+South  ls_iss1_valid      out  1      core_clk  45%           Group issued on lane 1
+South  ls_iss0_record     out  64     core_clk  45%           Record of the group on lane 0 (section 4)
+South  ls_iss1_record     out  64     core_clk  45%           Record of the group on lane 1
+South  ls_iss0_tag        out  12     core_clk  45%           Tag of the group on lane 0 (section 4)
+South  ls_iss1_tag        out  12     core_clk  45%           Tag of the group on lane 1
+South  ls_iss0_replay     out  1      core_clk  45%           The group on lane 0 is reissued by a replay
+South  ls_iss1_replay     out  1      core_clk  45%           The group on lane 1 is reissued by a replay
+South  ls_iss0_credit     in   1      core_clk  45%           One credit returned to lane 0
+South  ls_iss1_credit     in   1      core_clk  45%           One credit returned to lane 1
+South  ls_stage_credit    in   2      core_clk  45%           Staging credits returned, one for each bit that is high
+South  ls_cpl0_valid      in   1      core_clk  45%           Completion on lane 0
+South  ls_cpl1_valid      in   1      core_clk  45%           Completion on lane 1
+South  ls_cpl0_tag        in   12     core_clk  45%           Tag of the group completed on lane 0
+South  ls_cpl1_tag        in   12     core_clk  45%           Tag of the group completed on lane 1
+South  ls_visible_valid   in   1      core_clk  45%           One committed store or release has become visible
+South  ls_visible_domain  in   3      core_clk  45%           Domain of that store or release
+South  ls_rpl_valid       out  1      core_clk  45%           A marked entry starts its replay
+South  ls_rpl_entry       out  6      core_clk  45%           Entry that replays
+South  ls_hold            out  8      core_clk  45%           Domain d is held at a barrier, bit d
+East   rg_req             in   1      cfg_clk   50%           Register request, a level
+East   rg_write           in   1      cfg_clk   50%           1 for a write, 0 for a read
+East   rg_addr            in   8      cfg_clk   50%           Register word index
+East   rg_wdata           in   32     cfg_clk   50%           Write data
+East   rg_ack             out  1      cfg_clk   50%           Register acknowledge, a level
+East   rg_rdata           out  32     cfg_clk   50%           Read data, valid while rg_ack is high after a read
+East   core_clk           in   1                              Core clock, 870 MHz or 909 MHz
+East   cfg_clk            in   1                              Register port clock, 200 MHz, asynchronous
+East   core_rst_n         in   1                              Reset of core_clk's domain, active low, asserted asynchronously
+East   cfg_rst_n          in   1                              Reset of cfg_clk's domain, active low, asserted asynchronously
+East   scan_en            in   1      both      50% in shift  Scan shift enable, also the test enable of every clock gate
+East   scan_in            in   9      both      50% in shift  Chain inputs, [7:0] on core_clk and [8] on cfg_clk
+East   scan_out           out  9      both      50% in shift  Chain outputs, [7:0] on core_clk and [8] on cfg_clk
+=====  =================  ===  =====  ========  ============  ===============================================================
 
 The ``sn_*`` ports keep their 65% budget in shift mode. The other core_clk and cfg_clk ports are timed in func
 mode only.
@@ -226,6 +229,16 @@ following table.
   Two groups of one op are issued together, the lower group index on lane 0, when both lanes hold a credit.
 - Groups of different ops are never issued in the same cycle, so an op with an odd number of groups issues
   its last group alone.
+- The lane credits stand for the LSU's issue queue. The LSU returns a lane credit when the group leaves that
+  queue, and never waits for a commit or for staging space to do so.
+- Each group of a store or release also takes one staging credit. The staging count is 64 after reset. Each
+  bit of ls_stage_credit that is high returns one staging credit, so up to two return per cycle, and the
+  count never exceeds 64, so a return at 64 is dropped. A staging credit returned in cycle t can carry a
+  group that appears at the pins in cycle t+3.
+- The staging credits of a store or release are taken for each pair of its groups (or a lone last group)
+  when the pair is loaded into the issue slots. A pair whose credits are not covered waits in address
+  generation. Loads, acquires and reissued groups take no staging credit, and reissued groups are loaded
+  into the slots past a store that waits for staging credits.
 
 6.4 Completion
 --------------
@@ -250,7 +263,14 @@ following table.
   its domain has committed and it has been released to address generation. A fence parked behind a barrier
   therefore never commits before that barrier lets it go.
 - cm_valid appears at the earliest 7 cycles after the last completion of the op.
-- The LSU makes the data of a store or release visible only after its commit appears on ``cm_*``.
+- The LSU makes the data of a store or release visible only after its commit appears on ``cm_*``, in any
+  order and at any time after it. It reports each committed store and release exactly once, when every group
+  of it is visible, with ls_visible_valid high and its domain on ls_visible_domain, at most one report per
+  cycle and never before the cm_valid of that op.
+- Each domain counts the stores and releases that it has committed and that have not yet been reported
+  visible. A fence or release commits only while the count of its domain is zero, so a release becomes
+  visible after every older store and release of its domain, and a load younger than a fence commits only
+  after every store older than the fence is visible. Loads, stores and acquires do not wait for the count.
 
 6.6 Replay
 ----------
@@ -295,6 +315,9 @@ hold_release_cycles        draining completion at the pins  ls_hold[d] low at th
 Entry free                 cm_valid                         entry can be allocated      1
 Intake after a full block  cm_valid that frees an entry     vi_ready high               2
 Credit reuse               ls_issN_credit                   group using that credit     2 earliest
+Staging credit reuse       ls_stage_credit                  group using that credit     3 earliest
+Visibility report          ls_visible_valid                 cm_valid of a waiting       7 earliest
+                                                            fence or release
 Hold rise                  barrier released                 ls_hold[d] high             2
 Replay reissue             ls_rpl_valid                     first reissued group        2 earliest
 Commit                     last completion of the op        cm_valid                    7 earliest
@@ -325,8 +348,9 @@ registers are listed in the following table, with reset values for ENTRIES = 64.
 +==============+==================+========+=============+==========================================================+
 | 0x00         | ID               | RO     | 0x564D_4F55 | Fixed value                                              |
 +--------------+------------------+--------+-------------+----------------------------------------------------------+
-| 0x01         | CONFIG           | RO     | 0x0004_2840 | [6:0] ENTRIES, [11:8] domains (8), [15:12] lanes (2),    |
-|              |                  |        |             | [19:16] credits per lane (4), other bits 0               |
+| 0x01         | CONFIG           | RO     | 0x0404_2840 | [6:0] ENTRIES, [11:8] domains (8), [15:12] lanes (2),    |
+|              |                  |        |             | [19:16] credits per lane (4), [27:20] staging credits    |
+|              |                  |        |             | (64), other bits 0                                       |
 +--------------+------------------+--------+-------------+----------------------------------------------------------+
 | 0x02         | CTRL             | RW     | 0           | [0] intake_stop holds vi_ready low while 1. Ops already  |
 |              |                  |        |             | accepted complete normally. Other bits read 0            |
@@ -335,7 +359,8 @@ registers are listed in the following table, with reset values for ENTRIES = 64.
 |              |                  |        |             | intake stage (the cycle after its handshake) to its      |
 |              |                  |        |             | cm_valid. [15:8] ls_hold per domain. [23:16] domains     |
 |              |                  |        |             | with a parked op. [24] an entry is marked or a replay is |
-|              |                  |        |             | in progress. Other bits 0                                |
+|              |                  |        |             | in progress. [25] a committed store or release has not   |
+|              |                  |        |             | yet been reported visible. Other bits 0                  |
 +--------------+------------------+--------+-------------+----------------------------------------------------------+
 | 0x04         | ALLOC_COUNT      | RW     | 0           | Ops accepted at intake                                   |
 +--------------+------------------+--------+-------------+----------------------------------------------------------+
@@ -394,8 +419,8 @@ given in the following table.
 
 The inputs in reset are handled as follows.
 
-- While core_clk's domain is in reset, no op is accepted, invalidations, credit returns and completions are
-  dropped, and invalidations already in the snoop pipeline get no acknowledge. A register request waits and
+- While core_clk's domain is in reset, no op is accepted, invalidations, credit returns, completions and
+  visibility reports are dropped, and invalidations already in the snoop pipeline get no acknowledge. A register request waits and
   is served after the reset ends. A write whose bank update came before the reset is lost with the reset of
   the bank.
 - While cfg_clk's domain is in reset, rg_req is ignored. A handshake in progress is abandoned on the cfg
@@ -406,7 +431,8 @@ The logic behind a port leaves reset two or three edges of its clock after the r
 when the synchronizer takes the rise. Inputs sampled at the first two rising edges after the rise are dropped,
 and inputs are taken from the fourth edge at the latest. vi_ready can be high at the earliest in the cycle
 after the first edge at which inputs are taken. After a reset of core_clk's domain, every entry is free, every
-count is zero, each lane holds 4 credits, and CTRL and the counters hold their reset values.
+count is zero, each lane holds 4 credits, the staging count is 64, and CTRL and the counters hold their reset
+values.
 
 9. Requests that meet
 =====================
@@ -515,6 +541,24 @@ states that the order is free.
 | one cycle                                |                                                                    |
 +------------------------------------------+--------------------------------------------------------------------+
 | Credit return with the count at 4        | The return is dropped.                                             |
++------------------------------------------+--------------------------------------------------------------------+
+| Staging credit return with the staging   | The return is dropped. With both bits of ls_stage_credit high at   |
+| count at 63 or 64                        | 63, the count becomes 64.                                          |
++------------------------------------------+--------------------------------------------------------------------+
+| Staging credits taken and returned in    | Both are counted.                                                  |
+| one cycle                                |                                                                    |
++------------------------------------------+--------------------------------------------------------------------+
+| Store or release waiting for staging     | The reissued groups are loaded into the issue slots first. The     |
+| credits, and a replay ready to reissue   | store keeps waiting, and younger ops wait behind it in address     |
+|                                          | generation.                                                        |
++------------------------------------------+--------------------------------------------------------------------+
+| Fence or release at the head of its      | The fence or release does not commit. If K4 finds it waiting, the  |
+| domain while a committed store or        | commit is cancelled as for a marked entry, and it is selected      |
+| release of that domain is not yet        | again once the count of its domain is zero.                        |
+| reported visible                         |                                                                    |
++------------------------------------------+--------------------------------------------------------------------+
+| Commit of a store and visibility report  | Both are counted, so the count of that domain is unchanged.        |
+| of the same domain in one cycle          |                                                                    |
 +------------------------------------------+--------------------------------------------------------------------+
 | Lane that carries a group, and lane that | Free, because the lanes are equal for completions.                 |
 | completes it                             |                                                                    |

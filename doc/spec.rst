@@ -33,6 +33,7 @@ In-flight entries    64 (ENTRIES, legal from 48 to 64)
 Ordering domains     8
 Groups per op        1 to 8, none for a fence
 LSU lanes            2, with 4 issue credits each
+Staging credits      64 groups of stores and releases
 Intake rate          1 op per cycle
 Completion rate      2 groups per cycle
 Invalidation rate    2 lookups per cycle
@@ -83,7 +84,9 @@ until the older groups of its domain have completed.
 
 The LSU returns up to two group completions per cycle, which set the done bits of their groups. An op commits
 when its groups are done and every older op of its domain has committed. Commits leave in intake order within
-each domain, at most one per cycle, and each commit frees its entry.
+each domain, at most one per cycle, and each commit frees its entry. The LSU makes a committed store or
+release visible later and reports it, and a fence or release commits only once every store and release that
+its domain committed before it has been reported visible.
 
 2.5 Replay
 ----------
@@ -305,8 +308,22 @@ inputs.
 - A load, store, acquire or release commits once all its groups have completed, after any replay, and every
   older op of its domain has committed. A fence, or an op of a reserved kind, commits once every older op of
   its domain has committed and it has been released to address generation, so a parked fence never commits.
-- Issuing the groups of a store only stages them in the LSU. The LSU makes a store or release visible only
-  after its commit appears on the commit interface, which is routed to the LSU as well as to vector issue.
+- Issuing the groups of a store or release only stages them in the LSU, so their completion does not make
+  them visible. The LSU makes a store or release visible only after its commit appears on the commit
+  interface, which is routed to the LSU as well as to vector issue. It may take any time and any order to do
+  so, and it reports each one once, with its domain, on ls_visible_valid.
+- Each domain counts its committed stores and releases that have not yet been reported visible. A fence or
+  release commits only while the count of its domain is zero. The count is part of the readiness of a fence
+  or release, and K4 checks it again, because a store of the same domain that was selected one cycle earlier
+  is counted only when its own commit becomes final. A fence or release that K4 finds waiting is cancelled as
+  a marked entry is, and is selected again later. Loads, stores and acquires never wait for the count. A
+  report at the pins in cycle t lets a waiting fence or release be selected in cycle t+3, so its cm_valid
+  appears 7 cycles after the report at the earliest. The count is 7 bits wide and never exceeds 64, because
+  every store or release in it holds at least one staging credit.
+- A release therefore becomes visible only after every older store and release of its domain. A load younger
+  than a fence may issue as soon as the hold falls, but it commits only after the fence, so it stays in the
+  range CAM until every store older than the fence is visible. A store of another core that becomes visible
+  in that time invalidates the line first and replays the load.
 - Commit waits for every replay of an older entry, so a replay cannot move an older read after a younger
   store becomes visible. Younger loads may issue as soon as the hold falls, because the range CAM replays
   them if they are hit before they commit.
@@ -321,6 +338,18 @@ inputs.
   credit and lane 1 otherwise. Two groups leave together only when both lanes hold a credit.
 - Reissued groups take the issue slots ahead of the groups of a new op. Groups of different ops are never
   issued in the same cycle, so an op with an odd number of groups leaves lane 1 empty on its last group.
+- The lane credits stand for the entries of the LSU's issue queue. The LSU returns them as groups leave that
+  queue and never waits for a commit to do so, so a reissue always gets a lane credit in time.
+- Each group of a store or release also takes one staging credit, for its place in the LSU until it is
+  visible. The staging count is 64 after reset, the LSU returns up to two credits per cycle on
+  ls_stage_credit, and the count never exceeds 64. The staging credits of a pair of groups are taken when the
+  pair is loaded into the issue slots, so a store or release whose next pair is not covered waits in address
+  generation, ahead of the slots. A staging credit returned at the pins is registered and can be taken in
+  the next cycle, so a group that uses it can reach the pins 3 cycles after the return. Loads, acquires and
+  reissued groups need no staging credit, and a replay takes the free slots past a waiting store.
+- A staged store leaves the LSU only after its commit, which can wait for the replay of an older load. With
+  one kind of credit, staged stores could hold every lane credit and stop that replay, and the block would
+  deadlock. The two kinds of credit keep the replay free of the staged stores.
 
 5. Memories
 ===========
@@ -390,9 +419,9 @@ transfer therefore completes at or after the assertion, and no core output shows
 domain is in reset. No port accepts a transfer while the logic behind it is in reset.
 
 A reset of core_clk's domain alone stops the core. vi_ready is low, no group is issued, no op commits, ls_hold
-is 0, sn_ack, sn_hit and ls_rpl_valid are low, and invalidations and completions are dropped. When the reset
-ends, every entry is free, every count is zero, each lane holds 4 credits, and CTRL and the counters are at
-their reset values. The LSU must be reset together with this domain, because it loses its outstanding groups.
+is 0, sn_ack, sn_hit and ls_rpl_valid are low, and invalidations, completions, credit returns and visibility
+reports are dropped. When the reset ends, every entry is free, every count is zero, each lane holds 4
+credits, the staging count is 64, and CTRL and the counters are at their reset values. The LSU must be reset together with this domain, because it loses its outstanding groups.
 The core side's request synchronizer, acknowledge and read-data registers are reset by cfg_rst_n, synchronized
 into core_clk, and not by core_rst_n. A register handshake in progress therefore completes. A write whose bank
 update came before the reset is lost with the reset of the bank, and a request made during the reset is served
@@ -585,9 +614,9 @@ Edge   Ports                           Pins  Edge length (um)  Mean pitch (um)
 =====  ==============================  ====  ================  ===============
 North  ``sn_*``                        74    178.04            2.41
 West   ``vi_*``, ``cm_*``              195   105.57            0.54
-South  ``ls_*``                        199   178.04            0.89
+South  ``ls_*``                        205   178.04            0.87
 East   ``rg_*``, clocks, resets, scan  98    105.57            1.08
-Total                                  566
+Total                                  572
 =====  ==============================  ====  ================  ===============
 
 The west pins lie above the macro columns of the south-west corner and their pin channels, from 62 um up.
@@ -924,4 +953,12 @@ Each is listed with the section that holds it.
 +------+----------------------------------------------------------------------------+--------------------------+
 | 27   | The planned size is corrected to the first synthesis and placement, and    | 8                        |
 |      | the design is not padded toward the size first planned.                    |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 28   | A fence or release commits only while no store or release that its domain  | 4.4, VMOU Interface, 6.5 |
+|      | committed before it is still waiting to be reported visible. K4 checks the |                          |
+|      | count again and cancels a fence or release that must wait.                 |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 29   | Each store or release group takes one of 64 staging credits when its pair  | 4.5, VMOU Interface, 6.3 |
+|      | is loaded into the issue slots. Loads, acquires and reissued groups take   |                          |
+|      | none, and the LSU returns lane credits without waiting for a commit.       |                          |
 +------+----------------------------------------------------------------------------+--------------------------+

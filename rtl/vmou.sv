@@ -44,10 +44,13 @@ module vmou
   output logic         ls_iss1_replay,
   input  logic         ls_iss0_credit,
   input  logic         ls_iss1_credit,
+  input  logic [1:0]   ls_stage_credit,
   input  logic         ls_cpl0_valid,
   input  logic         ls_cpl1_valid,
   input  logic [11:0]  ls_cpl0_tag,
   input  logic [11:0]  ls_cpl1_tag,
+  input  logic         ls_visible_valid,
+  input  logic [2:0]   ls_visible_domain,
   output logic         ls_rpl_valid,
   output logic [5:0]   ls_rpl_entry,
   output logic [7:0]   ls_hold,
@@ -135,6 +138,7 @@ module vmou
   logic [5:0]           free_entry;
   logic                 cm_valid_q;
   logic [5:0]           cm_entry_q;
+  logic [DOMAINS-1:0]   store_pending;
 
   logic [DOMAINS-1:0]   hold_q;
   logic [DOMAINS-1:0]   block_q;
@@ -289,6 +293,7 @@ module vmou
     .replay_entry   (replay_entry),
     .free_valid     (free_valid),
     .free_entry     (free_entry),
+    .store_pending  (store_pending),
     .entry_markable (entry_markable),
     .commit_ready   (commit_ready),
     .replay_ready   (replay_ready),
@@ -390,6 +395,7 @@ module vmou
     .core_clk           (core_clk),
     .rst                (rst),
     .scan_en            (scan_en),
+    .ls_stage_credit    (ls_stage_credit),
     .push0_valid        (push0_valid),
     .push0_entry        (push0_entry),
     .push1_valid        (push1_valid),
@@ -456,36 +462,40 @@ module vmou
   vmou_commit #(
     .ENTRIES (ENTRIES)
   ) u_commit (
-    .core_clk       (core_clk),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .ls_cpl0_valid  (ls_cpl0_valid),
-    .ls_cpl0_tag    (ls_cpl0_tag),
-    .ls_cpl1_valid  (ls_cpl1_valid),
-    .ls_cpl1_tag    (ls_cpl1_tag),
-    .cpl0_valid_q   (cpl0_valid_q),
-    .cpl0_group_q   (cpl0_group_q),
-    .cpl1_valid_q   (cpl1_valid_q),
-    .cpl1_group_q   (cpl1_group_q),
-    .sub0           (sub0),
-    .sub1           (sub1),
-    .commit_ready   (commit_ready),
-    .mark           (mark),
-    .entry_markable (entry_markable),
-    .s3_hit0        (lane0_hit),
-    .s3_hit1        (lane1_hit),
-    .next_flat      (next_flat),
-    .has_next       (has_next),
-    .alloc_valid    (i2_valid),
-    .alloc_entry    (i2_entry),
-    .alloc_domain   (i2_domain),
-    .alloc_meta     (i2_meta),
-    .free_valid     (free_valid),
-    .free_entry     (free_entry),
-    .cm_valid_q     (cm_valid_q),
-    .cm_entry_q     (cm_entry_q),
-    .cm_tag_q       (cm_tag),
-    .cm_kind_q      (cm_kind)
+    .core_clk          (core_clk),
+    .rst               (rst),
+    .scan_en           (scan_en),
+    .ls_cpl0_valid     (ls_cpl0_valid),
+    .ls_cpl0_tag       (ls_cpl0_tag),
+    .ls_cpl1_valid     (ls_cpl1_valid),
+    .ls_cpl1_tag       (ls_cpl1_tag),
+    .ls_visible_valid  (ls_visible_valid),
+    .ls_visible_domain (ls_visible_domain),
+    .cpl0_valid_q      (cpl0_valid_q),
+    .cpl0_group_q      (cpl0_group_q),
+    .cpl1_valid_q      (cpl1_valid_q),
+    .cpl1_group_q      (cpl1_group_q),
+    .sub0              (sub0),
+    .sub1              (sub1),
+    .commit_ready      (commit_ready),
+    .mark              (mark),
+    .entry_markable    (entry_markable),
+    .s3_hit0           (lane0_hit),
+    .s3_hit1           (lane1_hit),
+    .next_flat         (next_flat),
+    .has_next          (has_next),
+    .kind_flat         (kind_flat),
+    .alloc_valid       (i2_valid),
+    .alloc_entry       (i2_entry),
+    .alloc_domain      (i2_domain),
+    .alloc_meta        (i2_meta),
+    .free_valid        (free_valid),
+    .free_entry        (free_entry),
+    .store_pending     (store_pending),
+    .cm_valid_q        (cm_valid_q),
+    .cm_entry_q        (cm_entry_q),
+    .cm_tag_q          (cm_tag),
+    .cm_kind_q         (cm_kind)
   );
 
   // ---------------------------------------------------------------------------
@@ -543,6 +553,7 @@ module vmou
     .stat_hold           (hold_q),
     .stat_parked         (stat_parked),
     .stat_replay_pending (mark_pending | replay_busy),
+    .stat_store_pending  (|store_pending),
     .stat_domain_count   (count_flat),
     .ctrl_intake_stop    (ctrl_intake_stop)
   );

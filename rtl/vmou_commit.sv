@@ -18,6 +18,10 @@ module vmou_commit
   input  logic                   ls_cpl1_valid,
   input  logic [11:0]            ls_cpl1_tag,
 
+  // visibility reports from the LSU
+  input  logic                   ls_visible_valid,
+  input  logic [2:0]             ls_visible_domain,
+
   // C1
   output logic                   cpl0_valid_q,
   output logic [8:0]             cpl0_group_q,
@@ -34,6 +38,7 @@ module vmou_commit
   input  logic [ENTRIES-1:0]     s3_hit1,
   input  logic [6*ENTRIES-1:0]   next_flat,
   input  logic [ENTRIES-1:0]     has_next,
+  input  logic [3*ENTRIES-1:0]   kind_flat,
 
   // allocation from I2
   input  logic                   alloc_valid,
@@ -44,6 +49,9 @@ module vmou_commit
   // K4
   output logic                   free_valid,
   output logic [5:0]             free_entry,
+
+  // domains with a committed store or release not yet visible
+  output logic [DOMAINS-1:0]     store_pending,
 
   output logic                   cm_valid_q,
   output logic [5:0]             cm_entry_q,
@@ -89,8 +97,9 @@ module vmou_commit
   // Each domain keeps its oldest unselected entry and that entry's readiness
   // as of the last cycle. The link behind every head and the readiness of the
   // entry it leads to are looked up in parallel, so a domain can commit in
-  // consecutive cycles. A readiness one cycle old is safe: an entry only stops
-  // being ready by a mark, which K4 checks again.
+  // consecutive cycles. A readiness one cycle old is safe: only a mark, or for
+  // a fence or release a store of its domain committing, takes it back, and
+  // K4 checks both again.
   logic [5:0]         head [DOMAINS];
   logic [DOMAINS-1:0] head_valid;
   logic [DOMAINS-1:0] head_ready_q;
@@ -162,6 +171,8 @@ module vmou_commit
   logic       k4_valid;
   logic [2:0] k4_domain;
   logic [5:0] k4_entry;
+  logic       k4_store;
+  logic       k4_visible_wait;
 
   // K4 sees the marks of every invalidation up to the selection cycle minus one
   // and the S3 hits of the one that arrived in the selection cycle.
@@ -172,8 +183,10 @@ module vmou_commit
   logic [DOMAINS-1:0] drop_domain;
   logic [DOMAINS-1:0] append;
 
+  // A fence or release is also cancelled while a store of its domain is not
+  // yet visible, a flag prepared in K3.
   assign cancel_vector = mark | ((s3_hit0 | s3_hit1) & entry_markable);
-  assign k4_cancel     = cancel_vector[k4_entry];
+  assign k4_cancel     = cancel_vector[k4_entry] | k4_visible_wait;
   assign drop          = k4_valid & k4_cancel;
   assign commit        = k4_valid & ~k4_cancel;
 
@@ -242,6 +255,94 @@ module vmou_commit
         head[d] <= alloc_entry;
       end
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stores not yet visible
+  // ---------------------------------------------------------------------------
+  // Each domain counts its committed stores and releases until the LSU
+  // reports them visible. A commit reaches the count from K5, one cycle after
+  // K4, so that the late cancel drives only one flop here. K5 is read
+  // together with the count, which therefore behaves as if raised at K4.
+  logic               visible_valid_q;
+  logic [2:0]         visible_domain_q;
+  logic               k5_valid;
+  logic [2:0]         k5_domain;
+  logic [6:0]         pending_count [DOMAINS];
+  logic [DOMAINS-1:0] pending_nonzero;
+  logic [DOMAINS-1:0] pending_next;
+  logic [DOMAINS-1:0] pending_add;
+  logic [DOMAINS-1:0] pending_sub;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      visible_valid_q <= 1'b0;
+      k5_valid        <= 1'b0;
+    end else begin
+      visible_valid_q <= ls_visible_valid;
+      k5_valid        <= commit & k4_store;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    visible_domain_q <= ls_visible_domain;
+    k5_domain        <= k4_domain;
+  end
+
+  always_comb begin
+    for (int d = 0; d < DOMAINS; d++) begin
+      pending_add[d] = k5_valid & (k5_domain == 3'(d));
+      pending_sub[d] = visible_valid_q & (visible_domain_q == 3'(d));
+      if (pending_add[d] && !pending_sub[d]) begin
+        pending_next[d] = 1'b1;
+      end else if (pending_sub[d] && !pending_add[d]) begin
+        pending_next[d] = pending_count[d][6:1] != 6'd0;
+      end else begin
+        pending_next[d] = pending_nonzero[d];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      pending_nonzero <= '0;
+      for (int d = 0; d < DOMAINS; d++) begin
+        pending_count[d] <= '0;
+      end
+    end else begin
+      pending_nonzero <= pending_next;
+      for (int d = 0; d < DOMAINS; d++) begin
+        if (pending_add[d] && !pending_sub[d]) begin
+          pending_count[d] <= pending_count[d] + 7'd1;
+        end else if (pending_sub[d] && !pending_add[d]) begin
+          pending_count[d] <= pending_count[d] - 7'd1;
+        end
+      end
+    end
+  end
+
+  assign store_pending = pending_nonzero | pending_add;
+
+  // ---------------------------------------------------------------------------
+  // K4 kind flags
+  // ---------------------------------------------------------------------------
+  // The kind is looked up in K2 from the entry table's flops, as the
+  // metadata read lands late in K4. A store of the same domain now in K4 is
+  // counted by the next cycle if it commits, and takes the op in K3 with it
+  // if it is cancelled.
+  logic [2:0] k2_kind;
+  logic       k3_store;
+  logic       k3_ordered;
+  logic       k3_behind_store;
+
+  assign k2_kind         = kind_flat[3*k2_entry +: 3];
+  assign k3_behind_store = k4_valid & k4_store & (k4_domain == k3_domain);
+
+  always_ff @(posedge core_clk) begin
+    k3_store        <= (k2_kind == KIND_STORE) | (k2_kind == KIND_RELEASE);
+    k3_ordered      <= (k2_kind == KIND_FENCE) | (k2_kind >= KIND_RELEASE);
+    k4_store        <= k3_store;
+    k4_visible_wait <= k3_ordered & (pending_next[k3_domain] | k3_behind_store);
   end
 
   // ---------------------------------------------------------------------------

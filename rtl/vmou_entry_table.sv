@@ -48,6 +48,7 @@ module vmou_entry_table
   // commit at K4
   input  logic                   free_valid,
   input  logic [5:0]             free_entry,
+  input  logic [DOMAINS-1:0]     store_pending,
 
   output logic [ENTRIES-1:0]     entry_markable,
   output logic [ENTRIES-1:0]     commit_ready,
@@ -254,15 +255,21 @@ module vmou_entry_table
   // ---------------------------------------------------------------------------
   logic [ENTRIES-1:0] all_done;
   logic [DOMAINS-1:0] domain_is [ENTRIES];
+  logic [ENTRIES-1:0] ordered;
+  logic [ENTRIES-1:0] visible_wait;
 
+  // A fence, release or reserved kind waits for the stores of its domain to
+  // become visible.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      all_done[e]     = &done[e];
-      commit_ready[e] = valid[e] & released[e] & all_done[e] & ~mark[e];
-      replay_ready[e] = valid[e] & mark[e] & all_done[e];
       for (int d = 0; d < DOMAINS; d++) begin
         domain_is[e][d] = domain[e] == 3'(d);
       end
+      all_done[e]     = &done[e];
+      ordered[e]      = (kind[e] == KIND_FENCE) | (kind[e] >= KIND_RELEASE);
+      visible_wait[e] = ordered[e] & |(domain_is[e] & store_pending);
+      commit_ready[e] = valid[e] & released[e] & all_done[e] & ~mark[e] & ~visible_wait[e];
+      replay_ready[e] = valid[e] & mark[e] & all_done[e];
     end
   end
 

@@ -8,9 +8,10 @@ package vmou_pkg;
   // ---------------------------------------------------------------------------
   // Sizes
   // ---------------------------------------------------------------------------
-  localparam int DOMAINS = 8;
-  localparam int GROUPS  = 8;
-  localparam int CREDITS = 4;
+  localparam int DOMAINS       = 8;
+  localparam int GROUPS        = 8;
+  localparam int CREDITS       = 4;
+  localparam int STAGE_CREDITS = 64;
 
   // ---------------------------------------------------------------------------
   // Op kinds (5 to 7 are reserved and behave as a fence)

@@ -25,6 +25,7 @@ module vmou_reg_port #(
   input  logic [7:0]  stat_hold,
   input  logic [7:0]  stat_parked,
   input  logic        stat_replay_pending,
+  input  logic        stat_store_pending,
   input  logic [79:0] stat_domain_count,
   output logic        ctrl_intake_stop
 );
@@ -175,6 +176,7 @@ module vmou_reg_port #(
     .stat_hold           (stat_hold),
     .stat_parked         (stat_parked),
     .stat_replay_pending (stat_replay_pending),
+    .stat_store_pending  (stat_store_pending),
     .stat_domain_count   (stat_domain_count),
     .ctrl_intake_stop    (ctrl_intake_stop)
   );

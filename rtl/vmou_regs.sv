@@ -20,6 +20,7 @@ module vmou_regs #(
   input  logic [7:0]  stat_hold,
   input  logic [7:0]  stat_parked,
   input  logic        stat_replay_pending,
+  input  logic        stat_store_pending,
   input  logic [79:0] stat_domain_count,
   output logic        ctrl_intake_stop
 );
@@ -36,7 +37,7 @@ module vmou_regs #(
   localparam logic [3:0]  IDX_DOMAIN_COUNT = 4'h8;
 
   localparam logic [31:0] ID_VALUE     = 32'h564D_4F55;
-  localparam logic [31:0] CONFIG_VALUE = {12'h000, 4'd4, 4'd2, 4'd8, 1'b0, 7'(ENTRIES)};
+  localparam logic [31:0] CONFIG_VALUE = {4'h0, 8'd64, 4'd4, 4'd2, 4'd8, 1'b0, 7'(ENTRIES)};
 
   logic        mapped;
   logic [3:0]  index;
@@ -127,7 +128,7 @@ module vmou_regs #(
         IDX_ID[2:0]:           rdata = ID_VALUE;
         IDX_CONFIG[2:0]:       rdata = CONFIG_VALUE;
         IDX_CTRL[2:0]:         rdata = {31'd0, ctrl_intake_stop};
-        IDX_STATUS[2:0]:       rdata = {7'd0, stat_replay_pending, stat_parked, stat_hold, 1'b0, stat_in_use};
+        IDX_STATUS[2:0]:       rdata = {6'd0, stat_store_pending, stat_replay_pending, stat_parked, stat_hold, 1'b0, stat_in_use};
         IDX_ALLOC_COUNT[2:0]:  rdata = alloc_count;
         IDX_COMMIT_COUNT[2:0]: rdata = commit_count;
         IDX_SNOOP_COUNT[2:0]:  rdata = snoop_count;

@@ -60,6 +60,9 @@ module reset_check_tb;
   logic         ls_cpl1_valid = 1'b0;
   logic [11:0]  ls_cpl0_tag = 'x;
   logic [11:0]  ls_cpl1_tag = 'x;
+  logic [1:0]   ls_stage_credit = 2'b00;
+  logic         ls_visible_valid = 1'b0;
+  logic [2:0]   ls_visible_domain = 'x;
   logic         ls_rpl_valid;
   logic [5:0]   ls_rpl_entry;
   logic [7:0]   ls_hold;
@@ -101,10 +104,13 @@ module reset_check_tb;
     .ls_iss1_replay (ls_iss1_replay),
     .ls_iss0_credit (ls_iss0_credit),
     .ls_iss1_credit (ls_iss1_credit),
+    .ls_stage_credit (ls_stage_credit),
     .ls_cpl0_valid  (ls_cpl0_valid),
     .ls_cpl1_valid  (ls_cpl1_valid),
     .ls_cpl0_tag    (ls_cpl0_tag),
     .ls_cpl1_tag    (ls_cpl1_tag),
+    .ls_visible_valid (ls_visible_valid),
+    .ls_visible_domain (ls_visible_domain),
     .ls_rpl_valid   (ls_rpl_valid),
     .ls_rpl_entry   (ls_rpl_entry),
     .ls_hold        (ls_hold),

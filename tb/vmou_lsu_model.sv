@@ -1,6 +1,6 @@
 // =============================================================================
 // vmou_lsu_model.sv
-// Load/store unit model: completions and credit returns
+// Load/store unit model: completions, credits, staging, visibility
 // =============================================================================
 
 `timescale 1ns/1ps
@@ -14,15 +14,25 @@ module vmou_lsu_model
 
   input  logic        ls_iss0_valid,
   input  logic [11:0] ls_iss0_tag,
+  input  logic [63:0] ls_iss0_record,
+  input  logic        ls_iss0_replay,
   input  logic        ls_iss1_valid,
   input  logic [11:0] ls_iss1_tag,
+  input  logic [63:0] ls_iss1_record,
+  input  logic        ls_iss1_replay,
+  input  logic        cm_valid,
+  input  logic [5:0]  cm_entry,
+  input  logic [2:0]  cm_kind,
 
   output logic        ls_iss0_credit,
   output logic        ls_iss1_credit,
+  output logic [1:0]  ls_stage_credit,
   output logic        ls_cpl0_valid,
   output logic [11:0] ls_cpl0_tag,
   output logic        ls_cpl1_valid,
-  output logic [11:0] ls_cpl1_tag
+  output logic [11:0] ls_cpl1_tag,
+  output logic        ls_visible_valid,
+  output logic [2:0]  ls_visible_domain
 );
 
   // ---------------------------------------------------------------------------
@@ -38,6 +48,12 @@ module vmou_lsu_model
   logic [63:0] hold_entry    = '0;
   logic [4095:0] hold_tag    = '0;
 
+  // cycles from cm_valid to the visibility report, at least 1
+  int          visible_min        = 1;
+  int          visible_max        = 4;
+  logic [63:0] visible_hold_entry = '0;
+  logic [1:0]  stage_force        = 2'b00;
+
   // ---------------------------------------------------------------------------
   // Outstanding groups and pending credit returns
   // ---------------------------------------------------------------------------
@@ -50,22 +66,58 @@ module vmou_lsu_model
   int          credit_due1 [$];
   int          completed_total = 0;
 
-  random_stream accept_rng = new(STREAM_LSU_ACCEPT);
-  random_stream drive_rng  = new(STREAM_LSU_DRIVE);
+  // ---------------------------------------------------------------------------
+  // Staged store and release groups, and committed ops waiting to be visible
+  // ---------------------------------------------------------------------------
+  logic [11:0] staged_tag       [STAGE_CREDITS];
+  bit          staged_committed [STAGE_CREDITS];
+  int          staged_count  = 0;
+  int          stage_used    = 0;
+  int          stage_peak    = 0;
+  int          stage_returns = 0;
+
+  typedef struct {
+    logic [2:0] domain;
+    logic [5:0] entry;
+    int         groups;
+    int         commit_cycle;
+    int         due;
+  } visible_job_t;
+
+  visible_job_t visible_jobs [$];
+
+  // report cycle of each store or release, by the cycle of its cm_valid
+  int           visible_at [int];
+  longint       reports = 0;
+
+  random_stream accept_rng  = new(STREAM_LSU_ACCEPT);
+  random_stream drive_rng   = new(STREAM_LSU_DRIVE);
+  random_stream visible_rng = new(STREAM_LSU_VISIBLE);
 
   initial begin
-    ls_iss0_credit = 1'b0;
-    ls_iss1_credit = 1'b0;
-    ls_cpl0_valid  = 1'b0;
-    ls_cpl1_valid  = 1'b0;
-    ls_cpl0_tag    = '0;
-    ls_cpl1_tag    = '0;
+    ls_iss0_credit    = 1'b0;
+    ls_iss1_credit    = 1'b0;
+    ls_stage_credit   = 2'b00;
+    ls_cpl0_valid     = 1'b0;
+    ls_cpl1_valid     = 1'b0;
+    ls_cpl0_tag       = '0;
+    ls_cpl1_tag       = '0;
+    ls_visible_valid  = 1'b0;
+    ls_visible_domain = '0;
   end
 
   function automatic int pick_latency();
     if (latency_max <= latency_min)
       return latency_min;
     return latency_min + int'(accept_rng.range(latency_max - latency_min));
+  endfunction
+
+  function automatic int pick_visible_delay();
+    int low;
+    low = visible_min < 1 ? 1 : visible_min;
+    if (visible_max <= low)
+      return low;
+    return low + int'(visible_rng.range(visible_max - low));
   endfunction
 
   function automatic bit slot_held(int slot);
@@ -80,6 +132,10 @@ module vmou_lsu_model
     slot_count = 0;
     credit_due0.delete();
     credit_due1.delete();
+    staged_count  = 0;
+    stage_used    = 0;
+    stage_returns = 0;
+    visible_jobs.delete();
   endfunction
 
   // groups still held back for one domain
@@ -95,19 +151,30 @@ module vmou_lsu_model
     return slot_count;
   endfunction
 
+  // staging space in use, counted until its credit has been returned
+  function automatic int staged();
+    return stage_used;
+  endfunction
+
+  function automatic int waiting_visible();
+    return visible_jobs.size();
+  endfunction
+
   // ---------------------------------------------------------------------------
-  // Accept issued groups
+  // Accept issued groups and commits
   // ---------------------------------------------------------------------------
   always @(posedge core_sample) begin
     if (core_rst_n !== 1'b1) begin
       flush();
     end else begin
-      if (ls_iss0_valid === 1'b1) accept(0, ls_iss0_tag);
-      if (ls_iss1_valid === 1'b1) accept(1, ls_iss1_tag);
+      if (ls_iss0_valid === 1'b1) accept(0, ls_iss0_tag, ls_iss0_record, ls_iss0_replay);
+      if (ls_iss1_valid === 1'b1) accept(1, ls_iss1_tag, ls_iss1_record, ls_iss1_replay);
+      if (cm_valid === 1'b1 && (cm_kind === KIND_STORE || cm_kind === KIND_RELEASE))
+        commit(cm_entry);
     end
   end
 
-  function automatic void accept(int lane, logic [11:0] tag);
+  function automatic void accept(int lane, logic [11:0] tag, logic [63:0] record, logic replay);
     if (slot_count == SLOTS) begin
       bench_error("LSU model: more than 256 groups outstanding");
       return;
@@ -119,10 +186,48 @@ module vmou_lsu_model
       credit_due0.push_back(core_cycle + credit_delay);
     else
       credit_due1.push_back(core_cycle + credit_delay);
+    if ((record[58:56] === KIND_STORE || record[58:56] === KIND_RELEASE) && replay !== 1'b1)
+      stage(tag);
+  endfunction
+
+  // a store or release group takes its place in staging as it is issued
+  function automatic void stage(logic [11:0] tag);
+    if (stage_used >= STAGE_CREDITS) begin
+      bench_error($sformatf("LSU model: store or release group 0x%03h issued with all %0d staging places in use",
+                            tag, STAGE_CREDITS));
+      return;
+    end
+    staged_tag[staged_count]       = tag;
+    staged_committed[staged_count] = 1'b0;
+    staged_count++;
+    stage_used++;
+    if (stage_used > stage_peak)
+      stage_peak = stage_used;
+  endfunction
+
+  // the committed op owns the uncommitted staged groups of its entry
+  function automatic void commit(logic [5:0] entry);
+    visible_job_t job;
+    job.groups = 0;
+    for (int i = 0; i < staged_count; i++) begin
+      if (!staged_committed[i] && staged_tag[i][8:3] == entry) begin
+        staged_committed[i] = 1'b1;
+        job.domain = staged_tag[i][11:9];
+        job.groups++;
+      end
+    end
+    if (job.groups == 0) begin
+      bench_error($sformatf("LSU model: commit of a store or release in entry %0d with no staged group", entry));
+      return;
+    end
+    job.entry        = entry;
+    job.commit_cycle = core_cycle;
+    job.due          = core_cycle + pick_visible_delay();
+    visible_jobs.push_back(job);
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Drive completions and credits for the current cycle
+  // Drive completions, credits and visibility for the current cycle
   // ---------------------------------------------------------------------------
   always @(posedge core_drive) begin
     int chosen [2];
@@ -184,6 +289,61 @@ module vmou_lsu_model
     credit |= credit_force;
     ls_iss0_credit = credit[0];
     ls_iss1_credit = credit[1];
+
+    drive_visibility();
   end
+
+  // At most one report a cycle, chosen at random among the ops that are due,
+  // so reports of different ops come in any order. The staging credits of
+  // the op follow, two a cycle, from the cycle of its report.
+  function automatic void drive_visibility();
+    int due [$];
+    ls_visible_valid  = 1'b0;
+    ls_visible_domain = 3'(visible_rng.word());
+    ls_stage_credit   = 2'b00;
+    if (core_rst_n !== 1'b1)
+      return;
+
+    foreach (visible_jobs[i])
+      if (visible_jobs[i].due <= core_cycle && !visible_hold_entry[visible_jobs[i].entry])
+        due.push_back(i);
+    if (due.size() > 0) begin
+      int pick;
+      visible_job_t job;
+      pick = due[visible_rng.range(due.size() - 1)];
+      job  = visible_jobs[pick];
+      visible_jobs.delete(pick);
+      ls_visible_valid  = 1'b1;
+      ls_visible_domain = job.domain;
+      visible_at[job.commit_cycle] = core_cycle;
+      reports++;
+      release_staged(job);
+      stage_returns += job.groups;
+    end
+
+    for (int bit_index = 0; bit_index < 2 && stage_returns > 0; bit_index++) begin
+      ls_stage_credit[bit_index] = 1'b1;
+      stage_returns--;
+      stage_used--;
+    end
+    ls_stage_credit |= stage_force;
+  endfunction
+
+  // an entry reused after its commit can have two committed ops staged, and
+  // the older one comes first in the list
+  function automatic void release_staged(visible_job_t job);
+    int kept = 0;
+    int dropped = 0;
+    for (int i = 0; i < staged_count; i++) begin
+      if (dropped < job.groups && staged_committed[i] && staged_tag[i][8:3] == job.entry) begin
+        dropped++;
+      end else begin
+        staged_tag[kept]       = staged_tag[i];
+        staged_committed[kept] = staged_committed[i];
+        kept++;
+      end
+    end
+    staged_count = kept;
+  endfunction
 
 endmodule

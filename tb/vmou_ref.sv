@@ -39,10 +39,13 @@ module vmou_ref
   input  logic [11:0]  ls_iss1_tag,
   input  logic         ls_iss1_replay,
   input  logic         ls_iss1_credit,
+  input  logic [1:0]   ls_stage_credit,
   input  logic         ls_cpl0_valid,
   input  logic [11:0]  ls_cpl0_tag,
   input  logic         ls_cpl1_valid,
   input  logic [11:0]  ls_cpl1_tag,
+  input  logic         ls_visible_valid,
+  input  logic [2:0]   ls_visible_domain,
   input  logic         ls_rpl_valid,
   input  logic [5:0]   ls_rpl_entry,
   input  logic [7:0]   ls_hold,
@@ -83,6 +86,7 @@ module vmou_ref
   int          o_replays     [OPS];
   int          o_drained     [OPS];
   bit          o_drain_known [OPS];
+  logic [63:0] o_record      [OPS][8];
 
   int          op_count = 0;
   int          live [$];
@@ -117,6 +121,17 @@ module vmou_ref
   bit          credit_late [2];
   int          outstanding_pins [DOMAINS];
 
+  // staging credits as the pins show them, and per domain the stores and
+  // releases committed and reported visible, the reports also one and two
+  // cycles back
+  int          stage_view   = STAGE_CREDITS;
+  int          stage_late   = 0;
+  int          stage_lowest = STAGE_CREDITS;
+  int          vis_commits   [DOMAINS];
+  int          vis_reports   [DOMAINS];
+  int          vis_reports_1 [DOMAINS];
+  int          vis_reports_2 [DOMAINS];
+
   // statistics and figures
   longint      ev_alloc       = 0;
   longint      ev_commit      = 0;
@@ -140,6 +155,7 @@ module vmou_ref
   longint      hist_flush    [HIST];
   logic [7:0]  hist_hold     [HIST];
   bit          hist_replay   [HIST];
+  bit          hist_unseen   [HIST];
   int          hist_out      [DOMAINS][HIST];
   int          hist_unfin    [DOMAINS][HIST];
   int          hist_last     = -1;
@@ -151,6 +167,10 @@ module vmou_ref
       dom_last_comp[d]    = NEVER;
       dom_last_fall[d]    = NEVER;
       outstanding_pins[d] = 0;
+      vis_commits[d]      = 0;
+      vis_reports[d]      = 0;
+      vis_reports_1[d]    = 0;
+      vis_reports_2[d]    = 0;
     end
     credit_view[0] = CREDITS;
     credit_view[1] = CREDITS;
@@ -165,6 +185,7 @@ module vmou_ref
       hist_flush[i]  = 0;
       hist_hold[i]   = 8'h00;
       hist_replay[i] = 1'b0;
+      hist_unseen[i] = 1'b0;
       for (int d = 0; d < DOMAINS; d++) begin
         hist_out[d][i]   = 0;
         hist_unfin[d][i] = 0;
@@ -250,6 +271,17 @@ module vmou_ref
     return inv_count[0] + inv_count[1];
   endfunction
 
+  function automatic int unseen(int d);
+    return vis_commits[d] - vis_reports[d];
+  endfunction
+
+  function automatic int unseen_total();
+    int total = 0;
+    for (int d = 0; d < DOMAINS; d++)
+      total += unseen(d);
+    return total;
+  endfunction
+
   // ===========================================================================
   // Pin trace, +trace=FROM:TO in core_clk cycles
   // ===========================================================================
@@ -282,6 +314,8 @@ module vmou_ref
     if (ls_cpl0_valid === 1'b1) text = {text, $sformatf(" cpl0(d%0d e%0d g%0d)", ls_cpl0_tag[11:9], ls_cpl0_tag[8:3], ls_cpl0_tag[2:0])};
     if (ls_cpl1_valid === 1'b1) text = {text, $sformatf(" cpl1(d%0d e%0d g%0d)", ls_cpl1_tag[11:9], ls_cpl1_tag[8:3], ls_cpl1_tag[2:0])};
     if (ls_iss0_credit === 1'b1 || ls_iss1_credit === 1'b1) text = {text, $sformatf(" credit%b%b", ls_iss1_credit, ls_iss0_credit)};
+    if (ls_stage_credit !== 2'b00) text = {text, $sformatf(" stage%b", ls_stage_credit)};
+    if (ls_visible_valid === 1'b1) text = {text, $sformatf(" visible(d%0d)", ls_visible_domain)};
     if (ls_rpl_valid === 1'b1)  text = {text, $sformatf(" rpl(e%0d)", ls_rpl_entry)};
     if (cm_valid === 1'b1)      text = {text, $sformatf(" cm(e%0d %s tag%06h)", cm_entry, kind_name(cm_kind), cm_tag)};
     if (ls_hold !== 8'h00)      text = {text, $sformatf(" hold%08b", ls_hold)};
@@ -322,11 +356,17 @@ module vmou_ref
     drain_points(k);
     issues(k);
     credit_returns();
+    stage_credit_returns();
+    visibility_reports();
     commit(k);
     allocate(k);
     intake(k);
     record_history(k);
     hold_prev  = ls_hold;
+    for (int d = 0; d < DOMAINS; d++) begin
+      vis_reports_2[d] = vis_reports_1[d];
+      vis_reports_1[d] = vis_reports[d];
+    end
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -372,6 +412,14 @@ module vmou_ref
     credit_view[1] = CREDITS;
     credit_late[0] = 1'b0;
     credit_late[1] = 1'b0;
+    stage_view     = STAGE_CREDITS;
+    stage_late     = 0;
+    for (int d = 0; d < DOMAINS; d++) begin
+      vis_commits[d]   = 0;
+      vis_reports[d]   = 0;
+      vis_reports_1[d] = 0;
+      vis_reports_2[d] = 0;
+    end
     alloc_at_reset = ev_alloc;
     registers_core_reset(k);
   endfunction
@@ -749,12 +797,28 @@ module vmou_ref
     if (record !== expected)
       bench_error($sformatf("ls_iss%0d_record of group %0d of %s is 0x%016h, expected 0x%016h",
                             lane, group, op_name(id), record, expected));
+    if (o_pass[id] == 0)
+      o_record[id][group] = record;
+    else if (record !== o_record[id][group])
+      bench_error($sformatf("ls_iss%0d_record of reissued group %0d of %s is 0x%016h, but its first issue carried 0x%016h",
+                            lane, group, op_name(id), record, o_record[id][group]));
 
     if (replay !== (o_pass[id] > 0))
       bench_error($sformatf("ls_iss%0d_replay is %b on group %0d of %s (%s)", lane, replay, group, op_name(id),
                             o_pass[id] > 0 ? "reissue after ls_rpl_valid" : "first issue"));
     if (o_issued[id][group])
       bench_error($sformatf("group %0d of %s issued twice in one pass", group, op_name(id)));
+
+    if ((o_op[id].kind == KIND_STORE || o_op[id].kind == KIND_RELEASE) && o_pass[id] == 0) begin
+      if (stage_view < 1 && stage_late > 0)
+        bench_error($sformatf("group %0d of %s issued with no staging credit left (a staging credit returned in the previous cycle is not usable yet)",
+                              group, op_name(id)));
+      else if (stage_view < 1)
+        bench_error($sformatf("group %0d of %s issued with no staging credit left", group, op_name(id)));
+      stage_view--;
+      if (stage_view < stage_lowest)
+        stage_lowest = stage_view;
+    end
 
     o_issued[id][group] = 1'b1;
     outstanding_pins[o_op[id].domain]++;
@@ -860,6 +924,31 @@ module vmou_ref
     end
   endfunction
 
+  // A staging credit returned in cycle t can be taken for a pair loaded into
+  // the issue slots in t+1, so the group reaches the pins in t+2 at the
+  // earliest. Returns beyond 64 are dropped.
+  function automatic void stage_credit_returns();
+    stage_view += stage_late;
+    if (stage_view > STAGE_CREDITS)
+      stage_view = STAGE_CREDITS;
+    stage_late = (ls_stage_credit[0] === 1'b1 ? 1 : 0) + (ls_stage_credit[1] === 1'b1 ? 1 : 0);
+  endfunction
+
+  function automatic void visibility_reports();
+    int d;
+    if ($isunknown({ls_visible_valid, ls_stage_credit})) begin
+      bench_error("testbench: unknown visibility report or staging credit");
+      return;
+    end
+    if (ls_visible_valid !== 1'b1)
+      return;
+    d = int'(ls_visible_domain);
+    if (unseen(d) == 0)
+      bench_error($sformatf("testbench: visibility report for domain %0d with no committed store or release waiting", d));
+    else
+      vis_reports[d]++;
+  endfunction
+
   // ===========================================================================
   // Commit
   // ===========================================================================
@@ -897,6 +986,14 @@ module vmou_ref
     if (o_open_count[id] > 0)
       bench_error($sformatf("%s committed although the invalidation of cycle %0d hit it and it has not replayed since",
                             op_name(id), o_open_max[id]));
+
+    // a report in cycle t is registered, so K4 in t+1 is the first to see it
+    if ((!kind_has_groups(o_op[id].kind) || o_op[id].kind == KIND_RELEASE)
+        && vis_reports_2[o_op[id].domain] < vis_commits[o_op[id].domain])
+      bench_error($sformatf("%s committed while %0d older stores or releases of its domain had not been reported visible by cycle %0d",
+                            op_name(id), vis_commits[o_op[id].domain] - vis_reports_2[o_op[id].domain], k - 2));
+    if (o_op[id].kind == KIND_STORE || o_op[id].kind == KIND_RELEASE)
+      vis_commits[o_op[id].domain]++;
 
     o_live[id]   = 1'b0;
     o_commit[id] = k;
@@ -1188,6 +1285,7 @@ module vmou_ref
     longint in_use_min, in_use_max;
     logic [7:0] ones = 8'hff, zeros = 8'hff;
     bit replay_quiet = 1'b1;
+    bit unseen_always = 1'b1, unseen_never = 1'b1;
     in_use_min = events_at(CAND_ALLOC, ws - 4) - events_at(CAND_COMMIT, we + 4) - flushes_at(we + 4);
     in_use_max = events_at(CAND_ALLOC, we + 4) - events_at(CAND_COMMIT, ws - 4) - flushes_at(ws - 4);
     if (in_use_min < 0) in_use_min = 0;
@@ -1197,9 +1295,11 @@ module vmou_ref
         ones  &= hist_hold[i];
         zeros &= ~hist_hold[i];
         if (hist_replay[i]) replay_quiet = 1'b0;
+        if (hist_unseen[i]) unseen_never  = 1'b0;
+        else                unseen_always = 1'b0;
       end
     end
-    if ($isunknown(value) || value[7] !== 1'b0 || value[31:25] !== '0)
+    if ($isunknown(value) || value[7] !== 1'b0 || value[31:26] !== '0)
       bench_error($sformatf("STATUS read 0x%08h: unused bits must read 0", value));
     if (longint'(value[6:0]) < in_use_min || longint'(value[6:0]) > in_use_max)
       bench_error($sformatf("STATUS entries in use %0d, expected %0d..%0d", value[6:0], in_use_min, in_use_max));
@@ -1208,6 +1308,9 @@ module vmou_ref
                             value[15:8], ones, zeros));
     if (replay_quiet && value[24] !== 1'b0)
       bench_error("STATUS replay pending set with no marked entry in flight");
+    if ((unseen_always && value[25] !== 1'b1) || (unseen_never && value[25] !== 1'b0))
+      bench_error($sformatf("STATUS[25] is %b, but a committed store or release waited to be reported visible in %s cycle of the read",
+                            value[25], unseen_always ? "every" : "no"));
   endfunction
 
   function automatic void check_domain_count(int d, logic [31:0] value, int ws, int we);
@@ -1253,6 +1356,7 @@ module vmou_ref
     for (int d = 0; d < DOMAINS; d++)
       hist_out[d][i] = outstanding_pins[d];
     hist_replay[i] = replay_activity;
+    hist_unseen[i] = !core_in_reset && unseen_total() > 0;
     if (core_in_reset)
       for (int d = 0; d < DOMAINS; d++) begin
         hist_out[d][i]   = 0;

@@ -65,10 +65,13 @@ module vmou_tb;
   logic [11:0]  ls_iss1_tag;
   logic         ls_iss1_replay;
   logic         ls_iss1_credit;
+  logic [1:0]   ls_stage_credit;
   logic         ls_cpl0_valid;
   logic [11:0]  ls_cpl0_tag;
   logic         ls_cpl1_valid;
   logic [11:0]  ls_cpl1_tag;
+  logic         ls_visible_valid;
+  logic [2:0]   ls_visible_domain;
   logic         ls_rpl_valid;
   logic [5:0]   ls_rpl_entry;
   logic [7:0]   ls_hold;
@@ -80,68 +83,81 @@ module vmou_tb;
   logic [31:0]  rg_rdata;
 
   vmou dut (
-    .core_clk       (core_clk),
-    .core_rst_n     (core_rst_n),
-    .cfg_clk        (cfg_clk),
-    .cfg_rst_n      (cfg_rst_n),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out),
-    .vi_valid       (vi_valid),
-    .vi_op          (vi_op),
-    .vi_ready       (vi_ready),
-    .cm_valid       (cm_valid),
-    .cm_entry       (cm_entry),
-    .cm_tag         (cm_tag),
-    .cm_kind        (cm_kind),
-    .sn_inv0_valid  (sn_inv0_valid),
-    .sn_inv0_line   (sn_inv0_line),
-    .sn_inv1_valid  (sn_inv1_valid),
-    .sn_inv1_line   (sn_inv1_line),
-    .sn_ack         (sn_ack),
-    .sn_hit         (sn_hit),
-    .ls_iss0_valid  (ls_iss0_valid),
-    .ls_iss0_record (ls_iss0_record),
-    .ls_iss0_tag    (ls_iss0_tag),
-    .ls_iss0_replay (ls_iss0_replay),
-    .ls_iss0_credit (ls_iss0_credit),
-    .ls_iss1_valid  (ls_iss1_valid),
-    .ls_iss1_record (ls_iss1_record),
-    .ls_iss1_tag    (ls_iss1_tag),
-    .ls_iss1_replay (ls_iss1_replay),
-    .ls_iss1_credit (ls_iss1_credit),
-    .ls_cpl0_valid  (ls_cpl0_valid),
-    .ls_cpl0_tag    (ls_cpl0_tag),
-    .ls_cpl1_valid  (ls_cpl1_valid),
-    .ls_cpl1_tag    (ls_cpl1_tag),
-    .ls_rpl_valid   (ls_rpl_valid),
-    .ls_rpl_entry   (ls_rpl_entry),
-    .ls_hold        (ls_hold),
-    .rg_req         (rg_req),
-    .rg_write       (rg_write),
-    .rg_addr        (rg_addr),
-    .rg_wdata       (rg_wdata),
-    .rg_ack         (rg_ack),
-    .rg_rdata       (rg_rdata)
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .cfg_clk           (cfg_clk),
+    .cfg_rst_n         (cfg_rst_n),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out),
+    .vi_valid          (vi_valid),
+    .vi_op             (vi_op),
+    .vi_ready          (vi_ready),
+    .cm_valid          (cm_valid),
+    .cm_entry          (cm_entry),
+    .cm_tag            (cm_tag),
+    .cm_kind           (cm_kind),
+    .sn_inv0_valid     (sn_inv0_valid),
+    .sn_inv0_line      (sn_inv0_line),
+    .sn_inv1_valid     (sn_inv1_valid),
+    .sn_inv1_line      (sn_inv1_line),
+    .sn_ack            (sn_ack),
+    .sn_hit            (sn_hit),
+    .ls_iss0_valid     (ls_iss0_valid),
+    .ls_iss0_record    (ls_iss0_record),
+    .ls_iss0_tag       (ls_iss0_tag),
+    .ls_iss0_replay    (ls_iss0_replay),
+    .ls_iss0_credit    (ls_iss0_credit),
+    .ls_iss1_valid     (ls_iss1_valid),
+    .ls_iss1_record    (ls_iss1_record),
+    .ls_iss1_tag       (ls_iss1_tag),
+    .ls_iss1_replay    (ls_iss1_replay),
+    .ls_iss1_credit    (ls_iss1_credit),
+    .ls_stage_credit   (ls_stage_credit),
+    .ls_cpl0_valid     (ls_cpl0_valid),
+    .ls_cpl0_tag       (ls_cpl0_tag),
+    .ls_cpl1_valid     (ls_cpl1_valid),
+    .ls_cpl1_tag       (ls_cpl1_tag),
+    .ls_visible_valid  (ls_visible_valid),
+    .ls_visible_domain (ls_visible_domain),
+    .ls_rpl_valid      (ls_rpl_valid),
+    .ls_rpl_entry      (ls_rpl_entry),
+    .ls_hold           (ls_hold),
+    .rg_req            (rg_req),
+    .rg_write          (rg_write),
+    .rg_addr           (rg_addr),
+    .rg_wdata          (rg_wdata),
+    .rg_ack            (rg_ack),
+    .rg_rdata          (rg_rdata)
   );
 
   // ===========================================================================
   // Models around the design
   // ===========================================================================
   vmou_lsu_model u_lsu (
-    .core_rst_n     (core_rst_n),
-    .core_drive     (core_drive),
-    .core_sample    (core_sample),
-    .ls_iss0_valid  (ls_iss0_valid),
-    .ls_iss0_tag    (ls_iss0_tag),
-    .ls_iss1_valid  (ls_iss1_valid),
-    .ls_iss1_tag    (ls_iss1_tag),
-    .ls_iss0_credit (ls_iss0_credit),
-    .ls_iss1_credit (ls_iss1_credit),
-    .ls_cpl0_valid  (ls_cpl0_valid),
-    .ls_cpl0_tag    (ls_cpl0_tag),
-    .ls_cpl1_valid  (ls_cpl1_valid),
-    .ls_cpl1_tag    (ls_cpl1_tag)
+    .core_rst_n        (core_rst_n),
+    .core_drive        (core_drive),
+    .core_sample       (core_sample),
+    .ls_iss0_valid     (ls_iss0_valid),
+    .ls_iss0_tag       (ls_iss0_tag),
+    .ls_iss0_record    (ls_iss0_record),
+    .ls_iss0_replay    (ls_iss0_replay),
+    .ls_iss1_valid     (ls_iss1_valid),
+    .ls_iss1_tag       (ls_iss1_tag),
+    .ls_iss1_record    (ls_iss1_record),
+    .ls_iss1_replay    (ls_iss1_replay),
+    .cm_valid          (cm_valid),
+    .cm_entry          (cm_entry),
+    .cm_kind           (cm_kind),
+    .ls_iss0_credit    (ls_iss0_credit),
+    .ls_iss1_credit    (ls_iss1_credit),
+    .ls_stage_credit   (ls_stage_credit),
+    .ls_cpl0_valid     (ls_cpl0_valid),
+    .ls_cpl0_tag       (ls_cpl0_tag),
+    .ls_cpl1_valid     (ls_cpl1_valid),
+    .ls_cpl1_tag       (ls_cpl1_tag),
+    .ls_visible_valid  (ls_visible_valid),
+    .ls_visible_domain (ls_visible_domain)
   );
 
   vmou_reg_driver u_reg (
@@ -157,46 +173,49 @@ module vmou_tb;
   );
 
   vmou_ref u_ref (
-    .core_sample    (core_sample),
-    .cfg_sample     (cfg_sample),
-    .core_rst_n     (core_rst_n),
-    .cfg_rst_n      (cfg_rst_n),
-    .vi_valid       (vi_valid),
-    .vi_op          (vi_op),
-    .vi_ready       (vi_ready),
-    .cm_valid       (cm_valid),
-    .cm_entry       (cm_entry),
-    .cm_tag         (cm_tag),
-    .cm_kind        (cm_kind),
-    .sn_inv0_valid  (sn_inv0_valid),
-    .sn_inv0_line   (sn_inv0_line),
-    .sn_inv1_valid  (sn_inv1_valid),
-    .sn_inv1_line   (sn_inv1_line),
-    .sn_ack         (sn_ack),
-    .sn_hit         (sn_hit),
-    .ls_iss0_valid  (ls_iss0_valid),
-    .ls_iss0_record (ls_iss0_record),
-    .ls_iss0_tag    (ls_iss0_tag),
-    .ls_iss0_replay (ls_iss0_replay),
-    .ls_iss0_credit (ls_iss0_credit),
-    .ls_iss1_valid  (ls_iss1_valid),
-    .ls_iss1_record (ls_iss1_record),
-    .ls_iss1_tag    (ls_iss1_tag),
-    .ls_iss1_replay (ls_iss1_replay),
-    .ls_iss1_credit (ls_iss1_credit),
-    .ls_cpl0_valid  (ls_cpl0_valid),
-    .ls_cpl0_tag    (ls_cpl0_tag),
-    .ls_cpl1_valid  (ls_cpl1_valid),
-    .ls_cpl1_tag    (ls_cpl1_tag),
-    .ls_rpl_valid   (ls_rpl_valid),
-    .ls_rpl_entry   (ls_rpl_entry),
-    .ls_hold        (ls_hold),
-    .rg_req         (rg_req),
-    .rg_write       (rg_write),
-    .rg_addr        (rg_addr),
-    .rg_wdata       (rg_wdata),
-    .rg_ack         (rg_ack),
-    .rg_rdata       (rg_rdata)
+    .core_sample       (core_sample),
+    .cfg_sample        (cfg_sample),
+    .core_rst_n        (core_rst_n),
+    .cfg_rst_n         (cfg_rst_n),
+    .vi_valid          (vi_valid),
+    .vi_op             (vi_op),
+    .vi_ready          (vi_ready),
+    .cm_valid          (cm_valid),
+    .cm_entry          (cm_entry),
+    .cm_tag            (cm_tag),
+    .cm_kind           (cm_kind),
+    .sn_inv0_valid     (sn_inv0_valid),
+    .sn_inv0_line      (sn_inv0_line),
+    .sn_inv1_valid     (sn_inv1_valid),
+    .sn_inv1_line      (sn_inv1_line),
+    .sn_ack            (sn_ack),
+    .sn_hit            (sn_hit),
+    .ls_iss0_valid     (ls_iss0_valid),
+    .ls_iss0_record    (ls_iss0_record),
+    .ls_iss0_tag       (ls_iss0_tag),
+    .ls_iss0_replay    (ls_iss0_replay),
+    .ls_iss0_credit    (ls_iss0_credit),
+    .ls_iss1_valid     (ls_iss1_valid),
+    .ls_iss1_record    (ls_iss1_record),
+    .ls_iss1_tag       (ls_iss1_tag),
+    .ls_iss1_replay    (ls_iss1_replay),
+    .ls_iss1_credit    (ls_iss1_credit),
+    .ls_stage_credit   (ls_stage_credit),
+    .ls_cpl0_valid     (ls_cpl0_valid),
+    .ls_cpl0_tag       (ls_cpl0_tag),
+    .ls_cpl1_valid     (ls_cpl1_valid),
+    .ls_cpl1_tag       (ls_cpl1_tag),
+    .ls_visible_valid  (ls_visible_valid),
+    .ls_visible_domain (ls_visible_domain),
+    .ls_rpl_valid      (ls_rpl_valid),
+    .ls_rpl_entry      (ls_rpl_entry),
+    .ls_hold           (ls_hold),
+    .rg_req            (rg_req),
+    .rg_write          (rg_write),
+    .rg_addr           (rg_addr),
+    .rg_wdata          (rg_wdata),
+    .rg_ack            (rg_ack),
+    .rg_rdata          (rg_rdata)
   );
 
   // ===========================================================================
@@ -467,12 +486,12 @@ module vmou_tb;
   task automatic wait_idle(int timeout = 6000);
     int waited = 0;
     while (vi_queue.size() > 0 || snoop_plan.size() > 0 || u_ref.live_count() > 0 || u_lsu.outstanding() > 0
-           || u_ref.snoops_pending() > 0) begin
+           || u_ref.snoops_pending() > 0 || u_lsu.staged() > 0 || u_lsu.waiting_visible() > 0) begin
       next_cycle();
       waited++;
       if (waited > timeout) begin
-        bench_error($sformatf("no progress: %0d ops waiting, %0d in flight, %0d groups at the LSU after %0d cycles",
-                              vi_queue.size(), u_ref.live_count(), u_lsu.outstanding(), timeout));
+        bench_error($sformatf("no progress: %0d ops waiting, %0d in flight, %0d groups at the LSU, %0d staged, after %0d cycles",
+                              vi_queue.size(), u_ref.live_count(), u_lsu.outstanding(), u_lsu.staged(), timeout));
         return;
       end
     end
@@ -489,6 +508,10 @@ module vmou_tb;
     u_lsu.hold_domain  = 8'h00;
     u_lsu.hold_entry   = '0;
     u_lsu.hold_tag     = '0;
+    u_lsu.visible_min  = 1;
+    u_lsu.visible_max  = 4;
+    u_lsu.visible_hold_entry = '0;
+    u_lsu.stage_force  = 2'b00;
   endtask
 
   task automatic reg_expect(logic [7:0] addr, logic [31:0] expected, string what);
@@ -588,9 +611,9 @@ module vmou_tb;
     final_reads();
     expect_true(u_ref.hold_falls > 0, "no fall of ls_hold was measured in this run");
     expect_true(u_ref.ev_ack > 0, "no invalidation was acknowledged in this run");
-    $display("run %s: %0d ops, %0d commits, %0d groups issued (%0d replayed), %0d completions, %0d invalidations (%0d hit), %0d replays, %0d register reads checked",
+    $display("run %s: %0d ops, %0d commits, %0d groups issued (%0d replayed), %0d completions, %0d invalidations (%0d hit), %0d replays, %0d visibility reports, at most %0d groups staged, %0d register reads checked",
              test, u_ref.ev_alloc, u_ref.ev_commit, u_ref.ev_issue, u_ref.ev_replay_issue, u_ref.ev_completion,
-             u_ref.ev_ack, u_ref.hits_seen, u_ref.ev_replay, u_ref.reads_checked);
+             u_ref.ev_ack, u_ref.hits_seen, u_ref.ev_replay, u_lsu.reports, u_lsu.stage_peak, u_ref.reads_checked);
     $display("FIGURE snoop_ack_cycles %0d", u_ref.max_ack_latency);
     $display("FIGURE hold_release_cycles %0d", u_ref.max_hold_latency);
     $display("FIGURE cycles %0d", core_cycle);
@@ -630,6 +653,7 @@ module vmou_tb;
     alloc0       = u_ref.ev_alloc;
     completions0 = u_ref.ev_completion;
     acks0        = u_ref.ev_ack;
+    u_ref.stage_lowest = STAGE_CREDITS;
     wait_cycles(2000);
     window_end = core_cycle;
     end_ns     = $realtime - 0.1 * core_period;
@@ -643,6 +667,8 @@ module vmou_tb;
     $display("FIGURE alloc_per_kcycle %0d", (u_ref.ev_alloc - alloc0) * 1000 / cycles);
     $display("FIGURE completions_per_kcycle %0d", (u_ref.ev_completion - completions0) * 1000 / cycles);
     $display("FIGURE snoops_per_kcycle %0d", (u_ref.ev_ack - acks0) * 1000 / cycles);
+    $display("workload: at least %0d of %0d staging credits left in the window, at most %0d groups staged in the run",
+             u_ref.stage_lowest, STAGE_CREDITS, u_lsu.stage_peak);
   endtask
 
   // ===========================================================================
@@ -1744,6 +1770,7 @@ module vmou_tb;
     reg_expect(REG_ALLOC_COUNT, 32'(u_ref.ev_alloc - u_ref.alloc_at_reset), "DR-8: ops counted since core reset");
     reg_expect(REG_CTRL, 32'h0, "DR-8: CTRL after core reset");
     credit_count_probe("after core reset");
+    stage_count_probe("after core reset");
   endtask
 
   task automatic cfg_reset_in_traffic(int delay, bit during_ack);
@@ -1880,6 +1907,7 @@ module vmou_tb;
     quiet_lsu();
     u_lsu.latency_max  = 10;
     u_lsu.complete_pct = 80;
+    u_lsu.visible_max  = 150;
     gen_mode   = GEN_RANDOM;
     snoop_rate = 40;
     snoop_aim  = 35;
@@ -2301,6 +2329,633 @@ module vmou_tb;
   endtask
 
   // ===========================================================================
+  // Helpers for the ordering cases
+  // ===========================================================================
+  function automatic int entry_of(op_t op);
+    return u_ref.o_entry[ref_id(op)];
+  endfunction
+
+  // every group of the current pass has completed, or the op has committed
+  function automatic bit completed(op_t op);
+    int id;
+    id = ref_id(op);
+    return id >= 0 && (u_ref.o_commit[id] >= 0 || u_ref.pass_complete(id));
+  endfunction
+
+  function automatic int commit_cycle(op_t op);
+    return u_ref.o_commit[ref_id(op)];
+  endfunction
+
+  function automatic int visible_cycle(op_t op);
+    int id;
+    id = ref_id(op);
+    if (id < 0 || u_ref.o_commit[id] < 0 || !u_lsu.visible_at.exists(u_ref.o_commit[id]))
+      return NEVER;
+    return u_lsu.visible_at[u_ref.o_commit[id]];
+  endfunction
+
+  function automatic string signed_text(int value);
+    return value < 0 ? $sformatf("%0d", value) : $sformatf("+%0d", value);
+  endfunction
+
+  task automatic hold_visible(op_t op);
+    while (ref_id(op) < 0)
+      next_cycle();
+    u_lsu.visible_hold_entry[entry_of(op)] = 1'b1;
+  endtask
+
+  function automatic void release_visible(op_t op);
+    u_lsu.visible_hold_entry[entry_of(op)] = 1'b0;
+  endfunction
+
+  task automatic wait_until_cycle(int cycle);
+    if (core_cycle > cycle)
+      bench_error($sformatf("testbench: cycle %0d had passed before its step", cycle));
+    while (core_cycle < cycle)
+      next_cycle();
+  endtask
+
+  task automatic wait_visible(op_t op, int timeout = 500);
+    int waited = 0;
+    while (visible_cycle(op) == NEVER && waited < timeout) begin
+      next_cycle();
+      waited++;
+    end
+    expect_true(waited < timeout, $sformatf("%s optag 0x%06h not reported visible after %0d cycles",
+                                            kind_name(op.kind), op.optag, timeout));
+  endtask
+
+  // the first issues of one domain's ops come in age order
+  function automatic void expect_age_order(op_t ops [$], string what);
+    for (int i = 1; i < ops.size(); i++)
+      expect_true(first_issue(ops[i - 1]) < first_issue(ops[i]),
+                  $sformatf("%s: %s optag 0x%06h issued in cycle %0d, not after the older %s optag 0x%06h in cycle %0d",
+                            what, kind_name(ops[i].kind), ops[i].optag, first_issue(ops[i]), kind_name(ops[i - 1].kind),
+                            ops[i - 1].optag, first_issue(ops[i - 1])));
+  endfunction
+
+  // ===========================================================================
+  // Store visibility: fences and releases wait for older stores to be visible
+  // ===========================================================================
+  // store X misses and is slow to become visible, release FLAG follows it
+  task automatic store_then_release();
+    op_t store_x, flag;
+    quiet_lsu();
+    store_x = new_op(KIND_STORE, 0, 1);
+    flag    = new_op(KIND_RELEASE, 0, 1);
+    send(store_x);
+    send(flag);
+    hold_visible(store_x);
+    case_hold(store_x);
+    wait_issued(store_x);
+    wait_cycles(30);
+    expect_true(!issued_any(flag), "store visibility: the release issued before the older store completed");
+    case_complete(store_x, 0);
+    wait_committed(store_x);
+    wait_issued(flag);
+    wait_cycles(150);
+    expect_true(completed(flag), "store visibility: the release did not complete");
+    expect_true(!committed(flag), "store visibility: the release committed while the older store was not visible");
+    release_visible(store_x);
+    wait_committed(flag);
+    expect_true(visible_cycle(store_x) != NEVER && commit_cycle(flag) >= visible_cycle(store_x) + 2,
+                $sformatf("store visibility: the release committed in cycle %0d, the older store was reported visible in cycle %0d",
+                          commit_cycle(flag), visible_cycle(store_x)));
+    wait_idle();
+  endtask
+
+  // Stores X and Y, an acquire, a fence and a load. X stays invisible: Y and
+  // the acquire commit, the load issues once the fence's hold falls, and
+  // neither the fence nor the load commits until X is visible. The same for
+  // an op of a reserved kind behind store Z.
+  task automatic store_fence_load();
+    op_t store_x, store_y, acquire, fence, load, store_z, reserved, load_z;
+    logic [31:0] status;
+    quiet_lsu();
+    store_x  = new_op(KIND_STORE, 1, 2);
+    store_y  = new_op(KIND_STORE, 1, 1);
+    acquire  = new_op(KIND_ACQUIRE, 1, 1);
+    fence    = new_op(KIND_FENCE, 1);
+    load     = new_op(KIND_LOAD, 1, 2);
+    store_z  = new_op(KIND_STORE, 2, 1);
+    reserved = new_op(3'd6, 2);
+    load_z   = new_op(KIND_LOAD, 2, 1);
+    send(store_x);
+    hold_visible(store_x);
+    send(store_y);
+    send(acquire);
+    send(fence);
+    send(load);
+    send(store_z);
+    hold_visible(store_z);
+    send(reserved);
+    send(load_z);
+    wait_committed(acquire);
+    wait_visible(store_y);
+    wait_issued(load);
+    wait_issued(load_z);
+    while (!completed(load) || !completed(load_z))
+      next_cycle();
+    wait_cycles(100);
+    expect_true(visible_cycle(store_x) == NEVER, "store visibility: store X reported visible while held");
+    expect_true(!committed(fence), "store visibility: the fence committed while an older store was not visible");
+    expect_true(!committed(load), "store visibility: the load behind the fence committed while an older store was not visible");
+    expect_true(committed(store_z) && !committed(reserved),
+                "store visibility: an op of a reserved kind committed while an older store was not visible");
+    u_reg.read(REG_STATUS, status);
+    expect_true(status[25] === 1'b1, "store visibility: STATUS[25] clear while committed stores wait to be reported visible");
+    release_visible(store_x);
+    wait_committed(load);
+    expect_true(commit_cycle(fence) >= visible_cycle(store_x) + 2 && commit_cycle(fence) >= visible_cycle(store_y) + 2,
+                $sformatf("store visibility: the fence committed in cycle %0d, stores X and Y were reported in cycles %0d and %0d",
+                          commit_cycle(fence), visible_cycle(store_x), visible_cycle(store_y)));
+    expect_true(commit_cycle(load) > commit_cycle(fence), "store visibility: the load committed before the fence");
+    release_visible(store_z);
+    wait_idle();
+    expect_true(commit_cycle(reserved) >= visible_cycle(store_z) + 2,
+                "store visibility: the op of a reserved kind committed before the older store was visible");
+  endtask
+
+  // Stores A and B ahead of a fence, and store C ahead of a release, with
+  // each visibility report a fixed number of cycles after its commit. With B
+  // completing right after A, the fence is selected behind B before B is
+  // counted, and K4 must find the count. With B completing later, the report
+  // of A meets the selection of B. The reference model checks each commit.
+  task automatic visibility_race(int delay, int gap);
+    op_t store_a, store_b, fence, load, store_c, release_op;
+    int first;
+    quiet_lsu();
+    u_lsu.visible_min = delay;
+    u_lsu.visible_max = delay;
+    u_lsu.hold_domain = 8'b0001_1000;
+    store_a    = new_op(KIND_STORE, 3, 1);
+    store_b    = new_op(KIND_STORE, 3, 1);
+    fence      = new_op(KIND_FENCE, 3);
+    load       = new_op(KIND_LOAD, 3, 1);
+    store_c    = new_op(KIND_STORE, 4, 2);
+    release_op = new_op(KIND_RELEASE, 4, 1);
+    send(store_a);
+    send(store_b);
+    send(fence);
+    send(load);
+    send(store_c);
+    send(release_op);
+    wait_issued(store_a);
+    wait_issued(store_b);
+    wait_issued(store_c);
+    case_hold(store_a);
+    case_hold(store_b);
+    u_lsu.hold_domain = 8'h00;
+    wait_cycles(4);
+    first = core_cycle;
+    case_complete(store_a, 0);
+    wait_until_cycle(first + gap);
+    case_complete(store_b, 0);
+    wait_idle();
+    expect_true(commit_cycle(fence) >= visible_cycle(store_b) + 2 && commit_cycle(release_op) >= visible_cycle(store_c) + 2,
+                $sformatf("visibility race, delay %0d, gap %0d: fence or release committed before the older store was visible",
+                          delay, gap));
+  endtask
+
+  task automatic test_store_visibility();
+    int delays [3] = '{1, 3, 8};
+    int gaps [8]   = '{0, 1, 2, 4, 5, 6, 7, 8};
+    store_then_release();
+    store_fence_load();
+    foreach (delays[i])
+      foreach (gaps[j])
+        visibility_race(delays[i], gaps[j] < 4 ? gaps[j] : gaps[j] + delays[i]);
+  endtask
+
+  // ===========================================================================
+  // Staging credits: staged stores never stop the replay they wait behind
+  // ===========================================================================
+  // Load L of domain 0 waits for one slow group while ten younger stores of
+  // 8 groups use up the 64 staging credits. An invalidation marks L, and
+  // its replay must still issue on lane credits.
+  task automatic staging_full_replay();
+    op_t load, stores [10];
+    int issued, id, waited;
+    quiet_lsu();
+    u_lsu.hold_domain[0] = 1'b1;
+    load = new_op(KIND_LOAD, 0, 2);
+    send(load);
+    for (int i = 0; i < 10; i++) begin
+      stores[i] = new_op(KIND_STORE, 0, 8);
+      send(stores[i]);
+    end
+    wait_issued(load);
+    case_hold(load);
+    u_lsu.hold_domain[0] = 1'b0;
+    case_complete(load, 0);
+    wait_cycles(150);
+    issued = 0;
+    foreach (stores[i])
+      issued += $countones(u_ref.o_issued[ref_id(stores[i])]);
+    expect_true(issued == STAGE_CREDITS && u_lsu.staged() == STAGE_CREDITS,
+                $sformatf("staging credits: %0d store groups issued and %0d staged behind a waiting load, expected %0d",
+                          issued, u_lsu.staged(), STAGE_CREDITS));
+    expect_true(!committed(stores[0]), "staging credits: a store committed ahead of the older load");
+
+    snoop_at(core_cycle, 1, line_high(load));
+    wait_cycles(8);
+    case_complete(load, 1);
+    id = ref_id(load);
+    waited = 0;
+    while (!(u_ref.o_pass[id] == 1 && u_ref.o_issued[id] == 8'h03) && waited < 300) begin
+      next_cycle();
+      waited++;
+    end
+    expect_true(waited < 300, "staging credits: the marked load was not reissued while staged stores held every staging credit");
+    wait_idle();
+    expect_true(u_ref.o_replays[id] == 1, "staging credits: the marked load must replay once");
+    foreach (stores[i])
+      expect_true(committed(stores[i]), $sformatf("staging credits: store %0d did not commit", i));
+  endtask
+
+  // the design holds exactly 64 staging credits: 8-group stores behind a
+  // held load stop after 64 groups
+  task automatic stage_count_probe(string what);
+    op_t load, stores [9];
+    int issued;
+    quiet_lsu();
+    u_lsu.hold_domain[0] = 1'b1;
+    load = new_op(KIND_LOAD, 0, 1);
+    send(load);
+    for (int i = 0; i < 9; i++) begin
+      stores[i] = new_op(KIND_STORE, 0, 8);
+      send(stores[i]);
+    end
+    wait_cycles(150);
+    issued = 0;
+    foreach (stores[i])
+      issued += $countones(u_ref.o_issued[ref_id(stores[i])]);
+    expect_true(issued == STAGE_CREDITS, $sformatf("staging credits %s: %0d store groups issued behind a held load, expected %0d",
+                                                   what, issued, STAGE_CREDITS));
+    u_lsu.hold_domain[0] = 1'b0;
+    wait_idle();
+  endtask
+
+  // Returns at a full staging count are dropped. One store is held at 63
+  // credits while both bits return once, then its own credit comes back,
+  // and six cycles of returns follow at 64.
+  task automatic staging_returns_dropped();
+    op_t store;
+    quiet_lsu();
+    store = new_op(KIND_STORE, 5, 1);
+    send(store);
+    hold_visible(store);
+    wait_committed(store);
+    wait_cycles(4);
+    u_lsu.stage_force = 2'b11;
+    next_cycle();
+    u_lsu.stage_force = 2'b00;
+    release_visible(store);
+    wait_idle();
+    u_lsu.stage_force = 2'b11;
+    wait_cycles(6);
+    u_lsu.stage_force = 2'b00;
+    wait_cycles(2);
+    stage_count_probe("after returns at a full count");
+  endtask
+
+  task automatic test_staging_credits();
+    staging_full_replay();
+    staging_returns_dropped();
+  endtask
+
+  // ===========================================================================
+  // Parked marks: a marked entry replays only once all its groups are done
+  // ===========================================================================
+  // load L0 outstanding, fence F in hold, 8-group load P parked behind it
+  // and hit there; group 7 of P is then held after its first issue
+  task automatic parked_load_marked();
+    op_t load0, fence, parked;
+    int drain, id;
+    quiet_lsu();
+    u_lsu.hold_domain[0] = 1'b1;
+    load0  = new_op(KIND_LOAD, 0, 1);
+    fence  = new_op(KIND_FENCE, 0);
+    parked = new_op(KIND_LOAD, 0, 8);
+    send(load0);
+    send(fence);
+    send(parked);
+    wait_issued(load0);
+    while (ref_id(parked) < 0)
+      next_cycle();
+    id = ref_id(parked);
+    u_lsu.hold_tag[group_tag(3'd0, u_ref.o_entry[id], 7)] = 1'b1;
+    wait_cycles(6);
+    snoop_at(core_cycle, 0, line_low(parked));
+    wait_cycles(10);
+    expect_true(ls_hold[0] === 1'b1, "parked marks: ls_hold[0] low while the fence waits");
+    expect_true(!issued_any(parked), "parked marks: the load behind the fence issued early");
+    next_cycle();
+    drain = core_cycle;
+    u_lsu.hold_domain[0] = 1'b0;
+    wait_cycles(2);
+    expect_true(ls_hold[0] === 1'b1, "parked marks: ls_hold[0] fell before 3 cycles after the drain");
+    next_cycle();
+    expect_true(ls_hold[0] === 1'b0 && u_ref.dom_last_comp[0] == drain,
+                "parked marks: ls_hold[0] must fall 3 cycles after the older load drains the domain");
+    wait_issued(parked);
+    wait_cycles(30);
+    expect_true(u_ref.o_pass[id] == 0 && u_ref.o_replays[id] == 0 && u_ref.o_done[id] == 8'h7f,
+                "parked marks: the marked load replayed before its last group completed");
+    u_lsu.hold_tag[group_tag(3'd0, u_ref.o_entry[id], 7)] = 1'b0;
+    wait_idle();
+    expect_true(u_ref.o_replays[id] == 1, "parked marks: the marked load must replay once");
+  endtask
+
+  // an 8-group load hit with only groups 0 and 1 issued, the credits of
+  // both lanes held by another op
+  task automatic partial_issue_marked();
+    op_t wide, load;
+    int id;
+    quiet_lsu();
+    u_lsu.credit_hold = 2'b11;
+    wide = new_op(KIND_LOAD, 1, 8);
+    load = new_op(KIND_LOAD, 2, 8);
+    send(wide);
+    wait_issued(wide);
+    send(load);
+    wait_cycles(8);
+    u_lsu.credit_force = 2'b11;
+    next_cycle();
+    u_lsu.credit_force = 2'b00;
+    wait_cycles(10);
+    id = ref_id(load);
+    expect_true(u_ref.o_issued[id] == 8'h03 && u_ref.o_done[id] == 8'h03,
+                $sformatf("parked marks: one credit per lane let groups %08b out and %08b complete, expected 00000011",
+                          u_ref.o_issued[id], u_ref.o_done[id]));
+    snoop_at(core_cycle, 1, line_high(load));
+    wait_cycles(40);
+    expect_true(u_ref.o_replays[id] == 0 && u_ref.o_pass[id] == 0,
+                "parked marks: the load replayed with 6 of its 8 groups never issued");
+    u_lsu.credit_hold = 2'b00;
+    wait_idle();
+    expect_true(u_ref.o_replays[id] == 1, "parked marks: the partly issued load must replay once");
+  endtask
+
+  task automatic test_parked_marks();
+    parked_load_marked();
+    partial_issue_marked();
+  endtask
+
+  // ===========================================================================
+  // Commit mark window: an invalidation around the selection of a commit
+  // ===========================================================================
+  // Load L's two groups complete in cycle c, so its commit is selected in
+  // x = c + 3 and cm_valid would come in x + 4. An invalidation by x cancels
+  // it, one in x + 1 does not. A younger load completes a cycle earlier, and
+  // a load of another domain arrives in x + 5 to take L's entry if L is gone.
+  task automatic commit_window_case(int offset);
+    op_t load, younger, reuse;
+    int complete, select;
+    quiet_lsu();
+    u_lsu.hold_domain[5] = 1'b1;
+    load    = new_op(KIND_LOAD, 5, 2);
+    younger = new_op(KIND_LOAD, 5, 1);
+    reuse   = new_op(KIND_LOAD, 6, 1);
+    send(load);
+    send(younger);
+    wait_issued(load);
+    wait_issued(younger);
+    case_hold(load);
+    case_hold(younger);
+    u_lsu.hold_domain[5] = 1'b0;
+    wait_cycles(4);
+    complete = core_cycle + 2;
+    select   = complete + 3;
+    snoop_at(select + offset, offset & 1, line_high(load));
+    wait_until_cycle(complete - 1);
+    case_complete(younger, 0);
+    next_cycle();
+    case_complete(load, 0);
+    case_complete(load, 1);
+    next_cycle();
+    expect_true(u_ref.o_last_comp[ref_id(load)] == complete && u_ref.pass_complete(ref_id(load)),
+                "commit window: the load did not complete in the planned cycle");
+    wait_until_cycle(select + 5);
+    send(reuse);
+    wait_idle();
+    expect_true(accept_cycle[int'(reuse.optag)] == select + 5, "commit window: the load of domain 6 was not taken in x + 5");
+    if (offset <= 0) begin
+      expect_true(u_ref.o_replays[ref_id(load)] == 1 && commit_cycle(load) > select + 4,
+                  $sformatf("commit window: invalidation at x%s, the load committed in x%s with %0d replays, expected a cancel and one replay",
+                            signed_text(offset), signed_text(commit_cycle(load) - select), u_ref.o_replays[ref_id(load)]));
+    end else begin
+      expect_true(u_ref.o_replays[ref_id(load)] == 0 && commit_cycle(load) == select + 4,
+                  $sformatf("commit window: invalidation at x%s, the load committed in x%s with %0d replays, expected x+4 and none",
+                            signed_text(offset), signed_text(commit_cycle(load) - select), u_ref.o_replays[ref_id(load)]));
+      expect_true(entry_of(reuse) == u_ref.o_entry[ref_id(load)],
+                  "commit window: the load taken in x + 5 did not reuse the freed entry");
+    end
+    expect_true(commit_cycle(younger) > commit_cycle(load), "commit window: the younger load committed first");
+  endtask
+
+  task automatic test_commit_mark_window();
+    for (int offset = -3; offset <= 1; offset++)
+      commit_window_case(offset);
+  endtask
+
+  // ===========================================================================
+  // Fence slot reuse: a parked fence commits only after it has left the queue
+  // ===========================================================================
+  // Acquire A of domain 0 holds fences F1 to F4 and a store parked behind it.
+  // Domains 2 to 7 each park six stores behind a fence, so the parked ops of
+  // seven domains leave in turn once A and their loads complete together.
+  // Domain 1 stays held, and the block is full, so each entry freed goes at
+  // once to a load of domain 1 that is parked where the entry's op was.
+  task automatic fence_slot_reuse();
+    op_t acquire, store0, load1, fence1;
+    op_t fences [4], loads [6], barriers [6], stores [6][6];
+    op_t reuse [$], order [$];
+    int drain, reused, waited, fence_entries [4];
+    quiet_lsu();
+    u_lsu.hold_domain = 8'hff;
+    acquire = new_op(KIND_ACQUIRE, 0, 1);
+    send(acquire);
+    for (int k = 0; k < 4; k++) begin
+      fences[k] = new_op(KIND_FENCE, 0);
+      send(fences[k]);
+    end
+    store0 = new_op(KIND_STORE, 0, 1);
+    send(store0);
+    load1  = new_op(KIND_LOAD, 1, 1);
+    fence1 = new_op(KIND_FENCE, 1);
+    send(load1);
+    send(fence1);
+    for (int d = 0; d < 6; d++) begin
+      loads[d]    = new_op(KIND_LOAD, d + 2, 1);
+      barriers[d] = new_op(KIND_FENCE, d + 2);
+      send(loads[d]);
+      send(barriers[d]);
+      for (int j = 0; j < 6; j++) begin
+        stores[d][j] = new_op(KIND_STORE, d + 2, 1);
+        send(stores[d][j]);
+      end
+    end
+    for (int i = 0; i < 48; i++) begin
+      reuse.push_back(new_op(KIND_LOAD, 1, 1));
+      send(reuse[i]);
+    end
+    wait_issued(acquire);
+    wait_issued(load1);
+    foreach (loads[d])
+      wait_issued(loads[d]);
+    waited = 0;
+    while (u_ref.live_count() < ENTRIES && waited < 500) begin
+      next_cycle();
+      waited++;
+    end
+    wait_cycles(10);
+    expect_true(ls_hold === 8'hff, $sformatf("fence slot reuse: ls_hold %08b, expected every domain held", ls_hold));
+    for (int k = 0; k < 4; k++)
+      fence_entries[k] = entry_of(fences[k]);
+
+    drain = core_cycle;
+    u_lsu.hold_domain = 8'h02;
+    wait_committed(store0);
+    for (int d = 0; d < 6; d++)
+      wait_committed(stores[d][5]);
+    expect_true(u_ref.o_last_comp[ref_id(acquire)] == drain,
+                "fence slot reuse: the acquire did not complete in the planned cycle");
+
+    // A parked op of a domain leaves at most every other cycle, no earlier
+    // than C2 of the draining completion, and a fence commits at the
+    // earliest 5 cycles after it leaves.
+    for (int k = 0; k < 4; k++)
+      expect_true(commit_cycle(fences[k]) >= drain + 7 + 2 * k,
+                  $sformatf("fence slot reuse: fence %0d behind the acquire committed %0d cycles after the acquire's completion, before it could have left the hold queue (at least %0d)",
+                            k + 1, commit_cycle(fences[k]) - drain, 7 + 2 * k));
+    reused = 0;
+    foreach (reuse[i])
+      if (ref_id(reuse[i]) >= 0)
+        for (int k = 0; k < 4; k++)
+          if (entry_of(reuse[i]) == fence_entries[k] && accept_cycle[int'(reuse[i].optag)] > commit_cycle(fences[k]))
+            reused++;
+    expect_true(reused > 0, "fence slot reuse: no entry of a fence went to a parked load of domain 1");
+
+    u_lsu.hold_domain = 8'h00;
+    wait_idle();
+    order.delete();
+    order.push_back(acquire);
+    order.push_back(store0);
+    expect_age_order(order, "fence slot reuse, domain 0");
+    order.delete();
+    order.push_back(load1);
+    foreach (reuse[i])
+      order.push_back(reuse[i]);
+    expect_age_order(order, "fence slot reuse, domain 1");
+    for (int d = 0; d < 6; d++) begin
+      order.delete();
+      order.push_back(loads[d]);
+      for (int j = 0; j < 6; j++)
+        order.push_back(stores[d][j]);
+      expect_age_order(order, $sformatf("fence slot reuse, domain %0d", d + 2));
+    end
+  endtask
+
+  task automatic test_fence_slot_reuse();
+    fence_slot_reuse();
+  endtask
+
+  // ===========================================================================
+  // Barrier hold rise: an acquire in an idle domain, a fence behind a marked load
+  // ===========================================================================
+  // ls_hold rises 2 cycles after the barrier reaches address generation, in
+  // its I2 stage, and falls 3 cycles after the draining completion
+  task automatic follow_hold(int domain, int rise, string what, output int fall);
+    int waited = 0;
+    wait_until_cycle(rise - 1);
+    expect_true(ls_hold[domain] === 1'b0, $sformatf("%s: ls_hold[%0d] high before the barrier was released", what, domain));
+    next_cycle();
+    expect_true(ls_hold[domain] === 1'b1,
+                $sformatf("%s: ls_hold[%0d] did not rise 2 cycles after the barrier's I2 stage", what, domain));
+    while (ls_hold[domain] === 1'b1 && waited < 1000) begin
+      next_cycle();
+      waited++;
+    end
+    fall = core_cycle;
+    expect_true(waited < 1000, $sformatf("%s: ls_hold[%0d] never fell", what, domain));
+    expect_true(fall == u_ref.dom_last_comp[domain] + 3,
+                $sformatf("%s: ls_hold[%0d] fell in cycle %0d, the last completion of the domain was in cycle %0d",
+                          what, domain, fall, u_ref.dom_last_comp[domain]));
+  endtask
+
+  // an acquire of 1 to 3 groups in an idle domain, a load right behind it
+  task automatic acquire_idle_domain(int domain, int groups);
+    op_t acquire, load;
+    int handshake, fall;
+    quiet_lsu();
+    u_lsu.hold_domain[domain] = 1'b1;
+    acquire = new_op(KIND_ACQUIRE, domain, groups);
+    load    = new_op(KIND_LOAD, domain, 1);
+    wait_ready_cycle();
+    handshake = core_cycle;
+    send(acquire);
+    send(load);
+    fork
+      begin
+        wait_cycles(20);
+        u_lsu.hold_domain[domain] = 1'b0;
+      end
+    join_none
+    follow_hold(domain, handshake + 4, "acquire in an idle domain", fall);
+    wait_idle();
+    expect_true(accept_cycle[int'(acquire.optag)] == handshake, "acquire in an idle domain: not taken in the planned cycle");
+    expect_true(first_issue(load) > fall, "acquire in an idle domain: the load issued before ls_hold fell");
+  endtask
+
+  // A 2-group load completes in cycle c with an invalidation of it in the
+  // same cycle. A fence arrives in c + gap, when the count is already zero
+  // or about to be, while the load is marked and has not started its replay.
+  task automatic fence_after_marked_load(int gap);
+    op_t load, fence, younger;
+    int complete, fall, id;
+    quiet_lsu();
+    u_lsu.hold_domain[3] = 1'b1;
+    load    = new_op(KIND_LOAD, 3, 2);
+    fence   = new_op(KIND_FENCE, 3);
+    younger = new_op(KIND_LOAD, 3, 1);
+    send(load);
+    wait_issued(load);
+    wait_cycles(4);
+    complete = core_cycle + 2;
+    snoop_at(complete, 0, line_low(load));
+    wait_until_cycle(complete);
+    u_lsu.hold_domain[3] = 1'b0;
+    wait_until_cycle(complete + gap);
+    send(fence);
+    send(younger);
+    follow_hold(3, complete + gap + 4, $sformatf("fence %0d cycles after a marked load", gap), fall);
+    id = ref_id(load);
+    expect_true(u_ref.o_pass[id] == 1 && u_ref.pass_complete(id),
+                $sformatf("fence %0d cycles after a marked load: ls_hold fell before the load's reissued groups completed", gap));
+    wait_idle();
+    expect_true(accept_cycle[int'(fence.optag)] == complete + gap, "fence after a marked load: not taken in the planned cycle");
+    expect_true(u_ref.o_replays[id] == 1 && u_ref.o_replays[ref_id(younger)] == 0,
+                "fence after a marked load: the marked load must replay once and the younger one never");
+  endtask
+
+  task automatic test_barrier_hold_rise();
+    acquire_idle_domain(2, 3);
+    acquire_idle_domain(7, 1);
+    for (int gap = 0; gap <= 4; gap++)
+      fence_after_marked_load(gap);
+  endtask
+
+  task automatic test_ordering_cases();
+    test_store_visibility();
+    test_staging_credits();
+    test_parked_marks();
+    test_commit_mark_window();
+    test_fence_slot_reuse();
+    test_barrier_hold_rise();
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
   task automatic run_core_clock();
@@ -2394,6 +3049,13 @@ module vmou_tb;
       "reset_traffic":         test_reset_traffic();
       "random":                test_random(16000);
       "model_cases":           test_model_cases();
+      "ordering_cases":        test_ordering_cases();
+      "store_visibility":      test_store_visibility();
+      "staging_credits":       test_staging_credits();
+      "parked_marks":          test_parked_marks();
+      "commit_mark_window":    test_commit_mark_window();
+      "fence_slot_reuse":      test_fence_slot_reuse();
+      "barrier_hold_rise":     test_barrier_hold_rise();
       default:                 bench_error($sformatf("unknown test %s", test));
     endcase
 

@@ -10,10 +10,11 @@ package vmou_tb_pkg;
   // ---------------------------------------------------------------------------
   // Sizes and kinds
   // ---------------------------------------------------------------------------
-  localparam int ENTRIES = 64;
-  localparam int DOMAINS = 8;
-  localparam int CREDITS = 4;
-  localparam int NEVER   = -1000000;
+  localparam int ENTRIES       = 64;
+  localparam int DOMAINS       = 8;
+  localparam int CREDITS       = 4;
+  localparam int STAGE_CREDITS = 64;
+  localparam int NEVER         = -1000000;
 
   localparam logic [2:0] KIND_LOAD    = 3'd0;
   localparam logic [2:0] KIND_STORE   = 3'd1;
@@ -22,7 +23,7 @@ package vmou_tb_pkg;
   localparam logic [2:0] KIND_RELEASE = 3'd4;
 
   localparam logic [31:0] ID_VALUE     = 32'h564D_4F55;
-  localparam logic [31:0] CONFIG_VALUE = {12'd0, 4'd4, 4'd2, 4'd8, 1'b0, 7'd64};
+  localparam logic [31:0] CONFIG_VALUE = {4'd0, 8'd64, 4'd4, 4'd2, 4'd8, 1'b0, 7'd64};
 
   // register indices
   localparam logic [7:0] REG_ID           = 8'h00;
@@ -130,14 +131,15 @@ package vmou_tb_pkg;
   // processes that wake on one edge run in an order of the simulator's
   // choosing, which differs between the RTL and a netlist, so a shared
   // generator would give the two different stimulus for the same seed.
-  localparam int STREAM_TEST       = 1;
-  localparam int STREAM_INTAKE     = 2;
-  localparam int STREAM_SNOOP      = 3;
-  localparam int STREAM_OPS        = 4;
-  localparam int STREAM_REGISTERS  = 5;
-  localparam int STREAM_LSU_ACCEPT = 6;
-  localparam int STREAM_LSU_DRIVE  = 7;
-  localparam int STREAM_PORT_IDLE  = 8;
+  localparam int STREAM_TEST        = 1;
+  localparam int STREAM_INTAKE      = 2;
+  localparam int STREAM_SNOOP       = 3;
+  localparam int STREAM_OPS         = 4;
+  localparam int STREAM_REGISTERS   = 5;
+  localparam int STREAM_LSU_ACCEPT  = 6;
+  localparam int STREAM_LSU_DRIVE   = 7;
+  localparam int STREAM_PORT_IDLE   = 8;
+  localparam int STREAM_LSU_VISIBLE = 9;
 
   class random_stream;
     local longint unsigned state;
