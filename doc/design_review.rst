@@ -94,9 +94,74 @@ The findings are listed in the following table.
 |       |          |                                      | um2, and the specification takes |                              |             |
 |       |          |                                      | its size from it.                |                              |             |
 +-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-11 | high     | A store that misses the cache        | The LSU reports each committed   | +test=ordering_cases         | failed      |
+|       |          | completes when it is staged in the   | store and release once it is     | (store_visibility), ordering | before the  |
+|       |          | LSU. A release of its domain waited  | visible. A fence or release      | models (make model)          | fix, passed |
+|       |          | only for that completion, so it      | commits only while no committed  |                              |             |
+|       |          | could commit and become visible      | store or release of its domain   |                              |             |
+|       |          | first, and another core could read   | waits for that report, and K4    |                              |             |
+|       |          | the flag and then the old data. A    | checks this again.               |                              |             |
+|       |          | load behind a fence could commit     |                                  |                              |             |
+|       |          | before the older store was visible,  |                                  |                              |             |
+|       |          | so two cores doing this could both   |                                  |                              |             |
+|       |          | read old values.                     |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-12 | high     | An invalidation hit a load parked    | A marked entry replays only      | +test=ordering_cases         | passed, no  |
+|       |          | behind a fence. Replayed at once, it | after each of its groups has     | (parked_marks),              | change      |
+|       |          | would have used address records that | been issued once and has         | +test=model_cases            |             |
+|       |          | were not yet written. Held until its | completed, and marks of ops not  |                              |             |
+|       |          | first issue instead, its mark would  | yet released to address          |                              |             |
+|       |          | have kept the fence in hold while    | generation are left out of the   |                              |             |
+|       |          | the fence kept it parked. A load     | drain. Both rules were already   |                              |             |
+|       |          | with only some of its groups issued  | in the specification.            |                              |             |
+|       |          | had the same fault.                  |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-13 | high     | A completed load was selected for    | No replay starts while a commit  | +test=ordering_cases         | passed, no  |
+|       |          | commit while a matching invalidation | of the entry is in K2 or K3,     | (commit_mark_window),        | change      |
+|       |          | was still in the snoop pipeline. A   | because a replay starts 3 cycles | +test=model_cases            |             |
+|       |          | replay started at once would clear   | after its selection. K4 sees the |                              |             |
+|       |          | the mark before K4 read it, so the   | mark and cancels the commit      |                              |             |
+|       |          | load would commit with stale data    | first. The rule was already in   |                              |             |
+|       |          | and free an entry whose reissued     | the specification.               |                              |             |
+|       |          | groups were still out.               |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-14 | high     | Staged stores wait in the LSU for    | Stores and releases take staging | +test=ordering_cases         | failed      |
+|       |          | their commit. With one kind of       | credits of their own, 64 after   | (staging_credits)            | before the  |
+|       |          | credit, a full staging space stops   | reset, before their groups enter |                              | fix, passed |
+|       |          | the credit returns, and the reissue  | the issue slots. Lane credits    |                              |             |
+|       |          | of a marked older load finds no      | return without waiting for a     |                              |             |
+|       |          | credit, while the stores wait for    | commit, and a replay takes the   |                              |             |
+|       |          | that load to commit. The block       | slots past a store that waits    |                              |             |
+|       |          | deadlocks.                           | for staging credits.             |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-15 | medium   | A fence parked behind an acquire     | A fence commits only after it    | +test=ordering_cases         | passed, no  |
+|       |          | became the oldest op of its domain   | has been released to address     | (fence_slot_reuse)           | change      |
+|       |          | when the acquire committed. Had it   | generation. The rule was already |                              |             |
+|       |          | been allowed to commit while still   | in the specification.            |                              |             |
+|       |          | parked, its entry could have been    |                                  |                              |             |
+|       |          | reused by a parked op of another     |                                  |                              |             |
+|       |          | domain, which would then be released |                                  |                              |             |
+|       |          | in the fence's place.                |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-16 | medium   | The hold rose only when a barrier    | The hold test counts the         | +test=ordering_cases         | passed, no  |
+|       |          | was released with older groups       | acquire's own groups, and the    | (barrier_hold_rise),         | change      |
+|       |          | outstanding. An acquire in an idle   | hold rises on the same drain     | +test=model_cases            |             |
+|       |          | domain then held nothing, and a      | test on which it falls, marks    |                              |             |
+|       |          | younger load issued before the       | included. The rule was already   |                              |             |
+|       |          | acquire completed. A fence behind a  | in the specification.            |                              |             |
+|       |          | completed but marked load had the    |                                  |                              |             |
+|       |          | same gap.                            |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
 
-DR-5 is covered for placement only, with ideal clocks. The runs record, run 03, gives about 659 ps of logic
+DR-5 was first covered at placement, with ideal clocks. The runs record, run 03, gives about 659 ps of logic
 and wire at the worst clock-gate enable, within the 700 ps target, and about 951 ps at the worst flop
-endpoint, which misses the 800 ps target. The timing of the routed base and of the ECO is still to be run.
+endpoint, a range compare of the CAM, which misses the 800 ps target. The routed base and the ECO database
+meet their periods with that path (runs 16 to 18).
+
+DR-11 to DR-16 came from a second review of the plan, made after the base had been built, and were each run
+as a directed test on the design as it then stood. DR-12, DR-13, DR-15 and DR-16 passed, because the
+specification had already settled them, and the design was left as it was. DR-11 and DR-14 failed and changed
+the LSU interface: three inputs were added (ls_stage_credit, ls_visible_valid and ls_visible_domain), and the
+base was built and signed off again (the runs record, run 18).
 
 Later changes to the architecture are reviewed the same way, and their findings are added to this table.
