@@ -55,7 +55,7 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeregfile_.*
     -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
 
 strap_pairs macros M5 $macro_m5_width $macro_strap_pitch
-strap_pairs macros M6 $m6_width       $macro_strap_pitch
+strap_pairs macros M6 $macro_m6_width $macro_strap_pitch
 strap_pairs macros M7 $m7_width       $macro_strap_pitch
 
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -110,8 +110,12 @@ set mesh_pitch          6.0
 
 # Straps over every register file, on M5 to its M4 bars and on M6 and M7 up
 # to the mesh. Each macro draws about 6 mW at the workload, 1.2 mW of it
-# assumed, so the eight draw three quarters of the block's power.
+# assumed, so the eight draw three quarters of the block's power. The M6
+# straps there are half the core's width: they only join the M5 and M7
+# straps above the macro, and the wires from address generation cross the
+# record banks on M6, the only horizontal layer that the macros leave free.
 set macro_m5_width      0.12
+set macro_m6_width      0.16
 set macro_strap_pitch   2.16
 
 # Bump sites: each rail on a 50 um grid, both rails on the same rows, the
@@ -179,8 +183,12 @@ set clock_bottom_layer  M4
 
 # Share of each layer's tracks kept back from global routing. M2 carries most
 # pin access and keeps the largest share; 0.15 above it left one or two gcell
-# edges over their adjusted capacity in the commit logic (run record 09).
-set route_layer_adjustments {M2 0.2 M3-M7 0.1}
+# edges over their adjusted capacity in the commit logic (run record 09). M6
+# keeps none: it has no cell pins, and over the register files its macro
+# straps leave gcells of one or two tracks, which a share of 0.1 rounded down
+# by one for the wires from address generation across the record banks (run
+# record 18).
+set route_layer_adjustments {M2 0.2 M3-M5 0.1 M6 0.0 M7 0.1}
 
 # M5 keep-out along the pin edge of each register file, from and to these
 # distances inside the edge. A via from M5 onto a pin has an M4 enclosure of
