@@ -16,19 +16,27 @@ MODEL_CC      ?= gcc
 MODEL_CFLAGS  ?= -O2 -mcx16
 
 # Models and cut-down configurations: name, source, constant overrides
-MODEL_RUNS := messages pipeline messages3
+MODEL_RUNS := messages visible pipeline messages3
 
 messages_SOURCE  := vmou_messages.m
-messages_SET     :=
+messages_SET     := STAGE_COUNT=1
+visible_SOURCE   := vmou_messages.m
+visible_SET      := GROUP_COUNT=1
 pipeline_SOURCE  := vmou_pipeline.m
 pipeline_SET     :=
 messages3_SOURCE := vmou_messages.m
-messages3_SET    := ENTRY_COUNT=3 DOMAIN_COUNT=1 GROUP_COUNT=1
+messages3_SET    := ENTRY_COUNT=3 DOMAIN_COUNT=1 GROUP_COUNT=1 STAGE_COUNT=1
 
 # Two snoop lanes take longer than the time allowed for make model, so this
 # configuration runs only on request (make model-lanes)
 lanes_SOURCE     := vmou_pipeline.m
 lanes_SET        := LANE_COUNT=2 DOMAIN_COUNT=1
+
+# The checker's own liveness pass repeats the progress check of the message
+# model at several times its cost, so it also runs only on request
+# (make model-liveness)
+liveness_SOURCE  := vmou_messages.m
+liveness_SET     := STAGE_COUNT=1 LIVENESS_PASS=true
 
 # Rules as the plan first stated them: name, configuration, switch, and the
 # message the checker must stop with (a dot stands for any one character)
@@ -41,9 +49,12 @@ MODEL_PLAN := \
   select:pipeline:FREE_SELECT_SKIPS_I2:ownership..entry.allocated.to.a.second.op \
   bounds:pipeline:S2_HIT_NEEDS_VALID:snoop..S3.hits.differ \
   drop:pipeline:DROP_STOPS_SELECT:order..commit.ahead.of.an.older.op \
-  inflight:pipeline:REPLAY_WAITS_COMMIT:ownership..commit.while.groups.are.outstanding
+  inflight:pipeline:REPLAY_WAITS_COMMIT:ownership..commit.while.groups.are.outstanding \
+  release_visible:visible:RELEASE_WAITS_VISIBLE:order..release.visible.before.an.older.store \
+  fence_visible:visible:FENCE_WAITS_VISIBLE:order..load.committed.before.a.store.ahead.of.an.older.fence \
+  staging:messages3:STAGING_IN_ORDER:deadlock
 
-.PHONY: model model-check model-plan model-lanes
+.PHONY: model model-check model-plan model-lanes model-liveness
 
 model: model-check model-plan
 
@@ -55,10 +66,13 @@ model-check: $(foreach r,$(MODEL_RUNS),$(MODEL_BUILD)/$(r).pass)
 
 model-lanes: $(MODEL_BUILD)/lanes.pass
 
+model-liveness: $(MODEL_BUILD)/liveness.pass
+
 $(MODEL_BUILD)/%.m: $(MODEL_DIR)/vmou_messages.m $(MODEL_DIR)/vmou_pipeline.m
 	@mkdir -p $(MODEL_BUILD)
-	sed -e '' $(foreach s,$($*_SET),-e 's/^\(  $(word 1,$(subst =, ,$(s))) *: \)[0-9]*;/\1$(word 2,$(subst =, ,$(s)));/') \
+	sed -e '' $(foreach s,$($*_SET),-e 's/^\(  $(word 1,$(subst =, ,$(s))) *: \)[0-9a-z]*;/\1$(word 2,$(subst =, ,$(s)));/') \
 	  $(MODEL_DIR)/$($*_SOURCE) > $@.tmp
+	$(foreach s,$($*_SET),grep -q '^  $(word 1,$(subst =, ,$(s))) *: $(word 2,$(subst =, ,$(s)));' $@.tmp &&) true
 	mv $@.tmp $@
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
@@ -104,7 +118,7 @@ endef
 $(foreach p,$(MODEL_PLAN),$(eval $(call plan_rule,$(word 1,$(subst :, ,$(p))),$(word 2,$(subst :, ,$(p))),$(word 3,$(subst :, ,$(p))),$(word 4,$(subst :, ,$(p))))))
 
 # Keep the generated models, C and checkers between runs
-MODEL_NAMES := $(MODEL_RUNS) lanes $(foreach p,$(MODEL_PLAN),plan_$(word 1,$(subst :, ,$(p))))
+MODEL_NAMES := $(MODEL_RUNS) lanes liveness $(foreach p,$(MODEL_PLAN),plan_$(word 1,$(subst :, ,$(p))))
 .SECONDARY: $(foreach n,$(MODEL_NAMES),$(MODEL_BUILD)/$(n).m $(MODEL_BUILD)/$(n).c $(MODEL_BUILD)/$(n).bin)
 
 # The including Makefile keeps its own default goal

@@ -8,20 +8,30 @@ const
   DOMAIN_COUNT : 2;
   GROUP_COUNT  : 2;
   LINE_COUNT   : 2;
+  STAGE_COUNT  : 2;
+
+  -- The checker's own liveness pass repeats what check_progress proves, at
+  -- several times the run time, so it is off unless asked for.
+  LIVENESS_PASS : false;
 
   -- Rule switches. Each one set to false restores the earlier form of the
   -- rule, which the checker must reject.
-  ACQUIRE_HOLDS_ITSELF : true;
-  HOLD_SEES_MARKS      : true;
-  REPLAY_AFTER_ISSUE   : true;
-  DRAIN_IGNORES_PARKED : true;
-  FENCE_LEAVES_QUEUE   : true;
+  ACQUIRE_HOLDS_ITSELF  : true;
+  HOLD_SEES_MARKS       : true;
+  REPLAY_AFTER_ISSUE    : true;
+  DRAIN_IGNORES_PARKED  : true;
+  FENCE_LEAVES_QUEUE    : true;
+  FENCE_WAITS_VISIBLE   : true;
+  RELEASE_WAITS_VISIBLE : true;
+  STAGING_IN_ORDER      : true;
 
 type
   entry_t  : 0..ENTRY_COUNT-1;
   domain_t : scalarset(DOMAIN_COUNT);
   group_t  : 0..GROUP_COUNT-1;
   line_t   : 0..LINE_COUNT-1;
+  stage_t  : 0..STAGE_COUNT-1;
+  work_t   : 0..ENTRY_COUNT*(4*GROUP_COUNT+5)+STAGE_COUNT+DOMAIN_COUNT;
 
   kind_t   : enum { LOAD, STORE, FENCE, ACQUIRE, RELEASE };
   phase_t  : enum { FREE, PARKED, ACTIVE };
@@ -40,12 +50,23 @@ type
     passed : boolean;
   end;
 
+  -- a committed store or release that the LSU has not yet made visible
+  staged_r : record
+    kind   : kind_t;
+    domain : domain_t;
+    fenced : boolean;
+  end;
+
 var
   entry : array [entry_t] of entry_r;
   lsu   : array [entry_t] of array [group_t] of lsu_state_t;
   older : array [entry_t] of array [entry_t] of boolean;
   hold  : array [domain_t] of boolean;
   quiet : boolean;
+
+  -- LSU staging queue in commit order, slots 0 to staged-1 in use
+  stage  : array [stage_t] of staged_r;
+  staged : 0..STAGE_COUNT;
 
 -- ============================================================================
 -- Helpers
@@ -64,6 +85,11 @@ end;
 function is_barrier(k : kind_t) : boolean;
 begin
   return k = FENCE | k = ACQUIRE;
+end;
+
+function is_write(k : kind_t) : boolean;
+begin
+  return k = STORE | k = RELEASE;
 end;
 
 function same_domain(a : entry_t; b : entry_t) : boolean;
@@ -153,6 +179,42 @@ begin
   return entry[e].group[g] = DONE | lsu[e][g] = BUSY;
 end;
 
+-- staging space taken by issued stores and releases and by the queue
+function staging_used() : 0..ENTRY_COUNT+STAGE_COUNT;
+var n : 0..ENTRY_COUNT+STAGE_COUNT;
+begin
+  n := staged;
+  for e : entry_t do
+    if entry[e].phase = ACTIVE & is_write(entry[e].kind) then
+      if entry[e].group[0] != NEW then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
+-- Address generation takes staging space in release order, so an older write
+-- of the domain that has not yet taken its space goes first.
+function staging_turn(e : entry_t) : boolean;
+begin
+  if staging_used() >= STAGE_COUNT then return false; end;
+  if !STAGING_IN_ORDER then return true; end;
+  return !exists f : entry_t do
+    same_domain(f, e) & older[f][e] & entry[f].phase = ACTIVE
+    & is_write(entry[f].kind) & entry[f].group[0] = NEW
+  endexists;
+end;
+
+-- committed stores or releases of the domain not yet visible
+function domain_staged(d : domain_t) : boolean;
+begin
+  return exists s : stage_t do s < staged & stage[s].domain = d endexists;
+end;
+
+function waits_visible(k : kind_t) : boolean;
+begin
+  return (k = FENCE & FENCE_WAITS_VISIBLE) | (k = RELEASE & RELEASE_WAITS_VISIBLE);
+end;
+
 -- ============================================================================
 -- Ghost bookkeeping
 -- ============================================================================
@@ -174,6 +236,49 @@ begin
         entry[b].passed := ok;
       end;
     end;
+  end;
+end;
+
+-- Work left, which every step while quiet must lower. A replay clears a mark
+-- worth more than the groups that it sends again, and a commit frees more
+-- than the staged write that it leaves behind.
+function work_left() : work_t;
+var n : work_t;
+begin
+  n := staged;
+  for d : domain_t do
+    if hold[d] then n := n + 1; end;
+  end;
+  for e : entry_t do
+    if entry[e].phase != FREE then
+      n := n + 2;
+      if entry[e].phase = PARKED then n := n + 2; end;
+      if entry[e].mark then n := n + 2*GROUP_COUNT + 1; end;
+      if has_groups(entry[e].kind) then
+        for g : group_t do
+          if g <= entry[e].last then
+            switch entry[e].group[g]
+            case NEW, REDO:
+              n := n + 2;
+            case OUT:
+              n := n + 1;
+            else
+            endswitch;
+          end;
+        end;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+-- With intake and invalidations stopped, every step must lower the work left.
+-- No run of steps can then loop, so a quiet state either reaches the state
+-- with every entry free and nothing staged or stops as a deadlock.
+procedure check_progress(before : work_t);
+begin
+  if quiet & work_left() >= before then
+    error "deadlock: step without progress while quiet";
   end;
 end;
 
@@ -208,23 +313,77 @@ begin
   end;
 end;
 
--- a store or release becomes visible here and nowhere else
+-- A committed store or release is only staged here. A committed fence marks
+-- the staged writes of its domain, which every younger load must find
+-- visible when it commits.
 procedure lsu_take_commit(e : entry_t);
+var d : domain_t;
 begin
   for g : group_t do
     if lsu[e][g] != IDLE then
       error "LSU: commit while groups of the entry are outstanding";
     end;
   end;
-  if entry[e].kind = STORE | entry[e].kind = RELEASE then
+  d := entry[e].domain;
+
+  if is_write(entry[e].kind) then
     for f : entry_t do
       if same_domain(f, e) then
         if older[f][e] then
-          error "order: store visible before an older op of its domain";
+          error "order: store committed before an older op of its domain";
         end;
       end;
     end;
+    if staged = STAGE_COUNT then
+      error "LSU: store committed with no staging space";
+    end;
+    undefine stage[staged];
+    stage[staged].kind := entry[e].kind;
+    stage[staged].domain := d;
+    stage[staged].fenced := false;
+    staged := staged + 1;
   end;
+
+  if entry[e].kind = FENCE then
+    for s : stage_t do
+      if s < staged then
+        if stage[s].domain = d then stage[s].fenced := true; end;
+      end;
+    end;
+  end;
+
+  if markable(entry[e].kind) then
+    if exists s : stage_t do s < staged & stage[s].domain = d & stage[s].fenced endexists then
+      error "order: load committed before a store ahead of an older fence is visible";
+    end;
+  end;
+end;
+
+-- The LSU makes staged writes visible in any order. A release needs every
+-- older write of its domain visible, and a write behind a fence every write
+-- ahead of that fence.
+procedure lsu_make_visible(s : stage_t);
+var d : domain_t;
+begin
+  d := stage[s].domain;
+  if stage[s].kind = RELEASE then
+    if exists t : stage_t do t < s & stage[t].domain = d endexists then
+      error "order: release visible before an older store or release of its domain";
+    end;
+  end;
+  if !stage[s].fenced then
+    if exists t : stage_t do t < staged & stage[t].domain = d & stage[t].fenced endexists then
+      error "order: store visible before a store ahead of an older fence";
+    end;
+  end;
+
+  for t : stage_t do
+    if t >= s & t + 1 < staged then
+      stage[t] := stage[t + 1];
+    end;
+  end;
+  undefine stage[staged - 1];
+  staged := staged - 1;
 end;
 
 -- ============================================================================
@@ -283,6 +442,8 @@ begin
   for d : domain_t do
     hold[d] := false;
   end;
+  undefine stage;
+  staged := 0;
   quiet := false;
 end;
 
@@ -359,8 +520,9 @@ rule "release to address generation"
     endexists
   & (entry[e].kind != RELEASE | drained(entry[e].domain))
 ==>
-var busy : boolean;
+var busy : boolean; before : work_t;
 begin
+  before := work_left();
   for b : entry_t do
     if same_domain(b, e) then
       if older[b][e] & is_barrier(entry[b].kind) & !entry[b].passed then
@@ -386,6 +548,7 @@ begin
     hold[entry[e].domain] := true;
   end;
   update_passed();
+  check_progress(before);
 end;
 endruleset;
 
@@ -397,9 +560,12 @@ ruleset d : domain_t do
 rule "drain"
   hold[d] & drained(d)
 ==>
+var before : work_t;
 begin
+  before := work_left();
   hold[d] := false;
   update_passed();
+  check_progress(before);
 end;
 endruleset;
 
@@ -414,11 +580,15 @@ rule "issue"
   & g <= entry[e].last
   & entry[e].group[g] = NEW
   & (g = 0 | entry[e].group[0] != NEW)
+  & (g != 0 | !is_write(entry[e].kind) | staging_turn(e))
 ==>
+var before : work_t;
 begin
+  before := work_left();
   lsu_take_issue(e, g);
   entry[e].group[g] := OUT;
   update_passed();
+  check_progress(before);
 end;
 
 rule "reissue"
@@ -427,19 +597,25 @@ rule "reissue"
   & g <= entry[e].last
   & entry[e].group[g] = REDO
 ==>
+var before : work_t;
 begin
+  before := work_left();
   lsu_take_issue(e, g);
   entry[e].group[g] := OUT;
   update_passed();
+  check_progress(before);
 end;
 
 rule "completion"
   lsu[e][g] = BUSY
 ==>
+var before : work_t;
 begin
+  before := work_left();
   lsu[e][g] := IDLE;
   vmou_take_completion(e, g);
   update_passed();
+  check_progress(before);
 end;
 endruleset;
 
@@ -456,7 +632,9 @@ rule "start replay"
             g <= entry[e].last & entry[e].group[g] = NEW
           endexists))
 ==>
+var before : work_t;
 begin
+  before := work_left();
   lsu_take_replay_notice(e);
   entry[e].mark := false;
   for g : group_t do
@@ -466,6 +644,7 @@ begin
     end;
   end;
   update_passed();
+  check_progress(before);
 end;
 endruleset;
 
@@ -510,8 +689,11 @@ rule "commit"
   & (entry[e].phase = ACTIVE | (!FENCE_LEAVES_QUEUE & entry[e].kind = FENCE))
   & settled(e)
   & !exists f : entry_t do same_domain(f, e) & older[f][e] endexists
+  & (!waits_visible(entry[e].kind) | !domain_staged(entry[e].domain))
 ==>
+var before : work_t;
 begin
+  before := work_left();
   if entry[e].phase = PARKED then
     error "ownership: entry freed while parked in the fence hold queue";
   end;
@@ -527,6 +709,24 @@ begin
   lsu_take_commit(e);
   free_entry(e);
   update_passed();
+  check_progress(before);
+end;
+endruleset;
+
+-- ============================================================================
+-- Store visibility
+-- ============================================================================
+
+ruleset s : stage_t do
+rule "visible"
+  s < staged
+==>
+var before : work_t;
+begin
+  before := work_left();
+  lsu_make_visible(s);
+  update_passed();
+  check_progress(before);
 end;
 endruleset;
 
@@ -544,7 +744,7 @@ begin
 end;
 
 rule "resume"
-  quiet & forall e : entry_t do entry[e].phase = FREE endforall
+  quiet & staged = 0 & forall e : entry_t do entry[e].phase = FREE endforall
 ==>
 begin
   quiet := false;
@@ -576,6 +776,9 @@ invariant "marks only on loads and acquires"
     entry[e].phase != FREE & entry[e].mark -> markable(entry[e].kind)
   endforall;
 
+invariant "ownership: staging space never overrun"
+  staging_used() <= STAGE_COUNT;
 
 liveness "work drains once intake and invalidations stop"
-  quiet & forall e : entry_t do entry[e].phase = FREE endforall;
+  !LIVENESS_PASS
+  | (quiet & staged = 0 & forall e : entry_t do entry[e].phase = FREE endforall);
