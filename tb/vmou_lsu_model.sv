@@ -49,10 +49,11 @@ module vmou_lsu_model
   logic [4095:0] hold_tag    = '0;
 
   // cycles from cm_valid to the visibility report, at least 1
-  int          visible_min        = 1;
-  int          visible_max        = 4;
-  logic [63:0] visible_hold_entry = '0;
-  logic [1:0]  stage_force        = 2'b00;
+  int          visible_min         = 1;
+  int          visible_max         = 4;
+  logic [63:0] visible_hold_entry  = '0;
+  logic [7:0]  visible_hold_domain = 8'h00;
+  logic [1:0]  stage_force         = 2'b00;
 
   // ---------------------------------------------------------------------------
   // Outstanding groups and pending credit returns
@@ -305,7 +306,8 @@ module vmou_lsu_model
       return;
 
     foreach (visible_jobs[i])
-      if (visible_jobs[i].due <= core_cycle && !visible_hold_entry[visible_jobs[i].entry])
+      if (visible_jobs[i].due <= core_cycle && !visible_hold_entry[visible_jobs[i].entry]
+          && !visible_hold_domain[visible_jobs[i].domain])
         due.push_back(i);
     if (due.size() > 0) begin
       int pick;

@@ -510,7 +510,8 @@ module vmou_tb;
     u_lsu.hold_tag     = '0;
     u_lsu.visible_min  = 1;
     u_lsu.visible_max  = 4;
-    u_lsu.visible_hold_entry = '0;
+    u_lsu.visible_hold_entry  = '0;
+    u_lsu.visible_hold_domain = 8'h00;
     u_lsu.stage_force  = 2'b00;
   endtask
 
@@ -1957,6 +1958,8 @@ module vmou_tb;
     quiet_lsu();
     u_lsu.latency_min = 6;
     u_lsu.latency_max = 6;
+    u_lsu.visible_min = 1;
+    u_lsu.visible_max = 1;
     wait_ready_cycle();
     case_base = core_cycle;
   endtask
@@ -2310,6 +2313,157 @@ module vmou_tb;
     expect_counters(hits0, replays0, 2, 2, "model_replay_mark_again");
   endtask
 
+  // model_store_visibility: run a, and its repeat with the store in domain 7
+  task automatic model_store_visibility_a(int store_domain);
+    op_t store, release_op;
+    logic [31:0] status;
+    bit read_done;
+    string what;
+    int y;
+    what = $sformatf("model_store_visibility a, store in domain %0d", store_domain);
+    case_start();
+    store      = case_op(KIND_STORE, store_domain, 'h1100, 1, 'hb0);
+    release_op = case_op(KIND_RELEASE, 6, 'h1200, 1, 'hb1);
+    case_send(0, store);
+    case_send(1, release_op);
+    hold_visible(store);
+    wait_committed(store);
+    y = commit_cycle(store) - case_base;
+    read_done = 1'b1;
+    if (store_domain == 6) begin
+      // the read outlasts the wait for the report, so it runs beside it
+      read_done = 1'b0;
+      fork
+        begin
+          u_reg.read(REG_STATUS, status);
+          read_done = 1'b1;
+        end
+      join_none
+      while (rg_req !== 1'b1)
+        next_cycle();
+      expect_true(core_cycle - case_base + 6 < y + 40, {what, ": the STATUS read started too late to end before cycle Y+40"});
+    end
+    at(y + 40);
+    release_visible(store);
+    while (!read_done)
+      next_cycle();
+    if (store_domain == 6)
+      expect_true(status[25] === 1'b1, {what, ": STATUS[25] clear while the committed store waited to be reported visible"});
+    wait_idle();
+    case_taken(store, 0);
+    case_taken(release_op, 1);
+    expect_true(visible_cycle(store) == case_base + y + 40, {what, ": the store was not reported visible in cycle Y+40"});
+    if (store_domain == 6)
+      expect_true(first_issue(release_op) > u_ref.o_last_comp[ref_id(store)],
+                  {what, ": the release issued before the group of the store completed"});
+    expect_true(u_ref.o_last_comp[ref_id(release_op)] + COMMIT_LATENCY < case_base + y + 40,
+                {what, ": the release did not complete in time to commit before cycle Y+40"});
+    expect_true(visible_cycle(release_op) > commit_cycle(release_op), {what, ": no report of the release after its commit"});
+    if (store_domain == 6)
+      expect_true(commit_cycle(release_op) >= visible_cycle(store) + 7,
+                  $sformatf("%s: the release committed in cycle Y%s, and the store was reported visible in cycle Y+40",
+                            what, signed_text(commit_cycle(release_op) - case_base - y)));
+    else
+      expect_true(commit_cycle(release_op) < case_base + y + 40,
+                  $sformatf("%s: the release committed in cycle Y%s, waiting for a store of another domain",
+                            what, signed_text(commit_cycle(release_op) - case_base - y)));
+    u_reg.read(REG_STATUS, status);
+    expect_true(status[25] === 1'b0, {what, ": STATUS[25] set after every store and release was reported visible"});
+  endtask
+
+  // model_store_visibility: run b, with the fence in cycle 16 and the load in
+  // Y+1, and its repeat with the fence in cycle 1 and the load in cycle 2
+  task automatic model_store_visibility_b(bit early);
+    op_t store, fence, load;
+    string what;
+    int y, fall;
+    what = early ? "model_store_visibility b, fence in cycle 1" : "model_store_visibility b, fence in cycle 16";
+    case_start();
+    store = case_op(KIND_STORE, 6, 'h1100, 1, 'hc0);
+    fence = case_op(KIND_FENCE, 6, 0, 1, 'hc1);
+    load  = case_op(KIND_LOAD, 6, 'h1300, 1, 'hc2);
+    case_send(0, store);
+    if (early) begin
+      case_send(1, fence);
+      case_send(2, load);
+      hold_visible(store);
+      follow_hold(6, case_base + 5, what, fall);
+    end else begin
+      hold_visible(store);
+      case_send(16, fence);
+    end
+    wait_committed(store);
+    y = commit_cycle(store) - case_base;
+    if (!early)
+      case_send(y + 1, load);
+    at(y + 40);
+    release_visible(store);
+    wait_idle();
+    case_taken(store, 0);
+    case_taken(fence, early ? 1 : 16);
+    case_taken(load, early ? 2 : y + 1);
+    if (early)
+      expect_true(u_ref.o_last_comp[ref_id(store)] + 3 == fall && first_issue(load) >= fall,
+                  {what, ": ls_hold[6] did not fall with the completion of the store, or the load issued before it fell"});
+    else
+      expect_true(u_ref.dom_last_fall[6] < case_base, {what, ": ls_hold[6] rose for a fence released into a drained domain"});
+    expect_true(u_ref.o_replays[ref_id(load)] == 0 && u_ref.o_pass[ref_id(load)] == 0,
+                {what, ": the load behind the fence replayed"});
+    expect_true(u_ref.o_last_comp[ref_id(load)] + COMMIT_LATENCY < case_base + y + 40,
+                {what, ": the load did not complete in time to commit before cycle Y+40"});
+    expect_true(visible_cycle(store) == case_base + y + 40, {what, ": the store was not reported visible in cycle Y+40"});
+    expect_true(commit_cycle(fence) >= visible_cycle(store) + 7 && commit_cycle(load) > commit_cycle(fence),
+                $sformatf("%s: the fence committed in cycle Y%s and the load in Y%s, and the store was reported visible in cycle Y+40",
+                          what, signed_text(commit_cycle(fence) - case_base - y), signed_text(commit_cycle(load) - case_base - y)));
+  endtask
+
+  // model_store_visibility: run c. The reports of domain 5 are held, and
+  // with them the staging credits that follow each report, so the older
+  // store of domain 6 takes the last credit and the younger one can issue
+  // only on the credit that the older one's own report returns.
+  task automatic model_store_visibility_c();
+    op_t fill [63], older, younger;
+    string what;
+    int t;
+    what = "model_store_visibility c";
+    case_start();
+    u_lsu.visible_hold_domain[5] = 1'b1;
+    for (int i = 0; i < 63; i++) begin
+      fill[i] = case_op(KIND_STORE, 5, 'h2000 + i, 1, 'h100 + i);
+      send(fill[i]);
+    end
+    wait_committed(fill[62]);
+    wait_cycles(4);
+    expect_true(u_lsu.staged() == 63 && u_ref.stage_view == 1,
+                $sformatf("%s: %0d groups staged and %0d staging credits left, expected 63 and 1", what, u_lsu.staged(),
+                          u_ref.stage_view));
+    t = core_cycle - case_base;
+    older   = case_op(KIND_STORE, 6, 'h1100, 1, 'hd0);
+    younger = case_op(KIND_STORE, 6, 'h1200, 1, 'hd1);
+    case_send(t, older);
+    case_send(t + 1, younger);
+    wait_issued(older);
+    next_cycle();
+    expect_true(!issued_any(younger) && u_ref.stage_view == 0,
+                $sformatf("%s: with the last staging credit taken by the older store, the younger one issued or %0d credits are left",
+                          what, u_ref.stage_view));
+    wait_committed(younger, 200);
+    at(t + 200);
+    u_lsu.visible_hold_domain[5] = 1'b0;
+    wait_idle();
+    case_taken(older, t);
+    case_taken(younger, t + 1);
+    expect_true(first_issue(older) < first_issue(younger) && first_issue(younger) >= visible_cycle(older) + 3,
+                $sformatf("%s: the stores issued in cycles T%s and T%s, and the older one was reported visible in T%s",
+                          what, signed_text(first_issue(older) - case_base - t),
+                          signed_text(first_issue(younger) - case_base - t),
+                          signed_text(visible_cycle(older) - case_base - t)));
+    expect_true(commit_cycle(older) < commit_cycle(younger) && commit_cycle(younger) < case_base + t + 200,
+                {what, ": the two stores did not both commit, older first, before cycle T+200"});
+    expect_true(u_ref.stage_view == STAGE_CREDITS,
+                $sformatf("%s: %0d staging credits after every report, expected %0d", what, u_ref.stage_view, STAGE_CREDITS));
+  endtask
+
   task automatic test_model_cases();
     model_alloc_inv_same_cycle();
     for (int j = 0; j < 4; j++)
@@ -2326,6 +2480,11 @@ module vmou_tb;
       model_entry_reuse_b(offset);
     model_release_parked_mark();
     model_replay_mark_again();
+    model_store_visibility_a(6);
+    model_store_visibility_a(7);
+    model_store_visibility_b(1'b0);
+    model_store_visibility_b(1'b1);
+    model_store_visibility_c();
   endtask
 
   // ===========================================================================
