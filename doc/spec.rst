@@ -344,7 +344,10 @@ inputs.
   visible. The staging count is 64 after reset, the LSU returns up to two credits per cycle on
   ls_stage_credit, and the count never exceeds 64. The staging credits of a pair of groups are taken when the
   pair is loaded into the issue slots, so a store or release whose next pair is not covered waits in address
-  generation, ahead of the slots. A staging credit returned at the pins is registered and can be taken in
+  generation, ahead of the slots. Address generation takes ops in the order of the release queue, so the
+  stores of a domain take staging credits in age order. A younger store that took the last credit ahead of
+  an older one could not leave the LSU before the older store's commit, and the domain would deadlock. A
+  staging credit returned at the pins is registered and can be taken in
   the next cycle, so a group that uses it can reach the pins 3 cycles after the return. Loads, acquires and
   reissued groups need no staging credit, and a replay takes the free slots past a waiting store.
 - A staged store leaves the LSU only after its commit, which can wait for the replay of an older load. With
@@ -679,26 +682,34 @@ Ownership  A group is at the LSU exactly when the VMOU holds it outstanding, and
            second op, nor reused or freed while it is in use.
 Data       No load or acquire commits with data that an invalidation arriving by its commit selection made
            stale.
-Order      Commits follow intake order within a domain, no op passes an older barrier of its domain, and a
-           store or release becomes visible only at its commit.
+Order      Commits follow intake order within a domain, and no op passes an older barrier of its domain. A
+           store or release becomes visible only after its commit, a release only after every older store
+           and release of its domain, and no load or acquire younger than a fence commits while a store
+           or release ahead of the fence is not yet visible.
 Deadlock   No state with work left is stuck, and every state can reach a state with every entry free.
 =========  =====================================================================================================
 
 The pipeline model also checks that sn_hit is exact, that sn_ack comes 4 cycles after its invalidation, and
-that a free entry never holds a mark. The runs are given in the following table, and each ended with no
-error. Their figures come from ``make model`` with 4 checker threads, except the lanes run, which takes too
-long for ``make model`` and comes from ``make model-lanes``. Each time includes the liveness pass, and the
-machine was shared with other jobs, so the times are approximate. The whole of ``make model``, with the nine
-rejected rules below, took 3 min 40 s.
+that a free entry never holds a mark. The message model stages each committed store or release in the LSU
+and makes it visible in a later step of its own, in any order. Its deadlock check has two parts: no state
+with work left has nothing to do, and while no new work arrives every step lowers a count of the work left,
+so no loop avoids the state with every entry free. The checker's own liveness pass proves the same at
+several times the cost and runs only with ``make model-liveness``. The runs are given in the following table,
+and each ended with no error. Their figures come from ``make model`` with 4 checker threads, except the lanes
+run, which takes too long for ``make model`` and comes from ``make model-lanes``. The machine was shared with
+other jobs, so the times are approximate. The whole of ``make model``, with the twelve rejected rules below,
+took 3 min 11 s.
 
 =========  ========  ===================================  ===================================  =========  ========
 Run        Model     Size                                 Checks                               States     Time (s)
 =========  ========  ===================================  ===================================  =========  ========
-messages   message   2 entries, 2 domains, 2 groups,      ownership, data, order, deadlock       567,750        30
-                     2 lines
-messages3  message   3 entries, 1 domain, 1 group,        the same, with a barrier between     1,997,344       108
-                     2 lines                              two ops
-pipeline   pipeline  2 entries, 2 domains, 1 group,       the same, with sn_hit, sn_ack and      212,141        40
+messages   message   2 entries, 2 domains, 2 groups,      ownership, data, order, deadlock     2,550,742        28
+                     2 lines, 1 staging slot
+visible    message   2 entries, 2 domains, 1 group,       the same, with two writes staged     1,153,630        10
+                     2 lines, 2 staging slots             at once
+messages3  message   3 entries, 1 domain, 1 group,        the same, with a barrier between     5,318,976        56
+                     2 lines, 1 staging slot              two ops
+pipeline   pipeline  2 entries, 2 domains, 1 group,       the same, with sn_hit, sn_ack and      212,141        42
                      2 lines, 1 snoop lane                marks of free entries
 lanes      pipeline  2 entries, 1 domain, 1 group,        the same as pipeline                 5,506,329     1,941
                      2 lines, 2 snoop lanes
@@ -712,7 +723,11 @@ releases and fences take the same intake and commit path with the mark gated off
 behaves as a load. Commit always takes the lowest-numbered selectable entry. Issue, address generation, the
 fence hold queue, the replay unit, the domain counters and the timing of ls_hold are outside it, so
 completions and replay starts are free inputs. Neither model covers resets, the register port,
-CTRL.intake_stop or more than 3 entries.
+CTRL.intake_stop or more than 3 entries. The message model stages an op in one slot rather than one credit
+per group, makes all of an op's groups visible at once, and holds at most 2 slots against the specification's
+64. It has no issue lanes, so a replay that passes a store waiting for staging credits is not modelled, and
+neither model covers the K4 check of the visibility count or the delay from a visibility report to a commit.
+The testbench covers those (+test=ordering_cases).
 
 The pipeline model counts the commit path one cycle shorter than the RTL. In the model an op whose last
 completion is in cycle c is selected for commit in c+2 at the earliest and shows cm_valid in c+6, while the
@@ -770,6 +785,18 @@ section 5.
 | replay may start at any      | sees the mark before a start clears  |          |                             |
 | time.                        | it.                                  |          |                             |
 +------------------------------+--------------------------------------+----------+-----------------------------+
+| A release commits once every | A release also waits until no        | 4.4      | model_store_visibility,     |
+| older op of its domain has   | committed store or release of its    |          | run a                       |
+| committed.                   | domain waits to become visible.      |          |                             |
++------------------------------+--------------------------------------+----------+-----------------------------+
+| A fence commits once every   | A fence waits in the same way, so a  | 4.4      | model_store_visibility,     |
+| older op of its domain has   | load behind it commits only after    |          | run b                       |
+| committed and it has been    | the stores ahead of it are visible.  |          |                             |
+| released.                    |                                      |          |                             |
++------------------------------+--------------------------------------+----------+-----------------------------+
+| Stores take staging space in | The stores of a domain take staging  | 4.5      | model_store_visibility,     |
+| any order.                   | credits in age order.                |          | run c                       |
++------------------------------+--------------------------------------+----------+-----------------------------+
 
 11.2 Results
 ------------
@@ -786,7 +813,7 @@ A figure that rests on the typical-only SRAM view is marked as an estimate.
 | Pipeline model                     | make model, make           | no error                   | no error, one and two lanes  |
 |                                    | model-lanes                |                            | (11.1)                       |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Rules as first planned             | make model                 | rejected with the expected | all nine rejected (11.1)     |
+| Rules as first planned             | make model                 | rejected with the expected | all twelve rejected (11.1)   |
 |                                    |                            | error                      |                              |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 | Directed tests                     | +test=barriers,            | pass                       | pass (run 16)                |
