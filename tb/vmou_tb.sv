@@ -14,6 +14,8 @@ module vmou_tb;
   real   core_period = 1.149;
   real   cfg_period  = 5.0;
   string test        = "workload";
+  bit    test_started  = 1'b0;
+  bit    test_finished = 1'b0;
   int    seed        = 1;
   int    max_cycles  = 60000;
 
@@ -3197,28 +3199,159 @@ module vmou_tb;
     fence_stream();
     probe();
 
-    case (test)
-      "workload":              test_workload();
-      "barriers":              test_barriers();
-      "barrier_snoops":        test_barrier_snoops();
-      "replays":               test_replays();
-      "credits_full":          test_credits_full();
-      "registers":             test_registers();
-      "core_reset_registers":  test_core_reset_registers();
-      "reset_traffic":         test_reset_traffic();
-      "random":                test_random(16000);
-      "model_cases":           test_model_cases();
-      "ordering_cases":        test_ordering_cases();
-      "store_visibility":      test_store_visibility();
-      "staging_credits":       test_staging_credits();
-      "parked_marks":          test_parked_marks();
-      "commit_mark_window":    test_commit_mark_window();
-      "fence_slot_reuse":      test_fence_slot_reuse();
-      "barrier_hold_rise":     test_barrier_hold_rise();
-      default:                 bench_error($sformatf("unknown test %s", test));
-    endcase
+    if (!(test inside {
+      "workload", "barriers", "barrier_snoops", "replays", "credits_full", "registers",
+      "core_reset_registers", "reset_traffic", "random", "model_cases", "ordering_cases",
+      "store_visibility", "staging_credits", "parked_marks", "commit_mark_window",
+      "fence_slot_reuse", "barrier_hold_rise"}))
+      bench_error($sformatf("unknown test %s", test));
+    test_started = 1'b1;
+    wait (test_finished);
 
     finish_run();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Tests
+  // ---------------------------------------------------------------------------
+  // Each test runs in an initial block of its own, which waits for the common
+  // start of the run. One block holding every test would be compiled by the
+  // simulator as a single function far too large to build in good time.
+
+  initial begin
+    wait (test_started);
+    if (test == "workload") begin
+      test_workload();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "barriers") begin
+      test_barriers();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "barrier_snoops") begin
+      test_barrier_snoops();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "replays") begin
+      test_replays();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "credits_full") begin
+      test_credits_full();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "registers") begin
+      test_registers();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "core_reset_registers") begin
+      test_core_reset_registers();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "reset_traffic") begin
+      test_reset_traffic();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "random") begin
+      test_random(16000);
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "model_cases") begin
+      test_model_cases();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "ordering_cases") begin
+      test_ordering_cases();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "store_visibility") begin
+      test_store_visibility();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "staging_credits") begin
+      test_staging_credits();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "parked_marks") begin
+      test_parked_marks();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "commit_mark_window") begin
+      test_commit_mark_window();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "fence_slot_reuse") begin
+      test_fence_slot_reuse();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "barrier_hold_rise") begin
+      test_barrier_hold_rise();
+      test_finished = 1'b1;
+    end
   end
 
 endmodule
