@@ -7,19 +7,19 @@ vmou,bench_snoop_ack_cycles,4
 vmou,bench_snoops_per_kcycle,2000
 vmou,bench_window_end_ns,3072
 vmou,bench_window_start_ns,772
-vmou,cell_area_um2,7272.21
+vmou,cell_area_um2,7480.36
 vmou,core_area_um2,18187.5
 vmou,die_area_um2,18795.5
-vmou,excepted_endpoints,1371
+vmou,excepted_endpoints,1377
 vmou,exceptions,11
-vmou,hold_slack_ns,0.008243
+vmou,hold_slack_ns,0.008556
 vmou,max_delays_ns,16.149
 vmou,period_ns,1.149
-vmou,power_mw,63.0901
-vmou,setup_slack_ns,0.052217
-vmou,synth_cells,37247
-vmou,timed_endpoints,38256
-vmou,wire_length_um,349404
+vmou,power_mw,63.515
+vmou,setup_slack_ns,0.058816
+vmou,synth_cells,38461
+vmou,timed_endpoints,38596
+vmou,wire_length_um,377635
 vmou_eco,bench_alloc_per_kcycle,1000
 vmou_eco,bench_completions_per_kcycle,2000
 vmou_eco,bench_cycles,3312
