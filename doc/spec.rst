@@ -41,7 +41,7 @@ Snoop acknowledge    4 cycles after arrival (at most 5)
 Domain hold release  3 cycles after the draining completion (at most 4)
 core_clk             870 MHz (first stepping), 909 MHz (second stepping)
 cfg_clk              200 MHz, asynchronous to core_clk
-Size                 about 37,000 cells at synthesis, 40,000 placed (section 8)
+Size                 about 38,500 cells at synthesis, 47,000 routed (section 8)
 Outline              die of 178.04 um x 105.57 um, core of 175.88 um x 103.41 um (section 9.1)
 ===================  ======================================================================
 
@@ -549,8 +549,12 @@ corrected to the figures above rather than padded. The planned hold buffers are 
 and are not in the synthesized netlist. Placed, the cells take about 0.17 um2 each, against 0.14 um2 in the
 first plan.
 
+The store-visibility count and the staging credits of sections 4.4 and 4.5 (the runs record, run 18) added
+1,214 cells at synthesis, 85 of them flops. The block now has about 38,500 cells at synthesis and about 47,000
+routed, hold and repair buffers included, in the same outline.
+
 The specification's cell ceiling of 100,000 is about twice the planned size of about 50,000 cells and
-nearly three times the size above, so it bounds nothing at this size. The size of the block is judged by the
+more than two and a half times the size above, so it bounds nothing at this size. The size of the block is judged by the
 counts above instead.
 
 9. Floorplan and clocking
@@ -807,67 +811,69 @@ A figure that rests on the typical-only SRAM view is marked as an estimate.
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 | Item                               | Run                        | Target                     | Result                       |
 +====================================+============================+============================+==============================+
-| Message model (ownership, data,    | make model                 | no error                   | no error, both sizes (11.1)  |
-| order, deadlock)                   |                            |                            |                              |
+| Message model (ownership, data,    | make model                 | no error                   | no error, all three sizes    |
+| order, deadlock)                   |                            |                            | (11.1)                       |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Pipeline model                     | make model, make           | no error                   | no error, one and two lanes  |
-|                                    | model-lanes                |                            | (11.1)                       |
+| Pipeline model                     | make model, make model-    | no error                   | no error, one and two lanes  |
+|                                    | lanes                      |                            | (11.1)                       |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 | Rules as first planned             | make model                 | rejected with the expected | all twelve rejected (11.1)   |
 |                                    |                            | error                      |                              |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Directed tests                     | +test=barriers,            | pass                       | pass (run 16)                |
+| Directed tests                     | +test=barriers,            | pass                       | pass (run 18)                |
 |                                    | +test=barrier_snoops,      |                            |                              |
 |                                    | +test=replays,             |                            |                              |
 |                                    | +test=credits_full,        |                            |                              |
 |                                    | +test=registers,           |                            |                              |
 |                                    | +test=reset_traffic,       |                            |                              |
-|                                    | +test=model_cases,         |                            |                              |
-|                                    | +test=core_reset_registers |                            |                              |
+|                                    | +test=model_cases, +test=c |                            |                              |
+|                                    | ore_reset_registers,       |                            |                              |
+|                                    | +test=ordering_cases       |                            |                              |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Ops accepted per 1,000 cycles      | +test=workload             | at least 1000              | 1000 (run 16)                |
+| Ops accepted per 1,000 cycles      | +test=workload             | at least 1000              | 1000 (run 18)                |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Completions per 1,000 cycles       | +test=workload             | at least 2000              | 2000 (run 16)                |
+| Completions per 1,000 cycles       | +test=workload             | at least 2000              | 2000 (run 18)                |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Invalidations per 1,000 cycles     | +test=workload             | at least 2000              | 2000 (run 16)                |
+| Invalidations per 1,000 cycles     | +test=workload             | at least 2000              | 2000 (run 18)                |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Largest snoop_ack_cycles           | every bench run            | at most 5 (design 4)       | 4 (run 16)                   |
+| Largest snoop_ack_cycles           | every bench run            | at most 5 (design 4)       | 4 (run 18)                   |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Largest hold_release_cycles        | every bench run            | at most 4 (design 3)       | 3 (run 16)                   |
+| Largest hold_release_cycles        | every bench run            | at most 4 (design 3)       | 3 (run 18)                   |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Cells and cell area                | first synthesis, detailed  | about 37,000 cells at      | 37,046 cells, 5,836 um2 (run |
-|                                    | placement                  | synthesis, 40,000 placed   | 01). 40,284 cells, 6,730 um2 |
-|                                    |                            |                            | (run 03). 45,186 cells,      |
-|                                    |                            |                            | 7,272 um2 routed (run 16)    |
+| Cells and cell area                | first synthesis, detailed  | about 38,500 cells at      | 37,046 cells, 5,836 um2 (run |
+|                                    | placement, routing         | synthesis, 47,000 routed   | 01). 38,461 cells at         |
+|                                    |                            |                            | synthesis, 47,148 cells and  |
+|                                    |                            |                            | 7,480 um2 routed (run 18)    |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 | Utilization at the floorplan       | project script             | 47%                        | 47.02% (run 02)              |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Setup and hold, 870 MHz base       | sign-off                   | met                        | setup +52.2 ps at SS, hold   |
-|                                    |                            |                            | +8.2 ps at FF (run 16)       |
+| Setup and hold, 870 MHz base       | sign-off                   | met                        | setup +58.8 ps at SS, hold   |
+|                                    |                            |                            | +8.6 ps at FF (run 18)       |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Setup and hold, 909 MHz ECO        | sign-off                   | met                        | setup +35.1 ps at SS, hold   |
-|                                    |                            |                            | +8.2 ps at FF, no ECO round  |
-|                                    |                            |                            | needed (run 17)              |
+| Setup and hold, 909 MHz ECO        | sign-off                   | met                        | setup +41.7 ps at SS, hold   |
+|                                    |                            |                            | +8.6 ps at FF, no ECO round  |
+|                                    |                            |                            | needed (run 19)              |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 | SLVT share, base and ECO           | project script             | at most 25% for the base,  | 3.4%, the same after the ECO |
-|                                    |                            | 35% for both               | (runs 16, 17)                |
+|                                    |                            | 35% for both               | (runs 18, 19)                |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Static IR drop per rail            | sign-off                   | at most 3% (estimate,      | VDD 1.43%, VSS 1.70%,        |
-|                                    |                            | macro power assumed)       | estimate (runs 13, 16)       |
+| Static IR drop per rail            | sign-off                   | at most 3% (estimate,      | VDD 1.29%, VSS 1.82%,        |
+|                                    |                            | macro power assumed)       | estimate (run 18)            |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Clock skew and insertion delay     | project script             | reported                   | core_clk 31.9 ps skew, 230.9 |
+| Clock skew and insertion delay     | project script             | reported                   | core_clk 27.6 ps skew, 229.2 |
 |                                    |                            |                            | ps mean insertion at SS;     |
-|                                    |                            |                            | 21.6 ps and 138.0 ps at FF   |
-|                                    |                            |                            | (run 16)                     |
+|                                    |                            |                            | 17.9 ps and 138.4 ps at FF   |
+|                                    |                            |                            | (run 18)                     |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 | Scan shift through every chain     | scan shift simulation      | pass                       | pass, 9 chains, placed and   |
-|                                    |                            |                            | routed netlists (run 07)     |
+|                                    |                            |                            | routed netlists (runs 07,    |
+|                                    |                            |                            | 18)                          |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| No unknown control output after    | four-state simulation      | pass                       | pass (run 06)                |
+| No unknown control output after    | four-state simulation      | pass                       | pass (runs 06, 18)           |
 | reset                              |                            |                            |                              |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 | ECO instances touched and move     | project script             | at most 5% per round, 10   | 0 cells, no round needed     |
-| distance                           |                            | um                         | (run 17)                     |
+| distance                           |                            | um                         | (run 19)                     |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 
 12. Decisions

@@ -39,13 +39,15 @@ Run  Stage reached                WNS (ps)           TNS (ps)   Hold (ps)  Overf
 15   gate-level stimulus          -                  -          -          -         -        -
 16   whole sign-off, PASS         0.0 (worst +52.2)  0.0        +8.2 FF    0         0        7,272 (commit 3be9453)
 17   ECO sign-off at 1100 ps      0.0 (worst +35.1)  0.0        +8.2 FF    0         0        7,272 (no round needed)
+18   new base, whole sign-off     0.0 (worst +58.8)  0.0        +8.6 FF    0         0        7,480 (commit 06a71d5)
+19   ECO sign-off at 1100 ps      0.0 (worst +41.7)  0.0        +8.6 FF    0         0        7,480 (no round needed)
 ===  ===========================  =================  =========  =========  ========  =======  ==========================
 
 2. State
 ========
 
-Run 16 is the whole sign-off of the 870 MHz base at commit 3be9453, which passed every check. The whole run
-was repeated on commit d356d53, after the bench's last cases, the power workload setting and the view target
-had landed, and again gave SIGNOFF PASS, with every recorded figure within 2% of run 16's (record check). The RTL was
-frozen at commit a53fcbf, the last RTL change, which run 14's crossing check called for. The 909 MHz ECO
-database is recorded in run 17.
+Run 18 is the whole sign-off of the 870 MHz base at commit 06a71d5, which passed every check. Its RTL adds the
+store-visibility count and the staging credits to the RTL that runs 01 to 17 were built from (frozen then at
+commit a53fcbf), so the base was built again from synthesis, and the macro grids' M6 straps were narrowed for
+routing. The RTL is frozen again at commit a1dfb47. Run 16 and the runs before it describe the previous base
+and are kept as its record. The 909 MHz ECO database of the new base is recorded in run 19.

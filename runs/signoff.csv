@@ -28,16 +28,16 @@ vmou_eco,bench_snoop_ack_cycles,4
 vmou_eco,bench_snoops_per_kcycle,2000
 vmou_eco,bench_window_end_ns,3072
 vmou_eco,bench_window_start_ns,772
-vmou_eco,cell_area_um2,7272.21
+vmou_eco,cell_area_um2,7480.36
 vmou_eco,core_area_um2,18187.5
 vmou_eco,die_area_um2,18795.5
-vmou_eco,excepted_endpoints,1371
+vmou_eco,excepted_endpoints,1377
 vmou_eco,exceptions,11
-vmou_eco,hold_slack_ns,0.008243
+vmou_eco,hold_slack_ns,0.008556
 vmou_eco,max_delays_ns,16.1
 vmou_eco,period_ns,1.1
-vmou_eco,power_mw,65.4241
-vmou_eco,setup_slack_ns,0.035067
-vmou_eco,synth_cells,37247
-vmou_eco,timed_endpoints,38256
-vmou_eco,wire_length_um,349404
+vmou_eco,power_mw,65.8641
+vmou_eco,setup_slack_ns,0.041666
+vmou_eco,synth_cells,38461
+vmou_eco,timed_endpoints,38596
+vmou_eco,wire_length_um,377635

@@ -13,46 +13,50 @@ registers are in `doc/interface.rst`, and integration notes are in `doc/integrat
 
 ## Targets and results
 
-The figures below come from the runs named in the last column, which are recorded in `runs/`. Run 16 is
-the whole sign-off of the 870 MHz base on commit 3be9453, and run 17 that of the 909 MHz ECO database. Timing
+The figures below come from the runs named in the last column, which are recorded in `runs/`. Run 18 is
+the whole sign-off of the 870 MHz base on commit 06a71d5, and run 19 that of the 909 MHz ECO database. Timing
 is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates, and hold at the fast corner. Figures that rest
 on the SRAMs' typical-only views (paths through the macros, power and IR drop) are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Setup at 870 MHz (1.149 ns) | slack >= 0 | +52.2 ps | 16 |
-| Hold, both corners | slack >= 0 | +8.2 ps at FF, +21.2 ps at SS | 16 |
-| Setup at 909 MHz (1.100 ns) after ECO | slack >= 0 | +35.1 ps, no ECO round needed | 17 |
-| Starting utilization | 47% | 47.02% | 02 |
-| SLVT share of cells | at most 35% (25% at the base) | 3.4% | 16 |
-| Static IR drop per rail | at most 3% | VDD 1.43%, VSS 1.70% | 13, 16 |
-| Snoop acknowledge latency | at most 5 cycles | 4 cycles | 16 |
-| Domain hold release latency | at most 4 cycles | 3 cycles | 16 |
-| Allocations per 1000 cycles | at least 1000 | 1000 | 16 |
-| Completions per 1000 cycles | at least 2000 | 2000 | 16 |
-| Snoop lookups per 1000 cycles | at least 2000 | 2000 | 16 |
-| Size | about 37,000 cells (corrected from about 50,000) | 37,247 synthesized, 45,186 routed | 16 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 20 of 20 | 16 |
-| Clock skew, core_clk | | 22.2 ps (sign-off), 31.9 ps at SS (own script) | 16 |
+| Setup at 870 MHz (1.149 ns) | slack >= 0 | +58.8 ps | 18 |
+| Hold, both corners | slack >= 0 | +8.6 ps at FF, +23.4 ps at SS | 18 |
+| Setup at 909 MHz (1.100 ns) after ECO | slack >= 0 | +41.7 ps, no ECO round needed | 19 |
+| Starting utilization | 47% | 47.02% at the floorplan | 02 |
+| SLVT share of cells | at most 35% (25% at the base) | 3.4% | 18 |
+| Static IR drop per rail | at most 3% | VDD 1.29%, VSS 1.82% (estimate) | 18 |
+| Snoop acknowledge latency | at most 5 cycles | 4 cycles | 18 |
+| Domain hold release latency | at most 4 cycles | 3 cycles | 18 |
+| Allocations per 1000 cycles | at least 1000 | 1000 | 18 |
+| Completions per 1000 cycles | at least 2000 | 2000 | 18 |
+| Snoop lookups per 1000 cycles | at least 2000 | 2000 | 18 |
+| Size | about 38,500 cells (corrected from about 50,000) | 38,461 synthesized, 47,148 routed | 18 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 19 of 20 | 18 |
+| Clock skew, core_clk | | 27.8 ps (sign-off), 27.6 ps at SS (own script) | 18 |
 
 ## Status
 
-Closed: the 870 MHz base gives SIGNOFF PASS on every check (run 16, repeated on commit d356d53). The RTL is frozen at commit a53fcbf;
-later commits change the testbench, the power grid and documents only. The specification, the ordering
-models (`make model`), the testbench with eleven runs, constraints for the func and shift modes, and a flow
+Closed: the 870 MHz base gives SIGNOFF PASS on every check (run 18, commit 06a71d5). Its RTL adds a
+store-visibility count and staging credits at the LSU interface to the design of runs 01 to 17, after a
+second review of the plan showed that a release could become visible before an older store and that staged
+stores could deadlock a replay (VMOU Design Review, DR-11 to DR-16). The RTL is frozen at commit a1dfb47;
+later commits change the testbench, the layout settings and documents only. The specification, the ordering
+models (`make model`), the testbench with twelve runs, constraints for the func and shift modes, and a flow
 from RTL to GDS that takes about four minutes on 8 threads are in place, with the project's own checks of the
 floorplan, the four-state reset, the scan shift through all nine chains, clock skew and insertion delay, and
 the SLVT share.
 
 Open, as `signoff/pending` lists:
 
-- The sign-off of the 909 MHz database ends SIGNOFF OPEN (run 17): every check passes except the frozen
+- The sign-off of the 909 MHz database ends SIGNOFF OPEN (run 19): every check passes except the frozen
   check, which cannot judge it, because the base already meets 1100 ps, no ECO round was needed, and the ECO
   database equals the base. So the 909 MHz database is not signed off by the command.
 - The locked cell ceiling (100,000) is about twice the requirements' planned size.
-- The block gives no forward-progress guarantee to a load that a stream of invalidations keeps hitting, and
-  the testbench's register-read window is too narrow for one case; both were found on random seeds that are
-  not in the bench's run list (see `tb/README.rst`).
+- The block gives no forward-progress guarantee to a load that a stream of invalidations keeps hitting (20
+  of random seeds 1 to 150 stop on the watchdog), and the testbench's register-read window is too narrow for
+  one case (4 seeds); both were found on random seeds that are not in the bench's run list (see
+  `tb/README.rst`).
 
 ## Building
 
