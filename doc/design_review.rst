@@ -152,6 +152,64 @@ The findings are listed in the following table.
 |       |          | completed but marked load had the    |                                  |                              |             |
 |       |          | same gap.                            |                                  |                              |             |
 +-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-17 | medium   | The count of unreported stores was   | The LSU reports a store or       | Interface and integration    | rule stated |
+|       |          | said never to exceed 64, but no rule | release no later than it returns | rules; the bench's LSU model |             |
+|       |          | made the LSU report a store before   | the op's last staging credit, so | keeps the rule. No design    |             |
+|       |          | it returned the store's staging      | every counted op holds a credit  | check of an LSU that breaks  |             |
+|       |          | credits. An LSU that returned        | and the count stays at 64 or     | it.                          |             |
+|       |          | credits at once and reported late    | below. A report at a count of    |                              |             |
+|       |          | could let a domain's count pass 127  | zero is an LSU protocol error.   |                              |             |
+|       |          | and wrap to zero, and a fence could  |                                  |                              |             |
+|       |          | then commit with a store still not   |                                  |                              |             |
+|       |          | visible.                             |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-18 | medium   | A core reset was required of the LSU | The LSU's reset drops every      | Integration rule;            | rule stated |
+|       |          | only because outstanding groups are  | staged store and release,        | +test=reset_traffic checks   |             |
+|       |          | lost. An LSU that kept its           | committed ones included, and     | 64 staging credits after a   |             |
+|       |          | committed, staged stores through the | sends no report or staging       | core reset. A report after   |             |
+|       |          | reset and reported them afterwards   | credit for them. A system that   | the reset is not driven.     |             |
+|       |          | would raise a count that the reset   | must keep them drains the LSU    |                              |             |
+|       |          | had cleared, and every later fence   | first, until STATUS[25] reads 0. |                              |             |
+|       |          | or release of that domain would wait |                                  |                              |             |
+|       |          | for good.                            |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-19 | medium   | A load behind a fence commits once   | The L2 slice sends an            | Integration rule for the L2  | rule stated |
+|       |          | the fence does, because the range    | invalidation of a line before    | slice; not testable at the   |             |
+|       |          | CAM would replay it for another      | another core's store to it       | block's pins.                |             |
+|       |          | core's store. If this core's cache   | becomes visible, for as long as  |                              |             |
+|       |          | evicted the line and the L2 slice    | an uncommitted load of this core |                              |             |
+|       |          | dropped the core from its sharers,   | may have read it. An evicted     |                              |             |
+|       |          | no invalidation would come, and two  | line stays a sharer or is        |                              |             |
+|       |          | cores running Dekker's pattern with  | presented as an invalidation.    |                              |             |
+|       |          | fences could both read old values.   |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-20 | low      | Address generation takes ops of all  | None in the design: the wait     | +test=ordering_cases         | open        |
+|       |          | domains in one order, and the        | ends when the held stores commit | (staging_credits) runs the   | (listed)    |
+|       |          | staging credits are shared. Staged   | and become visible, so no        | wait. Letting other domains  |             |
+|       |          | stores of one domain that wait       | deadlock follows. The            | pass a waiting store is not  |             |
+|       |          | behind a slow or replaying load hold | specification now states the     | built.                       |             |
+|       |          | the credits, and a store of another  | coupling, and that under the     |                              |             |
+|       |          | domain that needs them stops every   | known lack of forward progress   |                              |             |
+|       |          | domain behind it, while the          | it reaches every domain.         |                              |             |
+|       |          | specification said that only the     |                                  |                              |             |
+|       |          | load's own domain waits.             |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-21 | low      | Ops of the reserved kinds are        | A fence, an op of a reserved     | +test=ordering_cases         | passed, no  |
+|       |          | handled exactly as fences, but the   | kind or a release waits for the  | (store_visibility, an op of  | change      |
+|       |          | visibility rule named only fences    | count, as the RTL already did.   | a reserved kind behind an    |             |
+|       |          | and releases, so a testbench and the |                                  | unreported store)            |             |
+|       |          | RTL could disagree on when such an   |                                  |                              |             |
+|       |          | op commits.                          |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-22 | low      | An entry, and so its group tags, can | The integration notes state the  | Integration rule; the        | rule stated |
+|       |          | be reused while the staged groups of | reuse, and require the LSU to    | bench's LSU model reports    |             |
+|       |          | its previous store are not yet       | keep each committed op's staged  | per op.                      |             |
+|       |          | visible. An LSU that tracked         | groups apart and to report per   |                              |             |
+|       |          | visibility by entry could merge two  | op.                              |                              |             |
+|       |          | stores into one report, and the      |                                  |                              |             |
+|       |          | domain's count would never reach     |                                  |                              |             |
+|       |          | zero again.                          |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
 
 DR-5 was first covered at placement, with ideal clocks. The runs record, run 03, gives about 659 ps of logic
 and wire at the worst clock-gate enable, within the 700 ps target, and about 951 ps at the worst flop
@@ -163,5 +221,12 @@ as a directed test on the design as it then stood. DR-12, DR-13, DR-15 and DR-16
 specification had already settled them, and the design was left as it was. DR-11 and DR-14 failed and changed
 the LSU interface: three inputs were added (ls_stage_credit, ls_visible_valid and ls_visible_domain), and the
 base was built and signed off again (the runs record, run 18).
+
+DR-17 to DR-22 came from a review of that change, in which concrete cases were worked through the changed
+specification without the RTL. None showed a deadlock or an ordering fault in the block's own rules.
+DR-17, DR-18, DR-19 and DR-22 are rules that the LSU and the L2 slice must keep, and are now stated in VMOU
+Integration Notes, sections 3, 5 and 6, and in VMOU Interface, section 6.5. They cannot be tested at the
+block's pins, and the testbench's LSU model keeps them. DR-21 only needed the specification's wording. DR-20
+is a limitation of the design and stays open.
 
 Later changes to the architecture are reviewed the same way, and their findings are added to this table.

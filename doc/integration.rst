@@ -47,7 +47,11 @@ synchronized inside the block. The reset sequence is as follows.
 - Each reset is held low for at least 4 cycles of its own clock, with that clock running.
 - The order between the two domains is free, and either domain may be reset alone.
 - The LSU must be reset together with core_clk's domain, because the block loses every outstanding group and
-  both sides must start again with 4 credits per lane.
+  both sides must start again with 4 credits per lane and 64 staging credits. The LSU's reset must drop
+  every staged store and release, committed ones included, and the LSU must send no visibility report and
+  no staging credit for them afterwards, because the block's counts of unreported stores start at zero. A
+  system that must keep committed stores across the reset has to drain the LSU before it asserts core_rst_n,
+  until STATUS[25] reads 0.
 - Vector issue loses every op that has not committed, so it must be reset together with core_clk's domain as
   well.
 
@@ -74,7 +78,10 @@ The LSU takes groups on two equal lanes and must keep to the rules below.
   within two cycles of its group.
 - Staging. The LSU must have room to stage 64 groups of stores and releases. It returns one staging credit
   for each such group once the group is visible, at most two per cycle on ls_stage_credit, and never more
-  than it has taken.
+  than it has taken. An entry, and so the tags of its groups, can be given to a new op while the staged
+  groups of its previous store or release are not yet visible. The LSU must therefore keep the staged groups
+  of each committed op apart from those of a later op of the same entry, and a cm_valid commits only the
+  groups of that entry that were staged before it.
 - Completion. The LSU completes each issue of a group, first issue and reissue alike, exactly once, with the
   group's tag, in any order and on either lane. A completion must not wait for ls_hold to fall or for a
   commit, because both wait for completions.
@@ -82,8 +89,9 @@ The LSU takes groups on two equal lanes and must keep to the rules below.
   visible only after the op's commit appears on ``cm_*``, with the op's entry on cm_entry. The ``cm_*``
   ports must therefore be routed to the LSU as well as to vector issue. Once every group of a committed
   store or release is visible to other cores, the LSU reports it once on ls_visible_valid with its domain,
-  at most one report per cycle. The VMOU holds every later fence and release of that domain until the
-  report, so a late report only delays them.
+  at most one report per cycle, and no later than the cycle in which it returns the op's last staging
+  credit. The VMOU holds every later fence, reserved op and release of that domain until the report, so a
+  late report only delays them, but a report that was never owed would let them commit too early.
 - Domain hold. ls_hold[d] is high while domain d is held at a fence or acquire. No group of a younger op of
   d is issued while it is high. The LSU may use it to give the outstanding groups of d precedence, but it
   must complete them regardless.
@@ -99,6 +107,13 @@ appears exactly 4 cycles after the invalidation, together with sn_hit. The speci
 leaves one cycle of margin for the slice. An invalidation sent while core_clk's domain is in reset, or still
 in the snoop pipeline when the reset is asserted, is dropped and gets no acknowledge. The slice must not wait
 for such an acknowledge. This is safe, because a block in reset holds no entries.
+
+A load behind a fence can commit only because the range CAM replays it when another core's store to its
+line could have been missed. The slice must therefore send the block an invalidation of a line before a
+store of another core to that line becomes visible to any core, for as long as this core may hold an
+uncommitted load or acquire that read the line. A line that this core's cache evicts must either stay in
+the core's sharer set until such loads have committed, or be presented on ``sn_*`` as an invalidation when
+it is evicted.
 
 7. Register port
 ================

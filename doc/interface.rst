@@ -266,9 +266,12 @@ following table.
 - The LSU makes the data of a store or release visible only after its commit appears on ``cm_*``, in any
   order and at any time after it. It reports each committed store and release exactly once, when every group
   of it is visible, with ls_visible_valid high and its domain on ls_visible_domain, at most one report per
-  cycle and never before the cm_valid of that op.
+  cycle, never before the cm_valid of that op and no later than the cycle in which it returns the last
+  staging credit of that op. A report for a domain with nothing to report is a protocol error, and its
+  outcome is undefined.
 - Each domain counts the stores and releases that it has committed and that have not yet been reported
-  visible. A fence or release commits only while the count of its domain is zero, so a release becomes
+  visible. A fence, an op of a reserved kind or a release commits only while the count of its domain is
+  zero, so a release becomes
   visible after every older store and release of its domain, and a load younger than a fence commits only
   after every store older than the fence is visible. Loads, stores and acquires do not wait for the count.
 
@@ -552,10 +555,10 @@ states that the order is free.
 | credits, and a replay ready to reissue   | store keeps waiting, and younger ops wait behind it in address     |
 |                                          | generation.                                                        |
 +------------------------------------------+--------------------------------------------------------------------+
-| Fence or release at the head of its      | The fence or release does not commit. If K4 finds it waiting, the  |
-| domain while a committed store or        | commit is cancelled as for a marked entry, and it is selected      |
-| release of that domain is not yet        | again once the count of its domain is zero.                        |
-| reported visible                         |                                                                    |
+| Fence, op of a reserved kind or release  | The op does not commit. If K4 finds it waiting, the commit is      |
+| at the head of its domain while a        | cancelled as for a marked entry, and the op is selected again once |
+| committed store or release of that       | the count of its domain is zero.                                   |
+| domain is not yet reported visible       |                                                                    |
 +------------------------------------------+--------------------------------------------------------------------+
 | Commit of a store and visibility report  | Both are counted, so the count of that domain is unchanged.        |
 | of the same domain in one cycle          |                                                                    |

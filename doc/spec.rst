@@ -296,9 +296,11 @@ inputs.
 - STATUS reports a replay pending while any entry is marked or a replay is in progress.
 - The block gives no forward-progress guarantee to a load that invalidations keep hitting. An entry marked
   again during each of its replays replays for as long as that lasts, and younger ops of its domain wait
-  behind it. The L2 slice's invalidations of a line follow other cores' stores, so a stream that hits the
-  same load every few cycles for thousands of cycles is not expected; the testbench notes give a random seed
-  that shows the effect.
+  behind it. While it lasts, stores behind it in its domain can hold the staging credits, and a store of any
+  domain that then waits for staging credits stops address generation for every domain (section 4.5). The
+  L2 slice's invalidations of a line follow other cores' stores, so a stream that hits the same load every
+  few cycles for thousands of cycles is not expected. The testbench notes give random seeds that show the
+  effect.
 
 4.4 Commit and store visibility
 -------------------------------
@@ -312,14 +314,20 @@ inputs.
   them visible. The LSU makes a store or release visible only after its commit appears on the commit
   interface, which is routed to the LSU as well as to vector issue. It may take any time and any order to do
   so, and it reports each one once, with its domain, on ls_visible_valid.
-- Each domain counts its committed stores and releases that have not yet been reported visible. A fence or
-  release commits only while the count of its domain is zero. The count is part of the readiness of a fence
-  or release, and K4 checks it again, because a store of the same domain that was selected one cycle earlier
+- Each domain counts its committed stores and releases that have not yet been reported visible. A fence, an
+  op of a reserved kind or a release commits only while the count of its domain is zero. The count is part
+  of the readiness of such an op, and K4 checks it again, because a store of the same domain that was selected one cycle earlier
   is counted only when its own commit becomes final. A fence or release that K4 finds waiting is cancelled as
   a marked entry is, and is selected again later. Loads, stores and acquires never wait for the count. A
   report at the pins in cycle t lets a waiting fence or release be selected in cycle t+3, so its cm_valid
-  appears 7 cycles after the report at the earliest. The count is 7 bits wide and never exceeds 64, because
-  every store or release in it holds at least one staging credit.
+  appears 7 cycles after the report at the earliest. The count is 7 bits wide. The LSU reports a store or
+  release no later than it returns the last staging credit of that op, so every op in the count holds at
+  least one staging credit and the count never exceeds 64. A report for a domain whose count is zero is an
+  LSU protocol error, and its outcome is undefined.
+- The range CAM replays a load only for invalidations that reach the block. The L2 slice must therefore send
+  an invalidation of a line to the block before a store of another core to that line becomes visible, for as
+  long as an uncommitted load or acquire of the block may have read the line (VMOU Integration Notes,
+  section 6).
 - A release therefore becomes visible only after every older store and release of its domain. A load younger
   than a fence may issue as soon as the hold falls, but it commits only after the fence, so it stays in the
   range CAM until every store older than the fence is visible. A store of another core that becomes visible
@@ -350,6 +358,10 @@ inputs.
   staging credit returned at the pins is registered and can be taken in
   the next cycle, so a group that uses it can reach the pins 3 cycles after the return. Loads, acquires and
   reissued groups need no staging credit, and a replay takes the free slots past a waiting store.
+- Address generation takes ops of all domains in one order and the staging credits are shared, so a store
+  that waits for staging credits also holds back the ops of other domains behind it, loads included. The
+  wait ends when the LSU makes committed stores visible, so it delays the other domains but cannot stop them
+  for good, unless the stores that hold the credits wait for a load that never commits (section 4.3).
 - A staged store leaves the LSU only after its commit, which can wait for the replay of an older load. With
   one kind of credit, staged stores could hold every lane credit and stop that replay, and the block would
   deadlock. The two kinds of credit keep the replay free of the staged stores.
@@ -987,9 +999,10 @@ Each is listed with the section that holds it.
 | 27   | The planned size is corrected to the first synthesis and placement, and    | 8                        |
 |      | the design is not padded toward the size first planned.                    |                          |
 +------+----------------------------------------------------------------------------+--------------------------+
-| 28   | A fence or release commits only while no store or release that its domain  | 4.4, VMOU Interface, 6.5 |
-|      | committed before it is still waiting to be reported visible. K4 checks the |                          |
-|      | count again and cancels a fence or release that must wait.                 |                          |
+| 28   | A fence, an op of a reserved kind or a release commits only while no store | 4.4, VMOU Interface, 6.5 |
+|      | or release that its domain committed before it is still waiting to be      |                          |
+|      | reported visible. K4 checks the count again and cancels such an op if it   |                          |
+|      | must wait.                                                                 |                          |
 +------+----------------------------------------------------------------------------+--------------------------+
 | 29   | Each store or release group takes one of 64 staging credits when its pair  | 4.5, VMOU Interface, 6.3 |
 |      | is loaded into the issue slots. Loads, acquires and reissued groups take   |                          |

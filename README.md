@@ -57,6 +57,9 @@ Open, as `signoff/pending` lists:
   of random seeds 1 to 150 stop on the watchdog), and the testbench's register-read window is too narrow for
   one case (4 seeds); both were found on random seeds that are not in the bench's run list (see
   `tb/README.rst`).
+- Address generation takes the ops of all domains in one order, so a store that waits for the shared staging
+  credits also holds back other domains' ops behind it until the stores that hold the credits commit and
+  become visible (VMOU Design Review, DR-20). Letting other domains pass such a store is not built.
 
 ## Building
 
