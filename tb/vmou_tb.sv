@@ -2734,6 +2734,66 @@ module vmou_tb;
       expect_true(committed(stores[i]), $sformatf("staging credits: store %0d did not commit", i));
   endtask
 
+  // Load L of domain 0 waits for one slow group while eight 8-group stores
+  // behind it take all 64 staging credits and stay staged. A load of domain
+  // 1, then an acquire of domain 2, needs no staging credit, so each must
+  // issue its first group 7 cycles after its handshake with the count at 0
+  // and commit before L completes.
+  task automatic unstaged_ops_pass_staged_stores();
+    op_t load, stores [8], others [2];
+    int waited, taken;
+    string what;
+    quiet_lsu();
+    u_lsu.hold_domain[0] = 1'b1;
+    load = new_op(KIND_LOAD, 0, 1);
+    send(load);
+    for (int i = 0; i < 8; i++) begin
+      stores[i] = new_op(KIND_STORE, 0, 8);
+      send(stores[i]);
+    end
+    wait_issued(load);
+    case_hold(load);
+    u_lsu.hold_domain[0] = 1'b0;
+    foreach (stores[i])
+      wait_issued(stores[i]);
+    wait_cycles(20);
+    expect_true(u_lsu.staged() == STAGE_CREDITS && u_ref.stage_view == 0 && !committed(stores[0]),
+                $sformatf("staging credits: %0d groups staged and %0d staging credits left behind a waiting load, expected %0d and 0",
+                          u_lsu.staged(), u_ref.stage_view, STAGE_CREDITS));
+
+    others[0] = new_op(KIND_LOAD, 1, 2);
+    others[1] = new_op(KIND_ACQUIRE, 2, 2);
+    foreach (others[i]) begin
+      what = $sformatf("staging credits: %s of domain %0d with no staging credit left", kind_name(others[i].kind),
+                       others[i].domain);
+      send(others[i]);
+      waited = 0;
+      while (!issued_any(others[i]) && waited < 40) begin
+        next_cycle();
+        waited++;
+      end
+      taken = accept_cycle.exists(int'(others[i].optag)) ? accept_cycle[int'(others[i].optag)] : NEVER;
+      expect_true(issued_any(others[i]) && taken != NEVER && first_issue(others[i]) == taken + 7,
+                  issued_any(others[i]) ? $sformatf("%s: taken in cycle %0d, first issue in cycle %0d, expected %0d",
+                                                    what, taken, first_issue(others[i]), taken + 7)
+                                        : $sformatf("%s: not issued %0d cycles after it was sent", what, waited));
+      expect_true(u_ref.stage_view == 0 && !completed(load),
+                  $sformatf("%s: %0d staging credits left at its issue, expected 0 with load L held", what, u_ref.stage_view));
+      wait_committed(others[i], 100);
+    end
+    expect_true(!completed(load) && !committed(stores[0]) && u_lsu.staged() == STAGE_CREDITS,
+                "staging credits: load L completed or the stores left staging before L was let go");
+
+    case_complete(load, 0);
+    wait_idle();
+    expect_true(committed(load), "staging credits: load L did not commit");
+    foreach (stores[i])
+      expect_true(committed(stores[i]), $sformatf("staging credits: store %0d behind load L did not commit", i));
+    expect_true(u_ref.stage_view == STAGE_CREDITS,
+                $sformatf("staging credits: %0d staging credits after the stores were visible, expected %0d", u_ref.stage_view,
+                          STAGE_CREDITS));
+  endtask
+
   // the design holds exactly 64 staging credits: 8-group stores behind a
   // held load stop after 64 groups
   task automatic stage_count_probe(string what);
@@ -2782,6 +2842,7 @@ module vmou_tb;
 
   task automatic test_staging_credits();
     staging_full_replay();
+    unstaged_ops_pass_staged_stores();
     staging_returns_dropped();
   endtask
 
