@@ -101,6 +101,11 @@ for 18 of them and had not ended: the simulator had inlined every test into one 
 function of about 166,000 lines. The tests now run in initial blocks of their own (commit 06a71d5), and the
 bench compiles in about a minute.
 
+The whole run was repeated without --record on commit d453a84, after a directed check had been added for
+the one control mutant that survived (loads and acquires waiting for staging credits, which they do not
+take). It gave SIGNOFF PASS with 29 checks passed, the record check among them (every figure within 2% of
+this run's), and the mutation check caught 30 of 30 mutants and 20 of 20 in control logic.
+
 5. Figures
 ==========
 
@@ -121,7 +126,7 @@ Utilization                      51.7%                           52.9%
 Wire length, vias                349,404 um, 516,530             377,635 um, 545,393
 DRC                              0 judged, 41,189 stock          0 judged, 40,757 stock
 Coverage, lines and branches     100%, 100%                      100%, 100%
-Mutants, all and control         30 of 30, 19 of 20              30 of 30, 19 of 20
+Mutants, all and control         30 of 30, 19 of 20              30 of 30, 19 of 20 (20 of 20 on d453a84)
 ===============================  ==============================  ==============================
 
 Power, IR drop and the paths through the register files rest on their typical-only views and are estimates.

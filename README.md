@@ -32,12 +32,13 @@ on the SRAMs' typical-only views (paths through the macros, power and IR drop) a
 | Completions per 1000 cycles | at least 2000 | 2000 | 18 |
 | Snoop lookups per 1000 cycles | at least 2000 | 2000 | 18 |
 | Size | about 38,500 cells (corrected from about 50,000) | 38,461 synthesized, 47,148 routed | 18 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 19 of 20 | 18 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 20 of 20 | 18 (repeated on d453a84) |
 | Clock skew, core_clk | | 27.8 ps (sign-off), 27.6 ps at SS (own script) | 18 |
 
 ## Status
 
-Closed: the 870 MHz base gives SIGNOFF PASS on every check (run 18, commit 06a71d5). Its RTL adds a
+Closed: the 870 MHz base gives SIGNOFF PASS on every check (run 18, commit 06a71d5, repeated on d453a84 with
+the record check passing). Its RTL adds a
 store-visibility count and staging credits at the LSU interface to the design of runs 01 to 17, after a
 second review of the plan showed that a release could become visible before an older store and that staged
 stores could deadlock a replay (VMOU Design Review, DR-11 to DR-16). The RTL is frozen at commit a1dfb47;
