@@ -565,9 +565,8 @@ The store-visibility count and the staging credits of sections 4.4 and 4.5 (the 
 1,214 cells at synthesis, 85 of them flops. The block now has about 38,500 cells at synthesis and about 47,000
 routed, hold and repair buffers included, in the same outline.
 
-The specification's cell ceiling of 100,000 is about twice the planned size of about 50,000 cells and
-more than two and a half times the size above, so it bounds nothing at this size. The size of the block is judged by the
-counts above instead.
+The specification plans about 50,000 cells, and sign-off's size check allows 1.5 times that in the
+synthesized netlist. The block stays well inside it at about 38,500 cells.
 
 9. Floorplan and clocking
 =========================

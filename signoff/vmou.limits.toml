@@ -3,8 +3,9 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned size is about 50,000 cells; this is the ceiling
-cells = 100000
+# Planned size: about 50,000 cells. The size check allows 1.5 times this
+# in the synthesized netlist, buffers and ties aside.
+cells = 50000
 
 [limits]
 ir_drop_pct = 3
@@ -117,3 +118,12 @@ max    = 5
 [[goal]]
 figure = "bench_max_hold_release_cycles"
 max    = 4
+
+# Outline, fixed at RTL freeze: the 47% starting utilization of the frozen
+# netlist at 1.7:1 gives a die of about 18,800 to 19,200 um2 with its margin.
+# The band allows 46.5% to 48.3% at the floorplan; it is not for growing the
+# outline to ease routing or timing.
+[[goal]]
+figure = "die_area_um2"
+min    = 18700
+max    = 19400

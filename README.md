@@ -53,7 +53,6 @@ Open, as `signoff/pending` lists:
 - The sign-off of the 909 MHz database ends SIGNOFF OPEN (run 19): every check passes except the frozen
   check, which cannot judge it, because the base already meets 1100 ps, no ECO round was needed, and the ECO
   database equals the base. So the 909 MHz database is not signed off by the command.
-- The locked cell ceiling (100,000) is about twice the requirements' planned size.
 - The block gives no forward-progress guarantee to a load that a stream of invalidations keeps hitting (20
   of random seeds 1 to 150 stop on the watchdog), and the testbench's register-read window is too narrow for
   one case (4 seeds); both were found on random seeds that are not in the bench's run list (see
