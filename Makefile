@@ -139,6 +139,21 @@ $(FINAL_DIR)/layout.png: $(FINAL_DIR)/$(DESIGN).odb flow/layout_picture.py
 	python3 flow/layout_picture.py --def $(FINAL_DIR)/$(DESIGN).def --tech $(KIT_LAYOUT_TECH) \
 	    --lef $(ALL_LEFS) -o $@ > $(FINAL_DIR)/layout_picture.log 2>&1
 
+# Placement by unit, from the final DEF, and the usage of the global routes
+# that detailed routing followed, from the route stage
+.PHONY: pictures
+
+pictures: $(FINAL_DIR)/units.png $(FINAL_DIR)/congestion.png
+
+$(FINAL_DIR)/units.png: $(FINAL_DIR)/$(DESIGN).odb flow/unit_picture.py
+	python3 flow/unit_picture.py --def $(FINAL_DIR)/$(DESIGN).def --lef $(ALL_LEFS) \
+	    -o $@ > $(FINAL_DIR)/unit_picture.log 2>&1
+
+$(FINAL_DIR)/congestion.png: $(ROUTE_DIR)/routed.odb flow/congestion_picture.py flow/settings.tcl
+	mkdir -p $(@D)
+	python3 flow/congestion_picture.py --segments $(ROUTE_DIR)/repaired.segments --def $(ROUTE_DIR)/routed.def \
+	    --lef $(KIT_TECH_LEF) $(KIT_MACRO_LEFS) --settings flow/settings.tcl -o $@ > $(FINAL_DIR)/congestion_picture.log 2>&1
+
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------

@@ -72,6 +72,11 @@ check_placement -verbose
 # setup and hold met.
 set congestion [file join $out route repaired.congestion.rpt]
 global_route -congestion_report_file $congestion -verbose
+
+# The routes as segments, from which flow/congestion_picture.py maps the usage
+# of every gcell; the congestion report above lists overflow alone
+write_global_route_segments [file join $out route repaired.segments]
+
 if {[file exists $congestion]} {
     set report [open $congestion]
     set overflow [regexp -all {violation type:} [read $report]]
