@@ -24,7 +24,7 @@ include flow/kit.mk
 include tools/tools.mk
 -include model/model.mk
 
-.PHONY: all synth floorplan global_place place clock route finish measure equivalence check_floorplan flow-ci early clean-flow FORCE
+.PHONY: all synth floorplan global_place place clock route recover finish measure equivalence check_floorplan flow-ci early clean-flow FORCE
 
 all: place
 
@@ -81,20 +81,23 @@ FLOORPLAN_DIR   := $(OUT)/floorplan
 PLACE_DIR       := $(OUT)/place
 CLOCK_DIR       := $(OUT)/clock
 ROUTE_DIR       := $(OUT)/route
+RECOVER_DIR     := $(OUT)/recover
 FINAL_DIR       := $(OUT)/final
 
 $(eval $(call content_stamp,floorplan,$(NETLIST) $(SDC_FILES) $(FLOW_COMMON) flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl,$(CORE_PERIOD_PS),$(NETLIST)))
 $(eval $(call content_stamp,global_place,$(FLOORPLAN_DIR)/floorplan.odb $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/reports.tcl,$(CORE_PERIOD_PS),$(FLOORPLAN_DIR)/floorplan.odb))
 $(eval $(call content_stamp,place,$(PLACE_DIR)/global.odb $(FLOW_COMMON) flow/place.tcl flow/reports.tcl,$(CORE_PERIOD_PS),$(PLACE_DIR)/global.odb))
-$(eval $(call content_stamp,clock,$(PLACE_DIR)/placed.odb $(FLOW_COMMON) flow/corners.tcl flow/clock.tcl flow/reports.tcl,$(CORE_PERIOD_PS),$(PLACE_DIR)/placed.odb))
+$(eval $(call content_stamp,clock,$(PLACE_DIR)/placed.odb $(FLOW_COMMON) flow/corners.tcl flow/clock.tcl flow/scan_order.tcl flow/reports.tcl,$(CORE_PERIOD_PS),$(PLACE_DIR)/placed.odb))
 $(eval $(call content_stamp,route,$(CLOCK_DIR)/clock.odb $(FLOW_COMMON) flow/corners.tcl flow/route.tcl flow/reports.tcl,$(CORE_PERIOD_PS),$(CLOCK_DIR)/clock.odb))
-$(eval $(call content_stamp,finish,$(ROUTE_DIR)/routed.odb $(FLOW_COMMON) flow/corners.tcl flow/finish.tcl flow/reports.tcl,$(CORE_PERIOD_PS),$(ROUTE_DIR)/routed.odb))
+$(eval $(call content_stamp,recover,$(ROUTE_DIR)/routed.odb $(FLOW_COMMON) flow/corners.tcl flow/recover.tcl flow/reports.tcl,$(CORE_PERIOD_PS),$(ROUTE_DIR)/routed.odb))
+$(eval $(call content_stamp,finish,$(RECOVER_DIR)/recovered.odb $(FLOW_COMMON) flow/corners.tcl flow/finish.tcl flow/reports.tcl,$(CORE_PERIOD_PS),$(RECOVER_DIR)/recovered.odb))
 
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 global_place: $(PLACE_DIR)/global.odb
 place: $(PLACE_DIR)/placed.odb
 clock: $(CLOCK_DIR)/clock.odb
 route: $(ROUTE_DIR)/routed.odb
+recover: $(RECOVER_DIR)/recovered.odb
 finish: $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/layout.png
 
 $(FLOORPLAN_DIR)/floorplan.odb: $(STAMPS)/floorplan.sum
@@ -116,6 +119,11 @@ $(CLOCK_DIR)/clock.odb: $(STAMPS)/clock.sum
 $(ROUTE_DIR)/routed.odb: $(STAMPS)/route.sum
 	mkdir -p $(@D)
 	$(call run_layout,route,flow/route.tcl,$(@D)/route.log)
+
+# Leakage recovery keeps the routes, so the routed stage's end checks apply
+$(RECOVER_DIR)/recovered.odb: $(STAMPS)/recover.sum
+	mkdir -p $(@D)
+	$(call run_layout,route,flow/recover.tcl,$(@D)/recover.log)
 
 $(FINAL_DIR)/$(DESIGN).odb: $(STAMPS)/finish.sum
 	mkdir -p $(@D)
@@ -258,7 +266,7 @@ scan_check: $(PLACE_DIR)/placed.odb
 signoff: finish measure
 	$(MAKE) reset_check
 	$(MAKE) equivalence check_floorplan
-	$(MAKE) scan_check SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v
+	$(MAKE) scan_check SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_CHAIN_REPORT=$(CLOCK_DIR)/scan_chains.txt
 	signoff run signoff/$(DESIGN).toml
 
 .PHONY: signoff

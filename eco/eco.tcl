@@ -34,8 +34,15 @@ set eco_rounds       4
 set eco_setup_margin $setup_margin
 set eco_hold_margin  0
 
-# Each round may touch this share of the base's standard cells, taps and
-# fillers aside, and move a cell this far (x and y distance added, in um).
+# A trial (ECO_TRIAL=1) ends each round at legal places, with no detailed
+# routing: nets keep the base's extraction and the repair's own estimates where
+# it changed them. Nothing is written but the round report. It counts the cells
+# that the rounds would touch.
+set eco_trial [expr {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)}]
+
+# All rounds together may touch this share of the base's standard cells, taps
+# and fillers aside, and a round may move a cell this far (x and y distance
+# added, in um).
 # The legalizer's own bound is given in whole um for x and y.
 set eco_touch_share  0.05
 set eco_move_limit   10.0
@@ -79,7 +86,7 @@ proc logic_cells {} {
 
 set base_cells   [logic_cells]
 set touch_limit  [expr {int($eco_touch_share * [dict size $base_cells])}]
-puts "eco: [dict size $base_cells] standard cells in the base, at most $touch_limit touched a round"
+puts "eco: [dict size $base_cells] standard cells in the base, at most $touch_limit touched in all rounds"
 puts "eco: [llength $clock_nets] clock nets and [dict size $clock_cells] cells on them kept"
 
 proc clock_wire_lengths {} {
@@ -115,7 +122,7 @@ proc negative_total {side} {
 
 # Slacks in ps, worst of both corners, positive where met
 set rounds_file [open [file join $final rounds.txt] w]
-puts $rounds_file "core_clk period $::env(CORE_PERIOD_PS) ps, at most $touch_limit cells touched a round"
+puts $rounds_file "core_clk period $::env(CORE_PERIOD_PS) ps, at most $touch_limit cells touched in all rounds"
 puts $rounds_file [format "%-5s %9s %9s %9s %8s %8s %6s %6s %8s %7s %7s %6s" \
     round "setup WS" "setup TNS" "hold WS" resized swapped added moved touched "share" "move um" SLVT]
 
@@ -294,11 +301,19 @@ while {$round < $eco_rounds} {
     set listing [open [file join $final changes_round$round.txt] w]
     puts $listing [join $changes "\n"]
     close $listing
-    if {$count > $touch_limit} {
-        error "eco: round $round touched $count cells, over the limit of $touch_limit"
+    # A cell touched in two rounds counts once, against the base
+    set total [lindex [lindex [round_changes $base_cells] 0] 4]
+    if {$total > $touch_limit} {
+        error "eco: rounds 1 to $round touched $total cells, over the limit of $touch_limit"
     }
     if {$largest > $eco_move_limit} {
         error "eco: round $round moved a cell by $largest um, over the limit of $eco_move_limit um"
+    }
+
+    if {$eco_trial} {
+        global_route -end_incremental
+        report_round $round $counts
+        continue
     }
 
     # Routes of the changed nets
@@ -316,6 +331,17 @@ while {$round < $eco_rounds} {
 
     extract_parasitics -for_timing
     report_round $round $counts
+}
+
+if {$eco_trial} {
+    lassign [round_changes $base_cells] counts
+    lassign $counts resized swapped added moved count largest
+    set line [format "trial: %d cells touched in all (%.2f%%): %d resized, %d swapped, %d added, %d moved" \
+        $count [expr {100.0 * $count / [dict size $base_cells]}] $resized $swapped $added $moved]
+    puts $rounds_file $line
+    close $rounds_file
+    puts "eco: $line"
+    exit
 }
 
 # -----------------------------------------------------------------------------

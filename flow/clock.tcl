@@ -59,6 +59,72 @@ foreach clock_port {core_clk cfg_clk} {
 }
 
 # -----------------------------------------------------------------------------
+# Register file clocks
+# -----------------------------------------------------------------------------
+
+# The register files need 50 ps of hold at every corner, on a typical view
+# derated by 10%. As plain sinks, each clock pin on a leaf buffer of its own,
+# they were clocked up to 25 ps after the flops that feed them at FF, and their
+# inputs took over a thousand hold buffers, while their paths in and out keep
+# over 290 ps of setup slack at SS. The leaf buffers of the register file clock
+# pins are therefore fed from higher up the tree, through a branch buffer for
+# each macro beside the driver there. Hung on that net directly, with their long wires to
+# the macros, they made its whole subtree up to 14 ps later at FF.
+proc input_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+set macro_leaves [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set leaf [[driver_of $net] getInst]
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                error "clock tree: [$leaf getName] clocks [[$load getInst] getName] beside a register file"
+            }
+        }
+        set above [[input_of $leaf] getNet]
+        for {set level 0} {$level < $macro_clock_lift} {incr level} {
+            set driver [driver_of $above]
+            if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} break
+            set above [[input_of [$driver getInst]] getNet]
+        }
+        set input [input_of $leaf]
+        $input disconnect
+        $input connect $above
+        dict lappend macro_leaves [list [$above getName] [$inst getName]] [$leaf getName]
+    }
+}
+
+dict for {key leaves} $macro_leaves {
+    lassign $key net_name macro_name
+    set driver [[driver_of [$block findNet $net_name]] getInst]
+    set location [lmap coordinate [$driver getLocation] { expr {double($coordinate) / [$block getDbUnitsPerMicron]} }]
+    set branch [insert_buffer -buffer_cell $clock_buffer -location $location \
+        -load_pins [lmap leaf $leaves { get_pins $leaf/A }] -buffer_name clkbuf_macro -net_name clknet_macro]
+    set branch [$block findInst [get_full_name $branch]]
+    [[output_of $branch] getNet] setSigType CLOCK
+    puts "clock tree: $macro_name clocked through [$branch getName] from $net_name"
+}
+
+# -----------------------------------------------------------------------------
 # Trunk rules
 # -----------------------------------------------------------------------------
 
@@ -87,6 +153,12 @@ foreach clock_port {core_clk cfg_clk} {
     }
 }
 puts "clock tree: $trunk_nets trunk nets with the trunk rule"
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+source [file join $flow_dir scan_order.tcl]
 
 # -----------------------------------------------------------------------------
 # Port budgets after the tree

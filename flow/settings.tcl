@@ -154,6 +154,10 @@ set cfg_chain           8
 set clock_buffer        BUFx12f_ASAP7_75t_L
 set clock_max_skew      40
 
+# Levels by which the leaf buffers of the register file clock pins move up the
+# tree, for the macros' 50 ps of hold
+set macro_clock_lift    3
+
 # Buffer of every switching port; the smallest buffer of the libraries would be
 # SLVT, which the ECO needs for its own swaps
 set port_buffer         BUFx2_ASAP7_75t_L
@@ -197,6 +201,16 @@ set route_layer_adjustments {M2 0.2 M3-M5 0.1 M6 0.0 M7 0.1}
 # and 0.1 um inside. With the M5 half width and spacing (0.036 um to a track
 # centre), a strip from 0.041 to 0.064 um bars exactly those tracks.
 set macro_pin_keepout   {0.041 0.064}
+
+# -----------------------------------------------------------------------------
+# Leakage recovery
+# -----------------------------------------------------------------------------
+
+# Setup slack in ps at SS that a cell must keep to take RVT after routing. At
+# 45 ps the 909 MHz ECO must touch about 1.2% of the instances (trial in the
+# runs record, run 20), well inside its 5%, for 10 uW less leakage at SS than a
+# margin of 70 ps that would leave it nothing to do.
+set recover_setup_margin 45
 
 # -----------------------------------------------------------------------------
 # Finish
