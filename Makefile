@@ -23,6 +23,7 @@ SDC_FILES       := $(SDC_FUNC) $(SDC_SHIFT) constraints/interfaces.sdc
 include flow/kit.mk
 include tools/tools.mk
 -include model/model.mk
+include tb/seeds.mk
 
 .PHONY: all synth floorplan global_place place clock route recover finish measure equivalence check_floorplan flow-ci early clean-flow FORCE
 

@@ -209,7 +209,8 @@ following table.
   lanes may carry the same line or different lines.
 - sn_ack[N] is high in cycle t+4 for exactly one cycle per invalidation. sn_hit[N] in the same cycle is 1 if
   the invalidation hit at least one markable entry, and 0 otherwise. sn_hit[N] is 0 whenever sn_ack[N] is 0.
-- A markable entry holds a valid, uncommitted load or acquire whose range holds the line. The entries
+- A markable entry holds a valid, uncommitted load or acquire whose range holds the line and that is not
+  protected (section 6.6). The entries
   compared are those whose intake handshake was in cycle t or earlier, the op accepted in cycle t included.
   An entry whose cm_valid appears in cycle t+3 or earlier is not marked by the invalidation and does not
   raise sn_hit. An entry allocated to the op accepted in cycle t is compared with the bounds of that op only,
@@ -234,11 +235,12 @@ following table.
 - Each group of a store or release also takes one staging credit. The staging count is 64 after reset. Each
   bit of ls_stage_credit that is high returns one staging credit, so up to two return per cycle, and the
   count never exceeds 64, so a return at 64 is dropped. A staging credit returned in cycle t can carry a
-  group that appears at the pins in cycle t+3.
-- The staging credits of a store or release are taken for each pair of its groups (or a lone last group)
-  when the pair is loaded into the issue slots. A pair whose credits are not covered waits in address
-  generation. Loads, acquires and reissued groups take no staging credit, and reissued groups are loaded
-  into the slots past a store that waits for staging credits.
+  group that appears at the pins in cycle t+6 at the earliest.
+- A store or release takes the staging credits of all its groups at once, before its first group issues. A
+  store that finds too few credits waits, and the younger ops of its domain wait behind it. Ops of other
+  domains that need no staging credit never wait for it, and stores of other domains wait only where they
+  would leave fewer credits than the waiting store needs. The stores of one domain take their credits in
+  age order. Loads, acquires and reissued groups take no staging credit.
 
 6.4 Completion
 --------------
@@ -282,10 +284,16 @@ following table.
   completed. ls_rpl_valid then pulses for one cycle with ls_rpl_entry, and the groups of the entry follow
   at least 2 cycles later, each issued once more with ls_issN_replay = 1.
 - One entry replays at a time. Entries ready together are taken round-robin, starting from the entry after
-  the last one replayed.
+  the last one replayed, and from entry 0 after a core reset.
 - The entry commits only after its reissued groups have completed.
 - A mark that arrives after ls_rpl_valid causes one more replay, after the reissued groups have completed.
 - Stores, releases and fences are never marked and never replay.
+- A load or acquire is protected for an invalidation that arrives in cycle t when the cm_valid of every
+  older op of its domain has appeared by cycle t+2. A protected entry is not marked by the invalidation and
+  does not raise sn_hit. A mark that it took earlier stays and causes one replay. A load or acquire therefore
+  replays at most once after it becomes the oldest uncommitted op of its domain, and it then commits.
+- The groups of one op are separate accesses: the block orders each op against the older and younger ops of
+  its domain, but the groups of a protected load can read at different times.
 
 6.7 Domain hold
 ---------------
@@ -462,6 +470,10 @@ states that the order is free.
 | Invalidation hitting an entry that is    | sn_hit is 1. The entry stays marked, and both marks cause one      |
 | already marked                           | replay.                                                            |
 +------------------------------------------+--------------------------------------------------------------------+
+| Invalidation hitting the oldest          | The entry is protected (section 6.6): no new mark, and sn_hit      |
+| uncommitted load or acquire of its       | stays 0 for it. It replays only for a mark taken before.           |
+| domain                                   |                                                                    |
++------------------------------------------+--------------------------------------------------------------------+
 | Two invalidations of the same line on    | Both are taken and acknowledged in cycle t+4 on their own lanes,   |
 | both lanes in one cycle                  | with equal sn_hit bits. Each entry hit is marked once and replays  |
 |                                          | once. SNOOP_HIT_COUNT rises by 2 if they hit.                      |
@@ -529,7 +541,7 @@ states that the order is free.
 | zero                                     |                                                                    |
 +------------------------------------------+--------------------------------------------------------------------+
 | Two marked entries ready to replay in    | One replays at a time, round-robin from the entry after the last   |
-| one cycle                                | one replayed.                                                      |
+| one cycle                                | one replayed, and from entry 0 after a core reset.                 |
 +------------------------------------------+--------------------------------------------------------------------+
 | Credits exhausted on a lane              | Groups go on the other lane, one per cycle, while it holds         |
 |                                          | credits.                                                           |
@@ -551,9 +563,9 @@ states that the order is free.
 | Staging credits taken and returned in    | Both are counted.                                                  |
 | one cycle                                |                                                                    |
 +------------------------------------------+--------------------------------------------------------------------+
-| Store or release waiting for staging     | The reissued groups are loaded into the issue slots first. The     |
-| credits, and a replay ready to reissue   | store keeps waiting, and younger ops wait behind it in address     |
-|                                          | generation.                                                        |
+| Store or release waiting for staging     | The replay goes ahead. The store keeps waiting with the younger    |
+| credits, and a replay ready to reissue   | ops of its domain behind it, and ops of other domains that need no |
+|                                          | staging credit go ahead too.                                       |
 +------------------------------------------+--------------------------------------------------------------------+
 | Fence, op of a reserved kind or release  | The op does not commit. If K4 finds it waiting, the commit is      |
 | at the head of its domain while a        | cancelled as for a marked entry, and the op is selected again once |

@@ -209,7 +209,8 @@ x+4, and the entry is free from cycle x+5.
 Each domain offers its oldest unselected entry with that entry's readiness taken one cycle earlier. This is
 safe, because an entry stops being ready only by a mark, which K4 checks again. The entry behind each head is
 looked up in parallel, so one domain can commit in every cycle. Domains with a ready head take turns
-(round-robin). A completion seen in cycle t is counted in the readiness of cycle t+2, and that readiness is
+(round-robin). After a core reset the turn starts at domain 1, as if domain 0 had committed last, and it
+moves only when a commit is selected. A completion seen in cycle t is counted in the readiness of cycle t+2, and that readiness is
 registered, so the commit is selected in cycle t+3 and cm_valid appears at the earliest 7 cycles after the
 last completion of the op.
 
@@ -238,7 +239,8 @@ that domain alone. An op of the domain in I2 is then parked, and a waiting relea
 domain waits one cycle.
 
 A domain is drained when its count is zero, no load or acquire of the domain that has been released to address
-generation is marked, and none of them has a hit in S3. The mark condition keeps a barrier from ending while
+generation is marked, and none of them has a hit in S3 that marks it (a protected entry's hit does not,
+section 4.3). The mark condition keeps a barrier from ending while
 an older access still has to be reissued. Parked ops are younger than the barrier that holds them, so their
 marks are left out of the condition. A marked parked op would otherwise keep that barrier in hold while the
 barrier keeps the op parked, and the domain would deadlock.
@@ -267,9 +269,12 @@ inputs.
   When releases of several domains are ready, the lowest-numbered domain goes first.
 - An op of domain d is parked in the fence hold queue while d has a fence or acquire in hold, a release
   waiting, or any op already parked. It is also parked while a parked op of d is leaving, and in the cycle of
-  a replay start of d. Parked ops are not counted.
+  a replay start of d. A store that finds too few staging credits is parked too (section 4.5). Parked ops are
+  not counted.
 - Parked ops leave in order, one per cycle over all domains. A domain can send one at most every other
-  cycle, while different domains can leave on consecutive cycles, and they take turns (round-robin). Each
+  cycle, while different domains can leave on consecutive cycles, and they take turns (round-robin) in the
+  cyclic order of domain numbers, from the domain after the last one that left. After a core reset the turn
+  starts at domain 1, as if domain 0 had left last, and it moves only when an op leaves. Each
   parked barrier takes effect before any younger op of its domain passes it. The ops of one domain therefore
   reach address generation in age order.
 
@@ -289,18 +294,36 @@ inputs.
   old, is selected no later than that cycle. A start in the K4 cycle of that commit clears the mark only at
   the end of the cycle, so K4 sees the mark and cancels the commit first.
 - One replay runs at a time. Ready entries are selected round-robin, starting from the entry after the last
-  one replayed. ls_rpl_valid appears 4 cycles after the selection, and the reissued groups reach the pins at
-  least 2 cycles after ls_rpl_valid.
+  one replayed. After a core reset the search starts at entry 0. The starting point moves only when a
+  replay is selected, so idle time does not change it. ls_rpl_valid appears 4 cycles after the selection,
+  and the reissued groups reach the pins at least 2 cycles after ls_rpl_valid.
 - A mark that arrives during a replay causes one more replay after the reissued groups complete. A mark
   that S3 writes in the cycle of the replay start is kept and counts as such a mark.
 - STATUS reports a replay pending while any entry is marked or a replay is in progress.
-- The block gives no forward-progress guarantee to a load that invalidations keep hitting. An entry marked
-  again during each of its replays replays for as long as that lasts, and younger ops of its domain wait
-  behind it. While it lasts, stores behind it in its domain can hold the staging credits, and a store of any
-  domain that then waits for staging credits stops address generation for every domain (section 4.5). The
-  L2 slice's invalidations of a line follow other cores' stores, so a stream that hits the same load every
-  few cycles for thousands of cycles is not expected. The testbench notes give random seeds that show the
-  effect.
+- A load or acquire is protected while it is the oldest uncommitted op of its domain. An invalidation hit
+  on a protected entry does not mark it, does not raise sn_hit, cancels no commit in K4 and does not count
+  in the drain test (section 4.1). A mark that the entry took before it became protected stays, so the entry
+  still replays once for it, and its reissue runs protected.
+- Protection is a registered flag per entry, set from the cycle in which the older op's commit becomes final
+  and read in S3. For an invalidation that arrives in cycle t, a load or acquire is protected when the
+  cm_valid of every older op of its domain has appeared by cycle t+2.
+- The groups of one op are separate accesses. The block keeps the order of an op against the older and
+  younger ops of its domain, and not the order of the groups of one op against each other, as for any vector
+  access. Protection keeps the first order. Every older op of the domain has committed before the load
+  becomes protected. A group that read its line before that moment was not hit since, or the load is marked
+  and its reissue reads the line again after the replay start, and the L2 slice invalidates a line before another core's store to it becomes visible (section
+  4.4), so the value is still current at that moment. A group that reads later reads a current value. Every
+  younger op is still checked by the range CAM until it commits, after the load. An acquire is protected on
+  the same terms, and the ops that it holds issue only after it has completed. Older stores that have
+  committed but are not yet visible stay behind the load, as they do for any load, because loads never wait
+  for the visibility count (section 4.4). An older fence or release has committed, which needed every older
+  store of the domain visible.
+- This gives forward progress. A load or acquire replays at most once after it becomes the oldest
+  uncommitted op of its domain, however often invalidations arrive, because a mark taken before that point
+  replays once and no hit marks it again. The
+  oldest op of each domain therefore commits once its groups have completed, and the younger ops follow in
+  turn. Stores, releases and fences are never marked, and a fence or release waits only for the LSU's
+  visibility reports.
 
 4.4 Commit and store visibility
 -------------------------------
@@ -350,18 +373,38 @@ inputs.
   queue and never waits for a commit to do so, so a reissue always gets a lane credit in time.
 - Each group of a store or release also takes one staging credit, for its place in the LSU until it is
   visible. The staging count is 64 after reset, the LSU returns up to two credits per cycle on
-  ls_stage_credit, and the count never exceeds 64. The staging credits of a pair of groups are taken when the
-  pair is loaded into the issue slots, so a store or release whose next pair is not covered waits in address
-  generation, ahead of the slots. Address generation takes ops in the order of the release queue, so the
-  stores of a domain take staging credits in age order. A younger store that took the last credit ahead of
-  an older one could not leave the LSU before the older store's commit, and the domain would deadlock. A
-  staging credit returned at the pins is registered and can be taken in
-  the next cycle, so a group that uses it can reach the pins 3 cycles after the return. Loads, acquires and
-  reissued groups need no staging credit, and a replay takes the free slots past a waiting store.
-- Address generation takes ops of all domains in one order and the staging credits are shared, so a store
-  that waits for staging credits also holds back the ops of other domains behind it, loads included. The
-  wait ends when the LSU makes committed stores visible, so it delays the other domains but cannot stop them
-  for good, unless the stores that hold the credits wait for a load that never commits (section 4.3).
+  ls_stage_credit, and the count never exceeds 64, so a return at 64 is dropped. A credit returned at the
+  pins is registered and can be taken in the next cycle, so a group that uses it can reach the pins 6
+  cycles after the return at the earliest.
+- A store or release takes the staging credits of all its groups when it is released to address generation
+  (section 4.2): on port 1 from I2, on port 0 as a leaving parked store, or as a release leaving its waiting
+  register. A parked release takes them when it leaves the waiting register, not when it leaves the parked
+  list. Address generation never waits for staging credits, so the release queue always drains and a load
+  of another domain never waits behind a store.
+- In each cycle the free count F is the count plus the credits returned at the pins in the cycle before. An
+  op fits when its groups n are at most F. Port 0 goes first. A waiting release is a candidate for port 0
+  when its domain is ready, no replay of its domain starts, and it fits. Otherwise a leaving parked store
+  goes if it fits. A store in I2 that is not held for another reason is released on port 1 only if n + 8m
+  is at most F, where m is 1 while any domain has a release waiting or the leave stage holds a store, and 0
+  otherwise. This margin is conservative, so the credits taken in one cycle never exceed F. A store in I2
+  that does not fit is parked, and its domain's younger ops park behind it in age order.
+- A parked store that does not fit stays at the head of its list, and the leave stage is freed in that
+  cycle for another domain. Its domain is not picked to leave again while its head did not fit in the cycle
+  before. So no op that cannot go holds port 0 or the leave stage.
+- The stores of one domain take staging credits in age order, because they reach the release point in age
+  order. A younger store that took the last credit ahead of an older one could not leave the LSU before the
+  older store's commit, and the domain would deadlock.
+- A store or release that is refused only for staging credits (a ready waiting release, or a parked head
+  that could otherwise leave) takes the staging claim for its domain with its need k, when no domain holds
+  one. Refusals of several domains in one cycle take turns, from the domain after the last holder, and from
+  domain 1 after a core reset. While a domain holds the claim, a store or release of another domain is
+  released only if n + k is at most F (n + 8m + k on port 1), so the claim keeps a floor of k credits and blocks no one that fits
+  above it. The claim ends when the claiming op is released. An 8-group store therefore gets its credits
+  even while small stores of other domains keep arriving, and a domain that has no store never waits for
+  staging credits.
+- Loads, acquires and reissued groups need no staging credit. A store that waits for staging credits holds
+  back only the younger ops of its own domain. The wait ends when the LSU makes committed stores visible,
+  and every op that must commit first was released before the store, so it always ends.
 - A staged store leaves the LSU only after its commit, which can wait for the replay of an older load. With
   one kind of credit, staged stores could hold every lane credit and stop that replay, and the block would
   deadlock. The two kinds of credit keep the replay free of the staged stores.
@@ -1003,7 +1046,22 @@ Each is listed with the section that holds it.
 |      | reported visible. K4 checks the count again and cancels such an op if it   |                          |
 |      | must wait.                                                                 |                          |
 +------+----------------------------------------------------------------------------+--------------------------+
-| 29   | Each store or release group takes one of 64 staging credits when its pair  | 4.5, VMOU Interface, 6.3 |
-|      | is loaded into the issue slots. Loads, acquires and reissued groups take   |                          |
-|      | none, and the LSU returns lane credits without waiting for a commit.       |                          |
+| 29   | Each store or release takes the staging credits of all its groups when it  | 4.5, VMOU Interface, 6.3 |
+|      | is released to address generation, and one that does not fit waits at the  |                          |
+|      | release point with its domain's younger ops behind it. Loads, acquires and |                          |
+|      | reissued groups take none, and the LSU returns lane credits without        |                          |
+|      | waiting for a commit.                                                      |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 30   | The oldest uncommitted load or acquire of a domain is protected: an        | 4.3, VMOU Interface, 6.6 |
+|      | invalidation hit on it sets no mark and no sn_hit, and it replays at most  |                          |
+|      | once more, for a mark taken before. The groups of one op are separate      |                          |
+|      | accesses.                                                                  |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 31   | A store or release refused only for staging credits takes the staging      | 4.5                      |
+|      | claim, a floor of its need that other domains' stores must leave free.     |                          |
+|      | Port 1 keeps a margin of 8 credits while port 0 may take credits in the    |                          |
+|      | same cycle.                                                                |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 32   | After a core reset, replay selection starts at entry 0, and the commit and | 3.3, 4.2, 4.3            |
+|      | parked-leave turns start at domain 1. Idle cycles move none of them.       |                          |
 +------+----------------------------------------------------------------------------+--------------------------+

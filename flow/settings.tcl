@@ -10,15 +10,16 @@
 # Floorplan: outline
 # -----------------------------------------------------------------------------
 
-# From the first synthesis of the full RTL (run record 02, first floorplan):
-# 5,836 um2 of cells, plus 8,996 flops at 0.0729 um2 each for the scan swap,
-# gives 6,491 um2; with 2,060 um2 of macros that is 8,551 um2. At 47% the
-# core needs 18,194 um2, which at 1.7 to 1 is 175.9 um by 103.5 um. Rounded to
-# whole sites (0.054 um) and rows (0.27 um): 3,257 sites by 383 rows.
+# From the synthesis of the RTL frozen with the forward-progress and staging
+# rules (runs record, run 20): 49.3% of the old core after the scan swap, that
+# is 8,970 um2 of cells and macros. 47% would need a die of about 19,700 um2,
+# above the specification's outline limit of 19,400 um2, so the core is the
+# largest at 1.7 to 1 within it: 3,302 sites by 389 rows, 178.3 um by 105.0 um,
+# for 47.9% and a die of 19,344 um2.
 set target_utilization 47.0
 set aspect_ratio       1.7
-set core_sites         3257
-set core_rows          383
+set core_sites         3302
+set core_rows          389
 set site_width         0.054
 set row_height         0.27
 

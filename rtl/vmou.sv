@@ -344,6 +344,7 @@ module vmou
   ) u_fence_queue (
     .core_clk              (core_clk),
     .rst                   (rst),
+    .ls_stage_credit       (ls_stage_credit),
     .i2_valid              (i2_valid),
     .i2_entry              (i2_entry),
     .i2_kind               (i2_kind),
@@ -395,7 +396,6 @@ module vmou
     .core_clk           (core_clk),
     .rst                (rst),
     .scan_en            (scan_en),
-    .ls_stage_credit    (ls_stage_credit),
     .push0_valid        (push0_valid),
     .push0_entry        (push0_entry),
     .push1_valid        (push1_valid),

@@ -12,9 +12,6 @@ module vmou_agen
   input  logic                   rst,
   input  logic                   scan_en,
 
-  // staging credits returned by the LSU
-  input  logic [1:0]             ls_stage_credit,
-
   // released ops, in order
   input  logic                   push0_valid,
   input  logic [5:0]             push0_entry,
@@ -204,10 +201,9 @@ module vmou_agen
   logic        op_load;
   logic        slots_free;
   logic        slots_from_replay;
-  logic        stage_ready;
 
   assign op_final_pair = op_group[2:1] == op_last[2:1];
-  assign op_produce    = op_valid & slots_free & ~replay_data_valid & stage_ready;
+  assign op_produce    = op_valid & slots_free & ~replay_data_valid;
   assign op_free       = ~op_valid | (op_produce & op_final_pair);
   assign op_load       = op_free & fetch_valid;
   assign fetch_take    = op_load;
@@ -295,64 +291,6 @@ module vmou_agen
 
   assign pair_tag0    = {op_domain, op_entry, op_group};
   assign pair_tag1    = {op_domain, op_entry, pair_group_odd};
-
-  // ---------------------------------------------------------------------------
-  // Staging credits
-  // ---------------------------------------------------------------------------
-  // A store or release pair takes one credit per group as it is loaded into
-  // the slots, so a pair without credits waits here and leaves the slots to a
-  // replay. A credit returned last cycle is usable at once.
-  logic [1:0] stage_credit_q;
-  logic [6:0] stage_count;
-  logic       op_staged;
-  logic       stage_one;
-  logic       stage_two;
-  logic [1:0] stage_take;
-  logic [7:0] stage_returned;
-  logic [6:0] stage_keep;
-  logic [6:0] stage_less_one;
-  logic [6:0] stage_less_two;
-  logic [6:0] stage_next;
-
-  always_ff @(posedge core_clk) begin
-    if (rst) begin
-      stage_credit_q <= 2'b00;
-    end else begin
-      stage_credit_q <= ls_stage_credit;
-    end
-  end
-
-  assign op_staged   = (op_kind == KIND_STORE) | (op_kind == KIND_RELEASE);
-  assign stage_one   = (stage_count != 7'd0) | stage_credit_q[0] | stage_credit_q[1];
-  assign stage_two   = (stage_count[6:1] != 6'd0)
-                     | (stage_count[0] & stage_credit_q[0])
-                     | (stage_count[0] & stage_credit_q[1])
-                     | (stage_credit_q[0] & stage_credit_q[1]);
-  assign stage_ready = ~op_staged | (pair_second ? stage_two : stage_one);
-  assign stage_take  = {2{op_produce & op_staged}} & {pair_second, ~pair_second};
-
-  // The three possible counts are prepared from flops, so the late load
-  // decision only picks one. A return at the full count is dropped.
-  assign stage_returned = {1'b0, stage_count} + {7'd0, stage_credit_q[0]} + {7'd0, stage_credit_q[1]};
-  assign stage_keep     = stage_returned > 8'(STAGE_CREDITS) ? 7'(STAGE_CREDITS) : stage_returned[6:0];
-  assign stage_less_one = stage_returned > 8'(STAGE_CREDITS + 1) ? 7'(STAGE_CREDITS) : stage_returned[6:0] - 7'd1;
-  assign stage_less_two = stage_returned[6:0] - 7'd2;
-
-  always_comb begin
-    case (stage_take)
-      2'b01:   stage_next = stage_less_one;
-      2'b10:   stage_next = stage_less_two;
-      default: stage_next = stage_keep;
-    endcase
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (rst) begin
-      stage_count <= 7'(STAGE_CREDITS);
-    end else begin
-      stage_count <= stage_next;
-    end
-  end
 
   // ---------------------------------------------------------------------------
   // Replay pair from the record banks

@@ -213,9 +213,13 @@ module vmou_entry_table
   logic [GROUPS-1:0]  done [ENTRIES];
   logic [ENTRIES-1:0] snoop_mark;
 
+  logic [ENTRIES-1:0] protect_q;
+
+  // A protected entry takes no mark, no sn_hit, no K4 cancel and no S3 term
+  // of the drain test, so all of them read this one vector.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      entry_markable[e] = valid[e] & markable[e];
+      entry_markable[e] = valid[e] & markable[e] & ~protect_q[e];
       snoop_mark[e]     = (s3_hit0[e] | s3_hit1[e]) & entry_markable[e];
     end
   end
@@ -287,6 +291,60 @@ module vmou_entry_table
   end
 
   assign mark_pending = |mark;
+
+  // ---------------------------------------------------------------------------
+  // Oldest entry of each domain
+  // ---------------------------------------------------------------------------
+  // An entry is the oldest of its domain from allocation into a domain whose
+  // last entry is gone or commits in that cycle, or from the commit of the
+  // entry ahead of it. A commit cancelled in K4 frees nothing, so it moves
+  // nothing here.
+  logic [ENTRIES-1:0] oldest;
+  logic               alloc_oldest;
+  logic               free_has_next;
+  logic [5:0]         free_next;
+  logic [ENTRIES-1:0] successor_hit;
+
+  assign alloc_oldest  = ~tail_valid[alloc_domain] | tail_leaves[alloc_domain];
+  assign free_has_next = has_next[free_entry];
+  assign free_next     = next_entry[free_entry];
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      successor_hit[e] = free_valid & free_has_next & (free_next == 6'(e));
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      oldest <= '0;
+    end else begin
+      oldest <= (alloc_hit & {ENTRIES{alloc_oldest}}) | (~alloc_hit & (oldest | successor_hit));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Protection of the oldest load or acquire
+  // ---------------------------------------------------------------------------
+  // Registered, so S3 judges a hit on the oldest flag of the previous cycle.
+  // The oldest entry takes no new mark even while it is marked: the mark it
+  // already holds stays for K4 and the replay, and its reissue then runs
+  // protected, so it replays at most once more. An op allocated into an empty
+  // domain is protected from the next cycle, a cycle before its oldest flag
+  // could do it. A domain whose last entry commits in the allocation cycle
+  // does not count as empty, because that commit reaches the pins a cycle
+  // later.
+  logic alloc_protected;
+
+  assign alloc_protected = alloc_markable & ~tail_valid[alloc_domain];
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      protect_q <= '0;
+    end else begin
+      protect_q <= (alloc_hit & {ENTRIES{alloc_protected}}) | (~alloc_hit & valid & markable & oldest);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Flattened fields for the lookups
