@@ -16,7 +16,7 @@ MODEL_CC      ?= gcc
 MODEL_CFLAGS  ?= -O2 -mcx16
 
 # Models and cut-down configurations: name, source, constant overrides
-MODEL_RUNS := messages visible pipeline messages3
+MODEL_RUNS := messages visible pipeline messages3 commit commit3
 
 messages_SOURCE  := vmou_messages.m
 messages_SET     := STAGE_COUNT=1
@@ -26,6 +26,23 @@ pipeline_SOURCE  := vmou_pipeline.m
 pipeline_SET     :=
 messages3_SOURCE := vmou_messages.m
 messages3_SET    := ENTRY_COUNT=3 DOMAIN_COUNT=1 GROUP_COUNT=1 STAGE_COUNT=1
+commit_SOURCE    := vmou_pipeline.m
+commit_SET       := DOMAIN_COUNT=1 LINE_COUNT=1 KIND_COUNT=3
+commit3_SOURCE   := vmou_pipeline.m
+commit3_SET      := ENTRY_COUNT=3 DOMAIN_COUNT=1 LINE_COUNT=1 FIRST_KIND=1 KIND_COUNT=3 VISIBLE_COUNT=3
+
+# Bases of rejected rules only: messages3 under the earlier staging rule
+# (space taken at the first issue), the pipeline with one domain, which
+# reaches the counterexamples within one domain several times faster, and
+# with three entries for DROP_STOPS_SELECT, because a cancel in K4 then needs
+# a third op (the oldest op is protected, so it is cancelled only for a mark
+# taken while an older op was still uncommitted)
+issue3_SOURCE    := vmou_messages.m
+issue3_SET       := ENTRY_COUNT=3 DOMAIN_COUNT=1 GROUP_COUNT=1 STAGE_COUNT=1 STAGING_AT_RELEASE=false
+pipeline1_SOURCE := vmou_pipeline.m
+pipeline1_SET    := DOMAIN_COUNT=1
+pipeline3_SOURCE := vmou_pipeline.m
+pipeline3_SET    := ENTRY_COUNT=3 DOMAIN_COUNT=1 LINE_COUNT=1
 
 # Two snoop lanes take longer than the time allowed for make model, so this
 # configuration runs only on request (make model-lanes)
@@ -39,24 +56,37 @@ liveness_SOURCE  := vmou_messages.m
 liveness_SET     := STAGE_COUNT=1 LIVENESS_PASS=true
 
 # Rules as the plan first stated them: name, configuration, switch, and the
-# message the checker must stop with (a dot stands for any one character)
+# message the checker must stop with, as a grep pattern (a dot stands for any
+# one character)
 MODEL_PLAN := \
   acquire:messages:ACQUIRE_HOLDS_ITSELF:order..op.released.while.an.older.barrier.holds \
   marked:messages3:HOLD_SEES_MARKS:order..op.released.while.an.older.barrier.holds \
   replay:messages:REPLAY_AFTER_ISSUE:LSU..group.of.an.op.that.is.still.parked \
   drain:messages:DRAIN_IGNORES_PARKED:deadlock \
   fence:messages:FENCE_LEAVES_QUEUE:ownership..entry.freed.while.parked \
-  select:pipeline:FREE_SELECT_SKIPS_I2:ownership..entry.allocated.to.a.second.op \
-  bounds:pipeline:S2_HIT_NEEDS_VALID:snoop..S3.hits.differ \
-  drop:pipeline:DROP_STOPS_SELECT:order..commit.ahead.of.an.older.op \
-  inflight:pipeline:REPLAY_WAITS_COMMIT:ownership..commit.while.groups.are.outstanding \
+  select:pipeline1:FREE_SELECT_SKIPS_I2:ownership..entry.allocated.to.a.second.op \
+  bounds:pipeline1:S2_HIT_NEEDS_VALID:snoop..S3.hits.differ \
+  drop:pipeline3:DROP_STOPS_SELECT:order..commit.ahead.of.an.older.op \
+  inflight:pipeline1:REPLAY_WAITS_COMMIT:ownership..commit.while.groups.are.outstanding \
   release_visible:visible:RELEASE_WAITS_VISIBLE:order..release.visible.before.an.older.store \
-  fence_visible:visible:FENCE_WAITS_VISIBLE:order..load.committed.before.a.store.ahead.of.an.older.fence \
-  staging:messages3:STAGING_IN_ORDER:deadlock
+  fence_visible:visible:FENCE_WAITS_VISIBLE:order..load.[a-z]*.before.a.store.ahead.of.an.older.fence \
+  staging:issue3:STAGING_IN_ORDER:deadlock \
+  agen:messages:STAGING_AT_RELEASE:progress..load.waits.behind.another.domain.s.write.for.staging \
+  keep_mark:messages:PROTECTED_KEEPS_MARK:data..load.committed.with.data.an.invalidation.made.stale \
+  oldest:pipeline1:OLDEST_PROTECTED:progress..load.replayed.twice.after.it.became.protected \
+  unmarked:pipeline1:PROTECT_WHEN_MARKED:progress..load.replayed.twice.after.it.became.protected \
+  completed:pipeline1:PROTECT_WHEN_PENDING:progress..load.replayed.twice.after.it.became.protected \
+  flag:pipeline1:OLDEST_SEES_K4_FREE:progress..oldest.flag.differs.from.the.age.order \
+  k4_visible:commit:K4_CHECKS_VISIBLE:order..release.committed.before.an.older.write.was.reported.visible
 
-.PHONY: model model-check model-plan model-lanes model-liveness
+.PHONY: model model-build model-check model-plan model-lanes model-liveness
 
-model: model-check model-plan
+# The checkers are compiled MODEL_THREADS at a time, and then run one at a time.
+model:
+	$(MAKE) -f $(MODEL_DIR)/model.mk -j$(MODEL_THREADS) model-build
+	$(MAKE) -f $(MODEL_DIR)/model.mk -j1 model-check model-plan
+
+model-build: $(foreach n,$(MODEL_RUNS) $(foreach p,$(MODEL_PLAN),plan_$(word 1,$(subst :, ,$(p)))),$(MODEL_BUILD)/$(n).bin)
 
 # ----------------------------------------------------------------------------
 # Corrected rules, every configuration must pass
@@ -118,7 +148,7 @@ endef
 $(foreach p,$(MODEL_PLAN),$(eval $(call plan_rule,$(word 1,$(subst :, ,$(p))),$(word 2,$(subst :, ,$(p))),$(word 3,$(subst :, ,$(p))),$(word 4,$(subst :, ,$(p))))))
 
 # Keep the generated models, C and checkers between runs
-MODEL_NAMES := $(MODEL_RUNS) lanes liveness $(foreach p,$(MODEL_PLAN),plan_$(word 1,$(subst :, ,$(p))))
+MODEL_NAMES := $(MODEL_RUNS) lanes liveness issue3 pipeline1 pipeline3 $(foreach p,$(MODEL_PLAN),plan_$(word 1,$(subst :, ,$(p))))
 .SECONDARY: $(foreach n,$(MODEL_NAMES),$(MODEL_BUILD)/$(n).m $(MODEL_BUILD)/$(n).c $(MODEL_BUILD)/$(n).bin)
 
 # The including Makefile keeps its own default goal

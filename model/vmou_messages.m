@@ -24,6 +24,9 @@ const
   FENCE_WAITS_VISIBLE   : true;
   RELEASE_WAITS_VISIBLE : true;
   STAGING_IN_ORDER      : true;
+  OLDEST_PROTECTED      : true;
+  PROTECTED_KEEPS_MARK  : true;
+  STAGING_AT_RELEASE    : true;
 
 type
   entry_t  : 0..ENTRY_COUNT-1;
@@ -31,7 +34,8 @@ type
   group_t  : 0..GROUP_COUNT-1;
   line_t   : 0..LINE_COUNT-1;
   stage_t  : 0..STAGE_COUNT-1;
-  work_t   : 0..ENTRY_COUNT*(4*GROUP_COUNT+5)+STAGE_COUNT+DOMAIN_COUNT;
+  claim_t  : 0..ENTRY_COUNT;
+  work_t   : 0..ENTRY_COUNT*(4*GROUP_COUNT+5)+STAGE_COUNT+DOMAIN_COUNT+1;
 
   kind_t   : enum { LOAD, STORE, FENCE, ACQUIRE, RELEASE };
   phase_t  : enum { FREE, PARKED, ACTIVE };
@@ -67,6 +71,12 @@ var
   -- LSU staging queue in commit order, slots 0 to staged-1 in use
   stage  : array [stage_t] of staged_r;
   staged : 0..STAGE_COUNT;
+
+  -- release queue, agen[f][e] while f waits ahead of e in address generation
+  agen  : array [entry_t] of array [entry_t] of boolean;
+
+  -- write that holds the staging claim, ENTRY_COUNT for none
+  claim : claim_t;
 
 -- ============================================================================
 -- Helpers
@@ -179,29 +189,109 @@ begin
   return entry[e].group[g] = DONE | lsu[e][g] = BUSY;
 end;
 
--- staging space taken by issued stores and releases and by the queue
+-- A write holds its staging space from its release to address generation,
+-- or under the earlier rule from the issue of its first group.
+function reserved(e : entry_t) : boolean;
+begin
+  if entry[e].phase != ACTIVE | !is_write(entry[e].kind) then return false; end;
+  return STAGING_AT_RELEASE | entry[e].group[0] != NEW;
+end;
+
+-- staging space taken by reserved stores and releases and by the queue
 function staging_used() : 0..ENTRY_COUNT+STAGE_COUNT;
 var n : 0..ENTRY_COUNT+STAGE_COUNT;
 begin
   n := staged;
   for e : entry_t do
-    if entry[e].phase = ACTIVE & is_write(entry[e].kind) then
-      if entry[e].group[0] != NEW then n := n + 1; end;
-    end;
+    if reserved(e) then n := n + 1; end;
   end;
   return n;
 end;
 
--- Address generation takes staging space in release order, so an older write
--- of the domain that has not yet taken its space goes first.
-function staging_turn(e : entry_t) : boolean;
+-- While a write holds the staging claim, only that write takes space.
+function staging_fits(e : entry_t) : boolean;
 begin
-  if staging_used() >= STAGE_COUNT then return false; end;
-  if !STAGING_IN_ORDER then return true; end;
-  return !exists f : entry_t do
-    same_domain(f, e) & older[f][e] & entry[f].phase = ACTIVE
-    & is_write(entry[f].kind) & entry[f].group[0] = NEW
+  return staging_used() < STAGE_COUNT & (claim = ENTRY_COUNT | claim = e);
+end;
+
+-- Address generation takes ops in release order. Under the earlier rule a
+-- write waits there for staging space and holds up every op behind it.
+function agen_turn(e : entry_t) : boolean;
+begin
+  if STAGING_IN_ORDER then
+    if exists f : entry_t do agen[f][e] endexists then return false; end;
+  end;
+  return !is_write(entry[e].kind) | reserved(e) | staging_used() < STAGE_COUNT;
+end;
+
+-- a load or acquire behind another domain's write that waits for space
+function load_stalled(e : entry_t) : boolean;
+begin
+  if DOMAIN_COUNT = 1 | !STAGING_IN_ORDER then return false; end;
+  if !exists w : entry_t do agen[w][e] endexists then return false; end;
+  if !markable(entry[e].kind) then return false; end;
+  if exists f : entry_t do same_domain(f, e) & is_write(entry[f].kind) endexists then
+    return false;
+  end;
+  return staging_used() >= STAGE_COUNT
+         & exists w : entry_t do
+             agen[w][e] & is_write(entry[w].kind) & !reserved(w)
+             & entry[w].domain != entry[e].domain
+           endexists;
+end;
+
+-- no older op of its domain
+function oldest(e : entry_t) : boolean;
+begin
+  return !exists f : entry_t do same_domain(f, e) & older[f][e] endexists;
+end;
+
+-- A load or acquire is protected while it is the oldest op of its domain,
+-- marked or not and with its groups in any state.
+function protected(e : entry_t) : boolean;
+begin
+  return OLDEST_PROTECTED & entry[e].phase = ACTIVE & markable(entry[e].kind)
+         & oldest(e);
+end;
+
+-- every group read, and a mark taken before the protection still replays it
+function committable(e : entry_t) : boolean;
+var done : boolean;
+begin
+  if settled(e) then return true; end;
+  if PROTECTED_KEEPS_MARK | !protected(e) then return false; end;
+  done := true;
+  for g : group_t do
+    if g <= entry[e].last then
+      if entry[e].group[g] != DONE then done := false; end;
+    end;
+  end;
+  return done;
+end;
+
+-- A protected load takes the data of each group at the later of its read
+-- and the moment it became the oldest, so no store ahead of an older fence
+-- may still be queued once it has read a group.
+function fence_passed(e : entry_t) : boolean;
+begin
+  if !protected(e) then return true; end;
+  if !exists g : group_t do g <= entry[e].last & data_read(e, g) endexists then
+    return true;
+  end;
+  return !exists s : stage_t do
+    s < staged & stage[s].domain = entry[e].domain & stage[s].fenced
   endexists;
+end;
+
+-- the op at the head of its domain's parked ops, free to leave
+function may_leave(e : entry_t) : boolean;
+begin
+  return entry[e].phase = PARKED
+         & !hold[entry[e].domain]
+         & !exists f : entry_t do
+             same_domain(f, e) & entry[f].phase = PARKED & older[f][e]
+           endexists
+         & (entry[e].kind != RELEASE | drained(entry[e].domain));
 end;
 
 -- committed stores or releases of the domain not yet visible
@@ -246,6 +336,7 @@ function work_left() : work_t;
 var n : work_t;
 begin
   n := staged;
+  if STAGING_AT_RELEASE & claim = ENTRY_COUNT then n := n + 1; end;
   for d : domain_t do
     if hold[d] then n := n + 1; end;
   end;
@@ -277,8 +368,10 @@ end;
 -- with every entry free and nothing staged or stops as a deadlock.
 procedure check_progress(before : work_t);
 begin
-  if quiet & work_left() >= before then
-    error "deadlock: step without progress while quiet";
+  if quiet then
+    if work_left() >= before then
+      error "deadlock: step without progress while quiet";
+    end;
   end;
 end;
 
@@ -418,6 +511,8 @@ begin
   for f : entry_t do
     older[e][f] := false;
     older[f][e] := false;
+    agen[e][f] := false;
+    agen[f][e] := false;
   end;
   undefine entry[e];
   entry[e].phase := FREE;
@@ -437,6 +532,7 @@ begin
     end;
     for f : entry_t do
       older[e][f] := false;
+      agen[e][f] := false;
     end;
   end;
   for d : domain_t do
@@ -444,6 +540,7 @@ begin
   end;
   undefine stage;
   staged := 0;
+  claim := ENTRY_COUNT;
   quiet := false;
 end;
 
@@ -456,11 +553,11 @@ end;
 -- two-group op covers both lines, group g on line g.
 ruleset k : kind_t; d : domain_t; last : group_t; line0 : line_t do
 rule "allocate"
-  !quiet
-  & exists e : entry_t do entry[e].phase = FREE endexists
-  & (has_groups(k) | (last = 0 & line0 = 0))
+  (has_groups(k) | (last = 0 & line0 = 0))
   & (markable(k) | line0 = 0)
   & (last = 0 | line0 = 0)
+  & !quiet
+  & exists e : entry_t do entry[e].phase = FREE endexists
 ==>
 var e : entry_t; found : boolean;
 begin
@@ -510,19 +607,17 @@ endruleset;
 -- ============================================================================
 
 -- Ops of a domain leave the fence hold queue in age order, none while the
--- domain is held, and a release only once the domain has drained.
+-- domain is held, and a release only once the domain has drained. A write
+-- leaves only when its staging space is free and no other write holds the
+-- claim.
 ruleset e : entry_t do
 rule "release to address generation"
-  entry[e].phase = PARKED
-  & !hold[entry[e].domain]
-  & !exists f : entry_t do
-      same_domain(f, e) & entry[f].phase = PARKED & older[f][e]
-    endexists
-  & (entry[e].kind != RELEASE | drained(entry[e].domain))
+  may_leave(e)
+  & (!STAGING_AT_RELEASE | !is_write(entry[e].kind) | staging_fits(e))
 ==>
 var busy : boolean; before : work_t;
 begin
-  before := work_left();
+  if quiet then before := work_left(); end;
   for b : entry_t do
     if same_domain(b, e) then
       if older[b][e] & is_barrier(entry[b].kind) & !entry[b].passed then
@@ -538,6 +633,16 @@ begin
     busy := outstanding(entry[e].domain) > 0;
   end;
   entry[e].phase := ACTIVE;
+  if claim = e then claim := ENTRY_COUNT; end;
+  if STAGING_IN_ORDER & has_groups(entry[e].kind) then
+    for f : entry_t do
+      if f != e & entry[f].phase = ACTIVE then
+        if has_groups(entry[f].kind) then
+          agen[f][e] := entry[f].group[0] = NEW;
+        end;
+      end;
+    end;
+  end;
   if ACQUIRE_HOLDS_ITSELF then
     busy := outstanding(entry[e].domain) > 0;
   end;
@@ -548,6 +653,21 @@ begin
     hold[entry[e].domain] := true;
   end;
   update_passed();
+  check_progress(before);
+end;
+
+-- The first write refused for space takes the claim for its domain.
+rule "refuse staging"
+  STAGING_AT_RELEASE
+  & claim = ENTRY_COUNT
+  & may_leave(e)
+  & is_write(entry[e].kind)
+  & staging_used() >= STAGE_COUNT
+==>
+var before : work_t;
+begin
+  if quiet then before := work_left(); end;
+  claim := e;
   check_progress(before);
 end;
 endruleset;
@@ -562,7 +682,7 @@ rule "drain"
 ==>
 var before : work_t;
 begin
-  before := work_left();
+  if quiet then before := work_left(); end;
   hold[d] := false;
   update_passed();
   check_progress(before);
@@ -580,13 +700,16 @@ rule "issue"
   & g <= entry[e].last
   & entry[e].group[g] = NEW
   & (g = 0 | entry[e].group[0] != NEW)
-  & (g != 0 | !is_write(entry[e].kind) | staging_turn(e))
+  & (g != 0 | agen_turn(e))
 ==>
 var before : work_t;
 begin
-  before := work_left();
+  if quiet then before := work_left(); end;
   lsu_take_issue(e, g);
   entry[e].group[g] := OUT;
+  if g = 0 then
+    for f : entry_t do agen[e][f] := false; end;
+  end;
   update_passed();
   check_progress(before);
 end;
@@ -599,7 +722,7 @@ rule "reissue"
 ==>
 var before : work_t;
 begin
-  before := work_left();
+  if quiet then before := work_left(); end;
   lsu_take_issue(e, g);
   entry[e].group[g] := OUT;
   update_passed();
@@ -611,7 +734,7 @@ rule "completion"
 ==>
 var before : work_t;
 begin
-  before := work_left();
+  if quiet then before := work_left(); end;
   lsu[e][g] := IDLE;
   vmou_take_completion(e, g);
   update_passed();
@@ -634,7 +757,7 @@ rule "start replay"
 ==>
 var before : work_t;
 begin
-  before := work_left();
+  if quiet then before := work_left(); end;
   lsu_take_replay_notice(e);
   entry[e].mark := false;
   for g : group_t do
@@ -653,23 +776,24 @@ endruleset;
 -- ============================================================================
 
 -- The arrival is the ordering point: every allocated load or acquire whose
--- range holds the line is marked, and data already read becomes stale.
+-- range holds the line is marked, and data already read becomes stale. A
+-- protected load is passed over. Each group read after it became the oldest
+-- is current at its read, and one read before was marked and made stale by
+-- any hit in between, so its mark forces the reissue.
 ruleset l : line_t do
 rule "invalidation"
   !quiet
 ==>
 begin
   for e : entry_t do
-    if entry[e].phase != FREE then
-      if markable(entry[e].kind) then
-        if in_range(e, l) then
-          entry[e].mark := true;
-        end;
-        for g : group_t do
-          if g <= entry[e].last then
-            if entry[e].line[g] = l & data_read(e, g) then
-              entry[e].stale[g] := true;
-            end;
+    if entry[e].phase != FREE & markable(entry[e].kind) & !protected(e) then
+      if in_range(e, l) then
+        entry[e].mark := true;
+      end;
+      for g : group_t do
+        if g <= entry[e].last then
+          if entry[e].line[g] = l & data_read(e, g) then
+            entry[e].stale[g] := true;
           end;
         end;
       end;
@@ -687,13 +811,13 @@ ruleset e : entry_t do
 rule "commit"
   entry[e].phase != FREE
   & (entry[e].phase = ACTIVE | (!FENCE_LEAVES_QUEUE & entry[e].kind = FENCE))
-  & settled(e)
-  & !exists f : entry_t do same_domain(f, e) & older[f][e] endexists
+  & committable(e)
+  & oldest(e)
   & (!waits_visible(entry[e].kind) | !domain_staged(entry[e].domain))
 ==>
 var before : work_t;
 begin
-  before := work_left();
+  if quiet then before := work_left(); end;
   if entry[e].phase = PARKED then
     error "ownership: entry freed while parked in the fence hold queue";
   end;
@@ -723,7 +847,7 @@ rule "visible"
 ==>
 var before : work_t;
 begin
-  before := work_left();
+  if quiet then before := work_left(); end;
   lsu_make_visible(s);
   update_passed();
   check_progress(before);
@@ -754,21 +878,13 @@ end;
 -- Properties
 -- ============================================================================
 
-invariant "ownership: groups at the LSU belong to an outstanding group"
+invariant "ownership: a group is at the LSU exactly when it is outstanding"
   forall e : entry_t do
     forall g : group_t do
-      lsu[e][g] != IDLE
-      -> (entry[e].phase = ACTIVE & has_groups(entry[e].kind)
-          & g <= entry[e].last & entry[e].group[g] = OUT)
+      (lsu[e][g] != IDLE)
+      = (entry[e].phase = ACTIVE & has_groups(entry[e].kind)
+         & g <= entry[e].last & entry[e].group[g] = OUT)
     endforall
-  endforall;
-
-invariant "ownership: outstanding group is at the LSU"
-  forall e : entry_t do
-    entry[e].phase != FREE & has_groups(entry[e].kind)
-    -> forall g : group_t do
-         (g <= entry[e].last & entry[e].group[g] = OUT) -> lsu[e][g] != IDLE
-       endforall
   endforall;
 
 invariant "marks only on loads and acquires"
@@ -778,6 +894,63 @@ invariant "marks only on loads and acquires"
 
 invariant "ownership: staging space never overrun"
   staging_used() <= STAGE_COUNT;
+
+invariant "staging claim held by a parked write"
+  claim = ENTRY_COUNT
+  | (entry[claim].phase = PARKED & is_write(entry[claim].kind));
+
+invariant "progress: load waits behind another domain's write for staging"
+  forall e : entry_t do !load_stalled(e) endforall;
+
+invariant "data: protected load holds stale data without a mark"
+  forall e : entry_t do
+    protected(e)
+    -> (entry[e].mark
+        | forall g : group_t do g > entry[e].last | !entry[e].stale[g] endforall)
+  endforall;
+
+invariant "order: load protected before a store ahead of an older fence is visible"
+  forall e : entry_t do fence_passed(e) endforall;
+
+-- An invalidation can reach a protected acquire, a protected load whose
+-- domain has a committed write not yet visible, a protected load with a mark
+-- from before, and one with a group read and a group still out.
+cover "acquire protected"
+  !quiet
+  & exists e : entry_t do
+      entry[e].phase = ACTIVE & entry[e].kind = ACQUIRE & protected(e)
+    endexists;
+
+cover "load protected beside a staged write of its domain"
+  !quiet & staged > 0
+  & exists e : entry_t do
+      entry[e].phase = ACTIVE & entry[e].kind = LOAD & protected(e)
+      & domain_staged(entry[e].domain)
+    endexists;
+
+cover "marked load protected"
+  !quiet
+  & exists e : entry_t do protected(e) & entry[e].mark endexists;
+
+cover "protected load with groups read at different times"
+  GROUP_COUNT = 1
+  | (!quiet
+     & exists e : entry_t do
+         protected(e) & entry[e].last = 1
+         & entry[e].group[0] = DONE & entry[e].group[1] = OUT
+       endexists);
+
+-- A load of another domain, taken in after a write that holds the claim,
+-- completes while that write still waits for staging space.
+cover "load passes a write that waits for staging space"
+  DOMAIN_COUNT = 1 | !STAGING_AT_RELEASE
+  | exists w : entry_t do
+      claim = w
+      & exists e : entry_t do
+          older[w][e] & markable(entry[e].kind) & entry[e].phase = ACTIVE
+          & entry[e].domain != entry[w].domain & settled(e)
+        endexists
+    endexists;
 
 liveness "work drains once intake and invalidations stop"
   !LIVENESS_PASS

@@ -9,12 +9,32 @@ const
   LINE_COUNT   : 2;
   LANE_COUNT   : 1;
 
+  -- Kinds of op from FIRST_KIND to KIND_COUNT-1: loads, stores, releases.
+  -- A release also stands for a fence, which waits for the visibility count
+  -- in the same way. Stores and releases need one domain, and those in
+  -- intake, in the table or not yet reported visible are limited to
+  -- VISIBLE_COUNT. Without loads no invalidation arrives.
+  FIRST_KIND    : 0;
+  KIND_COUNT    : 1;
+  VISIBLE_COUNT : 2;
+
+  LOAD    : 0;
+  STORE   : 1;
+  RELEASE : 2;
+
   -- Rule switches. Each one set to false restores the earlier form of the
-  -- rule, which the checker must reject.
+  -- rule, which the checker must reject. PROTECT_WHEN_MARKED false gives the
+  -- protection that needs no mark, and PROTECT_WHEN_PENDING false the first
+  -- one, which also needs every group done.
   FREE_SELECT_SKIPS_I2 : true;
   S2_HIT_NEEDS_VALID   : true;
   DROP_STOPS_SELECT    : true;
   REPLAY_WAITS_COMMIT  : true;
+  OLDEST_PROTECTED     : true;
+  PROTECT_WHEN_MARKED  : true;
+  PROTECT_WHEN_PENDING : true;
+  OLDEST_SEES_K4_FREE  : true;
+  K4_CHECKS_VISIBLE    : true;
 
 type
   entry_t  : 0..ENTRY_COUNT-1;
@@ -25,21 +45,39 @@ type
   pick_t   : 0..ENTRY_COUNT;
   probe_t  : 0..(LANE_COUNT = 2 ? (LINE_COUNT+1)*(LINE_COUNT+1) : LINE_COUNT+1)-1;
   finish_t : 0..(1 << ENTRY_COUNT)-1;
+  kind_t   : FIRST_KIND..KIND_COUNT-1;
+  report_t : 0..(KIND_COUNT > 1 ? 1 : 0);
+  count_t  : 0..VISIBLE_COUNT;
 
   op_r : record
     valid  : boolean;
+    kind   : kind_t;
     domain : domain_t;
     line   : line_t;
     entry  : entry_t;
-    stale  : boolean;
+    hit1   : boolean;
+    hit2   : boolean;
   end;
 
   row_r : record
-    valid  : boolean;
-    domain : domain_t;
-    done   : boolean;
-    mark   : boolean;
-    stale  : boolean;
+    valid   : boolean;
+    kind    : kind_t;
+    domain  : domain_t;
+    done    : boolean;
+    mark    : boolean;
+    oldest  : boolean;
+    protect : boolean;
+
+    -- arrivals that must replay the entry, those of the last two cycles
+    -- still waiting for the protection test of cycle t+2
+    stale   : boolean;
+    hit1    : boolean;
+    hit2    : boolean;
+
+    -- registered oldest flag whatever the switches, and the replays started
+    -- since it was set
+    shield  : boolean;
+    replays : 0..2;
   end;
 
   probe_r : record
@@ -60,6 +98,12 @@ type
   slot_r : record
     valid : boolean;
     entry : entry_t;
+  end;
+
+  commit_r : record
+    valid : boolean;
+    entry : entry_t;
+    kind  : kind_t;
   end;
 
 var
@@ -84,7 +128,16 @@ var
   k2  : slot_r;
   k3  : slot_r;
   k4  : slot_r;
-  cm  : slot_r;
+  cm  : commit_r;
+
+  -- store visibility count and the ls_visible input register
+  unseen  : count_t;
+  visible : boolean;
+
+  -- at the pins: writes with cm_valid not yet reported, and the cycles since
+  -- the last report (6 for 6 or more)
+  owed : count_t;
+  lull : 0..6;
 
   -- arrivals seen at the pins, by age in cycles
   sent : array [lane_t] of array [stage_t] of boolean;
@@ -109,6 +162,11 @@ begin
   return exists l : lane_t do probe_line(p, l) = line endexists;
 end;
 
+function silent(p : probe_t) : boolean;
+begin
+  return forall l : lane_t do probe_line(p, l) = LINE_COUNT endforall;
+end;
+
 function finishes(f : finish_t; e : entry_t) : boolean;
 begin
   return ((f >> e) & 1) = 1;
@@ -124,11 +182,33 @@ begin
          | (k4.valid & k4.entry = e);
 end;
 
+-- S3 reads the protection flag registered in the cycle before.
+function shielded(e : entry_t) : boolean;
+begin
+  return OLDEST_PROTECTED & row[e].valid & row[e].protect;
+end;
+
+-- A release waits for the visibility count. K4 looks at the count again,
+-- because a store selected one cycle earlier is counted only when its own
+-- commit becomes final.
 function k4_cancel() : boolean;
 begin
   if !k4.valid then return false; end;
+  if row[k4.entry].kind = RELEASE then
+    return K4_CHECKS_VISIBLE & unseen > 0;
+  end;
+  if row[k4.entry].kind != LOAD then return false; end;
   if row[k4.entry].mark then return true; end;
+  if shielded(k4.entry) then return false; end;
   return exists l : lane_t do s3[l].valid & s3[l].hits[k4.entry] endexists;
+end;
+
+-- no older valid entry of its domain
+function first(e : entry_t) : boolean;
+begin
+  return !exists f : entry_t do
+    f != e & row[f].valid & row[f].domain = row[e].domain & older[f][e]
+  endexists;
 end;
 
 -- done, unmarked, not in flight, every older op of its domain in flight
@@ -136,6 +216,7 @@ function eligible(e : entry_t) : boolean;
 begin
   if !row[e].valid then return false; end;
   if !row[e].done | row[e].mark | inflight(e) then return false; end;
+  if row[e].kind = RELEASE & unseen > 0 then return false; end;
   for f : entry_t do
     if f != e & row[f].valid then
       if row[f].domain = row[e].domain & older[f][e] & !inflight(f) then
@@ -159,6 +240,25 @@ procedure clear_slot(var s : slot_r);
 begin
   undefine s;
   s.valid := false;
+end;
+
+-- stores and releases in intake, in the table or counted
+function writes() : 0..ENTRY_COUNT+VISIBLE_COUNT+2;
+var n : 0..ENTRY_COUNT+VISIBLE_COUNT+2;
+begin
+  n := unseen;
+  for e : entry_t do
+    if row[e].valid then
+      if row[e].kind != LOAD then n := n + 1; end;
+    end;
+  end;
+  if intake.valid then
+    if intake.kind != LOAD then n := n + 1; end;
+  end;
+  if alloc.valid then
+    if alloc.kind != LOAD then n := n + 1; end;
+  end;
+  return n;
 end;
 
 procedure clear_op(var o : op_r);
@@ -201,28 +301,38 @@ begin
   clear_slot(k2);
   clear_slot(k3);
   clear_slot(k4);
-  clear_slot(cm);
+  undefine cm;
+  cm.valid := false;
+  unseen := 0;
+  visible := false;
+  owed := 0;
+  lull := 6;
 end;
 
 -- ============================================================================
 -- One core_clk cycle
 -- ============================================================================
 
+-- completions only for groups outstanding, replay only of a marked entry
+-- whose groups are done
+function inputs_legal(probe : probe_t; finish : finish_t; replay : pick_t) : boolean;
+begin
+  return (FIRST_KIND = LOAD | silent(probe))
+         & forall e : entry_t do
+           finishes(finish, e) -> (row[e].valid & !row[e].done & !cpl[e])
+         endforall
+         & (replay = ENTRY_COUNT
+            | (row[replay].valid & row[replay].mark & row[replay].done
+               & (!REPLAY_WAITS_COMMIT | !inflight(replay))));
+end;
+
 -- Inputs of the cycle: the invalidation on each lane (probe), the op at the
 -- intake pins (take, domain, line), completions at the pins (finish) and the
--- entry whose replay starts. Commit selects the lowest selectable entry.
-ruleset probe : probe_t; take : boolean; domain : domain_t; line : line_t;
-        finish : finish_t; replay : pick_t do
-rule "cycle"
-  (vi_ready | !take)
-  & (take | line = 0)
-  & forall e : entry_t do
-      finishes(finish, e) -> (row[e].valid & !row[e].done & !cpl[e])
-    endforall
-  & (replay = ENTRY_COUNT
-     | (row[replay].valid & row[replay].mark & row[replay].done
-        & (!REPLAY_WAITS_COMMIT | !inflight(replay))))
-==>
+-- entry whose replay starts. Commit selects the lowest selectable entry. The
+-- domain is read only with take.
+procedure cycle(probe : probe_t; take : boolean; kind : kind_t;
+                var domain : domain_t; line : line_t; finish : finish_t;
+                replay : pick_t; seen : boolean);
 var
   now      : array [entry_t] of row_r;
   cam_now  : array [entry_t] of line_t;
@@ -234,7 +344,8 @@ var
   old_alloc  : op_r;
   old_intake : op_r;
   old_cpl  : array [entry_t] of boolean;
-  old_cm   : slot_r;
+  old_cm   : commit_r;
+  old_visible : boolean;
   cancel   : boolean;
   select   : pick_t;
   cancel_domain : domain_t;
@@ -244,6 +355,7 @@ var
   taken    : 0..3;
   a        : entry_t;
   v        : 0..LINE_COUNT;
+  empty    : boolean;
 begin
   -- snapshot of the cycle
   now := row;
@@ -257,6 +369,7 @@ begin
   old_intake := intake;
   old_cpl := cpl;
   old_cm := cm;
+  old_visible := visible;
   cancel := k4_cancel();
   if cancel then cancel_domain := now[k4.entry].domain; end;
   select := ENTRY_COUNT;
@@ -265,17 +378,30 @@ begin
   end;
 
   -- Specification of the arrival: every op whose handshake is in this cycle
-  -- or earlier and whose commit was not selected before now must replay.
+  -- or earlier and whose commit was not selected before now must replay,
+  -- unless in t+2 it is the oldest of its domain by the age order.
   for e : entry_t do
-    if now[e].valid & !inflight(e) then
-      if arrives(probe, cam_now[e]) then row[e].stale := true; end;
+    if now[e].valid & now[e].kind = LOAD then
+      if now[e].hit2 & !first(e) then
+        row[e].stale := true;
+      end;
+      row[e].hit2 := now[e].hit1;
+      row[e].hit1 := !inflight(e) & arrives(probe, cam_now[e]);
     end;
   end;
-  if old_alloc.valid then
-    if arrives(probe, old_alloc.line) then old_alloc.stale := true; end;
+
+  -- protection flag, registered from the oldest flag
+  for e : entry_t do
+    if now[e].valid & now[e].kind = LOAD then
+      row[e].shield := now[e].oldest;
+      row[e].protect := now[e].oldest
+        & (PROTECT_WHEN_PENDING | now[e].done)
+        & ((PROTECT_WHEN_MARKED & PROTECT_WHEN_PENDING) | !now[e].mark);
+    end;
   end;
-  if old_intake.valid then
-    if arrives(probe, old_intake.line) then old_intake.stale := true; end;
+  if old_intake.valid & old_intake.kind = LOAD then
+    old_intake.hit2 := old_intake.hit1;
+    old_intake.hit1 := arrives(probe, old_intake.line);
   end;
 
   -- C1 done bits
@@ -285,9 +411,14 @@ begin
 
   -- replay start
   if replay != ENTRY_COUNT then
+    if now[replay].shield & now[replay].replays < 2 then
+      row[replay].replays := now[replay].replays + 1;
+    end;
     row[replay].mark := false;
     row[replay].done := false;
     row[replay].stale := false;
+    row[replay].hit1 := false;
+    row[replay].hit2 := false;
   end;
 
   -- S3 marks and ack register
@@ -299,7 +430,8 @@ begin
     if old_s3[l].valid then
       ack[l].hit := false;
       for e : entry_t do
-        if old_s3[l].hits[e] & now[e].valid then
+        if old_s3[l].hits[e] & now[e].valid & now[e].kind = LOAD
+           & !(OLDEST_PROTECTED & now[e].protect) then
           row[e].mark := true;
           ack[l].hit := true;
         end;
@@ -308,7 +440,8 @@ begin
   end;
 
   -- K4 check and free
-  clear_slot(cm);
+  undefine cm;
+  cm.valid := false;
   if old_k4.valid & !cancel then
     a := old_k4.entry;
     if !now[a].valid then
@@ -327,6 +460,18 @@ begin
         end;
       end;
     end;
+    for f : entry_t do
+      if f != a & row[f].valid & older[a][f] then
+        if row[f].domain = now[a].domain then
+          if !exists g : entry_t do
+               g != a & g != f & row[g].valid & row[g].domain = now[a].domain
+               & older[g][f]
+             endexists then
+            row[f].oldest := true;
+          end;
+        end;
+      end;
+    end;
     undefine row[a];
     row[a].valid := false;
     if S2_HIT_NEEDS_VALID then undefine cam[a]; end;
@@ -336,6 +481,38 @@ begin
     end;
     cm.valid := true;
     cm.entry := a;
+    if KIND_COUNT > 1 then cm.kind := now[a].kind; end;
+  end;
+
+  -- visibility count: a report registered in the cycle before, and a store
+  -- or release whose commit is final now
+  if KIND_COUNT > 1 then
+    if old_visible then unseen := unseen - 1; end;
+    if cm.valid & cm.kind != LOAD then unseen := unseen + 1; end;
+    visible := seen;
+  end;
+
+  -- Pins: a release's cm_valid needs every store and release with an
+  -- earlier cm_valid reported, and comes 6 cycles after the report at the
+  -- earliest.
+  if KIND_COUNT > 1 then
+    if old_cm.valid then
+      if old_cm.kind = RELEASE then
+        if owed > 0 then
+          error "order: release committed before an older write was reported visible";
+        end;
+        if lull < 5 then
+          error "visibility: release cm_valid sooner than 6 cycles after a report";
+        end;
+      end;
+    end;
+    if seen then
+      owed := owed - 1;
+      lull := 0;
+    elsif lull < 6 then
+      lull := lull + 1;
+    end;
+    if old_cm.valid & old_cm.kind != LOAD then owed := owed + 1; end;
   end;
 
   -- K2 to K4, a cancel drops the younger selections of its domain
@@ -372,22 +549,51 @@ begin
     end;
   end;
 
-  -- I2 allocation writes
+  -- I2 allocation writes, empty when no entry of the domain is valid at the
+  -- start of the cycle
   if old_alloc.valid then
     a := old_alloc.entry;
+    empty := !exists f : entry_t do
+      now[f].valid & now[f].domain = old_alloc.domain
+    endexists;
     if now[a].valid then
       error "ownership: entry allocated to a second op";
     end;
     undefine row[a];
     row[a].valid := true;
+    row[a].kind := old_alloc.kind;
     row[a].domain := old_alloc.domain;
     row[a].done := false;
     row[a].mark := false;
-    row[a].stale := old_alloc.stale;
+    row[a].stale := false;
+    row[a].hit1 := false;
+    row[a].hit2 := false;
+    if old_alloc.kind = LOAD then
+      row[a].stale := old_alloc.hit2 & !empty;
+      row[a].hit2 := old_alloc.hit1;
+      row[a].hit1 := arrives(probe, old_alloc.line);
+    end;
+
+    -- An op written into an empty domain is protected from its handshake.
+    row[a].shield := empty;
+    row[a].protect := old_alloc.kind = LOAD & empty & PROTECT_WHEN_PENDING;
+    row[a].replays := 0;
     cam[a] := old_alloc.line;
     for f : entry_t do
       older[a][f] := false;
       older[f][a] := f != a & row[f].valid;
+    end;
+
+    -- The entry that K4 frees in this cycle no longer counts, because its
+    -- own hand-over of the flag cannot see the entry being written.
+    if OLDEST_SEES_K4_FREE then
+      row[a].oldest := !exists f : entry_t do
+        f != a & row[f].valid & row[f].domain = old_alloc.domain
+      endexists;
+    else
+      row[a].oldest := !exists f : entry_t do
+        f != a & now[f].valid & now[f].domain = old_alloc.domain
+      endexists;
     end;
   end;
 
@@ -414,9 +620,11 @@ begin
   clear_op(intake);
   if take then
     intake.valid := true;
+    intake.kind := kind;
     intake.domain := domain;
     intake.line := line;
-    intake.stale := arrives(probe, line);
+    intake.hit1 := kind = LOAD & arrives(probe, line);
+    intake.hit2 := false;
   end;
   free := 0;
   for e : entry_t do
@@ -429,6 +637,17 @@ begin
   vi_ready := free > taken;
   if old_cm.valid & taken = 0 & !vi_ready then
     error "intake: vi_ready still low the cycle after cm_valid";
+  end;
+
+  -- A release taken in from now on shows cm_valid more than 6 cycles after
+  -- any report so far, so lull is held at 6 while no release is in.
+  if KIND_COUNT > 1 then
+    if !((intake.valid & intake.kind = RELEASE)
+         | (alloc.valid & alloc.kind = RELEASE)
+         | (cm.valid & cm.kind = RELEASE)
+         | exists e : entry_t do row[e].valid & row[e].kind = RELEASE endexists) then
+      lull := 6;
+    end;
   end;
 
   -- S1 and completion input registers
@@ -461,6 +680,36 @@ begin
     end;
   end;
 end;
+
+-- A store or release is taken in only while the writes leave room in the
+-- count, and ls_visible reports only a write whose cm_valid came earlier.
+function take_legal(kind : kind_t; line : line_t) : boolean;
+begin
+  if kind != LOAD & line != 0 then return false; end;
+  return vi_ready & (kind = LOAD | writes() < VISIBLE_COUNT);
+end;
+
+ruleset probe : probe_t; report : report_t; finish : finish_t; replay : pick_t do
+rule "cycle"
+  (report = 0 | owed > 0) & inputs_legal(probe, finish, replay)
+==>
+var none : domain_t;
+begin
+  cycle(probe, false, FIRST_KIND, none, 0, finish, replay, report = 1);
+end;
+endruleset;
+
+ruleset probe : probe_t; kind : kind_t; domain : domain_t; line : line_t;
+        report : report_t; finish : finish_t; replay : pick_t do
+rule "cycle with intake"
+  (report = 0 | owed > 0) & take_legal(kind, line)
+  & inputs_legal(probe, finish, replay)
+==>
+var taken : domain_t;
+begin
+  taken := domain;
+  cycle(probe, true, kind, taken, line, finish, replay, report = 1);
+end;
 endruleset;
 
 -- ============================================================================
@@ -473,12 +722,46 @@ invariant "sn_ack exactly 4 cycles after the invalidation"
 invariant "no mark in a free entry"
   forall e : entry_t do !row[e].valid -> isundefined(row[e].mark) endforall;
 
+invariant "progress: oldest flag differs from the age order"
+  forall e : entry_t do row[e].valid -> row[e].oldest = first(e) endforall;
+
+invariant "progress: load replayed twice after it became protected"
+  forall e : entry_t do row[e].valid & row[e].kind = LOAD -> row[e].replays <= 1 endforall;
+
 invariant "at most one commit in flight per entry"
   forall e : entry_t do
     !((k2.valid & k2.entry = e) & (k3.valid & k3.entry = e))
     & !((k2.valid & k2.entry = e) & (k4.valid & k4.entry = e))
     & !((k3.valid & k3.entry = e) & (k4.valid & k4.entry = e))
   endforall;
+
+invariant "stores and releases only with one domain"
+  KIND_COUNT = 1 | DOMAIN_COUNT = 1;
+
+cover "K4 keeps the commit of a protected load hit in S3"
+  FIRST_KIND != LOAD
+  | (k4.valid & row[k4.entry].kind = LOAD & row[k4.entry].protect
+     & exists l : lane_t do s3[l].valid & s3[l].hits[k4.entry] endexists);
+
+cover "S3 hit on a protected load with a mark from before"
+  FIRST_KIND != LOAD
+  | (exists e : entry_t do
+       row[e].valid & row[e].kind = LOAD & row[e].protect & row[e].mark
+       & exists l : lane_t do s3[l].valid & s3[l].hits[e] endexists
+     endexists);
+
+cover "S3 hit on a protected load with its group outstanding"
+  FIRST_KIND != LOAD
+  | (exists e : entry_t do
+       row[e].valid & row[e].kind = LOAD & row[e].protect & !row[e].done
+       & exists l : lane_t do s3[l].valid & s3[l].hits[e] endexists
+     endexists);
+
+cover "K4 cancels a release that the count holds"
+  KIND_COUNT = 1 | (k4.valid & row[k4.entry].kind = RELEASE & unseen > 0);
+
+cover "release cm_valid 6 cycles after the report"
+  KIND_COUNT = 1 | (cm.valid & cm.kind = RELEASE & lull = 5);
 
 liveness "every op can commit and the pipelines can empty"
   forall e : entry_t do !row[e].valid endforall
