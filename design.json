@@ -46,7 +46,7 @@
       "+test=core_reset_registers",
       "+test=reset_traffic",
       "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random_seeds",
       "+test=model_cases",
       "+test=ordering_cases"
     ]

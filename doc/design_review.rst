@@ -183,16 +183,16 @@ The findings are listed in the following table.
 |       |          | cores running Dekker's pattern with  | presented as an invalidation.    |                              |             |
 |       |          | fences could both read old values.   |                                  |                              |             |
 +-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
-| DR-20 | low      | Address generation takes ops of all  | None in the design: the wait     | +test=ordering_cases         | open        |
-|       |          | domains in one order, and the        | ends when the held stores commit | (staging_credits) runs the   | (listed)    |
-|       |          | staging credits are shared. Staged   | and become visible, so no        | wait. Letting other domains  |             |
-|       |          | stores of one domain that wait       | deadlock follows. The            | pass a waiting store is not  |             |
-|       |          | behind a slow or replaying load hold | specification now states the     | built.                       |             |
-|       |          | the credits, and a store of another  | coupling, and that under the     |                              |             |
-|       |          | domain that needs them stops every   | known lack of forward progress   |                              |             |
-|       |          | domain behind it, while the          | it reaches every domain.         |                              |             |
-|       |          | specification said that only the     |                                  |                              |             |
-|       |          | load's own domain waits.             |                                  |                              |             |
+| DR-20 | low      | Address generation takes ops of all  | A store or release takes its     | +test=ordering_cases         | passed      |
+|       |          | domains in one order, and the        | staging credits when it is       | (staging_claim, FIGURE       |             |
+|       |          | staging credits are shared. Staged   | released to address generation.  | blocked_domain_stall_cycles  |             |
+|       |          | stores of one domain that wait       | One that does not fit parks with | 0), message model (make      |             |
+|       |          | behind a slow or replaying load hold | the younger ops of its own       | model)                       |             |
+|       |          | the credits, and a store of another  | domain behind it, so address     |                              |             |
+|       |          | domain that needs them stops every   | generation never waits for       |                              |             |
+|       |          | domain behind it, while the          | staging credits. A claim keeps a |                              |             |
+|       |          | specification said that only the     | floor of credits for the first   |                              |             |
+|       |          | load's own domain waits.             | store refused.                   |                              |             |
 +-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
 | DR-21 | low      | Ops of the reserved kinds are        | A fence, an op of a reserved     | +test=ordering_cases         | passed, no  |
 |       |          | handled exactly as fences, but the   | kind or a release waits for the  | (store_visibility, an op of  | change      |
@@ -209,6 +209,57 @@ The findings are listed in the following table.
 |       |          | stores into one report, and the      |                                  |                              |             |
 |       |          | domain's count would never reach     |                                  |                              |             |
 |       |          | zero again.                          |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-23 | high     | The forward-progress rule as first   | The oldest uncommitted load or   | +test=random_seeds           | passed      |
+|       |          | written protected the oldest load of | acquire of a domain is protected | (forward_progress, FIGURE    |             |
+|       |          | a domain only once every group of    | whether it is marked or          | max_replays_per_op), random  |             |
+|       |          | its current pass had completed. An   | complete. A mark taken before    | seeds 1 to 300 (make seeds), |             |
+|       |          | invalidation that arrives while its  | stays and causes one replay. The | pipeline model replay bound  |             |
+|       |          | reissued groups are outstanding      | groups of one op are separate    | (make model)                 |             |
+|       |          | marks it again, so a stream of       | accesses, which the              |                              |             |
+|       |          | stores to one line keeps the oldest  | specification now states.        |                              |             |
+|       |          | load replaying (random seeds 3 and   |                                  |                              |             |
+|       |          | 21 still stopped on the watchdog).   |                                  |                              |             |
+|       |          | Asking the entry to be unmarked as   |                                  |                              |             |
+|       |          | well left the same gap at each       |                                  |                              |             |
+|       |          | replay start, where a hit is kept as |                                  |                              |             |
+|       |          | a new mark.                          |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-24 | high     | The oldest flag of an entry was      | The flag is cleared at           | The reference model's exact  | passed      |
+|       |          | never cleared at allocation, so a    | allocation and set when the op   | sn_hit rule for every        |             |
+|       |          | younger load that took a freed entry | arrives into a domain with no    | invalidation of every run,   |             |
+|       |          | was taken as the oldest of its       | valid entry or whose last entry  | random seeds 1 to 300,       |             |
+|       |          | domain and kept a stale value while  | commits in that cycle, and for   | pipeline model (make model)  |             |
+|       |          | an older load read a newer one. The  | the entry behind one that K4     |                              |             |
+|       |          | flag was also never set when an op   | frees.                           |                              |             |
+|       |          | arrived in the cycle in which the    |                                  |                              |             |
+|       |          | last entry of its domain committed.  |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-25 | high     | With the staging claim as first      | The readiness of a waiting       | +test=ordering_cases         | passed      |
+|       |          | written, an op that the claim held   | release for port 0 and the leave | (staging_claim),             |             |
+|       |          | back could win port 0 or the leave   | pick include the credit test. A  | +test=random, message model  |             |
+|       |          | stage every cycle without leaving,   | parked store that no longer fits | (make model)                 |             |
+|       |          | so the claiming store never left and | frees the leave stage in that    |                              |             |
+|       |          | the claim never ended.               | cycle, and its domain is not     |                              |             |
+|       |          |                                      | picked again while it did not    |                              |             |
+|       |          |                                      | fit.                             |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-26 | high     | Both release ports checked their     | Port 0 goes first, and port 1    | The bench's staging credit   | passed      |
+|       |          | stores against the same staging      | keeps a margin of 8 credits      | check and the LSU model's 64 |             |
+|       |          | count, so two stores in one cycle    | while port 0 may take credits in | places, in every run         |             |
+|       |          | could take more credits than were    | the same cycle, so the credits   |                              |             |
+|       |          | free and the count could pass below  | taken in a cycle never exceed    |                              |             |
+|       |          | zero.                                | the free count.                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-27 | medium   | The claim blocked every store of     | The claim is a floor of the      | +test=ordering_cases         | passed      |
+|       |          | other domains. A store parked for    | claimant's need, which other     | (staging_claim), message     |             |
+|       |          | another reason was never counted as  | domains' stores must leave free, | model (make model)           |             |
+|       |          | refused and could starve, and a      | and only an op held back by      |                              |             |
+|       |          | waiting release that took the claim  | credits alone takes it.          |                              |             |
+|       |          | and then lost its readiness held     |                                  |                              |             |
+|       |          | back other domains' stores for as    |                                  |                              |             |
+|       |          | long as its own domain's loads       |                                  |                              |             |
+|       |          | replayed.                            |                                  |                              |             |
 +-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
 
 DR-5 was first covered at placement, with ideal clocks. The runs record, run 03, gives about 659 ps of logic
@@ -227,6 +278,11 @@ specification without the RTL. None showed a deadlock or an ordering fault in th
 DR-17, DR-18, DR-19 and DR-22 are rules that the LSU and the L2 slice must keep, and are now stated in VMOU
 Integration Notes, sections 3, 5 and 6, and in VMOU Interface, section 6.5. They cannot be tested at the
 block's pins, and the testbench's LSU model keeps them. DR-21 only needed the specification's wording. DR-20
-is a limitation of the design and stays open.
+was left open then, as a limitation of the design.
+
+DR-23 to DR-27 came from a review of the forward-progress rule and the staging claim, made by working cases
+through the rules before they were final, and from the bench and the ordering models run on the first RTL of
+the change. The rules were fixed as the table states before the RTL was frozen again, and DR-20 is closed by
+the staging claim (the runs record, run 20).
 
 Later changes to the architecture are reviewed the same way, and their findings are added to this table.

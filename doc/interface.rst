@@ -291,7 +291,8 @@ following table.
 - A load or acquire is protected for an invalidation that arrives in cycle t when the cm_valid of every
   older op of its domain has appeared by cycle t+2. A protected entry is not marked by the invalidation and
   does not raise sn_hit. A mark that it took earlier stays and causes one replay. A load or acquire therefore
-  replays at most once after it becomes the oldest uncommitted op of its domain, and it then commits.
+  replays at most once after it becomes protected, that is from 2 cycles after the cm_valid of the op ahead
+  of it, and it then commits.
 - The groups of one op are separate accesses: the block orders each op against the older and younger ops of
   its domain, but the groups of a protected load can read at different times.
 

@@ -240,10 +240,10 @@ domain waits one cycle.
 
 A domain is drained when its count is zero, no load or acquire of the domain that has been released to address
 generation is marked, and none of them has a hit in S3 that marks it (a protected entry's hit does not,
-section 4.3). The mark condition keeps a barrier from ending while
-an older access still has to be reissued. Parked ops are younger than the barrier that holds them, so their
-marks are left out of the condition. A marked parked op would otherwise keep that barrier in hold while the
-barrier keeps the op parked, and the domain would deadlock.
+section 4.3). The mark condition keeps a barrier from ending while an older access still has to be reissued.
+Parked ops are younger than the barrier that holds them, so their marks are left out of the condition. A
+marked parked op would otherwise keep that barrier in hold while the barrier keeps the op parked, and the
+domain would deadlock.
 
 The counter is a recurrence of a 10-bit count with one add of 0 to 8 and two subtracts of 0 or 1. It is built
 as one carry-save step and one 10-bit add, with the zero detect in parallel with the add, all from registered
@@ -282,48 +282,47 @@ inputs.
 ----------
 
 - An invalidation hit marks a valid, uncommitted load or acquire whatever its issue state, so an op whose
-  intake handshake was in the arrival cycle of the invalidation is marked too. Stores, releases and fences
-  are never marked. Hits and marks are gated by the entry's valid bit, so a free entry is never marked.
+  intake handshake was in the arrival cycle of the invalidation is marked too. Stores, releases and fences are
+  never marked. Hits and marks are gated by the entry's valid bit, so a free entry is never marked.
 - A marked entry is ready to replay once it has been released to address generation, each of its groups has
-  been issued once, and every issued group has completed. An op marked before its first issue, parked or
-  not, therefore finishes that issue normally and then replays, because its address records do not exist
-  before it. The entry clears its mark and done bits, gives the replay notice, and issues all its groups
-  again from the address records. It commits only after the reissued groups have completed.
+  been issued once, and every issued group has completed. An op marked before its first issue, parked or not,
+  therefore finishes that issue normally and then replays, because its address records do not exist before it.
+  The entry clears its mark and done bits, gives the replay notice, and issues all its groups again from the
+  address records. It commits only after the reissued groups have completed.
 - No replay starts while a commit of the entry is in K2 or K3. A replay starts 3 cycles after its selection,
   which comes no earlier than the first cycle with the mark set, and a commit, whose readiness is one cycle
   old, is selected no later than that cycle. A start in the K4 cycle of that commit clears the mark only at
   the end of the cycle, so K4 sees the mark and cancels the commit first.
 - One replay runs at a time. Ready entries are selected round-robin, starting from the entry after the last
-  one replayed. After a core reset the search starts at entry 0. The starting point moves only when a
-  replay is selected, so idle time does not change it. ls_rpl_valid appears 4 cycles after the selection,
-  and the reissued groups reach the pins at least 2 cycles after ls_rpl_valid.
-- A mark that arrives during a replay causes one more replay after the reissued groups complete. A mark
-  that S3 writes in the cycle of the replay start is kept and counts as such a mark.
+  one replayed. After a core reset the search starts at entry 0. The starting point moves only when a replay
+  is selected, so idle time does not change it. ls_rpl_valid appears 4 cycles after the selection, and the
+  reissued groups reach the pins at least 2 cycles after ls_rpl_valid.
+- A mark that arrives during a replay causes one more replay after the reissued groups complete. A mark that
+  S3 writes in the cycle of the replay start is kept and counts as such a mark.
 - STATUS reports a replay pending while any entry is marked or a replay is in progress.
-- A load or acquire is protected while it is the oldest uncommitted op of its domain. An invalidation hit
-  on a protected entry does not mark it, does not raise sn_hit, cancels no commit in K4 and does not count
-  in the drain test (section 4.1). A mark that the entry took before it became protected stays, so the entry
-  still replays once for it, and its reissue runs protected.
+- A load or acquire is protected while it is the oldest uncommitted op of its domain. An invalidation hit on a
+  protected entry does not mark it, does not raise sn_hit, cancels no commit in K4 and does not count in the
+  drain test (section 4.1). A mark that the entry took before it became protected stays, so the entry still
+  replays once for it, and its reissue runs protected.
 - Protection is a registered flag per entry, set from the cycle in which the older op's commit becomes final
   and read in S3. For an invalidation that arrives in cycle t, a load or acquire is protected when the
   cm_valid of every older op of its domain has appeared by cycle t+2.
-- The groups of one op are separate accesses. The block keeps the order of an op against the older and
-  younger ops of its domain, and not the order of the groups of one op against each other, as for any vector
-  access. Protection keeps the first order. Every older op of the domain has committed before the load
-  becomes protected. A group that read its line before that moment was not hit since, or the load is marked
-  and its reissue reads the line again after the replay start, and the L2 slice invalidates a line before another core's store to it becomes visible (section
-  4.4), so the value is still current at that moment. A group that reads later reads a current value. Every
-  younger op is still checked by the range CAM until it commits, after the load. An acquire is protected on
-  the same terms, and the ops that it holds issue only after it has completed. Older stores that have
-  committed but are not yet visible stay behind the load, as they do for any load, because loads never wait
-  for the visibility count (section 4.4). An older fence or release has committed, which needed every older
-  store of the domain visible.
-- This gives forward progress. A load or acquire replays at most once after it becomes the oldest
-  uncommitted op of its domain, however often invalidations arrive, because a mark taken before that point
-  replays once and no hit marks it again. The
-  oldest op of each domain therefore commits once its groups have completed, and the younger ops follow in
-  turn. Stores, releases and fences are never marked, and a fence or release waits only for the LSU's
-  visibility reports.
+- The groups of one op are separate accesses. The block keeps the order of an op against the older and younger
+  ops of its domain, and not the order of the groups of one op against each other, as for any vector access.
+  Protection keeps the first order. Every older op of the domain has committed before the load becomes
+  protected. A group that read its line before that moment was not hit since, or the load is marked and its
+  reissue reads the line again after the replay start, and the L2 slice invalidates a line before another
+  core's store to it becomes visible (section 4.4), so the value is still current at that moment. A group that
+  reads later reads a current value. Every younger op is still checked by the range CAM until it commits,
+  after the load. An acquire is protected on the same terms, and the ops that it holds issue only after it has
+  completed. Older stores that have committed but are not yet visible stay behind the load, as they do for any
+  load, because loads never wait for the visibility count (section 4.4). An older fence or release has
+  committed, which needed every older store of the domain visible.
+- This gives forward progress. A load or acquire replays at most once after it becomes protected, that is from
+  2 cycles after the cm_valid of the op ahead of it, however often invalidations arrive, because a mark taken
+  before that point replays once and no hit marks it again. The oldest op of each domain therefore commits
+  once its groups have completed, and the younger ops follow in turn. Stores, releases and fences are never
+  marked, and a fence or release waits only for the LSU's visibility reports.
 
 4.4 Commit and store visibility
 -------------------------------
@@ -365,46 +364,46 @@ inputs.
 - Each lane holds a credit count, 4 after reset. A credit returned at the pins is registered and can be used
   in the next cycle, so a group that uses it can reach the pins 2 cycles after the return. The count becomes
   count + return - issue, capped at 4.
-- The older issue slot goes first, and lane 0 is preferred. A lone group takes lane 0 if lane 0 holds a
-  credit and lane 1 otherwise. Two groups leave together only when both lanes hold a credit.
+- The older issue slot goes first, and lane 0 is preferred. A lone group takes lane 0 if lane 0 holds a credit
+  and lane 1 otherwise. Two groups leave together only when both lanes hold a credit.
 - Reissued groups take the issue slots ahead of the groups of a new op. Groups of different ops are never
   issued in the same cycle, so an op with an odd number of groups leaves lane 1 empty on its last group.
 - The lane credits stand for the entries of the LSU's issue queue. The LSU returns them as groups leave that
   queue and never waits for a commit to do so, so a reissue always gets a lane credit in time.
 - Each group of a store or release also takes one staging credit, for its place in the LSU until it is
   visible. The staging count is 64 after reset, the LSU returns up to two credits per cycle on
-  ls_stage_credit, and the count never exceeds 64, so a return at 64 is dropped. A credit returned at the
-  pins is registered and can be taken in the next cycle, so a group that uses it can reach the pins 6
-  cycles after the return at the earliest.
+  ls_stage_credit, and the count never exceeds 64, so a return at 64 is dropped. A credit returned at the pins
+  is registered and can be taken in the next cycle, so a group that uses it can reach the pins 6 cycles after
+  the return at the earliest.
 - A store or release takes the staging credits of all its groups when it is released to address generation
   (section 4.2): on port 1 from I2, on port 0 as a leaving parked store, or as a release leaving its waiting
   register. A parked release takes them when it leaves the waiting register, not when it leaves the parked
-  list. Address generation never waits for staging credits, so the release queue always drains and a load
-  of another domain never waits behind a store.
-- In each cycle the free count F is the count plus the credits returned at the pins in the cycle before. An
-  op fits when its groups n are at most F. Port 0 goes first. A waiting release is a candidate for port 0
-  when its domain is ready, no replay of its domain starts, and it fits. Otherwise a leaving parked store
-  goes if it fits. A store in I2 that is not held for another reason is released on port 1 only if n + 8m
-  is at most F, where m is 1 while any domain has a release waiting or the leave stage holds a store, and 0
-  otherwise. This margin is conservative, so the credits taken in one cycle never exceed F. A store in I2
-  that does not fit is parked, and its domain's younger ops park behind it in age order.
-- A parked store that does not fit stays at the head of its list, and the leave stage is freed in that
-  cycle for another domain. Its domain is not picked to leave again while its head did not fit in the cycle
-  before. So no op that cannot go holds port 0 or the leave stage.
+  list. Address generation never waits for staging credits, so the release queue always drains and a load of
+  another domain never waits behind a store.
+- In each cycle the free count F is the count plus the credits returned at the pins in the cycle before. An op
+  fits when its groups n are at most F. Port 0 goes first. A waiting release is a candidate for port 0 when
+  its domain is ready, no replay of its domain starts, and it fits. Otherwise a leaving parked store goes if
+  it fits. A store in I2 that is not held for another reason is released on port 1 only if n + 8m is at most
+  F, where m is 1 while any domain has a release waiting or the leave stage holds a store, and 0 otherwise.
+  This margin is conservative, so the credits taken in one cycle never exceed F. A store in I2 that does not
+  fit is parked, and its domain's younger ops park behind it in age order.
+- A parked store that does not fit stays at the head of its list, and the leave stage is freed in that cycle
+  for another domain. Its domain is not picked to leave again while its head did not fit in the cycle before.
+  So no op that cannot go holds port 0 or the leave stage.
 - The stores of one domain take staging credits in age order, because they reach the release point in age
   order. A younger store that took the last credit ahead of an older one could not leave the LSU before the
   older store's commit, and the domain would deadlock.
-- A store or release that is refused only for staging credits (a ready waiting release, or a parked head
-  that could otherwise leave) takes the staging claim for its domain with its need k, when no domain holds
-  one. Refusals of several domains in one cycle take turns, from the domain after the last holder, and from
-  domain 1 after a core reset. While a domain holds the claim, a store or release of another domain is
-  released only if n + k is at most F (n + 8m + k on port 1), so the claim keeps a floor of k credits and blocks no one that fits
-  above it. The claim ends when the claiming op is released. An 8-group store therefore gets its credits
+- A store or release that is refused only for staging credits (a ready waiting release, or a parked head that
+  could otherwise leave) takes the staging claim for its domain with its need k, when no domain holds one.
+  Refusals of several domains in one cycle take turns, from the domain after the last holder, and from domain
+  1 after a core reset. While a domain holds the claim, a store or release of another domain is released only
+  if n + k is at most F (n + 8m + k on port 1), so the claim keeps a floor of k credits and blocks no one that
+  fits above it. The claim ends when the claiming op is released. An 8-group store therefore gets its credits
   even while small stores of other domains keep arriving, and a domain that has no store never waits for
   staging credits.
 - Loads, acquires and reissued groups need no staging credit. A store that waits for staging credits holds
-  back only the younger ops of its own domain. The wait ends when the LSU makes committed stores visible,
-  and every op that must commit first was released before the store, so it always ends.
+  back only the younger ops of its own domain. The wait ends when the LSU makes committed stores visible, and
+  every op that must commit first was released before the store, so it always ends.
 - A staged store leaves the LSU only after its commit, which can wait for the replay of an older load. With
   one kind of credit, staged stores could hold every lane credit and stop that replay, and the block would
   deadlock. The two kinds of credit keep the replay free of the staged stores.

@@ -55,6 +55,9 @@ module vmou_lsu_model
   logic [7:0]  visible_hold_domain = 8'h00;
   logic [1:0]  stage_force         = 2'b00;
 
+  // reports that a held domain may still make, oldest commit first
+  int          visible_let [DOMAINS] = '{default: 0};
+
   // ---------------------------------------------------------------------------
   // Outstanding groups and pending credit returns
   // ---------------------------------------------------------------------------
@@ -94,6 +97,33 @@ module vmou_lsu_model
   random_stream accept_rng  = new(STREAM_LSU_ACCEPT);
   random_stream drive_rng   = new(STREAM_LSU_DRIVE);
   random_stream visible_rng = new(STREAM_LSU_VISIBLE);
+
+  // controls and state as at the start of a run, and the streams of a seed
+  function automatic void restart(int seed);
+    latency_min         = 2;
+    latency_max         = 2;
+    complete_pct        = 100;
+    credit_delay        = 1;
+    credit_hold         = 2'b00;
+    credit_force        = 2'b00;
+    hold_domain         = 8'h00;
+    hold_entry          = '0;
+    hold_tag            = '0;
+    visible_min         = 1;
+    visible_max         = 4;
+    visible_hold_entry  = '0;
+    visible_hold_domain = 8'h00;
+    stage_force         = 2'b00;
+    visible_let         = '{default: 0};
+    flush();
+    completed_total = 0;
+    stage_peak      = 0;
+    visible_at.delete();
+    reports = 0;
+    accept_rng.start(seed, STREAM_LSU_ACCEPT);
+    drive_rng.start(seed, STREAM_LSU_DRIVE);
+    visible_rng.start(seed, STREAM_LSU_VISIBLE);
+  endfunction
 
   initial begin
     ls_iss0_credit    = 1'b0;
@@ -307,7 +337,8 @@ module vmou_lsu_model
 
     foreach (visible_jobs[i])
       if (visible_jobs[i].due <= core_cycle && !visible_hold_entry[visible_jobs[i].entry]
-          && !visible_hold_domain[visible_jobs[i].domain])
+          && (!visible_hold_domain[visible_jobs[i].domain] || (visible_let[visible_jobs[i].domain] > 0
+                                                               && oldest_job(i))))
         due.push_back(i);
     if (due.size() > 0) begin
       int pick;
@@ -315,6 +346,8 @@ module vmou_lsu_model
       pick = due[visible_rng.range(due.size() - 1)];
       job  = visible_jobs[pick];
       visible_jobs.delete(pick);
+      if (visible_hold_domain[job.domain])
+        visible_let[job.domain]--;
       ls_visible_valid  = 1'b1;
       ls_visible_domain = job.domain;
       visible_at[job.commit_cycle] = core_cycle;
@@ -329,6 +362,13 @@ module vmou_lsu_model
       stage_used--;
     end
     ls_stage_credit |= stage_force;
+  endfunction
+
+  function automatic bit oldest_job(int index);
+    for (int i = 0; i < index; i++)
+      if (visible_jobs[i].domain == visible_jobs[index].domain)
+        return 1'b0;
+    return 1'b1;
   endfunction
 
   // an entry reused after its commit can have two committed ops staged, and

@@ -81,9 +81,12 @@ module vmou_ref
   int          o_open_count  [OPS];
   int          o_open_min    [OPS];
   int          o_open_max    [OPS];
-  bit          o_weak        [OPS];
   int          o_hits        [OPS];
+  int          o_protected   [OPS];
   int          o_replays     [OPS];
+  int          o_last_rpl    [OPS];
+  int          o_oldest_at   [OPS];
+  int          o_late_replays [OPS];
   int          o_drained     [OPS];
   bit          o_drain_known [OPS];
   logic [63:0] o_record      [OPS][8];
@@ -117,9 +120,11 @@ module vmou_ref
   logic [7:0]  hold_prev         = 8'h00;
   int          dom_last_comp [DOMAINS];
   int          dom_last_fall [DOMAINS];
+  int          dom_last_commit [DOMAINS];
   int          credit_view [2];
   bit          credit_late [2];
   int          outstanding_pins [DOMAINS];
+  int          completed_now    [DOMAINS];
 
   // staging credits as the pins show them, and per domain the stores and
   // releases committed and reported visible, the reports also one and two
@@ -148,6 +153,7 @@ module vmou_ref
   int          max_hold_latency = 0;
   int          hold_falls       = 0;
   int          hits_seen        = 0;
+  int          protected_hits   = 0;
   bit          checking         = 1'b0;
 
   // per-cycle history for register reads
@@ -158,40 +164,11 @@ module vmou_ref
   bit          hist_unseen   [HIST];
   int          hist_out      [DOMAINS][HIST];
   int          hist_unfin    [DOMAINS][HIST];
+  int          hist_comp     [DOMAINS][HIST];
   int          hist_last     = -1;
 
-  initial begin
-    for (int e = 0; e < ENTRIES; e++)
-      owner[e] = -1;
-    for (int d = 0; d < DOMAINS; d++) begin
-      dom_last_comp[d]    = NEVER;
-      dom_last_fall[d]    = NEVER;
-      outstanding_pins[d] = 0;
-      vis_commits[d]      = 0;
-      vis_reports[d]      = 0;
-      vis_reports_1[d]    = 0;
-      vis_reports_2[d]    = 0;
-    end
-    credit_view[0] = CREDITS;
-    credit_view[1] = CREDITS;
-    credit_late[0] = 1'b0;
-    credit_late[1] = 1'b0;
-    inv_head[0]  = 0;
-    inv_head[1]  = 0;
-    inv_count[0] = 0;
-    inv_count[1] = 0;
-    for (int i = 0; i < HIST; i++) begin
-      for (int c = 0; c < 4; c++) hist_event[c][i] = 0;
-      hist_flush[i]  = 0;
-      hist_hold[i]   = 8'h00;
-      hist_replay[i] = 1'b0;
-      hist_unseen[i] = 1'b0;
-      for (int d = 0; d < DOMAINS; d++) begin
-        hist_out[d][i]   = 0;
-        hist_unfin[d][i] = 0;
-      end
-    end
-  end
+  initial
+    restart();
 
   // ===========================================================================
   // Small helpers
@@ -216,9 +193,9 @@ module vmou_ref
     foreach (live[i]) begin
       int id = live[i];
       if (o_op[id].domain == 3'(d))
-        text = {text, $sformatf("\n    %s hs %0d first %0d pass %0d issued %08b done %08b last %0d open %0d (%0d..%0d) weak %0d drained %0d",
+        text = {text, $sformatf("\n    %s hs %0d first %0d pass %0d issued %08b done %08b last %0d open %0d (%0d..%0d) drained %0d",
                                 op_name(id), o_hs[id], o_first_issue[id], o_pass[id], o_issued[id], o_done[id],
-                                o_last_comp[id], o_open_count[id], o_open_min[id], o_open_max[id], o_weak[id],
+                                o_last_comp[id], o_open_count[id], o_open_min[id], o_open_max[id],
                                 o_drain_known[id] ? o_drained[id] : -1)};
     end
     return text;
@@ -406,6 +383,7 @@ module vmou_ref
     for (int d = 0; d < DOMAINS; d++) begin
       dom_last_comp[d]    = NEVER;
       dom_last_fall[d]    = NEVER;
+      dom_last_commit[d]  = NEVER;
       outstanding_pins[d] = 0;
     end
     credit_view[0] = CREDITS;
@@ -442,20 +420,75 @@ module vmou_ref
     return t >= core_rst_release + 3;
   endfunction
 
-  function automatic bit evaluate_hit(int t, logic [33:0] line);
-    bit hit = 1'b0;
+  // An invalidation that arrives in cycle t neither marks nor raises sn_hit
+  // for a load or acquire that is protected at t, which is when every older
+  // op of its domain showed cm_valid by t+2. A mark that the op holds from
+  // before does not matter.
+  localparam int HIT_NONE      = 0;
+  localparam int HIT_PROTECTED = 1;
+  localparam int HIT_MARKS     = 2;
+
+  function automatic bit oldest_in_domain(int id);
+    foreach (live[i]) begin
+      if (live[i] == id)
+        return 1'b1;
+      if (o_op[live[i]].domain == o_op[id].domain)
+        return 1'b0;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int hit_kind(int id, int t, logic [33:0] line);
+    if (!kind_markable(o_op[id].kind) || o_hs[id] > t || line < o_low[id] || line > o_high[id])
+      return HIT_NONE;
+    if (dom_last_commit[o_op[id].domain] > t + 2 || !oldest_in_domain(id))
+      return HIT_MARKS;
+    return HIT_PROTECTED;
+  endfunction
+
+  function automatic void record_hit(int id, int t);
+    o_hits[id]++;
+    if (o_open_count[id] == 0)
+      o_open_min[id] = t;
+    o_open_max[id] = t;
+    o_open_count[id]++;
+  endfunction
+
+  // the expected sn_hit of one invalidation, checked against the pin, and
+  // the marks that it leaves
+  function automatic void judge_hit(int lane, int t, logic [33:0] line, logic hit);
+    bit marks = 1'b0;
+    int shielded [$];
     foreach (live[i]) begin
       int id = live[i];
-      if (kind_markable(o_op[id].kind) && o_hs[id] <= t && o_low[id] <= line && line <= o_high[id]) begin
-        hit = 1'b1;
-        o_hits[id]++;
-        if (o_open_count[id] == 0)
-          o_open_min[id] = t;
-        o_open_max[id] = t;
-        o_open_count[id]++;
-      end
+      case (hit_kind(id, t, line))
+        HIT_MARKS: begin
+          marks = 1'b1;
+          record_hit(id, t);
+        end
+        HIT_PROTECTED: shielded.push_back(id);
+        default: ;
+      endcase
     end
-    return hit;
+    foreach (shielded[i]) begin
+      o_protected[shielded[i]]++;
+      protected_hits++;
+    end
+
+    if (marks && hit !== 1'b1)
+      bench_error($sformatf("sn_hit[%0d] is %b for line 0x%09h of cycle %0d, expected 1%s",
+                            lane, hit, line, t, hit_witness(t, line)));
+    else if (!marks && hit !== 1'b0)
+      bench_error($sformatf("sn_hit[%0d] is %b for line 0x%09h of cycle %0d, expected 0%s",
+                            lane, hit, line, t, shielded.size() > 0 ? protect_witness(shielded[0])
+                            : " (no uncommitted load or acquire holds the line)"));
+    if (marks)
+      hits_seen += hit === 1'b1 ? 1 : 0;
+  endfunction
+
+  function automatic string protect_witness(int id);
+    return $sformatf(" (%s holds the line and is protected: no older op of its domain in flight since cycle %0d)",
+                     op_name(id), o_oldest_at[id]);
   endfunction
 
   function automatic int inv_first_t(int lane);
@@ -506,7 +539,6 @@ module vmou_ref
         end else begin
           int t, latency;
           logic [33:0] inv;
-          bit expected;
           t   = inv_first_t(lane);
           inv = inv_first_line(lane);
           inv_pop(lane);
@@ -516,13 +548,8 @@ module vmou_ref
           if (latency != 4)
             bench_error($sformatf("sn_ack[%0d] for the invalidation of cycle %0d came after %0d cycles, expected 4",
                                   lane, t, latency));
-          expected = evaluate_hit(t, inv);
-          if (sn_hit[lane] !== expected)
-            bench_error($sformatf("sn_hit[%0d] is %b for line 0x%09h of cycle %0d, expected %b%s",
-                                  lane, sn_hit[lane], inv, t, expected, hit_witness(t, inv)));
+          judge_hit(lane, t, inv, sn_hit[lane]);
           ev_ack++;
-          if (expected)
-            hits_seen++;
         end
       end else begin
         if (sn_hit[lane] !== 1'b0)
@@ -543,10 +570,11 @@ module vmou_ref
   function automatic string hit_witness(int t, logic [33:0] line);
     foreach (live[i]) begin
       int id = live[i];
-      if (kind_markable(o_op[id].kind) && o_hs[id] <= t && o_low[id] <= line && line <= o_high[id])
-        return $sformatf(" (%s, handshake %0d, lines 0x%09h..0x%09h)", op_name(id), o_hs[id], o_low[id], o_high[id]);
+      if (o_open_max[id] == t && o_open_count[id] > 0 && o_low[id] <= line && line <= o_high[id])
+        return $sformatf(" (%s, handshake %0d, lines 0x%09h..0x%09h, oldest of its domain since cycle %0d)",
+                         op_name(id), o_hs[id], o_low[id], o_high[id], o_oldest_at[id]);
     end
-    return " (no uncommitted load or acquire holds the line)";
+    return "";
   endfunction
 
   // ===========================================================================
@@ -575,7 +603,7 @@ module vmou_ref
         foreach (live[j]) begin
           int older = live[j];
           if (o_op[older].domain == 3'(d) && in_barrier_set(older, barrier)
-              && (unfinished_by(older, k - 3) || o_open_count[older] > 0 || o_weak[older]))
+              && (unfinished_by(older, k - 3) || o_open_count[older] > 0))
             return;
         end
       end
@@ -626,7 +654,7 @@ module vmou_ref
     busy = dom_last_comp[d] >= k - 2;
     foreach (live[i]) begin
       int id = live[i];
-      if (o_op[id].domain == 3'(d) && id <= youngest && (unfinished_by(id, k - 3) || o_open_count[id] > 0 || o_weak[id]))
+      if (o_op[id].domain == 3'(d) && id <= youngest && (unfinished_by(id, k - 3) || o_open_count[id] > 0))
         busy = 1'b1;
     end
     if (!busy)
@@ -660,6 +688,8 @@ module vmou_ref
   function automatic void completions(int k);
     logic        valid [2];
     logic [11:0] tag   [2];
+    for (int d = 0; d < DOMAINS; d++)
+      completed_now[d] = 0;
     valid[0] = ls_cpl0_valid;
     valid[1] = ls_cpl1_valid;
     tag[0]   = ls_cpl0_tag;
@@ -675,6 +705,7 @@ module vmou_ref
         end else begin
           o_done[id][group] = 1'b1;
           o_last_comp[id]   = k;
+          completed_now[o_op[id].domain]++;
           dom_last_comp[o_op[id].domain] = k;
           outstanding_pins[o_op[id].domain]--;
           ev_completion++;
@@ -688,6 +719,7 @@ module vmou_ref
   // ===========================================================================
   function automatic void replay_notice(int k);
     int id;
+    bit kept;
     if (ls_rpl_valid !== 1'b1)
       return;
     ev_replay++;
@@ -704,23 +736,50 @@ module vmou_ref
       bench_error($sformatf("ls_rpl_valid for %s; only loads and acquires replay", op_name(id)));
       return;
     end
-    if (o_open_count[id] == 0 && !o_weak[id]) begin
+    if (o_open_count[id] == 0) begin
       bench_error($sformatf("ls_rpl_valid for %s, which no invalidation hit since its last replay", op_name(id)));
       return;
     end
     if (!pass_complete(id) || o_last_comp[id] >= k)
       bench_error($sformatf("ls_rpl_valid for %s before each group was issued and completed (issued %08b, done %08b)",
                             op_name(id), o_issued[id], o_done[id]));
-    if (o_open_count[id] > 0) begin
-      o_weak[id]       = o_open_max[id] >= k - 6;
-      o_open_count[id] = 0;
-    end else begin
-      o_weak[id] = 1'b0;
-    end
+    // The replay starts in k-1 and clears every mark written before it. The
+    // mark of a hit of k-4, written by S3 in k-1, stands for one more replay.
+    kept = o_open_max[id] >= k - 4;
+    o_open_count[id] = 0;
+    if (o_oldest_at[id] != NEVER && k >= o_oldest_at[id] + 2)
+      late_replay(id, k);
+    if (window_ok(k - 1))
+      hist_unfin[o_op[id].domain][(k - 1) % HIST] += o_groups[id];
     o_pass[id]++;
     o_replays[id]++;
+    o_last_rpl[id]  = k;
     o_issued[id]    = 8'h00;
     o_done[id]      = 8'h00;
+    if (kept) begin
+      o_open_count[id] = 1;
+      o_open_min[id]   = o_open_max[id];
+    end
+  endfunction
+
+  // An op protected from cycle c on, the cm_valid of the op ahead of it,
+  // takes no mark in S3 after c. A replay that starts in c, one cycle
+  // before its ls_rpl_valid, keeps the mark that S3 writes in c, so only a
+  // replay that starts after c is bound to clear every mark. At most one
+  // ls_rpl_valid may therefore come in c+2 or later.
+  function automatic void late_replay(int id, int k);
+    o_late_replays[id]++;
+    if (o_late_replays[id] > 1)
+      bench_error($sformatf("%s replayed for the %0d%s time since it became protected, when the op ahead of it in its domain showed cm_valid in cycle %0d; its previous ls_rpl_valid was in cycle %0d",
+                            op_name(id), o_late_replays[id], ordinal(o_late_replays[id]), o_oldest_at[id],
+                            o_last_rpl[id]));
+  endfunction
+
+  function automatic string ordinal(int n);
+    if (n % 10 == 1 && n % 100 != 11) return "st";
+    if (n % 10 == 2 && n % 100 != 12) return "nd";
+    if (n % 10 == 3 && n % 100 != 13) return "rd";
+    return "th";
   endfunction
 
   // ===========================================================================
@@ -998,6 +1057,19 @@ module vmou_ref
     o_live[id]   = 1'b0;
     o_commit[id] = k;
     remove_live(id);
+    dom_last_commit[o_op[id].domain] = k;
+    foreach (live[i])
+      if (o_op[live[i]].domain == o_op[id].domain) begin
+        o_oldest_at[live[i]] = k;
+        break;
+      end
+  endfunction
+
+  function automatic bit domain_in_flight(logic [2:0] domain);
+    foreach (live[i])
+      if (o_op[live[i]].domain == domain)
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   // ===========================================================================
@@ -1038,9 +1110,12 @@ module vmou_ref
     o_open_count[id]  = 0;
     o_open_min[id]    = NEVER;
     o_open_max[id]    = NEVER;
-    o_weak[id]        = 1'b0;
     o_hits[id]        = 0;
+    o_protected[id]   = 0;
     o_replays[id]     = 0;
+    o_last_rpl[id]    = NEVER;
+    o_oldest_at[id]   = NEVER;
+    o_late_replays[id] = 0;
     o_drained[id]     = NEVER;
     o_drain_known[id] = 1'b0;
     o_entry[id]       = -1;
@@ -1055,6 +1130,8 @@ module vmou_ref
     end
     if (o_entry[id] < 0)
       bench_error($sformatf("%s handshaked in cycle %0d with no entry free", op_name(id), hs_cycle));
+    if (!domain_in_flight(hs_op.domain))
+      o_oldest_at[id] = dom_last_commit[hs_op.domain] > hs_cycle ? dom_last_commit[hs_op.domain] : hs_cycle;
     live.push_back(id);
   endfunction
 
@@ -1111,13 +1188,6 @@ module vmou_ref
   bit          write_open      = 1'b0;
   bit          write_core_reset_seen = 1'b0;
   bit          read_core_reset_seen  = 1'b0;
-
-  initial begin
-    for (int r = 0; r < 5; r++) begin
-      cand_count[r] = 0;
-      cand_add(r, 32'h0, 0, 0, 0, OPEN, 1'b0);
-    end
-  end
 
   function automatic void cand_drop(int r, int index);
     for (int i = index; i < cand_count[r] - 1; i++) begin
@@ -1350,11 +1420,19 @@ module vmou_ref
     foreach (live[j]) begin
       int id = live[j];
       hist_unfin[o_op[id].domain][i] += unfinished_groups(id);
-      if (o_open_count[id] > 0 || o_weak[id] || (o_pass[id] > 0 && !pass_complete(id)))
+      if (o_open_count[id] > 0 || (o_pass[id] > 0 && !pass_complete(id)))
         replay_activity = 1'b1;
     end
-    for (int d = 0; d < DOMAINS; d++)
-      hist_out[d][i] = outstanding_pins[d];
+    // The domain count subtracts a completion two cycles after the pins show
+    // it, and adds the groups of a replay in the cycle before ls_rpl_valid,
+    // which replay_notice adds to the previous cycle's bound.
+    for (int d = 0; d < DOMAINS; d++) begin
+      hist_out[d][i]  = outstanding_pins[d];
+      hist_comp[d][i] = core_in_reset ? 0 : completed_now[d];
+      for (int back = 0; back <= 2; back++)
+        if (window_ok(k - back))
+          hist_unfin[d][i] += hist_comp[d][(k - back) % HIST];
+    end
     hist_replay[i] = replay_activity;
     hist_unseen[i] = !core_in_reset && unseen_total() > 0;
     if (core_in_reset)
@@ -1495,6 +1573,99 @@ module vmou_ref
       end
     end
     write_open = 1'b0;
+  endfunction
+
+  // ===========================================================================
+  // Start of a run
+  // ===========================================================================
+  // every variable back to its value at the start of a run, so that a run
+  // can start again from a reset
+  function automatic void restart();
+    for (int id = 0; id < OPS; id++)
+      o_live[id] = 1'b0;
+    op_count = 0;
+    live.delete();
+    id_of_tag.delete();
+    for (int e = 0; e < ENTRIES; e++)
+      owner[e] = -1;
+    for (int d = 0; d < DOMAINS; d++) begin
+      dom_last_comp[d]    = NEVER;
+      dom_last_fall[d]    = NEVER;
+      dom_last_commit[d]  = NEVER;
+      outstanding_pins[d] = 0;
+      vis_commits[d]      = 0;
+      vis_reports[d]      = 0;
+      vis_reports_1[d]    = 0;
+      vis_reports_2[d]    = 0;
+    end
+    credit_view[0] = CREDITS;
+    credit_view[1] = CREDITS;
+    credit_late[0] = 1'b0;
+    credit_late[1] = 1'b0;
+    inv_head[0]  = 0;
+    inv_head[1]  = 0;
+    inv_count[0] = 0;
+    inv_count[1] = 0;
+
+    core_in_reset    = 1'b1;
+    core_rst_assert  = 0;
+    core_rst_release = NEVER;
+    hs_pending       = 1'b0;
+    hs_prev          = 1'b0;
+    ready_prev       = 1'b0;
+    commit_prev      = 1'b0;
+    hold_prev        = 8'h00;
+    stage_view       = STAGE_CREDITS;
+    stage_late       = 0;
+    stage_lowest     = STAGE_CREDITS;
+
+    ev_alloc         = 0;
+    ev_commit        = 0;
+    ev_snoop_hit     = 0;
+    ev_replay        = 0;
+    ev_completion    = 0;
+    ev_ack           = 0;
+    ev_issue         = 0;
+    ev_replay_issue  = 0;
+    ev_issue_lane    = '{0, 0};
+    alloc_at_reset   = 0;
+    ev_flush         = 0;
+    max_ack_latency  = 0;
+    max_hold_latency = 0;
+    hold_falls       = 0;
+    hits_seen        = 0;
+    protected_hits   = 0;
+    checking         = 1'b0;
+
+    for (int i = 0; i < HIST; i++) begin
+      for (int c = 0; c < 4; c++) hist_event[c][i] = 0;
+      hist_flush[i]  = 0;
+      hist_hold[i]   = 8'h00;
+      hist_replay[i] = 1'b0;
+      hist_unseen[i] = 1'b0;
+      for (int d = 0; d < DOMAINS; d++) begin
+        hist_out[d][i]   = 0;
+        hist_unfin[d][i] = 0;
+        hist_comp[d][i]  = 0;
+      end
+    end
+    hist_last = -1;
+
+    for (int r = 0; r < 5; r++) begin
+      cand_count[r] = 0;
+      cand_add(r, 32'h0, 0, 0, 0, OPEN, 1'b0);
+    end
+    write_cand_reg        = -1;
+    write_open            = 1'b0;
+    write_core_reset_seen = 1'b0;
+    read_core_reset_seen  = 1'b0;
+
+    req_prev      = 1'b0;
+    ack_prev      = 1'b0;
+    active        = 1'b0;
+    acked         = 1'b0;
+    ack_idle      = 0;
+    reads_checked = 0;
   endfunction
 
 endmodule

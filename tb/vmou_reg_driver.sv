@@ -27,6 +27,11 @@ module vmou_reg_driver
 
   random_stream idle_rng = new(STREAM_PORT_IDLE);
 
+  function automatic void restart(int seed);
+    accesses = 0;
+    idle_rng.start(seed, STREAM_PORT_IDLE);
+  endfunction
+
   initial begin
     rg_req   = 1'b0;
     rg_write = 1'b0;

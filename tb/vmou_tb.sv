@@ -19,6 +19,13 @@ module vmou_tb;
   int    seed        = 1;
   int    max_cycles  = 60000;
 
+  // watchdog, and the parts of a run that starts again for each seed
+  longint commits_seen        = 0;
+  int     last_progress       = 0;
+  int     earlier_cycles      = 0;
+  int     earlier_ack_cycles  = 0;
+  int     earlier_hold_cycles = 0;
+
   // own stream of each process that draws
   random_stream test_rng     = new(STREAM_TEST);
   random_stream intake_rng   = new(STREAM_INTAKE);
@@ -259,13 +266,49 @@ module vmou_tb;
   int  snoop_rate     = 0;
   int  snoop_aim      = 0;
   int  snoop_aim_kind = -1;
+  bit  snoop_aim_live = 1'b0;
   op_t recent [$];
 
   function automatic logic [33:0] miss_line();
     return {2'b11, 32'(snoop_rng.word())};
   endfunction
 
+  // A line anywhere in the range of a load or acquire in flight: in 7 of 10
+  // picks one that is the oldest or second oldest op of its domain, so that
+  // hits come just before and after it becomes protected, and otherwise one
+  // of the six oldest loads and acquires.
+  function automatic logic [33:0] live_line();
+    int heads [$], aims [$], id;
+    int ahead [DOMAINS];
+    logic [33:0] low, high;
+    foreach (ahead[d])
+      ahead[d] = 0;
+    foreach (u_ref.live[i]) begin
+      id = u_ref.live[i];
+      if (kind_markable(u_ref.o_op[id].kind)) begin
+        if (ahead[u_ref.o_op[id].domain] < 2)
+          heads.push_back(id);
+        if (aims.size() < 6)
+          aims.push_back(id);
+      end
+      ahead[u_ref.o_op[id].domain]++;
+    end
+    if (heads.size() > 0 && snoop_rng.range(9) < 7)
+      id = heads[snoop_rng.range(heads.size() - 1)];
+    else if (aims.size() > 0)
+      id = aims[snoop_rng.range(aims.size() - 1)];
+    else
+      return miss_line();
+    low  = u_ref.o_low[id];
+    high = u_ref.o_high[id];
+    if (high - low > 34'd4095)
+      high = low + 34'd4095;
+    return low + 34'(snoop_rng.range(int'(high - low)));
+  endfunction
+
   function automatic logic [33:0] pick_line();
+    if (snoop_aim_live && int'(snoop_rng.range(99)) < snoop_aim)
+      return live_line();
     if (snoop_aim > 0 && recent.size() > 0 && int'(snoop_rng.range(99)) < snoop_aim) begin
       for (int tries = 0; tries < 4; tries++) begin
         op_t op;
@@ -331,6 +374,7 @@ module vmou_tb;
   localparam int GEN_WORKLOAD = 1;
   localparam int GEN_RANDOM   = 2;
   localparam int GEN_TRAFFIC  = 3;
+  localparam int GEN_STRESS   = 4;
 
   int gen_mode = GEN_OFF;
 
@@ -398,6 +442,14 @@ module vmou_tb;
         return make_op(kind, rng.range(7), 2, {4'h0, 36'({rng.word(), rng.word()})} & ~40'h7,
                        16'd64, 2'(rng.word()), rng);
       end
+      // loads over many lines, few domains, stores and barriers between them
+      GEN_STRESS: begin
+        pick = rng.range(99);
+        kind = pick < 50 ? KIND_LOAD : pick < 60 ? KIND_ACQUIRE : pick < 82 ? KIND_STORE : pick < 90 ? KIND_FENCE
+             : KIND_RELEASE;
+        groups = kind_markable(kind) ? rng.range(4, 8) : rng.range(1, 4);
+        return make_op(kind, rng.range(3), groups, pool_base(rng), 16'(64 * rng.range(2, 16)), 2'(rng.word()), rng);
+      end
       GEN_TRAFFIC: begin
         pick = rng.range(99);
         kind = pick < 45 ? KIND_LOAD : pick < 85 ? KIND_STORE : pick < 92 ? KIND_ACQUIRE : KIND_FENCE;
@@ -421,6 +473,10 @@ module vmou_tb;
   // ===========================================================================
   // Timing and waiting
   // ===========================================================================
+  // cm_valid of an op that meets no older op comes 7 cycles after its last
+  // completion
+  localparam int COMMIT_LATENCY = 7;
+
   task automatic next_cycle();
     @(posedge core_clk);
     #(core_period * 0.1);
@@ -514,7 +570,17 @@ module vmou_tb;
     u_lsu.visible_max  = 4;
     u_lsu.visible_hold_entry  = '0;
     u_lsu.visible_hold_domain = 8'h00;
+    u_lsu.visible_let  = '{default: 0};
     u_lsu.stage_force  = 2'b00;
+  endtask
+
+  // A store (or another kind) ahead of an op in its domain, its group held at
+  // the LSU until released with case_complete, so that the op is not the
+  // oldest of its domain and an invalidation still marks it
+  task automatic send_guard(int domain, output op_t guard, input logic [2:0] kind = KIND_STORE);
+    guard = new_op(kind, domain, 1);
+    send(guard);
+    case_hold(guard);
   endtask
 
   task automatic reg_expect(logic [7:0] addr, logic [31:0] expected, string what);
@@ -605,26 +671,107 @@ module vmou_tb;
       u_reg.read(REG_DOMAIN_COUNT + 8'(d), data);
   endtask
 
-  task automatic finish_run();
+  // drain, final reads and the summary of one run, or of one seed of a run
+  // that starts again for each seed
+  task automatic finish_part(string name);
     gen_mode   = GEN_OFF;
     snoop_rate = 0;
     vi_gap     = 0;
+    snoop_aim_live = 1'b0;
     quiet_lsu();
     wait_idle(8000);
     final_reads();
     expect_true(u_ref.hold_falls > 0, "no fall of ls_hold was measured in this run");
     expect_true(u_ref.ev_ack > 0, "no invalidation was acknowledged in this run");
-    $display("run %s: %0d ops, %0d commits, %0d groups issued (%0d replayed), %0d completions, %0d invalidations (%0d hit), %0d replays, %0d visibility reports, at most %0d groups staged, %0d register reads checked",
-             test, u_ref.ev_alloc, u_ref.ev_commit, u_ref.ev_issue, u_ref.ev_replay_issue, u_ref.ev_completion,
-             u_ref.ev_ack, u_ref.hits_seen, u_ref.ev_replay, u_lsu.reports, u_lsu.stage_peak, u_ref.reads_checked);
-    $display("FIGURE snoop_ack_cycles %0d", u_ref.max_ack_latency);
-    $display("FIGURE hold_release_cycles %0d", u_ref.max_hold_latency);
-    $display("FIGURE cycles %0d", core_cycle);
+    $display("run %s: %0d ops, %0d commits, %0d groups issued (%0d replayed), %0d completions, %0d invalidations (%0d hit, %0d on protected ops), %0d replays, %0d visibility reports, at most %0d groups staged, %0d register reads checked",
+             name, u_ref.ev_alloc, u_ref.ev_commit, u_ref.ev_issue, u_ref.ev_replay_issue, u_ref.ev_completion,
+             u_ref.ev_ack, u_ref.hits_seen, u_ref.protected_hits, u_ref.ev_replay, u_lsu.reports, u_lsu.stage_peak,
+             u_ref.reads_checked);
+  endtask
+
+  task automatic finish_run();
+    finish_part(test);
+    $display("FIGURE snoop_ack_cycles %0d", max_of(earlier_ack_cycles, u_ref.max_ack_latency));
+    $display("FIGURE hold_release_cycles %0d", max_of(earlier_hold_cycles, u_ref.max_hold_latency));
+    $display("FIGURE cycles %0d", earlier_cycles + core_cycle);
     if (error_count > 0)
       $display("BENCH FAIL");
     else
       $display("BENCH PASS");
     $finish;
+  endtask
+
+  function automatic int max_of(int a, int b);
+    return a > b ? a : b;
+  endfunction
+
+  // ===========================================================================
+  // Start again from time 0 within a run
+  // ===========================================================================
+  // A run that starts again for each seed first takes everything back to its
+  // state at time 0, at a time when both clocks stand as they did then. core_clk
+  // and cfg_clk line up again after the least common multiple of their periods
+  // (115 ns at 1.150 ns and 5 ns), so the seed meets the same stimulus as in a
+  // run of its own.
+  function automatic longint gcd(longint a, longint b);
+    while (b != 0) begin
+      longint r = a % b;
+      a = b;
+      b = r;
+    end
+    return a;
+  endfunction
+
+  task automatic restart_run(int new_seed);
+    real    rise;
+    longint core_ps, align_ps, now_ps, start_ps;
+    earlier_cycles      += core_cycle;
+    earlier_ack_cycles  = max_of(earlier_ack_cycles, u_ref.max_ack_latency);
+    earlier_hold_cycles = max_of(earlier_hold_cycles, u_ref.max_hold_latency);
+
+    @(posedge core_clk);
+    rise = $realtime;
+    @(posedge core_clk);
+    core_ps  = longint'(($realtime - rise) * 1000.0);
+    align_ps = core_ps / gcd(core_ps, longint'(cfg_period * 1000.0)) * longint'(cfg_period * 1000.0);
+    now_ps   = longint'($realtime * 1000.0);
+    start_ps = (now_ps / align_ps + 1) * align_ps;
+    #((start_ps - now_ps) / 1000.0);
+
+    core_rst_n = 1'b0;
+    cfg_rst_n  = 1'b0;
+    seed       = new_seed;
+    core_cycle = 0;
+    commits_seen  = 0;
+    last_progress = 0;
+    test_rng.start(seed, STREAM_TEST);
+    intake_rng.start(seed, STREAM_INTAKE);
+    snoop_rng.start(seed, STREAM_SNOOP);
+    ops_rng.start(seed, STREAM_OPS);
+    register_rng.start(seed, STREAM_REGISTERS);
+    u_lsu.restart(seed);
+    u_reg.restart(seed);
+    u_ref.restart();
+    vi_queue.delete();
+    vi_gap      = 0;
+    vi_accepted = 0;
+    accept_cycle.delete();
+    snoop_plan.delete();
+    snoop_rate     = 0;
+    snoop_aim      = 0;
+    snoop_aim_kind = -1;
+    snoop_aim_live = 1'b0;
+    recent.delete();
+    gen_mode    = GEN_OFF;
+    next_optag  = 1;
+    next_region = 1;
+    replay_log.delete();
+    replay_cycles.delete();
+    case_base = 0;
+
+    start_run();
+    fence_stream();
+    probe();
   endtask
 
   // ===========================================================================
@@ -762,15 +909,17 @@ module vmou_tb;
   endtask
 
   // DR-2: domain 2 drains while an 8-group op passes address generation and
-  // a replay is in flight; domain 5 has a release waiting at the same time
+  // a replay is in flight; domain 5 has a release waiting at the same time.
+  // A store ahead of the marked load keeps it from being protected.
   task automatic dr2_drain_with_traffic(int offset);
-    op_t load, fence, younger, marked, load5, release5, wide;
+    op_t load, fence, younger, guard, marked, load5, release5, wide;
     int drain;
     quiet_lsu();
     u_lsu.hold_domain = 8'b0110_0100;
     load     = new_op(KIND_LOAD, 2, 1);
     fence    = new_op(KIND_FENCE, 2);
     younger  = new_op(KIND_LOAD, 2, 1);
+    guard    = new_op(KIND_STORE, 6, 1);
     marked   = new_op(KIND_LOAD, 6, 2);
     load5    = new_op(KIND_LOAD, 5, 1);
     release5 = new_op(KIND_RELEASE, 5, 2);
@@ -778,6 +927,7 @@ module vmou_tb;
     send(load);
     send(fence);
     send(younger);
+    send(guard);
     send(marked);
     send(load5);
     send(release5);
@@ -874,6 +1024,186 @@ module vmou_tb;
     end
   endtask
 
+  // ===========================================================================
+  // Round-robin starting points after a core reset and after idle time
+  // ===========================================================================
+  task automatic fresh_core();
+    wait_idle();
+    core_reset(0.5, 8);
+    wait_ready_cycle();
+    wait_cycles(4);
+  endtask
+
+  function automatic string domain_list(int domains [$]);
+    string text = "";
+    foreach (domains[i])
+      text = {text, $sformatf(" %0d", domains[i])};
+    return text;
+  endfunction
+
+  // Loads of two domains complete in one cycle, so both heads are ready to
+  // commit together, and the order of their cm_valid shows the turn.
+  task automatic commit_turn(int domains [2], int first, string what);
+    op_t loads [2];
+    int c;
+    quiet_lsu();
+    foreach (domains[i]) begin
+      u_lsu.hold_domain[domains[i]] = 1'b1;
+      loads[i] = new_op(KIND_LOAD, domains[i], 1);
+      send(loads[i]);
+    end
+    foreach (loads[i])
+      wait_issued(loads[i]);
+    wait_cycles(4);
+    c = core_cycle;
+    u_lsu.hold_domain = 8'h00;
+    wait_idle();
+    expect_true(u_ref.o_last_comp[ref_id(loads[0])] == c && u_ref.o_last_comp[ref_id(loads[1])] == c,
+                $sformatf("commit turn %s: the loads did not complete in one cycle", what));
+    expect_true(commit_cycle(loads[domains[0] == first ? 0 : 1]) < commit_cycle(loads[domains[0] == first ? 1 : 0]),
+                $sformatf("commit turn %s: domains %0d and %0d ready together, and domain %0d committed first, expected %0d",
+                          what, domains[0], domains[1],
+                          commit_cycle(loads[0]) < commit_cycle(loads[1]) ? domains[0] : domains[1], first));
+  endtask
+
+  // Stores parked behind fences in two domains whose loads complete in one
+  // cycle, so that both domains are ready to send parked ops together. The
+  // stores go to address generation in the order in which they leave, and
+  // their first issues show it.
+  task automatic leave_turn(int domains [2], int counts [2], int expected [$], string what);
+    op_t load [2], fence [2], stores [$];
+    int order_cycle [$], order_domain [$];
+    int c;
+    bit same;
+    quiet_lsu();
+    foreach (domains[i]) begin
+      u_lsu.hold_domain[domains[i]] = 1'b1;
+      load[i]  = new_op(KIND_LOAD, domains[i], 1);
+      fence[i] = new_op(KIND_FENCE, domains[i]);
+      send(load[i]);
+      send(fence[i]);
+    end
+    for (int j = 0; j < 3; j++)
+      foreach (domains[i])
+        if (j < counts[i]) begin
+          stores.push_back(new_op(KIND_STORE, domains[i], 1));
+          send(stores[stores.size() - 1]);
+        end
+    foreach (load[i])
+      wait_issued(load[i]);
+    while (vi_queue.size() > 0)
+      next_cycle();
+    wait_cycles(8);
+    foreach (stores[i])
+      expect_true(!issued_any(stores[i]), $sformatf("leave turn %s: a store passed its fence", what));
+    c = core_cycle;
+    u_lsu.hold_domain = 8'h00;
+    wait_idle();
+    expect_true(u_ref.o_last_comp[ref_id(load[0])] == c && u_ref.o_last_comp[ref_id(load[1])] == c,
+                $sformatf("leave turn %s: the loads did not complete in one cycle", what));
+    foreach (stores[i]) begin
+      int at = 0;
+      while (at < order_cycle.size() && order_cycle[at] < first_issue(stores[i]))
+        at++;
+      order_cycle.insert(at, first_issue(stores[i]));
+      order_domain.insert(at, stores[i].domain);
+    end
+    same = order_domain.size() == expected.size();
+    foreach (expected[i])
+      if (same && order_domain[i] != expected[i])
+        same = 1'b0;
+    expect_true(same, $sformatf("leave turn %s: parked stores left from domains%s, expected%s", what,
+                                domain_list(order_domain), domain_list(expected)));
+  endtask
+
+  // Releases of two domains wait behind loads that complete in one cycle;
+  // the lower-numbered domain goes first, whatever the turn of parked ops.
+  task automatic release_priority(int domains [2], string what);
+    op_t load [2], release_op [2];
+    int c;
+    quiet_lsu();
+    foreach (domains[i]) begin
+      u_lsu.hold_domain[domains[i]] = 1'b1;
+      load[i]       = new_op(KIND_LOAD, domains[i], 1);
+      release_op[i] = new_op(KIND_RELEASE, domains[i], 1);
+      send(load[i]);
+      send(release_op[i]);
+    end
+    foreach (load[i])
+      wait_issued(load[i]);
+    wait_cycles(8);
+    c = core_cycle;
+    u_lsu.hold_domain = 8'h00;
+    wait_idle();
+    expect_true(u_ref.o_last_comp[ref_id(load[0])] == c && u_ref.o_last_comp[ref_id(load[1])] == c,
+                $sformatf("release priority %s: the loads did not complete in one cycle", what));
+    expect_true((first_issue(release_op[0]) < first_issue(release_op[1])) == (domains[0] < domains[1]),
+                $sformatf("release priority %s: releases of domains %0d and %0d issued in cycles %0d and %0d, the lower domain must go first",
+                          what, domains[0], domains[1], first_issue(release_op[0]), first_issue(release_op[1])));
+  endtask
+
+  // Loads in entries 5, 50, 51 and 52 share line L, entry 51 alone also
+  // covers L - 8, and a held load in entry 0 keeps them all uncommitted, as
+  // in the replay order case. After a core reset the first replays start from
+  // entry 0, and an idle time does not move the turn.
+  task automatic replay_turn();
+    op_t blocker, last_op;
+    op_t loads [int];
+    logic [33:0] line;
+    int waited = 0;
+    quiet_lsu();
+    line = 34'(fresh_base() >> 6) + 34'd16;
+    blocker = new_op(KIND_LOAD, 1, 1);
+    send(blocker);
+    for (int entry = 1; entry <= 52; entry++) begin
+      case (entry)
+        5, 50:  last_op = make_op(KIND_LOAD, 1, 1, {line, 6'd0}, 16'd0, 2'd3, test_rng);
+        51:     last_op = make_op(KIND_LOAD, 1, 2, {line - 34'd8, 6'd0}, 16'd512, 2'd3, test_rng);
+        52:     last_op = make_op(KIND_LOAD, 1, 2, {line, 6'd0}, 16'd256, 2'd3, test_rng);
+        default: last_op = new_op(KIND_STORE, 1, 1);
+      endcase
+      if (last_op.kind == KIND_LOAD)
+        loads[entry] = last_op;
+      send(last_op);
+    end
+    case_hold(blocker);
+    wait_issued(last_op);
+    while (u_lsu.outstanding() > 1 && waited < 400) begin
+      next_cycle();
+      waited++;
+    end
+    expect_true(waited < 400, "replay turn: groups behind the held load did not complete");
+    foreach (loads[entry])
+      expect_true(u_ref.o_entry[ref_id(loads[entry])] == entry,
+                  $sformatf("replay turn: load planned for entry %0d took entry %0d", entry,
+                            u_ref.o_entry[ref_id(loads[entry])]));
+
+    replay_round(line, '{5, 50, 51, 52}, "of entries 5, 50, 51 and 52 first after a core reset");
+    replay_round(line - 34'd8, '{51}, "of entry 51 alone");
+    wait_cycles(300);
+    replay_round(line, '{52, 5, 50, 51}, "of entries 5, 50, 51 and 52 after entry 51 and 300 idle cycles");
+
+    u_lsu.hold_tag = '0;
+    wait_idle();
+  endtask
+
+  task automatic test_round_robin_start();
+    fresh_core();
+    commit_turn('{0, 5}, 5, "first after a core reset");
+    commit_turn('{2, 5}, 2, "after domain 0");
+    wait_cycles(300);
+    commit_turn('{2, 6}, 6, "after domain 5 and 300 idle cycles");
+
+    fresh_core();
+    leave_turn('{0, 5}, '{2, 3}, '{5, 0, 5, 0, 5}, "first after a core reset");
+    release_priority('{6, 2}, "after domain 5 left last");
+    wait_cycles(300);
+    leave_turn('{2, 6}, '{2, 2}, '{6, 2, 6, 2}, "after domain 5 and 300 idle cycles");
+
+    fresh_core();
+    replay_turn();
+  endtask
+
   task automatic test_barriers();
     for (int d = 0; d < DOMAINS; d++)
       barrier_sequence(d, 4);
@@ -885,37 +1215,51 @@ module vmou_tb;
       dr2_drain_with_traffic(offset);
     parked_turns('{2, 4, 6});
     parked_turns('{0, 3, 7});
+    test_round_robin_start();
   endtask
 
   // ===========================================================================
   // DR-3: invalidations of an acquire, or of a load older than a fence, at
   // each cycle offset from the completion that drains the domain
   // ===========================================================================
+  // A store ahead of the load completes a cycle before the drain and shows
+  // cm_valid 6 cycles after it, so the load is protected from drain+4 on, and
+  // the acquire behind the load is marked at every offset.
   task automatic dr3_case(bit target_acquire, int offset);
-    op_t load, acquire, fence, younger, target;
+    op_t guard, load, acquire, fence, younger, target;
     int drain, id;
     quiet_lsu();
     u_lsu.hold_domain[1] = 1'b1;
+    guard   = new_op(KIND_STORE, 1, 1);
     load    = new_op(KIND_LOAD, 1, 1);
     acquire = new_op(KIND_ACQUIRE, 1, 1);
     fence   = new_op(KIND_FENCE, 1);
     younger = new_op(KIND_LOAD, 1, 2);
     target  = target_acquire ? acquire : load;
+    send(guard);
     send(load);
     send(acquire);
     send(fence);
     send(younger);
+    wait_issued(guard);
     wait_issued(load);
     wait_issued(acquire);
+    case_hold(guard);
+    case_hold(load);
+    case_hold(acquire);
+    u_lsu.hold_domain[1] = 1'b0;
     wait_cycles(4);
     expect_true(ls_hold[1] === 1'b1, "DR-3: ls_hold[1] low while the acquire waits on the load");
 
     next_cycle();
     drain = core_cycle + 6;
     snoop_at(drain + offset, offset & 1, line_low(target));
-    while (core_cycle < drain)
+    while (core_cycle < drain - 1)
       next_cycle();
-    u_lsu.hold_domain[1] = 1'b0;
+    case_complete(guard, 0);
+    next_cycle();
+    case_complete(load, 0);
+    case_complete(acquire, 0);
     wait_cycles(2);
     expect_true(u_ref.dom_last_comp[1] == drain, "DR-3: the draining completions did not land in the planned cycle");
     wait_idle();
@@ -923,9 +1267,12 @@ module vmou_tb;
     expect_true(u_ref.o_replays[id] == (u_ref.o_hits[id] > 0 ? 1 : 0),
                 $sformatf("DR-3: %s hit %0d times replayed %0d times", kind_name(target.kind), u_ref.o_hits[id],
                           u_ref.o_replays[id]));
-    if (offset <= 0)
-      expect_true(u_ref.o_hits[id] > 0, $sformatf("DR-3: invalidation at drain%0d did not hit the %s", offset,
-                                                  kind_name(target.kind)));
+    expect_true(commit_cycle(guard) == drain - 1 + COMMIT_LATENCY,
+                $sformatf("DR-3: the store ahead of the load committed in drain%s, expected drain+%0d",
+                          signed_text(commit_cycle(guard) - drain), COMMIT_LATENCY - 1));
+    expect_true((u_ref.o_hits[id] > 0) == (target_acquire || offset < 4),
+                $sformatf("DR-3: invalidation at drain%s %s the %s", signed_text(offset),
+                          u_ref.o_hits[id] > 0 ? "marked" : "did not mark", kind_name(target.kind)));
   endtask
 
   task automatic test_barrier_snoops();
@@ -952,18 +1299,20 @@ module vmou_tb;
 
   // DR-7: allocation and a matching invalidation in one cycle (offset 0), one
   // cycle before (no hit) and one after, on the low or high bound of the op or
-  // on a line just outside it (no hit)
+  // on a line just outside it (no hit). A store ahead in the domain keeps the
+  // op from being protected.
   localparam int BOUND_LOW   = 0;
   localparam int BOUND_HIGH  = 1;
   localparam int BOUND_BELOW = 2;
   localparam int BOUND_ABOVE = 3;
 
   task automatic dr7_case(int lane, logic [2:0] kind, int offset, int bound = BOUND_LOW);
-    op_t op;
+    op_t op, guard;
     int handshake, id, expected;
     logic [33:0] line;
     quiet_lsu();
     op = new_op(kind, test_rng.range(7), 2);
+    send_guard(op.domain, guard);
     case (bound)
       BOUND_HIGH:  line = line_high(op);
       BOUND_BELOW: line = line_low(op) - 34'd1;
@@ -983,6 +1332,8 @@ module vmou_tb;
       next_cycle();
       snoop_at(core_cycle, lane, line);
     end
+    wait_cycles(8);
+    case_complete(guard, 0);
     wait_committed(op);
     wait_idle();
     id = ref_id(op);
@@ -994,11 +1345,13 @@ module vmou_tb;
                           kind_name(kind), offset, lane, u_ref.o_replays[id], expected));
   endtask
 
-  // a second invalidation after ls_rpl_valid causes a second replay
+  // a second invalidation after ls_rpl_valid causes a second replay; a store
+  // ahead in the domain keeps the load from being protected
   task automatic mark_during_replay(int gap);
-    op_t load;
+    op_t guard, load;
     int id, waited;
     quiet_lsu();
+    send_guard(2, guard);
     u_lsu.hold_domain[2] = 1'b1;
     load = new_op(KIND_LOAD, 2, 2);
     send(load);
@@ -1020,16 +1373,19 @@ module vmou_tb;
     snoop_at(core_cycle, 1, line_high(load));
     wait_cycles(6);
     u_lsu.hold_domain[2] = 1'b0;
+    case_complete(guard, 0);
     wait_committed(load);
     expect_true(u_ref.o_replays[id] == 2, $sformatf("replay: a mark during the replay gave %0d replays, expected 2",
                                                      u_ref.o_replays[id]));
     wait_idle();
   endtask
 
-  // both lanes hit the same entry in one cycle: one replay
+  // both lanes hit the same entry in one cycle: one replay, with a store
+  // ahead in the domain
   task automatic double_hit(bit same_line);
-    op_t load;
+    op_t guard, load;
     quiet_lsu();
+    send_guard(4, guard);
     u_lsu.hold_domain[4] = 1'b1;
     load = make_op(KIND_LOAD, 4, 4, fresh_base() & ~40'h3f, 16'd64, 2'd3, test_rng);
     send(load);
@@ -1038,17 +1394,20 @@ module vmou_tb;
     snoop_at(core_cycle + 1, 1, same_line ? line_low(load) : line_high(load));
     wait_cycles(8);
     u_lsu.hold_domain[4] = 1'b0;
+    case_complete(guard, 0);
     wait_committed(load);
     expect_true(u_ref.o_hits[ref_id(load)] == 2 && u_ref.o_replays[ref_id(load)] == 1,
                 "replay: two hits in one cycle must give one replay");
     wait_idle();
   endtask
 
-  // completion and mark around the same cycle
+  // completion and mark around the same cycle, with a store ahead in the
+  // domain until after the invalidation
   task automatic completion_and_mark(int offset);
-    op_t load;
+    op_t guard, load;
     int drain;
     quiet_lsu();
+    send_guard(6, guard);
     u_lsu.hold_domain[6] = 1'b1;
     load = new_op(KIND_LOAD, 6, 1);
     send(load);
@@ -1058,50 +1417,63 @@ module vmou_tb;
     while (core_cycle < drain)
       next_cycle();
     u_lsu.hold_domain[6] = 1'b0;
+    next_cycle();
+    expect_true(u_ref.o_last_comp[ref_id(load)] == drain, "replay: the load did not complete in the planned cycle");
+    wait_cycles(4);
+    case_complete(guard, 0);
     wait_committed(load);
     expect_true(u_ref.o_replays[ref_id(load)] == 1,
                 $sformatf("replay: mark at completion offset %0d gave %0d replays", offset, u_ref.o_replays[ref_id(load)]));
     wait_idle();
   endtask
 
-  // invalidation against commit: the first sweep finds the commit latency
+  // Invalidation against commit. Loads O and L of one domain complete in
+  // cycle c, so O's commit is selected in c+3 and L's in x = c+4, and O's
+  // cm_valid comes in c+7. Until x, L still has O ahead of it, so a hit marks
+  // it and cancels its commit; from x+1 on L is protected.
   task automatic commit_race();
-    op_t load;
-    int drain, latency, hits, misses;
+    op_t head, load;
+    int drain, select, expected;
     quiet_lsu();
-    load = new_op(KIND_LOAD, 5, 1);
-    send(load);
-    wait_committed(load);
-    latency = u_ref.o_commit[ref_id(load)] - u_ref.o_last_comp[ref_id(load)];
-    wait_idle();
-    hits = 0;
-    misses = 0;
     for (int offset = -3; offset <= 3; offset++) begin
       u_lsu.hold_domain[5] = 1'b1;
+      head = new_op(KIND_LOAD, 5, 1);
       load = new_op(KIND_LOAD, 5, 1);
+      send(head);
       send(load);
+      wait_issued(head);
       wait_issued(load);
-      drain = core_cycle + 6;
-      snoop_at(drain + latency - 4 + offset, offset & 1, line_low(load));
+      drain  = core_cycle + 6;
+      select = drain + 4;
+      snoop_at(select + offset, offset & 1, line_low(load));
       while (core_cycle < drain)
         next_cycle();
       u_lsu.hold_domain[5] = 1'b0;
       wait_committed(load);
       wait_idle();
-      if (u_ref.o_hits[ref_id(load)] > 0) hits++;
-      else                                misses++;
+      expected = offset <= 0 ? 1 : 0;
+      expect_true(commit_cycle(head) == drain + COMMIT_LATENCY,
+                  $sformatf("commit race: the oldest load committed %0d cycles after the drain, expected %0d",
+                            commit_cycle(head) - drain, COMMIT_LATENCY));
+      expect_true(u_ref.o_replays[ref_id(load)] == expected
+                  && (expected == 1 ? commit_cycle(load) > select + 4 : commit_cycle(load) == select + 4),
+                  $sformatf("commit race: invalidation at x%s, the load committed in x%s with %0d replays, expected %s",
+                            signed_text(offset), signed_text(commit_cycle(load) - select), u_ref.o_replays[ref_id(load)],
+                            expected == 1 ? "a cancel and one replay" : "x+4 and none"));
     end
-    expect_true(hits > 0 && misses > 0,
-                $sformatf("commit race: the sweep gave %0d hits and %0d misses, it must straddle the final commit", hits, misses));
   endtask
 
   // a load marked before any of its groups could issue replays only after
   // both groups have been issued and completed; a single credit lets group 0
-  // go out and complete while group 1 still waits
+  // go out and complete while group 1 still waits. A store ahead in the
+  // domain, issued before the credits are held, keeps the load unprotected.
   task automatic replay_after_issue();
-    op_t wide, load;
+    op_t guard, wide, load;
     int id;
     quiet_lsu();
+    send_guard(2, guard);
+    wait_issued(guard);
+    wait_cycles(4);
     u_lsu.credit_hold = 2'b11;
     wide = new_op(KIND_LOAD, 1, 8);
     load = new_op(KIND_LOAD, 2, 2);
@@ -1120,6 +1492,7 @@ module vmou_tb;
     expect_true(u_ref.o_issued[id] == 8'h01 && u_ref.o_done[id] == 8'h01 && u_ref.o_replays[id] == 0,
                 "replay after issue: one credit must let exactly group 0 out, with no replay yet");
     u_lsu.credit_hold = 2'b00;
+    case_complete(guard, 0);
     wait_idle();
     expect_true(u_ref.o_replays[id] == 1, "replay after issue: the marked load must replay once");
   endtask
@@ -1151,28 +1524,28 @@ module vmou_tb;
     expect_true(u_ref.o_replays[ref_id(parked)] == 1, "parked mark: the marked load must replay once");
   endtask
 
-  // two loads of one domain complete together; the older one is hit around
-  // its commit, and the younger one must not commit ahead of it
+  // Three loads of one domain complete in cycles c and c+1; the middle one
+  // is hit around its commit in x = c+4, while the oldest one's cm_valid is
+  // still to come, and the youngest one must not commit ahead of it.
   task automatic commit_race_pair();
-    op_t older, younger;
-    int drain, latency, cancelled;
+    op_t head, older, younger;
+    int drain, select, cancelled;
     quiet_lsu();
-    older = new_op(KIND_LOAD, 6, 1);
-    send(older);
-    wait_committed(older);
-    latency = u_ref.o_commit[ref_id(older)] - u_ref.o_last_comp[ref_id(older)];
-    wait_idle();
     cancelled = 0;
     for (int offset = -2; offset <= 2; offset++) begin
       u_lsu.hold_domain[6] = 1'b1;
+      head    = new_op(KIND_LOAD, 6, 1);
       older   = new_op(KIND_LOAD, 6, 1);
       younger = new_op(KIND_LOAD, 6, 1);
+      send(head);
       send(older);
       send(younger);
+      wait_issued(head);
       wait_issued(older);
       wait_issued(younger);
-      drain = core_cycle + 6;
-      snoop_at(drain + latency - 4 + offset, offset & 1, line_low(older));
+      drain  = core_cycle + 6;
+      select = drain + 4;
+      snoop_at(select + offset, offset & 1, line_low(older));
       while (core_cycle < drain)
         next_cycle();
       u_lsu.hold_domain[6] = 1'b0;
@@ -1180,9 +1553,12 @@ module vmou_tb;
       wait_idle();
       if (u_ref.o_replays[ref_id(older)] > 0)
         cancelled++;
+      expect_true((u_ref.o_replays[ref_id(older)] > 0) == (offset <= 0),
+                  $sformatf("commit race: invalidation at x%s %s the commit of the middle load", signed_text(offset),
+                            u_ref.o_replays[ref_id(older)] > 0 ? "cancelled" : "did not cancel"));
     end
-    expect_true(cancelled > 0 && cancelled < 5,
-                $sformatf("commit race: %0d of 5 offsets cancelled the older commit, the sweep must straddle it", cancelled));
+    expect_true(cancelled == 3, $sformatf("commit race: %0d of 5 offsets cancelled the middle load's commit, expected 3",
+                                          cancelled));
   endtask
 
   // stores, releases, fences and reserved kinds are never marked
@@ -1210,11 +1586,13 @@ module vmou_tb;
       expect_true(u_ref.o_replays[ref_id(ops[i])] == 0, $sformatf("%s replayed", kind_name(ops[i].kind)));
   endtask
 
-  // range bounds: both ends hit, one line beyond either end misses
+  // range bounds: both ends hit, one line beyond either end misses, with a
+  // store ahead in the domain
   task automatic range_edges();
-    op_t inner, top, zero_stride;
+    op_t guard, inner, top, zero_stride;
     logic [33:0] low, high;
     quiet_lsu();
+    send_guard(7, guard);
     u_lsu.hold_domain[7] = 1'b1;
     inner       = make_op(KIND_LOAD, 7, 4, fresh_base() | 40'h28, 16'd320, 2'd3, test_rng);
     top         = make_op(KIND_ACQUIRE, 7, 8, 40'hff_ffff_0008, 16'hffff, 2'd2, test_rng);
@@ -1238,6 +1616,7 @@ module vmou_tb;
     snoop_at(core_cycle + 5, 0, line_high(zero_stride));
     wait_cycles(12);
     u_lsu.hold_domain[7] = 1'b0;
+    case_complete(guard, 0);
     wait_idle();
     expect_true(u_ref.o_replays[ref_id(inner)] == 1, "range: the load hit at both bounds must replay once");
     expect_true(u_ref.o_replays[ref_id(top)] == 1, "range: the acquire that wraps past the top of memory must replay once");
@@ -1245,14 +1624,16 @@ module vmou_tb;
   endtask
 
   // intake into the entry that a commit freed, with invalidations of the old
-  // and of the new op's lines in the handshake cycle or the next
+  // and of the new op's lines in the handshake cycle or the next; a store
+  // between the two loads keeps the new one unprotected
   task automatic reuse_race(int offset);
-    op_t first, second;
+    op_t first, guard, second;
     int waited = 0;
     quiet_lsu();
     first  = new_op(KIND_LOAD, 3, 1);
     second = new_op(KIND_LOAD, 3, 1);
     send(first);
+    send_guard(3, guard);
     while (!committed(first) && waited < 500) begin
       next_cycle();
       waited++;
@@ -1260,6 +1641,8 @@ module vmou_tb;
     send(second);
     snoop_at(core_cycle + offset, 0, line_low(first));
     snoop_at(core_cycle + offset, 1, line_low(second));
+    wait_cycles(8);
+    case_complete(guard, 0);
     wait_committed(second);
     wait_idle();
     expect_true(u_ref.o_entry[ref_id(second)] == u_ref.o_entry[ref_id(first)],
@@ -1268,12 +1651,15 @@ module vmou_tb;
                 "entry reuse: only the new op's bounds may be compared");
   endtask
 
-  // replay notices in order
+  // replay notices in order, and their cycles
   int replay_log [$];
+  int replay_cycles [$];
 
   always @(posedge core_sample)
-    if (core_rst_n === 1'b1 && ls_rpl_valid === 1'b1)
+    if (core_rst_n === 1'b1 && ls_rpl_valid === 1'b1) begin
       replay_log.push_back(int'(ls_rpl_entry));
+      replay_cycles.push_back(core_cycle);
+    end
 
   // one invalidation, then exactly the expected replays in that order
   task automatic replay_round(logic [33:0] line, int expected [$], string what);
@@ -1357,6 +1743,206 @@ module vmou_tb;
                 "replay order: entries 5, 10, 50, 51 and 52 must replay 2, 1, 2, 2 and 3 times");
   endtask
 
+  // ===========================================================================
+  // Protected loads: the oldest load or acquire of a domain
+  // ===========================================================================
+  // Load or acquire L is alone in domain 4, so it is protected from its
+  // handshake on: it is hit in the cycle of its handshake, and again while
+  // group 1 is outstanding, 2 cycles after group 0 completed.
+  task automatic protect_alone(logic [2:0] kind);
+    op_t op;
+    int c, id;
+    string what;
+    what = $sformatf("%s alone in its domain", kind_name(kind));
+    quiet_lsu();
+    u_lsu.hold_domain[4] = 1'b1;
+    op = make_op(kind, 4, 2, fresh_base() & ~40'h3f, 16'd64, 2'd3, test_rng);
+    wait_ready_cycle();
+    send(op);
+    snoop_at(core_cycle, 0, line_low(op));
+    wait_issued(op);
+    case_hold(op);
+    u_lsu.hold_domain[4] = 1'b0;
+    wait_cycles(4);
+    c = core_cycle + 1;
+    snoop_at(c + 2, 1, line_high(op));
+    wait_until_cycle(c);
+    case_complete(op, 0);
+    wait_until_cycle(c + 3);
+    case_complete(op, 1);
+    wait_idle();
+    id = ref_id(op);
+    expect_true(u_ref.o_protected[id] == 2 && u_ref.o_hits[id] == 0 && u_ref.o_replays[id] == 0
+                && commit_cycle(op) == c + 3 + COMMIT_LATENCY,
+                $sformatf("%s: %0d protected hits, %0d hits, %0d replays and cm_valid %0d cycles after the last completion, expected 2, 0, 0 and %0d",
+                          what, u_ref.o_protected[id], u_ref.o_hits[id], u_ref.o_replays[id], commit_cycle(op) - c - 3,
+                          COMMIT_LATENCY));
+  endtask
+
+  // Load O and load or acquire L of domain 2. O completes in cycle c, and its
+  // cm_valid comes in m = c + 7. L is protected from m - 2 on. L completes in
+  // cycle m - 3 + at and is hit in that cycle, so a hit of m - 3 marks it
+  // and one of m - 2 does not, while its own commit is still 7 cycles away.
+  // A second hit, if any, comes in m - 3 + second after a first one of m - 3
+  // that marks. L is protected then, marked or not, so it replays once.
+  task automatic protect_behind_commit(logic [2:0] kind, int at, int second);
+    op_t head, op;
+    int c, m, id, hits;
+    logic [31:0] hits0, replays0;
+    string what;
+    read_counters(hits0, replays0);
+    quiet_lsu();
+    u_lsu.hold_domain[2] = 1'b1;
+    head = new_op(KIND_LOAD, 2, 1);
+    op   = new_op(kind, 2, 1);
+    send(head);
+    send(op);
+    wait_issued(head);
+    wait_issued(op);
+    case_hold(head);
+    case_hold(op);
+    u_lsu.hold_domain[2] = 1'b0;
+    wait_cycles(4);
+    c = core_cycle + 1;
+    m = c + COMMIT_LATENCY;
+    what = second < 0 ? $sformatf("%s behind a commit, completed and hit in m%s", kind_name(kind), signed_text(at - 3))
+                      : $sformatf("%s behind a commit, hit in m-3 and m%s", kind_name(kind), signed_text(second - 3));
+    snoop_at(m - 3 + at, 0, line_low(op));
+    if (second >= 0)
+      snoop_at(m - 3 + second, 1, line_high(op));
+    wait_until_cycle(c);
+    case_complete(head, 0);
+    wait_until_cycle(m - 3 + at);
+    case_complete(op, 0);
+    wait_idle();
+    id = ref_id(op);
+    expect_true(u_ref.o_last_comp[ref_id(head)] == c && commit_cycle(head) == m,
+                $sformatf("%s: the oldest load completed in cycle %0d and committed in cycle %0d, planned %0d and %0d", what,
+                          u_ref.o_last_comp[ref_id(head)], commit_cycle(head), c, m));
+    hits = second < 0 ? (at == 0 ? 1 : 0) : 1;
+    expect_true(u_ref.o_hits[id] == hits && u_ref.o_replays[id] == (hits > 0 ? 1 : 0)
+                && (hits > 0 || commit_cycle(op) == m - 2 + COMMIT_LATENCY),
+                $sformatf("%s: %0d hits, %0d replays, cm_valid in m%s, expected %0d, %0d%s", what, u_ref.o_hits[id],
+                          u_ref.o_replays[id], signed_text(commit_cycle(op) - m), hits, hits > 0 ? 1 : 0,
+                          hits > 0 ? "" : $sformatf(" and m+%0d", COMMIT_LATENCY - 2)));
+    expect_counters(hits0, replays0, hits, hits > 0 ? 1 : 0, what);
+  endtask
+
+  // Load L, alone in domain 3, completes in cycle c and is hit in that cycle,
+  // so it is protected, and its hit in S3 does not keep the domain from
+  // draining. A fence that arrives in c + gap finds the domain drained and
+  // raises no hold.
+  task automatic protect_drain(int gap);
+    op_t load, fence, younger;
+    int c, id;
+    string what;
+    quiet_lsu();
+    u_lsu.hold_domain[3] = 1'b1;
+    load    = new_op(KIND_LOAD, 3, 2);
+    fence   = new_op(KIND_FENCE, 3);
+    younger = new_op(KIND_LOAD, 3, 1);
+    send(load);
+    wait_issued(load);
+    wait_cycles(4);
+    c = core_cycle + 2;
+    what = $sformatf("fence %0d cycles after a protected load", gap);
+    snoop_at(c, 0, line_low(load));
+    wait_until_cycle(c);
+    u_lsu.hold_domain[3] = 1'b0;
+    wait_until_cycle(c + gap);
+    send(fence);
+    send(younger);
+    for (int k = 0; k < 12; k++) begin
+      expect_true(ls_hold[3] === 1'b0, $sformatf("%s: ls_hold[3] high in cycle c%s", what, signed_text(core_cycle - c)));
+      next_cycle();
+    end
+    wait_idle();
+    id = ref_id(load);
+    expect_true(u_ref.o_last_comp[id] == c && u_ref.o_protected[id] == 1 && u_ref.o_replays[id] == 0,
+                $sformatf("%s: the load completed in cycle c%s, protected from %0d invalidations, with %0d replays, expected c, 1 and 0",
+                          what, signed_text(u_ref.o_last_comp[id] - c), u_ref.o_protected[id], u_ref.o_replays[id]));
+    expect_true(accept_cycle[int'(fence.optag)] == c + gap, {what, ": not taken in the planned cycle"});
+  endtask
+
+  // Load O and 2-group load L of domain 2. L is hit while O is in flight,
+  // which marks it, and its group 1 is held until a set cycle, after which L
+  // replays with ls_rpl_valid in cycle r, a set time after that group
+  // completes. A first run without a second invalidation measures that time.
+  // When O has committed first, L is protected, so a second invalidation of
+  // L from r-5 to r-2 leaves no mark, and L replays once. When O is held
+  // until L has replayed, a second invalidation in r-5 is written before the
+  // replay start in r-1 and is cleared by it, and one in r-4 to r-2 is
+  // written in or after that cycle and stands for one more replay.
+  task automatic replay_start_window(bit protect, int off, inout int delay);
+    op_t head, op;
+    int c, id, hits, replays, first;
+    string what;
+    what = $sformatf("replay start window, %s, %s", protect ? "oldest load" : "load behind a held load",
+                     off == 0 ? "one invalidation" : $sformatf("second invalidation in r%s", signed_text(off)));
+    quiet_lsu();
+    u_lsu.hold_domain[2] = 1'b1;
+    head = new_op(KIND_LOAD, 2, 1);
+    op   = make_op(KIND_LOAD, 2, 2, fresh_base() & ~40'h3f, 16'd64, 2'd3, test_rng);
+    send(head);
+    send(op);
+    wait_issued(head);
+    wait_issued(op);
+    case_hold(head);
+    case_hold(op);
+    u_lsu.hold_domain[2] = 1'b0;
+    case_complete(op, 0);
+    wait_cycles(4);
+    snoop_at(core_cycle + 1, 0, line_low(op));
+    wait_cycles(6);
+    if (protect)
+      case_complete(head, 0);
+    wait_cycles(16);
+    expect_true(committed(head) == protect && !committed(op),
+                {what, protect ? ": load O did not commit ahead of L in time" : ": load O committed although held"});
+    c = core_cycle + 1;
+    if (off != 0)
+      snoop_at(c + delay + off, 1, line_high(op));
+    replay_cycles.delete();
+    replay_log.delete();
+    wait_until_cycle(c);
+    case_complete(op, 1);
+    if (!protect) begin
+      wait_cycles(80);
+      expect_true(!committed(head) && !committed(op), {what, ": a load committed while load O was held"});
+      case_complete(head, 0);
+    end
+    wait_idle();
+    id = ref_id(op);
+    first = replay_cycles.size() > 0 ? replay_cycles[0] : NEVER;
+    if (off == 0)
+      delay = first - c;
+    hits    = off == 0 || protect ? 1 : 2;
+    replays = protect || off == 0 || off <= -5 ? 1 : 2;
+    expect_true(first == c + delay && u_ref.o_hits[id] == hits && u_ref.o_replays[id] == replays,
+                $sformatf("%s: ls_rpl_valid %0d cycles after the last completion, expected %0d, %0d hits and %0d replays, expected %0d and %0d",
+                          what, first - c, delay, u_ref.o_hits[id], u_ref.o_replays[id], hits, replays));
+  endtask
+
+  task automatic test_protected_loads();
+    int delay;
+    protect_alone(KIND_LOAD);
+    protect_alone(KIND_ACQUIRE);
+    for (int at = 0; at <= 1; at++) begin
+      protect_behind_commit(KIND_LOAD, at, -1);
+      protect_behind_commit(KIND_ACQUIRE, at, -1);
+    end
+    protect_behind_commit(KIND_LOAD, 0, 1);
+    protect_behind_commit(KIND_LOAD, 0, 2);
+    for (int protect = 0; protect <= 1; protect++) begin
+      delay = 0;
+      replay_start_window(protect, 0, delay);
+      for (int off = -5; off <= -2; off++)
+        replay_start_window(protect, off, delay);
+    end
+    for (int gap = 0; gap <= 2; gap++)
+      protect_drain(gap);
+  endtask
+
   task automatic test_replays();
     for (int lane = 0; lane < 2; lane++)
       for (int offset = -1; offset <= 1; offset++) begin
@@ -1381,6 +1967,7 @@ module vmou_tb;
     never_marked();
     range_edges();
     replay_order();
+    test_protected_loads();
   endtask
 
   // ===========================================================================
@@ -1563,7 +2150,8 @@ module vmou_tb;
     reg_expect(REG_COMMIT_COUNT, 32'h3, "wrap");
   endtask
 
-  // exact STATUS and DOMAIN_COUNT in a standing state of domain 5
+  // exact STATUS and DOMAIN_COUNT in a standing state of domain 5, then with
+  // the parked load marked
   task automatic register_status();
     op_t load, fence, younger;
     quiet_lsu();
@@ -1580,7 +2168,7 @@ module vmou_tb;
     for (int d = 0; d < DOMAINS; d++)
       reg_expect(REG_DOMAIN_COUNT + 8'(d), d == 5 ? 32'd3 : 32'd0, "standing fence");
     next_cycle();
-    snoop_at(core_cycle, 0, line_low(load));
+    snoop_at(core_cycle, 0, line_low(younger));
     wait_cycles(8);
     reg_expect(REG_STATUS, {7'd0, 1'b1, 8'h20, 8'h20, 1'b0, 7'd3}, "marked load waiting to replay");
     u_lsu.hold_domain[5] = 1'b0;
@@ -1944,6 +2532,111 @@ module vmou_tb;
   endtask
 
   // ===========================================================================
+  // Forward progress under aimed invalidations
+  // ===========================================================================
+  // Loads and acquires of 4 to 8 groups spread over up to 128 lines, in four
+  // domains, with stores, fences and releases between them. Each lane
+  // invalidates a line inside a load or acquire in flight in 3 to 5 of 10
+  // cycles, mostly one that is the oldest or second oldest op of its domain.
+  // The LSU completes after 1 to 14 cycles, and stores are reported visible
+  // 20 to 300 cycles after their commit. The reference model checks the
+  // replays of every op after it becomes protected, and the watchdog its
+  // commits.
+  localparam int STRESS_CYCLES = 10000;
+
+  bit stress_on    = 1'b0;
+  int stress_first = 0;
+
+  function automatic void progress_figure();
+    int most = 0, late = 0, again = 0, ops;
+    ops = u_ref.op_count - stress_first;
+    for (int n = stress_first; n < u_ref.op_count; n++) begin
+      int id = n % u_ref.OPS;
+      most = max_of(most, u_ref.o_replays[id]);
+      late = max_of(late, u_ref.o_late_replays[id]);
+      if (u_ref.o_late_replays[id] > 1)
+        again++;
+    end
+    $display("forward progress: %0d ops, at most %0d replays of one op and %0d after it became protected, %0d ops replayed more than once after that",
+             ops, most, late, again);
+    $display("FIGURE max_replays_per_op %0d", most);
+  endfunction
+
+  task automatic test_forward_progress(int length);
+    int stop_cycle;
+    quiet_lsu();
+    u_lsu.latency_max  = 14;
+    u_lsu.complete_pct = 90;
+    u_lsu.visible_min  = 20;
+    u_lsu.visible_max  = 300;
+    gen_mode       = GEN_STRESS;
+    snoop_rate     = 40;
+    snoop_aim      = 95;
+    snoop_aim_live = 1'b1;
+    stress_first   = u_ref.op_count;
+    stress_on      = 1'b1;
+    stop_cycle = core_cycle + length;
+    while (core_cycle < stop_cycle) begin
+      int pick;
+      wait_cycles(test_rng.range(50, 200));
+      pick = test_rng.range(99);
+      if (pick < 30)
+        u_lsu.latency_max = test_rng.range(1, 14);
+      else if (pick < 50)
+        u_lsu.credit_delay = test_rng.range(1, 4);
+      else if (pick < 70)
+        vi_gap = test_rng.range(0, 30);
+      else
+        snoop_rate = test_rng.range(30, 50);
+    end
+    gen_mode       = GEN_OFF;
+    snoop_rate     = 0;
+    snoop_aim_live = 1'b0;
+    vi_gap         = 0;
+    wait_idle(8000);
+    progress_figure();
+    stress_on = 1'b0;
+  endtask
+
+  // ===========================================================================
+  // Random seeds in one run
+  // ===========================================================================
+  // Seeds of +test=random that failed before on the domain count bound or on
+  // the watchdog, each from a reset as in a run of its own, then the forward
+  // progress group. +seeds=N,M,... gives another list.
+  int seed_list [$] = '{13, 35, 36, 41, 49, 50, 97, 111};
+
+  function automatic void read_seed_list();
+    string text;
+    int value;
+    if (!$value$plusargs("seeds=%s", text))
+      return;
+    seed_list.delete();
+    value = -1;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i < text.len() && text[i] >= "0" && text[i] <= "9") begin
+        value = (value < 0 ? 0 : value * 10) + int'(text[i] - "0");
+      end else if (value >= 0) begin
+        seed_list.push_back(value);
+        value = -1;
+      end
+    end
+  endfunction
+
+  task automatic test_random_seeds();
+    int run_seed;
+    run_seed = seed;
+    read_seed_list();
+    foreach (seed_list[i]) begin
+      restart_run(seed_list[i]);
+      test_random(16000);
+      finish_part($sformatf("random, seed %0d", seed_list[i]));
+    end
+    restart_run(run_seed);
+    test_forward_progress(STRESS_CYCLES);
+  endtask
+
+  // ===========================================================================
   // Cases from the ordering models
   // ===========================================================================
   // Cycle n of a case is counted from the cycle of its first handshake. Ops
@@ -1951,7 +2644,6 @@ module vmou_tb;
   // count a commit 6 cycles after the last completion; the design takes the
   // readiness one cycle old, so cm_valid comes 7 cycles after it, and the
   // cycles of commits and of the invalidations that race them move by one.
-  localparam int COMMIT_LATENCY = 7;
 
   int case_base = 0;
 
@@ -2027,12 +2719,13 @@ module vmou_tb;
                           hits1 - hits0, replays1 - replays0, hits, replays));
   endtask
 
-  // model_alloc_inv_same_cycle: runs a to f
-  task automatic alloc_inv_case(string run, logic [2:0] kind, int groups, int lane, int offset, int line_step,
-                                int hits);
+  // model_alloc_inv_same_cycle: runs a to f. The op is alone in its domain,
+  // so it is protected from its handshake on, and no run marks it. An
+  // invalidation in the cycle of the handshake of an op with a store ahead
+  // is a case of +test=replays.
+  task automatic alloc_inv_case(string run, logic [2:0] kind, int groups, int lane, int offset, int line_step);
     op_t op;
     logic [31:0] hits0, replays0;
-    int replays;
     read_counters(hits0, replays0);
     case_start();
     op = case_op(kind, kind == KIND_ACQUIRE ? 1 : 0, 'h100, groups, 1);
@@ -2044,23 +2737,24 @@ module vmou_tb;
     wait_committed(op);
     wait_idle();
     case_taken(op, 10);
-    replays = hits > 0 && offset >= 0 && kind_markable(kind) ? 1 : 0;
-    expect_true(u_ref.o_replays[ref_id(op)] == replays,
-                $sformatf("model_alloc_inv_same_cycle %s: %0d replays, expected %0d", run, u_ref.o_replays[ref_id(op)], replays));
-    expect_counters(hits0, replays0, hits, replays, {"model_alloc_inv_same_cycle ", run});
+    expect_true(u_ref.o_replays[ref_id(op)] == 0,
+                $sformatf("model_alloc_inv_same_cycle %s: %0d replays, expected none", run, u_ref.o_replays[ref_id(op)]));
+    expect_counters(hits0, replays0, 0, 0, {"model_alloc_inv_same_cycle ", run});
   endtask
 
   task automatic model_alloc_inv_same_cycle();
-    alloc_inv_case("a", KIND_LOAD, 1, 0, 0, 0, 1);
-    alloc_inv_case("b", KIND_LOAD, 1, 1, 0, 0, 1);
-    alloc_inv_case("c lane 0", KIND_ACQUIRE, 2, 0, 0, 1, 1);
-    alloc_inv_case("c lane 1", KIND_ACQUIRE, 2, 1, 0, 1, 1);
-    alloc_inv_case("d", KIND_LOAD, 1, 0, -1, 0, 0);
-    alloc_inv_case("e", KIND_LOAD, 1, 0, 1, 0, 1);
-    alloc_inv_case("f", KIND_STORE, 1, 0, 0, 0, 0);
+    alloc_inv_case("a", KIND_LOAD, 1, 0, 0, 0);
+    alloc_inv_case("b", KIND_LOAD, 1, 1, 0, 0);
+    alloc_inv_case("c lane 0", KIND_ACQUIRE, 2, 0, 0, 1);
+    alloc_inv_case("c lane 1", KIND_ACQUIRE, 2, 1, 0, 1);
+    alloc_inv_case("d", KIND_LOAD, 1, 0, -1, 0);
+    alloc_inv_case("e", KIND_LOAD, 1, 0, 1, 0);
+    alloc_inv_case("f", KIND_STORE, 1, 0, 0, 0);
   endtask
 
-  // model_barrier_drain_arrival: run a for J = 0 to 3
+  // model_barrier_drain_arrival: run a for J = 0 to 3. Of the two loads of
+  // domain 5 hit in cycle 26, the older one is the oldest op of its domain
+  // and protected.
   task automatic model_barrier_drain_arrival(int j);
     op_t load90, fence91, load92, fence93, loada0, loada1, store94, load95;
     logic [31:0] status;
@@ -2108,13 +2802,15 @@ module vmou_tb;
     expect_true(first_issue(load90) < first_issue(load92) && first_issue(load92) < first_issue(store94)
                 && first_issue(store94) <= first_issue(load95),
                 $sformatf("model_barrier_drain_arrival J=%0d: domain 4 did not issue in age order", j));
-    expect_true(u_ref.o_replays[ref_id(loada0)] == 1 && u_ref.o_replays[ref_id(loada1)] == 1,
-                "model_barrier_drain_arrival: each load of domain 5 must replay once");
+    expect_true(u_ref.o_replays[ref_id(loada0)] == 0 && u_ref.o_replays[ref_id(loada1)] == 1,
+                "model_barrier_drain_arrival: the oldest load of domain 5 must not replay, and the other one must replay once");
     u_reg.read(REG_STATUS, status);
     expect_true(status[23:16] == 8'h00, "model_barrier_drain_arrival: a parked op left in STATUS");
   endtask
 
-  // model_barrier_hold: run a, and run b for J = 0 to 4
+  // model_barrier_hold: run a, and run b for J = 0 to 4. In run b the load
+  // has nothing older in its domain and is protected, so the fence finds its
+  // domain drained.
   task automatic model_barrier_hold_a();
     op_t acquire, load;
     int first;
@@ -2155,11 +2851,13 @@ module vmou_tb;
     wait_idle();
     case_taken(fence71, 21 + j);
     case_taken(load72, 22 + j);
-    expect_true(u_ref.o_replays[ref_id(load70)] == 1 && u_ref.o_replays[ref_id(load72)] == 0,
-                $sformatf("model_barrier_hold b J=%0d: the marked load must replay once and the younger one never", j));
+    expect_true(u_ref.o_replays[ref_id(load70)] == 0 && u_ref.o_replays[ref_id(load72)] == 0,
+                $sformatf("model_barrier_hold b J=%0d: the load, with nothing older in its domain, and the younger one must not replay", j));
   endtask
 
-  // model_commit_drop_younger: second completion in cycle 21 to 24
+  // model_commit_drop_younger: second completion in cycle 21 to 24. The
+  // older load has nothing older in its domain and is protected, so the
+  // invalidation of cycle 20 does not cancel its commit.
   task automatic model_commit_drop_younger(int second);
     op_t older, younger;
     int committed_at [2];
@@ -2179,18 +2877,20 @@ module vmou_tb;
     case_taken(younger, 1);
     committed_at[0] = u_ref.o_commit[ref_id(older)] - case_base;
     committed_at[1] = u_ref.o_commit[ref_id(younger)] - case_base;
-    expect_true(committed_at[0] > 20 + COMMIT_LATENCY && committed_at[1] > committed_at[0],
-                $sformatf("model_commit_drop_younger %0d: commits in cycles %0d and %0d; the older one must be cancelled and commit first",
-                          second, committed_at[0], committed_at[1]));
-    expect_true(u_ref.o_replays[ref_id(older)] == 1 && u_ref.o_replays[ref_id(younger)] == 0,
-                "model_commit_drop_younger: the older load replays once and the younger one never");
+    expect_true(committed_at[0] == 20 + COMMIT_LATENCY && committed_at[1] > committed_at[0],
+                $sformatf("model_commit_drop_younger %0d: commits in cycles %0d and %0d; the older one, protected, must commit in cycle %0d and first",
+                          second, committed_at[0], committed_at[1], 20 + COMMIT_LATENCY));
+    expect_true(u_ref.o_replays[ref_id(older)] == 0 && u_ref.o_replays[ref_id(younger)] == 0,
+                "model_commit_drop_younger: neither load may replay");
   endtask
 
-  // model_commit_inv_offset: run k for K = -2 to 4
+  // model_commit_inv_offset: run k for K = -2 to 5. The load has nothing
+  // older in its domain, so it is protected, and no K marks it or cancels
+  // its commit.
   task automatic model_commit_inv_offset(int offset);
     op_t load;
     logic [31:0] hits0, replays0;
-    int id, cancelled;
+    int id;
     read_counters(hits0, replays0);
     case_start();
     load = case_op(KIND_LOAD, 0, 'h400, 1, 'h30);
@@ -2204,18 +2904,12 @@ module vmou_tb;
       snoop_at(case_base + 20 + offset, 0, 34'h400);
     wait_idle();
     id = ref_id(load);
-    cancelled = offset <= COMMIT_LATENCY - 4 ? 1 : 0;
-    if (cancelled == 1)
-      expect_true(u_ref.o_commit[id] - case_base > 20 + COMMIT_LATENCY && u_ref.o_replays[id] == 1,
-                  $sformatf("model_commit_inv_offset K=%0d: commit in cycle %0d with %0d replays", offset,
-                            u_ref.o_commit[id] - case_base, u_ref.o_replays[id]));
-    else
-      expect_true(u_ref.o_commit[id] - case_base == 20 + COMMIT_LATENCY && u_ref.o_entry[id] == 0
-                  && u_ref.o_replays[id] == 0,
-                  $sformatf("model_commit_inv_offset K=%0d: cm_valid in cycle %0d for entry %0d with %0d replays, expected cycle %0d, entry 0, none",
-                            offset, u_ref.o_commit[id] - case_base, u_ref.o_entry[id], u_ref.o_replays[id],
-                            20 + COMMIT_LATENCY));
-    expect_counters(hits0, replays0, cancelled, cancelled, $sformatf("model_commit_inv_offset K=%0d", offset));
+    expect_true(u_ref.o_commit[id] - case_base == 20 + COMMIT_LATENCY && u_ref.o_entry[id] == 0
+                && u_ref.o_replays[id] == 0,
+                $sformatf("model_commit_inv_offset K=%0d: cm_valid in cycle %0d for entry %0d with %0d replays, expected cycle %0d, entry 0, none",
+                          offset, u_ref.o_commit[id] - case_base, u_ref.o_entry[id], u_ref.o_replays[id],
+                          20 + COMMIT_LATENCY));
+    expect_counters(hits0, replays0, 0, 0, $sformatf("model_commit_inv_offset K=%0d", offset));
   endtask
 
   // model_entry_reuse: run a, and run b with the new op from Y-1 to Y+3
@@ -2285,11 +2979,13 @@ module vmou_tb;
     expect_true(status[23:8] == 16'h0000 && ls_hold === 8'h00, "model_release_parked_mark: parked or hold bits left");
   endtask
 
-  // model_replay_mark_again: run a
+  // model_replay_mark_again: run a. The load is alone in its domain and so
+  // protected: the invalidation of cycle 20 does not mark it, and the second
+  // one, planned after its replay, has no replay to follow.
   task automatic model_replay_mark_again();
     op_t load;
     logic [31:0] hits0, replays0;
-    int id, waited;
+    int id;
     read_counters(hits0, replays0);
     case_start();
     load = case_op(KIND_LOAD, 0, 'h700, 2, 'h50);
@@ -2303,16 +2999,11 @@ module vmou_tb;
     at(22);
     case_complete(load, 1);
     id = ref_id(load);
-    waited = 0;
-    while (u_ref.o_replays[id] == 0 && waited < 200) begin
-      next_cycle();
-      waited++;
-    end
-    next_cycle();
-    snoop_at(core_cycle, 0, 34'h701);
     wait_idle();
-    expect_true(u_ref.o_replays[id] == 2, $sformatf("model_replay_mark_again: %0d replays, expected 2", u_ref.o_replays[id]));
-    expect_counters(hits0, replays0, 2, 2, "model_replay_mark_again");
+    expect_true(u_ref.o_replays[id] == 0 && u_ref.o_protected[id] == 1,
+                $sformatf("model_replay_mark_again: %0d replays and %0d protected hits, expected none and 1",
+                          u_ref.o_replays[id], u_ref.o_protected[id]));
+    expect_counters(hits0, replays0, 0, 0, "model_replay_mark_again");
   endtask
 
   // model_store_visibility: run a, and its repeat with the store in domain 7
@@ -2466,6 +3157,254 @@ module vmou_tb;
                 $sformatf("%s: %0d staging credits after every report, expected %0d", what, u_ref.stage_view, STAGE_CREDITS));
   endtask
 
+  // model_oldest_unmarked: run a for K = -1 to 2. The load is alone in its
+  // domain, so it is protected from its handshake on, and no K marks it or
+  // cancels its commit, K = -1 included.
+  task automatic model_oldest_unmarked_a(int offset);
+    op_t load;
+    logic [31:0] hits0, replays0;
+    int id;
+    string what;
+    what = $sformatf("model_oldest_unmarked a K=%0d", offset);
+    read_counters(hits0, replays0);
+    case_start();
+    load = case_op(KIND_LOAD, 3, 'h2400, 1, 'he0);
+    case_send(0, load);
+    case_hold(load);
+    if (offset < 0)
+      snoop_at(case_base + 20 + offset, 0, 34'h2400);
+    at(20);
+    case_complete(load, 0);
+    if (offset >= 0)
+      snoop_at(case_base + 20 + offset, 0, 34'h2400);
+    wait_idle();
+    id = ref_id(load);
+    expect_true(u_ref.o_commit[id] - case_base == 20 + COMMIT_LATENCY && u_ref.o_entry[id] == 0
+                && u_ref.o_protected[id] == 1 && u_ref.o_replays[id] == 0,
+                $sformatf("%s: cm_valid in cycle %0d for entry %0d, %0d protected hits and %0d replays, expected cycle %0d, entry 0, 1 and 0",
+                          what, u_ref.o_commit[id] - case_base, u_ref.o_entry[id], u_ref.o_protected[id],
+                          u_ref.o_replays[id], 20 + COMMIT_LATENCY));
+    expect_counters(hits0, replays0, 0, 0, what);
+  endtask
+
+  // model_oldest_unmarked: run b. Alone in its domain, the load is protected
+  // and the invalidation of cycle 19 does not mark it, so the second one has
+  // no replay to follow. In the second run a store of the domain is taken
+  // in cycle 0 and the load in cycle 1, and both complete in cycle 20. The
+  // hit of cycle 19 then marks the load, which replays in cycle R, and the
+  // store's cm_valid in cycle 27 protects it before R+2, so the hit during
+  // the reissue leaves no mark and the load replays once.
+  task automatic model_oldest_unmarked_b(bit behind_store);
+    op_t store, load;
+    logic [31:0] hits0, replays0;
+    int id, r, waited, first;
+    string what;
+    what = behind_store ? "model_oldest_unmarked b behind a store" : "model_oldest_unmarked b";
+    read_counters(hits0, replays0);
+    case_start();
+    store = case_op(KIND_STORE, 3, 'h2600, 1, 'he1);
+    load  = case_op(KIND_LOAD, 3, 'h2700, 1, 'he2);
+    first = behind_store ? 1 : 0;
+    if (behind_store)
+      case_send(0, store);
+    case_send(first, load);
+    if (behind_store)
+      case_hold(store);
+    case_hold(load);
+    snoop_at(case_base + 19, 0, 34'h2700);
+    at(20);
+    if (behind_store)
+      case_complete(store, 0);
+    case_complete(load, 0);
+    u_lsu.latency_min = 8;
+    u_lsu.latency_max = 8;
+    id = ref_id(load);
+    if (behind_store) begin
+      replay_cycles.delete();
+      waited = 0;
+      while (replay_cycles.size() == 0 && waited < 100) begin
+        next_cycle();
+        waited++;
+      end
+      expect_true(replay_cycles.size() > 0, {what, ": the load marked in cycle 19 did not replay"});
+      r = replay_cycles.size() > 0 ? replay_cycles[0] : core_cycle;
+      snoop_at(r + 2, 0, 34'h2700);
+    end
+    wait_idle();
+    case_taken(load, first);
+    if (behind_store) begin
+      expect_true(commit_cycle(store) - case_base == 20 + COMMIT_LATENCY && u_ref.o_hits[id] == 1
+                  && u_ref.o_protected[id] == 1 && u_ref.o_replays[id] == 1 && commit_cycle(load) > r,
+                  $sformatf("%s: store cm_valid in cycle %0d, load with %0d hits, %0d protected hits and %0d replays, expected cycle %0d, 1, 1 and 1",
+                            what, commit_cycle(store) - case_base, u_ref.o_hits[id], u_ref.o_protected[id],
+                            u_ref.o_replays[id], 20 + COMMIT_LATENCY));
+      expect_counters(hits0, replays0, 1, 1, what);
+    end else begin
+      expect_true(commit_cycle(load) - case_base == 20 + COMMIT_LATENCY && u_ref.o_protected[id] == 1
+                  && u_ref.o_replays[id] == 0,
+                  $sformatf("%s: cm_valid in cycle %0d, %0d protected hits and %0d replays, expected cycle %0d, 1 and 0",
+                            what, commit_cycle(load) - case_base, u_ref.o_protected[id], u_ref.o_replays[id],
+                            20 + COMMIT_LATENCY));
+      expect_counters(hits0, replays0, 0, 0, what);
+    end
+  endtask
+
+  // model_oldest_unmarked: run c for J = -2 to 2. The second load is taken
+  // in Y-3+J, so that for J = 0 its I2 is the K4 cycle of the first load,
+  // whose cm_valid comes in Y = 27. It is protected from Y-2 on, and the hit
+  // of Y+21 leaves no mark.
+  task automatic model_oldest_unmarked_c(int j);
+    op_t first, second;
+    logic [31:0] hits0, replays0;
+    int y, id;
+    string what;
+    what = $sformatf("model_oldest_unmarked c J=%0d", j);
+    read_counters(hits0, replays0);
+    case_start();
+    y      = 20 + COMMIT_LATENCY;
+    first  = case_op(KIND_LOAD, 3, 'h2800, 1, 'he3);
+    second = case_op(KIND_LOAD, 3, 'h2900, 1, 'he4);
+    case_send(0, first);
+    case_hold(first);
+    at(20);
+    case_complete(first, 0);
+    case_send(y - 3 + j, second);
+    case_hold(second);
+    at(y + 20);
+    case_complete(second, 0);
+    snoop_at(case_base + y + 21, 0, 34'h2900);
+    wait_idle();
+    case_taken(second, y - 3 + j);
+    id = ref_id(second);
+    expect_true(commit_cycle(first) - case_base == y && u_ref.o_protected[id] == 1 && u_ref.o_hits[id] == 0
+                && u_ref.o_replays[id] == 0 && commit_cycle(second) - case_base == y + 20 + COMMIT_LATENCY,
+                $sformatf("%s: cm_valid in cycles %0d and %0d, second load with %0d protected hits and %0d replays, expected %0d, %0d, 1 and 0",
+                          what, commit_cycle(first) - case_base, commit_cycle(second) - case_base,
+                          u_ref.o_protected[id], u_ref.o_replays[id], y, y + 20 + COMMIT_LATENCY));
+    expect_counters(hits0, replays0, 0, 0, what);
+  endtask
+
+  // model_oldest_unmarked: run d for J = 0 and 1. The first load shows
+  // cm_valid in Y = 27, and the second completes in Y-4. A hit of Y-2 finds
+  // it protected, and one of Y-3 marks it and cancels its commit, which
+  // would show cm_valid in Y+3.
+  task automatic model_oldest_unmarked_d(int j);
+    op_t first, second;
+    logic [31:0] hits0, replays0;
+    int y, id;
+    string what;
+    what = $sformatf("model_oldest_unmarked d J=%0d", j);
+    read_counters(hits0, replays0);
+    case_start();
+    y      = 20 + COMMIT_LATENCY;
+    first  = case_op(KIND_LOAD, 3, 'h2a00, 1, 'he5);
+    second = case_op(KIND_LOAD, 3, 'h2b00, 1, 'he6);
+    case_send(0, first);
+    case_send(1, second);
+    case_hold(first);
+    case_hold(second);
+    at(20);
+    case_complete(first, 0);
+    at(y - 4);
+    case_complete(second, 0);
+    snoop_at(case_base + y - 3 + j, 0, 34'h2b00);
+    wait_idle();
+    id = ref_id(second);
+    expect_true(commit_cycle(first) - case_base == y,
+                $sformatf("%s: cm_valid of the first load in cycle %0d, expected %0d", what,
+                          commit_cycle(first) - case_base, y));
+    if (j >= 1) begin
+      expect_true(u_ref.o_protected[id] == 1 && u_ref.o_hits[id] == 0 && u_ref.o_replays[id] == 0
+                  && commit_cycle(second) - case_base == y + 3,
+                  $sformatf("%s: %0d protected hits, %0d replays, cm_valid in cycle %0d, expected 1, 0 and %0d", what,
+                            u_ref.o_protected[id], u_ref.o_replays[id], commit_cycle(second) - case_base, y + 3));
+      expect_counters(hits0, replays0, 0, 0, what);
+    end else begin
+      expect_true(u_ref.o_hits[id] == 1 && u_ref.o_replays[id] == 1 && commit_cycle(second) - case_base > y + 3,
+                  $sformatf("%s: %0d hits, %0d replays, cm_valid in cycle %0d, expected 1, 1 and after %0d", what,
+                            u_ref.o_hits[id], u_ref.o_replays[id], commit_cycle(second) - case_base, y + 3));
+      expect_counters(hits0, replays0, 1, 1, what);
+    end
+  endtask
+
+  // model_staging_claim: run a with a load, an acquire and a fence of domain
+  // 7. Eight 8-group stores of domain 5 hold every staging credit until
+  // T+100. The store of domain 6 taken in T and the load of domain 6 behind
+  // it wait for the credits, and the op of domain 7 taken in T+1 does not.
+  task automatic model_staging_claim(logic [2:0] kind);
+    op_t fill [8], store, other, load;
+    int t;
+    string what;
+    what = $sformatf("model_staging_claim a with a %s", kind_name(kind));
+    case_start();
+    u_lsu.visible_hold_domain[5] = 1'b1;
+    foreach (fill[i]) begin
+      fill[i] = case_op(KIND_STORE, 5, 'h2c00 + 8 * i, 8, 'he8 + i);
+      case_send(i, fill[i]);
+    end
+    foreach (fill[i])
+      wait_committed(fill[i]);
+    wait_cycles(4);
+    expect_true(u_lsu.staged() == STAGE_CREDITS && u_ref.stage_view == 0,
+                $sformatf("%s: %0d groups staged and %0d staging credits left, expected %0d and 0", what, u_lsu.staged(),
+                          u_ref.stage_view, STAGE_CREDITS));
+    t     = core_cycle - case_base;
+    store = case_op(KIND_STORE, 6, 'h2d00, 1, 'hf0);
+    other = case_op(kind, 7, 'h2e00, 1, 'hf1);
+    load  = case_op(KIND_LOAD, 6, 'h2f00, 1, 'hf2);
+    case_send(t, store);
+    case_send(t + 1, other);
+    case_send(t + 2, load);
+    at(t + 100);
+    expect_true(committed(other) && !issued_any(store) && !issued_any(load),
+                $sformatf("%s: by cycle T+100 the op of domain 7 %s committed, and the store %s and the load %s issued",
+                          what, committed(other) ? "has" : "has not", issued_any(store) ? "has" : "has not",
+                          issued_any(load) ? "has" : "has not"));
+    u_lsu.visible_hold_domain[5] = 1'b0;
+    wait_idle();
+    case_taken(store, t);
+    case_taken(other, t + 1);
+    case_taken(load, t + 2);
+    if (kind != KIND_FENCE)
+      expect_true(first_issue(other) - case_base == t + 8,
+                  $sformatf("%s: the %s of domain 7 issued in T%s, expected T+8", what, kind_name(kind),
+                            signed_text(first_issue(other) - case_base - t)));
+    expect_true(first_issue(store) < first_issue(load) && commit_cycle(store) < commit_cycle(load),
+                $sformatf("%s: in domain 6 the store issued in T%s and committed in T%s, the load in T%s and T%s", what,
+                          signed_text(first_issue(store) - case_base - t), signed_text(commit_cycle(store) - case_base - t),
+                          signed_text(first_issue(load) - case_base - t), signed_text(commit_cycle(load) - case_base - t)));
+  endtask
+
+  // model_fence_count_recheck: run a. The fence is selected in cycle 24,
+  // one cycle after the store, whose cm_valid comes in Y = 27, and K4
+  // cancels it in cycle 27. The store is reported visible in Y+20, so the
+  // fence shows cm_valid in Y+27, 7 cycles after the report.
+  task automatic model_fence_count_recheck();
+    op_t store, fence;
+    int y;
+    string what;
+    what = "model_fence_count_recheck a";
+    case_start();
+    u_lsu.visible_min = 20;
+    u_lsu.visible_max = 20;
+    store = case_op(KIND_STORE, 4, 'h3000, 1, 'h100);
+    fence = case_op(KIND_FENCE, 4, 0, 1, 'h101);
+    case_send(0, store);
+    case_send(1, fence);
+    case_hold(store);
+    at(20);
+    case_complete(store, 0);
+    wait_idle();
+    case_taken(fence, 1);
+    y = commit_cycle(store) - case_base;
+    expect_true(y == 20 + COMMIT_LATENCY && entry_of(store) == 0 && visible_cycle(store) - case_base == y + 20,
+                $sformatf("%s: store cm_valid in cycle %0d for entry %0d and reported visible in Y%s, expected cycle %0d, entry 0 and Y+20",
+                          what, y, entry_of(store), signed_text(visible_cycle(store) - case_base - y), 20 + COMMIT_LATENCY));
+    expect_true(commit_cycle(fence) - case_base == y + 27 && entry_of(fence) == 1,
+                $sformatf("%s: fence cm_valid in Y%s for entry %0d, expected Y+27 and entry 1", what,
+                          signed_text(commit_cycle(fence) - case_base - y), entry_of(fence)));
+  endtask
+
   task automatic test_model_cases();
     model_alloc_inv_same_cycle();
     for (int j = 0; j < 4; j++)
@@ -2487,6 +3426,18 @@ module vmou_tb;
     model_store_visibility_b(1'b0);
     model_store_visibility_b(1'b1);
     model_store_visibility_c();
+    for (int offset = -1; offset <= 2; offset++)
+      model_oldest_unmarked_a(offset);
+    model_oldest_unmarked_b(1'b0);
+    model_oldest_unmarked_b(1'b1);
+    for (int j = -2; j <= 2; j++)
+      model_oldest_unmarked_c(j);
+    for (int j = 0; j <= 1; j++)
+      model_oldest_unmarked_d(j);
+    model_staging_claim(KIND_LOAD);
+    model_staging_claim(KIND_ACQUIRE);
+    model_staging_claim(KIND_FENCE);
+    model_fence_count_recheck();
   endtask
 
   // ===========================================================================
@@ -2692,12 +3643,14 @@ module vmou_tb;
   // Staging credits: staged stores never stop the replay they wait behind
   // ===========================================================================
   // Load L of domain 0 waits for one slow group while ten younger stores of
-  // 8 groups use up the 64 staging credits. An invalidation marks L, and
-  // its replay must still issue on lane credits.
+  // 8 groups use up the 64 staging credits. An invalidation marks L, which a
+  // held load ahead of it keeps from being protected, and its replay must
+  // still issue on lane credits.
   task automatic staging_full_replay();
-    op_t load, stores [10];
+    op_t guard, load, stores [10];
     int issued, id, waited;
     quiet_lsu();
+    send_guard(0, guard, KIND_LOAD);
     u_lsu.hold_domain[0] = 1'b1;
     load = new_op(KIND_LOAD, 0, 2);
     send(load);
@@ -2728,6 +3681,7 @@ module vmou_tb;
       waited++;
     end
     expect_true(waited < 300, "staging credits: the marked load was not reissued while staged stores held every staging credit");
+    case_complete(guard, 0);
     wait_idle();
     expect_true(u_ref.o_replays[id] == 1, "staging credits: the marked load must replay once");
     foreach (stores[i])
@@ -2840,10 +3794,229 @@ module vmou_tb;
     stage_count_probe("after returns at a full count");
   endtask
 
+  // Staging claim (DR-20). Eight 8-group stores of domain 5 commit with their
+  // reports held, so that the LSU keeps all 64 staging credits. Store S of
+  // domain 5 with 8 groups and the younger 2-group store T must then wait,
+  // while loads of domains 1 and 2 and an acquire of domain 3, which stage
+  // nothing, must each issue 7 cycles after its handshake. A 1-group store
+  // of domain 6 follows them. After 150 cycles one report returns 8 credits.
+  // S reserves all its groups at once, so it issues no earlier than 3 cycles
+  // after the eighth return, T follows S, and the store of domain 6 must not
+  // pass S. A second report then lets T and the store of domain 6 go.
+  task automatic staging_claim();
+    op_t fill [8], first, second, store6, others [3];
+    int worst, stall, taken, returned, eighth, waited;
+    string what;
+    what = "staging claim";
+    quiet_lsu();
+    u_lsu.visible_hold_domain[5] = 1'b1;
+    foreach (fill[i]) begin
+      fill[i] = new_op(KIND_STORE, 5, 8);
+      send(fill[i]);
+    end
+    foreach (fill[i])
+      wait_committed(fill[i]);
+    wait_cycles(4);
+    expect_true(u_lsu.staged() == STAGE_CREDITS && u_ref.stage_view == 0,
+                $sformatf("%s: %0d groups staged and %0d staging credits left, expected %0d and 0", what, u_lsu.staged(),
+                          u_ref.stage_view, STAGE_CREDITS));
+    first  = new_op(KIND_STORE, 5, 8);
+    second = new_op(KIND_STORE, 5, 2);
+    send(first);
+    send(second);
+    wait_cycles(10);
+    others[0] = new_op(KIND_LOAD, 1, 2);
+    others[1] = new_op(KIND_LOAD, 2, 1);
+    others[2] = new_op(KIND_ACQUIRE, 3, 2);
+    foreach (others[i])
+      send(others[i]);
+    store6 = new_op(KIND_STORE, 6, 1);
+    send(store6);
+    wait_cycles(150);
+    expect_true(!issued_any(first) && !issued_any(second) && !issued_any(store6) && u_ref.stage_view == 0,
+                {what, ": a store issued with no staging credit returned"});
+
+    // one report, whose 8 credits return two a cycle
+    u_lsu.visible_let[5] = 1;
+    returned = 0;
+    eighth   = NEVER;
+    waited   = 0;
+    while (eighth == NEVER && waited < 100) begin
+      next_cycle();
+      waited++;
+      returned += $countones(ls_stage_credit);
+      if (returned >= 8)
+        eighth = core_cycle;
+    end
+    expect_true(eighth != NEVER, {what, ": the report of one store returned fewer than 8 staging credits"});
+    wait_issued(first, 200);
+    wait_cycles(20);
+    expect_true(!issued_any(second) && !issued_any(store6),
+                {what, ": store T or the store of domain 6 issued while store S held the 8 returned credits"});
+
+    u_lsu.visible_let[5] = 1;
+    wait_issued(second, 200);
+    wait_issued(store6, 200);
+    u_lsu.visible_hold_domain[5] = 1'b0;
+    wait_idle();
+
+    worst = 0;
+    foreach (others[i]) begin
+      stall = first_issue(others[i]) - accept_cycle[int'(others[i].optag)] - 7;
+      if (stall > worst)
+        worst = stall;
+    end
+    $display("FIGURE blocked_domain_stall_cycles %0d", worst);
+    foreach (others[i]) begin
+      taken = accept_cycle[int'(others[i].optag)];
+      expect_true(first_issue(others[i]) == taken + 7 && committed(others[i]),
+                  $sformatf("%s: %s of domain %0d taken in cycle %0d issued in cycle %0d, expected %0d", what,
+                            kind_name(others[i].kind), others[i].domain, taken, first_issue(others[i]), taken + 7));
+    end
+    expect_true(first_issue(first) >= eighth + 3,
+                $sformatf("%s: store S of 8 groups issued in cycle %0d, before 8 staging credits had returned (the eighth in cycle %0d)",
+                          what, first_issue(first), eighth));
+    expect_true(first_issue(first) < first_issue(second),
+                $sformatf("%s: the stores of domain 5 took staging credits out of age order (S in cycle %0d, T in cycle %0d)",
+                          what, first_issue(first), first_issue(second)));
+    expect_true(first_issue(first) < first_issue(store6),
+                $sformatf("%s: the store of domain 6 issued in cycle %0d, ahead of store S of domain 5, which held the claim, in cycle %0d",
+                          what, first_issue(store6), first_issue(first)));
+  endtask
+
   task automatic test_staging_credits();
     staging_full_replay();
     unstaged_ops_pass_staged_stores();
     staging_returns_dropped();
+  endtask
+
+  // Eight 8-group stores of domain 7 commit with their reports held, so
+  // that no staging credit is left
+  task automatic fill_staging(string what);
+    op_t fill [8];
+    u_lsu.visible_hold_domain[7] = 1'b1;
+    foreach (fill[i]) begin
+      fill[i] = new_op(KIND_STORE, 7, 8);
+      send(fill[i]);
+    end
+    foreach (fill[i])
+      wait_committed(fill[i]);
+    wait_cycles(4);
+    expect_true(u_lsu.staged() == STAGE_CREDITS && u_ref.stage_view == 0,
+                $sformatf("%s: %0d groups staged and %0d staging credits left, expected %0d and 0", what, u_lsu.staged(),
+                          u_ref.stage_view, STAGE_CREDITS));
+  endtask
+
+  // Claim turns. With no staging credit left, 8-group releases of two
+  // domains wait behind loads that complete in one cycle, so both are
+  // refused for credits alone in the same cycle. The claim goes to the first
+  // of them from the domain after the last holder, or from domain 1 after a
+  // core reset. Each report of domain 7 then returns 8 credits. The first
+  // one lets the claiming release go, since the other one would leave less
+  // than its need, and the other release then takes the claim and goes on
+  // the second report.
+  task automatic claim_turn(int domains [2], int first, string what);
+    op_t load [2], release_op [2];
+    int c, early, late, waited;
+    what = {"claim turn ", what};
+    quiet_lsu();
+    fill_staging(what);
+    foreach (domains[i]) begin
+      u_lsu.hold_domain[domains[i]] = 1'b1;
+      load[i]       = new_op(KIND_LOAD, domains[i], 1);
+      release_op[i] = new_op(KIND_RELEASE, domains[i], 8);
+      send(load[i]);
+      send(release_op[i]);
+    end
+    foreach (load[i])
+      wait_issued(load[i]);
+    wait_cycles(8);
+    c = core_cycle;
+    u_lsu.hold_domain = 8'h00;
+    wait_cycles(30);
+    expect_true(u_ref.o_last_comp[ref_id(load[0])] == c && u_ref.o_last_comp[ref_id(load[1])] == c
+                && !issued_any(release_op[0]) && !issued_any(release_op[1]),
+                $sformatf("%s: the loads did not complete in one cycle, or a release issued with no staging credit", what));
+
+    early = domains[0] == first ? 0 : 1;
+    late  = 1 - early;
+    u_lsu.visible_let[7] = 1;
+    waited = 0;
+    while (!issued_any(release_op[0]) && !issued_any(release_op[1]) && waited < 100) begin
+      next_cycle();
+      waited++;
+    end
+    wait_cycles(20);
+    expect_true(issued_any(release_op[early]) && !issued_any(release_op[late]),
+                $sformatf("%s: releases of domains %0d and %0d refused together, and 8 credits returned let %s go, expected domain %0d",
+                          what, domains[0], domains[1],
+                          issued_any(release_op[0]) ? $sformatf("domain %0d", domains[0])
+                          : issued_any(release_op[1]) ? $sformatf("domain %0d", domains[1]) : "none", first));
+    u_lsu.visible_let[7] = 1;
+    wait_issued(release_op[late], 100);
+    u_lsu.visible_hold_domain[7] = 1'b0;
+    wait_idle();
+  endtask
+
+  // Claim floor. Stores of one domain hold every staging credit, the oldest
+  // of one group, then seven of 8 groups and seven of one. The first report
+  // leaves one credit. An 8-group release of the claiming domain is refused
+  // and takes the claim, and a 1-group release of a lower domain is refused
+  // too, since it would leave less than 8. The next report returns 8
+  // credits, two a cycle, so the free count goes from 7 to 9 in one cycle.
+  // Both releases fit there, the lower one because it leaves the 8 of the
+  // claim, and it goes first.
+  task automatic claim_floor(int fill_domain, int claiming, int lower);
+    op_t fill [$], claimer, other;
+    string what;
+    what = $sformatf("claim floor, claim of domain %0d, release of domain %0d", claiming, lower);
+    quiet_lsu();
+    u_lsu.visible_hold_domain[fill_domain] = 1'b1;
+    fill.push_back(new_op(KIND_STORE, fill_domain, 1));
+    for (int i = 0; i < 7; i++)
+      fill.push_back(new_op(KIND_STORE, fill_domain, 8));
+    for (int i = 0; i < 7; i++)
+      fill.push_back(new_op(KIND_STORE, fill_domain, 1));
+    foreach (fill[i])
+      send(fill[i]);
+    foreach (fill[i])
+      wait_committed(fill[i]);
+    wait_cycles(4);
+    expect_true(u_lsu.staged() == STAGE_CREDITS && u_ref.stage_view == 0,
+                $sformatf("%s: %0d groups staged and %0d staging credits left, expected %0d and 0", what, u_lsu.staged(),
+                          u_ref.stage_view, STAGE_CREDITS));
+    u_lsu.visible_let[fill_domain] = 1;
+    wait_cycles(10);
+    claimer = new_op(KIND_RELEASE, claiming, 8);
+    send(claimer);
+    wait_cycles(10);
+    other = new_op(KIND_RELEASE, lower, 1);
+    send(other);
+    wait_cycles(20);
+    expect_true(u_ref.stage_view == 1 && !issued_any(claimer) && !issued_any(other),
+                $sformatf("%s: %0d staging credits left, expected 1, or a release issued while refused", what,
+                          u_ref.stage_view));
+    u_lsu.visible_let[fill_domain] = 1;
+    wait_issued(claimer, 100);
+    wait_issued(other, 100);
+    u_lsu.visible_hold_domain[fill_domain] = 1'b0;
+    wait_idle();
+    expect_true(first_issue(other) < first_issue(claimer),
+                $sformatf("%s: the lower release, which fits above the claim, issued in cycle %0d, after the claiming one in cycle %0d",
+                          what, first_issue(other), first_issue(claimer)));
+  endtask
+
+  task automatic test_staging_claim();
+    int pair [2];
+    staging_claim();
+    fresh_core();
+    pair = '{0, 5};
+    claim_turn(pair, 5, "after a core reset");
+    pair = '{0, 3};
+    claim_turn(pair, 3, "after domain 0 held the claim");
+    for (int lower = 0; lower <= 5; lower++)
+      claim_floor(7, 6, lower);
+    claim_floor(5, 7, 6);
   endtask
 
   // ===========================================================================
@@ -2890,11 +4063,14 @@ module vmou_tb;
   endtask
 
   // an 8-group load hit with only groups 0 and 1 issued, the credits of
-  // both lanes held by another op
+  // both lanes held by another op, and a store ahead of it in its domain
   task automatic partial_issue_marked();
-    op_t wide, load;
+    op_t guard, wide, load;
     int id;
     quiet_lsu();
+    send_guard(2, guard);
+    wait_issued(guard);
+    wait_cycles(4);
     u_lsu.credit_hold = 2'b11;
     wide = new_op(KIND_LOAD, 1, 8);
     load = new_op(KIND_LOAD, 2, 8);
@@ -2915,6 +4091,7 @@ module vmou_tb;
     expect_true(u_ref.o_replays[id] == 0 && u_ref.o_pass[id] == 0,
                 "parked marks: the load replayed with 6 of its 8 groups never issued");
     u_lsu.credit_hold = 2'b00;
+    case_complete(guard, 0);
     wait_idle();
     expect_true(u_ref.o_replays[id] == 1, "parked marks: the partly issued load must replay once");
   endtask
@@ -2928,21 +4105,33 @@ module vmou_tb;
   // Commit mark window: an invalidation around the selection of a commit
   // ===========================================================================
   // Load L's two groups complete in cycle c, so its commit is selected in
-  // x = c + 3 and cm_valid would come in x + 4. An invalidation by x cancels
-  // it, one in x + 1 does not. A younger load completes a cycle earlier, and
-  // a load of another domain arrives in x + 5 to take L's entry if L is gone.
+  // x = c + 3 and cm_valid would come in x + 4. Load O ahead of L in its
+  // domain completes in c - 1 and commits in x + 3, so L is not protected
+  // before x + 1. An invalidation by x cancels L's commit, one in x + 1 does
+  // not. A younger load completes in c - 1 too, and a load of another domain
+  // arrives in x + 5 to take L's entry if L is gone. A load of domain 7 holds
+  // the entry below O's until O is in, so that L takes it and the entry freed
+  // in x + 5 is L's.
   task automatic commit_window_case(int offset);
-    op_t load, younger, reuse;
+    op_t filler, head, load, younger, reuse;
     int complete, select;
     quiet_lsu();
     u_lsu.hold_domain[5] = 1'b1;
+    filler  = new_op(KIND_LOAD, 7, 1);
+    head    = new_op(KIND_LOAD, 5, 1);
     load    = new_op(KIND_LOAD, 5, 2);
     younger = new_op(KIND_LOAD, 5, 1);
     reuse   = new_op(KIND_LOAD, 6, 1);
+    send(filler);
+    send(head);
+    wait_committed(filler);
     send(load);
     send(younger);
+    wait_issued(head);
     wait_issued(load);
     wait_issued(younger);
+    expect_true(entry_of(load) < entry_of(head), "commit window: load L did not take the entry below that of load O");
+    case_hold(head);
     case_hold(load);
     case_hold(younger);
     u_lsu.hold_domain[5] = 1'b0;
@@ -2951,17 +4140,21 @@ module vmou_tb;
     select   = complete + 3;
     snoop_at(select + offset, offset & 1, line_high(load));
     wait_until_cycle(complete - 1);
+    case_complete(head, 0);
     case_complete(younger, 0);
     next_cycle();
     case_complete(load, 0);
     case_complete(load, 1);
     next_cycle();
-    expect_true(u_ref.o_last_comp[ref_id(load)] == complete && u_ref.pass_complete(ref_id(load)),
-                "commit window: the load did not complete in the planned cycle");
+    expect_true(u_ref.o_last_comp[ref_id(load)] == complete && u_ref.pass_complete(ref_id(load))
+                && u_ref.o_last_comp[ref_id(head)] == complete - 1,
+                "commit window: loads O and L did not complete in the planned cycles");
     wait_until_cycle(select + 5);
     send(reuse);
     wait_idle();
     expect_true(accept_cycle[int'(reuse.optag)] == select + 5, "commit window: the load of domain 6 was not taken in x + 5");
+    expect_true(commit_cycle(head) == select + 3, $sformatf("commit window: load O committed in x%s, expected x+3",
+                                                            signed_text(commit_cycle(head) - select)));
     if (offset <= 0) begin
       expect_true(u_ref.o_replays[ref_id(load)] == 1 && commit_cycle(load) > select + 4,
                   $sformatf("commit window: invalidation at x%s, the load committed in x%s with %0d replays, expected a cancel and one replay",
@@ -3131,12 +4324,15 @@ module vmou_tb;
   endtask
 
   // A 2-group load completes in cycle c with an invalidation of it in the
-  // same cycle. A fence arrives in c + gap, when the count is already zero
-  // or about to be, while the load is marked and has not started its replay.
+  // same cycle. A load ahead of it completes in c - 3 and commits in c + 4,
+  // so the load is not yet protected and is marked. A fence arrives in
+  // c + gap, when the count is already zero or about to be, while the load is
+  // marked and has not started its replay.
   task automatic fence_after_marked_load(int gap);
-    op_t load, fence, younger;
+    op_t guard, load, fence, younger;
     int complete, fall, id;
     quiet_lsu();
+    send_guard(3, guard, KIND_LOAD);
     u_lsu.hold_domain[3] = 1'b1;
     load    = new_op(KIND_LOAD, 3, 2);
     fence   = new_op(KIND_FENCE, 3);
@@ -3144,8 +4340,10 @@ module vmou_tb;
     send(load);
     wait_issued(load);
     wait_cycles(4);
-    complete = core_cycle + 2;
+    complete = core_cycle + 4;
     snoop_at(complete, 0, line_low(load));
+    wait_until_cycle(complete - 3);
+    case_complete(guard, 0);
     wait_until_cycle(complete);
     u_lsu.hold_domain[3] = 1'b0;
     wait_until_cycle(complete + gap);
@@ -3171,6 +4369,7 @@ module vmou_tb;
   task automatic test_ordering_cases();
     test_store_visibility();
     test_staging_credits();
+    test_staging_claim();
     test_parked_marks();
     test_commit_mark_window();
     test_fence_slot_reuse();
@@ -3200,8 +4399,6 @@ module vmou_tb;
 
   // watchdogs: the length of a run, and commits while ops are in flight
   task automatic run_core_points();
-    longint commits_seen = 0;
-    int     last_progress = 0;
     forever begin
       @(posedge core_clk);
       core_cycle++;
@@ -3210,6 +4407,8 @@ module vmou_tb;
         last_progress = core_cycle;
       end
       if (core_cycle > max_cycles || core_cycle - last_progress > 4000) begin
+        if (stress_on)
+          progress_figure();
         bench_error($sformatf("watchdog: %s after %0d cycles", core_cycle > max_cycles ? "the run did not end"
                               : "no commit for 4000 cycles with ops in flight", core_cycle));
         $display("BENCH FAIL");
@@ -3262,9 +4461,9 @@ module vmou_tb;
 
     if (!(test inside {
       "workload", "barriers", "barrier_snoops", "replays", "credits_full", "registers",
-      "core_reset_registers", "reset_traffic", "random", "model_cases", "ordering_cases",
-      "store_visibility", "staging_credits", "parked_marks", "commit_mark_window",
-      "fence_slot_reuse", "barrier_hold_rise"}))
+      "core_reset_registers", "reset_traffic", "random", "random_seeds", "model_cases", "ordering_cases",
+      "store_visibility", "staging_credits", "staging_claim", "parked_marks", "commit_mark_window",
+      "fence_slot_reuse", "barrier_hold_rise", "protected_loads", "round_robin_start", "forward_progress"}))
       bench_error($sformatf("unknown test %s", test));
     test_started = 1'b1;
     wait (test_finished);
@@ -3411,6 +4610,46 @@ module vmou_tb;
     wait (test_started);
     if (test == "barrier_hold_rise") begin
       test_barrier_hold_rise();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "random_seeds") begin
+      test_random_seeds();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "forward_progress") begin
+      test_forward_progress(STRESS_CYCLES);
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "protected_loads") begin
+      test_protected_loads();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "staging_claim") begin
+      test_staging_claim();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "round_robin_start") begin
+      test_round_robin_start();
       test_finished = 1'b1;
     end
   end

@@ -148,6 +148,10 @@ package vmou_tb_pkg;
       int seed;
       if (!$value$plusargs("seed=%d", seed))
         seed = 1;
+      start(seed, stream);
+    endfunction
+
+    function void start(int seed, int stream);
       state = {32'(seed), 32'(stream)};
     endfunction
 
