@@ -605,7 +605,9 @@ first plan.
 
 The store-visibility count and the staging credits of sections 4.4 and 4.5 (the runs record, run 18) added
 1,214 cells at synthesis, 85 of them flops. The block now has about 38,500 cells at synthesis and about 47,000
-routed, hold and repair buffers included, in the same outline.
+routed, hold and repair buffers included, in the same outline. The protection of the oldest load and
+the staging claim of sections 4.3 and 4.5 (run 20) added 2,262 more, 168 of them flops, so the block has
+40,723 cells at synthesis and 47,271 routed.
 
 The specification plans about 50,000 cells, and sign-off's size check allows 1.5 times that in the
 synthesized netlist. The block stays well inside it at about 38,500 cells.
@@ -617,26 +619,28 @@ synthesized netlist. The block stays well inside it at about 38,500 cells.
 -----------
 
 The core is sized at 47% utilization, because the snoop broadcast limits wiring, with a width to height ratio
-of 1.7. The outline is set from the first synthesis with its flops counted as scan flops (the runs record,
-run 02), as derived in the following table.
+of 1.7, and the specification limits the die to 18,700 to 19,400 um2. The outline was first set from the first
+synthesis (the runs record, run 02). The RTL frozen with the forward-progress and staging rules is 6% larger,
+and the outline was set again from its synthesis (run 20), as derived in the following table.
 
 ===================================================  =========================
 Item                                                 Value
 ===================================================  =========================
-Standard cells after synthesis                       5,836 um2
-Scan swap, 8,996 flops at 0.0729 um2 each            656 um2
-Standard cells with scan flops                       6,491 um2
-4 address-record macros, 8.36 um x 33.60 um          1,124 um2
-4 queue and metadata macros, 8.36 um x 28.00 um      936 um2
-Cells and macros                                     8,551 um2
-Core at 47% utilization                              18,194 um2
-Core at 1.7 to 1                                     175.9 um x 103.5 um
-Core in whole sites (0.054 um) and rows (0.27 um)    175.88 um x 103.41 um
-Die, with a margin of 1.08 um                        178.04 um x 105.57 um
+Cells and macros after the scan swap, at the         8,970 um2
+floorplan
+That in the first outline (175.88 um x 103.41 um)    49.32%
+Core at 47% utilization                              19,085 um2, die about
+                                                     19,700 um2, above the
+                                                     limit
+Largest core at 1.7 to 1 within the die limit, in    178.31 um x 105.03 um
+whole sites (0.054 um) and rows (0.27 um)            (3,302 sites, 389 rows)
+Die, with a margin of 1.08 um                        180.47 um x 107.19 um,
+                                                     19,344 um2
+Utilization at the floorplan                         47.90%
 ===================================================  =========================
 
-The floorplan check measures 47.02% utilization at a ratio of 1.701. After detailed placement the cells and
-macros fill 48.3% of the core (the runs record, run 03).
+The floorplan check measures 47.90% utilization at a ratio of 1.698, within its 1% of the target. 47% itself
+would need a die about 300 um2 above the specification's limit.
 
 Signals are routed on M1 to M7. M8 and M9 carry power only.
 
@@ -864,69 +868,76 @@ A figure that rests on the typical-only SRAM view is marked as an estimate.
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 | Item                               | Run                        | Target                     | Result                       |
 +====================================+============================+============================+==============================+
-| Message model (ownership, data,    | make model                 | no error                   | no error, all three sizes    |
-| order, deadlock)                   |                            |                            | (11.1)                       |
+| Message model (ownership, data,    | make model                 | no error                   | no error, all sizes (11.1)   |
+| order, deadlock, staging)          |                            |                            |                              |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Pipeline model                     | make model, make model-    | no error                   | no error, one and two lanes  |
-|                                    | lanes                      |                            | (11.1)                       |
+| Pipeline model, with the replay    | make model, make           | no error                   | no error with one lane; two  |
+| bound after protection             | model-lanes                |                            | lanes searched to 13.7       |
+|                                    |                            |                            | million states without an    |
+|                                    |                            |                            | error, not finished (11.1)   |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Rules as first planned             | make model                 | rejected with the expected | all twelve rejected (11.1)   |
-|                                    |                            | error                      |                              |
+| Rules as first planned or first    | make model                 | rejected with the expected | all nineteen rejected (11.1) |
+| written                            |                            | error                      |                              |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Directed tests                     | +test=barriers,            | pass                       | pass (run 18)                |
-|                                    | +test=barrier_snoops,      |                            |                              |
-|                                    | +test=replays,             |                            |                              |
-|                                    | +test=credits_full,        |                            |                              |
-|                                    | +test=registers,           |                            |                              |
-|                                    | +test=reset_traffic,       |                            |                              |
-|                                    | +test=model_cases, +test=c |                            |                              |
-|                                    | ore_reset_registers,       |                            |                              |
-|                                    | +test=ordering_cases       |                            |                              |
+| Directed tests                     | the twelve bench runs      | pass                       | pass (run 20)                |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Ops accepted per 1,000 cycles      | +test=workload             | at least 1000              | 1000 (run 18)                |
+| Random seeds 1 to 300              | make seeds                 | pass, no watchdog stop     | 300 of 300 pass (run 20)     |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Completions per 1,000 cycles       | +test=workload             | at least 2000              | 2000 (run 18)                |
+| Replays after protection, stress   | +test=random_seeds         | at most 1                  | at most 1;                   |
+| run                                |                            |                            | max_replays_per_op 16 in all |
+|                                    |                            |                            | (run 20)                     |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Invalidations per 1,000 cycles     | +test=workload             | at least 2000              | 2000 (run 18)                |
+| Stall of a domain with no store    | +test=ordering_cases       | none                       | blocked_domain_stall_cycles  |
+| behind another domain's store      |                            |                            | 0 (run 20)                   |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Largest snoop_ack_cycles           | every bench run            | at most 5 (design 4)       | 4 (run 18)                   |
+| Ops accepted per 1,000 cycles      | +test=workload             | at least 1000              | 1000 (run 20)                |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Largest hold_release_cycles        | every bench run            | at most 4 (design 3)       | 3 (run 18)                   |
+| Completions per 1,000 cycles       | +test=workload             | at least 2000              | 2000 (run 20)                |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Cells and cell area                | first synthesis, detailed  | about 38,500 cells at      | 37,046 cells, 5,836 um2 (run |
-|                                    | placement, routing         | synthesis, 47,000 routed   | 01). 38,461 cells at         |
-|                                    |                            |                            | synthesis, 47,148 cells and  |
-|                                    |                            |                            | 7,480 um2 routed (run 18)    |
+| Invalidations per 1,000 cycles     | +test=workload             | at least 2000              | 2000 (run 20)                |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Utilization at the floorplan       | project script             | 47%                        | 47.02% (run 02)              |
+| Largest snoop_ack_cycles           | every bench run            | at most 5 (design 4)       | 4 (run 20)                   |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Setup and hold, 870 MHz base       | sign-off                   | met                        | setup +58.8 ps at SS, hold   |
-|                                    |                            |                            | +8.6 ps at FF (run 18)       |
+| Largest hold_release_cycles        | every bench run            | at most 4 (design 3)       | 3 (run 20)                   |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Setup and hold, 909 MHz ECO        | sign-off                   | met                        | setup +41.7 ps at SS, hold   |
-|                                    |                            |                            | +8.6 ps at FF, no ECO round  |
-|                                    |                            |                            | needed (run 19)              |
+| Cells and cell area                | synthesis, routing         | about 50,000 cells planned | 40,723 cells at synthesis;   |
+|                                    |                            |                            | 47,271 cells and 7,576 um2   |
+|                                    |                            |                            | routed (run 20)              |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| SLVT share, base and ECO           | project script             | at most 25% for the base,  | 3.4%, the same after the ECO |
-|                                    |                            | 35% for both               | (runs 18, 19)                |
+| Utilization at the floorplan       | project script             | 47%                        | 47.90% in the largest        |
+|                                    |                            |                            | outline the die limit allows |
+|                                    |                            |                            | (run 20)                     |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Static IR drop per rail            | sign-off                   | at most 3% (estimate,      | VDD 1.29%, VSS 1.82%,        |
-|                                    |                            | macro power assumed)       | estimate (run 18)            |
+| Setup and hold, 870 MHz base       | sign-off                   | met                        | setup +42.1 ps at SS, hold   |
+|                                    |                            |                            | +12.7 ps (run 20)            |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Clock skew and insertion delay     | project script             | reported                   | core_clk 27.6 ps skew, 229.2 |
-|                                    |                            |                            | ps mean insertion at SS;     |
-|                                    |                            |                            | 17.9 ps and 138.4 ps at FF   |
-|                                    |                            |                            | (run 18)                     |
+| Setup and hold, 909 MHz ECO        | flow, sign-off             | met                        | +20.6 ps at SS after one     |
+|                                    |                            |                            | round in the flow (run 20);  |
+|                                    |                            |                            | the ECO database of the      |
+|                                    |                            |                            | previous base signed off at  |
+|                                    |                            |                            | +41.7 ps (run 19)            |
++------------------------------------+----------------------------+----------------------------+------------------------------+
+| SLVT share, base and ECO           | project script             | at most 25% for the base,  | 1.8% base, 1.9% after the    |
+|                                    |                            | 35% for both               | ECO round (run 20)           |
++------------------------------------+----------------------------+----------------------------+------------------------------+
+| Standard-cell leakage at SS        | leakage recovery stage     | reported                   | 466.0 uW before, 207.2 uW    |
+|                                    |                            |                            | after (run 20)               |
++------------------------------------+----------------------------+----------------------------+------------------------------+
+| Static IR drop per rail            | sign-off                   | at most 3% (estimate,      | VDD 1.62%, VSS 1.82%,        |
+|                                    |                            | macro power assumed)       | estimate (run 20)            |
++------------------------------------+----------------------------+----------------------------+------------------------------+
+| Clock skew and insertion delay     | sign-off, project script   | reported                   | core_clk 38.7 ps skew, 235.7 |
+|                                    |                            |                            | ps mean insertion at SS by   |
+|                                    |                            |                            | sign-off (run 20)            |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 | Scan shift through every chain     | scan shift simulation      | pass                       | pass, 9 chains, placed and   |
-|                                    |                            |                            | routed netlists (runs 07,    |
-|                                    |                            |                            | 18)                          |
+|                                    |                            |                            | routed netlists (run 20)     |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| No unknown control output after    | four-state simulation      | pass                       | pass (runs 06, 18)           |
+| No unknown control output after    | four-state simulation      | pass                       | pass (run 20)                |
 | reset                              |                            |                            |                              |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| ECO instances touched and move     | project script             | at most 5% per round, 10   | 0 cells, no round needed     |
-| distance                           |                            | um                         | (run 19)                     |
+| ECO instances touched and move     | project script             | at most 5% in all rounds,  | 642 cells (1.36%), 0.65 um,  |
+| distance                           |                            | 10 um                      | one round (run 20)           |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 
 12. Decisions

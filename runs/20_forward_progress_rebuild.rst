@@ -104,7 +104,7 @@ shared the machine, and passed::
              wire_length_um=4.0754e+05 power_mw=63.23 period_ns=1.149 setup_slack_ns=0.042058
              hold_slack_ns=0.012678 timed_endpoints=39268 exceptions=11 excepted_endpoints=1377
 
-The whole run with ``--record`` is given in section 5. The figures before and after are compared in the
+The whole run with ``--record`` is given below. The figures before and after are compared in the
 following table.
 
 =====================================  ==================  ==================
@@ -126,3 +126,59 @@ SLVT share                             3.4%                1.8%
 The project's own clock report counts a register skew of 118.6 ps at SS, with the earliest register at 137.3
 ps against a mean of 235.3 ps, while sign-off's skew is 38.7 ps. The early registers were not identified in
 this run; the macros' own early clock is counted apart.
+
+The placement coloured by unit and the global-route usage per gcell of this base are ``runs/units.png`` and
+``runs/congestion.png`` (``make pictures``). The range CAM fills the north band and wraps the east side, the
+entry table, trackers, replay and commit lie between it and the south pins, and address generation sits
+between and beside the record banks. The most used gcells are M6 over the record-bank pairs.
+
+5. Whole sign-off
+=================
+
+``signoff run signoff/vmou.toml --record`` was run whole on commit 4c8cb98, in 40 minutes while the CI run
+and an unfinished ECO sign-off shared the machine, and ended with SIGNOFF PASS. It recorded its figures in
+``runs/signoff.csv``. Its verdict lines are::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 89 s
+    PASS  placement    4 of 4 items passed, 102 s
+    PASS  structure    6 of 6 items passed, 119 s
+    PASS  design       14 of 14 items passed, 134 s
+    PASS  grid         7 of 7 items passed, 174 s
+    PASS  lvs          7 of 7 items passed, 642 s
+    PASS  equiv        6 of 6 items passed, 677 s
+    PASS  crossings    7 of 7 items passed, 726 s
+    PASS  electrical   13 of 13 items passed, 751 s
+    PASS  parasitics   3 of 3 items passed, 754 s
+    PASS  corners      11 of 11 items passed, 759 s
+    PASS  slack        42 of 42 items passed, 759 s
+    PASS  macros       11 of 11 items passed, 968 s
+    PASS  bench        16 of 16 items passed, 1117 s
+    PASS  coverage     3 of 3 items passed, 1226 s
+    PASS  drc          3 of 3 items passed, 1318 s
+    PASS  routing      6 of 6 items passed, 1468 s
+    PASS  rtl          7 of 7 items passed, 1494 s
+    PASS  mutants      2 of 2 items passed, 1570 s
+    PASS  exceptions   3 of 3 items passed, 1634 s
+    PASS  constrained  19 of 19 items passed, 1635 s
+    PASS  clocks       16 of 16 items passed, 1635 s
+    PASS  sdc          21 of 21 items passed, 1636 s
+    PASS  gatesim      24 of 24 items passed, 1695 s
+    PASS  power        4 of 4 items passed, 2088 s
+    PASS  ir           2 of 2 items passed, 2230 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       23 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS vmou: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Among its notes: DRC ran on 42 of the die's 209 windows, and 39,515 markers in 15 rules that stock blocks
+also break were not judged; 12 of 29,170 compare points of the RTL check rest on 20,000 random cycles rather
+than a proof; power and IR drop rest on the register files' typical view and are estimates.
+
+The sign-off of the ECO database of this base (``signoff/vmou_eco.toml``) was started beside it and stopped
+unfinished, with its first 11 groups passed, to leave the machine to this run. The 909 MHz database of this
+base is therefore not signed off.

@@ -1,25 +1,27 @@
 name,figure,value
 vmou,bench_alloc_per_kcycle,1000
+vmou,bench_blocked_domain_stall_cycles,0
 vmou,bench_completions_per_kcycle,2000
-vmou,bench_cycles,3312
+vmou,bench_cycles,3307
 vmou,bench_hold_release_cycles,3
+vmou,bench_max_replays_per_op,16
 vmou,bench_snoop_ack_cycles,4
 vmou,bench_snoops_per_kcycle,2000
 vmou,bench_window_end_ns,3072
 vmou,bench_window_start_ns,772
-vmou,cell_area_um2,7480.36
-vmou,core_area_um2,18187.5
-vmou,die_area_um2,18795.5
+vmou,cell_area_um2,7576.25
+vmou,core_area_um2,18727.7
+vmou,die_area_um2,19344.4
 vmou,excepted_endpoints,1377
 vmou,exceptions,11
-vmou,hold_slack_ns,0.008556
+vmou,hold_slack_ns,0.012678
 vmou,max_delays_ns,16.149
 vmou,period_ns,1.149
-vmou,power_mw,63.515
-vmou,setup_slack_ns,0.058816
-vmou,synth_cells,38461
-vmou,timed_endpoints,38596
-vmou,wire_length_um,377635
+vmou,power_mw,63.2297
+vmou,setup_slack_ns,0.042058
+vmou,synth_cells,40723
+vmou,timed_endpoints,39268
+vmou,wire_length_um,407537
 vmou_eco,bench_alloc_per_kcycle,1000
 vmou_eco,bench_completions_per_kcycle,2000
 vmou_eco,bench_cycles,3312

@@ -13,53 +13,61 @@ registers are in `doc/interface.rst`, and integration notes are in `doc/integrat
 
 ## Targets and results
 
-The figures below come from the runs named in the last column, which are recorded in `runs/`. Run 18 is
-the whole sign-off of the 870 MHz base on commit 06a71d5, and run 19 that of the 909 MHz ECO database. Timing
-is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates, and hold at the fast corner. Figures that rest
-on the SRAMs' typical-only views (paths through the macros, power and IR drop) are estimates.
+The figures below come from the runs named in the last column, which are recorded in `runs/`. Run 20 is
+the whole sign-off of the 870 MHz base on commit 4c8cb98 (RTL frozen at dcdcb2e), with the leakage
+recovered after routing, and run 19 is the last sign-off of a 909 MHz ECO database, made on the previous
+base. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates, and hold at the fast corner.
+Figures that rest on the SRAMs' typical-only views (paths through the macros, power and IR drop) are
+estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Setup at 870 MHz (1.149 ns) | slack >= 0 | +58.8 ps | 18 |
-| Hold, both corners | slack >= 0 | +8.6 ps at FF, +23.4 ps at SS | 18 |
-| Setup at 909 MHz (1.100 ns) after ECO | slack >= 0 | +41.7 ps, no ECO round needed | 19 |
-| Starting utilization | 47% | 47.02% at the floorplan | 02 |
-| SLVT share of cells | at most 35% (25% at the base) | 3.4% | 18 |
-| Static IR drop per rail | at most 3% | VDD 1.29%, VSS 1.82% (estimate) | 18 |
-| Snoop acknowledge latency | at most 5 cycles | 4 cycles | 18 |
-| Domain hold release latency | at most 4 cycles | 3 cycles | 18 |
-| Allocations per 1000 cycles | at least 1000 | 1000 | 18 |
-| Completions per 1000 cycles | at least 2000 | 2000 | 18 |
-| Snoop lookups per 1000 cycles | at least 2000 | 2000 | 18 |
-| Size | about 38,500 cells (corrected from about 50,000) | 38,461 synthesized, 47,148 routed | 18 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 20 of 20 | 18 (repeated on d453a84) |
-| Clock skew, core_clk | | 27.8 ps (sign-off), 27.6 ps at SS (own script) | 18 |
+| Setup at 870 MHz (1.149 ns) | slack >= 0 | +42.1 ps | 20 |
+| Hold, both corners | slack >= 0 | +12.7 ps | 20 |
+| Setup at 909 MHz (1.100 ns) after ECO | slack >= 0 | +20.6 ps in the flow after one round of 642 cells (1.36%); not signed off on this base | 20 |
+| Starting utilization | 47% | 47.90% at the floorplan (the die limit of 19,400 um2 allows no more room) | 20 |
+| Die area | 18,700 to 19,400 um2 | 19,344 um2 | 20 |
+| SLVT share of cells | at most 35% (25% at the base) | 1.8% | 20 |
+| Static IR drop per rail | at most 3% | VDD 1.62%, VSS 1.82% (estimate) | 20 |
+| Snoop acknowledge latency | at most 5 cycles | 4 cycles | 20 |
+| Domain hold release latency | at most 4 cycles | 3 cycles | 20 |
+| Allocations per 1000 cycles | at least 1000 | 1000 | 20 |
+| Completions per 1000 cycles | at least 2000 | 2000 | 20 |
+| Snoop lookups per 1000 cycles | at least 2000 | 2000 | 20 |
+| Size | about 50,000 cells | 40,723 synthesized, 47,271 routed | 20 |
+| Forward progress | the oldest load of a domain commits | at most 1 replay after protection; random seeds 1 to 300 pass | 20 |
+| Other domains past a store waiting for staging credits | | blocked_domain_stall_cycles 0 | 20 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 20 of 20 | 20 |
+| Standard-cell leakage at SS | | 466.0 uW before recovery, 207.2 uW after (flow) | 20 |
+| Workload power | | 63.23 mW, 48.16 mW of it in the register files (estimate) | 20 |
+| Hold buffers | | 1,596 (3,919 in run 18) | 20 |
+| Clock skew, core_clk | | 38.7 ps (sign-off) | 20 |
 
 ## Status
 
-Closed: the 870 MHz base gives SIGNOFF PASS on every check (run 18, commit 06a71d5, repeated on d453a84 with
-the record check passing). Its RTL adds a
-store-visibility count and staging credits at the LSU interface to the design of runs 01 to 17, after a
-second review of the plan showed that a release could become visible before an older store and that staged
-stores could deadlock a replay (VMOU Design Review, DR-11 to DR-16). The RTL is frozen at commit a1dfb47;
-later commits change the testbench, the layout settings and documents only. The specification, the ordering
-models (`make model`), the testbench with twelve runs, constraints for the func and shift modes, and a flow
-from RTL to GDS that takes about four minutes on 8 threads are in place, with the project's own checks of the
-floorplan, the four-state reset, the scan shift through all nine chains, clock skew and insertion delay, and
-the SLVT share.
+Closed: the 870 MHz base gives SIGNOFF PASS on every check (run 20, commit 4c8cb98). Its RTL, frozen at
+commit dcdcb2e, protects the oldest uncommitted load or acquire of each domain from new marks, so a load
+replays at most once after it becomes protected and commits however often invalidations arrive, and it
+reserves staging credits when a store is released to address generation, with a claim that keeps a floor
+of credits for the first store refused, so other domains pass a store that waits for them (VMOU Design
+Review, DR-20 and DR-23 to DR-27). Both ordering models check the two rules (`make model`), the testbench
+checks them with a stress run and a directed run, and random seeds 1 to 300 pass (`make seeds`). The flow
+recovers leakage after routing by swapping cells with 45 ps of setup slack to RVT, stitches the scan chains in
+the order of the clock leaves and clocks the register files early, which took the hold buffers from 3,919
+to 1,596. The specification, constraints for the func and shift modes, and a flow from RTL to GDS that
+takes about ten minutes on 8 threads are in place, with the project's own checks of the floorplan, the
+four-state reset, the scan shift through all nine chains, clock skew and insertion delay, and the SLVT share.
 
 Open, as `signoff/pending` lists:
 
-- The sign-off of the 909 MHz database ends SIGNOFF OPEN (run 19): every check passes except the frozen
-  check, which cannot judge it, because the base already meets 1100 ps, no ECO round was needed, and the ECO
-  database equals the base. So the 909 MHz database is not signed off by the command.
-- The block gives no forward-progress guarantee to a load that a stream of invalidations keeps hitting (20
-  of random seeds 1 to 150 stop on the watchdog), and the testbench's register-read window is too narrow for
-  one case (4 seeds); both were found on random seeds that are not in the bench's run list (see
-  `tb/README.rst`).
-- Address generation takes the ops of all domains in one order, so a store that waits for the shared staging
-  credits also holds back other domains' ops behind it until the stores that hold the credits commit and
-  become visible (VMOU Design Review, DR-20). Letting other domains pass such a store is not built.
+- The 909 MHz ECO on this base now needs one round (642 cells), so the frozen check has a real change to
+  judge, but the whole sign-off of that ECO database was not completed in this round. Run 19, on the
+  previous base, ended SIGNOFF OPEN on the frozen check alone, because no round was needed then. So the
+  909 MHz database is not signed off by the command.
+- The outline is the largest that the specification's die limit allows, 47.90% at the floorplan against the
+  47% target, because the RTL of run 20 is 6% larger than the netlist the limit was set from.
+- The project's own clock report counts a register skew of 118.6 ps at SS, against sign-off's 38.7 ps; the
+  early registers behind it were not identified.
 
 ## Building
 
@@ -71,7 +79,7 @@ runs), together with the ASAP7 platform of the installed flow scripts, KLayout a
 |---|---|
 | `make synth` | synthesized netlist |
 | `make place` | floorplan, power grid, scan, placement |
-| `make finish` | clock trees, routing, fill, final DEF, netlist, SPEF and GDS, layout picture |
+| `make finish` | clock trees, routing, leakage recovery, fill, final DEF, netlist, SPEF and GDS, layout picture |
 | `make eco` | the 909 MHz ECO database and GDS from the routed base |
 | `make views` | hand-off views of both databases: GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC |
 | `make equivalence` | placed netlist proved equal to the RTL |
@@ -81,6 +89,8 @@ runs), together with the ASAP7 platform of the installed flow scripts, KLayout a
 | `make measure` | clock skew, insertion delay and SLVT share of the routed design |
 | `make signoff` | everything above to GDS, then the whole sign-off run of the base |
 | `make model` | Murphi models of the ordering protocol (outside CI, needs the rumur package) |
+| `make seeds` | random seeds 1 to 300 of the testbench, outside sign-off |
+| `make pictures` | the placement coloured by unit and the global-route usage per gcell |
 | `make ci` | the test command |
 
 The test command is `make ci` (run by `.ci/run`). It runs `signoff run signoff/vmou.toml --only
