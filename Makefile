@@ -262,13 +262,22 @@ scan_check: $(PLACE_DIR)/placed.odb
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# Every result from the committed files to GDS, the project's own checks on the
-# routed design, then the whole sign-off run
-signoff: finish measure
+# Every result from the committed files to GDS for the base and the ECO
+# database, the project's own checks on the routed designs, the hand-off
+# views, then the whole sign-off of both databases. Both sign-off runs are made
+# before the status is given, so that one failure does not hide the other.
+# SIGNOFF_FLAGS=--release runs them against the release bars.
+SIGNOFF_FLAGS   ?=
+
+signoff: finish pictures measure eco views
 	$(MAKE) reset_check
 	$(MAKE) equivalence check_floorplan
 	$(MAKE) scan_check SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_CHAIN_REPORT=$(CLOCK_DIR)/scan_chains.txt
-	signoff run signoff/$(DESIGN).toml
+	$(MAKE) scan_check SCAN_NETLIST=$(ECO_DIR)/$(DESIGN).v SCAN_CHAIN_REPORT=$(CLOCK_DIR)/scan_chains.txt
+	status=0; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
 
 .PHONY: signoff
 
@@ -308,17 +317,26 @@ $(ECO_DIR)/layout.png: $(ECO_DIR)/$(DESIGN).odb flow/layout_picture.py
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-# GDS, abstract, netlist, parasitics and constraints of the base and the ECO
-# database, and a Liberty model of each at each corner
+# GDS, abstract, netlist, parasitics, a Liberty model at each corner and the
+# constraints of each mode, for the base and for the ECO database
 VIEWS_DIR       := $(OUT)/views
 ECO_VIEWS_DIR   := $(ECO_OUT)/views
 VIEWS_INPUTS    := flow/views.tcl constraints/views.sdc $(SDC_FILES) flow/kit.mk tools/tools.mk
 VIEWS_FILES     := $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib \
-                   $(DESIGN).v $(DESIGN).spef $(DESIGN).sdc
+                   $(DESIGN).v $(DESIGN).spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
 
-.PHONY: views
+# The views that are kept in the repository, under views/, where sign-off
+# compares them with those just built. GDS, netlist and SPEF are not kept.
+KEPT_VIEWS      := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
+
+.PHONY: views update-views
 
 views: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) $(addprefix $(ECO_VIEWS_DIR)/,$(VIEWS_FILES))
+
+update-views: views
+	mkdir -p views/$(DESIGN) views/$(DESIGN)_eco
+	cp $(addprefix $(VIEWS_DIR)/,$(KEPT_VIEWS)) views/$(DESIGN)/
+	cp $(addprefix $(ECO_VIEWS_DIR)/,$(KEPT_VIEWS)) views/$(DESIGN)_eco/
 
 # $(call views_rules,VIEWS_DIR,FINAL_DIR,PERIOD_PS)
 define views_rules
@@ -328,11 +346,17 @@ $(1)/$(DESIGN).gds: $(2)/$(DESIGN).gds
 $(1)/$(DESIGN).v $(1)/$(DESIGN).spef: $(1)/%: $(2)/$(DESIGN).odb
 	mkdir -p $$(@D) && cp $(2)/$$* $$@
 
-$(1)/$(DESIGN)_slow.lib $(1)/$(DESIGN).lef $(1)/$(DESIGN).sdc &: $(2)/$(DESIGN).odb $(VIEWS_INPUTS)
-	$$(call run_views,slow,$(2),$(1),$(3),$(KIT_LIBS_SS))
+$(1)/$(DESIGN)_slow.lib $(1)/$(DESIGN).lef &: $(2)/$(DESIGN).odb $(VIEWS_INPUTS)
+	$$(call run_views,slow,$(2),$(1),$(3),$(KIT_LIBS_SS),constraints/views.sdc,$(1)/$(DESIGN)_slow.lib $(1)/$(DESIGN).lef)
 
 $(1)/$(DESIGN)_fast.lib: $(2)/$(DESIGN).odb $(VIEWS_INPUTS)
-	$$(call run_views,fast,$(2),$(1),$(3),$(KIT_LIBS_FF))
+	$$(call run_views,fast,$(2),$(1),$(3),$(KIT_LIBS_FF),constraints/views.sdc,$$@)
+
+$(1)/$(DESIGN)_func.sdc: $(2)/$(DESIGN).odb $(VIEWS_INPUTS)
+	$$(call run_views,func,$(2),$(1),$(3),$(KIT_LIBS_SS),$(SDC_FUNC),$$@)
+
+$(1)/$(DESIGN)_shift.sdc: $(2)/$(DESIGN).odb $(VIEWS_INPUTS)
+	$$(call run_views,shift,$(2),$(1),$(3),$(KIT_LIBS_SS),$(SDC_SHIFT),$$@)
 endef
 
 $(eval $(call views_rules,$(VIEWS_DIR),$(FINAL_DIR),$(CORE_PERIOD_PS)))

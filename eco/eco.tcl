@@ -361,6 +361,9 @@ foreach base_length $base_clock_wires length [clock_wire_lengths] {
 }
 puts $rounds_file "clock nets whose wire length differs from the base: $clock_wires_changed"
 close $rounds_file
+if {$clock_wires_changed > 0} {
+    error "eco: $clock_wires_changed clock nets were routed again, which the ECO does not allow"
+}
 
 # The marks served the repair only
 foreach net $clock_nets {

@@ -12,6 +12,24 @@ def   = "build/vmou/final/vmou.def"
 gds   = "build/vmou/final/vmou.gds"
 
 # -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# The abstract, the timing models and the constraints of each mode, as kept in
+# the repository, against those that make views has just written
+[[rebuilt]]
+committed = "views/vmou/vmou.lef"
+built     = "build/vmou/views/vmou.lef"
+
+[[rebuilt]]
+committed = "views/vmou/vmou_*.lib"
+built     = "build/vmou/views/vmou_*.lib"
+
+[[rebuilt]]
+committed = "views/vmou/vmou_*.sdc"
+built     = "build/vmou/views/vmou_*.sdc"
+
+# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 

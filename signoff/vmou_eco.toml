@@ -32,6 +32,24 @@ layers = ["V7", "M8", "V8", "M9"]
 reason = "after netlist freeze the logic function, macros, pins, power grid and clock tree stay as in the 870 MHz database; the timing ECO only resizes, swaps flavour, buffers or moves cells"
 
 # -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# The abstract, the timing models and the constraints of each mode, as kept in
+# the repository, against those that make views has just written
+[[rebuilt]]
+committed = "views/vmou_eco/vmou.lef"
+built     = "$build/vmou_eco/views/vmou.lef"
+
+[[rebuilt]]
+committed = "views/vmou_eco/vmou_*.lib"
+built     = "$build/vmou_eco/views/vmou_*.lib"
+
+[[rebuilt]]
+committed = "views/vmou_eco/vmou_*.sdc"
+built     = "$build/vmou_eco/views/vmou_*.sdc"
+
+# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 
