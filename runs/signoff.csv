@@ -23,23 +23,25 @@ vmou,synth_cells,40723
 vmou,timed_endpoints,39268
 vmou,wire_length_um,407537
 vmou_eco,bench_alloc_per_kcycle,1000
+vmou_eco,bench_blocked_domain_stall_cycles,0
 vmou_eco,bench_completions_per_kcycle,2000
-vmou_eco,bench_cycles,3312
+vmou_eco,bench_cycles,3307
 vmou_eco,bench_hold_release_cycles,3
+vmou_eco,bench_max_replays_per_op,16
 vmou_eco,bench_snoop_ack_cycles,4
 vmou_eco,bench_snoops_per_kcycle,2000
 vmou_eco,bench_window_end_ns,3072
 vmou_eco,bench_window_start_ns,772
-vmou_eco,cell_area_um2,7480.36
-vmou_eco,core_area_um2,18187.5
-vmou_eco,die_area_um2,18795.5
+vmou_eco,cell_area_um2,7576.38
+vmou_eco,core_area_um2,18727.7
+vmou_eco,die_area_um2,19344.4
 vmou_eco,excepted_endpoints,1377
 vmou_eco,exceptions,11
-vmou_eco,hold_slack_ns,0.008556
+vmou_eco,hold_slack_ns,0.012678
 vmou_eco,max_delays_ns,16.1
 vmou_eco,period_ns,1.1
-vmou_eco,power_mw,65.8641
-vmou_eco,setup_slack_ns,0.041666
-vmou_eco,synth_cells,38461
-vmou_eco,timed_endpoints,38596
-vmou_eco,wire_length_um,377635
+vmou_eco,power_mw,65.6127
+vmou_eco,setup_slack_ns,0.023563
+vmou_eco,synth_cells,40723
+vmou_eco,timed_endpoints,39268
+vmou_eco,wire_length_um,407608
