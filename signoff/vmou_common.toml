@@ -38,110 +38,110 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 from_ns  = "window_start_ns"
 to_ns    = "window_end_ns"
 sources.VDD = [
-    ["M9",   2.580,  21.785],
-    ["M9",   2.580,  27.785],
-    ["M9",   2.580,  33.785],
-    ["M9",   2.580,  71.785],
-    ["M9",   2.580,  77.785],
-    ["M9",   2.580,  83.785],
-    ["M9",   8.580,  21.785],
-    ["M9",   8.580,  27.785],
-    ["M9",   8.580,  33.785],
-    ["M9",   8.580,  71.785],
-    ["M9",   8.580,  77.785],
-    ["M9",   8.580,  83.785],
-    ["M9",  14.580,  21.785],
-    ["M9",  14.580,  27.785],
-    ["M9",  14.580,  33.785],
-    ["M9",  14.580,  71.785],
-    ["M9",  14.580,  77.785],
-    ["M9",  14.580,  83.785],
-    ["M9",  56.580,  21.785],
-    ["M9",  56.580,  27.785],
-    ["M9",  56.580,  33.785],
-    ["M9",  56.580,  71.785],
-    ["M9",  56.580,  77.785],
-    ["M9",  56.580,  83.785],
-    ["M9",  62.580,  21.785],
-    ["M9",  62.580,  27.785],
-    ["M9",  62.580,  33.785],
-    ["M9",  62.580,  71.785],
-    ["M9",  62.580,  77.785],
-    ["M9",  62.580,  83.785],
-    ["M9", 104.580,  21.785],
-    ["M9", 104.580,  27.785],
-    ["M9", 104.580,  33.785],
-    ["M9", 104.580,  71.785],
-    ["M9", 104.580,  77.785],
-    ["M9", 104.580,  83.785],
-    ["M9", 110.580,  21.785],
-    ["M9", 110.580,  27.785],
-    ["M9", 110.580,  33.785],
-    ["M9", 110.580,  71.785],
-    ["M9", 110.580,  77.785],
-    ["M9", 110.580,  83.785],
-    ["M9", 152.580,  21.785],
-    ["M9", 152.580,  27.785],
-    ["M9", 152.580,  33.785],
-    ["M9", 152.580,  71.785],
-    ["M9", 152.580,  77.785],
-    ["M9", 152.580,  83.785],
-    ["M9", 158.580,  21.785],
-    ["M9", 158.580,  27.785],
-    ["M9", 158.580,  33.785],
-    ["M9", 158.580,  71.785],
-    ["M9", 158.580,  77.785],
-    ["M9", 158.580,  83.785],
-    ["M9", 164.580,  21.785],
-    ["M9", 164.580,  27.785],
-    ["M9", 164.580,  33.785],
-    ["M9", 164.580,  71.785],
-    ["M9", 164.580,  77.785],
-    ["M9", 164.580,  83.785],
+    ["M9",   2.580,  22.595],
+    ["M9",   2.580,  28.595],
+    ["M9",   2.580,  34.595],
+    ["M9",   2.580,  72.595],
+    ["M9",   2.580,  78.595],
+    ["M9",   2.580,  84.595],
+    ["M9",   8.580,  22.595],
+    ["M9",   8.580,  28.595],
+    ["M9",   8.580,  34.595],
+    ["M9",   8.580,  72.595],
+    ["M9",   8.580,  78.595],
+    ["M9",   8.580,  84.595],
+    ["M9",  14.580,  22.595],
+    ["M9",  14.580,  28.595],
+    ["M9",  14.580,  34.595],
+    ["M9",  14.580,  72.595],
+    ["M9",  14.580,  78.595],
+    ["M9",  14.580,  84.595],
+    ["M9",  56.580,  22.595],
+    ["M9",  56.580,  28.595],
+    ["M9",  56.580,  34.595],
+    ["M9",  56.580,  72.595],
+    ["M9",  56.580,  78.595],
+    ["M9",  56.580,  84.595],
+    ["M9",  62.580,  22.595],
+    ["M9",  62.580,  28.595],
+    ["M9",  62.580,  34.595],
+    ["M9",  62.580,  72.595],
+    ["M9",  62.580,  78.595],
+    ["M9",  62.580,  84.595],
+    ["M9", 104.580,  22.595],
+    ["M9", 104.580,  28.595],
+    ["M9", 104.580,  34.595],
+    ["M9", 104.580,  72.595],
+    ["M9", 104.580,  78.595],
+    ["M9", 104.580,  84.595],
+    ["M9", 110.580,  22.595],
+    ["M9", 110.580,  28.595],
+    ["M9", 110.580,  34.595],
+    ["M9", 110.580,  72.595],
+    ["M9", 110.580,  78.595],
+    ["M9", 110.580,  84.595],
+    ["M9", 152.580,  22.595],
+    ["M9", 152.580,  28.595],
+    ["M9", 152.580,  34.595],
+    ["M9", 152.580,  72.595],
+    ["M9", 152.580,  78.595],
+    ["M9", 152.580,  84.595],
+    ["M9", 158.580,  22.595],
+    ["M9", 158.580,  28.595],
+    ["M9", 158.580,  34.595],
+    ["M9", 158.580,  72.595],
+    ["M9", 158.580,  78.595],
+    ["M9", 158.580,  84.595],
+    ["M9", 164.580,  22.595],
+    ["M9", 164.580,  28.595],
+    ["M9", 164.580,  34.595],
+    ["M9", 164.580,  72.595],
+    ["M9", 164.580,  78.595],
+    ["M9", 164.580,  84.595],
 ]
 sources.VSS = [
-    ["M9",  29.580,  21.785],
-    ["M9",  29.580,  27.785],
-    ["M9",  29.580,  33.785],
-    ["M9",  29.580,  71.785],
-    ["M9",  29.580,  77.785],
-    ["M9",  29.580,  83.785],
-    ["M9",  35.580,  21.785],
-    ["M9",  35.580,  27.785],
-    ["M9",  35.580,  33.785],
-    ["M9",  35.580,  71.785],
-    ["M9",  35.580,  77.785],
-    ["M9",  35.580,  83.785],
-    ["M9",  77.580,  21.785],
-    ["M9",  77.580,  27.785],
-    ["M9",  77.580,  33.785],
-    ["M9",  77.580,  71.785],
-    ["M9",  77.580,  77.785],
-    ["M9",  77.580,  83.785],
-    ["M9",  83.580,  21.785],
-    ["M9",  83.580,  27.785],
-    ["M9",  83.580,  33.785],
-    ["M9",  83.580,  71.785],
-    ["M9",  83.580,  77.785],
-    ["M9",  83.580,  83.785],
-    ["M9",  89.580,  21.785],
-    ["M9",  89.580,  27.785],
-    ["M9",  89.580,  33.785],
-    ["M9",  89.580,  71.785],
-    ["M9",  89.580,  77.785],
-    ["M9",  89.580,  83.785],
-    ["M9", 131.580,  21.785],
-    ["M9", 131.580,  27.785],
-    ["M9", 131.580,  33.785],
-    ["M9", 131.580,  71.785],
-    ["M9", 131.580,  77.785],
-    ["M9", 131.580,  83.785],
-    ["M9", 137.580,  21.785],
-    ["M9", 137.580,  27.785],
-    ["M9", 137.580,  33.785],
-    ["M9", 137.580,  71.785],
-    ["M9", 137.580,  77.785],
-    ["M9", 137.580,  83.785],
+    ["M9",  29.580,  22.595],
+    ["M9",  29.580,  28.595],
+    ["M9",  29.580,  34.595],
+    ["M9",  29.580,  72.595],
+    ["M9",  29.580,  78.595],
+    ["M9",  29.580,  84.595],
+    ["M9",  35.580,  22.595],
+    ["M9",  35.580,  28.595],
+    ["M9",  35.580,  34.595],
+    ["M9",  35.580,  72.595],
+    ["M9",  35.580,  78.595],
+    ["M9",  35.580,  84.595],
+    ["M9",  77.580,  22.595],
+    ["M9",  77.580,  28.595],
+    ["M9",  77.580,  34.595],
+    ["M9",  77.580,  72.595],
+    ["M9",  77.580,  78.595],
+    ["M9",  77.580,  84.595],
+    ["M9",  83.580,  22.595],
+    ["M9",  83.580,  28.595],
+    ["M9",  83.580,  34.595],
+    ["M9",  83.580,  72.595],
+    ["M9",  83.580,  78.595],
+    ["M9",  83.580,  84.595],
+    ["M9",  89.580,  22.595],
+    ["M9",  89.580,  28.595],
+    ["M9",  89.580,  34.595],
+    ["M9",  89.580,  72.595],
+    ["M9",  89.580,  78.595],
+    ["M9",  89.580,  84.595],
+    ["M9", 131.580,  22.595],
+    ["M9", 131.580,  28.595],
+    ["M9", 131.580,  34.595],
+    ["M9", 131.580,  72.595],
+    ["M9", 131.580,  78.595],
+    ["M9", 131.580,  84.595],
+    ["M9", 137.580,  22.595],
+    ["M9", 137.580,  28.595],
+    ["M9", 137.580,  34.595],
+    ["M9", 137.580,  72.595],
+    ["M9", 137.580,  78.595],
+    ["M9", 137.580,  84.595],
 ]
 
 # -----------------------------------------------------------------------------
