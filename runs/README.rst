@@ -42,6 +42,7 @@ Run  Stage reached                WNS (ps)           TNS (ps)   Hold (ps)  Overf
 18   new base, whole sign-off     0.0 (worst +58.8)  0.0        +8.6 FF    0         0        7,480 (commit 06a71d5)
 19   ECO sign-off at 1100 ps      0.0 (worst +41.7)  0.0        +8.6 FF    0         0        7,480 (no round needed)
 20   forward progress, recovery   0.0 (worst +42.1)  0.0        +12.7 FF   0         0        7,576 (commit 4c8cb98)
+21   ECO at 1100 ps, sign-off     0.0 (worst +23.6)  0.0        +12.7 FF   0         0        7,576 (commit 387f146)
 ===  ===========================  =================  =========  =========  ========  =======  ==========================
 
 2. State
@@ -51,5 +52,6 @@ Run 20 is the whole sign-off of the 870 MHz base at commit 4c8cb98, which passed
 at commit dcdcb2e, adds the protection of the oldest load of each domain and the staging claim to the RTL of
 run 18, so the base was built again from synthesis in an outline enlarged to the die limit, with the scan
 chains stitched in clock-leaf order, the register files clocked early and a leakage-recovery stage after
-routing. Runs 18 and 19 describe the previous base. The timing ECO of the new base needs one round of 642
-cells in the flow (run 20); its whole sign-off was not completed in this round.
+routing. Run 21 is the timing ECO of that base to 909 MHz, one round of 642 cells, and the whole sign-off of
+its database, which passed every check with the frozen check judging the round. Runs 18 and 19 describe the
+previous base.
