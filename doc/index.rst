@@ -15,4 +15,5 @@ the vector core, and the findings of its design review.
    spec
    interface
    integration
+   handoff
    design_review

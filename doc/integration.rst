@@ -142,30 +142,47 @@ The chain lengths come from the flow and are to be delivered with the netlist.
 9. Power and IR drop
 ====================
 
-The block's grid is fed from bump sites on a 50 um pitch for each rail, with the two rails offset by 25 um in x
-on two shared rows at y = 27.8 um and 77.8 um, the first VDD column at x = 9.08 um (block coordinates).
-The static drop inside the block is at most 3% per rail, measured from those sites, with 1.2 mW assumed for
-each of the eight SRAM macros, 9.6 mW in all. The power of the standard cells comes from the activity of the
-sustained workload run and is to be measured. The drops of the levels add, so the chip must hold the drop of
-its own grid down to the block's bump sites within what the chip's budget leaves after the block's 3%.
+The block's grid is fed from bump sites with 16 um pads on a 50 um pitch for each rail, with the two rails
+offset by 25 um in x on two shared rows, and the first VDD column at x = 9.08 um (block coordinates). The sites
+that sign-off assumes are given in VMOU Hand-off Data, section 10. The static drop inside the block is at most
+3% per rail, measured from those sites with ideal supplies. The figures of both databases are given in the
+following table, each with the run of the runs record that made it. The SRAM macros have a typical-only view,
+so all of them are estimates.
+
+===============================  ==================  ==================
+Figure                           870 MHz base        909 MHz ECO
+===============================  ==================  ==================
+Power on the sustained workload  63.23 mW (run 20)   65.61 mW (run 21)
+Of it in the eight SRAM macros   48.16 mW (run 20)   49.87 mW (run 21)
+Static IR drop, VDD              1.62% (run 20)      1.69% (run 21)
+Static IR drop, VSS              1.82% (run 20)      1.88% (run 21)
+===============================  ==================  ==================
+
+The grid was sized for 1.2 mW in each SRAM macro, while the workload puts about 6 mW in each (run 20). The
+drops of the levels add, so the chip must hold the drop of its own grid down to the block's bump sites within
+what the chip's budget leaves after the block's 3%.
 
 10. Hand-off views
 ==================
 
-The views for chip integration are built from a clean checkout of the repository. Their status is given in the
-following table. Timing in the Liberty views that involves the macros rests on their typical-only view and is
-an estimate.
+The views for chip integration, and how each is used, are given in VMOU Hand-off Data, sections 2 and 3. They
+are built from a clean checkout by ``make views``. The abstract, the timing models and the constraints of each
+database are also kept in the repository, and sign-off compares them with those just built. Their status is
+given in the following table. Timing in the Liberty views that involves the macros rests on their typical-only
+view and is an estimate.
 
-==============================  ===============  ===============
-View                            870 MHz base     909 MHz ECO
-==============================  ===============  ===============
-GDS                             to be delivered  to be delivered
-LEF abstract                    to be delivered  to be delivered
-Liberty, slow and fast corners  to be delivered  to be delivered
-Netlist                         to be delivered  to be delivered
-SPEF, slow and fast corners     to be delivered  to be delivered
-SDC                             to be delivered  to be delivered
-ECO script                                       to be delivered
-==============================  ===============  ===============
+==============================  =========================  =========================
+View                            870 MHz base               909 MHz ECO
+==============================  =========================  =========================
+GDS                             built by make views        built by make views
+LEF abstract                    kept in ``views/vmou/``    kept in ``views/vmou_eco/``
+Liberty, slow and fast corners  kept in ``views/vmou/``    kept in ``views/vmou_eco/``
+Netlist                         built by make views        built by make views
+SPEF, one for both corners      built by make views        built by make views
+SDC, func and shift modes       kept in ``views/vmou/``    kept in ``views/vmou_eco/``
+ECO script                                                 ``eco/eco.tcl`` (make eco)
+Sign-off                        SIGNOFF PASS (run 20)      SIGNOFF PASS (run 21)
+==============================  =========================  =========================
 
-The register map is given in VMOU Interface, section 7, and the pin order in VMOU Interface, section 10.
+The register map is given in VMOU Interface, section 7, and the pin order in VMOU Interface, section 10. The
+position and layer of every pin are given in VMOU Hand-off Data, section 12.
