@@ -9,11 +9,12 @@ VMOU Integration Notes
 1. Block
 ========
 
-The VMOU is a hard block of 178.04 um by 105.57 um with eight SRAM macros, placed in each vector core beside
-the LSU. It connects to vector issue on the west edge, the L2 slice on the north edge and the LSU on the south
-edge, with the register port, clocks, resets and scan on the east edge. Two databases are delivered, with the
-same pins, macros, power grid and clock tree. The base runs at 870 MHz for the first stepping, and the ECO
-database at 909 MHz for the second stepping. The ports and their behaviour are given in VMOU Interface.
+The VMOU is a hard block of 180.468 um by 107.19 um (19,344 um2, run 20) with eight SRAM macros, placed in each
+vector core beside the LSU. It connects to vector issue on the west edge, the L2 slice on the north edge and
+the LSU on the south edge, with the register port, clocks, resets and scan on the east edge. Two databases are
+delivered, with the same pins, macros, power grid and clock tree. The base runs at 870 MHz for the first
+stepping, and the ECO database at 909 MHz for the second stepping. The ports and their behaviour are given in
+VMOU Interface.
 
 2. Clocks
 =========
@@ -125,8 +126,8 @@ rg_ack has fallen. The handshake has no fixed latency. The register map is given
 8. Scan
 =======
 
-The block has nine scan chains, stitched by location after placement. Their ports are given in the following
-table.
+The block has nine scan chains, stitched by location after placement and again after the clock tree, in the
+order of the clock tree's leaves. Their ports are given in the following table.
 
 ===================  ============  =============  ========
 Chain                Input         Output         Clock
@@ -136,8 +137,10 @@ Register port chain  scan_in[8]    scan_out[8]    cfg_clk
 ===================  ============  =============  ========
 
 Scan shift runs at 100 MHz on both clocks with scan_en = 1. scan_en is also the test enable of every clock
-gate, so every scan flop is clocked in shift. The flops of the two reset synchronizers are not on any chain.
-The chain lengths come from the flow and are to be delivered with the netlist.
+gate, so every scan flop is clocked in shift. The six flops of the three reset synchronizers are not on any
+chain. The chains hold 9,250 flops in all, 1,146 or 1,147 on each core chain and 77 on the register port chain
+(run 20), and the ECO database keeps the same chains. The length of each chain is given in VMOU Hand-off Data,
+section 8.
 
 9. Power and IR drop
 ====================
@@ -147,7 +150,9 @@ offset by 25 um in x on two shared rows, and the first VDD column at x = 9.08 um
 that sign-off assumes are given in VMOU Hand-off Data, section 10. The static drop inside the block is at most
 3% per rail, measured from those sites with ideal supplies. The figures of both databases are given in the
 following table, each with the run of the runs record that made it. The SRAM macros have a typical-only view,
-so all of them are estimates.
+so all of them are estimates. Runs 20 and 21 took sign-off's source points 0.81 um below the bump rows of
+the present outline, on the same straps and under the same pads, and the release run (run 22) measures the
+drop again from the rows at y = 28.595 um and 78.595 um.
 
 ===============================  ==================  ==================
 Figure                           870 MHz base        909 MHz ECO

@@ -26,9 +26,9 @@ frozen 870 MHz database.
 
 The main figures of the block are given in the following table.
 
-===================  ======================================================================
+===================  ===============================================================================================
 Figure               Value
-===================  ======================================================================
+===================  ===============================================================================================
 In-flight entries    64 (ENTRIES, legal from 48 to 64)
 Ordering domains     8
 Groups per op        1 to 8, none for a fence
@@ -41,9 +41,9 @@ Snoop acknowledge    4 cycles after arrival (at most 5)
 Domain hold release  3 cycles after the draining completion (at most 4)
 core_clk             870 MHz (first stepping), 909 MHz (second stepping)
 cfg_clk              200 MHz, asynchronous to core_clk
-Size                 about 38,500 cells at synthesis, 47,000 routed (section 8)
-Outline              die of 178.04 um x 105.57 um, core of 175.88 um x 103.41 um (section 9.1)
-===================  ======================================================================
+Size                 40,723 cells at synthesis, 47,271 routed (run 20, section 8)
+Outline              die of 180.468 um x 107.19 um (19,344 um2), core of 178.308 um x 105.03 um (run 20, section 9.1)
+===================  ===============================================================================================
 
 2. Function
 ===========
@@ -500,8 +500,10 @@ shift.
 
 Every flop except those of the reset synchronizers is a scan flop. Eight core_clk chains (scan_in[7:0] to
 scan_out[7:0]) and one cfg_clk chain (scan_in[8] to scan_out[8]) are stitched by location after global
-placement, so no chain mixes clocks and none ends on the first stage of a synchronizer. In the RTL scan_out is
-tied low and scan_in is not read.
+placement, so no chain mixes clocks and none ends on the first stage of a synchronizer. Once the clock trees
+are built, each chain keeps its flops and ports and is stitched again in the order of the clock tree's leaves,
+because a shift path between two leaf nets often needs a hold buffer (the runs record, run 20). In the RTL
+scan_out is tied low and scan_in is not read.
 
 Clocks are gated only through vmou_clock_gate, which holds the kit's integrated clock gate (ICGx1_ASAP7_75t_L)
 with scan_en on its test enable, so every gated flop is clocked in shift. Every CAM entry has a gate of its
@@ -577,8 +579,8 @@ are therefore placed at the north edge, with nothing but wire and buffers betwee
 
 The first synthesis (the runs record, run 01) gave 37,046 standard cells at ENTRIES = 64, of them 9,002 flops
 and 274 clock gates, in 5,836 um2 with the macros left out. After the scan swap, repair and detailed
-placement (the runs record, run 03) the block holds 40,284 cells, taps aside, in 6,730 um2. The size of the
-block is therefore about 37,000 cells at synthesis and about 40,000 placed, with the eight SRAM macros. The
+placement (the runs record, run 03) the block held 40,284 cells, taps aside, in 6,730 um2. The first size of
+the block was therefore about 37,000 cells at synthesis and about 40,000 placed, with the eight SRAM macros. The
 synthesized cells by unit are compared with the first plan in the following table.
 
 =============================================  =============  =============  ============  ============
@@ -600,17 +602,19 @@ The flops came within 1% of the plan, but the logic came out far smaller. The ra
 queue, commit and replay take more than planned, 7,152 cells of logic against 4,000, but this is small beside
 the CAM. ENTRIES is already at its largest legal value of 64, so the planned size of about 51,600 cells is
 corrected to the figures above rather than padded. The planned hold buffers are added with the clock tree
-and are not in the synthesized netlist. Placed, the cells take about 0.17 um2 each, against 0.14 um2 in the
-first plan.
+and are not in the synthesized netlist. Placed in run 03, the cells took about 0.17 um2 each, against 0.14 um2
+in the first plan.
 
 The store-visibility count and the staging credits of sections 4.4 and 4.5 (the runs record, run 18) added
-1,214 cells at synthesis, 85 of them flops. The block now has about 38,500 cells at synthesis and about 47,000
-routed, hold and repair buffers included, in the same outline. The protection of the oldest load and
-the staging claim of sections 4.3 and 4.5 (run 20) added 2,262 more, 168 of them flops, so the block has
-40,723 cells at synthesis and 47,271 routed.
+1,214 cells at synthesis, 85 of them flops. The block then had 38,461 cells at synthesis and 47,148 routed,
+hold and repair buffers included, in the same outline. The protection of the oldest load and the staging claim
+of sections 4.3 and 4.5 (run 20) added 2,262 more, 168 of them flops, so the block has 40,723 cells at
+synthesis, 9,256 of them flops, and 47,271 standard cells routed in 7,576 um2 (run 20). The outline was set
+again for this netlist (section 9.1).
 
 The specification plans about 50,000 cells, and sign-off's size check allows 1.5 times that in the
-synthesized netlist. The block stays well inside it at about 38,500 cells.
+synthesized netlist, buffers and ties aside. The block stays well inside it, with 40,712 cells counted against
+at most 75,000 (run 20).
 
 9. Floorplan and clocking
 =========================
@@ -670,34 +674,43 @@ routing channel on its pin side, where the hold buffers are placed.
 9.3 Pins
 --------
 
-The signal pins per edge are counted in the following table. The pin order is given in VMOU Interface,
-section 10.
+The signal pins per edge are counted in the following table, with the span that they occupy in the routed
+base and their mean pitch within it (run 20). The spans are read from the pin table of VMOU Hand-off Data,
+section 12. The pin order is given in VMOU Interface, section 10.
 
-=====  ==============================  ====  ================  ===============
-Edge   Ports                           Pins  Edge length (um)  Mean pitch (um)
-=====  ==============================  ====  ================  ===============
-North  ``sn_*``                        74    178.04            2.41
-West   ``vi_*``, ``cm_*``              195   105.57            0.54
-South  ``ls_*``                        205   178.04            0.87
-East   ``rg_*``, clocks, resets, scan  98    105.57            1.08
+=====  ==============================  ====  ================  ===========================  ===============
+Edge   Ports                           Pins  Edge length (um)  Span of the pins (um)        Mean pitch (um)
+=====  ==============================  ====  ================  ===========================  ===============
+North  ``sn_*``                        74    180.468           x = 103.84 to 158.67         0.75
+West   ``vi_*``, ``cm_*``              195   107.19            y = 62.03 to 74.27           0.063
+South  ``ls_*``                        205   180.468           x = 58.32 to 162.26          0.51
+East   ``rg_*``, clocks, resets, scan  98    107.19            y = 7.16 to 100.04           0.96
 Total                                  572
-=====  ==============================  ====  ================  ===============
+=====  ==============================  ====  ================  ===========================  ===============
 
-The west pins lie above the macro columns of the south-west corner and their pin channels, from 62 um up.
-That leaves about 43 um for 195 pins, about 0.22 um per pin, which is more than four M4 tracks of 0.048 um.
+The west pins are kept above the macro columns of the south-west corner and their pin channels, from
+y = 62 um to the top of the core. The pin placer packs them at the foot of that range, so in the routed base
+they occupy y = 62.03 to 74.27 um, 12.24 um for 195 pins (run 20). They alternate between M4 and M6, and on
+each layer most neighbours lie two tracks apart (0.096 um on M4, 0.128 um on M6).
 
 9.4 Power grid
 --------------
 
-The grid has M1 and M2 rails, M5 and M6 straps at 8.64 um per rail, M7 straps at 10 um per rail, and an M8
-and M9 mesh of 2.0 um straps at 6 um per rail. Over every macro, M5, M6 and M7 straps at 2.16 um reach its M4
+The grid has M1 and M2 rails, M5 and M6 straps at 8.64 um per rail, M7 straps at 10 um per rail, and an M8 and
+M9 mesh of 2.0 um straps at 6 um per rail. Over every macro, M5, M6 and M7 straps at 2.16 um reach its M4
 supply pins and carry its current straight up to M8, because each register file draws about 6 mW on the
-workload and that current would otherwise spread on the thin core M6. The mesh is fed at bump sites on a
-50 um pitch for each rail, with the two rails offset by 25 um. Both rails share two rows centred on the core
-(y = 27.8 um and 77.8 um), and the columns alternate between the rails every 25 um from x = 9.08 um, so that
-a VDD pad lies over the south-west macros. These sites are given to sign-off as source points. The static
-drop is at most 3% per rail, with 1.2 mW assumed for each macro; the runs record, run 13, gives 1.43% on VDD
-and 1.70% on VSS (estimates, since the register files' power view is typical only).
+workload (run 20) and that current would otherwise spread on the thin core M6. The mesh is fed at bump sites on
+a 50 um pitch for each rail, with the two rails offset by 25 um. Both rails share two rows centred on the core
+(y = 28.595 um and 78.595 um), and the columns alternate between the rails every 25 um from x = 9.08 um, so
+that a VDD pad lies over the south-west macros. Each site is given to sign-off as three source points 6 um
+apart on every M9 strap of its rail under its 16 um pad, at y = 22.595, 28.595 and 34.595 um in the lower row
+and 72.595, 78.595 and 84.595 um in the upper.
+
+The static drop is at most 3% per rail, with 1.2 mW assumed for each macro. Sign-off measured 1.62% on VDD and
+1.82% on VSS on the base (the runs record, run 20), and 1.69% and 1.88% on the ECO database (run 21). Both
+runs took the source points 0.81 um lower, on the same straps and under the same pads, and the release run
+(run 22) measures the drop again from the points above. These figures are estimates, because the register
+files' power view is typical only.
 
 9.5 Clock trees
 ---------------
@@ -911,20 +924,22 @@ A figure that rests on the typical-only SRAM view is marked as an estimate.
 | Setup and hold, 870 MHz base       | sign-off                   | met                        | setup +42.1 ps at SS, hold   |
 |                                    |                            |                            | +12.7 ps (run 20)            |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Setup and hold, 909 MHz ECO        | flow, sign-off             | met                        | +20.6 ps at SS after one     |
-|                                    |                            |                            | round in the flow (run 20);  |
-|                                    |                            |                            | the ECO database of the      |
-|                                    |                            |                            | previous base signed off at  |
-|                                    |                            |                            | +41.7 ps (run 19)            |
+| Setup and hold, 909 MHz ECO        | flow, sign-off             | met                        | setup +23.6 ps at SS, hold   |
+|                                    |                            |                            | +12.7 ps, after one round in |
+|                                    |                            |                            | the flow (run 21)            |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| SLVT share, base and ECO           | project script             | at most 25% for the base,  | 1.8% base, 1.9% after the    |
-|                                    |                            | 35% for both               | ECO round (run 20)           |
+| SLVT share, base and ECO           | project script             | at most 25% for the base,  | 1.8% base (run 20), 1.9%     |
+|                                    |                            | 35% for both               | after the ECO round (run 21) |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 | Standard-cell leakage at SS        | leakage recovery stage     | reported                   | 466.0 uW before, 207.2 uW    |
 |                                    |                            |                            | after (run 20)               |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Static IR drop per rail            | sign-off                   | at most 3% (estimate,      | VDD 1.62%, VSS 1.82%,        |
-|                                    |                            | macro power assumed)       | estimate (run 20)            |
+| Static IR drop per rail            | sign-off                   | at most 3% (estimate,      | VDD 1.62%, VSS 1.82% on the  |
+|                                    |                            | macro power assumed)       | base (run 20), 1.69% and     |
+|                                    |                            |                            | 1.88% on the ECO database    |
+|                                    |                            |                            | (run 21), estimates, both    |
+|                                    |                            |                            | measured again in run 22     |
+|                                    |                            |                            | (9.4)                        |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 | Clock skew and insertion delay     | sign-off, project script   | reported                   | core_clk 38.7 ps skew, 235.7 |
 |                                    |                            |                            | ps mean insertion at SS by   |

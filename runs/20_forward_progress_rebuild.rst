@@ -31,7 +31,7 @@ found that window, and the pipeline model now rejects both forms. Stores and rel
 credits of all their groups when they are released to address generation, and one that does not fit parks
 with its own domain's younger ops behind it, so address generation never waits for staging credits. The
 first store refused takes a claim, a floor of its need that other domains' stores must leave free (section
-4.5). The RTL grew from 38,469 to 40,723 cells at synthesis, 9,256 of them flops, and is frozen at commit
+4.5). The RTL grew from 38,461 to 40,723 cells at synthesis, 9,256 of them flops, and is frozen at commit
 dcdcb2e.
 
 3. Layout
