@@ -19,7 +19,8 @@ the ECO resized 68 cells, moving 10 of them by at most 0.65 um, and swapped the 
 the rules that the neighbouring blocks must keep in VMOU Integration Notes.
 
 The base was signed off with SIGNOFF PASS in run 20, on commit 4c8cb98, and the ECO database with SIGNOFF PASS
-in run 21. Each figure in this document names the run of the runs record that made it. Figures that rest on the
+in run 21. Both passed again in the release runs of release 1.0 (run 22, commit 26ebd81), which also compared
+the views kept in the repository with those just built. Each figure in this document names the run of the runs record that made it. Figures that rest on the
 register files' typical-only views (paths through the macros, power, leakage and IR drop) are estimates.
 
 The main figures of the two databases are given in the following table.
@@ -34,7 +35,7 @@ Standard cells routed, their area       47,271, 7,576 um2 (run 20)  47,271, 7,57
 Cells changed by the ECO                none                        642 (1.36%), one round (run 21)
 SLVT share of the cells                 1.8% (run 20)               1.9% (run 21)
 Power on the workload (estimate)        63.23 mW (run 20)           65.61 mW (run 21)
-Static IR drop, VDD and VSS (estimate)  1.62%, 1.82% (run 20)       1.69%, 1.88% (run 21)
+Static IR drop, VDD and VSS (estimate)  1.65%, 1.80% (run 22)       1.72%, 1.86% (run 22)
 Sign-off                                SIGNOFF PASS (run 20)       SIGNOFF PASS (run 21)
 ======================================  ==========================  ===============================
 
@@ -61,8 +62,8 @@ Shift constraints       ``vmou_shift.sdc``  yes   Timing of the block's netlist 
 
 Every kept view begins with a line that names ``make views`` as its generator, and none is edited by hand.
 Sign-off compares the kept views of a database with those that ``make views`` has just built from it, and fails
-if they differ. In run 21 the five kept views of the ECO database matched those just built. Run 20 signed the
-base off before its kept views were listed, so sign-off has not yet compared the base's kept views.
+if they differ. In run 21 the five kept views of the ECO database matched those just built, and in the release
+runs (run 22) the five of each database matched those built from a clean checkout.
 
 2.1 Layout
 ----------
@@ -324,8 +325,8 @@ Of it in the clock network                  3.28 mW             3.43 mW
 Leakage at TT                               1.055 mW            1.056 mW
 Of the leakage in the register files        1.031 mW            not recorded
 Standard-cell leakage at SS, from the flow  207.2 uW            not recorded
-Static IR drop, VDD                         1.62% (11.3 mV)     1.69% (11.8 mV)
-Static IR drop, VSS                         1.82% (12.7 mV)     1.88% (13.2 mV)
+Static IR drop, VDD, run 22                 1.65% (11.5 mV)     1.72% (12.0 mV)
+Static IR drop, VSS, run 22                 1.80% (12.6 mV)     1.86% (13.0 mV)
 ==========================================  ==================  ==================
 
 The static drop is held to 3% per rail inside the block, measured from the bump sites below with ideal
@@ -344,14 +345,14 @@ coordinates.
 ====  =====================================  ==============  =====================  ======
 Rail  Pad centres, x (um)                    Rows, y (um)    M9 straps under pads   Points
 ====  =====================================  ==============  =====================  ======
-VDD   9.08, 59.08, 109.08, 159.08            27.79, 77.79    3, 2, 2, 3             60
-VSS   34.08, 84.08, 134.08                   27.79, 77.79    2, 3, 2                42
+VDD   9.08, 59.08, 109.08, 159.08            28.60, 78.60    3, 2, 2, 3             60
+VSS   34.08, 84.08, 134.08                   28.60, 78.60    2, 3, 2                42
 ====  =====================================  ==============  =====================  ======
 
 A VSS column at x = 184.08 um would leave the core and is left out, so VSS has six sites against VDD's eight.
-The rows of sign-off's points were set on the outline before run 20, whose core was 103.41 um high, while
-``flow/power_grid.tcl`` centres them on the present core, at y = 28.60 um and 78.60 um. Sign-off's points
-therefore lie 0.81 um below the flow's rows, still on the same straps and under the same pads.
+Runs 20 and 21 took sign-off's points in rows set on the outline before run 20, 0.81 um below the present
+rows, on the same straps and under the same pads. The release runs (run 22) measured the drop again from the
+sites above.
 
 11. Open items
 ==============
@@ -387,6 +388,11 @@ The items in the following table are open at hand-off, each with its reason.
 |                                   | the rates to their limits (runs 20 and 21). Replays of a load before it   |
 |                                   | becomes protected have no bound, and the most seen for one op is 16 (run  |
 |                                   | 20).                                                                      |
++-----------------------------------+---------------------------------------------------------------------------+
+| Equivalence of 12 registers       | Sign-off proves 9,244 of the 9,256 registers' next states equal to the    |
+|                                   | frozen RTL in both databases. The other 12 (u_intake.i2_high) rest on 64  |
+|                                   | random runs of 20,000 cycles with no difference, not on a proof (runs 21  |
+|                                   | and 22).                                                                  |
 +-----------------------------------+---------------------------------------------------------------------------+
 | Register-file layouts             | The kit has none, so the GDS holds the eight macros as empty cells, and   |
 |                                   | sign-off's DRC and layout check take them as their LEF pins.              |

@@ -16,4 +16,5 @@ the vector core, and the findings of its design review.
    interface
    integration
    handoff
+   release_notes
    design_review

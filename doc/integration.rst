@@ -151,7 +151,7 @@ that sign-off assumes are given in VMOU Hand-off Data, section 10. The static dr
 3% per rail, measured from those sites with ideal supplies. The figures of both databases are given in the
 following table, each with the run of the runs record that made it. The SRAM macros have a typical-only view,
 so all of them are estimates. Runs 20 and 21 took sign-off's source points 0.81 um below the bump rows of
-the present outline, on the same straps and under the same pads, and the release run (run 22) measures the
+the present outline, on the same straps and under the same pads, and the release runs (run 22) measured the
 drop again from the rows at y = 28.595 um and 78.595 um.
 
 ===============================  ==================  ==================
@@ -159,8 +159,8 @@ Figure                           870 MHz base        909 MHz ECO
 ===============================  ==================  ==================
 Power on the sustained workload  63.23 mW (run 20)   65.61 mW (run 21)
 Of it in the eight SRAM macros   48.16 mW (run 20)   49.87 mW (run 21)
-Static IR drop, VDD              1.62% (run 20)      1.69% (run 21)
-Static IR drop, VSS              1.82% (run 20)      1.88% (run 21)
+Static IR drop, VDD              1.65% (run 22)      1.72% (run 22)
+Static IR drop, VSS              1.80% (run 22)      1.86% (run 22)
 ===============================  ==================  ==================
 
 The grid was sized for 1.2 mW in each SRAM macro, while the workload puts about 6 mW in each (run 20). The

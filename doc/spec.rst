@@ -708,8 +708,9 @@ and 72.595, 78.595 and 84.595 um in the upper.
 
 The static drop is at most 3% per rail, with 1.2 mW assumed for each macro. Sign-off measured 1.62% on VDD and
 1.82% on VSS on the base (the runs record, run 20), and 1.69% and 1.88% on the ECO database (run 21). Both
-runs took the source points 0.81 um lower, on the same straps and under the same pads, and the release run
-(run 22) measures the drop again from the points above. These figures are estimates, because the register
+runs took the source points 0.81 um lower, on the same straps and under the same pads. The release runs
+(run 22) measured the drop again from the points above, 1.65% and 1.80% on the base and 1.72% and 1.86% on
+the ECO database. These figures are estimates, because the register
 files' power view is typical only.
 
 9.5 Clock trees
@@ -937,9 +938,10 @@ A figure that rests on the typical-only SRAM view is marked as an estimate.
 | Static IR drop per rail            | sign-off                   | at most 3% (estimate,      | VDD 1.62%, VSS 1.82% on the  |
 |                                    |                            | macro power assumed)       | base (run 20), 1.69% and     |
 |                                    |                            |                            | 1.88% on the ECO database    |
-|                                    |                            |                            | (run 21), estimates, both    |
-|                                    |                            |                            | measured again in run 22     |
-|                                    |                            |                            | (9.4)                        |
+|                                    |                            |                            | (run 21); 1.65%, 1.80% and   |
+|                                    |                            |                            | 1.72%, 1.86% in run 22 from  |
+|                                    |                            |                            | the present sites (9.4),     |
+|                                    |                            |                            | estimates                    |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 | Clock skew and insertion delay     | sign-off, project script   | reported                   | core_clk 38.7 ps skew, 235.7 |
 |                                    |                            |                            | ps mean insertion at SS by   |

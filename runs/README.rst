@@ -43,6 +43,7 @@ Run  Stage reached                WNS (ps)           TNS (ps)   Hold (ps)  Overf
 19   ECO sign-off at 1100 ps      0.0 (worst +41.7)  0.0        +8.6 FF    0         0        7,480 (no round needed)
 20   forward progress, recovery   0.0 (worst +42.1)  0.0        +12.7 FF   0         0        7,576 (commit 4c8cb98)
 21   ECO at 1100 ps, sign-off     0.0 (worst +23.6)  0.0        +12.7 FF   0         0        7,576 (commit 387f146)
+22   release runs, both           0.0 (worst +42.1)  0.0        +12.7 FF   0         0        7,576 (commit 26ebd81)
 ===  ===========================  =================  =========  =========  ========  =======  ==========================
 
 2. State
@@ -53,5 +54,6 @@ at commit dcdcb2e, adds the protection of the oldest load of each domain and the
 run 18, so the base was built again from synthesis in an outline enlarged to the die limit, with the scan
 chains stitched in clock-leaf order, the register files clocked early and a leakage-recovery stage after
 routing. Run 21 is the timing ECO of that base to 909 MHz, one round of 642 cells, and the whole sign-off of
-its database, which passed every check with the frozen check judging the round. Runs 18 and 19 describe the
-previous base.
+its database, which passed every check with the frozen check judging the round. Run 22 is release 1.0: both
+release runs passed on commit 26ebd81, built from a clean checkout (WNS in the table is the base's; the ECO
+database's is +23.6 ps at 1100 ps). Runs 18 and 19 describe the previous base.
