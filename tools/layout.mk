@@ -1,0 +1,14 @@
+# =============================================================================
+# layout.mk
+# Layout command of each flow stage
+# =============================================================================
+
+# $(call run_layout,STAGE,SCRIPT,LOG)
+
+# The run record turns the end checks of tools/layout_run.tcl into the exit
+# code, and --no-guess stops a run at a constraint that matches nothing. The
+# flow's own checks run inside the scripts.
+define run_layout
+FLOW_STAGE=$(1) FLOW_SCRIPT=$(2) $(LAYPNR) -no_splash -threads $(THREADS) \
+    --run-record $(basename $(3)).json --no-guess -exit tools/layout_run.tcl > $(3) 2>&1
+endef
