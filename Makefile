@@ -44,7 +44,9 @@ $(STAMPS)/$(1).sum: FORCE | $(4)
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
 endef
 
-FLOW_COMMON     := flow/setup.tcl flow/settings.tcl flow/kit.mk tools/tools.mk tools/layout_run.tcl
+# Files that every layout stage reads. The tool commands of each step stand in
+# an include of their own, so a stamp sums only the commands of its own step.
+FLOW_COMMON     := flow/setup.tcl flow/settings.tcl flow/kit.mk tools/tools.mk tools/layout.mk tools/layout_run.tcl
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -53,7 +55,7 @@ FLOW_COMMON     := flow/setup.tcl flow/settings.tcl flow/kit.mk tools/tools.mk t
 SYNTH_DIR       := $(OUT)/synth
 NETLIST         := $(SYNTH_DIR)/$(DESIGN).v
 
-$(eval $(call content_stamp,synth,$(RTL) $(SDC_FILES) tools/synth.tcl flow/kit.mk tools/tools.mk,$(SYNTH_PERIOD_PS)))
+$(eval $(call content_stamp,synth,$(RTL) $(SDC_FILES) tools/synth.tcl flow/kit.mk tools/tools.mk tools/synthesis.mk,$(SYNTH_PERIOD_PS)))
 
 synth: $(NETLIST)
 
@@ -172,7 +174,7 @@ EQUIV_DIR       := $(abspath $(OUT))/equivalence
 equivalence: $(EQUIV_DIR)/pass
 
 # The placed netlist, scan chains stitched, against the RTL
-$(eval $(call content_stamp,equivalence,$(PLACE_DIR)/placed.v $(RTL) tools/tools.mk tools/strip_port.py,,$(PLACE_DIR)/placed.odb))
+$(eval $(call content_stamp,equivalence,$(PLACE_DIR)/placed.v $(RTL) tools/tools.mk tools/equivalence.mk tools/strip_port.py,,$(PLACE_DIR)/placed.odb))
 
 $(EQUIV_DIR)/pass: $(STAMPS)/equivalence.sum
 	$(call run_equivalence,$(EQUIV_DIR),$(PLACE_DIR)/placed.v,$(SYNTH_DIR)/stages)
@@ -291,7 +293,8 @@ ECO_PERIOD_PS   := 1100
 ECO_OUT         := $(BUILD)/$(DESIGN)_eco
 ECO_DIR         := $(ECO_OUT)/final
 ECO_INPUTS      := $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).spef eco/eco.tcl $(SDC_FILES) \
-                   $(FLOW_COMMON) flow/corners.tcl flow/reports.tcl
+                   flow/setup.tcl flow/settings.tcl flow/kit.mk tools/tools.mk tools/eco.mk tools/layout_run.tcl \
+                   flow/corners.tcl flow/reports.tcl
 
 $(eval $(call content_stamp,eco,$(ECO_INPUTS),$(ECO_PERIOD_PS),$(FINAL_DIR)/$(DESIGN).odb))
 
@@ -321,7 +324,7 @@ $(ECO_DIR)/layout.png: $(ECO_DIR)/$(DESIGN).odb flow/layout_picture.py
 # constraints of each mode, for the base and for the ECO database
 VIEWS_DIR       := $(OUT)/views
 ECO_VIEWS_DIR   := $(ECO_OUT)/views
-VIEWS_INPUTS    := flow/views.tcl constraints/views.sdc $(SDC_FILES) flow/kit.mk tools/tools.mk
+VIEWS_INPUTS    := flow/views.tcl constraints/views.sdc $(SDC_FILES) flow/kit.mk tools/tools.mk tools/views.mk
 VIEWS_FILES     := $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib \
                    $(DESIGN).v $(DESIGN).spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
 
@@ -338,26 +341,28 @@ update-views: views
 	cp $(addprefix $(VIEWS_DIR)/,$(KEPT_VIEWS)) views/$(DESIGN)/
 	cp $(addprefix $(ECO_VIEWS_DIR)/,$(KEPT_VIEWS)) views/$(DESIGN)_eco/
 
-# $(call views_rules,VIEWS_DIR,FINAL_DIR,PERIOD_PS)
+# $(call views_rules,VIEWS_DIR,FINAL_DIR,PERIOD_PS,STAMP)
 define views_rules
+$(call content_stamp,$(4),$(2)/$(DESIGN).odb $(VIEWS_INPUTS),$(3),$(2)/$(DESIGN).odb)
+
 $(1)/$(DESIGN).gds: $(2)/$(DESIGN).gds
 	mkdir -p $$(@D) && cp $$< $$@
 
 $(1)/$(DESIGN).v $(1)/$(DESIGN).spef: $(1)/%: $(2)/$(DESIGN).odb
 	mkdir -p $$(@D) && cp $(2)/$$* $$@
 
-$(1)/$(DESIGN)_slow.lib $(1)/$(DESIGN).lef &: $(2)/$(DESIGN).odb $(VIEWS_INPUTS)
+$(1)/$(DESIGN)_slow.lib $(1)/$(DESIGN).lef &: $(STAMPS)/$(4).sum
 	$$(call run_views,slow,$(2),$(1),$(3),$(KIT_LIBS_SS),constraints/views.sdc,$(1)/$(DESIGN)_slow.lib $(1)/$(DESIGN).lef)
 
-$(1)/$(DESIGN)_fast.lib: $(2)/$(DESIGN).odb $(VIEWS_INPUTS)
+$(1)/$(DESIGN)_fast.lib: $(STAMPS)/$(4).sum
 	$$(call run_views,fast,$(2),$(1),$(3),$(KIT_LIBS_FF),constraints/views.sdc,$$@)
 
-$(1)/$(DESIGN)_func.sdc: $(2)/$(DESIGN).odb $(VIEWS_INPUTS)
+$(1)/$(DESIGN)_func.sdc: $(STAMPS)/$(4).sum
 	$$(call run_views,func,$(2),$(1),$(3),$(KIT_LIBS_SS),$(SDC_FUNC),$$@)
 
-$(1)/$(DESIGN)_shift.sdc: $(2)/$(DESIGN).odb $(VIEWS_INPUTS)
+$(1)/$(DESIGN)_shift.sdc: $(STAMPS)/$(4).sum
 	$$(call run_views,shift,$(2),$(1),$(3),$(KIT_LIBS_SS),$(SDC_SHIFT),$$@)
 endef
 
-$(eval $(call views_rules,$(VIEWS_DIR),$(FINAL_DIR),$(CORE_PERIOD_PS)))
-$(eval $(call views_rules,$(ECO_VIEWS_DIR),$(ECO_DIR),$(ECO_PERIOD_PS)))
+$(eval $(call views_rules,$(VIEWS_DIR),$(FINAL_DIR),$(CORE_PERIOD_PS),views))
+$(eval $(call views_rules,$(ECO_VIEWS_DIR),$(ECO_DIR),$(ECO_PERIOD_PS),eco_views))
