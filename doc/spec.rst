@@ -623,28 +623,27 @@ at most 75,000 (run 20).
 -----------
 
 The core is sized at 47% utilization, because the snoop broadcast limits wiring, with a width to height ratio
-of 1.7, and the specification limits the die to 18,700 to 19,400 um2. The outline was first set from the first
-synthesis (the runs record, run 02). The RTL frozen with the forward-progress and staging rules is 6% larger,
-and the outline was set again from its synthesis (run 20), as derived in the following table.
+of 1.7. The outline was first set from the first synthesis (the runs record, run 02). The RTL frozen with the
+forward-progress and staging rules is 6% larger, and the specification's outline limit, a die of 19,600 to
+19,820 um2, is set from its netlist. The outline is derived in the following table from the synthesis of that
+RTL (run 20), whose netlist every later run repeats.
 
 ===================================================  =========================
 Item                                                 Value
 ===================================================  =========================
-Cells and macros after the scan swap, at the         8,970 um2
+Cells and macros after the scan swap, at the         8,971 um2
 floorplan
-That in the first outline (175.88 um x 103.41 um)    49.32%
-Core at 47% utilization                              19,085 um2, die about
-                                                     19,700 um2, above the
-                                                     limit
-Largest core at 1.7 to 1 within the die limit, in    178.31 um x 105.03 um
-whole sites (0.054 um) and rows (0.27 um)            (3,302 sites, 389 rows)
-Die, with a margin of 1.08 um                        180.47 um x 107.19 um,
-                                                     19,344 um2
-Utilization at the floorplan                         47.90%
+Core at 47% utilization                              19,087 um2
+At 1.7 to 1, in whole sites (0.054 um) and rows      180.31 um x 105.84 um
+(0.27 um)                                            (3,339 sites, 392 rows)
+Die, with a margin of 1.08 um                        182.47 um x 108.00 um,
+                                                     19,706 um2
+Utilization at the floorplan                         47.0%
 ===================================================  =========================
 
-The floorplan check measures 47.90% utilization at a ratio of 1.698, within its 1% of the target. 47% itself
-would need a die about 300 um2 above the specification's limit.
+The floorplan check measures the utilization at the floorplan and holds it to 47% within 0.3 points, the
+band that the die limit allows, and the core's ratio to 1.7 within 0.02 (run 23). Release 1.0 was built on
+the earlier outline of 178.31 um x 105.03 um, at 47.90%, under an earlier die limit of 19,400 um2.
 
 Signals are routed on M1 to M7. M8 and M9 carry power only.
 

@@ -28,7 +28,7 @@ from collections import defaultdict
 # -----------------------------------------------------------------------------
 
 TARGET_UTILIZATION = 47.0
-UTILIZATION_TOLERANCE = 1.0
+UTILIZATION_TOLERANCE = 0.3
 TARGET_RATIO = 1.7
 RATIO_TOLERANCE = 0.02
 TOP_SIGNAL_LAYER = "M7"

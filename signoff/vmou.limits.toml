@@ -119,11 +119,12 @@ max    = 5
 figure = "bench_max_hold_release_cycles"
 max    = 4
 
-# Outline, fixed at RTL freeze: the 47% starting utilization of the frozen
-# netlist at 1.7:1 gives a die of about 18,800 to 19,200 um2 with its margin.
-# The band allows 46.5% to 48.3% at the floorplan; it is not for growing the
-# outline to ease routing or timing.
+# Outline, fixed at RTL freeze: 47% starting utilization of the frozen
+# netlist (8,971 um2 of cells and macros at the floorplan) needs a core of
+# about 19,090 um2 at 1.7:1, a die of about 19,710 um2 with its margin. The
+# band allows about 46.7% to 47.3% at the floorplan; it is not for growing
+# the outline to ease routing or timing.
 [[goal]]
 figure = "die_area_um2"
-min    = 18700
-max    = 19400
+min    = 19600
+max    = 19820

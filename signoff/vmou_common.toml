@@ -23,7 +23,7 @@ model = ["models/fakeregfile_64x64.sv"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, the chains stitched by location after global placement and stitched again in the order of the clock leaves after the clock tree"
 
 # -----------------------------------------------------------------------------
 # Power
@@ -38,110 +38,110 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 from_ns  = "window_start_ns"
 to_ns    = "window_end_ns"
 sources.VDD = [
-    ["M9",   2.580,  22.595],
-    ["M9",   2.580,  28.595],
-    ["M9",   2.580,  34.595],
-    ["M9",   2.580,  72.595],
-    ["M9",   2.580,  78.595],
-    ["M9",   2.580,  84.595],
-    ["M9",   8.580,  22.595],
-    ["M9",   8.580,  28.595],
-    ["M9",   8.580,  34.595],
-    ["M9",   8.580,  72.595],
-    ["M9",   8.580,  78.595],
-    ["M9",   8.580,  84.595],
-    ["M9",  14.580,  22.595],
-    ["M9",  14.580,  28.595],
-    ["M9",  14.580,  34.595],
-    ["M9",  14.580,  72.595],
-    ["M9",  14.580,  78.595],
-    ["M9",  14.580,  84.595],
-    ["M9",  56.580,  22.595],
-    ["M9",  56.580,  28.595],
-    ["M9",  56.580,  34.595],
-    ["M9",  56.580,  72.595],
-    ["M9",  56.580,  78.595],
-    ["M9",  56.580,  84.595],
-    ["M9",  62.580,  22.595],
-    ["M9",  62.580,  28.595],
-    ["M9",  62.580,  34.595],
-    ["M9",  62.580,  72.595],
-    ["M9",  62.580,  78.595],
-    ["M9",  62.580,  84.595],
-    ["M9", 104.580,  22.595],
-    ["M9", 104.580,  28.595],
-    ["M9", 104.580,  34.595],
-    ["M9", 104.580,  72.595],
-    ["M9", 104.580,  78.595],
-    ["M9", 104.580,  84.595],
-    ["M9", 110.580,  22.595],
-    ["M9", 110.580,  28.595],
-    ["M9", 110.580,  34.595],
-    ["M9", 110.580,  72.595],
-    ["M9", 110.580,  78.595],
-    ["M9", 110.580,  84.595],
-    ["M9", 152.580,  22.595],
-    ["M9", 152.580,  28.595],
-    ["M9", 152.580,  34.595],
-    ["M9", 152.580,  72.595],
-    ["M9", 152.580,  78.595],
-    ["M9", 152.580,  84.595],
-    ["M9", 158.580,  22.595],
-    ["M9", 158.580,  28.595],
-    ["M9", 158.580,  34.595],
-    ["M9", 158.580,  72.595],
-    ["M9", 158.580,  78.595],
-    ["M9", 158.580,  84.595],
-    ["M9", 164.580,  22.595],
-    ["M9", 164.580,  28.595],
-    ["M9", 164.580,  34.595],
-    ["M9", 164.580,  72.595],
-    ["M9", 164.580,  78.595],
-    ["M9", 164.580,  84.595],
+    ["M9",   2.580,  23.000],
+    ["M9",   2.580,  29.000],
+    ["M9",   2.580,  35.000],
+    ["M9",   2.580,  73.000],
+    ["M9",   2.580,  79.000],
+    ["M9",   2.580,  85.000],
+    ["M9",   8.580,  23.000],
+    ["M9",   8.580,  29.000],
+    ["M9",   8.580,  35.000],
+    ["M9",   8.580,  73.000],
+    ["M9",   8.580,  79.000],
+    ["M9",   8.580,  85.000],
+    ["M9",  14.580,  23.000],
+    ["M9",  14.580,  29.000],
+    ["M9",  14.580,  35.000],
+    ["M9",  14.580,  73.000],
+    ["M9",  14.580,  79.000],
+    ["M9",  14.580,  85.000],
+    ["M9",  56.580,  23.000],
+    ["M9",  56.580,  29.000],
+    ["M9",  56.580,  35.000],
+    ["M9",  56.580,  73.000],
+    ["M9",  56.580,  79.000],
+    ["M9",  56.580,  85.000],
+    ["M9",  62.580,  23.000],
+    ["M9",  62.580,  29.000],
+    ["M9",  62.580,  35.000],
+    ["M9",  62.580,  73.000],
+    ["M9",  62.580,  79.000],
+    ["M9",  62.580,  85.000],
+    ["M9", 104.580,  23.000],
+    ["M9", 104.580,  29.000],
+    ["M9", 104.580,  35.000],
+    ["M9", 104.580,  73.000],
+    ["M9", 104.580,  79.000],
+    ["M9", 104.580,  85.000],
+    ["M9", 110.580,  23.000],
+    ["M9", 110.580,  29.000],
+    ["M9", 110.580,  35.000],
+    ["M9", 110.580,  73.000],
+    ["M9", 110.580,  79.000],
+    ["M9", 110.580,  85.000],
+    ["M9", 152.580,  23.000],
+    ["M9", 152.580,  29.000],
+    ["M9", 152.580,  35.000],
+    ["M9", 152.580,  73.000],
+    ["M9", 152.580,  79.000],
+    ["M9", 152.580,  85.000],
+    ["M9", 158.580,  23.000],
+    ["M9", 158.580,  29.000],
+    ["M9", 158.580,  35.000],
+    ["M9", 158.580,  73.000],
+    ["M9", 158.580,  79.000],
+    ["M9", 158.580,  85.000],
+    ["M9", 164.580,  23.000],
+    ["M9", 164.580,  29.000],
+    ["M9", 164.580,  35.000],
+    ["M9", 164.580,  73.000],
+    ["M9", 164.580,  79.000],
+    ["M9", 164.580,  85.000],
 ]
 sources.VSS = [
-    ["M9",  29.580,  22.595],
-    ["M9",  29.580,  28.595],
-    ["M9",  29.580,  34.595],
-    ["M9",  29.580,  72.595],
-    ["M9",  29.580,  78.595],
-    ["M9",  29.580,  84.595],
-    ["M9",  35.580,  22.595],
-    ["M9",  35.580,  28.595],
-    ["M9",  35.580,  34.595],
-    ["M9",  35.580,  72.595],
-    ["M9",  35.580,  78.595],
-    ["M9",  35.580,  84.595],
-    ["M9",  77.580,  22.595],
-    ["M9",  77.580,  28.595],
-    ["M9",  77.580,  34.595],
-    ["M9",  77.580,  72.595],
-    ["M9",  77.580,  78.595],
-    ["M9",  77.580,  84.595],
-    ["M9",  83.580,  22.595],
-    ["M9",  83.580,  28.595],
-    ["M9",  83.580,  34.595],
-    ["M9",  83.580,  72.595],
-    ["M9",  83.580,  78.595],
-    ["M9",  83.580,  84.595],
-    ["M9",  89.580,  22.595],
-    ["M9",  89.580,  28.595],
-    ["M9",  89.580,  34.595],
-    ["M9",  89.580,  72.595],
-    ["M9",  89.580,  78.595],
-    ["M9",  89.580,  84.595],
-    ["M9", 131.580,  22.595],
-    ["M9", 131.580,  28.595],
-    ["M9", 131.580,  34.595],
-    ["M9", 131.580,  72.595],
-    ["M9", 131.580,  78.595],
-    ["M9", 131.580,  84.595],
-    ["M9", 137.580,  22.595],
-    ["M9", 137.580,  28.595],
-    ["M9", 137.580,  34.595],
-    ["M9", 137.580,  72.595],
-    ["M9", 137.580,  78.595],
-    ["M9", 137.580,  84.595],
+    ["M9",  29.580,  23.000],
+    ["M9",  29.580,  29.000],
+    ["M9",  29.580,  35.000],
+    ["M9",  29.580,  73.000],
+    ["M9",  29.580,  79.000],
+    ["M9",  29.580,  85.000],
+    ["M9",  35.580,  23.000],
+    ["M9",  35.580,  29.000],
+    ["M9",  35.580,  35.000],
+    ["M9",  35.580,  73.000],
+    ["M9",  35.580,  79.000],
+    ["M9",  35.580,  85.000],
+    ["M9",  77.580,  23.000],
+    ["M9",  77.580,  29.000],
+    ["M9",  77.580,  35.000],
+    ["M9",  77.580,  73.000],
+    ["M9",  77.580,  79.000],
+    ["M9",  77.580,  85.000],
+    ["M9",  83.580,  23.000],
+    ["M9",  83.580,  29.000],
+    ["M9",  83.580,  35.000],
+    ["M9",  83.580,  73.000],
+    ["M9",  83.580,  79.000],
+    ["M9",  83.580,  85.000],
+    ["M9",  89.580,  23.000],
+    ["M9",  89.580,  29.000],
+    ["M9",  89.580,  35.000],
+    ["M9",  89.580,  73.000],
+    ["M9",  89.580,  79.000],
+    ["M9",  89.580,  85.000],
+    ["M9", 131.580,  23.000],
+    ["M9", 131.580,  29.000],
+    ["M9", 131.580,  35.000],
+    ["M9", 131.580,  73.000],
+    ["M9", 131.580,  79.000],
+    ["M9", 131.580,  85.000],
+    ["M9", 137.580,  23.000],
+    ["M9", 137.580,  29.000],
+    ["M9", 137.580,  35.000],
+    ["M9", 137.580,  73.000],
+    ["M9", 137.580,  79.000],
+    ["M9", 137.580,  85.000],
 ]
 
 # -----------------------------------------------------------------------------
