@@ -609,14 +609,15 @@ states that the order is free.
 10. Pin order
 =============
 
-The pins are placed by edge, in the order of the ports table in section 2.
+The pins are placed by edge, in the order of the ports table in section 2, with bus bits in ascending order.
 
-- North: the ``sn_*`` ports.
-- West: the ``vi_*`` ports, then the ``cm_*`` ports.
-- South: the ``ls_*`` ports.
-- East: the ``rg_*`` ports, then the clocks, resets and scan ports.
+- North: the ``sn_*`` ports, from west to east, on M5, four tracks (0.192 um) apart.
+- West: the ``vi_*`` ports, then the ``cm_*`` ports, from north to south, on M4, four tracks (0.192 um)
+  apart.
+- South: the ``ls_*`` ports, placed by the pin placer next to the logic that they serve.
+- East: the ``rg_*`` ports, the clocks and resets, placed by the pin placer, and the scan ports at the middle
+  of the band of their chain.
 
-The exact coordinates and layers of the pins, and so the position of each bus bit, come from the flow and are
-given by the LEF view. The module header lists the ports in another order (core_clk, core_rst_n, cfg_clk,
-cfg_rst_n, scan_en, scan_in, scan_out, then the vi, cm, sn, ls and rg groups), which has no bearing on their
-placement.
+The coordinates and layer of every pin are given by the LEF view and in the pin table of VMOU Hand-off Data.
+The module header lists the ports in another order (core_clk, core_rst_n, cfg_clk, cfg_rst_n, scan_en,
+scan_in, scan_out, then the vi, cm, sn, ls and rg groups), which has no bearing on their placement.

@@ -674,23 +674,45 @@ routing channel on its pin side, where the hold buffers are placed.
 --------
 
 The signal pins per edge are counted in the following table, with the span that they occupy in the routed
-base and their mean pitch within it (run 20). The spans are read from the pin table of VMOU Hand-off Data,
-section 12. The pin order is given in VMOU Interface, section 10.
+base and their mean pitch within it (run 23). The spans are read from the pin table of VMOU Hand-off Data,
+section 12, and the pin order is given in VMOU Interface, section 10.
 
 =====  ==============================  ====  ================  ===========================  ===============
 Edge   Ports                           Pins  Edge length (um)  Span of the pins (um)        Mean pitch (um)
 =====  ==============================  ====  ================  ===========================  ===============
-North  ``sn_*``                        74    180.468           x = 103.84 to 158.67         0.75
-West   ``vi_*``, ``cm_*``              195   107.19            y = 62.03 to 74.27           0.063
-South  ``ls_*``                        205   180.468           x = 58.32 to 162.26          0.51
-East   ``rg_*``, clocks, resets, scan  98    107.19            y = 7.16 to 100.04           0.96
+North  ``sn_*``                        74    182.466           x = 98.60 to 112.62          0.192
+West   ``vi_*``, ``cm_*``              195   108.00            y = 65.87 to 103.12          0.192
+South  ``ls_*``                        205   182.466           x = 18.13 to 163.79          0.714
+East   ``rg_*``, clocks, resets, scan  98    108.00            y = 7.21 to 106.43           1.02
 Total                                  572
 =====  ==============================  ====  ================  ===========================  ===============
 
-The west pins are kept above the macro columns of the south-west corner and their pin channels, from
-y = 62 um to the top of the core. The pin placer packs them at the foot of that range, so in the routed base
-they occupy y = 62.03 to 74.27 um, 12.24 um for 195 pins (run 20). They alternate between M4 and M6, and on
-each layer most neighbours lie two tracks apart (0.096 um on M4, 0.128 um on M6).
+The north and west pins are placed by the floorplan script in the interface's pin order, one layer an edge
+(M5 on the north edge, M4 on the west edge), on every fourth routing track, 0.192 um apart. That pitch lets
+the top level reach every pin straight on its own track, with three free tracks between two neighbours for
+its other wires and the spacing of wide wires.
+
+- West. The ``vi_*`` pins come first from the north, then the ``cm_*`` pins, so that the commit pins lie
+  nearest the metadata macros of the south-west corner, from which the commit reads, and the intake pins
+  nearest the intake registers above them. The pins keep above the corner macro columns and their pin
+  channels, between y = 62 um and the top of the core, and four tracks is the widest whole-track pitch at
+  which the 195 pins fit that span. They are centred in it.
+- North. Each of the 70 input pins feeds one snoop input register, which loads the four column broadcast
+  registers of the range CAM. The pins are therefore centred over the CAM's broadcast point, the mean x of
+  its cells, which lies midway between the broadcast registers of the outer columns, at 0.58 of the core
+  width in the placement of run 20. The 14 um span keeps the input registers together there, and the
+  acknowledge and hit outputs at its east end lie nearest the reset pin.
+- East. ``core_rst_n`` forces the valid, ready and acknowledge outputs low, and the north outputs have only
+  35% of the cycle less the clock's insertion delay for that path, so its pin is placed at the north end of
+  the east edge. Each core chain's scan pins stand at the middle of the band of rows that the chain covers,
+  and the cfg chain's at the middle of the edge. The pin placer places the ``rg_*`` pins, the clocks and
+  ``cfg_rst_n`` next to the logic that they serve, with the register port in the south-east corner.
+- South. The pin placer places the ``ls_*`` pins next to the issue, completion, replay and hold logic that
+  they serve, and none in front of a record macro or its halo. The four store-visibility pins lie in the
+  pin channel between the corner macro columns, next to the commit logic that reads them.
+
+With the pin placer's own choice in run 20, the west pins were packed at the foot of their span (12.24 um for
+195 pins) and the north pins spread over 55 um east of the broadcast point.
 
 9.4 Power grid
 --------------

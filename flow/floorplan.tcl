@@ -168,8 +168,76 @@ set y [expr {$core_bottom + 0.5 * $core_height}]
 place_pin -pin_name "scan_in\[$cfg_chain\]"  -layer M4 -location [list $die_right [expr {$y - 2.4}]] -force_to_die_boundary
 place_pin -pin_name "scan_out\[$cfg_chain\]" -layer M4 -location [list $die_right [expr {$y + 2.4}]] -force_to_die_boundary
 
-set_io_pin_constraint -pin_names [ports_with_prefixes $pins_north] -region top:*
-set_io_pin_constraint -pin_names [ports_with_prefixes $pins_west]  -region left:$west_pin_floor-$core_top
+# The core reset forces the valid, ready and acknowledge outputs low. The north
+# ones have 35% of the cycle less the clock's insertion delay for that path, so
+# the reset pin stands at the north end of the east edge, nearest to them.
+place_pin -pin_name core_rst_n -layer M4 -location [list $die_right [expr {$core_top - 0.48}]] -force_to_die_boundary
+
+# North and west pins in the interface's order, on every fourth track of their
+# layer. Each list must hold every port of its edge.
+proc ordered_ports {bases prefixes} {
+    set bits [dict create]
+    foreach term [$::block getBTerms] {
+        regexp {^([^\[]+)(?:\[([0-9]+)\])?$} [$term getName] -> base index
+        if {$index eq ""} {
+            set index 0
+        }
+        dict lappend bits $base [list $index [$term getName]]
+    }
+    set names {}
+    foreach base $bases {
+        if {![dict exists $bits $base]} {
+            error "floorplan: no port $base"
+        }
+        foreach bit [lsort -integer -index 0 [dict get $bits $base]] {
+            lappend names [lindex $bit 1]
+        }
+    }
+    if {[lsort $names] ne [lsort [ports_with_prefixes $prefixes]]} {
+        error "floorplan: pin order {$bases} does not hold every port of {$prefixes}"
+    }
+    return $names
+}
+
+proc tracks_between {layer_name axis low high} {
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    set grid  [$::block findTrackGrid $layer]
+    set found {}
+    foreach position [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}] {
+        set um [expr {double($position) / $::dbu}]
+        if {$um >= $low && $um <= $high} {
+            lappend found $um
+        }
+    }
+    return [lsort -real -unique $found]
+}
+
+set west_pins   [ordered_ports $pins_west_order $pins_west]
+set west_tracks [tracks_between $pins_west_layer y $west_pin_floor $core_top]
+set west_used   [expr {([llength $west_pins] - 1) * $pin_pitch_tracks + 1}]
+if {$west_used > [llength $west_tracks]} {
+    error "floorplan: [llength $west_pins] west pins need $west_used tracks, the span has [llength $west_tracks]"
+}
+set top_track [expr {[llength $west_tracks] - 1 - ([llength $west_tracks] - $west_used) / 2}]
+foreach name $west_pins {
+    place_pin -pin_name $name -layer $pins_west_layer -location [list 0 [lindex $west_tracks $top_track]] -force_to_die_boundary
+    incr top_track -$pin_pitch_tracks
+}
+
+set north_pins   [ordered_ports $pins_north_order $pins_north]
+set north_tracks [tracks_between $pins_north_layer x $core_left $core_right]
+set north_span   [expr {([llength $north_pins] - 1) * $pin_pitch_tracks}]
+set north_centre [expr {$core_left + $pins_north_centre * $core_width}]
+set track        [lsearch -sorted -real -bisect $north_tracks $north_centre]
+set track        [expr {$track - $north_span / 2}]
+if {$track < 0 || $track + $north_span >= [llength $north_tracks]} {
+    error "floorplan: the north pins do not fit the edge around [format %.2f $north_centre] um"
+}
+foreach name $north_pins {
+    place_pin -pin_name $name -layer $pins_north_layer -location [list [lindex $north_tracks $track] $die_top] -force_to_die_boundary
+    incr track $pin_pitch_tracks
+}
+
 set_io_pin_constraint -pin_names [ports_with_prefixes $pins_south] -region bottom:*
 set_io_pin_constraint -pin_names [ports_with_prefixes $pins_east]  -region right:*
 

@@ -83,6 +83,21 @@ set pin_layers_vertical   {M5 M7}
 # West pins stay above the corner macro columns and their halo
 set west_pin_floor      62.0
 
+# North and west pins stand in the interface's pin order, bus bits in
+# ascending order, from west to east on the north edge and from north to south
+# on the west edge, one layer an edge and four tracks apart (0.192 um on M4 and
+# M5). The west pins spread over their span of the edge; four tracks is the
+# widest whole-track pitch at which 195 pins fit it. The north pins are centred
+# over the range CAM's broadcast point: the mean x of its cells, which lies
+# midway between the outer columns' broadcast registers (0.58 of the core
+# width in run 20).
+set pin_pitch_tracks    4
+set pins_north_order    {sn_inv0_valid sn_inv1_valid sn_inv0_line sn_inv1_line sn_ack sn_hit}
+set pins_north_layer    M5
+set pins_north_centre   0.58
+set pins_west_order     {vi_valid vi_op vi_ready cm_valid cm_entry cm_tag cm_kind}
+set pins_west_layer     M4
+
 # -----------------------------------------------------------------------------
 # Floorplan: taps
 # -----------------------------------------------------------------------------
