@@ -254,6 +254,33 @@ proc macro_pin_keepouts {} {
     return $keepouts
 }
 
+# Signal nets with two or more pins and no detailed wire
+proc unrouted_nets {} {
+    set found {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+# Detailed routing of a round, then the parasitics of the new wires
+proc route_round {round} {
+    set keepouts [macro_pin_keepouts]
+    detailed_route -output_drc [file join $::final drc_round$round.rpt] -verbose 1
+    foreach keepout $keepouts {
+        odb::dbObstruction_destroy $keepout
+    }
+    set unrouted [unrouted_nets]
+    if {[llength $unrouted] > 0} {
+        error "eco: round $round left [llength $unrouted] nets without wires, first [[lindex $unrouted 0] getName]"
+    }
+    extract_parasitics -for_timing
+}
+
 # -----------------------------------------------------------------------------
 # Rounds
 # -----------------------------------------------------------------------------
@@ -296,6 +323,13 @@ while {$round < $eco_rounds} {
     if {$count == 0} {
         global_route -end_incremental
         puts "eco: round $round found nothing more to change"
+        # Repair can take its last step back and still leave the nets of that
+        # step without their detailed wires, so those are routed again
+        set unrouted [unrouted_nets]
+        if {[llength $unrouted] > 0} {
+            puts "eco: round $round left [llength $unrouted] nets without wires, which are routed again"
+            route_round $round
+        }
         break
     }
     set listing [open [file join $final changes_round$round.txt] w]
@@ -323,13 +357,7 @@ while {$round < $eco_rounds} {
         }
     }
     global_route -end_incremental
-    set keepouts [macro_pin_keepouts]
-    detailed_route -output_drc [file join $final drc_round$round.rpt] -verbose 1
-    foreach keepout $keepouts {
-        odb::dbObstruction_destroy $keepout
-    }
-
-    extract_parasitics -for_timing
+    route_round $round
     report_round $round $counts
 }
 

@@ -7,6 +7,12 @@ set design_from route/routed.odb
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir corners.tcl]
 source [file join $flow_dir reports.tcl]
+
+# A trial of another margin runs in a build folder of its own (runs record)
+if {[info exists ::env(RECOVER_TRIAL_MARGIN)]} {
+    set recover_setup_margin $::env(RECOVER_TRIAL_MARGIN)
+}
+
 set recover_out [file join $out recover]
 file mkdir $recover_out
 
