@@ -5,9 +5,12 @@
 
 # $(call run_equivalence,WORK_DIR,NETLIST,STAGES)
 
-# eqcheck refuses paths through links and inputs in its working folder, so the
-# inputs are copied one folder below a real working folder. The scan outputs
-# are taken off both designs and scan_en is held at 0.
+# Proves the placed, routed or ECO netlist. eqcheck refuses paths through links
+# and inputs in its working folder, so the inputs are copied one folder below a
+# real working folder. The scan outputs are taken off both designs (in the
+# netlist their nets stay as unread wires) and scan_en is held at 0. The
+# synthesis stages guide the search past the clock tree, the hold and repair
+# buffers, resized cells and the ECO's changes.
 EQUIV_BUDGET_S := 3600
 
 define run_equivalence

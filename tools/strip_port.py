@@ -1,12 +1,15 @@
 #!/usr/bin/env python3
 # =============================================================================
 # strip_port.py
-# Takes one port off a flat netlist for eqcheck
+# Takes one output port off a flat netlist for eqcheck
 # =============================================================================
 """Usage: strip_port.py PORT < netlist.v > stripped.v
 
-Removes PORT from the module header, its declaration and every assign that
-drives it. The netlist must be the flat single-module output of layout.
+Removes output PORT from the module header and declares its net as an inner
+wire, so that whatever drives it (an assign, or the output buffer that layout
+repair puts on the port) stays in the netlist unread. The netlist must be the
+flat single-module output of layout. Exits 1 if PORT is not a port or is not
+declared exactly once as an output.
 """
 
 import re
@@ -28,15 +31,10 @@ def main():
     kept = ",\n    ".join(n for n in names if n != port)
     text = text[:header.start(1)] + "\n    " + kept + text[header.end(1):]
 
-    declaration = re.compile(r"^\s*output\s+(\[[^\]]*\]\s*)?" + re.escape(port) + r"\s*;\s*\n", re.M)
-    text, found = declaration.subn("", text)
+    declaration = re.compile(r"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?" + re.escape(port) + r"\s*;)", re.M)
+    text, found = declaration.subn(r"\1wire\2", text)
     if found != 1:
-        sys.exit(f"strip_port: {found} declarations of {port}")
-
-    driver = re.compile(r"^\s*assign\s+" + re.escape(port) + r"(\[\d+\])?\s*=.*?;\s*\n", re.M | re.S)
-    text = driver.sub("", text)
-    if re.search(r"\b" + re.escape(port) + r"\b", text):
-        sys.exit(f"strip_port: {port} is still read or connected")
+        sys.exit(f"strip_port: {found} output declarations of {port}")
     sys.stdout.write(text)
 
 
