@@ -180,6 +180,19 @@ $(EQUIV_DIR)/pass: $(STAMPS)/equivalence.sum
 	$(call run_equivalence,$(EQUIV_DIR),$(PLACE_DIR)/placed.v,$(SYNTH_DIR)/stages)
 	touch $@
 
+# The routed base's netlist against the RTL; the ECO netlist's proof is in the
+# ECO section below
+EQUIV_FINAL_DIR := $(abspath $(OUT))/equivalence_final
+EQUIV_INPUTS    := $(RTL) tools/tools.mk tools/equivalence.mk tools/strip_port.py
+
+.PHONY: equivalence-final
+
+$(eval $(call content_stamp,equivalence_final,$(FINAL_DIR)/$(DESIGN).v $(EQUIV_INPUTS),,$(FINAL_DIR)/$(DESIGN).odb))
+
+$(EQUIV_FINAL_DIR)/pass: $(STAMPS)/equivalence_final.sum
+	$(call run_equivalence,$(EQUIV_FINAL_DIR),$(FINAL_DIR)/$(DESIGN).v,$(SYNTH_DIR)/stages)
+	touch $@
+
 check_floorplan: $(PLACE_DIR)/placed.odb
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef $(KIT_TECH_LEF) \
 	    $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) --floorplan $(FLOORPLAN_DIR)/floorplan.def \
@@ -265,7 +278,8 @@ scan_check: $(PLACE_DIR)/placed.odb
 # -----------------------------------------------------------------------------
 
 # Every result from the committed files to GDS for the base and the ECO
-# database, the project's own checks on the routed designs, the hand-off
+# database, the project's own checks on the routed designs (equivalence of the
+# placed, routed and ECO netlists among them), the hand-off
 # views, then the whole sign-off of both databases. Both sign-off runs are made
 # before the status is given, so that one failure does not hide the other.
 # SIGNOFF_FLAGS=--release runs them against the release bars.
@@ -273,7 +287,7 @@ SIGNOFF_FLAGS   ?=
 
 signoff: finish pictures measure eco views
 	$(MAKE) reset_check
-	$(MAKE) equivalence check_floorplan
+	$(MAKE) equivalence equivalence-final check_floorplan
 	$(MAKE) scan_check SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_CHAIN_REPORT=$(CLOCK_DIR)/scan_chains.txt
 	$(MAKE) scan_check SCAN_NETLIST=$(ECO_DIR)/$(DESIGN).v SCAN_CHAIN_REPORT=$(CLOCK_DIR)/scan_chains.txt
 	status=0; \
@@ -315,6 +329,17 @@ $(ECO_DIR)/$(DESIGN).gds: $(ECO_DIR)/$(DESIGN).odb flow/stream_gds.py
 $(ECO_DIR)/layout.png: $(ECO_DIR)/$(DESIGN).odb flow/layout_picture.py
 	python3 flow/layout_picture.py --def $(ECO_DIR)/$(DESIGN).def --tech $(KIT_LAYOUT_TECH) \
 	    --lef $(ALL_LEFS) -o $@ > $(ECO_DIR)/layout_picture.log 2>&1
+
+# The ECO netlist against the frozen RTL
+EQUIV_ECO_DIR   := $(abspath $(ECO_OUT))/equivalence
+
+$(eval $(call content_stamp,equivalence_eco,$(ECO_DIR)/$(DESIGN).v $(EQUIV_INPUTS),,$(ECO_DIR)/$(DESIGN).odb))
+
+$(EQUIV_ECO_DIR)/pass: $(STAMPS)/equivalence_eco.sum
+	$(call run_equivalence,$(EQUIV_ECO_DIR),$(ECO_DIR)/$(DESIGN).v,$(SYNTH_DIR)/stages)
+	touch $@
+
+equivalence-final: $(EQUIV_FINAL_DIR)/pass $(EQUIV_ECO_DIR)/pass
 
 # -----------------------------------------------------------------------------
 # Hand-off views
