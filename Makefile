@@ -206,10 +206,16 @@ SLVT_LIMIT_PCT ?= 25
 measure: $(FINAL_DIR)/clocks_slow.txt $(FINAL_DIR)/clocks_fast.txt
 	python3 scripts/slvt_share.py --limit $(SLVT_LIMIT_PCT) $(FINAL_DIR)/$(DESIGN).def
 
-$(FINAL_DIR)/clocks_%.txt: $(FINAL_DIR)/$(DESIGN).odb scripts/clock_report.tcl
-	REPORT_CORNER=$* REPORT_LIBS="$(KIT_LIBS_$(if $(filter slow,$*),SS,FF)) $(KIT_MACRO_LIBS)" \
-	REPORT_DEF=$(FINAL_DIR)/$(DESIGN).def REPORT_SPEF=$(FINAL_DIR)/$(DESIGN).spef REPORT_OUT=$@ \
-	    openroad -no_splash -exit scripts/clock_report.tcl > $(FINAL_DIR)/clocks_$*.log 2>&1
+# $(call clock_report_rule,FINAL_DIR,PERIOD_PS): registers, register files and
+# clock gates of each clock at one corner
+define clock_report_rule
+$(1)/clocks_%.txt: $(1)/$(DESIGN).odb scripts/clock_report.tcl
+	REPORT_CORNER=$$* REPORT_LIBS="$$(KIT_LIBS_$$(if $$(filter slow,$$*),SS,FF)) $(KIT_MACRO_LIBS)" \
+	REPORT_DEF=$(1)/$(DESIGN).def REPORT_SPEF=$(1)/$(DESIGN).spef REPORT_OUT=$$@ CORE_PERIOD_PS=$(2) \
+	    openroad -no_splash -exit scripts/clock_report.tcl > $(1)/clocks_$$*.log 2>&1
+endef
+
+$(eval $(call clock_report_rule,$(FINAL_DIR),$(CORE_PERIOD_PS)))
 
 # Through global placement and on to legal places, which the keep-out check
 # needs, then equivalence and the floorplan check
@@ -285,7 +291,7 @@ scan_check: $(PLACE_DIR)/placed.odb
 # SIGNOFF_FLAGS=--release runs them against the release bars.
 SIGNOFF_FLAGS   ?=
 
-signoff: finish pictures measure eco views
+signoff: finish pictures measure eco measure-eco views
 	$(MAKE) reset_check
 	$(MAKE) equivalence equivalence-final check_floorplan
 	$(MAKE) scan_check SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_CHAIN_REPORT=$(CLOCK_DIR)/scan_chains.txt
@@ -329,6 +335,13 @@ $(ECO_DIR)/$(DESIGN).gds: $(ECO_DIR)/$(DESIGN).odb flow/stream_gds.py
 $(ECO_DIR)/layout.png: $(ECO_DIR)/$(DESIGN).odb flow/layout_picture.py
 	python3 flow/layout_picture.py --def $(ECO_DIR)/$(DESIGN).def --tech $(KIT_LAYOUT_TECH) \
 	    --lef $(ALL_LEFS) -o $@ > $(ECO_DIR)/layout_picture.log 2>&1
+
+# Clock latency and skew of the ECO database, at its own period
+$(eval $(call clock_report_rule,$(ECO_DIR),$(ECO_PERIOD_PS)))
+
+.PHONY: measure-eco
+
+measure-eco: $(ECO_DIR)/clocks_slow.txt $(ECO_DIR)/clocks_fast.txt
 
 # The ECO netlist against the frozen RTL
 EQUIV_ECO_DIR   := $(abspath $(ECO_OUT))/equivalence
