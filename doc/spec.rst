@@ -536,6 +536,13 @@ drives, which is where the 110 ps come from. The RTL is pipelined so that no flo
 ps and no clock-gate enable more than 700 ps of placed logic at SS. That leaves the ECO about 120 ps at 909
 MHz on flop endpoints and about 110 ps on clock-gate enables, without RTL changes.
 
+Flops are placed and routed as LVT. After routing, the leakage recovery swaps to RVT every cell off the clock
+tree, flops included, whose paths keep 45 ps of setup slack at SS with the RVT delays, so the budget above
+holds for every flop that needs it. In the routed base 8,868 of the 9,250 scan flops are RVT (run 23). In the
+same base the clock gates see their clock 59 ps before the registers' mean arrival on average and 94 ps at
+the earliest (run 23), more than the 30 to 50 ps assumed above, and the paths into their enables meet setup
+with that arrival.
+
 The first placement (the runs record, run 03) meets 870 MHz with ideal clocks. Its worst clock-gate enable
 has about 659 ps of logic and wire, within the target. Its worst flop endpoints, a range compare of the CAM
 and the head select of commit, have about 951 ps, so the 800 ps target for flops is not met yet and those

@@ -44,16 +44,17 @@ Run  Stage reached                WNS (ps)           TNS (ps)   Hold (ps)  Overf
 20   forward progress, recovery   0.0 (worst +42.1)  0.0        +12.7 FF   0         0        7,576 (commit 4c8cb98)
 21   ECO at 1100 ps, sign-off     0.0 (worst +23.6)  0.0        +12.7 FF   0         0        7,576 (commit 387f146)
 22   release runs, both           0.0 (worst +42.1)  0.0        +12.7 FF   0         0        7,576 (commit 26ebd81)
+23   47% outline, whole sign-off  0.0 (worst +45.9)  0.0        +8.6 FF    0         0        7,566 (commit f3546cb)
+24   ECO at 1100 ps, sign-off     0.0 (worst +21.9)  0.0        +7.7 FF    0         0        7,566 (commit f3546cb)
 ===  ===========================  =================  =========  =========  ========  =======  ==========================
 
 2. State
 ========
 
-Run 20 is the whole sign-off of the 870 MHz base at commit 4c8cb98, which passed every check. Its RTL, frozen
-at commit dcdcb2e, adds the protection of the oldest load of each domain and the staging claim to the RTL of
-run 18, so the base was built again from synthesis in an outline enlarged to the die limit, with the scan
-chains stitched in clock-leaf order, the register files clocked early and a leakage-recovery stage after
-routing. Run 21 is the timing ECO of that base to 909 MHz, one round of 642 cells, and the whole sign-off of
-its database, which passed every check with the frozen check judging the round. Run 22 is release 1.0: both
-release runs passed on commit 26ebd81, built from a clean checkout (WNS in the table is the base's; the ECO
-database's is +23.6 ps at 1100 ps). Runs 18 and 19 describe the previous base.
+Run 23 is the whole sign-off of the 870 MHz base at commit f3546cb, which passed every check. The RTL is still
+that frozen at commit dcdcb2e, and its synthesis repeats that of run 20 byte for byte. The base was laid out
+again in the specification's outline for 47% starting utilization (47.01% at the floorplan, a die of 19,706
+um2), with the north and west pins placed in the interface's order, the reset pin at the north end of the east
+edge, and the clock report counting the register files apart. Run 24 is the timing ECO of that base to 909
+MHz, one round of 529 cells, and the whole sign-off of its database, which passed every check with the frozen
+check judging the round. Runs 20 to 22 describe release 1.0, on the earlier outline of 19,344 um2 (47.90%).

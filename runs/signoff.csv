@@ -9,19 +9,19 @@ vmou,bench_snoop_ack_cycles,4
 vmou,bench_snoops_per_kcycle,2000
 vmou,bench_window_end_ns,3072
 vmou,bench_window_start_ns,772
-vmou,cell_area_um2,7576.25
-vmou,core_area_um2,18727.7
-vmou,die_area_um2,19344.4
+vmou,cell_area_um2,7565.94
+vmou,core_area_um2,19083.6
+vmou,die_area_um2,19706.3
 vmou,excepted_endpoints,1377
 vmou,exceptions,11
-vmou,hold_slack_ns,0.012678
+vmou,hold_slack_ns,0.008635
 vmou,max_delays_ns,16.149
 vmou,period_ns,1.149
-vmou,power_mw,63.2297
-vmou,setup_slack_ns,0.042058
+vmou,power_mw,63.2874
+vmou,setup_slack_ns,0.045929
 vmou,synth_cells,40723
 vmou,timed_endpoints,39268
-vmou,wire_length_um,407537
+vmou,wire_length_um,405164
 vmou_eco,bench_alloc_per_kcycle,1000
 vmou_eco,bench_blocked_domain_stall_cycles,0
 vmou_eco,bench_completions_per_kcycle,2000
@@ -32,16 +32,16 @@ vmou_eco,bench_snoop_ack_cycles,4
 vmou_eco,bench_snoops_per_kcycle,2000
 vmou_eco,bench_window_end_ns,3072
 vmou_eco,bench_window_start_ns,772
-vmou_eco,cell_area_um2,7576.38
-vmou_eco,core_area_um2,18727.7
-vmou_eco,die_area_um2,19344.4
+vmou_eco,cell_area_um2,7565.82
+vmou_eco,core_area_um2,19083.6
+vmou_eco,die_area_um2,19706.3
 vmou_eco,excepted_endpoints,1377
 vmou_eco,exceptions,11
-vmou_eco,hold_slack_ns,0.012678
+vmou_eco,hold_slack_ns,0.007739
 vmou_eco,max_delays_ns,16.1
 vmou_eco,period_ns,1.1
-vmou_eco,power_mw,65.6127
-vmou_eco,setup_slack_ns,0.023563
+vmou_eco,power_mw,65.6673
+vmou_eco,setup_slack_ns,0.021874
 vmou_eco,synth_cells,40723
 vmou_eco,timed_endpoints,39268
-vmou_eco,wire_length_um,407608
+vmou_eco,wire_length_um,405252
