@@ -9,7 +9,7 @@ VMOU Integration Notes
 1. Block
 ========
 
-The VMOU is a hard block of 180.468 um by 107.19 um (19,344 um2, run 20) with eight SRAM macros, placed in each
+The VMOU is a hard block of 182.466 um by 108.00 um (19,706 um2, run 23) with eight SRAM macros, placed in each
 vector core beside the LSU. It connects to vector issue on the west edge, the L2 slice on the north edge and
 the LSU on the south edge, with the register port, clocks, resets and scan on the east edge. Two databases are
 delivered, with the same pins, macros, power grid and clock tree. The base runs at 870 MHz for the first
@@ -36,8 +36,20 @@ No phase relation between core_clk and cfg_clk is required, because the register
 inside the block.
 
 Port budgets are counted from the mean clock arrival at the block's registers. The share of each path that
-belongs to the neighbouring block is given in VMOU Block Specification, section 7.3, and the insertion delay
-of the block's trees is given by its Liberty view.
+belongs to the neighbouring block is given in VMOU Block Specification, section 7.3. The chip's clock tree
+must balance the block's insertion delay, which its Liberty views give. Sign-off's mean arrival at the
+block's registers, from the clock pin, is given in the following table, and is the same in both databases
+(runs 23 and 24).
+
+========  ==================  ==================
+Clock     SS, 0.63 V, 100 C   FF, 0.77 V, 0 C
+========  ==================  ==================
+core_clk  243.7 ps            145.5 ps
+cfg_clk   57.0 ps             33.0 ps
+========  ==================  ==================
+
+The eight SRAM macros are clocked from an early branch of core_clk inside the block, about 90 ps ahead of the
+registers at SS (run 23). The skew of core_clk at the registers is 18.2 ps at SS (run 23).
 
 3. Resets
 =========
@@ -139,7 +151,7 @@ Register port chain  scan_in[8]    scan_out[8]    cfg_clk
 Scan shift runs at 100 MHz on both clocks with scan_en = 1. scan_en is also the test enable of every clock
 gate, so every scan flop is clocked in shift. The six flops of the three reset synchronizers are not on any
 chain. The chains hold 9,250 flops in all, 1,146 or 1,147 on each core chain and 77 on the register port chain
-(run 20), and the ECO database keeps the same chains. The length of each chain is given in VMOU Hand-off Data,
+(run 23), and the ECO database keeps the same chains. The length of each chain is given in VMOU Hand-off Data,
 section 8.
 
 9. Power and IR drop
@@ -149,21 +161,19 @@ The block's grid is fed from bump sites with 16 um pads on a 50 um pitch for eac
 offset by 25 um in x on two shared rows, and the first VDD column at x = 9.08 um (block coordinates). The sites
 that sign-off assumes are given in VMOU Hand-off Data, section 10. The static drop inside the block is at most
 3% per rail, measured from those sites with ideal supplies. The figures of both databases are given in the
-following table, each with the run of the runs record that made it. The SRAM macros have a typical-only view,
-so all of them are estimates. Runs 20 and 21 took sign-off's source points 0.81 um below the bump rows of
-the present outline, on the same straps and under the same pads, and the release runs (run 22) measured the
-drop again from the rows at y = 28.595 um and 78.595 um.
+following table, each with the run of the runs record that made it, measured from the bump rows at y = 29.0
+um and 79.0 um. The SRAM macros have a typical-only view, so all of them are estimates.
 
 ===============================  ==================  ==================
 Figure                           870 MHz base        909 MHz ECO
 ===============================  ==================  ==================
-Power on the sustained workload  63.23 mW (run 20)   65.61 mW (run 21)
-Of it in the eight SRAM macros   48.16 mW (run 20)   49.87 mW (run 21)
-Static IR drop, VDD              1.65% (run 22)      1.72% (run 22)
-Static IR drop, VSS              1.80% (run 22)      1.86% (run 22)
+Power on the sustained workload  63.29 mW (run 23)   65.67 mW (run 24)
+Of it in the eight SRAM macros   48.16 mW (run 23)   49.86 mW (run 24)
+Static IR drop, VDD              1.61% (run 23)      1.67% (run 24)
+Static IR drop, VSS              1.78% (run 23)      1.84% (run 24)
 ===============================  ==================  ==================
 
-The grid was sized for 1.2 mW in each SRAM macro, while the workload puts about 6 mW in each (run 20). The
+The grid was sized for 1.2 mW in each SRAM macro, while the workload puts about 6 mW in each (run 23). The
 drops of the levels add, so the chip must hold the drop of its own grid down to the block's bump sites within
 what the chip's budget leaves after the block's 3%.
 
@@ -186,8 +196,10 @@ Netlist                         built by make views        built by make views
 SPEF, one for both corners      built by make views        built by make views
 SDC, func and shift modes       kept in ``views/vmou/``    kept in ``views/vmou_eco/``
 ECO script                                                 ``eco/eco.tcl`` (make eco)
-Sign-off                        SIGNOFF PASS (run 20)      SIGNOFF PASS (run 21)
+Sign-off                        SIGNOFF PASS (run 23)      SIGNOFF PASS (run 24)
 ==============================  =========================  =========================
 
 The register map is given in VMOU Interface, section 7, and the pin order in VMOU Interface, section 10. The
-position and layer of every pin are given in VMOU Hand-off Data, section 12.
+``sn_*`` pins lie on M5 and the ``vi_*`` and ``cm_*`` pins on M4, in that order and four tracks (0.192 um)
+apart, so the chip reaches each of them straight on its own track. The position and layer of every pin are
+given in VMOU Hand-off Data, section 12, from the base of run 23.

@@ -41,8 +41,8 @@ Snoop acknowledge    4 cycles after arrival (at most 5)
 Domain hold release  3 cycles after the draining completion (at most 4)
 core_clk             870 MHz (first stepping), 909 MHz (second stepping)
 cfg_clk              200 MHz, asynchronous to core_clk
-Size                 40,723 cells at synthesis, 47,271 routed (run 20, section 8)
-Outline              die of 180.468 um x 107.19 um (19,344 um2), core of 178.308 um x 105.03 um (run 20, section 9.1)
+Size                 40,723 cells at synthesis, 47,181 routed (run 23, section 8)
+Outline              die of 182.466 um x 108.00 um (19,706 um2), core of 180.306 um x 105.84 um (run 23, section 9.1)
 ===================  ===============================================================================================
 
 2. Function
@@ -616,12 +616,12 @@ The store-visibility count and the staging credits of sections 4.4 and 4.5 (the 
 1,214 cells at synthesis, 85 of them flops. The block then had 38,461 cells at synthesis and 47,148 routed,
 hold and repair buffers included, in the same outline. The protection of the oldest load and the staging claim
 of sections 4.3 and 4.5 (run 20) added 2,262 more, 168 of them flops, so the block has 40,723 cells at
-synthesis, 9,256 of them flops, and 47,271 standard cells routed in 7,576 um2 (run 20). The outline was set
-again for this netlist (section 9.1).
+synthesis, 9,256 of them flops. The outline was set again for this netlist (section 9.1), in which the base
+holds 47,181 standard cells routed in 7,565.9 um2 (run 23).
 
 The specification plans about 50,000 cells, and sign-off's size check allows 1.5 times that in the
 synthesized netlist, buffers and ties aside. The block stays well inside it, with 40,712 cells counted against
-at most 75,000 (run 20).
+at most 75,000 (run 20, whose netlist the synthesis of run 23 repeats byte for byte).
 
 9. Floorplan and clocking
 =========================
@@ -727,19 +727,16 @@ With the pin placer's own choice in run 20, the west pins were packed at the foo
 The grid has M1 and M2 rails, M5 and M6 straps at 8.64 um per rail, M7 straps at 10 um per rail, and an M8 and
 M9 mesh of 2.0 um straps at 6 um per rail. Over every macro, M5, M6 and M7 straps at 2.16 um reach its M4
 supply pins and carry its current straight up to M8, because each register file draws about 6 mW on the
-workload (run 20) and that current would otherwise spread on the thin core M6. The mesh is fed at bump sites on
-a 50 um pitch for each rail, with the two rails offset by 25 um. Both rails share two rows centred on the core
-(y = 28.595 um and 78.595 um), and the columns alternate between the rails every 25 um from x = 9.08 um, so
-that a VDD pad lies over the south-west macros. Each site is given to sign-off as three source points 6 um
-apart on every M9 strap of its rail under its 16 um pad, at y = 22.595, 28.595 and 34.595 um in the lower row
-and 72.595, 78.595 and 84.595 um in the upper.
+workload (the runs record, run 23) and that current would otherwise spread on the thin core M6. The mesh is fed
+at bump sites on a 50 um pitch for each rail, with the two rails offset by 25 um. Both rails share two rows
+centred on the core (y = 29.0 um and 79.0 um), and the columns alternate between the rails every 25 um from x =
+9.08 um, so that a VDD pad lies over the south-west macros. Each site is given to sign-off as three source
+points 6 um apart on every M9 strap of its rail under its 16 um pad, at y = 23, 29 and 35 um in the lower row
+and 73, 79 and 85 um in the upper.
 
-The static drop is at most 3% per rail, with 1.2 mW assumed for each macro. Sign-off measured 1.62% on VDD and
-1.82% on VSS on the base (the runs record, run 20), and 1.69% and 1.88% on the ECO database (run 21). Both
-runs took the source points 0.81 um lower, on the same straps and under the same pads. The release runs
-(run 22) measured the drop again from the points above, 1.65% and 1.80% on the base and 1.72% and 1.86% on
-the ECO database. These figures are estimates, because the register
-files' power view is typical only.
+The static drop is at most 3% per rail, with 1.2 mW assumed for each macro. Sign-off measured 1.61% on VDD and
+1.78% on VSS on the base (run 23), and 1.67% and 1.84% on the ECO database (run 24). These figures are
+estimates, because the register files' power view is typical only.
 
 9.5 Clock trees
 ---------------
@@ -748,7 +745,9 @@ core_clk and cfg_clk enter at the east edge, and each has a tree of its own, bui
 placement. The clock gates of section 6.4 are the only gating. Port budgets are counted from the mean clock
 arrival at the registers, so the insertion delay is not charged to the ports. The clock trees are frozen with
 the rest of the base at netlist freeze, and their skew and insertion delay are measured by the project's own
-script (section 11.2).
+script (section 11.2). The register files take their clock from an early branch of core_clk, about 90 ps
+ahead of the registers' mean arrival at SS (run 23), so that their 50 ps of input hold (section 7.2) needs
+fewer hold buffers.
 
 10. Sign-off and ECO
 ====================
@@ -921,7 +920,7 @@ A figure that rests on the typical-only SRAM view is marked as an estimate.
 | Rules as first planned or first    | make model                 | rejected with the expected | all nineteen rejected (11.1) |
 | written                            |                            | error                      |                              |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Directed tests                     | the twelve bench runs      | pass                       | pass (run 20)                |
+| Directed tests                     | the twelve bench runs      | pass                       | pass (run 23)                |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 | Random seeds 1 to 300              | make seeds                 | pass, no watchdog stop     | 300 of 300 pass (run 20)     |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
@@ -930,59 +929,70 @@ A figure that rests on the typical-only SRAM view is marked as an estimate.
 |                                    |                            |                            | (run 20)                     |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 | Stall of a domain with no store    | +test=ordering_cases       | none                       | blocked_domain_stall_cycles  |
-| behind another domain's store      |                            |                            | 0 (run 20)                   |
+| behind another domain's store      |                            |                            | 0 (run 23)                   |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Ops accepted per 1,000 cycles      | +test=workload             | at least 1000              | 1000 (run 20)                |
+| Ops accepted per 1,000 cycles      | +test=workload             | at least 1000              | 1000 (run 23)                |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Completions per 1,000 cycles       | +test=workload             | at least 2000              | 2000 (run 20)                |
+| Completions per 1,000 cycles       | +test=workload             | at least 2000              | 2000 (run 23)                |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Invalidations per 1,000 cycles     | +test=workload             | at least 2000              | 2000 (run 20)                |
+| Invalidations per 1,000 cycles     | +test=workload             | at least 2000              | 2000 (run 23)                |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Largest snoop_ack_cycles           | every bench run            | at most 5 (design 4)       | 4 (run 20)                   |
+| Largest snoop_ack_cycles           | every bench run            | at most 5 (design 4)       | 4 (run 23)                   |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Largest hold_release_cycles        | every bench run            | at most 4 (design 3)       | 3 (run 20)                   |
+| Largest hold_release_cycles        | every bench run            | at most 4 (design 3)       | 3 (run 23)                   |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 | Cells and cell area                | synthesis, routing         | about 50,000 cells planned | 40,723 cells at synthesis;   |
-|                                    |                            |                            | 47,271 cells and 7,576 um2   |
-|                                    |                            |                            | routed (run 20)              |
+|                                    |                            |                            | 47,181 cells and 7,565.9 um2 |
+|                                    |                            |                            | routed (run 23)              |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Utilization at the floorplan       | project script             | 47%                        | 47.90% in the largest        |
-|                                    |                            |                            | outline the die limit allows |
-|                                    |                            |                            | (run 20)                     |
+| Utilization at the floorplan       | project script             | 47% within 0.3 points      | 47.01%, and 50.85% routed    |
+|                                    |                            |                            | (run 23)                     |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Setup and hold, 870 MHz base       | sign-off                   | met                        | setup +42.1 ps at SS, hold   |
-|                                    |                            |                            | +12.7 ps (run 20)            |
+| Setup and hold, 870 MHz base       | sign-off                   | met                        | setup +45.9 ps at SS, hold   |
+|                                    |                            |                            | +8.6 ps at FF (run 23)       |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Setup and hold, 909 MHz ECO        | flow, sign-off             | met                        | setup +23.6 ps at SS, hold   |
-|                                    |                            |                            | +12.7 ps, after one round in |
-|                                    |                            |                            | the flow (run 21)            |
+| Setup and hold, 909 MHz ECO        | flow, sign-off             | met                        | setup +21.9 ps at SS, hold   |
+|                                    |                            |                            | +7.7 ps at FF, after one     |
+|                                    |                            |                            | round in the flow (run 24)   |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| SLVT share, base and ECO           | project script             | at most 25% for the base,  | 1.8% base (run 20), 1.9%     |
-|                                    |                            | 35% for both               | after the ECO round (run 21) |
+| SLVT share, base and ECO           | project script             | at most 25% for the base,  | 2.0% base (run 23), 2.1%     |
+|                                    |                            | 35% for both               | after the ECO round (run 24) |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Standard-cell leakage at SS        | leakage recovery stage     | reported                   | 466.0 uW before, 207.2 uW    |
-|                                    |                            |                            | after (run 20)               |
+| Standard-cell leakage at SS        | leakage recovery stage     | reported                   | 480.3 uW before, 210.7 uW    |
+|                                    |                            |                            | after (run 23)               |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Static IR drop per rail            | sign-off                   | at most 3% (estimate,      | VDD 1.62%, VSS 1.82% on the  |
-|                                    |                            | macro power assumed)       | base (run 20), 1.69% and     |
-|                                    |                            |                            | 1.88% on the ECO database    |
-|                                    |                            |                            | (run 21); 1.65%, 1.80% and   |
-|                                    |                            |                            | 1.72%, 1.86% in run 22 from  |
-|                                    |                            |                            | the present sites (9.4),     |
-|                                    |                            |                            | estimates                    |
+| Static IR drop per rail            | sign-off                   | at most 3% (estimate,      | VDD 1.61%, VSS 1.78% on the  |
+|                                    |                            | macro power assumed)       | base (run 23), 1.67% and     |
+|                                    |                            |                            | 1.84% on the ECO database    |
+|                                    |                            |                            | (run 24), estimates          |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Clock skew and insertion delay     | sign-off, project script   | reported                   | core_clk 38.7 ps skew, 235.7 |
-|                                    |                            |                            | ps mean insertion at SS by   |
-|                                    |                            |                            | sign-off (run 20)            |
+| Clock skew and insertion delay     | sign-off, project script   | reported                   | core_clk 18.2 ps skew, 243.7 |
+|                                    |                            |                            | ps mean insertion at SS and  |
+|                                    |                            |                            | 145.5 ps at FF by sign-off   |
+|                                    |                            |                            | (run 23); registers 18.1 ps  |
+|                                    |                            |                            | skew, register files 153.1   |
+|                                    |                            |                            | ps and clock gates 183.9 ps  |
+|                                    |                            |                            | mean insertion at SS by the  |
+|                                    |                            |                            | project script (run 23); the |
+|                                    |                            |                            | same within 0.1 ps on the    |
+|                                    |                            |                            | ECO database (run 24)        |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Scan shift through every chain     | scan shift simulation      | pass                       | pass, 9 chains, placed and   |
-|                                    |                            |                            | routed netlists (run 20)     |
+| Scan shift through every chain     | scan shift simulation      | pass                       | pass, 9 chains, routed base  |
+|                                    |                            |                            | and ECO netlists (run 23)    |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| No unknown control output after    | four-state simulation      | pass                       | pass (run 20)                |
+| No unknown control output after    | four-state simulation      | pass                       | pass (run 23)                |
 | reset                              |                            |                            |                              |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| ECO instances touched and move     | project script             | at most 5% in all rounds,  | 642 cells (1.36%), 0.65 um,  |
-| distance                           |                            | 10 um                      | one round (run 20)           |
+| ECO instances touched and move     | project script             | at most 5% in all rounds,  | 529 cells (1.12%), 1.03 um,  |
+| distance                           |                            | 10 um                      | one round (run 24)           |
++------------------------------------+----------------------------+----------------------------+------------------------------+
+| Equivalence of the placed, routed  | make equivalence, make     | every point proved         | 2,224 of 2,224 compare       |
+| and ECO netlists to the frozen RTL | equivalence-final,         |                            | points on each netlist (run  |
+|                                    | sign-off                   |                            | 23); 9,256 of 9,256          |
+|                                    |                            |                            | registers, 242 outputs and   |
+|                                    |                            |                            | 1,160 macro inputs on both   |
+|                                    |                            |                            | databases by sign-off (runs  |
+|                                    |                            |                            | 23 and 24)                   |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 
 12. Decisions

@@ -108,13 +108,14 @@ examined.
 
 Of 47,181 cells, 2.0% are SLVT, 5.2% LVT and 92.8% RVT after recovery (``make measure``).
 
-4. Equivalence
-==============
+4. Equivalence, reset and scan
+==============================
 
 The placed, routed and ECO netlists of this run were each proved equal to the frozen RTL by the project's
 equivalence job (``make equivalence equivalence-final``), every one of 2,224 compare points, in 25 to 27 s on 4
 threads. The routed base with one full adder's carry input tied to another net was not equal (``Found
-difference for PO: vi_ready``, exit 1).
+difference for PO: vi_ready``, exit 1). The four-state reset check passed on the RTL, and the scan shift
+passed through all nine chains of the routed base and of the ECO netlist (``scan check: PASS, 9 chains``).
 
 5. Whole sign-off
 =================
