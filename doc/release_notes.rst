@@ -6,7 +6,68 @@
 VMOU Release Notes
 ==================
 
-1. Release 1.0
+1. Release 1.1
+==============
+
+Release 1.1 of the VMOU is commit 9075ae1. It delivers the same two databases as release 1.0, the 870 MHz base
+and the 909 MHz database made from it by a timing ECO, on the same frozen RTL and the same synthesized
+netlist, laid out again in a new outline. Release 1.0 was signed off under the earlier outline limit of the
+specification, a die of 18,700 to 19,400 um2, which left no room for 47% starting utilization and gave
+47.90%. The specification's outline limit is now a die of 19,600 to 19,820 um2, which replaces the earlier
+one, and the base starts at 47.01%. On a clean checkout of commit 9075ae1, with the build folder empty,
+``make signoff SIGNOFF_FLAGS=--release`` built both databases, ran the project's own checks, and ran the
+sign-off command against its release bars on each. Both runs ended with SIGNOFF PASS (the runs record, run
+25), and the flow rebuilt both databases byte for byte. Later commits change documents, run records, the
+ordering models and the testbench, and no file that the layout is built from.
+
+The changes from release 1.0 are the following.
+
+- The core is 180.31 um by 105.84 um, for 47.0% at the floorplan, in a die of 19,706 um2.
+- The north and west pins are placed in the interface's pin order, four tracks apart, the west pins over
+  their whole span and the north pins over the range CAM's broadcast point. ``core_rst_n`` stands at the
+  north end of the east edge (VMOU Block Specification, section 9.3; VMOU Interface, section 10).
+- The clock trees, routing and leakage recovery were made again, and the 909 MHz ECO was made again on the
+  new base, in one round of 529 cells.
+- The routed base and ECO netlists are proved equal to the frozen RTL by the project's equivalence job in
+  ``make signoff``, beside the placed netlist's proof in CI.
+- The project's clock report counts the registers, the register files and the clock gates apart, and reports
+  the ECO database too.
+- The ECO script routes again the nets whose wires a round's last repair step removed.
+
+The figures of both releases are compared in the following table, from sign-off unless marked. Timing is at
+SS with 5% OCV, hold at FF and SS. Power, IR drop and paths through the register files rest on their
+typical-only views and are estimates.
+
+====================================  =========================  =========================  ====
+Figure                                Release 1.0 (runs 20-22)   Release 1.1 (runs 23-25)   Run
+====================================  =========================  =========================  ====
+Die                                   19,344 um2                 19,706 um2                 23
+Utilization at the floorplan (own)    47.90%                     47.01%                     23
+Standard cells routed, area           47,271, 7,576 um2          47,181, 7,566 um2          23
+Base setup, hold at 1149 ps           +42.1 ps, +12.7 ps         +45.9 ps, +8.6 ps          23
+ECO setup, hold at 1100 ps            +23.6 ps, +12.7 ps         +21.9 ps, +7.7 ps          24
+Cells changed by the ECO              642 (1.36%), one round     529 (1.12%), one round     24
+Largest ECO move                      0.65 um                    1.03 um                    24
+SLVT share, base and ECO (own)        1.8%, 1.9%                 2.0%, 2.1%                 23, 24
+Hold buffers (own count)              1,596                      1,473                      23
+Clock skew, port skew                 38.7 ps, 11.9 ps           18.2 ps, 7.8 ps            23
+Register skew at SS (own report)      118.6 ps (miscounted)      18.1 ps                    23
+Workload power at TT, base and ECO    63.23 mW, 65.61 mW         63.29 mW, 65.67 mW         23, 24
+IR drop VDD and VSS, base             1.65%, 1.80%               1.61%, 1.78%               23
+IR drop VDD and VSS, ECO              1.72%, 1.86%               1.67%, 1.84%               24
+Registers proved by the RTL check     9,244 of 9,256             9,256 of 9,256             23, 24
+Netlists proved by own equivalence    placed                     placed, routed, ECO        23
+====================================  =========================  =========================  ====
+
+1.1 Open items
+--------------
+
+Nothing is open in sign-off for the layout. The items that remain open for the integrator are listed with
+their reasons in VMOU Hand-off Data, section 11. The main ones are the input-port hold buffers (765 of
+1,473), which a real minimum input delay would make fewer, the clock gates' early clock, and the register
+files' typical-only views, on which every figure through them is an estimate.
+
+2. Release 1.0
 ==============
 
 Release 1.0 of the VMOU is commit 26ebd81. It delivers two databases of one netlist: the 870 MHz base for the
@@ -33,8 +94,8 @@ Register map and pin order      VMOU Interface, section 7, and VMOU Hand-off Dat
 Hand-off notes                  VMOU Hand-off Data and VMOU Integration Notes
 ==============================  ===========================================================================
 
-2. Results
-==========
+2.1 Results
+-----------
 
 The main results of both databases are given in the following table, from sign-off unless marked. Timing
 is at SS with 5% OCV, hold at FF and SS. Power, IR drop and paths through the register files rest on their
@@ -56,8 +117,8 @@ Snoop acknowledge, hold release  4 and 3 cycles              4 and 3 cycles     
 Coverage, mutants                100%, 100%; 30/30, 20/20    100%, 100%; 30/30, 20/20      22
 ===============================  ==========================  ============================  ====
 
-3. Open items
-=============
+2.2 Open items
+--------------
 
 Nothing is open in sign-off: ``signoff/pending`` is empty and both release runs passed. The items that remain
 open for the integrator are listed with their reasons in VMOU Hand-off Data, section 11. The main ones are the

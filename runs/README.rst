@@ -46,6 +46,7 @@ Run  Stage reached                WNS (ps)           TNS (ps)   Hold (ps)  Overf
 22   release runs, both           0.0 (worst +42.1)  0.0        +12.7 FF   0         0        7,576 (commit 26ebd81)
 23   47% outline, whole sign-off  0.0 (worst +45.9)  0.0        +8.6 FF    0         0        7,566 (commit f3546cb)
 24   ECO at 1100 ps, sign-off     0.0 (worst +21.9)  0.0        +7.7 FF    0         0        7,566 (commit f3546cb)
+25   release runs, both           0.0 (worst +45.9)  0.0        +8.6 FF    0         0        7,566 (commit 9075ae1)
 ===  ===========================  =================  =========  =========  ========  =======  ==========================
 
 2. State
@@ -57,4 +58,6 @@ again in the specification's outline for 47% starting utilization (47.01% at the
 um2), with the north and west pins placed in the interface's order, the reset pin at the north end of the east
 edge, and the clock report counting the register files apart. Run 24 is the timing ECO of that base to 909
 MHz, one round of 529 cells, and the whole sign-off of its database, which passed every check with the frozen
-check judging the round. Runs 20 to 22 describe release 1.0, on the earlier outline of 19,344 um2 (47.90%).
+check judging the round. Run 25 is release 1.1: both release runs passed on commit 9075ae1, built from a clean
+checkout (WNS in the table is the base's; the ECO database's is +21.9 ps at 1100 ps). Runs 20 to 22 describe
+release 1.0, on the earlier outline of 19,344 um2 (47.90%).

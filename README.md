@@ -12,65 +12,66 @@ views of both databases are described in `doc/handoff.rst`.
 
 ![Routed layout](runs/layout.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 26ebd81. On a clean checkout of that commit, with `build/` empty, `make signoff
-SIGNOFF_FLAGS=--release` built both databases from the committed files, ran the project's own checks and
-ended with SIGNOFF PASS in both release runs, `signoff/vmou.toml` for the 870 MHz base and
-`signoff/vmou_eco.toml` for the 909 MHz database (run 22). Later commits change documents and run records
-only. The release notes are `doc/release_notes.rst`.
+Release 1.1 is commit 9075ae1. It lays out the frozen RTL and netlist of release 1.0 again, in the outline that
+the specification now gives for 47% starting utilization (a die of 19,600 to 19,820 um2, in place of the
+earlier limit of 18,700 to 19,400 um2 under which release 1.0 was signed off at 47.90%), with the north and
+west pins in the interface's order, and makes the 909 MHz ECO again on the new base. On a clean checkout of
+that commit, with `build/` empty, `make signoff SIGNOFF_FLAGS=--release` built both databases from the
+committed files, ran the project's own checks and ran both release runs, `signoff/vmou.toml` for the 870 MHz
+base and `signoff/vmou_eco.toml` for the 909 MHz database. Both ended with SIGNOFF PASS (run 25), and the
+flow rebuilt both databases byte for byte. Later commits change documents, run records, the ordering models
+and the testbench, and no file that the layout is built from. The release notes, with the figures of both
+releases side by side, are `doc/release_notes.rst`.
 
 ## Targets and results
 
-The figures below come from the runs named in the last column, which are recorded in `runs/`. Run 20 built
-and signed off the 870 MHz base, run 21 made and signed off the 909 MHz ECO database, and run 22 is the pair
-of release runs, which repeated the sign-off figures of both. Timing is at the slow corner (SS, 0.63 V,
-100 C) with 5% OCV derates, and hold at the fast corner. Figures that rest on the SRAMs' typical-only views
-(paths through the macros, power and IR drop) are estimates.
+The figures below come from the runs named in the last column, which are recorded in `runs/`. Run 23 built
+and signed off the 870 MHz base and run 24 made and signed off the 909 MHz ECO database, both whole with
+`--record` on commit f3546cb. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates, and hold
+at the fast corner. Figures that rest on the SRAMs' typical-only views (paths through the macros, power and
+IR drop) are estimates.
 
 | Target | Specification | 870 MHz base | 909 MHz ECO database | Run |
 |---|---|---|---|---|
-| Setup | slack >= 0 at 1.149 ns, 1.100 ns | +42.1 ps | +23.6 ps | 22 |
-| Hold, both corners | slack >= 0 | +12.7 ps | +12.7 ps | 22 |
-| Timing ECO | resize, swap, buffer, move within 10 um, at most 5% of instances | | one round, 642 cells (1.36%), largest move 0.65 um | 21 |
-| Starting utilization | 47% | 47.90% at the floorplan (the die limit of 19,400 um2 allows no more room) | the same | 20 |
-| Die area | 18,700 to 19,400 um2 | 19,344 um2 | the same | 22 |
-| SLVT share of cells | at most 35% (25% at the base) | 1.8% | 1.9% | 21 |
-| Static IR drop per rail | at most 3% | VDD 1.65%, VSS 1.80% (estimate) | VDD 1.72%, VSS 1.86% (estimate) | 22 |
-| Snoop acknowledge latency | at most 5 cycles | 4 cycles | 4 cycles | 22 |
-| Domain hold release latency | at most 4 cycles | 3 cycles | 3 cycles | 22 |
-| Allocations, completions, snoop lookups per 1000 cycles | at least 1000, 2000, 2000 | 1000, 2000, 2000 | 1000, 2000, 2000 | 22 |
-| Size | about 50,000 cells | 40,723 synthesized, 47,271 routed | 47,271 routed | 22 |
+| Setup | slack >= 0 at 1.149 ns, 1.100 ns | +45.9 ps | +21.9 ps | 23, 24 |
+| Hold, both corners | slack >= 0 | +8.6 ps | +7.7 ps | 23, 24 |
+| Timing ECO | resize, swap, buffer, move within 10 um, at most 5% of instances | | one round, 529 cells (1.12%), largest move 1.03 um | 24 |
+| Starting utilization | 47% | 47.01% at the floorplan | the same | 23 |
+| Die area | 19,600 to 19,820 um2 | 19,706 um2 | the same | 23 |
+| SLVT share of cells | at most 35% (25% at the base) | 2.0% | 2.1% | 23, 24 |
+| Static IR drop per rail | at most 3% | VDD 1.61%, VSS 1.78% (estimate) | VDD 1.67%, VSS 1.84% (estimate) | 23, 24 |
+| Snoop acknowledge latency | at most 5 cycles | 4 cycles | 4 cycles | 23, 24 |
+| Domain hold release latency | at most 4 cycles | 3 cycles | 3 cycles | 23, 24 |
+| Allocations, completions, snoop lookups per 1000 cycles | at least 1000, 2000, 2000 | 1000, 2000, 2000 | 1000, 2000, 2000 | 23, 24 |
+| Size | about 50,000 cells | 40,723 synthesized, 47,181 routed | 47,181 routed | 23 |
 | Forward progress | the oldest load of a domain commits | at most 1 replay after protection; random seeds 1 to 300 pass | the same logic | 20 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 20 of 20 | the same | 22 |
-| Equivalence with the frozen RTL | proved | 9,244 of 9,256 registers proved, 12 by random simulation | the same | 22 |
-| Workload power (TT) | | 63.23 mW, 48.16 mW of it in the register files (estimate) | 65.61 mW, 49.87 mW (estimate) | 22 |
-| Standard-cell leakage at SS | | 466.0 uW before recovery, 207.2 uW after (flow) | | 20 |
-| Hold buffers | | 1,596 (3,919 in run 18) | the same | 20 |
-| Clock skew, port skew (core_clk) | | 38.7 ps, 11.9 ps | 38.7 ps, 11.9 ps | 22 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 20 of 20 | the same | 23, 24 |
+| Equivalence with the frozen RTL | proved | 9,256 of 9,256 registers by sign-off; placed and routed netlists by the project's job, 2,224 of 2,224 points | the same, ECO netlist | 23, 24 |
+| Workload power (TT) | | 63.29 mW, 48.16 mW of it in the register files (estimate) | 65.67 mW, 49.86 mW (estimate) | 23, 24 |
+| Standard-cell leakage at SS | | 480.3 uW before recovery, 210.7 uW after (flow) | | 23 |
+| Hold buffers | | 1,473 | the same | 23 |
+| Clock skew, port skew (core_clk, sign-off) | | 18.2 ps, 7.8 ps | 18.2 ps, 7.8 ps | 23, 24 |
+| Register skew, insertion delay at SS, FF (own report) | | 18.1 ps, 242.9 ps; 16.3 ps, 144.7 ps | the same | 23, 24 |
 
 ## Status
 
-Closed: both databases give SIGNOFF PASS on every check, in the whole runs with `--record` (run 20 for the
-base, run 21 for the ECO database) and in the release runs on commit 26ebd81 (run 22). The RTL, frozen at
-commit dcdcb2e, protects the oldest uncommitted load or acquire of each domain from new marks, so a load
-replays at most once after it becomes protected, and it reserves staging credits when a store is released to
-address generation, so other domains pass a store that waits for them (VMOU Design Review, DR-20 and DR-23
-to DR-27). The flow recovers leakage after routing, stitches the scan chains in the order of the clock leaves
-and clocks the register files early. The timing ECO (`eco/eco.tcl`) takes the base to 909 MHz in one round on
-the routed database, rerouted and extracted again, and stops on each of its limits (run 21). The hand-off
-views of both databases are built by `make views`; their abstracts, timing models and constraints are kept in
-`views/` and rebuilt identically in the release runs. No pending row is left, so `signoff/pending` is gone.
+Closed: both databases give SIGNOFF PASS on every check in the whole runs with `--record` (runs 23 and 24).
+The RTL, frozen at commit dcdcb2e, protects the oldest uncommitted load or acquire of each domain from new
+marks, and reserves staging credits when a store is released to address generation (VMOU Design Review,
+DR-20 and DR-23 to DR-27). The base starts at 47.0% in the specification's outline. The north and west pins
+stand in the interface's order, four tracks apart. The flow recovers leakage after routing, stitches the scan
+chains in the order of the clock leaves and clocks the register files early. The timing ECO (`eco/eco.tcl`)
+takes the base to 909 MHz in one round on the routed database (run 24). Sign-off's RTL check proves every
+register of both databases, and the project's equivalence job proves the placed, routed and ECO netlists. The
+hand-off views of both databases are built by `make views` and kept in `views/`.
 
 Open, and listed with their reasons in `doc/handoff.rst`, section 11:
 
-- The starting utilization is 47.90%, not 47%, because the specification's die limit leaves no more room
-  for the RTL of run 20, which is 6% larger than the netlist the limit was set from.
-- Sign-off proves 9,244 of the 9,256 registers equal to the frozen RTL; the other 12 (`u_intake.i2_high`)
-  rest on 64 random runs of 20,000 cycles without a difference.
-- The project's own clock report counts a register skew of 118.6 ps at SS, against sign-off's 38.7 ps; the
-  early registers behind it were not identified.
-- Hold repair puts 956 buffers on input-port paths, more than a chip driver with a real minimum delay needs.
+- Hold repair puts 765 buffers on input-port paths, more than a chip driver with a real minimum delay needs.
+- The clock gates see their clock 59 ps before the registers' mean at SS, and 94 ps at the earliest, more than
+  the 30 to 50 ps of the timing budget; the paths into their enables meet setup.
 - The pipeline model's two-lane configuration was not searched to the end, and the message model does not
   check the staging claim's fairness.
 - The register files have no layout in the kit, so they are empty cells in the GDS.
