@@ -162,8 +162,25 @@ DRC, stock-rule markers                0, 39,515           0, 41,128
 Clock report. The project's clock report read 118.6 ps of register skew at SS on the base of run 20, against
 sign-off's 38.7 ps. Its earliest "registers" were the read clock pins (``rclk``) of the eight register files,
 which the macros' Liberty gives a clock-to-output arc, so that timing counts them as register clocks. They
-hang on the register files' early branch on purpose (VMOU Block Specification, section 9.5), from 137.3 to
-165.9 ps at SS, and no flop sits on that branch. The report now walks each tree from its port and sorts its
+hang on the register files' early branch on purpose (VMOU Block Specification, section 9.5), and no flop
+sits on that branch. They are given in the following table, with their arrival at SS on the base of run 20.
+
+=========================================  ====================================  ============================  =======
+Register file (pin ``rclk``)               Unit                                  Leaf buffer                   Arrival
+=========================================  ====================================  ============================  =======
+``u_agen.g_bank[1].u_record.u_macro``      Address generation, record bank 1     ``clkbuf_leaf_75_core_clk``   137.3
+``u_agen.g_bank[2].u_record.u_macro``      Address generation, record bank 2     ``clkbuf_leaf_100_core_clk``  140.3
+``u_agen.g_bank[0].u_record.u_macro``      Address generation, record bank 0     ``clkbuf_leaf_73_core_clk``   142.9
+``u_agen.g_bank[3].u_record.u_macro``      Address generation, record bank 3     ``clkbuf_leaf_96_core_clk``   147.7
+``u_fence_queue.u_payload_low.u_macro``    Fence hold queue                      ``clkbuf_leaf_41_core_clk``   152.1
+``u_replay.u_meta_b.u_macro``              Replay, metadata B                    ``clkbuf_leaf_48_core_clk``   157.0
+``u_fence_queue.u_payload_high.u_macro``   Fence hold queue                      ``clkbuf_leaf_52_core_clk``   157.6
+``u_commit.u_meta_a.u_macro``              Completion and commit, metadata A     ``clkbuf_leaf_44_core_clk``   165.9
+=========================================  ====================================  ============================  =======
+
+Each is reached through ``clkbuf_0_core_clk``, ``clkbuf_1_0__f_core_clk``, one ``clkbuf_macro`` buffer of the
+early branch and its leaf buffer. The earliest flops, ``u_intake.busy``, arrived at 218.0 ps, about five buffers
+deep. Clock gates, cfg_clk registers and the reset synchronizers were not in the register count. The report now walks each tree from its port and sorts its
 sinks into registers, register files and clock gates, and fails on any other sink, on a tree net without
 parasitics, and on a register set that differs from timing's. On the base of run 20 it then read 37.9 ps over
 the same 9,177 registers as sign-off's 38.7 ps. It was seen to fail on an empty DEF, a missing SPEF, a placed
