@@ -16,12 +16,12 @@ MODEL_CC      ?= gcc
 MODEL_CFLAGS  ?= -O2 -mcx16
 
 # Models and cut-down configurations: name, source, constant overrides
-MODEL_RUNS := messages visible pipeline messages3 commit commit3
+MODEL_RUNS := messages visible pipeline messages3 commit commit3 lanes claim_unbounded
 
 messages_SOURCE  := vmou_messages.m
-messages_SET     := STAGE_COUNT=1
+messages_SET     := STAGE_COUNT=1 PASS_CHECK=false
 visible_SOURCE   := vmou_messages.m
-visible_SET      := GROUP_COUNT=1
+visible_SET      := GROUP_COUNT=1 PASS_CHECK=false
 pipeline_SOURCE  := vmou_pipeline.m
 pipeline_SET     :=
 messages3_SOURCE := vmou_messages.m
@@ -30,6 +30,19 @@ commit_SOURCE    := vmou_pipeline.m
 commit_SET       := DOMAIN_COUNT=1 LINE_COUNT=1 KIND_COUNT=3
 commit3_SOURCE   := vmou_pipeline.m
 commit3_SET      := ENTRY_COUNT=3 DOMAIN_COUNT=1 LINE_COUNT=1 FIRST_KIND=1 KIND_COUNT=3 VISIBLE_COUNT=3
+
+# Two snoop lanes with two lines do not finish in the time allowed, so the
+# lanes run has one line, on which every invalidation hits every valid entry
+lanes_SOURCE     := vmou_pipeline.m
+lanes_SET        := LANE_COUNT=2 DOMAIN_COUNT=1 LINE_COUNT=1
+
+# Stores and releases of one or two groups, one staging credit per group.
+# The block's claim breaks the bound on passes, so claim is an open defect,
+# and claim_unbounded searches the same size to the end without the bound
+claim_SOURCE     := vmou_messages.m
+claim_SET        := ENTRY_COUNT=3 LINE_COUNT=1 STAGE_COUNT=3 STAGE_BY_GROUP=true WRITES_ONLY=true
+claim_unbounded_SOURCE := vmou_messages.m
+claim_unbounded_SET    := $(claim_SET) PASS_CHECK=false
 
 # Bases of rejected rules only: messages3 under the earlier staging rule
 # (space taken at the first issue), the pipeline with one domain, which
@@ -44,20 +57,30 @@ pipeline1_SET    := DOMAIN_COUNT=1
 pipeline3_SOURCE := vmou_pipeline.m
 pipeline3_SET    := ENTRY_COUNT=3 DOMAIN_COUNT=1 LINE_COUNT=1
 
-# Two snoop lanes take longer than the time allowed for make model, so this
-# configuration runs only on request (make model-lanes)
-lanes_SOURCE     := vmou_pipeline.m
-lanes_SET        := LANE_COUNT=2 DOMAIN_COUNT=1
+# The claim run with a write that is short only of the floor of another
+# domain's claim counted as refused, and with the claim taken before any
+# other write is released
+claim_floor_SOURCE    := vmou_messages.m
+claim_floor_SET       := $(claim_SET) WAIT_COUNTS_FLOOR=true
+claim_at_once_SOURCE  := vmou_messages.m
+claim_at_once_SET     := $(claim_SET) CLAIM_GAP=false
+
+# The bound fails in the same way with one credit per write, so messages and
+# visible run without it, and messages_bound and visible_bound keep it
+messages_bound_SOURCE := vmou_messages.m
+messages_bound_SET    := STAGE_COUNT=1
+visible_bound_SOURCE  := vmou_messages.m
+visible_bound_SET     := GROUP_COUNT=1
 
 # The checker's own liveness pass repeats the progress check of the message
-# model at several times its cost, so it also runs only on request
+# model at several times its cost, so it runs only on request
 # (make model-liveness)
 liveness_SOURCE  := vmou_messages.m
-liveness_SET     := STAGE_COUNT=1 LIVENESS_PASS=true
+liveness_SET     := STAGE_COUNT=1 PASS_CHECK=false LIVENESS_PASS=true
 
-# Rules as the plan first stated them: name, configuration, switch, and the
-# message the checker must stop with, as a grep pattern (a dot stands for any
-# one character)
+# Rules as the plan first stated them, and an unfair staging claim: name,
+# configuration, switch, and the message the checker must stop with, as a
+# grep pattern (a dot stands for any one character)
 MODEL_PLAN := \
   acquire:messages:ACQUIRE_HOLDS_ITSELF:order..op.released.while.an.older.barrier.holds \
   marked:messages3:HOLD_SEES_MARKS:order..op.released.while.an.older.barrier.holds \
@@ -77,16 +100,26 @@ MODEL_PLAN := \
   unmarked:pipeline1:PROTECT_WHEN_MARKED:progress..load.replayed.twice.after.it.became.protected \
   completed:pipeline1:PROTECT_WHEN_PENDING:progress..load.replayed.twice.after.it.became.protected \
   flag:pipeline1:OLDEST_SEES_K4_FREE:progress..oldest.flag.differs.from.the.age.order \
-  k4_visible:commit:K4_CHECKS_VISIBLE:order..release.committed.before.an.older.write.was.reported.visible
+  k4_visible:commit:K4_CHECKS_VISIBLE:order..release.committed.before.an.older.write.was.reported.visible \
+  floor:messages:CLAIM_ENDS_AT_RELEASE:staging..floor.held.by.a.domain.with.no.waiting.write
 
-.PHONY: model model-build model-check model-plan model-lanes model-liveness
+# Checks that the block's own rule fails: configuration and the message the
+# checker stops with. Each counterexample is a test case of an open defect.
+MODEL_OPEN := \
+  claim:staging..write.waiting.for.credits.passed.more.often.than.the.bound \
+  claim_at_once:staging..write.waiting.for.credits.passed.more.often.than.the.bound \
+  messages_bound:staging..write.waiting.for.credits.passed.more.often.than.the.bound \
+  visible_bound:staging..write.waiting.for.credits.passed.more.often.than.the.bound \
+  claim_floor:staging..write.waiting.for.credits.passed.more.often.than.the.bound
+
+.PHONY: model model-build model-check model-plan model-open model-lanes model-liveness
 
 # The checkers are compiled MODEL_THREADS at a time, and then run one at a time.
 model:
 	$(MAKE) -f $(MODEL_DIR)/model.mk -j$(MODEL_THREADS) model-build
-	$(MAKE) -f $(MODEL_DIR)/model.mk -j1 model-check model-plan
+	$(MAKE) -f $(MODEL_DIR)/model.mk -j1 model-check model-plan model-open
 
-model-build: $(foreach n,$(MODEL_RUNS) $(foreach p,$(MODEL_PLAN),plan_$(word 1,$(subst :, ,$(p)))),$(MODEL_BUILD)/$(n).bin)
+model-build: $(foreach n,$(MODEL_RUNS) $(foreach p,$(MODEL_PLAN),plan_$(word 1,$(subst :, ,$(p)))) $(foreach o,$(MODEL_OPEN),$(word 1,$(subst :, ,$(o)))),$(MODEL_BUILD)/$(n).bin)
 
 # ----------------------------------------------------------------------------
 # Corrected rules, every configuration must pass
@@ -147,8 +180,27 @@ endef
 
 $(foreach p,$(MODEL_PLAN),$(eval $(call plan_rule,$(word 1,$(subst :, ,$(p))),$(word 2,$(subst :, ,$(p))),$(word 3,$(subst :, ,$(p))),$(word 4,$(subst :, ,$(p))))))
 
+# ----------------------------------------------------------------------------
+# Open defects, every one must still fail with its message
+# ----------------------------------------------------------------------------
+
+model-open: $(foreach o,$(MODEL_OPEN),$(MODEL_BUILD)/$(word 1,$(subst :, ,$(o))).open)
+
+define open_rule
+$(MODEL_BUILD)/$(1).open: $(MODEL_BUILD)/$(1).bin
+	@if $$< > $(MODEL_BUILD)/$(1).log 2>&1; then \
+	  echo "$(1): no longer fails, update the list of open defects"; exit 1; \
+	fi
+	@grep -q '$(2)' $(MODEL_BUILD)/$(1).log || \
+	  { echo "$(1): stopped on another error, see $(MODEL_BUILD)/$(1).log"; exit 1; }
+	@echo "$(1): FAILS on the block's rule, open defect, see $(MODEL_BUILD)/$(1).log"
+	@touch $$@
+endef
+
+$(foreach o,$(MODEL_OPEN),$(eval $(call open_rule,$(word 1,$(subst :, ,$(o))),$(word 2,$(subst :, ,$(o))))))
+
 # Keep the generated models, C and checkers between runs
-MODEL_NAMES := $(MODEL_RUNS) lanes liveness issue3 pipeline1 pipeline3 $(foreach p,$(MODEL_PLAN),plan_$(word 1,$(subst :, ,$(p))))
+MODEL_NAMES := $(MODEL_RUNS) liveness issue3 pipeline1 pipeline3 $(foreach p,$(MODEL_PLAN),plan_$(word 1,$(subst :, ,$(p)))) $(foreach o,$(MODEL_OPEN),$(word 1,$(subst :, ,$(o))))
 .SECONDARY: $(foreach n,$(MODEL_NAMES),$(MODEL_BUILD)/$(n).m $(MODEL_BUILD)/$(n).c $(MODEL_BUILD)/$(n).bin)
 
 # The including Makefile keeps its own default goal

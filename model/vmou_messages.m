@@ -10,6 +10,25 @@ const
   LINE_COUNT   : 2;
   STAGE_COUNT  : 2;
 
+  -- A write takes one staging credit per group, and the LSU may return the
+  -- credits of a staged write one at a time before its report. Otherwise a
+  -- write takes one credit whatever its groups.
+  STAGE_BY_GROUP : false;
+
+  -- Only stores and releases are taken in, for the runs on the staging claim.
+  WRITES_ONLY : false;
+
+  -- Writes of other domains that may be released between the first refusal
+  -- of a write for credits and its own release. With WAIT_COUNTS_FLOOR a
+  -- pass counts only while the write fits the free credits but not the
+  -- floor of another domain's claim, and the count restarts at each refusal.
+  PASS_BOUND        : 1;
+  WAIT_COUNTS_FLOOR : false;
+
+  -- The block's claim breaks the bound, so the runs that search their size
+  -- to the end for every other check leave it out.
+  PASS_CHECK : true;
+
   -- The checker's own liveness pass repeats what check_progress proves, at
   -- several times the run time, so it is off unless asked for.
   LIVENESS_PASS : false;
@@ -28,6 +47,15 @@ const
   PROTECTED_KEEPS_MARK  : true;
   STAGING_AT_RELEASE    : true;
 
+  -- An unfair claim, which the checker must reject: the claim ends only at
+  -- the commit of its write.
+  CLAIM_ENDS_AT_RELEASE : true;
+
+  -- With no claim held, the block may release a write of another domain in
+  -- the cycle of a refusal, and takes the claim in the next. Set to false,
+  -- the claim is taken before any write is released.
+  CLAIM_GAP : true;
+
 type
   entry_t  : 0..ENTRY_COUNT-1;
   domain_t : scalarset(DOMAIN_COUNT);
@@ -35,7 +63,10 @@ type
   line_t   : 0..LINE_COUNT-1;
   stage_t  : 0..STAGE_COUNT-1;
   claim_t  : 0..ENTRY_COUNT;
-  work_t   : 0..ENTRY_COUNT*(4*GROUP_COUNT+5)+STAGE_COUNT+DOMAIN_COUNT+1;
+  need_t   : 1..GROUP_COUNT;
+  credit_t : 0..(ENTRY_COUNT+STAGE_COUNT)*GROUP_COUNT;
+  pass_t   : 0..PASS_BOUND+1;
+  work_t   : 0..ENTRY_COUNT*(5*GROUP_COUNT+4)+STAGE_COUNT+DOMAIN_COUNT+1;
 
   kind_t   : enum { LOAD, STORE, FENCE, ACQUIRE, RELEASE };
   phase_t  : enum { FREE, PARKED, ACTIVE };
@@ -59,6 +90,7 @@ type
     kind   : kind_t;
     domain : domain_t;
     fenced : boolean;
+    held   : need_t;
   end;
 
 var
@@ -75,8 +107,20 @@ var
   -- release queue, agen[f][e] while f waits ahead of e in address generation
   agen  : array [entry_t] of array [entry_t] of boolean;
 
-  -- write that holds the staging claim, ENTRY_COUNT for none
-  claim : claim_t;
+  -- write that holds the staging claim, ENTRY_COUNT for none, and the
+  -- domain that held it last. The block starts the turn from a fixed domain
+  -- after reset, and any domain may be that one.
+  claim  : claim_t;
+  holder : domain_t;
+
+  -- parked writes seen refused for credits since they were taken in, and
+  -- the writes of other domains released past each since then
+  refused_once : array [entry_t] of boolean;
+  overtaken    : array [entry_t] of pass_t;
+
+  -- write refused in the cycle of a release with no claim held, which
+  -- takes the claim next, ENTRY_COUNT for none
+  due : claim_t;
 
 -- ============================================================================
 -- Helpers
@@ -197,21 +241,42 @@ begin
   return STAGING_AT_RELEASE | entry[e].group[0] != NEW;
 end;
 
--- staging space taken by reserved stores and releases and by the queue
-function staging_used() : 0..ENTRY_COUNT+STAGE_COUNT;
-var n : 0..ENTRY_COUNT+STAGE_COUNT;
+-- staging credits of a write
+function need(e : entry_t) : need_t;
 begin
-  n := staged;
+  if STAGE_BY_GROUP then return entry[e].last + 1; end;
+  return 1;
+end;
+
+-- credits taken by reserved stores and releases and held by the queue
+function staging_used() : credit_t;
+var n : credit_t;
+begin
+  n := 0;
+  for s : stage_t do
+    if s < staged then n := n + stage[s].held; end;
+  end;
   for e : entry_t do
-    if reserved(e) then n := n + 1; end;
+    if reserved(e) then n := n + need(e); end;
   end;
   return n;
 end;
 
--- While a write holds the staging claim, only that write takes space.
-function staging_fits(e : entry_t) : boolean;
+function staging_short(e : entry_t) : boolean;
 begin
-  return staging_used() < STAGE_COUNT & (claim = ENTRY_COUNT | claim = e);
+  return staging_used() + need(e) > STAGE_COUNT;
+end;
+
+-- The claim of another domain keeps the need of its write as a floor under
+-- the free credits. A write of the claiming domain sees no floor.
+function staging_fits(e : entry_t) : boolean;
+var floor : 0..GROUP_COUNT;
+begin
+  floor := 0;
+  if claim != ENTRY_COUNT then
+    if entry[claim].domain != entry[e].domain then floor := need(claim); end;
+  end;
+  return staging_used() + need(e) + floor <= STAGE_COUNT;
 end;
 
 -- Address generation takes ops in release order. Under the earlier rule a
@@ -221,7 +286,7 @@ begin
   if STAGING_IN_ORDER then
     if exists f : entry_t do agen[f][e] endexists then return false; end;
   end;
-  return !is_write(entry[e].kind) | reserved(e) | staging_used() < STAGE_COUNT;
+  return !is_write(entry[e].kind) | reserved(e) | !staging_short(e);
 end;
 
 -- a load or acquire behind another domain's write that waits for space
@@ -233,9 +298,8 @@ begin
   if exists f : entry_t do same_domain(f, e) & is_write(entry[f].kind) endexists then
     return false;
   end;
-  return staging_used() >= STAGE_COUNT
-         & exists w : entry_t do
-             agen[w][e] & is_write(entry[w].kind) & !reserved(w)
+  return exists w : entry_t do
+             agen[w][e] & is_write(entry[w].kind) & !reserved(w) & staging_short(w)
              & entry[w].domain != entry[e].domain
            endexists;
 end;
@@ -294,6 +358,35 @@ begin
          & (entry[e].kind != RELEASE | drained(entry[e].domain));
 end;
 
+-- A write that could leave but for the credits without the floor is
+-- refused. With no claim held, a refused write takes it, the first refused
+-- domain after the last holder first.
+function refused(e : entry_t) : boolean;
+begin
+  return STAGING_AT_RELEASE & may_leave(e) & is_write(entry[e].kind) & staging_short(e);
+end;
+
+function claim_turn(e : entry_t) : boolean;
+begin
+  return entry[e].domain != holder
+         | !exists f : entry_t do refused(f) & entry[f].domain != holder endexists;
+end;
+
+-- A refusal with no claim held lets one more write be released, in its own
+-- cycle, and none after that until the claim is taken.
+function claim_due() : boolean;
+begin
+  return due != ENTRY_COUNT
+         | (!CLAIM_GAP & claim = ENTRY_COUNT & exists e : entry_t do refused(e) endexists);
+end;
+
+-- a parked write at the head of its domain that the credits do not cover
+function waits_credits(e : entry_t) : boolean;
+begin
+  return STAGING_AT_RELEASE & may_leave(e) & is_write(entry[e].kind)
+         & (staging_short(e) | (WAIT_COUNTS_FLOOR & !staging_fits(e)));
+end;
+
 -- committed stores or releases of the domain not yet visible
 function domain_staged(d : domain_t) : boolean;
 begin
@@ -331,18 +424,21 @@ end;
 
 -- Work left, which every step while quiet must lower. A replay clears a mark
 -- worth more than the groups that it sends again, and a commit frees more
--- than the staged write that it leaves behind.
+-- than the credits of the staged write that it leaves behind.
 function work_left() : work_t;
 var n : work_t;
 begin
-  n := staged;
+  n := 0;
+  for s : stage_t do
+    if s < staged then n := n + stage[s].held; end;
+  end;
   if STAGING_AT_RELEASE & claim = ENTRY_COUNT then n := n + 1; end;
   for d : domain_t do
     if hold[d] then n := n + 1; end;
   end;
   for e : entry_t do
     if entry[e].phase != FREE then
-      n := n + 2;
+      n := n + GROUP_COUNT + 1;
       if entry[e].phase = PARKED then n := n + 2; end;
       if entry[e].mark then n := n + 2*GROUP_COUNT + 1; end;
       if has_groups(entry[e].kind) then
@@ -434,6 +530,7 @@ begin
     stage[staged].kind := entry[e].kind;
     stage[staged].domain := d;
     stage[staged].fenced := false;
+    stage[staged].held := need(e);
     staged := staged + 1;
   end;
 
@@ -516,12 +613,15 @@ begin
   end;
   undefine entry[e];
   entry[e].phase := FREE;
+  refused_once[e] := false;
+  overtaken[e] := 0;
 end;
 
 -- ============================================================================
 -- Start state
 -- ============================================================================
 
+ruleset d : domain_t do
 startstate "reset"
 begin
   for e : entry_t do
@@ -534,15 +634,20 @@ begin
       older[e][f] := false;
       agen[e][f] := false;
     end;
+    refused_once[e] := false;
+    overtaken[e] := 0;
   end;
-  for d : domain_t do
-    hold[d] := false;
+  due := ENTRY_COUNT;
+  for h : domain_t do
+    hold[h] := false;
   end;
   undefine stage;
   staged := 0;
   claim := ENTRY_COUNT;
+  holder := d;
   quiet := false;
 end;
+endruleset;
 
 -- ============================================================================
 -- Intake
@@ -556,6 +661,7 @@ rule "allocate"
   (has_groups(k) | (last = 0 & line0 = 0))
   & (markable(k) | line0 = 0)
   & (last = 0 | line0 = 0)
+  & (!WRITES_ONLY | is_write(k))
   & !quiet
   & exists e : entry_t do entry[e].phase = FREE endexists
 ==>
@@ -608,16 +714,40 @@ endruleset;
 
 -- Ops of a domain leave the fence hold queue in age order, none while the
 -- domain is held, and a release only once the domain has drained. A write
--- leaves only when its staging space is free and no other write holds the
--- claim.
+-- leaves only when its credits are free above the floor of another
+-- domain's claim, and not while a refused write has yet to take the claim.
+-- A release stands for a cycle in which every head is judged, so a write
+-- refused then is seen refused, and with no claim held takes it next.
 ruleset e : entry_t do
 rule "release to address generation"
   may_leave(e)
-  & (!STAGING_AT_RELEASE | !is_write(entry[e].kind) | staging_fits(e))
+  & (!STAGING_AT_RELEASE | !is_write(entry[e].kind)
+     | (staging_fits(e) & !claim_due()))
 ==>
 var busy : boolean; before : work_t;
 begin
   if quiet then before := work_left(); end;
+  if STAGING_AT_RELEASE & is_write(entry[e].kind) then
+    for w : entry_t do
+      if w != e & entry[w].phase = PARKED & entry[w].domain != entry[e].domain then
+        if WAIT_COUNTS_FLOOR then
+          if refused(w) then
+            overtaken[w] := 0;
+          elsif waits_credits(w) & overtaken[w] <= PASS_BOUND then
+            overtaken[w] := overtaken[w] + 1;
+          end;
+        elsif refused_once[w] | refused(w) then
+          refused_once[w] := true;
+          if overtaken[w] <= PASS_BOUND then overtaken[w] := overtaken[w] + 1; end;
+        end;
+      end;
+    end;
+    if claim = ENTRY_COUNT then
+      for w : entry_t do
+        if w != e & refused(w) & claim_turn(w) then due := w; end;
+      end;
+    end;
+  end;
   for b : entry_t do
     if same_domain(b, e) then
       if older[b][e] & is_barrier(entry[b].kind) & !entry[b].passed then
@@ -633,7 +763,9 @@ begin
     busy := outstanding(entry[e].domain) > 0;
   end;
   entry[e].phase := ACTIVE;
-  if claim = e then claim := ENTRY_COUNT; end;
+  refused_once[e] := false;
+  overtaken[e] := 0;
+  if claim = e & CLAIM_ENDS_AT_RELEASE then claim := ENTRY_COUNT; end;
   if STAGING_IN_ORDER & has_groups(entry[e].kind) then
     for f : entry_t do
       if f != e & entry[f].phase = ACTIVE then
@@ -656,19 +788,29 @@ begin
   check_progress(before);
 end;
 
--- The first write refused for space takes the claim for its domain.
 rule "refuse staging"
-  STAGING_AT_RELEASE
-  & claim = ENTRY_COUNT
-  & may_leave(e)
-  & is_write(entry[e].kind)
-  & staging_used() >= STAGE_COUNT
+  claim = ENTRY_COUNT
+  & (due = e | (due = ENTRY_COUNT & refused(e) & claim_turn(e)))
 ==>
 var before : work_t;
 begin
   if quiet then before := work_left(); end;
   claim := e;
+  due := ENTRY_COUNT;
+  holder := entry[e].domain;
+  refused_once[e] := true;
   check_progress(before);
+end;
+
+-- A write of one domain can be refused in a cycle with no release while the
+-- claim of another domain is held. Marking it is a ghost step, kept out of
+-- the quiet state so that every quiet step still lowers the work left.
+rule "refusal seen"
+  PASS_CHECK & DOMAIN_COUNT > 1 & !WAIT_COUNTS_FLOOR & !quiet
+  & claim != ENTRY_COUNT & refused(e) & !refused_once[e]
+==>
+begin
+  refused_once[e] := true;
 end;
 endruleset;
 
@@ -831,6 +973,7 @@ begin
     end;
   end;
   lsu_take_commit(e);
+  if claim = e then claim := ENTRY_COUNT; end;
   free_entry(e);
   update_passed();
   check_progress(before);
@@ -850,6 +993,17 @@ begin
   if quiet then before := work_left(); end;
   lsu_make_visible(s);
   update_passed();
+  check_progress(before);
+end;
+
+-- The LSU may return the credit of one group before it reports the write.
+rule "return credit"
+  s < staged & stage[s].held > 1
+==>
+var before : work_t;
+begin
+  if quiet then before := work_left(); end;
+  stage[s].held := stage[s].held - 1;
   check_progress(before);
 end;
 endruleset;
@@ -895,9 +1049,12 @@ invariant "marks only on loads and acquires"
 invariant "ownership: staging space never overrun"
   staging_used() <= STAGE_COUNT;
 
-invariant "staging claim held by a parked write"
+invariant "staging: floor held by a domain with no waiting write"
   claim = ENTRY_COUNT
   | (entry[claim].phase = PARKED & is_write(entry[claim].kind));
+
+invariant "staging: write waiting for credits passed more often than the bound"
+  !PASS_CHECK | forall e : entry_t do overtaken[e] <= PASS_BOUND endforall;
 
 invariant "progress: load waits behind another domain's write for staging"
   forall e : entry_t do !load_stalled(e) endforall;
@@ -914,26 +1071,29 @@ invariant "order: load protected before a store ahead of an older fence is visib
 
 -- An invalidation can reach a protected acquire, a protected load whose
 -- domain has a committed write not yet visible, a protected load with a mark
--- from before, and one with a group read and a group still out.
+-- from before, and one with a group read and a group still out. Runs with
+-- writes only reach none of them.
 cover "acquire protected"
-  !quiet
-  & exists e : entry_t do
-      entry[e].phase = ACTIVE & entry[e].kind = ACQUIRE & protected(e)
-    endexists;
+  WRITES_ONLY
+  | (!quiet
+     & exists e : entry_t do
+         entry[e].phase = ACTIVE & entry[e].kind = ACQUIRE & protected(e)
+       endexists);
 
 cover "load protected beside a staged write of its domain"
-  !quiet & staged > 0
-  & exists e : entry_t do
-      entry[e].phase = ACTIVE & entry[e].kind = LOAD & protected(e)
-      & domain_staged(entry[e].domain)
-    endexists;
+  WRITES_ONLY
+  | (!quiet & staged > 0
+     & exists e : entry_t do
+         entry[e].phase = ACTIVE & entry[e].kind = LOAD & protected(e)
+         & domain_staged(entry[e].domain)
+       endexists);
 
 cover "marked load protected"
-  !quiet
-  & exists e : entry_t do protected(e) & entry[e].mark endexists;
+  WRITES_ONLY
+  | (!quiet & exists e : entry_t do protected(e) & entry[e].mark endexists);
 
 cover "protected load with groups read at different times"
-  GROUP_COUNT = 1
+  GROUP_COUNT = 1 | WRITES_ONLY
   | (!quiet
      & exists e : entry_t do
          protected(e) & entry[e].last = 1
@@ -943,7 +1103,7 @@ cover "protected load with groups read at different times"
 -- A load of another domain, taken in after a write that holds the claim,
 -- completes while that write still waits for staging space.
 cover "load passes a write that waits for staging space"
-  DOMAIN_COUNT = 1 | !STAGING_AT_RELEASE
+  DOMAIN_COUNT = 1 | !STAGING_AT_RELEASE | WRITES_ONLY
   | exists w : entry_t do
       claim = w
       & exists e : entry_t do
@@ -951,6 +1111,12 @@ cover "load passes a write that waits for staging space"
           & entry[e].domain != entry[w].domain & settled(e)
         endexists
     endexists;
+
+-- A write of another domain passes a write refused for credits, required in
+-- the runs with one credit per group.
+cover "write passed while it waits for credits"
+  DOMAIN_COUNT = 1 | !STAGING_AT_RELEASE | !STAGE_BY_GROUP
+  | exists e : entry_t do entry[e].phase = PARKED & overtaken[e] > 0 endexists;
 
 liveness "work drains once intake and invalidations stop"
   !LIVENESS_PASS

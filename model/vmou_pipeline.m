@@ -763,6 +763,43 @@ cover "K4 cancels a release that the count holds"
 cover "release cm_valid 6 cycles after the report"
   KIND_COUNT = 1 | (cm.valid & cm.kind = RELEASE & lull = 5);
 
+-- With two lanes, S3 holds both lanes' hits on one entry, and both lanes'
+-- hits on the protected oldest load and on the load behind it. The lanes run
+-- has one line, so a lane that hits one valid entry hits every one.
+cover "both lanes hit one entry in S3"
+  LANE_COUNT = 1 | FIRST_KIND != LOAD
+  | exists e : entry_t do
+      row[e].valid & row[e].kind = LOAD
+      & exists i : lane_t do exists j : lane_t do
+          i != j & s3[i].valid & s3[i].hits[e] & s3[j].valid & s3[j].hits[e]
+        endexists endexists
+    endexists;
+
+cover "both lanes hit the protected oldest load and the next in S3"
+  LANE_COUNT = 1 | FIRST_KIND != LOAD
+  | exists e : entry_t do exists f : entry_t do
+      row[e].valid & row[e].kind = LOAD & row[e].protect
+      & row[f].valid & row[f].kind = LOAD & !row[f].protect & older[e][f]
+      & forall l : lane_t do
+          s3[l].valid & s3[l].hits[e] & s3[l].hits[f]
+        endforall
+    endexists endexists;
+
+-- A handshake in the arrival cycle of a matching invalidation on the first
+-- and on the last lane alone, behind a valid entry of its domain.
+cover "handshake with a matching invalidation on the first lane"
+  FIRST_KIND != LOAD
+  | (intake.valid & intake.kind = LOAD & s1[0].valid & s1[0].line = intake.line
+     & (LANE_COUNT = 1 | !s1[LANE_COUNT-1].valid)
+     & exists f : entry_t do row[f].valid & row[f].domain = intake.domain endexists);
+
+cover "handshake with a matching invalidation on the last lane"
+  FIRST_KIND != LOAD
+  | (intake.valid & intake.kind = LOAD
+     & s1[LANE_COUNT-1].valid & s1[LANE_COUNT-1].line = intake.line
+     & (LANE_COUNT = 1 | !s1[0].valid)
+     & exists f : entry_t do row[f].valid & row[f].domain = intake.domain endexists);
+
 liveness "every op can commit and the pipelines can empty"
   forall e : entry_t do !row[e].valid endforall
   & !intake.valid & !alloc.valid & !k2.valid & !k3.valid & !k4.valid;
