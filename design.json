@@ -45,10 +45,10 @@
       "+test=registers",
       "+test=core_reset_registers",
       "+test=reset_traffic",
-      "+test=random +seed=1",
       "+test=random_seeds",
       "+test=model_cases",
-      "+test=ordering_cases"
+      "+test=ordering_cases",
+      "+test=staging_floor"
     ]
   },
   "spec": "doc/spec.rst",

@@ -8,7 +8,7 @@ VMOU Design Review
 
 Before design work began, the requirements and the architecture plan were reviewed independently by working
 concrete cases through them step by step, and each finding below was shown with a failing case. The
-specification contains every fix. The last two columns give the test or run that covers each finding and its
+specification contains every fix, and states the open ones. The last two columns give the test or run that covers each finding and its
 result on the current commit, or planned where that run does not exist yet.
 
 The findings are listed in the following table.
@@ -261,6 +261,67 @@ The findings are listed in the following table.
 |       |          | long as its own domain's loads       |                                  |                              |             |
 |       |          | replayed.                            |                                  |                              |             |
 +-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-28 | medium   | A 1-group store of domain 7 waits    | open: functional ECO of the      | +test=staging_floor, message | failed,     |
+|       |          | behind the staging claim of an       | released RTL                     | model run claim_floor (make  | open        |
+|       |          | 8-group store of domain 6. The LSU   |                                  | model)                       |             |
+|       |          | returns a credit in the cycle in     |                                  |                              |             |
+|       |          | which each claim ends, so while no   |                                  |                              |             |
+|       |          | claim is held the store of domain 7  |                                  |                              |             |
+|       |          | fits the free count and is not       |                                  |                              |             |
+|       |          | refused, and the next store of       |                                  |                              |             |
+|       |          | domain 6 takes the claim again. The  |                                  |                              |             |
+|       |          | store of domain 7 does not fit above |                                  |                              |             |
+|       |          | the new floor, and all four stores   |                                  |                              |             |
+|       |          | of domain 6 pass it, against the     |                                  |                              |             |
+|       |          | bound of one.                        |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-29 | high     | The message model counted a pass of  | The model counts every store or  | make model, runs claim and   | fixed; the  |
+|       |          | a refused store only while that      | release of another domain        | claim_at_once                | bound fails |
+|       |          | store was still short of credits,    | released between the first       |                              | (DR-30)     |
+|       |          | judged without the floor. A 2-group  | refusal of a store and its own   |                              |             |
+|       |          | store of domain B, refused, was      | release.                         |                              |             |
+|       |          | passed by the store holding the      |                                  |                              |             |
+|       |          | claim and, after the credits had     |                                  |                              |             |
+|       |          | returned but before it left, by a    |                                  |                              |             |
+|       |          | 1-group store of domain A, and the   |                                  |                              |             |
+|       |          | invariant stayed silent, while the   |                                  |                              |             |
+|       |          | specification stated at most one     |                                  |                              |             |
+|       |          | pass.                                |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-30 | high     | With two domains the RTL lets a      | No change to the RTL. The        | make model, runs claim and   | stated,     |
+|       |          | refused store be passed twice: by    | specification no longer states a | claim_at_once (open, bound   | open        |
+|       |          | the store that holds the claim, and  | bound on passes; the refused op  | exceeded);                   |             |
+|       |          | then in the cycle after that claim   | still takes the claim in turn    | +test=ordering_cases         |             |
+|       |          | ends and before the refused store's  | and is released within 10 cycles | (staging_wait)               |             |
+|       |          | own claim is taken, when port 1      | of the return of its need.       |                              |             |
+|       |          | checks no pending refusal, or by a   |                                  |                              |             |
+|       |          | store that fits above the floor      |                                  |                              |             |
+|       |          | while the claiming store passes its  |                                  |                              |             |
+|       |          | fit test and its pick.               |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-31 | medium   | The stress run printed the closest   | The stress run checks that two   | +test=random_seeds (forward  | passed      |
+|       |          | spacing of two replay notices of one | replay notices of one op are at  | progress part)               |             |
+|       |          | op but did not check it, so RTL that | least the least LSU latency and  |                              |             |
+|       |          | sent the replay notice 2 cycles      | 8 cycles apart.                  |                              |             |
+|       |          | after selection instead of 4 passed. |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-32 | medium   | In the staging_wait case every op    | None yet: a stimulus with small  | +test=ordering_cases         | open        |
+|       |          | needs 8 credits, so no other         | stores of other domains above    | (staging_wait), partly       |             |
+|       |          | domain's head or waiting release     | the floor is needed.             |                              |             |
+|       |          | ever fits above the floor, and the   |                                  |                              |             |
+|       |          | terms of up to seven picks and of    |                                  |                              |             |
+|       |          | port 0 in the 10-cycle bound are     |                                  |                              |             |
+|       |          | never exercised (worst seen 3        |                                  |                              |             |
+|       |          | cycles).                             |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-33 | low      | The lanes run's cover named one lane | The cover now requires both      | make model, run lanes        | passed      |
+|       |          | hitting the protected oldest load    | lanes to hit both loads in S3,   |                              |             |
+|       |          | and the other the load behind it,    | which is what the run reaches,   |                              |             |
+|       |          | but with one line both lanes hit     | and the specification states     |                              |             |
+|       |          | every valid entry, so lanes hitting  | that different hit sets are not  |                              |             |
+|       |          | different entries are never          | searched.                        |                              |             |
+|       |          | searched.                            |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
 
 DR-5 was first covered at placement, with ideal clocks. The runs record, run 03, gives about 659 ps of logic
 and wire at the worst clock-gate enable, within the 700 ps target, and about 951 ps at the worst flop
@@ -284,5 +345,11 @@ DR-23 to DR-27 came from a review of the forward-progress rule and the staging c
 through the rules before they were final, and from the bench and the ordering models run on the first RTL of
 the change. The rules were fixed as the table states before the RTL was frozen again, and DR-20 is closed by
 the staging claim (the runs record, run 20).
+
+DR-28 to DR-33 came from the ordering models and the bench run on the released RTL, and from a review of those
+models and checks by a reader who had not written them (the runs record, runs 26 and 27). DR-28 is an open
+defect of the released RTL, whose directed test stays in the bench and fails, listed in the sign-off's pending
+list. Its fix changes the claim logic and is a functional ECO, not made in release 1.1. DR-30 narrows what the
+specification promises. DR-32 is an open weakness of the bench.
 
 Later changes to the architecture are reviewed the same way, and their findings are added to this table.

@@ -403,16 +403,34 @@ The items in the following table are open at hand-off, each with its reason.
 |                                   | 1,473 hold buffers (run 23). A chip whose drivers give a real minimum     |
 |                                   | delay needs fewer. The surplus costs area and leakage but no function.    |
 +-----------------------------------+---------------------------------------------------------------------------+
-| Ordering models                   | The pipeline model's configuration with two snoop lanes was searched to   |
-|                                   | 13.7 million states without an error but did not finish (VMOU Block       |
-|                                   | Specification, section 11.2). The message model does not check that the   |
-|                                   | staging claim is fair to every domain.                                    |
+| Staging claim floor (open defect) | A store or release that fits the free staging credits but not the floor   |
+|                                   | of another domain's claim is never refused, so it never takes the claim,  |
+|                                   | and every claim of that domain can pass it (VMOU Design Review, DR-28).   |
+|                                   | +test=staging_floor fails on it with four passes, and the                 |
+|                                   | message model's run claim_floor finds it. The sign-off's pending list     |
+|                                   | holds that run, and the coverage, mutant and gate-level checks that       |
+|                                   | cannot run while it fails (runs 26 and 27). Coverage and mutants were     |
+|                                   | measured without that run: 100% of lines and branches, 30 of 30 and 20 of |
+|                                   | 20 mutants. The fix changes the claim logic and is a functional ECO of    |
+|                                   | the released RTL, not made in release 1.1.                                |
 +-----------------------------------+---------------------------------------------------------------------------+
-| Testbench                         | The bench prints the workload's rates but does not judge them, so a bench |
-|                                   | run outside sign-off does not fail on a low rate. Sign-off's goals hold   |
-|                                   | the rates to their limits (runs 23 and 24). Replays of a load before it   |
-|                                   | becomes protected have no bound, and the most seen for one op is 16 (run  |
-|                                   | 23).                                                                      |
+| Passes of a refused store         | With two domains a store refused staging credits can be passed twice      |
+|                                   | before its own release, in the cycle after a claim ends and above the     |
+|                                   | floor while the claiming store passes its fit test and pick (DR-30). It   |
+|                                   | still takes the claim in turn and is released within 10 cycles of the     |
+|                                   | return of its need. The number of passes in the worst case was not        |
+|                                   | established.                                                              |
++-----------------------------------+---------------------------------------------------------------------------+
+| Ordering models                   | The two-lane pipeline configuration is searched to the end with one line, |
+|                                   | so lanes hitting different entries in one cycle are not searched (DR-33,  |
+|                                   | run 26). The bound on passes of a refused store is searched only where it |
+|                                   | fails.                                                                    |
++-----------------------------------+---------------------------------------------------------------------------+
+| Testbench                         | The workload run judges its own rates and latencies, and each check was   |
+|                                   | seen to fail once (run 27). Replays of a load before it becomes protected |
+|                                   | have no bound in count, because the older ops' commits wait on the LSU,   |
+|                                   | and their spacing is checked (DR-31). The staging_wait stimulus never     |
+|                                   | approaches its 10-cycle limit (DR-32).                                    |
 +-----------------------------------+---------------------------------------------------------------------------+
 | Register-file layouts             | The kit has none, so the GDS holds the eight macros as empty cells, and   |
 |                                   | sign-off's DRC and layout check take them as their LEF pins.              |

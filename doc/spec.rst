@@ -323,6 +323,19 @@ inputs.
   before that point replays once and no hit marks it again. The oldest op of each domain therefore commits
   once its groups have completed, and the younger ops follow in turn. Stores, releases and fences are never
   marked, and a fence or release waits only for the LSU's visibility reports.
+- No bound on the count of replays holds before a load or acquire becomes protected. Every hit that arrives
+  after its last replay start marks it again, and it becomes protected only when the older ops ahead of it in
+  its domain have committed. Those commits wait for the LSU's completions, and behind a store, fence or
+  release also for staging credits and visibility reports, none of which the block bounds. The replays are
+  bounded in rate instead. The reissued groups reach the pins at least 2 cycles after ls_rpl_valid, the LSU
+  completes them after its completion latency L, the entry is ready 2 cycles after the last completion, and
+  ls_rpl_valid follows 4 cycles after the selection. Two replay notices of one entry are therefore at least
+  L + 8 cycles apart. An op whose first ls_rpl_valid is in cycle r and that is protected from cycle p on
+  replays at most 1 + (p - 1 - r) / (L + 8) times before p, rounded down.
+- Forward progress therefore rests on the completion latency. The L2 slice must serve the reissued reads of a
+  load within a bounded time however often it invalidates their lines, because the oldest op of a domain
+  commits only once its groups have completed, and each older op must commit before the next one becomes
+  protected.
 
 4.4 Commit and store visibility
 -------------------------------
@@ -401,6 +414,35 @@ inputs.
   fits above it. The claim ends when the claiming op is released. An 8-group store therefore gets its credits
   even while small stores of other domains keep arriving, and a domain that has no store never waits for
   staging credits.
+- The claim bounds the wait once the credits have returned. A credit returned at the pins in cycle c counts in
+  F from c+1. From the first cycle in which F reaches the need k of the claiming op, F stays at k or above,
+  because every other store or release must leave k. A waiting release that holds the claim is then released
+  in that cycle, after any waiting releases of lower domains that fit above the floor, one a cycle. A parked
+  store that holds the claim passes its registered fit test in c+1, is picked for the leave stage in c+2
+  unless parked heads of other domains come first in turn, at most seven and one a cycle, and is released in
+  the cycle after its pick. The claiming op is therefore released to address generation at most 10 cycles
+  after the return at the pins of the last credit of its need. Each cycle in which a waiting release of
+  another domain takes port 0, or a replay start stops the leave stage or the claiming release, adds one
+  cycle.
+- An op that stays refused takes the claim after at most seven claims of other domains, because refused
+  domains take it in turn. Counted from its refusal, it is released at most 10 cycles after the LSU has
+  returned the needs of those claims and its own, at most 64 credits, with the same additions. Credits that a
+  store or release of another domain takes above a claim's floor, or in the cycle between two claims, come on
+  top. The LSU returns the credits only as it makes committed stores visible, so the block bounds the wait
+  from the refusal in returned credits and not in cycles. A parked store that fits in the cycle between two
+  claims, while its registered fit test still holds it back, is not refused in that cycle and takes no turn,
+  so the bound holds only while the op stays refused.
+- The claim does not bound the number of other stores and releases that pass a refused one. With two domains,
+  the message model finds a refused store passed twice (section 11.1): once by the store that holds the claim,
+  and again in the cycle after that claim ends and before the refused store's own claim is taken, when port 1
+  checks no pending refusal, or by a store that fits above the floor while the claiming store passes its fit
+  test and its pick. Each such pass takes credits that the refused store then waits for again. How many
+  passes the RTL allows in the worst case was not established.
+- The released RTL has an open defect here. A store or release that fits the free count but not the floor of
+  another domain's claim is never refused, so it never takes the claim, and neither bound above protects it. If
+  the claiming domain has further stores and each claim ends with the free count at or above the op's need but
+  below the next claim's need plus its own, every claim of that domain passes it, four in +test=staging_floor.
+  The fix changes the claim logic and is a functional ECO, which is not made in this release.
 - Loads, acquires and reissued groups need no staging credit. A store that waits for staging credits holds
   back only the younger ops of its own domain. The wait ends when the LSU makes committed stores visible, and
   every op that must commit first was released before the store, so it always ends.
@@ -788,6 +830,10 @@ Order      Commits follow intake order within a domain, and no op passes an olde
            store or release becomes visible only after its commit, a release only after every older store
            and release of its domain, and no load or acquire younger than a fence commits while a store
            or release ahead of the fence is not yet visible.
+Staging    The staging claim is held only while its store or release is parked, and with two domains a store or
+           release refused staging credits is passed by at most one store or release of the other domain between
+           its first refusal and its own release (section 4.5). The block's rule fails this bound, an open defect
+           given below.
 Deadlock   No state with work left is stuck, and every state can reach a state with every entry free.
 =========  =====================================================================================================
 
@@ -797,39 +843,97 @@ and makes it visible in a later step of its own, in any order. Its deadlock chec
 with work left has nothing to do, and while no new work arrives every step lowers a count of the work left,
 so no loop avoids the state with every entry free. The checker's own liveness pass proves the same at
 several times the cost and runs only with ``make model-liveness``. The runs are given in the following table,
-and each ended with no error. Their figures come from ``make model`` with 4 checker threads, except the lanes
-run, which takes too long for ``make model`` and comes from ``make model-lanes``. The machine was shared with
-other jobs, so the times are approximate. The whole of ``make model``, with the twelve rejected rules below,
-took 3 min 11 s.
+and each ended with no error. Their figures come from ``make model`` with 4 checker threads in run 26 of the
+runs record, on a machine shared with other jobs, so the times are approximate. The times of the pipeline runs
+include the checker's liveness pass. messages, visible and claim_unbounded run without the bound on passes of
+the staging check, which fails on the RTL's rule as given below. The whole of ``make model``, with the twenty
+rejected rules of VMOU ordering and replay models, section 4, and the five open defects below, took 10 min
+13 s.
 
-=========  ========  ===================================  ===================================  =========  ========
-Run        Model     Size                                 Checks                               States     Time (s)
-=========  ========  ===================================  ===================================  =========  ========
-messages   message   2 entries, 2 domains, 2 groups,      ownership, data, order, deadlock     2,550,742        28
-                     2 lines, 1 staging slot
-visible    message   2 entries, 2 domains, 1 group,       the same, with two writes staged     1,153,630        10
-                     2 lines, 2 staging slots             at once
-messages3  message   3 entries, 1 domain, 1 group,        the same, with a barrier between     5,318,976        56
-                     2 lines, 1 staging slot              two ops
-pipeline   pipeline  2 entries, 2 domains, 1 group,       the same, with sn_hit, sn_ack and      212,141        42
-                     2 lines, 1 snoop lane                marks of free entries
-lanes      pipeline  2 entries, 1 domain, 1 group,        the same as pipeline                 5,506,329     1,941
-                     2 lines, 2 snoop lanes
-=========  ========  ===================================  ===================================  =========  ========
+===============  ========  ===================================  ===================================  =========  ========
+Run              Model     Size                                 Checks                               States     Time (s)
+===============  ========  ===================================  ===================================  =========  ========
+messages         message   2 entries, 2 domains, 2 groups,      ownership, data, order, staging,     2,720,408        68
+                           2 lines, 1 staging credit            deadlock
+visible          message   2 entries, 2 domains, 1 group,       the same, with two writes staged     1,496,672        35
+                           2 lines, 2 staging credits           at once
+messages3        message   3 entries, 1 domain, 1 group,        the same, with a barrier between     3,695,652        88
+                           2 lines, 1 staging credit            two ops
+claim_unbounded  message   3 entries, 2 domains, 2 groups,      the same, for ops of one and two     3,678,734        84
+                           1 line, 3 staging credits, stores    groups with a credit per group
+                           and releases only
+pipeline         pipeline  2 entries, 2 domains, 1 group,       the same, with sn_hit, sn_ack and      243,421        58
+                           2 lines, 1 snoop lane, loads         marks of free entries
+commit           pipeline  2 entries, 1 domain, 1 group,        the same, with the visibility count    157,513        31
+                           1 line, 1 snoop lane, loads,         and its K4 check
+                           stores and releases
+commit3          pipeline  3 entries, 1 domain, 1 group,        the same, without loads                 26,285        10
+                           1 line, stores and releases
+lanes            pipeline  2 entries, 1 domain, 1 group,        as pipeline, with both snoop lanes     175,121        38
+                           1 line, 2 snoop lanes, loads
+===============  ========  ===================================  ===================================  =========  ========
 
-The message model has no timing. An invalidation marks and is acknowledged in one step, and a commit is one
-step. It has no credits, lanes or address records, and it releases parked ops in age order without the fence
+The message model has no timing. An invalidation marks and is acknowledged in one step, and a commit is one step.
+It has no lane credits, issue lanes or address records, and it releases parked ops in age order without the fence
 hold queue. Reserved kinds are modelled only as fences, and a barrier between two loads is checked only in
 messages3, with one domain and one group. The pipeline model carries loads of one group on one line. Stores,
-releases and fences take the same intake and commit path with the mark gated off by kind, and an acquire
-behaves as a load. Commit always takes the lowest-numbered selectable entry. Issue, address generation, the
-fence hold queue, the replay unit, the domain counters and the timing of ls_hold are outside it, so
-completions and replay starts are free inputs. Neither model covers resets, the register port,
-CTRL.intake_stop or more than 3 entries. The message model stages an op in one slot rather than one credit
-per group, makes all of an op's groups visible at once, and holds at most 2 slots against the specification's
-64. It has no issue lanes, so a replay that passes a store waiting for staging credits is not modelled, and
-neither model covers the K4 check of the visibility count or the delay from a visibility report to a commit.
-The testbench covers those (+test=ordering_cases).
+releases and fences take the same intake and commit path with the mark gated off by kind, and an acquire behaves
+as a load. Commit always takes the lowest-numbered selectable entry. Issue, address generation, the fence hold
+queue, the replay unit, the domain counters and the timing of ls_hold are outside it, so completions and replay
+starts are free inputs. Neither model covers resets, the register port, CTRL.intake_stop or more than 3 entries.
+Outside the claim run the message model stages an op with one credit whatever its groups, returns it with the
+report and holds at most 2 credits against the specification's 64. It has no issue lanes, so a replay that passes
+a store waiting for staging credits is not modelled. The K4 check of the visibility count and the delay from a
+visibility report to a commit are checked with one domain only, in commit and commit3, and the testbench covers
+them as well (+test=ordering_cases).
+
+The claim runs check the staging claim as the RTL has it (section 4.5), with one staging credit per group,
+ops of one or two groups and credits that the LSU may return one group at a time before its report. A store
+or release that does not fit the free credits, judged without the floor, is refused, and with no claim held
+it takes the claim, the domain after the last holder first. The release of an op stands for a cycle in which
+the head of every domain is judged. With no claim held, one op may still be released while another is
+refused, as the block does on port 1 in the refusal cycle and in the cycle between two claims, and the
+refused op then takes the claim before any other op is released, even if credits return first, because the
+block registers the refusal. With two domains the block releases at most one op of the other domain in such
+a cycle. Another domain's op is released only
+if the op's own need and the claimed need both fit, and the claim ends when its op is released. The runs
+check that the claim is held only while its op is parked, and count the stores and releases of the other
+domain that are released between the first refusal of an op and its own release. No op may count more than
+one. Port 1's margin of 8 credits, the leave stage, the priority of a waiting release on port 0, the turn
+among more than two domains and ops of more than two groups are not modelled. An unfair form of the claim is
+kept behind a switch and rejected by ``make model``: with a claim that ends at the commit, the floor stays
+after its op has left.
+
+The bound fails on the RTL's rule in three ways, each an open defect, and ``make model`` checks that each
+run named here still fails with the error "staging: write waiting for credits passed more often than the
+bound". In the run claim, a 2-group store of one domain is refused while the other domain holds the claim,
+and is passed by that claim's store and then by a 1-group store of the same domain, which port 1 releases in
+the cycle between the two claims. In the run claim_at_once, where the claim is taken before any other op is
+released, a 2-group store holds the claim and fits, and two 1-group stores of the other domain are released
+above its floor first. The model has no timing, so such an op may wait for any number of steps once it fits,
+while the block releases it two cycles after its registered fit test passes, and port 1 releases stores that
+fit above the floor in those cycles. The runs messages_bound and visible_bound, with one credit per op, fail
+in the same way. Case model_staging_bound gives the first two at the pins. The bound also fails for an op
+that fits the free credits but not the floor of another domain's claim. Such an op is never refused, so it
+never takes the claim, while the ops of the claiming domain take it in turn. The run claim_floor, which counts
+a pass only while the op is held by the floor alone, stops after two stores of one domain, each holding the
+claim in turn, were released past a 1-group store of the other domain, and case model_staging_floor gives the
+same at the pins. The runs claim_unbounded, messages and visible search the same sizes without the bound, so
+that their other checks run to the end. A probe outside ``make model`` also showed that a waiting release
+keeps the claim after an invalidation marks an older load of its domain, so the floor is then held while the
+release waits for that replay rather than for credits.
+
+The pipeline run has one snoop lane. Two lanes with two lines did not finish in five minutes (3,250,000 states,
+340,000 of them still queued, after 300 s in run 26), and two entries and one group are already the least, so the
+lanes run has one line, on which every invalidation hits every valid entry. Each entry takes its mark, its K4
+cancel and its arrival check from the hits of either lane, and only the S3 hits, which are checked against the
+CAM lane by lane, and sn_hit are kept per lane. The run therefore holds both lanes hitting one entry in one
+cycle, both lanes hitting the protected oldest load and the load behind it in one cycle, and an allocation in
+the arrival cycle of a matching invalidation on either lane alone. Its covers require each of these cases. A
+cycle in which one lane hits only the protected load and the other only the load behind it is not reached. The cut leaves out the cycles in which the lanes
+hit different sets of entries, or one lane hits one of two valid entries and not the other, so such S3 hits and
+the sn_hit of a lane whose only hit is on a protected load are not searched together with a hit on the other
+lane. A hit that singles out one entry is searched with one lane in the pipeline run.
 
 The pipeline model counts the commit path one cycle shorter than the RTL. In the model an op whose last
 completion is in cycle c is selected for commit in c+2 at the earliest and shows cm_valid in c+6, while the
@@ -909,18 +1013,25 @@ A figure that rests on the typical-only SRAM view is marked as an estimate.
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 | Item                               | Run                        | Target                     | Result                       |
 +====================================+============================+============================+==============================+
-| Message model (ownership, data,    | make model                 | no error                   | no error, all sizes (11.1)   |
-| order, deadlock, staging)          |                            |                            |                              |
+| Message model (ownership, data,    | make model                 | no error                   | no error, all sizes, without |
+| order, deadlock, staging)          |                            |                            | the bound on passes; the     |
+|                                    |                            |                            | bound on passes fails on the |
+|                                    |                            |                            | RTL's rule, five open runs   |
+|                                    |                            |                            | (run 26, 11.1)               |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Pipeline model, with the replay    | make model, make           | no error                   | no error with one lane; two  |
-| bound after protection             | model-lanes                |                            | lanes searched to 13.7       |
-|                                    |                            |                            | million states without an    |
-|                                    |                            |                            | error, not finished (11.1)   |
+| Pipeline model, with the replay    | make model                 | no error                   | no error with one lane and   |
+| bound after protection             |                            |                            | with two lanes on one line,  |
+|                                    |                            |                            | searched to the end (run 26, |
+|                                    |                            |                            | 11.1)                        |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Rules as first planned or first    | make model                 | rejected with the expected | all nineteen rejected (11.1) |
-| written                            |                            | error                      |                              |
+| Rules as first planned or first    | make model                 | rejected with the expected | all twenty rejected (run 26, |
+| written                            |                            | error                      | 11.1)                        |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Directed tests                     | the twelve bench runs      | pass                       | pass (run 23)                |
+| Directed tests                     | the twelve bench runs      | pass                       | eleven pass;                 |
+|                                    |                            |                            | +test=staging_floor fails, 4 |
+|                                    |                            |                            | passes against a bound of 1, |
+|                                    |                            |                            | on the open defect of        |
+|                                    |                            |                            | section 4.5 (run 27)         |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 | Random seeds 1 to 300              | make seeds                 | pass, no watchdog stop     | 300 of 300 pass (run 20)     |
 +------------------------------------+----------------------------+----------------------------+------------------------------+

@@ -47,6 +47,8 @@ Run  Stage reached                WNS (ps)           TNS (ps)   Hold (ps)  Overf
 23   47% outline, whole sign-off  0.0 (worst +45.9)  0.0        +8.6 FF    0         0        7,566 (commit f3546cb)
 24   ECO at 1100 ps, sign-off     0.0 (worst +21.9)  0.0        +7.7 FF    0         0        7,566 (commit f3546cb)
 25   release runs, both           0.0 (worst +45.9)  0.0        +8.6 FF    0         0        7,566 (commit 9075ae1)
+26   ordering models, review      -                  -          -          -         -        -
+27   bench checks, staging floor  -                  -          -          -         -        -
 ===  ===========================  =================  =========  =========  ========  =======  ==========================
 
 2. State
@@ -60,4 +62,7 @@ edge, and the clock report counting the register files apart. Run 24 is the timi
 MHz, one round of 529 cells, and the whole sign-off of its database, which passed every check with the frozen
 check judging the round. Run 25 is release 1.1: both release runs passed on commit 9075ae1, built from a clean
 checkout (WNS in the table is the base's; the ECO database's is +21.9 ps at 1100 ps). Runs 20 to 22 describe
-release 1.0, on the earlier outline of 19,344 um2 (47.90%).
+release 1.0, on the earlier outline of 19,344 um2 (47.90%). Runs 26 and 27 take the ordering models and the
+bench further on the released RTL, without a layout: the two-lane pipeline search, the staging claim's
+fairness, the bench's own judgment of its rates and a directed test of the claim floor, which fails on an open
+defect of the released RTL and stands in ``signoff/pending``.

@@ -41,6 +41,7 @@ module vmou_lsu_model
   int          latency_min   = 2;
   int          latency_max   = 2;
   int          complete_pct  = 100;
+  int          complete_most = 2;
   int          credit_delay  = 1;
   logic [1:0]  credit_hold   = 2'b00;
   logic [1:0]  credit_force  = 2'b00;
@@ -54,6 +55,11 @@ module vmou_lsu_model
   logic [63:0] visible_hold_entry  = '0;
   logic [7:0]  visible_hold_domain = 8'h00;
   logic [1:0]  stage_force         = 2'b00;
+
+  // staging credits returned a cycle, and how many more may be returned
+  // (no limit while negative)
+  int          stage_most          = 2;
+  int          stage_allow         = -1;
 
   // reports that a held domain may still make, oldest commit first
   int          visible_let [DOMAINS] = '{default: 0};
@@ -103,6 +109,7 @@ module vmou_lsu_model
     latency_min         = 2;
     latency_max         = 2;
     complete_pct        = 100;
+    complete_most       = 2;
     credit_delay        = 1;
     credit_hold         = 2'b00;
     credit_force        = 2'b00;
@@ -114,6 +121,8 @@ module vmou_lsu_model
     visible_hold_entry  = '0;
     visible_hold_domain = 8'h00;
     stage_force         = 2'b00;
+    stage_most          = 2;
+    stage_allow         = -1;
     visible_let         = '{default: 0};
     flush();
     completed_total = 0;
@@ -274,7 +283,7 @@ module vmou_lsu_model
     if (core_rst_n === 1'b1) begin
       // completions: up to two eligible groups, oldest first, on random lanes
       found = 0;
-      for (int slot = 0; slot < slot_count && found < 2; slot++) begin
+      for (int slot = 0; slot < slot_count && found < 2 && found < complete_most; slot++) begin
         if (slot_due[slot] <= core_cycle && !slot_held(slot)
             && (complete_pct >= 100 || int'(drive_rng.range(99)) < complete_pct)) begin
           chosen[found] = slot;
@@ -326,7 +335,8 @@ module vmou_lsu_model
 
   // At most one report a cycle, chosen at random among the ops that are due,
   // so reports of different ops come in any order. The staging credits of
-  // the op follow, two a cycle, from the cycle of its report.
+  // the op follow, two a cycle, from the cycle of its report, unless
+  // stage_most or stage_allow holds them back.
   function automatic void drive_visibility();
     int due [$];
     ls_visible_valid  = 1'b0;
@@ -356,10 +366,13 @@ module vmou_lsu_model
       stage_returns += job.groups;
     end
 
-    for (int bit_index = 0; bit_index < 2 && stage_returns > 0; bit_index++) begin
+    for (int bit_index = 0; bit_index < 2 && bit_index < stage_most && stage_returns > 0 && stage_allow != 0;
+         bit_index++) begin
       ls_stage_credit[bit_index] = 1'b1;
       stage_returns--;
       stage_used--;
+      if (stage_allow > 0)
+        stage_allow--;
     end
     ls_stage_credit |= stage_force;
   endfunction

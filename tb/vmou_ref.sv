@@ -85,6 +85,8 @@ module vmou_ref
   int          o_protected   [OPS];
   int          o_replays     [OPS];
   int          o_last_rpl    [OPS];
+  int          o_first_rpl   [OPS];
+  int          o_rpl_gap     [OPS];
   int          o_oldest_at   [OPS];
   int          o_late_replays [OPS];
   int          o_drained     [OPS];
@@ -753,6 +755,10 @@ module vmou_ref
       hist_unfin[o_op[id].domain][(k - 1) % HIST] += o_groups[id];
     o_pass[id]++;
     o_replays[id]++;
+    if (o_first_rpl[id] == NEVER)
+      o_first_rpl[id] = k;
+    else if (k - o_last_rpl[id] < o_rpl_gap[id])
+      o_rpl_gap[id] = k - o_last_rpl[id];
     o_last_rpl[id]  = k;
     o_issued[id]    = 8'h00;
     o_done[id]      = 8'h00;
@@ -1114,6 +1120,8 @@ module vmou_ref
     o_protected[id]   = 0;
     o_replays[id]     = 0;
     o_last_rpl[id]    = NEVER;
+    o_first_rpl[id]   = NEVER;
+    o_rpl_gap[id]     = OPEN;
     o_oldest_at[id]   = NEVER;
     o_late_replays[id] = 0;
     o_drained[id]     = NEVER;

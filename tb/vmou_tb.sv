@@ -560,6 +560,7 @@ module vmou_tb;
     u_lsu.latency_min  = 1;
     u_lsu.latency_max  = 1;
     u_lsu.complete_pct = 100;
+    u_lsu.complete_most = 2;
     u_lsu.credit_delay = 1;
     u_lsu.credit_hold  = 2'b00;
     u_lsu.credit_force = 2'b00;
@@ -572,6 +573,8 @@ module vmou_tb;
     u_lsu.visible_hold_domain = 8'h00;
     u_lsu.visible_let  = '{default: 0};
     u_lsu.stage_force  = 2'b00;
+    u_lsu.stage_most   = 2;
+    u_lsu.stage_allow  = -1;
   endtask
 
   // A store (or another kind) ahead of an op in its domain, its group held at
@@ -689,11 +692,22 @@ module vmou_tb;
              u_ref.reads_checked);
   endtask
 
+  // The limits can be lowered by plusarg, only to see the checks fail,
+  // because the reference model already fails any other latency.
   task automatic finish_run();
+    int ack_cycles, hold_cycles, ack_limit, hold_limit;
     finish_part(test);
-    $display("FIGURE snoop_ack_cycles %0d", max_of(earlier_ack_cycles, u_ref.max_ack_latency));
-    $display("FIGURE hold_release_cycles %0d", max_of(earlier_hold_cycles, u_ref.max_hold_latency));
+    if (!$value$plusargs("snoop_ack_limit=%d", ack_limit))       ack_limit  = 5;
+    if (!$value$plusargs("hold_release_limit=%d", hold_limit))   hold_limit = 4;
+    ack_cycles  = max_of(earlier_ack_cycles, u_ref.max_ack_latency);
+    hold_cycles = max_of(earlier_hold_cycles, u_ref.max_hold_latency);
+    $display("FIGURE snoop_ack_cycles %0d", ack_cycles);
+    $display("FIGURE hold_release_cycles %0d", hold_cycles);
     $display("FIGURE cycles %0d", earlier_cycles + core_cycle);
+    expect_true(ack_cycles <= ack_limit,
+                $sformatf("snoop acknowledge took %0d cycles, above the limit of %0d", ack_cycles, ack_limit));
+    expect_true(hold_cycles <= hold_limit,
+                $sformatf("domain hold release took %0d cycles, above the limit of %0d", hold_cycles, hold_limit));
     if (error_count > 0)
       $display("BENCH FAIL");
     else
@@ -777,16 +791,29 @@ module vmou_tb;
   // ===========================================================================
   // Sustained workload: one op, two completions and two invalidations a cycle
   // ===========================================================================
+  localparam int WORKLOAD_ALLOC_MIN       = 1000;
+  localparam int WORKLOAD_COMPLETIONS_MIN = 2000;
+  localparam int WORKLOAD_SNOOPS_MIN      = 2000;
+
+  // The throttles are bad inputs, each of which must fail the run on its rate.
   task automatic test_workload();
     int     window_start, window_end, cycles;
+    int     intake_gap, completions_most, snoop_pct;
+    longint alloc_rate, completion_rate, snoop_rate_seen;
     real    start_ns, end_ns;
     longint alloc0, completions0, acks0;
 
+    if (!$value$plusargs("workload_intake_gap=%d", intake_gap))     intake_gap   = 0;
+    if (!$value$plusargs("workload_completions=%d", completions_most)) completions_most = 2;
+    if (!$value$plusargs("workload_snoop_pct=%d", snoop_pct))       snoop_pct    = 100;
+
     quiet_lsu();
-    u_lsu.latency_min = 2;
-    u_lsu.latency_max = 2;
+    u_lsu.latency_min  = 2;
+    u_lsu.latency_max  = 2;
+    u_lsu.complete_most = completions_most;
     gen_mode   = GEN_WORKLOAD;
-    snoop_rate = 100;
+    vi_gap     = intake_gap;
+    snoop_rate = snoop_pct;
 
     // warm-up: some invalidations hit loads, which then replay
     snoop_aim      = 3;
@@ -811,14 +838,28 @@ module vmou_tb;
 
     gen_mode   = GEN_OFF;
     snoop_rate = 0;
+    vi_gap     = 0;
 
+    alloc_rate      = (u_ref.ev_alloc - alloc0) * 1000 / cycles;
+    completion_rate = (u_ref.ev_completion - completions0) * 1000 / cycles;
+    snoop_rate_seen = (u_ref.ev_ack - acks0) * 1000 / cycles;
     $display("FIGURE window_start_ns %0d", longint'(start_ns));
     $display("FIGURE window_end_ns %0d", longint'(end_ns));
-    $display("FIGURE alloc_per_kcycle %0d", (u_ref.ev_alloc - alloc0) * 1000 / cycles);
-    $display("FIGURE completions_per_kcycle %0d", (u_ref.ev_completion - completions0) * 1000 / cycles);
-    $display("FIGURE snoops_per_kcycle %0d", (u_ref.ev_ack - acks0) * 1000 / cycles);
+    $display("FIGURE alloc_per_kcycle %0d", alloc_rate);
+    $display("FIGURE completions_per_kcycle %0d", completion_rate);
+    $display("FIGURE snoops_per_kcycle %0d", snoop_rate_seen);
     $display("workload: at least %0d of %0d staging credits left in the window, at most %0d groups staged in the run",
              u_ref.stage_lowest, STAGE_CREDITS, u_lsu.stage_peak);
+
+    expect_true(alloc_rate >= WORKLOAD_ALLOC_MIN,
+                $sformatf("workload: %0d ops accepted per 1000 cycles, below the %0d of the sustained workload",
+                          alloc_rate, WORKLOAD_ALLOC_MIN));
+    expect_true(completion_rate >= WORKLOAD_COMPLETIONS_MIN,
+                $sformatf("workload: %0d completions per 1000 cycles, below the %0d of the sustained workload",
+                          completion_rate, WORKLOAD_COMPLETIONS_MIN));
+    expect_true(snoop_rate_seen >= WORKLOAD_SNOOPS_MIN,
+                $sformatf("workload: %0d invalidations acknowledged per 1000 cycles, below the %0d of the sustained workload",
+                          snoop_rate_seen, WORKLOAD_SNOOPS_MIN));
   endtask
 
   // ===========================================================================
@@ -2542,29 +2583,59 @@ module vmou_tb;
   // 20 to 300 cycles after their commit. The reference model checks the
   // replays of every op after it becomes protected, and the watchdog its
   // commits.
-  localparam int STRESS_CYCLES = 10000;
+  localparam int STRESS_CYCLES      = 10000;
+  localparam int STRESS_LATENCY_MIN = 1;
+
+  // Replay notices of one entry are at least this far apart: the reissue
+  // reaches the pins 2 cycles after the notice, the LSU completes after its
+  // latency, the entry is ready 2 cycles after the completion and its
+  // notice comes 4 cycles after its selection. +replay_spacing=N raises it,
+  // only to see the check fail.
+  int replay_spacing = STRESS_LATENCY_MIN + 8;
 
   bit stress_on    = 1'b0;
   int stress_first = 0;
 
+  // Two replay notices of one op are at least replay_spacing cycles apart,
+  // and before an op is protected, from cycle p on, it replays at most once
+  // in every replay_spacing cycles from its first replay notice r.
   function automatic void progress_figure();
-    int most = 0, late = 0, again = 0, ops;
+    int most = 0, late = 0, again = 0, early_most = 0, closest = u_ref.OPEN, ops;
     ops = u_ref.op_count - stress_first;
     for (int n = stress_first; n < u_ref.op_count; n++) begin
-      int id = n % u_ref.OPS;
-      most = max_of(most, u_ref.o_replays[id]);
-      late = max_of(late, u_ref.o_late_replays[id]);
+      int id, early, bound, p, r;
+      id    = n % u_ref.OPS;
+      early = u_ref.o_replays[id] - u_ref.o_late_replays[id];
+      most  = max_of(most, u_ref.o_replays[id]);
+      late  = max_of(late, u_ref.o_late_replays[id]);
+      early_most = max_of(early_most, early);
+      if (u_ref.o_rpl_gap[id] < closest)
+        closest = u_ref.o_rpl_gap[id];
+      if (u_ref.o_rpl_gap[id] != u_ref.OPEN)
+        expect_true(u_ref.o_rpl_gap[id] >= replay_spacing,
+                    $sformatf("forward progress: replay notices of %s only %0d cycles apart, below the %0d of the least LSU latency and 8 cycles",
+                              u_ref.op_name(id), u_ref.o_rpl_gap[id], replay_spacing));
       if (u_ref.o_late_replays[id] > 1)
         again++;
+      if (early > 1) begin
+        p = u_ref.o_oldest_at[id] + 2;
+        r = u_ref.o_first_rpl[id];
+        bound = 1 + (p - 1 - r) / replay_spacing;
+        expect_true(u_ref.o_oldest_at[id] != NEVER && early <= bound,
+                    $sformatf("forward progress: %s replayed %0d times before it became protected in cycle %0d, above the %0d that one replay in every %0d cycles from its first notice in cycle %0d allows",
+                              u_ref.op_name(id), early, p, bound, replay_spacing, r));
+      end
     end
-    $display("forward progress: %0d ops, at most %0d replays of one op and %0d after it became protected, %0d ops replayed more than once after that",
-             ops, most, late, again);
+    $display("forward progress: %0d ops, at most %0d replays of one op, %0d before it became protected and %0d after, %0d ops replayed more than once after that, replay notices of one op at least %0d cycles apart",
+             ops, most, early_most, late, again, closest);
     $display("FIGURE max_replays_per_op %0d", most);
   endfunction
 
   task automatic test_forward_progress(int length);
     int stop_cycle;
     quiet_lsu();
+    void'($value$plusargs("replay_spacing=%d", replay_spacing));
+    u_lsu.latency_min  = STRESS_LATENCY_MIN;
     u_lsu.latency_max  = 14;
     u_lsu.complete_pct = 90;
     u_lsu.visible_min  = 20;
@@ -2601,10 +2672,10 @@ module vmou_tb;
   // ===========================================================================
   // Random seeds in one run
   // ===========================================================================
-  // Seeds of +test=random that failed before on the domain count bound or on
-  // the watchdog, each from a reset as in a run of its own, then the forward
-  // progress group. +seeds=N,M,... gives another list.
-  int seed_list [$] = '{13, 35, 36, 41, 49, 50, 97, 111};
+  // Seed 1 of +test=random and the seeds that failed before on the domain
+  // count bound or on the watchdog, each from a reset as in a run of its
+  // own, then the forward progress group. +seeds=N,M,... gives another list.
+  int seed_list [$] = '{1, 13, 35, 36, 41, 49, 50, 97, 111};
 
   function automatic void read_seed_list();
     string text;
@@ -4006,6 +4077,240 @@ module vmou_tb;
                           what, first_issue(other), first_issue(claimer)));
   endtask
 
+  // ===========================================================================
+  // Staging wait: every domain short of staging credits at once
+  // ===========================================================================
+  // Each staging credit returned at the pins, by cycle
+  bit stage_log_on = 1'b0;
+  int stage_log [$];
+
+  always @(posedge core_sample) begin
+    if (stage_log_on && core_rst_n === 1'b1)
+      for (int b = 0; b < 2; b++)
+        if (ls_stage_credit[b] === 1'b1)
+          stage_log.push_back(core_cycle);
+  end
+
+  // cycle of the n-th credit returned in cycle `from` or later, NEVER if
+  // fewer have returned
+  function automatic int credit_returned(int from, int n);
+    int count = 0;
+    foreach (stage_log[i]) begin
+      if (stage_log[i] >= from)
+        count++;
+      if (count == n)
+        return stage_log[i];
+    end
+    return NEVER;
+  endfunction
+
+  // The op that holds the claim is released at most STAGING_CLAIM_CYCLES
+  // after the return of the last credit of its need, and an op that stays
+  // refused waits for at most seven claims of other domains, each of at
+  // most 8 credits, before its own. Address generation issues an op
+  // RELEASE_TO_ISSUE cycles after its release when nothing is ahead of it.
+  localparam int STAGING_CLAIM_CYCLES = 10;
+  localparam int RELEASE_TO_ISSUE     = 5;
+
+  // With no staging credit free, every domain offers an 8-group op, a store
+  // in the even domains and a release in the odd ones, each with an 8-group
+  // store behind it. Every report is held, and one is let out every 24
+  // cycles, oldest first, so that each returns exactly the 8 credits of one
+  // claim. +staging_claim_limit=N lowers the limit, only to see it fail.
+  task automatic staging_wait();
+    op_t head [DOMAINS], behind [DOMAINS], ops [$], served [$];
+    int refused [int], released [int];
+    int worst, beyond, limit, covering, waited, rounds, cycle64;
+    string what;
+    what = "staging wait";
+    if (!$value$plusargs("staging_claim_limit=%d", limit))
+      limit = STAGING_CLAIM_CYCLES;
+
+    quiet_lsu();
+    fill_staging(what);
+    u_lsu.visible_hold_domain = 8'hff;
+    stage_log.delete();
+    stage_log_on = 1'b1;
+    for (int d = 0; d < DOMAINS; d++) begin
+      head[d] = new_op(d % 2 == 1 ? KIND_RELEASE : KIND_STORE, d, 8);
+      send(head[d]);
+      ops.push_back(head[d]);
+    end
+    for (int d = 0; d < DOMAINS; d++) begin
+      behind[d] = new_op(KIND_STORE, d, 8);
+      send(behind[d]);
+      ops.push_back(behind[d]);
+    end
+    wait_cycles(40);
+    foreach (ops[i])
+      expect_true(!issued_any(ops[i]), $sformatf("%s: %s of domain %0d issued with no staging credit returned", what,
+                                                 kind_name(ops[i].kind), ops[i].domain));
+
+    // one report every 24 cycles, the oldest that is due
+    rounds = 0;
+    while (rounds < 4 * DOMAINS) begin
+      bit all_in = 1'b1;
+      foreach (ops[i])
+        if (!issued_any(ops[i]))
+          all_in = 1'b0;
+      if (all_in)
+        break;
+      if (u_lsu.visible_jobs.size() > 0)
+        u_lsu.visible_let[u_lsu.visible_jobs[0].domain] = 1;
+      wait_cycles(24);
+      rounds++;
+    end
+    u_lsu.visible_hold_domain = 8'h00;
+    u_lsu.visible_let = '{default: 0};
+    wait_idle();
+    stage_log_on = 1'b0;
+
+    foreach (ops[i]) begin
+      expect_true(committed(ops[i]), $sformatf("%s: %s of domain %0d did not commit", what, kind_name(ops[i].kind),
+                                               ops[i].domain));
+      if (!issued_any(ops[i]))
+        return;
+    end
+
+    // release and refusal of each op, seen from the pins
+    foreach (ops[i])
+      released[int'(ops[i].optag)] = first_issue(ops[i]) - RELEASE_TO_ISSUE;
+    for (int d = 0; d < DOMAINS; d++) begin
+      refused[int'(head[d].optag)]   = accept_cycle[int'(head[d].optag)] + 2;
+      refused[int'(behind[d].optag)] = released[int'(head[d].optag)] + 1;
+    end
+
+    // the n-th op released is covered by the 8n-th credit returned
+    foreach (ops[i]) begin
+      int position = served.size();
+      while (position > 0 && first_issue(served[position - 1]) > first_issue(ops[i]))
+        position--;
+      served.insert(position, ops[i]);
+    end
+    worst  = 0;
+    beyond = 0;
+    foreach (served[n]) begin
+      int tag, rel;
+      tag      = int'(served[n].optag);
+      rel      = released[tag];
+      covering = credit_returned(0, 8 * (n + 1));
+      cycle64  = credit_returned(refused[tag], 64);
+      worst  = max_of(worst, rel - refused[tag]);
+      beyond = max_of(beyond, rel - covering);
+      expect_true(covering != NEVER && rel - covering <= limit,
+                  $sformatf("%s: %s of domain %0d released in cycle %0d, more than %0d cycles after the return of the last credit of its need in cycle %0d",
+                            what, kind_name(served[n].kind), served[n].domain, rel, limit, covering));
+      expect_true(cycle64 == NEVER || rel - cycle64 <= limit,
+                  $sformatf("%s: %s of domain %0d refused in cycle %0d and released in cycle %0d, more than %0d cycles after 64 credits had returned, in cycle %0d",
+                            what, kind_name(served[n].kind), served[n].domain, refused[tag], rel, limit, cycle64));
+    end
+    $display("%s: %0d stores and releases refused staging credits, each released at most %0d cycles after its refusal and %0d cycles after the return of the last credit of its need",
+             what, ops.size(), worst, beyond);
+    $display("FIGURE max_staging_wait_cycles %0d", worst);
+  endtask
+
+  // ===========================================================================
+  // Staging floor: a store held back only by another domain's claim
+  // ===========================================================================
+  // Case model_staging_floor. The 1-group store of domain 7 is refused in I2
+  // with no credit free, while the 8-group store of domain 6 ahead of it
+  // holds the claim. The LSU then returns one credit in each cycle in which
+  // a store of domain 6 is released, 3 cycles after the eighth credit of its
+  // need, and the next 7 credits from 3 cycles later. The free count is
+  // therefore 1 when each claim ends, so only domain 6 is refused there and
+  // it takes the claim again, while the store of domain 7 fits the free
+  // count but not the floor and is never refused. The ordering models bound
+  // such a store to one pass by a store of the other domain, the one whose
+  // claim is held. The released RTL fails this bound.
+  localparam int FLOOR_PASS_BOUND = 1;
+  localparam int FLOOR_CLAIMERS   = 4;
+
+  task automatic staging_floor();
+    op_t fill [8], claimers [FLOOR_CLAIMERS], waiting;
+    int credit_cycles [int];
+    int t, cycle, last, refusal, passes, returned;
+    string what;
+    what = "staging floor";
+
+    case_start();
+    u_lsu.stage_most  = 1;
+    u_lsu.stage_allow = 0;
+    foreach (fill[i]) begin
+      fill[i] = case_op(KIND_STORE, 5, 'h3000 + 8 * i, 8, 'h100 + i);
+      case_send(i, fill[i]);
+    end
+    foreach (fill[i])
+      wait_committed(fill[i]);
+    wait_cycles(4);
+    expect_true(u_lsu.staged() == STAGE_CREDITS && u_ref.stage_view == 0,
+                $sformatf("%s: %0d groups staged and %0d staging credits left, expected %0d and 0", what, u_lsu.staged(),
+                          u_ref.stage_view, STAGE_CREDITS));
+
+    // stores of domains 6 and 7
+    t = core_cycle - case_base;
+    claimers[0] = case_op(KIND_STORE, 6, 'h3200, 8, 'h110);
+    waiting     = case_op(KIND_STORE, 7, 'h3300, 1, 'h111);
+    for (int i = 1; i < FLOOR_CLAIMERS; i++)
+      claimers[i] = case_op(KIND_STORE, 6, 'h3300 + 'h100 * i, 8, 'h111 + i);
+    case_send(t, claimers[0]);
+    case_send(t + 1, waiting);
+    for (int i = 1; i < FLOOR_CLAIMERS; i++)
+      case_send(t + 1 + i, claimers[i]);
+
+    // credit pattern: 8 from T+20, then 1 and 7 for each claim
+    last = t + 27;
+    for (int c = t + 20; c <= last; c++)
+      credit_cycles[c] = 1;
+    for (int i = 0; i < FLOOR_CLAIMERS; i++) begin
+      credit_cycles[last + 3] = 1;
+      for (int c = last + 6; c <= last + 12; c++)
+        credit_cycles[c] = 1;
+      last += 12;
+    end
+
+    stage_log.delete();
+    stage_log_on = 1'b1;
+    for (cycle = t + 20; cycle <= last; cycle++) begin
+      at(cycle);
+      u_lsu.stage_allow = credit_cycles.exists(cycle) ? 1 : 0;
+    end
+    at(last + 1);
+    u_lsu.stage_allow = -1;
+    u_lsu.stage_most  = 2;
+    wait_issued(waiting, 200);
+    foreach (claimers[i])
+      wait_issued(claimers[i], 200);
+    stage_log_on = 1'b0;
+
+    // passes of the waiting store, from its refusal in I2
+    foreach (claimers[i])
+      case_taken(claimers[i], i == 0 ? t : t + 1 + i);
+    case_taken(waiting, t + 1);
+    refusal = case_base + t + 3;
+    passes  = 0;
+    foreach (claimers[i]) begin
+      if (first_issue(claimers[i]) < first_issue(waiting)) begin
+        passes++;
+        returned = 0;
+        foreach (stage_log[k])
+          if (stage_log[k] >= refusal && stage_log[k] < first_issue(claimers[i]))
+            returned++;
+        $display("%s: pass %0d, 8-group store 0x%06h of domain 6 issued in T+%0d, ahead of the 1-group store 0x%06h of domain 7 refused in T+3, %0d staging credits returned since",
+                 what, passes, claimers[i].optag, first_issue(claimers[i]) - case_base - t, waiting.optag, returned);
+      end
+    end
+    returned = 0;
+    foreach (stage_log[k])
+      if (stage_log[k] >= refusal && stage_log[k] < first_issue(waiting))
+        returned++;
+    $display("%s: 1-group store 0x%06h of domain 7 issued in T+%0d, after %0d passes and %0d staging credits returned since its refusal",
+             what, waiting.optag, first_issue(waiting) - case_base - t, passes, returned);
+    expect_true(passes <= FLOOR_PASS_BOUND,
+                $sformatf("%s: 1-group store 0x%06h of domain 7, waiting for staging credits from T+3, passed by %0d stores of domain 6, above the bound of %0d",
+                          what, waiting.optag, passes, FLOOR_PASS_BOUND));
+    wait_idle();
+  endtask
+
   task automatic test_staging_claim();
     int pair [2];
     staging_claim();
@@ -4370,6 +4675,7 @@ module vmou_tb;
     test_store_visibility();
     test_staging_credits();
     test_staging_claim();
+    staging_wait();
     test_parked_marks();
     test_commit_mark_window();
     test_fence_slot_reuse();
@@ -4463,7 +4769,8 @@ module vmou_tb;
       "workload", "barriers", "barrier_snoops", "replays", "credits_full", "registers",
       "core_reset_registers", "reset_traffic", "random", "random_seeds", "model_cases", "ordering_cases",
       "store_visibility", "staging_credits", "staging_claim", "parked_marks", "commit_mark_window",
-      "fence_slot_reuse", "barrier_hold_rise", "protected_loads", "round_robin_start", "forward_progress"}))
+      "fence_slot_reuse", "barrier_hold_rise", "protected_loads", "round_robin_start", "forward_progress",
+      "staging_wait", "staging_floor"}))
       bench_error($sformatf("unknown test %s", test));
     test_started = 1'b1;
     wait (test_finished);
@@ -4642,6 +4949,22 @@ module vmou_tb;
     wait (test_started);
     if (test == "staging_claim") begin
       test_staging_claim();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "staging_wait") begin
+      staging_wait();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "staging_floor") begin
+      staging_floor();
       test_finished = 1'b1;
     end
   end

@@ -57,7 +57,8 @@ IR drop) are estimates.
 
 ## Status
 
-Closed: both databases give SIGNOFF PASS on every check in the whole runs with `--record` (runs 23 and 24).
+Closed at release 1.1: both databases give SIGNOFF PASS on every check in the whole runs with `--record` (runs
+23 and 24) and in the release runs (run 25).
 The RTL, frozen at commit dcdcb2e, protects the oldest uncommitted load or acquire of each domain from new
 marks, and reserves staging credits when a store is released to address generation (VMOU Design Review,
 DR-20 and DR-23 to DR-27). The base starts at 47.0% in the specification's outline. The north and west pins
@@ -72,8 +73,15 @@ Open, and listed with their reasons in `doc/handoff.rst`, section 11:
 - Hold repair puts 765 buffers on input-port paths, more than a chip driver with a real minimum delay needs.
 - The clock gates see their clock 59 ps before the registers' mean at SS, and 94 ps at the earliest, more than
   the 30 to 50 ps of the timing budget; the paths into their enables meet setup.
-- The pipeline model's two-lane configuration was not searched to the end, and the message model does not
-  check the staging claim's fairness.
+- The staging claim has an open defect in the released RTL: a store or release that fits the free credits but
+  not the floor of another domain's claim is never refused, so every claim of that domain can pass it (VMOU
+  Design Review, DR-28). `+test=staging_floor` fails on it and stays in the bench, and `signoff/pending` lists
+  that run and the coverage, mutant and gate-level checks that cannot run while it fails. Sign-off of the
+  commits after release 1.1 therefore ends with SIGNOFF OPEN until a functional ECO fixes it (runs 26 and 27).
+  Coverage and mutants were measured on a copy without that run: 100% of lines and branches, 30 of 30 and 20
+  of 20 mutants.
+- A store refused staging credits can be passed twice before its own release (DR-30), and the staging_wait
+  stimulus never approaches its 10-cycle limit (DR-32).
 - The register files have no layout in the kit, so they are empty cells in the GDS.
 
 ## Building
