@@ -67,6 +67,13 @@ their reasons in VMOU Hand-off Data, section 11. The main ones are the input-por
 1,473), which a real minimum input delay would make fewer, the clock gates' early clock, and the register
 files' typical-only views, on which every figure through them is an estimate.
 
+After this release, the ordering models and a directed test found an open defect of the staging claim in the
+RTL that releases 1.0 and 1.1 share (VMOU Design Review, DR-28): a store or release that fits the free staging
+credits but not the floor of another domain's claim is never refused, so every claim of that domain can pass
+it. Its fix changes the claim logic and is a functional ECO, not made in either release. The test stays in the
+bench and fails, so sign-off of the commits after this release ends with SIGNOFF OPEN (the runs record, runs
+26 and 27).
+
 2. Release 1.0
 ==============
 
