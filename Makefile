@@ -37,10 +37,18 @@ all: place
 # their dates: each stamp is rewritten only when its sum differs. Inputs made
 # by an earlier stage are order-only prerequisites of the stamp, so that they
 # are up to date before they are summed.
+#
+# Built files are summed by their path inside the build folder and sources by
+# their path in the repository, so that the same sources give the same stamps
+# whatever BUILD names.
+stamp_sources = $(filter-out $(BUILD)/%,$(1))
+stamp_built   = $(patsubst $(BUILD)/%,%,$(filter $(BUILD)/%,$(1)))
+
 define content_stamp
 $(STAMPS)/$(1).sum: FORCE | $(4)
 	@mkdir -p $$(@D)
-	@sums=$$$$(sha256sum $(2)) && printf '%s\n%s\n' "$$$$sums" '$(3)' | sha256sum > $$@.new
+	@sums=$$$$(sha256sum $(call stamp_sources,$(2))$(if $(call stamp_built,$(2)), && cd $(BUILD) && sha256sum $(call stamp_built,$(2)))) && \
+	    printf '%s\n%s\n' "$$$$sums" '$(3)' | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -87,13 +95,19 @@ ROUTE_DIR       := $(OUT)/route
 RECOVER_DIR     := $(OUT)/recover
 FINAL_DIR       := $(OUT)/final
 
+# Setup slack in ps at SS that a cell must keep to take RVT in leakage
+# recovery. At 45 ps the 909 MHz ECO must touch about 1.2% of the instances
+# (trial in the runs record, run 20), well inside its 5%, for 10 uW less
+# leakage at SS than a margin of 70 ps that would leave it nothing to do.
+RECOVER_MARGIN_PS ?= 45
+
 $(eval $(call content_stamp,floorplan,$(NETLIST) $(SDC_FILES) $(FLOW_COMMON) flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl,$(CORE_PERIOD_PS),$(NETLIST)))
-$(eval $(call content_stamp,global_place,$(FLOORPLAN_DIR)/floorplan.odb $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/reports.tcl,$(CORE_PERIOD_PS),$(FLOORPLAN_DIR)/floorplan.odb))
-$(eval $(call content_stamp,place,$(PLACE_DIR)/global.odb $(FLOW_COMMON) flow/place.tcl flow/reports.tcl,$(CORE_PERIOD_PS),$(PLACE_DIR)/global.odb))
-$(eval $(call content_stamp,clock,$(PLACE_DIR)/placed.odb $(FLOW_COMMON) flow/corners.tcl flow/clock.tcl flow/scan_order.tcl flow/reports.tcl,$(CORE_PERIOD_PS),$(PLACE_DIR)/placed.odb))
-$(eval $(call content_stamp,route,$(CLOCK_DIR)/clock.odb $(FLOW_COMMON) flow/corners.tcl flow/route.tcl flow/reports.tcl,$(CORE_PERIOD_PS),$(CLOCK_DIR)/clock.odb))
-$(eval $(call content_stamp,recover,$(ROUTE_DIR)/routed.odb $(FLOW_COMMON) flow/corners.tcl flow/recover.tcl flow/reports.tcl,$(CORE_PERIOD_PS),$(ROUTE_DIR)/routed.odb))
-$(eval $(call content_stamp,finish,$(RECOVER_DIR)/recovered.odb $(FLOW_COMMON) flow/corners.tcl flow/finish.tcl flow/reports.tcl,$(CORE_PERIOD_PS),$(RECOVER_DIR)/recovered.odb))
+$(eval $(call content_stamp,global_place,$(FLOORPLAN_DIR)/floorplan.odb $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/reports.tcl flow/clock_sinks.tcl,$(CORE_PERIOD_PS),$(FLOORPLAN_DIR)/floorplan.odb))
+$(eval $(call content_stamp,place,$(PLACE_DIR)/global.odb $(FLOW_COMMON) flow/place.tcl flow/reports.tcl flow/clock_sinks.tcl,$(CORE_PERIOD_PS),$(PLACE_DIR)/global.odb))
+$(eval $(call content_stamp,clock,$(PLACE_DIR)/placed.odb $(FLOW_COMMON) flow/corners.tcl flow/clock.tcl flow/scan_order.tcl flow/reports.tcl flow/clock_sinks.tcl,$(CORE_PERIOD_PS),$(PLACE_DIR)/placed.odb))
+$(eval $(call content_stamp,route,$(CLOCK_DIR)/clock.odb $(FLOW_COMMON) flow/corners.tcl flow/route.tcl flow/reports.tcl flow/clock_sinks.tcl,$(CORE_PERIOD_PS),$(CLOCK_DIR)/clock.odb))
+$(eval $(call content_stamp,recover,$(ROUTE_DIR)/routed.odb $(FLOW_COMMON) flow/corners.tcl flow/recover.tcl flow/reports.tcl flow/clock_sinks.tcl,$(CORE_PERIOD_PS) $(RECOVER_MARGIN_PS),$(ROUTE_DIR)/routed.odb))
+$(eval $(call content_stamp,finish,$(RECOVER_DIR)/recovered.odb $(FLOW_COMMON) flow/corners.tcl flow/finish.tcl flow/reports.tcl flow/clock_sinks.tcl,$(CORE_PERIOD_PS),$(RECOVER_DIR)/recovered.odb))
 
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 global_place: $(PLACE_DIR)/global.odb
@@ -126,7 +140,7 @@ $(ROUTE_DIR)/routed.odb: $(STAMPS)/route.sum
 # Leakage recovery keeps the routes, so the routed stage's end checks apply
 $(RECOVER_DIR)/recovered.odb: $(STAMPS)/recover.sum
 	mkdir -p $(@D)
-	$(call run_layout,route,flow/recover.tcl,$(@D)/recover.log)
+	RECOVER_MARGIN_PS=$(RECOVER_MARGIN_PS) $(call run_layout,route,flow/recover.tcl,$(@D)/recover.log)
 
 $(FINAL_DIR)/$(DESIGN).odb: $(STAMPS)/finish.sum
 	mkdir -p $(@D)
@@ -314,7 +328,7 @@ ECO_OUT         := $(BUILD)/$(DESIGN)_eco
 ECO_DIR         := $(ECO_OUT)/final
 ECO_INPUTS      := $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).spef eco/eco.tcl $(SDC_FILES) \
                    flow/setup.tcl flow/settings.tcl flow/kit.mk tools/tools.mk tools/eco.mk tools/layout_run.tcl \
-                   flow/corners.tcl flow/reports.tcl
+                   flow/corners.tcl flow/reports.tcl flow/clock_sinks.tcl
 
 $(eval $(call content_stamp,eco,$(ECO_INPUTS),$(ECO_PERIOD_PS),$(FINAL_DIR)/$(DESIGN).odb))
 

@@ -8,10 +8,11 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir corners.tcl]
 source [file join $flow_dir reports.tcl]
 
-# A trial of another margin runs in a build folder of its own (runs record)
-if {[info exists ::env(RECOVER_TRIAL_MARGIN)]} {
-    set recover_setup_margin $::env(RECOVER_TRIAL_MARGIN)
+# Setup margin from make (RECOVER_MARGIN_PS)
+if {![info exists ::env(RECOVER_MARGIN_PS)] || ![string is double -strict $::env(RECOVER_MARGIN_PS)]} {
+    error "recovery: RECOVER_MARGIN_PS is not set to a number of ps"
 }
+set recover_setup_margin $::env(RECOVER_MARGIN_PS)
 
 set recover_out [file join $out recover]
 file mkdir $recover_out

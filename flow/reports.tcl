@@ -3,6 +3,8 @@
 # Timing and constraint reports written after each layout stage
 # =============================================================================
 
+source [file join [file dirname [info script]] clock_sinks.tcl]
+
 # RTL unit of an instance: its first name component (u_snoop, g_domain[3] ...)
 proc unit_of {instance} {
     set name [string trimleft $instance "\\"]
@@ -40,6 +42,20 @@ proc summarize_paths {text count} {
     return [join [concat [list $header] [lmap line [lrange $sorted 0 [expr {$count - 1}]] { lindex $line 1 }]] "\n"]
 }
 
+# Clock latency of a sink at one scene, midway between its early and late
+# arrival on the rising edge, as the routed block's clock report takes it
+proc sink_latency {iterm clock_name scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 [clock_sinks::sta_pin $iterm] }
+    foreach line [split $text "\n"] {
+        if {[string first "($clock_name ^) r " $line] != 0} continue
+        lassign [split [lindex $line 3] :] early late
+        if {[string is double -strict $early] && [string is double -strict $late] && abs($late) < 1e6} {
+            return [expr {($early + $late) / 2.0}]
+        }
+    }
+    error "clock report: $clock_name has no arrival at [$iterm getName] at the $scene scene"
+}
+
 # Setup and hold at the slow corner, clock-gate enables apart, and the
 # constraint checks that must stay clean
 proc report_stage {directory stage} {
@@ -64,11 +80,26 @@ proc report_stage {directory stage} {
                 [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
                 [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
         }
+
+        # Registers, register files and clock gates apart, since the register
+        # files hang on an early branch of core_clk on purpose
+        set sinks [dict create]
+        foreach clock [all_clocks] {
+            dict set sinks [get_name $clock] [clock_sinks::by_kind $clock]
+        }
         set clocks [open $prefix.clocks.txt w]
+        puts $clocks "Clock latency in ps at each scene, midway between early and late arrival"
         foreach scene $::timing_scenes {
-            with_output_to_variable latency { report_clock_latency -scenes $scene -digits 1 }
-            with_output_to_variable skew { report_clock_skew -scenes $scene -digits 1 }
-            puts $clocks "==== $scene\n$latency\n$skew"
+            puts $clocks "\n==== $scene"
+            puts $clocks [clock_sinks::header]
+            dict for {clock_name found} $sinks {
+                foreach {kind label} $clock_sinks::labels {
+                    set iterms [dict get $found $kind]
+                    if {[llength $iterms] == 0} continue
+                    set times [lmap iterm $iterms { sink_latency $iterm $clock_name $scene }]
+                    puts $clocks [clock_sinks::summary $clock_name $label $times]
+                }
+            }
         }
         close $clocks
     }

@@ -221,11 +221,9 @@ set macro_pin_keepout   {0.041 0.064}
 # Leakage recovery
 # -----------------------------------------------------------------------------
 
-# Setup slack in ps at SS that a cell must keep to take RVT after routing. At
-# 45 ps the 909 MHz ECO must touch about 1.2% of the instances (trial in the
-# runs record, run 20), well inside its 5%, for 10 uW less leakage at SS than a
-# margin of 70 ps that would leave it nothing to do.
-set recover_setup_margin 45
+# The setup margin of recovery is the make variable RECOVER_MARGIN_PS, which
+# the recovery stage's stamp holds, so that another margin rebuilds recovery
+# and the stages after it alone.
 
 # -----------------------------------------------------------------------------
 # Finish

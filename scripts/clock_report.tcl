@@ -66,42 +66,7 @@ foreach line [split $annotation "\n"] {
 # Trees
 # -----------------------------------------------------------------------------
 
-proc is_repeater {inst} {
-    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
-    expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}
-}
-
-proc sta_pin {iterm} {
-    set pin [get_pins -quiet [$iterm getName]]
-    if {[llength $pin] != 1} {
-        error "clock report: timing does not know [$iterm getName]"
-    }
-    return $pin
-}
-
-proc outputs_of {inst} {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend nets [$iterm getNet]
-        }
-    }
-    return $nets
-}
-
-# Nets that an instance drives with the clock, as a gate does
-proc clock_outputs_of {inst} {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            set clocks [lmap clock [get_property [sta_pin $iterm] clocks] { get_name $clock }]
-            if {$::clock_name in $clocks} {
-                lappend nets [$iterm getNet]
-            }
-        }
-    }
-    return $nets
-}
+source [file join [file dirname [info script]] .. flow clock_sinks.tcl]
 
 proc driver_name {net} {
     foreach iterm [$net getITerms] {
@@ -115,52 +80,12 @@ proc driver_name {net} {
     return ""
 }
 
-# Walks a tree from the clock port through buffers, inverters and gates, and
-# sorts each load into register, register file or gate. Every net on the way
-# must carry parasitics from the SPEF.
-proc walk_tree {port registers} {
-    set port_net [[$::block findBTerm $port] getNet]
-    set found [dict create register {} macro {} gate {}]
-    set nets [list $port_net]
-    set seen [dict create]
-    while {[llength $nets] > 0} {
-        set nets [lassign $nets net]
-        if {[dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
-        if {[dict exists $::unannotated [driver_name $net]]} {
-            error "clock report: $port tree net [$net getName] has no parasitics in $::env(REPORT_SPEF)"
-        }
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] isBlock]} {
-                set kind macro
-            } elseif {[is_repeater $inst]} {
-                lappend nets {*}[outputs_of $inst]
-                continue
-            } elseif {[dict exists $registers $iterm]} {
-                set kind register
-            } elseif {[llength [clock_outputs_of $inst]] > 0} {
-                set kind gate
-                lappend nets {*}[clock_outputs_of $inst]
-            } else {
-                error "clock report: [$iterm getName] on the $port tree is no register, register file or gate"
-            }
-            if {$net eq $port_net} {
-                error "clock report: $port has no tree, [$iterm getName] is on its port's net"
-            }
-            dict lappend found $kind $iterm
-        }
-    }
-    return $found
-}
-
 # -----------------------------------------------------------------------------
 # Latencies
 # -----------------------------------------------------------------------------
 
 proc midpoint {iterm} {
-    set pin   [sta_pin $iterm]
+    set pin   [clock_sinks::sta_pin $iterm]
     set early [get_property $pin arrival_min_rise]
     set late  [get_property $pin arrival_max_rise]
     if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
@@ -169,60 +94,22 @@ proc midpoint {iterm} {
     expr {($early + $late) / 2.0}
 }
 
-proc summary {label iterms} {
-    set times [lmap iterm $iterms { midpoint $iterm }]
-    set count [llength $times]
-    set least [tcl::mathfunc::min {*}$times]
-    set most  [tcl::mathfunc::max {*}$times]
-    set mean  [expr {[tcl::mathop::+ {*}$times] / $count}]
-    format "%-10s %-15s %6d %9.1f %9.1f %9.1f %9.1f" $::clock_name $label $count $least $mean $most [expr {$most - $least}]
-}
-
-set lines [list [format "%-10s %-15s %6s %9s %9s %9s %9s" clock sinks count least mean most skew]]
+set lines [list [clock_sinks::header]]
 foreach clock [all_clocks] {
     set ::clock_name [get_name $clock]
-    if {![get_property $clock is_propagated]} {
-        error "clock report: $::clock_name is ideal"
-    }
+    set found [clock_sinks::by_kind $clock]
 
-    # Timing takes a register file's read clock for a register clock pin. The
-    # register files hang on an early branch of core_clk on purpose, so they
-    # are summed apart from the registers, and so are the clock gates.
-    set registers [dict create]
-    set register_files 0
-    foreach pin [all_registers -rise_clock $::clock_name -edge_triggered -clock_pins] {
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL"} {
-            error "clock report: [get_full_name $pin] is not in the database"
-        }
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            incr register_files
-        } else {
-            dict set registers $iterm 1
+    # Every net of the tree must carry parasitics from the SPEF
+    foreach net [dict get $found nets] {
+        if {[dict exists $unannotated [driver_name $net]]} {
+            error "clock report: $::clock_name tree net [$net getName] has no parasitics in $::env(REPORT_SPEF)"
         }
     }
-    if {[dict size $registers] == 0} {
-        error "clock report: $::clock_name reaches no register"
-    }
 
-    set sources [get_property $clock sources]
-    if {[llength $sources] != 1} {
-        error "clock report: $::clock_name has [llength $sources] sources, the report takes one port"
-    }
-    set found [walk_tree [get_full_name [lindex $sources 0]] $registers]
-
-    # Every register that timing clocks must hang on the tree
-    if {[llength [dict get $found register]] != [dict size $registers]} {
-        error "clock report: timing finds [dict size $registers] $::clock_name registers, its tree [llength [dict get $found register]]"
-    }
-    if {$register_files > [llength [dict get $found macro]]} {
-        error "clock report: timing finds $register_files register file clocks on $::clock_name, its tree [llength [dict get $found macro]]"
-    }
-
-    lappend lines [summary registers [dict get $found register]]
-    foreach {kind label} {macro "register files" gate "clock gates"} {
-        if {[llength [dict get $found $kind]] > 0} {
-            lappend lines [summary $label [dict get $found $kind]]
+    foreach {kind label} $clock_sinks::labels {
+        set iterms [dict get $found $kind]
+        if {[llength $iterms] > 0} {
+            lappend lines [clock_sinks::summary $::clock_name $label [lmap iterm $iterms { midpoint $iterm }]]
         }
     }
 }
