@@ -3,7 +3,7 @@
 # Equivalence of a netlist against the RTL
 # =============================================================================
 
-# $(call run_equivalence,WORK_DIR,NETLIST,STAGES)
+# $(call run_equivalence,WORK_DIR,NETLIST,STAGES,RTL_FILES)
 
 # Proves the placed, routed or ECO netlist. eqcheck refuses paths through links
 # and inputs in its working folder, so the inputs are copied one folder below a
@@ -18,7 +18,7 @@ rm -rf $(1) && mkdir -p $(1)/in
 cp $(2) $(1)/in/netlist_full.v
 cp -r $(3) $(1)/in/stages
 $(GATESYN) ref --top $(DESIGN) $(foreach l,$(KIT_LIBS_SS) $(KIT_MACRO_LIBS),--lib $(l)) \
-    --remove-port scan_out --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL) > $(1)/ref.log 2>&1
+    --remove-port scan_out --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(4) > $(1)/ref.log 2>&1
 python3 tools/strip_port.py scan_out < $(1)/in/netlist_full.v > $(1)/in/netlist.v
 printf '%s\n' \
   "input_paths:" \

@@ -13,6 +13,7 @@ set stage_checks {
     place        {placement power_grid clocked timed}
     clock        {placement power_grid clocked timed setup hold limits}
     route        {placement power_grid routed route_violations clocked timed setup hold limits}
+    patch        {placement power_grid routed route_violations clocked timed setup hold limits}
     finish       {placement power_grid routed route_violations clocked timed setup hold limits}
 }
 
@@ -23,6 +24,12 @@ set stage_checks {
 # scripts hold both scenes' setup and hold to zero themselves. The router
 # also notes that it keeps no metal density rule of the technology LEF
 # (DRT-9890); the kit's DRC deck has none either.
-check_run -allow {STA-9719 STA-1122 STA-1556 DRT-9890} [dict get $stage_checks $::env(FLOW_STAGE)]
+# The patch stage connects new pins to nets that still carry the extraction of
+# the routed design; those nets are routed and extracted again (STA-3192).
+set allowed {STA-9719 STA-1122 STA-1556 DRT-9890}
+if {$::env(FLOW_STAGE) eq "patch"} {
+    lappend allowed STA-3192
+}
+check_run -allow $allowed [dict get $stage_checks $::env(FLOW_STAGE)]
 
 source $::env(FLOW_SCRIPT)
