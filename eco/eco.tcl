@@ -9,6 +9,7 @@ set design_from final/vmou.odb
 source [file join [file dirname [info script]] .. flow setup.tcl]
 source [file join $flow_dir corners.tcl]
 source [file join $flow_dir reports.tcl]
+source [file join $flow_dir hold_wires.tcl]
 
 set eco_out $::env(ECO_OUT)
 set final   [file join $eco_out final]
@@ -267,10 +268,14 @@ proc unrouted_nets {} {
     return $found
 }
 
-# Detailed routing of a round, then the parasitics of the new wires
-proc route_round {round} {
+# Detailed routing of a round, then the parasitics of the new wires. Only the
+# nets that the round changed are routed: the wires of every other net near
+# them, and of every clock net, are held (flow/hold_wires.tcl).
+proc route_round {round nets} {
     set keepouts [macro_pin_keepouts]
+    set held [hold_wires_begin $::block $nets $::clock_nets]
     detailed_route -output_drc [file join $::final drc_round$round.rpt] -verbose 1
+    hold_wires_end $held
     foreach keepout $keepouts {
         odb::dbObstruction_destroy $keepout
     }
@@ -328,7 +333,7 @@ while {$round < $eco_rounds} {
         set unrouted [unrouted_nets]
         if {[llength $unrouted] > 0} {
             puts "eco: round $round left [llength $unrouted] nets without wires, which are routed again"
-            route_round $round
+            route_round $round $unrouted
         }
         break
     }
@@ -357,7 +362,7 @@ while {$round < $eco_rounds} {
         }
     }
     global_route -end_incremental
-    route_round $round
+    route_round $round $nets
     report_round $round $counts
 }
 
