@@ -26,9 +26,11 @@ set stage_checks {
 # (DRT-9890); the kit's DRC deck has none either.
 # The patch stage connects new pins to nets that still carry the extraction of
 # the routed design; those nets are routed and extracted again (STA-3192).
+# Where held wires shut in a new cell's pin (DRT-0073), the stage moves that
+# cell and routes again, and fails if its last try does.
 set allowed {STA-9719 STA-1122 STA-1556 DRT-9890}
 if {$::env(FLOW_STAGE) eq "patch"} {
-    lappend allowed STA-3192
+    lappend allowed STA-3192 DRT-0073
 }
 check_run -allow $allowed [dict get $stage_checks $::env(FLOW_STAGE)]
 
