@@ -17,6 +17,7 @@ module claim_pass (
   input  logic [2:0]  claim_domain_next,
   input  logic [2:0]  claim_last_next,
   input  logic [7:0]  head_held,
+  input  logic [7:0]  head_short_n,
   input  logic [7:0]  block_n,
   input  logic [7:0]  wait_valid_n,
   input  logic [7:0]  zero_n,
@@ -33,7 +34,7 @@ module claim_pass (
   always_comb begin
     for (int d = 0; d < 8; d++) begin
       wait_ready[d] = ~wait_valid_n[d] & ~zero_n[d] & (&add_n[4*d +: 4]);
-      held[d]       = (head_held[d] & block_n[d] & wait_valid_n[d]) | wait_ready[d];
+      held[d]       = ((head_held[d] | ~head_short_n[d]) & block_n[d] & wait_valid_n[d]) | wait_ready[d];
     end
   end
 

@@ -30,6 +30,7 @@ for {set domain 0} {$domain < 8} {incr domain} {
     set tracker "g_domain\[$domain\].u_domain"
     lappend patch_inputs \
         "head_held\[$domain\]"    "u_fence_queue.head_short_q\[$domain\]" D \
+        "head_short_n\[$domain\]" "u_fence_queue.head_short_q\[$domain\]" QN \
         "block_n\[$domain\]"      "$tracker.block_q"                      QN \
         "wait_valid_n\[$domain\]" "$tracker.wait_valid"                   QN \
         "zero_n\[$domain\]"       "$tracker.zero_q"                       QN

@@ -95,7 +95,7 @@ foreach row [$block getRows] {
     set box [$row getBBox]
     set y [$box yMin]
     if {![dict exists $rows $y]} {
-        dict set rows $y [list {} {} {}]
+        dict set rows $y [list {} {} {} {}]
     }
     set entry [dict get $rows $y]
     lset entry 0 [concat [lindex $entry 0] [list [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]]]
@@ -154,6 +154,11 @@ foreach net [$block getNets] {
         incr wire_shapes
         foreach y [rows_of_box [$shape yMin] [$shape yMax]] {
             row_spans_add $y [$shape xMin] [$shape xMax] 2
+            if {[lsearch -exact $layers M2] >= 0} {
+                set entry [dict get $rows $y]
+                lset entry 3 [concat [lindex $entry 3] [list [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]]
+                dict set rows $y $entry
+            }
         }
     }
 }
@@ -180,10 +185,66 @@ proc span_count {spans x0 x1} {
     return $count
 }
 
+# A pin of a new cell can be reached where an M2 track crosses it with no
+# held M2 shape within a wire's half width and a spacing of it (and twice the
+# spacing along the track). M2 tracks by row:
+set m2 [[[ord::get_db] getTech] findLayer M2]
+set m2_reach_y [expr {[$m2 getWidth] / 2 + [$m2 getSpacing]}]
+set m2_reach_x [expr {2 * [$m2 getSpacing]}]
+set m2_tracks [dict create]
+foreach track [[$block findTrackGrid $m2] getGridY] {
+    foreach y [rows_of_box $track [expr {$track + 1}]] {
+        dict lappend m2_tracks $y $track
+    }
+}
+
+proc pins_reachable {master orient x0 row_y boxes} {
+    set height [$master getHeight]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            set reachable 0
+            foreach pin_box [$mpin getGeometry] {
+                if {[[$pin_box getTechLayer] getName] ne "M1"} continue
+                set px0 [expr {$x0 + [$pin_box xMin]}]
+                set px1 [expr {$x0 + [$pin_box xMax]}]
+                if {$orient eq "MX"} {
+                    set py0 [expr {$row_y + $height - [$pin_box yMax]}]
+                    set py1 [expr {$row_y + $height - [$pin_box yMin]}]
+                } else {
+                    set py0 [expr {$row_y + [$pin_box yMin]}]
+                    set py1 [expr {$row_y + [$pin_box yMax]}]
+                }
+                foreach track [dict get $::m2_tracks $row_y] {
+                    if {$track < $py0 || $track > $py1} continue
+                    set free 1
+                    foreach box $boxes {
+                        lassign $box bx0 by0 bx1 by1
+                        if {$bx0 < $px1 + $::m2_reach_x && $bx1 > $px0 - $::m2_reach_x
+                            && $by0 < $track + $::m2_reach_y && $by1 > $track - $::m2_reach_y} {
+                            set free 0
+                            break
+                        }
+                    }
+                    if {$free} {
+                        set reachable 1
+                        break
+                    }
+                }
+                if {$reachable} break
+            }
+            if {!$reachable} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
 # A wire shape over a site costs as much as this distance (in DBU), and this
 # many free sites are kept beside each new cell
-set wire_cost    [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-set patch_padding 1
+set wire_cost    [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+set patch_padding 2
 set search_rows  20
 set search_sites 200
 
@@ -196,7 +257,7 @@ proc place_patch_cell {inst} {
     set width [[$inst getMaster] getWidth]
     set best {}
     dict for {row_y entry} $::rows {
-        lassign $entry segments cells wires
+        lassign $entry segments cells wires boxes
         set dy [expr {abs($row_y + $::row_height / 2 - $y)}]
         if {$dy > $::search_rows * $::row_height} continue
         if {$best ne "" && $dy >= [lindex $best 0]} continue
@@ -211,7 +272,8 @@ proc place_patch_cell {inst} {
                     if {$x0 < $row_x0 || $x1 > $row_x1} continue
                     if {![span_free $cells [expr {$x0 - $::patch_padding * $site_width}] [expr {$x1 + $::patch_padding * $site_width}]]} continue
                     set cost [expr {abs($x0 + $width / 2 - $x) + $dy + $::wire_cost * [span_count $wires $x0 $x1]}]
-                    if {$best eq "" || $cost < [lindex $best 0]} {
+                    if {($best eq "" || $cost < [lindex $best 0])
+                        && [pins_reachable [$inst getMaster] $orient $x0 $row_y $boxes]} {
                         set best [list $cost $row_y $x0 $orient]
                     }
                 }
@@ -238,22 +300,75 @@ check_placement -verbose
 # -----------------------------------------------------------------------------
 
 # Only the changed nets are routed: the wires of every other net near them,
-# and of every clock net, are held (hold_wires.tcl).
-foreach net $changed_nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_route -end_incremental
+# and of every clock net, are held (hold_wires.tcl). Should the held wires
+# shut in a new cell's pin, that cell takes the next free sites, with the
+# sites it had counted as covered, and the route is made again.
 set clock_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} {
         lappend clock_nets $net
     }
 }
-set held [hold_wires_begin $block $changed_nets $clock_nets]
-detailed_route -output_drc [file join $patch_out drc.rpt] -verbose 1
-hold_wires_end $held
+set route_tries 5
+for {set try 1} {$try <= $route_tries} {incr try} {
+    foreach net $changed_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    set held [hold_wires_begin $block $changed_nets $clock_nets]
+    set failed [catch {detailed_route -output_drc [file join $patch_out drc.rpt] -verbose 1} message]
+    hold_wires_end $held
+
+    # A route that leaves violations between the patch's own nets, where its
+    # cells stand close, moves the cells that drive those nets
+    if {!$failed} {
+        set crowded [dict create]
+        set channel [open [file join $patch_out drc.rpt]]
+        foreach line [split [read $channel] "\n"] {
+            foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+                set net [$block findNet $name]
+                if {$net eq "NULL" || ![string match u_fence_queue.claim_pass_* $name]} continue
+                set driver [$net getFirstOutput]
+                if {$driver ne "NULL" && [string match u_fence_queue.claim_pass_* [[$driver getInst] getName]]} {
+                    dict set crowded [[$driver getInst] getName] [$driver getInst]
+                }
+            }
+        }
+        close $channel
+        if {[dict size $crowded] == 0 || $try == $route_tries} break
+        puts "patch: route try $try left violations between the patch's nets, so [dict keys $crowded] take other sites"
+        global_route -start_incremental
+        dict for {name inst} $crowded {
+            set box [$inst getBBox]
+            foreach covered {1 2 3 4} {
+                row_spans_add [$box yMin] [$box xMin] [$box xMax] 2
+            }
+            place_patch_cell $inst
+        }
+        continue
+    }
+
+    # The router names the shut-in pin in its log only
+    set blocked ""
+    set channel [open [file join $patch_out patch.log]]
+    foreach line [split [read $channel] "\n"] {
+        regexp {No access point for ([^/ ]+)/} $line -> blocked
+    }
+    close $channel
+    if {$try == $route_tries || $blocked eq ""} {
+        error "patch: route try $try failed: $message"
+    }
+    puts "patch: route try $try found no access to a pin of $blocked, which takes other sites"
+    global_route -start_incremental
+    set inst [$block findInst $blocked]
+    set box [$inst getBBox]
+    foreach covered {1 2 3 4} {
+        row_spans_add [$box yMin] [$box xMin] [$box xMax] 2
+    }
+    place_patch_cell $inst
+}
 extract_parasitics -for_timing
 
 # -----------------------------------------------------------------------------
