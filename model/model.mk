@@ -16,7 +16,8 @@ MODEL_CC      ?= gcc
 MODEL_CFLAGS  ?= -O2 -mcx16
 
 # Models and cut-down configurations: name, source, constant overrides
-MODEL_RUNS := messages visible pipeline messages3 commit commit3 lanes claim_unbounded
+MODEL_RUNS := messages visible pipeline messages3 commit commit3 lanes claim_unbounded \
+              claim_floor messages_bound
 
 messages_SOURCE  := vmou_messages.m
 messages_SET     := STAGE_COUNT=1 PASS_CHECK=false
@@ -37,8 +38,9 @@ lanes_SOURCE     := vmou_pipeline.m
 lanes_SET        := LANE_COUNT=2 DOMAIN_COUNT=1 LINE_COUNT=1
 
 # Stores and releases of one or two groups, one staging credit per group.
-# The block's claim breaks the bound on passes, so claim is an open defect,
-# and claim_unbounded searches the same size to the end without the bound
+# A claim's write that fits may still be passed by writes above its floor,
+# which breaks the bound on passes, so claim stays open, and claim_unbounded
+# searches the same size to the end without the bound
 claim_SOURCE     := vmou_messages.m
 claim_SET        := ENTRY_COUNT=3 LINE_COUNT=1 STAGE_COUNT=3 STAGE_BY_GROUP=true WRITES_ONLY=true
 claim_unbounded_SOURCE := vmou_messages.m
@@ -57,16 +59,17 @@ pipeline1_SET    := DOMAIN_COUNT=1
 pipeline3_SOURCE := vmou_pipeline.m
 pipeline3_SET    := ENTRY_COUNT=3 DOMAIN_COUNT=1 LINE_COUNT=1
 
-# The claim run with a write that is short only of the floor of another
-# domain's claim counted as refused, and with the claim taken before any
-# other write is released
+# The claim run counting passes only while a write is held by the floor
+# alone, and with the claim taken before any other write is released
 claim_floor_SOURCE    := vmou_messages.m
 claim_floor_SET       := $(claim_SET) WAIT_COUNTS_FLOOR=true
 claim_at_once_SOURCE  := vmou_messages.m
 claim_at_once_SET     := $(claim_SET) CLAIM_GAP=false
 
-# The bound fails in the same way with one credit per write, so messages and
-# visible run without it, and messages_bound and visible_bound keep it
+# The bound at the messages and visible sizes. With 1 credit no write of
+# another domain fits above a floor, so messages_bound passes, and with 2 it
+# still fails as in claim. messages stays without the bound as the base of
+# several rejected rules.
 messages_bound_SOURCE := vmou_messages.m
 messages_bound_SET    := STAGE_COUNT=1
 visible_bound_SOURCE  := vmou_messages.m
@@ -78,9 +81,9 @@ visible_bound_SET     := GROUP_COUNT=1
 liveness_SOURCE  := vmou_messages.m
 liveness_SET     := STAGE_COUNT=1 PASS_CHECK=false LIVENESS_PASS=true
 
-# Rules as the plan first stated them, and an unfair staging claim: name,
-# configuration, switch, and the message the checker must stop with, as a
-# grep pattern (a dot stands for any one character)
+# Rules as the plan first stated them, an unfair staging claim and the claim
+# as released: name, configuration, switch, and the message the checker must
+# stop with, as a grep pattern (a dot stands for any one character)
 MODEL_PLAN := \
   acquire:messages:ACQUIRE_HOLDS_ITSELF:order..op.released.while.an.older.barrier.holds \
   marked:messages3:HOLD_SEES_MARKS:order..op.released.while.an.older.barrier.holds \
@@ -101,16 +104,16 @@ MODEL_PLAN := \
   completed:pipeline1:PROTECT_WHEN_PENDING:progress..load.replayed.twice.after.it.became.protected \
   flag:pipeline1:OLDEST_SEES_K4_FREE:progress..oldest.flag.differs.from.the.age.order \
   k4_visible:commit:K4_CHECKS_VISIBLE:order..release.committed.before.an.older.write.was.reported.visible \
-  floor:messages:CLAIM_ENDS_AT_RELEASE:staging..floor.held.by.a.domain.with.no.waiting.write
+  floor:messages:CLAIM_ENDS_AT_RELEASE:staging..floor.held.by.a.domain.with.no.waiting.write \
+  lapse:claim_floor:CLAIM_PASSES_ON:staging..write.waiting.for.credits.passed.more.often.than.the.bound
 
 # Checks that the block's own rule fails: configuration and the message the
-# checker stops with. Each counterexample is a test case of an open defect.
+# checker stops with. Each stops on a write that fits and is passed while it
+# waits, which in the block are the cycles of its fit test and pick.
 MODEL_OPEN := \
   claim:staging..write.waiting.for.credits.passed.more.often.than.the.bound \
   claim_at_once:staging..write.waiting.for.credits.passed.more.often.than.the.bound \
-  messages_bound:staging..write.waiting.for.credits.passed.more.often.than.the.bound \
-  visible_bound:staging..write.waiting.for.credits.passed.more.often.than.the.bound \
-  claim_floor:staging..write.waiting.for.credits.passed.more.often.than.the.bound
+  visible_bound:staging..write.waiting.for.credits.passed.more.often.than.the.bound
 
 .PHONY: model model-build model-check model-plan model-open model-lanes model-liveness
 
@@ -181,7 +184,7 @@ endef
 $(foreach p,$(MODEL_PLAN),$(eval $(call plan_rule,$(word 1,$(subst :, ,$(p))),$(word 2,$(subst :, ,$(p))),$(word 3,$(subst :, ,$(p))),$(word 4,$(subst :, ,$(p))))))
 
 # ----------------------------------------------------------------------------
-# Open defects, every one must still fail with its message
+# Open runs, every one must still fail with its message
 # ----------------------------------------------------------------------------
 
 model-open: $(foreach o,$(MODEL_OPEN),$(MODEL_BUILD)/$(word 1,$(subst :, ,$(o))).open)
@@ -189,11 +192,11 @@ model-open: $(foreach o,$(MODEL_OPEN),$(MODEL_BUILD)/$(word 1,$(subst :, ,$(o)))
 define open_rule
 $(MODEL_BUILD)/$(1).open: $(MODEL_BUILD)/$(1).bin
 	@if $$< > $(MODEL_BUILD)/$(1).log 2>&1; then \
-	  echo "$(1): no longer fails, update the list of open defects"; exit 1; \
+	  echo "$(1): no longer fails, update the list of open runs"; exit 1; \
 	fi
 	@grep -q '$(2)' $(MODEL_BUILD)/$(1).log || \
 	  { echo "$(1): stopped on another error, see $(MODEL_BUILD)/$(1).log"; exit 1; }
-	@echo "$(1): FAILS on the block's rule, open defect, see $(MODEL_BUILD)/$(1).log"
+	@echo "$(1): still FAILS on the block's rule, open, see $(MODEL_BUILD)/$(1).log"
 	@touch $$@
 endef
 

@@ -25,8 +25,10 @@ const
   PASS_BOUND        : 1;
   WAIT_COUNTS_FLOOR : false;
 
-  -- The block's claim breaks the bound, so the runs that search their size
-  -- to the end for every other check leave it out.
+  -- The model has no timing, so a write that fits may wait for any number
+  -- of steps while others pass it, and the bound fails at some sizes. The
+  -- runs that search such a size to the end for every other check leave it
+  -- out.
   PASS_CHECK : true;
 
   -- The checker's own liveness pass repeats what check_progress proves, at
@@ -50,6 +52,12 @@ const
   -- An unfair claim, which the checker must reject: the claim ends only at
   -- the commit of its write.
   CLAIM_ENDS_AT_RELEASE : true;
+
+  -- When a claim ends, it passes at once to a write of another domain that
+  -- does not fit in that step or was refused before, with the floor of the
+  -- largest write. Set to false, the claim lapses instead, as in release 1.1,
+  -- and the checker must reject that rule.
+  CLAIM_PASSES_ON : true;
 
   -- With no claim held, the block may release a write of another domain in
   -- the cycle of a refusal, and takes the claim in the next. Set to false,
@@ -112,6 +120,10 @@ var
   -- after reset, and any domain may be that one.
   claim  : claim_t;
   holder : domain_t;
+
+  -- the claim was passed on when the last one ended, and keeps the floor of
+  -- the largest write
+  claim_wide : boolean;
 
   -- parked writes seen refused for credits since they were taken in, and
   -- the writes of other domains released past each since then
@@ -248,6 +260,12 @@ begin
   return 1;
 end;
 
+function largest_need() : need_t;
+begin
+  if STAGE_BY_GROUP then return GROUP_COUNT; end;
+  return 1;
+end;
+
 -- credits taken by reserved stores and releases and held by the queue
 function staging_used() : credit_t;
 var n : credit_t;
@@ -268,13 +286,16 @@ begin
 end;
 
 -- The claim of another domain keeps the need of its write as a floor under
--- the free credits. A write of the claiming domain sees no floor.
+-- the free credits, or the largest need once passed on. A write of the
+-- claiming domain sees no floor.
 function staging_fits(e : entry_t) : boolean;
 var floor : 0..GROUP_COUNT;
 begin
   floor := 0;
   if claim != ENTRY_COUNT then
-    if entry[claim].domain != entry[e].domain then floor := need(claim); end;
+    if entry[claim].domain != entry[e].domain then
+      if claim_wide then floor := largest_need(); else floor := need(claim); end;
+    end;
   end;
   return staging_used() + need(e) + floor <= STAGE_COUNT;
 end;
@@ -644,6 +665,7 @@ begin
   undefine stage;
   staged := 0;
   claim := ENTRY_COUNT;
+  claim_wide := false;
   holder := d;
   quiet := false;
 end;
@@ -717,16 +739,32 @@ endruleset;
 -- leaves only when its credits are free above the floor of another
 -- domain's claim, and not while a refused write has yet to take the claim.
 -- A release stands for a cycle in which every head is judged, so a write
--- refused then is seen refused, and with no claim held takes it next.
+-- refused then is seen refused, and with no claim held takes it next. The
+-- release of the claim's own write hands the claim to a head of another
+-- domain that does not fit above the floor in that cycle, or was refused
+-- before and has yet to leave, if there is one. The block's registered fit
+-- test stands behind the second: a head that did not fit in the cycle before
+-- takes the claim too.
 ruleset e : entry_t do
 rule "release to address generation"
   may_leave(e)
   & (!STAGING_AT_RELEASE | !is_write(entry[e].kind)
      | (staging_fits(e) & !claim_due()))
 ==>
-var busy : boolean; before : work_t;
+var busy : boolean; before : work_t; heir : claim_t;
 begin
   if quiet then before := work_left(); end;
+  heir := ENTRY_COUNT;
+  if claim = e & CLAIM_ENDS_AT_RELEASE & CLAIM_PASSES_ON then
+    for w : entry_t do
+      if w != e & may_leave(w) then
+        if is_write(entry[w].kind) & entry[w].domain != entry[e].domain
+           & (!staging_fits(w) | refused_once[w]) then
+          heir := w;
+        end;
+      end;
+    end;
+  end;
   if STAGING_AT_RELEASE & is_write(entry[e].kind) then
     for w : entry_t do
       if w != e & entry[w].phase = PARKED & entry[w].domain != entry[e].domain then
@@ -765,7 +803,14 @@ begin
   entry[e].phase := ACTIVE;
   refused_once[e] := false;
   overtaken[e] := 0;
-  if claim = e & CLAIM_ENDS_AT_RELEASE then claim := ENTRY_COUNT; end;
+  if claim = e & CLAIM_ENDS_AT_RELEASE then
+    claim := heir;
+    claim_wide := heir != ENTRY_COUNT;
+    if heir != ENTRY_COUNT then
+      holder := entry[heir].domain;
+      refused_once[heir] := true;
+    end;
+  end;
   if STAGING_IN_ORDER & has_groups(entry[e].kind) then
     for f : entry_t do
       if f != e & entry[f].phase = ACTIVE then
@@ -796,6 +841,7 @@ var before : work_t;
 begin
   if quiet then before := work_left(); end;
   claim := e;
+  claim_wide := false;
   due := ENTRY_COUNT;
   holder := entry[e].domain;
   refused_once[e] := true;
@@ -973,7 +1019,10 @@ begin
     end;
   end;
   lsu_take_commit(e);
-  if claim = e then claim := ENTRY_COUNT; end;
+  if claim = e then
+    claim := ENTRY_COUNT;
+    claim_wide := false;
+  end;
   free_entry(e);
   update_passed();
   check_progress(before);
@@ -1111,6 +1160,10 @@ cover "load passes a write that waits for staging space"
           & entry[e].domain != entry[w].domain & settled(e)
         endexists
     endexists;
+
+-- A claim is passed on when its write is released.
+cover "claim passed on at the release of its write"
+  DOMAIN_COUNT = 1 | !STAGING_AT_RELEASE | !CLAIM_PASSES_ON | claim_wide;
 
 -- A write of another domain passes a write refused for credits, required in
 -- the runs with one credit per group.
