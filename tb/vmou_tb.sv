@@ -4209,19 +4209,120 @@ module vmou_tb;
     $display("FIGURE max_staging_wait_cycles %0d", worst);
   endtask
 
+  // Seven parked heads picked ahead of the claiming store. After a core
+  // reset the turn of parked ops starts at domain 1. A 1-group store of each
+  // of domains 1 to 7 is parked behind a fence that waits for a held load,
+  // so it is neither refused nor picked. An 8-group store of domain 0 is then
+  // refused with no credit free and takes the claim. Domain 0 is the only
+  // one that can be picked before the credits return, so the turn stays at
+  // domain 0. The fences drain while no credit is free. Seven credits
+  // return, then two in one cycle c, so all eight heads fit from c+1, the
+  // seven small stores above the floor of the claim. They go first in turn,
+  // one a cycle, and the claiming store is released in c+10, the limit of
+  // the claim. Address generation takes each small store in one cycle, so it
+  // is idle again when the claiming store arrives.
+  task automatic staging_wait_turn();
+    op_t fill [8], claimer, loads [DOMAINS - 1], fences [DOMAINS - 1], heads [DOMAINS - 1];
+    int limit, last_credit, released, first_head;
+    string what;
+    what = "staging wait turn";
+    if (!$value$plusargs("staging_claim_limit=%d", limit))
+      limit = STAGING_CLAIM_CYCLES;
+
+    // every staging credit held by committed stores of domain 5
+    fresh_core();
+    quiet_lsu();
+    u_lsu.stage_allow = 0;
+    foreach (fill[i]) begin
+      fill[i] = new_op(KIND_STORE, 5, 8);
+      send(fill[i]);
+    end
+    foreach (fill[i])
+      wait_committed(fill[i]);
+    wait_cycles(8);
+    expect_true(u_lsu.staged() == STAGE_CREDITS && u_ref.stage_view == 0,
+                $sformatf("%s: %0d groups staged and %0d staging credits left, expected %0d and 0", what, u_lsu.staged(),
+                          u_ref.stage_view, STAGE_CREDITS));
+
+    // small stores parked behind fences, then the claiming store
+    foreach (heads[i]) begin
+      u_lsu.hold_domain[i + 1] = 1'b1;
+      loads[i]  = new_op(KIND_LOAD, i + 1, 1);
+      fences[i] = new_op(KIND_FENCE, i + 1);
+      heads[i]  = new_op(KIND_STORE, i + 1, 1);
+      send(loads[i]);
+      send(fences[i]);
+      send(heads[i]);
+    end
+    foreach (loads[i])
+      wait_issued(loads[i]);
+    wait_cycles(10);
+    claimer = new_op(KIND_STORE, 0, 8);
+    send(claimer);
+    wait_cycles(10);
+    u_lsu.hold_domain = 8'h00;
+    wait_cycles(30);
+    foreach (fences[i])
+      expect_true(committed(fences[i]), $sformatf("%s: fence of domain %0d did not commit", what, fences[i].domain));
+    expect_true(!issued_any(claimer), {what, ": the claiming store issued with no staging credit returned"});
+    foreach (heads[i])
+      expect_true(!issued_any(heads[i]), $sformatf("%s: store of domain %0d issued with no staging credit returned",
+                                                   what, heads[i].domain));
+
+    // 7 credits, then 2 a cycle
+    stage_log.delete();
+    stage_log_on = 1'b1;
+    u_lsu.stage_allow = 7;
+    wait_cycles(10);
+    expect_true(u_ref.stage_view == 7 && !issued_any(claimer),
+                $sformatf("%s: %0d staging credits free before the last credit of the claim, expected 7", what,
+                          u_ref.stage_view));
+    u_lsu.stage_allow = -1;
+    wait_issued(claimer, 200);
+    foreach (heads[i])
+      wait_issued(heads[i], 200);
+    stage_log_on = 1'b0;
+    wait_idle();
+
+    last_credit = credit_returned(0, 8);
+    released    = first_issue(claimer) - RELEASE_TO_ISSUE;
+    first_head  = first_issue(heads[0]);
+    expect_true(last_credit != NEVER && released - last_credit <= limit,
+                $sformatf("%s: claiming store of domain 0 released in cycle %0d, more than %0d cycles after the return of the last credit of its need in cycle %0d",
+                          what, released, limit, last_credit));
+
+    // the worst case is reached: nine credits by c, seven heads ahead
+    expect_true(credit_returned(0, 9) == last_credit,
+                $sformatf("%s: the eighth and ninth credits returned in cycles %0d and %0d, expected one cycle", what,
+                          last_credit, credit_returned(0, 9)));
+    foreach (heads[i])
+      expect_true(first_issue(heads[i]) == first_head + i && first_issue(heads[i]) < first_issue(claimer),
+                  $sformatf("%s: store of domain %0d issued in cycle %0d, expected %0d, one a cycle in turn ahead of the claiming store in cycle %0d",
+                            what, heads[i].domain, first_issue(heads[i]), first_head + i, first_issue(claimer)));
+    expect_true(released - last_credit == STAGING_CLAIM_CYCLES,
+                $sformatf("%s: claiming store released %0d cycles after the return of the last credit of its need, expected exactly %0d behind seven heads",
+                          what, released - last_credit, STAGING_CLAIM_CYCLES));
+    $display("%s: 8-group store of domain 0 released in cycle %0d, %0d cycles after the return of the last credit of its need, behind 1-group stores of domains 1 to 7 issued from cycle %0d",
+             what, released, released - last_credit, first_head);
+  endtask
+
   // ===========================================================================
   // Staging floor: a store held back only by another domain's claim
   // ===========================================================================
   // Case model_staging_floor. The 1-group store of domain 7 is refused in I2
   // with no credit free, while the 8-group store of domain 6 ahead of it
-  // holds the claim. The LSU then returns one credit in each cycle in which
-  // a store of domain 6 is released, 3 cycles after the eighth credit of its
-  // need, and the next 7 credits from 3 cycles later. The free count is
-  // therefore 1 when each claim ends, so only domain 6 is refused there and
-  // it takes the claim again, while the store of domain 7 fits the free
-  // count but not the floor and is never refused. The ordering models bound
-  // such a store to one pass by a store of the other domain, the one whose
-  // claim is held. The released RTL fails this bound.
+  // holds the claim. The LSU returns 8 credits from T+20, one a cycle, and
+  // then four times over one credit 3 cycles after the last and 7 more from
+  // 3 cycles after that. The first single credit comes in T+30, the cycle in
+  // which the claiming store is released. The free count is 1 when the
+  // claim ends, so the store of domain 7 fits it but not the floor and is
+  // not refused there. The claim therefore passes at its end to domain 7,
+  // whose parked head did not fit in that cycle, and the store of domain 7
+  // goes before the next store of domain 6. The ordering models bound such
+  // a store to one pass by a store of the other domain, the one whose claim
+  // is held.
+  // Without the passing of the claim, domain 6 would take it again at the
+  // end of each claim, and all four of its stores would pass.
   localparam int FLOOR_PASS_BOUND = 1;
   localparam int FLOOR_CLAIMERS   = 4;
 
@@ -4311,6 +4412,137 @@ module vmou_tb;
     wait_idle();
   endtask
 
+  // Claim end beside a fence. An 8-group store of domain 6 holds the claim
+  // while a 1-group store of domain 3 waits behind a fence whose load is
+  // held. The store of domain 3 does not fit above the floor when the claim
+  // ends, but its fence holds it, so the claim lapses instead of passing to
+  // domain 3. A 1-group store of domain 1 taken with 4 credits free then
+  // meets no claim and must issue 7 cycles after its handshake, while the
+  // fence of domain 3 still holds.
+  task automatic claim_lapse_behind_fence();
+    op_t fill [8], load, fence, blocked, claimer, later;
+    int taken;
+    string what;
+    what = "claim lapse behind a fence";
+    quiet_lsu();
+    u_lsu.stage_allow = 0;
+    foreach (fill[i]) begin
+      fill[i] = new_op(KIND_STORE, 5, 8);
+      send(fill[i]);
+    end
+    foreach (fill[i])
+      wait_committed(fill[i]);
+    wait_cycles(8);
+    expect_true(u_lsu.staged() == STAGE_CREDITS && u_ref.stage_view == 0,
+                $sformatf("%s: %0d groups staged and %0d staging credits left, expected %0d and 0", what, u_lsu.staged(),
+                          u_ref.stage_view, STAGE_CREDITS));
+
+    u_lsu.hold_domain[3] = 1'b1;
+    load    = new_op(KIND_LOAD, 3, 1);
+    fence   = new_op(KIND_FENCE, 3);
+    blocked = new_op(KIND_STORE, 3, 1);
+    send(load);
+    send(fence);
+    send(blocked);
+    wait_issued(load);
+    wait_cycles(10);
+    claimer = new_op(KIND_STORE, 6, 8);
+    send(claimer);
+    wait_cycles(10);
+
+    // the claim ends with 8 credits free, then 4 more return
+    u_lsu.stage_allow = 8;
+    wait_issued(claimer, 100);
+    u_lsu.stage_allow = 4;
+    wait_cycles(10);
+    expect_true(u_ref.stage_view == 4 && !issued_any(blocked),
+                $sformatf("%s: %0d staging credits free after the claiming store, expected 4, or the store behind the fence issued",
+                          what, u_ref.stage_view));
+
+    later = new_op(KIND_STORE, 1, 1);
+    send(later);
+    wait_cycles(20);
+    taken = accept_cycle.exists(int'(later.optag)) ? accept_cycle[int'(later.optag)] : NEVER;
+    expect_true(issued_any(later) && first_issue(later) == taken + 7 && !issued_any(blocked),
+                $sformatf("%s: store of domain 1 taken in cycle %0d %s, expected to issue in cycle %0d, with the fence of domain 3 still holding",
+                          what, taken, issued_any(later) ? $sformatf("issued in cycle %0d", first_issue(later))
+                                                        : "not issued", taken + 7));
+
+    u_lsu.hold_domain[3] = 1'b0;
+    u_lsu.stage_allow = -1;
+    wait_issued(blocked, 200);
+    wait_idle();
+  endtask
+
+  // Floor of a passed claim. An 8-group store of domain 6 holds the claim
+  // and a 4-group store of domain 7 waits below its floor. The claim ends
+  // with exactly 8 credits free, so it passes to domain 7 with a floor of 8,
+  // not the 4 of its store. Credits then return one a cycle, from cycle r on,
+  // and a 1-group store of domain 1 is taken in r+3, with the fourth. It is
+  // in I2 in r+5 with 5 credits free and no store in the leave stage, which
+  // clears a floor of 4 but not one of 8, so it must issue after the store
+  // of domain 7, which is released in r+6, 3 cycles after its fourth credit.
+  task automatic claim_pass_floor();
+    op_t fill [8], claimer, passed, later;
+    int first, taken, wanted;
+    string what;
+    what = "floor of a passed claim";
+    quiet_lsu();
+    u_lsu.stage_allow = 0;
+    foreach (fill[i]) begin
+      fill[i] = new_op(KIND_STORE, 5, 8);
+      send(fill[i]);
+    end
+    foreach (fill[i])
+      wait_committed(fill[i]);
+    wait_cycles(8);
+    expect_true(u_lsu.staged() == STAGE_CREDITS && u_ref.stage_view == 0,
+                $sformatf("%s: %0d groups staged and %0d staging credits left, expected %0d and 0", what, u_lsu.staged(),
+                          u_ref.stage_view, STAGE_CREDITS));
+
+    claimer = new_op(KIND_STORE, 6, 8);
+    send(claimer);
+    wait_cycles(10);
+    passed = new_op(KIND_STORE, 7, 4);
+    send(passed);
+    wait_cycles(10);
+    u_lsu.stage_allow = 8;
+    wait_issued(claimer, 100);
+    wait_cycles(10);
+    expect_true(u_ref.stage_view == 0 && !issued_any(passed),
+                $sformatf("%s: %0d staging credits free after the claiming store, expected 0, or the store of domain 7 issued",
+                          what, u_ref.stage_view));
+
+    // one credit a cycle, and the store of domain 1 with the fourth
+    u_lsu.stage_most  = 1;
+    u_lsu.stage_allow = -1;
+    stage_log.delete();
+    stage_log_on = 1'b1;
+    for (int waited = 0; stage_log.size() == 0 && waited < 100; waited++)
+      next_cycle();
+    first = stage_log.size() > 0 ? stage_log[0] : core_cycle;
+    wait_until_cycle(first + 3);
+    later = new_op(KIND_STORE, 1, 1);
+    send(later);
+    wait_issued(passed, 100);
+    wait_issued(later, 100);
+    stage_log_on = 1'b0;
+    u_lsu.stage_most = 2;
+    wait_idle();
+
+    taken  = accept_cycle[int'(later.optag)];
+    wanted = credit_returned(0, 4);
+    expect_true(taken == first + 3 && wanted == first + 3 && credit_returned(0, 5) == first + 4,
+                $sformatf("%s: store of domain 1 taken in cycle %0d, and the fourth and fifth credits returned in cycles %0d and %0d, expected %0d, %0d and %0d",
+                          what, taken, wanted, credit_returned(0, 5), first + 3, first + 3, first + 4));
+    expect_true(first_issue(passed) - RELEASE_TO_ISSUE == wanted + 3,
+                $sformatf("%s: store of domain 7 released in cycle %0d, expected %0d, 3 cycles after its fourth credit", what,
+                          first_issue(passed) - RELEASE_TO_ISSUE, wanted + 3));
+    expect_true(first_issue(passed) < first_issue(later),
+                $sformatf("%s: store of domain 1 issued in cycle %0d, ahead of the store of domain 7 in cycle %0d, which holds the passed claim with a floor of 8",
+                          what, first_issue(later), first_issue(passed)));
+  endtask
+
   task automatic test_staging_claim();
     int pair [2];
     staging_claim();
@@ -4322,6 +4554,8 @@ module vmou_tb;
     for (int lower = 0; lower <= 5; lower++)
       claim_floor(7, 6, lower);
     claim_floor(5, 7, 6);
+    claim_lapse_behind_fence();
+    claim_pass_floor();
   endtask
 
   // ===========================================================================
@@ -4680,6 +4914,7 @@ module vmou_tb;
     test_commit_mark_window();
     test_fence_slot_reuse();
     test_barrier_hold_rise();
+    staging_wait_turn();
   endtask
 
   // ===========================================================================
@@ -4770,7 +5005,7 @@ module vmou_tb;
       "core_reset_registers", "reset_traffic", "random", "random_seeds", "model_cases", "ordering_cases",
       "store_visibility", "staging_credits", "staging_claim", "parked_marks", "commit_mark_window",
       "fence_slot_reuse", "barrier_hold_rise", "protected_loads", "round_robin_start", "forward_progress",
-      "staging_wait", "staging_floor"}))
+      "staging_wait", "staging_wait_turn", "staging_floor"}))
       bench_error($sformatf("unknown test %s", test));
     test_started = 1'b1;
     wait (test_finished);
@@ -4957,6 +5192,14 @@ module vmou_tb;
     wait (test_started);
     if (test == "staging_wait") begin
       staging_wait();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "staging_wait_turn") begin
+      staging_wait_turn();
       test_finished = 1'b1;
     end
   end
