@@ -414,35 +414,35 @@ inputs.
   fits above it. The claim ends when the claiming op is released. An 8-group store therefore gets its credits
   even while small stores of other domains keep arriving, and a domain that has no store never waits for
   staging credits.
+- In the cycle in which the claim ends, it passes at once to the next domain in turn after the holder, never
+  the holder itself, that has a ready waiting release, or a parked store at its head that did not fit in that
+  cycle, the floor included, while no barrier or waiting release of its domain holds that head. A store or
+  release held back only by the floor, which fits F and is never refused, therefore takes its turn at the
+  claim as a refused one does. A claim passed on keeps a floor of 8 credits, the most that any op needs, and
+  not the need of its own op. The claim lapses only when no domain has such an op, and refusals then take it
+  as above.
 - The claim bounds the wait once the credits have returned. A credit returned at the pins in cycle c counts in
   F from c+1. From the first cycle in which F reaches the need k of the claiming op, F stays at k or above,
-  because every other store or release must leave k. A waiting release that holds the claim is then released
-  in that cycle, after any waiting releases of lower domains that fit above the floor, one a cycle. A parked
-  store that holds the claim passes its registered fit test in c+1, is picked for the leave stage in c+2
-  unless parked heads of other domains come first in turn, at most seven and one a cycle, and is released in
-  the cycle after its pick. The claiming op is therefore released to address generation at most 10 cycles
-  after the return at the pins of the last credit of its need. Each cycle in which a waiting release of
-  another domain takes port 0, or a replay start stops the leave stage or the claiming release, adds one
-  cycle.
-- An op that stays refused takes the claim after at most seven claims of other domains, because refused
-  domains take it in turn. Counted from its refusal, it is released at most 10 cycles after the LSU has
-  returned the needs of those claims and its own, at most 64 credits, with the same additions. Credits that a
-  store or release of another domain takes above a claim's floor, or in the cycle between two claims, come on
-  top. The LSU returns the credits only as it makes committed stores visible, so the block bounds the wait
-  from the refusal in returned credits and not in cycles. A parked store that fits in the cycle between two
-  claims, while its registered fit test still holds it back, is not refused in that cycle and takes no turn,
-  so the bound holds only while the op stays refused.
+  because every other store or release must leave the floor, which is k or 8. A waiting release that holds the
+  claim is then released in that cycle, after any waiting releases of lower domains that fit above the floor,
+  one a cycle. A parked store that holds the claim passes its registered fit test in c+1, is picked for the
+  leave stage in c+2 unless parked heads of other domains come first in turn, at most seven and one a cycle,
+  and is released in the cycle after its pick. The claiming op is therefore released to address generation at
+  most 10 cycles after the return at the pins of the last credit of its need. Each cycle in which a waiting
+  release of another domain takes port 0, or a replay start stops the leave stage or the claiming release,
+  adds one cycle.
+- An op that is refused, or held back by the floor when a claim ends, takes the claim after at most seven
+  claims of other domains, because such ops take it in turn. Counted from its refusal, it is released at most
+  10 cycles after the LSU has returned the needs of those claims and its own, at most 64 credits, with the
+  same additions. Credits that a store or release of another domain takes above a claim's floor, or in a
+  cycle with no claim held, come on top. The LSU returns the credits only as it makes committed stores
+  visible, so the block bounds the wait from the refusal in returned credits and not in cycles.
 - The claim does not bound the number of other stores and releases that pass a refused one. With two domains,
   the message model finds a refused store passed twice (section 11.1): once by the store that holds the claim,
   and again in the cycle after that claim ends and before the refused store's own claim is taken, when port 1
   checks no pending refusal, or by a store that fits above the floor while the claiming store passes its fit
   test and its pick. Each such pass takes credits that the refused store then waits for again. How many
   passes the RTL allows in the worst case was not established.
-- The released RTL has an open defect here. A store or release that fits the free count but not the floor of
-  another domain's claim is never refused, so it never takes the claim, and neither bound above protects it. If
-  the claiming domain has further stores and each claim ends with the free count at or above the op's need but
-  below the next claim's need plus its own, every claim of that domain passes it, four in +test=staging_floor.
-  The fix changes the claim logic and is a functional ECO, which is not made in this release.
 - Loads, acquires and reissued groups need no staging credit. A store that waits for staging credits holds
   back only the younger ops of its own domain. The wait ends when the LSU makes committed stores visible, and
   every op that must commit first was released before the store, so it always ends.
@@ -832,44 +832,47 @@ Order      Commits follow intake order within a domain, and no op passes an olde
            or release ahead of the fence is not yet visible.
 Staging    The staging claim is held only while its store or release is parked, and with two domains a store or
            release refused staging credits is passed by at most one store or release of the other domain between
-           its first refusal and its own release (section 4.5). The block's rule fails this bound, an open defect
-           given below.
+           its first refusal and its own release. The block's rule keeps passes that this bound does not allow,
+           as given below.
 Deadlock   No state with work left is stuck, and every state can reach a state with every entry free.
 =========  =====================================================================================================
 
-The pipeline model also checks that sn_hit is exact, that sn_ack comes 4 cycles after its invalidation, and
-that a free entry never holds a mark. The message model stages each committed store or release in the LSU
-and makes it visible in a later step of its own, in any order. Its deadlock check has two parts: no state
-with work left has nothing to do, and while no new work arrives every step lowers a count of the work left,
-so no loop avoids the state with every entry free. The checker's own liveness pass proves the same at
-several times the cost and runs only with ``make model-liveness``. The runs are given in the following table,
-and each ended with no error. Their figures come from ``make model`` with 4 checker threads in run 26 of the
-runs record, on a machine shared with other jobs, so the times are approximate. The times of the pipeline runs
-include the checker's liveness pass. messages, visible and claim_unbounded run without the bound on passes of
-the staging check, which fails on the RTL's rule as given below. The whole of ``make model``, with the twenty
-rejected rules of VMOU ordering and replay models, section 4, and the five open defects below, took 10 min
-13 s.
+The pipeline model also checks that sn_hit is exact, that sn_ack comes 4 cycles after its invalidation, and that
+a free entry never holds a mark. The message model stages each committed store or release in the LSU and makes
+it visible in a later step of its own, in any order. Its deadlock check has two parts: no state with work left
+has nothing to do, and while no new work arrives every step lowers a count of the work left, so no loop avoids
+the state with every entry free. The checker's own liveness pass proves the same at several times the cost and
+runs only with ``make model-liveness``. The runs are given in the following table, and each ended with no error.
+Their figures come from ``make model`` with 4 checker threads on the claim rule of section 4.5, on a machine
+shared with other jobs, so the times are approximate. The times of the pipeline runs include the checker's
+liveness pass. messages, visible and claim_unbounded run without the bound on passes of the staging check. The
+whole of ``make model``, with the twenty-one rejected rules of VMOU ordering and replay models, section 4, and
+the three runs below that still fail the bound, took 13 min 10 s, and no run took more than five minutes.
 
 ===============  ========  ===================================  ===================================  =========  ========
 Run              Model     Size                                 Checks                               States     Time (s)
 ===============  ========  ===================================  ===================================  =========  ========
-messages         message   2 entries, 2 domains, 2 groups,      ownership, data, order, staging,     2,720,408        68
+messages         message   2 entries, 2 domains, 2 groups,      ownership, data, order, staging,     2,727,768        75
                            2 lines, 1 staging credit            deadlock
-visible          message   2 entries, 2 domains, 1 group,       the same, with two writes staged     1,496,672        35
+messages_bound   message   as messages                          the same, with the bound on passes   2,736,152        72
+visible          message   2 entries, 2 domains, 1 group,       the same, with two writes staged     1,507,720        32
                            2 lines, 2 staging credits           at once
 messages3        message   3 entries, 1 domain, 1 group,        the same, with a barrier between     3,695,652        88
                            2 lines, 1 staging credit            two ops
-claim_unbounded  message   3 entries, 2 domains, 2 groups,      the same, for ops of one and two     3,678,734        84
+claim_unbounded  message   3 entries, 2 domains, 2 groups,      the same, for ops of one and two     3,627,098        76
                            1 line, 3 staging credits, stores    groups with a credit per group
                            and releases only
-pipeline         pipeline  2 entries, 2 domains, 1 group,       the same, with sn_hit, sn_ack and      243,421        58
+claim_floor      message   as claim_unbounded                   the same, with passes counted only   3,254,630        73
+                                                                while an op is held by the floor
+                                                                alone
+pipeline         pipeline  2 entries, 2 domains, 1 group,       the same, with sn_hit, sn_ack and      243,421        48
                            2 lines, 1 snoop lane, loads         marks of free entries
-commit           pipeline  2 entries, 1 domain, 1 group,        the same, with the visibility count    157,513        31
+commit           pipeline  2 entries, 1 domain, 1 group,        the same, with the visibility count    157,513        28
                            1 line, 1 snoop lane, loads,         and its K4 check
                            stores and releases
 commit3          pipeline  3 entries, 1 domain, 1 group,        the same, without loads                 26,285        10
                            1 line, stores and releases
-lanes            pipeline  2 entries, 1 domain, 1 group,        as pipeline, with both snoop lanes     175,121        38
+lanes            pipeline  2 entries, 1 domain, 1 group,        as pipeline, with both snoop lanes     175,121        44
                            1 line, 2 snoop lanes, loads
 ===============  ========  ===================================  ===================================  =========  ========
 
@@ -887,41 +890,57 @@ a store waiting for staging credits is not modelled. The K4 check of the visibil
 visibility report to a commit are checked with one domain only, in commit and commit3, and the testbench covers
 them as well (+test=ordering_cases).
 
-The claim runs check the staging claim as the RTL has it (section 4.5), with one staging credit per group,
-ops of one or two groups and credits that the LSU may return one group at a time before its report. A store
-or release that does not fit the free credits, judged without the floor, is refused, and with no claim held
-it takes the claim, the domain after the last holder first. The release of an op stands for a cycle in which
-the head of every domain is judged. With no claim held, one op may still be released while another is
-refused, as the block does on port 1 in the refusal cycle and in the cycle between two claims, and the
-refused op then takes the claim before any other op is released, even if credits return first, because the
-block registers the refusal. With two domains the block releases at most one op of the other domain in such
-a cycle. Another domain's op is released only
-if the op's own need and the claimed need both fit, and the claim ends when its op is released. The runs
-check that the claim is held only while its op is parked, and count the stores and releases of the other
-domain that are released between the first refusal of an op and its own release. No op may count more than
-one. Port 1's margin of 8 credits, the leave stage, the priority of a waiting release on port 0, the turn
-among more than two domains and ops of more than two groups are not modelled. An unfair form of the claim is
-kept behind a switch and rejected by ``make model``: with a claim that ends at the commit, the floor stays
-after its op has left.
+The claim runs check the staging claim as the RTL has it (section 4.5), with one staging credit per group, ops
+of one or two groups and credits that the LSU may return one group at a time before its report. A store or
+release that does not fit the free credits, judged without the floor, is refused, and with no claim held it
+takes the claim, the domain after the last holder first. Another domain's op is released only if the op's own
+need and the claimed need both fit. When the claiming op is released, the claim passes in the same step to an op
+of the other domain that could leave but did not fit, floor included, and then keeps a floor of the largest need
+in the run, 2 credits in the claim runs and 1 elsewhere, for the 8 credits of the block. Only when there is no
+such op does the claim lapse. The release of an op stands for a cycle in which the head of every domain is
+judged. With no claim held, one op may still be released while another is refused, as the block does on port 1
+in the refusal cycle and in the cycle after a claim lapses, and the refused op then takes the claim before any
+other op is released, even if credits return first, because the block registers the refusal. With two domains
+the block releases at most one op of the other domain in such a cycle. The runs check that the claim is held
+only while its op is parked, and count the stores and releases of the other domain that are released between the
+first refusal of an op and its own release. No op may count more than one. Port 1's margin of 8 credits, the
+leave stage, the priority of a waiting release on port 0, the turn among more than two domains and ops of more
+than two groups are not modelled. Two other forms of the claim are kept behind switches and rejected by
+``make model``. With a claim that ends at the commit, the floor stays after its op has left. With the claim of
+release 1.1, which lapses when its op is released, an op that fits the free credits but not the floor is never
+refused and so never takes the claim, and in the run claim_floor two stores of one domain, each holding the
+claim in turn, are released past a 1-group store of the other domain. Case model_staging_floor gives that
+pattern at the pins.
 
-The bound fails on the RTL's rule in three ways, each an open defect, and ``make model`` checks that each
-run named here still fails with the error "staging: write waiting for credits passed more often than the
-bound". In the run claim, a 2-group store of one domain is refused while the other domain holds the claim,
-and is passed by that claim's store and then by a 1-group store of the same domain, which port 1 releases in
-the cycle between the two claims. In the run claim_at_once, where the claim is taken before any other op is
-released, a 2-group store holds the claim and fits, and two 1-group stores of the other domain are released
-above its floor first. The model has no timing, so such an op may wait for any number of steps once it fits,
-while the block releases it two cycles after its registered fit test passes, and port 1 releases stores that
-fit above the floor in those cycles. The runs messages_bound and visible_bound, with one credit per op, fail
-in the same way. Case model_staging_bound gives the first two at the pins. The bound also fails for an op
-that fits the free credits but not the floor of another domain's claim. Such an op is never refused, so it
-never takes the claim, while the ops of the claiming domain take it in turn. The run claim_floor, which counts
-a pass only while the op is held by the floor alone, stops after two stores of one domain, each holding the
-claim in turn, were released past a 1-group store of the other domain, and case model_staging_floor gives the
-same at the pins. The runs claim_unbounded, messages and visible search the same sizes without the bound, so
-that their other checks run to the end. A probe outside ``make model`` also showed that a waiting release
-keeps the claim after an invalidation marks an older load of its domain, so the floor is then held while the
-release waits for that replay rather than for credits.
+The model has no timing, so an op that fits may wait for any number of steps, while in the block a parked
+store that fits is released only after its registered fit test and its pick, and stores of another domain
+that fit above any floor can be released on port 1 in those cycles. The bound therefore still fails in three
+runs, and ``make model`` checks that each still stops with the error "staging: write waiting for credits
+passed more often than the bound". In the run claim, a 2-group store of one domain is passed by a 1-group
+store of the other domain in its refusal cycle, then takes the claim and fits, and a second 1-group store
+of the other domain is released above its floor first. claim_at_once, where the claim is taken before any
+other op is released, stops after two such stores above the floor. This is the pass that the block keeps
+while the claiming store passes its fit test and its pick (section 4.5), and run b of case
+model_staging_bound gives it at the pins. In the run visible_bound, with one credit per op, a refused store
+fits above the floor when the claim of the other domain ends, so the claim lapses, and a further store of
+that domain is released while the refused store waits. In the block this is a store that fits for the first
+time in the cycle in which the claim ends and then waits for its fit test and pick with no claim held.
+
+The claim passed on leaves one more pass, which the model finds even without these waits. A probe outside
+``make model`` released an op that fits and holds the claim, or fits and was refused before, ahead of any op of
+the other domain. The run visible_bound then passed, and claim and claim_at_once stopped on the same trace: a
+refused 1-group store fits above the floor when the claim of the other domain ends, so the claim lapses, the
+next store of that domain is refused and takes the claim, and its floor holds the waiting store until that store
+is released past it too. In the block the waiting store fits for the first time in the cycle in which the claim
+ends, so its registered fit test holds it for one more cycle, the next store of the holder's domain is refused
+in the cycle after and takes the claim, and the new floor refuses the waiting store in the leave stage. With the
+LSU's credits returned in the same pattern at every claim, each store of the claiming domain passes it. Case
+model_staging_lapse gives this pattern at the pins, and its outcome has not been run on the RTL. With the claim
+also passed on to an op that fits and was refused before, the same probe passed claim, claim_at_once and
+visible_bound. The runs visible and claim_unbounded search the sizes of visible_bound and claim without the
+bound, so that their other checks run to the end. Another probe outside ``make model`` showed that a waiting
+release keeps the claim after an invalidation marks an older load of its domain, so the floor is then held while
+the release waits for that replay rather than for credits.
 
 The pipeline run has one snoop lane. Two lanes with two lines did not finish in five minutes (3,250,000 states,
 340,000 of them still queued, after 300 s in run 26), and two entries and one group are already the least, so the
