@@ -379,13 +379,30 @@ extract_parasitics -for_timing
 # 45 ps after leakage recovery. Endpoints under the flow's setup margin are
 # the patch's alone (elsewhere the base keeps 44 ps or more), so the repair
 # works on those paths, and only by flavour: footprints stay, so no cell moves
-# and no wire changes.
+# and no wire changes. The clock nets and every cell on them, flops included,
+# stay as built.
+set clock_cells {}
+foreach net $clock_nets {
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        lappend clock_cells [$iterm getInst]
+    }
+}
+foreach inst $clock_cells {
+    $inst setDoNotTouch 1
+}
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 repair_timing -setup -setup_margin $setup_margin -sequence {vt_swap} \
     -skip_last_gasp -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+foreach net $clock_nets {
+    $net setDoNotTouch 0
+}
+foreach inst $clock_cells {
+    $inst setDoNotTouch 0
+}
 set swapped {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
