@@ -261,14 +261,14 @@ The findings are listed in the following table.
 |       |          | long as its own domain's loads       |                                  |                              |             |
 |       |          | replayed.                            |                                  |                              |             |
 +-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
-| DR-28 | medium   | A 1-group store of domain 7 waits    | open: functional ECO of the      | +test=staging_floor, message | failed,     |
-|       |          | behind the staging claim of an       | released RTL                     | model run claim_floor (make  | open        |
-|       |          | 8-group store of domain 6. The LSU   |                                  | model)                       |             |
-|       |          | returns a credit in the cycle in     |                                  |                              |             |
-|       |          | which each claim ends, so while no   |                                  |                              |             |
-|       |          | claim is held the store of domain 7  |                                  |                              |             |
-|       |          | fits the free count and is not       |                                  |                              |             |
-|       |          | refused, and the next store of       |                                  |                              |             |
+| DR-28 | medium   | A 1-group store of domain 7 waits    | Functional ECO of release 1.1:   | +test=staging_floor, message | passed,     |
+|       |          | behind the staging claim of an       | when a claim ends it passes at   | model run claim_floor (make  | closed      |
+|       |          | 8-group store of domain 6. The LSU   | once to the next domain in turn  | model), runs record run 28   |             |
+|       |          | returns a credit in the cycle in     | with a ready waiting release or  |                              |             |
+|       |          | which each claim ends, so while no   | a parked head store that did not |                              |             |
+|       |          | claim is held the store of domain 7  | fit, floor included; a passed    |                              |             |
+|       |          | fits the free count and is not       | claim keeps a floor of 8         |                              |             |
+|       |          | refused, and the next store of       | credits.                         |                              |             |
 |       |          | domain 6 takes the claim again. The  |                                  |                              |             |
 |       |          | store of domain 7 does not fit above |                                  |                              |             |
 |       |          | the new floor, and all four stores   |                                  |                              |             |
@@ -288,16 +288,16 @@ The findings are listed in the following table.
 |       |          | specification stated at most one     |                                  |                              |             |
 |       |          | pass.                                |                                  |                              |             |
 +-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
-| DR-30 | high     | With two domains the RTL lets a      | No change to the RTL. The        | make model, runs claim and   | stated,     |
-|       |          | refused store be passed twice: by    | specification no longer states a | claim_at_once (open, bound   | open        |
-|       |          | the store that holds the claim, and  | bound on passes; the refused op  | exceeded);                   |             |
-|       |          | then in the cycle after that claim   | still takes the claim in turn    | +test=ordering_cases         |             |
-|       |          | ends and before the refused store's  | and is released within 10 cycles | (staging_wait)               |             |
-|       |          | own claim is taken, when port 1      | of the return of its need.       |                              |             |
-|       |          | checks no pending refusal, or by a   |                                  |                              |             |
-|       |          | store that fits above the floor      |                                  |                              |             |
-|       |          | while the claiming store passes its  |                                  |                              |             |
-|       |          | fit test and its pick.               |                                  |                              |             |
+| DR-30 | high     | With two domains the RTL lets a      | The specification states no      | make model, runs claim,      | stated,     |
+|       |          | refused store be passed twice: by    | bound on passes; the refused op  | claim_at_once and            | open        |
+|       |          | the store that holds the claim, and  | takes the claim in turn and is   | visible_bound (open, bound   |             |
+|       |          | then in the cycle after that claim   | released within 10 cycles of the | exceeded); messages_bound    |             |
+|       |          | ends and before the refused store's  | return of its need. Since the    | passes; +test=ordering_cases |             |
+|       |          | own claim is taken, when port 1      | claim is passed on at its end    | (staging_wait)               |             |
+|       |          | checks no pending refusal, or by a   | (DR-28), no cycle between two    |                              |             |
+|       |          | store that fits above the floor      | claims is left while an op is    |                              |             |
+|       |          | while the claiming store passes its  | held back, and the pass above    |                              |             |
+|       |          | fit test and its pick.               | the floor remains.               |                              |             |
 +-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
 | DR-31 | medium   | The stress run printed the closest   | The stress run checks that two   | +test=random_seeds (forward  | passed      |
 |       |          | spacing of two replay notices of one | replay notices of one op are at  | progress part)               |             |
@@ -305,14 +305,15 @@ The findings are listed in the following table.
 |       |          | sent the replay notice 2 cycles      | 8 cycles apart.                  |                              |             |
 |       |          | after selection instead of 4 passed. |                                  |                              |             |
 +-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
-| DR-32 | medium   | In the staging_wait case every op    | None yet: a stimulus with small  | +test=ordering_cases         | open        |
-|       |          | needs 8 credits, so no other         | stores of other domains above    | (staging_wait), partly       |             |
-|       |          | domain's head or waiting release     | the floor is needed.             |                              |             |
-|       |          | ever fits above the floor, and the   |                                  |                              |             |
-|       |          | terms of up to seven picks and of    |                                  |                              |             |
-|       |          | port 0 in the 10-cycle bound are     |                                  |                              |             |
-|       |          | never exercised (worst seen 3        |                                  |                              |             |
-|       |          | cycles).                             |                                  |                              |             |
+| DR-32 | medium   | In the staging_wait case every op    | The staging_wait_turn group      | +test=ordering_cases         | passed      |
+|       |          | needs 8 credits, so no other         | parks 1-group stores of seven    | (staging_wait_turn), runs    |             |
+|       |          | domain's head or waiting release     | other domains behind fences so   | record run 28                |             |
+|       |          | ever fits above the floor, and the   | that all are picked ahead of an  |                              |             |
+|       |          | terms of up to seven picks and of    | 8-group claimant, which is       |                              |             |
+|       |          | port 0 in the 10-cycle bound are     | released exactly 10 cycles after |                              |             |
+|       |          | never exercised (worst seen 3        | its last credit; a limit of 9    |                              |             |
+|       |          | cycles).                             | fails. The port 0 and replay     |                              |             |
+|       |          |                                      | terms are still not exercised.   |                              |             |
 +-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
 | DR-33 | low      | The lanes run's cover named one lane | The cover now requires both      | make model, run lanes        | passed      |
 |       |          | hitting the protected oldest load    | lanes to hit both loads in S3,   |                              |             |
@@ -321,6 +322,66 @@ The findings are listed in the following table.
 |       |          | every valid entry, so lanes hitting  | that different hit sets are not  |                              |             |
 |       |          | different entries are never          | searched.                        |                              |             |
 |       |          | searched.                            |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-34 | medium   | With the claim passed on only to a   | The claim also passes to a       | make model, claim runs and   | fixed       |
+|       |          | head that did not fit in the cycle   | parked head store that did not   | the rejected run lapse;      |             |
+|       |          | in which the claim ends, a refused   | fit in the cycle before, which   | +test=staging_floor          |             |
+|       |          | 1-group store that fits for the      | its registered fit test marks.   | (staging_lapse)              |             |
+|       |          | first time in that cycle is not      | Made before the RTL was frozen   |                              |             |
+|       |          | passed the claim. The claim lapses,  | again.                           |                              |             |
+|       |          | the next store of the holder's       |                                  |                              |             |
+|       |          | domain is refused and takes it, and  |                                  |                              |             |
+|       |          | its floor holds the waiting store    |                                  |                              |             |
+|       |          | back again, so every store of that   |                                  |                              |             |
+|       |          | domain can pass it (message model,   |                                  |                              |             |
+|       |          | case model_staging_lapse).           |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-35 | medium   | The specification passed the claim   | Section 4.5 states the cycle     | +test=staging_floor          | stated      |
+|       |          | only to a head that did not fit in   | before and why the registered    | (staging_lapse); text        |             |
+|       |          | the cycle in which the claim ends,   | fit test makes it count.         |                              |             |
+|       |          | while the RTL also takes a head that |                                  |                              |             |
+|       |          | did not fit in the cycle before.     |                                  |                              |             |
+|       |          | With a 2-group head held at t-1 and  |                                  |                              |             |
+|       |          | fitting at t, the RTL passes it the  |                                  |                              |             |
+|       |          | claim with a floor of 8 and parks a  |                                  |                              |             |
+|       |          | 1-group store of a third domain at   |                                  |                              |             |
+|       |          | t+1 that the text would release.     |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-36 | medium   | Section 11.1 and case                | Section 11.1 gives the lapse as  | +test=staging_floor          | fixed       |
+|       |          | model_staging_lapse still described  | a finding on the first form of   | (staging_lapse)              |             |
+|       |          | a lapse in the block that the RTL no | the fix (DR-34); the case file   |                              |             |
+|       |          | longer has: the store that fits      | states its outcome on the RTL,   |                              |             |
+|       |          | first as the claim ends takes the    | and the bench runs it.           |                              |             |
+|       |          | claim and issues before the next     |                                  |                              |             |
+|       |          | store of the holder's domain.        |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-37 | medium   | With eight domains, an op that fits  | No change to the RTL. Section    | none: no eight-domain test   | stated,     |
+|       |          | above the floor for two cycles or    | 4.5 states that the count of     | counts the claims; the       | open        |
+|       |          | more as a claim ends, while other    | seven holds while the op is held | message model has two        |             |
+|       |          | domains' waiting releases go first,  | back at the end of each claim,   | domains                      |             |
+|       |          | is not held back then and takes no   | and starts anew otherwise.       |                              |             |
+|       |          | turn; the next holder's floor of 8   |                                  |                              |             |
+|       |          | holds it back again, so it can see   |                                  |                              |             |
+|       |          | 13 claims of other domains, not      |                                  |                              |             |
+|       |          | seven.                               |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-38 | medium   | A claiming waiting release is        | No change to the RTL. Section    | none at the pins; a probe of | stated,     |
+|       |          | released only while it is ready. An  | 4.5 adds the replay time to the  | the message model            | open        |
+|       |          | invalidation that marks an older     | bound for a waiting release.     |                              |             |
+|       |          | load of its domain takes its         |                                  |                              |             |
+|       |          | readiness until the load's replay    |                                  |                              |             |
+|       |          | completes, at least L+8 cycles,      |                                  |                              |             |
+|       |          | while the floor stays, against one   |                                  |                              |             |
+|       |          | added cycle in the bound.            |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-39 | low      | The message model passes the claim   | Section 11.1 states both         | make model, runs claim_floor | stated      |
+|       |          | to any write refused before that has | differences; without the wider   | and messages_bound           |             |
+|       |          | not left, wider than the block's     | term claim_floor and             |                              |             |
+|       |          | registered fit test, and takes a     | messages_bound gave the same     |                              |             |
+|       |          | waiting release only if it does not  | state counts.                    |                              |             |
+|       |          | fit, while section 11.1 said the     |                                  |                              |             |
+|       |          | runs check the claim as the RTL has  |                                  |                              |             |
+|       |          | it.                                  |                                  |                              |             |
 +-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
 
 DR-5 was first covered at placement, with ideal clocks. The runs record, run 03, gives about 659 ps of logic
@@ -346,10 +407,14 @@ through the rules before they were final, and from the bench and the ordering mo
 the change. The rules were fixed as the table states before the RTL was frozen again, and DR-20 is closed by
 the staging claim (the runs record, run 20).
 
-DR-28 to DR-33 came from the ordering models and the bench run on the released RTL, and from a review of those
-models and checks by a reader who had not written them (the runs record, runs 26 and 27). DR-28 is an open
-defect of the released RTL, whose directed test stays in the bench and fails, listed in the sign-off's pending
-list. Its fix changes the claim logic and is a functional ECO, not made in release 1.1. DR-30 narrows what the
-specification promises. DR-32 is an open weakness of the bench.
+DR-28 to DR-33 came from the ordering models and the bench run on the released RTL of release 1.1, and from a
+review of those models and checks by a reader who had not written them (the runs record, runs 26 and 27). DR-28
+was a defect of that RTL. Release 1.2 fixes it by a functional ECO on release 1.1's routed base (the runs
+record, run 28), and its directed test now passes. DR-30 narrows what the specification promises, and only its
+pass above the floor remains. DR-32 is closed by a stimulus that reaches the worst case of the bound.
+
+DR-34 came from the message model run on the first form of that fix, and DR-35 onwards from a review of the
+RTL change, the specification's staging rules and the model change by a reader who had not written them. Each
+was settled before the RTL was frozen again, as the table states.
 
 Later changes to the architecture are reviewed the same way, and their findings are added to this table.

@@ -79,7 +79,7 @@ cells of those names, and the chip's GDS merge must supply them.
 
 The abstract is written from the routed database as a block of the full die size. Its 572 signal pins lie on
 the die edge, on M5 along the north edge, M5 and M7 along the south edge, M4 along the west edge and M4 and M6
-along the east edge, in the order of section 12. VDD and VSS are pins on the 2 um wide M9 straps of the supply
+along the east edge, in the order of section 13. VDD and VSS are pins on the 2 um wide M9 straps of the supply
 mesh, 6 um apart for each rail, which run from the south to the north edge of the core. The obstructions cover
 M1 to M9 over the block's cells and wiring, with M8 and M9 obstructed over the whole mesh, and the
 threshold-voltage implant layers of the placed cells. The chip therefore routes no signal over the block and
@@ -175,7 +175,7 @@ Register files               four ``fakeregfile_128x64`` of 8.36 um x 33.60 um o
 ===========================  =================================================================================
 
 The signal pins of each edge are counted in the following table, which agrees with VMOU Block Specification,
-section 9.3. Their layers and spans come from the generated table of section 12 (run 23).
+section 9.3. Their layers and spans come from the generated table of section 13 (run 23).
 
 =====  ==============================  ====  ======  ================================
 Edge   Ports                           Pins  Layers  Span along the edge
@@ -197,7 +197,7 @@ pins lie between y = 11.96 um and 27.71 um near the south-east corner, with cfg_
 and core_clk lies at y = 50.0 um on M6. core_rst_n is placed by the floorplan script at the north end of the
 east edge (y = 106.43 um), nearest the north outputs that it forces low. The scan ports of the eight core
 chains are placed by the flow at the middle of the band of rows that each chain covers. The exact positions
-are those of the abstract and of section 12.
+are those of the abstract and of section 13.
 
 5. Clocks
 =========
@@ -250,7 +250,7 @@ The report's 9,177 core_clk registers are the same set as sign-off's, and the tw
 ps. The register files hang on an early branch of core_clk on purpose, about 90 ps ahead of the registers' mean
 arrival at SS (run 23), to remove hold buffers from their inputs (VMOU Block Specification, section 9.5). The
 clock gates see their clock 59 ps before the registers' mean arrival at SS on average and 94 ps at the earliest
-(run 23), which is an open item (section 11). The ECO keeps the clock trees of its base, and its round report
+(run 23), which is an open item (section 12). The ECO keeps the clock trees of its base, and its round report
 finds no clock net whose wire length differs from the base (run 24).
 
 6. Port budgets
@@ -372,7 +372,51 @@ A VSS column at x = 184.08 um would leave the core and is left out, so VSS has s
 The points lie at y = 23, 29 and 35 um in the lower row and 73, 79 and 85 um in the upper. The rows are
 centred on the core, and runs 23 and 24 measured the drop from these sites.
 
-11. Open items
+11. Functional ECO of release 1.2
+=================================
+
+Release 1.2 fixes a defect of the staging claim as a functional ECO on release 1.1's routed base (the runs
+record, run 28). In release 1.1, a store or release that fits the free staging credits but not the floor of
+another domain's claim was never refused, so it never took the claim, and every claim of that domain could pass
+it (VMOU Design Review, DR-28). The claim now passes on in the cycle in which it ends, to the next domain in
+turn with a ready waiting release or a parked head store that did not fit in that cycle or the one before, and
+a claim passed on keeps a floor of 8 credits (VMOU Block Specification, section 4.5). No port, memory, pipeline
+stage or other unit changed, and the effect at the ports is given in VMOU Integration Notes, section 1.
+
+The patch is given in the following table.
+
+==================================  ============================================================================
+Item                                Content
+==================================  ============================================================================
+RTL change                          ``eco/claim_pass_rtl.patch``, a diff of the fence hold queue against release
+                                    1.1; rtl/ holds the changed RTL
+Added logic                         ``eco/claim_pass.sv``, synthesized alone within ``eco/claim_pass.sdc``: 101
+                                    cells, no register
+Connections                         ``eco/claim_pass.tcl``: inputs from the inverted outputs of 69 registers and
+                                    the D nets of 15, outputs onto the D pins of claim_valid, claim_domain[2:0]
+                                    and claim_last[2:0]
+Cells removed or moved              none
+Flavour swaps on the patch's paths  24 cells of release 1.1, in the claim registers' old next-state logic
+Nets routed again                   the 101 new nets and the 84 nets that gained or lost a pin, and no other
+Clock tree, scan chains             unchanged, with no new sink
+Pins, outline, macros, power grid   unchanged
+==================================  ============================================================================
+
+The project's equivalence proves release 1.1's synthesized netlist with the patch equal to rtl/ in CI
+(``make equivalence-patch``), and the patched routed netlist and the 909 MHz netlist equal to it in ``make
+signoff`` (``make equivalence-final``). The same proof against release 1.1's RTL fails (run 28). Sign-off's
+frozen check compares the patched base with release 1.1's routed database before fill, and keeps its
+placement, clock tree, pins, pin order, outline and supply mesh.
+
+Both databases are rebuilt from a clean checkout by ``make signoff``. Synthesis reads rtl/ with the patch's RTL
+change taken back, which gives release 1.1's netlist byte for byte, and the flow runs to leakage recovery as in
+release 1.1. The patch stage (``make patch``, ``flow/patch.tcl``) then adds the patch's cells in free sites
+beside the pins that they connect, routes only the changed nets while it holds the wires of every other net
+near them, and repairs the patch's paths by flavour alone. The finish stage adds fill, and ``make eco`` makes
+the 909 MHz database from the patched base. Release 1.1 itself is rebuilt by ``make signoff`` from its own
+commit, 9075ae1 (tag v1.1).
+
+12. Open items
 ==============
 
 The items in the following table are open at hand-off, each with its reason.
@@ -392,34 +436,17 @@ The items in the following table are open at hand-off, each with its reason.
 |                                   | takes about 135 ps for clock to output and setup, against the 97 ps of an |
 |                                   | LVT flop in the budget, so only timing shows the margin of their paths.   |
 +-----------------------------------+---------------------------------------------------------------------------+
-| Clock reports of the flow's       | The flow's own clock report of each stage (final.clocks.txt) still counts |
-| stages                            | the register files' read clocks (rclk) among the registers, and reads     |
-|                                   | 145.4 ps of core_clk skew at SS on the base of run 23. The figures of     |
-|                                   | section 5 come from sign-off and the project's clock report, which count  |
-|                                   | the register files apart.                                                 |
-+-----------------------------------+---------------------------------------------------------------------------+
 | Hold buffers on input-port paths  | The constraints take a minimum input delay of 0 from the mean clock       |
 |                                   | arrival, so hold repair adds buffers to the input bits, 765 of the base's |
 |                                   | 1,473 hold buffers (run 23). A chip whose drivers give a real minimum     |
 |                                   | delay needs fewer. The surplus costs area and leakage but no function.    |
 +-----------------------------------+---------------------------------------------------------------------------+
-| Staging claim floor (open defect) | A store or release that fits the free staging credits but not the floor   |
-|                                   | of another domain's claim is never refused, so it never takes the claim,  |
-|                                   | and every claim of that domain can pass it (VMOU Design Review, DR-28).   |
-|                                   | +test=staging_floor fails on it with four passes, and the                 |
-|                                   | message model's run claim_floor finds it. The sign-off's pending list     |
-|                                   | holds that run, and the coverage, mutant and gate-level checks that       |
-|                                   | cannot run while it fails (runs 26 and 27). Coverage and mutants were     |
-|                                   | measured without that run: 100% of lines and branches, 30 of 30 and 20 of |
-|                                   | 20 mutants. The fix changes the claim logic and is a functional ECO of    |
-|                                   | the released RTL, not made in release 1.1.                                |
-+-----------------------------------+---------------------------------------------------------------------------+
-| Passes of a refused store         | With two domains a store refused staging credits can be passed twice      |
-|                                   | before its own release, in the cycle after a claim ends and above the     |
-|                                   | floor while the claiming store passes its fit test and pick (DR-30). It   |
-|                                   | still takes the claim in turn and is released within 10 cycles of the     |
-|                                   | return of its need. The number of passes in the worst case was not        |
-|                                   | established.                                                              |
+| Passes of a refused store         | A store or release refused staging credits can be passed by stores of     |
+|                                   | another domain that fit above the floor while its own claim waits for its |
+|                                   | fit test and pick (DR-30). It still takes the claim in turn and is        |
+|                                   | released within 10 cycles of the return of its need. The number of such   |
+|                                   | passes in the worst case was not established, and the message model's     |
+|                                   | runs claim, claim_at_once and visible_bound stop on them (run 28).        |
 +-----------------------------------+---------------------------------------------------------------------------+
 | Ordering models                   | The two-lane pipeline configuration is searched to the end with one line, |
 |                                   | so lanes hitting different entries in one cycle are not searched (DR-33,  |
@@ -429,8 +456,10 @@ The items in the following table are open at hand-off, each with its reason.
 | Testbench                         | The workload run judges its own rates and latencies, and each check was   |
 |                                   | seen to fail once (run 27). Replays of a load before it becomes protected |
 |                                   | have no bound in count, because the older ops' commits wait on the LSU,   |
-|                                   | and their spacing is checked (DR-31). The staging_wait stimulus never     |
-|                                   | approaches its 10-cycle limit (DR-32).                                    |
+|                                   | and their spacing is checked (DR-31). The claimant's 10-cycle bound is    |
+|                                   | reached exactly with seven parked stores ahead of it (DR-32), but the     |
+|                                   | cycles that a waiting release on port 0 or a replay start add to it are   |
+|                                   | not exercised.                                                            |
 +-----------------------------------+---------------------------------------------------------------------------+
 | Register-file layouts             | The kit has none, so the GDS holds the eight macros as empty cells, and   |
 |                                   | sign-off's DRC and layout check take them as their LEF pins.              |
@@ -453,7 +482,7 @@ every one of 2,224 compare points (run 23). On the databases of runs 20 and 21, 
 netlist, the rtl check had left the 12 registers of ``u_intake.i2_high`` to random runs. That was a limit of
 the check, whose SAT pass did not decide those points behind a carry-save tree, and not a fault of the design.
 
-12. Pin table
+13. Pin table
 =============
 
 The signal pins are listed in the following table by edge, north, west, south and east, and in order along each

@@ -16,6 +16,13 @@ delivered, with the same pins, macros, power grid and clock tree. The base runs 
 stepping, and the ECO database at 909 MHz for the second stepping. The ports and their behaviour are given in
 VMOU Interface.
 
+Release 1.2 fixes the staging claim by a functional ECO on release 1.1's layout (VMOU Hand-off Data, section
+11). No port, protocol, budget, pin or timing view changed in kind, and every rule below holds as before. What
+the LSU sees changes only while stores and releases of several domains wait for staging credits: the order in
+which they take the returned credits. A store or release of one domain that waits while another domain's
+waiting store holds the staging credits back now takes its turn when that wait ends, and while it does, the
+stores and releases of other domains go ahead only where they leave 8 credits (VMOU Interface, section 6.3).
+
 2. Clocks
 =========
 
@@ -202,4 +209,4 @@ Sign-off                        SIGNOFF PASS (run 23)      SIGNOFF PASS (run 24)
 The register map is given in VMOU Interface, section 7, and the pin order in VMOU Interface, section 10. The
 ``sn_*`` pins lie on M5 and the ``vi_*`` and ``cm_*`` pins on M4, in that order and four tracks (0.192 um)
 apart, so the chip reaches each of them straight on its own track. The position and layer of every pin are
-given in VMOU Hand-off Data, section 12, from the base of run 23.
+given in VMOU Hand-off Data, section 13, from the base of run 23.

@@ -239,8 +239,9 @@ following table.
 - A store or release takes the staging credits of all its groups at once, before its first group issues. A
   store that finds too few credits waits, and the younger ops of its domain wait behind it. Ops of other
   domains that need no staging credit never wait for it, and stores of other domains wait only where they
-  would leave fewer credits than the waiting store needs. The stores of one domain take their credits in
-  age order. Loads, acquires and reissued groups take no staging credit.
+  would leave fewer credits than the waiting store needs, or fewer than 8 where the waiting store took its
+  turn as another domain's wait ended (VMOU Block Specification, section 4.5). The stores of one domain take
+  their credits in age order. Loads, acquires and reissued groups take no staging credit.
 
 6.4 Completion
 --------------

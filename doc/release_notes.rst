@@ -63,7 +63,7 @@ Netlists proved by own equivalence    placed                     placed, routed,
 --------------
 
 Nothing is open in sign-off for the layout. The items that remain open for the integrator are listed with
-their reasons in VMOU Hand-off Data, section 11. The main ones are the input-port hold buffers (765 of
+their reasons in VMOU Hand-off Data, section 12. The main ones are the input-port hold buffers (765 of
 1,473), which a real minimum input delay would make fewer, the clock gates' early clock, and the register
 files' typical-only views, on which every figure through them is an estimate.
 
@@ -97,7 +97,7 @@ ECO script                      ``eco/eco.tcl``, run by ``make eco`` on the rout
 Sign-off configurations         ``signoff/vmou.toml`` (base) and ``signoff/vmou_eco.toml`` (ECO database)
 Abstract, timing models, SDC    ``views/vmou/`` and ``views/vmou_eco/``
 GDS, netlist, SPEF              built by ``make views``, not kept in the repository
-Register map and pin order      VMOU Interface, section 7, and VMOU Hand-off Data, section 12
+Register map and pin order      VMOU Interface, section 7, and VMOU Hand-off Data, section 13
 Hand-off notes                  VMOU Hand-off Data and VMOU Integration Notes
 ==============================  ===========================================================================
 
@@ -128,7 +128,7 @@ Coverage, mutants                100%, 100%; 30/30, 20/20    100%, 100%; 30/30, 
 --------------
 
 Nothing is open in sign-off: ``signoff/pending`` is empty and both release runs passed. The items that remain
-open for the integrator are listed with their reasons in VMOU Hand-off Data, section 11. The main ones are the
+open for the integrator are listed with their reasons in VMOU Hand-off Data, section 12. The main ones are the
 starting utilization of 47.90% against 47%, which the die limit enforces, the 12 registers of 9,256 whose
 equivalence with the frozen RTL rests on random simulation rather than proof, and the register files'
 typical-only views, on which every figure through them is an estimate.

@@ -416,9 +416,10 @@ inputs.
   staging credits.
 - In the cycle in which the claim ends, it passes at once to the next domain in turn after the holder, never
   the holder itself, that has a ready waiting release, or a parked store at its head that did not fit in that
-  cycle, the floor included, while no barrier or waiting release of its domain holds that head. A store or
-  release held back only by the floor, which fits F and is never refused, therefore takes its turn at the
-  claim as a refused one does. A claim passed on keeps a floor of 8 credits, the most that any op needs, and
+  cycle or in the cycle before, the floor included, while no barrier or waiting release of its domain holds
+  that head. The cycle before counts because a head's fit test is registered: a store that fits for the
+  first time in the cycle in which the claim ends is still held back by it. A store or release held back only
+  by the floor, which fits F and is never refused, therefore takes its turn at the claim as a refused one does. A claim passed on keeps a floor of 8 credits, the most that any op needs, and
   not the need of its own op. The claim lapses only when no domain has such an op, and refusals then take it
   as above.
 - The claim bounds the wait once the credits have returned. A credit returned at the pins in cycle c counts in
@@ -430,18 +431,22 @@ inputs.
   and is released in the cycle after its pick. The claiming op is therefore released to address generation at
   most 10 cycles after the return at the pins of the last credit of its need. Each cycle in which a waiting
   release of another domain takes port 0, or a replay start stops the leave stage or the claiming release,
-  adds one cycle.
+  adds one cycle. A claiming waiting release is released only while it is ready, so an invalidation that
+  marks a load of its domain adds the time until that load's replay completes (section 4.3), during which the
+  floor stays.
 - An op that is refused, or held back by the floor when a claim ends, takes the claim after at most seven
-  claims of other domains, because such ops take it in turn. Counted from its refusal, it is released at most
-  10 cycles after the LSU has returned the needs of those claims and its own, at most 64 credits, with the
-  same additions. Credits that a store or release of another domain takes above a claim's floor, or in a
-  cycle with no claim held, come on top. The LSU returns the credits only as it makes committed stores
-  visible, so the block bounds the wait from the refusal in returned credits and not in cycles.
+  claims of other domains, because such ops take it in turn, as long as it is held back at the end of each of
+  them. Counted from its refusal, it is released at most 10 cycles after the LSU has returned the needs of
+  those claims and its own, at most 64 credits, with the same additions. Credits that a store or release of
+  another domain takes above a claim's floor, or in a cycle with no claim held, come on top. An op that fits
+  above the floor for two cycles or more when a claim ends, while heads of other domains are picked before it,
+  is not held back then and takes no turn. The next claim's floor can hold it back again, and the count of
+  seven starts anew from there. The LSU returns the credits only as it makes committed stores visible, so the
+  block bounds the wait from the refusal in returned credits and not in cycles.
 - The claim does not bound the number of other stores and releases that pass a refused one. With two domains,
   the message model finds a refused store passed twice (section 11.1): once by the store that holds the claim,
-  and again in the cycle after that claim ends and before the refused store's own claim is taken, when port 1
-  checks no pending refusal, or by a store that fits above the floor while the claiming store passes its fit
-  test and its pick. Each such pass takes credits that the refused store then waits for again. How many
+  and again by a store that fits above the floor of the refused store's own claim while that store passes its
+  fit test and its pick. Each such pass takes credits that the refused store then waits for again. How many
   passes the RTL allows in the worst case was not established.
 - Loads, acquires and reissued groups need no staging credit. A store that waits for staging credits holds
   back only the younger ops of its own domain. The wait ends when the LSU makes committed stores visible, and
@@ -890,14 +895,18 @@ a store waiting for staging credits is not modelled. The K4 check of the visibil
 visibility report to a commit are checked with one domain only, in commit and commit3, and the testbench covers
 them as well (+test=ordering_cases).
 
-The claim runs check the staging claim as the RTL has it (section 4.5), with one staging credit per group, ops
+The claim runs check the staging claim as section 4.5 gives it, with one staging credit per group, ops
 of one or two groups and credits that the LSU may return one group at a time before its report. A store or
 release that does not fit the free credits, judged without the floor, is refused, and with no claim held it
 takes the claim, the domain after the last holder first. Another domain's op is released only if the op's own
 need and the claimed need both fit. When the claiming op is released, the claim passes in the same step to an op
-of the other domain that could leave but did not fit, floor included, and then keeps a floor of the largest need
-in the run, 2 credits in the claim runs and 1 elsewhere, for the 8 credits of the block. Only when there is no
-such op does the claim lapse. The release of an op stands for a cycle in which the head of every domain is
+of the other domain that could leave and either did not fit, floor included, or was refused before, and then
+keeps a floor of the largest need in the run, 2 credits in the claim runs and 1 elsewhere, for the 8 credits of
+the block. The second kind stands for the block's registered fit test, which passes the claim to a head that did
+not fit in the cycle before. It is wider than that test, since an op refused before may have fitted for
+several steps, and it takes a waiting release only if the release does not fit, where the block takes any
+ready waiting release. With the second kind left out, claim_floor and messages_bound gave the same state
+counts. Only when there is no such op does the claim lapse. The release of an op stands for a cycle in which the head of every domain is
 judged. With no claim held, one op may still be released while another is refused, as the block does on port 1
 in the refusal cycle and in the cycle after a claim lapses, and the refused op then takes the claim before any
 other op is released, even if credits return first, because the block registers the refusal. With two domains
@@ -919,25 +928,21 @@ runs, and ``make model`` checks that each still stops with the error "staging: w
 passed more often than the bound". In the run claim, a 2-group store of one domain is passed by a 1-group
 store of the other domain in its refusal cycle, then takes the claim and fits, and a second 1-group store
 of the other domain is released above its floor first. claim_at_once, where the claim is taken before any
-other op is released, stops after two such stores above the floor. This is the pass that the block keeps
-while the claiming store passes its fit test and its pick (section 4.5), and run b of case
-model_staging_bound gives it at the pins. In the run visible_bound, with one credit per op, a refused store
-fits above the floor when the claim of the other domain ends, so the claim lapses, and a further store of
-that domain is released while the refused store waits. In the block this is a store that fits for the first
-time in the cycle in which the claim ends and then waits for its fit test and pick with no claim held.
+other op is released, stops after two such stores above the floor, and visible_bound, with one credit per op,
+after a pass of the same kind. This is the pass that the block keeps while the claiming store passes its fit
+test and its pick (section 4.5), and run b of case model_staging_bound gives it at the pins. messages_bound,
+where no op fits above a floor, now passes.
 
-The claim passed on leaves one more pass, which the model finds even without these waits. A probe outside
-``make model`` released an op that fits and holds the claim, or fits and was refused before, ahead of any op of
-the other domain. The run visible_bound then passed, and claim and claim_at_once stopped on the same trace: a
-refused 1-group store fits above the floor when the claim of the other domain ends, so the claim lapses, the
-next store of that domain is refused and takes the claim, and its floor holds the waiting store until that store
-is released past it too. In the block the waiting store fits for the first time in the cycle in which the claim
-ends, so its registered fit test holds it for one more cycle, the next store of the holder's domain is refused
-in the cycle after and takes the claim, and the new floor refuses the waiting store in the leave stage. With the
-LSU's credits returned in the same pattern at every claim, each store of the claiming domain passes it. Case
-model_staging_lapse gives this pattern at the pins, and its outcome has not been run on the RTL. With the claim
-also passed on to an op that fits and was refused before, the same probe passed claim, claim_at_once and
-visible_bound. The runs visible and claim_unbounded search the sizes of visible_bound and claim without the
+The first form of the fix passed the claim only to an op that did not fit in the step in which the claim
+ended. On it the model found one more pass: a refused 1-group store fits above the floor when the claim of
+the other domain ends, so the claim lapses, the next store of that domain is refused and takes the claim, and
+its floor holds the waiting store until that store is released past it too. In the block the waiting store
+fits for the first time in the cycle in which the claim ends, while its registered fit test still holds it
+back, and with the LSU's credits returned in the same pattern at every claim each store of the claiming domain
+would pass it (DR-34). The claim is therefore passed also to an op that was refused before, and case
+model_staging_lapse gives the pattern at the pins.
+
+The runs visible and claim_unbounded search the sizes of visible_bound and claim without the
 bound, so that their other checks run to the end. Another probe outside ``make model`` showed that a waiting
 release keeps the claim after an invalidation marks an older load of its domain, so the floor is then held while
 the release waits for that replay rather than for credits.
