@@ -4412,6 +4412,133 @@ module vmou_tb;
     wait_idle();
   endtask
 
+  // Case model_staging_lapse, the floor case with the single credit of each
+  // claim returned one cycle earlier, in Ri-1. The store of domain 7 needs 9
+  // credits above the floor, finds 8 in Ri-1 and 9 in Ri, so it fits for the
+  // first time in the cycle in which the claim ends, while its registered fit
+  // test still holds it back. Only a claim that also passes to a head that
+  // did not fit in the cycle before reaches it. Otherwise the claim lapses,
+  // the next store of domain 6 is refused in Ri+1 with 1 credit free, and its
+  // new claim refuses the store of domain 7 in the leave stage in Ri+2, so
+  // every store of domain 6 passes it.
+  // The run judges the free counts around R1 from the credit returns at the
+  // pins before it judges the passes, so that a stimulus that misses the
+  // one-cycle window fails instead of passing on the plain floor pattern.
+  localparam int LAPSE_FLOOR = 8;
+
+  // staging credits returned at the pins before cycle c
+  function automatic int credits_before(int c);
+    int count = 0;
+    foreach (stage_log[i])
+      if (stage_log[i] < c)
+        count++;
+    return count;
+  endfunction
+
+  task automatic staging_lapse();
+    op_t fill [8], claimers [FLOOR_CLAIMERS], waiting;
+    int credit_cycles [int];
+    int t, cycle, last, refusal, passes, returned, claim_end, free_before, free_end, free_after;
+    string what;
+    what = "staging lapse";
+
+    case_start();
+    u_lsu.stage_most  = 1;
+    u_lsu.stage_allow = 0;
+    foreach (fill[i]) begin
+      fill[i] = case_op(KIND_STORE, 5, 'h4000 + 8 * i, 8, 'h130 + i);
+      case_send(i, fill[i]);
+    end
+    foreach (fill[i])
+      wait_committed(fill[i]);
+    wait_cycles(4);
+    expect_true(u_lsu.staged() == STAGE_CREDITS && u_ref.stage_view == 0,
+                $sformatf("%s: %0d groups staged and %0d staging credits left, expected %0d and 0", what, u_lsu.staged(),
+                          u_ref.stage_view, STAGE_CREDITS));
+
+    // stores of domains 6 and 7
+    t = core_cycle - case_base;
+    claimers[0] = case_op(KIND_STORE, 6, 'h4200, 8, 'h140);
+    waiting     = case_op(KIND_STORE, 7, 'h4300, 1, 'h141);
+    for (int i = 1; i < FLOOR_CLAIMERS; i++)
+      claimers[i] = case_op(KIND_STORE, 6, 'h4300 + 'h100 * i, 8, 'h141 + i);
+    case_send(t, claimers[0]);
+    case_send(t + 1, waiting);
+    for (int i = 1; i < FLOOR_CLAIMERS; i++)
+      case_send(t + 1 + i, claimers[i]);
+
+    // credit pattern: 8 from T+20, then 1 in Ri-1 and 7 from Ri+3 for each claim
+    last = t + 27;
+    for (int c = t + 20; c <= last; c++)
+      credit_cycles[c] = 1;
+    for (int i = 0; i < FLOOR_CLAIMERS; i++) begin
+      credit_cycles[last + 2] = 1;
+      for (int c = last + 6; c <= last + 12; c++)
+        credit_cycles[c] = 1;
+      last += 12;
+    end
+
+    stage_log.delete();
+    stage_log_on = 1'b1;
+    for (cycle = t + 20; cycle <= last; cycle++) begin
+      at(cycle);
+      u_lsu.stage_allow = credit_cycles.exists(cycle) ? 1 : 0;
+    end
+    at(last + 1);
+    u_lsu.stage_allow = -1;
+    u_lsu.stage_most  = 2;
+    wait_issued(waiting, 200);
+    foreach (claimers[i])
+      wait_issued(claimers[i], 200);
+    stage_log_on = 1'b0;
+
+    foreach (claimers[i])
+      case_taken(claimers[i], i == 0 ? t : t + 1 + i);
+    case_taken(waiting, t + 1);
+
+    // the window at the end of the first claim
+    // No store or release is released between the fill and R1, so the free
+    // count of a cycle is the credits returned before it. R1 + 1 also loses
+    // the 8 credits of the claiming store.
+    claim_end   = first_issue(claimers[0]) - RELEASE_TO_ISSUE;
+    free_before = credits_before(claim_end - 1);
+    free_end    = credits_before(claim_end);
+    free_after  = credits_before(claim_end + 1) - LAPSE_FLOOR;
+    $display("%s: claim of 0x%06h ends in T+%0d with %0d staging credits free, %0d in the cycle before and %0d in the cycle after",
+             what, claimers[0].optag, claim_end - case_base - t, free_end, free_before, free_after);
+    expect_true(free_before < 1 + LAPSE_FLOOR && free_end >= 1 + LAPSE_FLOOR,
+                $sformatf("%s: 1-group store 0x%06h of domain 7 does not fit above the floor of %0d for the first time in T+%0d, where the claim ends (%0d credits free, %0d in the cycle before)",
+                          what, waiting.optag, LAPSE_FLOOR, claim_end - case_base - t, free_end, free_before));
+    expect_true(free_after >= 1 && free_after < LAPSE_FLOOR,
+                $sformatf("%s: %0d staging credits free in the cycle after the claim ends, expected fewer than the %0d of the next store of domain 6 and at least the 1 of the store of domain 7",
+                          what, free_after, LAPSE_FLOOR));
+
+    // passes of the waiting store, from its refusal in I2
+    refusal = case_base + t + 3;
+    passes  = 0;
+    foreach (claimers[i]) begin
+      if (first_issue(claimers[i]) < first_issue(waiting)) begin
+        passes++;
+        returned = 0;
+        foreach (stage_log[k])
+          if (stage_log[k] >= refusal && stage_log[k] < first_issue(claimers[i]))
+            returned++;
+        $display("%s: pass %0d, 8-group store 0x%06h of domain 6 issued in T+%0d, ahead of the 1-group store 0x%06h of domain 7 refused in T+3, %0d staging credits returned since",
+                 what, passes, claimers[i].optag, first_issue(claimers[i]) - case_base - t, waiting.optag, returned);
+      end
+    end
+    returned = 0;
+    foreach (stage_log[k])
+      if (stage_log[k] >= refusal && stage_log[k] < first_issue(waiting))
+        returned++;
+    $display("%s: 1-group store 0x%06h of domain 7 issued in T+%0d, after %0d passes and %0d staging credits returned since its refusal",
+             what, waiting.optag, first_issue(waiting) - case_base - t, passes, returned);
+    expect_true(passes <= FLOOR_PASS_BOUND,
+                $sformatf("%s: 1-group store 0x%06h of domain 7, waiting for staging credits from T+3, passed by %0d stores of domain 6, above the bound of %0d",
+                          what, waiting.optag, passes, FLOOR_PASS_BOUND));
+    wait_idle();
+  endtask
+
   // Claim end beside a fence. An 8-group store of domain 6 holds the claim
   // while a 1-group store of domain 3 waits behind a fence whose load is
   // held. The store of domain 3 does not fit above the floor when the claim
@@ -5208,6 +5335,7 @@ module vmou_tb;
     wait (test_started);
     if (test == "staging_floor") begin
       staging_floor();
+      staging_lapse();
       test_finished = 1'b1;
     end
   end
