@@ -848,11 +848,13 @@ it visible in a later step of its own, in any order. Its deadlock check has two 
 has nothing to do, and while no new work arrives every step lowers a count of the work left, so no loop avoids
 the state with every entry free. The checker's own liveness pass proves the same at several times the cost and
 runs only with ``make model-liveness``. The runs are given in the following table, and each ended with no error.
-Their figures come from ``make model`` with 4 checker threads on the claim rule of section 4.5, on a machine
-shared with other jobs, so the times are approximate. The times of the pipeline runs include the checker's
-liveness pass. messages, visible and claim_unbounded run without the bound on passes of the staging check. The
-whole of ``make model``, with the twenty-one rejected rules of VMOU ordering and replay models, section 4, and
-the three runs below that still fail the bound, took 13 min 10 s, and no run took more than five minutes.
+The states are those of ``make model`` on the claim rule of section 4.5, with 3 checker threads (the runs
+record, run 28), whose whole run, with the twenty-one rejected rules of VMOU ordering and replay models, section
+4, and the three runs below that still fail the bound, took 17 min 20 s. The times are those of an earlier run
+with 4 threads on the first form of the fix, which gave the same state counts. The machine was shared with other
+jobs, so the times are approximate, and no run took more than five minutes. The times of the pipeline runs
+include the checker's liveness pass. messages, visible and claim_unbounded run without the bound on passes of
+the staging check.
 
 ===============  ========  ===================================  ===================================  =========  ========
 Run              Model     Size                                 Checks                               States     Time (s)
@@ -1037,25 +1039,26 @@ A figure that rests on the typical-only SRAM view is marked as an estimate.
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 | Item                               | Run                        | Target                     | Result                       |
 +====================================+============================+============================+==============================+
-| Message model (ownership, data,    | make model                 | no error                   | no error, all sizes, without |
-| order, deadlock, staging)          |                            |                            | the bound on passes; the     |
-|                                    |                            |                            | bound on passes fails on the |
-|                                    |                            |                            | RTL's rule, five open runs   |
-|                                    |                            |                            | (run 26, 11.1)               |
+| Message model (ownership, data,    | make model                 | no error                   | no error, all sizes; the     |
+| order, deadlock, staging)          |                            |                            | bound on passes holds in     |
+|                                    |                            |                            | claim_floor and              |
+|                                    |                            |                            | messages_bound and fails in  |
+|                                    |                            |                            | three open runs, on passes   |
+|                                    |                            |                            | above the floor (run 28,     |
+|                                    |                            |                            | 11.1)                        |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 | Pipeline model, with the replay    | make model                 | no error                   | no error with one lane and   |
 | bound after protection             |                            |                            | with two lanes on one line,  |
 |                                    |                            |                            | searched to the end (run 26, |
 |                                    |                            |                            | 11.1)                        |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Rules as first planned or first    | make model                 | rejected with the expected | all twenty rejected (run 26, |
-| written                            |                            | error                      | 11.1)                        |
+| Rules as first planned or first    | make model                 | rejected with the expected | all twenty-one rejected (run |
+| written, and the claim of release  |                            | error                      | 28, 11.1)                    |
+| 1.1                                |                            |                            |                              |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Directed tests                     | the twelve bench runs      | pass                       | eleven pass;                 |
-|                                    |                            |                            | +test=staging_floor fails, 4 |
-|                                    |                            |                            | passes against a bound of 1, |
-|                                    |                            |                            | on the open defect of        |
-|                                    |                            |                            | section 4.5 (run 27)         |
+| Directed tests                     | the twelve bench runs      | pass                       | twelve pass,                 |
+|                                    |                            |                            | +test=staging_floor with its |
+|                                    |                            |                            | claim-lapse case (run 30)    |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 | Random seeds 1 to 300              | make seeds                 | pass, no watchdog stop     | 300 of 300 pass (run 20)     |
 +------------------------------------+----------------------------+----------------------------+------------------------------+

@@ -73,7 +73,10 @@ The patch's paths end at the claim registers behind release 1.1's next-state log
 leakage recovery, and the patch's last gate came on top. The stage repaired the ends under the flow's setup
 margin of 20 ps, which were the patch's alone, by flavour only, with the clock nets and their cells kept as
 built. It swapped 37 cells: 13 of the patch and 24 of the claim registers' old next-state cones, in the fence
-queue and the tracker outputs that feed it (22 RVT to LVT, 12 LVT to SLVT, 3 RVT to SLVT). Flavours share
+queue and the tracker outputs that feed it (22 RVT to LVT, 12 LVT to SLVT, 3 RVT to SLVT in all). The 24 cells
+of release 1.1 are AO32x1 (4), AND4x1, AO221x1, AO22x2, AO33x2, INVx1, OA331x1 and OA331x2 (2 each), and
+AO21x1, AO22x1, AO332x2, INVx3, NAND2x1 and OR2x2 (1 each), 17 from RVT to LVT, 6 from LVT to SLVT and 1 from
+RVT to SLVT; the stage's comparison lists them by name. Flavours share
 footprints, so no cell moved and no wire changed for them. The slack of each claim register after the stage, in
 ps on the flow's extraction, is given in the following table.
 
@@ -123,10 +126,26 @@ Base   -26.4     -459.0     +11.7    -        -        -      -      0        0.
 2      +20.1     0.0        +11.7    2        5        0      0        7      0.01%  0.00        2.1%
 =====  ========  =========  =======  =======  =======  =====  =====  =======  =====  ==========  =====
 
-The limit is 2,364 cells (5% of the patched base's 47,268 standard cells) for all rounds together. No clock
-net's wire changed.
+Together the rounds touched 667 cells (1.41%), since 2 cells of round 2 had been touched in round 1, against
+the limit of 2,364 (5% of the patched base's 47,282 standard cells). No clock net's wire changed.
 
-6. What failed on the way
+6. Models, bench and review
+===========================
+
+``make model`` on the final rule (3 checker threads, 17 min 20 s) ended with exit 0: the ten runs that must
+pass passed, claim_floor (3,254,630 states) and messages_bound (2,736,152) now among them; the twenty-one
+rejected rules were rejected, the claim of release 1.1 (run lapse) among them; and claim, claim_at_once and
+visible_bound still stop with "staging: write waiting for credits passed more often than the bound", on a
+write of the other domain that fits above the floor while the claiming write waits for its fit test and pick
+(DR-30). The bench's twelve runs pass on the changed RTL, +test=staging_floor with its claim-lapse case, which
+fails with four passes on the first form of the fix and on release 1.1, and the staging_wait_turn group
+reaches the claimant's bound of 10 cycles exactly and fails with a limit of 9 (DR-32). Coverage was 821 of 821
+lines and 286 of 286 branches, and 30 of 30 and 20 of 20 mutants were caught (``--only
+design,bench,coverage,mutants``, and again in CI on commit 2356811). A review of the RTL change, the staging
+rules and the model change by a reader who had not written them gave five findings, DR-35 to DR-39 of VMOU
+Design Review.
+
+7. What failed on the way
 =========================
 
 - The router moves wires of other nets to make way. Routed plainly, the patch moved the wires of 15 to 27
