@@ -13,16 +13,18 @@ The VMOU is a flat hard block in ASAP7 of 182.466 um by 108.00 um, with eight re
 each vector core beside the LSU. It connects to vector issue on the west edge, the L2 slice on the north edge
 and the LSU on the south edge, with the register port, clocks, resets and scan on the east edge. Two databases
 are handed over, with the same pins, macros, power grid and clock trees. The 870 MHz base serves the first
-stepping. The 909 MHz database, made from the frozen base by a timing ECO, serves the second. In its one round
-the ECO resized 51 cells and swapped the threshold voltage of 478, and moved 9 of the resized cells by at most
-1.03 um (run 24), so both databases have one logic function. The ports and their behaviour are given in VMOU
-Interface, and the rules that the neighbouring blocks must keep in VMOU Integration Notes.
+stepping. It is release 1.1's routed base with the functional ECO of release 1.2, which fixes the staging claim
+(section 11). The 909 MHz database, made from the patched base by a timing ECO, serves the second. In two
+rounds the ECO resized 70 cells and swapped the threshold voltage of 599, 667 cells in all, and moved 7 of the
+resized cells by at most 0.92 um (run 28), so both databases have one logic function. The ports and their
+behaviour are given in VMOU Interface, and the rules that the neighbouring blocks must keep in VMOU Integration
+Notes.
 
-The base was signed off with SIGNOFF PASS in run 23, and the ECO database with SIGNOFF PASS in run 24, both on
-commit f3546cb. The release runs of release 1.1 (run 25, commit 9075ae1) repeat both sign-offs from a clean
-checkout and compare the views kept in the repository with those just built. Each figure in this document
-names the run of the runs record that made it. Figures that rest on the register files' typical-only views
-(paths through the macros, power, leakage and IR drop) are estimates.
+The release runs of release 1.2 (run 30, commit 2356811) signed off both databases from a clean checkout and
+compared the views kept in the repository with those just built, against the figures recorded in run 29. Each
+figure in this document names the run of the runs record that made it, and runs 23 to 25 are those of release
+1.1. Figures that rest on the register files' typical-only views (paths through the macros, power, leakage and
+IR drop) are estimates.
 
 The main figures of the two databases are given in the following table.
 
@@ -30,14 +32,15 @@ The main figures of the two databases are given in the following table.
 Figure                                  Base, 870 MHz                 ECO, 909 MHz
 ======================================  ============================  ===============================
 core_clk period                         1149 ps                       1100 ps
-Setup worst slack at SS                 +45.9 ps (run 23)             +21.9 ps (run 24)
-Hold worst slack at FF                  +8.6 ps (run 23)              +7.7 ps (run 24)
-Standard cells routed, their area       47,181, 7,566 um2 (run 23)    47,181, 7,566 um2 (run 24)
-Cells changed by the ECO                none                          529 (1.12%), one round (run 24)
-SLVT share of the cells                 2.0% (run 23)                 2.1% (run 24)
-Power on the workload (estimate)        63.29 mW (run 23)             65.67 mW (run 24)
-Static IR drop, VDD and VSS (estimate)  1.61%, 1.78% (run 23)         1.67%, 1.84% (run 24)
-Sign-off                                SIGNOFF PASS (run 23)         SIGNOFF PASS (run 24)
+Setup worst slack at SS                 +43.2 ps (run 29)             +18.7 ps (run 29)
+Hold worst slack at FF                  +8.2 ps (run 29)              +8.6 ps (run 29)
+Standard cells placed, their area       47,282, 7,575 um2 (run 29)    47,282, 7,575 um2 (run 29)
+Cells added by the functional ECO       101 (run 28)                  the same
+Cells changed by the timing ECO         none                          667 (1.41%), two rounds (run 28)
+Power on the workload (estimate)        63.30 mW (run 29)             65.69 mW (run 29)
+SLVT share of the cells                 2.0% (run 30)                 2.1% (run 30)
+Static IR drop, VDD and VSS (estimate)  1.61%, 1.78% (run 30)         1.67%, 1.84% (run 30)
+Sign-off                                SIGNOFF PASS (run 30)         SIGNOFF PASS (run 30)
 ======================================  ============================  ===============================
 
 2. Views

@@ -6,7 +6,73 @@
 VMOU Release Notes
 ==================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 of the VMOU is commit 2356811. It fixes a defect of the staging claim in the RTL of releases 1.0
+and 1.1 (VMOU Design Review, DR-28): a store or release that fits the free staging credits but not the floor of
+another domain's claim was never refused, so it never took the claim, and every claim of that domain could
+pass it. The claim now passes on in the cycle in which it ends, to the next domain in turn with a ready waiting
+release or a parked head store that did not fit in that cycle or the one before, and keeps a floor of 8
+credits (VMOU Block Specification, section 4.5). The fix is a functional ECO on release 1.1's routed base, as
+a block at this stage takes one, and the 909 MHz database is made from the patched base by the timing ECO
+again. On a clean checkout of commit 2356811, with the build folder empty, ``make signoff
+SIGNOFF_FLAGS=--release`` rebuilt release 1.1's base, applied the patch, made the ECO, ran the project's own
+checks, and ran the sign-off command against its release bars on each database. Both runs ended with SIGNOFF PASS (the runs record, run 30), and
+the flow rebuilt release 1.1's netlist and recovered database byte for byte.
+
+The changes from release 1.1 are the following.
+
+- The claim update of the fence hold queue passes the claim on when it ends, and the RTL is frozen again at
+  commit 59e2329. No port, memory, pipeline stage or other unit changed. What the LSU sees changes only in
+  the order in which waiting stores and releases of several domains take staging credits (VMOU Integration
+  Notes, section 1).
+- ``eco/claim_pass_rtl.patch`` holds the RTL change as a diff against release 1.1, from which the base is
+  rebuilt byte for byte, and ``eco/claim_pass.sv`` the 101 cells that the patch adds. The patch stage places
+  them in free sites, moves and removes no cell, and routes only the nets that it changes (VMOU Hand-off
+  Data, section 11; the runs record, run 28).
+- The project's equivalence proves the patched synthesized netlist equal to the RTL in CI, and the patched
+  routed and ECO netlists in ``make signoff``. Sign-off's frozen check keeps release 1.1's placement, clock
+  tree, pins and supply mesh in the patched base.
+- +test=staging_floor passes, and the bench runs the claim-lapse pattern and the worst case of the
+  claimant's 10-cycle bound (DR-32, DR-34). The message model's claim_floor and messages_bound now pass.
+- The timing ECO's rounds hold the clock nets' wires for the detailed route, as the patch does.
+- The flow's stage clock reports count registers, register files and clock gates apart, the recovery margin
+  is a make variable in the recovery stage's stamp, and the stamps sum contents, not paths.
+
+The figures of both releases are compared in the following table, from sign-off unless marked. Timing is at
+SS with 5% OCV, hold at FF. Power, IR drop and paths through the register files rest on their typical-only
+views and are estimates.
+
+====================================  =========================  =========================  ======
+Figure                                Release 1.1 (runs 23-25)   Release 1.2 (runs 28-30)   Run
+====================================  =========================  =========================  ======
+Base setup, hold at 1149 ps           +45.9 ps, +8.6 ps          +43.2 ps, +8.2 ps          29, 30
+ECO setup, hold at 1100 ps            +21.9 ps, +7.7 ps          +18.7 ps, +8.6 ps          29, 30
+Synthesized cells                     40,723                     40,824                     29
+Standard cells placed, area           47,181, 7,566 um2          47,282, 7,575 um2          29
+Cells added by the patch              -                          101, none moved            28
+Cells changed by the timing ECO       529 (1.12%), one round     667 (1.41%), two rounds    28
+Workload power at TT, base and ECO    63.29 mW, 65.67 mW         63.30 mW, 65.69 mW         29
+IR drop VDD and VSS, base             1.61%, 1.78%               1.61%, 1.78%               30
+IR drop VDD and VSS, ECO              1.67%, 1.84%               1.67%, 1.84%               30
+Clock skew, port skew                 18.2 ps, 7.8 ps            18.2 ps, 7.7 ps            30
+SLVT share, base and ECO (own)        2.0%, 2.1%                 2.0%, 2.1%                 30
+Registers proved by the RTL check     9,256 of 9,256             9,256 of 9,256             30
+Checks passed, base and ECO           30, 31                     31, 31                     25, 30
+====================================  =========================  =========================  ======
+
+1.1 Open items
+--------------
+
+The items that remain open for the integrator are listed with their reasons in VMOU Hand-off Data, section
+12. Besides those of release 1.1, the claim still does not bound the passes of a refused op by stores that fit
+above the floor while its claim waits (DR-30), and two bounds of the staging section hold only as now stated:
+the count of seven claims starts anew for an op that fits above the floor for two cycles as a claim ends
+(DR-37), and a claiming waiting release that a mark makes unready keeps its floor through the replay (DR-38).
+Neither has a test at the pins.
+
+2. Release 1.1
 ==============
 
 Release 1.1 of the VMOU is commit 9075ae1. It delivers the same two databases as release 1.0, the 870 MHz base
@@ -59,7 +125,7 @@ Registers proved by the RTL check     9,244 of 9,256             9,256 of 9,256 
 Netlists proved by own equivalence    placed                     placed, routed, ECO        23
 ====================================  =========================  =========================  ====
 
-1.1 Open items
+2.1 Open items
 --------------
 
 Nothing is open in sign-off for the layout. The items that remain open for the integrator are listed with
@@ -70,11 +136,9 @@ files' typical-only views, on which every figure through them is an estimate.
 After this release, the ordering models and a directed test found an open defect of the staging claim in the
 RTL that releases 1.0 and 1.1 share (VMOU Design Review, DR-28): a store or release that fits the free staging
 credits but not the floor of another domain's claim is never refused, so every claim of that domain can pass
-it. Its fix changes the claim logic and is a functional ECO, not made in either release. The test stays in the
-bench and fails, so sign-off of the commits after this release ends with SIGNOFF OPEN (the runs record, runs
-26 and 27).
+it. Release 1.2 fixes it by a functional ECO (section 1).
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 of the VMOU is commit 26ebd81. It delivers two databases of one netlist: the 870 MHz base for the
@@ -101,7 +165,7 @@ Register map and pin order      VMOU Interface, section 7, and VMOU Hand-off Dat
 Hand-off notes                  VMOU Hand-off Data and VMOU Integration Notes
 ==============================  ===========================================================================
 
-2.1 Results
+3.1 Results
 -----------
 
 The main results of both databases are given in the following table, from sign-off unless marked. Timing
@@ -124,7 +188,7 @@ Snoop acknowledge, hold release  4 and 3 cycles              4 and 3 cycles     
 Coverage, mutants                100%, 100%; 30/30, 20/20    100%, 100%; 30/30, 20/20      22
 ===============================  ==========================  ============================  ====
 
-2.2 Open items
+3.2 Open items
 --------------
 
 Nothing is open in sign-off: ``signoff/pending`` is empty and both release runs passed. The items that remain

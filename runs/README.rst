@@ -49,20 +49,22 @@ Run  Stage reached                WNS (ps)           TNS (ps)   Hold (ps)  Overf
 25   release runs, both           0.0 (worst +45.9)  0.0        +8.6 FF    0         0        7,566 (commit 9075ae1)
 26   ordering models, review      -                  -          -          -         -        -
 27   bench checks, staging floor  -                  -          -          -         -        -
+28   claim patch on release 1.1   0.0 (worst +22.6)  0.0        +11.7 FF   0         0        7,575 (commit c3e1295)
+28   ECO at 1100 ps on the patch  0.0 (worst +20.1)  0.0        +11.7 FF   -         0        7,575 (commit c3e1295)
+29   recorded figures, 8 checks   0.0 (worst +43.2)  0.0        +8.2 FF    0         0        7,575 (commit c3e1295)
+30   release runs, both           0.0 (worst +43.2)  0.0        +8.2 FF    0         0        7,575 (commit 2356811)
 ===  ===========================  =================  =========  =========  ========  =======  ==========================
 
 2. State
 ========
 
-Run 23 is the whole sign-off of the 870 MHz base at commit f3546cb, which passed every check. The RTL is still
-that frozen at commit dcdcb2e, and its synthesis repeats that of run 20 byte for byte. The base was laid out
-again in the specification's outline for 47% starting utilization (47.01% at the floorplan, a die of 19,706
-um2), with the north and west pins placed in the interface's order, the reset pin at the north end of the east
-edge, and the clock report counting the register files apart. Run 24 is the timing ECO of that base to 909
-MHz, one round of 529 cells, and the whole sign-off of its database, which passed every check with the frozen
-check judging the round. Run 25 is release 1.1: both release runs passed on commit 9075ae1, built from a clean
-checkout (WNS in the table is the base's; the ECO database's is +21.9 ps at 1100 ps). Runs 20 to 22 describe
-release 1.0, on the earlier outline of 19,344 um2 (47.90%). Runs 26 and 27 take the ordering models and the
-bench further on the released RTL, without a layout: the two-lane pipeline search, the staging claim's
-fairness, the bench's own judgment of its rates and a directed test of the claim floor, which fails on an open
-defect of the released RTL and stands in ``signoff/pending``.
+Run 28 is release 1.2's fix of the staging claim (VMOU Design Review, DR-28) as a functional patch on release
+1.1's routed base, rebuilt byte for byte from rtl/ with the patch's RTL change taken back. The patch adds 101
+cells in free sites, moves and removes none, routes only the 185 nets that it changes, and is proved equal to
+the fixed RTL; its figures in the table are the flow's, at 870 MHz and, for the ECO, 1100 ps. The timing ECO
+was made again on the patched base. Run 29 recorded the figures of both databases with the checks that give
+them, and run 30 is release 1.2: both release runs on commit 2356811, built from a clean checkout. Run 23 is
+the whole sign-off of release 1.1's base at commit f3546cb, run 24 that of its ECO database, and run 25
+release 1.1 (commit 9075ae1). Runs 20 to 22 describe release 1.0, on the earlier outline of 19,344 um2
+(47.90%). Runs 26 and 27 take the ordering models and the bench further on release 1.1's RTL, without a
+layout, and found the defect that run 28 fixes.

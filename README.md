@@ -12,76 +12,68 @@ views of both databases are described in `doc/handoff.rst`.
 
 ![Routed layout](runs/layout.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 9075ae1. It lays out the frozen RTL and netlist of release 1.0 again, in the outline that
-the specification now gives for 47% starting utilization (a die of 19,600 to 19,820 um2, in place of the
-earlier limit of 18,700 to 19,400 um2 under which release 1.0 was signed off at 47.90%), with the north and
-west pins in the interface's order, and makes the 909 MHz ECO again on the new base. On a clean checkout of
-that commit, with `build/` empty, `make signoff SIGNOFF_FLAGS=--release` built both databases from the
-committed files, ran the project's own checks and ran both release runs, `signoff/vmou.toml` for the 870 MHz
-base and `signoff/vmou_eco.toml` for the 909 MHz database. Both ended with SIGNOFF PASS (run 25), and the
-flow rebuilt both databases byte for byte. Later commits change documents, run records, the ordering models
-and the testbench, and no file that the layout is built from. The release notes, with the figures of both
-releases side by side, are `doc/release_notes.rst`.
+Release 1.2 is commit 2356811. It fixes a defect of the staging claim in the RTL of releases 1.0 and 1.1 (VMOU
+Design Review, DR-28) by a functional ECO on release 1.1's routed base: 101 cells added beside the fence hold
+queue, no cell moved or removed, and only the changed nets routed again (run 28). The 909 MHz database is made
+again from the patched base by the timing ECO. On a clean checkout of that commit, with `build/` empty,
+`make signoff SIGNOFF_FLAGS=--release` rebuilt release 1.1's base from `rtl/` with the patch's RTL change taken
+back, applied the patch, made the ECO, ran the project's own checks and ran both release runs. Both ended with SIGNOFF PASS, 31 checks passed in each (run 30), and the
+build repeated that of runs 28 and 29 byte for byte.
+Release 1.1 is still built from its own commit, 9075ae1 (tag v1.1), by `make signoff`. The release notes, with
+the figures of the releases side by side, are `doc/release_notes.rst`, and the patch is described in
+`doc/handoff.rst`, section 11.
 
 ## Targets and results
 
-The figures below come from the runs named in the last column, which are recorded in `runs/`. Run 23 built
-and signed off the 870 MHz base and run 24 made and signed off the 909 MHz ECO database, both whole with
-`--record` on commit f3546cb. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates, and hold
-at the fast corner. Figures that rest on the SRAMs' typical-only views (paths through the macros, power and
-IR drop) are estimates.
+The figures below come from the runs named in the last column, which are recorded in `runs/`. Run 28 made the
+functional patch and the timing ECO, run 29 recorded sign-off's figures of both databases, and run 30 is the
+pair of release runs on commit 2356811. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates,
+and hold at the fast corner. Figures that rest on the SRAMs' typical-only views (paths through the macros,
+power and IR drop) are estimates.
 
 | Target | Specification | 870 MHz base | 909 MHz ECO database | Run |
 |---|---|---|---|---|
-| Setup | slack >= 0 at 1.149 ns, 1.100 ns | +45.9 ps | +21.9 ps | 23, 24 |
-| Hold, both corners | slack >= 0 | +8.6 ps | +7.7 ps | 23, 24 |
-| Timing ECO | resize, swap, buffer, move within 10 um, at most 5% of instances | | one round, 529 cells (1.12%), largest move 1.03 um | 24 |
+| Setup | slack >= 0 at 1.149 ns, 1.100 ns | +43.2 ps | +18.7 ps | 29 |
+| Hold, both corners | slack >= 0 | +8.2 ps | +8.6 ps | 29 |
+| Functional ECO | tens of cells, no other cell moved, only changed nets routed | 101 cells added, none moved or removed, 185 nets routed, no other | the same base | 28 |
+| Timing ECO | resize, swap, buffer, move within 10 um, at most 5% of instances | | two rounds, 667 cells (1.41%), largest move 0.92 um | 28 |
 | Starting utilization | 47% | 47.01% at the floorplan | the same | 23 |
-| Die area | 19,600 to 19,820 um2 | 19,706 um2 | the same | 23 |
-| SLVT share of cells | at most 35% (25% at the base) | 2.0% | 2.1% | 23, 24 |
-| Static IR drop per rail | at most 3% | VDD 1.61%, VSS 1.78% (estimate) | VDD 1.67%, VSS 1.84% (estimate) | 23, 24 |
-| Snoop acknowledge latency | at most 5 cycles | 4 cycles | 4 cycles | 23, 24 |
-| Domain hold release latency | at most 4 cycles | 3 cycles | 3 cycles | 23, 24 |
-| Allocations, completions, snoop lookups per 1000 cycles | at least 1000, 2000, 2000 | 1000, 2000, 2000 | 1000, 2000, 2000 | 23, 24 |
-| Size | about 50,000 cells | 40,723 synthesized, 47,181 routed | 47,181 routed | 23 |
-| Forward progress | the oldest load of a domain commits | at most 1 replay after protection; random seeds 1 to 300 pass | the same logic | 20 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 20 of 20 | the same | 23, 24 |
-| Equivalence with the frozen RTL | proved | 9,256 of 9,256 registers by sign-off; placed and routed netlists by the project's job, 2,224 of 2,224 points | the same, ECO netlist | 23, 24 |
-| Workload power (TT) | | 63.29 mW, 48.16 mW of it in the register files (estimate) | 65.67 mW, 49.86 mW (estimate) | 23, 24 |
-| Standard-cell leakage at SS | | 480.3 uW before recovery, 210.7 uW after (flow) | | 23 |
-| Hold buffers | | 1,473 | the same | 23 |
-| Clock skew, port skew (core_clk, sign-off) | | 18.2 ps, 7.8 ps | 18.2 ps, 7.8 ps | 23, 24 |
-| Register skew, insertion delay at SS, FF (own report) | | 18.1 ps, 242.9 ps; 16.3 ps, 144.7 ps | the same | 23, 24 |
+| Die area | 19,600 to 19,820 um2 | 19,706 um2 | the same | 29 |
+| SLVT share of cells | at most 35% (25% at the base) | 2.0% | 2.1% | 30 |
+| Static IR drop per rail | at most 3% | VDD 1.61%, VSS 1.78% (estimate) | VDD 1.67%, VSS 1.84% (estimate) | 30 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 20 of 20 | the same | 30 |
+| Equivalence with the RTL | proved | 9,256 of 9,256 registers by sign-off; patched synthesized and routed netlists by the project's job | the same, ECO netlist | 28, 30 |
+| Clock skew, port skew (core_clk, sign-off) | | 18.2 ps, 7.7 ps | 18.2 ps, 7.7 ps | 30 |
+| Snoop acknowledge latency | at most 5 cycles | 4 cycles | 4 cycles | 29 |
+| Domain hold release latency | at most 4 cycles | 3 cycles | 3 cycles | 29 |
+| Allocations, completions, snoop lookups per 1000 cycles | at least 1000, 2000, 2000 | 1000, 2000, 2000 | 1000, 2000, 2000 | 29 |
+| Staging claim | wait bound of the specification, section 4.5 | claimant at exactly 10 cycles in the worst case; `+test=staging_floor` passes | the same logic | 28 |
+| Size | about 50,000 cells | 40,824 synthesized, 47,282 placed | 47,282 placed | 29 |
+| Workload power (TT) | | 63.30 mW (estimate) | 65.69 mW (estimate) | 29 |
 
 ## Status
 
-Closed at release 1.1: both databases give SIGNOFF PASS on every check in the whole runs with `--record` (runs
-23 and 24) and in the release runs (run 25).
-The RTL, frozen at commit dcdcb2e, protects the oldest uncommitted load or acquire of each domain from new
-marks, and reserves staging credits when a store is released to address generation (VMOU Design Review,
-DR-20 and DR-23 to DR-27). The base starts at 47.0% in the specification's outline. The north and west pins
-stand in the interface's order, four tracks apart. The flow recovers leakage after routing, stitches the scan
-chains in the order of the clock leaves and clocks the register files early. The timing ECO (`eco/eco.tcl`)
-takes the base to 909 MHz in one round on the routed database (run 24). Sign-off's RTL check proves every
-register of both databases, and the project's equivalence job proves the placed, routed and ECO netlists. The
-hand-off views of both databases are built by `make views` and kept in `views/`.
+Closed at release 1.2: both databases give SIGNOFF PASS in the release runs (run 30), and the runs with
+`--record` of the checks that give the recorded figures passed (run 29). The RTL, frozen again at commit
+59e2329, passes the staging claim on when it ends to a store or release held back only by the floor (DR-28,
+DR-34), and `+test=staging_floor` passes. The patch is proved equal to `rtl/` on release 1.1's synthesized
+netlist in CI and on the routed and ECO netlists in `make signoff`, and sign-off's frozen check keeps release
+1.1's placement, clock tree, pins and supply mesh in the patched base. Sign-off's RTL check proves every
+register of both databases. The hand-off views of both databases are built by `make views` and kept in
+`views/`.
 
-Open, and listed with their reasons in `doc/handoff.rst`, section 11:
+Open, and listed with their reasons in `doc/handoff.rst`, section 12:
 
 - Hold repair puts 765 buffers on input-port paths, more than a chip driver with a real minimum delay needs.
 - The clock gates see their clock 59 ps before the registers' mean at SS, and 94 ps at the earliest, more than
   the 30 to 50 ps of the timing budget; the paths into their enables meet setup.
-- The staging claim has an open defect in the released RTL: a store or release that fits the free credits but
-  not the floor of another domain's claim is never refused, so every claim of that domain can pass it (VMOU
-  Design Review, DR-28). `+test=staging_floor` fails on it and stays in the bench, and `signoff/pending` lists
-  that run and the coverage, mutant and gate-level checks that cannot run while it fails. Sign-off of the
-  commits after release 1.1 therefore ends with SIGNOFF OPEN until a functional ECO fixes it (runs 26 and 27).
-  Coverage and mutants were measured on a copy without that run: 100% of lines and branches, 30 of 30 and 20
-  of 20 mutants.
-- A store refused staging credits can be passed twice before its own release (DR-30), and the staging_wait
-  stimulus never approaches its 10-cycle limit (DR-32).
+- A store refused staging credits can still be passed by stores that fit above the floor while its own claim
+  waits for its fit test and pick (DR-30). With eight domains, an op that fits above the floor for two cycles
+  as a claim ends takes no turn then, so the bound of seven claims starts anew (DR-37), and a claiming
+  waiting release that a mark makes unready keeps its floor through the replay (DR-38). Neither has a test at
+  the pins.
 - The register files have no layout in the kit, so they are empty cells in the GDS.
 
 ## Building
@@ -94,11 +86,14 @@ runs), together with the ASAP7 platform of the installed flow scripts, KLayout a
 |---|---|
 | `make synth` | synthesized netlist |
 | `make place` | floorplan, power grid, scan, placement |
-| `make finish` | clock trees, routing, leakage recovery, fill, final DEF, netlist, SPEF and GDS, layout picture |
+| `make patch` | release 1.1's routed base through leakage recovery, with the staging-claim patch of `eco/` on it |
+| `make finish` | fill, final DEF, netlist, SPEF and GDS of the patched base, layout picture |
 | `make eco` | the 909 MHz ECO database and GDS from the routed base |
 | `make views` | hand-off views of both databases: GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC of each mode |
 | `make update-views` | copies LEF, Liberty and SDC of both databases into `views/`, where sign-off compares them |
-| `make equivalence` | placed netlist proved equal to the RTL |
+| `make equivalence` | placed netlist proved equal to release 1.1's RTL |
+| `make equivalence-patch` | release 1.1's synthesized netlist with the patch proved equal to `rtl/` |
+| `make equivalence-final` | routed and ECO netlists proved equal to `rtl/` |
 | `make check_floorplan` | placed design held to the floorplan and scan targets |
 | `make reset_check` | four-state reset simulation of the RTL |
 | `make scan_check` | scan shift simulation through all nine chains |
@@ -111,7 +106,8 @@ runs), together with the ASAP7 platform of the installed flow scripts, KLayout a
 
 The test command is `make ci` (run by `.ci/run`). It runs `signoff run signoff/vmou.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset check, the flow through placement with
-equivalence, the floorplan check and the scan shift, and `signoff run --early` on the placed design.
+equivalence, the patch's proof on the synthesized netlist, the floorplan check and the scan shift, and
+`signoff run --early` on the placed design.
 The ECO database is signed off with `signoff run signoff/vmou_eco.toml` after `make eco` and `make views`.
 
 Build results go to `build/`, which may be a link to a scratch folder. Constraints for both clock targets are
