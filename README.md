@@ -19,8 +19,8 @@ Design Review, DR-28) by a functional ECO on release 1.1's routed base: 101 cell
 queue, no cell moved or removed, and only the changed nets routed again (run 28). The 909 MHz database is made
 again from the patched base by the timing ECO. On a clean checkout of that commit, with `build/` empty,
 `make signoff SIGNOFF_FLAGS=--release` rebuilt release 1.1's base from `rtl/` with the patch's RTL change taken
-back, applied the patch, made the ECO, ran the project's own checks and ran both release runs. Both ended with SIGNOFF PASS, 31 checks passed in each (run 30), and the
-build repeated that of runs 28 and 29 byte for byte.
+back, applied the patch, made the ECO, ran the project's own checks and ran both release runs. Both ended with
+SIGNOFF PASS, 31 checks passed in each (run 30), and the build repeated that of runs 28 and 29 byte for byte.
 Release 1.1 is still built from its own commit, 9075ae1 (tag v1.1), by `make signoff`. The release notes, with
 the figures of the releases side by side, are `doc/release_notes.rst`, and the patch is described in
 `doc/handoff.rst`, section 11.
@@ -55,8 +55,10 @@ power and IR drop) are estimates.
 
 ## Status
 
-Closed at release 1.2: both databases give SIGNOFF PASS in the release runs (run 30), and the runs with
-`--record` of the checks that give the recorded figures passed (run 29). The RTL, frozen again at commit
+Closed at release 1.2: both databases give SIGNOFF PASS in the release runs (run 30). The figures that those
+runs compare were recorded by runs with `--record` of the eight checks that give them, which passed (run 29);
+whole runs with `--record` were not made for release 1.2, because two of them side by side ran the machine out
+of memory and, one after the other, left no time for the release runs. The RTL, frozen again at commit
 59e2329, passes the staging claim on when it ends to a store or release held back only by the floor (DR-28,
 DR-34), and `+test=staging_floor` passes. The patch is proved equal to `rtl/` on release 1.1's synthesized
 netlist in CI and on the routed and ECO netlists in `make signoff`, and sign-off's frozen check keeps release
