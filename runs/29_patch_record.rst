@@ -48,3 +48,14 @@ patch's 101 cells.
 Not run here, and run whole in run 30: lock, design, coverage, mutants, gate-level simulation, RTL check,
 structure, crossings, macros, grid, IR drop, DRC, LVS, corners, parasitics, clocks, electrical, SDC, rebuilt
 views, levels, goals and faults.
+
+3. Whole run of the base with --record
+=====================================
+
+After the release runs, ``signoff run signoff/vmou.toml --record`` was run whole on the base of the same build
+(commit 06b86cb, whose layout is that of commit 2356811), in 36 minutes, beside a CI run. It ended with
+``SIGNOFF PASS vmou: 30 passed; not applicable: antenna, levels, faults, record``, and the 24 figures that it
+wrote to ``runs/signoff.csv`` were those already recorded, so the file did not change. No whole run with
+``--record`` was made of the ECO database; its figures come from the run of the eight checks above, and its
+whole release run compared them and passed (run 30).
+

@@ -56,9 +56,10 @@ power and IR drop) are estimates.
 ## Status
 
 Closed at release 1.2: both databases give SIGNOFF PASS in the release runs (run 30). The figures that those
-runs compare were recorded by runs with `--record` of the eight checks that give them, which passed (run 29);
-whole runs with `--record` were not made for release 1.2, because two of them side by side ran the machine out
-of memory and, one after the other, left no time for the release runs. The RTL, frozen again at commit
+runs compare were recorded by runs with `--record` of the eight checks that give them, which passed (run 29).
+A whole run of the base with `--record` then gave SIGNOFF PASS and the same figures; the ECO database had no
+whole run with `--record`, because two such runs side by side ran the machine out of memory and, one after
+the other, left no time for the release runs. The RTL, frozen again at commit
 59e2329, passes the staging claim on when it ends to a store or release held back only by the floor (DR-28,
 DR-34), and `+test=staging_floor` passes. The patch is proved equal to `rtl/` on release 1.1's synthesized
 netlist in CI and on the routed and ECO netlists in `make signoff`, and sign-off's frozen check keeps release
