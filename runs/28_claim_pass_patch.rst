@@ -100,12 +100,9 @@ on the flow's extraction, and the registers' clock skew is 18.1 ps at SS.
 
 The project's equivalence proved release 1.1's synthesized netlist with the patch equal to rtl/
 (``make equivalence-patch``, in CI), and the patched routed netlist and the 909 MHz netlist equal to it
-(``make equivalence-final``): EQUIVALENT, exit 0, each. The same proof of the patched routed netlist against
-release 1.1's RTL failed, as it must::
-
-    [eqcheck] Found difference for PO: ls_hold[7] (index 0)
-    [eqcheck] diagnosis: points that differ, with registers paired by name or behaviour (3498): ...
-    [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+(``make equivalence-final``): equivalent, exit 0, each. The same proof of the patched routed netlist against
+release 1.1's RTL failed, as it must: the job found 3,498 points that differ, the first at the output
+ls_hold[7], and ended not equivalent, with exit 1.
 
 A change of rtl/ that ``eco/claim_pass_rtl.patch`` does not hold stops the build when the patch is taken back,
 and a change of the patch's gates or of the RTL alone fails ``make equivalence-patch``.
