@@ -328,10 +328,10 @@ ci:
 .PHONY: ci
 
 # -----------------------------------------------------------------------------
-# Reset and scan simulations
+# Reset, scan and register-file activity simulations
 # -----------------------------------------------------------------------------
 
-.PHONY: reset_check scan_check
+.PHONY: reset_check scan_check rf-activity rf-activity-check
 
 SIM_MODELS          := $(abspath $(sort $(wildcard models/*.sv)))
 
@@ -362,6 +362,35 @@ scan_check: $(PLACE_DIR)/placed.odb
 	    --count $(SCAN_CHAINS) -o $(SCAN_CHECK_DIR)/lengths.f
 	$(call run_scan_check,$(SCAN_CHECK_DIR),$(SCAN_CHECK_DIR)/cells.v $(filter %/fakeregfile_64x64.sv \
 	    %/fakeregfile_128x64.sv,$(SIM_MODELS)) $(abspath $(SCAN_NETLIST) sim/scan_check_tb.sv),$(SCAN_CHECK_DIR)/lengths.f)
+
+# Accesses and clock edges of each register-file port in the workload's steady
+# window, as sign-off runs the workload (no +seed, so the bench's default). The
+# window is known only from the figures that the bench prints at the end, so a
+# first run gives it and a second counts in it. The check holds the accesses
+# to the committed table and the edges of each port to its accesses.
+# RF_ACTIVITY_RTL_DIR may name a copy of rtl/ to run on.
+RF_ACTIVITY_RTL_DIR ?= rtl
+RF_ACTIVITY_DIR     ?= $(abspath $(OUT))/rf_activity
+RF_ACTIVITY_TABLE   ?= runs/rf_activity.txt
+RF_ACTIVITY_RUN     := +test=workload +period_ns=1.149
+RF_ACTIVITY_FILES   := $(SIM_MODELS) \
+                       $(abspath $(RF_ACTIVITY_RTL_DIR)/vmou_pkg.sv \
+                         $(filter-out %/vmou_pkg.sv,$(sort $(wildcard $(RF_ACTIVITY_RTL_DIR)/*.sv)))) \
+                       $(abspath tb/vmou_tb_pkg.sv tb/vmou_ref.sv tb/vmou_lsu_model.sv tb/vmou_reg_driver.sv \
+                         tb/vmou_tb.sv tests/rf_activity.sv)
+RF_ACTIVITY_LOGS    := --window-log $(RF_ACTIVITY_DIR)/window.log --log $(RF_ACTIVITY_DIR)/activity.log
+
+rf-activity:
+	rm -rf $(RF_ACTIVITY_DIR) && mkdir -p $(RF_ACTIVITY_DIR)
+	$(call run_rf_activity,$(RF_ACTIVITY_DIR),$(RF_ACTIVITY_FILES),$(RF_ACTIVITY_RUN),window.log)
+	python3 scripts/rf_activity.py window $(RF_ACTIVITY_DIR)/window.log -o $(RF_ACTIVITY_DIR)/window.args
+	$(call run_rf_activity,$(RF_ACTIVITY_DIR),$(RF_ACTIVITY_FILES),$(RF_ACTIVITY_RUN) \
+	    $$(cat $(RF_ACTIVITY_DIR)/window.args),activity.log)
+	python3 scripts/rf_activity.py table $(RF_ACTIVITY_LOGS) -o $(RF_ACTIVITY_DIR)/table.txt
+
+rf-activity-check: rf-activity
+	python3 scripts/rf_activity.py table $(RF_ACTIVITY_LOGS) -o $(RF_ACTIVITY_DIR)/table.txt \
+	    --check $(RF_ACTIVITY_TABLE)
 
 # -----------------------------------------------------------------------------
 # Sign-off

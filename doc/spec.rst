@@ -796,6 +796,34 @@ script (section 11.2). The register files take their clock from an early branch 
 ahead of the registers' mean arrival at SS (run 23), so that their 50 ps of input hold (section 7.2) needs
 fewer hold buffers.
 
+9.6 Power
+---------
+
+Power is estimated by sign-off from the activity of the sustained workload at 870 MHz, in its steady window of
+2,000 cycles, with the register files' typical view. In release 1.2 the block drew 63.29 mW there, 48.16 mW of
+it in the eight register files (run 23), and nearly all of that is clock-pin energy. The macros' view gives
+each clock pin 1.345 pJ for every rise and every fall, whether the port is accessed or not, which is 2.34 mW
+for each port at 870 MHz.
+
+The accesses of each port in the workload's window are counted in simulation (make rf-activity, table
+rf_activity.txt in the runs record, 2,000 cycles) and are given in the following table as accesses per cycle.
+
+======================  =====  =====  ==================================================================
+Instance                Read   Write  Reason
+======================  =====  =====  ==================================================================
+Address records 0, 1    0      1.00   every op's groups 0 and 1 are written at issue, nothing replays
+Address records 2, 3    0      0      the workload's ops have at most two groups
+Fence hold queue 0, 1   1.00   1.00   every op writes its payload in I2 and is read at release
+Metadata A              1.00   1.00   written at allocation, read by commit
+Metadata B              0      1.00   written at allocation, read only to start a replay
+======================  =====  =====  ==================================================================
+
+With each port clocked only in the cycles of its accesses, the clock pins of the register files take 21.17 mW
+in place of 37.63 mW, and the sixteen clock gates 0.03 mW, so 16.4 mW less is predicted on this workload, a
+quarter of the block's power. The saving is larger on lighter traffic, where the fence hold queue and metadata
+A, accessed every cycle here, are idle too. These figures rest on the typical view of the macros and are
+estimates. The measured figures are given in section 11.2.
+
 10. Sign-off and ECO
 ====================
 
