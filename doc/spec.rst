@@ -459,8 +459,9 @@ inputs.
 ===========
 
 Eight SRAM macros of the ASAP7 platform are used, each behind a wrapper. They are synchronous register files
-with one read and one write port, a one-cycle read and all pins on one long edge in M4. Both clocks of each
-macro are core_clk. Their Liberty view is characterized at the typical corner only, so every figure that rests
+with one read and one write port, a one-cycle read and all pins on one long edge in M4. Each port's clock is
+core_clk through a clock gate of its own in the wrapper, enabled by the port's read or write enable, so a port
+is clocked only in the cycles in which it is accessed (section 6.4). Their Liberty view is characterized at the typical corner only, so every figure that rests
 on it is an estimate, and sign-off applies a 10% derate to it. The macros are listed in the following table.
 
 ======================  ==================  ============  ============  ==================  =============================
@@ -480,7 +481,8 @@ Both metadata macros hold the same 64-bit word per entry, so that commit and rep
 cycle. The word formats are given in VMOU Interface, section 5.
 
 A read and a write of the same address in one cycle return the old data, and the RTL does not rely on a bypass
-through the macro. The macro list fixes these sizes, so ENTRIES is legal from 48 to 64 only.
+through the macro. The read data of a port holds from one read to the next, as it did before the gates, since
+a port that is not read gets no clock edge. The macro list fixes these sizes, so ENTRIES is legal from 48 to 64 only.
 
 6. Clocks, resets and modes
 ===========================
@@ -555,6 +557,23 @@ scan_out is tied low and scan_in is not read.
 Clocks are gated only through vmou_clock_gate, which holds the kit's integrated clock gate (ICGx1_ASAP7_75t_L)
 with scan_en on its test enable, so every gated flop is clocked in shift. Every CAM entry has a gate of its
 own, and so does each pipeline group that has a valid bit.
+
+Each register file has two more gates in its wrapper, one for the read clock and one for the write clock,
+sixteen in all. The enable of each is the port's own read or write enable, the same signal that the macro's
+enable pin takes, so a port is clocked in exactly the cycles in which it is accessed. No enable is computed
+early, because the direct ones meet their budget (section 7.1). In shift every port is clocked. The gates save
+the clock-pin power of idle ports (section 9.6). The enables are given in the following table.
+
+======================  ==============================================  =============================================
+Register file           Read clock enabled by                           Write clock enabled by
+======================  ==============================================  =============================================
+Address record bank b   a replay read of the bank's pair (banks 0 and   a fresh group for bank b loaded into its issue
+                        1, or 2 and 3)                                  slot
+Fence hold queue 0, 1   an op leaving for address generation            an op in I2
+Metadata A              the commit select in K3                         an op in I2
+Metadata B              the replay's metadata read                      an op in I2
+======================  ==============================================  =============================================
+
 
 7. Timing budget
 ================

@@ -344,6 +344,7 @@ module vmou
   ) u_fence_queue (
     .core_clk              (core_clk),
     .rst                   (rst),
+    .scan_en               (scan_en),
     .ls_stage_credit       (ls_stage_credit),
     .i2_valid              (i2_valid),
     .i2_entry              (i2_entry),
@@ -506,6 +507,7 @@ module vmou
   ) u_replay (
     .core_clk     (core_clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .replay_ready (replay_ready),
     .alloc_valid  (i2_valid),
     .alloc_entry  (i2_entry),

@@ -427,13 +427,14 @@ module vmou_agen
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     vmou_ram_128x64 u_record (
-      .clk   (core_clk),
-      .ren   (bank_ren[bank]),
-      .raddr (record_raddr),
-      .rdata (bank_rdata[bank]),
-      .wen   (bank_wen[bank]),
-      .waddr (bank_waddr[bank]),
-      .wdata (bank_wdata[bank])
+      .clk         (core_clk),
+      .test_enable (scan_en),
+      .ren         (bank_ren[bank]),
+      .raddr       (record_raddr),
+      .rdata       (bank_rdata[bank]),
+      .wen         (bank_wen[bank]),
+      .waddr       (bank_waddr[bank]),
+      .wdata       (bank_wdata[bank])
     );
   end
 

@@ -354,13 +354,14 @@ module vmou_commit
   /* verilator lint_on UNUSEDSIGNAL */
 
   vmou_ram_64x64 u_meta_a (
-    .clk   (core_clk),
-    .ren   (k3_valid),
-    .raddr (k3_entry),
-    .rdata (meta_rdata),
-    .wen   (alloc_valid),
-    .waddr (alloc_entry),
-    .wdata (alloc_meta)
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ren         (k3_valid),
+    .raddr       (k3_entry),
+    .rdata       (meta_rdata),
+    .wen         (alloc_valid),
+    .waddr       (alloc_entry),
+    .wdata       (alloc_meta)
   );
 
   // ---------------------------------------------------------------------------

@@ -10,6 +10,7 @@ module vmou_fence_queue
 ) (
   input  logic                   core_clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   // staging credits returned by the LSU
   input  logic [1:0]             ls_stage_credit,
@@ -74,23 +75,25 @@ module vmou_fence_queue
   // Payload macros, written at allocation
   // ---------------------------------------------------------------------------
   vmou_ram_64x64 u_payload_low (
-    .clk   (core_clk),
-    .ren   (payload_ren),
-    .raddr (payload_raddr),
-    .rdata (payload_rdata[63:0]),
-    .wen   (i2_valid),
-    .waddr (i2_entry),
-    .wdata (i2_payload[63:0])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ren         (payload_ren),
+    .raddr       (payload_raddr),
+    .rdata       (payload_rdata[63:0]),
+    .wen         (i2_valid),
+    .waddr       (i2_entry),
+    .wdata       (i2_payload[63:0])
   );
 
   vmou_ram_64x64 u_payload_high (
-    .clk   (core_clk),
-    .ren   (payload_ren),
-    .raddr (payload_raddr),
-    .rdata (payload_rdata[127:64]),
-    .wen   (i2_valid),
-    .waddr (i2_entry),
-    .wdata (i2_payload[127:64])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ren         (payload_ren),
+    .raddr       (payload_raddr),
+    .rdata       (payload_rdata[127:64]),
+    .wen         (i2_valid),
+    .waddr       (i2_entry),
+    .wdata       (i2_payload[127:64])
   );
 
   // ---------------------------------------------------------------------------

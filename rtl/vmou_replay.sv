@@ -10,6 +10,7 @@ module vmou_replay
 ) (
   input  logic                 core_clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   input  logic [ENTRIES-1:0]   replay_ready,
 
@@ -128,13 +129,14 @@ module vmou_replay
 
   // Metadata B gives the domain and group count of the entry.
   vmou_ram_64x64 u_meta_b (
-    .clk   (core_clk),
-    .ren   (state == READ_META),
-    .raddr (start_entry),
-    .rdata (meta_rdata),
-    .wen   (alloc_valid),
-    .waddr (alloc_entry),
-    .wdata (alloc_meta)
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ren         (state == READ_META),
+    .raddr       (start_entry),
+    .rdata       (meta_rdata),
+    .wen         (alloc_valid),
+    .waddr       (alloc_entry),
+    .wdata       (alloc_meta)
   );
 
   always_ff @(posedge core_clk) begin
