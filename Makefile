@@ -60,27 +60,11 @@ FLOW_COMMON     := flow/setup.tcl flow/settings.tcl flow/kit.mk tools/tools.mk t
 # Synthesis
 # -----------------------------------------------------------------------------
 
-# The base database is release 1.1's layout with the staging-claim patch of
-# eco/ on it, so synthesis and layout start from release 1.1's RTL: rtl/ with
-# the RTL change of that patch taken back. A change of rtl/ that the patch
-# file does not hold stops the build here.
-RTL_PATCH       := eco/claim_pass_rtl.patch
-RELEASE_RTL_DIR := $(OUT)/rtl_release
-RELEASE_RTL     := $(patsubst rtl/%,$(RELEASE_RTL_DIR)/%,$(RTL))
-
-$(RELEASE_RTL_DIR)/copied: $(RTL) $(RTL_PATCH)
-	rm -rf $(@D) && mkdir -p $(@D)
-	cp $(RTL) $(@D)/
-	patch --silent --reverse --forward --no-backup-if-mismatch --reject-file=- $(@D)/vmou_fence_queue.sv $(RTL_PATCH)
-	touch $@
-
-$(RELEASE_RTL): $(RELEASE_RTL_DIR)/copied
-
 SYNTH_DIR       := $(OUT)/synth
 NETLIST         := $(SYNTH_DIR)/$(DESIGN).v
-SYNTH_SOURCES   := $(RELEASE_RTL)
+SYNTH_SOURCES   := $(RTL)
 
-$(eval $(call content_stamp,synth,$(RTL) $(RTL_PATCH) $(SDC_FILES) tools/synth.tcl flow/kit.mk tools/tools.mk tools/synthesis.mk,$(SYNTH_PERIOD_PS),$(RELEASE_RTL_DIR)/copied))
+$(eval $(call content_stamp,synth,$(RTL) $(SDC_FILES) tools/synth.tcl flow/kit.mk tools/tools.mk tools/synthesis.mk,$(SYNTH_PERIOD_PS)))
 
 synth: $(NETLIST)
 
@@ -88,18 +72,30 @@ $(NETLIST): $(STAMPS)/synth.sum
 	$(call run_synthesis,$(SYNTH_DIR))
 
 # -----------------------------------------------------------------------------
-# Staging-claim patch
+# Functional patch
 # -----------------------------------------------------------------------------
 
-# The gates that the functional ECO adds, synthesized from eco/claim_pass.sv,
-# and release 1.1's synthesized netlist with them, which sign-off takes as the
-# synthesized netlist and equivalence proves against rtl/.
+# A later logic change can go onto the routed base as a patch, between leakage
+# recovery and fill: the added gates in eco/$(PATCH).sv with their budget in
+# eco/$(PATCH).sdc, synthesized alone, and the pin table eco/$(PATCH).tcl that
+# joins them to the base. PATCH_PREFIX is the name that the patch's cells and
+# nets start with. The same patch on the synthesized netlist gives the netlist
+# that equivalence proves against the changed RTL. Without PATCH the base goes
+# from leakage recovery to fill.
+PATCH           ?=
+PATCH_PREFIX    ?=
 PATCH_DIR       := $(OUT)/patch
-PATCH_GATES     := $(PATCH_DIR)/claim_pass.v
-PATCH_PINS      := eco/claim_pass.tcl
-PATCHED_NETLIST := $(PATCH_DIR)/$(DESIGN)_synth.v
 
-$(eval $(call content_stamp,patch_gates,eco/claim_pass.sv eco/claim_pass.sdc flow/kit.mk tools/tools.mk tools/synthesis.mk,))
+ifneq ($(PATCH),)
+
+PATCH_NAME      := $(notdir $(PATCH))
+export PATCH_PREFIX
+PATCH_GATES     := $(PATCH_DIR)/$(PATCH_NAME).v
+PATCH_PINS      := $(PATCH).tcl
+PATCHED_NETLIST := $(PATCH_DIR)/$(DESIGN)_synth.v
+FINISH_FROM     := patch/patched.odb
+
+$(eval $(call content_stamp,patch_gates,$(PATCH).sv $(PATCH).sdc flow/kit.mk tools/tools.mk tools/synthesis.mk,))
 $(eval $(call content_stamp,patch_netlist,$(NETLIST) $(PATCH_GATES) $(PATCH_PINS) flow/patch_netlist.tcl flow/patch_apply.tcl flow/kit.mk tools/tools.mk tools/layout.mk,,$(NETLIST) $(PATCH_GATES)))
 
 .PHONY: patch-gates patch-netlist patch
@@ -108,10 +104,16 @@ patch-gates: $(PATCH_GATES)
 patch-netlist: $(PATCHED_NETLIST)
 
 $(PATCH_GATES): $(STAMPS)/patch_gates.sum
-	$(call run_patch_synthesis,$(PATCH_DIR),claim_pass,eco/claim_pass.sv,eco/claim_pass.sdc)
+	$(call run_patch_synthesis,$(PATCH_DIR),$(PATCH_NAME),$(PATCH).sv,$(PATCH).sdc)
 
 $(PATCHED_NETLIST): $(STAMPS)/patch_netlist.sum
 	$(call run_netlist_patch,$(NETLIST),$(PATCH_GATES),$(PATCH_PINS),$@)
+
+else
+
+FINISH_FROM     := recover/recovered.odb
+
+endif
 
 # -----------------------------------------------------------------------------
 # Layout stages
@@ -150,8 +152,7 @@ $(eval $(call content_stamp,place,$(PLACE_DIR)/global.odb $(FLOW_COMMON) flow/pl
 $(eval $(call content_stamp,clock,$(PLACE_DIR)/placed.odb $(FLOW_COMMON) flow/corners.tcl flow/clock.tcl flow/scan_order.tcl flow/reports.tcl flow/clock_sinks.tcl,$(CORE_PERIOD_PS),$(PLACE_DIR)/placed.odb))
 $(eval $(call content_stamp,route,$(CLOCK_DIR)/clock.odb $(FLOW_COMMON) flow/corners.tcl flow/route.tcl flow/reports.tcl flow/clock_sinks.tcl,$(CORE_PERIOD_PS),$(CLOCK_DIR)/clock.odb))
 $(eval $(call content_stamp,recover,$(ROUTE_DIR)/routed.odb $(FLOW_COMMON) flow/corners.tcl flow/recover.tcl flow/reports.tcl flow/clock_sinks.tcl,$(CORE_PERIOD_PS) $(RECOVER_MARGIN_PS),$(ROUTE_DIR)/routed.odb))
-$(eval $(call content_stamp,patch,$(RECOVER_DIR)/recovered.odb $(PATCH_GATES) $(PATCH_PINS) $(FLOW_COMMON) flow/corners.tcl flow/patch.tcl flow/patch_apply.tcl flow/hold_wires.tcl flow/reports.tcl flow/clock_sinks.tcl scripts/patch_compare.py,$(CORE_PERIOD_PS),$(RECOVER_DIR)/recovered.odb $(PATCH_GATES)))
-$(eval $(call content_stamp,finish,$(PATCH_DIR)/patched.odb $(FLOW_COMMON) flow/corners.tcl flow/finish.tcl flow/reports.tcl flow/clock_sinks.tcl,$(CORE_PERIOD_PS),$(PATCH_DIR)/patched.odb))
+$(eval $(call content_stamp,finish,$(OUT)/$(FINISH_FROM) $(FLOW_COMMON) flow/corners.tcl flow/finish.tcl flow/reports.tcl flow/clock_sinks.tcl,$(CORE_PERIOD_PS) $(FINISH_FROM),$(OUT)/$(FINISH_FROM)))
 
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 global_place: $(PLACE_DIR)/global.odb
@@ -159,7 +160,6 @@ place: $(PLACE_DIR)/placed.odb
 clock: $(CLOCK_DIR)/clock.odb
 route: $(ROUTE_DIR)/routed.odb
 recover: $(RECOVER_DIR)/recovered.odb
-patch: $(PATCH_DIR)/patched.odb
 finish: $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/layout.png
 
 $(FLOORPLAN_DIR)/floorplan.odb: $(STAMPS)/floorplan.sum
@@ -187,18 +187,26 @@ $(RECOVER_DIR)/recovered.odb: $(STAMPS)/recover.sum
 	mkdir -p $(@D)
 	RECOVER_MARGIN_PS=$(RECOVER_MARGIN_PS) $(call run_layout,route,flow/recover.tcl,$(@D)/recover.log)
 
-# The staging-claim patch on release 1.1's routed base, before fill. The
-# comparison with the recovered DEF fails on any cell outside the patch that
-# was added, removed or moved; it counts the other nets that the router moved.
+# The patch stage, with a patch given. The comparison with the recovered DEF
+# fails on any cell outside the patch that was added, removed or moved; it
+# counts the other nets that the router moved.
+ifneq ($(PATCH),)
+
+$(eval $(call content_stamp,patch,$(RECOVER_DIR)/recovered.odb $(PATCH_GATES) $(PATCH_PINS) $(FLOW_COMMON) flow/corners.tcl flow/patch.tcl flow/patch_apply.tcl flow/hold_wires.tcl flow/reports.tcl flow/clock_sinks.tcl scripts/patch_compare.py,$(CORE_PERIOD_PS),$(RECOVER_DIR)/recovered.odb $(PATCH_GATES)))
+
+patch: $(PATCH_DIR)/patched.odb
+
 $(PATCH_DIR)/patched.odb: $(STAMPS)/patch.sum
 	mkdir -p $(@D)
 	PATCH_GATES=$(PATCH_GATES) PATCH_PINS=$(PATCH_PINS) $(call run_layout,patch,flow/patch.tcl,$(@D)/patch.log)
 	python3 scripts/patch_compare.py --before $(RECOVER_DIR)/recovered.def --after $(@D)/patched.def \
-	    --prefix u_fence_queue.claim_pass_ --report $(@D)/compare.txt
+	    --prefix $(PATCH_PREFIX) --report $(@D)/compare.txt
+
+endif
 
 $(FINAL_DIR)/$(DESIGN).odb: $(STAMPS)/finish.sum
 	mkdir -p $(@D)
-	$(call run_layout,finish,flow/finish.tcl,$(@D)/finish.log)
+	FINISH_FROM=$(FINISH_FROM) $(call run_layout,finish,flow/finish.tcl,$(@D)/finish.log)
 
 # -----------------------------------------------------------------------------
 # GDS and picture
@@ -242,16 +250,18 @@ EQUIV_DIR       := $(abspath $(OUT))/equivalence
 equivalence: $(EQUIV_DIR)/pass
 
 # The placed netlist, scan chains stitched, against the RTL
-$(eval $(call content_stamp,equivalence,$(PLACE_DIR)/placed.v $(RTL) $(RTL_PATCH) tools/tools.mk tools/equivalence.mk tools/strip_port.py,,$(PLACE_DIR)/placed.odb $(RELEASE_RTL_DIR)/copied))
+$(eval $(call content_stamp,equivalence,$(PLACE_DIR)/placed.v $(RTL) tools/tools.mk tools/equivalence.mk tools/strip_port.py,,$(PLACE_DIR)/placed.odb))
 
 $(EQUIV_DIR)/pass: $(STAMPS)/equivalence.sum
-	$(call run_equivalence,$(EQUIV_DIR),$(PLACE_DIR)/placed.v,$(SYNTH_DIR)/stages,$(RELEASE_RTL))
+	$(call run_equivalence,$(EQUIV_DIR),$(PLACE_DIR)/placed.v,$(SYNTH_DIR)/stages,$(RTL))
 	touch $@
 
-# Release 1.1's synthesized netlist with the staging-claim patch against rtl/:
-# a change of the RTL without the patch, or of the patch without the RTL,
-# fails here
+# With a patch given, the synthesized netlist with the patch against rtl/: a
+# change of the RTL without the patch, or of the patch without the RTL, fails
+# here
 EQUIV_PATCH_DIR := $(abspath $(OUT))/equivalence_patch
+
+ifneq ($(PATCH),)
 
 .PHONY: equivalence-patch
 
@@ -262,6 +272,8 @@ $(eval $(call content_stamp,equivalence_patch,$(PATCHED_NETLIST) $(RTL) tools/to
 $(EQUIV_PATCH_DIR)/pass: $(STAMPS)/equivalence_patch.sum
 	$(call run_equivalence,$(EQUIV_PATCH_DIR),$(PATCHED_NETLIST),$(SYNTH_DIR)/stages,$(RTL))
 	touch $@
+
+endif
 
 # The routed base's netlist against the RTL; the ECO netlist's proof is in the
 # ECO section below
@@ -321,7 +333,6 @@ ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(OUT)/signoff_function
 	$(MAKE) reset_check
 	$(MAKE) flow-ci
-	$(MAKE) equivalence-patch
 	$(MAKE) scan_check
 	signoff run signoff/$(DESIGN).toml --early $(PLACE_DIR)/placed.def
 
@@ -406,7 +417,7 @@ SIGNOFF_FLAGS   ?=
 
 signoff: finish pictures measure eco measure-eco views
 	$(MAKE) reset_check
-	$(MAKE) equivalence equivalence-patch equivalence-final check_floorplan
+	$(MAKE) equivalence equivalence-final check_floorplan $(if $(PATCH),equivalence-patch)
 	$(MAKE) scan_check SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_CHAIN_REPORT=$(CLOCK_DIR)/scan_chains.txt
 	$(MAKE) scan_check SCAN_NETLIST=$(ECO_DIR)/$(DESIGN).v SCAN_CHAIN_REPORT=$(CLOCK_DIR)/scan_chains.txt
 	status=0; \

@@ -3,7 +3,7 @@
 # Fillers, supplies, final views and parasitics
 # =============================================================================
 
-set design_from patch/patched.odb
+set design_from $::env(FINISH_FROM)
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir corners.tcl]
 source [file join $flow_dir reports.tcl]

@@ -1,11 +1,12 @@
 # =============================================================================
 # patch.tcl
-# Functional ECO of the staging claim on the routed base
+# Functional patch on the routed base
 # =============================================================================
 
-# The patch of eco/ goes onto the database after leakage recovery, before
-# fill. Its cells take free sites beside the pins they connect, no other cell
-# moves, and only the nets that the patch changes are routed again.
+# A patch of eco/ goes onto the database after leakage recovery, before
+# fill, with its cells and nets named from PATCH_PREFIX. They take free
+# sites beside the pins they connect, no other cell moves, and only the nets
+# that the patch changes are routed again.
 set design_from recover/recovered.odb
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir corners.tcl]
@@ -32,7 +33,7 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
 
-set patch [patch_apply $block [patch_read_gates $::env(PATCH_GATES)] $patch_inputs $patch_outputs u_fence_queue.claim_pass_]
+set patch [patch_apply $block [patch_read_gates $::env(PATCH_GATES)] $patch_inputs $patch_outputs $::env(PATCH_PREFIX)]
 global_connect
 global_connect
 set new_insts [dict get $patch insts]
@@ -329,9 +330,9 @@ for {set try 1} {$try <= $route_tries} {incr try} {
         foreach line [split [read $channel] "\n"] {
             foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
                 set net [$block findNet $name]
-                if {$net eq "NULL" || ![string match u_fence_queue.claim_pass_* $name]} continue
+                if {$net eq "NULL" || ![string match $::env(PATCH_PREFIX)* $name]} continue
                 set driver [$net getFirstOutput]
-                if {$driver ne "NULL" && [string match u_fence_queue.claim_pass_* [[$driver getInst] getName]]} {
+                if {$driver ne "NULL" && [string match $::env(PATCH_PREFIX)* [[$driver getInst] getName]]} {
                     dict set crowded [[$driver getInst] getName] [$driver getInst]
                 }
             }
@@ -375,10 +376,10 @@ extract_parasitics -for_timing
 # Timing of the patch
 # -----------------------------------------------------------------------------
 
-# The patch's muxes follow the claim registers' old next state, which left
-# 45 ps after leakage recovery. Endpoints under the flow's setup margin are
-# the patch's alone (elsewhere the base keeps 44 ps or more), so the repair
-# works on those paths, and only by flavour: footprints stay, so no cell moves
+# The patch's muxes follow its registers' old next state, which leakage
+# recovery left with about its own margin. Endpoints under the flow's setup
+# margin are then the patch's alone, so the repair works on those paths, and
+# only by flavour: footprints stay, so no cell moves
 # and no wire changes. The clock nets and every cell on them, flops included,
 # stay as built.
 set clock_cells {}
@@ -415,7 +416,7 @@ puts $listing [join $swapped "\n"]
 close $listing
 puts "patch: [llength $swapped] cells swapped to a faster flavour"
 
-# Slack of each claim register at both corners
+# Slack of each register that the patch drives, at both corners
 set endpoints [open [file join $patch_out endpoints.txt] w]
 puts $endpoints [format "%-48s %12s %12s %12s %12s" register "setup slow" "setup fast" "hold slow" "hold fast"]
 foreach {bit register pin} $patch_outputs {

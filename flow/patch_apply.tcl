@@ -5,7 +5,7 @@
 
 # Procedures shared by the patch stage of the layout and by the patched
 # synthesized netlist. The patch is a flat gate netlist of one module whose
-# ports stand for register pins of the design (eco/claim_pass.tcl).
+# ports stand for register pins of the design (the patch's pin table).
 
 # -----------------------------------------------------------------------------
 # Gate netlist of the patch

@@ -1,6 +1,6 @@
 # =============================================================================
 # patch_netlist.tcl
-# Staging-claim patch on the synthesized netlist
+# Functional patch on the synthesized netlist
 # =============================================================================
 
 foreach name {PATCH_NETLIST PATCH_GATES PATCH_PINS PATCH_OUT} {
@@ -22,7 +22,7 @@ set block [ord::get_db_block]
 
 source [file join [file dirname [info script]] patch_apply.tcl]
 source $::env(PATCH_PINS)
-set result [patch_apply $block [patch_read_gates $::env(PATCH_GATES)] $patch_inputs $patch_outputs u_fence_queue.claim_pass_]
+set result [patch_apply $block [patch_read_gates $::env(PATCH_GATES)] $patch_inputs $patch_outputs $::env(PATCH_PREFIX)]
 puts [format "patch: %d cells and %d nets added, %d nets gained or lost a pin" \
     [llength [dict get $result insts]] [llength [dict get $result nets]] [llength [dict get $result touched]]]
 

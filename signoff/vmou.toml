@@ -6,27 +6,10 @@
 include = ["signoff/vmou.limits.toml", "signoff/vmou_common.toml"]
 design  = "design.json"
 
-# The synthesized netlist is release 1.1's with the staging-claim patch, the
-# logic of the routed base.
 [files]
-synth = "build/vmou/patch/vmou_synth.v"
+synth = "build/vmou/synth/vmou.v"
 def   = "build/vmou/final/vmou.def"
 gds   = "build/vmou/final/vmou.gds"
-
-# -----------------------------------------------------------------------------
-# Frozen since release 1.1
-# -----------------------------------------------------------------------------
-
-# The base is release 1.1's routed database after leakage recovery with the
-# staging-claim patch on it. The patch adds cells and changes the logic, and
-# its repair swaps flavours on the patch's paths, but no cell of release 1.1
-# moves or goes, and ports, pins, outline, clock tree and the supply mesh
-# above the signal layers stay.
-[frozen]
-start  = "build/vmou/recover/recovered.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "the functional ECO of the staging claim is a patch on release 1.1's routed base: new cells take free sites, no other cell moves, and the clock tree, pins and power grid stay"
 
 # -----------------------------------------------------------------------------
 # Hand-off views

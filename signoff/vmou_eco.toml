@@ -10,10 +10,10 @@ design  = "design.json"
 [vars]
 build = "build"
 
-# The ECO changes no logic, so the base's synthesized netlist, release 1.1's
-# with the staging-claim patch, stays the reference for equivalence.
+# The ECO changes no logic, so the base's synthesized netlist stays the
+# reference for equivalence.
 [files]
-synth = "$build/vmou/patch/vmou_synth.v"
+synth = "$build/vmou/synth/vmou.v"
 def   = "$build/vmou_eco/final/vmou.def"
 gds   = "$build/vmou_eco/final/vmou.gds"
 
