@@ -63,13 +63,14 @@ foreach clock_port {core_clk cfg_clk} {
 # -----------------------------------------------------------------------------
 
 # The register files need 50 ps of hold at every corner, on a typical view
-# derated by 10%. As plain sinks, each clock pin on a leaf buffer of its own,
-# they were clocked up to 25 ps after the flops that feed them at FF, and their
-# inputs took over a thousand hold buffers, while their paths in and out keep
-# over 290 ps of setup slack at SS. The leaf buffers of the register file clock
-# pins are therefore fed from higher up the tree, through a branch buffer for
-# each macro beside the driver there. Hung on that net directly, with their long wires to
-# the macros, they made its whole subtree up to 14 ps later at FF.
+# derated by 10%. Each port clock comes from a clock gate of its own, and as a
+# plain sink that gate put the macro's clock pin up to 25 ps after the flops
+# that feed it at FF, so its inputs took over a thousand hold buffers, while
+# paths in and out keep over 290 ps of setup slack at SS. The register file
+# gates are therefore fed from higher up the tree, both gates of a macro
+# through one branch buffer beside the driver there. Hung on that net
+# directly, with their long wires to the macros, they made its whole subtree
+# up to 14 ps later at FF.
 proc input_of {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
@@ -88,40 +89,44 @@ proc driver_of {net} {
     return NULL
 }
 
-set macro_leaves [dict create]
+set macro_gates [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-        set leaf [[driver_of $net] getInst]
-        foreach load [$net getITerms] {
-            if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-                error "clock tree: [$leaf getName] clocks [[$load getInst] getName] beside a register file"
-            }
+
+        # the port's clock gate, above any buffer that the tree put below it
+        set gate [[driver_of $net] getInst]
+        while {[is_repeater $gate]} {
+            set gate [[driver_of [[input_of $gate] getNet]] getInst]
         }
-        set above [[input_of $leaf] getNet]
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            error "clock tree: [$inst getName]/[[$iterm getMTerm] getName] is clocked by [$gate getName], not by a clock gate"
+        }
+
+        set gate_clock [$gate findITerm CLK]
+        set above [$gate_clock getNet]
         for {set level 0} {$level < $macro_clock_lift} {incr level} {
             set driver [driver_of $above]
             if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} break
             set above [[input_of [$driver getInst]] getNet]
         }
-        set input [input_of $leaf]
-        $input disconnect
-        $input connect $above
-        dict lappend macro_leaves [list [$above getName] [$inst getName]] [$leaf getName]
+        $gate_clock disconnect
+        $gate_clock connect $above
+        dict lappend macro_gates [list [$above getName] [$inst getName]] [$gate getName]
     }
 }
 
-dict for {key leaves} $macro_leaves {
+dict for {key gates} $macro_gates {
     lassign $key net_name macro_name
     set driver [[driver_of [$block findNet $net_name]] getInst]
     set location [lmap coordinate [$driver getLocation] { expr {double($coordinate) / [$block getDbUnitsPerMicron]} }]
     set branch [insert_buffer -buffer_cell $clock_buffer -location $location \
-        -load_pins [lmap leaf $leaves { get_pins $leaf/A }] -buffer_name clkbuf_macro -net_name clknet_macro]
+        -load_pins [lmap gate $gates { get_pins $gate/CLK }] -buffer_name clkbuf_macro -net_name clknet_macro]
     set branch [$block findInst [get_full_name $branch]]
     [[output_of $branch] getNet] setSigType CLOCK
-    puts "clock tree: $macro_name clocked through [$branch getName] from $net_name"
+    puts "clock tree: the clock gates of $macro_name clocked through [$branch getName] from $net_name"
 }
 
 # -----------------------------------------------------------------------------

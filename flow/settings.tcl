@@ -169,8 +169,8 @@ set cfg_chain           8
 set clock_buffer        BUFx12f_ASAP7_75t_L
 set clock_max_skew      40
 
-# Levels by which the leaf buffers of the register file clock pins move up the
-# tree, for the macros' 50 ps of hold
+# Levels by which the clock gates of the register files move up the tree, for
+# the macros' 50 ps of hold
 set macro_clock_lift    3
 
 # Buffer of every switching port; the smallest buffer of the libraries would be

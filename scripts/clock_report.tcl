@@ -94,7 +94,41 @@ proc midpoint {iterm} {
     expr {($early + $late) / 2.0}
 }
 
+# Sinks below a gate through buffers and inverters, the most buffer levels on
+# the way, and how many of the sinks are register files
+proc gate_sinks {gate clock_name} {
+    set sinks {}
+    set depth 0
+    set macros 0
+    set level_nets [clock_sinks::clock_outputs_of $gate $clock_name]
+    while {[llength $level_nets] > 0} {
+        set next {}
+        foreach net $level_nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[clock_sinks::is_repeater $inst]} {
+                    lappend next {*}[clock_sinks::outputs_of $inst]
+                } else {
+                    lappend sinks $iterm
+                    if {[[$inst getMaster] isBlock]} {
+                        incr macros
+                    }
+                }
+            }
+        }
+        if {[llength $next] > 0} {
+            incr depth
+        }
+        set level_nets $next
+    }
+    list $sinks $depth $macros
+}
+
 set lines [list [clock_sinks::header]]
+set leads [dict create]
+set gate_lines {}
+set macro_lines {}
 foreach clock [all_clocks] {
     set ::clock_name [get_name $clock]
     set found [clock_sinks::by_kind $clock]
@@ -112,6 +146,29 @@ foreach clock [all_clocks] {
             lappend lines [clock_sinks::summary $::clock_name $label [lmap iterm $iterms { midpoint $iterm }]]
         }
     }
+
+    # Lead of each clock gate: the mean arrival of what it clocks less the
+    # arrival at its own clock pin. The register file gates are apart, as
+    # they hang higher up the tree on purpose.
+    set register_mean [expr {[tcl::mathop::+ {*}[lmap iterm [dict get $found register] { midpoint $iterm }]] \
+        / [llength [dict get $found register]]}]
+    foreach iterm [dict get $found gate] {
+        set below [gate_sinks [$iterm getInst] $::clock_name]
+        lassign $below sinks depth macros
+        if {[llength $sinks] == 0} {
+            error "clock report: [$iterm getName] clocks nothing"
+        }
+        set arrival [midpoint $iterm]
+        set sink_mean [expr {[tcl::mathop::+ {*}[lmap sink $sinks { midpoint $sink }]] / [llength $sinks]}]
+        set kind [expr {$macros > 0 ? "macro" : "register"}]
+        dict lappend leads [list $::clock_name $kind] [expr {$sink_mean - $arrival}]
+        lappend gate_lines [format "%-10s %-62s %-8s %5d %5d %9.1f %9.1f %9.1f" $::clock_name [$iterm getName] $kind \
+            [llength $sinks] $depth $arrival $sink_mean [expr {$sink_mean - $arrival}]]
+        if {$macros > 0} {
+            lappend macro_lines [format "%-10s %-62s %9.1f %9.1f" $::clock_name [$iterm getName] \
+                [expr {$arrival - $register_mean}] [expr {$sink_mean - $register_mean}]]
+        }
+    }
 }
 
 # -----------------------------------------------------------------------------
@@ -122,5 +179,22 @@ set report [open $::env(REPORT_OUT) w]
 puts $report "Clock latency at the $::env(REPORT_CORNER) corner in ps, midway between early and late arrival"
 puts $report "Read: $::env(REPORT_DEF), $::env(REPORT_SPEF)"
 puts $report [join $lines "\n"]
+
+puts $report "\nLead of the clock gates: mean arrival of their sinks less their own, by what they clock"
+puts $report [format "%-10s %-9s %6s %9s %9s %9s" clock gates count least mean most]
+dict for {key values} $leads {
+    lassign $key clock_name kind
+    puts $report [format "%-10s %-9s %6d %9.1f %9.1f %9.1f" $clock_name $kind [llength $values] \
+        [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+        [tcl::mathfunc::max {*}$values]]
+}
+
+puts $report "\nRegister file gates against the registers' mean: the gate's clock pin and the register file's"
+puts $report [format "%-10s %-62s %9s %9s" clock gate gate macro]
+puts $report [join $macro_lines "\n"]
+
+puts $report "\nEvery clock gate: sinks, buffer levels below it, its arrival, its sinks' mean arrival, lead"
+puts $report [format "%-10s %-62s %-8s %5s %5s %9s %9s %9s" clock gate clocks sinks depth arrival sinks lead]
+puts $report [join $gate_lines "\n"]
 close $report
 puts [join $lines "\n"]
