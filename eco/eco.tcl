@@ -71,9 +71,22 @@ dict for {name -} $clock_cells {
     [$block findInst $name] setDoNotTouch 1
 }
 
+# Spare cells count neither as logic nor against the touch limit, and no
+# round may change them
 proc is_logic {inst} {
     set master [$inst getMaster]
-    expr {![$master isBlock] && ![string match TAPCELL* [$master getName]] && ![string match FILLER* [$master getName]]}
+    expr {![$master isBlock] && ![string match TAPCELL* [$master getName]] && ![string match FILLER* [$master getName]]
+          && ![string match $::spare_prefix* [$inst getName]]}
+}
+
+proc spare_cells {} {
+    set cells [dict create]
+    foreach inst [$::block getInsts] {
+        if {[string match $::spare_prefix* [$inst getName]]} {
+            dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
+        }
+    }
+    return $cells
 }
 
 proc logic_cells {} {
@@ -86,6 +99,7 @@ proc logic_cells {} {
 }
 
 set base_cells   [logic_cells]
+set base_spares  [spare_cells]
 set touch_limit  [expr {int($eco_touch_share * [dict size $base_cells])}]
 puts "eco: [dict size $base_cells] standard cells in the base, at most $touch_limit touched in all rounds"
 puts "eco: [llength $clock_nets] clock nets and [dict size $clock_cells] cells on them kept"
@@ -324,6 +338,9 @@ while {$round < $eco_rounds} {
     check_placement -verbose
 
     lassign [round_changes $before] counts changes nets
+    if {[spare_cells] ne $base_spares} {
+        error "eco: round $round changed a spare cell"
+    }
     lassign $counts resized swapped added moved count largest
     if {$count == 0} {
         global_route -end_incremental

@@ -32,10 +32,13 @@ set timing_scenes {slow fast}
 
 # The fast RVT Liberty gives XOR2 and XNOR2 arcs of another sense than the slow
 # one, and the fast scene would skip those, which would hide hold paths
-# through them. These cells are swapped to LVT and kept out of repair.
+# through them. These cells are swapped to LVT and kept out of repair. Spare
+# cells keep their masters: their exclusive-or is LVT from the floorplan on,
+# and the database refuses a new master for a dont_touch cell.
 set_dont_use {XOR2*_ASAP7_75t_R XNOR2*_ASAP7_75t_R}
 set swapped 0
 foreach inst [$block getInsts] {
+    if {[string match $spare_prefix* [$inst getName]]} continue
     set name [[$inst getMaster] getName]
     if {[regexp {^(X(N)?OR2x[0-9]+_ASAP7_75t_)R$} $name -> stem]} {
         $inst swapMaster [[ord::get_db] findMaster ${stem}L]

@@ -1,6 +1,6 @@
 # =============================================================================
 # floorplan.tcl
-# Outline, macros, keep-outs, pins, taps, scan swap and power grid
+# Outline, macros, keep-outs, taps, scan, grid, pins, spare cells
 # =============================================================================
 
 set design_from netlist
@@ -252,6 +252,14 @@ foreach inst [$block getInsts] {
     lappend excluded -exclude bottom:[format %.3f $x0]-[format %.3f $x1]
 }
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks {*}$excluded
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# After the pins, whose placer otherwise takes other slots on the south and
+# east edges
+source [file join $flow_dir spare_cells.tcl]
 
 # -----------------------------------------------------------------------------
 # Checks and results

@@ -31,8 +31,9 @@ set problems [report_stage $recover_out routed]
 
 # Every standard cell but those that drive a clock net (tree buffers, clock
 # gates) may take RVT; flops are sinks of the tree and may change too. The
-# exclusive-or cells stay LVT, as in repair (corners.tcl). Flavours share
-# their footprints, so the routes stay as they are.
+# exclusive-or cells stay LVT, as in repair (corners.tcl), and spare cells
+# keep the flavours of the floorplan. Flavours share their footprints, so the
+# routes stay as they are.
 set db [ord::get_db]
 
 proc drives_clock {inst} {
@@ -91,6 +92,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {[$master isBlock] || [$inst isDoNotTouch]} continue
+    if {[string match $spare_prefix* [$inst getName]]} continue
     if {[string match TAPCELL* $name] || [string match FILLER* $name]} continue
     if {[regexp {^X(N)?OR2x} $name] || [drives_clock $inst]} continue
     lappend candidates $inst

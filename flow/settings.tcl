@@ -147,6 +147,28 @@ set cut_pitch_m6_m7     0.078
 set cut_pitch_m8_m9     0.114
 
 # -----------------------------------------------------------------------------
+# Floorplan: spare cells
+# -----------------------------------------------------------------------------
+
+# Groups for metal-only changes, one in each cell of an even grid over the
+# core where its row has room outside the macros, halos, pin channels and hard
+# blockages. The cells are RVT, the flavour of most of the synthesized logic
+# (72%), which leaks at SS about a seventh of what LVT does; the exclusive-or
+# stays LVT, as the flow keeps every exclusive-or from the clock tree on. Inputs
+# are tied to the level of least leakage at SS in the kit's Liberty: low for
+# all but NOR2 (0.72 nW tied high against 0.91 nW low).
+set spare_prefix        spare_
+set spare_group_cells   {TIEHIx1_ASAP7_75t_R NOR2x1_ASAP7_75t_R TIELOx1_ASAP7_75t_R INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R XOR2x2_ASAP7_75t_L}
+set spare_tied_high     {NOR2x1_ASAP7_75t_R}
+
+# A group is 53 sites, 0.773 um2. The floorplan's 47.3% leaves 27 um2 over
+# the 9,000 um2 of cells and macros that the gated RTL gives at the
+# floorplan (47.16%), so at most 34 groups. The macros take some places of
+# this grid, which leaves about 30 groups.
+set spare_columns       7
+set spare_rows          5
+
+# -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
 

@@ -15,6 +15,8 @@ Reads the flow's settings, the LEF views, the floorplan DEF and a placed DEF
   layers        no signal pin or wire above the top signal layer
   scan          nine chains from scan_in[k] to scan_out[k], every scan flop in one,
                 one clock a chain, none ending on a synchronizer's first stage
+  spares        every spare cell fixed where the floorplan put it, each group
+                complete, inputs on its own tie nets, other outputs open
 Exits 1 if any check fails or cannot be made.
 """
 
@@ -69,11 +71,13 @@ def read_lefs(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                macros[name] = {"class": None, "size": (0.0, 0.0), "pins": {}}
+                macros[name] = {"class": None, "subclass": None, "size": (0.0, 0.0), "pins": {}}
             elif name is None:
                 continue
             elif words[0] == "CLASS" and macros[name]["class"] is None:
                 macros[name]["class"] = words[1]
+                if len(words) > 2 and words[2] != ";":
+                    macros[name]["subclass"] = words[2]
             elif words[0] == "SIZE":
                 macros[name]["size"] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
@@ -129,7 +133,8 @@ def read_def(path):
         words = statement.split()
         place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
         position = (int(place.group(2)) / scale, int(place.group(3)) / scale, place.group(4)) if place else None
-        components[unescape(words[1])] = {"master": words[2], "place": position}
+        status = place.group(1) if place else None
+        components[unescape(words[1])] = {"master": words[2], "place": position, "status": status}
     design["components"] = components
 
     pins = {}
@@ -459,6 +464,72 @@ def check_scan(placed, lefs):
     return failures, f"{len(summaries)} chains of {' '.join(summaries)} flops"
 
 
+def check_spares(floorplan, placed, lefs, settings):
+    failures = []
+    prefix = settings["spare_prefix"]
+    grid = int(settings["spare_columns"]) * int(settings["spare_rows"])
+    naming = re.compile(re.escape(prefix) + r"(c\d+_r\d+)_([a-z0-9]+)$")
+
+    groups = defaultdict(dict)
+    for name, component in floorplan["components"].items():
+        if not name.startswith(prefix):
+            continue
+        match = naming.match(name)
+        if not match:
+            failures.append(f"{name} does not follow {prefix}cCC_rRR_ROLE")
+            continue
+        groups[match.group(1)][match.group(2)] = component
+        if component["status"] != "FIXED":
+            failures.append(f"{name} is {component['status']} in the floorplan, not FIXED")
+    if grid > 0 and not groups:
+        failures.append(f"the settings ask for a grid of {grid} places, the floorplan has no spare cells")
+    roles = max((tuple(sorted(cells)) for cells in groups.values()), key=len, default=())
+    for group, cells in sorted(groups.items()):
+        if tuple(sorted(cells)) != roles:
+            failures.append(f"group {prefix}{group} has {' '.join(sorted(cells))}, not {' '.join(roles)}")
+
+    added = sorted(n for n in placed["components"] if n.startswith(prefix) and n not in floorplan["components"])
+    if added:
+        failures.append(f"{len(added)} spare cells appear after the floorplan, such as {added[0]}")
+
+    net_of = {}
+    members = defaultdict(list)
+    for net, terminals in placed["nets"].items():
+        for terminal in terminals:
+            net_of[terminal] = net
+            members[net].append(terminal)
+
+    area = 0.0
+    for group, cells in sorted(groups.items()):
+        low, high = f"{prefix}{group}_low", f"{prefix}{group}_high"
+        for role, component in sorted(cells.items()):
+            name = f"{prefix}{group}_{role}"
+            now = placed["components"].get(name)
+            if now is None:
+                failures.append(f"{name} is gone from the placed design")
+                continue
+            if now["master"] != component["master"] or now["place"] != component["place"] or now["status"] != "FIXED":
+                failures.append(f"{name} is {now['status']} {now['master']} at {now['place']}, "
+                                f"not FIXED {component['master']} at {component['place']}")
+            master = lefs[now["master"]]
+            area += master["size"][0] * master["size"][1]
+            tie = {"TIELOW": low, "TIEHIGH": high}.get(master["subclass"])
+            for pin, direction in master["pins"].items():
+                net = net_of.get((name, pin))
+                if direction == "INPUT" and net not in (low, high):
+                    failures.append(f"{name}/{pin} is on {net or 'no net'}, not on {low} or {high}")
+                elif direction == "OUTPUT" and net != tie:
+                    failures.append(f"{name}/{pin} drives {net or 'no net'}, not {tie or 'no net'}")
+        for net in (low, high):
+            strangers = [f"{inst}/{pin}" for inst, pin in members.get(net, []) if not inst.startswith(f"{prefix}{group}_")]
+            if strangers:
+                failures.append(f"{net} reaches {strangers[0]} outside its group")
+
+    figure = (f"{len(groups)} groups of {len(roles)} cells, {area:.2f} um2"
+              if groups else "no spare cells")
+    return failures[:20] + ([f"and {len(failures) - 20} more"] if len(failures) > 20 else []), figure
+
+
 # -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
@@ -488,6 +559,7 @@ def main():
         ("pins", lambda: check_pins(placed, settings)),
         ("layers", lambda: check_layers(placed)),
         ("scan", lambda: check_scan(placed, lefs)),
+        ("spares", lambda: check_spares(floorplan, placed, lefs, settings)),
     ]
     failed = 0
     for name, check in checks:
