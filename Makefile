@@ -312,6 +312,28 @@ endef
 
 $(eval $(call clock_report_rule,$(FINAL_DIR),$(CORE_PERIOD_PS)))
 
+# Enable paths of the register files' clock gates at SS: placed, with ideal
+# clocks, and routed, with the tree and the routed parasitics
+.PHONY: gate-enables
+
+gate-enables: $(PLACE_DIR)/gate_enables.txt $(FINAL_DIR)/gate_enables.txt
+
+$(PLACE_DIR)/gate_enables.txt: $(PLACE_DIR)/placed.odb scripts/gate_enables.tcl
+	REPORT_LIBS="$(KIT_LIBS_SS) $(KIT_MACRO_LIBS)" REPORT_DEF=$(PLACE_DIR)/placed.def REPORT_OUT=$@ \
+	    openroad -no_splash -exit scripts/gate_enables.tcl > $(@D)/gate_enables.log 2>&1
+
+$(FINAL_DIR)/gate_enables.txt: $(FINAL_DIR)/$(DESIGN).odb scripts/gate_enables.tcl
+	REPORT_LIBS="$(KIT_LIBS_SS) $(KIT_MACRO_LIBS)" REPORT_DEF=$(FINAL_DIR)/$(DESIGN).def \
+	REPORT_SPEF=$(FINAL_DIR)/$(DESIGN).spef REPORT_OUT=$@ \
+	    openroad -no_splash -exit scripts/gate_enables.tcl > $(@D)/gate_enables.log 2>&1
+
+# Hold buffers of the routed base by what they feed and where their chain
+# starts
+$(FINAL_DIR)/hold_buffers.txt: $(FINAL_DIR)/$(DESIGN).odb scripts/hold_buffers.py
+	python3 scripts/hold_buffers.py $(FINAL_DIR)/$(DESIGN).v -o $@
+
+measure: $(FINAL_DIR)/hold_buffers.txt
+
 # Through global placement and on to legal places, which the keep-out check
 # needs, then equivalence and the floorplan check
 flow-ci: place equivalence check_floorplan
@@ -327,11 +349,13 @@ clean-flow:
 # -----------------------------------------------------------------------------
 
 # Sign-off of the sources, the bench and its mutants; the four-state reset
-# check; the flow through placement with equivalence, the floorplan check and
+# check; the register files' clock edges against their accesses; the flow
+# through placement with equivalence, the floorplan check and
 # the scan shift; the early sign-off of the placed design
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(OUT)/signoff_function
 	$(MAKE) reset_check
+	$(MAKE) rf-activity-check
 	$(MAKE) flow-ci
 	$(MAKE) scan_check
 	signoff run signoff/$(DESIGN).toml --early $(PLACE_DIR)/placed.def
@@ -342,7 +366,7 @@ ci:
 # Reset, scan and register-file activity simulations
 # -----------------------------------------------------------------------------
 
-.PHONY: reset_check scan_check rf-activity rf-activity-check
+.PHONY: reset_check scan_check rf-activity rf-activity-check rf-gate-force
 
 SIM_MODELS          := $(abspath $(sort $(wildcard models/*.sv)))
 
@@ -403,6 +427,22 @@ rf-activity-check: rf-activity
 	python3 scripts/rf_activity.py table $(RF_ACTIVITY_LOGS) -o $(RF_ACTIVITY_DIR)/table.txt \
 	    --check $(RF_ACTIVITY_TABLE)
 
+# Each register-file clock gate with its enable forced low, then high, from
+# time 0, against the bench's runs; forced high also against the activity
+# check. A case with no force comes first and must pass both. The force goes on
+# the gate cell's enable latch, because a force on the gate's enable port also
+# holds the macro's own enable (RF_GATE_FORCE_POINT=port makes that force).
+RF_GATE_FORCE_DIR   ?= $(abspath $(OUT))/rf_gate_force
+RF_GATE_FORCE_TABLE ?= runs/rf_gate_force.txt
+RF_GATE_FORCE_POINT ?= cell
+RF_GATE_FORCE_JOBS  ?= 4
+RF_GATE_FORCE_FILES := $(RF_ACTIVITY_FILES) $(abspath tests/rf_gate_force.sv)
+
+rf-gate-force:
+	rm -rf $(RF_GATE_FORCE_DIR) && mkdir -p $(RF_GATE_FORCE_DIR)
+	$(call run_rf_gate_force,$(RF_GATE_FORCE_DIR),$(RF_GATE_FORCE_FILES),--table $(RF_GATE_FORCE_TABLE) \
+	    --point $(RF_GATE_FORCE_POINT) --activity-table $(RF_ACTIVITY_TABLE) --jobs $(RF_GATE_FORCE_JOBS))
+
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
@@ -415,8 +455,9 @@ rf-activity-check: rf-activity
 # SIGNOFF_FLAGS=--release runs them against the release bars.
 SIGNOFF_FLAGS   ?=
 
-signoff: finish pictures measure eco measure-eco views
+signoff: finish pictures measure gate-enables eco measure-eco views
 	$(MAKE) reset_check
+	$(MAKE) rf-activity-check rf-gate-force RF_GATE_FORCE_TABLE=$(abspath $(OUT))/rf_gate_force.txt
 	$(MAKE) equivalence equivalence-final check_floorplan $(if $(PATCH),equivalence-patch)
 	$(MAKE) scan_check SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_CHAIN_REPORT=$(CLOCK_DIR)/scan_chains.txt
 	$(MAKE) scan_check SCAN_NETLIST=$(ECO_DIR)/$(DESIGN).v SCAN_CHAIN_REPORT=$(CLOCK_DIR)/scan_chains.txt

@@ -467,6 +467,8 @@ def check_scan(placed, lefs):
 def check_spares(floorplan, placed, lefs, settings):
     failures = []
     prefix = settings["spare_prefix"]
+    tied_high = settings.get("spare_tied_high", [])
+    tied_high = [tied_high] if isinstance(tied_high, str) else tied_high
     grid = int(settings["spare_columns"]) * int(settings["spare_rows"])
     naming = re.compile(re.escape(prefix) + r"(c\d+_r\d+)_([a-z0-9]+)$")
 
@@ -516,8 +518,9 @@ def check_spares(floorplan, placed, lefs, settings):
             tie = {"TIELOW": low, "TIEHIGH": high}.get(master["subclass"])
             for pin, direction in master["pins"].items():
                 net = net_of.get((name, pin))
-                if direction == "INPUT" and net not in (low, high):
-                    failures.append(f"{name}/{pin} is on {net or 'no net'}, not on {low} or {high}")
+                level = high if now["master"] in tied_high else low
+                if direction == "INPUT" and net != level:
+                    failures.append(f"{name}/{pin} is on {net or 'no net'}, not on {level}")
                 elif direction == "OUTPUT" and net != tie:
                     failures.append(f"{name}/{pin} drives {net or 'no net'}, not {tie or 'no net'}")
         for net in (low, high):

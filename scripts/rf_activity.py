@@ -10,8 +10,9 @@
 The monitor tests/rf_activity.sv counts in the workload's steady window, which
 the bench prints only at the end of a run, so a first run gives the window and
 a second one counts in it. With --check every port must keep the accesses of
-the committed table, because the same seed gives the same function, and may
-not see more clock edges than accesses. A run that did not pass, a missing or
+the committed table, because the same seed gives the same function, and see
+exactly as many clock edges as accesses: more waste power, fewer lose an
+access. A run that did not pass, a missing or
 unparsed line, an unknown enable or a missing port fails (exit 1).
 """
 
@@ -229,7 +230,7 @@ def check(activity, path):
         before = committed[(macro, kind)]
         if now["accesses"] != before["accesses"]:
             faults.append(f"{macro} {kind}: {now['accesses']} accesses, the table has {before['accesses']}")
-        if now["edges"] > now["accesses"]:
+        if now["edges"] != now["accesses"]:
             faults.append(f"{macro} {kind}: {now['edges']} clock edges for {now['accesses']} accesses")
     return faults
 
@@ -275,7 +276,7 @@ def main():
     if faults:
         print(f"FAIL  rf activity: {len(faults)} faults against {args.check}")
         return 1
-    print(f"pass  rf activity: accesses as in {args.check}, no port with more clock edges than accesses")
+    print(f"pass  rf activity: accesses as in {args.check}, clock edges equal to accesses at every port")
     return 0
 
 
