@@ -146,7 +146,7 @@ FINAL_DIR       := $(OUT)/final
 # leakage at SS than a margin of 70 ps that would leave it nothing to do.
 RECOVER_MARGIN_PS ?= 45
 
-$(eval $(call content_stamp,floorplan,$(NETLIST) $(SDC_FILES) $(FLOW_COMMON) flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl flow/spare_cells.tcl,$(CORE_PERIOD_PS),$(NETLIST)))
+$(eval $(call content_stamp,floorplan,$(NETLIST) $(SDC_FILES) $(FLOW_COMMON) flow/floorplan.tcl flow/pin_places.txt flow/power_grid.tcl flow/scan_swap.tcl flow/spare_cells.tcl,$(CORE_PERIOD_PS),$(NETLIST)))
 $(eval $(call content_stamp,global_place,$(FLOORPLAN_DIR)/floorplan.odb $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/reports.tcl flow/clock_sinks.tcl,$(CORE_PERIOD_PS),$(FLOORPLAN_DIR)/floorplan.odb))
 $(eval $(call content_stamp,place,$(PLACE_DIR)/global.odb $(FLOW_COMMON) flow/place.tcl flow/reports.tcl flow/clock_sinks.tcl,$(CORE_PERIOD_PS),$(PLACE_DIR)/global.odb))
 $(eval $(call content_stamp,clock,$(PLACE_DIR)/placed.odb $(FLOW_COMMON) flow/corners.tcl flow/clock.tcl flow/scan_order.tcl flow/reports.tcl flow/clock_sinks.tcl,$(CORE_PERIOD_PS),$(PLACE_DIR)/placed.odb))

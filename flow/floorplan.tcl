@@ -238,27 +238,53 @@ foreach name $north_pins {
     incr track $pin_pitch_tracks
 }
 
-set_io_pin_constraint -pin_names [ports_with_prefixes $pins_south] -region bottom:*
-set_io_pin_constraint -pin_names [ports_with_prefixes $pins_east]  -region right:*
-
-# No south pin over a macro: those wires would have to cross it
-set excluded {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {[$box yMin] > [expr {($core_bottom + 1.0) * $dbu}]} continue
-    set x0 [clip [expr {double([$box xMin]) / $dbu - $macro_halo_x}] 0 $die_right]
-    set x1 [clip [expr {double([$box xMax]) / $dbu + $macro_halo_x}] 0 $die_right]
-    lappend excluded -exclude bottom:[format %.3f $x0]-[format %.3f $x1]
+# The south and east pins keep the places that the pin placer gave them in
+# release 1.1, which the chip's floorplan has taken. With another netlist the
+# placer would move them, so they are put back from the table of those places,
+# and a pin that this script has placed already must lie exactly there.
+set pin_table [file join $flow_dir pin_places.txt]
+set table [open $pin_table]
+set tabled 0
+foreach line [split [read $table] "\n"] {
+    if {[string trim $line] eq "" || [string match "#*" $line]} continue
+    if {[llength $line] != 7} {
+        error "floorplan: unreadable line in $pin_table: $line"
+    }
+    lassign $line name layer_name edge x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$bterm eq "NULL" || $layer eq "NULL"} {
+        error "floorplan: $pin_table names $name on $layer_name, which the design does not have"
+    }
+    set box [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+    set bpins [$bterm getBPins]
+    if {[llength $bpins] > 0} {
+        set shape [lindex [[lindex $bpins 0] getBoxes] 0]
+        set placed [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {[llength $bpins] != 1 || $placed ne $box || [[$shape getTechLayer] getName] ne $layer_name} {
+            error "floorplan: $name is placed at $placed, the table has $box on $layer_name"
+        }
+        incr tabled
+        continue
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer {*}$box
+    $bpin setPlacementStatus PLACED
+    incr tabled
 }
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks {*}$excluded
+close $table
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+        error "floorplan: [$bterm getName] has no place"
+    }
+}
+puts "floorplan: $tabled south and east pins placed from $pin_table"
 
 # -----------------------------------------------------------------------------
 # Spare cells
 # -----------------------------------------------------------------------------
 
-# After the pins, whose placer otherwise takes other slots on the south and
-# east edges
+# After the pins, so that no spare stands where a pin's wire must reach
 source [file join $flow_dir spare_cells.tcl]
 
 # -----------------------------------------------------------------------------
