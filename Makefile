@@ -334,6 +334,50 @@ $(FINAL_DIR)/hold_buffers.txt: $(FINAL_DIR)/$(DESIGN).odb scripts/hold_buffers.p
 
 measure: $(FINAL_DIR)/hold_buffers.txt
 
+# Sign-off's worst setup and hold endpoints timed again on the routed base,
+# once on the flow's SPEF and once on sign-off's, setup at the slow corner and
+# hold at the fast one, with the committed SDC. CORRELATION_SIGNOFF names a
+# sign-off output folder that holds at least the slack check. Each run starts
+# afresh, since that folder lies outside the build's dependencies; -j2 runs
+# two sessions at once.
+CORRELATION_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)
+CORRELATION_COUNT   ?= 20
+CORRELATION_DIR     := $(FINAL_DIR)/correlation
+CORRELATION_SESSIONS := $(foreach session,func_slow func_fast shift_fast,$(foreach spef,flow signoff,\
+                          $(CORRELATION_DIR)/paths_$(session)_$(spef).txt))
+
+correlation_sdc_func          := $(SDC_FUNC)
+correlation_sdc_shift         := $(SDC_SHIFT)
+correlation_spef_flow_slow    := $(FINAL_DIR)/$(DESIGN).spef
+correlation_spef_flow_fast    := $(FINAL_DIR)/$(DESIGN).spef
+correlation_spef_signoff_slow := $(CORRELATION_SIGNOFF)/parasitics/SS.spef
+correlation_spef_signoff_fast := $(CORRELATION_SIGNOFF)/parasitics/FF.spef
+
+.PHONY: timing-correlation
+
+timing-correlation: $(FINAL_DIR)/correlation.txt
+
+$(FINAL_DIR)/correlation.txt: $(CORRELATION_SESSIONS) scripts/timing_correlation.py FORCE
+	python3 scripts/timing_correlation.py table --work $(CORRELATION_DIR) --def $(FINAL_DIR)/$(DESIGN).def \
+	    --stage-setup $(FINAL_DIR)/final.paths.txt --stage-hold $(FINAL_DIR)/final.hold.txt \
+	    --command "make timing-correlation CORRELATION_SIGNOFF=$(CORRELATION_SIGNOFF)" -o $@ > $(CORRELATION_DIR)/table.log
+
+$(CORRELATION_DIR)/endpoints.tsv: $(FINAL_DIR)/$(DESIGN).odb scripts/timing_correlation.py FORCE
+	mkdir -p $(@D)
+	python3 scripts/timing_correlation.py endpoints --signoff $(CORRELATION_SIGNOFF) \
+	    --count $(CORRELATION_COUNT) --out $(@D)
+
+# One session for each mode, corner and SPEF: $* is MODE_CORNER_SPEF
+correlation_word = $(word $(1),$(subst _, ,$*))
+
+$(CORRELATION_DIR)/paths_%.txt: $(CORRELATION_DIR)/endpoints.tsv scripts/timing_correlation.tcl
+	CORRELATION_MODE=$(call correlation_word,1) CORRELATION_CORNER=$(call correlation_word,2) \
+	CORRELATION_SDC=$(correlation_sdc_$(call correlation_word,1)) \
+	CORRELATION_SPEF=$(correlation_spef_$(call correlation_word,3)_$(call correlation_word,2)) \
+	CORRELATION_ENDPOINTS=$< CORRELATION_DEF=$(FINAL_DIR)/$(DESIGN).def \
+	CORRELATION_OUT=$@ CORRELATION_SDC_OUT=$(@D)/constraints_$*.sdc \
+	    openroad -no_splash -exit scripts/timing_correlation.tcl > $(@D)/paths_$*.log 2>&1
+
 # Through global placement and on to legal places, which the keep-out check
 # needs, then equivalence and the floorplan check
 flow-ci: place equivalence check_floorplan
