@@ -383,6 +383,51 @@ The findings are listed in the following table.
 |       |          | runs check the claim as the RTL has  |                                  |                              |             |
 |       |          | it.                                  |                                  |                              |             |
 +-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-40 | medium   | The activity check failed a port     | The check holds edges equal to   | make rf-activity-check; rf-  | fixed       |
+|       |          | only where its clock edges exceeded  | accesses at every port and runs  | gate-force (forced low,      |             |
+|       |          | its accesses, so a gate that opened  | in CI.                           | caught by the bench)         |             |
+|       |          | on fewer accesses than the port      |                                  |                              |             |
+|       |          | makes passed it (a doctored table    |                                  |                              |             |
+|       |          | with 0 edges for 2,000 reads         |                                  |                              |             |
+|       |          | passed).                             |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-41 | medium   | Section 7.1 budgeted 30 to 50 ps of  | Section 7.1 gives the measured   | make gate-enables; run 31    | stated      |
+|       |          | early clock at a clock gate. The     | lead by levels below a gate and  |                              |             |
+|       |          | register files' gates hang on the    | the register files' gates apart, |                              |             |
+|       |          | early branch and see their clock up  | with their slack (122.3 ps and   |                              |             |
+|       |          | to 176 ps before the registers, so   | 127.4 ps in the final base and   |                              |             |
+|       |          | on a first build of the base the     | ECO database). No enable is      |                              |             |
+|       |          | fence hold queue's read enable kept  | computed early.                  |                              |             |
+|       |          | 90.2 ps at 870 MHz and 54.4 ps at    |                                  |                              |             |
+|       |          | 909 MHz, about half the margin       |                                  |                              |             |
+|       |          | stated for the ECO.                  |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-42 | low      | The lift of the register files'      | Sections 7.1 and 9.5 give the    | make measure (clock report); | stated      |
+|       |          | gates reports no level reached: in   | arrivals of the routed base and  | run 31                       |             |
+|       |          | the routed base all eight branch     | name the root net. The clock     |                              |             |
+|       |          | buffers hang on the root net, fewer  | stage prints the net that each   |                              |             |
+|       |          | than three levels up, while the      | branch hangs on.                 |                              |             |
+|       |          | commit of the lift quoted the        |                                  |                              |             |
+|       |          | figures of a trial without spares.   |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-43 | low      | The floorplan check took a spare     | Each input must be on the level  | make check_floorplan,        | fixed       |
+|       |          | input on either tie net of its       | that the settings give its       | failing on a retied inverter |             |
+|       |          | group, so a retie to the other level | master.                          | input                        |             |
+|       |          | passed.                              |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-44 | medium   | The spare groups hold no flop, clock | None in this release: a scan     | none                         | open        |
+|       |          | gate or strong buffer, so a metal-   | flop in each group (about 0.29   |                              |             |
+|       |          | only change that needs a state bit   | um2) does not fit the            |                              |             |
+|       |          | cannot be made from them.            | utilization band, which the 32   |                              |             |
+|       |          |                                      | groups already fill to 47.29%.   |                              |             |
+|       |          |                                      | Stated in the hand-off notes.    |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-45 | low      | The constraints derate the register  | None: the worst hold into a      | run 31                       | stated      |
+|       |          | files' cell delays by 10% but not    | register file kept 24.1 ps at FF |                              |             |
+|       |          | their hold requirement, so the flow  | on the first build of the base.  |                              |             |
+|       |          | checks 50 ps of input hold, not the  |                                  |                              |             |
+|       |          | 55 ps of section 7.2.                |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
 
 DR-5 was first covered at placement, with ideal clocks. The runs record, run 03, gives about 659 ps of logic
 and wire at the worst clock-gate enable, within the 700 ps target, and about 951 ps at the worst flop
@@ -416,5 +461,10 @@ pass above the floor remains. DR-32 is closed by a stimulus that reaches the wor
 DR-34 came from the message model run on the first form of that fix, and DR-35 onwards from a review of the
 RTL change, the specification's staging rules and the model change by a reader who had not written them. Each
 was settled before the RTL was frozen again, as the table states.
+
+DR-40 to DR-45 came from a review of release 1.3 (the register files' clock gates, their place in the clock
+tree and their timing, and the spare cells) by a reader who had not written it, on the routed base of the runs
+record, run 31. DR-40 and DR-43 were faults of the project's own checks and were fixed, each seen to fail on
+the case that the review gave.
 
 Later changes to the architecture are reviewed the same way, and their findings are added to this table.

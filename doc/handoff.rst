@@ -13,18 +13,17 @@ The VMOU is a flat hard block in ASAP7 of 182.466 um by 108.00 um, with eight re
 each vector core beside the LSU. It connects to vector issue on the west edge, the L2 slice on the north edge
 and the LSU on the south edge, with the register port, clocks, resets and scan on the east edge. Two databases
 are handed over, with the same pins, macros, power grid and clock trees. The 870 MHz base serves the first
-stepping. It is release 1.1's routed base with the functional ECO of release 1.2, which fixes the staging claim
-(section 11). The 909 MHz database, made from the patched base by a timing ECO, serves the second. In two
-rounds the ECO resized 70 cells and swapped the threshold voltage of 599, 667 cells in all, and moved 7 of the
-resized cells by at most 0.92 um (run 28), so both databases have one logic function. The ports and their
-behaviour are given in VMOU Interface, and the rules that the neighbouring blocks must keep in VMOU Integration
-Notes.
+stepping. It is release 1.3's base, built from the frozen RTL with the register files' clock gates in the
+outline, pins and supply mesh of release 1.2, with 32 groups of spare cells (section 11). The 909 MHz
+database, made from the base by a timing ECO, serves the second. In three rounds the ECO resized 63 cells and
+swapped the threshold voltage of 688, 751 cells in all, and moved 6 of the resized cells by at most 0.27 um
+(run 31), so both databases have one logic function. The ports and their behaviour are given in VMOU
+Interface, and the rules that the neighbouring blocks must keep in VMOU Integration Notes.
 
-The release runs of release 1.2 (run 30, commit 2356811) signed off both databases from a clean checkout and
-compared the views kept in the repository with those just built, against the figures recorded in run 29. Each
-figure in this document names the run of the runs record that made it, and runs 23 to 25 are those of release
-1.1. Figures that rest on the register files' typical-only views (paths through the macros, power, leakage and
-IR drop) are estimates.
+Both databases gave SIGNOFF PASS in whole sign-off runs that recorded their figures (run 32), and the release
+runs of release 1.3 signed them off again from a clean checkout against those figures (run 33). Each figure
+in this document names the run of the runs record that made it. Figures that rest on the register files'
+typical-only views (paths through the macros, power, leakage and IR drop) are estimates.
 
 The main figures of the two databases are given in the following table.
 
@@ -32,15 +31,15 @@ The main figures of the two databases are given in the following table.
 Figure                                  Base, 870 MHz                 ECO, 909 MHz
 ======================================  ============================  ===============================
 core_clk period                         1149 ps                       1100 ps
-Setup worst slack at SS                 +43.2 ps (run 29)             +18.7 ps (run 29)
-Hold worst slack at FF                  +8.2 ps (run 29)              +8.6 ps (run 29)
-Standard cells placed, their area       47,282, 7,575 um2 (run 29)    47,282, 7,575 um2 (run 29)
-Cells added by the functional ECO       101 (run 28)                  the same
-Cells changed by the timing ECO         none                          667 (1.41%), two rounds (run 28)
-Power on the workload (estimate)        63.30 mW (run 29)             65.69 mW (run 29)
-SLVT share of the cells                 2.0% (run 30)                 2.1% (run 30)
-Static IR drop, VDD and VSS (estimate)  1.61%, 1.78% (run 30)         1.67%, 1.84% (run 30)
-Sign-off                                SIGNOFF PASS (run 30)         SIGNOFF PASS (run 30)
+Setup worst slack at SS                 +49.8 ps (run 32)             +28.5 ps (run 32)
+Hold worst slack at FF                  +7.6 ps (run 32)              +7.7 ps (run 32)
+Standard cells placed, their area       47,922, 7,605 um2 (run 32)    47,922, 7,605 um2 (run 32)
+Spare cells among them                  288 in 32 groups (run 31)     the same
+Cells changed by the timing ECO         none                          751 (1.58%), three rounds (run 31)
+Power on the workload (estimate)        46.82 mW (run 32)             48.47 mW (run 32)
+SLVT share of the cells                 1.2% (run 31)                 1.5% (run 31)
+Static IR drop, VDD and VSS (estimate)  1.38%, 1.68% (run 32)         1.44%, 1.74% (run 32)
+Sign-off                                SIGNOFF PASS (runs 32, 33)    SIGNOFF PASS (runs 32, 33)
 ======================================  ============================  ===============================
 
 2. Views
@@ -65,17 +64,17 @@ Shift constraints       ``vmou_shift.sdc``  yes   Timing of the block's netlist 
 ======================  ==================  ====  ================================================
 
 Every kept view begins with a line that names ``make views`` as its generator, and none is edited by hand.
-Sign-off compares the kept views of a database with those that ``make views`` has just built from it, and fails
-if they differ. In runs 23 and 24 the five kept views of each database matched those just built, and the
-release runs (run 25) compare them with those built from a clean checkout.
+Sign-off compares the kept views of a database with those that ``make views`` has just built from it, and
+fails if they differ. In run 32 the five kept views of each database matched those just built, and the release
+runs (run 33) compare them with those built from a clean checkout.
 
 2.1 Layout
 ----------
 
 The GDS is streamed from the final DEF with the kit's cell layouts. It holds the standard cells with the taps
 and fillers, the routing, the supply grid and the pins, and the block's own shapes stop at M9. The kit has no
-layout for its register files (``fakeregfile_128x64`` and ``fakeregfile_64x64``), so the eight macros are empty
-cells of those names, and the chip's GDS merge must supply them.
+layout for its register files (``fakeregfile_128x64`` and ``fakeregfile_64x64``), so the eight macros are
+empty cells of those names, and the chip's GDS merge must supply them.
 
 2.2 Abstract
 ------------
@@ -115,11 +114,12 @@ counted twice. The models leave out the following, which the chip's timing must 
 --------------------------
 
 The netlist is the final one of the layout, with the scan chains stitched, the clock trees, and the repair,
-hold and port buffers. It holds 47,181 standard cells in either database (runs 23 and 24) and the eight
-register files. Taps and fillers carry no logic and are left out. The kit's extraction rules hold one RC model,
-so one SPEF serves both corners, and sign-off measures the same wire capacitance at SS and FF, 65.65 pF in the
-base (run 23) and 65.56 pF in the ECO database (run 24). A flat timing run of the chip can read the netlist and
-SPEF in place of the timing models, with the kit's Liberty for the cells and the register files' typical view.
+hold and port buffers. It holds 47,922 standard cells in the base and 47,922 in the ECO database (run 32),
+the spare cells among them, and the eight register files. Taps and fillers carry no logic and are left out.
+The kit's extraction rules hold one RC model, so one SPEF serves both corners, and sign-off measures the same
+wire capacitance at SS and FF, 67.42 pF in the base and 67.49 pF in the ECO database (run 32). A flat timing
+run of the chip can read the netlist and SPEF in place of the timing models, with the kit's Liberty for the
+cells and the register files' typical view.
 
 2.5 Constraints
 ---------------
@@ -170,7 +170,7 @@ Item                         Value
 Die                          182.466 um x 108.00 um (19,706 um2)
 Core                         180.306 um x 105.84 um (19,083.6 um2), from (1.08, 1.08)
 Rows                         392 rows of 3,339 sites, each site 0.054 um by 0.27 um
-Utilization                  47.01% at the floorplan, 50.85% routed (run 23)
+Utilization                  47.29% at the floorplan with the spare cells, 51.06% routed (runs 31, 32)
 Signal layers                M1 to M7, pins on M4 to M7
 Supply layers                M1 and M2 rails, M5 to M7 straps, M8 and M9 mesh
 Register files               four ``fakeregfile_128x64`` of 8.36 um x 33.60 um on the south edge east of
@@ -178,7 +178,8 @@ Register files               four ``fakeregfile_128x64`` of 8.36 um x 33.60 um o
 ===========================  =================================================================================
 
 The signal pins of each edge are counted in the following table, which agrees with VMOU Block Specification,
-section 9.3. Their layers and spans come from the generated table of section 13 (run 23).
+section 9.3. Their layers and spans come from the generated table of section 13 (run 32), and every pin
+lies exactly where it lay in release 1.2.
 
 =====  ==============================  ====  ======  ================================
 Edge   Ports                           Pins  Layers  Span along the edge
@@ -193,7 +194,8 @@ The north and west pins are placed by the floorplan script in the pin order of V
 four tracks (0.192 um) apart. The ``sn_*`` pins run from west to east on M5, centred over the range CAM's
 broadcast point at 0.58 of the core width. On the west edge the ``vi_*`` pins come first from the north and
 the ``cm_*`` pins below them, all on M4 and above the corner macros and their pin channels. The south and east
-pins are placed by the pin placer next to the logic that they serve, so on those edges ports and bus bits
+pins were placed by the pin placer next to the logic that they serve in release 1.1, and the floorplan now
+puts them back at those places from a table (``flow/pin_places.txt``), so on those edges ports and bus bits
 interleave. No south pin lies in front of a record macro or its halo, and the four ``ls_visible_*`` pins lie
 in the channel between the corner macro columns, at x = 18.1 um to 18.5 um. On the east edge the ``rg_*``
 pins lie between y = 11.96 um and 27.71 um near the south-east corner, with cfg_clk and cfg_rst_n among them,
@@ -216,9 +218,9 @@ cfg_clk   func   5.0 ns (200 MHz), asynchronous  150 ps             8 ps
 both      shift  10 ns (100 MHz)                 300 ps             8 ps
 ========  =====  ==============================  =================  ================
 
-Both clocks enter at the east edge, and each drives a tree of its own built from LVT buffers. No phase relation
-between core_clk and cfg_clk is needed, because the register port crossing is synchronized inside the block.
-The chip's clock must not need more uncertainty at the block than the table gives.
+Both clocks enter at the east edge, and each drives a tree of its own built from LVT buffers. No phase
+relation between core_clk and cfg_clk is needed, because the register port crossing is synchronized inside the
+block. The chip's clock must not need more uncertainty at the block than the table gives.
 
 The trees are measured by sign-off and by the project's own clock report (``make measure`` and ``make
 measure-eco``), as given in the following table. The insertion delay is counted from the clock pin. The
@@ -228,41 +230,46 @@ gates apart, each at the midpoint of its early and late arrival.
 =========================================  ==============  ==================  ==================
 Figure                                     Measured by     Base                ECO
 =========================================  ==============  ==================  ==================
-core_clk skew at SS                        sign-off        18.2 ps (run 23)    18.2 ps (run 24)
-Skew of the port registers at SS           sign-off        7.8 ps (run 23)     7.8 ps (run 24)
-core_clk mean insertion at SS              sign-off        243.7 ps (run 23)   243.7 ps (run 24)
-core_clk mean insertion at FF              sign-off        145.5 ps (run 23)   145.5 ps (run 24)
-cfg_clk mean insertion at SS               sign-off        57.0 ps (run 23)    57.0 ps (run 24)
-cfg_clk mean insertion at FF               sign-off        33.0 ps (run 23)    33.0 ps (run 24)
-core_clk register skew at SS               project report  18.1 ps (run 23)    18.1 ps (run 24)
-core_clk register skew at FF               project report  16.3 ps (run 23)    16.3 ps (run 24)
-core_clk registers, mean insertion at SS   project report  242.9 ps (run 23)   243.0 ps (run 24)
-core_clk registers, mean insertion at FF   project report  144.7 ps (run 23)   144.7 ps (run 24)
-Register files, mean insertion at SS       project report  153.1 ps (run 23)   153.1 ps (run 24)
-Register files, mean insertion at FF       project report  94.4 ps (run 23)    94.4 ps (run 24)
-Register files, least and most at SS       project report  142.8, 171.5 ps     142.8, 171.6 ps
-                                                           (run 23)            (run 24)
-Clock gates, mean insertion at SS          project report  183.9 ps (run 23)   183.9 ps (run 24)
-Clock gates, mean insertion at FF          project report  111.4 ps (run 23)   111.4 ps (run 24)
-Clock gates, earliest at SS                project report  149.4 ps (run 23)   149.4 ps (run 24)
-cfg_clk registers, mean insertion at SS    project report  57.6 ps (run 23)    57.6 ps (run 24)
-cfg_clk registers, mean insertion at FF    project report  33.2 ps (run 23)    33.2 ps (run 24)
+core_clk skew at SS                        sign-off        37.7 ps (run 32)    37.6 ps (run 32)
+Skew of the port registers at SS           sign-off        14.2 ps (run 32)    14.2 ps (run 32)
+core_clk mean insertion at SS              sign-off        248.9 ps (run 32)   248.9 ps (run 32)
+core_clk mean insertion at FF              sign-off        149.6 ps (run 32)   149.6 ps (run 32)
+cfg_clk mean insertion at SS               sign-off        57.3 ps (run 32)    57.3 ps (run 32)
+cfg_clk mean insertion at FF               sign-off        33.1 ps (run 32)    33.1 ps (run 32)
+core_clk register spread at SS             project report  38.1 ps (run 31)    38.4 ps (run 31)
+core_clk register spread at FF             project report  22.0 ps (run 31)    22.2 ps (run 31)
+core_clk registers, mean insertion at SS   project report  248.2 ps (run 31)   248.3 ps (run 31)
+core_clk registers, mean insertion at FF   project report  148.6 ps (run 31)   148.7 ps (run 31)
+Register files, mean insertion at SS       project report  150.3 ps (run 31)   150.8 ps (run 31)
+Register files, mean insertion at FF       project report  90.0 ps (run 31)    90.3 ps (run 31)
+Register files, least and most at SS       project report  130.8, 173.1 ps     131.2, 173.6 ps
+                                                           (run 31)            (run 31)
+Register-file gates before the registers'  project report  142 to 176 ps       the same
+mean at SS                                                 (run 31)
+Clock gates, mean insertion at SS          project report  185.4 ps (run 31)   185.5 ps (run 31)
+Clock gates, mean insertion at FF          project report  112.8 ps (run 31)   112.9 ps (run 31)
+Clock gates, earliest at SS                project report  71.7 ps (run 31)    72.0 ps (run 31)
+cfg_clk registers, mean insertion at SS    project report  57.9 ps (run 31)    57.9 ps (run 31)
+cfg_clk registers, mean insertion at FF    project report  33.4 ps (run 31)    33.4 ps (run 31)
 =========================================  ==============  ==================  ==================
 
-The report's 9,177 core_clk registers are the same set as sign-off's, and the two skews at SS agree within 0.1
-ps. The register files hang on an early branch of core_clk on purpose, about 90 ps ahead of the registers' mean
-arrival at SS (run 23), to remove hold buffers from their inputs (VMOU Block Specification, section 9.5). The
-clock gates see their clock 59 ps before the registers' mean arrival at SS on average and 94 ps at the earliest
-(run 23), which is an open item (section 12). The ECO keeps the clock trees of its base, and its round report
-finds no clock net whose wire length differs from the base (run 24).
+The report's 9,177 core_clk registers are the same set as sign-off's, and the two skews at SS agree within 0.4
+ps. The skew is twice that of release 1.2 (18.2 ps), within the tree builder's bound of 40 ps, and the port
+registers keep 14.2 ps against sign-off's limit of 30 ps; why the new tree spreads further was not looked into.
+The register files are clocked through their port gates, which hang on the root net of core_clk on purpose,
+so that the macros' clock pins lie 98 ps ahead of the registers' mean arrival at SS on average (run 31) and
+their inputs need few hold buffers (VMOU Block Specification, section 9.5). Each clock gate sees its clock
+before the flops it drives by its own delay and that of the buffer levels below it, 50 ps on average with one
+level and up to 112 ps with three (run 31), and its enable path is timed with that arrival (VMOU Block
+Specification, section 7.1). The ECO keeps the clock trees of its base.
 
 6. Port budgets
 ===============
 
 Each interface's budget is the share of its clock's period that belongs to the neighbouring block, counted
 from the mean clock arrival at the block's registers, so the insertion delay is not charged to the chip. The
-rest is left inside the block for the wires and buffers from pin to register. The outside shares are derived in
-VMOU Block Specification, section 7.3, and given in ps in the following table.
+rest is left inside the block for the wires and buffers from pin to register. The outside shares are derived
+in VMOU Block Specification, section 7.3, and given in ps in the following table.
 
 ==================  =====  =========  =========  =========
 Ports               Share  870 MHz    909 MHz    Shift
@@ -275,10 +282,13 @@ Ports               Share  870 MHz    909 MHz    Shift
 ``scan_*``          50%    not timed  not timed  5000 ps
 ==================  =====  =========  =========  =========
 
-The minimum delay outside the block is 0 for every port. Inputs are taken as driven by BUFx2_ASAP7_75t_R and
+The minimum delay outside the block is 0 for every port, as the specification's limits require, so the
+block meets hold for any input that changes at the mean clock arrival or later, and hold repair buffers the
+input paths (810 buffers in the base, run 31). Inputs are taken as driven by BUFx2_ASAP7_75t_R and
 outputs as loaded with 5 fF, and each switching port is buffered inside the block. The resets have a bound of
 one period of their own clock in place of a budget, and their assertion has no hold requirement. In the
-flow's final timing of the base at SS, the paths from core_rst_n to sn_hit and sn_ack keep +49.3 ps (run 23).
+sign-off's timing of the base at SS, the outputs sn_ack and sn_hit are the worst setup endpoints, at +49.8 ps
+(run 32).
 
 7. Resets
 =========
@@ -305,7 +315,7 @@ given in VMOU Interface, section 8, and in VMOU Integration Notes, section 3.
 
 Every flop except the six of the three reset synchronizers is a scan flop on one of nine chains. The chains
 are stitched again after the clock tree is built, in the order of the clock tree's leaves. The chains of the
-base are given in the following table (the chain report of run 23), and the ECO keeps them.
+base are given in the following table (the chain report of run 31), and the ECO keeps them.
 
 ===================  ============  =============  ========  ====================================
 Chain                Input         Output         Clock     Length (flops)
@@ -317,11 +327,11 @@ All chains                                                  9,250
 ===================  ============  =============  ========  ====================================
 
 In shift mode scan_en is 1 and both clocks run at 10 ns. scan_en is also the test enable of every clock gate,
-so every scan flop is clocked in shift. The scan ports have 50% of the shift period, the ``sn_*`` ports keep
+so every scan flop is clocked in shift, and so is every register file. The scan ports have 50% of the shift period, the ``sn_*`` ports keep
 their 65% budget, and the other ports are not timed in shift. In functional mode scan_en must be held at 0.
 The order of the flops on each chain is in the chain report of section 3. The scan shift through all nine
-chains passed on the routed netlists of both databases of runs 23 and 24, with the same chain lengths, and
-the release runs (run 25) repeat it.
+chains passed on the routed netlists of both databases (run 31), and the release runs (run 33) repeat it.
+The spare cells hold no flop and are on no chain.
 
 9. Registers
 ============
@@ -334,35 +344,42 @@ domain counts) is given in VMOU Interface, section 7.1, and the handshake in sec
 =====================
 
 Power is taken by sign-off at the typical corner on the sustained workload, which accepts one op and takes two
-completions and two invalidations every cycle, with the activity counted over 2,000 cycles of the run (2,300 ns
-at 870 MHz, 2,200 ns at 909 MHz). The activity comes from a simulation without cell delays, so glitch power is
-left out. The register files have a typical-only view, so every figure below is an estimate. The figures are
-given in the following table.
+completions and two invalidations every cycle, with the activity counted over 2,000 cycles of the run (2,300
+ns at 870 MHz, 2,200 ns at 909 MHz). The activity comes from a simulation without cell delays, so glitch power
+is left out. The register files have a typical-only view, so every figure below is an estimate. The figures
+are given in the following table.
 
 ==========================================  ==================  ==================
-Figure                                      Base, run 23        ECO, run 24
+Figure                                      Base, run 32        ECO, run 32
 ==========================================  ==================  ==================
-Power on the workload                       63.29 mW            65.67 mW
-Of it in the eight register files           48.16 mW            49.86 mW
-Of it in the clock network                  3.39 mW             not recorded
-Leakage at TT                               1.056 mW            1.056 mW
-Standard-cell leakage at SS, from the flow  210.7 uW            not recorded
-Static IR drop, VDD                         1.61% (11.2 mV)     1.67% (11.7 mV)
-Static IR drop, VSS                         1.78% (12.5 mV)     1.84% (12.9 mV)
+Power on the workload                       46.82 mW            48.47 mW
+Of it in the eight register files           31.78 mW            32.74 mW
+Of it in the clock network                  3.39 mW             3.54 mW
+Of it in the sixteen register-file gates    0.03 mW             0.03 mW
+Leakage at TT                               1.053 mW            1.054 mW
+Standard-cell leakage at SS, from the flow  200.9 uW (run 31)   not recorded
+Static IR drop, VDD                         1.38% (9.7 mV)      1.44% (10.1 mV)
+Static IR drop, VSS                         1.68% (11.7 mV)     1.74% (12.2 mV)
 ==========================================  ==================  ==================
+
+The register files' share is their Liberty power, 22.18 mW on the base, and the 1.2 mW for each macro that the
+specification's limits assume, 9.6 mW. In release 1.2 every clock pin of the macros toggled in every cycle and
+their share was 48.16 mW of 63.30 mW. The port clock gates leave the seven ports that the workload never
+accesses without a clock, which saves 16.5 mW on the workload against the 16.4 mW predicted from the access
+rates (VMOU Block Specification, section 9.6), and more on lighter traffic.
 
 The static drop is held to 3% per rail inside the block, measured from the bump sites below with ideal
 supplies. The grid was sized for 1.2 mW in each register file (VMOU Block Specification, section 9.4), while
-the workload puts 48.16 mW in the eight of them (run 23). On the base of run 20 the worst VSS drop lay at a
-register file of the south-west corner. The drops of the chip's grid and the block's grid add, so the chip
-must hold its own drop to these sites within what its budget leaves after the block's 3%.
+the workload puts up to 6.1 mW in each of the busiest ones (run 32). The worst VSS drop lies at metadata A in
+the south-west corner. The drops of the chip's grid and the block's grid add, so the chip must hold its own
+drop to these sites within what its budget leaves after the block's 3%.
 
 The mesh is fed at bump sites with 16 um pads on a 50 um pitch for each rail. Both rails share two rows, and
 the columns alternate between the rails every 25 um, starting with VDD flush with the west edge of the core,
 over the south-west register files. The sites are written by ``flow/power_grid.tcl`` and given to sign-off in
-``signoff/vmou_common.toml``, each as three points 6 um apart along every M9 strap of its rail that lies wholly
-under its pad. The sites that sign-off assumes are given in the following table, as pad centres in block
-coordinates.
+``signoff/vmou_common.toml``, each as three points 6 um apart along every M9 strap of its rail that lies
+wholly under its pad. The sites that sign-off assumes are given in the following table, as pad centres in
+block coordinates.
 
 ====  =====================================  ==============  =====================  ======
 Rail  Pad centres, x (um)                    Rows, y (um)    M9 straps under pads   Points
@@ -373,51 +390,90 @@ VSS   34.08, 84.08, 134.08                   29.00, 79.00    2, 3, 2            
 
 A VSS column at x = 184.08 um would leave the core and is left out, so VSS has six sites against VDD's eight.
 The points lie at y = 23, 29 and 35 um in the lower row and 73, 79 and 85 um in the upper. The rows are
-centred on the core, and runs 23 and 24 measured the drop from these sites.
+centred on the core, and run 32 measured the drop from these sites.
 
-11. Functional ECO of release 1.2
+11. Spare cells and later changes
 =================================
 
-Release 1.2 fixes a defect of the staging claim as a functional ECO on release 1.1's routed base (the runs
-record, run 28). In release 1.1, a store or release that fits the free staging credits but not the floor of
-another domain's claim was never refused, so it never took the claim, and every claim of that domain could pass
-it (VMOU Design Review, DR-28). The claim now passes on in the cycle in which it ends, to the next domain in
-turn with a ready waiting release or a parked head store that did not fit in that cycle or the one before, and
-a claim passed on keeps a floor of 8 credits (VMOU Block Specification, section 4.5). No port, memory, pipeline
-stage or other unit changed, and the effect at the ports is given in VMOU Integration Notes, section 1.
+The base holds 32 groups of spare cells for metal-only changes, placed in the floorplan before any design
+cell on an even grid of 7 columns and 5 rows over the core (VMOU Block Specification, section 9.2; the runs
+record, run 31). Each group is one row of 53 sites, 0.773 um2, with the cells of the following table from
+west to east. The cells are fixed and dont_touch, their inputs are tied to the group's own tie cells, and
+their outputs are open.
 
-The patch is given in the following table.
+==========  ======================  ==========
+Role        Cell                    Inputs
+==========  ======================  ==========
+tiehi       TIEHIx1_ASAP7_75t_R     (drives the group's _high net)
+nor2        NOR2x1_ASAP7_75t_R      high
+tielo       TIELOx1_ASAP7_75t_R     (drives the group's _low net)
+inv0, inv1  INVx2_ASAP7_75t_R       low
+nand2       NAND2x1_ASAP7_75t_R     low
+aoi21       AOI21x1_ASAP7_75t_R     low
+oai21       OAI21x1_ASAP7_75t_R     low
+xor2        XOR2x2_ASAP7_75t_L      low
+==========  ======================  ==========
 
-==================================  ============================================================================
-Item                                Content
-==================================  ============================================================================
-RTL change                          ``eco/claim_pass_rtl.patch``, a diff of the fence hold queue against release
-                                    1.1; rtl/ holds the changed RTL
-Added logic                         ``eco/claim_pass.sv``, synthesized alone within ``eco/claim_pass.sdc``: 101
-                                    cells, no register
-Connections                         ``eco/claim_pass.tcl``: inputs from the inverted outputs of 69 registers and
-                                    the D nets of 15, outputs onto the D pins of claim_valid, claim_domain[2:0]
-                                    and claim_last[2:0]
-Cells removed or moved              none
-Flavour swaps on the patch's paths  24 cells of release 1.1, in the claim registers' old next-state logic
-Nets routed again                   the 101 new nets and the 84 nets that gained or lost a pin, and no other
-Clock tree, scan chains             unchanged, with no new sink
-Pins, outline, macros, power grid   unchanged
-==================================  ============================================================================
+A cell is named spare_cCC_rRR_ROLE, with the column counted from the west and the row from the south, and the
+tie nets spare_cCC_rRR_low and spare_cCC_rRR_high. The groups stand at the places in the following table,
+which give the lower-left corner of each group's first cell in the base and the ECO database alike
+(``build/vmou/floorplan/spare_cells.txt``, written by the floorplan). The grid cells c00_r00, c05_r00 and
+c00_r01 lie on macros and hold no group.
 
-The project's equivalence proves release 1.1's synthesized netlist with the patch equal to rtl/ in CI
-(``make equivalence-patch``), and the patched routed netlist and the 909 MHz netlist equal to it in ``make
-signoff`` (``make equivalence-final``). The same proof against release 1.1's RTL fails (run 28). Sign-off's
-frozen check compares the patched base with release 1.1's routed database before fill, and keeps its
-placement, clock tree, pins, pin order, outline and supply mesh.
+===============  =========  =========
+Group            x (um)     y (um)
+===============  =========  =========
+spare_c01_r00       41.580     11.610
+spare_c02_r00       64.044     11.610
+spare_c03_r00       81.162     11.340
+spare_c04_r00      122.364     11.610
+spare_c06_r00      167.076     11.610
+spare_c01_r01       41.580     32.670
+spare_c02_r01       64.044     32.670
+spare_c03_r01       89.802     35.910
+spare_c04_r01      115.560     35.910
+spare_c05_r01      141.318     35.910
+spare_c06_r01      167.076     32.670
+spare_c00_r02       12.528     58.320
+spare_c01_r02       41.580     53.730
+spare_c02_r02       64.044     53.730
+spare_c03_r02       89.802     53.730
+spare_c04_r02      115.560     53.730
+spare_c05_r02      141.318     53.730
+spare_c06_r02      167.076     53.730
+spare_c00_r03       12.528     75.060
+spare_c01_r03       38.286     75.060
+spare_c02_r03       64.044     75.060
+spare_c03_r03       89.802     75.060
+spare_c04_r03      115.560     75.060
+spare_c05_r03      141.318     75.060
+spare_c06_r03      167.076     75.060
+spare_c00_r04       12.528     96.120
+spare_c01_r04       38.286     96.120
+spare_c02_r04       64.044     96.120
+spare_c03_r04       89.802     96.120
+spare_c04_r04      115.560     96.120
+spare_c05_r04      141.318     96.120
+spare_c06_r04      167.076     96.120
+===============  =========  =========
 
-Both databases are rebuilt from a clean checkout by ``make signoff``. Synthesis reads rtl/ with the patch's RTL
-change taken back, which gives release 1.1's netlist byte for byte, and the flow runs to leakage recovery as in
-release 1.1. The patch stage (``make patch``, ``flow/patch.tcl``) then adds the patch's cells in free sites
-beside the pins that they connect, routes only the changed nets while it holds the wires of every other net
-near them, and repairs the patch's paths by flavour alone. The finish stage adds fill, and ``make eco`` makes
-the 909 MHz database from the patched base. Release 1.1 itself is rebuilt by ``make signoff`` from its own
-commit, 9075ae1 (tag v1.1).
+A metal-only change may connect spare inputs and outputs to design nets and retie unused inputs, on M1 to M7.
+It keeps every cell's place and master, the base layers (the cells, their wells and pins), the supply mesh
+(M8, M9 and the straps below it) and the clock tree, and it routes only the nets that it changes. The spares'
+dont_touch mark must be cleared on the cells and tie nets that the change uses, because the database refuses a
+new connection on a dont_touch cell. The groups hold no flop, clock gate or strong buffer (VMOU Design Review,
+DR-44): the utilization band of the outline left room for 24.7 um2 of spares, 0.36% of the cell area, and a
+scan flop in each group did not fit.
+
+A logic change that needs new cells can instead be made as a functional patch, as release 1.2 fixed the
+staging claim on release 1.1's base. ``make patch PATCH=eco/NAME PATCH_PREFIX=PREFIX`` synthesizes the added
+gates of ``eco/NAME.sv`` within ``eco/NAME.sdc``, joins them to the design by the pin table ``eco/NAME.tcl``,
+places them on free sites beside the pins that they connect after leakage recovery, routes only the changed
+nets while the wires of every other net near them and of the clock nets are held, and repairs the patch's
+paths by flavour alone (``flow/patch.tcl``). ``make equivalence-patch`` proves the synthesized netlist with
+the patch equal to the changed RTL, and the finish stage and ``make eco`` then follow as for the base. The
+patch stage places new cells and does not yet take spare cells, so a metal-only change needs its own mapping
+onto the groups above.
 
 12. Open items
 ==============
@@ -427,29 +483,48 @@ The items in the following table are open at hand-off, each with its reason.
 +-----------------------------------+---------------------------------------------------------------------------+
 | Item                              | Reason                                                                    |
 +===================================+===========================================================================+
-| Early clock of the clock gates    | The clock gates see their clock 59 ps before the registers' mean arrival  |
-|                                   | at SS on average and 94 ps at the earliest (run 23), more than the 30 to  |
-|                                   | 50 ps that the timing budget of VMOU Block Specification, section 7.1,    |
-|                                   | assumes. The paths into their enables still meet setup in both databases  |
-|                                   | (runs 23 and 24).                                                         |
+| Minimum input delay               | The constraints take a minimum input delay of 0 from the mean clock       |
+|                                   | arrival, as the specification's limits require, so hold repair adds       |
+|                                   | buffers to the input bits, 810 of the base's 1,389 hold buffers (run 31). |
+|                                   | A chip whose drivers give a real minimum delay needs fewer, but the       |
+|                                   | limits allow no larger figure. The surplus costs area and leakage but no  |
+|                                   | function.                                                                 |
++-----------------------------------+---------------------------------------------------------------------------+
+| Spare cells                       | The utilization band of the outline left room for 32 groups, 24.7 um2 or  |
+|                                   | 0.36% of the cell area, against the 1% aimed at, and the groups hold no   |
+|                                   | flop, clock gate or strong buffer (DR-44). The patch stage places new     |
+|                                   | cells and does not yet map a change onto the spares (section 11).         |
++-----------------------------------+---------------------------------------------------------------------------+
+| Clock gates' lead                 | Each clock gate sees its clock before its flops by its own delay and that |
+|                                   | of the buffer levels below it, 50 to 112 ps at SS, and the register       |
+|                                   | files' gates 142 to 176 ps before the registers' mean, so their worst     |
+|                                   | enable path keeps 122.3 ps at 870 MHz and 127.4 ps at 909 MHz (run 31).   |
+|                                   | VMOU Block Specification, section 7.1, states these figures in place of   |
+|                                   | the 30 to 50 ps first assumed.                                            |
++-----------------------------------+---------------------------------------------------------------------------+
+| Gate enables stuck high           | A register-file gate whose enable is stuck high wastes power but changes  |
+|                                   | nothing at the pins, so the bench cannot see it. The activity check sees  |
+|                                   | it only on the seven ports that the workload does not access, not on the  |
+|                                   | nine that the workload accesses in every cycle (runs/rf_gate_force.txt).  |
++-----------------------------------+---------------------------------------------------------------------------+
+| Clock skew                        | core_clk's skew at the registers is 37.7 ps at SS, against 18.2 ps in     |
+|                                   | release 1.2, within the tree builder's bound of 40 ps and with the port   |
+|                                   | registers inside sign-off's limit (run 32). The cause was not looked      |
+|                                   | into.                                                                     |
 +-----------------------------------+---------------------------------------------------------------------------+
 | RVT scan flops                    | The leakage recovery swaps flops to RVT where their paths keep 45 ps of   |
-|                                   | setup slack at SS, as VMOU Block Specification, section 7.1, allows, so   |
-|                                   | 8,868 of the 9,250 scan flops of the base are RVT (run 23). An RVT flop   |
-|                                   | takes about 135 ps for clock to output and setup, against the 97 ps of an |
-|                                   | LVT flop in the budget, so only timing shows the margin of their paths.   |
-+-----------------------------------+---------------------------------------------------------------------------+
-| Hold buffers on input-port paths  | The constraints take a minimum input delay of 0 from the mean clock       |
-|                                   | arrival, so hold repair adds buffers to the input bits, 765 of the base's |
-|                                   | 1,473 hold buffers (run 23). A chip whose drivers give a real minimum     |
-|                                   | delay needs fewer. The surplus costs area and leakage but no function.    |
+|                                   | setup slack at SS, as VMOU Block Specification, section 7.1, allows. An   |
+|                                   | RVT flop takes about 135 ps for clock to output and setup, against the 97 |
+|                                   | ps of an LVT flop in the budget, so only timing shows the margin of their |
+|                                   | paths.                                                                    |
 +-----------------------------------+---------------------------------------------------------------------------+
 | Passes of a refused store         | A store or release refused staging credits can be passed by stores of     |
 |                                   | another domain that fit above the floor while its own claim waits for its |
 |                                   | fit test and pick (DR-30). It still takes the claim in turn and is        |
 |                                   | released within 10 cycles of the return of its need. The number of such   |
 |                                   | passes in the worst case was not established, and the message model's     |
-|                                   | runs claim, claim_at_once and visible_bound stop on them (run 28).        |
+|                                   | runs claim, claim_at_once and visible_bound stop on them (run 28). DR-37  |
+|                                   | and DR-38 stand as stated, without a test at the pins.                    |
 +-----------------------------------+---------------------------------------------------------------------------+
 | Ordering models                   | The two-lane pipeline configuration is searched to the end with one line, |
 |                                   | so lanes hitting different entries in one cycle are not searched (DR-33,  |
@@ -470,29 +545,31 @@ The items in the following table are open at hand-off, each with its reason.
 | Figures through the register      | The register files have a typical-only view, so the paths through them,   |
 | files                             | the power and the IR drop are estimates.                                  |
 +-----------------------------------+---------------------------------------------------------------------------+
-| DRC markers in stock-block rules  | Sign-off's DRC runs on a sample of the die's windows, 42 of 209 on the    |
-|                                   | base of run 23. It does not judge the markers in 13 rules that the kit's  |
-|                                   | stock blocks also break, which were 41,128 on the base (run 23) and       |
-|                                   | 41,232 on the ECO database (run 24).                                      |
+| DRC markers in stock-block rules  | Sign-off's DRC does not judge the markers in 12 rules that the kit's      |
+|                                   | stock blocks also break, which were 42,310 on the base and 42,345 on      |
+|                                   | the ECO database (run 32).                                                |
 +-----------------------------------+---------------------------------------------------------------------------+
 | One RC model for both corners     | The kit's extraction rules hold one RC model, so the slow and the fast    |
 |                                   | corner are timed on the same wire parasitics (section 2.4).               |
 +-----------------------------------+---------------------------------------------------------------------------+
 
-Sign-off's rtl check proved the next states of all 9,256 registers equal to the frozen RTL in both databases
-(runs 23 and 24), and the project's equivalence job proved the placed, routed and ECO netlists equal to it at
-every one of 2,224 compare points (run 23). On the databases of runs 20 and 21, with the same synthesized
-netlist, the rtl check had left the 12 registers of ``u_intake.i2_high`` to random runs. That was a limit of
-the check, whose SAT pass did not decide those points behind a carry-save tree, and not a fault of the design.
+Sign-off's rtl check proved the next states of 9,271 of the 9,272 registers equal to the frozen RTL in each
+database and left that of ``u_intake.i2_high[10]`` to 64 random runs of 20,000 cycles, which found no
+difference (``not a full proof: 1 of 29186 compare points rest on 20000 random cycles``, run 32). The check
+printed the same note for release 1.2's databases in their release runs. The project's equivalence job proves
+the placed, routed and ECO netlists of the same databases equal to the RTL at every compare point (run 31),
+so the point is a limit of the check, whose SAT pass does not decide it behind a carry-save tree, and not a
+fault of the design.
 
 13. Pin table
 =============
 
-The signal pins are listed in the following table by edge, north, west, south and east, and in order along each
-edge, counted from west to east on the north and south edges and from south to north on the west and east
+The signal pins are listed in the following table by edge, north, west, south and east, and in order along
+each edge, counted from west to east on the north and south edges and from south to north on the west and east
 edges. Each position is the centre of the pin shape. The table is generated by ``scripts/pin_table.py --rst``
-from the final DEF of the base of run 23 and must not be edited by hand. The pins are frozen for the ECO, and
-the frozen check of run 24 found no change to them, so the table serves both databases. It is made again with
+from the final DEF of the base of run 31 and must not be edited by hand. Every pin lies where it lay in
+releases 1.1 and 1.2. The pins are frozen for the ECO, and the frozen check of run 32 found no change to them,
+so the table serves both databases. It is made again with
 ``python3 scripts/pin_table.py --update doc/handoff.rst build/vmou/final/vmou.def``.
 
 .. pin table begin

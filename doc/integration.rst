@@ -9,19 +9,18 @@ VMOU Integration Notes
 1. Block
 ========
 
-The VMOU is a hard block of 182.466 um by 108.00 um (19,706 um2, run 23) with eight SRAM macros, placed in each
-vector core beside the LSU. It connects to vector issue on the west edge, the L2 slice on the north edge and
-the LSU on the south edge, with the register port, clocks, resets and scan on the east edge. Two databases are
-delivered, with the same pins, macros, power grid and clock tree. The base runs at 870 MHz for the first
+The VMOU is a hard block of 182.466 um by 108.00 um (19,706 um2, run 32) with eight SRAM macros, placed in
+each vector core beside the LSU. It connects to vector issue on the west edge, the L2 slice on the north edge
+and the LSU on the south edge, with the register port, clocks, resets and scan on the east edge. Two databases
+are delivered, with the same pins, macros, power grid and clock tree. The base runs at 870 MHz for the first
 stepping, and the ECO database at 909 MHz for the second stepping. The ports and their behaviour are given in
 VMOU Interface.
 
-Release 1.2 fixes the staging claim by a functional ECO on release 1.1's layout (VMOU Hand-off Data, section
-11). No port, protocol, budget, pin or timing view changed in kind, and every rule below holds as before. What
-the LSU sees changes only while stores and releases of several domains wait for staging credits: the order in
-which they take the returned credits. A store or release of one domain that waits while another domain's
-waiting store holds the staging credits back now takes its turn when that wait ends, and while it does, the
-stores and releases of other domains go ahead only where they leave 8 credits (VMOU Interface, section 6.3).
+Release 1.3 gates the clocks of the register files for power and is a new base built from the frozen RTL in
+the same outline, with the same pins and supply mesh (VMOU Hand-off Data). No port's behaviour, protocol,
+budget or pin changed, and the staging-claim rule of release 1.2 stands (VMOU Interface, section 6.3). The
+timing views change with the new layout and must be taken again, as must the block's clock insertion delay
+below.
 
 2. Clocks
 =========
@@ -46,17 +45,25 @@ Port budgets are counted from the mean clock arrival at the block's registers. T
 belongs to the neighbouring block is given in VMOU Block Specification, section 7.3. The chip's clock tree
 must balance the block's insertion delay, which its Liberty views give. Sign-off's mean arrival at the
 block's registers, from the clock pin, is given in the following table, and is the same in both databases
-(runs 23 and 24).
+(run 32).
 
 ========  ==================  ==================
 Clock     SS, 0.63 V, 100 C   FF, 0.77 V, 0 C
 ========  ==================  ==================
-core_clk  243.7 ps            145.5 ps
-cfg_clk   57.0 ps             33.0 ps
+core_clk  248.9 ps            149.6 ps
+cfg_clk   57.3 ps             33.1 ps
 ========  ==================  ==================
 
-The eight SRAM macros are clocked from an early branch of core_clk inside the block, about 90 ps ahead of the
-registers at SS (run 23). The skew of core_clk at the registers is 18.2 ps at SS (run 23).
+The eight SRAM macros are clocked through their port clock gates from an early branch of core_clk inside the
+block, 98 ps ahead of the registers at SS on average (run 31). The skew of core_clk at the registers is
+37.7 ps at SS (run 32).
+
+Every input keeps a minimum input delay of 0 from the mean clock arrival at the registers, because the
+specification's limits allow no more, so the block meets hold for an input that changes at that arrival or
+later, whatever drives it. Hold repair therefore buffers the input paths, 810 buffers in the base (run
+31). A neighbour's flop clocked in balance with the block changes its output no earlier than its own clock to
+output, about 30 ps at FF, which would allow fewer buffers, but the constraints keep the limit's 0 and the
+chip need guarantee nothing beyond it.
 
 3. Resets
 =========
@@ -156,33 +163,33 @@ Register port chain  scan_in[8]    scan_out[8]    cfg_clk
 ===================  ============  =============  ========
 
 Scan shift runs at 100 MHz on both clocks with scan_en = 1. scan_en is also the test enable of every clock
-gate, so every scan flop is clocked in shift. The six flops of the three reset synchronizers are not on any
-chain. The chains hold 9,250 flops in all, 1,146 or 1,147 on each core chain and 77 on the register port chain
-(run 23), and the ECO database keeps the same chains. The length of each chain is given in VMOU Hand-off Data,
-section 8.
+gate, so every scan flop and every register file is clocked in shift. The six flops of the three reset
+synchronizers are not on any chain. The chains hold 9,250 flops in all, 1,146 or 1,147 on each core chain and
+77 on the register port chain (run 31), and the ECO database keeps the same chains. The length of each chain
+is given in VMOU Hand-off Data, section 8.
 
 9. Power and IR drop
 ====================
 
 The block's grid is fed from bump sites with 16 um pads on a 50 um pitch for each rail, with the two rails
-offset by 25 um in x on two shared rows, and the first VDD column at x = 9.08 um (block coordinates). The sites
-that sign-off assumes are given in VMOU Hand-off Data, section 10. The static drop inside the block is at most
-3% per rail, measured from those sites with ideal supplies. The figures of both databases are given in the
-following table, each with the run of the runs record that made it, measured from the bump rows at y = 29.0
-um and 79.0 um. The SRAM macros have a typical-only view, so all of them are estimates.
+offset by 25 um in x on two shared rows, and the first VDD column at x = 9.08 um (block coordinates). The
+sites that sign-off assumes are given in VMOU Hand-off Data, section 10. The static drop inside the block is
+at most 3% per rail, measured from those sites with ideal supplies. The figures of both databases are given in
+the following table, each with the run of the runs record that made it, measured from the bump rows at y =
+29.0 um and 79.0 um. The SRAM macros have a typical-only view, so all of them are estimates.
 
 ===============================  ==================  ==================
 Figure                           870 MHz base        909 MHz ECO
 ===============================  ==================  ==================
-Power on the sustained workload  63.29 mW (run 23)   65.67 mW (run 24)
-Of it in the eight SRAM macros   48.16 mW (run 23)   49.86 mW (run 24)
-Static IR drop, VDD              1.61% (run 23)      1.67% (run 24)
-Static IR drop, VSS              1.78% (run 23)      1.84% (run 24)
+Power on the sustained workload  46.82 mW (run 32)   48.47 mW (run 32)
+Of it in the eight SRAM macros   31.78 mW (run 32)   32.74 mW (run 32)
+Static IR drop, VDD              1.38% (run 32)      1.44% (10.1 mV) (run 32)
+Static IR drop, VSS              1.68% (run 32)      1.74% (12.2 mV) (run 32)
 ===============================  ==================  ==================
 
-The grid was sized for 1.2 mW in each SRAM macro, while the workload puts about 6 mW in each (run 23). The
-drops of the levels add, so the chip must hold the drop of its own grid down to the block's bump sites within
-what the chip's budget leaves after the block's 3%.
+The grid was sized for 1.2 mW in each SRAM macro, while the workload puts up to 6.1 mW in the busiest ones,
+with the macros' clocks gated by port (run 32). The drops of the levels add, so the chip must hold the drop of
+its own grid down to the block's bump sites within what the chip's budget leaves after the block's 3%.
 
 10. Hand-off views
 ==================
@@ -203,10 +210,10 @@ Netlist                         built by make views        built by make views
 SPEF, one for both corners      built by make views        built by make views
 SDC, func and shift modes       kept in ``views/vmou/``    kept in ``views/vmou_eco/``
 ECO script                                                 ``eco/eco.tcl`` (make eco)
-Sign-off                        SIGNOFF PASS (run 23)      SIGNOFF PASS (run 24)
+Sign-off                        PASS (runs 32, 33)         PASS (runs 32, 33)
 ==============================  =========================  =========================
 
 The register map is given in VMOU Interface, section 7, and the pin order in VMOU Interface, section 10. The
 ``sn_*`` pins lie on M5 and the ``vi_*`` and ``cm_*`` pins on M4, in that order and four tracks (0.192 um)
 apart, so the chip reaches each of them straight on its own track. The position and layer of every pin are
-given in VMOU Hand-off Data, section 13, from the base of run 23.
+given in VMOU Hand-off Data, section 13, from the base of run 31, and are those of release 1.2.

@@ -615,9 +615,9 @@ The pins are placed by edge, in the order of the ports table in section 2, with 
 - North: the ``sn_*`` ports, from west to east, on M5, four tracks (0.192 um) apart.
 - West: the ``vi_*`` ports, then the ``cm_*`` ports, from north to south, on M4, four tracks (0.192 um)
   apart.
-- South: the ``ls_*`` ports, placed by the pin placer next to the logic that they serve.
-- East: the ``rg_*`` ports, the clocks and resets, placed by the pin placer, and the scan ports at the middle
-  of the band of their chain.
+- South: the ``ls_*`` ports, next to the logic that they serve, at the places of release 1.2.
+- East: the ``rg_*`` ports, the clocks and resets, at the places of release 1.2, and the scan ports at the
+  middle of the band of their chain.
 
 The coordinates and layer of every pin are given by the LEF view and in the pin table of VMOU Hand-off Data.
 The module header lists the ports in another order (core_clk, core_rst_n, cfg_clk, cfg_rst_n, scan_en,

@@ -6,20 +6,98 @@
 VMOU Release Notes
 ==================
 
-1. Release 1.2
+1. Release 1.3
 ==============
 
-Release 1.2 of the VMOU is commit 2356811. It fixes a defect of the staging claim in the RTL of releases 1.0
-and 1.1 (VMOU Design Review, DR-28): a store or release that fits the free staging credits but not the floor of
-another domain's claim was never refused, so it never took the claim, and every claim of that domain could
-pass it. The claim now passes on in the cycle in which it ends, to the next domain in turn with a ready waiting
-release or a parked head store that did not fit in that cycle or the one before, and keeps a floor of 8
-credits (VMOU Block Specification, section 4.5). The fix is a functional ECO on release 1.1's routed base, as
-a block at this stage takes one, and the 909 MHz database is made from the patched base by the timing ECO
-again. On a clean checkout of commit 2356811, with the build folder empty, ``make signoff
-SIGNOFF_FLAGS=--release`` rebuilt release 1.1's base, applied the patch, made the ECO, ran the project's own
-checks, and ran the sign-off command against its release bars on each database. Both runs ended with SIGNOFF PASS (the runs record, run 30), and
-the flow rebuilt release 1.1's netlist and recovered database byte for byte.
+Release 1.3 of the VMOU is the commit that the README names. It gates the clocks of the eight register files for power, puts spare cells
+in for later metal-only changes, and delivers a new base and its 909 MHz database, built from the frozen RTL in
+release 1.2's outline with the same pins, macros and supply mesh, so the chip's floorplan does not change. No
+function changed, and no port behaves differently (VMOU Integration Notes, section 1). The release runs are recorded in the runs record, run 33.
+
+The changes from release 1.2 are the following.
+
+- Each register file's read and write clock passes through a clock gate of its own, enabled by the port's own
+  read or write enable, with scan_en on its test enable (VMOU Block Specification, sections 5 and 6.4). The
+  RTL is frozen again at commit 3542ef0. Before the change the workload's accesses were counted in
+  simulation (``runs/rf_activity.txt``): seven of the sixteen ports are never accessed there, and the saving
+  that the rates predict, 16.4 mW, stands in the specification, section 9.6. Sign-off measured 16.5 mW less on
+  the base (run 32).
+- The sixteen gates hang on the root of core_clk's tree, through one branch buffer per register file, for the
+  macros' input hold, which now needs 7 hold buffers (section 9.5). The timing budget of section 7.1 gives the
+  measured lead of every clock gate, by the buffer levels below it, in place of the 30 to 50 ps first assumed.
+- 32 groups of spare cells stand on an even grid over the core, fixed and dont_touch, and are listed in VMOU
+  Hand-off Data, section 11. The utilization band left room for 0.36% of the cell area in spares, so they hold
+  no flop (DR-44).
+- The base is built again from synthesis at 870 MHz and the 909 MHz database from it by the timing ECO. The
+  south and east pins are placed from a table of release 1.2's places, so that the new netlist does not move
+  them. The patch stage of release 1.2 stays for a later patch that is named (``make patch PATCH=...``).
+- New checks of the project: the activity check holds each register-file port's clock edges to its accesses
+  on the workload (in CI), the forced-gate runs show that every gate forced low is caught by the locked bench,
+  the floorplan check holds the spare cells, and the clock report gives each clock gate's lead. The flow's and
+  sign-off's slack on sign-off's worst endpoints are compared by ``make timing-correlation`` (run 31).
+- The minimum input delay stays 0, because the specification's limits allow no more (VMOU Integration Notes,
+  section 2).
+
+The figures of both releases are compared in the following table, from sign-off unless marked. Timing is at
+SS with 5% OCV, hold at FF. Power, IR drop and paths through the register files rest on their typical-only
+views and are estimates. Release 1.2's release runs printed the same note of the RTL check as release 1.3's
+(``not a full proof: 1 of 29170 compare points rest on 20000 random cycles (u_intake.i2_high[10])``), so its
+row is corrected here from the 9,256 of 9,256 registers given before.
+
+====================================  ===========================  ===========================  ======
+Figure                                Release 1.2 (runs 28-30)     Release 1.3 (runs 31-33)     Run
+====================================  ===========================  ===========================  ======
+Base setup, hold at 1149 ps           +43.2 ps, +8.2 ps            +49.8 ps, +7.6 ps            32
+ECO setup, hold at 1100 ps            +18.7 ps, +8.6 ps            +28.5 ps, +7.7 ps            32
+Synthesized cells                     40,824                       41,327                       32
+Standard cells placed, area           47,282, 7,575 um2            47,922, 7,605 um2            32
+Spare cells                           none                         288 in 32 groups, 24.7 um2   31
+Utilization at the floorplan          47.01%                       47.29%                       31
+Cells changed by the timing ECO       667 (1.41%), two rounds      751 (1.58%), three rounds    31
+Workload power at TT, base            63.30 mW                     46.82 mW                     32
+Of it in the register files           48.16 mW                     31.78 mW                     32
+Of it in the clock network            3.39 mW                      3.39 mW                      32
+Workload power at TT, ECO             65.69 mW                     48.47 mW                     32
+IR drop VDD and VSS, base             1.61%, 1.78%                 1.38%, 1.68%                 32
+IR drop VDD and VSS, ECO              1.67%, 1.84%                 1.44%, 1.74%                 32
+Clock skew, port skew (base)          18.2 ps, 7.7 ps              37.7 ps, 14.2 ps             32
+Hold buffers in the base              1,473 (release 1.1)          1,389                        31
+SLVT share, base and ECO (own)        2.0%, 2.1%                   1.2%, 1.5%                   31
+RTL check, registers proved           9,255 of 9,256, one point    9,271 of 9,272, one point    30, 32
+                                      of u_intake.i2_high[10] on   of u_intake.i2_high[10] on
+                                      random cycles                random cycles
+Checks passed, base and ECO           31, 31                       29, 30                       32
+====================================  ===========================  ===========================  ======
+
+The register files' share of release 1.2 comes from its power report (run 23), whose workload and layout of
+the macros' clocks release 1.2 kept, and the 1.2 mW for each macro that the specification's limits assume is in
+both releases' figures. Release 1.2's hold buffers were counted on release 1.1's base, which release 1.2
+patched without touching them.
+
+1.1 Open items
+--------------
+
+The items that remain open for the integrator are listed with their reasons in VMOU Hand-off Data, section
+12. The minimum input delay of 0 leaves 810 hold buffers on input paths. The spare groups hold no flop or clock
+gate (DR-44). A gate enable stuck high is seen neither at the pins nor, on the nine ports that the workload
+accesses in every cycle, by the activity check. The core_clk skew at the registers doubled against release 1.2
+and was not looked into. The staging claim's open items of release 1.2 (DR-30, DR-37, DR-38) stand.
+
+2. Release 1.2
+==============
+
+Release 1.2 of the VMOU is commit 2356811. It is built from that commit by ``make signoff``. It fixes a defect
+of the staging claim in the RTL of releases 1.0 and 1.1 (VMOU Design Review, DR-28): a store or release that
+fits the free staging credits but not the floor of another domain's claim was never refused, so it never took
+the claim, and every claim of that domain could pass it. The claim now passes on in the cycle in which it
+ends, to the next domain in turn with a ready waiting release or a parked head store that did not fit in that
+cycle or the one before, and keeps a floor of 8 credits (VMOU Block Specification, section 4.5). The fix is a
+functional ECO on release 1.1's routed base, as a block at this stage takes one, and the 909 MHz database is
+made from the patched base by the timing ECO again. On a clean checkout of commit 2356811, with the build
+folder empty, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt release 1.1's base, applied the patch, made the
+ECO, ran the project's own checks, and ran the sign-off command against its release bars on each database.
+Both runs ended with SIGNOFF PASS (the runs record, run 30), and the flow rebuilt release 1.1's netlist and
+recovered database byte for byte.
 
 The changes from release 1.1 are the following.
 
@@ -58,11 +136,11 @@ IR drop VDD and VSS, base             1.61%, 1.78%               1.61%, 1.78%   
 IR drop VDD and VSS, ECO              1.67%, 1.84%               1.67%, 1.84%               30
 Clock skew, port skew                 18.2 ps, 7.8 ps            18.2 ps, 7.7 ps            30
 SLVT share, base and ECO (own)        2.0%, 2.1%                 2.0%, 2.1%                 30
-Registers proved by the RTL check     9,256 of 9,256             9,256 of 9,256             30
+Registers proved by the RTL check     9,256 of 9,256             9,255 of 9,256, section 1  30
 Checks passed, base and ECO           30, 31                     31, 31                     25, 30
 ====================================  =========================  =========================  ======
 
-1.1 Open items
+2.1 Open items
 --------------
 
 The items that remain open for the integrator are listed with their reasons in VMOU Hand-off Data, section
@@ -72,7 +150,7 @@ the count of seven claims starts anew for an op that fits above the floor for tw
 (DR-37), and a claiming waiting release that a mark makes unready keeps its floor through the replay (DR-38).
 Neither has a test at the pins.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 of the VMOU is commit 9075ae1. It delivers the same two databases as release 1.0, the 870 MHz base
@@ -125,7 +203,7 @@ Registers proved by the RTL check     9,244 of 9,256             9,256 of 9,256 
 Netlists proved by own equivalence    placed                     placed, routed, ECO        23
 ====================================  =========================  =========================  ====
 
-2.1 Open items
+3.1 Open items
 --------------
 
 Nothing is open in sign-off for the layout. The items that remain open for the integrator are listed with
@@ -138,7 +216,7 @@ RTL that releases 1.0 and 1.1 share (VMOU Design Review, DR-28): a store or rele
 credits but not the floor of another domain's claim is never refused, so every claim of that domain can pass
 it. Release 1.2 fixes it by a functional ECO (section 1).
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 of the VMOU is commit 26ebd81. It delivers two databases of one netlist: the 870 MHz base for the
@@ -165,7 +243,7 @@ Register map and pin order      VMOU Interface, section 7, and VMOU Hand-off Dat
 Hand-off notes                  VMOU Hand-off Data and VMOU Integration Notes
 ==============================  ===========================================================================
 
-3.1 Results
+4.1 Results
 -----------
 
 The main results of both databases are given in the following table, from sign-off unless marked. Timing
@@ -188,7 +266,7 @@ Snoop acknowledge, hold release  4 and 3 cycles              4 and 3 cycles     
 Coverage, mutants                100%, 100%; 30/30, 20/20    100%, 100%; 30/30, 20/20      22
 ===============================  ==========================  ============================  ====
 
-3.2 Open items
+4.2 Open items
 --------------
 
 Nothing is open in sign-off: ``signoff/pending`` is empty and both release runs passed. The items that remain

@@ -593,21 +593,34 @@ Setup uncertainty                                   -34.5       -34.5
 Scan flop, clock to output and setup                -97         -97
 5% derate                                           about -51   about -48
 Left for logic and wire, flop to flop               about 965   about 920
-Clock-gate enable setup and early clock             about -110  about -110
+Enable setup and early clock, one level below       about -110  about -110
 Left for logic and wire, flop to clock-gate enable  about 855   about 810
 ==================================================  ==========  ==========
 
-An integrated clock gate needs about 60 ps of enable setup and sees its clock 30 to 50 ps before the flops it
-drives, which is where the 110 ps come from. The RTL is pipelined so that no flop endpoint needs more than 800
-ps and no clock-gate enable more than 700 ps of placed logic at SS. That leaves the ECO about 120 ps at 909
-MHz on flop endpoints and about 110 ps on clock-gate enables, without RTL changes.
+An integrated clock gate needs about 60 ps of enable setup and sees its clock before the flops it drives,
+by its own delay and that of the tree below it. The first budget took 30 to 50 ps for this lead, which holds
+only where a gate drives its flops directly. In the routed base of release 1.3 (run 31) the lead at SS is
+50 ps on average for the 194 gates with one buffer level below them, 79 ps for the 78 gates with two levels
+(the CAM entries' gates of 68 flops among them) and 106 ps for the two gates with three (that of I2, with
+283 flops, at 112 ps), 59 ps on average over the 274 register gates. A path into a gate with two levels below
+it therefore has about 140 ps less than a path between flops, and one into the gate of I2 about 172 ps,
+which still leaves about 790 ps for logic and wire at 870 MHz. The 700 ps target for clock-gate enables
+stands, and the routed base's worst enable path keeps 53.8 ps of setup slack at SS in the flow, 29.9 ps in
+the ECO database at 909 MHz (run 31). The register files' gates hang higher up the tree (section 9.5) and
+see their clock 142 to 176 ps before the registers' mean at SS, so with their own setup of about 53 ps a path
+into one of them has about 230 ps less than a path between flops, and about 735 ps are left for logic and
+wire at 870 MHz. Their enables have at most 534 ps of logic at the placed stage (the fence hold queue's read
+enable, from the issue credit count). After leakage recovery, which trades slack for RVT cells, the same path
+has 644 ps of logic and 122.3 ps of slack in the routed base, and 127.4 ps in the ECO database at 909 MHz
+(run 31).
+The RTL is pipelined so that no flop endpoint needs more than 800 ps and no clock-gate enable
+more than 700 ps of placed logic at SS. That leaves the ECO about 120 ps at 909 MHz on flop endpoints and about
+110 ps on clock-gate enables with one level below them, without RTL changes.
 
 Flops are placed and routed as LVT. After routing, the leakage recovery swaps to RVT every cell off the clock
 tree, flops included, whose paths keep 45 ps of setup slack at SS with the RVT delays, so the budget above
-holds for every flop that needs it. In the routed base 8,868 of the 9,250 scan flops are RVT (run 23). In the
-same base the clock gates see their clock 59 ps before the registers' mean arrival on average and 94 ps at
-the earliest (run 23), more than the 30 to 50 ps assumed above, and the paths into their enables meet setup
-with that arrival.
+holds for every flop that needs it. In the routed base of release 1.1, 8,868 of the 9,250 scan flops were
+RVT (run 23).
 
 The first placement (the runs record, run 03) meets 870 MHz with ideal clocks. Its worst clock-gate enable
 has about 659 ps of logic and wire, within the target. Its worst flop endpoints, a range compare of the CAM
@@ -685,9 +698,13 @@ of sections 4.3 and 4.5 (run 20) added 2,262 more, 168 of them flops, so the blo
 synthesis, 9,256 of them flops. The outline was set again for this netlist (section 9.1), in which the base
 holds 47,181 standard cells routed in 7,565.9 um2 (run 23).
 
+Release 1.3 synthesizes the RTL with the staging-claim fix of section 4.5 and the sixteen register-file clock
+gates of section 6.4 in it, 41,327 cells by sign-off's count, and the routed base holds 47,922 standard cells,
+288 of them the spare cells of section 9.2, in 7,605.0 um2 (run 32).
+
 The specification plans about 50,000 cells, and sign-off's size check allows 1.5 times that in the
-synthesized netlist, buffers and ties aside. The block stays well inside it, with 40,712 cells counted against
-at most 75,000 (run 20, whose netlist the synthesis of run 23 repeats byte for byte).
+synthesized netlist, buffers and ties aside. The block stays well inside it, with 41,316 cells counted against
+at most 75,000 (run 32).
 
 9. Floorplan and clocking
 =========================
@@ -715,7 +732,9 @@ Utilization at the floorplan                         47.0%
 ===================================================  =========================
 
 The floorplan check measures the utilization at the floorplan and holds it to 47% within 0.3 points, the
-band that the die limit allows, and the core's ratio to 1.7 within 0.02 (run 23). Release 1.0 was built on
+band that the die limit allows, and the core's ratio to 1.7 within 0.02 (run 23). Release 1.3 keeps this
+outline, its pins and its supply mesh. Its RTL, with the staging-claim fix and the register files' clock
+gates, gives 47.16% at the floorplan, and the spare cells (section 9.2) bring it to 47.29% (run 31). Release 1.0 was built on
 the earlier outline of 178.31 um x 105.03 um, at 47.90%, under an earlier die limit of 19,400 um2.
 
 Signals are routed on M1 to M7. M8 and M9 carry power only.
@@ -742,6 +761,16 @@ The block is placed along its data flow, in the regions below.
 
 Macros keep orientation R0 or MY, because their M4 pins must stay horizontal. Each macro has a halo and a
 routing channel on its pin side, where the hold buffers are placed.
+
+Spare cells for metal-only changes are placed in the floorplan, before any design cell, in 32 groups over an
+even grid of 7 columns and 5 rows on the core, each group at the free sites nearest its grid cell's centre
+outside the macros, their halos and pin channels (three grid cells have no room). A group holds two INVx2,
+NAND2x1, NOR2x1, AOI21x1, OAI21x1 and XOR2x2 with a TIELOx1 and a TIEHIx1, 0.773 um2 in 53 sites, RVT but
+for the LVT exclusive-or. Inputs are tied low, or high for the NOR2, the levels of least leakage, and outputs
+are open. The cells are named spare_cCC_rRR_ROLE (column from the west, row from the south), are fixed and
+dont_touch, and stay out of placement, repair, hold fixing, leakage recovery, scan and the timing ECO. The
+band of section 9.1 leaves room for 24.7 um2 of them, 0.36% of the cell area, against the 1% that was aimed
+at, so the spares were cut to fit. The groups and their places are listed in VMOU Hand-off Data.
 
 9.3 Pins
 --------
@@ -785,23 +814,26 @@ its other wires and the spacing of wide wires.
   pin channel between the corner macro columns, next to the commit logic that reads them.
 
 With the pin placer's own choice in run 20, the west pins were packed at the foot of their span (12.24 um for
-195 pins) and the north pins spread over 55 um east of the broadcast point.
+195 pins) and the north pins spread over 55 um east of the broadcast point. Since release 1.3 the south and
+east pins are no longer left to the pin placer. The chip's floorplan has taken their places of releases 1.1
+and 1.2, and with the gated netlist the placer moved 279 of the 303 (run 31), so the floorplan puts each of
+them back from a table of those places, written from release 1.2's routed base by the project's script.
 
 9.4 Power grid
 --------------
 
 The grid has M1 and M2 rails, M5 and M6 straps at 8.64 um per rail, M7 straps at 10 um per rail, and an M8 and
 M9 mesh of 2.0 um straps at 6 um per rail. Over every macro, M5, M6 and M7 straps at 2.16 um reach its M4
-supply pins and carry its current straight up to M8, because each register file draws about 6 mW on the
-workload (the runs record, run 23) and that current would otherwise spread on the thin core M6. The mesh is fed
+supply pins and carry its current straight up to M8, because the busiest register files draw about 6 mW on
+the workload (the runs record, run 32) and that current would otherwise spread on the thin core M6. The mesh is fed
 at bump sites on a 50 um pitch for each rail, with the two rails offset by 25 um. Both rails share two rows
 centred on the core (y = 29.0 um and 79.0 um), and the columns alternate between the rails every 25 um from x =
 9.08 um, so that a VDD pad lies over the south-west macros. Each site is given to sign-off as three source
 points 6 um apart on every M9 strap of its rail under its 16 um pad, at y = 23, 29 and 35 um in the lower row
 and 73, 79 and 85 um in the upper.
 
-The static drop is at most 3% per rail, with 1.2 mW assumed for each macro. Sign-off measured 1.61% on VDD and
-1.78% on VSS on the base (run 23), and 1.67% and 1.84% on the ECO database (run 24). These figures are
+The static drop is at most 3% per rail, with 1.2 mW assumed for each macro. Sign-off measured 1.38% on VDD and
+1.68% on VSS on the base, and 1.44% and 1.74% on the ECO database (run 32). These figures are
 estimates, because the register files' power view is typical only.
 
 9.5 Clock trees
@@ -811,9 +843,14 @@ core_clk and cfg_clk enter at the east edge, and each has a tree of its own, bui
 placement. The clock gates of section 6.4 are the only gating. Port budgets are counted from the mean clock
 arrival at the registers, so the insertion delay is not charged to the ports. The clock trees are frozen with
 the rest of the base at netlist freeze, and their skew and insertion delay are measured by the project's own
-script (section 11.2). The register files take their clock from an early branch of core_clk, about 90 ps
-ahead of the registers' mean arrival at SS (run 23), so that their 50 ps of input hold (section 7.2) needs
-fewer hold buffers.
+script (section 11.2). The register files take their clock from an early branch of core_clk, so that their
+50 ps of input hold (section 7.2) needs fewer hold buffers. Each register file's two port gates are sinks of
+the tree at first, and once it is built they are moved up by three buffer levels, or to the root net where
+the tree is shallower, both through one branch buffer placed beside the driver there. In the routed base all
+eight branch buffers hang on the root net, the gates see their clock 142 to 176 ps before the registers' mean
+at SS, and the register files' clock pins, one buffer level below their gates, 75 to 117 ps before it, 98 ps
+on average, and 59 ps on average at FF (run 31). Hold into the register files then needs 7 hold buffers,
+against 14 in release 1.1 (run 23).
 
 9.6 Power
 ---------
@@ -841,7 +878,9 @@ With each port clocked only in the cycles of its accesses, the clock pins of the
 in place of 37.63 mW, and the sixteen clock gates 0.03 mW, so 16.4 mW less is predicted on this workload, a
 quarter of the block's power. The saving is larger on lighter traffic, where the fence hold queue and metadata
 A, accessed every cycle here, are idle too. These figures rest on the typical view of the macros and are
-estimates. The measured figures are given in section 11.2.
+estimates. Sign-off measured 46.82 mW on the base, 31.78 mW of it in the register files, against 63.30 mW and
+48.16 mW in release 1.2, so 16.5 mW less (run 32). The register files' figures hold the 1.2 mW that the
+specification's limits assume for each macro, beside their Liberty power.
 
 10. Sign-off and ECO
 ====================
@@ -1103,81 +1142,106 @@ A figure that rests on the typical-only SRAM view is marked as an estimate.
 | written, and the claim of release  |                            | error                      | 28, 11.1)                    |
 | 1.1                                |                            |                            |                              |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Directed tests                     | the twelve bench runs      | pass                       | twelve pass,                 |
-|                                    |                            |                            | +test=staging_floor with its |
-|                                    |                            |                            | claim-lapse case (run 30)    |
+| Directed tests                     | the twelve bench runs      | pass                       | twelve pass on the RTL and   |
+|                                    |                            |                            | on both netlists (run 32)    |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Random seeds 1 to 300              | make seeds                 | pass, no watchdog stop     | 300 of 300 pass (run 20)     |
+| Random seeds 1 to 300              | make seeds                 | pass, no watchdog stop     | 300 of 300 pass on the gated |
+|                                    |                            |                            | RTL (run 31)                 |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 | Replays after protection, stress   | +test=random_seeds         | at most 1                  | at most 1;                   |
 | run                                |                            |                            | max_replays_per_op 16 in all |
-|                                    |                            |                            | (run 20)                     |
+|                                    |                            |                            | (run 32)                     |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 | Stall of a domain with no store    | +test=ordering_cases       | none                       | blocked_domain_stall_cycles  |
-| behind another domain's store      |                            |                            | 0 (run 23)                   |
+| behind another domain's store      |                            |                            | 0 (run 32)                   |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Ops accepted per 1,000 cycles      | +test=workload             | at least 1000              | 1000 (run 23)                |
+| Ops accepted per 1,000 cycles      | +test=workload             | at least 1000              | 1000 (run 32)                |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Completions per 1,000 cycles       | +test=workload             | at least 2000              | 2000 (run 23)                |
+| Completions per 1,000 cycles       | +test=workload             | at least 2000              | 2000 (run 32)                |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Invalidations per 1,000 cycles     | +test=workload             | at least 2000              | 2000 (run 23)                |
+| Invalidations per 1,000 cycles     | +test=workload             | at least 2000              | 2000 (run 32)                |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Largest snoop_ack_cycles           | every bench run            | at most 5 (design 4)       | 4 (run 23)                   |
+| Largest snoop_ack_cycles           | every bench run            | at most 5 (design 4)       | 4 (run 32)                   |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Largest hold_release_cycles        | every bench run            | at most 4 (design 3)       | 3 (run 23)                   |
+| Largest hold_release_cycles        | every bench run            | at most 4 (design 3)       | 3 (run 32)                   |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Cells and cell area                | synthesis, routing         | about 50,000 cells planned | 40,723 cells at synthesis;   |
-|                                    |                            |                            | 47,181 cells and 7,565.9 um2 |
-|                                    |                            |                            | routed (run 23)              |
+| Register-file clock edges on the   | make rf-activity-check     | equal to the port's        | equal at all 16 ports; the 7 |
+| workload                           |                            | accesses                   | ports that the workload does |
+|                                    |                            |                            | not access get none (run 31) |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Utilization at the floorplan       | project script             | 47% within 0.3 points      | 47.01%, and 50.85% routed    |
-|                                    |                            |                            | (run 23)                     |
+| Register-file gate enables forced  | make rf-gate-force         | forced low caught by the   | 16 of 16 forced low caught;  |
+| low and high                       |                            | bench                      | 16 of 16 forced high pass    |
+|                                    |                            |                            | the bench, 7 of them caught  |
+|                                    |                            |                            | by the activity check (run   |
+|                                    |                            |                            | 31)                          |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Setup and hold, 870 MHz base       | sign-off                   | met                        | setup +45.9 ps at SS, hold   |
-|                                    |                            |                            | +8.6 ps at FF (run 23)       |
+| Cells and cell area                | synthesis, routing         | about 50,000 cells planned | 41,327 cells at synthesis    |
+|                                    |                            |                            | (sign-off's count); 47,922   |
+|                                    |                            |                            | cells, 288 of them spares,   |
+|                                    |                            |                            | and 7,605.0 um2 routed (run  |
+|                                    |                            |                            | 32)                          |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Setup and hold, 909 MHz ECO        | flow, sign-off             | met                        | setup +21.9 ps at SS, hold   |
-|                                    |                            |                            | +7.7 ps at FF, after one     |
-|                                    |                            |                            | round in the flow (run 24)   |
+| Utilization at the floorplan       | project script             | 47% within 0.3 points      | 47.29% with the spare cells, |
+|                                    |                            |                            | 47.16% without; 51.06%       |
+|                                    |                            |                            | routed (runs 31, 32)         |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| SLVT share, base and ECO           | project script             | at most 25% for the base,  | 2.0% base (run 23), 2.1%     |
-|                                    |                            | 35% for both               | after the ECO round (run 24) |
+| Setup and hold, 870 MHz base       | sign-off                   | met                        | setup +49.8 ps at SS, hold   |
+|                                    |                            |                            | +7.6 ps at FF (run 32)       |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Standard-cell leakage at SS        | leakage recovery stage     | reported                   | 480.3 uW before, 210.7 uW    |
-|                                    |                            |                            | after (run 23)               |
+| Setup and hold, 909 MHz ECO        | flow, sign-off             | met                        | setup +28.5 ps at SS, hold   |
+|                                    |                            |                            | +7.7 ps at FF, after three   |
+|                                    |                            |                            | rounds in the flow (runs 31, |
+|                                    |                            |                            | 32)                          |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Static IR drop per rail            | sign-off                   | at most 3% (estimate,      | VDD 1.61%, VSS 1.78% on the  |
-|                                    |                            | macro power assumed)       | base (run 23), 1.67% and     |
-|                                    |                            |                            | 1.84% on the ECO database    |
-|                                    |                            |                            | (run 24), estimates          |
+| SLVT share, base and ECO           | project script             | at most 25% for the base,  | 1.2% base, 1.5% after the    |
+|                                    |                            | 35% for both               | ECO (run 31)                 |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Clock skew and insertion delay     | sign-off, project script   | reported                   | core_clk 18.2 ps skew, 243.7 |
+| Standard-cell leakage at SS        | leakage recovery stage     | reported                   | 450.6 uW before, 200.9 uW    |
+|                                    |                            |                            | after (run 31)               |
++------------------------------------+----------------------------+----------------------------+------------------------------+
+| Workload power                     | sign-off                   | reported (estimate)        | 46.82 mW on the base, 31.78  |
+|                                    |                            |                            | mW of it in the register     |
+|                                    |                            |                            | files and 3.39 mW in the     |
+|                                    |                            |                            | clock network; 48.47 mW on   |
+|                                    |                            |                            | the ECO database; 16.5 mW    |
+|                                    |                            |                            | less than release 1.2, as    |
+|                                    |                            |                            | predicted in section 9.6     |
+|                                    |                            |                            | (run 32), estimates          |
++------------------------------------+----------------------------+----------------------------+------------------------------+
+| Static IR drop per rail            | sign-off                   | at most 3% (estimate,      | VDD 1.38%, VSS 1.68% on the  |
+|                                    |                            | macro power assumed)       | base, 1.44% and 1.74% on the |
+|                                    |                            |                            | ECO database (run 32),       |
+|                                    |                            |                            | estimates                    |
++------------------------------------+----------------------------+----------------------------+------------------------------+
+| Clock skew and insertion delay     | sign-off, project script   | reported                   | core_clk 37.7 ps skew, 248.9 |
 |                                    |                            |                            | ps mean insertion at SS and  |
-|                                    |                            |                            | 145.5 ps at FF by sign-off   |
-|                                    |                            |                            | (run 23); registers 18.1 ps  |
-|                                    |                            |                            | skew, register files 153.1   |
-|                                    |                            |                            | ps and clock gates 183.9 ps  |
+|                                    |                            |                            | 149.6 ps at FF by sign-off   |
+|                                    |                            |                            | (run 32); registers 38.1 ps  |
+|                                    |                            |                            | spread, register files 150.3 |
+|                                    |                            |                            | ps and clock gates 185.4 ps  |
 |                                    |                            |                            | mean insertion at SS by the  |
-|                                    |                            |                            | project script (run 23); the |
-|                                    |                            |                            | same within 0.1 ps on the    |
-|                                    |                            |                            | ECO database (run 24)        |
+|                                    |                            |                            | project script (run 31)      |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 | Scan shift through every chain     | scan shift simulation      | pass                       | pass, 9 chains, routed base  |
-|                                    |                            |                            | and ECO netlists (run 23)    |
+|                                    |                            |                            | and ECO netlists (run 31)    |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| No unknown control output after    | four-state simulation      | pass                       | pass (run 23)                |
+| No unknown control output after    | four-state simulation      | pass                       | pass (run 31)                |
 | reset                              |                            |                            |                              |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| ECO instances touched and move     | project script             | at most 5% in all rounds,  | 529 cells (1.12%), 1.03 um,  |
-| distance                           |                            | 10 um                      | one round (run 24)           |
+| ECO instances touched and move     | project script             | at most 5% in all rounds,  | 751 cells (1.58%), 0.27 um,  |
+| distance                           |                            | 10 um                      | three rounds (run 31)        |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Equivalence of the placed, routed  | make equivalence, make     | every point proved         | 2,224 of 2,224 compare       |
-| and ECO netlists to the frozen RTL | equivalence-final,         |                            | points on each netlist (run  |
-|                                    | sign-off                   |                            | 23); 9,256 of 9,256          |
-|                                    |                            |                            | registers, 242 outputs and   |
-|                                    |                            |                            | 1,160 macro inputs on both   |
-|                                    |                            |                            | databases by sign-off (runs  |
-|                                    |                            |                            | 23 and 24)                   |
+| Equivalence of the placed, routed  | make equivalence, make     | every point proved         | every compare point of each  |
+| and ECO netlists to the frozen RTL | equivalence-final, sign-   |                            | netlist by the project's     |
+|                                    | off                        |                            | proof (run 31); by sign-     |
+|                                    |                            |                            | off's RTL check 9,271 of     |
+|                                    |                            |                            | 9,272 registers' next        |
+|                                    |                            |                            | states, 242 outputs and      |
+|                                    |                            |                            | 1,160 macro inputs, the next |
+|                                    |                            |                            | state of                     |
+|                                    |                            |                            | u_intake.i2_high[10] on 64   |
+|                                    |                            |                            | random runs of 20,000 cycles |
+|                                    |                            |                            | only (run 32)                |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 
 12. Decisions

@@ -53,18 +53,21 @@ Run  Stage reached                WNS (ps)           TNS (ps)   Hold (ps)  Overf
 28   ECO at 1100 ps on the patch  0.0 (worst +20.1)  0.0        +11.7 FF   -         0        7,575 (commit c3e1295)
 29   recorded figures, 8 checks   0.0 (worst +43.2)  0.0        +8.2 FF    0         0        7,575 (commit c3e1295)
 30   release runs, both           0.0 (worst +43.2)  0.0        +8.2 FF    0         0        7,575 (commit 2356811)
+31   gated base, flow             0.0 (worst +42.8)  0.0        +11.4 FF   1 track   0        7,605 (commit 8caff0b)
+31   ECO at 1100 ps, flow         0.0 (worst +20.2)  0.0        +11.4 FF   -         0        7,605 (commit 8caff0b)
+32   whole sign-off --record      0.0 (worst +49.8)  0.0        +7.6 FF    1 track   0        7,605 (commit 8caff0b)
+32   ECO sign-off --record        0.0 (worst +28.5)  0.0        +7.7 FF    1 track   0        7,605 (commit 8caff0b)
 ===  ===========================  =================  =========  =========  ========  =======  ==========================
 
 2. State
 ========
 
-Run 28 is release 1.2's fix of the staging claim (VMOU Design Review, DR-28) as a functional patch on release
-1.1's routed base, rebuilt byte for byte from rtl/ with the patch's RTL change taken back. The patch adds 101
-cells in free sites, moves and removes none, routes only the 185 nets that it changes, and is proved equal to
-the fixed RTL; its figures in the table are the flow's, at 870 MHz and, for the ECO, 1100 ps. The timing ECO
-was made again on the patched base. Run 29 recorded the figures of both databases with the checks that give
-them, and run 30 is release 1.2: both release runs on commit 2356811, built from a clean checkout. Run 23 is
-the whole sign-off of release 1.1's base at commit f3546cb, run 24 that of its ECO database, and run 25
-release 1.1 (commit 9075ae1). Runs 20 to 22 describe release 1.0, on the earlier outline of 19,344 um2
-(47.90%). Runs 26 and 27 take the ordering models and the bench further on release 1.1's RTL, without a
-layout, and found the defect that run 28 fixes.
+Run 31 is release 1.3's new base: the register files' clock gates in the RTL, 32 groups of spare cells in the
+floorplan, the pins put back at release 1.2's places, the flow from synthesis to fill at 870 MHz and the
+timing ECO to 1100 ps; its figures in the table are the flow's. Run 32 is the pair of whole sign-off runs
+with --record on those databases, and run 33 release 1.3's release runs. Run 28 was release 1.2's fix of the
+staging claim (VMOU Design Review, DR-28) as a functional patch on release 1.1's routed base, run 29 recorded
+its figures and run 30 is release 1.2 (commit 2356811). Run 23 is the whole sign-off of release 1.1's base at
+commit f3546cb, run 24 that of its ECO database, and run 25 release 1.1 (commit 9075ae1). Runs 20 to 22
+describe release 1.0, on the earlier outline of 19,344 um2 (47.90%). Runs 26 and 27 take the ordering models
+and the bench further on release 1.1's RTL, without a layout, and found the defect that run 28 fixes.

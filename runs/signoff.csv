@@ -10,19 +10,19 @@ vmou,bench_snoop_ack_cycles,4
 vmou,bench_snoops_per_kcycle,2000
 vmou,bench_window_end_ns,3072
 vmou,bench_window_start_ns,772
-vmou,cell_area_um2,7574.88
+vmou,cell_area_um2,7605.02
 vmou,core_area_um2,19083.6
 vmou,die_area_um2,19706.3
 vmou,excepted_endpoints,1377
 vmou,exceptions,11
-vmou,hold_slack_ns,0.008156
+vmou,hold_slack_ns,0.007592
 vmou,max_delays_ns,16.149
 vmou,period_ns,1.149
-vmou,power_mw,63.2962
-vmou,setup_slack_ns,0.043191
-vmou,synth_cells,40824
-vmou,timed_endpoints,39268
-vmou,wire_length_um,406539
+vmou,power_mw,46.8214
+vmou,setup_slack_ns,0.049759
+vmou,synth_cells,41327
+vmou,timed_endpoints,39300
+vmou,wire_length_um,415828
 vmou_eco,bench_alloc_per_kcycle,1000
 vmou_eco,bench_blocked_domain_stall_cycles,0
 vmou_eco,bench_completions_per_kcycle,2000
@@ -34,16 +34,16 @@ vmou_eco,bench_snoop_ack_cycles,4
 vmou_eco,bench_snoops_per_kcycle,2000
 vmou_eco,bench_window_end_ns,3072
 vmou_eco,bench_window_start_ns,772
-vmou_eco,cell_area_um2,7574.69
+vmou_eco,cell_area_um2,7604.86
 vmou_eco,core_area_um2,19083.6
 vmou_eco,die_area_um2,19706.3
 vmou_eco,excepted_endpoints,1377
 vmou_eco,exceptions,11
-vmou_eco,hold_slack_ns,0.008576
+vmou_eco,hold_slack_ns,0.007713
 vmou_eco,max_delays_ns,16.1
 vmou_eco,period_ns,1.1
-vmou_eco,power_mw,65.6918
-vmou_eco,setup_slack_ns,0.018713
-vmou_eco,synth_cells,40824
-vmou_eco,timed_endpoints,39268
-vmou_eco,wire_length_um,406646
+vmou_eco,power_mw,48.4706
+vmou_eco,setup_slack_ns,0.028524
+vmou_eco,synth_cells,41327
+vmou_eco,timed_endpoints,39300
+vmou_eco,wire_length_um,415886
