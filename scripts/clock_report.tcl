@@ -129,6 +129,8 @@ set lines [list [clock_sinks::header]]
 set leads [dict create]
 set gate_lines {}
 set macro_lines {}
+set driver_lines {}
+set side_lines {}
 foreach clock [all_clocks] {
     set ::clock_name [get_name $clock]
     set found [clock_sinks::by_kind $clock]
@@ -168,7 +170,35 @@ foreach clock [all_clocks] {
             lappend macro_lines [format "%-10s %-62s %9.1f %9.1f" $::clock_name [$iterm getName] \
                 [expr {$arrival - $register_mean}] [expr {$sink_mean - $register_mean}]]
         }
+        foreach sink $sinks {
+            set gated([$sink getName]) 1
+        }
     }
+
+    # Registers grouped by the cell that drives their clock pin, and by
+    # whether a clock gate lies above them, to show where the skew lies
+    set by_driver [dict create]
+    set by_side [dict create]
+    foreach iterm [dict get $found register] {
+        set side [expr {[info exists gated([$iterm getName])] ? "gated" : "ungated"}]
+        set latency [midpoint $iterm]
+        dict lappend by_driver [list [driver_name [$iterm getNet]] $side] $latency
+        dict lappend by_side $side $latency
+    }
+    dict for {side values} $by_side {
+        lappend side_lines [clock_sinks::summary $::clock_name $side $values]
+    }
+    set rows {}
+    dict for {key values} $by_driver {
+        lappend rows [list {*}$key [llength $values] [tcl::mathfunc::min {*}$values] \
+            [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+    }
+    foreach row [lsort -real -index 4 $rows] {
+        lassign $row driver side count least mean most
+        lappend driver_lines [format "%-10s %-50s %-8s %6d %9.1f %9.1f %9.1f %9.1f" $::clock_name $driver $side \
+            $count $least $mean $most [expr {$mean - $register_mean}]]
+    }
+    array unset gated
 }
 
 # -----------------------------------------------------------------------------
@@ -196,5 +226,13 @@ puts $report [join $macro_lines "\n"]
 puts $report "\nEvery clock gate: sinks, buffer levels below it, its arrival, its sinks' mean arrival, lead"
 puts $report [format "%-10s %-62s %-8s %5s %5s %9s %9s %9s" clock gate clocks sinks depth arrival sinks lead]
 puts $report [join $gate_lines "\n"]
+
+puts $report "\nRegisters with and without a clock gate above them"
+puts $report [clock_sinks::header]
+puts $report [join $side_lines "\n"]
+
+puts $report "\nRegisters by the cell that drives their clock pin, earliest first, with the mean against all registers'"
+puts $report [format "%-10s %-50s %-8s %6s %9s %9s %9s %9s" clock driver side count least mean most "to mean"]
+puts $report [join $driver_lines "\n"]
 close $report
 puts [join $lines "\n"]
