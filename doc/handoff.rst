@@ -246,6 +246,12 @@ Register files, least and most at SS       project report  130.8, 173.1 ps     1
                                                            (run 31)            (run 31)
 Register-file gates before the registers'  project report  142 to 176 ps       the same
 mean at SS                                                 (run 31)
+Register-file gates before the registers'  project report  75 to 108 ps        the same
+mean at FF                                                 (run 31)
+Register-file clock pins before the        project report  75 to 117 ps        the same
+registers' mean at SS                                      (run 31)
+Register-file clock pins before the        project report  39 to 75 ps         the same
+registers' mean at FF                                      (run 31)
 Clock gates, mean insertion at SS          project report  185.4 ps (run 31)   185.5 ps (run 31)
 Clock gates, mean insertion at FF          project report  112.8 ps (run 31)   112.9 ps (run 31)
 Clock gates, earliest at SS                project report  71.7 ps (run 31)    72.0 ps (run 31)
@@ -255,7 +261,9 @@ cfg_clk registers, mean insertion at FF    project report  33.4 ps (run 31)    3
 
 The report's 9,177 core_clk registers are the same set as sign-off's, and the two skews at SS agree within 0.4
 ps. The skew is twice that of release 1.2 (18.2 ps), within the tree builder's bound of 40 ps, and the port
-registers keep 14.2 ps against sign-off's limit of 30 ps; why the new tree spreads further was not looked into.
+registers keep 14.2 ps against sign-off's limit of 30 ps. The registers that no gate clocks arrive first, up to
+22.7 ps before the mean, since the tree builder balanced the gated branches and left its own leaves early
+(run 33).
 The register files are clocked through their port gates, which hang on the root net of core_clk on purpose,
 so that the macros' clock pins lie 98 ps ahead of the registers' mean arrival at SS on average (run 31) and
 their inputs need few hold buffers (VMOU Block Specification, section 9.5). Each clock gate sees its clock
@@ -509,8 +517,9 @@ The items in the following table are open at hand-off, each with its reason.
 +-----------------------------------+---------------------------------------------------------------------------+
 | Clock skew                        | core_clk's skew at the registers is 37.7 ps at SS, against 18.2 ps in     |
 |                                   | release 1.2, within the tree builder's bound of 40 ps and with the port   |
-|                                   | registers inside sign-off's limit (run 32). The cause was not looked      |
-|                                   | into.                                                                     |
+|                                   | registers inside sign-off's limit (run 32). The registers that no gate    |
+|                                   | clocks arrive up to 22.7 ps before the mean, as the tree builder left its |
+|                                   | own leaves early (run 33). It was left, since hold and port skew pass.    |
 +-----------------------------------+---------------------------------------------------------------------------+
 | RVT scan flops                    | The leakage recovery swaps flops to RVT where their paths keep 45 ps of   |
 |                                   | setup slack at SS, as VMOU Block Specification, section 7.1, allows. An   |

@@ -9,10 +9,11 @@ VMOU Release Notes
 1. Release 1.3
 ==============
 
-Release 1.3 of the VMOU is the commit that the README names. It gates the clocks of the eight register files for power, puts spare cells
+Release 1.3 of the VMOU is commit c1f6caa. It gates the clocks of the eight register files for power, puts spare cells
 in for later metal-only changes, and delivers a new base and its 909 MHz database, built from the frozen RTL in
 release 1.2's outline with the same pins, macros and supply mesh, so the chip's floorplan does not change. No
-function changed, and no port behaves differently (VMOU Integration Notes, section 1). The release runs are recorded in the runs record, run 33.
+function changed, and no port behaves differently (VMOU Integration Notes, section 1). Its release runs gave SIGNOFF PASS on both databases (runs
+record, run 33).
 
 The changes from release 1.2 are the following.
 
@@ -66,7 +67,8 @@ SLVT share, base and ECO (own)        2.0%, 2.1%                   1.2%, 1.5%   
 RTL check, registers proved           9,255 of 9,256, one point    9,271 of 9,272, one point    30, 32
                                       of u_intake.i2_high[10] on   of u_intake.i2_high[10] on
                                       random cycles                random cycles
-Checks passed, base and ECO           31, 31                       29, 30                       32
+Checks passed with --record           30 (base only)               29, 30                       29, 32
+Checks passed in the release runs     31, 31                       30, 31                       30, 33
 ====================================  ===========================  ===========================  ======
 
 The register files' share of release 1.2 comes from its power report (run 23), whose workload and layout of
@@ -80,8 +82,8 @@ patched without touching them.
 The items that remain open for the integrator are listed with their reasons in VMOU Hand-off Data, section
 12. The minimum input delay of 0 leaves 810 hold buffers on input paths. The spare groups hold no flop or clock
 gate (DR-44). A gate enable stuck high is seen neither at the pins nor, on the nine ports that the workload
-accesses in every cycle, by the activity check. The core_clk skew at the registers doubled against release 1.2
-and was not looked into. The staging claim's open items of release 1.2 (DR-30, DR-37, DR-38) stand.
+accesses in every cycle, by the activity check. The core_clk skew at the registers doubled against release 1.2,
+since the tree builder left the leaves of ungated registers early (run 33), and was left. The staging claim's open items of release 1.2 (DR-30, DR-37, DR-38) stand.
 
 2. Release 1.2
 ==============

@@ -41,8 +41,8 @@ Snoop acknowledge    4 cycles after arrival (at most 5)
 Domain hold release  3 cycles after the draining completion (at most 4)
 core_clk             870 MHz (first stepping), 909 MHz (second stepping)
 cfg_clk              200 MHz, asynchronous to core_clk
-Size                 40,723 cells at synthesis, 47,181 routed (run 23, section 8)
-Outline              die of 182.466 um x 108.00 um (19,706 um2), core of 180.306 um x 105.84 um (run 23, section 9.1)
+Size                 41,327 cells at synthesis, 47,922 routed with 288 spare cells (run 32, section 8)
+Outline              die of 182.466 um x 108.00 um (19,706 um2), core of 180.306 um x 105.84 um (run 32, section 9.1)
 ===================  ===============================================================================================
 
 2. Function
@@ -209,10 +209,10 @@ x+4, and the entry is free from cycle x+5.
 Each domain offers its oldest unselected entry with that entry's readiness taken one cycle earlier. This is
 safe, because an entry stops being ready only by a mark, which K4 checks again. The entry behind each head is
 looked up in parallel, so one domain can commit in every cycle. Domains with a ready head take turns
-(round-robin). After a core reset the turn starts at domain 1, as if domain 0 had committed last, and it
-moves only when a commit is selected. A completion seen in cycle t is counted in the readiness of cycle t+2, and that readiness is
-registered, so the commit is selected in cycle t+3 and cm_valid appears at the earliest 7 cycles after the
-last completion of the op.
+(round-robin). After a core reset the turn starts at domain 1, as if domain 0 had committed last, and it moves
+only when a commit is selected. A completion seen in cycle t is counted in the readiness of cycle t+2, and
+that readiness is registered, so the commit is selected in cycle t+3 and cm_valid appears at the earliest 7
+cycles after the last completion of the op.
 
 3.4 Release and issue
 ---------------------
@@ -461,8 +461,9 @@ inputs.
 Eight SRAM macros of the ASAP7 platform are used, each behind a wrapper. They are synchronous register files
 with one read and one write port, a one-cycle read and all pins on one long edge in M4. Each port's clock is
 core_clk through a clock gate of its own in the wrapper, enabled by the port's read or write enable, so a port
-is clocked only in the cycles in which it is accessed (section 6.4). Their Liberty view is characterized at the typical corner only, so every figure that rests
-on it is an estimate, and sign-off applies a 10% derate to it. The macros are listed in the following table.
+is clocked only in the cycles in which it is accessed (section 6.4). Their Liberty view is characterized at
+the typical corner only, so every figure that rests on it is an estimate, and sign-off applies a 10% derate to
+it. The macros are listed in the following table.
 
 ======================  ==================  ============  ============  ==================  =============================
 Instance                Macro               Words x bits  Size (um)     Written by          Read by
@@ -482,7 +483,8 @@ cycle. The word formats are given in VMOU Interface, section 5.
 
 A read and a write of the same address in one cycle return the old data, and the RTL does not rely on a bypass
 through the macro. The read data of a port holds from one read to the next, as it did before the gates, since
-a port that is not read gets no clock edge. The macro list fixes these sizes, so ENTRIES is legal from 48 to 64 only.
+a port that is not read gets no clock edge. The macro list fixes these sizes, so ENTRIES is legal from 48 to
+64 only.
 
 6. Clocks, resets and modes
 ===========================
@@ -526,12 +528,12 @@ domain is in reset. No port accepts a transfer while the logic behind it is in r
 
 A reset of core_clk's domain alone stops the core. vi_ready is low, no group is issued, no op commits, ls_hold
 is 0, sn_ack, sn_hit and ls_rpl_valid are low, and invalidations, completions, credit returns and visibility
-reports are dropped. When the reset ends, every entry is free, every count is zero, each lane holds 4
-credits, the staging count is 64, and CTRL and the counters are at their reset values. The LSU must be reset together with this domain, because it loses its outstanding groups.
-The core side's request synchronizer, acknowledge and read-data registers are reset by cfg_rst_n, synchronized
-into core_clk, and not by core_rst_n. A register handshake in progress therefore completes. A write whose bank
-update came before the reset is lost with the reset of the bank, and a request made during the reset is served
-after it ends.
+reports are dropped. When the reset ends, every entry is free, every count is zero, each lane holds 4 credits,
+the staging count is 64, and CTRL and the counters are at their reset values. The LSU must be reset together
+with this domain, because it loses its outstanding groups. The core side's request synchronizer, acknowledge
+and read-data registers are reset by cfg_rst_n, synchronized into core_clk, and not by core_rst_n. A register
+handshake in progress therefore completes. A write whose bank update came before the reset is lost with the
+reset of the bank, and a request made during the reset is served after it ends.
 
 A reset of cfg_clk's domain alone stops the register port. rg_ack is low and rg_req is ignored. The core
 side's port registers are reset through the synchronized cfg_rst_n, so a handshake in progress is abandoned on
@@ -597,25 +599,25 @@ Enable setup and early clock, one level below       about -110  about -110
 Left for logic and wire, flop to clock-gate enable  about 855   about 810
 ==================================================  ==========  ==========
 
-An integrated clock gate needs about 60 ps of enable setup and sees its clock before the flops it drives,
-by its own delay and that of the tree below it. The first budget took 30 to 50 ps for this lead, which holds
-only where a gate drives its flops directly. In the routed base of release 1.3 (run 31) the lead at SS is
-50 ps on average for the 194 gates with one buffer level below them, 79 ps for the 78 gates with two levels
-(the CAM entries' gates of 68 flops among them) and 106 ps for the two gates with three (that of I2, with
-283 flops, at 112 ps), 59 ps on average over the 274 register gates. A path into a gate with two levels below
-it therefore has about 140 ps less than a path between flops, and one into the gate of I2 about 172 ps,
-which still leaves about 790 ps for logic and wire at 870 MHz. The 700 ps target for clock-gate enables
-stands, and the routed base's worst enable path keeps 53.8 ps of setup slack at SS in the flow, 29.9 ps in
-the ECO database at 909 MHz (run 31). The register files' gates hang higher up the tree (section 9.5) and
-see their clock 142 to 176 ps before the registers' mean at SS, so with their own setup of about 53 ps a path
-into one of them has about 230 ps less than a path between flops, and about 735 ps are left for logic and
-wire at 870 MHz. Their enables have at most 534 ps of logic at the placed stage (the fence hold queue's read
-enable, from the issue credit count). After leakage recovery, which trades slack for RVT cells, the same path
-has 644 ps of logic and 122.3 ps of slack in the routed base, and 127.4 ps in the ECO database at 909 MHz
-(run 31).
-The RTL is pipelined so that no flop endpoint needs more than 800 ps and no clock-gate enable
-more than 700 ps of placed logic at SS. That leaves the ECO about 120 ps at 909 MHz on flop endpoints and about
-110 ps on clock-gate enables with one level below them, without RTL changes.
+An integrated clock gate needs about 60 ps of enable setup and sees its clock before the flops it drives, by
+its own delay and that of the tree below it. The first budget took 30 to 50 ps for this lead, which holds only
+where a gate drives its flops directly. In the routed base of release 1.3 (run 31) the lead at SS is 50 ps on
+average for the 194 gates with one buffer level below them, 79 ps for the 78 gates with two levels (the CAM
+entries' gates of 68 flops among them) and 106 ps for the two gates with three (that of I2, with 283 flops, at
+112 ps), 59 ps on average over the 274 register gates. A path into a gate with two levels below it therefore
+has about 140 ps less than a path between flops, and one into the gate of I2 about 172 ps, which still leaves
+about 790 ps for logic and wire at 870 MHz. The 700 ps target for clock-gate enables stands, and the routed
+base's worst enable path keeps 53.8 ps of setup slack at SS in the flow, 29.9 ps in the ECO database at 909
+MHz (run 31). The register files' gates hang higher up the tree (section 9.5) and see their clock 142 to 176
+ps before the registers' mean at SS, so with their own setup of about 53 ps a path into one of them has about
+230 ps less than a path between flops, and about 735 ps are left for logic and wire at 870 MHz. Their enables
+have at most 534 ps of logic at the placed stage (the fence hold queue's read enable, from the issue credit
+count), and 610 ps with 168.8 ps of slack once the tree is built, still placed, with the clock that the gates
+see. After leakage recovery, which trades slack for RVT cells, the same path has 644 ps of logic and 122.3
+ps of slack in the routed base, and 127.4 ps in the ECO database at 909 MHz (run 31). The RTL is pipelined so
+that no flop endpoint needs more than 800 ps and no clock-gate enable more than 700 ps of placed logic at SS.
+That leaves the ECO about 120 ps at 909 MHz on flop endpoints and about 110 ps on clock-gate enables with one
+level below them, without RTL changes.
 
 Flops are placed and routed as LVT. After routing, the leakage recovery swaps to RVT every cell off the clock
 tree, flops included, whose paths keep 45 ps of setup slack at SS with the RVT delays, so the budget above
@@ -664,9 +666,9 @@ are therefore placed at the north edge, with nothing but wire and buffers betwee
 =======
 
 The first synthesis (the runs record, run 01) gave 37,046 standard cells at ENTRIES = 64, of them 9,002 flops
-and 274 clock gates, in 5,836 um2 with the macros left out. After the scan swap, repair and detailed
-placement (the runs record, run 03) the block held 40,284 cells, taps aside, in 6,730 um2. The first size of
-the block was therefore about 37,000 cells at synthesis and about 40,000 placed, with the eight SRAM macros. The
+and 274 clock gates, in 5,836 um2 with the macros left out. After the scan swap, repair and detailed placement
+(the runs record, run 03) the block held 40,284 cells, taps aside, in 6,730 um2. The first size of the block
+was therefore about 37,000 cells at synthesis and about 40,000 placed, with the eight SRAM macros. The
 synthesized cells by unit are compared with the first plan in the following table.
 
 =============================================  =============  =============  ============  ============
@@ -731,11 +733,11 @@ Die, with a margin of 1.08 um                        182.47 um x 108.00 um,
 Utilization at the floorplan                         47.0%
 ===================================================  =========================
 
-The floorplan check measures the utilization at the floorplan and holds it to 47% within 0.3 points, the
-band that the die limit allows, and the core's ratio to 1.7 within 0.02 (run 23). Release 1.3 keeps this
-outline, its pins and its supply mesh. Its RTL, with the staging-claim fix and the register files' clock
-gates, gives 47.16% at the floorplan, and the spare cells (section 9.2) bring it to 47.29% (run 31). Release 1.0 was built on
-the earlier outline of 178.31 um x 105.03 um, at 47.90%, under an earlier die limit of 19,400 um2.
+The floorplan check measures the utilization at the floorplan and holds it to 47% within 0.3 points, the band
+that the die limit allows, and the core's ratio to 1.7 within 0.02 (run 23). Release 1.3 keeps this outline,
+its pins and its supply mesh. Its RTL, with the staging-claim fix and the register files' clock gates, gives
+47.16% at the floorplan, and the spare cells (section 9.2) bring it to 47.29% (run 31). Release 1.0 was built
+on the earlier outline of 178.31 um x 105.03 um, at 47.90%, under an earlier die limit of 19,400 um2.
 
 Signals are routed on M1 to M7. M8 and M9 carry power only.
 
@@ -775,9 +777,9 @@ at, so the spares were cut to fit. The groups and their places are listed in VMO
 9.3 Pins
 --------
 
-The signal pins per edge are counted in the following table, with the span that they occupy in the routed
-base and their mean pitch within it (run 23). The spans are read from the pin table of VMOU Hand-off Data,
-section 12, and the pin order is given in VMOU Interface, section 10.
+The signal pins per edge are counted in the following table, with the span that they occupy in the routed base
+and their mean pitch within it (run 31, the same as in run 23). The spans are read from the pin table of VMOU
+Hand-off Data, section 12, and the pin order is given in VMOU Interface, section 10.
 
 =====  ==============================  ====  ================  ===========================  ===============
 Edge   Ports                           Pins  Edge length (um)  Span of the pins (um)        Mean pitch (um)
@@ -824,13 +826,13 @@ them back from a table of those places, written from release 1.2's routed base b
 
 The grid has M1 and M2 rails, M5 and M6 straps at 8.64 um per rail, M7 straps at 10 um per rail, and an M8 and
 M9 mesh of 2.0 um straps at 6 um per rail. Over every macro, M5, M6 and M7 straps at 2.16 um reach its M4
-supply pins and carry its current straight up to M8, because the busiest register files draw about 6 mW on
-the workload (the runs record, run 32) and that current would otherwise spread on the thin core M6. The mesh is fed
-at bump sites on a 50 um pitch for each rail, with the two rails offset by 25 um. Both rails share two rows
-centred on the core (y = 29.0 um and 79.0 um), and the columns alternate between the rails every 25 um from x =
-9.08 um, so that a VDD pad lies over the south-west macros. Each site is given to sign-off as three source
-points 6 um apart on every M9 strap of its rail under its 16 um pad, at y = 23, 29 and 35 um in the lower row
-and 73, 79 and 85 um in the upper.
+supply pins and carry its current straight up to M8, because the busiest register files draw about 6 mW on the
+workload (the runs record, run 32) and that current would otherwise spread on the thin core M6. The mesh is
+fed at bump sites on a 50 um pitch for each rail, with the two rails offset by 25 um. Both rails share two
+rows centred on the core (y = 29.0 um and 79.0 um), and the columns alternate between the rails every 25 um
+from x = 9.08 um, so that a VDD pad lies over the south-west macros. Each site is given to sign-off as three
+source points 6 um apart on every M9 strap of its rail under its 16 um pad, at y = 23, 29 and 35 um in the
+lower row and 73, 79 and 85 um in the upper.
 
 The static drop is at most 3% per rail, with 1.2 mW assumed for each macro. Sign-off measured 1.38% on VDD and
 1.68% on VSS on the base, and 1.44% and 1.74% on the ECO database (run 32). These figures are
@@ -928,19 +930,19 @@ Staging    The staging claim is held only while its store or release is parked, 
 Deadlock   No state with work left is stuck, and every state can reach a state with every entry free.
 =========  =====================================================================================================
 
-The pipeline model also checks that sn_hit is exact, that sn_ack comes 4 cycles after its invalidation, and that
-a free entry never holds a mark. The message model stages each committed store or release in the LSU and makes
-it visible in a later step of its own, in any order. Its deadlock check has two parts: no state with work left
-has nothing to do, and while no new work arrives every step lowers a count of the work left, so no loop avoids
-the state with every entry free. The checker's own liveness pass proves the same at several times the cost and
-runs only with ``make model-liveness``. The runs are given in the following table, and each ended with no error.
-The states are those of ``make model`` on the claim rule of section 4.5, with 3 checker threads (the runs
-record, run 28), whose whole run, with the twenty-one rejected rules of VMOU ordering and replay models, section
-4, and the three runs below that still fail the bound, took 17 min 20 s. The times are those of an earlier run
-with 4 threads on the first form of the fix, which gave the same state counts. The machine was shared with other
-jobs, so the times are approximate, and no run took more than five minutes. The times of the pipeline runs
-include the checker's liveness pass. messages, visible and claim_unbounded run without the bound on passes of
-the staging check.
+The pipeline model also checks that sn_hit is exact, that sn_ack comes 4 cycles after its invalidation, and
+that a free entry never holds a mark. The message model stages each committed store or release in the LSU and
+makes it visible in a later step of its own, in any order. Its deadlock check has two parts: no state with
+work left has nothing to do, and while no new work arrives every step lowers a count of the work left, so no
+loop avoids the state with every entry free. The checker's own liveness pass proves the same at several times
+the cost and runs only with ``make model-liveness``. The runs are given in the following table, and each ended
+with no error. The states are those of ``make model`` on the claim rule of section 4.5, with 3 checker threads
+(the runs record, run 28), whose whole run, with the twenty-one rejected rules of VMOU ordering and replay
+models, section 4, and the three runs below that still fail the bound, took 17 min 20 s. The times are those
+of an earlier run with 4 threads on the first form of the fix, which gave the same state counts. The machine
+was shared with other jobs, so the times are approximate, and no run took more than five minutes. The times of
+the pipeline runs include the checker's liveness pass. messages, visible and claim_unbounded run without the
+bound on passes of the staging check.
 
 ===============  ========  ===================================  ===================================  =========  ========
 Run              Model     Size                                 Checks                               States     Time (s)
@@ -969,45 +971,45 @@ lanes            pipeline  2 entries, 1 domain, 1 group,        as pipeline, wit
                            1 line, 2 snoop lanes, loads
 ===============  ========  ===================================  ===================================  =========  ========
 
-The message model has no timing. An invalidation marks and is acknowledged in one step, and a commit is one step.
-It has no lane credits, issue lanes or address records, and it releases parked ops in age order without the fence
-hold queue. Reserved kinds are modelled only as fences, and a barrier between two loads is checked only in
-messages3, with one domain and one group. The pipeline model carries loads of one group on one line. Stores,
-releases and fences take the same intake and commit path with the mark gated off by kind, and an acquire behaves
-as a load. Commit always takes the lowest-numbered selectable entry. Issue, address generation, the fence hold
-queue, the replay unit, the domain counters and the timing of ls_hold are outside it, so completions and replay
-starts are free inputs. Neither model covers resets, the register port, CTRL.intake_stop or more than 3 entries.
-Outside the claim run the message model stages an op with one credit whatever its groups, returns it with the
-report and holds at most 2 credits against the specification's 64. It has no issue lanes, so a replay that passes
-a store waiting for staging credits is not modelled. The K4 check of the visibility count and the delay from a
-visibility report to a commit are checked with one domain only, in commit and commit3, and the testbench covers
-them as well (+test=ordering_cases).
+The message model has no timing. An invalidation marks and is acknowledged in one step, and a commit is one
+step. It has no lane credits, issue lanes or address records, and it releases parked ops in age order without
+the fence hold queue. Reserved kinds are modelled only as fences, and a barrier between two loads is checked
+only in messages3, with one domain and one group. The pipeline model carries loads of one group on one line.
+Stores, releases and fences take the same intake and commit path with the mark gated off by kind, and an
+acquire behaves as a load. Commit always takes the lowest-numbered selectable entry. Issue, address
+generation, the fence hold queue, the replay unit, the domain counters and the timing of ls_hold are outside
+it, so completions and replay starts are free inputs. Neither model covers resets, the register port,
+CTRL.intake_stop or more than 3 entries. Outside the claim run the message model stages an op with one credit
+whatever its groups, returns it with the report and holds at most 2 credits against the specification's 64. It
+has no issue lanes, so a replay that passes a store waiting for staging credits is not modelled. The K4 check
+of the visibility count and the delay from a visibility report to a commit are checked with one domain only,
+in commit and commit3, and the testbench covers them as well (+test=ordering_cases).
 
-The claim runs check the staging claim as section 4.5 gives it, with one staging credit per group, ops
-of one or two groups and credits that the LSU may return one group at a time before its report. A store or
-release that does not fit the free credits, judged without the floor, is refused, and with no claim held it
-takes the claim, the domain after the last holder first. Another domain's op is released only if the op's own
-need and the claimed need both fit. When the claiming op is released, the claim passes in the same step to an op
-of the other domain that could leave and either did not fit, floor included, or was refused before, and then
-keeps a floor of the largest need in the run, 2 credits in the claim runs and 1 elsewhere, for the 8 credits of
-the block. The second kind stands for the block's registered fit test, which passes the claim to a head that did
+The claim runs check the staging claim as section 4.5 gives it, with one staging credit per group, ops of one
+or two groups and credits that the LSU may return one group at a time before its report. A store or release
+that does not fit the free credits, judged without the floor, is refused, and with no claim held it takes the
+claim, the domain after the last holder first. Another domain's op is released only if the op's own need and
+the claimed need both fit. When the claiming op is released, the claim passes in the same step to an op of the
+other domain that could leave and either did not fit, floor included, or was refused before, and then keeps a
+floor of the largest need in the run, 2 credits in the claim runs and 1 elsewhere, for the 8 credits of the
+block. The second kind stands for the block's registered fit test, which passes the claim to a head that did
 not fit in the cycle before. It is wider than that test, since an op refused before may have fitted for
 several steps, and it takes a waiting release only if the release does not fit, where the block takes any
 ready waiting release. With the second kind left out, claim_floor and messages_bound gave the same state
-counts. Only when there is no such op does the claim lapse. The release of an op stands for a cycle in which the head of every domain is
-judged. With no claim held, one op may still be released while another is refused, as the block does on port 1
-in the refusal cycle and in the cycle after a claim lapses, and the refused op then takes the claim before any
-other op is released, even if credits return first, because the block registers the refusal. With two domains
-the block releases at most one op of the other domain in such a cycle. The runs check that the claim is held
-only while its op is parked, and count the stores and releases of the other domain that are released between the
-first refusal of an op and its own release. No op may count more than one. Port 1's margin of 8 credits, the
-leave stage, the priority of a waiting release on port 0, the turn among more than two domains and ops of more
-than two groups are not modelled. Two other forms of the claim are kept behind switches and rejected by
-``make model``. With a claim that ends at the commit, the floor stays after its op has left. With the claim of
-release 1.1, which lapses when its op is released, an op that fits the free credits but not the floor is never
-refused and so never takes the claim, and in the run claim_floor two stores of one domain, each holding the
-claim in turn, are released past a 1-group store of the other domain. Case model_staging_floor gives that
-pattern at the pins.
+counts. Only when there is no such op does the claim lapse. The release of an op stands for a cycle in which
+the head of every domain is judged. With no claim held, one op may still be released while another is refused,
+as the block does on port 1 in the refusal cycle and in the cycle after a claim lapses, and the refused op
+then takes the claim before any other op is released, even if credits return first, because the block
+registers the refusal. With two domains the block releases at most one op of the other domain in such a cycle.
+The runs check that the claim is held only while its op is parked, and count the stores and releases of the
+other domain that are released between the first refusal of an op and its own release. No op may count more
+than one. Port 1's margin of 8 credits, the leave stage, the priority of a waiting release on port 0, the turn
+among more than two domains and ops of more than two groups are not modelled. Two other forms of the claim are
+kept behind switches and rejected by ``make model``. With a claim that ends at the commit, the floor stays
+after its op has left. With the claim of release 1.1, which lapses when its op is released, an op that fits
+the free credits but not the floor is never refused and so never takes the claim, and in the run claim_floor
+two stores of one domain, each holding the claim in turn, are released past a 1-group store of the other
+domain. Case model_staging_floor gives that pattern at the pins.
 
 The model has no timing, so an op that fits may wait for any number of steps, while in the block a parked
 store that fits is released only after its registered fit test and its pick, and stores of another domain
@@ -1030,22 +1032,23 @@ back, and with the LSU's credits returned in the same pattern at every claim eac
 would pass it (DR-34). The claim is therefore passed also to an op that was refused before, and case
 model_staging_lapse gives the pattern at the pins.
 
-The runs visible and claim_unbounded search the sizes of visible_bound and claim without the
-bound, so that their other checks run to the end. Another probe outside ``make model`` showed that a waiting
-release keeps the claim after an invalidation marks an older load of its domain, so the floor is then held while
-the release waits for that replay rather than for credits.
+The runs visible and claim_unbounded search the sizes of visible_bound and claim without the bound, so that
+their other checks run to the end. Another probe outside ``make model`` showed that a waiting release keeps
+the claim after an invalidation marks an older load of its domain, so the floor is then held while the release
+waits for that replay rather than for credits.
 
-The pipeline run has one snoop lane. Two lanes with two lines did not finish in five minutes (3,250,000 states,
-340,000 of them still queued, after 300 s in run 26), and two entries and one group are already the least, so the
-lanes run has one line, on which every invalidation hits every valid entry. Each entry takes its mark, its K4
-cancel and its arrival check from the hits of either lane, and only the S3 hits, which are checked against the
-CAM lane by lane, and sn_hit are kept per lane. The run therefore holds both lanes hitting one entry in one
-cycle, both lanes hitting the protected oldest load and the load behind it in one cycle, and an allocation in
-the arrival cycle of a matching invalidation on either lane alone. Its covers require each of these cases. A
-cycle in which one lane hits only the protected load and the other only the load behind it is not reached. The cut leaves out the cycles in which the lanes
-hit different sets of entries, or one lane hits one of two valid entries and not the other, so such S3 hits and
-the sn_hit of a lane whose only hit is on a protected load are not searched together with a hit on the other
-lane. A hit that singles out one entry is searched with one lane in the pipeline run.
+The pipeline run has one snoop lane. Two lanes with two lines did not finish in five minutes (3,250,000
+states, 340,000 of them still queued, after 300 s in run 26), and two entries and one group are already the
+least, so the lanes run has one line, on which every invalidation hits every valid entry. Each entry takes its
+mark, its K4 cancel and its arrival check from the hits of either lane, and only the S3 hits, which are
+checked against the CAM lane by lane, and sn_hit are kept per lane. The run therefore holds both lanes hitting
+one entry in one cycle, both lanes hitting the protected oldest load and the load behind it in one cycle, and
+an allocation in the arrival cycle of a matching invalidation on either lane alone. Its covers require each of
+these cases. A cycle in which one lane hits only the protected load and the other only the load behind it is
+not reached. The cut leaves out the cycles in which the lanes hit different sets of entries, or one lane hits
+one of two valid entries and not the other, so such S3 hits and the sn_hit of a lane whose only hit is on a
+protected load are not searched together with a hit on the other lane. A hit that singles out one entry is
+searched with one lane in the pipeline run.
 
 The pipeline model counts the commit path one cycle shorter than the RTL. In the model an op whose last
 completion is in cycle c is selected for commit in c+2 at the earliest and shows cm_valid in c+6, while the
@@ -1378,4 +1381,14 @@ Each is listed with the section that holds it.
 +------+----------------------------------------------------------------------------+--------------------------+
 | 32   | After a core reset, replay selection starts at entry 0, and the commit and | 3.3, 4.2, 4.3            |
 |      | parked-leave turns start at domain 1. Idle cycles move none of them.       |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 33   | Each register file's read and write clock has a clock gate of its own,     | 5, 6.4, 9.5              |
+|      | enabled by the port's own read or write enable, and the gates hang on the  |                          |
+|      | early branch of core_clk's tree.                                           |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 34   | The clock-gate enable budget takes the measured lead of each gate, by the  | 7.1                      |
+|      | buffer levels below it, in place of a fixed 30 to 50 ps.                   |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 35   | The south and east pins keep the places of release 1.2, from a table, and  | 9.2, 9.3                 |
+|      | 32 groups of spare cells stand on an even grid in the floorplan.           |                          |
 +------+----------------------------------------------------------------------------+--------------------------+

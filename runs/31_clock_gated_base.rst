@@ -10,8 +10,8 @@ all of it clock-pin energy, because rclk and wclk of every macro toggled in ever
 port were first counted on the sustained workload, on the RTL before the change (``make rf-activity``, table
 ``runs/rf_activity.txt``, 2,000 cycles of the steady window). Seven of the sixteen ports are never accessed
 there: both ports of address records 2 and 3, the read ports of records 0 and 1 and of metadata B. Every other
-port is accessed in every cycle. From the macros' typical view (1.345 pJ for each clock-pin rise and fall) this
-predicted 16.4 mW less on the workload (VMOU Block Specification, section 9.6).
+port is accessed in every cycle. From the macros' typical view (1.345 pJ for each clock-pin rise and fall)
+this predicted 16.4 mW less on the workload (VMOU Block Specification, section 9.6).
 
 Each register-file wrapper now gates its read and write clocks through a vmou_clock_gate of its own, enabled
 by the port's ren or wen and with scan_en on its test enable (commit 3542ef0, where the RTL is frozen again).
@@ -107,7 +107,8 @@ Register-file gates (1)       16     62.7 ps
 The 59 ps on average and 94 ps at the earliest of release 1.1 are the same effect: the timing budget's 30 to
 50 ps hold only for a gate without a buffer below it, so section 7.1 of the specification now gives the
 measured figures. The enable paths of the register files' gates (``make gate-enables``) have at most 534 ps
-of logic placed, and 644 ps with 122.3 ps of slack routed, 127.4 ps in the ECO database at 1100 ps. The
+of logic placed with ideal clocks, 610 ps with 168.8 ps of slack placed with the tree and the clock that the
+gates see, and 644 ps with 122.3 ps of slack routed, 127.4 ps in the ECO database at 1100 ps. The
 worst enable of any gate keeps 53.8 ps in the base and 29.9 ps in the ECO database.
 
 5. Hold buffers
@@ -155,14 +156,15 @@ Least and most                        -10.5 ps, +2.0 ps           -0.2 ps, +0.8 
 ====================================  ==========================  ========================
 
 The flow's extraction is pessimistic on register paths by 6 to 10 ps, almost all of it in cell delay from
-loads 3 to 7% higher than sign-off's, and optimistic by 2 ps on the four north outputs, whose long nets see
-no via resistance in the flow's extraction. On hold the two extractions agree within 0.8 ps, and the finish
+loads 3 to 7% higher than sign-off's, and optimistic by 2 ps on the four north outputs, whose long nets see no
+via resistance in the flow's extraction. On hold the two extractions agree within 0.8 ps, and the finish
 stage's own report is 3.8 ps optimistic at the worst endpoint, because each stage reads the constraints before
 its parasitics and takes the input budgets' reference pin on stale timing. The repair margins therefore stay
 as they were: 20 ps of setup covers the flow's 2 ps of optimism at routing with room for the error of the
-estimated wires before it, and 10 ps of hold covers the 3.8 ps. In release 1.2 the flow's worst path (+22.6 ps)
-and sign-off's (+43.2 ps) lay on the same family of staging-claim registers, and the same script gave 11 to
-28 ps of flow pessimism there, most of it in multi-input cells whose arcs the layout tool times more slowly.
+estimated wires before it, and 10 ps of hold covers the 3.8 ps. In release 1.2 the flow's worst path (+22.6
+ps) and sign-off's (+43.2 ps) lay on the same family of staging-claim registers, and the same script gave 11
+to 28 ps of flow pessimism there, most of it in multi-input cells whose arcs the layout tool times more
+slowly.
 
 7. Not checked, or left
 =======================

@@ -57,6 +57,7 @@ Run  Stage reached                WNS (ps)           TNS (ps)   Hold (ps)  Overf
 31   ECO at 1100 ps, flow         0.0 (worst +20.2)  0.0        +11.4 FF   -         0        7,605 (commit 8caff0b)
 32   whole sign-off --record      0.0 (worst +49.8)  0.0        +7.6 FF    1 track   0        7,605 (commit 8caff0b)
 32   ECO sign-off --record        0.0 (worst +28.5)  0.0        +7.7 FF    1 track   0        7,605 (commit 8caff0b)
+33   release runs, both           0.0 (worst +49.8)  0.0        +7.6 FF    1 track   0        7,605 (commit c1f6caa)
 ===  ===========================  =================  =========  =========  ========  =======  ==========================
 
 2. State
@@ -65,7 +66,8 @@ Run  Stage reached                WNS (ps)           TNS (ps)   Hold (ps)  Overf
 Run 31 is release 1.3's new base: the register files' clock gates in the RTL, 32 groups of spare cells in the
 floorplan, the pins put back at release 1.2's places, the flow from synthesis to fill at 870 MHz and the
 timing ECO to 1100 ps; its figures in the table are the flow's. Run 32 is the pair of whole sign-off runs
-with --record on those databases, and run 33 release 1.3's release runs. Run 28 was release 1.2's fix of the
+with --record on those databases, and run 33 release 1.3's release runs (commit c1f6caa), which also
+locate the clock skew of the base. Run 28 was release 1.2's fix of the
 staging claim (VMOU Design Review, DR-28) as a functional patch on release 1.1's routed base, run 29 recorded
 its figures and run 30 is release 1.2 (commit 2356811). Run 23 is the whole sign-off of release 1.1's base at
 commit f3546cb, run 24 that of its ECO database, and run 25 release 1.1 (commit 9075ae1). Runs 20 to 22

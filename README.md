@@ -19,7 +19,8 @@ changes, and builds a new base from the frozen RTL in release 1.2's outline, wit
 supply mesh. Each register file's read and write clock now runs only in the cycles in which that port is
 accessed, which takes the sustained workload from 63.30 mW to 46.82 mW (estimates), 16.5 mW less against the
 16.4 mW that the access rates predicted (run 32). No port's behaviour changed. The 909 MHz database is made
-from the new base by the timing ECO. The release runs of this commit are recorded in run 33.
+from the new base by the timing ECO. Release 1.3 is commit c1f6caa, whose release runs (run 33) gave SIGNOFF
+PASS on both databases.
 Release 1.2 is still built from its own commit, 2356811, by `make signoff`. The release notes,
 with the figures of releases 1.2 and 1.3 side by side, are `doc/release_notes.rst`, and the spare cells and
 how a later change uses them are in `doc/handoff.rst`, section 11.
@@ -56,7 +57,7 @@ are estimates.
 
 Closed at release 1.3: every register file's read and write clock is gated by its own enable, and the locked
 testbench passes unchanged on the RTL and both netlists. Both databases gave SIGNOFF PASS in whole runs with
-`--record` (run 32), and the release runs are recorded in run 33. The spare cells stand in 32 groups on an even
+`--record` (run 32) and again in the release runs of commit c1f6caa (run 33). The spare cells stand in 32 groups on an even
 grid, fixed and kept out of every repair, at 47.29% starting utilization in release 1.2's outline. Sign-off's RTL check proves 9,271 of the
 9,272 registers' next states of each database and leaves `u_intake.i2_high[10]` to 64 random runs of 20,000
 cycles, as it also did in release 1.2's release runs; the project's own equivalence proof of the same netlists
@@ -74,7 +75,9 @@ Open, and listed with their reasons in `doc/handoff.rst`, section 12:
   now stated in the specification, section 7.1.
 - A gate enable stuck high is not seen at the pins, and the workload's activity check sees it only on the
   seven ports that the workload does not access (runs/rf_gate_force.txt).
-- The clock skew at the registers is 37.7 ps, against 18.2 ps in release 1.2; it was not looked into.
+- The clock skew at the registers is 37.7 ps, against 18.2 ps in release 1.2. The registers that no gate
+  clocks arrive first, up to 22.7 ps before the mean, as the tree builder balanced the gated branches and
+  left its own leaves early (run 33). It was left, because hold and port skew pass.
 - A store refused staging credits can still be passed by stores that fit above the floor while its own claim
   waits for its fit test and pick (DR-30), and DR-37 and DR-38 stand as stated, without a test at the pins.
 - The register files have no layout in the kit, so they are empty cells in the GDS.
@@ -98,7 +101,7 @@ runs), together with the ASAP7 platform of the installed flow scripts, KLayout a
 | `make check_floorplan` | placed design held to the floorplan and scan targets |
 | `make reset_check` | four-state reset simulation of the RTL |
 | `make scan_check` | scan shift simulation through all nine chains |
-| `make measure` | clock skew, insertion delay, clock-gate leads, hold buffers and SLVT share of the routed design |
+| `make measure` | clock skew, insertion delay, clock-gate leads, registers by clock driver, hold buffers and SLVT share of the routed design |
 | `make gate-enables` | enable paths of the register files' clock gates, placed and routed |
 | `make timing-correlation` | the flow's and sign-off's slack on sign-off's 20 worst setup and hold endpoints |
 | `make rf-activity-check` | each register-file port's clock edges against its accesses on the workload |
