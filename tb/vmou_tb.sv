@@ -4686,6 +4686,263 @@ module vmou_tb;
   endtask
 
   // ===========================================================================
+  // Claim turns of eight domains
+  // ===========================================================================
+  // Store W, one group in domain 0, is refused while an 8-group store of
+  // domain 1 holds the claim, and two 8-group stores of each of domains 1 to
+  // 7 wait for staging credits. Each round lets out credits one a cycle, so
+  // that the free count reaches 8 in c+1 and 9 in c+2. The holder is picked
+  // in c+2 and released in c+3, and W fits above the floor from c+2 on, so
+  // it fits both in the cycle in which the claim ends and in the one before.
+  // The claim then passes to the next claimant with a floor of 8, and W no
+  // longer fits once it reaches the leave stage.
+  //
+  // Claims are counted at the pins. At most 9 credits are free while W waits
+  // and a claim is held throughout, so an 8-group store of another domain is
+  // released only as the holder of a claim, never above another one's floor.
+  // Every such store released after the refusal of W and issued before the
+  // first issue of W ended one claim of another domain that W waited for.
+  localparam int CLAIM_TURN_BOUND  = 7;
+  localparam int CLAIM_TURN_FLOOR  = 8;
+  localparam int CLAIM_TURN_STORES = 2;
+
+  // Bounds of the specification also raise $error, which a simulator counts
+  // as a failed run even where it goes on past the bench's own error.
+  function automatic void bound_error(string text);
+    $error("%s", text);
+    bench_error(text);
+  endfunction
+
+  // credits free in cycle t as the pins show them: the credits returned
+  // before t, less the groups of the stores released before t
+  function automatic int free_at(int t, op_t stores [$]);
+    int free;
+    free = credits_before(t);
+    foreach (stores[i])
+      if (issued_any(stores[i]) && first_issue(stores[i]) - RELEASE_TO_ISSUE < t)
+        free -= int'(stores[i].last) + 1;
+    return free;
+  endfunction
+
+  function automatic int issued_count(op_t ops [$]);
+    int count = 0;
+    foreach (ops[i])
+      if (issued_any(ops[i]))
+        count++;
+    return count;
+  endfunction
+
+  task automatic claim_turn_count();
+    op_t fill [8], watched, claimers [$], stores [$];
+    int refusal, released, claims, rounds, issued, free, waited, most;
+    string what;
+    what = "claim turn";
+
+    // every staging credit held by committed stores of domain 5
+    fresh_core();
+    quiet_lsu();
+    u_lsu.stage_allow = 0;
+    foreach (fill[i]) begin
+      fill[i] = new_op(KIND_STORE, 5, 8);
+      send(fill[i]);
+    end
+    foreach (fill[i])
+      wait_committed(fill[i]);
+    wait_cycles(8);
+    expect_true(u_lsu.staged() == STAGE_CREDITS && u_ref.stage_view == 0,
+                $sformatf("%s: %0d groups staged and %0d staging credits left, expected %0d and 0", what, u_lsu.staged(),
+                          u_ref.stage_view, STAGE_CREDITS));
+
+    // first claimant, watched store, other claimants
+    claimers.push_back(new_op(KIND_STORE, 1, 8));
+    send(claimers[0]);
+    wait_cycles(10);
+    watched = new_op(KIND_STORE, 0, 1);
+    send(watched);
+    wait_cycles(10);
+    for (int turn = 0; turn < CLAIM_TURN_STORES; turn++)
+      for (int d = 1; d < DOMAINS; d++)
+        if (turn > 0 || d > 1) begin
+          claimers.push_back(new_op(KIND_STORE, d, 8));
+          send(claimers[claimers.size() - 1]);
+        end
+    wait_cycles(30);
+    stores = claimers;
+    stores.push_back(watched);
+    foreach (stores[i])
+      expect_true(!issued_any(stores[i]), $sformatf("%s: store of domain %0d issued with no staging credit returned",
+                                                    what, stores[i].domain));
+
+    // one claim a round
+    stage_log.delete();
+    stage_log_on = 1'b1;
+    u_lsu.stage_most = 1;
+    rounds = 0;
+    issued = 0;
+    while (issued < stores.size() && rounds <= claimers.size()) begin
+      free = u_ref.stage_view;
+      expect_true(free <= 1, $sformatf("%s: %0d staging credits free between claims, expected at most 1", what, free));
+      for (waited = 0; u_lsu.stage_returns < CLAIM_TURN_FLOOR + 1 - free && waited < 200; waited++)
+        next_cycle();
+      u_lsu.stage_allow = CLAIM_TURN_FLOOR + 1 - free;
+      for (waited = 0; issued_count(stores) == issued && waited < 100; waited++)
+        next_cycle();
+      foreach (stores[i])
+        if (issued_any(stores[i]))
+          wait_issued(stores[i], 100);
+      wait_cycles(4);
+      issued = issued_count(stores);
+      rounds++;
+    end
+    u_lsu.stage_allow = -1;
+    u_lsu.stage_most  = 2;
+    foreach (stores[i])
+      wait_issued(stores[i], 200);
+    stage_log_on = 1'b0;
+    wait_idle();
+    foreach (stores[i])
+      if (!issued_any(stores[i]))
+        return;
+
+    // claims of other domains that ended while W waited
+    refusal = accept_cycle[int'(watched.optag)] + 2;
+    claims  = 0;
+    foreach (claimers[i]) begin
+      released = first_issue(claimers[i]) - RELEASE_TO_ISSUE;
+      if (released > refusal && first_issue(claimers[i]) < first_issue(watched)) begin
+        claims++;
+        $display("%s: claim %0d, 8-group store of domain %0d released in cycle %0d with %0d staging credits free, %0d in the cycle before and %0d in the cycle after",
+                 what, claims, claimers[i].domain, released, free_at(released, stores), free_at(released - 1, stores),
+                 free_at(released + 1, stores));
+        expect_true(free_at(released - 1, stores) >= CLAIM_TURN_FLOOR + 1 && free_at(released, stores) >= CLAIM_TURN_FLOOR + 1,
+                    $sformatf("%s: the 1-group store of domain 0 does not fit above the floor of %0d both in cycle %0d, where the claim of domain %0d ends, and in the cycle before (%0d and %0d credits free)",
+                              what, CLAIM_TURN_FLOOR, released, claimers[i].domain, free_at(released, stores),
+                              free_at(released - 1, stores)));
+      end
+    end
+
+    // no 8-group store fits above a floor while W waits
+    most = 0;
+    for (int t = refusal; t <= first_issue(watched) - RELEASE_TO_ISSUE; t++)
+      most = max_of(most, free_at(t, stores));
+    expect_true(most <= CLAIM_TURN_FLOOR + 1,
+                $sformatf("%s: %0d staging credits free while the store of domain 0 waited, expected at most %0d", what,
+                          most, CLAIM_TURN_FLOOR + 1));
+
+    $display("%s: 1-group store of domain 0 refused in cycle %0d and issued in cycle %0d, after %0d claims of other domains and %0d staging credits returned since its refusal",
+             what, refusal, first_issue(watched), claims, credits_before(first_issue(watched)));
+    $display("FIGURE claim_turn_claims %0d", claims);
+    if (claims > CLAIM_TURN_BOUND)
+      bound_error($sformatf("%s: 1-group store of domain 0, refused in cycle %0d, waited for %0d claims of other domains, above the bound of %0d",
+                            what, refusal, claims, CLAIM_TURN_BOUND));
+  endtask
+
+  // ===========================================================================
+  // Claim and replay: a claiming waiting release loses its readiness
+  // ===========================================================================
+  // Domain 2 holds a 1-group store S whose report is held, a fence F, a
+  // 2-group load L and an 8-group release R. F commits only after the
+  // report, so L is never protected, and R is ready once L has completed.
+  // R is refused with no credit free and takes the claim. Eight credits then
+  // return, two a cycle, the last in cycle c, and an invalidation of L
+  // arrives in cycle t. The mark takes the readiness of R until the reissued
+  // groups of L complete, the last in cycle q, so R must be released by
+  // c + 10 + max(0, q - max(t, c)). Only the part of the replay that comes
+  // after both the return and the arrival can delay R. +staging_claim_limit=N
+  // lowers the 10, only to see the check fail.
+  task automatic claim_replay_case(int offset, int limit, inout int longest, inout int longest_bound);
+    op_t fill [8], store, fence, load, release_op;
+    int start, c, t, q, id, released, added, bound, waited;
+    string what;
+    what = $sformatf("claim replay, invalidation in c%s", signed_text(offset));
+
+    // every staging credit held by committed stores of domain 5
+    quiet_lsu();
+    u_lsu.stage_allow = 0;
+    foreach (fill[i]) begin
+      fill[i] = new_op(KIND_STORE, 5, 8);
+      send(fill[i]);
+    end
+    foreach (fill[i])
+      wait_committed(fill[i]);
+    wait_cycles(8);
+    expect_true(u_lsu.staged() == STAGE_CREDITS && u_ref.stage_view == 0,
+                $sformatf("%s: %0d groups staged and %0d staging credits left, expected %0d and 0", what, u_lsu.staged(),
+                          u_ref.stage_view, STAGE_CREDITS));
+
+    // one credit for S, whose report is held
+    u_lsu.stage_allow = 1;
+    store = new_op(KIND_STORE, 2, 1);
+    send(store);
+    hold_visible(store);
+    wait_committed(store);
+    fence      = new_op(KIND_FENCE, 2);
+    load       = new_op(KIND_LOAD, 2, 2);
+    release_op = new_op(KIND_RELEASE, 2, 8);
+    send(fence);
+    send(load);
+    send(release_op);
+    wait_issued(load);
+    wait_cycles(30);
+    id = ref_id(load);
+    expect_true(completed(load) && !committed(fence) && !issued_any(release_op) && u_ref.stage_view == 0,
+                $sformatf("%s: load not completed, fence committed or release issued before the credits return (%0d staging credits free)",
+                          what, u_ref.stage_view));
+
+    // eight credits, two a cycle, and the invalidation
+    start = core_cycle + 20;
+    t     = start + 3 + offset;
+    snoop_at(t, 0, line_low(load));
+    stage_log.delete();
+    stage_log_on = 1'b1;
+    wait_until_cycle(start);
+    u_lsu.stage_allow = 8;
+    wait_issued(release_op, 300);
+    for (waited = 0; !(u_ref.o_replays[id] > 0 && u_ref.pass_complete(id)) && waited < 300; waited++)
+      next_cycle();
+    stage_log_on = 1'b0;
+    c = credit_returned(start, 8);
+    q = u_ref.o_last_comp[id];
+    expect_true(c == start + 3, $sformatf("%s: eighth staging credit returned in cycle %0d, expected %0d", what, c,
+                                          start + 3));
+    expect_true(u_ref.o_replays[id] == 1 && u_ref.pass_complete(id),
+                $sformatf("%s: load replayed %0d times, expected once", what, u_ref.o_replays[id]));
+
+    u_lsu.stage_allow = -1;
+    release_visible(store);
+    wait_idle();
+    expect_true(committed(release_op), {what, ": the release did not commit"});
+    if (!issued_any(release_op))
+      return;
+
+    released = first_issue(release_op) - RELEASE_TO_ISSUE;
+    added    = max_of(0, q - max_of(t, c));
+    bound    = limit + added;
+    $display("%s: eighth credit in cycle %0d, invalidation in c%s, last reissued group of the load completed in c%s, release in c%s, bound c+%0d",
+             what, c, signed_text(t - c), signed_text(q - c), signed_text(released - c), bound);
+    if (released - c > longest) begin
+      longest       = released - c;
+      longest_bound = bound;
+    end
+    if (released - c > bound)
+      bound_error($sformatf("%s: claiming release of domain 2 released in cycle %0d, %0d cycles after the return of the last credit of its need in cycle %0d, above the bound of %0d with the replay of the load completed in cycle %0d",
+                            what, released, released - c, c, bound, q));
+  endtask
+
+  task automatic claim_replay_wait();
+    int offsets [$] = '{-12, -8, -5, -4, -3, -2, -1, 0, 1};
+    int limit, longest, longest_bound;
+    if (!$value$plusargs("staging_claim_limit=%d", limit))
+      limit = STAGING_CLAIM_CYCLES;
+    longest       = 0;
+    longest_bound = 0;
+    foreach (offsets[i])
+      claim_replay_case(offsets[i], limit, longest, longest_bound);
+    $display("FIGURE claim_replay_wait_cycles %0d", longest);
+    $display("FIGURE claim_replay_bound_cycles %0d", longest_bound);
+  endtask
+
+  // ===========================================================================
   // Parked marks: a marked entry replays only once all its groups are done
   // ===========================================================================
   // load L0 outstanding, fence F in hold, 8-group load P parked behind it
@@ -5132,7 +5389,7 @@ module vmou_tb;
       "core_reset_registers", "reset_traffic", "random", "random_seeds", "model_cases", "ordering_cases",
       "store_visibility", "staging_credits", "staging_claim", "parked_marks", "commit_mark_window",
       "fence_slot_reuse", "barrier_hold_rise", "protected_loads", "round_robin_start", "forward_progress",
-      "staging_wait", "staging_wait_turn", "staging_floor"}))
+      "staging_wait", "staging_wait_turn", "staging_floor", "claim_turn", "claim_replay"}))
       bench_error($sformatf("unknown test %s", test));
     test_started = 1'b1;
     wait (test_finished);
@@ -5336,6 +5593,8 @@ module vmou_tb;
     if (test == "staging_floor") begin
       staging_floor();
       staging_lapse();
+      claim_turn_count();
+      claim_replay_wait();
       test_finished = 1'b1;
     end
   end
@@ -5344,6 +5603,22 @@ module vmou_tb;
     wait (test_started);
     if (test == "round_robin_start") begin
       test_round_robin_start();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "claim_turn") begin
+      claim_turn_count();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "claim_replay") begin
+      claim_replay_wait();
       test_finished = 1'b1;
     end
   end
