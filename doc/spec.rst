@@ -415,13 +415,18 @@ inputs.
   even while small stores of other domains keep arriving, and a domain that has no store never waits for
   staging credits.
 - In the cycle in which the claim ends, it passes at once to the next domain in turn after the holder, never
-  the holder itself, that has a ready waiting release, or a parked store at its head that did not fit in that
-  cycle or in the cycle before, the floor included, while no barrier or waiting release of its domain holds
-  that head. The cycle before counts because a head's fit test is registered: a store that fits for the
-  first time in the cycle in which the claim ends is still held back by it. A store or release held back only
-  by the floor, which fits F and is never refused, therefore takes its turn at the claim as a refused one does. A claim passed on keeps a floor of 8 credits, the most that any op needs, and
-  not the need of its own op. The claim lapses only when no domain has such an op, and refusals then take it
-  as above.
+  the holder itself, that has a ready waiting release or a store at the head of its parked list, while no
+  barrier or waiting release of its domain holds that head. A head store takes its turn whether or not it
+  fits in that cycle: one that fits may still wait behind the picks of other domains for the leave stage, and
+  the next claim's floor would then hold it back again. A store or release held back only by the floor,
+  which fits F and is never refused, therefore takes its turn at the claim as a refused one does. A claim
+  passed on keeps a floor of 8 credits, the most that any op needs, and not the need of its own op. The claim
+  lapses only when no domain has such an op, and refusals then take it as above. So once taken, the claim
+  stays held while other domains keep parked stores, even when every one of them fits, and a store of a
+  domain with nothing parked is then released on port 1 only if n + 8m + 8 is at most F. Where F is below
+  that but not below n + 8m, such a store now parks where it would have been released, and leaves from the
+  parked list in turn with the other domains' heads, one op a cycle on port 0. With F at n + 8m + 8 or
+  more, and with no claim held, nothing changes.
 - The claim bounds the wait once the credits have returned. A credit returned at the pins in cycle c counts in
   F from c+1. From the first cycle in which F reaches the need k of the claiming op, F stays at k or above,
   because every other store or release must leave the floor, which is k or 8. A waiting release that holds the
@@ -434,15 +439,17 @@ inputs.
   adds one cycle. A claiming waiting release is released only while it is ready, so an invalidation that
   marks a load of its domain adds the time until that load's replay completes (section 4.3), during which the
   floor stays.
-- An op that is refused, or held back by the floor when a claim ends, takes the claim after at most seven
-  claims of other domains, because such ops take it in turn, as long as it is held back at the end of each of
-  them. Counted from its refusal, it is released at most 10 cycles after the LSU has returned the needs of
-  those claims and its own, at most 64 credits, with the same additions. Credits that a store or release of
-  another domain takes above a claim's floor, or in a cycle with no claim held, come on top. An op that fits
-  above the floor for two cycles or more when a claim ends, while heads of other domains are picked before it,
-  is not held back then and takes no turn. The next claim's floor can hold it back again, and the count of
-  seven starts anew from there. The LSU returns the credits only as it makes committed stores visible, so the
-  block bounds the wait from the refusal in returned credits and not in cycles.
+- A store that is refused, or held back by the floor, takes the claim after at most seven claims of other
+  domains that end once it is parked, because at the end of every claim each parked head store and each
+  ready waiting release of another domain is in turn for it until it leaves. A store parked from I2 in the
+  cycle in which a claim ends is not yet a parked head then, so it can also see the end of that claim, eight
+  in all. A waiting release takes its turn only while it is ready: at the end of a claim during which it is
+  not ready (section 4.3) it has none, and its count of seven starts again once it is ready. Counted from its
+  refusal, the op is released at most 10 cycles after the LSU has returned the needs of those claims and its
+  own, at most 64 credits, with the same additions. Credits that a store or release
+  of another domain takes above a claim's floor, or in a cycle with no claim held, come on top. The LSU
+  returns the credits only as it makes committed stores visible, so the block bounds the wait from the
+  refusal in returned credits and not in cycles.
 - The claim does not bound the number of other stores and releases that pass a refused one. With two domains,
   the message model finds a refused store passed twice (section 11.1): once by the store that holds the claim,
   and again by a store that fits above the floor of the refused store's own claim while that store passes its
@@ -544,7 +551,8 @@ the cfg side, while a write that the bank had already taken stays. The core func
 
 The modes are func and shift. In shift both clocks run at 10 ns and scan_en is 1. The ``sn_*`` ports keep
 their 65% budget in shift, and the scan ports have 50% of the shift period. The other ports are not timed in
-shift.
+shift. Shift leaves every flop with what its chain shifted in, so both clock domains must be reset after
+shift and before functional traffic (section 6.2).
 
 6.4 Scan and clock gating
 -------------------------
@@ -702,7 +710,8 @@ holds 47,181 standard cells routed in 7,565.9 um2 (run 23).
 
 Release 1.3 synthesizes the RTL with the staging-claim fix of section 4.5 and the sixteen register-file clock
 gates of section 6.4 in it, 41,327 cells by sign-off's count, and the routed base holds 47,922 standard cells,
-288 of them the spare cells of section 9.2, in 7,605.0 um2 (run 32).
+288 of them the spare cells of section 9.2, in 7,605.0 um2 (run 32). Release 1.4 adds no cell: the 16 gates
+of its change to the claim of section 4.5 are spare cells of release 1.3 (run 34).
 
 The specification plans about 50,000 cells, and sign-off's size check allows 1.5 times that in the
 synthesized netlist, buffers and ties aside. The block stays well inside it, with 41,316 cells counted against
@@ -772,7 +781,9 @@ for the LVT exclusive-or. Inputs are tied low, or high for the NOR2, the levels 
 are open. The cells are named spare_cCC_rRR_ROLE (column from the west, row from the south), are fixed and
 dont_touch, and stay out of placement, repair, hold fixing, leakage recovery, scan and the timing ECO. The
 band of section 9.1 leaves room for 24.7 um2 of them, 0.36% of the cell area, against the 1% that was aimed
-at, so the spares were cut to fit. The groups and their places are listed in VMOU Hand-off Data.
+at, so the spares were cut to fit. The groups and their places are listed in VMOU Hand-off Data. Release
+1.4 takes 16 of them, an AOI21 and an inverter a domain, for the claim turn of section 4.5, in both
+databases alike (run 34), and 208 logic spares are left.
 
 9.3 Pins
 --------
@@ -1391,4 +1402,7 @@ Each is listed with the section that holds it.
 +------+----------------------------------------------------------------------------+--------------------------+
 | 35   | The south and east pins keep the places of release 1.2, from a table, and  | 9.2, 9.3                 |
 |      | 32 groups of spare cells stand on an even grid in the floorplan.           |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 36   | The staging claim passes at its end to every parked head store of another  | 4.5, 9.2                 |
+|      | domain, made as a metal-only change on 16 spare cells of both databases.   |                          |
 +------+----------------------------------------------------------------------------+--------------------------+
