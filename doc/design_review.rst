@@ -355,21 +355,21 @@ The findings are listed in the following table.
 |       |          | claim and issues before the next     |                                  |                              |             |
 |       |          | store of the holder's domain.        |                                  |                              |             |
 +-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
-| DR-37 | medium   | With eight domains, an op that fits  | No change to the RTL. Section    | none: no eight-domain test   | stated,     |
-|       |          | above the floor for two cycles or    | 4.5 states that the count of     | counts the claims; the       | open        |
-|       |          | more as a claim ends, while other    | seven holds while the op is held | message model has two        |             |
-|       |          | domains' waiting releases go first,  | back at the end of each claim,   | domains                      |             |
-|       |          | is not held back then and takes no   | and starts anew otherwise.       |                              |             |
-|       |          | turn; the next holder's floor of 8   |                                  |                              |             |
-|       |          | holds it back again, so it can see   |                                  |                              |             |
-|       |          | 13 claims of other domains, not      |                                  |                              |             |
-|       |          | seven.                               |                                  |                              |             |
+| DR-37 | medium   | With eight domains, an op that fits  | The claim passes at its end to   | +test=staging_floor          | fixed       |
+|       |          | above the floor for two cycles or    | any parked head store of another | (claim_turn group: 14 claims |             |
+|       |          | more as a claim ends, while other    | domain that no barrier or        | on release 1.3's RTL, 7 on   |             |
+|       |          | domains' waiting releases go first,  | waiting release holds, whether   | the fixed RTL and on both    |             |
+|       |          | is not held back then and takes no   | or not it fits, as a metal-only  | changed netlists); runs      |             |
+|       |          | turn; the next holder's floor of 8   | change on the spare cells of     | record, run 34               |             |
+|       |          | holds it back again, so it can see   | both databases (release 1.4).    |                              |             |
+|       |          | 13 claims of other domains, not      | Section 4.5 states the bound of  |                              |             |
+|       |          | seven.                               | seven without the exception.     |                              |             |
 +-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
-| DR-38 | medium   | A claiming waiting release is        | No change to the RTL. Section    | none at the pins; a probe of | stated,     |
-|       |          | released only while it is ready. An  | 4.5 adds the replay time to the  | the message model            | open        |
-|       |          | invalidation that marks an older     | bound for a waiting release.     |                              |             |
-|       |          | load of its domain takes its         |                                  |                              |             |
-|       |          | readiness until the load's replay    |                                  |                              |             |
+| DR-38 | medium   | A claiming waiting release is        | No change to the RTL. Section    | +test=staging_floor          | stated,     |
+|       |          | released only while it is ready. An  | 4.5 adds the replay time to the  | (claim_replay group: at most | passed      |
+|       |          | invalidation that marks an older     | bound for a waiting release.     | 11 cycles against the bound  |             |
+|       |          | load of its domain takes its         |                                  | of 18, and 2 below it        |             |
+|       |          | readiness until the load's replay    |                                  | fails); run 34               |             |
 |       |          | completes, at least L+8 cycles,      |                                  |                              |             |
 |       |          | while the floor stays, against one   |                                  |                              |             |
 |       |          | added cycle in the bound.            |                                  |                              |             |
@@ -428,6 +428,48 @@ The findings are listed in the following table.
 |       |          | checks 50 ps of input hold, not the  |                                  |                              |             |
 |       |          | 55 ps of section 7.2.                |                                  |                              |             |
 +-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-46 | medium   | Once taken, the claim no longer      | None on the spares: a bit a      | text; the review's probe of  | stated      |
+|       |          | lapses while another domain keeps an | domain that marks a head held    | the fence hold queue alone   |             |
+|       |          | unblocked parked store, even one     | back by the floor needs 8 flops  | (not a project check);       |             |
+|       |          | that fits. A probe with one 8-group  | (DR-44). Section 4.5 states the  | +test=workload, which takes  |             |
+|       |          | refusal and 16 one-group stores      | cost (a store of a domain with   | no claim, keeps its rates    |             |
+|       |          | parked behind a fence in each of     | nothing parked needs n + 8m + 8  |                              |             |
+|       |          | domains 1 and 2 kept the claim held  | on port 1 while a claim is       |                              |             |
+|       |          | for 46 cycles with no store short,   | held), and the integration notes |                              |             |
+|       |          | and the 24 one-group stores of       | name what the LSU sees.          |                              |             |
+|       |          | domain 3 from I2 (F of 10 to 16)     |                                  |                              |             |
+|       |          | parked instead of leaving on port 1, |                                  |                              |             |
+|       |          | ending 38 cycles later than on       |                                  |                              |             |
+|       |          | release 1.3's RTL.                   |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-47 | low      | A store parked from I2 in the cycle  | Section 4.5 counts the seven     | text; the review's probe     | stated      |
+|       |          | in which a claim ends is not yet a   | claims from the cycle after the  | (not a project check)        |             |
+|       |          | parked head at that end, so the      | store is parked and names the    |                              |             |
+|       |          | holder's domain can take the claim   | eighth.                          |                              |             |
+|       |          | once more before it: a probe over 60 |                                  |                              |             |
+|       |          | random 8-domain runs found 90 stores |                                  |                              |             |
+|       |          | that saw eight claims, seven of them |                                  |                              |             |
+|       |          | after their refusal, and none more.  |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-48 | medium   | Section 11.1 and the message model   | The message model takes the      | make model (runs record, run | fixed       |
+|       |          | still passed the claim only to a     | RTL's rule, and section 11.1     | 34)                          |             |
+|       |          | write that did not fit or was        | states it and what the model     |                              |             |
+|       |          | refused before, while the RTL passes | still leaves out.                |                              |             |
+|       |          | it to every parked head store.       |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-49 | low      | Section 4.5 no longer said that a    | Section 4.5 states it.           | text; no test at the pins    | stated      |
+|       |          | refused waiting release that is not  |                                  | makes a claiming release     |             |
+|       |          | ready at the end of a claim gets no  |                                  | lose its readiness at a      |             |
+|       |          | turn, so its count of seven starts   |                                  | claim's end                  |             |
+|       |          | again.                               |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-50 | low      | Neither the specification nor the    | Section 6.3 states it.           | text only: no run goes from  | stated      |
+|       |          | integration notes said that both     |                                  | shift to functional traffic  |             |
+|       |          | domains must be reset after scan     |                                  |                              |             |
+|       |          | shift, which leaves every flop with  |                                  |                              |             |
+|       |          | what its chain shifted in, the claim |                                  |                              |             |
+|       |          | registers among them.                |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
 
 DR-5 was first covered at placement, with ideal clocks. The runs record, run 03, gives about 659 ps of logic
 and wire at the worst clock-gate enable, within the 700 ps target, and about 951 ps at the worst flop
@@ -466,5 +508,12 @@ DR-40 to DR-45 came from a review of release 1.3 (the register files' clock gate
 tree and their timing, and the spare cells) by a reader who had not written it, on the routed base of the runs
 record, run 31. DR-40 and DR-43 were faults of the project's own checks and were fixed, each seen to fail on
 the case that the review gave.
+
+DR-46 to DR-50 came from a review of release 1.4's change to the claim (its RTL and section 4.5) by a reader
+who had not written it, who worked ordinary traffic, all eight domains refused at once, a claim held through
+a core reset and through scan shift, and the DR-30 pass above the floor through the changed RTL and text, and
+ran a probe of the fence hold queue alone against the RTL of releases 1.3 and 1.4. The probe is not one of
+the project's checks. DR-46 is a cost of the fix that the spare cells cannot avoid, and the others are
+settled in the text and the model.
 
 Later changes to the architecture are reviewed the same way, and their findings are added to this table.

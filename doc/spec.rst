@@ -948,8 +948,9 @@ work left has nothing to do, and while no new work arrives every step lowers a c
 loop avoids the state with every entry free. The checker's own liveness pass proves the same at several times
 the cost and runs only with ``make model-liveness``. The runs are given in the following table, and each ended
 with no error. The states are those of ``make model`` on the claim rule of section 4.5, with 3 checker threads
-(the runs record, run 28), whose whole run, with the twenty-one rejected rules of VMOU ordering and replay
-models, section 4, and the three runs below that still fail the bound, took 17 min 20 s. The times are those
+(the runs record, run 34), whose whole run, with the twenty-one rejected rules of VMOU ordering and replay
+models, section 4, and the three runs below that still fail the bound, took 15 min 30 s. Only claim_floor
+changed with release 1.4's rule, from 3,254,630 states. The times are those
 of an earlier run with 4 threads on the first form of the fix, which gave the same state counts. The machine
 was shared with other jobs, so the times are approximate, and no run took more than five minutes. The times of
 the pipeline runs include the checker's liveness pass. messages, visible and claim_unbounded run without the
@@ -968,7 +969,7 @@ messages3        message   3 entries, 1 domain, 1 group,        the same, with a
 claim_unbounded  message   3 entries, 2 domains, 2 groups,      the same, for ops of one and two     3,627,098        76
                            1 line, 3 staging credits, stores    groups with a credit per group
                            and releases only
-claim_floor      message   as claim_unbounded                   the same, with passes counted only   3,254,630        73
+claim_floor      message   as claim_unbounded                   the same, with passes counted only   3,327,722        73
                                                                 while an op is held by the floor
                                                                 alone
 pipeline         pipeline  2 entries, 2 domains, 1 group,       the same, with sn_hit, sn_ack and      243,421        48
@@ -1000,14 +1001,12 @@ The claim runs check the staging claim as section 4.5 gives it, with one staging
 or two groups and credits that the LSU may return one group at a time before its report. A store or release
 that does not fit the free credits, judged without the floor, is refused, and with no claim held it takes the
 claim, the domain after the last holder first. Another domain's op is released only if the op's own need and
-the claimed need both fit. When the claiming op is released, the claim passes in the same step to an op of the
-other domain that could leave and either did not fit, floor included, or was refused before, and then keeps a
-floor of the largest need in the run, 2 credits in the claim runs and 1 elsewhere, for the 8 credits of the
-block. The second kind stands for the block's registered fit test, which passes the claim to a head that did
-not fit in the cycle before. It is wider than that test, since an op refused before may have fitted for
-several steps, and it takes a waiting release only if the release does not fit, where the block takes any
-ready waiting release. With the second kind left out, claim_floor and messages_bound gave the same state
-counts. Only when there is no such op does the claim lapse. The release of an op stands for a cycle in which
+the claimed need both fit. When the claiming op is released, the claim passes in the same step to the write at
+the head of the other domain whenever that write could leave, whether it fits or not, as the block of release
+1.4 passes it to every parked head store, and then keeps a floor of the largest need in the run, 2 credits in
+the claim runs and 1 elsewhere, for the 8 credits of the block. A head of the model can also stand for a
+store still in I2 or a release not yet in its waiting register, which the block passes over (section 4.5,
+DR-47), and the turn among domains is one of two. Only when there is no such op does the claim lapse. The release of an op stands for a cycle in which
 the head of every domain is judged. With no claim held, one op may still be released while another is refused,
 as the block does on port 1 in the refusal cycle and in the cycle after a claim lapses, and the refused op
 then takes the claim before any other op is released, even if credits return first, because the block
@@ -1034,8 +1033,11 @@ after a pass of the same kind. This is the pass that the block keeps while the c
 test and its pick (section 4.5), and run b of case model_staging_bound gives it at the pins. messages_bound,
 where no op fits above a floor, now passes.
 
-The first form of the fix passed the claim only to an op that did not fit in the step in which the claim
-ended. On it the model found one more pass: a refused 1-group store fits above the floor when the claim of
+Release 1.3's rule, which passed the claim to a head that did not fit, or to an op refused before, passes
+every run that the rule of release 1.4 passes. Its fault (DR-37) needs a third domain and the leave stage's
+pick, which the model has neither of, so it is not kept behind a switch, and the bench's claim_turn group
+gives it at the pins. The first form of the release 1.2 fix passed the claim only to an op that did not fit
+in the step in which the claim ended. On it the model found one more pass: a refused 1-group store fits above the floor when the claim of
 the other domain ends, so the claim lapses, the next store of that domain is refused and takes the claim, and
 its floor holds the waiting store until that store is released past it too. In the block the waiting store
 fits for the first time in the cycle in which the claim ends, while its registered fit test still holds it
@@ -1144,7 +1146,7 @@ A figure that rests on the typical-only SRAM view is marked as an estimate.
 |                                    |                            |                            | claim_floor and              |
 |                                    |                            |                            | messages_bound and fails in  |
 |                                    |                            |                            | three open runs, on passes   |
-|                                    |                            |                            | above the floor (run 28,     |
+|                                    |                            |                            | above the floor (run 34,     |
 |                                    |                            |                            | 11.1)                        |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 | Pipeline model, with the replay    | make model                 | no error                   | no error with one lane and   |

@@ -53,10 +53,10 @@ const
   -- the commit of its write.
   CLAIM_ENDS_AT_RELEASE : true;
 
-  -- When a claim ends, it passes at once to a write of another domain that
-  -- does not fit in that step or was refused before, with the floor of the
-  -- largest write. Set to false, the claim lapses instead, as in release 1.1,
-  -- and the checker must reject that rule.
+  -- When a claim ends, it passes at once to the write at the head of another
+  -- domain that is free to leave, whether it fits or not, with the floor of
+  -- the largest write. Set to false, the claim lapses instead, as in release
+  -- 1.1, and the checker must reject that rule.
   CLAIM_PASSES_ON : true;
 
   -- With no claim held, the block may release a write of another domain in
@@ -740,11 +740,11 @@ endruleset;
 -- domain's claim, and not while a refused write has yet to take the claim.
 -- A release stands for a cycle in which every head is judged, so a write
 -- refused then is seen refused, and with no claim held takes it next. The
--- release of the claim's own write hands the claim to a head of another
--- domain that does not fit above the floor in that cycle, or was refused
--- before and has yet to leave, if there is one. The block's registered fit
--- test stands behind the second: a head that did not fit in the cycle before
--- takes the claim too.
+-- release of the claim's own write hands the claim to the head write of
+-- another domain that is free to leave, if there is one, as the block does
+-- for a parked head store or a ready waiting release. A head here may also
+-- stand for a store still in I2 or a release not yet in its waiting
+-- register, which the block passes over.
 ruleset e : entry_t do
 rule "release to address generation"
   may_leave(e)
@@ -758,8 +758,7 @@ begin
   if claim = e & CLAIM_ENDS_AT_RELEASE & CLAIM_PASSES_ON then
     for w : entry_t do
       if w != e & may_leave(w) then
-        if is_write(entry[w].kind) & entry[w].domain != entry[e].domain
-           & (!staging_fits(w) | refused_once[w]) then
+        if is_write(entry[w].kind) & entry[w].domain != entry[e].domain then
           heir := w;
         end;
       end;
