@@ -13,15 +13,17 @@ The VMOU is a flat hard block in ASAP7 of 182.466 um by 108.00 um, with eight re
 each vector core beside the LSU. It connects to vector issue on the west edge, the L2 slice on the north edge
 and the LSU on the south edge, with the register port, clocks, resets and scan on the east edge. Two databases
 are handed over, with the same pins, macros, power grid and clock trees. The 870 MHz base serves the first
-stepping. It is release 1.3's base, built from the frozen RTL with the register files' clock gates in the
-outline, pins and supply mesh of release 1.2, with 32 groups of spare cells (section 11). The 909 MHz
-database, made from the base by a timing ECO, serves the second. In three rounds the ECO resized 63 cells and
+stepping. It is release 1.3's base, built from the RTL with the register files' clock gates in the outline,
+pins and supply mesh of release 1.2, with 32 groups of spare cells, and release 1.4's metal-only change of
+the staging claim on 16 of them (section 11). The 909 MHz database, made from release 1.3's base by a timing
+ECO, serves the second, with the same metal-only change. In three rounds the ECO resized 63 cells and
 swapped the threshold voltage of 688, 751 cells in all, and moved 6 of the resized cells by at most 0.27 um
 (run 31), so both databases have one logic function. The ports and their behaviour are given in VMOU
 Interface, and the rules that the neighbouring blocks must keep in VMOU Integration Notes.
 
-Both databases gave SIGNOFF PASS in whole sign-off runs that recorded their figures (run 32), and the release
-runs of release 1.3 signed them off again from a clean checkout against those figures (run 33). Each figure
+Both databases gave SIGNOFF PASS in whole sign-off runs that recorded their figures (run 34), and the release
+runs of release 1.4 sign them off again from a clean checkout against those figures (run 35). Release 1.3's
+runs were 32 and 33. Each figure
 in this document names the run of the runs record that made it. Figures that rest on the register files'
 typical-only views (paths through the macros, power, leakage and IR drop) are estimates.
 
@@ -31,15 +33,18 @@ The main figures of the two databases are given in the following table.
 Figure                                  Base, 870 MHz                 ECO, 909 MHz
 ======================================  ============================  ===============================
 core_clk period                         1149 ps                       1100 ps
-Setup worst slack at SS                 +49.8 ps (run 32)             +28.5 ps (run 32)
-Hold worst slack at FF                  +7.6 ps (run 32)              +7.7 ps (run 32)
-Standard cells placed, their area       47,922, 7,605 um2 (run 32)    47,922, 7,605 um2 (run 32)
-Spare cells among them                  288 in 32 groups (run 31)     the same
+Setup worst slack at SS                 +49.4 ps (run 34)             +28.5 ps (run 34)
+Hold worst slack at FF                  +7.6 ps (run 34)              +7.45 ps (run 34)
+Standard cells placed, their area       47,922, 7,605 um2 (run 34)    47,922, 7,605 um2 (run 34)
+Spare cells among them                  288 in 32 groups, 16 used     the same
+                                        (run 34)
 Cells changed by the timing ECO         none                          751 (1.58%), three rounds (run 31)
-Power on the workload (estimate)        46.82 mW (run 32)             48.47 mW (run 32)
+Cells changed by the metal-only change  none added, removed, resized  the same (run 34)
+                                        or moved; 48 nets (run 34)
+Power on the workload (estimate)        46.82 mW (run 34)             48.47 mW (run 34)
 SLVT share of the cells                 1.2% (run 31)                 1.5% (run 31)
-Static IR drop, VDD and VSS (estimate)  1.38%, 1.68% (run 32)         1.44%, 1.74% (run 32)
-Sign-off                                SIGNOFF PASS (runs 32, 33)    SIGNOFF PASS (runs 32, 33)
+Static IR drop, VDD and VSS (estimate)  1.38%, 1.68% (run 34)         1.44%, 1.74% (run 34)
+Sign-off                                SIGNOFF PASS (run 34)         SIGNOFF PASS (run 34)
 ======================================  ============================  ===============================
 
 2. Views
@@ -65,8 +70,8 @@ Shift constraints       ``vmou_shift.sdc``  yes   Timing of the block's netlist 
 
 Every kept view begins with a line that names ``make views`` as its generator, and none is edited by hand.
 Sign-off compares the kept views of a database with those that ``make views`` has just built from it, and
-fails if they differ. In run 32 the five kept views of each database matched those just built, and the release
-runs (run 33) compare them with those built from a clean checkout.
+fails if they differ. In run 34 the five kept views of each database matched those just built, and the release
+runs (run 35) compare them with those built from a clean checkout.
 
 2.1 Layout
 ----------
@@ -230,12 +235,12 @@ gates apart, each at the midpoint of its early and late arrival.
 =========================================  ==============  ==================  ==================
 Figure                                     Measured by     Base                ECO
 =========================================  ==============  ==================  ==================
-core_clk skew at SS                        sign-off        37.7 ps (run 32)    37.6 ps (run 32)
-Skew of the port registers at SS           sign-off        14.2 ps (run 32)    14.2 ps (run 32)
-core_clk mean insertion at SS              sign-off        248.9 ps (run 32)   248.9 ps (run 32)
-core_clk mean insertion at FF              sign-off        149.6 ps (run 32)   149.6 ps (run 32)
-cfg_clk mean insertion at SS               sign-off        57.3 ps (run 32)    57.3 ps (run 32)
-cfg_clk mean insertion at FF               sign-off        33.1 ps (run 32)    33.1 ps (run 32)
+core_clk skew at SS                        sign-off        37.9 ps (run 34)    37.7 ps (run 34)
+Skew of the port registers at SS           sign-off        14.2 ps (run 34)    14.2 ps (run 34)
+core_clk mean insertion at SS              sign-off        249.0 ps (run 34)   249.0 ps (run 34)
+core_clk mean insertion at FF              sign-off        149.6 ps (run 34)   149.6 ps (run 34)
+cfg_clk mean insertion at SS               sign-off        57.3 ps (run 34)    57.3 ps (run 34)
+cfg_clk mean insertion at FF               sign-off        33.1 ps (run 34)    33.1 ps (run 34)
 core_clk register spread at SS             project report  38.1 ps (run 31)    38.4 ps (run 31)
 core_clk register spread at FF             project report  22.0 ps (run 31)    22.2 ps (run 31)
 core_clk registers, mean insertion at SS   project report  248.2 ps (run 31)   248.3 ps (run 31)
@@ -465,13 +470,51 @@ spare_c05_r04      141.318     96.120
 spare_c06_r04      167.076     96.120
 ===============  =========  =========
 
-A metal-only change may connect spare inputs and outputs to design nets and retie unused inputs, on M1 to M7.
-It keeps every cell's place and master, the base layers (the cells, their wells and pins), the supply mesh
-(M8, M9 and the straps below it) and the clock tree, and it routes only the nets that it changes. The spares'
-dont_touch mark must be cleared on the cells and tie nets that the change uses, because the database refuses a
-new connection on a dont_touch cell. The groups hold no flop, clock gate or strong buffer (VMOU Design Review,
-DR-44): the utilization band of the outline left room for 24.7 um2 of spares, 0.36% of the cell area, and a
-scan flop in each group did not fit.
+A metal-only change connects spare inputs and outputs to design nets on M1 to M7 and leaves the inputs that
+it does not use tied. It keeps every cell's place and master, the base layers (the cells, their wells and
+pins, and fill), the supply mesh (M8, M9 and the straps below it) and the clock tree, and it routes only the
+nets that it changes. The groups hold no flop, clock gate or strong buffer (VMOU Design Review, DR-44): the
+utilization band of the outline left room for 24.7 um2 of spares, 0.36% of the cell area, and a scan flop in
+each group did not fit.
+
+Release 1.4 took 16 spares for the claim turn of the staging claim (DR-37; the runs record, run 34): in each
+domain an AOI21 and an inverter give the pass request of the claim a parked head store. The base and the 909
+MHz database take the same cells with the same connections. The spares used and those left are given group
+by group in the following table; every group not named keeps all seven of its logic cells.
+
+===============  ===========================  =================================================
+Group            Used in release 1.4          Left
+===============  ===========================  =================================================
+spare_c01_r00    aoi21                        nor2, inv0, inv1, nand2, oai21, xor2
+spare_c02_r00    aoi21, inv0, inv1            nor2, nand2, oai21, xor2
+spare_c02_r01    aoi21, inv0, inv1            nor2, nand2, oai21, xor2
+spare_c02_r02    aoi21, inv0                  nor2, inv1, nand2, oai21, xor2
+spare_c03_r00    aoi21, inv0, inv1            nor2, nand2, oai21, xor2
+spare_c03_r02    aoi21                        nor2, inv0, inv1, nand2, oai21, xor2
+spare_c04_r00    aoi21                        nor2, inv0, inv1, nand2, oai21, xor2
+spare_c04_r01    aoi21, inv0                  nor2, inv1, nand2, oai21, xor2
+===============  ===========================  =================================================
+
+In all, 208 of the 224 logic spares are left: 24 AOI21, 56 inverters, and all 32 NOR2, NAND2, OAI21 and XOR2.
+``build/vmou/metal/spares.txt`` lists each gate of the change with its spare.
+
+The next metal-only change runs the same stage. Its logic change goes into ``rtl/`` with the RTL of release
+1.4 as the start, its gates into ``eco/NAME.sv`` and the pin table that joins them to release 1.4's netlist into
+``eco/NAME.tcl``, and the Makefile's ``METAL`` and ``METAL_PREFIX`` name them. ``make metal-gates``
+synthesizes the gates in the spare masters alone (a gate that needs another master fails the stage), and
+``make metal`` runs ``flow/metal.tcl`` on the routed base. The stage orders the gates by the setup slack of
+the nets that they read, least first, and gives each a free spare of its master in the group nearest the mean
+of the pins that it joins. It clears the dont_touch mark on the spares that it takes, and on their tie nets
+only while it disconnects them. It routes the changed nets while the wires of every other net near them and
+of every clock net are held. Where the changed nets still break a rule among themselves, the gates on them
+give way to other spares and the route is made again (up to four tries). It fails if any cell was added,
+removed, moved, resized or swapped, if any other net's wire changed, or if setup or hold is missed at either
+corner, and it writes the slack through each spare taken (``metal/spare_paths.txt``). ``make eco-metal``
+applies the base's choice to the 909 MHz database, and ``make metal-netlist``, ``make equivalence-metal`` and
+``make equivalence-final`` give and prove the netlists. Sign-off's frozen check, with ``base_layers``, holds
+each changed database against its own start. A change that builds on release 1.4 starts from its
+databases, so the stage would read the layouts that this one writes and the frozen checks would start from
+them.
 
 A logic change that needs new cells can instead be made as a functional patch, as release 1.2 fixed the
 staging claim on release 1.1's base. ``make patch PATCH=eco/NAME PATCH_PREFIX=PREFIX`` synthesizes the added
@@ -479,9 +522,7 @@ gates of ``eco/NAME.sv`` within ``eco/NAME.sdc``, joins them to the design by th
 places them on free sites beside the pins that they connect after leakage recovery, routes only the changed
 nets while the wires of every other net near them and of the clock nets are held, and repairs the patch's
 paths by flavour alone (``flow/patch.tcl``). ``make equivalence-patch`` proves the synthesized netlist with
-the patch equal to the changed RTL, and the finish stage and ``make eco`` then follow as for the base. The
-patch stage places new cells and does not yet take spare cells, so a metal-only change needs its own mapping
-onto the groups above.
+the patch equal to the changed RTL, and the finish stage and ``make eco`` then follow as for the base.
 
 12. Open items
 ==============
@@ -500,8 +541,8 @@ The items in the following table are open at hand-off, each with its reason.
 +-----------------------------------+---------------------------------------------------------------------------+
 | Spare cells                       | The utilization band of the outline left room for 32 groups, 24.7 um2 or  |
 |                                   | 0.36% of the cell area, against the 1% aimed at, and the groups hold no   |
-|                                   | flop, clock gate or strong buffer (DR-44). The patch stage places new     |
-|                                   | cells and does not yet map a change onto the spares (section 11).         |
+|                                   | flop, clock gate or strong buffer (DR-44). Release 1.4 took 16 of the 224 |
+|                                   | logic spares (section 11).                                                |
 +-----------------------------------+---------------------------------------------------------------------------+
 | Clock gates' lead                 | Each clock gate sees its clock before its flops by its own delay and that |
 |                                   | of the buffer levels below it, 50 to 112 ps at SS, and the register       |
@@ -532,8 +573,11 @@ The items in the following table are open at hand-off, each with its reason.
 |                                   | fit test and pick (DR-30). It still takes the claim in turn and is        |
 |                                   | released within 10 cycles of the return of its need. The number of such   |
 |                                   | passes in the worst case was not established, and the message model's     |
-|                                   | runs claim, claim_at_once and visible_bound stop on them (run 28). DR-37  |
-|                                   | and DR-38 stand as stated, without a test at the pins.                    |
+|                                   | runs claim, claim_at_once and visible_bound stop on them (run 34). DR-37  |
+|                                   | is fixed in release 1.4 and DR-38 passes its run at the pins. While       |
+|                                   | other domains keep stores parked, the claim of release 1.4 no longer      |
+|                                   | lapses, and a store of a domain with nothing parked then needs 8 more     |
+|                                   | credits free on port 1 (DR-46).                                           |
 +-----------------------------------+---------------------------------------------------------------------------+
 | Ordering models                   | The two-lane pipeline configuration is searched to the end with one line, |
 |                                   | so lanes hitting different entries in one cycle are not searched (DR-33,  |

@@ -16,11 +16,17 @@ are delivered, with the same pins, macros, power grid and clock tree. The base r
 stepping, and the ECO database at 909 MHz for the second stepping. The ports and their behaviour are given in
 VMOU Interface.
 
-Release 1.3 gates the clocks of the register files for power and is a new base built from the frozen RTL in
-the same outline, with the same pins and supply mesh (VMOU Hand-off Data). No port's behaviour, protocol,
-budget or pin changed, and the staging-claim rule of release 1.2 stands (VMOU Interface, section 6.3). The
-timing views change with the new layout and must be taken again, as must the block's clock insertion delay
-below.
+Release 1.4 is release 1.3's two databases with a metal-only change on their spare cells: the staging claim
+now passes at its end to every parked store at a domain's head (VMOU Design Review, DR-37). Every cell, the
+pins, the clock tree and the supply mesh are release 1.3's (VMOU Hand-off Data, section 11). No port's
+protocol, budget or pin changed. What the LSU can see differently is only the order and the cycles in which
+stores and releases of different domains reach it while staging credits are short (section 5). The abstract,
+the timing models and the constraints of the hand-off views change slightly with the new wires and must be
+taken again (section 10).
+
+Release 1.3 gated the clocks of the register files for power and was a new base built from the frozen RTL in
+the same outline, with the same pins and supply mesh. The staging-claim rule of release 1.2 stands, as
+release 1.4 changes it (VMOU Interface, section 6.3).
 
 2. Clocks
 =========
@@ -125,6 +131,13 @@ The LSU takes groups on two equal lanes and must keep to the rules below.
 - Replay. ls_rpl_valid with ls_rpl_entry announces that the entry's groups will be issued again with
   ls_issN_replay = 1. Every earlier issue of these groups has completed by then. The result of a reissued
   group replaces the result of its earlier issue.
+- Staging order across domains. While staging credits are short, the order in which stores and releases of
+  different domains reach the LSU follows the staging claim (VMOU Block Specification, section 4.5). From
+  release 1.4 the claim passes at its end to every domain with a parked store at its head, in turn, so a
+  small store that fits but waits behind other domains' picks now issues within seven claims of other
+  domains, and while a claim is held a store of a domain with nothing parked leaves 8 more credits free
+  before it is released and otherwise waits its turn. Stores of one domain keep their age order, and the
+  LSU's rules above are unchanged.
 
 6. L2 slice
 ===========
@@ -181,10 +194,10 @@ the following table, each with the run of the runs record that made it, measured
 ===============================  ==================  ==================
 Figure                           870 MHz base        909 MHz ECO
 ===============================  ==================  ==================
-Power on the sustained workload  46.82 mW (run 32)   48.47 mW (run 32)
-Of it in the eight SRAM macros   31.78 mW (run 32)   32.74 mW (run 32)
-Static IR drop, VDD              1.38% (run 32)      1.44% (10.1 mV) (run 32)
-Static IR drop, VSS              1.68% (run 32)      1.74% (12.2 mV) (run 32)
+Power on the sustained workload  46.82 mW (run 34)   48.47 mW (run 34)
+Of it in the eight SRAM macros   31.78 mW (run 34)   32.74 mW (run 34)
+Static IR drop, VDD              1.38% (run 34)      1.44% (10.1 mV) (run 34)
+Static IR drop, VSS              1.68% (run 34)      1.74% (12.2 mV) (run 34)
 ===============================  ==================  ==================
 
 The grid was sized for 1.2 mW in each SRAM macro, while the workload puts up to 6.1 mW in the busiest ones,
@@ -210,7 +223,9 @@ Netlist                         built by make views        built by make views
 SPEF, one for both corners      built by make views        built by make views
 SDC, func and shift modes       kept in ``views/vmou/``    kept in ``views/vmou_eco/``
 ECO script                                                 ``eco/eco.tcl`` (make eco)
-Sign-off                        PASS (runs 32, 33)         PASS (runs 32, 33)
+Metal-only change of 1.4        ``flow/metal.tcl``         the same spares
+                                (make metal)               (make eco-metal)
+Sign-off                        PASS (run 34)              PASS (run 34)
 ==============================  =========================  =========================
 
 The register map is given in VMOU Interface, section 7, and the pin order in VMOU Interface, section 10. The

@@ -6,7 +6,88 @@
 VMOU Release Notes
 ==================
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 of the VMOU fixes the turn of the staging claim (VMOU Design Review, DR-37)
+as a metal-only change on the spare cells of release 1.3's two databases. Every cell with its master and
+place, fill, the clock tree, the pins and the supply mesh are release 1.3's, so the chip's floorplan and the
+block's masks below M1's wires do not change. No port's protocol changed. The LSU can see stores and
+releases of different domains in another order while staging credits are short (VMOU Integration Notes,
+sections 1 and 5). Both databases gave SIGNOFF PASS in whole runs with ``--record`` (runs record, run
+34), and the release runs follow in run 35.
+
+The changes from release 1.3 are the following.
+
+- With eight domains, a parked store that fitted above the floor when a claim ended, while the heads of other
+  domains were picked before it, took no turn, and the next claim's floor could hold it back again: the
+  bench's new claim_turn group of +test=staging_floor counts 14 claims of other domains for such a store on
+  release 1.3's RTL, against the bound of seven in VMOU Block Specification, section 4.5. The claim now
+  passes at its end to every parked head store of another domain, and the group counts 7. The RTL is frozen
+  again at commit 266aabb. While other domains keep stores parked the claim no longer lapses, so a store of a
+  domain with nothing parked then needs 8 more credits free to leave from I2 (DR-46).
+- The change's 16 gates, an AOI21 and an inverter a domain, take spare cells of both databases, chosen on
+  the base and taken alike by the 909 MHz database. Only the 48 changed nets are routed again. Sign-off's
+  frozen check holds each database against its own release 1.3 layout with the base layers and the supply
+  mesh, with no cell added, removed, resized or moved, and the 909 MHz database still stands within the
+  timing ECO's limits against the changed base (run 34). 208 of the 224 logic spares are left (VMOU Hand-off
+  Data, section 11).
+- The claim_replay group checks the bound of a claiming waiting release whose domain's older load is marked
+  during the claim, with the replay time added (DR-38), and passes.
+- ``make`` builds release 1.3's databases from rtl/ with the change taken back, and ``make start-compare``
+  shows that their kept views and pictures equal release 1.3's. The metal-only stage is ``make metal`` and
+  ``make eco-metal``, and the message model passes the claim as the RTL does.
+- The kept views change slightly with the new wires (abstract obstructions, timing-model tables and the
+  reference register of the constraints).
+
+The figures of both releases are compared in the following table, from sign-off unless marked. Timing is at
+SS with 5% OCV, hold at FF. Power, IR drop and paths through the register files rest on their typical-only
+views and are estimates.
+
+====================================  ===========================  ===========================  ======
+Figure                                Release 1.3 (runs 31-33)     Release 1.4 (runs 34-35)     Run
+====================================  ===========================  ===========================  ======
+Base setup, hold at 1149 ps           +49.8 ps, +7.6 ps            +49.4 ps, +7.6 ps            34
+ECO setup, hold at 1100 ps            +28.5 ps, +7.7 ps            +28.5 ps, +7.45 ps           34
+Cells added, removed, resized, moved  -                            0, 0, 0, 0 in each database  34
+by the change
+Spare cells used, left                0, 288                       16, 272 (208 of 224 logic)   34
+Synthesized cells (reference)         41,327                       41,343, the change's gates   34
+                                                                   as new cells
+Workload power at TT, base            46.82 mW                     46.82 mW                     34
+Workload power at TT, ECO             48.47 mW                     48.47 mW                     34
+IR drop VDD and VSS, base             1.38%, 1.68%                 1.38%, 1.68%                 34
+IR drop VDD and VSS, ECO              1.44%, 1.74%                 1.44%, 1.74%                 34
+Clock skew, port skew (base)          37.7 ps, 14.2 ps             37.9 ps, 14.2 ps             34
+Claims of other domains seen by a     14 (bound 7)                 7                            34
+held-back store (claim_turn)
+RTL check, registers proved           9,271 of 9,272, one point    9,271 of 9,272, one point    34
+                                      of u_intake.i2_high[10] on   of u_intake.i2_high[10] on
+                                      random cycles                random cycles
+Checks passed with --record           29, 30                       30, 30                       32, 34
+Checks passed in the release runs     30, 31                       in run 35                    33, 35
+====================================  ===========================  ===========================  ======
+
+1.1 Open items
+--------------
+
+The items below are open in release 1.4, each with its reason, and listed in VMOU Hand-off Data, section 12.
+
+- The minimum input delay stays 0, as the specification's limits require, so hold repair puts 810 buffers on
+  input-port paths.
+- The spare groups hold no flop or clock gate (DR-44), so a change that needs a state bit cannot be made on
+  them; 208 logic spares are left.
+- core_clk's skew at the registers is 37.9 ps at SS, against 18.2 ps in release 1.2: the registers that no
+  gate clocks arrive first, and hold and port skew pass, so the tree was left as built (run 33).
+- A store refused staging credits can be passed by stores that fit above the floor while its own claim waits
+  for its fit test and pick (DR-30); the message model's runs claim, claim_at_once and visible_bound stop on
+  it.
+- DR-38 stands as stated in VMOU Block Specification, section 4.5, a bound with the replay time added, which
+  its run now checks at the pins; that the floor stays while the release waits is not checked.
+- While other domains keep stores parked, the claim no longer lapses (DR-46), which the spares could not avoid
+  without a flop.
+
+2. Release 1.3
 ==============
 
 Release 1.3 of the VMOU is commit c1f6caa. It gates the clocks of the eight register files for power, puts spare cells
@@ -76,7 +157,7 @@ the macros' clocks release 1.2 kept, and the 1.2 mW for each macro that the spec
 both releases' figures. Release 1.2's hold buffers were counted on release 1.1's base, which release 1.2
 patched without touching them.
 
-1.1 Open items
+2.1 Open items
 --------------
 
 The items that remain open for the integrator are listed with their reasons in VMOU Hand-off Data, section
@@ -85,7 +166,7 @@ gate (DR-44). A gate enable stuck high is seen neither at the pins nor, on the n
 accesses in every cycle, by the activity check. The core_clk skew at the registers doubled against release 1.2,
 since the tree builder left the leaves of ungated registers early (run 33), and was left. The staging claim's open items of release 1.2 (DR-30, DR-37, DR-38) stand.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 of the VMOU is commit 2356811. It is built from that commit by ``make signoff``. It fixes a defect
@@ -142,7 +223,7 @@ Registers proved by the RTL check     9,256 of 9,256             9,255 of 9,256,
 Checks passed, base and ECO           30, 31                     31, 31                     25, 30
 ====================================  =========================  =========================  ======
 
-2.1 Open items
+3.1 Open items
 --------------
 
 The items that remain open for the integrator are listed with their reasons in VMOU Hand-off Data, section
@@ -152,7 +233,7 @@ the count of seven claims starts anew for an op that fits above the floor for tw
 (DR-37), and a claiming waiting release that a mark makes unready keeps its floor through the replay (DR-38).
 Neither has a test at the pins.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 of the VMOU is commit 9075ae1. It delivers the same two databases as release 1.0, the 870 MHz base
@@ -205,7 +286,7 @@ Registers proved by the RTL check     9,244 of 9,256             9,256 of 9,256 
 Netlists proved by own equivalence    placed                     placed, routed, ECO        23
 ====================================  =========================  =========================  ====
 
-3.1 Open items
+4.1 Open items
 --------------
 
 Nothing is open in sign-off for the layout. The items that remain open for the integrator are listed with
@@ -218,7 +299,7 @@ RTL that releases 1.0 and 1.1 share (VMOU Design Review, DR-28): a store or rele
 credits but not the floor of another domain's claim is never refused, so every claim of that domain can pass
 it. Release 1.2 fixes it by a functional ECO (section 1).
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 of the VMOU is commit 26ebd81. It delivers two databases of one netlist: the 870 MHz base for the
@@ -245,7 +326,7 @@ Register map and pin order      VMOU Interface, section 7, and VMOU Hand-off Dat
 Hand-off notes                  VMOU Hand-off Data and VMOU Integration Notes
 ==============================  ===========================================================================
 
-4.1 Results
+5.1 Results
 -----------
 
 The main results of both databases are given in the following table, from sign-off unless marked. Timing
@@ -268,7 +349,7 @@ Snoop acknowledge, hold release  4 and 3 cycles              4 and 3 cycles     
 Coverage, mutants                100%, 100%; 30/30, 20/20    100%, 100%; 30/30, 20/20      22
 ===============================  ==========================  ============================  ====
 
-4.2 Open items
+5.2 Open items
 --------------
 
 Nothing is open in sign-off: ``signoff/pending`` is empty and both release runs passed. The items that remain

@@ -58,6 +58,8 @@ Run  Stage reached                WNS (ps)           TNS (ps)   Hold (ps)  Overf
 32   whole sign-off --record      0.0 (worst +49.8)  0.0        +7.6 FF    1 track   0        7,605 (commit 8caff0b)
 32   ECO sign-off --record        0.0 (worst +28.5)  0.0        +7.7 FF    1 track   0        7,605 (commit 8caff0b)
 33   release runs, both           0.0 (worst +49.8)  0.0        +7.6 FF    1 track   0        7,605 (commit c1f6caa)
+34   metal-only change, --record  0.0 (worst +49.4)  0.0        +7.6 FF    1 track   0        7,605 (commit 23d2b5f)
+34   ECO with the change, record  0.0 (worst +28.5)  0.0        +7.5 FF    1 track   0        7,605 (commit 23d2b5f)
 ===  ===========================  =================  =========  =========  ========  =======  ==========================
 
 2. State
@@ -72,4 +74,7 @@ staging claim (VMOU Design Review, DR-28) as a functional patch on release 1.1's
 its figures and run 30 is release 1.2 (commit 2356811). Run 23 is the whole sign-off of release 1.1's base at
 commit f3546cb, run 24 that of its ECO database, and run 25 release 1.1 (commit 9075ae1). Runs 20 to 22
 describe release 1.0, on the earlier outline of 19,344 um2 (47.90%). Runs 26 and 27 take the ordering models
-and the bench further on release 1.1's RTL, without a layout, and found the defect that run 28 fixes.
+and the bench further on release 1.1's RTL, without a layout, and found the defect that run 28 fixes. Run 34
+is release 1.4's claim turn (DR-37) as a metal-only change on the spare cells of release 1.3's two databases,
+which this repository builds again, with both whole sign-off runs with ``--record``, and run 35 its release
+runs.
