@@ -22,7 +22,8 @@ swapped the threshold voltage of 688, 751 cells in all, and moved 6 of the resiz
 Interface, and the rules that the neighbouring blocks must keep in VMOU Integration Notes.
 
 Both databases gave SIGNOFF PASS in whole sign-off runs that recorded their figures (run 34), and the release
-runs of release 1.4 sign them off again from a clean checkout against those figures (run 35). Release 1.3's
+runs of release 1.4, commit 77e99b0, signed them off again from a clean checkout against those figures (run
+35). Release 1.3's
 runs were 32 and 33. Each figure
 in this document names the run of the runs record that made it. Figures that rest on the register files'
 typical-only views (paths through the macros, power, leakage and IR drop) are estimates.
@@ -44,7 +45,7 @@ Cells changed by the metal-only change  none added, removed, resized  the same (
 Power on the workload (estimate)        46.82 mW (run 34)             48.47 mW (run 34)
 SLVT share of the cells                 1.2% (run 31)                 1.5% (run 31)
 Static IR drop, VDD and VSS (estimate)  1.38%, 1.68% (run 34)         1.44%, 1.74% (run 34)
-Sign-off                                SIGNOFF PASS (run 34)         SIGNOFF PASS (run 34)
+Sign-off                                SIGNOFF PASS (runs 34, 35)    SIGNOFF PASS (runs 34, 35)
 ======================================  ============================  ===============================
 
 2. Views
@@ -152,13 +153,17 @@ Target                 Result                                           Location
                        in the order of the clock leaves                 ``scan_chains.txt``
 ``make eco``           909 MHz database and its GDS, from the ECO       ``build/vmou_eco/final/``, with
                        rounds of ``eco/eco.tcl``                        ``rounds.txt`` and ``changes_round1.txt``
+``make metal``         Base with release 1.4's metal-only change: DEF,  ``build/vmou/metal/``, with
+                       netlist, SPEF, GDS                               ``spares.txt``, ``spare_paths.txt``
+``make eco-metal``     909 MHz database with the same change            ``build/vmou_eco/metal/``
 ``make views``         The views of section 2 for both databases        ``build/vmou/views/`` (base),
                                                                         ``build/vmou_eco/views/`` (ECO)
 ``make update-views``  Copies of the kept views                         ``views/vmou/``, ``views/vmou_eco/``
 =====================  ===============================================  ========================================
 
-``make views`` makes the base and the ECO database first if they are out of date. The GDS, netlist and SPEF
-are copies of those in ``final/``. ``flow/views.tcl`` writes the abstract, the timing models and the
+``make views`` makes both databases with the metal-only change first if they are out of date. The GDS,
+netlist and SPEF are copies of those in ``metal/``, and the views of release 1.3's databases without the
+change are made by ``make start-compare``. ``flow/views.tcl`` writes the abstract, the timing models and the
 constraints, one kind of view per session. The ECO rounds do not restitch the scan chains, so one chain report
 serves both databases. The round report lists each round's worst setup slack, the cells touched and the
 largest move, and ``changes_round1.txt`` lists every cell that the round changed.
@@ -363,11 +368,11 @@ is left out. The register files have a typical-only view, so every figure below 
 are given in the following table.
 
 ==========================================  ==================  ==================
-Figure                                      Base, run 32        ECO, run 32
+Figure                                      Base, run 34        ECO, run 34
 ==========================================  ==================  ==================
 Power on the workload                       46.82 mW            48.47 mW
 Of it in the eight register files           31.78 mW            32.74 mW
-Of it in the clock network                  3.39 mW             3.54 mW
+Of it in the clock network                  3.39 mW             3.55 mW
 Of it in the sixteen register-file gates    0.03 mW             0.03 mW
 Leakage at TT                               1.053 mW            1.054 mW
 Standard-cell leakage at SS, from the flow  200.9 uW (run 31)   not recorded

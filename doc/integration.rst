@@ -225,7 +225,7 @@ SDC, func and shift modes       kept in ``views/vmou/``    kept in ``views/vmou_
 ECO script                                                 ``eco/eco.tcl`` (make eco)
 Metal-only change of 1.4        ``flow/metal.tcl``         the same spares
                                 (make metal)               (make eco-metal)
-Sign-off                        PASS (run 34)              PASS (run 34)
+Sign-off                        PASS (runs 34, 35)         PASS (runs 34, 35)
 ==============================  =========================  =========================
 
 The register map is given in VMOU Interface, section 7, and the pin order in VMOU Interface, section 10. The

@@ -9,13 +9,13 @@ VMOU Release Notes
 1. Release 1.4
 ==============
 
-Release 1.4 of the VMOU fixes the turn of the staging claim (VMOU Design Review, DR-37)
+Release 1.4 of the VMOU is commit 77e99b0. It fixes the turn of the staging claim (VMOU Design Review, DR-37)
 as a metal-only change on the spare cells of release 1.3's two databases. Every cell with its master and
 place, fill, the clock tree, the pins and the supply mesh are release 1.3's, so the chip's floorplan and the
 block's masks below M1's wires do not change. No port's protocol changed. The LSU can see stores and
 releases of different domains in another order while staging credits are short (VMOU Integration Notes,
 sections 1 and 5). Both databases gave SIGNOFF PASS in whole runs with ``--record`` (runs record, run
-34), and the release runs follow in run 35.
+34) and in its release runs from a clean checkout (run 35).
 
 The changes from release 1.3 are the following.
 
@@ -65,7 +65,7 @@ RTL check, registers proved           9,271 of 9,272, one point    9,271 of 9,27
                                       of u_intake.i2_high[10] on   of u_intake.i2_high[10] on
                                       random cycles                random cycles
 Checks passed with --record           29, 30                       30, 30                       32, 34
-Checks passed in the release runs     30, 31                       in run 35                    33, 35
+Checks passed in the release runs     30, 31                       31, 31                       33, 35
 ====================================  ===========================  ===========================  ======
 
 1.1 Open items

@@ -446,10 +446,10 @@ inputs.
   in all. A waiting release takes its turn only while it is ready: at the end of a claim during which it is
   not ready (section 4.3) it has none, and its count of seven starts again once it is ready. Counted from its
   refusal, the op is released at most 10 cycles after the LSU has returned the needs of those claims and its
-  own, at most 64 credits, with the same additions. Credits that a store or release
-  of another domain takes above a claim's floor, or in a cycle with no claim held, come on top. The LSU
-  returns the credits only as it makes committed stores visible, so the block bounds the wait from the
-  refusal in returned credits and not in cycles.
+  own, at most 64 credits, with the same additions. Credits that a store or release of another domain takes
+  above a claim's floor, or in a cycle with no claim held, come on top. The LSU returns the credits only as
+  it makes committed stores visible, so the block bounds the wait from the refusal in returned credits and
+  not in cycles.
 - The claim does not bound the number of other stores and releases that pass a refused one. With two domains,
   the message model finds a refused store passed twice (section 11.1): once by the store that holds the claim,
   and again by a store that fits above the floor of the refused store's own claim while that store passes its

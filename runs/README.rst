@@ -60,6 +60,7 @@ Run  Stage reached                WNS (ps)           TNS (ps)   Hold (ps)  Overf
 33   release runs, both           0.0 (worst +49.8)  0.0        +7.6 FF    1 track   0        7,605 (commit c1f6caa)
 34   metal-only change, --record  0.0 (worst +49.4)  0.0        +7.6 FF    1 track   0        7,605 (commit 23d2b5f)
 34   ECO with the change, record  0.0 (worst +28.5)  0.0        +7.5 FF    1 track   0        7,605 (commit 23d2b5f)
+35   release runs, both           0.0 (worst +49.4)  0.0        +7.6 FF    1 track   0        7,605 (commit 77e99b0)
 ===  ===========================  =================  =========  =========  ========  =======  ==========================
 
 2. State

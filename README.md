@@ -21,8 +21,8 @@ other domains, where the specification promises seven. The claim now passes at i
 store. The change adds no state, so its 16 gates (an AOI21 and an inverter a domain) take spare cells, and
 only the 48 changed nets are routed again: every cell, fill, the clock tree, the pins and the supply mesh are
 release 1.3's, which sign-off's frozen check confirms against each database's own release 1.3 layout (run 34).
-No port's protocol changed. Both databases gave SIGNOFF PASS in whole runs with `--record` (run 34), and
-the release runs of release 1.4 follow in run 35.
+No port's protocol changed. Release 1.4 is commit 77e99b0, whose release runs from a clean checkout (run 35)
+gave SIGNOFF PASS on both databases.
 
 Release 1.3 is still built from its own commit, c1f6caa, by `make signoff`; this commit builds release 1.3's
 two databases the same way, from `rtl/` with `eco/claim_turn_rtl.patch` taken back, and `make start-compare`
@@ -33,11 +33,13 @@ and how the next change runs the metal-only stage, are in `doc/handoff.rst`, sec
 ## Targets and results
 
 The figures below come from the runs named in the last column, which are recorded in `runs/`. Run 34 made the
-metal-only change on release 1.3's databases, built by this commit's `make`, and signed both off in whole
-runs with `--record`; run 35 is the pair of release runs. Runs 31 and 32 built and signed
-off release 1.3, whose cells, clock tree and supply mesh release 1.4 keeps. Timing is at the slow corner (SS,
-0.63 V, 100 C) with 5% OCV derates, and hold at the fast corner. Figures that rest on the SRAMs'
-typical-only views (paths through the macros, power and IR drop) are estimates.
+metal-only change on release 1.3's databases, built by this repository's `make` from the files of commit
+23d2b5f, and signed both off in whole runs with `--record`. Run 35 is the pair of release runs of commit
+77e99b0, which adds only documents and the record to 23d2b5f, and its layouts, views and figures came out
+byte for byte as run 34's. Runs 31 and 32 built and signed off release 1.3, whose cells, clock tree and supply
+mesh release 1.4 keeps. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates, and hold at
+the fast corner. Figures that rest on the SRAMs' typical-only views (paths through the macros, power and IR
+drop) are estimates.
 
 | Target | Specification | 870 MHz base | 909 MHz ECO database | Run |
 |---|---|---|---|---|
@@ -66,10 +68,10 @@ typical-only views (paths through the macros, power and IR drop) are estimates.
 Closed at release 1.4: the claim turn of DR-37, with its run at the pins failing on release 1.3's RTL and
 passing on the fixed RTL and on both changed netlists, as a metal-only change on both databases that
 sign-off's frozen check confirms against each one's release 1.3 layout. Both databases gave SIGNOFF PASS in
-whole runs with `--record` (run 34). Sign-off's RTL check proves 9,271 of the 9,272
-registers' next states of each database and leaves `u_intake.i2_high[10]` to 64 random runs of 20,000 cycles,
-as in releases 1.2 and 1.3; the project's own equivalence proof of the same netlists covers every compare
-point. The hand-off views of both databases are built by `make views` and kept in `views/`.
+whole runs with `--record` (run 34) and again in the release runs of commit 77e99b0 (run 35). Sign-off's RTL
+check proves 9,271 of the 9,272 registers' next states of each database and leaves `u_intake.i2_high[10]` to
+64 random runs of 20,000 cycles, as in releases 1.2 and 1.3; the project's own equivalence proof of the same
+netlists covers every compare point. The hand-off views of both databases are built by `make views` and kept in `views/`.
 
 Open, and listed with their reasons in `doc/handoff.rst`, section 12:
 
