@@ -14,8 +14,8 @@ most 9 credits are ever free, so an 8-group store can only leave as a claim's ho
 released after W's refusal and issued before W is one claim of another domain that W waited for. The group
 also requires that W fits above the floor in the cycle in which each counted claim ends and in the one before.
 
-On release 1.3's RTL (rtl/ with ``eco/claim_turn_rtl.patch`` taken back, ``poppy sim`` of +test=staging_floor)
-the run fails::
+On release 1.3's RTL (rtl/ with ``eco/claim_turn_rtl.patch`` taken back), a simulator run of
++test=staging_floor fails::
 
     ERROR cycle 982 (1128.840 ns): claim turn: 1-group store of domain 0, refused in cycle 599, waited for
           14 claims of other domains, above the bound of 7
