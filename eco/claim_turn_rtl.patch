@@ -1,3 +1,11 @@
+# =============================================================================
+# claim_turn_rtl.patch
+# Claim turn of a waiting head store, release 1.3 to 1.4
+# =============================================================================
+#
+# Written by git diff c1f6caa 266aabb -- rtl/. The build takes it back from a
+# copy of rtl/ to synthesize release 1.3's RTL, and patch ignores these lines.
+
 diff --git a/rtl/vmou_fence_queue.sv b/rtl/vmou_fence_queue.sv
 index edf31d9..9e8e818 100644
 --- a/rtl/vmou_fence_queue.sv
