@@ -517,9 +517,9 @@ removed, moved, resized or swapped, if any other net's wire changed, or if setup
 corner, and it writes the slack through each spare taken (``metal/spare_paths.txt``). ``make eco-metal``
 applies the base's choice to the 909 MHz database, and ``make metal-netlist``, ``make equivalence-metal`` and
 ``make equivalence-final`` give and prove the netlists. Sign-off's frozen check, with ``base_layers``, holds
-each changed database against its own start. A change that builds on release 1.4 starts from its
-databases, so the stage would read the layouts that this one writes and the frozen checks would start from
-them.
+each changed database against its own start. The stage reads release 1.3's final databases. A second
+change on top of this one needs it to read the changed layouts in ``metal/`` instead, with the RTL patches
+of both changes taken back for synthesis, which the Makefile does not do yet.
 
 A logic change that needs new cells can instead be made as a functional patch, as release 1.2 fixed the
 staging claim on release 1.1's base. ``make patch PATCH=eco/NAME PATCH_PREFIX=PREFIX`` synthesizes the added
