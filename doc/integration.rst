@@ -130,7 +130,10 @@ The LSU takes groups on two equal lanes and must keep to the rules below.
   must complete them regardless.
 - Replay. ls_rpl_valid with ls_rpl_entry announces that the entry's groups will be issued again with
   ls_issN_replay = 1. Every earlier issue of these groups has completed by then. The result of a reissued
-  group replaces the result of its earlier issue.
+  group replaces the result of its earlier issue. A second notice can come before the reissued groups of
+  the first entry arrive, so the LSU must be able to hold more than one announced entry. Reissued groups
+  arrive in the order of the notices, and those of two entries never interleave (VMOU Interface, section
+  6.6).
 - Staging order across domains. While staging credits are short, the order in which stores and releases of
   different domains reach the LSU follows the staging claim (VMOU Block Specification, section 4.5). From
   release 1.4 the claim passes at its end to every domain with a parked store at its head, in turn, so a

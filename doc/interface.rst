@@ -193,9 +193,11 @@ following table.
 ----------
 
 - An op transfers in a cycle in which vi_valid and vi_ready are both high. vi_ready comes from a flop and
-  does not depend on vi_valid in the same cycle.
+  does not depend on vi_valid in the same cycle. While vi_ready is low, vector issue may change or withdraw
+  the op that it offers.
 - vi_ready is high only when an entry is sure to be free for the op of that cycle, CTRL.intake_stop is 0,
-  and core_clk's domain is out of reset.
+  and core_clk's domain is out of reset. With one entry free and no op offered, vi_ready is high every
+  other cycle (VMOU Block Specification, section 2.1).
 - An op whose handshake is in cycle t takes the lowest-numbered entry that is free in cycle t. An entry
   whose cm_valid is in cycle c is free from cycle c+1. The entry number appears in the group tags of the op,
   on ls_rpl_entry and on cm_entry.
@@ -228,6 +230,7 @@ following table.
 - A credit returned in cycle t can carry a group that appears at the pins in cycle t+2.
 - Lane 0 is preferred. A lone group is issued on lane 0 if lane 0 holds a credit, and on lane 1 otherwise.
   Two groups of one op are issued together, the lower group index on lane 0, when both lanes hold a credit.
+  Only groups 2k and 2k+1 are issued together, so the partner of a group that went alone also goes alone.
 - Groups of different ops are never issued in the same cycle, so an op with an odd number of groups issues
   its last group alone.
 - The lane credits stand for the LSU's issue queue. The LSU returns a lane credit when the group leaves that
@@ -285,7 +288,10 @@ following table.
   completed. ls_rpl_valid then pulses for one cycle with ls_rpl_entry, and the groups of the entry follow
   at least 2 cycles later, each issued once more with ls_issN_replay = 1.
 - One entry replays at a time. Entries ready together are taken round-robin, starting from the entry after
-  the last one replayed, and from entry 0 after a core reset.
+  the last one replayed, and from entry 0 after a core reset. The next entry is selected once the last
+  address records of the previous one have been read and passed to issue, so a second ls_rpl_valid can
+  come before the reissued groups of the first entry reach the pins. Reissued groups keep the order of the
+  notices, and those of two entries never interleave.
 - The entry commits only after its reissued groups have completed.
 - A mark that arrives after ls_rpl_valid causes one more replay, after the reissued groups have completed.
 - Stores, releases and fences are never marked and never replay.
@@ -303,8 +309,11 @@ following table.
 - An acquire of domain d always raises ls_hold[d] when it is released to address generation, because its
   own groups are counted. A fence raises ls_hold[d] only if d is not drained, as defined below, in the
   cycle after its release. A fence released while an older load or acquire of d is marked therefore holds
-  even when the count is zero. A fence released into a drained domain never raises ls_hold[d] and takes
-  effect at once.
+  even when the count is zero. A fence released into a drained domain never raises ls_hold[d]. It still
+  blocks d in the cycle after its release, so the op of d that would be released to address generation in
+  that cycle is parked even when d is drained, and its groups issue 2 cycles later than they would
+  otherwise (VMOU Block Specification, section 4.2). For a fence that is not parked, this is the op of d
+  whose intake handshake is in the cycle after the fence's.
 - ls_hold[d] rises 2 cycles after the barrier that raises it is released to address generation.
 - ls_hold[d] falls 3 cycles after the completion that drains domain d. Domain d is drained when its count is
   zero, no load or acquire of d released to address generation is marked, and none has a hit in the third
@@ -320,21 +329,22 @@ following table.
 The latencies in the following table are fixed by the pipeline. snoop_ack_cycles and hold_release_cycles are
 measured by the testbench in every run.
 
-=========================  ===============================  ==========================  ==========  =====
-Figure                     From                             To                          Design      Limit
-=========================  ===============================  ==========================  ==========  =====
-snoop_ack_cycles           sn_invN_valid in cycle t         sn_ack[N] high              4           5
-hold_release_cycles        draining completion at the pins  ls_hold[d] low at the pins  3           4
+=========================  ===============================  ==========================  ==========================  =====
+Figure                     From                             To                          Design                      Limit
+=========================  ===============================  ==========================  ==========================  =====
+snoop_ack_cycles           sn_invN_valid in cycle t         sn_ack[N] high              4                           5
+hold_release_cycles        draining completion at the pins  ls_hold[d] low at the pins  3                           4
 Entry free                 cm_valid                         entry can be allocated      1
 Intake after a full block  cm_valid that frees an entry     vi_ready high               2
 Credit reuse               ls_issN_credit                   group using that credit     2 earliest
-Staging credit reuse       ls_stage_credit                  group using that credit     3 earliest
-Visibility report          ls_visible_valid                 cm_valid of a waiting       7 earliest
-                                                            fence or release
+Staging credit reuse       ls_stage_credit                  group using that credit     6 earliest
+Visibility report          ls_visible_valid                 cm_valid of a waiting       7 earliest, or 3 for one
+                                                            fence or release            already selected, which K4
+                                                                                        checks again
 Hold rise                  barrier released                 ls_hold[d] high             2
 Replay reissue             ls_rpl_valid                     first reissued group        2 earliest
 Commit                     last completion of the op        cm_valid                    7 earliest
-=========================  ===============================  ==========================  ==========  =====
+=========================  ===============================  ==========================  ==========================  =====
 
 The rates in the following table are the specification's goals for the sustained workload, which drives one
 op, two completions and two invalidations every cycle.
@@ -371,9 +381,12 @@ registers are listed in the following table, with reset values for ENTRIES = 64.
 | 0x03         | STATUS           | RO     | 0           | [6:0] entries in use, counting an op from its first      |
 |              |                  |        |             | intake stage (the cycle after its handshake) to its      |
 |              |                  |        |             | cm_valid. [15:8] ls_hold per domain. [23:16] domains     |
-|              |                  |        |             | with a parked op. [24] an entry is marked or a replay is |
-|              |                  |        |             | in progress. [25] a committed store or release has not   |
-|              |                  |        |             | yet been reported visible. Other bits 0                  |
+|              |                  |        |             | with a parked op. [24] an entry is marked, or a replay   |
+|              |                  |        |             | has been selected and its last address records have not  |
+|              |                  |        |             | yet been read and passed to issue, so the bit can read 0 |
+|              |                  |        |             | while reissued groups are still to be issued or          |
+|              |                  |        |             | completed. [25] a committed store or release has not yet |
+|              |                  |        |             | been reported visible. Other bits 0                      |
 +--------------+------------------+--------+-------------+----------------------------------------------------------+
 | 0x04         | ALLOC_COUNT      | RW     | 0           | Ops accepted at intake                                   |
 +--------------+------------------+--------+-------------+----------------------------------------------------------+
@@ -457,8 +470,8 @@ states that the order is free.
 | Case                                     | Outcome                                                            |
 +==========================================+====================================================================+
 | Intake of a load or acquire and a        | The op is compared through the bypass, marked, and counted in      |
-| matching invalidation in the same cycle  | sn_hit. It replays once, after its groups have been issued and     |
-|                                          | have completed.                                                    |
+| matching invalidation in the same cycle  | sn_hit, unless it is protected (section 6.6). A marked op replays  |
+|                                          | once, after its groups have been issued and have completed.        |
 +------------------------------------------+--------------------------------------------------------------------+
 | Invalidation one cycle before the intake | The op is not marked by it.                                        |
 | handshake of an op                       |                                                                    |
@@ -549,7 +562,8 @@ states that the order is free.
 |                                          | credits.                                                           |
 +------------------------------------------+--------------------------------------------------------------------+
 | Two groups of one op ready, and only one | The lower group index goes alone on the lane with the credit, and  |
-| lane holds a credit                      | the other follows in a later cycle.                                |
+| lane holds a credit                      | the other follows alone in a later cycle, even when both lanes     |
+|                                          | then hold a credit (section 6.3).                                  |
 +------------------------------------------+--------------------------------------------------------------------+
 | Credit returned to lane N while both     | The group appears on lane N 2 cycles after the return.             |
 | lanes are at 0 and a group waits         |                                                                    |

@@ -61,8 +61,9 @@ CAM, which is harmless because only loads and acquires can be marked.
 
 vi_ready is driven by a flop and looks one cycle ahead. A count of entries in use rises when an op is in I1
 and falls in the cycle of a cm_valid. vi_ready is set only while this count, plus the op in I1 and a possible
-transfer in the current cycle, stays below ENTRIES. When every entry is in use, vi_ready therefore rises
-exactly 2 cycles after the cm_valid that frees one. STATUS reports the count.
+transfer in the current cycle, stays below ENTRIES. vi_ready itself counts as a transfer, whether or not
+vi_valid is high. When every entry is in use, vi_ready therefore rises exactly 2 cycles after the cm_valid
+that frees one. STATUS reports the count.
 
 2.2 Range CAM
 -------------
@@ -269,8 +270,9 @@ inputs.
   When releases of several domains are ready, the lowest-numbered domain goes first.
 - An op of domain d is parked in the fence hold queue while d has a fence or acquire in hold, a release
   waiting, or any op already parked. It is also parked while a parked op of d is leaving, and in the cycle of
-  a replay start of d. A store that finds too few staging credits is parked too (section 4.5). Parked ops are
-  not counted.
+  a replay start of d. The op of d in I2 in the cycle after a fence's release is parked for that cycle even
+  when d is drained, and issues 2 cycles later than t+7 (section 3.4). A store that finds too few staging
+  credits is parked too (section 4.5). Parked ops are not counted.
 - Parked ops leave in order, one per cycle over all domains. A domain can send one at most every other
   cycle, while different domains can leave on consecutive cycles, and they take turns (round-robin) in the
   cyclic order of domain numbers, from the domain after the last one that left. After a core reset the turn
@@ -293,13 +295,14 @@ inputs.
   which comes no earlier than the first cycle with the mark set, and a commit, whose readiness is one cycle
   old, is selected no later than that cycle. A start in the K4 cycle of that commit clears the mark only at
   the end of the cycle, so K4 sees the mark and cancels the commit first.
-- One replay runs at a time. Ready entries are selected round-robin, starting from the entry after the last
-  one replayed. After a core reset the search starts at entry 0. The starting point moves only when a replay
+- One replay runs at a time, from its selection until its last address records have been read and loaded
+  into the issue slots. Ready entries are selected round-robin, starting from the entry after the last one
+  replayed. After a core reset the search starts at entry 0. The starting point moves only when a replay
   is selected, so idle time does not change it. ls_rpl_valid appears 4 cycles after the selection, and the
   reissued groups reach the pins at least 2 cycles after ls_rpl_valid.
 - A mark that arrives during a replay causes one more replay after the reissued groups complete. A mark that
   S3 writes in the cycle of the replay start is kept and counts as such a mark.
-- STATUS reports a replay pending while any entry is marked or a replay is in progress.
+- STATUS reports a replay pending while any entry is marked or a replay runs.
 - A load or acquire is protected while it is the oldest uncommitted op of its domain. An invalidation hit on a
   protected entry does not mark it, does not raise sn_hit, cancels no commit in K4 and does not count in the
   drain test (section 4.1). A mark that the entry took before it became protected stays, so the entry still
@@ -355,7 +358,9 @@ inputs.
   is counted only when its own commit becomes final. A fence or release that K4 finds waiting is cancelled as
   a marked entry is, and is selected again later. Loads, stores and acquires never wait for the count. A
   report at the pins in cycle t lets a waiting fence or release be selected in cycle t+3, so its cm_valid
-  appears 7 cycles after the report at the earliest. The count is 7 bits wide. The LSU reports a store or
+  appears 7 cycles after the report at the earliest. One that was already selected when the report came is
+  checked again in K4, and its cm_valid can appear 3 cycles after the report. Every older store and release
+  of its domain is still reported before that cm_valid. The count is 7 bits wide. The LSU reports a store or
   release no later than it returns the last staging credit of that op, so every op in the count holds at
   least one staging credit and the count never exceeds 64. A report for a domain whose count is zero is an
   LSU protocol error, and its outcome is undefined.
@@ -1288,9 +1293,9 @@ Each is listed with the section that holds it.
 |      | cycles after the cm_valid that frees an entry of a full block. STATUS      |                          |
 |      | reports the count.                                                         |                          |
 +------+----------------------------------------------------------------------------+--------------------------+
-| 6    | sn_hit reports that the invalidation hit at least one valid, uncommitted   | 3.1, VMOU Interface, 6.2 |
-|      | load or acquire, including one that arrived with it, and is the OR of the  |                          |
-|      | S3 hits over the markable entries.                                         |                          |
+| 6    | sn_hit reports that the invalidation hit at least one valid, uncommitted   | 3.1, 4.3, VMOU           |
+|      | load or acquire that is not protected, including one that arrived with it, | Interface, 6.2           |
+|      | and is the OR of the S3 hits over the markable entries.                    |                          |
 +------+----------------------------------------------------------------------------+--------------------------+
 | 7    | For the entry being allocated in I2, the S2 result is the bypass compare   | 3.1                      |
 |      | alone, and the CAM compare of that entry is discarded.                     |                          |
