@@ -60,27 +60,11 @@ FLOW_COMMON     := flow/setup.tcl flow/settings.tcl flow/kit.mk tools/tools.mk t
 # Synthesis
 # -----------------------------------------------------------------------------
 
-# Release 1.4 is release 1.3's two databases with a metal-only change on
-# their spare cells, so synthesis and layout start from release 1.3's RTL:
-# rtl/ with the RTL change of that change taken back. A change of rtl/ that
-# the patch file does not hold stops the build here.
-RTL_PATCH       := eco/claim_turn_rtl.patch
-RELEASE_RTL_DIR := $(OUT)/rtl_release
-RELEASE_RTL     := $(patsubst rtl/%,$(RELEASE_RTL_DIR)/%,$(RTL))
-
-$(RELEASE_RTL_DIR)/copied: $(RTL) $(RTL_PATCH)
-	rm -rf $(@D) && mkdir -p $(@D)
-	cp $(RTL) $(@D)/
-	patch --silent --reverse --forward --no-backup-if-mismatch --reject-file=- $(@D)/vmou_fence_queue.sv $(RTL_PATCH)
-	touch $@
-
-$(RELEASE_RTL): $(RELEASE_RTL_DIR)/copied
-
 SYNTH_DIR       := $(OUT)/synth
 NETLIST         := $(SYNTH_DIR)/$(DESIGN).v
-SYNTH_SOURCES   := $(RELEASE_RTL)
+SYNTH_SOURCES   := $(RTL)
 
-$(eval $(call content_stamp,synth,$(RTL) $(RTL_PATCH) $(SDC_FILES) tools/synth.tcl flow/kit.mk tools/tools.mk tools/synthesis.mk,$(SYNTH_PERIOD_PS),$(RELEASE_RTL_DIR)/copied))
+$(eval $(call content_stamp,synth,$(RTL) $(SDC_FILES) tools/synth.tcl flow/kit.mk tools/tools.mk tools/synthesis.mk,$(SYNTH_PERIOD_PS)))
 
 synth: $(NETLIST)
 
@@ -265,12 +249,11 @@ EQUIV_DIR       := $(abspath $(OUT))/equivalence
 
 equivalence: $(EQUIV_DIR)/pass
 
-# The placed netlist, scan chains stitched, against release 1.3's RTL, which
-# it was built from
-$(eval $(call content_stamp,equivalence,$(PLACE_DIR)/placed.v $(RTL) $(RTL_PATCH) tools/tools.mk tools/equivalence.mk tools/strip_port.py,,$(PLACE_DIR)/placed.odb $(RELEASE_RTL_DIR)/copied))
+# The placed netlist, scan chains stitched, against the RTL
+$(eval $(call content_stamp,equivalence,$(PLACE_DIR)/placed.v $(RTL) tools/tools.mk tools/equivalence.mk tools/strip_port.py,,$(PLACE_DIR)/placed.odb))
 
 $(EQUIV_DIR)/pass: $(STAMPS)/equivalence.sum
-	$(call run_equivalence,$(EQUIV_DIR),$(PLACE_DIR)/placed.v,$(SYNTH_DIR)/stages,$(RELEASE_RTL))
+	$(call run_equivalence,$(EQUIV_DIR),$(PLACE_DIR)/placed.v,$(SYNTH_DIR)/stages,$(RTL))
 	touch $@
 
 # With a patch given, the synthesized netlist with the patch against rtl/: a
@@ -292,6 +275,19 @@ $(EQUIV_PATCH_DIR)/pass: $(STAMPS)/equivalence_patch.sum
 
 endif
 
+# The routed base's netlist against the RTL; the ECO netlist's proof is in the
+# ECO section below
+EQUIV_FINAL_DIR := $(abspath $(OUT))/equivalence_final
+EQUIV_INPUTS    := $(RTL) tools/tools.mk tools/equivalence.mk tools/strip_port.py
+
+.PHONY: equivalence-final
+
+$(eval $(call content_stamp,equivalence_final,$(FINAL_DIR)/$(DESIGN).v $(EQUIV_INPUTS),,$(FINAL_DIR)/$(DESIGN).odb))
+
+$(EQUIV_FINAL_DIR)/pass: $(STAMPS)/equivalence_final.sum
+	$(call run_equivalence,$(EQUIV_FINAL_DIR),$(FINAL_DIR)/$(DESIGN).v,$(SYNTH_DIR)/stages,$(RTL))
+	touch $@
+
 check_floorplan: $(PLACE_DIR)/placed.odb
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef $(KIT_TECH_LEF) \
 	    $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) --floorplan $(FLOORPLAN_DIR)/floorplan.def \
@@ -302,8 +298,8 @@ check_floorplan: $(PLACE_DIR)/placed.odb
 # the rest is left to the ECO)
 SLVT_LIMIT_PCT ?= 25
 
-measure: $(OUT)/metal/clocks_slow.txt $(OUT)/metal/clocks_fast.txt
-	python3 scripts/slvt_share.py --limit $(SLVT_LIMIT_PCT) $(OUT)/metal/$(DESIGN).def
+measure: $(FINAL_DIR)/clocks_slow.txt $(FINAL_DIR)/clocks_fast.txt
+	python3 scripts/slvt_share.py --limit $(SLVT_LIMIT_PCT) $(FINAL_DIR)/$(DESIGN).def
 
 # $(call clock_report_rule,FINAL_DIR,PERIOD_PS): registers, register files and
 # clock gates of each clock at one corner
@@ -398,15 +394,13 @@ clean-flow:
 
 # Sign-off of the sources, the bench and its mutants; the four-state reset
 # check; the register files' clock edges against their accesses; the flow
-# through placement with equivalence, the floorplan check and the scan
-# shift; the synthesized netlist with the metal-only change's gates against
-# rtl/; the early sign-off of the placed design
+# through placement with equivalence, the floorplan check and
+# the scan shift; the early sign-off of the placed design
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(OUT)/signoff_function
 	$(MAKE) reset_check
 	$(MAKE) rf-activity-check
 	$(MAKE) flow-ci
-	$(MAKE) equivalence-metal
 	$(MAKE) scan_check
 	signoff run signoff/$(DESIGN).toml --early $(PLACE_DIR)/placed.def
 
@@ -497,28 +491,23 @@ rf-gate-force:
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# Every result from the committed files to GDS for release 1.3's base and
-# ECO database and for both with the metal-only change, the project's own
-# checks on the routed designs (equivalence of the placed, changed and ECO
-# netlists among them, and the start against release 1.3), the hand-off
-# views, then the whole sign-off of both changed databases and the frozen
-# check of the 909 MHz database against the changed base. The sign-off runs
-# are all made before the status is given, so that one failure does not hide
-# another. SIGNOFF_FLAGS=--release runs them against the release bars.
+# Every result from the committed files to GDS for the base and the ECO
+# database, the project's own checks on the routed designs (equivalence of the
+# placed, routed and ECO netlists among them), the hand-off
+# views, then the whole sign-off of both databases. Both sign-off runs are made
+# before the status is given, so that one failure does not hide the other.
+# SIGNOFF_FLAGS=--release runs them against the release bars.
 SIGNOFF_FLAGS   ?=
-ECO_TIMING_OUT  := $(BUILD)/signoff/$(DESIGN)_eco_timing
 
-signoff: finish pictures metal eco eco-metal measure gate-enables measure-eco views
-	$(MAKE) start-compare
+signoff: finish pictures measure gate-enables eco measure-eco views
 	$(MAKE) reset_check
 	$(MAKE) rf-activity-check rf-gate-force RF_GATE_FORCE_TABLE=$(abspath $(OUT))/rf_gate_force.txt
-	$(MAKE) equivalence equivalence-metal equivalence-final check_floorplan $(if $(PATCH),equivalence-patch)
-	$(MAKE) scan_check SCAN_NETLIST=$(METAL_DIR)/$(DESIGN).v SCAN_CHAIN_REPORT=$(CLOCK_DIR)/scan_chains.txt
-	$(MAKE) scan_check SCAN_NETLIST=$(ECO_METAL_DIR)/$(DESIGN).v SCAN_CHAIN_REPORT=$(CLOCK_DIR)/scan_chains.txt
+	$(MAKE) equivalence equivalence-final check_floorplan $(if $(PATCH),equivalence-patch)
+	$(MAKE) scan_check SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_CHAIN_REPORT=$(CLOCK_DIR)/scan_chains.txt
+	$(MAKE) scan_check SCAN_NETLIST=$(ECO_DIR)/$(DESIGN).v SCAN_CHAIN_REPORT=$(CLOCK_DIR)/scan_chains.txt
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(DESIGN)_eco_timing.toml --only frozen --out $(ECO_TIMING_OUT) || status=1; \
 	exit $$status
 
 .PHONY: signoff
@@ -561,106 +550,15 @@ $(eval $(call clock_report_rule,$(ECO_DIR),$(ECO_PERIOD_PS)))
 
 .PHONY: measure-eco
 
-measure-eco: $(ECO_OUT)/metal/clocks_slow.txt $(ECO_OUT)/metal/clocks_fast.txt
+measure-eco: $(ECO_DIR)/clocks_slow.txt $(ECO_DIR)/clocks_fast.txt
 
-# -----------------------------------------------------------------------------
-# Metal-only change
-# -----------------------------------------------------------------------------
-
-# The change of release 1.4 goes onto both routed databases of release 1.3 in
-# wires and vias only: the gates of eco/$(METAL).sv, synthesized in the
-# masters of the spare groups, take spare cells, joined by the pin table
-# eco/$(METAL).tcl. The base's run chooses the spares, and the 909 MHz
-# database, made by the timing ECO from the unchanged base, takes the same
-# ones. The same gates as new cells on the synthesized netlist give the
-# netlist that equivalence and sign-off prove the layouts against.
-METAL           := claim_turn
-METAL_PREFIX    := claim_turn_
-METAL_DIR       := $(OUT)/metal
-ECO_METAL_DIR   := $(ECO_OUT)/metal
-METAL_GATES     := $(METAL_DIR)/$(METAL).v
-METAL_PINS      := eco/$(METAL).tcl
-METAL_NETLIST   := $(METAL_DIR)/$(DESIGN)_synth.v
-METAL_INPUTS    := $(METAL_GATES) $(METAL_PINS) $(FLOW_COMMON) flow/corners.tcl flow/metal.tcl \
-                   flow/patch_apply.tcl flow/hold_wires.tcl flow/reports.tcl flow/clock_sinks.tcl
-
-$(eval $(call content_stamp,metal_gates,eco/$(METAL).sv flow/settings.tcl tools/spare_synth.tcl flow/kit.mk tools/tools.mk tools/synthesis.mk,))
-$(eval $(call content_stamp,metal_netlist,$(NETLIST) $(METAL_GATES) $(METAL_PINS) flow/patch_netlist.tcl flow/patch_apply.tcl flow/kit.mk tools/tools.mk tools/layout.mk,,$(NETLIST) $(METAL_GATES)))
-$(eval $(call content_stamp,metal,$(FINAL_DIR)/$(DESIGN).odb $(METAL_INPUTS),$(CORE_PERIOD_PS),$(FINAL_DIR)/$(DESIGN).odb $(METAL_GATES)))
-$(eval $(call content_stamp,eco_metal,$(ECO_DIR)/$(DESIGN).odb $(METAL_DIR)/spares.txt $(METAL_INPUTS),$(ECO_PERIOD_PS),$(ECO_DIR)/$(DESIGN).odb $(METAL_DIR)/$(DESIGN).odb))
-
-.PHONY: metal metal-gates metal-netlist eco-metal
-
-metal-gates: $(METAL_GATES)
-metal-netlist: $(METAL_NETLIST)
-metal: $(METAL_DIR)/$(DESIGN).gds $(METAL_DIR)/layout.png
-eco-metal: $(ECO_METAL_DIR)/$(DESIGN).gds $(ECO_METAL_DIR)/layout.png
-
-$(METAL_GATES): $(STAMPS)/metal_gates.sum
-	$(call run_spare_synthesis,$(METAL_DIR),$(METAL),eco/$(METAL).sv)
-
-$(METAL_NETLIST): export PATCH_PREFIX = $(METAL_PREFIX)
-$(METAL_NETLIST): $(STAMPS)/metal_netlist.sum
-	$(call run_netlist_patch,$(NETLIST),$(METAL_GATES),$(METAL_PINS),$@)
-
-$(METAL_DIR)/$(DESIGN).odb $(METAL_DIR)/spares.txt &: $(STAMPS)/metal.sum
-	mkdir -p $(METAL_DIR)
-	METAL_GATES=$(METAL_GATES) METAL_PINS=$(METAL_PINS) METAL_PREFIX=$(METAL_PREFIX) METAL_SPARES= \
-	    $(call run_layout,patch,flow/metal.tcl,$(METAL_DIR)/metal.log)
-
-$(ECO_METAL_DIR)/$(DESIGN).odb: $(STAMPS)/eco_metal.sum
-	mkdir -p $(@D)
-	FLOW_OUT=$(abspath $(ECO_OUT)) CORE_PERIOD_PS=$(ECO_PERIOD_PS) METAL_GATES=$(METAL_GATES) METAL_PINS=$(METAL_PINS) \
-	METAL_PREFIX=$(METAL_PREFIX) METAL_SPARES=$(METAL_DIR)/spares.txt \
-	    $(call run_layout,patch,flow/metal.tcl,$(@D)/metal.log)
-
-# $(call layout_files_rules,DIR): GDS and picture of a final database
-define layout_files_rules
-$(1)/$(DESIGN).gds: $(1)/$(DESIGN).odb flow/stream_gds.py
-	python3 flow/stream_gds.py --def $(1)/$(DESIGN).def --tech $(KIT_LAYOUT_TECH) \
-	    --lef $(ALL_LEFS) --gds $(KIT_CELL_GDS) --allow-empty 'fakeregfile_.*' --top $(DESIGN) \
-	    -o $$@ > $(1)/stream_gds.log 2>&1
-
-$(1)/layout.png: $(1)/$(DESIGN).odb flow/layout_picture.py
-	python3 flow/layout_picture.py --def $(1)/$(DESIGN).def --tech $(KIT_LAYOUT_TECH) \
-	    --lef $(ALL_LEFS) -o $$@ > $(1)/layout_picture.log 2>&1
-endef
-
-$(eval $(call layout_files_rules,$(METAL_DIR)))
-$(eval $(call layout_files_rules,$(ECO_METAL_DIR)))
-
-# Clock latency and skew of both changed databases
-$(eval $(call clock_report_rule,$(METAL_DIR),$(CORE_PERIOD_PS)))
-$(eval $(call clock_report_rule,$(ECO_METAL_DIR),$(ECO_PERIOD_PS)))
-
-# The synthesized netlist with the gates against rtl/, in CI: a change of the
-# RTL without the gates, or of the gates without the RTL, fails here
-EQUIV_INPUTS    := $(RTL) tools/tools.mk tools/equivalence.mk tools/strip_port.py
-EQUIV_METAL_DIR := $(abspath $(OUT))/equivalence_metal
-
-.PHONY: equivalence-metal equivalence-final
-
-equivalence-metal: $(EQUIV_METAL_DIR)/pass
-
-$(eval $(call content_stamp,equivalence_metal,$(METAL_NETLIST) $(EQUIV_INPUTS),,$(METAL_NETLIST)))
-
-$(EQUIV_METAL_DIR)/pass: $(STAMPS)/equivalence_metal.sum
-	$(call run_equivalence,$(EQUIV_METAL_DIR),$(METAL_NETLIST),$(SYNTH_DIR)/stages,$(RTL))
-	touch $@
-
-# Both changed layouts' netlists against rtl/
-EQUIV_FINAL_DIR := $(abspath $(OUT))/equivalence_final
+# The ECO netlist against the frozen RTL
 EQUIV_ECO_DIR   := $(abspath $(ECO_OUT))/equivalence
 
-$(eval $(call content_stamp,equivalence_final,$(METAL_DIR)/$(DESIGN).v $(EQUIV_INPUTS),,$(METAL_DIR)/$(DESIGN).odb))
-$(eval $(call content_stamp,equivalence_eco,$(ECO_METAL_DIR)/$(DESIGN).v $(EQUIV_INPUTS),,$(ECO_METAL_DIR)/$(DESIGN).odb))
-
-$(EQUIV_FINAL_DIR)/pass: $(STAMPS)/equivalence_final.sum
-	$(call run_equivalence,$(EQUIV_FINAL_DIR),$(METAL_DIR)/$(DESIGN).v,$(SYNTH_DIR)/stages,$(RTL))
-	touch $@
+$(eval $(call content_stamp,equivalence_eco,$(ECO_DIR)/$(DESIGN).v $(EQUIV_INPUTS),,$(ECO_DIR)/$(DESIGN).odb))
 
 $(EQUIV_ECO_DIR)/pass: $(STAMPS)/equivalence_eco.sum
-	$(call run_equivalence,$(EQUIV_ECO_DIR),$(ECO_METAL_DIR)/$(DESIGN).v,$(SYNTH_DIR)/stages,$(RTL))
+	$(call run_equivalence,$(EQUIV_ECO_DIR),$(ECO_DIR)/$(DESIGN).v,$(SYNTH_DIR)/stages,$(RTL))
 	touch $@
 
 equivalence-final: $(EQUIV_FINAL_DIR)/pass $(EQUIV_ECO_DIR)/pass
@@ -713,32 +611,5 @@ $(1)/$(DESIGN)_shift.sdc: $(STAMPS)/$(4).sum
 	$$(call run_views,shift,$(2),$(1),$(3),$(KIT_LIBS_SS),$(SDC_SHIFT),$$@)
 endef
 
-$(eval $(call views_rules,$(VIEWS_DIR),$(METAL_DIR),$(CORE_PERIOD_PS),views))
-$(eval $(call views_rules,$(ECO_VIEWS_DIR),$(ECO_METAL_DIR),$(ECO_PERIOD_PS),eco_views))
-
-# The same views of release 1.3's two databases, before the metal-only change,
-# and their comparison with those of release 1.3 (the views kept under
-# views/ at commit c1f6caa, and its layout picture), byte for byte
-START_VIEWS_DIR     := $(OUT)/start_views
-ECO_START_VIEWS_DIR := $(ECO_OUT)/start_views
-RELEASE_13          := c1f6caa
-
-$(eval $(call views_rules,$(START_VIEWS_DIR),$(FINAL_DIR),$(CORE_PERIOD_PS),start_views))
-$(eval $(call views_rules,$(ECO_START_VIEWS_DIR),$(ECO_DIR),$(ECO_PERIOD_PS),eco_start_views))
-
-.PHONY: start-compare
-
-start-compare: $(addprefix $(START_VIEWS_DIR)/,$(KEPT_VIEWS)) $(addprefix $(ECO_START_VIEWS_DIR)/,$(KEPT_VIEWS)) \
-               $(FINAL_DIR)/layout.png $(FINAL_DIR)/units.png
-	rm -rf $(OUT)/release_13 && mkdir -p $(OUT)/release_13/vmou $(OUT)/release_13/vmou_eco
-	for view in $(KEPT_VIEWS); do \
-	    git show $(RELEASE_13):views/$(DESIGN)/$$view > $(OUT)/release_13/vmou/$$view && \
-	    git show $(RELEASE_13):views/$(DESIGN)_eco/$$view > $(OUT)/release_13/vmou_eco/$$view && \
-	    cmp $(START_VIEWS_DIR)/$$view $(OUT)/release_13/vmou/$$view && \
-	    cmp $(ECO_START_VIEWS_DIR)/$$view $(OUT)/release_13/vmou_eco/$$view || exit 1; \
-	done
-	for picture in layout.png units.png; do \
-	    git show $(RELEASE_13):runs/$$picture > $(OUT)/release_13/$$picture && \
-	    cmp $(FINAL_DIR)/$$picture $(OUT)/release_13/$$picture || exit 1; \
-	done
-	@echo "start-compare: release 1.3's kept views of both databases and its pictures are equal byte for byte"
+$(eval $(call views_rules,$(VIEWS_DIR),$(FINAL_DIR),$(CORE_PERIOD_PS),views))
+$(eval $(call views_rules,$(ECO_VIEWS_DIR),$(ECO_DIR),$(ECO_PERIOD_PS),eco_views))

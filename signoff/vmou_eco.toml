@@ -10,29 +10,26 @@ design  = "design.json"
 [vars]
 build = "build"
 
-# The database is release 1.3's 909 MHz database, which the timing ECO made
-# from the unchanged base, with the same metal-only change as the base of
-# release 1.4, so the base's reference for equivalence serves here too.
+# The ECO changes no logic, so the base's synthesized netlist stays the
+# reference for equivalence.
 [files]
-synth = "$build/vmou/metal/vmou_synth.v"
-def   = "$build/vmou_eco/metal/vmou.def"
-gds   = "$build/vmou_eco/metal/vmou.gds"
+synth = "$build/vmou/synth/vmou.v"
+def   = "$build/vmou_eco/final/vmou.def"
+gds   = "$build/vmou_eco/final/vmou.gds"
 
 # -----------------------------------------------------------------------------
-# Frozen since release 1.3
+# Frozen since the 870 MHz database
 # -----------------------------------------------------------------------------
 
-# The change is in wires and vias only, on the same spare cells as in the
-# base: every cell with its master and place, fill, the clock tree, the pins
-# and the supply mesh above the signal layers (V7 to M9) stay as release
-# 1.3's 909 MHz database has them. That this database stands within the
-# timing ECO's limits against the changed base is checked apart
-# (signoff/vmou_eco_timing.toml).
+# Timing rounds resize, swap flavour, buffer and move cells, so placement and
+# the netlist may change, and the logic only in sizes and buffers. Ports, pins
+# and their order, the outline and the clock tree stay as in the base. The
+# supply mesh above the signal layers (V7 to M9) is compared wire by wire.
 [frozen]
-start  = "$build/vmou_eco/final/vmou.def"
-keep   = ["ports", "base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
+start  = "$build/vmou/final/vmou.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "release 1.4 is a metal-only change on release 1.3's 909 MHz database: the base's spare cells take the new logic, and only the changed nets are routed again"
+reason = "after netlist freeze the logic function, macros, pins, power grid and clock tree stay as in the 870 MHz database; the timing ECO only resizes, swaps flavour, buffers or moves cells"
 
 # -----------------------------------------------------------------------------
 # Hand-off views
