@@ -27,11 +27,3 @@ $(GATESYN) --top $(2) $(foreach l,$(KIT_LIBS_SS),--lib $(l)) --threads $(THREADS
     $(foreach p,$(SYNTH_DONT_USE),--dont-use '$(p)') --sdc $(4) --same-polarity \
     -o $(1)/$(2).v $(3) > $(1)/$(2)_synth.log 2>&1
 endef
-
-# $(call run_spare_synthesis,OUT_DIR,TOP,SOURCE): the gates of a metal-only
-# change, in the masters of the spare groups only, to OUT_DIR/TOP.v
-define run_spare_synthesis
-mkdir -p $(1)
-SPARE_TOP=$(2) SPARE_RTL=$(3) SPARE_LIBS="$(KIT_LIBS_SS)" SPARE_SETTINGS=flow/settings.tcl \
-SPARE_OUT=$(1)/$(2).v $(GATESYN) --run-record $(1)/$(2)_synth.json tools/spare_synth.tcl > $(1)/$(2)_synth.log 2>&1
-endef
