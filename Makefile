@@ -399,6 +399,7 @@ clean-flow:
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(OUT)/signoff_function
 	$(MAKE) reset_check
+	$(MAKE) reset-crossings
 	$(MAKE) rf-activity-check
 	$(MAKE) flow-ci
 	$(MAKE) scan_check
@@ -424,6 +425,23 @@ RESET_CHECK_RTL     := $(abspath $(RESET_CHECK_RTL_DIR)/vmou_pkg.sv \
 reset_check:
 	rm -rf $(RESET_CHECK_DIR) && mkdir -p $(RESET_CHECK_DIR)
 	$(call run_reset_check,$(RESET_CHECK_DIR),$(RESET_CHECK_RTL) $(SIM_MODELS) $(abspath sim/reset_check_tb.sv))
+
+# Asynchronous reset assertions into logic that they do not reset, in the RTL,
+# or in the netlist that RESET_CROSSINGS_NETLIST names with scan held off
+RESET_CROSSINGS_LIST    := tests/cases/reset_crossings.txt
+RESET_CROSSINGS_NETLIST ?=
+RESET_CROSSINGS_DIR     ?= $(abspath $(OUT))/reset_crossings
+
+.PHONY: reset-crossings
+
+reset-crossings:
+	rm -rf $(RESET_CROSSINGS_DIR) && mkdir -p $(RESET_CROSSINGS_DIR)
+	status=0; \
+	python3 scripts/reset_crossings.py --list $(RESET_CROSSINGS_LIST) --work $(RESET_CROSSINGS_DIR) \
+	    $(if $(RESET_CROSSINGS_NETLIST),--netlist $(RESET_CROSSINGS_NETLIST) --liberty $(KIT_LIBS_SS) \
+	    --macro-liberty $(KIT_MACRO_LIBS) --box 'ICG*' --hold scan_en=0,--rtl $(RTL) --models $(SIM_MODELS)) \
+	    > $(RESET_CROSSINGS_DIR)/report.txt || status=1; \
+	cat $(RESET_CROSSINGS_DIR)/report.txt; exit $$status
 
 # Shift through every chain of the placed netlist, or of the netlist that
 # SCAN_NETLIST names (the routed one, once it exists). The kit models its RVT
@@ -501,6 +519,9 @@ SIGNOFF_FLAGS   ?=
 
 signoff: finish pictures measure gate-enables eco measure-eco views
 	$(MAKE) reset_check
+	$(MAKE) reset-crossings
+	$(MAKE) reset-crossings RESET_CROSSINGS_NETLIST=$(FINAL_DIR)/$(DESIGN).v RESET_CROSSINGS_DIR=$(abspath $(FINAL_DIR))/reset_crossings
+	$(MAKE) reset-crossings RESET_CROSSINGS_NETLIST=$(ECO_DIR)/$(DESIGN).v RESET_CROSSINGS_DIR=$(abspath $(ECO_DIR))/reset_crossings
 	$(MAKE) rf-activity-check rf-gate-force RF_GATE_FORCE_TABLE=$(abspath $(OUT))/rf_gate_force.txt
 	$(MAKE) equivalence equivalence-final check_floorplan $(if $(PATCH),equivalence-patch)
 	$(MAKE) scan_check SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_CHAIN_REPORT=$(CLOCK_DIR)/scan_chains.txt
