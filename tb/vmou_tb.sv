@@ -5289,6 +5289,175 @@ module vmou_tb;
       fence_after_marked_load(gap);
   endtask
 
+  // ===========================================================================
+  // Release drain: an invalidation in the drain test of a barrier
+  // ===========================================================================
+  // Form A: store S of the domain has committed with its report held, so
+  // fence F cannot commit and load L behind it is never protected. L has
+  // completed and the count is zero when barrier B is taken in cycle t.
+  // Form B: load L0 is held at the LSU, load L behind it has completed, and
+  // B waits behind both until L0 completes in cycle c. An invalidation of the
+  // line of L arrives at an offset from t or c. B is a release, or a fence
+  // or acquire with a load behind it.
+  //
+  // The drain test of cycle x sees the marks and the S3 hits of x, that is
+  // every invalidation of x-3 or earlier. A release leaves its waiting
+  // register 5 cycles before its first issue, since no other group is issued
+  // in between in these cases. ls_hold falls the cycle after the test that
+  // found the domain drained, and a fence that raises no hold took its test
+  // in the cycle after it reached address generation in I2. Where that test
+  // saw the invalidation, the release, or the load behind the fence or
+  // acquire, must issue after the reissued group of L completes, and the
+  // hold must stay up until 3 cycles after that completion.
+  localparam int DRAIN_DOMAIN  = 4;
+  localparam int DRAIN_LATENCY = 2;
+  localparam int S3_CYCLES     = 3;
+  localparam int HOLD_FALL     = 3;
+
+  task automatic release_drain_case(bit form_b, logic [2:0] kind, int lane, int offset);
+    op_t store, fence, held, load, barrier, younger, watched;
+    int d, start, arrival, id, last, notice, issue, left, test_cycle, rise, fall, waited;
+    bit seen;
+    string what, origin, hold_text;
+    d      = DRAIN_DOMAIN;
+    origin = form_b ? "c" : "t";
+    what   = $sformatf("release drain, form %s, %s, lane %0d, invalidation in %s%s", form_b ? "B" : "A",
+                       kind_name(kind), lane, origin, signed_text(offset));
+    quiet_lsu();
+    u_lsu.latency_min = DRAIN_LATENCY;
+    u_lsu.latency_max = DRAIN_LATENCY;
+    barrier = new_op(kind, d, 1);
+    younger = new_op(KIND_LOAD, d, 1);
+    watched = kind == KIND_RELEASE ? barrier : younger;
+    rise    = NEVER;
+    fall    = NEVER;
+
+    if (!form_b) begin
+      // S committed and not visible, F and L behind it
+      store = new_op(KIND_STORE, d, 1);
+      send(store);
+      hold_visible(store);
+      wait_committed(store);
+      fence = new_op(KIND_FENCE, d);
+      load  = new_op(KIND_LOAD, d, 1);
+      send(fence);
+      send(load);
+      wait_issued(load);
+      wait_cycles(6);
+      expect_true(completed(load) && !committed(fence) && ls_hold[d] === 1'b0,
+                  $sformatf("%s: load not completed, fence committed or ls_hold[%0d] high before the barrier", what, d));
+
+      // B taken in t
+      start   = core_cycle + 4;
+      arrival = start + offset;
+      snoop_at(arrival, lane, line_low(load));
+      wait_until_cycle(start);
+      send(barrier);
+      if (kind != KIND_RELEASE)
+        send(younger);
+    end else begin
+      // L0 held, L completed, B waiting behind them
+      held = new_op(KIND_LOAD, d, 1);
+      load = new_op(KIND_LOAD, d, 1);
+      send(held);
+      case_hold(held);
+      send(load);
+      send(barrier);
+      if (kind != KIND_RELEASE)
+        send(younger);
+      wait_issued(load);
+      wait_cycles(10);
+      expect_true(completed(load) && !completed(held) && !issued_any(watched)
+                  && (kind == KIND_RELEASE || ls_hold[d] === 1'b1),
+                  $sformatf("%s: the loads or the barrier not in place before the completion of the held load", what));
+
+      // L0 completes in c
+      start   = core_cycle + 4;
+      arrival = start + offset;
+      snoop_at(arrival, lane, line_low(load));
+      wait_until_cycle(start);
+      case_complete(held, 0);
+      if (ls_hold[d] === 1'b1)
+        rise = core_cycle;
+    end
+
+    // the replay of L, the watched issue and the hold
+    id = ref_id(load);
+    for (waited = 0; waited < 200 && !(u_ref.o_replays[id] > 0 && u_ref.pass_complete(id) && issued_any(watched)
+                                       && (rise == NEVER || fall != NEVER)); waited++) begin
+      next_cycle();
+      if (ls_hold[d] === 1'b1 && rise == NEVER)
+        rise = core_cycle;
+      else if (ls_hold[d] !== 1'b1 && rise != NEVER && fall == NEVER)
+        fall = core_cycle;
+    end
+    expect_true(waited < 200, $sformatf("%s: after 200 cycles the load has%s replayed, the %s has%s issued and ls_hold[%0d] is %b",
+                                        what, u_ref.o_replays[id] > 0 ? "" : " not", kind == KIND_RELEASE ? "release"
+                                        : "younger load", issued_any(watched) ? "" : " not", d, ls_hold[d]));
+    last   = u_ref.o_last_comp[id];
+    notice = u_ref.o_last_rpl[id];
+    if (form_b)
+      expect_true(u_ref.o_last_comp[ref_id(held)] == start, $sformatf("%s: the held load did not complete in c", what));
+    else
+      expect_true(accept_cycle[int'(barrier.optag)] == start, $sformatf("%s: the %s was not taken in t", what,
+                                                                        kind_name(kind)));
+    if (!form_b)
+      release_visible(store);
+    wait_idle();
+    expect_true(u_ref.o_replays[id] == 1, $sformatf("%s: the load replayed %0d times, expected once", what,
+                                                    u_ref.o_replays[id]));
+    if (!issued_any(watched))
+      return;
+    issue = first_issue(watched);
+
+    // release: the test of the cycle in which it left its waiting register
+    if (kind == KIND_RELEASE) begin
+      left = issue - RELEASE_TO_ISSUE;
+      seen = arrival + S3_CYCLES <= left;
+      $display("%s: ls_rpl_valid in %s%s, reissued group completed in %s%s, release left its waiting register in %s%s and issued in %s%s",
+               what, origin, signed_text(notice - start), origin, signed_text(last - start), origin,
+               signed_text(left - start), origin, signed_text(issue - start));
+      if (seen && issue <= last)
+        bound_error($sformatf("%s: release of domain %0d left its waiting register in %s%s, in or after the S3 cycle %s%s of the invalidation that marked the load, and issued in %s%s, before the reissued group of the load completed in %s%s",
+                              what, d, origin, signed_text(left - start), origin, signed_text(arrival + S3_CYCLES - start),
+                              origin, signed_text(issue - start), origin, signed_text(last - start)));
+      return;
+    end
+
+    // fence or acquire: the test before the fall of the hold, or the one
+    // after the fence reached address generation
+    test_cycle = rise != NEVER ? fall - 1 : accept_cycle[int'(barrier.optag)] + 3;
+    seen       = arrival + S3_CYCLES <= test_cycle;
+    hold_text  = rise == NEVER ? "never high"
+               : $sformatf("high from %s%s to %s%s", origin, signed_text(rise - start), origin, signed_text(fall - 1 - start));
+    $display("%s: ls_rpl_valid in %s%s, reissued group completed in %s%s, ls_hold[%0d] %s, younger load issued in %s%s",
+             what, origin, signed_text(notice - start), origin, signed_text(last - start), d, hold_text, origin,
+             signed_text(issue - start));
+    if (kind == KIND_ACQUIRE && rise == NEVER)
+      bound_error($sformatf("%s: ls_hold[%0d] never rose for the acquire", what, d));
+    if (!seen)
+      return;
+    if (rise == NEVER)
+      bound_error($sformatf("%s: ls_hold[%0d] never rose, although the invalidation had its S3 hit in %s%s, by the cycle %s%s after the fence reached address generation",
+                            what, d, origin, signed_text(arrival + S3_CYCLES - start), origin, signed_text(test_cycle - start)));
+    else if (fall < last + HOLD_FALL)
+      bound_error($sformatf("%s: ls_hold[%0d] fell in %s%s, although the invalidation had its S3 hit in %s%s, and not 3 cycles after the reissued group of the load completed in %s%s",
+                            what, d, origin, signed_text(fall - start), origin, signed_text(arrival + S3_CYCLES - start),
+                            origin, signed_text(last - start)));
+    if (issue <= last)
+      bound_error($sformatf("%s: the load behind the %s issued in %s%s, before the reissued group of the older load completed in %s%s",
+                            what, kind_name(kind), origin, signed_text(issue - start), origin, signed_text(last - start)));
+  endtask
+
+  task automatic test_release_drain();
+    logic [2:0] kinds [3] = '{KIND_RELEASE, KIND_FENCE, KIND_ACQUIRE};
+    for (int form = 0; form < 2; form++)
+      foreach (kinds[k])
+        for (int lane = 0; lane < 2; lane++)
+          for (int offset = -2; offset <= 1; offset++)
+            release_drain_case(form == 1, kinds[k], lane, offset);
+  endtask
+
   task automatic test_ordering_cases();
     test_store_visibility();
     test_staging_credits();
@@ -5299,6 +5468,7 @@ module vmou_tb;
     test_fence_slot_reuse();
     test_barrier_hold_rise();
     staging_wait_turn();
+    test_release_drain();
   endtask
 
   // ===========================================================================
@@ -5389,7 +5559,7 @@ module vmou_tb;
       "core_reset_registers", "reset_traffic", "random", "random_seeds", "model_cases", "ordering_cases",
       "store_visibility", "staging_credits", "staging_claim", "parked_marks", "commit_mark_window",
       "fence_slot_reuse", "barrier_hold_rise", "protected_loads", "round_robin_start", "forward_progress",
-      "staging_wait", "staging_wait_turn", "staging_floor", "claim_turn", "claim_replay"}))
+      "staging_wait", "staging_wait_turn", "staging_floor", "claim_turn", "claim_replay", "release_drain"}))
       bench_error($sformatf("unknown test %s", test));
     test_started = 1'b1;
     wait (test_finished);
@@ -5619,6 +5789,14 @@ module vmou_tb;
     wait (test_started);
     if (test == "claim_replay") begin
       claim_replay_wait();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "release_drain") begin
+      test_release_drain();
       test_finished = 1'b1;
     end
   end
