@@ -125,8 +125,13 @@ set_input_delay {*}$cfg  0 [get_ports cfg_rst_n]
 
 # Both resets are asserted asynchronously and released through a synchronizer,
 # so each pin gets a bound of one period of its own clock in place of a clocked
-# budget. On the paths that force valid, ready and acknowledge outputs low, the
-# output delay counts against that bound as it would against a clocked path.
+# budget. The bound covers the release at the synchronizers' clear pins
+# (recovery), and the paths that force valid, ready and acknowledge outputs
+# low, where the output delay counts against it as on a clocked path. Through
+# a synchronizer's clear to its output it only limits how fast an assertion
+# spreads. Whether anything samples that assertion unsafely is no timing
+# question: every element that it reaches is reset by it or is a
+# synchronizer's first stage, which make reset-crossings checks.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay $cfg_period  -ignore_clock_latency -from [get_ports cfg_rst_n]
 # An asynchronous assertion has no hold requirement against either clock

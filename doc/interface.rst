@@ -439,19 +439,22 @@ given in the following table.
 | ls_issN_replay, ls_rpl_entry         |                                      |                                  |
 +--------------------------------------+--------------------------------------+----------------------------------+
 | rg_ack, rg_rdata                     | A handshake in progress completes,   | rg_ack is low from the assertion |
-|                                      | and a new request waits until the    | of cfg_rst_n, and rg_rdata is    |
-|                                      | reset ends                           | not defined                      |
+|                                      | with the data that the bank served   | of cfg_rst_n, and rg_rdata is    |
+|                                      | (below)                              | not defined                      |
 +--------------------------------------+--------------------------------------+----------------------------------+
 
 The inputs in reset are handled as follows.
 
 - While core_clk's domain is in reset, no op is accepted, invalidations, credit returns, completions and
-  visibility reports are dropped, and invalidations already in the snoop pipeline get no acknowledge. A register request waits and
-  is served after the reset ends. A write whose bank update came before the reset is lost with the reset of
-  the bank.
+  visibility reports are dropped, and invalidations already in the snoop pipeline get no acknowledge. A
+  register request that reaches the bank in the first three core_clk edges after core_rst_n falls can still
+  be served. A read then returns the register's value before that edge, which from the second edge on is its
+  reset value, and a write is lost with the reset of the bank. A later request waits and is served 2
+  core_clk cycles after the reset ends.
 - While cfg_clk's domain is in reset, rg_req is ignored. A handshake in progress is abandoned on the cfg
-  side. A write that the bank had already taken stays, and a write whose request had not yet passed the
-  core side's synchronizer when cfg_rst_n fell is lost.
+  side. A write that the bank had already taken stays. A write whose request had passed the core side's
+  synchronizer when cfg_rst_n fell is taken at the next core_clk edge with its own address and data, and
+  one whose request had not yet passed it is lost.
 
 The logic behind a port leaves reset two or three edges of its clock after the reset input rises, depending on
 when the synchronizer takes the rise. Inputs sampled at the first two rising edges after the rise are dropped,

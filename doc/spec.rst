@@ -267,6 +267,8 @@ inputs.
   younger op of d is released to address generation.
 - A release does not drive ls_hold. It always passes through the waiting register of its domain, for at
   least one cycle. It leaves when its domain is drained and no add to the count of the domain is in flight.
+  The drain test is the registered one of the cycle before, together with the S3 hits of the current cycle,
+  so a release never leaves in the S3 cycle of an invalidation that marks an older load or acquire.
   When releases of several domains are ready, the lowest-numbered domain goes first.
 - An op of domain d is parked in the fence hold queue while d has a fence or acquire in hold, a release
   waiting, or any op already parked. It is also parked while a parked op of d is leaving, and in the cycle of
@@ -521,8 +523,10 @@ One limit of the specification covers both core_clk targets, so the second stepp
 uncertainty, which is 3.1% of its period.
 
 The register port is the only crossing. A request crosses into core_clk as a level through a two-flop
-synchronizer, with address, write flag and write data held stable and qualified by it. The bank takes one
-access when the synchronized request is high, the acknowledge is low and core_clk's domain is out of reset.
+synchronizer, with address, write flag and write data held stable and qualified by it. The cfg side loads
+address, write flag and data only with a new request and holds them until the next one. The bank takes one
+access when the synchronized request is high, the acknowledge is low and the bank is not held off for a core
+reset (section 6.2).
 The acknowledge returns to cfg_clk the same way. The read data is registered again in cfg_clk without a
 synchronizer, because it changes only at an access, before the acknowledge rises, and then holds until the
 next request.
@@ -544,12 +548,25 @@ reports are dropped. When the reset ends, every entry is free, every count is ze
 the staging count is 64, and CTRL and the counters are at their reset values. The LSU must be reset together
 with this domain, because it loses its outstanding groups. The core side's request synchronizer, acknowledge
 and read-data registers are reset by cfg_rst_n, synchronized into core_clk, and not by core_rst_n. A register
-handshake in progress therefore completes. A write whose bank update came before the reset is lost with the
-reset of the bank, and a request made during the reset is served after it ends.
+handshake in progress therefore completes.
+
+The bank is held off by a copy of the core reset taken through two core_clk flops, so that the acknowledge,
+the read-data register and the bank see one access decision at every edge, however close to an edge
+core_rst_n falls. A request that reaches the bank in the first three core_clk edges after core_rst_n falls
+can still be served. A read then returns the register's value before that edge, which from the second edge
+on is its reset value, and a write is lost with the reset of the bank. Later requests wait until 2 core_clk
+cycles after core_clk's domain leaves reset.
 
 A reset of cfg_clk's domain alone stops the register port. rg_ack is low and rg_req is ignored. The core
 side's port registers are reset through the synchronized cfg_rst_n, so a handshake in progress is abandoned on
-the cfg side, while a write that the bank had already taken stays. The core function is not disturbed.
+the cfg side, while a write that the bank had already taken stays. A write whose synchronized request is
+already high at the first core_clk edge after cfg_rst_n falls is taken at that edge, with the address and
+data of its own request, because the cfg side holds them until a new request. The core function is not
+disturbed.
+
+No element samples an asynchronously asserted reset unless that reset also resets it or it is the first
+stage of a synchronizer. make reset-crossings checks this on the RTL and make signoff on both final netlists
+(section 11.2).
 
 6.3 Modes
 ---------
@@ -1370,8 +1387,8 @@ Each is listed with the section that holds it.
 |      | A fence keeps the old bounds of its entry.                                 |                          |
 +------+----------------------------------------------------------------------------+--------------------------+
 | 26   | The register bank takes a request when the synchronized request is high,   | 6.1                      |
-|      | the acknowledge is low and core_clk's domain is out of reset. rg_rdata is  |                          |
-|      | registered again in cfg_clk.                                               |                          |
+|      | the acknowledge is low and the bank is not held off by the core reset,     |                          |
+|      | taken through two core_clk flops. rg_rdata is registered again in cfg_clk. |                          |
 +------+----------------------------------------------------------------------------+--------------------------+
 | 27   | The planned size is corrected to the first synthesis and placement, and    | 8                        |
 |      | the design is not padded toward the size first planned.                    |                          |

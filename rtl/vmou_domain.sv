@@ -117,6 +117,8 @@ module vmou_domain (
     end
   end
 
-  assign wait_ready = wait_valid & zero_q & ~|add_q;
+  // zero_q is a cycle old, so a hit in the third snoop stage in the leave
+  // cycle itself is taken from the current term.
+  assign wait_ready = wait_valid & zero_q & ~|add_q & ~s3_any;
 
 endmodule

@@ -44,6 +44,7 @@ module vmou_reg_port #(
   logic        port_rst;
   logic        req_core;
   logic        ack_core;
+  logic        bank_hold;
   logic        access;
   logic        rdata_clk;
   logic [31:0] rdata_core;
@@ -70,10 +71,15 @@ module vmou_reg_port #(
     end
   end
 
+  // The qualified fields load only with a new request and then hold, so
+  // that whatever the requester drives in its own reset never reaches a
+  // bank access still under way on the core side.
   always_ff @(posedge cfg_clk) begin
-    write_cfg <= rg_write;
-    addr_cfg  <= rg_addr;
-    wdata_cfg <= rg_wdata;
+    if (rg_req & ~req_cfg) begin
+      write_cfg <= rg_write;
+      addr_cfg  <= rg_addr;
+      wdata_cfg <= rg_wdata;
+    end
   end
 
   // acknowledge crossing
@@ -129,8 +135,19 @@ module vmou_reg_port #(
     .q   (req_core)
   );
 
+  // The core reset is asserted asynchronously, and the acknowledge, the read
+  // data gate and the bank must all see one access decision at each edge.
+  // The bank is therefore held off by a copy of that reset taken through two
+  // core_clk flops.
+  vmou_sync u_bank_hold_sync (
+    .clk (core_clk),
+    .rst (1'b0),
+    .d   (rst),
+    .q   (bank_hold)
+  );
+
   // one access per request, held off while the bank is in reset
-  assign access = req_core & ~ack_core & ~rst;
+  assign access = req_core & ~ack_core & ~bank_hold;
 
   always_ff @(posedge core_clk) begin
     if (port_rst) begin

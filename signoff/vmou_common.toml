@@ -153,22 +153,27 @@ scheme = "synchroniser"
 from   = ["u_reg_port.req_cfg", "u_reg_port.ack_core"]
 reason = "register port request and acknowledge levels, each through a two-flop synchronizer"
 
+# The reset entries cover the raw pins, which reach only their reset
+# synchronizers' clear pins. Beyond a synchronizer the asserted reset is a
+# signal of its own clock that changes between edges: every element that it
+# reaches is reset by it or is a synchronizer's first stage, as the project's
+# reset crossing check shows (make reset-crossings), not this one.
 [[crossing]]
 scheme = "reset"
 from   = ["cfg_rst_n"]
 modes  = ["func"]
-reason = "asserted asynchronously, released through reset synchronizers in cfg_clk and core_clk"
+reason = "asserted asynchronously, released through reset synchronizers in cfg_clk and core_clk; the assertion beyond them is checked by make reset-crossings"
 
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
 modes  = ["func"]
-reason = "asserted asynchronously, released through a reset synchronizer in core_clk"
+reason = "asserted asynchronously, released through a reset synchronizer in core_clk; the assertion beyond it is checked by make reset-crossings"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_reg_port.addr_cfg", "u_reg_port.write_cfg", "u_reg_port.wdata_cfg"]
-reason = "held stable by the requester from the request until the acknowledge; used only once the synchronized request is seen"
+reason = "loaded only with a new request and held until the next one, so stable while the synchronized request is high; used only once it is seen"
 
 [[crossing]]
 scheme = "qualified"
