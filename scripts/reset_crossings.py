@@ -185,7 +185,8 @@ class Design:
         self.names = {}
         rank = {}
         for name, net in module["netnames"].items():
-            key = (net.get("hide_name", 0), name.count("."), len(name))
+            generic = name.split(".")[-1].startswith("_")
+            key = (net.get("hide_name", 0), generic, name.count("."), len(name))
             for index, bit in enumerate(net["bits"]):
                 if isinstance(bit, int) and (bit not in rank or key < rank[bit]):
                     rank[bit] = key
@@ -341,6 +342,15 @@ def asynchronous_level(kind, conn, constant):
     return None
 
 
+def element_name(design, cell, bit):
+    """Instance path of a netlist cell, else the name of its output bit."""
+    path = cell[len("$flatten\\"):] if cell.startswith("$flatten\\") else cell
+    path = path.split(".$auto$")[0].lstrip("\\")
+    if not path.startswith("$"):
+        return path
+    return design.names.get(bit, cell)
+
+
 def first_stage_name(cell, net):
     """A synchronizer's first stage goes by NAME.meta."""
     return any(re.search(r"\.meta(\$|$)", n) for n in (cell, net))
@@ -402,7 +412,7 @@ def main():
             net = design.names.get(conn["Q"][0], name)
             if first_stage_name(name, net):
                 continue
-            sources.append((net, conn["Q"][0], level))
+            sources.append((element_name(design, name, conn["Q"][0]), conn["Q"][0], level))
     register_sources = [s for s in sources if s[0] not in ("core_rst_n", "cfg_rst_n")]
     if not register_sources:
         print("FAIL no register with an asynchronous reset found")
@@ -431,7 +441,7 @@ def main():
                     continue
             if asynchronous_level(kind, conn, constant) is not None:
                 continue
-            crossings.append((source_name, design.names.get(conn["Q"][0], name), "register"))
+            crossings.append((source_name, element_name(design, name, conn["Q"][0]), "register"))
         for name, kind, conn, directions in design.boxes:
             inputs = [p for p, d in directions.items() if d == "input" and any(b in reached for b in conn[p])]
             if not inputs:
