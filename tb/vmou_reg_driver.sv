@@ -102,6 +102,13 @@ module vmou_reg_driver
     accesses++;
   endtask
 
+  // fields that the requester drives in its own reset, over an abandoned access
+  function automatic void change_fields(bit write, logic [7:0] addr, logic [31:0] wdata);
+    rg_write = write;
+    rg_addr  = addr;
+    rg_wdata = wdata;
+  endfunction
+
   task automatic read(input logic [7:0] addr, output logic [31:0] data);
     bit ok;
     access(1'b0, addr, 32'h0, data, ok);

@@ -2514,6 +2514,155 @@ module vmou_tb;
     reg_expect(REG_ID, ID_VALUE, "second request after a cfg reset");
   endtask
 
+  // ===========================================================================
+  // DR-8: cfg reset as the core side takes a write, with the fields changed
+  // in the requester's reset
+  // ===========================================================================
+  // At 1.149 ns the core_clk edge that takes a write comes at most 3.45 ns
+  // after the cfg_clk edge that registers its request, ahead of the next
+  // cfg_clk edge, so the group runs core_clk at 2.2 ns.
+  localparam longint RACE_PERIOD_PS = 2200;
+
+  logic [31:0] race_values [8];
+
+  // The period changes after the sample point of a cycle, so that the clock
+  // and the drive and sample points all take it from the next edge on.
+  task automatic set_core_period(real period);
+    next_cycle();
+    #(core_period * 0.85);
+    core_period = period;
+    wait_cycles(2);
+  endtask
+
+  // $realtime goes through a variable, because Verilator 5.046 drops its
+  // fraction when it is scaled and cast in one expression.
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  function automatic string ps_from(longint t, longint origin);
+    return $sformatf("%s%0d.%02d ns", t < origin ? "-" : "+", (t < origin ? origin - t : t - origin) / 1000,
+                     ((t < origin ? origin - t : t - origin) % 1000) / 10);
+  endfunction
+
+  // E is the core_clk edge at which the request leaves the synchronizer, the
+  // second after the cfg_clk edge C0 that registers it. cfg_rst_n falls at the
+  // place given, and the fields change before the next cfg_clk edge C1 where
+  // the fall comes ahead of it.
+  task automatic cfg_reset_write_case(int form, int place);
+    string       forms [3] = '{"address and data", "data", "write flag, address and data"};
+    logic [7:0]  addr, changed_addr;
+    logic [31:0] wdata, changed_data, data, expected, previous;
+    bit          changed_write, expect_taken, found;
+    longint      core_ps, c0, first, seen, taken, c1, fall, change, next_edge;
+    longint      lead;
+    string       outcome, expected_text, note;
+    int          tries;
+
+    case (form)
+      0:       begin addr = REG_ALLOC_COUNT;  changed_addr = REG_COMMIT_COUNT; changed_write = 1'b1; end
+      1:       begin addr = REG_COMMIT_COUNT; changed_addr = REG_COMMIT_COUNT; changed_write = 1'b1; end
+      default: begin addr = REG_REPLAY_COUNT; changed_addr = REG_CTRL;         changed_write = 1'b0; end
+    endcase
+    wdata        = 32'h6d00_0000 | 32'(form << 8) | 32'(place);
+    changed_data = ~wdata;
+    previous     = race_values[addr];
+
+    // Each cfg_clk edge moves 0.6 ns against core_clk, so within 11 cfg_clk
+    // cycles the lead of C0 on the next core_clk edge takes every value of a
+    // 0.2 ns grid. Each form takes its own lead, which places C1 between E and
+    // the edge after it.
+    lead  = 1000 + 400 * form;
+    found = 1'b0;
+    for (tries = 0; tries < 40 && !found; tries++) begin
+      @(posedge core_clk);
+      core_ps = now_ps();
+      @(posedge cfg_clk);
+      c0    = now_ps() + longint'(cfg_period * 1000.0);
+      first = core_ps + RACE_PERIOD_PS * ((c0 - core_ps) / RACE_PERIOD_PS + 1);
+      found = first - c0 >= lead - 100 && first - c0 <= lead + 100;
+    end
+    if (!found) begin
+      bench_error($sformatf("cfg_reset_write: no cfg_clk edge leads a core_clk edge by %0d ps", lead));
+      return;
+    end
+    background_access(1'b1, addr, wdata, 1'b0);
+
+    // C0 and the edge after it as simulated
+    @(posedge cfg_clk);
+    c0 = now_ps();
+    expect_true(rg_req === 1'b1, "cfg_reset_write: rg_req low at the cfg_clk edge meant to register it");
+    @(posedge core_clk);
+    first = now_ps();
+    if (first - c0 < lead - 100 || first - c0 > lead + 100) begin
+      bench_error($sformatf("cfg_reset_write: C0 leads the next core_clk edge by %0d ps, not %0d ps", first - c0, lead));
+      return;
+    end
+
+    seen  = first + RACE_PERIOD_PS;
+    taken = seen + RACE_PERIOD_PS;
+    c1    = c0 + longint'(cfg_period * 1000.0);
+    case (place)
+      0:       fall = first + RACE_PERIOD_PS / 2;
+      1:       fall = seen - 250;
+      2:       fall = seen + 250;
+      3:       fall = (seen + c1) / 2;
+      4:       fall = c1 - 250;
+      5:       fall = (c1 + taken) / 2;
+      default: fall = taken + 500;
+    endcase
+    change       = fall < c1 ? (fall + c1) / 2 : fall + 100;
+    next_edge    = first + RACE_PERIOD_PS * ((fall - first) / RACE_PERIOD_PS + 1);
+    expect_taken = fall > seen;
+
+    #((fall - now_ps()) / 1000.0);
+    cfg_rst_n = 1'b0;
+    #((change - fall) / 1000.0);
+    u_reg.change_fields(changed_write, changed_addr, changed_data);
+    repeat (6) @(posedge cfg_clk);
+    wait_access();
+    expect_true(!access_ok, "cfg_reset_write: a write cut off by cfg_rst_n was acknowledged");
+    cfg_reset_release();
+
+    // CTRL and the four counters
+    outcome = "";
+    for (int a = REG_CTRL; a <= REG_REPLAY_COUNT; a++) begin
+      if (a == REG_STATUS)
+        continue;
+      u_reg.read(8'(a), data);
+      expected = a == addr && expect_taken ? wdata : race_values[a];
+      if (a == addr)
+        outcome = data === wdata ? "taken with its own fields" : data === previous ? "lost" : $sformatf("0x%08h", data);
+      note = data === changed_data ? ", the changed data" : "";
+      if (data !== expected)
+        bench_error($sformatf("cfg_reset_write, %s changed, cfg_rst_n at E%s: register 0x%02h read 0x%08h, expected 0x%08h%s",
+                              forms[form], ps_from(fall, seen), a, data, expected, note));
+      race_values[a] = data;
+    end
+    expected_text = expect_taken ? "taken" : "lost";
+    $display("cfg_reset_write, %s changed: cfg_rst_n at E%s, fields changed at E%s, C1 at E%s, next core_clk edge at E%s, write %s, expected %s",
+             forms[form], ps_from(fall, seen), ps_from(change, seen), ps_from(c1, seen),
+             ps_from(next_edge, seen), outcome, expected_text);
+  endtask
+
+  task automatic cfg_reset_write();
+    real period;
+    period = core_period;
+    set_core_period(RACE_PERIOD_PS / 1000.0);
+    for (int a = REG_CTRL; a <= REG_REPLAY_COUNT; a++) begin
+      if (a == REG_STATUS)
+        continue;
+      race_values[a] = a == REG_CTRL ? 32'h0 : 32'h1111_1111 * a;
+      u_reg.write(8'(a), race_values[a]);
+    end
+    for (int form = 0; form < 3; form++)
+      for (int place = 0; place < 7; place++)
+        cfg_reset_write_case(form, place);
+    set_core_period(period);
+  endtask
+
   task automatic test_reset_traffic();
     core_reset_in_traffic(0.35, 1'b0);
     core_reset_in_traffic(0.55, 1'b1);
@@ -2528,6 +2677,7 @@ module vmou_tb;
     cfg_reset_before_crossing(0.85);
     cfg_reset_after_ack(1'b1, 0.3);
     cfg_reset_after_ack(1'b0, 0.7);
+    cfg_reset_write();
     probe();
   endtask
 
@@ -5559,7 +5709,8 @@ module vmou_tb;
       "core_reset_registers", "reset_traffic", "random", "random_seeds", "model_cases", "ordering_cases",
       "store_visibility", "staging_credits", "staging_claim", "parked_marks", "commit_mark_window",
       "fence_slot_reuse", "barrier_hold_rise", "protected_loads", "round_robin_start", "forward_progress",
-      "staging_wait", "staging_wait_turn", "staging_floor", "claim_turn", "claim_replay", "release_drain"}))
+      "staging_wait", "staging_wait_turn", "staging_floor", "claim_turn", "claim_replay", "release_drain",
+      "cfg_reset_write"}))
       bench_error($sformatf("unknown test %s", test));
     test_started = 1'b1;
     wait (test_finished);
@@ -5797,6 +5948,14 @@ module vmou_tb;
     wait (test_started);
     if (test == "release_drain") begin
       test_release_drain();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "cfg_reset_write") begin
+      cfg_reset_write();
       test_finished = 1'b1;
     end
   end
