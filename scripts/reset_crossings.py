@@ -183,11 +183,14 @@ class Design:
         # A bit goes by its shallowest visible name, which for a register is
         # the name in the module that holds it rather than a port it feeds
         self.names = {}
+        self.aliases = defaultdict(list)
         rank = {}
         for name, net in module["netnames"].items():
             generic = name.split(".")[-1].startswith("_")
             key = (net.get("hide_name", 0), generic, name.count("."), len(name))
             for index, bit in enumerate(net["bits"]):
+                if isinstance(bit, int):
+                    self.aliases[bit].append(name if len(net["bits"]) == 1 else f"{name}[{index}]")
                 if isinstance(bit, int) and (bit not in rank or key < rank[bit]):
                     rank[bit] = key
                     self.names[bit] = name if len(net["bits"]) == 1 else f"{name}[{index}]"
@@ -356,6 +359,21 @@ def first_stage_name(cell, net):
     return any(re.search(r"\.meta(\$|$)", n) for n in (cell, net))
 
 
+def first_stage(design, index):
+    """A register NAME.meta whose output reaches only NAME.q."""
+    name, kind, conn = design.registers[index]
+    names = [element_name(design, name, conn["Q"][0])] + design.aliases[conn["Q"][0]]
+    prefixes = [m.group(1) for n in names for m in [re.search(r"^(.*)\.meta(\$|$)", n)] if m]
+    if not prefixes:
+        return False
+    sinks = design.sinks(conn["Q"][0])
+    if len(sinks) != 1 or sinks[0][0] != "register":
+        return False
+    sink_name, _, sink_conn = design.registers[sinks[0][1]]
+    sink_names = [element_name(design, sink_name, sink_conn["Q"][0])] + design.aliases[sink_conn["Q"][0]]
+    return any(re.search("^" + re.escape(p) + r"\.q(\$|$)", n) for p in prefixes for n in sink_names)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--list", required=True)
@@ -425,28 +443,41 @@ def main():
     crossings = []
     for source_name, bit, asserted in sources:
         value, reached = design.values(bit, asserted, held)
+        released, _ = design.values(bit, 1 - asserted, held)
         reset_by = set()
         for index, (name, kind, conn) in enumerate(design.registers):
             if register_next(kind, conn, value) is not X:
                 reset_by.add(index)
         for index, (name, kind, conn) in enumerate(design.registers):
-            pins = [p for p in conn if p not in ("Q", "C")]
+            label = element_name(design, name, conn["Q"][0])
+            if conn["C"][0] in reached:
+                crossings.append((source_name, label, "register clock"))
+                continue
+            asynchronous = [p for p in ("R", "S", "L", "AD") if p in conn]
+            if asynchronous_level(kind, conn, constant) is not None:
+                if any(conn[p][0] in reached for p in asynchronous):
+                    continue
+            pins = [p for p in conn if p not in ["Q", "C"] + asynchronous]
             if not any(conn[p][0] in reached for p in pins):
                 continue
+            if first_stage(design, index):
+                continue
             if index in reset_by:
-                continue
-            if first_stage_name(name, design.names.get(conn["Q"][0], "")):
-                sinks = design.sinks(conn["Q"][0])
-                if len(sinks) == 1 and sinks[0][0] == "register":
+                # A register that follows the source both ways is a copy of
+                # it in one flop, which can go metastable
+                if register_next(kind, conn, released) is X:
                     continue
-            if asynchronous_level(kind, conn, constant) is not None:
+                crossings.append((source_name, label, "register copying the reset in one stage"))
                 continue
-            crossings.append((source_name, element_name(design, name, conn["Q"][0]), "register"))
+            crossings.append((source_name, label, "register"))
         for name, kind, conn, directions in design.boxes:
             inputs = [p for p, d in directions.items() if d == "input" and any(b in reached for b in conn[p])]
             if not inputs:
                 continue
-            if kind.startswith("ICG"):
+            clocks = [p for p in inputs if re.search(r"(?i)clk", p)]
+            if clocks:
+                crossings.append((source_name, name, "clock " + " ".join(sorted(clocks))))
+            elif kind.startswith("ICG"):
                 enable = conn["ENA"][0]
                 enable_value = value.get(enable, X) if isinstance(enable, int) else X
                 sinks = clock_sinks.get(conn["GCLK"][0], [])
