@@ -470,6 +470,77 @@ The findings are listed in the following table.
 |       |          | what its chain shifted in, the claim |                                  |                              |             |
 |       |          | registers among them.                |                                  |                              |             |
 +-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-51 | medium   | A release R of domain d enters its   | The waiting release also takes   | release_drain group of       | passed      |
+|       |          | waiting register with the count at   | the domain's S3 term of the      | +test=ordering_cases, both   |             |
+|       |          | zero and nothing marked, while an    | current cycle, as the barrier's  | forms and lanes (runs        |             |
+|       |          | invalidation that arrived with R's   | block does (section 4.2). R      | record, run 36)              |             |
+|       |          | handshake hits an older, unprotected | leaves at t+15.                  |                              |             |
+|       |          | load L of d. R leaves in the S3      |                                  |                              |             |
+|       |          | cycle of that hit, on the drain test |                                  |                              |             |
+|       |          | of the cycle before, and its group   |                                  |                              |             |
+|       |          | issues at t+8, while L's reissued    |                                  |                              |             |
+|       |          | group completes at t+12.             |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-52 | medium   | A register read is served while      | The bank is held off by a copy   | make reset-crossings on the  | passed      |
+|       |          | core_rst_n falls within the setup    | of the core reset taken through  | RTL and both final netlists; |             |
+|       |          | and hold window of the edge. The     | two core_clk flops, and the cfg  | cfg_reset_write group of     |             |
+|       |          | access term takes the core reset     | side loads the fields only with  | +test=reset_traffic (run 36) |             |
+|       |          | synchronizer's output, which falls   | a new request (section 6.2).     |                              |             |
+|       |          | between edges, and the acknowledge   |                                  |                              |             |
+|       |          | flop and the read data gate's latch  |                                  |                              |             |
+|       |          | sample it apart, so rg_ack can rise  |                                  |                              |             |
+|       |          | with the previous read's data. On    |                                  |                              |             |
+|       |          | the cfg side the address, write flag |                                  |                              |             |
+|       |          | and data registers kept sampling     |                                  |                              |             |
+|       |          | rg_* after cfg_rst_n fell, so a      |                                  |                              |             |
+|       |          | write still taken on the core side   |                                  |                              |             |
+|       |          | could use fields that the requester  |                                  |                              |             |
+|       |          | changed in its own reset.            |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-53 | low      | In the first form of the DR-52 fix a | An access is acknowledged only   | text and reasoning only: a   | stated      |
+|       |          | request could still be served at the | if the held-off copy stays low   | simulation without delays    |             |
+|       |          | second or third edge after           | for the two edges after it, and  | gives every register the     |             |
+|       |          | core_rst_n fell. The bank's          | is made again after the reset    | reset at one edge            |             |
+|       |          | registers take the reset at their    | otherwise (section 6.2).         |                              |             |
+|       |          | own edges within the first two, so a |                                  |                              |             |
+|       |          | read served at the second edge could |                                  |                              |             |
+|       |          | return, bit by bit, a mix of the     |                                  |                              |             |
+|       |          | values before and after the reset.   |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-54 | low      | In the same form a cfg reset could   | The access flags and the         | text and reasoning only:     | stated      |
+|       |          | reach the acknowledge flop and the   | acknowledge have no reset and    | needs the reset to reach two |             |
+|       |          | request synchronizer at different    | follow the synchronized request, | flops at different edges     |             |
+|       |          | edges, so one write request could    | which the port reset clears. The |                              |             |
+|       |          | make two accesses and lose a counter | interface says that a write near |                              |             |
+|       |          | event taken in between, and a write  | the fall of cfg_rst_n can be     |                              |             |
+|       |          | that the interface called lost could | taken or lost (section 8).       |                              |             |
+|       |          | be taken.                            |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-55 | low      | The documents said that a request    | VMOU Interface, section 8, and   | text only                    | stated      |
+|       |          | made during a core reset is served 2 | section 6.2 give the edge.       |                              |             |
+|       |          | cycles after the domain leaves       |                                  |                              |             |
+|       |          | reset. With the held-off copy it is  |                                  |                              |             |
+|       |          | served at the fifth or sixth         |                                  |                              |             |
+|       |          | core_clk edge after core_rst_n       |                                  |                              |             |
+|       |          | rises.                               |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-56 | low      | VMOU Interface, section 6.7, said    | The interface limits the rule to | release_drain group,         | passed      |
+|       |          | that a release issues only after     | invalidations that arrived by 3  | invalidation in t+1 and c+1  |             |
+|       |          | every older group of its domain has  | cycles before the release is     | (run 36)                     |             |
+|       |          | completed. An invalidation that      | released to address generation.  |                              |             |
+|       |          | arrives after the release's drain    |                                  |                              |             |
+|       |          | test can still replay an older load  |                                  |                              |             |
+|       |          | after the release's groups issue.    |                                  |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
+| DR-57 | medium   | The reset crossing check passed a    | The check reports a one-flop     | the review's five probes     | passed      |
+|       |          | one-flop copy of the reset feeding   | copy, judges a register with an  | fail the check (run 36)      |             |
+|       |          | the access term, a register with an  | asynchronous reset by its own    |                              |             |
+|       |          | asynchronous reset of another source | reset pins, reports clock pins,  |                              |             |
+|       |          | whose data input the reset reached,  | and takes a first stage only     |                              |             |
+|       |          | and a clock gated by the reset. It   | where it feeds its own second    |                              |             |
+|       |          | does not follow two registers that   | stage. The gap is stated         |                              |             |
+|       |          | take one reset at different edges.   | (section 6.2).                   |                              |             |
++-------+----------+--------------------------------------+----------------------------------+------------------------------+-------------+
 
 DR-5 was first covered at placement, with ideal clocks. The runs record, run 03, gives about 659 ps of logic
 and wire at the worst clock-gate enable, within the 700 ps target, and about 951 ps at the worst flop
@@ -515,5 +586,12 @@ a core reset and through scan shift, and the DR-30 pass above the floor through 
 ran a probe of the fence hold queue alone against the RTL of releases 1.3 and 1.4. The probe is not one of
 the project's checks. DR-46 is a cost of the fix that the spare cells cannot avoid, and the others are
 settled in the text and the model.
+
+DR-51 and DR-52 were found at the block's ports and in its RTL after release 1.4, and release 1.5 fixes
+both, each with a test or check that failed on release 1.4 (the runs record, run 36). DR-53 to DR-57 came
+from a review of the first form of those fixes by a reader who had not written them, who worked each reset
+at every point of an edge through the register port, with throwaway simulations of the port and probes of the
+reset crossing check that are not project checks. DR-53 and DR-54 changed the register port before the RTL
+was frozen again, and DR-57 the check.
 
 Later changes to the architecture are reviewed the same way, and their findings are added to this table.

@@ -87,11 +87,11 @@ synchronized inside the block. The reset sequence is as follows.
   until STATUS[25] reads 0.
 - Vector issue loses every op that has not committed, so it must be reset together with core_clk's domain as
   well.
-- A register read that is served as core_rst_n falls returns either the register's value before the reset
-  or its reset value, never the data of an earlier read. A write served then is lost with the reset of the
-  bank. A request that arrives later is served 2 core_clk cycles after core_clk's domain leaves reset.
+- A register read that is acknowledged as core_rst_n falls returns data read before the reset, never the data
+  of an earlier read. A write acknowledged then can be lost with the reset of the bank. A request that the
+  reset overtakes is served after the reset ends.
 - The requester may drive any value on ``rg_*`` while cfg_clk's domain is in reset. A write whose request
-  had already reached the core side when cfg_rst_n fell can still be taken, with its own address and data.
+  reaches the core side as cfg_rst_n falls can still be taken, with its own address and data.
 
 The outputs in reset and the cycles at which the block takes inputs again are given in VMOU Interface,
 section 8.

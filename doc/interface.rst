@@ -320,7 +320,10 @@ following table.
   snoop stage. With a replay pending, the draining completion is the last completion of the reissued groups.
 - While ls_hold[d] is high, no group of an op of domain d younger than the barrier is issued.
 - A release does not raise ls_hold. Its groups are issued only after every older group of its domain has
-  completed, and no younger op of its domain goes to address generation before it.
+  completed, and no younger op of its domain goes to address generation before it. Reissued groups count
+  where an invalidation that arrived by 3 cycles before the release is released to address generation marked
+  the older op. A later invalidation can still replay an older load or acquire after the release's groups are
+  issued, and the release then commits after it.
 - The count of domain d is readable as DOMAIN_COUNTd (section 7).
 
 6.8 Latencies and rates
@@ -439,7 +442,7 @@ given in the following table.
 | ls_issN_replay, ls_rpl_entry         |                                      |                                  |
 +--------------------------------------+--------------------------------------+----------------------------------+
 | rg_ack, rg_rdata                     | A handshake in progress completes,   | rg_ack is low from the assertion |
-|                                      | with the data that the bank served   | of cfg_rst_n, and rg_rdata is    |
+|                                      | with data read before the reset      | of cfg_rst_n, and rg_rdata is    |
 |                                      | (below)                              | not defined                      |
 +--------------------------------------+--------------------------------------+----------------------------------+
 
@@ -447,14 +450,14 @@ The inputs in reset are handled as follows.
 
 - While core_clk's domain is in reset, no op is accepted, invalidations, credit returns, completions and
   visibility reports are dropped, and invalidations already in the snoop pipeline get no acknowledge. A
-  register request that reaches the bank in the first three core_clk edges after core_rst_n falls can still
-  be served. A read then returns the register's value before that edge, which from the second edge on is its
-  reset value, and a write is lost with the reset of the bank. A later request waits and is served 2
-  core_clk cycles after the reset ends.
+  register read is acknowledged only with data read before the reset reached the bank. A write acknowledged
+  around the fall of core_rst_n can be lost with the reset of the bank. A request that the reset overtakes,
+  or that is made during the reset, waits and is served at the fifth or sixth core_clk edge after core_rst_n
+  rises.
 - While cfg_clk's domain is in reset, rg_req is ignored. A handshake in progress is abandoned on the cfg
-  side. A write that the bank had already taken stays. A write whose request had passed the core side's
-  synchronizer when cfg_rst_n fell is taken at the next core_clk edge with its own address and data, and
-  one whose request had not yet passed it is lost.
+  side. A write that the bank had already taken stays. A write whose request passes the core side's
+  synchronizer around the fall of cfg_rst_n can be taken or lost, and one that is taken uses its own address
+  and data.
 
 The logic behind a port leaves reset two or three edges of its clock after the reset input rises, depending on
 when the synchronizer takes the rise. Inputs sampled at the first two rising edges after the rise are dropped,

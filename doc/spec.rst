@@ -525,8 +525,8 @@ uncertainty, which is 3.1% of its period.
 The register port is the only crossing. A request crosses into core_clk as a level through a two-flop
 synchronizer, with address, write flag and write data held stable and qualified by it. The cfg side loads
 address, write flag and data only with a new request and holds them until the next one. The bank takes one
-access when the synchronized request is high, the acknowledge is low and the bank is not held off for a core
-reset (section 6.2).
+access when the synchronized request is high, no access of it is under way, the acknowledge is low and the
+bank is not held off for a core reset, and the acknowledge rises two edges after the access (section 6.2).
 The acknowledge returns to cfg_clk the same way. The read data is registered again in cfg_clk without a
 synchronizer, because it changes only at an access, before the acknowledge rises, and then holds until the
 next request.
@@ -552,21 +552,26 @@ handshake in progress therefore completes.
 
 The bank is held off by a copy of the core reset taken through two core_clk flops, so that the acknowledge,
 the read-data register and the bank see one access decision at every edge, however close to an edge
-core_rst_n falls. A request that reaches the bank in the first three core_clk edges after core_rst_n falls
-can still be served. A read then returns the register's value before that edge, which from the second edge
-on is its reset value, and a write is lost with the reset of the bank. Later requests wait until 2 core_clk
-cycles after core_clk's domain leaves reset.
+core_rst_n falls. The bank's registers take the reset within the first two edges after core_rst_n falls, each
+at its own, and the copy follows one or two edges later. An access is therefore acknowledged only if the
+copy stayed low for the two edges after it. A read is acknowledged only with data read before the reset
+reached the bank, and a write so acknowledged can still be lost with the reset of the bank. An access that
+the copy overtakes is not acknowledged and is made again once the reset has ended, as is a request made
+during the reset: at the fifth or sixth core_clk edge after core_rst_n rises, with its acknowledge two
+edges later.
 
 A reset of cfg_clk's domain alone stops the register port. rg_ack is low and rg_req is ignored. The core
 side's port registers are reset through the synchronized cfg_rst_n, so a handshake in progress is abandoned on
-the cfg side, while a write that the bank had already taken stays. A write whose synchronized request is
-already high at the first core_clk edge after cfg_rst_n falls is taken at that edge, with the address and
-data of its own request, because the cfg side holds them until a new request. The core function is not
-disturbed.
+the cfg side, while a write that the bank had already taken stays. A write whose request passes the core
+side's synchronizer around the fall of cfg_rst_n can be taken or lost. One that is taken uses the address
+and data of its own request, because the cfg side holds them until a new request, and one request never
+makes more than one access. The core function is not disturbed.
 
 No element samples an asynchronously asserted reset unless that reset also resets it or it is the first
 stage of a synchronizer. make reset-crossings checks this on the RTL and make signoff on both final netlists
-(section 11.2).
+(section 11.2). Two registers that one reset resets can take it at different edges, and the check does not
+follow what they feed. In the register port the two-edge confirmation of each access covers this for the
+bank.
 
 6.3 Modes
 ---------
@@ -803,9 +808,8 @@ for the LVT exclusive-or. Inputs are tied low, or high for the NOR2, the levels 
 are open. The cells are named spare_cCC_rRR_ROLE (column from the west, row from the south), are fixed and
 dont_touch, and stay out of placement, repair, hold fixing, leakage recovery, scan and the timing ECO. The
 band of section 9.1 leaves room for 24.7 um2 of them, 0.36% of the cell area, against the 1% that was aimed
-at, so the spares were cut to fit. The groups and their places are listed in VMOU Hand-off Data. Release
-1.4 takes 16 of them, an AOI21 and an inverter a domain, for the claim turn of section 4.5, in both
-databases alike (run 34), and 208 logic spares are left.
+at, so the spares were cut to fit. The groups and their places are listed in VMOU Hand-off Data. Every
+spare of both databases is free.
 
 9.3 Pins
 --------
@@ -1387,8 +1391,8 @@ Each is listed with the section that holds it.
 |      | A fence keeps the old bounds of its entry.                                 |                          |
 +------+----------------------------------------------------------------------------+--------------------------+
 | 26   | The register bank takes a request when the synchronized request is high,   | 6.1                      |
-|      | the acknowledge is low and the bank is not held off by the core reset,     |                          |
-|      | taken through two core_clk flops. rg_rdata is registered again in cfg_clk. |                          |
+|      | no access of it is under way, the acknowledge is low and the bank is not   |                          |
+|      | held off for a core reset. rg_rdata is registered again in cfg_clk.        |                          |
 +------+----------------------------------------------------------------------------+--------------------------+
 | 27   | The planned size is corrected to the first synthesis and placement, and    | 8                        |
 |      | the design is not padded toward the size first planned.                    |                          |
@@ -1427,6 +1431,14 @@ Each is listed with the section that holds it.
 | 35   | The south and east pins keep the places of release 1.2, from a table, and  | 9.2, 9.3                 |
 |      | 32 groups of spare cells stand on an even grid in the floorplan.           |                          |
 +------+----------------------------------------------------------------------------+--------------------------+
-| 36   | The staging claim passes at its end to every parked head store of another  | 4.5, 9.2                 |
-|      | domain, made as a metal-only change on 16 spare cells of both databases.   |                          |
+| 36   | The staging claim passes at its end to every parked head store of another  | 4.5                      |
+|      | domain.                                                                    |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 37   | A waiting release leaves on the drain test of the cycle before together    | 4.2                      |
+|      | with the S3 hits of its domain in the current cycle.                       |                          |
++------+----------------------------------------------------------------------------+--------------------------+
+| 38   | The register bank is held off by a copy of the core reset taken through    | 6.1, 6.2                 |
+|      | two core_clk flops, an access is acknowledged only if that copy stays low  |                          |
+|      | for two edges after it, and the cfg side loads the address, write flag and |                          |
+|      | data only with a new request.                                              |                          |
 +------+----------------------------------------------------------------------------+--------------------------+

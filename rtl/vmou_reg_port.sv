@@ -46,6 +46,8 @@ module vmou_reg_port #(
   logic        ack_core;
   logic        bank_hold;
   logic        access;
+  logic        served_q;
+  logic        confirmed_q;
   logic        rdata_clk;
   logic [31:0] rdata_core;
   logic [31:0] bank_rdata;
@@ -135,10 +137,9 @@ module vmou_reg_port #(
     .q   (req_core)
   );
 
-  // The core reset is asserted asynchronously, and the acknowledge, the read
-  // data gate and the bank must all see one access decision at each edge.
-  // The bank is therefore held off by a copy of that reset taken through two
-  // core_clk flops.
+  // The core reset is asserted between edges, so the access decision takes it
+  // through two core_clk flops, and every element that samples the decision
+  // sees the same value at an edge.
   vmou_sync u_bank_hold_sync (
     .clk (core_clk),
     .rst (1'b0),
@@ -147,12 +148,23 @@ module vmou_reg_port #(
   );
 
   // one access per request, held off while the bank is in reset
-  assign access = req_core & ~ack_core & ~bank_hold;
+  assign access = req_core & ~ack_core & ~served_q & ~confirmed_q & ~bank_hold;
+
+  // The bank's registers take the core reset at their own edges within the
+  // first two after its assertion, which bank_hold shows one or two edges
+  // later. An access is acknowledged only if bank_hold stayed low for the two
+  // edges after it; otherwise it met a bank in reset and is made again once
+  // the reset has ended. These flops have no reset of their own: the port
+  // reset clears the synchronized request, and they follow it within two
+  // edges, whereas a port reset reaching them at different edges could let
+  // one request make two accesses.
+  always_ff @(posedge core_clk) begin
+    served_q    <= access;
+    confirmed_q <= served_q & ~bank_hold;
+  end
 
   always_ff @(posedge core_clk) begin
-    if (port_rst) begin
-      ack_core <= 1'b0;
-    end else if (access) begin
+    if (confirmed_q & ~bank_hold) begin
       ack_core <= 1'b1;
     end else if (!req_core) begin
       ack_core <= 1'b0;
