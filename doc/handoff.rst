@@ -246,27 +246,27 @@ core_clk mean insertion at SS              sign-off        249.0 ps (run 34)   2
 core_clk mean insertion at FF              sign-off        149.6 ps (run 34)   149.6 ps (run 34)
 cfg_clk mean insertion at SS               sign-off        57.3 ps (run 34)    57.3 ps (run 34)
 cfg_clk mean insertion at FF               sign-off        33.1 ps (run 34)    33.1 ps (run 34)
-core_clk register spread at SS             project report  38.1 ps (run 31)    38.4 ps (run 31)
-core_clk register spread at FF             project report  22.0 ps (run 31)    22.2 ps (run 31)
-core_clk registers, mean insertion at SS   project report  248.2 ps (run 31)   248.3 ps (run 31)
-core_clk registers, mean insertion at FF   project report  148.6 ps (run 31)   148.7 ps (run 31)
-Register files, mean insertion at SS       project report  150.3 ps (run 31)   150.8 ps (run 31)
-Register files, mean insertion at FF       project report  90.0 ps (run 31)    90.3 ps (run 31)
-Register files, least and most at SS       project report  130.8, 173.1 ps     131.2, 173.6 ps
-                                                           (run 31)            (run 31)
-Register-file gates before the registers'  project report  142 to 176 ps       the same
-mean at SS                                                 (run 31)
-Register-file gates before the registers'  project report  75 to 108 ps        the same
-mean at FF                                                 (run 31)
-Register-file clock pins before the        project report  75 to 117 ps        the same
-registers' mean at SS                                      (run 31)
-Register-file clock pins before the        project report  39 to 75 ps         the same
-registers' mean at FF                                      (run 31)
-Clock gates, mean insertion at SS          project report  185.4 ps (run 31)   185.5 ps (run 31)
-Clock gates, mean insertion at FF          project report  112.8 ps (run 31)   112.9 ps (run 31)
-Clock gates, earliest at SS                project report  71.7 ps (run 31)    72.0 ps (run 31)
-cfg_clk registers, mean insertion at SS    project report  57.9 ps (run 31)    57.9 ps (run 31)
-cfg_clk registers, mean insertion at FF    project report  33.4 ps (run 31)    33.4 ps (run 31)
+core_clk register spread at SS             project report  30.4 ps (run 36)    30.5 ps (run 36)
+core_clk register spread at FF             project report  20.4 ps (run 36)    20.3 ps (run 36)
+core_clk registers, mean insertion at SS   project report  243.7 ps (run 36)   244.0 ps (run 36)
+core_clk registers, mean insertion at FF   project report  145.6 ps (run 36)   145.8 ps (run 36)
+Register files, mean insertion at SS       project report  168.3 ps (run 36)   168.4 ps (run 36)
+Register files, mean insertion at FF       project report  100.7 ps (run 36)   100.8 ps (run 36)
+Register files, least and most at SS       project report  151.3, 186.0 ps     151.3, 186.2 ps
+                                                           (run 36)            (run 36)
+Register-file gates before the registers'  project report  120 to 158 ps       the same
+mean at SS                                                 (run 36)
+Register-file gates before the registers'  project report  69 to 89 ps         the same
+mean at FF                                                 (run 36)
+Register-file clock pins before the        project report  58 to 92 ps         58 to 93 ps
+registers' mean at SS                                      (run 36)            (run 36)
+Register-file clock pins before the        project report  34 to 53 ps         35 to 52 ps
+registers' mean at FF                                      (run 36)            (run 36)
+Clock gates, mean insertion at SS          project report  181.8 ps (run 36)   182.0 ps (run 36)
+Clock gates, mean insertion at FF          project report  111.0 ps (run 36)   111.1 ps (run 36)
+Clock gates, earliest at SS                project report  85.8 ps (run 36)    86.2 ps (run 36)
+cfg_clk registers, mean insertion at SS    project report  56.8 ps (run 36)    56.8 ps (run 36)
+cfg_clk registers, mean insertion at FF    project report  33.0 ps (run 36)    33.0 ps (run 36)
 =========================================  ==============  ==================  ==================
 
 The report's 9,177 core_clk registers are the same set as sign-off's, and the two skews at SS agree within 0.4
@@ -333,22 +333,22 @@ given in VMOU Interface, section 8, and in VMOU Integration Notes, section 3.
 
 Every flop except the six of the three reset synchronizers is a scan flop on one of nine chains. The chains
 are stitched again after the clock tree is built, in the order of the clock tree's leaves. The chains of the
-base are given in the following table (the chain report of run 31), and the ECO keeps them.
+base are given in the following table (the chain report of run 36), and the ECO keeps them.
 
 ===================  ============  =============  ========  ====================================
 Chain                Input         Output         Clock     Length (flops)
 ===================  ============  =============  ========  ====================================
-Core chains 0 to 7   scan_in[7:0]  scan_out[7:0]  core_clk  1,146 on chains 0, 2 and 5, 1,147 on
-                                                            chains 1, 3, 4, 6 and 7
+Core chains 0 to 7   scan_in[7:0]  scan_out[7:0]  core_clk  1,147 on chains 0 to 6, 1,148 on chain
+                                                            7
 Register port chain  scan_in[8]    scan_out[8]    cfg_clk   77
-All chains                                                  9,250
+All chains                                                  9,254
 ===================  ============  =============  ========  ====================================
 
 In shift mode scan_en is 1 and both clocks run at 10 ns. scan_en is also the test enable of every clock gate,
 so every scan flop is clocked in shift, and so is every register file. The scan ports have 50% of the shift period, the ``sn_*`` ports keep
 their 65% budget, and the other ports are not timed in shift. In functional mode scan_en must be held at 0.
 The order of the flops on each chain is in the chain report of section 3. The scan shift through all nine
-chains passed on the routed netlists of both databases (run 31), and the release runs (run 33) repeat it.
+chains passed on the routed netlists of both databases (run 36), and the release runs (run 37) repeat it.
 The spare cells hold no flop and are on no chain.
 
 9. Registers
@@ -482,44 +482,14 @@ nets that it changes. The groups hold no flop, clock gate or strong buffer (VMOU
 utilization band of the outline left room for 24.7 um2 of spares, 0.36% of the cell area, and a scan flop in
 each group did not fit.
 
-Release 1.4 took 16 spares for the claim turn of the staging claim (DR-37; the runs record, run 34): in each
-domain an AOI21 and an inverter give the pass request of the claim a parked head store. The base and the 909
-MHz database take the same cells with the same connections. The spares used and those left are given group
-by group in the following table; every group not named keeps all seven of its logic cells.
-
-===============  ===========================  =================================================
-Group            Used in release 1.4          Left
-===============  ===========================  =================================================
-spare_c01_r00    aoi21                        nor2, inv0, inv1, nand2, oai21, xor2
-spare_c02_r00    aoi21, inv0, inv1            nor2, nand2, oai21, xor2
-spare_c02_r01    aoi21, inv0, inv1            nor2, nand2, oai21, xor2
-spare_c02_r02    aoi21, inv0                  nor2, inv1, nand2, oai21, xor2
-spare_c03_r00    aoi21, inv0, inv1            nor2, nand2, oai21, xor2
-spare_c03_r02    aoi21                        nor2, inv0, inv1, nand2, oai21, xor2
-spare_c04_r00    aoi21                        nor2, inv0, inv1, nand2, oai21, xor2
-spare_c04_r01    aoi21, inv0                  nor2, inv1, nand2, oai21, xor2
-===============  ===========================  =================================================
-
-In all, 208 of the 224 logic spares are left: 24 AOI21, 56 inverters, and all 32 NOR2, NAND2, OAI21 and XOR2.
-``build/vmou/metal/spares.txt`` lists each gate of the change with its spare.
-
-The next metal-only change runs the same stage. Its logic change goes into ``rtl/`` with the RTL of release
-1.4 as the start, its gates into ``eco/NAME.sv`` and the pin table that joins them to release 1.4's netlist into
-``eco/NAME.tcl``, and the Makefile's ``METAL`` and ``METAL_PREFIX`` name them. ``make metal-gates``
-synthesizes the gates in the spare masters alone (a gate that needs another master fails the stage), and
-``make metal`` runs ``flow/metal.tcl`` on the routed base. The stage orders the gates by the setup slack of
-the nets that they read, least first, and gives each a free spare of its master in the group nearest the mean
-of the pins that it joins. It clears the dont_touch mark on the spares that it takes, and on their tie nets
-only while it disconnects them. It routes the changed nets while the wires of every other net near them and
-of every clock net are held. Where the changed nets still break a rule among themselves, the gates on them
-give way to other spares and the route is made again (up to four tries). It fails if any cell was added,
-removed, moved, resized or swapped, if any other net's wire changed, or if setup or hold is missed at either
-corner, and it writes the slack through each spare taken (``metal/spare_paths.txt``). ``make eco-metal``
-applies the base's choice to the 909 MHz database, and ``make metal-netlist``, ``make equivalence-metal`` and
-``make equivalence-final`` give and prove the netlists. Sign-off's frozen check, with ``base_layers``, holds
-each changed database against its own start. The stage reads release 1.3's final databases. A second
-change on top of this one needs it to read the changed layouts in ``metal/`` instead, with the RTL patches
-of both changes taken back for synthesis, which the Makefile does not do yet.
+Every spare of both databases is free, 224 logic cells in 32 groups. Release 1.4 made its change to the
+staging claim on 16 of release 1.3's spares with a metal-only stage (``flow/metal.tcl`` at commit 77e99b0,
+the runs record, run 34). That stage gave each gate a free spare of its master in the group nearest its pins,
+least slack first, routed only the changed nets while every other net near them and every clock net was held,
+and was held to its start by sign-off's frozen check with ``base_layers``. Release 1.5 has that change in its
+RTL and builds its databases from it, so this repository holds no metal-only stage. A later metal-only change
+on release 1.5's databases takes the stage from commit 77e99b0 and points it at the final databases of this
+release.
 
 A logic change that needs new cells can instead be made as a functional patch, as release 1.2 fixed the
 staging claim on release 1.1's base. ``make patch PATCH=eco/NAME PATCH_PREFIX=PREFIX`` synthesizes the added

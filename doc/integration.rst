@@ -185,8 +185,8 @@ Register port chain  scan_in[8]    scan_out[8]    cfg_clk
 
 Scan shift runs at 100 MHz on both clocks with scan_en = 1. scan_en is also the test enable of every clock
 gate, so every scan flop and every register file is clocked in shift. The six flops of the three reset
-synchronizers are not on any chain. The chains hold 9,250 flops in all, 1,146 or 1,147 on each core chain and
-77 on the register port chain (run 31), and the ECO database keeps the same chains. The length of each chain
+synchronizers are not on any chain. The chains hold 9,254 flops in all, 1,147 or 1,148 on each core chain and
+77 on the register port chain (run 36), and the ECO database keeps the same chains. The length of each chain
 is given in VMOU Hand-off Data, section 8.
 
 9. Power and IR drop
