@@ -2254,6 +2254,7 @@ module vmou_tb;
     register_writes();
     register_wrap();
     register_status();
+    counter_write_window();
     quiet_lsu();
     u_lsu.latency_max = 6;
     gen_mode   = GEN_RANDOM;
@@ -2268,6 +2269,110 @@ module vmou_tb;
     snoop_rate = 0;
     stop_register_traffic();
     u_reg.write(REG_CTRL, 32'h0);
+    wait_idle();
+  endtask
+
+  // ===========================================================================
+  // Counter write while the counter rises in every cycle
+  // ===========================================================================
+  localparam int WRITE_PHASES = 8;
+
+  string counter_write_text;
+
+  // The bank takes the write at the third core_clk edge from the cfg_clk edge
+  // C0 that registers rg_req, or at the fourth if the synchronizer takes the
+  // request an edge late. Both lanes hit a marked load in every cycle around
+  // it, so a second access two edges later leaves a count below both values.
+  task automatic counter_write_case(int phase, logic [33:0] line, longint period_ps);
+    logic [31:0] wdata, data, low, high;
+    longint      core_ps, c0, first, lead;
+    longint      total, taken [4];
+    int          plan_end, window, tries, slip;
+    bit          found;
+
+    wdata = 32'h3c00_0000 | 32'(phase << 16);
+
+    // C0, two cfg_clk edges on, in the chosen eighth of a core_clk period
+    // ahead of the next core_clk edge, and never at that edge
+    found = 1'b0;
+    for (tries = 0; tries < 60 && !found; tries++) begin
+      @(posedge core_clk);
+      core_ps = now_ps();
+      @(posedge cfg_clk);
+      c0    = now_ps() + 2 * longint'(cfg_period * 1000.0);
+      first = core_ps + period_ps * ((c0 - core_ps) / period_ps + 1);
+      lead  = first - c0;
+      found = lead * WRITE_PHASES >= period_ps * phase && lead * WRITE_PHASES < period_ps * (phase + 1)
+              && lead >= period_ps / 40;
+    end
+    if (!found) begin
+      bench_error($sformatf("counter_write_window: no cfg_clk edge in eighth %0d of a core_clk period", phase));
+      return;
+    end
+
+    // both lanes hit in every cycle from before C0 to well past the write
+    plan_end = core_cycle + 30;
+    for (int k = core_cycle + 1; k <= plan_end; k++) begin
+      snoop_at(k, 0, line);
+      snoop_at(k, 1, line);
+    end
+    @(posedge cfg_clk);
+    background_access(1'b1, REG_SNOOP_COUNT, wdata, 1'b0);
+
+    @(posedge cfg_clk);
+    c0 = now_ps();
+    expect_true(rg_req === 1'b1, "counter_write_window: rg_req low at the cfg_clk edge meant to register it");
+    @(posedge core_clk);
+    first = now_ps();
+    #(core_period * 0.1);
+    window = core_cycle + 1;
+    wait_access();
+    while (core_cycle < plan_end + 8)
+      next_cycle();
+
+    // both lanes must hit in each cycle from the earliest write to a second access
+    for (int j = 0; j < 4; j++)
+      taken[j] = u_ref.events_at(u_ref.CAND_SNOOP, window + j);
+    total = u_ref.ev_snoop_hit;
+    expect_true(taken[0] - u_ref.events_at(u_ref.CAND_SNOOP, window - 1) == 2 && taken[1] - taken[0] == 2
+                && taken[2] - taken[1] == 2 && taken[3] - taken[2] == 2,
+                $sformatf("counter_write_window: both lanes must hit in cycles %0d to %0d", window, window + 3));
+
+    // the write wins over the hits of its own cycle
+    high = wdata + 32'(total - taken[0]);
+    low  = wdata + 32'(total - taken[1]);
+    u_reg.read(REG_SNOOP_COUNT, data);
+    slip = int'($signed(high - data)) / 2;
+    counter_write_text = {counter_write_text, $sformatf(" %0d/%0d", first - c0, slip)};
+    if (data !== high && data !== low)
+      bench_error($sformatf("counter_write_window: C0 %0d ps ahead of a core_clk edge, write of 0x%08h to SNOOP_HIT_COUNT in cycle %0d or %0d, read 0x%08h, expected 0x%08h or 0x%08h",
+                            first - c0, wdata, window, window + 1, data, high, low));
+  endtask
+
+  task automatic counter_write_window();
+    op_t guard, load;
+    longint rise, period_ps;
+    quiet_lsu();
+    send_guard(3, guard);
+    u_lsu.hold_domain[3] = 1'b1;
+    load = make_op(KIND_LOAD, 3, 2, fresh_base() & ~40'h3f, 16'd64, 2'd3, test_rng);
+    send(load);
+    wait_issued(load);
+
+    @(posedge core_clk);
+    rise = now_ps();
+    @(posedge core_clk);
+    period_ps = now_ps() - rise;
+    counter_write_text = "";
+    for (int phase = 0; phase < WRITE_PHASES; phase++)
+      counter_write_case(phase, line_low(load), period_ps);
+
+    $display("counter_write_window: lead of C0 in ps / cycles of the write after the earliest allowed:%s",
+             counter_write_text);
+
+    u_lsu.hold_domain[3] = 1'b0;
+    case_complete(guard, 0);
+    wait_committed(load);
     wait_idle();
   endtask
 
@@ -5710,7 +5815,7 @@ module vmou_tb;
       "store_visibility", "staging_credits", "staging_claim", "parked_marks", "commit_mark_window",
       "fence_slot_reuse", "barrier_hold_rise", "protected_loads", "round_robin_start", "forward_progress",
       "staging_wait", "staging_wait_turn", "staging_floor", "claim_turn", "claim_replay", "release_drain",
-      "cfg_reset_write"}))
+      "cfg_reset_write", "counter_write_window"}))
       bench_error($sformatf("unknown test %s", test));
     test_started = 1'b1;
     wait (test_finished);
@@ -5956,6 +6061,14 @@ module vmou_tb;
     wait (test_started);
     if (test == "cfg_reset_write") begin
       cfg_reset_write();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "counter_write_window") begin
+      counter_write_window();
       test_finished = 1'b1;
     end
   end
