@@ -13,40 +13,35 @@ The VMOU is a flat hard block in ASAP7 of 182.466 um by 108.00 um, with eight re
 each vector core beside the LSU. It connects to vector issue on the west edge, the L2 slice on the north edge
 and the LSU on the south edge, with the register port, clocks, resets and scan on the east edge. Two databases
 are handed over, with the same pins, macros, power grid and clock trees. The 870 MHz base serves the first
-stepping. It is release 1.3's base, built from the RTL with the register files' clock gates in the outline,
-pins and supply mesh of release 1.2, with 32 groups of spare cells, and release 1.4's metal-only change of
-the staging claim on 16 of them (section 11). The 909 MHz database, made from release 1.3's base by a timing
-ECO, serves the second, with the same metal-only change. In three rounds the ECO resized 63 cells and
-swapped the threshold voltage of 688, 751 cells in all, and moved 6 of the resized cells by at most 0.27 um
-(run 31), so both databases have one logic function. The ports and their behaviour are given in VMOU
-Interface, and the rules that the neighbouring blocks must keep in VMOU Integration Notes.
+stepping. It is release 1.5's base, built from the RTL in the outline, pins and supply mesh of release 1.2,
+with 32 groups of spare cells, all of them free (section 11). The 909 MHz database, made from the base by a
+timing ECO, serves the second. In three rounds the ECO resized 63 cells and swapped the threshold voltage of
+511, 574 cells in all, and moved 6 of the resized cells by at most 1.13 um (run 36), so both databases have
+one logic function. The ports and their behaviour are given in VMOU Interface, and the rules that the
+neighbouring blocks must keep in VMOU Integration Notes.
 
-Both databases gave SIGNOFF PASS in whole sign-off runs that recorded their figures (run 34), and the release
-runs of release 1.4, commit 77e99b0, signed them off again from a clean checkout against those figures (run
-35). Release 1.3's
-runs were 32 and 33. Each figure
-in this document names the run of the runs record that made it. Figures that rest on the register files'
+Both databases gave SIGNOFF PASS in whole sign-off runs that recorded their figures (run 36), and the release
+runs of release 1.5 sign them off again from a clean checkout against those figures (run 37). Each figure in
+this document names the run of the runs record that made it. Figures that rest on the register files'
 typical-only views (paths through the macros, power, leakage and IR drop) are estimates.
 
 The main figures of the two databases are given in the following table.
 
-======================================  ============================  ===============================
+======================================  ============================  ===================================
 Figure                                  Base, 870 MHz                 ECO, 909 MHz
-======================================  ============================  ===============================
+======================================  ============================  ===================================
 core_clk period                         1149 ps                       1100 ps
-Setup worst slack at SS                 +49.4 ps (run 34)             +28.5 ps (run 34)
-Hold worst slack at FF                  +7.6 ps (run 34)              +7.45 ps (run 34)
-Standard cells placed, their area       47,922, 7,605 um2 (run 34)    47,922, 7,605 um2 (run 34)
-Spare cells among them                  288 in 32 groups, 16 used     the same
-                                        (run 34)
-Cells changed by the timing ECO         none                          751 (1.58%), three rounds (run 31)
-Cells changed by the metal-only change  none added, removed, resized  the same (run 34)
-                                        or moved; 48 nets (run 34)
-Power on the workload (estimate)        46.82 mW (run 34)             48.47 mW (run 34)
-SLVT share of the cells                 1.2% (run 31)                 1.5% (run 31)
-Static IR drop, VDD and VSS (estimate)  1.38%, 1.68% (run 34)         1.44%, 1.74% (run 34)
-Sign-off                                SIGNOFF PASS (runs 34, 35)    SIGNOFF PASS (runs 34, 35)
-======================================  ============================  ===============================
+Setup worst slack at SS                 +52.4 ps (run 36)             +29.0 ps (run 36)
+Hold worst slack at FF                  +10.2 ps (run 36)             +10.2 ps (run 36)
+Standard cells placed, their area       47,129, 7,598 um2 (run 36)    47,129, 7,597 um2 (run 36)
+Spare cells among them                  288 in 32 groups, all free    the same
+                                        (run 36)
+Cells changed by the timing ECO         none                          574 (1.22%), three rounds (run 36)
+Power on the workload (estimate)        46.53 mW (run 36)             48.15 mW (run 36)
+SLVT share of the cells                 2.0% (run 36)                 2.1% (run 36)
+Static IR drop, VDD and VSS (estimate)  1.17%, 1.68% (run 36)         1.21%, 1.74% (run 36)
+Sign-off                                SIGNOFF PASS (run 36)         SIGNOFF PASS (run 36)
+======================================  ============================  ===================================
 
 2. Views
 ========
@@ -71,8 +66,8 @@ Shift constraints       ``vmou_shift.sdc``  yes   Timing of the block's netlist 
 
 Every kept view begins with a line that names ``make views`` as its generator, and none is edited by hand.
 Sign-off compares the kept views of a database with those that ``make views`` has just built from it, and
-fails if they differ. In run 34 the five kept views of each database matched those just built, and the release
-runs (run 35) compare them with those built from a clean checkout.
+fails if they differ. In run 36 the five kept views of each database matched those just built, and the release
+runs (run 37) compare them with those built from a clean checkout.
 
 2.1 Layout
 ----------
@@ -120,10 +115,10 @@ counted twice. The models leave out the following, which the chip's timing must 
 --------------------------
 
 The netlist is the final one of the layout, with the scan chains stitched, the clock trees, and the repair,
-hold and port buffers. It holds 47,922 standard cells in the base and 47,922 in the ECO database (run 32),
+hold and port buffers. It holds 47,129 standard cells in the base and 47,129 in the ECO database (run 36),
 the spare cells among them, and the eight register files. Taps and fillers carry no logic and are left out.
 The kit's extraction rules hold one RC model, so one SPEF serves both corners, and sign-off measures the same
-wire capacitance at SS and FF, 67.42 pF in the base and 67.49 pF in the ECO database (run 32). A flat timing
+wire capacitance at SS and FF, 65.97 pF in the base and 66.05 pF in the ECO database (run 36). A flat timing
 run of the chip can read the netlist and SPEF in place of the timing models, with the kit's Liberty for the
 cells and the register files' typical view.
 
@@ -153,19 +148,15 @@ Target                 Result                                           Location
                        in the order of the clock leaves                 ``scan_chains.txt``
 ``make eco``           909 MHz database and its GDS, from the ECO       ``build/vmou_eco/final/``, with
                        rounds of ``eco/eco.tcl``                        ``rounds.txt`` and ``changes_round1.txt``
-``make metal``         Base with release 1.4's metal-only change: DEF,  ``build/vmou/metal/``, with
-                       netlist, SPEF, GDS                               ``spares.txt``, ``spare_paths.txt``
-``make eco-metal``     909 MHz database with the same change            ``build/vmou_eco/metal/``
 ``make views``         The views of section 2 for both databases        ``build/vmou/views/`` (base),
                                                                         ``build/vmou_eco/views/`` (ECO)
 ``make update-views``  Copies of the kept views                         ``views/vmou/``, ``views/vmou_eco/``
 =====================  ===============================================  ========================================
 
-``make views`` makes both databases with the metal-only change first if they are out of date. The GDS,
-netlist and SPEF are copies of those in ``metal/``, and the views of release 1.3's databases without the
-change are made by ``make start-compare``. ``flow/views.tcl`` writes the abstract, the timing models and the
-constraints, one kind of view per session. The ECO rounds do not restitch the scan chains, so one chain report
-serves both databases. The round report lists each round's worst setup slack, the cells touched and the
+``make views`` makes both databases first if they are out of date. The GDS, netlist and SPEF are copies of
+those in ``final/``. ``flow/views.tcl`` writes the abstract, the timing models and the constraints, one kind
+of view per session. The ECO rounds do not restitch the scan chains, so one chain report serves both
+databases. The round report lists each round's worst setup slack, the cells touched and the
 largest move, and ``changes_round1.txt`` lists every cell that the round changed.
 
 4. Outline and pins
@@ -180,7 +171,7 @@ Item                         Value
 Die                          182.466 um x 108.00 um (19,706 um2)
 Core                         180.306 um x 105.84 um (19,083.6 um2), from (1.08, 1.08)
 Rows                         392 rows of 3,339 sites, each site 0.054 um by 0.27 um
-Utilization                  47.29% at the floorplan with the spare cells, 51.06% routed (runs 31, 32)
+Utilization                  47.28% at the floorplan with the spare cells, 51.02% routed (run 36)
 Signal layers                M1 to M7, pins on M4 to M7
 Supply layers                M1 and M2 rails, M5 to M7 straps, M8 and M9 mesh
 Register files               four ``fakeregfile_128x64`` of 8.36 um x 33.60 um on the south edge east of
@@ -188,7 +179,7 @@ Register files               four ``fakeregfile_128x64`` of 8.36 um x 33.60 um o
 ===========================  =================================================================================
 
 The signal pins of each edge are counted in the following table, which agrees with VMOU Block Specification,
-section 9.3. Their layers and spans come from the generated table of section 13 (run 32), and every pin
+section 9.3. Their layers and spans come from the generated table of section 13 (run 36), and every pin
 lies exactly where it lay in release 1.2.
 
 =====  ==============================  ====  ======  ================================
@@ -204,7 +195,7 @@ The north and west pins are placed by the floorplan script in the pin order of V
 four tracks (0.192 um) apart. The ``sn_*`` pins run from west to east on M5, centred over the range CAM's
 broadcast point at 0.58 of the core width. On the west edge the ``vi_*`` pins come first from the north and
 the ``cm_*`` pins below them, all on M4 and above the corner macros and their pin channels. The south and east
-pins were placed by the pin placer next to the logic that they serve in release 1.1, and the floorplan now
+pins were placed by the pin placer next to the logic that they serve in release 1.1, and the floorplan
 puts them back at those places from a table (``flow/pin_places.txt``), so on those edges ports and bus bits
 interleave. No south pin lies in front of a record macro or its halo, and the four ``ls_visible_*`` pins lie
 in the channel between the corner macro columns, at x = 18.1 um to 18.5 um. On the east edge the ``rg_*``
@@ -240,12 +231,12 @@ gates apart, each at the midpoint of its early and late arrival.
 =========================================  ==============  ==================  ==================
 Figure                                     Measured by     Base                ECO
 =========================================  ==============  ==================  ==================
-core_clk skew at SS                        sign-off        37.9 ps (run 34)    37.7 ps (run 34)
-Skew of the port registers at SS           sign-off        14.2 ps (run 34)    14.2 ps (run 34)
-core_clk mean insertion at SS              sign-off        249.0 ps (run 34)   249.0 ps (run 34)
-core_clk mean insertion at FF              sign-off        149.6 ps (run 34)   149.6 ps (run 34)
-cfg_clk mean insertion at SS               sign-off        57.3 ps (run 34)    57.3 ps (run 34)
-cfg_clk mean insertion at FF               sign-off        33.1 ps (run 34)    33.1 ps (run 34)
+core_clk skew at SS                        sign-off        28.6 ps (run 36)    28.7 ps (run 36)
+Skew of the port registers at SS           sign-off        10.7 ps (run 36)    10.7 ps (run 36)
+core_clk mean insertion at SS              sign-off        245.1 ps (run 36)   245.3 ps (run 36)
+core_clk mean insertion at FF              sign-off        146.9 ps (run 36)   146.9 ps (run 36)
+cfg_clk mean insertion at SS               sign-off        56.3 ps (run 36)    56.3 ps (run 36)
+cfg_clk mean insertion at FF               sign-off        32.8 ps (run 36)    32.8 ps (run 36)
 core_clk register spread at SS             project report  30.4 ps (run 36)    30.5 ps (run 36)
 core_clk register spread at FF             project report  20.4 ps (run 36)    20.3 ps (run 36)
 core_clk registers, mean insertion at SS   project report  243.7 ps (run 36)   244.0 ps (run 36)
@@ -269,16 +260,16 @@ cfg_clk registers, mean insertion at SS    project report  56.8 ps (run 36)    5
 cfg_clk registers, mean insertion at FF    project report  33.0 ps (run 36)    33.0 ps (run 36)
 =========================================  ==============  ==================  ==================
 
-The report's 9,177 core_clk registers are the same set as sign-off's, and the two skews at SS agree within 0.4
-ps. The skew is twice that of release 1.2 (18.2 ps), within the tree builder's bound of 40 ps, and the port
-registers keep 14.2 ps against sign-off's limit of 30 ps. The registers that no gate clocks arrive first, up to
-22.7 ps before the mean, since the tree builder balanced the gated branches and left its own leaves early
-(run 33).
-The register files are clocked through their port gates, which hang on the root net of core_clk on purpose,
-so that the macros' clock pins lie 98 ps ahead of the registers' mean arrival at SS on average (run 31) and
-their inputs need few hold buffers (VMOU Block Specification, section 9.5). Each clock gate sees its clock
-before the flops it drives by its own delay and that of the buffer levels below it, 50 ps on average with one
-level and up to 112 ps with three (run 31), and its enable path is timed with that arrival (VMOU Block
+The report's 9,181 core_clk registers are the same set as sign-off's, and the two skews at SS agree within 1.8
+ps. The skew is 28.6 ps against 18.2 ps in release 1.2, within the tree builder's bound of 40 ps, and the port
+registers keep 10.7 ps, well inside sign-off's limit. The registers that no gate clocks arrive first, their
+earliest leaf 11.3 ps before the mean, since the tree builder balanced the gated branches and left its own
+leaves early (run 36).
+The register files are clocked through their port gates, which hang on an early branch of core_clk on
+purpose, so that the macros' clock pins lie 75 ps ahead of the registers' mean arrival at SS on average (run
+36) and their inputs need no hold buffer (VMOU Block Specification, section 9.5). Each clock gate sees its
+clock before the flops it drives by its own delay and that of the buffer levels below it, 52 ps on average
+with one level and 120 ps with three (run 36), and its enable path is timed with that arrival (VMOU Block
 Specification, section 7.1). The ECO keeps the clock trees of its base.
 
 6. Port budgets
@@ -302,11 +293,11 @@ Ports               Share  870 MHz    909 MHz    Shift
 
 The minimum delay outside the block is 0 for every port, as the specification's limits require, so the
 block meets hold for any input that changes at the mean clock arrival or later, and hold repair buffers the
-input paths (810 buffers in the base, run 31). Inputs are taken as driven by BUFx2_ASAP7_75t_R and
+input paths (756 buffers in the base, run 36). Inputs are taken as driven by BUFx2_ASAP7_75t_R and
 outputs as loaded with 5 fF, and each switching port is buffered inside the block. The resets have a bound of
 one period of their own clock in place of a budget, and their assertion has no hold requirement. In the
-sign-off's timing of the base at SS, the outputs sn_ack and sn_hit are the worst setup endpoints, at +49.8 ps
-(run 32).
+sign-off's timing of the base at SS, the worst output path runs from core_rst_n to sn_hit[1], at +53.0 ps,
+against +52.4 ps for the worst path of the block (run 36).
 
 7. Resets
 =========
@@ -368,27 +359,27 @@ is left out. The register files have a typical-only view, so every figure below 
 are given in the following table.
 
 ==========================================  ==================  ==================
-Figure                                      Base, run 34        ECO, run 34
+Figure                                      Base, run 36        ECO, run 36
 ==========================================  ==================  ==================
-Power on the workload                       46.82 mW            48.47 mW
-Of it in the eight register files           31.78 mW            32.74 mW
-Of it in the clock network                  3.39 mW             3.55 mW
-Of it in the sixteen register-file gates    0.03 mW             0.03 mW
-Leakage at TT                               1.053 mW            1.054 mW
-Standard-cell leakage at SS, from the flow  200.9 uW (run 31)   not recorded
-Static IR drop, VDD                         1.38% (9.7 mV)      1.44% (10.1 mV)
-Static IR drop, VSS                         1.68% (11.7 mV)     1.74% (12.2 mV)
+Power on the workload                       46.53 mW            48.15 mW
+Of it in the eight register files           31.77 mW            32.73 mW
+Of it in the clock network                  3.16 mW             3.31 mW
+Of it in the sixteen register-file gates    0.02 mW             0.02 mW
+Leakage at TT                               1.058 mW            1.059 mW
+Standard-cell leakage at SS, from the flow  226.1 uW            not recorded
+Static IR drop, VDD                         1.17% (8.18 mV)     1.21% (8.47 mV)
+Static IR drop, VSS                         1.68% (11.8 mV)     1.74% (12.2 mV)
 ==========================================  ==================  ==================
 
-The register files' share is their Liberty power, 22.18 mW on the base, and the 1.2 mW for each macro that the
+The register files' share is their Liberty power, 22.17 mW on the base, and the 1.2 mW for each macro that the
 specification's limits assume, 9.6 mW. In release 1.2 every clock pin of the macros toggled in every cycle and
 their share was 48.16 mW of 63.30 mW. The port clock gates leave the seven ports that the workload never
-accesses without a clock, which saves 16.5 mW on the workload against the 16.4 mW predicted from the access
-rates (VMOU Block Specification, section 9.6), and more on lighter traffic.
+accesses without a clock, which saves 16.4 mW in the register files on the workload, as predicted from the
+access rates (VMOU Block Specification, section 9.6), and more on lighter traffic.
 
 The static drop is held to 3% per rail inside the block, measured from the bump sites below with ideal
 supplies. The grid was sized for 1.2 mW in each register file (VMOU Block Specification, section 9.4), while
-the workload puts up to 6.1 mW in each of the busiest ones (run 32). The worst VSS drop lies at metadata A in
+the workload puts up to 6.1 mW in each of the busiest ones (run 36). The worst VSS drop lies at metadata A in
 the south-west corner. The drops of the chip's grid and the block's grid add, so the chip must hold its own
 drop to these sites within what its budget leaves after the block's 3%.
 
@@ -408,7 +399,7 @@ VSS   34.08, 84.08, 134.08                   29.00, 79.00    2, 3, 2            
 
 A VSS column at x = 184.08 um would leave the core and is left out, so VSS has six sites against VDD's eight.
 The points lie at y = 23, 29 and 35 um in the lower row and 73, 79 and 85 um in the upper. The rows are
-centred on the core, and run 32 measured the drop from these sites.
+centred on the core, and run 36 measured the drop from these sites.
 
 11. Spare cells and later changes
 =================================
@@ -509,33 +500,34 @@ The items in the following table are open at hand-off, each with its reason.
 +===================================+===========================================================================+
 | Minimum input delay               | The constraints take a minimum input delay of 0 from the mean clock       |
 |                                   | arrival, as the specification's limits require, so hold repair adds       |
-|                                   | buffers to the input bits, 810 of the base's 1,389 hold buffers (run 31). |
+|                                   | buffers to the input bits, 756 of the base's 1,458 hold buffers (run 36). |
 |                                   | A chip whose drivers give a real minimum delay needs fewer, but the       |
 |                                   | limits allow no larger figure. The surplus costs area and leakage but no  |
 |                                   | function.                                                                 |
 +-----------------------------------+---------------------------------------------------------------------------+
 | Spare cells                       | The utilization band of the outline left room for 32 groups, 24.7 um2 or  |
 |                                   | 0.36% of the cell area, against the 1% aimed at, and the groups hold no   |
-|                                   | flop, clock gate or strong buffer (DR-44). Release 1.4 took 16 of the 224 |
-|                                   | logic spares (section 11).                                                |
+|                                   | flop, clock gate or strong buffer (DR-44). All 224 logic spares are free  |
+|                                   | (section 11).                                                             |
 +-----------------------------------+---------------------------------------------------------------------------+
 | Clock gates' lead                 | Each clock gate sees its clock before its flops by its own delay and that |
-|                                   | of the buffer levels below it, 50 to 112 ps at SS, and the register       |
-|                                   | files' gates 142 to 176 ps before the registers' mean, so their worst     |
-|                                   | enable path keeps 122.3 ps at 870 MHz and 127.4 ps at 909 MHz (run 31).   |
-|                                   | VMOU Block Specification, section 7.1, states these figures in place of   |
-|                                   | the 30 to 50 ps first assumed.                                            |
+|                                   | of the buffer levels below it, 31.6 to 119.9 ps at SS, and the register   |
+|                                   | files' gates 120 to 158 ps before the registers' mean, so their worst     |
+|                                   | enable path keeps +91.8 ps at 870 MHz (run 36). VMOU Block Specification, |
+|                                   | section 7.1, states these figures in place of the 30 to 50 ps first       |
+|                                   | assumed.                                                                  |
 +-----------------------------------+---------------------------------------------------------------------------+
 | Gate enables stuck high           | A register-file gate whose enable is stuck high wastes power but changes  |
 |                                   | nothing at the pins, so the bench cannot see it. The activity check sees  |
 |                                   | it only on the seven ports that the workload does not access, not on the  |
 |                                   | nine that the workload accesses in every cycle (runs/rf_gate_force.txt).  |
 +-----------------------------------+---------------------------------------------------------------------------+
-| Clock skew                        | core_clk's skew at the registers is 37.7 ps at SS, against 18.2 ps in     |
+| Clock skew                        | core_clk's skew at the registers is 28.6 ps at SS, against 18.2 ps in     |
 |                                   | release 1.2, within the tree builder's bound of 40 ps and with the port   |
-|                                   | registers inside sign-off's limit (run 32). The registers that no gate    |
-|                                   | clocks arrive up to 22.7 ps before the mean, as the tree builder left its |
-|                                   | own leaves early (run 33). It was left, since hold and port skew pass.    |
+|                                   | registers inside sign-off's limit. The registers that no gate clocks      |
+|                                   | arrive first, their earliest leaf 11.3 ps before the mean, as the tree    |
+|                                   | builder left its own leaves early (run 36). It was left, since hold and   |
+|                                   | port skew pass.                                                           |
 +-----------------------------------+---------------------------------------------------------------------------+
 | RVT scan flops                    | The leakage recovery swaps flops to RVT where their paths keep 45 ps of   |
 |                                   | setup slack at SS, as VMOU Block Specification, section 7.1, allows. An   |
@@ -573,21 +565,18 @@ The items in the following table are open at hand-off, each with its reason.
 | Figures through the register      | The register files have a typical-only view, so the paths through them,   |
 | files                             | the power and the IR drop are estimates.                                  |
 +-----------------------------------+---------------------------------------------------------------------------+
-| DRC markers in stock-block rules  | Sign-off's DRC does not judge the markers in 12 rules that the kit's      |
-|                                   | stock blocks also break, which were 42,310 on the base and 42,345 on      |
-|                                   | the ECO database (run 32).                                                |
+| DRC markers in stock-block rules  | Sign-off's DRC does not judge the markers in 15 rules that the kit's      |
+|                                   | stock blocks also break, which were 41,794 on the base and 41,891 on the  |
+|                                   | ECO database (run 36).                                                    |
 +-----------------------------------+---------------------------------------------------------------------------+
 | One RC model for both corners     | The kit's extraction rules hold one RC model, so the slow and the fast    |
 |                                   | corner are timed on the same wire parasitics (section 2.4).               |
 +-----------------------------------+---------------------------------------------------------------------------+
 
-Sign-off's rtl check proved the next states of 9,271 of the 9,272 registers equal to the frozen RTL in each
-database and left that of ``u_intake.i2_high[10]`` to 64 random runs of 20,000 cycles, which found no
-difference (``not a full proof: 1 of 29186 compare points rest on 20000 random cycles``, run 32). The check
-printed the same note for release 1.2's databases in their release runs. The project's equivalence job proves
-the placed, routed and ECO netlists of the same databases equal to the RTL at every compare point (run 31),
-so the point is a limit of the check, whose SAT pass does not decide it behind a carry-save tree, and not a
-fault of the design.
+Sign-off's rtl check proved the next states of all 9,276 registers, the 242 outputs and the 1,160 macro inputs
+equal to the frozen RTL in each database, with no compare point left to random runs (run 36). The project's
+equivalence job proves the placed, routed and ECO netlists of the same databases equal to the RTL at every
+compare point (run 36).
 
 13. Pin table
 =============
@@ -595,8 +584,8 @@ fault of the design.
 The signal pins are listed in the following table by edge, north, west, south and east, and in order along
 each edge, counted from west to east on the north and south edges and from south to north on the west and east
 edges. Each position is the centre of the pin shape. The table is generated by ``scripts/pin_table.py --rst``
-from the final DEF of the base of run 31 and must not be edited by hand. Every pin lies where it lay in
-releases 1.1 and 1.2. The pins are frozen for the ECO, and the frozen check of run 32 found no change to them,
+from the final DEF of the base of run 36 and must not be edited by hand. Every pin lies where it lay in
+releases 1.1 and 1.2. The pins are frozen for the ECO, and the frozen check of run 36 found no change to them,
 so the table serves both databases. It is made again with
 ``python3 scripts/pin_table.py --update doc/handoff.rst build/vmou/final/vmou.def``.
 

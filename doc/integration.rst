@@ -9,20 +9,21 @@ VMOU Integration Notes
 1. Block
 ========
 
-The VMOU is a hard block of 182.466 um by 108.00 um (19,706 um2, run 32) with eight SRAM macros, placed in
+The VMOU is a hard block of 182.466 um by 108.00 um (19,706 um2, run 36) with eight SRAM macros, placed in
 each vector core beside the LSU. It connects to vector issue on the west edge, the L2 slice on the north edge
 and the LSU on the south edge, with the register port, clocks, resets and scan on the east edge. Two databases
 are delivered, with the same pins, macros, power grid and clock tree. The base runs at 870 MHz for the first
 stepping, and the ECO database at 909 MHz for the second stepping. The ports and their behaviour are given in
 VMOU Interface.
 
-Release 1.4 is release 1.3's two databases with a metal-only change on their spare cells: the staging claim
-now passes at its end to every parked store at a domain's head (VMOU Design Review, DR-37). Every cell, the
-pins, the clock tree and the supply mesh are release 1.3's (VMOU Hand-off Data, section 11). No port's
-protocol, budget or pin changed. What the LSU can see differently is only the order and the cycles in which
-stores and releases of different domains reach it while staging credits are short (section 5). The abstract,
-the timing models and the constraints of the hand-off views change slightly with the new wires and must be
-taken again (section 10).
+Release 1.5 is a new base, built from the fixed RTL in the same outline with the same pins, macros, spare
+cells and supply mesh, and a new 909 MHz database made from it by the timing ECO (run 36). Every view of
+section 10 must be taken again.
+
+Release 1.4 was release 1.3's two databases with a metal-only change on their spare cells: the staging claim
+passes at its end to every parked store at a domain's head (VMOU Design Review, DR-37). No port's protocol,
+budget or pin changed. What the LSU can see differently is only the order and the cycles in which stores and
+releases of different domains reach it while staging credits are short (section 5).
 
 Release 1.3 gated the clocks of the register files for power and was a new base built from the frozen RTL in
 the same outline, with the same pins and supply mesh. The staging-claim rule of release 1.2 stands, as
@@ -51,23 +52,23 @@ Port budgets are counted from the mean clock arrival at the block's registers. T
 belongs to the neighbouring block is given in VMOU Block Specification, section 7.3. The chip's clock tree
 must balance the block's insertion delay, which its Liberty views give. Sign-off's mean arrival at the
 block's registers, from the clock pin, is given in the following table, and is the same in both databases
-(run 32).
+within 0.2 ps (run 36).
 
 ========  ==================  ==================
 Clock     SS, 0.63 V, 100 C   FF, 0.77 V, 0 C
 ========  ==================  ==================
-core_clk  248.9 ps            149.6 ps
-cfg_clk   57.3 ps             33.1 ps
+core_clk  245.1 ps            146.9 ps
+cfg_clk   56.3 ps             32.8 ps
 ========  ==================  ==================
 
 The eight SRAM macros are clocked through their port clock gates from an early branch of core_clk inside the
-block, 98 ps ahead of the registers at SS on average (run 31). The skew of core_clk at the registers is
-37.7 ps at SS (run 32).
+block, 75 ps ahead of the registers at SS on average (run 36). The skew of core_clk at the registers is
+28.6 ps at SS (run 36).
 
 Every input keeps a minimum input delay of 0 from the mean clock arrival at the registers, because the
 specification's limits allow no more, so the block meets hold for an input that changes at that arrival or
-later, whatever drives it. Hold repair therefore buffers the input paths, 810 buffers in the base (run
-31). A neighbour's flop clocked in balance with the block changes its output no earlier than its own clock to
+later, whatever drives it. Hold repair therefore buffers the input paths, 756 buffers in the base (run
+36). A neighbour's flop clocked in balance with the block changes its output no earlier than its own clock to
 output, about 30 ps at FF, which would allow fewer buffers, but the constraints keep the limit's 0 and the
 chip need guarantee nothing beyond it.
 
@@ -199,17 +200,17 @@ at most 3% per rail, measured from those sites with ideal supplies. The figures 
 the following table, each with the run of the runs record that made it, measured from the bump rows at y =
 29.0 um and 79.0 um. The SRAM macros have a typical-only view, so all of them are estimates.
 
-===============================  ==================  ==================
-Figure                           870 MHz base        909 MHz ECO
-===============================  ==================  ==================
-Power on the sustained workload  46.82 mW (run 34)   48.47 mW (run 34)
-Of it in the eight SRAM macros   31.78 mW (run 34)   32.74 mW (run 34)
-Static IR drop, VDD              1.38% (run 34)      1.44% (10.1 mV) (run 34)
-Static IR drop, VSS              1.68% (run 34)      1.74% (12.2 mV) (run 34)
-===============================  ==================  ==================
+===============================  ========================  ========================
+Figure                           870 MHz base              909 MHz ECO
+===============================  ========================  ========================
+Power on the sustained workload  46.53 mW (run 36)         48.15 mW (run 36)
+Of it in the eight SRAM macros   31.77 mW (run 36)         32.73 mW (run 36)
+Static IR drop, VDD              1.17% (8.18 mV) (run 36)  1.21% (8.47 mV) (run 36)
+Static IR drop, VSS              1.68% (11.8 mV) (run 36)  1.74% (12.2 mV) (run 36)
+===============================  ========================  ========================
 
 The grid was sized for 1.2 mW in each SRAM macro, while the workload puts up to 6.1 mW in the busiest ones,
-with the macros' clocks gated by port (run 32). The drops of the levels add, so the chip must hold the drop of
+with the macros' clocks gated by port (run 36). The drops of the levels add, so the chip must hold the drop of
 its own grid down to the block's bump sites within what the chip's budget leaves after the block's 3%.
 
 10. Hand-off views
@@ -231,12 +232,10 @@ Netlist                         built by make views        built by make views
 SPEF, one for both corners      built by make views        built by make views
 SDC, func and shift modes       kept in ``views/vmou/``    kept in ``views/vmou_eco/``
 ECO script                                                 ``eco/eco.tcl`` (make eco)
-Metal-only change of 1.4        ``flow/metal.tcl``         the same spares
-                                (make metal)               (make eco-metal)
-Sign-off                        PASS (runs 34, 35)         PASS (runs 34, 35)
+Sign-off                        PASS (run 36)              PASS (run 36)
 ==============================  =========================  =========================
 
 The register map is given in VMOU Interface, section 7, and the pin order in VMOU Interface, section 10. The
 ``sn_*`` pins lie on M5 and the ``vi_*`` and ``cm_*`` pins on M4, in that order and four tracks (0.192 um)
 apart, so the chip reaches each of them straight on its own track. The position and layer of every pin are
-given in VMOU Hand-off Data, section 13, from the base of run 31, and are those of release 1.2.
+given in VMOU Hand-off Data, section 13, from the base of run 36, and are those of release 1.2.

@@ -6,7 +6,88 @@
 VMOU Release Notes
 ==================
 
-1. Release 1.4
+1. Release 1.5
+==============
+
+Release 1.5 of the VMOU is built from the RTL frozen at commit 0aa45d0. It fixes two defects of release 1.4 and delivers a new base and its
+909 MHz database, built from the fixed RTL in the outline of release 1.2, with the same pins, macros, supply
+mesh and spare cells, so the chip's floorplan does not change. The register port's acknowledge comes two
+core_clk cycles later, and the outcome of a register access near the fall of either reset is stated anew
+(VMOU Interface, section 8). No other port behaves differently. Both databases gave SIGNOFF PASS in whole runs with ``--record`` (runs
+record, run 36).
+
+The changes from release 1.4 are the following.
+
+- A waiting release left its register on the drain test of the cycle before, so it could leave in the third
+  snoop stage of an invalidation that marked an older load of its domain, and issue before that load's
+  reissued group completed (DR-51). It now also takes the S3 hits of the current cycle. The release_drain
+  group of +test=ordering_cases failed on release 1.4 in 4 of its 48 cases and passes.
+- The register port's access term took the core reset synchronizer's output, which falls between edges, and
+  the acknowledge flop and the read data's clock gate sampled it apart, so rg_ack could rise with the
+  previous read's data (DR-52). The bank is now held off by a copy of the core reset taken through two
+  core_clk flops, and an access is acknowledged only if that copy stayed low for the two edges after it;
+  otherwise it is made again after the reset (DR-53). A read is acknowledged only with data read before the
+  reset reached the bank. The cfg side loads address, write flag and data only with a new request, so a write
+  still taken as cfg_rst_n falls uses its own fields, and one request never makes two accesses (DR-54). The
+  new reset crossing check (``make reset-crossings``) failed on release 1.4's RTL and netlist and passes on
+  the RTL and on both databases' netlists, and the new cfg_reset_write group of +test=reset_traffic failed on
+  release 1.4's port.
+- The build goes back to synthesis and layout from ``rtl/``, as in release 1.3: the metal-only stage of
+  release 1.4 is no longer part of the repository, and every spare cell is free again.
+- Nine statements of VMOU Interface and the specification that were false for the design or open to two
+  readings were corrected: the staging credit reuse of 6 cycles, the protected op at intake with a matching
+  invalidation, vi_ready's look-ahead, ops offered while vi_ready is low, the op parked after a fence's
+  release into a drained domain, the selection of the next replay and STATUS[24], the commit of a fence or
+  release already selected when a visibility report comes, and the pairing of groups 2k and 2k+1.
+
+The figures of both releases are compared in the following table, from sign-off unless marked. Timing is at
+SS with 5% OCV, hold at FF. Power, IR drop and paths through the register files rest on their typical-only
+views and are estimates.
+
+====================================  ===========================  ===========================  ======
+Figure                                Release 1.4 (runs 34-35)     Release 1.5 (run 36)         Run
+====================================  ===========================  ===========================  ======
+Base setup, hold at 1149 ps           +49.4 ps, +7.6 ps            +52.4 ps, +10.2 ps           36
+ECO setup, hold at 1100 ps            +28.5 ps, +7.45 ps           +29.0 ps, +10.2 ps           36
+Timing ECO                            751 cells (1.58%), 0.27 um   574 cells (1.22%), 1.13 um   36
+Spare cells used, left                16, 272 (208 of 224 logic)   0, 288                       36
+Synthesized cells (sign-off)          41,343                       40,696                       36
+Placed cells, cell area               47,922, 7,605 um2            47,129, 7,598 um2            36
+Workload power at TT, base            46.82 mW                     46.53 mW                     36
+Workload power at TT, ECO             48.47 mW                     48.15 mW                     36
+IR drop VDD and VSS, base             1.38%, 1.68%                 1.17%, 1.68%                 36
+IR drop VDD and VSS, ECO              1.44%, 1.74%                 1.21%, 1.74%                 36
+Clock skew, port skew (base)          37.9 ps, 14.2 ps             28.6 ps, 10.7 ps             36
+Release against an S3 hit             4 of 48 cases fail           48 of 48 pass                36
+(release_drain)
+Reset crossings (RTL and netlists)    ack_core, read data gate     none                         36
+Register write in a cfg reset         fails from E+0.25 ns to      21 of 21 pass                36
+(cfg_reset_write)                     C1-0.25 ns
+RTL check, registers proved           9,271 of 9,272               9,276 of 9,276               36
+Checks passed with --record           30, 30                       29, 30                       34, 36
+====================================  ===========================  ===========================  ======
+
+1.1 Open items
+--------------
+
+The items below are open in release 1.5, each with its reason, and listed in VMOU Hand-off Data, section 12.
+
+- The minimum input delay stays 0, as the specification's limits require, so hold repair puts 756 buffers
+  on input-port paths.
+- The spare groups hold no flop or clock gate (DR-44), so a change that needs a state bit cannot be made on
+  them.
+- core_clk's skew at the registers is 28.6 ps at SS: the registers that no gate clocks arrive first, and hold
+  and port skew pass, so the tree was left as built.
+- A store refused staging credits can be passed by stores that fit above the floor while its own claim waits
+  for its fit test and pick (DR-30).
+- DR-38 stands as stated, a bound with the replay time added, which its run checks at the pins; that the floor
+  stays while the release waits is not checked.
+- While other domains keep stores parked, the claim does not lapse (DR-46).
+- The reset crossing check does not follow two registers that take one reset at different edges. In the
+  register port the two-edge confirmation covers it, which a simulation without delays cannot show (DR-53,
+  DR-54).
+
+2. Release 1.4
 ==============
 
 Release 1.4 of the VMOU is commit 77e99b0. It fixes the turn of the staging claim (VMOU Design Review, DR-37)
@@ -68,7 +149,7 @@ Checks passed with --record           29, 30                       30, 30       
 Checks passed in the release runs     30, 31                       31, 31                       33, 35
 ====================================  ===========================  ===========================  ======
 
-1.1 Open items
+2.1 Open items
 --------------
 
 The items below are open in release 1.4, each with its reason, and listed in VMOU Hand-off Data, section 12.
@@ -87,7 +168,7 @@ The items below are open in release 1.4, each with its reason, and listed in VMO
 - While other domains keep stores parked, the claim no longer lapses (DR-46), which the spares could not avoid
   without a flop.
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 of the VMOU is commit c1f6caa. It gates the clocks of the eight register files for power, puts spare cells
@@ -157,7 +238,7 @@ the macros' clocks release 1.2 kept, and the 1.2 mW for each macro that the spec
 both releases' figures. Release 1.2's hold buffers were counted on release 1.1's base, which release 1.2
 patched without touching them.
 
-2.1 Open items
+3.1 Open items
 --------------
 
 The items that remain open for the integrator are listed with their reasons in VMOU Hand-off Data, section
@@ -166,7 +247,7 @@ gate (DR-44). A gate enable stuck high is seen neither at the pins nor, on the n
 accesses in every cycle, by the activity check. The core_clk skew at the registers doubled against release 1.2,
 since the tree builder left the leaves of ungated registers early (run 33), and was left. The staging claim's open items of release 1.2 (DR-30, DR-37, DR-38) stand.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 of the VMOU is commit 2356811. It is built from that commit by ``make signoff``. It fixes a defect
@@ -223,7 +304,7 @@ Registers proved by the RTL check     9,256 of 9,256             9,255 of 9,256,
 Checks passed, base and ECO           30, 31                     31, 31                     25, 30
 ====================================  =========================  =========================  ======
 
-3.1 Open items
+4.1 Open items
 --------------
 
 The items that remain open for the integrator are listed with their reasons in VMOU Hand-off Data, section
@@ -233,7 +314,7 @@ the count of seven claims starts anew for an op that fits above the floor for tw
 (DR-37), and a claiming waiting release that a mark makes unready keeps its floor through the replay (DR-38).
 Neither has a test at the pins.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 of the VMOU is commit 9075ae1. It delivers the same two databases as release 1.0, the 870 MHz base
@@ -286,7 +367,7 @@ Registers proved by the RTL check     9,244 of 9,256             9,256 of 9,256 
 Netlists proved by own equivalence    placed                     placed, routed, ECO        23
 ====================================  =========================  =========================  ====
 
-4.1 Open items
+5.1 Open items
 --------------
 
 Nothing is open in sign-off for the layout. The items that remain open for the integrator are listed with
@@ -299,7 +380,7 @@ RTL that releases 1.0 and 1.1 share (VMOU Design Review, DR-28): a store or rele
 credits but not the floor of another domain's claim is never refused, so every claim of that domain can pass
 it. Release 1.2 fixes it by a functional ECO (section 1).
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 of the VMOU is commit 26ebd81. It delivers two databases of one netlist: the 870 MHz base for the
@@ -326,7 +407,7 @@ Register map and pin order      VMOU Interface, section 7, and VMOU Hand-off Dat
 Hand-off notes                  VMOU Hand-off Data and VMOU Integration Notes
 ==============================  ===========================================================================
 
-5.1 Results
+6.1 Results
 -----------
 
 The main results of both databases are given in the following table, from sign-off unless marked. Timing
@@ -349,7 +430,7 @@ Snoop acknowledge, hold release  4 and 3 cycles              4 and 3 cycles     
 Coverage, mutants                100%, 100%; 30/30, 20/20    100%, 100%; 30/30, 20/20      22
 ===============================  ==========================  ============================  ====
 
-5.2 Open items
+6.2 Open items
 --------------
 
 Nothing is open in sign-off: ``signoff/pending`` is empty and both release runs passed. The items that remain

@@ -41,8 +41,8 @@ Snoop acknowledge    4 cycles after arrival (at most 5)
 Domain hold release  3 cycles after the draining completion (at most 4)
 core_clk             870 MHz (first stepping), 909 MHz (second stepping)
 cfg_clk              200 MHz, asynchronous to core_clk
-Size                 41,327 cells at synthesis, 47,922 routed with 288 spare cells (run 32, section 8)
-Outline              die of 182.466 um x 108.00 um (19,706 um2), core of 180.306 um x 105.84 um (run 32, section 9.1)
+Size                 40,696 cells at synthesis, 47,129 routed with 288 spare cells (run 36, section 8)
+Outline              die of 182.466 um x 108.00 um (19,706 um2), core of 180.306 um x 105.84 um (run 36, section 9.1)
 ===================  ===============================================================================================
 
 2. Function
@@ -636,23 +636,22 @@ Left for logic and wire, flop to clock-gate enable  about 855   about 810
 
 An integrated clock gate needs about 60 ps of enable setup and sees its clock before the flops it drives, by
 its own delay and that of the tree below it. The first budget took 30 to 50 ps for this lead, which holds only
-where a gate drives its flops directly. In the routed base of release 1.3 (run 31) the lead at SS is 50 ps on
-average for the 194 gates with one buffer level below them, 79 ps for the 78 gates with two levels (the CAM
-entries' gates of 68 flops among them) and 106 ps for the two gates with three (that of I2, with 283 flops, at
-112 ps), 59 ps on average over the 274 register gates. A path into a gate with two levels below it therefore
-has about 140 ps less than a path between flops, and one into the gate of I2 about 172 ps, which still leaves
-about 790 ps for logic and wire at 870 MHz. The 700 ps target for clock-gate enables stands, and the routed
-base's worst enable path keeps 53.8 ps of setup slack at SS in the flow, 29.9 ps in the ECO database at 909
-MHz (run 31). The register files' gates hang higher up the tree (section 9.5) and see their clock 142 to 176
+where a gate drives its flops directly. In the routed base (run 36) the lead at SS is 33 ps on average for
+the 8 gates with no buffer level below them, 52 ps for the 185 gates with one, 79 ps for the 80 gates with two
+(the CAM entries' gates of 68 flops among them) and 120 ps for the gate of I2, with 283 flops and three
+levels, 60 ps on average over the 274 register gates. A path into a gate with two levels below it therefore
+has about 140 ps less than a path between flops, and one into the gate of I2 about 180 ps, which still leaves
+about 785 ps for logic and wire at 870 MHz. The 700 ps target for clock-gate enables stands, and the routed
+base's worst enable path keeps 53.7 ps of setup slack at SS in the flow, 24.8 ps in the ECO database at 909
+MHz (run 36). The register files' gates hang higher up the tree (section 9.5) and see their clock 120 to 158
 ps before the registers' mean at SS, so with their own setup of about 53 ps a path into one of them has about
-230 ps less than a path between flops, and about 735 ps are left for logic and wire at 870 MHz. Their enables
-have at most 534 ps of logic at the placed stage (the fence hold queue's read enable, from the issue credit
-count), and 610 ps with 168.8 ps of slack once the tree is built, still placed, with the clock that the gates
-see. After leakage recovery, which trades slack for RVT cells, the same path has 644 ps of logic and 122.3
-ps of slack in the routed base, and 127.4 ps in the ECO database at 909 MHz (run 31). The RTL is pipelined so
-that no flop endpoint needs more than 800 ps and no clock-gate enable more than 700 ps of placed logic at SS.
-That leaves the ECO about 120 ps at 909 MHz on flop endpoints and about 110 ps on clock-gate enables with one
-level below them, without RTL changes.
+210 ps less than a path between flops, and about 755 ps are left for logic and wire at 870 MHz. Their enables
+have at most 488 ps of logic at the placed stage with ideal clocks (the fence hold queue's read enable, from
+the issue credit count). After leakage recovery, which trades slack for RVT cells, the same path has 674 ps of
+logic and 91.8 ps of slack in the routed base, with the clock that the gates see (run 36). The RTL is
+pipelined so that no flop endpoint needs more than 800 ps and no clock-gate enable more than 700 ps of placed
+logic at SS. That leaves the ECO about 120 ps at 909 MHz on flop endpoints and about 110 ps on clock-gate
+enables with one level below them, without RTL changes.
 
 Flops are placed and routed as LVT. After routing, the leakage recovery swaps to RVT every cell off the clock
 tree, flops included, whose paths keep 45 ps of setup slack at SS with the RVT delays, so the budget above
@@ -731,18 +730,20 @@ in the first plan.
 The store-visibility count and the staging credits of sections 4.4 and 4.5 (the runs record, run 18) added
 1,214 cells at synthesis, 85 of them flops. The block then had 38,461 cells at synthesis and 47,148 routed,
 hold and repair buffers included, in the same outline. The protection of the oldest load and the staging claim
-of sections 4.3 and 4.5 (run 20) added 2,262 more, 168 of them flops, so the block has 40,723 cells at
+of sections 4.3 and 4.5 (run 20) added 2,262 more, 168 of them flops, so the block had 40,723 cells at
 synthesis, 9,256 of them flops. The outline was set again for this netlist (section 9.1), in which the base
-holds 47,181 standard cells routed in 7,565.9 um2 (run 23).
+held 47,181 standard cells routed in 7,565.9 um2 (run 23).
 
-Release 1.3 synthesizes the RTL with the staging-claim fix of section 4.5 and the sixteen register-file clock
-gates of section 6.4 in it, 41,327 cells by sign-off's count, and the routed base holds 47,922 standard cells,
-288 of them the spare cells of section 9.2, in 7,605.0 um2 (run 32). Release 1.4 adds no cell: the 16 gates
-of its change to the claim of section 4.5 are spare cells of release 1.3 (run 34).
+With the staging-claim fix of section 4.5 and the sixteen register-file clock gates of section 6.4, release
+1.3 had 41,327 cells by sign-off's count (run 32). Release 1.4 added no cell, because the 16 gates of its
+change to the claim of section 4.5 were spare cells of release 1.3 (run 34). Release 1.5 synthesizes the RTL
+with that change and the fixes of sections 4.2 and 6.2 in it, 40,696 cells by sign-off's count, 9,260 of them
+registers, and the routed base holds 47,129 standard cells, 288 of them the spare cells of section 9.2, in
+7,597.6 um2 (run 36).
 
 The specification plans about 50,000 cells, and sign-off's size check allows 1.5 times that in the
-synthesized netlist, buffers and ties aside. The block stays well inside it, with 41,316 cells counted against
-at most 75,000 (run 32).
+synthesized netlist, buffers and ties aside. The block stays well inside it, with 40,685 cells counted against
+at most 75,000 (run 36).
 
 9. Floorplan and clocking
 =========================
@@ -770,10 +771,10 @@ Utilization at the floorplan                         47.0%
 ===================================================  =========================
 
 The floorplan check measures the utilization at the floorplan and holds it to 47% within 0.3 points, the band
-that the die limit allows, and the core's ratio to 1.7 within 0.02 (run 23). Release 1.3 keeps this outline,
-its pins and its supply mesh. Its RTL, with the staging-claim fix and the register files' clock gates, gives
-47.16% at the floorplan, and the spare cells (section 9.2) bring it to 47.29% (run 31). Release 1.0 was built
-on the earlier outline of 178.31 um x 105.03 um, at 47.90%, under an earlier die limit of 19,400 um2.
+that the die limit allows, and the core's ratio to 1.7 within 0.02 (run 23). Release 1.5 keeps this outline,
+its pins and its supply mesh. Its RTL with the spare cells (section 9.2) gives 47.28% at the floorplan (run
+36). Release 1.0 was built on the earlier outline of 178.31 um x 105.03 um, at 47.90%, under an earlier die
+limit of 19,400 um2.
 
 Signals are routed on M1 to M7. M8 and M9 carry power only.
 
@@ -815,7 +816,7 @@ spare of both databases is free.
 --------
 
 The signal pins per edge are counted in the following table, with the span that they occupy in the routed base
-and their mean pitch within it (run 31, the same as in run 23). The spans are read from the pin table of VMOU
+and their mean pitch within it (run 36, the same as in run 23). The spans are read from the pin table of VMOU
 Hand-off Data, section 12, and the pin order is given in VMOU Interface, section 10.
 
 =====  ==============================  ====  ================  ===========================  ===============
@@ -864,16 +865,16 @@ them back from a table of those places, written from release 1.2's routed base b
 The grid has M1 and M2 rails, M5 and M6 straps at 8.64 um per rail, M7 straps at 10 um per rail, and an M8 and
 M9 mesh of 2.0 um straps at 6 um per rail. Over every macro, M5, M6 and M7 straps at 2.16 um reach its M4
 supply pins and carry its current straight up to M8, because the busiest register files draw about 6 mW on the
-workload (the runs record, run 32) and that current would otherwise spread on the thin core M6. The mesh is
+workload (the runs record, run 36) and that current would otherwise spread on the thin core M6. The mesh is
 fed at bump sites on a 50 um pitch for each rail, with the two rails offset by 25 um. Both rails share two
 rows centred on the core (y = 29.0 um and 79.0 um), and the columns alternate between the rails every 25 um
 from x = 9.08 um, so that a VDD pad lies over the south-west macros. Each site is given to sign-off as three
 source points 6 um apart on every M9 strap of its rail under its 16 um pad, at y = 23, 29 and 35 um in the
 lower row and 73, 79 and 85 um in the upper.
 
-The static drop is at most 3% per rail, with 1.2 mW assumed for each macro. Sign-off measured 1.38% on VDD and
-1.68% on VSS on the base, and 1.44% and 1.74% on the ECO database (run 32). These figures are
-estimates, because the register files' power view is typical only.
+The static drop is at most 3% per rail, with 1.2 mW assumed for each macro. Sign-off measured 1.17% on VDD and
+1.68% on VSS on the base, and 1.21% and 1.74% on the ECO database (run 36). These figures are estimates,
+because the register files' power view is typical only.
 
 9.5 Clock trees
 ---------------
@@ -885,11 +886,10 @@ the rest of the base at netlist freeze, and their skew and insertion delay are m
 script (section 11.2). The register files take their clock from an early branch of core_clk, so that their
 50 ps of input hold (section 7.2) needs fewer hold buffers. Each register file's two port gates are sinks of
 the tree at first, and once it is built they are moved up by three buffer levels, or to the root net where
-the tree is shallower, both through one branch buffer placed beside the driver there. In the routed base all
-eight branch buffers hang on the root net, the gates see their clock 142 to 176 ps before the registers' mean
-at SS, and the register files' clock pins, one buffer level below their gates, 75 to 117 ps before it, 98 ps
-on average, and 59 ps on average at FF (run 31). Hold into the register files then needs 7 hold buffers,
-against 14 in release 1.1 (run 23).
+the tree is shallower, both through one branch buffer placed beside the driver there. In the routed base the
+gates see their clock 120 to 158 ps before the registers' mean at SS, and the register files' clock pins, one
+buffer level below their gates, 58 to 92 ps before it, 75 ps on average, and 45 ps on average at FF (run 36).
+Hold into the register files then needs no hold buffer (run 36), against 14 in release 1.1 (run 23).
 
 9.6 Power
 ---------
@@ -917,9 +917,10 @@ With each port clocked only in the cycles of its accesses, the clock pins of the
 in place of 37.63 mW, and the sixteen clock gates 0.03 mW, so 16.4 mW less is predicted on this workload, a
 quarter of the block's power. The saving is larger on lighter traffic, where the fence hold queue and metadata
 A, accessed every cycle here, are idle too. These figures rest on the typical view of the macros and are
-estimates. Sign-off measured 46.82 mW on the base, 31.78 mW of it in the register files, against 63.30 mW and
-48.16 mW in release 1.2, so 16.5 mW less (run 32). The register files' figures hold the 1.2 mW that the
-specification's limits assume for each macro, beside their Liberty power.
+estimates. Sign-off measured 46.53 mW on the base, 31.77 mW of it in the register files, against 63.30 mW and
+48.16 mW in release 1.2, so 16.8 mW less in all and 16.4 mW less in the register files (run 36). The register
+files' figures hold the 1.2 mW that the specification's limits assume for each macro, beside their Liberty
+power.
 
 10. Sign-off and ECO
 ====================
@@ -1185,105 +1186,100 @@ A figure that rests on the typical-only SRAM view is marked as an estimate.
 | 1.1                                |                            |                            |                              |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 | Directed tests                     | the twelve bench runs      | pass                       | twelve pass on the RTL and   |
-|                                    |                            |                            | on both netlists (run 32)    |
+|                                    |                            |                            | on both netlists (run 36)    |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Random seeds 1 to 300              | make seeds                 | pass, no watchdog stop     | 300 of 300 pass on the gated |
-|                                    |                            |                            | RTL (run 31)                 |
+| Random seeds 1 to 300              | make seeds                 | pass, no watchdog stop     | 300 of 300 pass on the       |
+|                                    |                            |                            | release 1.5 RTL (run 36)     |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 | Replays after protection, stress   | +test=random_seeds         | at most 1                  | at most 1;                   |
 | run                                |                            |                            | max_replays_per_op 16 in all |
-|                                    |                            |                            | (run 32)                     |
+|                                    |                            |                            | (run 36)                     |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 | Stall of a domain with no store    | +test=ordering_cases       | none                       | blocked_domain_stall_cycles  |
-| behind another domain's store      |                            |                            | 0 (run 32)                   |
+| behind another domain's store      |                            |                            | 0 (run 36)                   |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Ops accepted per 1,000 cycles      | +test=workload             | at least 1000              | 1000 (run 32)                |
+| Ops accepted per 1,000 cycles      | +test=workload             | at least 1000              | 1000 (run 36)                |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Completions per 1,000 cycles       | +test=workload             | at least 2000              | 2000 (run 32)                |
+| Completions per 1,000 cycles       | +test=workload             | at least 2000              | 2000 (run 36)                |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Invalidations per 1,000 cycles     | +test=workload             | at least 2000              | 2000 (run 32)                |
+| Invalidations per 1,000 cycles     | +test=workload             | at least 2000              | 2000 (run 36)                |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Largest snoop_ack_cycles           | every bench run            | at most 5 (design 4)       | 4 (run 32)                   |
+| Largest snoop_ack_cycles           | every bench run            | at most 5 (design 4)       | 4 (run 36)                   |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Largest hold_release_cycles        | every bench run            | at most 4 (design 3)       | 3 (run 32)                   |
+| Largest hold_release_cycles        | every bench run            | at most 4 (design 3)       | 3 (run 36)                   |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 | Register-file clock edges on the   | make rf-activity-check     | equal to the port's        | equal at all 16 ports; the 7 |
 | workload                           |                            | accesses                   | ports that the workload does |
-|                                    |                            |                            | not access get none (run 31) |
+|                                    |                            |                            | not access get none (run 36) |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 | Register-file gate enables forced  | make rf-gate-force         | forced low caught by the   | 16 of 16 forced low caught;  |
 | low and high                       |                            | bench                      | 16 of 16 forced high pass    |
 |                                    |                            |                            | the bench, 7 of them caught  |
 |                                    |                            |                            | by the activity check (run   |
-|                                    |                            |                            | 31)                          |
+|                                    |                            |                            | 36)                          |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Cells and cell area                | synthesis, routing         | about 50,000 cells planned | 41,327 cells at synthesis    |
-|                                    |                            |                            | (sign-off's count); 47,922   |
+| Cells and cell area                | synthesis, routing         | about 50,000 cells planned | 40,696 cells at synthesis    |
+|                                    |                            |                            | (sign-off's count); 47,129   |
 |                                    |                            |                            | cells, 288 of them spares,   |
-|                                    |                            |                            | and 7,605.0 um2 routed (run  |
-|                                    |                            |                            | 32)                          |
+|                                    |                            |                            | and 7,597.6 um2 routed (run  |
+|                                    |                            |                            | 36)                          |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Utilization at the floorplan       | project script             | 47% within 0.3 points      | 47.29% with the spare cells, |
-|                                    |                            |                            | 47.16% without; 51.06%       |
-|                                    |                            |                            | routed (runs 31, 32)         |
+| Utilization at the floorplan       | project script             | 47% within 0.3 points      | 47.28% with the spare cells; |
+|                                    |                            |                            | 51.02% routed (run 36)       |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Setup and hold, 870 MHz base       | sign-off                   | met                        | setup +49.8 ps at SS, hold   |
-|                                    |                            |                            | +7.6 ps at FF (run 32)       |
+| Setup and hold, 870 MHz base       | sign-off                   | met                        | setup +52.4 ps at SS, hold   |
+|                                    |                            |                            | +10.2 ps at FF (run 36)      |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Setup and hold, 909 MHz ECO        | flow, sign-off             | met                        | setup +28.5 ps at SS, hold   |
-|                                    |                            |                            | +7.7 ps at FF, after three   |
-|                                    |                            |                            | rounds in the flow (runs 31, |
-|                                    |                            |                            | 32)                          |
+| Setup and hold, 909 MHz ECO        | flow, sign-off             | met                        | setup +29.0 ps at SS, hold   |
+|                                    |                            |                            | +10.2 ps at FF, after three  |
+|                                    |                            |                            | rounds in the flow (run 36)  |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| SLVT share, base and ECO           | project script             | at most 25% for the base,  | 1.2% base, 1.5% after the    |
-|                                    |                            | 35% for both               | ECO (run 31)                 |
+| SLVT share, base and ECO           | project script             | at most 25% for the base,  | 2.0% base, 2.1% after the    |
+|                                    |                            | 35% for both               | ECO (run 36)                 |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Standard-cell leakage at SS        | leakage recovery stage     | reported                   | 450.6 uW before, 200.9 uW    |
-|                                    |                            |                            | after (run 31)               |
+| Standard-cell leakage at SS        | leakage recovery stage     | reported                   | 525.9 uW before, 226.1 uW    |
+|                                    |                            |                            | after (run 36)               |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Workload power                     | sign-off                   | reported (estimate)        | 46.82 mW on the base, 31.78  |
+| Workload power                     | sign-off                   | reported (estimate)        | 46.53 mW on the base, 31.77  |
 |                                    |                            |                            | mW of it in the register     |
-|                                    |                            |                            | files and 3.39 mW in the     |
-|                                    |                            |                            | clock network; 48.47 mW on   |
-|                                    |                            |                            | the ECO database; 16.5 mW    |
-|                                    |                            |                            | less than release 1.2, as    |
+|                                    |                            |                            | files and 3.16 mW in the     |
+|                                    |                            |                            | clock network; 48.15 mW on   |
+|                                    |                            |                            | the ECO database; 16.4 mW    |
+|                                    |                            |                            | less in the register files   |
+|                                    |                            |                            | than in release 1.2, as      |
 |                                    |                            |                            | predicted in section 9.6     |
-|                                    |                            |                            | (run 32), estimates          |
+|                                    |                            |                            | (run 36), estimates          |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Static IR drop per rail            | sign-off                   | at most 3% (estimate,      | VDD 1.38%, VSS 1.68% on the  |
-|                                    |                            | macro power assumed)       | base, 1.44% and 1.74% on the |
-|                                    |                            |                            | ECO database (run 32),       |
+| Static IR drop per rail            | sign-off                   | at most 3% (estimate,      | VDD 1.17%, VSS 1.68% on the  |
+|                                    |                            | macro power assumed)       | base, 1.21% and 1.74% on the |
+|                                    |                            |                            | ECO database (run 36),       |
 |                                    |                            |                            | estimates                    |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| Clock skew and insertion delay     | sign-off, project script   | reported                   | core_clk 37.7 ps skew, 248.9 |
+| Clock skew and insertion delay     | sign-off, project script   | reported                   | core_clk 28.6 ps skew, 245.1 |
 |                                    |                            |                            | ps mean insertion at SS and  |
-|                                    |                            |                            | 149.6 ps at FF by sign-off   |
-|                                    |                            |                            | (run 32); registers 38.1 ps  |
-|                                    |                            |                            | spread, register files 150.3 |
-|                                    |                            |                            | ps and clock gates 185.4 ps  |
-|                                    |                            |                            | mean insertion at SS by the  |
-|                                    |                            |                            | project script (run 31)      |
+|                                    |                            |                            | 146.9 ps at FF by sign-off;  |
+|                                    |                            |                            | registers 30.4 ps spread,    |
+|                                    |                            |                            | register files 168.3 ps and  |
+|                                    |                            |                            | clock gates 181.8 ps mean    |
+|                                    |                            |                            | insertion at SS by the       |
+|                                    |                            |                            | project script (run 36)      |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 | Scan shift through every chain     | scan shift simulation      | pass                       | pass, 9 chains, routed base  |
-|                                    |                            |                            | and ECO netlists (run 31)    |
+|                                    |                            |                            | and ECO netlists (run 36)    |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| No unknown control output after    | four-state simulation      | pass                       | pass (run 31)                |
+| No unknown control output after    | four-state simulation      | pass                       | pass (run 36)                |
 | reset                              |                            |                            |                              |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
-| ECO instances touched and move     | project script             | at most 5% in all rounds,  | 751 cells (1.58%), 0.27 um,  |
-| distance                           |                            | 10 um                      | three rounds (run 31)        |
+| ECO instances touched and move     | project script             | at most 5% in all rounds,  | 574 cells (1.22%), 1.13 um,  |
+| distance                           |                            | 10 um                      | three rounds (run 36)        |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 | Equivalence of the placed, routed  | make equivalence, make     | every point proved         | every compare point of each  |
 | and ECO netlists to the frozen RTL | equivalence-final, sign-   |                            | netlist by the project's     |
-|                                    | off                        |                            | proof (run 31); by sign-     |
-|                                    |                            |                            | off's RTL check 9,271 of     |
-|                                    |                            |                            | 9,272 registers' next        |
-|                                    |                            |                            | states, 242 outputs and      |
-|                                    |                            |                            | 1,160 macro inputs, the next |
-|                                    |                            |                            | state of                     |
-|                                    |                            |                            | u_intake.i2_high[10] on 64   |
-|                                    |                            |                            | random runs of 20,000 cycles |
-|                                    |                            |                            | only (run 32)                |
+|                                    | off                        |                            | proof; by sign-off's RTL     |
+|                                    |                            |                            | check 9,276 of 9,276         |
+|                                    |                            |                            | registers' next states, 242  |
+|                                    |                            |                            | outputs and 1,160 macro      |
+|                                    |                            |                            | inputs (run 36)              |
 +------------------------------------+----------------------------+----------------------------+------------------------------+
 
 12. Decisions

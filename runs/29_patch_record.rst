@@ -50,7 +50,7 @@ structure, crossings, macros, grid, IR drop, DRC, LVS, corners, parasitics, cloc
 views, levels, goals and faults.
 
 3. Whole run of the base with --record
-=====================================
+======================================
 
 After the release runs, ``signoff run signoff/vmou.toml --record`` was run whole on the base of the same build
 (commit 06b86cb, whose layout is that of commit 2356811), in 36 minutes, beside a CI run. It ended with

@@ -61,11 +61,22 @@ Run  Stage reached                WNS (ps)           TNS (ps)   Hold (ps)  Overf
 34   metal-only change, --record  0.0 (worst +49.4)  0.0        +7.6 FF    1 track   0        7,605 (commit 23d2b5f)
 34   ECO with the change, record  0.0 (worst +28.5)  0.0        +7.5 FF    1 track   0        7,605 (commit 23d2b5f)
 35   release runs, both           0.0 (worst +49.4)  0.0        +7.6 FF    1 track   0        7,605 (commit 77e99b0)
+36   first port fix, sign-off     0.0 (worst +46.5)  0.0        +7.7 FF    2 tracks  0        7,559 (commit c22c832)
+36   new base, flow               0.0 (worst +44.3)  0.0        +10.6 FF   7 tracks  0        7,598 (commit 0aa45d0)
+36   ECO at 1100 ps, flow         0.0 (worst +20.3)  0.0        +10.6 FF   -         0        7,597 (commit 0aa45d0)
+36   whole sign-off --record      0.0 (worst +52.4)  0.0        +10.2 FF   7 tracks  0        7,598 (commit b5eccad)
+36   ECO sign-off --record        0.0 (worst +29.0)  0.0        +10.2 FF   7 tracks  0        7,597 (commit b5eccad)
 ===  ===========================  =================  =========  =========  ========  =======  ==========================
 
 2. State
 ========
 
+Run 36 is release 1.5: the fixes of a waiting release against the S3 hits and of the register port in either
+reset (VMOU Design Review, DR-51 to DR-54), each with a test or check that failed on release 1.4, a new base
+built from synthesis to fill at 870 MHz in the same outline, with the same pins, macros, supply mesh and
+spare cells, its timing ECO to 1100 ps, and the pair of whole sign-off runs with --record (commit b5eccad). Its
+first row is the whole sign-off of the base with the first form of the register port fix, which a review
+then changed. Run 37 is release 1.5's release runs.
 Run 31 is release 1.3's new base: the register files' clock gates in the RTL, 32 groups of spare cells in the
 floorplan, the pins put back at release 1.2's places, the flow from synthesis to fill at 870 MHz and the
 timing ECO to 1100 ps; its figures in the table are the flow's. Run 32 is the pair of whole sign-off runs
