@@ -18,7 +18,10 @@ VMOU Interface.
 
 Release 1.5 is a new base, built from the fixed RTL in the same outline with the same pins, macros, spare
 cells and supply mesh, and a new 909 MHz database made from it by the timing ECO (run 36). Every view of
-section 10 must be taken again.
+section 10 must be taken again. A waiting release also waits for the S3 hits of the cycle in which it would
+leave (DR-51), so its groups can issue later than in release 1.4. The register port's acknowledge comes two
+core_clk cycles later, and a register access near the fall of either reset ends as section 3 states (DR-52 to
+DR-54). No other port's behaviour, budget or pin changed.
 
 Release 1.4 was release 1.3's two databases with a metal-only change on their spare cells: the staging claim
 passes at its end to every parked store at a domain's head (VMOU Design Review, DR-37). No port's protocol,
