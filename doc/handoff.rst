@@ -21,7 +21,8 @@ one logic function. The ports and their behaviour are given in VMOU Interface, a
 neighbouring blocks must keep in VMOU Integration Notes.
 
 Both databases gave SIGNOFF PASS in whole sign-off runs that recorded their figures (run 36), and the release
-runs of release 1.5 sign them off again from a clean checkout against those figures (run 37). Each figure in
+runs of release 1.5, commit bd3f39f, signed them off again from a clean checkout against those figures (run
+37). Each figure in
 this document names the run of the runs record that made it. Figures that rest on the register files'
 typical-only views (paths through the macros, power, leakage and IR drop) are estimates.
 
@@ -40,7 +41,7 @@ Cells changed by the timing ECO         none                          574 (1.22%
 Power on the workload (estimate)        46.53 mW (run 36)             48.15 mW (run 36)
 SLVT share of the cells                 2.0% (run 36)                 2.1% (run 36)
 Static IR drop, VDD and VSS (estimate)  1.17%, 1.68% (run 36)         1.21%, 1.74% (run 36)
-Sign-off                                SIGNOFF PASS (run 36)         SIGNOFF PASS (run 36)
+Sign-off                                SIGNOFF PASS (runs 36, 37)    SIGNOFF PASS (runs 36, 37)
 ======================================  ============================  ===================================
 
 2. Views

@@ -235,7 +235,7 @@ Netlist                         built by make views        built by make views
 SPEF, one for both corners      built by make views        built by make views
 SDC, func and shift modes       kept in ``views/vmou/``    kept in ``views/vmou_eco/``
 ECO script                                                 ``eco/eco.tcl`` (make eco)
-Sign-off                        PASS (run 36)              PASS (run 36)
+Sign-off                        PASS (runs 36, 37)         PASS (runs 36, 37)
 ==============================  =========================  =========================
 
 The register map is given in VMOU Interface, section 7, and the pin order in VMOU Interface, section 10. The

@@ -212,11 +212,10 @@ following table.
 - sn_ack[N] is high in cycle t+4 for exactly one cycle per invalidation. sn_hit[N] in the same cycle is 1 if
   the invalidation hit at least one markable entry, and 0 otherwise. sn_hit[N] is 0 whenever sn_ack[N] is 0.
 - A markable entry holds a valid, uncommitted load or acquire whose range holds the line and that is not
-  protected (section 6.6). The entries
-  compared are those whose intake handshake was in cycle t or earlier, the op accepted in cycle t included.
-  An entry whose cm_valid appears in cycle t+3 or earlier is not marked by the invalidation and does not
-  raise sn_hit. An entry allocated to the op accepted in cycle t is compared with the bounds of that op only,
-  and not with those of the op that held the entry before.
+  protected (section 6.6). The entries compared are those whose intake handshake was in cycle t or earlier,
+  the op accepted in cycle t included. An entry whose cm_valid appears in cycle t+3 or earlier is not marked
+  by the invalidation and does not raise sn_hit. An entry allocated to the op accepted in cycle t is compared
+  with the bounds of that op only, and not with those of the op that held the entry before.
 - The invalidation marks every markable entry that it hits, and each marked entry replays (section 6.6).
 
 6.3 Issue and credits

@@ -9,12 +9,12 @@ VMOU Release Notes
 1. Release 1.5
 ==============
 
-Release 1.5 of the VMOU is built from the RTL frozen at commit 0aa45d0. It fixes two defects of release 1.4 and delivers a new base and its
+Release 1.5 of the VMOU is commit bd3f39f, with the RTL frozen at commit 0aa45d0. It fixes two defects of release 1.4 and delivers a new base and its
 909 MHz database, built from the fixed RTL in the outline of release 1.2, with the same pins, macros, supply
 mesh and spare cells, so the chip's floorplan does not change. The register port's acknowledge comes two
 core_clk cycles later, and the outcome of a register access near the fall of either reset is stated anew
 (VMOU Interface, section 8). No other port behaves differently. Both databases gave SIGNOFF PASS in whole runs with ``--record`` (runs
-record, run 36).
+record, run 36) and in its release runs from a clean checkout (run 37).
 
 The changes from release 1.4 are the following.
 
@@ -45,7 +45,7 @@ SS with 5% OCV, hold at FF. Power, IR drop and paths through the register files 
 views and are estimates.
 
 ====================================  ===========================  ===========================  ======
-Figure                                Release 1.4 (runs 34-35)     Release 1.5 (run 36)         Run
+Figure                                Release 1.4 (runs 34-35)     Release 1.5 (runs 36-37)     Run
 ====================================  ===========================  ===========================  ======
 Base setup, hold at 1149 ps           +49.4 ps, +7.6 ps            +52.4 ps, +10.2 ps           36
 ECO setup, hold at 1100 ps            +28.5 ps, +7.45 ps           +29.0 ps, +10.2 ps           36
@@ -65,6 +65,7 @@ Register write in a cfg reset         fails from E+0.25 ns to      21 of 21 pass
 (cfg_reset_write)                     C1-0.25 ns
 RTL check, registers proved           9,271 of 9,272               9,276 of 9,276               36
 Checks passed with --record           30, 30                       29, 30                       34, 36
+Checks passed in the release runs     31, 31                       30, 31                       35, 37
 ====================================  ===========================  ===========================  ======
 
 1.1 Open items

@@ -66,6 +66,7 @@ Run  Stage reached                WNS (ps)           TNS (ps)   Hold (ps)  Overf
 36   ECO at 1100 ps, flow         0.0 (worst +20.3)  0.0        +10.6 FF   -         0        7,597 (commit 0aa45d0)
 36   whole sign-off --record      0.0 (worst +52.4)  0.0        +10.2 FF   7 tracks  0        7,598 (commit b5eccad)
 36   ECO sign-off --record        0.0 (worst +29.0)  0.0        +10.2 FF   7 tracks  0        7,597 (commit b5eccad)
+37   release runs, both           0.0 (worst +52.4)  0.0        +10.2 FF   7 tracks  0        7,598 (commit bd3f39f)
 ===  ===========================  =================  =========  =========  ========  =======  ==========================
 
 2. State
@@ -76,7 +77,7 @@ reset (VMOU Design Review, DR-51 to DR-54), each with a test or check that faile
 built from synthesis to fill at 870 MHz in the same outline, with the same pins, macros, supply mesh and
 spare cells, its timing ECO to 1100 ps, and the pair of whole sign-off runs with --record (commit b5eccad). Its
 first row is the whole sign-off of the base with the first form of the register port fix, which a review
-then changed. Run 37 is release 1.5's release runs.
+then changed. Run 37 is release 1.5's release runs (commit bd3f39f).
 Run 31 is release 1.3's new base: the register files' clock gates in the RTL, 32 groups of spare cells in the
 floorplan, the pins put back at release 1.2's places, the flow from synthesis to fill at 870 MHz and the
 timing ECO to 1100 ps; its figures in the table are the flow's. Run 32 is the pair of whole sign-off runs

@@ -21,15 +21,16 @@ longer leaves its register in the third snoop stage of an invalidation that mark
 access decision at every edge, however close to an edge either reset falls, and acknowledges an access only
 when the core reset stayed out of the bank for two edges after it, so a read is never acknowledged with an
 earlier read's data (DR-52 to DR-54). The acknowledge comes two core_clk cycles later than in release 1.4. No
-other port behaves differently. Release 1.4 is still built from its own commit, 77e99b0, by `make signoff`.
+other port behaves differently. Release 1.5 is commit bd3f39f. Release 1.4 is still built from its own commit, 77e99b0, by `make signoff`.
 The release notes, with the figures of releases 1.4 and 1.5 side by side, are `doc/release_notes.rst`.
 
 ## Targets and results
 
 The figures below come from the runs named in the last column, which are recorded in `runs/`. Run 36 built
 the base and its 909 MHz database from the files of commit b5eccad and signed both off in whole runs with
-`--record`; the mutation check was run again after commit c90a792 added a test. Timing is at the slow
-corner (SS, 0.63 V, 100 C) with 5% OCV derates, and hold at the fast corner. Figures that rest on the SRAMs'
+`--record`; the mutation check was run again after commit c90a792 added a test. Run 37 is the pair of release
+runs of commit bd3f39f from a clean checkout, whose layouts, views and figures came out byte for byte as run
+36's. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates, and hold at the fast corner. Figures that rest on the SRAMs'
 typical-only views (paths through the macros, power and IR drop) are estimates.
 
 | Target | Specification | 870 MHz base | 909 MHz ECO database | Run |
@@ -59,7 +60,7 @@ typical-only views (paths through the macros, power and IR drop) are estimates.
 Closed at release 1.5: the release against an S3 hit of DR-51 and the register port in either reset of DR-52
 to DR-54, each with a test or check that failed on release 1.4 and passes on the fixed RTL and on both
 netlists, on a new base and its 909 MHz database. Both databases gave SIGNOFF PASS in whole runs with
-`--record` (run 36). Sign-off's RTL check proves every register's next state of each database.
+`--record` (run 36) and again in the release runs of commit bd3f39f (run 37). Sign-off's RTL check proves every register's next state of each database.
 The hand-off views of both databases are built by `make views` and kept in `views/`.
 
 Open, and listed with their reasons in `doc/handoff.rst`, section 12:
