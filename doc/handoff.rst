@@ -479,7 +479,7 @@ staging claim on 16 of release 1.3's spares with a metal-only stage (``flow/meta
 the runs record, run 34). That stage gave each gate a free spare of its master in the group nearest its pins,
 least slack first, routed only the changed nets while every other net near them and every clock net was held,
 and was held to its start by sign-off's frozen check with ``base_layers``. Release 1.5 has that change in its
-RTL and builds its databases from it, so this repository holds no metal-only stage. A later metal-only change
+RTL and builds its databases from it, so its build has no metal-only stage. A later metal-only change
 on release 1.5's databases takes the stage from commit 77e99b0 and points it at the final databases of this
 release.
 

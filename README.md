@@ -22,6 +22,9 @@ access decision at every edge, however close to an edge either reset falls, and 
 when the core reset stayed out of the bank for two edges after it, so a read is never acknowledged with an
 earlier read's data (DR-52 to DR-54). The acknowledge comes two core_clk cycles later than in release 1.4. No
 other port behaves differently. Release 1.5 is commit bd3f39f. Release 1.4 is still built from its own commit, 77e99b0, by `make signoff`.
+The change files of earlier releases are kept outside the build and run only at their release's commit:
+release 1.2's functional patch in `eco/release_1.2/` at commit 2356811, and release 1.4's metal-only change
+in `eco/release_1.4/` with `tools/spare_synth.tcl` at commit 77e99b0.
 The release notes, with the figures of releases 1.4 and 1.5 side by side, are `doc/release_notes.rst`.
 
 ## Targets and results
